@@ -105,7 +105,7 @@ Slice ports
      - out
      - 1
      - CSR
-     - PLL lock, synchronised into the CSR domain
+     - PLL lock. Falls asynchronously when the PLL loses lock and rises two CSR cycles after lock returns.
    * - ``ref_clk``
      - in
      - 1
@@ -120,7 +120,7 @@ Slice ports
      - in
      - 12
      - static
-     - PLL configuration. Must not change while ``pll_rst`` is low.
+     - PLL configuration. Must be stable while ``pll_rst`` is high. The PLL takes it when ``pll_rst`` falls.
    * - ``rst_n``
      - in
      - 1
@@ -166,18 +166,19 @@ Resets
      - minimum length
      - what it clears
    * - ``rst_n`` low
-     - 16 core cycles (17 ns) with the PLL locked
+     - 16 core cycles (15.1 ns) with the PLL locked
      - ingress, scheduler, partitions, queues, scrubber, egress, error counters, last error, interrupt status;
        then the zero sweep (below) clears every stored cell
    * - ``s_axi_aresetn`` low
-     - 8 CSR cycles (16 ns)
+     - 8 CSR cycles (15.1 ns)
      - AXI4-Lite handshakes and the configuration registers (CTRL, SCRUB_INTERVAL, FAIL_MASK, INJECT, IRQ_ENABLE)
    * - ``pll_rst`` high
      - 4 ``ref_clk`` cycles (25.6 ns)
      - the PLL. Lock falls, and with it the core reset is asserted (below).
 
 The core reset is asserted asynchronously by ``rst_n`` low or by the PLL lock low, and released synchronously two
-core cycles after both are high. The CSR reset is asserted asynchronously by ``s_axi_aresetn`` low and released
+core cycles after both are high. A handshake that completes on the first core edge after the core reset is asserted
+is discarded with the traffic in flight, because the ready outputs are registers and fall one edge later. The CSR reset is asserted asynchronously by ``s_axi_aresetn`` low and released
 synchronously two CSR cycles after it rises.
 
 After the core reset ends, the slice writes zero to every row of every beat store and of the row-parity store, and
@@ -205,7 +206,9 @@ Reads and egress
 ----------------
 
 A read request for address A, accepted in cycle t, returns the cell of the last write to A whose fourth beat was
-accepted in cycle t or earlier. A write whose fourth beat is accepted after cycle t is not seen. Reads are answered
+accepted in cycle t or earlier, unless a later write to A lands first. A write whose fourth beat is accepted in cycles
+t+1 to t+8 may or may not be seen (the order is free), and a write whose fourth beat is accepted in cycle t+9 or later
+is never seen. The read then returns either the cell named above or one of those later cells. Reads are answered
 in the order they were accepted, each as four beats with ``out_last`` on the fourth. Beats of one cell are sent back to
 back while ``out_ready`` is high. ``out_data``, ``out_last`` and ``out_error`` are stable while ``out_valid`` is high and
 ``out_ready`` low.
@@ -263,7 +266,7 @@ word per group. At the end of a group the scrubber knows which rows had a nonzer
      - CORR_COUNT, one per word
    * - one or more
      - exactly one partition
-     - each flagged row of that partition is read again and written back corrected (beat XOR syndrome)
+     - each flagged row of that partition is read again and written back corrected (beat XOR the syndrome of the re-read)
      - CORR_COUNT, one per row
    * - one or more
      - the row-parity store alone
@@ -400,8 +403,9 @@ the slot of cycle P+1. All inputs come from top registers and all outputs leave 
      - in
      - 1
      - with ``slot`` = 0: commit the oldest staged beat to row ``cmd_addr``. Slot 0 reads the old data and the group's
-       column-parity word, slot 1 writes the beat and the new column-parity word. If the write queue is not empty, or a
-       correction takes this window, the beat joins the queue instead and the queue head (if any) is written.
+       column-parity word, slot 1 writes the beat and the new column-parity word. If the write queue is not empty, the
+       beat joins the queue and the queue head is written instead. If a correction takes this window, the beat joins the
+       queue and nothing else is written.
    * - ``cmd_inject[1:0]``, ``cmd_inj_bit[8:0]``
      - in
      - 2, 9
@@ -432,7 +436,8 @@ the slot of cycle P+1. All inputs come from top registers and all outputs leave 
    * - ``cmd_reread``
      - in
      - 1
-     - with ``slot`` = 3: read of row ``cmd_addr`` for a correction, not entered in the column check
+     - with ``slot`` = 3: read of row ``cmd_addr`` for a correction, not entered in the column check. It is sent to all
+       four partitions and the row-parity store at once, so that the scrubber forms the row's syndrome afresh.
    * - ``cmd_hold``
      - in
      - 1

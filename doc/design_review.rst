@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan of the slice was reviewed before any design work, against the requirements alone. Each fault below is shown
+by a case that fails, and the plan was fixed as stated. Rows R1 to R10 came from that review. Rows R11 to R15 were
+found when the pipelines and budgets were worked through cycle by cycle for the Specification. Any later change of
+the architecture is reviewed the same way and added here.
+
+Every row names the testbench run (``+test=NAME``) or the flow run that covers it. None of these runs exists yet, so
+all are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Cells back to back. Beat k reaches partition k two cycles after it is accepted, but its write lands up to seven
+       cycles after the cell's last beat, while the next cell's beat arrives four cycles later. Partitions 0 and 1
+       overwrite a beat before it lands, and the row-parity accumulator restarts before its write. Every cell of a
+       sustained stream reads back wrong.
+     - high
+     - Two staging registers per partition and two row-parity registers behind the accumulator. A beat is held from
+       arrival until its write lands, and uncommitted beats are never forwarded (Specification, Staging depth).
+     - ``+test=workload`` (every cell read back, error count), ``+test=phases`` (cells back to back at every window
+       phase), planned
+   * - R2
+     - Egress credits. The check register also takes the slot-3 scrub row, so only the one-cell serialiser can wait on
+       ``out_ready``. With a ten-cycle credit loop, one credit gives one cell per 12 cycles, 171 bits per cycle
+       against 512.
+     - high
+     - Elastic egress. The partition read output and check registers hold a cell (``cmd_hold``), scrub reads are
+       deferred while they hold, and the scheduler has three credits. A stage added later must hold a cell too.
+     - ``+test=workload`` (FIGURE egress_bits_per_cycle = 512), ``+test=stalls`` (random ``out_ready``, every cell in
+       order, none lost), planned
+   * - R3
+     - Column parity never initialised. After power-up every group's parity differs from the XOR of its rows, a
+       read-modify-write keeps the difference, and every group fails its check each pass and raises ``irq``. In a
+       four-state simulation the compare goes unknown.
+     - high
+     - Zero sweep after the core reset, one row per window (1,024 cycles), with both ready outputs low and the scrubber
+       stopped.
+     - ``+test=scrub`` (no ``irq`` and zero counts after a full pass of clean traffic), four-state Icarus run with no
+       unknown control output after reset, planned
+   * - R4
+     - Writes during a group scan. At the reset interval the four rows of a group are read 256 cycles apart. A write to
+       a row already accumulated changes the stored parity but not the accumulator, and about 78% of groups read as
+       uncorrectable under random full-rate traffic.
+     - high
+     - A write that lands after its row was accumulated XORs its old and new data into the accumulator. The
+       accumulator takes the SRAM's own data and the row check the forwarded data. The parity word is read in the
+       window of the group's last row.
+     - ``+test=scrub`` at interval 4 beside full-rate random writes, zero false errors, and the Murphi pipeline model of one
+       partition (``make model``), planned
+   * - R5
+     - A correction overwrites a newer cell. The corrected beat is written a window after the re-read, and a cell
+       that lands in the window between is overwritten by the old beat.
+     - high
+     - A correction is cancelled if a cell is committed to its row after the re-read. The stray column-parity bit
+       that this leaves is repaired in the next pass. This fix alone misses the case itself (R11).
+     - ``+test=cancel``, Murphi model counterexample as a test, planned
+   * - R6
+     - The kit's SRAM simulation views. The 256x128 model ORs new data into old and the 64x256 has an empty stub, so
+       rewriting an address reads back the OR of both, and the netlist bench fails on the first rewrite.
+     - high
+     - One behavioural model per SRAM with the LEF's ports, plain overwrite and unknown contents until written, used
+       for RTL and netlists.
+     - every bench run on RTL and on both netlists (sign-off gate simulation), planned
+   * - R7
+     - Capture is never timed. In test mode the CSR registers are clocked through the divider bypass, about 35 ps
+       earlier at the fast corner than in ``func``, so CSR-to-core paths with less hold slack fail on every capture
+       pulse, and neither planned mode times them.
+     - medium
+     - Mode ``shift`` has ``test_mode`` at 1 and ``scan_en`` free with its own budget, so it times shift, capture and
+       the scan-enable tree.
+     - sign-off timing in ``shift`` at both corners and both levels, scan shift simulation through every chain,
+       planned
+   * - R8
+     - The PLL's pins are on its south side, and a routing blockage on M1 to M7 over the whole halo walls them off, so
+       the core clock cannot leave the PLL.
+     - high
+     - Routing blockage over the macro and its north, east and west halo only, and a pin-access band in the south
+       halo for the PLL's own nets. The halo check accepts exactly those nets there.
+     - top routing run, and the halo check seen to fail on a foreign net routed through the halo, planned
+   * - R9
+     - An 80 um spine cannot hold its ends. Upright 84 um beat SRAMs, a 64x256 and the PLL with its halo do not fit
+       beside the pin fields, and the outline came to 1.15:1 against about 1.1:1.
+     - medium
+     - Spine about 100 um, pin fields in 60 um of each partition edge near the centre, slice about 352 x 382 um
+       (1.09:1). The spine is drawn at the first floorplan and widened if it does not fit.
+     - top floorplan run with its layout picture, outline goal on die area at RTL freeze, planned
+   * - R10
+     - The partition's first SRAM arrangement cannot be drawn. Two beat SRAMs along the north edge need 168 um of a
+       126 um edge, and the read-modify-write distance exceeds 40 um.
+     - low
+     - Beat SRAM pairs upright with pin edges facing a shared channel and the column-parity SRAM at its mouth. The
+       placement is drawn before freeze and the distance taken from it.
+     - partition placement run (slack of the read-modify-write path at the slow corner, layout picture), planned
+   * - R11
+     - The fix of R5 misses the case it was written for. The re-read is in slot 3 of cycle X and the correction in
+       slot 1 at X + 6, so the window between writes at X + 2. A cell that lands there was committed in X - 5 to
+       X - 2, before the re-read, so it does not cancel the correction. The re-read returns the old row, and the
+       correction writes the old beat over the new cell, which then reads back with ``out_error``.
+     - high
+     - The scheduler holds a re-read, as it holds an egress read, until every write to its row committed before it
+       has landed, including a cell whose last beat is accepted in the same cycle. The cancel rule stays for cells
+       committed later.
+     - ``+test=cancel`` (a write to the row committed in each cycle from eight before the re-read to eight after,
+       read-back and CORR_COUNT checked), Murphi pipeline model, planned
+   * - R12
+     - Reads are overtaken by later writes. Three reads accepted in cycles t, t + 1 and t + 2 (allowed while fewer
+       than three are outstanding) reach the SRAM at about t + 3, t + 7 and t + 11. A cell to the third read's address
+       whose last beat is accepted at t + 3 lands by t + 10, so the third read returns it, which the Interface
+       specification forbids. With a request register ahead of the issue register, a single read accepted one cycle
+       before a cell's last beat does the same when that write takes its earliest window.
+     - high
+     - ``rd_ready`` is low while an accepted read waits for its slot, and a read goes straight into the issue register
+       when the next slot allows. A read then reaches its SRAM within five cycles of acceptance, before any write
+       committed after it can land (Specification, Read pipeline and ordering).
+     - ``+test=phases`` (a read and a write to one address in each relative cycle from eight before to eight after,
+       at every window phase, and three reads back to back), planned
+   * - R13
+     - The plan counts three spare cycles of latency, but there is one. A read accepted in the cycle of its own cell's
+       last beat, in the phase in which that write lands seven cycles later, is held one window and gives its first
+       beat in cycle 12. A second check stage and a channel register, both allowed by the plan, would make it 14.
+     - low
+     - The Specification gives 12 cycles as the worst case and allows one added stage.
+     - ``+test=phases`` (latency of every held read), ``+test=workload`` (FIGURE read_latency_cycles), planned
+   * - R14
+     - ``pll_rst`` high, or a loss of lock, stops the core clock and with it ``csr_clk``. The ``pll_locked`` port is
+       driven from a CSR register, which is no longer clocked, so it stays high as long as the PLL is unlocked.
+     - medium
+     - ``pll_locked`` is driven by the last stage of the lock synchroniser, which the PLL's lock output clears
+       asynchronously. It falls at once and rises two CSR cycles after lock returns.
+     - ``+test=resets`` (``pll_rst`` alone, ``pll_locked`` low while it is high), planned
+   * - R15
+     - Ingress, read requests and egress are timed against ``core_clk``, which exists only inside the slice. A
+       neighbour clocked from its own PLL on the same reference has a fixed but unknown phase to it, so nothing makes
+       the 380 ps and 470 ps budgets hold at the chip level.
+     - medium
+     - None inside the slice, whose budgets count from the mean clock arrival at its port registers. The integration
+       notes make the alignment of the neighbours' clock with that arrival a condition on the chip.
+     - top timing run in ``func`` for the slice's side, the chip's timing for the rest, planned

@@ -1,0 +1,601 @@
+Specification
+=============
+
+Ahvaz-PBUF is the packet buffer slice of one 400G port of a 25.6 Tb/s switch. It stores 256 cells of 256 bytes,
+takes one 512-bit beat per cycle in on its west edge and sends one per cycle out on its east edge. Every stored bit
+is covered twice. Row parity (the XOR of a cell's four beats) lets us rebuild a whole failed partition, and column
+parity over groups of four rows lets the background scrubber find and repair a single flipped bit.
+
+The slice is built in ASAP7 at 1.0625 GHz (941 ps) and is hardened in two levels. A data-bank partition
+(``pbuf_bank``) holds one beat of every cell and is placed four times. The top (``pbuf_slice``) holds the row-parity
+store, ingress assembly, the window scheduler, the check and reconstruct stage, the egress serialiser, the scrubber,
+the AXI4-Lite registers and the clocking with its own PLL. What the slice does at its ports and registers is given in
+the Interface specification. This page is the plan behind it. It derives the sizes and margins that the RTL, the flow
+and the testbench rely on. Figures marked as estimates come from the kit's typical-only SRAM views or from arithmetic
+on the plan, and no run has confirmed any of them yet.
+
+Rate and clock
+--------------
+
+A 400G port runs four lanes of 106.25 Gb/s, so 425 Gb/s. Cell padding adds up to 28%, which gives
+425 x 1.28 = 544 Gb/s in each direction. At 512 bits per cycle this needs 544 / 512 = 1.0625 GHz, a period of 941 ps.
+The 64 slices of the chip carry 64 x 400G = 25.6 Tb/s.
+
+A cell is 2,048 bits, four beats. Every store works in a fixed window of four cycles, and in each window a slice
+writes one cell and reads one cell, so each direction moves 2,048 bits per four cycles, exactly 512 bits per cycle.
+There is no spare bandwidth in the window, which is why the scrubber has a slot of its own and why corrections
+displace writes into a queue instead of taking ingress cycles.
+
+Memories
+--------
+
+A beat is 512 bits, four 128-bit SRAM words side by side. Column parity keeps one 512-bit word per group of four
+rows, so 64 words, held in two 64x256 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - level
+     - macros
+     - macro outline (um)
+     - word
+     - rows
+   * - beat store
+     - each partition
+     - 4 x ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 512 bits, bits 128j to 128j+127 in SRAM j
+     - 256
+   * - column parity
+     - each partition
+     - 2 x ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 512 bits, bits 0 to 255 in SRAM 0
+     - 64 groups
+   * - row parity
+     - top
+     - 4 x ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 512 bits (XOR of the four beats)
+     - 256
+   * - row-parity column parity
+     - top
+     - 2 x ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 512 bits
+     - 64 groups
+
+Each level has one set of six macros, so the slice has 5 x 6 = 30 SRAMs. One set covers
+4 x 1,404.5 + 2 x 1,556.1 = 8,730 um2 by the LEF outlines. Column-parity SRAM 0 covers beat SRAMs 0 and 1, and
+column-parity SRAM 1 covers beat SRAMs 2 and 3.
+
+The kit's simulation views cannot be used (the 256x128 model ORs new data into old, and the 64x256 has an empty
+stub), so the project has its own behavioural model of each macro with the LEF's ports, plain overwrite and unknown
+contents until written. The Liberty views are typical only. Sign-off derates them by 10%, which turns the 218 ps
+access time into 240 ps and the 50 ps setup time into 55 ps.
+
+Slot window
+-----------
+
+A write needs two accesses because column parity is updated by read-modify-write. An egress read and a scrub read
+need one each. That is four accesses, and the window has four slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - beat and row-parity stores
+     - column-parity stores
+   * - 0
+     - old-data read of the row to be written
+     - read of that row's group
+   * - 1
+     - write (new cell, scrub correction or zero)
+     - write of old parity XOR old data XOR new data (none for a correction)
+   * - 2
+     - egress read
+     - column-parity repair
+   * - 3
+     - scrub read or correction re-read
+     - scrub read of the group
+
+One free-running slot counter at the top drives every store. Each partition receives the slot of the next cycle
+through a top register, together with its commands, one cycle ahead of the SRAM access.
+
+Write pipeline
+--------------
+
+Take a cell whose beats are accepted in cycles a0 to a3, and let c = a3 be the cycle of its fourth beat, which
+commits it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - beat k accepted
+     - ak
+   * - beat k in the input register
+     - ak + 1
+   * - beat k on partition k's ``wr_data`` with ``cmd_stage``
+     - ak + 2
+   * - beat k held in a staging register
+     - from ak + 3
+   * - commit seen by the scheduler
+     - c + 1
+   * - ``cmd_write`` driven by the issue register
+     - c + d - 2
+   * - old-data read (slot 0)
+     - c + d - 1
+   * - write (slot 1), sampled at the end of the cycle
+     - c + d
+
+The write takes the first window whose slot 0 falls in cycle c + 3 or later, so d is 4, 5, 6 or 7 depending on the
+window phase. All four partitions and the row-parity store write in the same window, except a partition that takes a
+correction in it, which queues its beat.
+
+Staging depth
+~~~~~~~~~~~~~
+
+With cells back to back, cell n has ak = 4n + k and c = 4n + 3. Partition k holds its beat from cycle 4n + k + 3 to
+cycle 4n + 3 + d. The beat of cell n + 1 arrives four cycles after that of cell n, and the beat of cell n + 2 needs a
+register from cycle 4n + k + 11. Two staging registers are enough exactly when cell n has left by then, so when
+d <= k + 7. Partition 0 sets the limit at d <= 7, which the write rule above meets in every phase. For example, with
+d = 7, partition 0 holds cell n in cycles 3 to 10, cell n + 1 in cycles 7 to 14, and cell n + 2 takes the first
+register back in cycle 11.
+
+The row parity is complete when beat 3 leaves the input register, and it is held from c + 2 to c + d. The next cell's
+parity is held from c + 6, and the one after from c + 10. Since d can reach 6 and 7, one register would be
+overwritten, and two are enough. A committed beat waiting in staging is never forwarded to a read. Reads see it once
+it has landed, as the next section explains.
+
+Read pipeline and ordering
+--------------------------
+
+A read request accepted in cycle 0, with w the wait for the egress slot (0 to 3 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or event
+     - cycle
+   * - scheduler issue register (spine, beside the partition pins)
+     - 1 + w
+   * - partition command register, SRAM read (slot 2)
+     - 2 + w
+   * - SRAM output
+     - 3 + w
+   * - partition read output register (``rd_data``)
+     - 4 + w
+   * - top check input register
+     - 5 + w
+   * - serialiser, first beat on ``out_data``
+     - 6 + w
+
+When the next cycle's slot is 1, the request goes straight from the port into the issue register. Otherwise it waits
+in one request register, and ``rd_ready`` stays low while it waits. A read therefore never waits behind another read,
+and it reaches its SRAM no later than five cycles after it was accepted.
+
+This is what keeps the ordering rule of the Interface specification (Reads and egress). Take a write committed in
+cycle c that lands in cycle c + d, and a read of the same address accepted in cycle t.
+
+* If t < c, the read's SRAM cycle is at most t + 5 <= c + 4 <= c + d, and it cannot be c + d because that is a slot-1
+  cycle. The read sees the old cell.
+* If t >= c and the read's SRAM cycle comes before c + d, the scheduler holds the read until slot 2 of the write's
+  window, c + d + 1. The compare includes a cell whose fourth beat is accepted in the same cycle as the read, taken
+  from the ports, because its commit only reaches the input register one cycle later.
+
+A read that hits a cell still in a partition's write queue is not held, because the partition forwards the newest
+queued data.
+
+Latency bound
+~~~~~~~~~~~~~
+
+Without a hold, the first beat is valid by cycle 6 + 3 = 9. The worst hold is for a read accepted in the same cycle
+as the fourth beat of its own cell, in the phase with d = 7. Its natural slot is at c + 4, it is held to c + 8, and
+its first beat is valid in cycle 12. The requirement is 13, so the read path has one spare cycle. Exactly one stage
+(a second check stage or a channel register) may be added, and every partition's path must keep the same length.
+
+Egress credits
+~~~~~~~~~~~~~~
+
+The check input register also takes the scrub row of slot 3, so the egress path is elastic. The partition read output
+register and the check input register each hold a cell while the serialiser is full (the top drives ``cmd_hold``),
+and scrub reads are deferred while they hold. The decision to issue a read is taken two cycles before its SRAM
+cycle. The serialiser sends the last beat at SRAM cycle + 7, and the returned credit is seen one cycle later, so the
+loop is ten cycles. At one read per four cycles, ceil(10 / 4) = 3 reads are in flight, and the three storage places
+(partition output, check input, serialiser) match three credits. Credits are taken when a read is accepted. A stage
+added later must also hold a cell, and a loop of 13 cycles or more needs a fourth credit.
+
+A read held behind its own cell moves the egress stream by one window. In steady cut-through traffic, where every cell
+is read as soon as it is committed, the phase is the same for every cell and no window is lost. A single such read in
+random traffic costs the port four cycles. The sustained workload keeps its reads clear of cells committed in the
+previous two windows, so that its egress figure measures the port and not this case.
+
+Column-parity read-modify-write
+-------------------------------
+
+In slot 0 the beat SRAMs read row r and the column-parity SRAMs read group r / 4. In slot 1 both outputs are valid,
+and the new column-parity word (old parity XOR old data XOR new data) goes straight into the column-parity SRAMs'
+write data within the same cycle, with no register between. The new data comes from a staging register or the queue
+head. The beat SRAMs are written in the same slot, and their outputs hold the slot-0 data until that write's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty (PLL jitter included)
+     - -28
+   * - SRAM access, 218 ps typical + 10%
+     - -240
+   * - column-parity SRAM setup, 50 ps + 10%
+     - -55
+   * - left for logic and wires, before OCV
+     - 618
+
+The logic is two XOR levels, the injection XOR and the write-data select (read-modify-write, repair, zero), about four
+gate levels. The wire is the open question. A beat SRAM's 128 read pins spread over the lower 37 um of its 84 um pin
+edge, and a column-parity SRAM's write pins sit between 19.5 and 31.8 um of its 46.8 um edge. The partition
+floorplan therefore keeps each column-parity SRAM at the mouth of the channel between its two beat SRAMs, within
+about 40 um of their pins. The partition placement run reports the slack of this path at the slow corner.
+
+The scrub compare has a similar path in slot 0. The accumulator, the group's last row and the column-parity word
+come together straight from the SRAM outputs into an XOR and a 512-input OR, and the result is registered as
+``col_err``. That leaves about 640 ps for one XOR level and about five levels of OR.
+
+Scrubbing and correction
+------------------------
+
+The scrubber reads one row per SCRUB_INTERVAL cycles in slot 3. At the reset interval of 256 a pass over the 256 rows
+takes 65,536 cycles (62 us). At the shortest interval, 4, it takes 1,024 cycles. For each group it keeps a flag per
+row for a nonzero row syndrome, and one column-check bit from each partition and from the row-parity store.
+
+The column accumulator takes each store's own SRAM data, while the row check takes the data after queue forwarding.
+A write that lands in the group after its row was accumulated also XORs its old and new data into the accumulator,
+which the read-modify-write already forms, so the check stays exact under traffic. The column-parity word is read in
+the window of the group's last row. For example, at interval 256 the rows of group g are read 256 cycles apart, and
+a cell written to row 4g in between enters both the stored parity and the accumulator.
+
+A correction re-reads the flagged row from all five stores in slot 3 (cycle X). The syndrome of that re-read, not
+the stored flag, gives the corrected beat, which is registered by X + 4 and written in slot 1 at X + 6. Two rules
+keep the correction from writing an old beat over a new cell.
+
+* The re-read waits, like an egress read, until every write to its row committed before it has landed. Without this,
+  a cell committed two to five cycles before X lands at X + 2, between the re-read and the correction.
+* A cell committed to the row after the re-read cancels the correction. Such a cell lands no earlier than the
+  correction's window, in which the failed partition queues it, and the column-parity bit that it carries over is
+  repaired in the next pass.
+
+A correction of the row-parity store uses a window that the scheduler keeps free of writes by holding ingress,
+because that store has no queue.
+
+Zero sweep
+----------
+
+Column parity must start consistent with its rows, since a read-modify-write keeps any difference forever. After the
+core reset the scheduler writes zero to one row per window in every beat store and the row-parity store, and to the
+column-parity word of that row's group. That takes 256 x 4 = 1,024 cycles (0.96 us). ``in_ready`` and ``rd_ready``
+stay low and the scrubber is stopped until it ends.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchroniser
+     - edges the logic needs
+     - minimum length (Interface)
+   * - ``rst_n``
+     - core, asynchronous clear by ``rst_n`` low or PLL lock low, release after two core edges
+     - two core edges
+     - 16 core cycles
+   * - ``s_axi_aresetn``
+     - CSR, asynchronous clear, release after two CSR edges
+     - one CSR edge
+     - 8 CSR cycles
+   * - ``pll_rst``
+     - none, straight to the PLL
+     - set by the PLL
+     - 4 ``ref_clk`` cycles
+
+Every register other than the synchronisers has a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous one. For the core reset the deepest register is inside a partition behind its root clock gate.
+
+1. The first core edge with the synchronised reset low clears the top, sets ``bank_act`` and loads the partition's
+   reset copy with 0.
+2. With ``bank_act`` high the partition's root gate and its register gates (whose enables include the reset) pass
+   the second edge, which clears the partition. The partition's copy still holds 0 at that edge even when the
+   synchronised reset has just been released, because the copy lags by one cycle.
+
+The synchroniser holds its output low for two edges after ``rst_n`` rises, so any pulse that clears its flops gives
+both edges. The 16 cycles of the Interface specification are therefore margin for the chip's reset tree, and they
+are the length at which the testbench drives the reset. The same holds for the CSR reset, where one CSR edge clears
+every CSR register.
+
+The ready outputs are registers, so they fall at the first core edge after the synchronised reset falls. A handshake
+that completes on that edge belongs to the traffic that the reset discards.
+
+After a loss of lock, the core clock and the CSR clock stop at once. The core reset is asserted asynchronously but
+acts only when the clock returns, on the two edges before its release. The power-up order is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - ``pll_rst`` high, ``pll_cfg`` static
+     - at least 25.6 ns
+   * - PLL lock after ``pll_rst`` falls (behavioural model, 16 ``ref_clk`` edges)
+     - 102.4 ns
+   * - core reset release and partition copy
+     - 3 core cycles
+   * - zero sweep, then STATUS.INIT_DONE
+     - 1,024 core cycles
+   * - from ``pll_rst`` falling to ready
+     - about 1.07 us
+
+The real lock time comes from the clocking team's data sheet, and the model's figure stands in for it until then.
+
+Clock plan
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - reaches
+   * - ``ref_clk``
+     - north-edge port
+     - 6.4 ns
+     - the PLL's ``REFCLK`` only
+   * - ``core_clk``
+     - ``u_pll/CLKOUT`` through the clock mux
+     - 941 ps
+     - every datapath register and SRAM, both levels
+   * - ``csr_clk``
+     - divider flop after the mux, one buffer
+     - 1.882 ns
+     - AXI4-Lite and registers
+   * - ``csr_clk_out``
+     - ``csr_clk`` forwarded to a north-edge port
+     - 1.882 ns
+     - the AXI4-Lite master
+   * - ``scan_clk``
+     - south-edge port, selected by the mux in test mode
+     - 10 ns
+     - every register in shift
+
+The PLL sits at the north end of the spine, so ``ref_clk`` has a short route from the north edge and no other load.
+The clock mux and the divider are placed beside it, which keeps ``csr_clk_out`` short as well. In test mode the mux
+selects ``scan_clk`` and the divider is bypassed, so shift runs on one clock. The divider flop is cleared only by
+lock low, never by a reset, so ``csr_clk_out`` runs whenever the core clock does.
+
+From the mux a trunk runs about 170 um down the spine to a balanced tree at the centre. The tree feeds the four
+partition clock pins, which all lie within about 70 um of the centre, the top's register banks and the row-parity
+SRAMs at the two ends of the spine. The top's tree treats each partition clock pin as a sink with that partition's
+own insertion delay, so that registers on both sides of the boundary share the same mean arrival.
+
+Clock gates near the root carry the idle target. Each partition has a root gate at its clock input, opened by
+``bank_act`` or by its own pending work. At the top, the check stage, the egress serialiser and the ingress banks each
+have a gate at the end of the trunk. Only the slot counter, scheduler, scrubber, credit counters, reset copies and the
+CSR block run ungated. Every gate is an ICG cell with its test enable on ``scan_en``.
+
+Idle power
+~~~~~~~~~~
+
+When the port is idle only the scrubber runs, one row per 256 cycles. Each scrub read opens every partition and the
+check stage for about six cycles, so the gated banks run about 2% of the time. We estimate the share as follows, from
+the kit's typical Liberty.
+
+* A scan flop's clock pin costs about 0.5 fJ per edge, so about 1 uW at 1.0625 GHz. The slice has about 24,200 flops
+  (see Size plan), so full load spends about 25 mW on flop clock pins alone, before the tree and the data.
+* Idle keeps about 400 ungated flops (half of them at the CSR rate), the trunk and the gates, and 2% of the rest.
+* An SLVT scan flop leaks about 22 nW against 0.2 nW for RVT at the typical corner. With SLVT at its limit of 28% of
+  cells, leakage is about 0.3 mW.
+
+That puts idle near 5% of full load, against a limit of 15%. The figure is measured from two testbench runs
+(``+test=workload`` and ``+test=idle``), with the idle window starting after STATUS.INIT_DONE so that the zero sweep
+is not counted.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The six macros take 8,730 um2. About 24,000 cells at an average of 0.13 um2 take about 3,100 um2, of which the
+3,750 scan flops (0.36 um2 each) are about 1,370. At 53% utilization (cells and macros over the core) the core is
+(8,730 + 3,100) / 0.53 = 22,320 um2. At 1.4:1 tall that is 126.3 x 176.8 um, so the outline is 126 x 177 um.
+
+Each pair of beat SRAMs stands upright with its pin edges facing across a shared channel, and its column-parity SRAM
+sits at the channel's mouth. A pair needs 2 x 16.72 um plus a channel of about 22 um, because its 534 signal pins
+leave along the channel at half the vertical tracks of M3 and M5 (48.6 tracks per um). Two pairs take about 111 um of
+the 126 um width, and 84 + 46.8 = 130.8 um of the 177 um height. The macros block M1 to M4 only, so M5 and M6 pass
+over them.
+
+The partition has 1,077 signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``wr_data``, ``rd_data``
+     - 1,024
+   * - ``cmd_*`` (``cmd_addr`` and ``cmd_inj_bit`` included)
+     - 28
+   * - ``clk``, ``rst_n``, ``bank_act``, ``slot``
+     - 5
+   * - ``col_err``, ``wq_full``
+     - 2
+   * - scan (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``)
+     - 18
+
+They sit on the east edge (before mirroring) in its southern 60 um, on M4 (48 nm pitch, 1,250 tracks) and M6
+(64 nm, 937 tracks). That is 1,077 pins on 2,187 tracks, or 49%. The partition routes M1 to M6, and its power pins
+are on M6.
+
+Slice
+~~~~~
+
+The partitions form two columns with a 12 um channel between the two of each column, and an 8 um strip runs along
+the north and south die edges. Between the columns a spine about 100 um wide holds all top logic, the row-parity
+store and the PLL. Copy 0 (north-west) is placed R0, copy 1 (south-west) MX, copy 2 (north-east) MY and copy 3
+(south-east) R180, so the four pin fields meet at the middle of the spine, and no partition-to-top wire crosses a
+channel.
+
+The outline is 2 x 126 + 100 = 352 um wide and 2 x 177 + 12 + 2 x 8 = 382 um tall, 1.09:1 tall. The pin fields cover
+the spine's edges from y = 125 to 257 um, which leaves 125 um at each end. Each end holds half of the row-parity store
+(two upright beat SRAMs with their channel, about 55 um wide, and one 64x256, 33.25 um wide), so about 89 of the
+100 um. The north end also holds the PLL with its 4 um halo, 26 x 30 um, above the 84 um SRAMs, which uses 114 of the
+125 um. Both ends are tight, and the spine is widened at the first floorplan if they do not fit.
+
+The partition pins bring 4 x 1,077 = 4,308 wires, 4,096 of them data, into the spine between y = 125 and 257. That
+band has about 8,470 horizontal tracks on M2, M4 and M6 across the 100 um spine. If each wire runs about 50 um to the
+check stage at the centre, it uses about 25% of them before the top's own logic. This is an estimate, and global
+routing of the first top floorplan replaces it.
+
+The ingress and egress buses (about 530 wires each) are the only data that crosses a partition column. M7 runs
+vertically and the partitions own M1 to M6, so the buses cross in the channel and the two strips on the horizontal
+layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - M2
+     - M4
+     - M6
+     - tracks
+   * - channel, 12 um
+     - 333
+     - 250
+     - 187
+     - 770
+   * - strip, 8 um
+     - 222
+     - 166
+     - 125
+     - 513
+
+One column offers 770 + 2 x 513 = 1,796 tracks, so a bus split in proportion fills about 30% of each route, well
+under the 60% ceiling. The west-edge pins themselves must sit in the channel and strip rows, 28 um of edge with 1,021
+tracks on M4 and M6, so the 532 west pins take 52%.
+
+The PLL halo is a placement blockage all round. The routing blockage on M1 to M7 covers the macro and its north,
+east and west halo, while the south halo keeps a pin-access band that only the PLL's own nets may cross.
+
+Power grid and IR drop
+----------------------
+
+The top grid is M8 and M9 straps fed from bumps on a 50 um pitch for each of ``VDD`` and ``VSS``, about 50 bumps per
+net over the slice. M7 joins the straps to each partition's M6 pins and to the spine's own M5 and M6 grid. The IR
+limit of 2% per rail covers the drop from bump to cell, and the two levels' drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.70 V (typical, where power is taken)
+   * - partition, from its M6 pins to its cells
+     - 0.5%
+     - 3.5 mV
+   * - top, from the bumps to the partition pins and the spine's cells
+     - 1.5%
+     - 10.5 mV
+
+We give the partition the small share because its M6 pins lie over its whole area, so its current travels only down
+its own short grid and along the rails between straps. The top carries the current of the whole slice through the
+strap mesh and the via stacks into each partition. The macro estimates are 3 mW per 256x128 and 2 mW per 64x256, so
+16 mW per level and 80 mW on ``VDD`` for the slice. ``AVDD`` takes 4 mW, about 5.7 mA, from its own bump above the
+PLL. It is checked at the top's 1.5%, so the path from that bump to the PLL's pins may have at most about 1.8 ohm.
+
+Scan
+----
+
+Full scan swaps every flop to an SDFH cell and stitches it by location. Each partition has eight chains and the top
+has eight, 40 in all, on ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0 to 7 are the top's and chains 8p to
+8p + 7 are partition p's. From the register counts below, a partition chain holds about 470 flops and a top chain
+about 1,150. The top's chains set the shift time, about 11.5 us per load at 100 MHz.
+
+The ``shift`` mode has ``test_mode`` at 1 and leaves ``scan_en`` free with its own budget, so it times shift,
+capture and the scan-enable tree together. This matters because in test mode the CSR registers are clocked through
+the divider bypass and arrive earlier than in ``func``.
+
+Size plan
+---------
+
+The flop count follows from the register list and is firm within a few percent. The cell counts are the plan's
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - partition
+     - top
+   * - staging, two beats
+     - 1,024
+     -
+   * - write queue, three entries of address, beat and kind
+     - 1,566
+     -
+   * - read output register
+     - 512
+     - 512 (row-parity store)
+   * - column accumulator
+     - 512
+     - 512 (row-parity store)
+   * - ingress input register and ``wr_data`` register
+     -
+     - 1,033
+   * - row-parity accumulator and its two registers
+     -
+     - 1,536
+   * - check input registers
+     -
+     - 2,560
+   * - egress serialiser and corrected-beat register
+     -
+     - 2,560
+   * - commands, scheduler, scrubber, credits, CSR
+     - about 130
+     - about 450
+   * - total flops
+     - about 3,750
+     - about 9,200
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells (estimate)
+     - limit
+   * - partition, ``WQ_DEPTH`` = 3
+     - 24,000, about 2,000 per queue entry
+     - 48,000
+   * - top
+     - 17,000
+     - 34,000
+   * - slice as placed
+     - 113,000
+     -
+
+The top holds about 2.5 times the flops of a partition, so its estimate is the more likely of the two to move.
+
+``WQ_DEPTH`` absorbs committed writes that a correction displaced, and throughput does not depend on it. With D
+entries a partition takes D corrections without a gap in traffic before ``wq_full`` holds ingress. After the first
+synthesis the slice total is top + 4 x (partition at 3 + (D - 3) x entry), and D is set in 2 to 4 to bring it nearest
+113,000. Each step of D moves the total by about 4 x 2,000 = 8,000 cells, so D changes only when synthesis misses
+113,000 by more than 4,000. For example, a top of 20,000 cells and partitions of 22,000 at D = 3 give 108,000, and
+D = 4 gives about 116,000, which is nearer, so D becomes 4. If the total is still far off, the planned size is corrected here, and
+the design is neither padded nor cut.
