@@ -277,9 +277,9 @@ word per group. At the end of a group the scrubber knows which rows had a nonzer
      - nothing is written
      - UNCORR_COUNT, one per group
 
-A correction is cancelled, and not counted, if a cell is committed to the same row after the row was read again. The
-new cell is then correct, and the column-parity bit that the cancelled correction leaves is found and rewritten in the
-next pass. Each event also writes LAST_ERR and sets its IRQ_STATUS bit.
+A correction is cancelled, and not counted, if a cell is committed to the same row after the scrub read that flagged
+the row. The new cell is then correct, and the column-parity bit that the cancelled correction leaves is found and
+rewritten in the next pass. Each event also writes LAST_ERR and sets its IRQ_STATUS bit.
 
 Registers
 ---------
@@ -449,7 +449,7 @@ the slot of cycle P+1. All inputs come from top registers and all outputs leave 
    * - ``wr_data[511:0]``
      - in
      - 512
-     - beat for ``cmd_stage``, corrected beat for ``cmd_correct``
+     - beat for ``cmd_stage``, corrected beat for ``cmd_correct``. The two are never high in the same cycle.
    * - ``rd_data[511:0]``
      - out
      - 512
