@@ -357,8 +357,9 @@ may arrive in either order. The slice handles one write and one read at a time.
      - 0
      - [0] UNCORR, [1] CORR, [2] EGRESS. An event in the same cycle as the clearing write wins.
 
-A write to a configuration register takes effect in the core at most four core cycles after its write response. A
-cell or scrub step that starts around that time may use either value. Counter clears and interrupt clears act alike.
+A write to a configuration register takes effect in the core no earlier than the cycle of its write data handshake
+and no later than four core cycles after its write response. A cell that enters the check stage, or a scrub step that
+starts, within that interval may use either the old or the new value. Counter clears and interrupt clears act alike.
 CTRL, SCRUB_INTERVAL, FAIL_MASK, INJECT and IRQ_ENABLE are reset by ``s_axi_aresetn``. The counters, LAST_ERR,
 IRQ_STATUS and STATUS.INIT_DONE belong to the core and are reset by the core reset.
 

@@ -93,11 +93,12 @@ module pbuf_clocking (
   );
 
   // Lock into the CSR domain
+  // Lock low clears both stages at once, because csr_clk stops with the PLL and could not clock the loss through.
   pbuf_sync #(
     .RESET_VALUE (1'b0)
   ) u_lock_sync (
     .clk   (csr_clk),
-    .rst_n (csr_rst_n),
+    .rst_n (pll_lock),
     .d     (pll_lock),
     .q     (pll_locked_csr)
   );

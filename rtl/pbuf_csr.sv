@@ -95,7 +95,6 @@ module pbuf_csr (
 
   logic [2:0]  irq_enable_q;
   logic        irq_q;
-  logic        pll_locked_q;
 
   // Write channel
   // After reset every handshake register is clear, a state that only reset reaches, so the ready
@@ -268,10 +267,8 @@ module pbuf_csr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_q        <= 1'b0;
-      pll_locked_q <= 1'b0;
     end else begin
       irq_q        <= |(irq_status & irq_enable_q);
-      pll_locked_q <= pll_locked_csr;
     end
   end
 
@@ -283,7 +280,7 @@ module pbuf_csr (
   assign s_axi_rvalid  = r_valid_q;
   assign s_axi_rdata   = r_data_q;
   assign s_axi_rresp   = 2'b00;
-  assign pll_locked    = pll_locked_q;
+  assign pll_locked    = pll_locked_csr;
   assign irq           = irq_q;
 
 endmodule

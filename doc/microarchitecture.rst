@@ -1,0 +1,305 @@
+Microarchitecture
+=================
+
+This page describes the RTL as built: the registers of each unit, the cycle in which each step happens, and how
+every hazard is resolved. It fills in the choices that the Interface specification leaves to the design. Cycle
+numbers count core cycles. Slot numbers are those of the top's slot counter, which is the slot that the SRAM pins
+carry in that cycle. A scheduler decision in a cycle of slot s loads the command registers at its end, the partition
+pins carry the command in the next cycle, and the SRAMs perform the operation of slot s + 2 in the cycle after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision in slot
+     - command on the pins
+     - operation (slot)
+   * - 2
+     - ``cmd_write`` or ``cmd_zero``
+     - old-data read (0), write (1)
+   * - 3
+     - ``cmd_correct``
+     - correction write (1)
+   * - 0
+     - ``cmd_read``, ``cmd_repair``
+     - egress read, column-parity repair (2)
+   * - 1
+     - ``cmd_scrub`` or ``cmd_reread``
+     - scrub or correction read (3)
+   * - 2
+     - ``cmd_hold``
+     - keeps ``rd_data`` at the end of slot 0
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instance
+     - contents
+   * - ``pbuf_slice``
+     - top
+     - clocking, registers, core units, four partitions, row-parity store
+   * - ``pbuf_bank``
+     - ``u_bank_0`` to ``u_bank_3``
+     - command registers, two staging registers, write queue, read output register, root clock gate
+   * - ``pbuf_store``
+     - ``u_store`` in each partition and in the row-parity store
+     - 4 beat SRAMs, 2 column-parity SRAMs, read-modify-write, column accumulator and check
+   * - ``pbuf_rowpar``
+     - ``u_rowpar``
+     - the row-parity store's command registers and read output register
+   * - ``pbuf_ingress``
+     - ``u_ingress``
+     - port register, write bus, stage strobes, row-parity accumulator and its two registers
+   * - ``pbuf_sched``
+     - ``u_sched``
+     - slot counter, write and read issue, zero sweep, credits, ready outputs, egress occupancy, command registers
+   * - ``pbuf_scrub``
+     - ``u_scrub``
+     - scrub sequencing, corrections, repairs, counters, LAST_ERR, IRQ_STATUS, injection
+   * - ``pbuf_check``
+     - ``u_check``
+     - check input registers, row syndrome, FAIL_MASK outcome, corrected word
+   * - ``pbuf_egress``
+     - ``u_egress``
+     - serialiser
+
+Partition
+---------
+
+The partition carries out one command per cycle and has no window state machine beyond a copy of the slot. Its
+command registers capture every port at each edge of the gated clock. The staging registers capture ``wr_data``
+on ``cmd_stage`` directly from the port, and a correction register captures it on ``cmd_correct``.
+
+A write window runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - P
+     - ``cmd_write`` and ``cmd_addr`` on the pins (slot 3)
+   * - P + 1
+     - slot 0: read of the old row and of its group's column-parity word. The row is the queue head's if the queue
+       holds entries, else ``cmd_addr``. Second-phase registers take the write's address and injection bits.
+   * - P + 2
+     - slot 1: with ``cmd_correct``, the correction word is written without a column update and the committed beat
+       joins the queue. Otherwise the queue head (or, with an empty queue, the oldest staged beat) is written, and
+       the column-parity SRAMs take old parity XOR old beat XOR new beat straight from the SRAM outputs. The queue
+       and staging registers change at the end of this cycle.
+
+The oldest staged beat is read in slot 1, not when ``cmd_write`` is captured, because partition 3 receives its beat
+one cycle after ``cmd_write`` when the commit falls just before a slot-3 cycle. With the queue not empty and no
+``cmd_write``, the partition still runs slots 0 and 1 for its queue head, so the queue drains in every window
+without a cell write or a correction. ``WQ_DEPTH`` is 3 by default.
+
+Queue forwarding compares ``cmd_addr`` with every valid entry in the read's own slot and registers the newest match.
+The queue changes only at the end of slot 1, so the match still holds one cycle later, when ``rd_data`` loads either
+that entry or the SRAM output. A queued beat is forwarded without its injected bit, which appears once it lands.
+
+The column accumulator (``pbuf_store``) takes a scrub read at the end of the slot-0 cycle after the read. The first
+row of a group (row 4g) replaces it, the others XOR into it, and the row counts as accumulated from then on. A write
+that lands in slot 1 to an accumulated row of the accumulator's group XORs old beat and written beat (injected bit
+included) into it. For the group's last row, the column-parity word is read in the same slot 3, and in the slot-0
+cycle the accumulator, the row and the parity word meet in one XOR and a 512-input OR, registered as ``col_err``. So
+``col_err`` is valid in the cycle after the scrub data, the same cycle as ``rd_data``. ``cmd_repair`` writes the
+accumulator into the word of its group in slot 2. A correction is not folded, because its old row is never read;
+a repair never follows a correction in the same group.
+
+The root clock gate is open while ``bank_act`` is high or the partition has work of its own: a captured command, a
+second-phase write, a read result to load, a scrub result, ``col_err`` to clear, or a queued write. The staging,
+correction, queue-entry, read output and accumulator banks have their own gates below it. Every gate has
+``scan_en`` as its test enable.
+
+Ingress
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - a
+     - beat k accepted (``in_valid`` and the registered ``in_ready``)
+   * - a + 1
+     - beat in the port register; row parity accumulates; on beat 3 the cell commits and its row parity enters the
+       emptier of two registers
+   * - a + 2
+     - beat on the write bus with ``cmd_stage`` of partition k
+   * - a + 3
+     - beat in a staging register
+
+``in_ready`` for the next cycle is high when all of these hold: the zero sweep has ended, no partition's ``wq_full``
+(registered at the top) is high, the write bus is not reserved for a correction, and, if the next beat starts a cell,
+at most one other cell has its write still to issue. The last rule keeps a partition from needing a third staging
+register. A cell's staging is released by its write landing two cycles after ``cmd_write``, which is exactly when the
+beat of the cell two places later can arrive.
+
+The write bus is one 512-bit register for all partitions. A correction word takes it for one cycle, so ``in_ready``
+is low in the slot-2 cycle two cycles before each slot-0 cycle in which a correction may be driven.
+
+Scheduler
+---------
+
+Writes. A commit is seen in the cycle after its fourth beat. Commits wait in a two-entry list and issue in order, one
+per window, in a slot-2 decision. A commit seen in a slot-2 cycle can issue at once. A write lands 3 to 6 cycles after
+its commit.
+
+Reads. Accepted requests wait in a three-entry list and issue in order in slot-0 decisions while a credit is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step (read accepted in cycle 0, w = 0 to 3)
+   * - 1
+     - request list
+   * - 1 + w
+     - slot-0 decision
+   * - 2 + w
+     - ``cmd_read`` on the pins
+   * - 3 + w
+     - SRAM read (slot 2)
+   * - 4 + w
+     - SRAM output, loaded into ``rd_data``
+   * - 5 + w
+     - ``rd_data``; moved into the check register if it is empty
+   * - 6 + w
+     - check register; the serialiser takes the cell if it is empty or sending its last beat
+   * - 7 + w
+     - first beat on ``out_data``
+
+Without contention the first beat is valid 7 to 10 cycles after acceptance. The workload run of the testbench reports
+``read_latency_cycles`` 10.
+
+Ordering. A read waits while a write to its row that was committed no later than its own acceptance has not issued.
+The write then lands in slot 1 of the window whose slot 2 serves the read. The longest such wait gives a first beat
+12 cycles after acceptance. A write waits while a read of its row that was accepted before its commit has not issued,
+so a read never returns a cell committed after it was accepted. Each pending write records how many queued reads
+precede its last older read of the same row, and the count falls with each read issued. Ingress stalls on this only when
+a read of the row is itself held back by missing credits.
+
+Credits and ready. Three credits cover the read output registers, the check register and the serialiser. A credit is
+taken at issue and returned the cycle after the serialiser sends a last beat. ``rd_ready`` for the next cycle is high
+when the zero sweep has ended and fewer than three reads are outstanding, a read being outstanding from its
+acceptance until the cycle after the serialiser takes its cell.
+
+Egress occupancy. An egress cell lands in the read output registers at the end of slot 3 and moves into the check
+register at the end of any cycle in which that register holds no egress cell. Scrub data lands in ``rd_data`` at the
+end of slot 0 and moves into the check register at the end of slot 2, if it holds no egress cell then. In slot 2 the
+scheduler drives ``cmd_hold`` for the next cycle when this window has a scrub read and the window's egress cell might
+still sit in ``rd_data`` in slot 0 with the check register full. The hold keeps the egress cell and drops that scrub
+result. The scrubber learns of every dropped result and scans the group again (see below). ``bank_act`` is high in
+every cycle with a command strobe, a stage strobe or a change of ``cmd_hold``, and in reset.
+
+Zero sweep. After the core reset the scheduler drives ``cmd_zero`` for rows 0 to 255, one per window, to all five
+stores. INIT_DONE rises one window after the last one lands, about 1,030 cycles after the reset ends.
+
+Check and egress
+----------------
+
+The check register takes the four ``rd_data`` words and the row-parity word together. An egress cell also samples
+FAIL_MASK. The syndrome is the XOR of the five words. With one partition failed, the serialiser replaces that beat
+by beat XOR syndrome as the beat moves to ``out_data``, so it keeps the syndrome with beats 1 to 3. ``out_error`` is
+the nonzero syndrome with FAIL_MASK 0, zero with one bit set and one with two or more.
+
+The serialiser loads a cell when it is empty or when its last beat is accepted, so cells go out back to back.
+``out_ready`` reaches only the clock-gate enables of the serialiser banks and a few control flops. A cell counts in
+EGRESS_ERR_COUNT when its last beat is accepted.
+
+Scrubber
+--------
+
+The scrubber issues a scrub read of row 4g + i (i = 0 to 3) in a slot-1 decision when SCRUB_EN is 1, FAIL_MASK is 0,
+the sweep has ended, the interval has elapsed (in whole windows, at least one), and ``rd_data`` and the check register
+are not both holding egress cells. A scrub decided in cycle D gives its result as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - D + 1
+     - ``cmd_scrub`` on the pins; hold decision
+   * - D + 2
+     - SRAM read (slot 3)
+   * - D + 4
+     - ``rd_data``; partitions' ``col_err`` for the last row
+   * - D + 5
+     - ``col_err`` registered at the top; scrub data moves into the check register
+   * - D + 6
+     - syndrome; for a re-read, the correction decision and the corrected word onto the write bus
+   * - D + 7
+     - row flag registered; for the group's last row, the group decision
+
+The group decision follows the table of the Interface specification. A repair is driven in the next slot-1 cycle,
+before the next group's first ``cmd_scrub``. Corrections run one flagged row at a time: a re-read in a slot-1
+decision, and at D + 6 ``cmd_correct`` to the failed store for the next cycle, unless the re-read result was dropped
+or that partition's queue is full (the row is re-read later), or the row was written after its scrub read (the
+correction is dropped and not counted). The last rule follows the ordering model: a ``cmd_write`` to the row after the
+``cmd_scrub`` that flagged it removes the flipped bit, and the stray column-parity bit it leaves is repaired in the
+next pass. For the row-parity store, which has no queue, the scheduler issues no cell write into the correction's
+window, and the waiting cell issues one window later.
+
+A group in which any scrub result was dropped by a hold, or whose scan stopped part way because scrubbing was disabled,
+is scanned again from row 4g, because its row flags are incomplete or stale. The accumulators restart at row 4g.
+
+LAST_ERR takes the row and store of a correction, the group's first row and the highest-numbered store of a repair,
+the group's first row and store 0 of an uncorrectable group, and the cell address and store 0 of an egress error. A
+scrub event wins over an egress error in the same cycle, and both are counted. Counter and IRQ_STATUS clears act on the
+first core cycle of the CSR pulse, and an event in that cycle is counted after the clear.
+
+INJECT is applied to the first cell write issued while ARM is 1 and ``inject_taken`` is low.
+
+Size
+----
+
+A quick mapping of the RTL onto the ASAP7 RVT typical Liberty (Yosys ``synth`` and ABC, no scan, no buffering,
+partitions as black boxes for the top) gives the following estimates. The flow's synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+   * - partition (``WQ_DEPTH`` 3)
+     - 4,245
+     - 19,350
+   * - top without partitions
+     - 9,742
+     - 32,700
+   * - of which row-parity store
+     - 1,607
+     - 11,650
+   * - of which check
+     - 2,564
+     - 6,860
+   * - of which serialiser
+     - 2,588
+     - 7,770
+   * - of which ingress
+     - 2,581
+     - 6,750
+   * - of which scheduler and scrubber
+     - 293
+     - 1,420
+
+The top is well above the planned 17,000 cells and near its limit of 34,000. The plan counted the top's flops
+correctly but little logic: the row-parity store alone needs the same read-modify-write, accumulator and check as a
+partition, and the 512-bit syndrome, reconstruct and corrected-word paths cost several cells per bit each.
+
+Open points
+-----------
+
+* A read held back by an older write that waits for a row-parity correction window can see a first beat after up to
+  16 cycles, beyond the 13 of the specification. It needs a flagged row-parity error and a read of a cell committed
+  in the same cycle.
+* The ordering model asks that ``cmd_hold`` never follow a scrub read. The design drives it there when the egress path
+  may stall, drops that scrub result and scans the group again, because the stricter rule stops scrubbing under
+  sustained reads. Only a partial scrub read is lost, never a cell.
+* The read request path has one request register and a three-entry list, not the direct path to the issue register
+  of the specification's read pipeline, so the pipeline is one cycle longer than that table.
