@@ -1,0 +1,2089 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of the packet buffer slice
+module pbuf_tb;
+
+  import pbuf_tb_pkg::*;
+
+  // The PLL configuration has no defined encoding for the model, so it is held at zero.
+  localparam logic [11:0] PLL_CONFIG   = 12'h000;
+  localparam int          SWEEP_CYCLES = 1024;
+  localparam int          PASS_CYCLES  = 1024;
+
+  // run options
+  string       test_name = "workload";
+  int unsigned seed      = 1;
+  real         period_ns = 6.4;
+
+  // clocking, resets and test ports
+  logic        ref_clk       = 1'b0;
+  logic        pll_rst       = 1'b1;
+  logic [11:0] pll_cfg       = PLL_CONFIG;
+  logic        rst_n         = 1'b0;
+  logic        s_axi_aresetn = 1'b0;
+  logic        scan_clk      = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [39:0] scan_in       = '0;
+  wire  [39:0] scan_out;
+  wire         csr_clk_out;
+  wire         pll_locked;
+  wire         irq;
+
+  // ingress
+  logic        in_valid = 1'b0;
+  wire         in_ready;
+  beat_t       in_data  = '0;
+  logic [7:0]  in_addr  = '0;
+
+  // read requests
+  logic        rd_valid = 1'b0;
+  wire         rd_ready;
+  logic [7:0]  rd_addr  = '0;
+
+  // egress
+  wire         out_valid;
+  logic        out_ready = 1'b1;
+  wire beat_t  out_data;
+  wire         out_last;
+  wire         out_error;
+
+  // AXI4-Lite
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [11:0] s_axi_awaddr  = '0;
+  logic        s_axi_wvalid  = 1'b0;
+  wire         s_axi_wready;
+  logic [31:0] s_axi_wdata   = '0;
+  logic [3:0]  s_axi_wstrb   = '0;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready  = 1'b0;
+  wire  [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  logic [11:0] s_axi_araddr  = '0;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready  = 1'b0;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+
+  pbuf_slice dut (
+    .ref_clk       (ref_clk),
+    .pll_rst       (pll_rst),
+    .pll_cfg       (pll_cfg),
+    .rst_n         (rst_n),
+    .csr_clk_out   (csr_clk_out),
+    .pll_locked    (pll_locked),
+    .irq           (irq),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_addr       (in_addr),
+    .rd_valid      (rd_valid),
+    .rd_ready      (rd_ready),
+    .rd_addr       (rd_addr),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_last      (out_last),
+    .out_error     (out_error),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // verdict
+
+  int errors = 0;
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d mismatches)", errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("MISMATCH %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 20) begin
+      finish_run();
+    end
+  endfunction
+
+  function automatic string short_hex(beat_t value);
+    return $sformatf("%h..%h", value[511:448], value[63:0]);
+  endfunction
+
+  // random numbers
+
+  function automatic int unsigned rand32();
+    return random_source::word();
+  endfunction
+
+  function automatic int urand(int low, int high);
+    return random_source::range(low, high);
+  endfunction
+
+  function automatic cell_t rand_cell();
+    return random_source::data_cell();
+  endfunction
+
+  // clocks and time
+
+  // Every edge of csr_clk_out is a rising edge of the core clock.
+  longint cycle = 0;
+  always @(csr_clk_out) begin
+    cycle++;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_source::seed(seed);
+    forever begin
+      #(period_ns / 2.0);
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  // test code runs 0.1 ns after a core edge, the drivers at 0.2 ns and the monitor at 0.4 ns
+  task automatic step(int count = 1);
+    repeat (count) @(csr_clk_out);
+    #0.1;
+  endtask
+
+  task automatic csr_step(int count = 1);
+    repeat (count) @(posedge csr_clk_out);
+    #0.2;
+  endtask
+
+  // scoreboard state
+
+  // stored words of every row (beats 0 to 3, row parity) and the cell last written
+  row_t  sb_stored  [256];
+  cell_t sb_true    [256];
+  bit    sb_pending [256];
+  bit    sb_alt_enable = 1'b1;
+
+  // injection that the next commit takes
+  bit    inj_armed   = 1'b0;
+  int    inj_target  = 0;
+  int    inj_bit     = 0;
+  int    inj_applied = 0;
+
+  // FAIL_MASK as the core may see it
+  logic [3:0] mask_now  = 4'h0;
+  logic [3:0] mask_prev = 4'h0;
+  longint     mask_write_cycle = -1000;
+  longint     mask_done_cycle  = -1000;
+
+  typedef struct {
+    logic [7:0] addr;
+    longint     accept;
+    longint     first;
+    row_t       row;
+    bit         alt;
+    row_t       alt_row;
+    bit         isolated;
+  } read_t;
+
+  read_t out_queue [$];
+
+  // ingress assembly
+  int     in_beat = 0;
+  logic [7:0] in_cell_addr;
+  cell_t  in_cell;
+  longint commit_cycle [256];
+  longint read_cycle   [256];
+  int     commits = 0;
+  int     reads_accepted = 0;
+  int     cells_checked = 0;
+  int     egress_errors_seen = 0;
+
+  // coverage of the ordering rule and of the window phase
+  int raw_before = 0;
+  int raw_same   = 0;
+  int raw_next   = 0;
+  int start_phase [4];
+
+  // egress
+  int    out_beat = 0;
+  cell_t out_got;
+  bit    out_error_first;
+  bit    out_hold_prev = 1'b0;
+  bit    out_fire_prev = 1'b0;
+  beat_t out_data_prev;
+  bit    out_last_prev;
+  bit    out_error_prev;
+
+  // latency and throughput
+  longint latency_isolated_max = -1;
+  longint latency_loaded_max   = -1;
+  bit     latency_loaded_track = 1'b0;
+  longint window_start = -1;
+  longint window_end   = -1;
+  longint window_in_beats  = 0;
+  longint window_out_beats = 0;
+
+  // core reset seen at the ports
+  // A netlist starts from random state, so the first few cycles of the power-up reset are not judged.
+  bit     core_in_reset = 1'b1;
+  longint core_assert_sample  = 4;
+  longint core_release_sample = -1;
+
+  // handshake results for the drivers
+  bit in_fire = 1'b0;
+  bit rd_fire = 1'b0;
+
+  function automatic void scoreboard_reset();
+    for (int a = 0; a < 256; a++) begin
+      sb_stored[a]  = '0;
+      sb_true[a]    = '0;
+      sb_pending[a] = 1'b0;
+      commit_cycle[a] = -100;
+      read_cycle[a]   = -100;
+    end
+    out_queue.delete();
+    in_beat = 0;
+    out_beat = 0;
+    out_hold_prev = 1'b0;
+    out_fire_prev = 1'b0;
+    egress_errors_seen = 0;
+  endfunction
+
+  function automatic void note_core_reset();
+    if (!core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_assert_sample = cycle;
+      scoreboard_reset();
+      flush_drivers();
+      in_fire = 1'b0;
+      rd_fire = 1'b0;
+    end
+  endfunction
+
+  function automatic void settle_row(int addr);
+    sb_stored[addr]  = clean_row(sb_true[addr]);
+    sb_pending[addr] = 1'b0;
+  endfunction
+
+  function automatic void commit(logic [7:0] addr, cell_t data_cell);
+    row_t row;
+    row = clean_row(data_cell);
+    sb_true[addr]    = data_cell;
+    sb_pending[addr] = 1'b0;
+    if (inj_armed) begin
+      if (inj_target <= TARGET_ROW_PARITY) begin
+        row[inj_target][inj_bit] = ~row[inj_target][inj_bit];
+        sb_pending[addr] = 1'b1;
+      end
+      inj_armed = 1'b0;
+      inj_applied++;
+    end
+    sb_stored[addr] = row;
+    if (read_cycle[addr] == cycle - 1) begin
+      raw_before++;
+    end
+    commit_cycle[addr] = cycle;
+    commits++;
+  endfunction
+
+  function automatic void accept_read(logic [7:0] addr);
+    read_t entry;
+    entry.addr     = addr;
+    entry.accept   = cycle;
+    entry.first    = -1;
+    entry.row      = sb_stored[addr];
+    entry.alt      = sb_pending[addr] && sb_alt_enable;
+    entry.alt_row  = clean_row(sb_true[addr]);
+    entry.isolated = (out_queue.size() == 0) && !out_valid;
+    if (commit_cycle[addr] == cycle) begin
+      raw_same++;
+    end
+    if (commit_cycle[addr] == cycle - 1) begin
+      raw_next++;
+    end
+    read_cycle[addr] = cycle;
+    out_queue.push_back(entry);
+    reads_accepted++;
+  endfunction
+
+  // FAIL_MASK is sampled when the cell enters the check stage, somewhere between acceptance and its first beat
+  function automatic void check_cell(read_t entry, cell_t got, bit error);
+    cell_t beats;
+    bit    expected_error;
+    bit    matched;
+    logic [3:0] masks [2];
+    bit    mask_ok [2];
+    row_t  rows [2];
+    int    row_count;
+    string detail;
+
+    masks[0]   = mask_prev;
+    masks[1]   = mask_now;
+    mask_ok[0] = (entry.accept <= mask_done_cycle + 6);
+    mask_ok[1] = (entry.first >= mask_write_cycle - 1);
+    rows[0]    = entry.row;
+    rows[1]    = entry.alt_row;
+    row_count  = entry.alt ? 2 : 1;
+    matched    = 1'b0;
+
+    for (int m = 0; m < 2; m++) begin
+      for (int r = 0; r < row_count; r++) begin
+        if (mask_ok[m]) begin
+          egress_expect(rows[r], masks[m], beats, expected_error);
+          if (beats == got && expected_error == error) begin
+            matched = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (!matched) begin
+      egress_expect(rows[0], mask_ok[1] ? masks[1] : masks[0], beats, expected_error);
+      detail = $sformatf("cell of address %0d read in cycle %0d: out_error %0d, expected %0d", entry.addr,
+                         entry.accept, error, expected_error);
+      for (int p = 0; p < 4; p++) begin
+        if (beats[p] != got[p]) begin
+          detail = {detail, $sformatf("; beat %0d differs in %0d bits", p, $countones(got[p] ^ beats[p]))};
+        end
+      end
+      detail = {detail, $sformatf("; FAIL_MASK %h to %h written in cycles %0d to %0d, first beat in cycle %0d",
+                                  mask_prev, mask_now, mask_write_cycle, mask_done_cycle, entry.first)};
+      for (int m = 0; m < 16; m++) begin
+        egress_expect(rows[0], 4'(m), beats, expected_error);
+        if (beats == got && expected_error == error) begin
+          detail = {detail, $sformatf("; matches FAIL_MASK %h", m)};
+        end
+      end
+      fail(detail);
+    end
+    if (error) begin
+      egress_errors_seen++;
+    end
+    cells_checked++;
+  endfunction
+
+  // core port drivers
+
+  typedef struct {
+    beat_t      data;
+    logic [7:0] addr;
+    int         gap;
+    int         tag;
+  } in_item_t;
+
+  typedef struct {
+    logic [7:0] addr;
+    int         gap;
+    int         anchor_tag;
+    int         anchor_delay;
+  } rd_item_t;
+
+  in_item_t in_queue [$];
+  rd_item_t rd_queue [$];
+  int       in_gap_left = -1;
+  int       rd_gap_left = -1;
+  longint   tag_fire [int];
+  int       next_tag = 1;
+
+  bit drive_enable      = 1'b1;
+  bit in_stream         = 1'b0;
+  int in_stream_gap_max = 0;
+  int in_stream_addr_lo = 0;
+  int in_stream_addr_hi = 255;
+  int rd_stream_period  = 0;
+  int rd_stream_addr_lo = 0;
+  int rd_stream_addr_hi = 255;
+
+  // out_ready: 0 always high, 1 random, 2 random bursts, 3 held low
+  int out_ready_mode    = 0;
+  int out_ready_percent = 100;
+  int burst_left        = 0;
+  int burst_high_max    = 8;
+  int burst_low_max     = 40;
+
+  function automatic void queue_cell(logic [7:0] addr, cell_t data_cell, int gap = 0, int beat_gap_max = 0,
+                                     int tag_beat = -1, output int tag);
+    in_item_t item;
+    tag = 0;
+    for (int b = 0; b < 4; b++) begin
+      item.data = data_cell[b];
+      item.addr = (b == 0) ? addr : 8'(rand32());
+      item.gap  = (b == 0) ? gap : urand(0, beat_gap_max);
+      item.tag  = 0;
+      if (b == tag_beat) begin
+        item.tag = next_tag;
+        tag = next_tag;
+        next_tag++;
+      end
+      in_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void put_cell(logic [7:0] addr, cell_t data_cell, int gap = 0);
+    int tag;
+    queue_cell(addr, data_cell, gap, 0, -1, tag);
+  endfunction
+
+  function automatic void put_read(logic [7:0] addr, int gap = 0, int anchor_tag = 0, int anchor_delay = 0);
+    rd_item_t item;
+    item.addr = addr;
+    item.gap = gap;
+    item.anchor_tag = anchor_tag;
+    item.anchor_delay = anchor_delay;
+    rd_queue.push_back(item);
+  endfunction
+
+  function automatic void flush_drivers();
+    in_queue.delete();
+    rd_queue.delete();
+    in_valid = 1'b0;
+    rd_valid = 1'b0;
+    in_gap_left = -1;
+    rd_gap_left = -1;
+  endfunction
+
+  always @(csr_clk_out) begin
+    #0.2;
+    drive_core();
+  end
+
+  function automatic void drive_core();
+    int fired_tag;
+    bit present;
+    int tag;
+
+    // ingress
+    if (in_valid && in_fire) begin
+      in_valid = 1'b0;
+      if (in_queue.size() > 0) begin
+        void'(in_queue.pop_front());
+      end
+      in_gap_left = -1;
+    end
+    if (drive_enable && in_stream && in_queue.size() == 0) begin
+      queue_cell(8'(urand(in_stream_addr_lo, in_stream_addr_hi)), rand_cell(), urand(0, in_stream_gap_max),
+                 in_stream_gap_max > 0 ? 1 : 0, -1, tag);
+    end
+    if (drive_enable && !in_valid && in_queue.size() > 0) begin
+      if (in_gap_left < 0) begin
+        in_gap_left = in_queue[0].gap;
+      end
+      if (in_gap_left == 0) begin
+        in_valid = 1'b1;
+        in_data  = in_queue[0].data;
+        in_addr  = in_queue[0].addr;
+      end else begin
+        in_gap_left--;
+      end
+    end
+    if (!drive_enable) begin
+      in_valid = 1'b0;
+    end
+    fired_tag = (in_valid && in_ready === 1'b1) ? in_queue[0].tag : 0;
+    if (fired_tag != 0) begin
+      tag_fire[fired_tag] = cycle;
+    end
+
+    // read requests
+    if (rd_valid && rd_fire) begin
+      rd_valid = 1'b0;
+      if (rd_queue.size() > 0) begin
+        void'(rd_queue.pop_front());
+      end
+      rd_gap_left = -1;
+    end
+    if (drive_enable && rd_stream_period > 0 && rd_queue.size() == 0) begin
+      put_read(8'(urand(rd_stream_addr_lo, rd_stream_addr_hi)), rd_stream_period - 1);
+    end
+    if (drive_enable && !rd_valid && rd_queue.size() > 0) begin
+      present = 1'b0;
+      if (rd_queue[0].anchor_tag != 0) begin
+        if (tag_fire.exists(rd_queue[0].anchor_tag)) begin
+          present = (cycle - tag_fire[rd_queue[0].anchor_tag] >= rd_queue[0].anchor_delay);
+        end
+      end else begin
+        if (rd_gap_left < 0) begin
+          rd_gap_left = rd_queue[0].gap;
+        end
+        if (rd_gap_left == 0) begin
+          present = 1'b1;
+        end else begin
+          rd_gap_left--;
+        end
+      end
+      if (present) begin
+        rd_valid = 1'b1;
+        rd_addr  = rd_queue[0].addr;
+      end
+    end
+    if (!drive_enable) begin
+      rd_valid = 1'b0;
+    end
+
+    // egress back-pressure
+    case (out_ready_mode)
+      0: out_ready = 1'b1;
+      1: out_ready = (urand(0, 99) < out_ready_percent);
+      2: begin
+        if (burst_left <= 0) begin
+          out_ready  = ~out_ready;
+          burst_left = out_ready ? urand(1, burst_high_max) : urand(1, burst_low_max);
+        end
+        burst_left--;
+      end
+      default: out_ready = 1'b0;
+    endcase
+  endfunction
+
+  // core port monitor
+
+  always @(csr_clk_out) begin
+    #0.4;
+    monitor_core();
+  end
+
+  function automatic void monitor_core();
+    bit reset_inputs;
+    int ahead;
+
+    // core reset and the zero sweep
+    reset_inputs = !rst_n || pll_rst;
+    if (reset_inputs) begin
+      note_core_reset();
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_release_sample = cycle;
+    end
+    if (core_in_reset && cycle > core_assert_sample) begin
+      if (in_ready !== 1'b0 || rd_ready !== 1'b0 || out_valid !== 1'b0) begin
+        fail($sformatf("in_ready %b, rd_ready %b, out_valid %b during the core reset", in_ready, rd_ready,
+                       out_valid));
+      end
+    end
+    if (!core_in_reset && core_release_sample >= 0 && cycle < core_release_sample + SWEEP_CYCLES) begin
+      if (in_ready !== 1'b0 || rd_ready !== 1'b0) begin
+        fail($sformatf("in_ready %b, rd_ready %b %0d cycles after the core reset, inside the zero sweep",
+                       in_ready, rd_ready, cycle - core_release_sample));
+      end
+    end
+
+    // ingress
+    in_fire = in_valid && in_ready === 1'b1 && !core_in_reset;
+    if (in_fire) begin
+      if (in_beat == 0) begin
+        in_cell_addr = in_addr;
+        start_phase[cycle % 4]++;
+      end
+      in_cell[in_beat] = in_data;
+      in_beat++;
+      if (in_beat == 4) begin
+        in_beat = 0;
+        commit(in_cell_addr, in_cell);
+      end
+      if (cycle >= window_start && cycle < window_end) begin
+        window_in_beats++;
+      end
+    end
+
+    // at most three reads ahead of the serialiser
+    ahead = out_queue.size() - (out_valid === 1'b1 ? 1 : 0);
+    if (ahead > 3) begin
+      fail($sformatf("%0d reads accepted ahead of the serialiser", ahead));
+    end
+
+    // read requests
+    rd_fire = rd_valid && rd_ready === 1'b1 && !core_in_reset;
+    if (rd_fire) begin
+      accept_read(rd_addr);
+    end
+
+    // egress
+    if (out_valid === 1'b1 && !core_in_reset) begin
+      if (out_queue.size() == 0) begin
+        fail("out_valid with no read outstanding");
+      end else begin
+        if (out_queue[0].first < 0) begin
+          out_queue[0].first = cycle;
+          if (out_queue[0].isolated && out_ready_mode == 0 && cycle - out_queue[0].accept > latency_isolated_max) begin
+            latency_isolated_max = cycle - out_queue[0].accept;
+          end
+          if (latency_loaded_track && cycle - out_queue[0].accept > latency_loaded_max) begin
+            latency_loaded_max = cycle - out_queue[0].accept;
+          end
+        end
+        if (out_last !== (out_beat == 3)) begin
+          fail($sformatf("out_last %b on beat %0d", out_last, out_beat));
+        end
+        if (out_beat > 0 && out_error !== out_error_first) begin
+          fail($sformatf("out_error %b on beat %0d differs from beat 0", out_error, out_beat));
+        end
+        if (out_hold_prev && (out_data !== out_data_prev || out_last !== out_last_prev ||
+                              out_error !== out_error_prev)) begin
+          fail($sformatf("egress beat %0d changed while out_ready was low", out_beat));
+        end
+        if (out_ready) begin
+          out_got[out_beat] = out_data;
+          if (out_beat == 0) begin
+            out_error_first = out_error;
+          end
+          out_beat++;
+          if (cycle >= window_start && cycle < window_end) begin
+            window_out_beats++;
+          end
+          if (out_beat == 4) begin
+            out_beat = 0;
+            check_cell(out_queue.pop_front(), out_got, out_error_first);
+          end
+        end
+      end
+    end else if (!core_in_reset) begin
+      if (out_valid !== 1'b0) begin
+        fail($sformatf("out_valid is %b", out_valid));
+      end
+      if (out_hold_prev) begin
+        fail("out_valid fell before its beat was taken");
+      end
+      if (out_beat != 0) begin
+        fail($sformatf("gap before beat %0d of a cell with out_ready high", out_beat));
+      end
+    end
+    out_hold_prev  = out_valid === 1'b1 && !out_ready && !core_in_reset;
+    out_fire_prev  = out_valid === 1'b1 && out_ready;
+    out_data_prev  = out_data;
+    out_last_prev  = out_last;
+    out_error_prev = out_error;
+  endfunction
+
+  // AXI4-Lite master
+
+  int     csr_resets = 0;
+  always @(negedge s_axi_aresetn) begin
+    csr_resets++;
+  end
+
+  bit     axi_write_active = 1'b0;
+  bit     axi_read_active  = 1'b0;
+  longint axi_write_start  = 0;
+  longint axi_write_done   = 0;
+
+  // configuration the bench has written
+  logic [31:0] cfg_ctrl       = 32'h1;
+  logic [31:0] cfg_interval   = 32'd256;
+  logic [31:0] cfg_mask       = 32'h0;
+  logic [31:0] cfg_inject     = 32'h0;
+  logic [31:0] cfg_irq_enable = 32'h0;
+
+  task automatic axi_write_run(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           input int aw_delay, input int w_delay, input int b_delay, output bit ok);
+    bit     aw_done = 1'b0;
+    bit     w_done  = 1'b0;
+    bit     b_seen  = 1'b0;
+    bit     aw_fire;
+    bit     w_fire;
+    bit     b_fire;
+    int     b_wait  = 0;
+    logic [1:0] resp_seen;
+    int resets_at_start;
+    ok = 1'b0;
+    @(posedge csr_clk_out);
+    #0.2;
+    resets_at_start = csr_resets;
+    axi_write_active = 1'b1;
+    axi_write_start  = cycle;
+    for (int t = 0; t < 500; t++) begin
+      if (!s_axi_aresetn || csr_resets != resets_at_start) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        s_axi_bready  = 1'b0;
+        axi_write_active = 1'b0;
+        return;
+      end
+      if (!aw_done) begin
+        s_axi_awvalid = (t >= aw_delay);
+        s_axi_awaddr  = addr;
+      end
+      if (!w_done) begin
+        s_axi_wvalid = (t >= w_delay);
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strobe;
+      end
+      s_axi_bready = (b_delay == 0) || (b_seen && b_wait >= b_delay);
+      #0.2;
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_fire  = s_axi_wvalid && s_axi_wready === 1'b1;
+      if (s_axi_bvalid === 1'b1) begin
+        if (!(aw_done && w_done)) begin
+          fail("bvalid before both the write address and the write data were taken");
+        end
+        if (b_seen && s_axi_bresp !== resp_seen) begin
+          fail("bresp changed while bready was low");
+        end
+        b_seen = 1'b1;
+        resp_seen = s_axi_bresp;
+        b_wait++;
+      end else if (b_seen) begin
+        fail("bvalid fell before bready");
+      end
+      b_fire = s_axi_bvalid === 1'b1 && s_axi_bready;
+      @(posedge csr_clk_out);
+      #0.2;
+      if (aw_fire) begin
+        aw_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        w_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (b_fire) begin
+        s_axi_bready = 1'b0;
+        if (resp_seen !== 2'b00) begin
+          fail($sformatf("write to 0x%03h answered with bresp %b", addr, resp_seen));
+        end
+        ok = 1'b1;
+        axi_write_done = cycle;
+        axi_write_active = 1'b0;
+        return;
+      end
+    end
+    fail($sformatf("write to 0x%03h not answered", addr));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    axi_write_active = 1'b0;
+  endtask
+
+  task automatic axi_read_run(input logic [11:0] addr, input int ar_delay, input int r_delay,
+                          output logic [31:0] data, output bit ok);
+    bit ar_done = 1'b0;
+    bit r_seen  = 1'b0;
+    bit ar_fire;
+    bit r_fire;
+    int r_wait  = 0;
+    logic [31:0] data_seen;
+    logic [1:0]  resp_seen;
+    int resets_at_start;
+    ok = 1'b0;
+    data = 'x;
+    @(posedge csr_clk_out);
+    #0.2;
+    resets_at_start = csr_resets;
+    axi_read_active = 1'b1;
+    for (int t = 0; t < 500; t++) begin
+      if (!s_axi_aresetn || csr_resets != resets_at_start) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready  = 1'b0;
+        axi_read_active = 1'b0;
+        return;
+      end
+      if (!ar_done) begin
+        s_axi_arvalid = (t >= ar_delay);
+        s_axi_araddr  = addr;
+      end
+      s_axi_rready = (r_delay == 0) || (r_seen && r_wait >= r_delay);
+      #0.2;
+      ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+      if (s_axi_rvalid === 1'b1) begin
+        if (!ar_done) begin
+          fail("rvalid before the read address was taken");
+        end
+        if (r_seen && (s_axi_rdata !== data_seen || s_axi_rresp !== resp_seen)) begin
+          fail("rdata changed while rready was low");
+        end
+        r_seen = 1'b1;
+        data_seen = s_axi_rdata;
+        resp_seen = s_axi_rresp;
+        r_wait++;
+      end else if (r_seen) begin
+        fail("rvalid fell before rready");
+      end
+      r_fire = s_axi_rvalid === 1'b1 && s_axi_rready;
+      @(posedge csr_clk_out);
+      #0.2;
+      if (ar_fire) begin
+        ar_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (r_fire) begin
+        s_axi_rready = 1'b0;
+        if (resp_seen !== 2'b00) begin
+          fail($sformatf("read of 0x%03h answered with rresp %b", addr, resp_seen));
+        end
+        data = data_seen;
+        ok = 1'b1;
+        axi_read_active = 1'b0;
+        return;
+      end
+    end
+    fail($sformatf("read of 0x%03h not answered", addr));
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    axi_read_active = 1'b0;
+  endtask
+
+  // One process per direction runs every transfer, so the handshake code exists once.
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          delay_a;
+    int          delay_b;
+    int          delay_c;
+  } axi_request_t;
+
+  axi_request_t write_requests [$];
+  axi_request_t read_requests  [$];
+  int          write_issued   = 0;
+  int          write_finished = 0;
+  int          read_issued    = 0;
+  int          read_finished  = 0;
+  bit          write_ok;
+  bit          read_ok;
+  logic [31:0] read_data;
+
+  initial begin
+    axi_request_t request;
+    bit ok;
+    forever begin
+      wait (write_requests.size() > 0);
+      request = write_requests.pop_front();
+      axi_write_run(request.addr, request.data, request.strobe, request.delay_a, request.delay_b, request.delay_c,
+                    ok);
+      write_ok = ok;
+      write_finished++;
+    end
+  end
+
+  initial begin
+    axi_request_t request;
+    logic [31:0] data;
+    bit ok;
+    forever begin
+      wait (read_requests.size() > 0);
+      request = read_requests.pop_front();
+      axi_read_run(request.addr, request.delay_a, request.delay_b, data, ok);
+      read_data = data;
+      read_ok = ok;
+      read_finished++;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           input int aw_delay, input int w_delay, input int b_delay, output bit ok);
+    axi_request_t request;
+    int ticket;
+    request.addr = addr;
+    request.data = data;
+    request.strobe = strobe;
+    request.delay_a = aw_delay;
+    request.delay_b = w_delay;
+    request.delay_c = b_delay;
+    write_issued++;
+    ticket = write_issued;
+    write_requests.push_back(request);
+    wait (write_finished >= ticket);
+    ok = write_ok;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, input int ar_delay, input int r_delay,
+                          output logic [31:0] data, output bit ok);
+    axi_request_t request;
+    int ticket;
+    request.addr = addr;
+    request.delay_a = ar_delay;
+    request.delay_b = r_delay;
+    read_issued++;
+    ticket = read_issued;
+    read_requests.push_back(request);
+    wait (read_finished >= ticket);
+    data = read_data;
+    ok = read_ok;
+  endtask
+
+  // What the bench expects the core to use after a register write
+  function automatic void note_config(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
+                                      longint start, longint done);
+    logic [31:0] mask;
+    mask = strobe_mask(strobe);
+    case (addr)
+      CTRL:           cfg_ctrl       = ((cfg_ctrl & ~mask) | (data & mask)) & CTRL_FIELDS;
+      SCRUB_INTERVAL: cfg_interval   = ((cfg_interval & ~mask) | (data & mask)) & SCRUB_INTERVAL_FIELDS;
+      FAIL_MASK: mask_done_cycle = done;
+      INJECT: begin
+        cfg_inject = ((cfg_inject & ~mask) | (data & mask)) & INJECT_FIELDS;
+        inj_armed  = cfg_inject[31];
+        inj_target = int'(cfg_inject[19:16]);
+        inj_bit    = int'(cfg_inject[8:0]);
+        if (inj_target > TARGET_ROW_PARITY && inj_target < TARGET_COLUMN) begin
+          inj_target = 15;
+        end
+      end
+      IRQ_ENABLE:     cfg_irq_enable = ((cfg_irq_enable & ~mask) | (data & mask)) & IRQ_FIELDS;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void note_csr_reset();
+    cfg_ctrl       = 32'h1;
+    cfg_interval   = 32'd256;
+    cfg_inject     = 32'h0;
+    cfg_irq_enable = 32'h0;
+    cfg_mask       = 32'h0;
+    inj_armed      = 1'b0;
+    mask_prev = mask_now;
+    mask_now  = 4'h0;
+    mask_write_cycle = cycle;
+    mask_done_cycle  = cycle + 40;
+  endfunction
+
+  // A write takes effect in the core at most four core cycles after its response.
+  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           int aw_delay = 0, int w_delay = 0, int b_delay = 0);
+    bit ok;
+
+    // cells checked from now on may already see the new FAIL_MASK
+    if (addr == FAIL_MASK) begin
+      cfg_mask = ((cfg_mask & ~strobe_mask(strobe)) | (data & strobe_mask(strobe))) & FAIL_MASK_FIELDS;
+      mask_prev = mask_now;
+      mask_now  = cfg_mask[3:0];
+      mask_write_cycle = cycle;
+      mask_done_cycle  = cycle + 1_000_000;
+    end
+    axi_write(addr, data, strobe, aw_delay, w_delay, b_delay, ok);
+    if (ok) begin
+      note_config(addr, data, strobe, axi_write_start, axi_write_done);
+    end else if (addr == FAIL_MASK) begin
+      mask_done_cycle = cycle;
+    end
+    csr_step(3);
+  endtask
+
+  task automatic csr_read(logic [11:0] addr, output logic [31:0] data, input int ar_delay = 0,
+                          input int r_delay = 0);
+    bit ok;
+    axi_read(addr, ar_delay, r_delay, data, ok);
+  endtask
+
+  task automatic csr_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = '1,
+                            string what = "");
+    logic [31:0] data;
+    csr_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%03h %s reads 0x%08h, expected 0x%08h (bits 0x%08h)", addr, what, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic check_counters(int corrected, int uncorrectable, int egress, string what);
+    csr_expect(CORR_COUNT, corrected, '1, {"CORR_COUNT ", what});
+    csr_expect(UNCORR_COUNT, uncorrectable, '1, {"UNCORR_COUNT ", what});
+    csr_expect(EGRESS_ERR_COUNT, egress, '1, {"EGRESS_ERR_COUNT ", what});
+  endtask
+
+  // CSR port monitor
+
+  bit csr_reset_prev = 1'b0;
+  int csr_samples    = 0;
+
+  always @(posedge csr_clk_out) begin
+    #0.4;
+    csr_samples++;
+    if (!s_axi_aresetn && csr_reset_prev && csr_samples > 4) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+          s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail($sformatf("AXI handshake outputs %b%b%b%b%b (aw w ar b r) during the CSR reset", s_axi_awready,
+                       s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+    end
+    if (s_axi_aresetn && csr_reset_prev == 1'b0) begin
+      if (s_axi_bvalid === 1'b1 && !axi_write_active) begin
+        fail("bvalid with no write in progress");
+      end
+      if (s_axi_rvalid === 1'b1 && !axi_read_active) begin
+        fail("rvalid with no read in progress");
+      end
+    end
+    csr_reset_prev = !s_axi_aresetn;
+    if (s_axi_aresetn && (s_axi_bresp !== 2'b00 && s_axi_bvalid === 1'b1)) begin
+      fail("bresp not OKAY");
+    end
+  end
+
+  // sequences shared by the runs
+
+  task automatic wait_lock();
+    for (int i = 0; i < 4000 && pll_locked !== 1'b1; i++) begin
+      #1.0;
+    end
+    if (pll_locked !== 1'b1) begin
+      fail("pll_locked did not rise");
+      finish_run();
+    end
+  endtask
+
+  // wait for the zero sweep to end
+  task automatic wait_ready(int limit = 3 * SWEEP_CYCLES);
+    longint start;
+    start = cycle;
+    while (!(in_ready === 1'b1 && rd_ready === 1'b1)) begin
+      if (cycle - start > limit) begin
+        fail("in_ready and rd_ready still low after the zero sweep");
+        finish_run();
+      end
+      step();
+    end
+  endtask
+
+  task automatic bring_up(bit check_sweep_status = 1'b0);
+    logic [31:0] data;
+    pll_rst = 1'b1;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    #(4.0 * period_ns + 0.5);
+    pll_rst = 1'b0;
+
+    // the CSR reset needs its eight cycles on the running clock
+    csr_step(8);
+    s_axi_aresetn = 1'b1;
+    wait_lock();
+    csr_step(4);
+    rst_n = 1'b1;
+    if (check_sweep_status) begin
+      csr_step(4);
+      csr_expect(STATUS, 32'h1, '1, "during the zero sweep");
+    end
+    wait_ready();
+    csr_expect(STATUS, 32'h3, '1, "after the zero sweep");
+  endtask
+
+  task automatic wait_ingress_idle(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (in_queue.size() > 0 || in_valid) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("ingress stalled with %0d beats queued", in_queue.size()));
+        finish_run();
+      end
+      step();
+    end
+    step(2);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    longint start;
+    in_stream = 1'b0;
+    rd_stream_period = 0;
+    start = cycle;
+    while (in_queue.size() > 0 || in_valid || rd_queue.size() > 0 || rd_valid || out_queue.size() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d reads never answered, %0d beats never taken", out_queue.size(), in_queue.size()));
+        finish_run();
+      end
+      step();
+    end
+    step(4);
+  endtask
+
+  // The INJECT write must land while no cell commits, so that the next commit is exactly the one that takes it.
+  task automatic arm_inject(int target, int bit_index);
+    wait_ingress_idle();
+    if (in_beat != 0) begin
+      fail($sformatf("injection armed after beat %0d of a cell", in_beat));
+    end
+    csr_write(INJECT, INJECT_ARM | 32'(target) << 16 | 32'(bit_index));
+  endtask
+
+  task automatic read_rows(int addrs [$]);
+    wait_ingress_idle();
+    foreach (addrs[i]) begin
+      put_read(8'(addrs[i]), 0);
+    end
+    wait_idle();
+  endtask
+
+  task automatic pulse_rst_n();
+    rst_n = 1'b0;
+    #17.0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_pll_rst();
+    pll_rst = 1'b1;
+    note_core_reset();
+    #(4.0 * period_ns);
+    pll_rst = 1'b0;
+  endtask
+
+  task automatic pulse_csr_reset();
+    s_axi_aresetn = 1'b0;
+    note_csr_reset();
+    #16.0;
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  task automatic expect_irq(bit level, string what);
+    csr_step(2);
+    if (irq !== level) begin
+      fail($sformatf("irq %b, expected %b %s", irq, level, what));
+    end
+  endtask
+
+  // Wait until irq is high; returns 0 on timeout.
+  task automatic wait_irq(int limit, output bit seen);
+    longint start;
+    start = cycle;
+    seen = 1'b0;
+    while (cycle - start < limit) begin
+      if (irq === 1'b1) begin
+        seen = 1'b1;
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // runs
+
+  // Sustained load: ingress every cycle, a read every four cycles
+  task automatic test_workload();
+    int addrs [$];
+    bit ingress_full;
+    bit egress_full;
+    real idle_ns;
+    bring_up();
+
+    // isolated reads at every window phase
+    for (int a = 0; a < 8; a++) begin
+      put_cell(8'(a), rand_cell());
+    end
+    wait_ingress_idle();
+    for (int i = 0; i < 16; i++) begin
+      put_read(8'(i % 8), i % 4);
+      wait_idle();
+      step(i % 4);
+    end
+
+    // steady window
+    in_stream = 1'b1;
+    rd_stream_period = 4;
+    step(600);
+    latency_loaded_track = 1'b1;
+    window_start = cycle + 1;
+    window_end   = window_start + 8192;
+    $display("FIGURE load_start_ns %0.1f", $realtime);
+    step(8192 + 2);
+    $display("FIGURE load_end_ns %0.1f", $realtime);
+    latency_loaded_track = 1'b0;
+    wait_idle();
+    check_counters(0, 0, 0, "after the workload");
+    csr_expect(IRQ_STATUS, 0, '1, "after the workload");
+
+    $display("FIGURE ingress_bits_per_cycle %0d", window_in_beats * 512 / (window_end - window_start));
+    $display("FIGURE egress_bits_per_cycle %0d", window_out_beats * 512 / (window_end - window_start));
+    $display("FIGURE read_latency_cycles %0d", latency_isolated_max);
+    $display("FIGURE read_latency_loaded_cycles %0d", latency_loaded_max);
+    $display("FIGURE cells_checked %0d", cells_checked);
+    if (window_in_beats < window_end - window_start) begin
+      fail($sformatf("ingress took %0d beats in %0d cycles", window_in_beats, window_end - window_start));
+    end
+    if (window_out_beats < window_end - window_start) begin
+      fail($sformatf("egress sent %0d beats in %0d cycles", window_out_beats, window_end - window_start));
+    end
+    if (latency_isolated_max > 13 || latency_isolated_max < 0) begin
+      fail($sformatf("isolated read latency %0d cycles", latency_isolated_max));
+    end
+    if (latency_loaded_max > 13) begin
+      fail($sformatf("read latency %0d cycles under sustained load", latency_loaded_max));
+    end
+  endtask
+
+  // Scrubber alone for a window, as the idle reference for power
+  task automatic test_idle();
+    int addrs [$];
+    bring_up();
+    for (int a = 0; a < 16; a++) begin
+      put_cell(8'(a * 16 + 3), rand_cell());
+      addrs.push_back(a * 16 + 3);
+    end
+    read_rows(addrs);
+    step(16);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    step(8192);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    read_rows(addrs);
+    check_counters(0, 0, 0, "after the idle window");
+    csr_expect(IRQ_STATUS, 0, '1, "after the idle window");
+  endtask
+
+  // Random out_ready stalls beside the fastest scrub
+  task automatic test_stalls();
+    logic [31:0] data;
+    bring_up();
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, 32'h7);
+
+    in_stream = 1'b1;
+    in_stream_gap_max = 0;
+    step(1100);
+
+    // random stalls, reads offered every cycle
+    rd_stream_period = 1;
+    out_ready_mode = 1;
+    out_ready_percent = 50;
+    step(1500);
+    out_ready_percent = 85;
+    in_stream_gap_max = 3;
+    step(1000);
+
+    // bursts of back-pressure
+    out_ready_mode = 2;
+    burst_high_max = 6;
+    burst_low_max = 30;
+    step(1500);
+
+    // long stall: no more than three reads may queue behind the serialiser
+    out_ready_mode = 3;
+    step(300);
+    out_ready_mode = 2;
+    burst_high_max = 3;
+    burst_low_max = 3;
+    step(500);
+    out_ready_mode = 0;
+    wait_idle();
+    check_counters(0, 0, 0, "after the stalls");
+    csr_expect(IRQ_STATUS, 0, '1, "after the stalls");
+    if (irq !== 1'b0) begin
+      fail("irq high after the stalls");
+    end
+  endtask
+
+  // Cells at every window phase and reads against their commits
+  task automatic test_phases();
+    int tag;
+    int kind;
+    logic [7:0] addr;
+    bring_up();
+    for (int gap = 0; gap < 8; gap++) begin
+      for (int rep = 0; rep < 12; rep++) begin
+        addr = 8'(urand(0, 7));
+        kind = urand(0, 6);
+        case (kind)
+          0: begin
+            queue_cell(addr, rand_cell(), gap, 0, 2, tag);
+            put_read(addr, 0, tag, 0);
+          end
+          1, 2: begin
+            queue_cell(addr, rand_cell(), gap, 0, 3, tag);
+            put_read(addr, 0, tag, 0);
+          end
+          3: begin
+            queue_cell(addr, rand_cell(), gap, 0, 3, tag);
+            put_read(addr, 0, tag, 1);
+          end
+          4: begin
+            queue_cell(addr, rand_cell(), gap, 0, 3, tag);
+            put_read(addr, 0, tag, urand(2, 3));
+          end
+          5: begin
+            queue_cell(addr, rand_cell(), gap, 3, 0, tag);
+            put_read(addr, 0, tag, urand(0, 4));
+          end
+          default: begin
+            queue_cell(addr, rand_cell(), gap, 0, -1, tag);
+          end
+        endcase
+      end
+      wait_ingress_idle();
+    end
+
+    // back to back at full rate with dense reads
+    for (int i = 0; i < 64; i++) begin
+      addr = 8'(urand(0, 3));
+      queue_cell(addr, rand_cell(), 0, 0, 3, tag);
+      put_read(addr, 0, tag, i % 3);
+    end
+    wait_idle();
+    $display("FIGURE phases_cells %0d", commits);
+    $display("FIGURE phases_read_before_commit %0d", raw_before);
+    $display("FIGURE phases_read_same_cycle %0d", raw_same);
+    $display("FIGURE phases_read_next_cycle %0d", raw_next);
+    for (int p = 0; p < 4; p++) begin
+      $display("FIGURE phases_start_phase_%0d %0d", p, start_phase[p]);
+      if (start_phase[p] < 8) begin
+        fail($sformatf("only %0d cells started in cycle phase %0d", start_phase[p], p));
+      end
+    end
+    if (raw_before < 8 || raw_same < 8 || raw_next < 8) begin
+      fail("too few reads met a commit to their address in the cycles around it");
+    end
+    check_counters(0, 0, 0, "after the phases");
+  endtask
+
+  // Scrub at the shortest interval, then every injection target
+  typedef struct {
+    int target;
+    int row;
+    int bit_index;
+  } injection_t;
+
+  task automatic test_scrub();
+    injection_t plan [$];
+    injection_t item;
+    logic [31:0] expected [$];
+    logic [31:0] seen [$];
+    logic [31:0] data;
+    int data_rows [$];
+    int egress_expected;
+    int corrections;
+    bit fired;
+    bit found;
+    bit double_seen;
+    longint start;
+
+    bring_up();
+    csr_write(IRQ_ENABLE, 32'h7);
+    csr_write(SCRUB_INTERVAL, 4);
+
+    // no false errors under full-rate random writes
+    in_stream = 1'b1;
+    rd_stream_period = 4;
+    step(3 * PASS_CYCLES + 200);
+    wait_idle();
+    check_counters(0, 0, 0, "after three scrub passes beside full-rate writes");
+    csr_expect(IRQ_STATUS, 0, '1, "after three scrub passes");
+    if (irq !== 1'b0) begin
+      fail("irq high after three clean scrub passes");
+    end
+
+    // park the scrubber at row 0 and inject one error of each kind
+    csr_write(CTRL, 0);
+    pulse_rst_n();
+    wait_ready();
+    check_counters(0, 0, 0, "after the core reset");
+    for (int t = 0; t < 13; t++) begin
+      if (t == 5 || t == 6 || t == 7) begin
+        continue;
+      end
+      item.target = t;
+      item.row = 4 * (4 + 6 * plan.size()) + urand(0, 3);
+      item.bit_index = urand(0, 511);
+      plan.push_back(item);
+    end
+    foreach (plan[i]) begin
+      arm_inject(plan[i].target, plan[i].bit_index);
+      put_cell(8'(plan[i].row), rand_cell());
+      wait_ingress_idle();
+      if (plan[i].target <= TARGET_ROW_PARITY) begin
+        data_rows.push_back(plan[i].row);
+        expected.push_back(last_err_value(plan[i].row, plan[i].target, KIND_CORRECTED));
+      end else begin
+        expected.push_back(last_err_value(plan[i].row & ~3, plan[i].target - TARGET_COLUMN, KIND_CORRECTED));
+      end
+    end
+    csr_expect(INJECT, 0, INJECT_ARM, "ARM after its commit");
+
+    // two errors in one group: partitions 0 and 2 of rows 248 and 250
+    arm_inject(0, 17);
+    put_cell(8'd248, rand_cell());
+    arm_inject(2, 300);
+    put_cell(8'd250, rand_cell());
+    wait_ingress_idle();
+
+    // the egress check sees every stored error while the scrubber is parked
+    sb_alt_enable = 1'b0;
+    data_rows.push_back(248);
+    data_rows.push_back(250);
+    read_rows(data_rows);
+    egress_expected = data_rows.size();
+    if (egress_errors_seen != egress_expected) begin
+      fail($sformatf("%0d cells with out_error, expected %0d", egress_errors_seen, egress_expected));
+    end
+    check_counters(0, 0, egress_expected, "before scrubbing");
+    csr_expect(LAST_ERR, last_err_value(250, 0, KIND_EGRESS), LAST_ERR_NOSTORE_BITS, "after the egress errors");
+    csr_expect(IRQ_STATUS, IRQ_EGRESS, '1, "after the egress errors");
+    expect_irq(1'b1, "with IRQ_STATUS.EGRESS enabled");
+    csr_write(IRQ_STATUS, IRQ_EGRESS);
+    csr_write(EGRESS_ERR_COUNT, 0);
+    check_counters(0, 0, 0, "after clearing");
+    expect_irq(1'b0, "after clearing IRQ_STATUS");
+
+    // one pass: each error is found once
+    sb_alt_enable = 1'b1;
+    csr_write(CTRL, 1);
+    start = cycle;
+    double_seen = 1'b0;
+    while (cycle - start < PASS_CYCLES + 600 && (seen.size() < plan.size() || !double_seen)) begin
+      wait_irq(100, fired);
+      if (!fired) begin
+        continue;
+      end
+      csr_read(LAST_ERR, data);
+      csr_read(IRQ_STATUS, data);
+      csr_write(IRQ_STATUS, 32'h7);
+      if (data[0]) begin
+        csr_read(LAST_ERR, data);
+        if ((data & LAST_ERR_NOSTORE_BITS) !== last_err_value(248, 0, KIND_UNCORRECTABLE)) begin
+          fail($sformatf("LAST_ERR 0x%08h after the uncorrectable group", data));
+        end
+        double_seen = 1'b1;
+        // rewrite both rows before the scrubber comes back: each leaves a column-only error
+        put_cell(8'd248, rand_cell());
+        put_cell(8'd250, rand_cell());
+      end else begin
+        csr_read(LAST_ERR, data);
+        seen.push_back(data);
+      end
+    end
+    wait_ingress_idle();
+    foreach (expected[i]) begin
+      found = 1'b0;
+      foreach (seen[j]) begin
+        if (seen[j] === expected[i]) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("no correction event 0x%08h for injection target %0d row %0d", expected[i],
+                       plan[i].target, plan[i].row));
+      end
+    end
+    if (!double_seen) begin
+      fail("no uncorrectable event for the group with two errors");
+    end
+    check_counters(plan.size(), 1, 0, "after the first pass");
+    foreach (plan[i]) begin
+      settle_row(plan[i].row);
+    end
+    sb_alt_enable = 1'b0;
+    read_rows(data_rows);
+
+    // the second pass rewrites both column words of group 62, the third finds nothing
+    start = cycle;
+    corrections = 0;
+    while (cycle - start < PASS_CYCLES + 400 && corrections < plan.size() + 2) begin
+      step(40);
+      csr_read(CORR_COUNT, data);
+      corrections = int'(data);
+    end
+    check_counters(plan.size() + 2, 1, 0, "after the second pass");
+    csr_read(LAST_ERR, data);
+    if (data !== last_err_value(248, 0, KIND_CORRECTED) && data !== last_err_value(248, 2, KIND_CORRECTED)) begin
+      fail($sformatf("LAST_ERR 0x%08h after the column rewrite of group 62", data));
+    end
+    csr_expect(IRQ_STATUS, IRQ_CORR, '1, "after the column rewrites");
+    step(PASS_CYCLES + 100);
+    check_counters(plan.size() + 2, 1, 0, "after the third pass");
+    read_rows(data_rows);
+  endtask
+
+  // A write to the row of a pending correction, swept across the correction
+  task automatic test_cancel();
+    int row;
+    int target;
+    longint enable_done;
+    longint irq_offset [5];
+    longint commit_at;
+    longint offset;
+    int outcome [int];
+    logic [31:0] data;
+    logic [31:0] settled;
+    cell_t data_cell;
+    bit fired;
+    int trials;
+
+    bring_up();
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, IRQ_CORR | IRQ_UNCORR);
+    row = 4 * 5 + 2;
+
+    // Each trial starts from a core reset with the scrubber parked, so its timing repeats exactly.
+    trials = 5 + 29;
+    for (int trial = 0; trial < trials; trial++) begin
+      target = trial % 5;
+      csr_write(CTRL, 0);
+      @(posedge csr_clk_out);
+      #0.2;
+      pulse_rst_n();
+      wait_ready();
+      arm_inject(target, (trial * 37) % 512);
+      put_cell(8'(row), rand_cell());
+      wait_ingress_idle();
+      csr_write(CTRL, 1);
+      enable_done = axi_write_done;
+
+      if (trial < 5) begin
+        // calibration: the correction alone
+        wait_irq(PASS_CYCLES, fired);
+        if (!fired) begin
+          fail($sformatf("no correction of target %0d row %0d", target, row));
+          irq_offset[target] = 0;
+        end else begin
+          irq_offset[target] = cycle - enable_done;
+          $display("FIGURE cancel_irq_offset_target_%0d %0d", target, irq_offset[target]);
+        end
+        csr_expect(LAST_ERR, last_err_value(row, target, KIND_CORRECTED), '1, "after the calibration");
+        check_counters(1, 0, 0, "after the calibration");
+      end else begin
+        // commit the new cell at a chosen cycle relative to the correction event
+        offset = (trial - 5) - 24;
+        commit_at = enable_done + irq_offset[target] + offset;
+        while (cycle < commit_at - 3) begin
+          step();
+        end
+        data_cell = rand_cell();
+        put_cell(8'(row), data_cell);
+        wait_ingress_idle();
+        step(120);
+        csr_read(CORR_COUNT, data);
+        outcome[int'(commit_cycle[row] - enable_done - irq_offset[target])] = int'(data);
+        csr_expect(UNCORR_COUNT, 0, '1, "after a write near the correction");
+        read_rows('{row});
+        if (sb_true[row] !== data_cell) begin
+          fail("the new cell was not the last commit to its row");
+        end
+
+        // a cancelled correction leaves a column bit that the next pass rewrites, and the pass after finds nothing
+        step(PASS_CYCLES + 400);
+        csr_read(CORR_COUNT, settled);
+        if (settled < data || settled > data + 1 || settled == 0) begin
+          fail($sformatf("CORR_COUNT went from %0d to %0d in the pass after a write near the correction", data,
+                         settled));
+        end
+        step(PASS_CYCLES + 400);
+        check_counters(settled, 0, 0, "two passes after a write near the correction");
+        read_rows('{row});
+      end
+    end
+    foreach (outcome[k]) begin
+      $display("FIGURE cancel_offset_%0d_corrections %0d", k, outcome[k]);
+    end
+  endtask
+
+  // Reconstruction of a failed partition while traffic flows
+  task automatic test_failmask();
+    int error_rows [$];
+    logic [3:0] masks [6];
+    logic [31:0] data;
+    bring_up();
+    csr_write(CTRL, 0);
+    csr_write(IRQ_ENABLE, IRQ_EGRESS);
+
+    // clean rows 0 to 63, then single errors: partition 1 in rows 0 to 15, row parity in 16 to 19,
+    // partition 3 in 20 to 23, each with a different bit within its group
+    for (int a = 0; a < 64; a++) begin
+      put_cell(8'(a), rand_cell());
+    end
+    wait_ingress_idle();
+    for (int a = 0; a < 24; a++) begin
+      arm_inject(a < 16 ? 1 : (a < 20 ? TARGET_ROW_PARITY : 3), 100 * (a % 4) + urand(0, 99));
+      put_cell(8'(a), rand_cell());
+      error_rows.push_back(a);
+    end
+    wait_ingress_idle();
+    sb_alt_enable = 1'b0;
+
+    // reads of every row under each mask while writes go to rows 32 to 63
+    masks = '{4'h0, 4'h2, 4'h8, 4'h6, 4'h1, 4'hF};
+    in_stream = 1'b1;
+    in_stream_addr_lo = 32;
+    in_stream_addr_hi = 63;
+    rd_stream_period = 4;
+    rd_stream_addr_lo = 0;
+    rd_stream_addr_hi = 63;
+    foreach (masks[i]) begin
+      csr_write(FAIL_MASK, 32'(masks[i]));
+      step(500);
+    end
+    csr_write(FAIL_MASK, 32'h2);
+    step(300);
+    wait_idle();
+    csr_read(EGRESS_ERR_COUNT, data);
+    if (int'(data) != egress_errors_seen) begin
+      fail($sformatf("EGRESS_ERR_COUNT %0d, but %0d cells were sent with out_error", data, egress_errors_seen));
+    end
+    if (egress_errors_seen == 0) begin
+      fail("no cell was sent with out_error");
+    end
+    csr_expect(LAST_ERR, 32'(KIND_EGRESS) << 12, 32'h3000, "after the egress errors");
+    csr_expect(IRQ_STATUS, IRQ_EGRESS, '1, "after the egress errors");
+    if (irq !== 1'b1) begin
+      fail("irq low with IRQ_STATUS.EGRESS enabled");
+    end
+
+    // the scrubber stays stopped while FAIL_MASK is set
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(CTRL, 1);
+    step(PASS_CYCLES + 200);
+    check_counters(0, 0, egress_errors_seen, "with FAIL_MASK set");
+    read_rows(error_rows);
+
+    // with FAIL_MASK clear it corrects all 24 rows
+    sb_alt_enable = 1'b1;
+    csr_write(FAIL_MASK, 0);
+    step(PASS_CYCLES + 400);
+    foreach (error_rows[i]) begin
+      settle_row(error_rows[i]);
+    end
+    sb_alt_enable = 1'b0;
+    csr_expect(CORR_COUNT, 24, '1, "after the pass with FAIL_MASK clear");
+    csr_expect(UNCORR_COUNT, 0, '1, "after the pass with FAIL_MASK clear");
+    read_rows(error_rows);
+  endtask
+
+  // Every register through the AXI4-Lite port
+  task automatic test_csr();
+    logic [31:0] data;
+    logic [31:0] other;
+    bit fired;
+    logic [11:0] unlisted [6];
+    bring_up(1'b1);
+
+    // reset values
+    csr_expect(CTRL, 32'h1);
+    csr_expect(SCRUB_INTERVAL, 32'd256);
+    csr_expect(FAIL_MASK, 32'h0);
+    csr_expect(INJECT, 32'h0);
+    csr_expect(CORR_COUNT, 32'h0);
+    csr_expect(UNCORR_COUNT, 32'h0);
+    csr_expect(EGRESS_ERR_COUNT, 32'h0);
+    csr_expect(LAST_ERR, 32'h0);
+    csr_expect(STATUS, 32'h3);
+    csr_expect(IRQ_ENABLE, 32'h0);
+    csr_expect(IRQ_STATUS, 32'h0);
+    if (pll_locked !== 1'b1) begin
+      fail("pll_locked low after the lock");
+    end
+
+    // read-write fields
+    csr_write(CTRL, 32'hFFFF_FFFF);
+    csr_expect(CTRL, CTRL_FIELDS, '1, "after writing ones");
+    csr_write(CTRL, 32'h0);
+    csr_expect(CTRL, 32'h0);
+    csr_write(SCRUB_INTERVAL, 32'hFFFF_FFFF);
+    csr_expect(SCRUB_INTERVAL, SCRUB_INTERVAL_FIELDS, '1, "after writing ones");
+    csr_write(SCRUB_INTERVAL, 32'h0000_5A5A);
+    csr_expect(SCRUB_INTERVAL, 32'h0000_5A5A);
+    csr_write(FAIL_MASK, 32'hFFFF_FFFF);
+    csr_expect(FAIL_MASK, FAIL_MASK_FIELDS, '1, "after writing ones");
+    csr_write(FAIL_MASK, 32'h0000_0005);
+    csr_expect(FAIL_MASK, 32'h5);
+    csr_write(FAIL_MASK, 32'h0);
+    csr_write(INJECT, 32'hFFFF_FFFF);
+    csr_expect(INJECT, INJECT_FIELDS, '1, "after writing ones");
+    csr_write(INJECT, 32'h0);
+    csr_expect(INJECT, 32'h0);
+    csr_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    csr_expect(IRQ_ENABLE, IRQ_FIELDS, '1, "after writing ones");
+    csr_write(IRQ_ENABLE, 32'h0);
+    csr_expect(IRQ_ENABLE, 32'h0);
+
+    // byte strobes
+    csr_write(SCRUB_INTERVAL, 32'h0000_1234);
+    csr_write(SCRUB_INTERVAL, 32'hFFFF_FFFF, 4'b0001);
+    csr_expect(SCRUB_INTERVAL, 32'h0000_12FF, '1, "after a byte 0 write");
+    csr_write(SCRUB_INTERVAL, 32'h0000_AB00, 4'b0010);
+    csr_expect(SCRUB_INTERVAL, 32'h0000_ABFF, '1, "after a byte 1 write");
+    csr_write(SCRUB_INTERVAL, 32'hFFFF_0000, 4'b1100);
+    csr_write(SCRUB_INTERVAL, 32'h0000_0000, 4'b0000);
+    csr_expect(SCRUB_INTERVAL, 32'h0000_ABFF, '1, "after writes without its bytes");
+    csr_write(INJECT, 32'hFFFF_FFFF, 4'b0100);
+    csr_expect(INJECT, 32'h000F_0000, '1, "after a byte 2 write");
+    csr_write(INJECT, 32'h0, 4'b0100);
+    csr_write(FAIL_MASK, 32'hFFFF_FF00, 4'b1110);
+    csr_expect(FAIL_MASK, 32'h0, '1, "after writes beside its field");
+    csr_write(CTRL, 32'h1, 4'b0001);
+    csr_write(SCRUB_INTERVAL, 32'd256);
+
+    // write address and data in either order, back-pressure on B and R
+    csr_write(IRQ_ENABLE, 32'h1, 4'hF, 4, 0, 0);
+    csr_expect(IRQ_ENABLE, 32'h1, '1, "after data before address");
+    csr_write(IRQ_ENABLE, 32'h2, 4'hF, 0, 5, 0);
+    csr_expect(IRQ_ENABLE, 32'h2, '1, "after address before data");
+    csr_write(IRQ_ENABLE, 32'h4, 4'hF, 1, 2, 6);
+    csr_read(IRQ_ENABLE, data, 2, 7);
+    if (data !== 32'h4) begin
+      fail($sformatf("IRQ_ENABLE 0x%08h after a held response", data));
+    end
+    csr_write(IRQ_ENABLE, 32'h0, 4'hF, 0, 0, 1);
+
+    // one write and one read together
+    fork
+      csr_write(SCRUB_INTERVAL, 32'd300);
+      csr_read(STATUS, other, 0, 3);
+    join
+    if (other !== 32'h3) begin
+      fail($sformatf("STATUS 0x%08h during a write", other));
+    end
+    csr_expect(SCRUB_INTERVAL, 32'd300);
+    csr_write(SCRUB_INTERVAL, 32'd256);
+
+    // read-only registers ignore writes
+    csr_write(LAST_ERR, 32'hFFFF_FFFF);
+    csr_expect(LAST_ERR, 32'h0, '1, "after a write");
+    csr_write(STATUS, 32'h0);
+    csr_expect(STATUS, 32'h3, '1, "after a write");
+
+    // unlisted addresses, including aliases of listed ones
+    unlisted = '{12'h02C, 12'h030, 12'h100, 12'h408, 12'h80C, 12'hFFC};
+    foreach (unlisted[i]) begin
+      csr_write(unlisted[i], 32'hFFFF_FFFF);
+      csr_expect(unlisted[i], 32'h0, '1, "(unlisted)");
+    end
+    csr_expect(FAIL_MASK, 32'h0, '1, "after writes to unlisted addresses");
+    csr_expect(INJECT, 32'h0, '1, "after writes to unlisted addresses");
+
+    // an egress error sets the counter, LAST_ERR and IRQ_STATUS
+    put_cell(8'd5, rand_cell());
+    arm_inject(2, 100);
+    csr_expect(INJECT, INJECT_ARM | 32'h0002_0064, '1, "while armed");
+    put_cell(8'd5, rand_cell());
+    wait_ingress_idle();
+    csr_expect(INJECT, 32'h0002_0064, '1, "after its commit");
+    csr_write(CTRL, 32'h0);
+    read_rows('{5});
+    check_counters(0, 0, 1, "after one egress error");
+    csr_expect(LAST_ERR, last_err_value(5, 0, KIND_EGRESS), LAST_ERR_NOSTORE_BITS, "after one egress error");
+    csr_expect(IRQ_STATUS, IRQ_EGRESS);
+    expect_irq(1'b0, "with interrupts disabled");
+    csr_write(IRQ_ENABLE, IRQ_UNCORR | IRQ_CORR);
+    expect_irq(1'b0, "with only other interrupts enabled");
+    csr_write(IRQ_ENABLE, IRQ_EGRESS);
+    expect_irq(1'b1, "with IRQ_ENABLE.EGRESS set");
+    csr_write(IRQ_STATUS, 32'h4, 4'b0000);
+    csr_expect(IRQ_STATUS, IRQ_EGRESS, '1, "after a write without strobes");
+    csr_write(IRQ_STATUS, 32'hFFFF_FFFB);
+    csr_expect(IRQ_STATUS, IRQ_EGRESS, '1, "after writing ones to other bits");
+    csr_write(IRQ_STATUS, 32'h4);
+    csr_expect(IRQ_STATUS, 32'h0, '1, "after the clear");
+    expect_irq(1'b0, "after the clear");
+    csr_write(EGRESS_ERR_COUNT, 32'hFFFF_FFFF);
+    csr_expect(EGRESS_ERR_COUNT, 32'h0, '1, "after the clear");
+
+    // a correction: the scrubber at its shortest interval finds the error of row 5
+    csr_write(IRQ_ENABLE, IRQ_CORR);
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(CTRL, 32'h1);
+    wait_irq(PASS_CYCLES + 200, fired);
+    if (!fired) begin
+      fail("no irq for the correction of row 5");
+    end
+    settle_row(5);
+    check_counters(1, 0, 0, "after one correction");
+    csr_expect(LAST_ERR, last_err_value(5, 2, KIND_CORRECTED), '1, "after one correction");
+    csr_expect(IRQ_STATUS, IRQ_CORR);
+
+    // an uncorrectable group far ahead of the scrubber
+    put_cell(8'd160, rand_cell());
+    put_cell(8'd161, rand_cell());
+    arm_inject(0, 9);
+    put_cell(8'd160, rand_cell());
+    arm_inject(1, 9);
+    put_cell(8'd161, rand_cell());
+    wait_ingress_idle();
+    csr_write(IRQ_ENABLE, IRQ_UNCORR);
+    wait_irq(PASS_CYCLES + 200, fired);
+    if (!fired) begin
+      fail("no irq for the uncorrectable group 40");
+    end
+    put_cell(8'd160, rand_cell());
+    put_cell(8'd161, rand_cell());
+    wait_ingress_idle();
+    check_counters(1, 1, 0, "after an uncorrectable group");
+    csr_expect(LAST_ERR, last_err_value(160, 0, KIND_UNCORRECTABLE), LAST_ERR_NOSTORE_BITS,
+               "after an uncorrectable group");
+    csr_expect(IRQ_STATUS, IRQ_UNCORR | IRQ_CORR);
+    csr_write(IRQ_STATUS, IRQ_CORR);
+    csr_expect(IRQ_STATUS, IRQ_UNCORR, '1, "after clearing CORR");
+    expect_irq(1'b1, "with UNCORR set and enabled");
+    csr_write(IRQ_STATUS, IRQ_UNCORR);
+    expect_irq(1'b0, "after clearing UNCORR");
+    csr_write(CORR_COUNT, 32'h0);
+    csr_write(UNCORR_COUNT, 32'h1234);
+    check_counters(0, 0, 0, "after clearing the counters");
+    csr_write(CTRL, 32'h0);
+
+    // the stored cells are untouched by all of this
+    read_rows('{5, 160, 161});
+  endtask
+
+  // Each reset alone and together, and the CSR reset inside AXI transfers
+  task automatic test_resets();
+    logic [31:0] data;
+    bit ok;
+    bit fired;
+    int wait_cycles;
+    bring_up();
+
+    // core reset alone in mid-traffic: configuration stays, cells and core status go
+    csr_write(SCRUB_INTERVAL, 100);
+    csr_write(IRQ_ENABLE, IRQ_EGRESS | IRQ_UNCORR);
+    for (int a = 0; a < 8; a++) begin
+      put_cell(8'(a), rand_cell());
+    end
+    arm_inject(1, 1);
+    put_cell(8'd9, rand_cell());
+    read_rows('{9});
+    csr_expect(EGRESS_ERR_COUNT, 1, '1, "after an egress error");
+    csr_expect(IRQ_STATUS, IRQ_EGRESS, '1, "after an egress error");
+    csr_expect(IRQ_ENABLE, IRQ_EGRESS | IRQ_UNCORR, '1, "after an egress error");
+    expect_irq(1'b1, "after an egress error");
+    in_stream = 1'b1;
+    rd_stream_period = 4;
+    rd_stream_addr_hi = 15;
+    step(urand(100, 300));
+    #(urand(0, 9) * 0.09);
+    pulse_rst_n();
+    step(1);
+    wait_ready();
+    step(200);
+    wait_idle();
+    check_counters(0, 0, 0, "after the core reset");
+    csr_expect(LAST_ERR, 0, '1, "after the core reset");
+    csr_expect(IRQ_STATUS, 0, '1, "after the core reset");
+    csr_expect(SCRUB_INTERVAL, 100, '1, "after the core reset");
+    csr_expect(IRQ_ENABLE, IRQ_EGRESS | IRQ_UNCORR, '1, "after the core reset");
+    expect_irq(1'b0, "after the core reset");
+    read_rows('{0, 1, 2, 9});
+
+    // CSR reset alone in mid-traffic: cells and counters stay, configuration and an armed injection go
+    arm_inject(3, 3);
+    put_cell(8'd20, rand_cell());
+    read_rows('{20});
+    csr_write(IRQ_ENABLE, 32'h7);
+    csr_write(FAIL_MASK, 32'h0);
+    in_stream = 1'b1;
+    rd_stream_period = 4;
+    rd_stream_addr_hi = 31;
+    step(urand(50, 150));
+    fork
+      begin
+        csr_read(CORR_COUNT, data, 0, 3);
+      end
+      begin
+        csr_step(2);
+        #(urand(0, 9) * 0.15);
+        pulse_csr_reset();
+      end
+    join
+    inj_armed = 1'b0;
+    csr_read(STATUS, data);
+    if (data !== 32'h3) begin
+      fail($sformatf("STATUS 0x%08h read in the first cycle after the CSR reset", data));
+    end
+    step(300);
+    wait_idle();
+    csr_expect(CTRL, 32'h1, '1, "after the CSR reset");
+    csr_expect(SCRUB_INTERVAL, 32'd256, '1, "after the CSR reset");
+    csr_expect(IRQ_ENABLE, 32'h0, '1, "after the CSR reset");
+    csr_expect(INJECT, 32'h0, '1, "after the CSR reset");
+    csr_expect(EGRESS_ERR_COUNT, egress_errors_seen, '1, "after the CSR reset");
+    csr_expect(IRQ_STATUS, IRQ_EGRESS, '1, "after the CSR reset");
+    expect_irq(1'b0, "after the CSR reset");
+
+    // an armed injection does not outlive the CSR reset
+    arm_inject(0, 0);
+    pulse_csr_reset();
+    csr_step(4);
+    put_cell(8'd21, rand_cell());
+    read_rows('{21});
+    csr_expect(EGRESS_ERR_COUNT, egress_errors_seen, '1, "after a commit that followed a CSR reset");
+
+    // PLL reset alone in mid-traffic
+    csr_write(SCRUB_INTERVAL, 200);
+    in_stream = 1'b1;
+    rd_stream_period = 4;
+    rd_stream_addr_hi = 31;
+    step(urand(100, 300));
+    #(urand(0, 9) * 0.09);
+    pulse_pll_rst();
+    step(1);
+    wait_ready();
+    step(200);
+    wait_idle();
+    if (pll_locked !== 1'b1) begin
+      fail("pll_locked low after the PLL reset");
+    end
+    csr_expect(STATUS, 32'h3, '1, "after the PLL reset");
+    check_counters(0, 0, 0, "after the PLL reset");
+    csr_expect(IRQ_STATUS, 0, '1, "after the PLL reset");
+    csr_expect(SCRUB_INTERVAL, 200, '1, "after the PLL reset");
+    read_rows('{20, 21});
+
+    // all three together, at their minimum lengths, from a random state
+    for (int a = 0; a < 4; a++) begin
+      arm_inject(urand(0, 4), urand(0, 511));
+      put_cell(8'(urand(0, 31)), rand_cell());
+    end
+    wait_ingress_idle();
+    csr_write(IRQ_ENABLE, 32'h7);
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(FAIL_MASK, 32'h0);
+    arm_inject(urand(0, 4), urand(0, 511));
+    in_stream = 1'b1;
+    in_stream_gap_max = 2;
+    rd_stream_period = 2;
+    out_ready_mode = 1;
+    out_ready_percent = 60;
+    step(urand(100, 300));
+    fork
+      csr_write(FAIL_MASK, 32'h3);
+      begin
+        csr_step(1);
+        #(urand(0, 9) * 0.09);
+        note_csr_reset();
+        fork
+          pulse_pll_rst();
+          pulse_rst_n();
+          begin
+            s_axi_aresetn = 1'b0;
+            #16.0;
+            s_axi_aresetn = 1'b1;
+          end
+        join
+      end
+    join
+    note_csr_reset();
+    mask_prev = 4'h0;
+    out_ready_mode = 0;
+    step(1);
+    wait_ready();
+    csr_expect(STATUS, 32'h3, '1, "after all resets");
+    csr_expect(CTRL, 32'h1, '1, "after all resets");
+    csr_expect(SCRUB_INTERVAL, 32'd256, '1, "after all resets");
+    csr_expect(FAIL_MASK, 32'h0, '1, "after all resets");
+    csr_expect(INJECT, 32'h0, '1, "after all resets");
+    csr_expect(IRQ_ENABLE, 32'h0, '1, "after all resets");
+    check_counters(0, 0, 0, "after all resets");
+    csr_expect(LAST_ERR, 0, '1, "after all resets");
+    csr_expect(IRQ_STATUS, 0, '1, "after all resets");
+    step(200);
+    wait_idle();
+    for (int a = 0; a < 4; a++) begin
+      put_cell(8'(40 + a), rand_cell());
+    end
+    read_rows('{0, 10, 20, 30, 40, 41, 42, 43});
+    if (egress_errors_seen != 0) begin
+      fail("out_error after all resets");
+    end
+
+    // CSR reset in each cycle of a write and of a read
+    for (int k = 0; k < 8; k++) begin
+      fork
+        csr_write(FAIL_MASK, 32'h3, 4'hF, 0, k % 2, 3);
+        begin
+          csr_step(k);
+          pulse_csr_reset();
+        end
+      join
+      csr_read(FAIL_MASK, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("FAIL_MASK 0x%08h after a CSR reset in cycle %0d of its write", data, k));
+      end
+      csr_write(IRQ_ENABLE, 32'h7);
+      fork
+        csr_read(IRQ_ENABLE, data, k % 2, 3);
+        begin
+          csr_step(k);
+          pulse_csr_reset();
+        end
+      join
+      csr_read(IRQ_ENABLE, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("IRQ_ENABLE 0x%08h after a CSR reset in cycle %0d of a read", data, k));
+      end
+    end
+    mask_prev = 4'h0;
+    mask_now = 4'h0;
+    step(20);
+    read_rows('{40, 41});
+    if (egress_errors_seen != 0) begin
+      fail("out_error after the CSR resets: FAIL_MASK from an abandoned write reached the core");
+    end
+
+    // core reset in each cycle of a register transfer between the clocks
+    csr_write(IRQ_ENABLE, 32'h0);
+    for (int k = 0; k < 8; k++) begin
+      fork
+        csr_write(IRQ_ENABLE, 32'(k % 8), 4'hF, 0, 0, 1);
+        begin
+          step(k);
+          pulse_rst_n();
+        end
+      join
+      csr_read(IRQ_ENABLE, data);
+      if (data !== 32'(k % 8)) begin
+        fail($sformatf("IRQ_ENABLE 0x%08h after a core reset in cycle %0d of its write", data, k));
+      end
+      csr_read(EGRESS_ERR_COUNT, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("EGRESS_ERR_COUNT 0x%08h after a core reset", data));
+      end
+    end
+    wait_ready();
+    put_cell(8'd50, rand_cell());
+    read_rows('{40, 50});
+    csr_expect(STATUS, 32'h3, '1, "at the end");
+  endtask
+
+  // run selection and watchdog
+
+  initial begin
+    scoreboard_reset();
+    for (int p = 0; p < 4; p++) begin
+      start_phase[p] = 0;
+    end
+    #0.05;
+    case (test_name)
+      "workload": test_workload();
+      "idle":     test_idle();
+      "stalls":   test_stalls();
+      "phases":   test_phases();
+      "scrub":    test_scrub();
+      "cancel":   test_cancel();
+      "failmask": test_failmask();
+      "csr":      test_csr();
+      "resets":   test_resets();
+      default:    fail({"unknown test ", test_name});
+    endcase
+    wait_idle();
+    if (inj_armed) begin
+      fail("an injection was armed but no cell took it");
+    end
+    finish_run();
+  end
+
+  initial begin
+    #0.05;
+    #(300_000.0);
+    fail($sformatf("watchdog: run %s did not finish", test_name));
+    finish_run();
+  end
+
+endmodule
