@@ -1,0 +1,110 @@
+# Ahvaz-PBUF build: one folder of stage databases per level under build/
+#
+# A stage runs again only when the content of its inputs changes: each stage has a stamp holding the hash
+# of its scripts, settings and the stamp of the stage before it, and the stamp is rewritten only when the
+# hash moves.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+export FLOW_HOME
+
+STAMP = $(PYTHON) flow/common/stamp.py
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+COMMON = flow/common/platform.tcl flow/common/settings.tcl
+
+# Run an OpenROAD stage script into its log, and show the log's end if it fails
+define openroad_stage
+	@mkdir -p $(dir $@)logs
+	@echo "openroad $(1)"
+	@$(OPENROAD) $(1) > $(dir $@)logs/$(2).log 2>&1 || (tail -30 $(dir $@)logs/$(2).log; exit 1)
+endef
+
+.PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-detail bank-picture bank-congestion \
+  bank-check clean-bank FORCE
+all: bank
+
+# ----------------------------------------------------------------------------------------------------------
+# Data-bank partition (pbuf_bank)
+
+BANK = build/bank
+BANK_RTL := $(shell $(PYTHON) flow/common/rtl_files.py pbuf_bank rtl 2>/dev/null)
+BANK_CONFIG = flow/bank/config.mk
+BANK_SETTINGS = flow/bank/settings.mk
+BANK_SDC = constraints/pbuf_bank.sdc
+
+# Synthesis keeps out DFFHQx4, which has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list goes on the command line.
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+BANK_ORFS = $(BANK)/orfs
+BANK_ORFS_RESULTS = $(BANK_ORFS)/results/asap7/pbuf_bank/base
+
+bank: bank-detail bank-picture
+bank-synth: $(BANK)/1_synth.v
+bank-floorplan: $(BANK)/2_floorplan.odb
+bank-pdn: $(BANK)/3_pdn.odb
+bank-place: $(BANK)/4_place.odb
+bank-detail: $(BANK)/5_detail.odb
+bank-picture: $(BANK)/2_floorplan.png $(BANK)/5_detail.png
+bank-congestion: $(BANK)/logs/5_congestion.log
+
+# Input hashes
+$(BANK)/stamps/synth.sha: FORCE
+	@test -n "$(BANK_RTL)" || (echo "no RTL for pbuf_bank in rtl/"; exit 1)
+	@$(STAMP) $@ $(BANK_RTL) $(BANK_CONFIG) "DONT_USE=$(BANK_DONT_USE)"
+$(BANK)/stamps/floorplan.sha: $(BANK)/stamps/synth.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl $(BANK_SETTINGS) $(BANK_SDC) \
+	  flow/bank/floorplan.tcl flow/bank/macros.tcl flow/bank/pins.tcl
+$(BANK)/stamps/pdn.sha: $(BANK)/stamps/floorplan.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) flow/bank/pdn.tcl
+$(BANK)/stamps/place.sha: $(BANK)/stamps/pdn.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl $(BANK_SETTINGS) $(BANK_SDC) flow/bank/place.tcl
+$(BANK)/stamps/detail.sha: $(BANK)/stamps/place.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/detail.tcl flow/bank/reports.tcl
+
+# Synthesis in OpenROAD-flow-scripts, from a clean work folder
+$(BANK)/1_synth.v: $(BANK)/stamps/synth.sha
+	@rm -rf $(BANK_ORFS)
+	@mkdir -p $(BANK)/logs
+	@echo "orfs synth pbuf_bank"
+	@$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) \
+	  WORK_HOME=$(CURDIR)/$(BANK_ORFS) PROJECT_ROOT=$(CURDIR) BANK_RTL="$(abspath $(BANK_RTL))" \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(BANK_DONT_USE)" synth > $(BANK)/logs/1_synth.log 2>&1 \
+	  || (tail -30 $(BANK)/logs/1_synth.log; exit 1)
+	@cp $(BANK_ORFS_RESULTS)/1_2_yosys.v $@
+	@cp $(BANK_ORFS)/reports/asap7/pbuf_bank/base/synth_stat.txt $(BANK)/1_synth_stat.txt
+
+# OpenROAD stages
+$(BANK)/2_floorplan.odb: $(BANK)/stamps/floorplan.sha $(BANK)/1_synth.v
+	$(call openroad_stage,flow/bank/floorplan.tcl,2_floorplan)
+$(BANK)/3_pdn.odb: $(BANK)/stamps/pdn.sha $(BANK)/2_floorplan.odb
+	$(call openroad_stage,flow/bank/pdn.tcl,3_pdn)
+$(BANK)/4_place.odb: $(BANK)/stamps/place.sha $(BANK)/3_pdn.odb
+	$(call openroad_stage,flow/bank/place.tcl,4_place)
+$(BANK)/5_detail.odb: $(BANK)/stamps/detail.sha $(BANK)/4_place.odb
+	$(call openroad_stage,flow/bank/detail.tcl,5_detail)
+
+# Congestion estimate and the floorplan and scan targets of the placed partition
+$(BANK)/logs/5_congestion.log: $(BANK)/5_detail.odb flow/bank/congestion.tcl $(BANK_SETTINGS)
+	@echo "openroad flow/bank/congestion.tcl"
+	@$(OPENROAD) flow/bank/congestion.tcl > $(BANK)/logs/5_congestion.log 2>&1 \
+	  || (tail -30 $(BANK)/logs/5_congestion.log; mv $(BANK)/logs/5_congestion.log $(BANK)/logs/5_congestion.failed; \
+	      exit 1)
+bank-check: $(BANK)/5_detail.odb
+	CHECK_LEVEL=pbuf_bank CHECK_ODB=$< CHECK_SETTINGS=$(BANK_SETTINGS) openroad -exit -no_init -threads 1 \
+	  checks/floorplan_check.tcl
+
+# Layout pictures, drawn by OpenROAD's viewer off screen
+$(BANK)/%.png: $(BANK)/%.odb flow/common/picture.tcl
+	@ODB=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(BANK)/logs/$*_picture.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/$*_picture.log; exit 1)
+
+clean-bank:
+	rm -rf $(BANK)
+
+FORCE:
+
+include flow/slice/slice.mk
+
+include checks/checks.mk

@@ -1,0 +1,78 @@
+{
+  "top": "pbuf_bank",
+  "files": [
+    "rtl/pbuf_sram_64x256.sv",
+    "rtl/pbuf_sram_256x128.sv",
+    "rtl/pbuf_store.sv",
+    "rtl/pbuf_clock_gate.sv",
+    "rtl/pbuf_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pbuf_tb",
+    "files": [
+      "rtl/pbuf_scrub.sv",
+      "rtl/pbuf_sched.sv",
+      "rtl/pbuf_rowpar.sv",
+      "rtl/pbuf_ingress.sv",
+      "rtl/pbuf_egress.sv",
+      "rtl/pbuf_csr.sv",
+      "rtl/pbuf_sync.sv",
+      "rtl/pbuf_reset_sync.sv",
+      "rtl/pbuf_clock_mux.sv",
+      "rtl/pbuf_clocking.sv",
+      "rtl/pbuf_check.sv",
+      "rtl/core_pll.sv",
+      "rtl/pbuf_slice.sv",
+      "tb/pbuf_tb_pkg.sv",
+      "tb/pbuf_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank_0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=stalls",
+      "+test=phases",
+      "+test=scrub",
+      "+test=cancel",
+      "+test=failmask",
+      "+test=csr",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bank/config.mk",
+    "sdc": [
+      "constraints/pbuf_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,113 @@
+Budgets
+=======
+
+The data-bank partition (``pbuf_bank``) is hardened once and placed four times, with its pin field facing the middle
+of the spine. Every partition input is driven by a top register that stands beside the pin field, and every output
+is captured by one, so a path that crosses the partition edge is split between the top's short hop at the pins and
+the partition's own wiring. The budgets below give each side its share of the 941 ps core clock period. They are
+written into ``constraints/pbuf_bank.sdc`` and held by the partition's signoff configuration.
+
+Budgets
+-------
+
+Delays count from the partition's mean clock arrival at its registers (``at_mean_arrival``), so the tree's insertion
+delay inside the partition does not enter the figures. Minimum delays are 0 ps on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - ``func`` (``core_clk``, 941 ps)
+     - ``shift`` (``scan_clk``, 10 ns)
+   * - ``rst_n``, ``slot``, ``cmd_*``, ``wr_data``
+     - input
+     - 60%, 565 ps
+     - 60%, 6.0 ns
+   * - ``bank_act``
+     - input
+     - 35%, 329 ps
+     - 35%, 3.5 ns
+   * - ``rd_data``, ``col_err``, ``wq_full``
+     - output
+     - 60%, 565 ps
+     - 60%, 6.0 ns
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - input
+     - 60%, 565 ps
+     - 60%, 6.0 ns
+   * - ``scan_out``
+     - output
+     - 60%, 565 ps
+     - 60%, 6.0 ns
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R``, the clock pin included, and each output drives 5 fF, which is one
+top register or buffer input with about 20 um of wire.
+
+Derivation
+----------
+
+The top's part of an input path is a register beside the pin field and a short hop to the pin. At the slow corner an
+``SDFHx1`` takes about 92 ps from clock to output, one buffer into the 5 fF load about 30 ps, and 20 um of wire a few
+picoseconds. The two trees will not be balanced exactly, and we allow 30 ps of skew between the top's port registers
+and the partition's mean, which is the port skew that signoff accepts on ASAP7. With 5% OCV on top of that, the top
+needs about 160 ps, or 17% of the period.
+
+The partition's part was measured on the detailed placement with ``WQ_DEPTH`` 3 (run D of the placement record), with
+ideal clocks, and includes the capturing register's setup time. With ``WQ_DEPTH`` 2 (run E) the worst input and output
+paths have 115 and 72 ps to spare, against 27 and 40 ps below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - partition's part
+   * - ``wr_data`` to the staging and correction registers
+     - 130 ps
+   * - ``cmd_*`` to the command registers
+     - 146 ps
+   * - ``bank_act`` to the root clock gate's enable check
+     - 249 ps
+   * - ``rst_n`` to the registers it resets (over 4,000 loads)
+     - 321 ps
+   * - read output register to ``rd_data``
+     - 308 ps
+
+The synchronous reset is the longest input, because it reaches every register of the partition through one buffer
+tree. The read data is the longest output, because the placer puts the read output registers between the beat SRAMs
+and the pins.
+
+With the 28 ps setup uncertainty, both sides of the longest path together need about 160 + 321 = 481 ps of the
+913 ps that remain, which leaves about 430 ps. We leave most of it with the top, because the top is placed later and
+its wires are less known: the ingress broadcast and the check stage, which gathers 2,048 bits from four pin fields,
+share the middle of the spine. The outside therefore gets 60% (565 ps) and the partition 40% (376 ps, or 348 ps
+after uncertainty). The partition met these at placement with 27 ps to spare on its inputs (the reset) and 40 ps on
+its outputs.
+
+The reset and the read data are the tight ones. A later stage that moves the read output registers further from the
+pin field, or lengthens the reset tree, has to buy the time back inside the partition, not with a larger budget.
+
+Early clock enable
+~~~~~~~~~~~~~~~~~~
+
+``bank_act`` opens the root clock gate in the cycle in which it arrives. The gate sits at the clock input, so its
+clock pin is reached before the registers by roughly the tree's insertion delay, which we expect near 250 ps. Counted
+from the registers' mean arrival, as every budget is, the gating check then closes about 250 ps earlier than a
+register's setup check. ``bank_act`` therefore gets 35% (329 ps): the top can launch it from a register beside the pins
+in about 160 ps, and the partition keeps 913 - 329 - 250 = 334 ps for the enable logic and the gate's setup, against
+the 249 ps measured.
+
+Scan shift
+~~~~~~~~~~
+
+In ``shift`` the same shares are taken of the 10 ns scan clock. The slice's own test ports have 4 ns each way, so a
+scan input that passes through the top's wiring reaches the partition well inside 6 ns, and the partition's last
+scan flop drives ``scan_out`` with 4 ns to spare for the top's wiring to its port.
+
+What is not covered
+-------------------
+
+These figures come from one placement with ideal clocks, before the clock tree and routing. They are to be checked
+again after the partition's clock tree is built (the root gate's check above rests on an estimate of the insertion
+delay) and against the top's first placement. Hold has no budget of its own beyond the 0 ps minimum, which is
+pessimistic at both edges because each top register adds at least its clock-to-output delay.

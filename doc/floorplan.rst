@@ -1,0 +1,192 @@
+Slice floorplan
+===============
+
+The slice is four copies of the data-bank partition in two columns with a spine of top logic between them. Data
+enters on the west edge, leaves on the east edge, and meets the partitions at the middle of the spine, where all
+four pin fields face each other across about 100 um. The floorplan scripts (``flow/slice/floorplan.tcl``,
+``macros.tcl`` and ``pins.tcl``) compute every position below from the macros' own outlines and pins, so a new
+partition abstract moves the drawing without edits. This page derives the sizes and margins as drawn.
+
+Outline
+-------
+
+The partition outline is 131.328 x 185.76 um (its floorplan settings). The slice adds a 100 um spine between the
+columns, a channel of at most 12 um between the two partitions of each column, and an 8 um strip along the north
+and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - um
+   * - width
+     - 2 x 131.328 + 100, rounded up to the 0.054 um site
+     - 362.664
+   * - height
+     - 2 x 185.76 + 12 + 2 x 8, rounded up to the 0.27 um row
+     - 399.60
+   * - aspect
+     - height / width
+     - 1.10
+   * - channel
+     - highest M4 track position at most 12 um above the south row
+     - 11.976
+   * - south and north strips
+     - from the die edge to the partition rows
+     - 8.040 and 8.064
+
+The partitions are placed R0 (copy 0, north-west), MX (copy 1, south-west), MY (copy 2, north-east) and R180
+(copy 3, south-east), so each pin field sits on the spine edge next to the channel. A mirrored copy's pins must
+still land on the top's tracks. The script shifts each copy's origin up to the next position that puts the
+partition's M4 pins on the top's M4 tracks. M4 and M6 cannot both be on track for an MX or R180 copy, because the
+two pitches (48 and 64 nm) would need origins of opposite parity. The MX and R180 copies' M6 pins are therefore
+half a track off the top's M6 tracks, which the router reaches with an off-track access.
+
+Spine
+-----
+
+The spine is the top's only placement region. Its rows run from x = 132.300 to 230.364 um, 18 sites (0.972 um)
+short of each partition edge, over the full core height. The core stops two rows (0.54 um) short of the north and
+south die edges, because the outermost rails there would lose their vias to the grid.
+
+The pin fields take the spine edges from about 133 to 258 um in y. That leaves an end of about 117 um at each end of
+the spine, and each end holds half of the row-parity store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - place (um, lower left)
+     - pins face
+   * - beat SRAM 0
+     - MY
+     - 132.300, 306.576
+     - east, into the spine
+   * - beat SRAM 1
+     - R0
+     - 213.644, 306.576
+     - west, into the spine
+   * - column-parity SRAM 0
+     - R0
+     - 164.707, 307.776
+     - west, towards beat SRAM 0
+   * - PLL
+     - R0
+     - 172.368, 365.536
+     - south
+   * - beat SRAM 2
+     - R180
+     - 132.300, 9.048
+     - east
+   * - beat SRAM 3
+     - MX
+     - 213.644, 9.048
+     - west
+   * - column-parity SRAM 1
+     - MX
+     - 164.707, 45.048
+     - west
+
+The beat SRAMs stand upright against the spine edges with 1 um halos, the top one 1 um below the north strip.
+The column-parity SRAM that covers a pair stands on the spine's centre line between them. Its pin edge faces the
+west beat SRAM across a 15.7 um channel, and the east SRAM's read data reaches it over its back on M5 and above
+(the SRAM blocks only M1 to M4). The read-modify-write distance between the field centres is 24.2 um from the west
+beat SRAM and 57.5 um from the east one. The south end is the north end mirrored about the channel's centre line,
+so both halves of the store are equally far from the check stage at the centre.
+
+The PLL is centred on the spine with its 4 um halo against the north strip. The column-parity SRAM below it is
+placed 7 um lower than the halo needs, which leaves an escape gap for the PLL's signal pins between the south halo
+and the SRAM. The halo is a placement blockage all round. A routing obstruction on M1 to M7 covers the macro and its
+north, east and west halo, and the 4 um band of the south halo stays open for the PLL's own nets.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - where
+   * - west
+     - ``in_*``, ``rd_*`` (532)
+     - M4, M6
+     - the south strip, the channel and the north strip
+   * - east
+     - ``out_*`` (516)
+     - M4, M6
+     - the same three bands
+   * - north
+     - ``s_axi_*``, ``irq``, ``pll_locked``, ``ref_clk``, ``pll_rst``, ``pll_cfg``, ``rst_n``, ``csr_clk_out``
+     - M5, M7
+     - over the spine, clear of the PLL keep-out
+   * - south
+     - ``scan_*``, ``test_mode``
+     - M5, M7
+     - over the spine
+
+The partitions reach the west and east die edges, and the top routes only M7 over them, so the west and east
+ports can reach the spine only along the three bands. Each band keeps 0.5 um from the partitions. On M4 and M6 the
+three bands offer about 930 tracks, so the 532 west pins take about 57% of them. The pins are spread evenly over
+every track of the bands in bus order, with the handshakes and addresses in the middle of the channel.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - width, pitch (um)
+     - where
+   * - M1, M2
+     - cell rails
+     - 0.018, 0.54
+     - spine rows
+   * - M5
+     - VDD, VSS
+     - 0.12, 5.4
+     - spine only
+   * - M6
+     - VDD, VSS
+     - 0.288, 5.4
+     - spine only
+   * - M7
+     - VDD, VSS
+     - 0.544, 10.88
+     - whole die, onto the partitions' M6 pins
+   * - M8
+     - VDD, VSS
+     - 1.6, 10.0
+     - whole die
+   * - M9
+     - VDD, VSS
+     - 1.6, 10.0
+     - whole die, under the bumps
+
+The M5 and M6 straps are fenced into the spine while the grid is built, so the channels and strips keep those
+layers for the buses. The SRAMs' M4 supply pins join the M5 straps, and the partitions' M6 pins join M7. The vias
+from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the default arrays break the
+deck's via spacing.
+
+VDD and VSS bumps stand on a 50 um pitch each, VDD at (22.5 + 50i, 22.5 + 50j) and VSS at (47.5 + 50i,
+47.5 + 50j) um, on the M9 straps of their own net. Signoff takes three feed points on the strap under each 16 um
+pad. ``flow/slice/bumps.py`` prints that list for the outline.
+
+The PLL has a grid of its own over its body. Its M8 and M9 straps lie on the die grid's strap positions, AVDD on the
+VDD ones and VSS on the VSS ones, and drop onto the PLL's M7 supply pins. The die grid's straps stop 1 um beyond
+the PLL's halo, and the PLL grid's M9 VSS straps are bridged across that gap to the die grid's straps in line with
+them. The AVDD bump sits over the PLL, on its AVDD M9 strap. The routing obstruction over the PLL is lifted while
+its grid is built and put back afterwards.
+
+Scan
+----
+
+Scan flops replace the plain ones at the floorplan, so placement sees their size. The divider flop that makes
+``csr_clk`` is put back to its plain cell and kept out of the chains. The top's flops form eight chains on
+``scan_in[7:0]`` and ``scan_out[7:0]``, stitched along a Hilbert curve after global placement. The chains 8 to 39
+run through the partitions as the RTL connects them, copy p taking chains 8(p + 1) to 8(p + 1) + 7.

@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Print the slice's bump map as signoff power sources: VDD and VSS bumps on a 50 um pitch each, over the
+M9 straps of their net, and the AVDD bump over the PLL. Usage: bumps.py DIE_WIDTH DIE_HEIGHT PLL_X PLL_Y"""
+
+import sys
+
+PITCH = 50.0
+PAD = 16.0
+STRAP_PITCH = 10.0
+VDD_OFFSET = 2.5
+VSS_OFFSET = 7.5
+PLL_WIDTH = 18.0
+PLL_HEIGHT = 22.0
+PLL_HALO = 4.0
+
+
+def main():
+    width, height, pll_x, pll_y = (float(value) for value in sys.argv[1:5])
+    keepout = (pll_x - PLL_HALO - 1.0, pll_y - PLL_HALO - 1.0,
+               pll_x + PLL_WIDTH + PLL_HALO + 1.0, pll_y + PLL_HEIGHT + PLL_HALO + 1.0)
+    half = PAD / 2
+
+    def bumps(first):
+        found = []
+        x = first
+        while x + half <= width:
+            y = first
+            while y + half <= height:
+                clear = x + half < keepout[0] or x - half > keepout[2] or y + half < keepout[1] or y - half > keepout[3]
+                if clear:
+                    found.append((x, y))
+                y += PITCH
+            x += PITCH
+        return found
+
+    # Three feed points along the strap under each pad
+    def sources(net, first):
+        points = [(x, y + step) for x, y in bumps(first) for step in (-6.0, 0.0, 6.0)]
+        items = [f'["M9", {x:.1f}, {y:.1f}]' for x, y in points]
+        rows = [", ".join(items[i:i + 4]) for i in range(0, len(items), 4)]
+        return f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]"
+
+    # The PLL's AVDD straps stand on the VDD columns over its body, one every strap pitch
+    column = VDD_OFFSET + STRAP_PITCH * -(-(pll_x + 1.0 - VDD_OFFSET) // STRAP_PITCH)
+    centre_y = pll_y + PLL_HEIGHT / 2
+    avdd = []
+    while column + 0.8 <= pll_x + PLL_WIDTH:
+        avdd += [f'["M9", {column:.1f}, {centre_y - 3.0:.1f}]', f'["M9", {column:.1f}, {centre_y + 3.0:.1f}]']
+        column += STRAP_PITCH
+    print(sources("VDD", VDD_OFFSET + 2 * STRAP_PITCH))
+    print(sources("VSS", VSS_OFFSET + 4 * STRAP_PITCH))
+    print("sources.AVDD = [" + ", ".join(avdd) + "]")
+
+
+if __name__ == "__main__":
+    main()

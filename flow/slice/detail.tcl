@@ -1,0 +1,26 @@
+# Detailed placement stage of the slice, with setup repair and the placement reports
+
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/reports.tcl
+set build build/slice
+read_db $build/4_place.odb
+apply_platform_settings
+read_sdc constraints/pbuf_slice.sdc
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $build/reports/5_detail_legal
+
+# Setup repair on the legal placement, then legalise its new and resized cells
+repair_timing -setup -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $build/reports/5_detail
+
+write_db $build/5_detail.odb

@@ -1,0 +1,160 @@
+# Power grid of the slice
+#
+# VDD and VSS come down from bumps on a 50 um pitch through M9 and M8 straps over the whole die, then M7
+# straps that drop onto the partitions' M6 pins and onto the spine's own M6 and M5 straps, which feed the
+# cell rails and the SRAMs' M4 pins. The PLL's AVDD is a net of its own, fed by its own bump through M9 and
+# M8 straps over the PLL that drop onto its M7 pins.
+
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+set build build/slice
+read_db $build/2_floorplan.odb
+apply_platform_settings
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set rows [$block getRows]
+
+# The spine's M5 and M6 straps stay in the spine: the channels and strips keep those layers for signals.
+# Temporary obstructions over the partition columns fence them in while the grid is built.
+set spine_left [$die xMax]
+set spine_right [$die xMin]
+foreach row $rows {
+  set spine_left [expr {min($spine_left, [[$row getBBox] xMin])}]
+  set spine_right [expr {max($spine_right, [[$row getBBox] xMax])}]
+}
+set fences {}
+foreach layer {M5 M6} {
+  set routing_layer [$tech findLayer $layer]
+  lappend fences [odb::dbObstruction_create $block $routing_layer [$die xMin] [$die yMin] $spine_left [$die yMax]]
+  lappend fences [odb::dbObstruction_create $block $routing_layer $spine_right [$die yMin] [$die xMax] [$die yMax]]
+}
+
+# Nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net AVDD -inst_pattern {u_pll} -pin_pattern {^AVDD$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power AVDD
+
+# Die grid: cell rails and spine straps, then M7 to M9 over everything
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -nets {VDD VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: their M4 pins join the spine's M5 straps
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# Partitions: their M6 pins join the M7 straps above them
+define_pdn_grid -name banks -macro -cells {pbuf_bank} -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# PLL: a grid over its body whose straps lie on the die grid's tracks, AVDD on the VDD columns and rows and
+# VSS on the VSS ones. pdngen cuts the die grid's straps back to 1 um beyond the PLL's halo.
+set strap_pitch 10.0
+set vdd_centre 2.5
+set pll_halo [dict get $settings PLL_HALO_UM]
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set pll_left [expr {double([$pll_box xMin]) / $dbu}]
+set pll_bottom [expr {double([$pll_box yMin]) / $dbu}]
+set first_column [expr {$vdd_centre + $strap_pitch * ceil(($pll_left + 1.0 - $vdd_centre) / $strap_pitch)}]
+set first_row [expr {$vdd_centre + $strap_pitch * ceil(($pll_bottom + 1.0 - $vdd_centre) / $strap_pitch)}]
+define_pdn_grid -name pll -macro -instances [$pll getName] -voltage_domains CORE -grid_over_boundary \
+  -halo [list $pll_halo $pll_halo $pll_halo $pll_halo]
+add_pdn_stripe -grid pll -layer M8 -width 1.6 -spacing 3.4 -pitch $strap_pitch \
+  -offset [expr {$first_row - $pll_bottom}] -nets {AVDD VSS}
+add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 3.4 -pitch $strap_pitch \
+  -offset [expr {$first_column - $pll_left}] -nets {AVDD VSS} -extend_to_boundary
+add_pdn_connect -grid pll -layers {M7 M8}
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+
+# The PLL's M7 keep-out would stop the vias onto its own supply pins, so it is lifted while the grid is built
+set m7 [$tech findLayer M7]
+set pll_keepouts {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7 && [$box xMin] <= [$pll_box xMin] && [$box xMax] >= [$pll_box xMax]} {
+    lappend pll_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+pdngen
+
+foreach fence $fences {
+  odb::dbObstruction_destroy $fence
+}
+
+foreach keepout $pll_keepouts {
+  odb::dbObstruction_create $block $m7 {*}$keepout
+}
+
+# VSS bridges: each VSS strap of the PLL grid on M9 is joined across the gaps to the die grid's strap in line
+# with it, above and below
+set m9 [$tech findLayer M9]
+set vss [$block findNet VSS]
+set straps {}
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m9} {
+      lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set bridges [odb::dbSWire_create $vss ROUTED]
+foreach strap $straps {
+  lassign $strap x_min x_max y_min y_max
+  if {$x_min < [$pll_box xMin] || $x_max > [$pll_box xMax]} {
+    continue
+  }
+  foreach other $straps {
+    lassign $other other_min other_max other_bottom other_top
+    if {$other_min != $x_min || $other_max != $x_max} {
+      continue
+    }
+    if {$other_top < $y_min && $y_min - $other_top < 20 * $dbu} {
+      odb::dbSBox_create $bridges $m9 $x_min $other_top $x_max $y_min STRIPE
+    }
+    if {$other_bottom > $y_max && $other_bottom - $y_max < 20 * $dbu} {
+      odb::dbSBox_create $bridges $m9 $x_min $y_max $x_max $other_bottom STRIPE
+    }
+  }
+}
+
+# The AVDD bump lands on the PLL grid's M9 straps, which become the net's pins as the die grid's do
+set avdd [$block findNet AVDD]
+set avdd_term [odb::dbBTerm_create $avdd AVDD]
+$avdd_term setSigType POWER
+$avdd_term setIoType INOUT
+set avdd_pin [odb::dbBPin_create $avdd_term]
+foreach swire [$avdd getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m9} {
+      odb::dbBox_create $avdd_pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+$avdd_pin setPlacementStatus FIRM
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_power_grid -net AVDD
+write_db $build/3_pdn.odb

@@ -1,0 +1,23 @@
+# Global placement stage of the slice, with scan stitching and electrical repair
+
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+set build build/slice
+read_db $build/3_pdn.odb
+apply_platform_settings
+read_sdc constraints/pbuf_slice.sdc
+
+global_placement -density [dict get $settings PLACE_DENSITY] -timing_driven -routability_driven
+
+# The top's eight chains by location; chains 8 to 39 pass through the partitions as the RTL wires them
+scan_stitch 8 {scan_in[%d]} {scan_out[%d]} {*stage1_q*}
+
+# Slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+report_design_area
+
+write_db $build/4_place.odb

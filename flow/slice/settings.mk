@@ -1,0 +1,19 @@
+# Packet buffer slice: settings of the project's OpenROAD stages, by stage
+
+# Partition abstract (LEF, slow and fast Liberty) from the partition build
+export BANK_VIEWS             = build/bank/views
+
+# Floorplan
+export STRIP_UM               = 8.0
+export CHANNEL_UM             = 12.0
+export SPINE_UM               = 100.0
+export MACRO_HALO_UM          = 1.0
+export PLL_HALO_UM            = 4.0
+export PLL_ESCAPE_UM          = 7.0
+
+# Routing
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# Placement
+export PLACE_DENSITY          = 0.55

@@ -1,0 +1,121 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are the slow-corner setup and fast-corner hold figures of
+the flow's merged timing view with ideal clocks, after the last step of the stage reached. Overflow is the global
+router's final overflow on the placed design (``make bank-congestion``), and area is standard cells and macros.
+DRC comes with routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - outline
+     - pbuf_bank
+     - floorplan, 126.1 x 177.1 um
+     -
+     -
+     -
+     -
+     -
+     - about 12,480 (57.5%)
+     - Partition outline at the first synthesis
+   * - scan enable
+     - pbuf_bank
+     - global placement
+     - -1,014
+     - -1,848,394
+     -
+     -
+     -
+     -
+     - First placement of the partition
+   * - end caps
+     - pbuf_bank
+     - detailed placement (failed DPL-0033)
+     -
+     -
+     -
+     -
+     -
+     -
+     - First placement of the partition
+   * - A: channel 20 um, density 0.62
+     - pbuf_bank
+     - detailed placement
+     - -3.7
+     - -4.6
+     - -6.1
+     - 0
+     - not run
+     - 12,614 (53.2%)
+     - Placement of the partition
+   * - B: channel 20 um, density 0.50
+     - pbuf_bank
+     - detailed placement
+     - -1.1
+     - -2.0
+     - -6.1
+     - not run
+     - not run
+     - 12,632 (53.3%)
+     - Placement of the partition
+   * - C: channel 22 um, density 0.50
+     - pbuf_bank
+     - detailed placement
+     - -2.5
+     - -3.0
+     - -6.1
+     - 309
+     - not run
+     - 12,662 (53.4%)
+     - Placement of the partition
+   * - D: channel 22 um, density 0.62
+     - pbuf_bank
+     - detailed placement
+     - -0.3
+     - -0.3
+     - -6.2
+     - 0
+     - not run
+     - 12,638 (53.3%)
+     - Placement of the partition
+   * - E: D on the RTL with ``WQ_DEPTH`` 2
+     - pbuf_bank
+     - detailed placement
+     - -2.9
+     - -2.9
+     - -4.6
+     - 0
+     - not run
+     - 12,064 (50.9%)
+     - Placement of the partition
+   * - slice A: pin placer
+     - pbuf_slice
+     - detailed placement
+     - -71.1
+     - -205.1
+     - 13.6
+     - 0
+     - not run
+     - 114,151 (79.0%)
+     - First placement of the slice
+   * - slice B: pins spread
+     - pbuf_slice
+     - detailed placement
+     - -91.8
+     - -101.1
+     - 16.0
+     - 0
+     - not run
+     - 114,256 (79.1%)
+     - First placement of the slice
