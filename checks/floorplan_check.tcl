@@ -54,7 +54,8 @@ if {$level eq "pbuf_bank"} {
 } elseif {$level eq "pbuf_slice"} {
   set aspect_target 1.1
   set aspect_tolerance 0.08
-  set utilization_range {20.0 75.0}
+  # The top's own utilization: its cells and SRAMs over the core that the partitions leave
+  set utilization_range {20.0 70.0}
   set max_routing_layer M7
   set signal_pin_layers {M4 M5 M6 M7}
   set scan_chains 8
@@ -75,8 +76,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+    if {$level eq "pbuf_slice" && [$master getName] eq "pbuf_bank"} {
+      set core_area [expr {$core_area - $area}]
+      continue
+    }
+    set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
     set cell_area [expr {$cell_area + $area}]
   }
