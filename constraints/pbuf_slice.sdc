@@ -21,7 +21,7 @@ if {$functional} {
   # Functional modes select the PLL clock and the divided CSR clock in both clock muxes.
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # Shift mode runs every register on scan_clk through both clock muxes; scan_en stays free, so this one mode
+  # Shift mode runs every register on scan_clk through both clock muxes. Scan_en stays free, so this one mode
   # times shift, capture and the scan-enable tree.
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -35,7 +35,7 @@ create_clock -name ref_clk -period 6400 [get_ports ref_clk]
 
 # Core clock
 if {$functional} {
-  # The PLL output is the root of the core clock; its reference clock ends at the PLL.
+  # The PLL output is the root of the core clock. The reference clock ends at the PLL.
   create_clock -name core_clk -period 941 $pll_clock_pin
 }
 
@@ -169,7 +169,7 @@ if {$mode eq "shift"} {
 
 # Asynchronous inputs and the lock crossing
 if {$functional} {
-  # rst_n and s_axi_aresetn only assert asynchronously; their release is synchronised in each domain, so the
+  # rst_n and s_axi_aresetn assert asynchronously and are released through each domain's synchroniser, so the
   # assertion path gets a one-cycle bound and no hold check.
   set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
   set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

@@ -50,8 +50,8 @@ The spine is the top's only placement region. Its rows run from x = 132.300 to 2
 short of each partition edge, over the full core height. The core stops two rows (0.54 um) short of the north and
 south die edges, because the outermost rails there would lose their vias to the grid.
 
-The pin fields take the spine edges from about 133 to 258 um in y. That leaves an end of about 117 um at each end of
-the spine, and each end holds half of the row-parity store.
+The pin fields take the spine edges from about 134 to 266 um in y. That leaves about 125 um at each end of the
+spine, and each end holds half of the row-parity store.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ Pins
 
 The partitions reach the west and east die edges, and the top routes only M7 over them, so the west and east
 ports can reach the spine only along the three bands. Each band keeps 0.5 um from the partitions. On M4 and M6 the
-three bands offer about 930 tracks, so the 532 west pins take about 57% of them. The pins are spread evenly over
+three bands offer 914 tracks, so the 532 west pins take 58% of them and the 516 east pins 56%. The pins are spread evenly over
 every track of the bands in bus order, with the handshakes and addresses in the middle of the channel.
 
 Power grid

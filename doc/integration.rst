@@ -130,7 +130,7 @@ standard-cell power comes from the sustained workload run once the netlist exist
 Scan
 ----
 
-Full scan uses 40 chains, eight at the top (chains 0 to 7) and eight in each partition p (chains 8p to 8p + 7), on
+Full scan uses 40 chains, eight at the top (chains 0 to 7) and eight in each partition p (chains 8(p + 1) to 8(p + 1) + 7), on
 ``scan_in[39:0]`` and ``scan_out[39:0]``. The chains are about 470 flops long in a partition and about 1,150 at the
 top, so a load takes about 11.5 us at 100 MHz. Test mode needs ``test_mode`` high, ``scan_clk`` running and
 ``scan_en`` high for shift. Clock gates take ``scan_en`` as their test enable. In test mode the reset synchronisers pass the reset

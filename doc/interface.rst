@@ -140,7 +140,7 @@ Slice ports
      - in, out
      - 40, 40
      - scan
-     - scan chains. Chains 0 to 7 are the top's, chains 8p to 8p+7 are partition p's.
+     - scan chains. Chains 0 to 7 are the top's, and chains 8(p+1) to 8(p+1)+7 are partition p's.
 
 Every output is driven from a register, and every input is captured by a register. There is no combinational path from
 one port to another. ``in_ready``, ``rd_ready``, ``out_valid`` and ``s_axi_*ready`` are low while the logic behind them is

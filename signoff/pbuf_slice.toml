@@ -42,6 +42,13 @@ lef = "$bank_views/pbuf_bank.lef"
 gds = "build/bank/6_final.gds"
 lib = { slow = "$bank_views/pbuf_bank_slow.lib", typical = "$bank_views/pbuf_bank_typical.lib", fast = "$bank_views/pbuf_bank_fast.lib" }
 
+# The reference clock stays defined in shift mode, where it times the PLL's lock output into its synchroniser
+[[timing.clock]]
+name = ["ref_clk"]
+modes = ["shift"]
+period_ns = 6.4
+uncertainty_ns = [0.008, 0.028]
+
 # Budgets that the specification leaves open. In shift mode the tester drives and samples the functional
 # pins in capture cycles with the scan pins' timing. The PLL's configuration and reset come from the chip's
 # reference-clock domain and are static while the PLL runs. Outside shift the scan pins are timed at the core

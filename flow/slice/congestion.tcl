@@ -12,3 +12,11 @@ set layers [dict get $settings MIN_ROUTING_LAYER]-[dict get $settings MAX_ROUTIN
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers 0.25
 global_route -verbose -allow_congestion -congestion_report_file $build/reports/5_congestion.rpt
+
+# The router writes its report only when some tile overflows
+set report $build/reports/5_congestion.rpt
+if {![file exists $report]} {
+  set handle [open $report w]
+  puts $handle "global route: no overflow on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
+  close $handle
+}

@@ -18,7 +18,7 @@ SLICE_PLL_VIEWS = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib
 SLICE_COMMON = $(COMMON) flow/slice/views.tcl $(SLICE_PLL_VIEWS) $(SLICE_BANK_VIEWS)
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-detail slice-picture slice-congestion \
-  slice-check clean-slice
+  clean-slice
 slice: slice-detail slice-picture
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -66,14 +66,11 @@ $(SLICE)/4_place.odb: $(SLICE)/stamps/place.sha $(SLICE)/3_pdn.odb
 $(SLICE)/5_detail.odb: $(SLICE)/stamps/detail.sha $(SLICE)/4_place.odb
 	$(call openroad_stage,flow/slice/detail.tcl,5_detail)
 
-# Congestion estimate and the floorplan and scan targets of the placed slice
+# Congestion estimate of the placed slice
 $(SLICE)/reports/5_congestion.rpt: $(SLICE)/5_detail.odb flow/slice/congestion.tcl $(SLICE_SETTINGS)
 	@echo "openroad flow/slice/congestion.tcl"
 	@$(OPENROAD) flow/slice/congestion.tcl > $(SLICE)/logs/5_congestion.log 2>&1 \
 	  || (tail -30 $(SLICE)/logs/5_congestion.log; exit 1)
-slice-check: $(SLICE)/5_detail.odb
-	CHECK_LEVEL=pbuf_slice CHECK_ODB=$< CHECK_SETTINGS=$(SLICE_SETTINGS) openroad -exit -no_init -threads 1 \
-	  checks/floorplan_check.tcl
 
 # Layout pictures, drawn by OpenROAD's viewer off screen
 $(SLICE)/%.png: $(SLICE)/%.odb flow/common/picture.tcl

@@ -1,0 +1,80 @@
+# Ahvaz-PBUF
+
+Ahvaz-PBUF is the two-dimensional parity-protected packet buffer slice of one 400G port of a 25.6 Tb/s switch, in
+ASAP7 at 1.0625 GHz (941 ps). It stores 256 cells of 256 bytes, takes one 512-bit beat per cycle in and sends one
+out, and protects every stored bit with row and column parity. A cell is striped as four beats across four copies of
+one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the row-parity store, which rebuilds a
+failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
+single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
+
+The design is **not signed off**. Both levels are placed at full size; clock trees, routing and the sign-off runs
+after placement have not been made yet (see Status).
+
+<img src="runs/slice-placement.png" width="320" alt="Slice after detailed placement: four partitions around the spine">
+
+Slice after detailed placement (run slice B): partitions 0 and 1 on the west, 2 and 3 on the east, pin fields facing
+the spine, which holds the top logic, the row-parity SRAMs at its ends and the PLL at the north end.
+
+## Targets and measured results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 941 ps | placed, ideal clocks: partition WNS -2.9 ps, slice WNS -91.8 ps (slow corner) | bank E, slice B |
+| ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL |
+| egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL |
+| read latency | at most 13 cycles | 10 | bench `+test=workload`, RTL |
+| partition utilization | 53% | 50.9% at detailed placement | bank E |
+| partition outline | 1.4:1 tall | 131.3 x 185.8 um (1.41:1) | bank E |
+| slice outline | about 1.1:1 tall | 362.7 x 399.6 um (1.10:1) | slice B |
+| channels between partitions | at most 12 um | 11.98 um | slice B |
+| column-parity read-modify-write | closes in slot 1 | +133.8 ps at placement | bank E |
+| cells as placed | about 113,000 | about 134,000 (4 x 21,720 + 46,949) | bank E, slice B |
+| SLVT share | at most 28% | not measured yet | |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured yet | |
+| idle power | at most 15% of full load | not measured yet | |
+| scan | 8 chains per partition and at the top | 8 chains stitched at each level | bank E, slice B |
+| sign-off | SIGNOFF PASS at both levels | not run past `--early` | |
+
+Figures through the SRAMs rest on typical-only SRAM views derated by 10% and are estimates. Slice figures on paths
+into and out of the partitions used a development abstract of the partition and are estimates too.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file, with the wrappers of SRAMs, clock gates and synchronisers |
+| `models/` | behavioural models of the two SRAMs and the PLL, for simulation only |
+| `views/` | the PLL's LEF and Liberty (SS, TT, FF), written from its data sheet |
+| `tb/` | the self-checking slice testbench |
+| `model/` | the Python reference model and the Murphi protocol models |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `flow/` | ORFS synthesis settings and the project's OpenROAD stages of each level |
+| `checks/` | the project's own checks of targets that `signoff` does not measure |
+| `signoff/` | sign-off configurations, the specification's locked limits and the open items |
+| `doc/` | specification, interface, microarchitecture, protocol, floorplan, budgets, integration notes, design review |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/` | pytest cases of the reference model, and test inputs the project writes (`tests/cases/`) |
+
+## Tools
+
+The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout, rumur (for `make model`) and the sign-off command `signoff`, which judges every
+level and is the only sign-off.
+
+## Building and testing
+
+    make bank            # partition: synthesis to detailed placement, databases under build/bank/
+    make slice           # slice: synthesis to detailed placement, databases under build/slice/
+    make model           # Murphi models (outside CI)
+    bash .ci/run         # the test command: what CI runs
+
+`bash .ci/run` runs the reference model's tests, `signoff run --only lock,design,bench` (and mutants) on both levels,
+the partition flow through placement with `signoff run --early` on it, the floorplan check on the placed partition
+and on a damaged copy that it must fail, and the slice's synthesis with `signoff run --early` on its netlist.
+
+## Status
+
+Closed: the specification, the Murphi models, the full RTL, the testbench on RTL, and placement of both levels.
+Open, each listed in `signoff/pending` where `signoff` judges it: the clock trees, routing, GDS, the partition views,
+every sign-off check after placement, flat timing across both levels, and the project's scripts for scan shift,
+four-state simulation, SLVT share and idle power.
