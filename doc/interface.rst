@@ -459,8 +459,8 @@ the slot of cycle P+1. All inputs come from top registers and all outputs leave 
    * - ``col_err``
      - out
      - 1
-     - high for one cycle, in the cycle in which ``rd_data`` first holds the scrub read of a group's last row, if the
-       group's column check failed
+     - high for one cycle, one cycle after the cycle in which ``rd_data`` first holds the scrub read of a group's last
+       row (cycle P+4 for its ``cmd_scrub`` in cycle P), if the group's column check failed
    * - ``wq_full``
      - out
      - 1

@@ -103,16 +103,19 @@ that entry or the SRAM output. A queued beat is forwarded without its injected b
 The column accumulator (``pbuf_store``) takes a scrub read at the end of the slot-0 cycle after the read. The first
 row of a group (row 4g) replaces it, the others XOR into it, and the row counts as accumulated from then on. A write
 that lands in slot 1 to an accumulated row of the accumulator's group XORs old beat and written beat (injected bit
-included) into it. For the group's last row, the column-parity word is read in the same slot 3, and in the slot-0
-cycle the accumulator, the row and the parity word meet in one XOR and a 512-input OR, registered as ``col_err``. So
-``col_err`` is valid in the cycle after the scrub data, the same cycle as ``rd_data``. ``cmd_repair`` writes the
-accumulator into the word of its group in slot 2. A correction is not folded, because its old row is never read;
-a repair never follows a correction in the same group.
+included) into it. For the group's last row, the column-parity word is read in the same slot 3. In the slot-0 cycle
+the accumulator, the row and the parity word meet in one XOR, and the OR of each 32-bit slice of the result is
+registered (16 flops). In slot 1 the 16 slice results are ORed into the ``col_err`` register. We split the compare
+because it starts at the SRAM outputs, which leave it about 640 ps at the slow corner, and the full 512-input OR took
+732 ps of logic in the first placement of the slice. So ``col_err`` is valid two cycles after the scrub data, one
+cycle after ``rd_data`` first holds the row. ``cmd_repair`` writes the accumulator into the word of its group in
+slot 2. A correction is not folded, because its old row is never read; a repair never follows a correction in the
+same group.
 
 The root clock gate is open while ``bank_act`` is high or the partition has work of its own: a captured command, a
-second-phase write, a read result to load, a scrub result, ``col_err`` to clear, or a queued write. The staging,
-correction, queue-entry, read output and accumulator banks have their own gates below it. Every gate has
-``scan_en`` as its test enable.
+second-phase write, a read result to load, a scrub result, a column check in progress, ``col_err`` to clear, or a
+queued write. The staging, correction, queue-entry, read output and accumulator banks have their own gates below it.
+Every gate has ``scan_en`` as its test enable.
 
 Ingress
 -------
@@ -227,25 +230,31 @@ are not both holding egress cells. A scrub decided in cycle D gives its result a
    * - D + 2
      - SRAM read (slot 3)
    * - D + 4
-     - ``rd_data``; partitions' ``col_err`` for the last row
+     - ``rd_data``; for the last row, the slice results of the column check
    * - D + 5
-     - ``col_err`` registered at the top; scrub data moves into the check register
+     - partitions' ``col_err`` for the last row; scrub data moves into the check register
    * - D + 6
-     - syndrome; for a re-read, the correction decision and the corrected word onto the write bus
+     - ``col_err`` registered at the top; syndrome; for a re-read, the correction decision and the corrected word
+       onto the write bus
    * - D + 7
      - row flag registered; for the group's last row, the group decision
 
-The group decision follows the table of the Interface specification. A repair is driven in the next slot-1 cycle,
-before the next group's first ``cmd_scrub``. Corrections run one flagged row at a time: a re-read in a slot-1
-decision, and at D + 6 ``cmd_correct`` to the failed store for the next cycle, unless the re-read result was dropped
-or that partition's queue is full (the row is re-read later), or the row was written after its scrub read (the
-correction is dropped and not counted). The last rule follows the ordering model: a ``cmd_write`` to the row after the
-``cmd_scrub`` that flagged it removes the flipped bit, and the stray column-parity bit it leaves is repaired in the
-next pass. For the row-parity store, which has no queue, the scheduler issues no cell write into the correction's
-window, and the waiting cell issues one window later.
+The group decision follows the table of the Interface specification. The stores' ``col_err`` bits, registered at the
+top in D + 6, are kept in a register of failed stores, and the decision at D + 7 takes them from there alone. A repair
+is driven in the next slot-1 cycle (D + 8). The next group's first scrub read is decided no earlier than that same
+cycle, because the group's scan count clears only with the decision, so its ``cmd_scrub`` follows the repair by at
+least one cycle. Corrections run one flagged row at a time: a re-read in a slot-1 decision, and at D + 6
+``cmd_correct`` to the failed store for the next cycle, unless the re-read result was dropped or that partition's
+queue is full (the row is re-read later), or the row was written after its scrub read (the correction is dropped and
+not counted). The last rule follows the ordering model: a ``cmd_write`` to the row after the ``cmd_scrub`` that
+flagged it removes the flipped bit, and the stray column-parity bit it leaves is repaired in the next pass. For the
+row-parity store, which has no queue, the scheduler issues no cell write into the correction's window, and the waiting
+cell issues one window later.
 
 A group in which any scrub result was dropped by a hold, or whose scan stopped part way because scrubbing was disabled,
-is scanned again from row 4g, because its row flags are incomplete or stale. The accumulators restart at row 4g.
+is scanned again from row 4g, because its row flags are incomplete or stale. The accumulators restart at row 4g. A
+hold does not stop the column check, which reads the SRAM outputs and not ``rd_data``, so the stores' ``col_err`` bits
+of such a group still arrive before its decision and are discarded with it.
 
 LAST_ERR takes the row and store of a correction, the group's first row and the highest-numbered store of a repair,
 the group's first row and store 0 of an uncorrectable group, and the cell address and store 0 of an egress error. A
@@ -258,7 +267,8 @@ Size
 ----
 
 A quick mapping of the RTL onto the ASAP7 RVT typical Liberty (Yosys ``synth`` and ABC, no scan, no buffering,
-partitions as black boxes for the top) gives the following estimates. The flow's synthesis replaces them.
+partitions as black boxes for the top) gives the following estimates. The flow's synthesis replaces them. They predate
+the split column check, which adds 17 flops to each store.
 
 .. list-table::
    :header-rows: 1

@@ -148,12 +148,13 @@ module pbuf_scrub (
   assign paused = !active && !correcting_q && (issued_q != 3'd0) && (issued_q != 3'd4);
 
   // Group outcome, on the fourth result
+  // The stores' column checks reach us one cycle before the last row's result, so failed_q already holds them.
   assign group_end = result_valid && (results_q == 3'd3);
 
   always_comb begin
     rows = flags_q;
     rows[3] = result_flag;
-    stores = failed_q | col_err;
+    stores = failed_q;
   end
 
   always_comb begin

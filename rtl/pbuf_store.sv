@@ -62,6 +62,10 @@ module pbuf_store (
   logic         scrub_first;
   logic         scrub_last;
   logic [511:0] scrub_sum;
+  logic [511:0] check_word;
+  logic [15:0]  mismatch;
+  logic [15:0]  mismatch_q;
+  logic         check_q;
   logic         col_err_q;
 
   // SRAM controls
@@ -192,15 +196,31 @@ module pbuf_store (
     end
   end
 
+  // Column check over two cycles
+  // The compare starts at the SRAM outputs, so a 512-bit OR does not fit behind them in one cycle. Each 32-bit
+  // slice is reduced and registered, and the 16 slice results are ORed into col_err in the next cycle. Only the
+  // group's last row is checked, which never restarts the accumulator, so acc_q is taken without the row select.
+  assign check_word = acc_q ^ beat_rdata ^ parity_rdata;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      mismatch[k] = |check_word[32 * k +: 32];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scrub_pend_q <= 1'b0;
       acc_group_q  <= '0;
       acc_rows_q   <= '0;
+      check_q      <= 1'b0;
+      mismatch_q   <= '0;
       col_err_q    <= 1'b0;
     end else begin
       scrub_pend_q <= op_scrub;
-      col_err_q    <= scrub_pend_q && scrub_last && (|(scrub_sum ^ parity_rdata));
+      check_q      <= scrub_pend_q && scrub_last;
+      mismatch_q   <= (scrub_pend_q && scrub_last) ? mismatch : 16'h0000;
+      col_err_q    <= |mismatch_q;
       if (scrub_pend_q) begin
         acc_group_q <= scrub_addr_q[7:2];
         if (scrub_first) begin
@@ -213,6 +233,6 @@ module pbuf_store (
   end
 
   assign col_err = col_err_q;
-  assign busy = scrub_pend_q | col_err_q;
+  assign busy = scrub_pend_q | check_q | col_err_q;
 
 endmodule
