@@ -244,8 +244,10 @@ floorplan therefore keeps each column-parity SRAM at the mouth of the channel be
 about 40 um of their pins. The partition placement run reports the slack of this path at the slow corner.
 
 The scrub compare has a similar path in slot 0. The accumulator, the group's last row and the column-parity word
-come together straight from the SRAM outputs into an XOR and a 512-input OR, and the result is registered as
-``col_err``. That leaves about 640 ps for one XOR level and about five levels of OR.
+come together straight from the SRAM outputs into an XOR. In one cycle this and a 512-input OR took 732 ps at
+placement against about 640 ps left after the SRAM (run record of the first slice placement). So the OR is split: each
+32-bit slice is ORed and registered, and the next cycle ORs the sixteen results into ``col_err``, one cycle after the
+row's read data reaches the read output register.
 
 Scrubbing and correction
 ------------------------
@@ -523,8 +525,8 @@ Scan
 ----
 
 Full scan swaps every flop to an SDFH cell and stitches it by location. Each partition has eight chains and the top
-has eight, 40 in all, on ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0 to 7 are the top's and chains 8p to
-8p + 7 are partition p's. From the register counts below, a partition chain holds about 470 flops and a top chain
+has eight, 40 in all, on ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0 to 7 are the top's and chains 8(p + 1)
+to 8(p + 1) + 7 are partition p's. From the register counts below, a partition chain holds about 470 flops and a top chain
 about 1,150. The top's chains set the shift time, about 11.5 us per load at 100 MHz.
 
 The ``shift`` mode has ``test_mode`` at 1 and leaves ``scan_en`` free with its own budget, so it times shift,
