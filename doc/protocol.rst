@@ -207,10 +207,17 @@ Limits of the models
 The models leave out the zero sweep, ``cmd_inject`` (a flip stands in for it), the row-parity store's own column
 parity and corrections, partitions other than the one modelled, ``FAIL_MASK``, and reset. Groups have two rows instead
 of four and data one bit, so a wrong value is found only when the two candidate values differ, which the checker
-explores. The queue has two entries, so the third-entry case of P3 is argued, not checked. Flips happen only between
+explores. The queue has two entries, which is the depth built (``WQ_DEPTH`` 2), so the third-entry case of P3 applies
+only to a deeper queue and is argued, not checked. Flips happen only between
 scrub passes and one at a time. The pipeline model allows one outstanding read and the message model one egress cell in
 flight, so the egress credits are not checked here. Only partitions 0 and 3 are modelled, as they bound the staging
 timing.
+
+Two differences from the RTL are abstracted. The model reports ``col_err`` in the cycle in which the read output
+register takes the group's last row, and the RTL one cycle later, because its compare is split over two cycles. The
+group decision falls in the same cycle in both, so the model's orders of decision, repair and next scrub read still
+hold. The model never raises ``cmd_hold`` after a scrub read (M1), while the RTL may, and then drops that scrub result
+and reads the group again from its first row. That path is covered by the bench (``+test=stalls``), not by the model.
 
 Bench tests
 -----------
