@@ -22,8 +22,8 @@ define openroad_stage
 endef
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-detail bank-picture bank-congestion \
-  bank-check clean-bank FORCE
-all: bank
+  bank-views bank-check clean-bank FORCE
+all: bank bank-views slice
 
 # ----------------------------------------------------------------------------------------------------------
 # Data-bank partition (pbuf_bank)
@@ -48,6 +48,7 @@ bank-place: $(BANK)/4_place.odb
 bank-detail: $(BANK)/5_detail.odb
 bank-picture: $(BANK)/2_floorplan.png $(BANK)/5_detail.png
 bank-congestion: $(BANK)/logs/5_congestion.log
+bank-views: $(BANK)/views/complete
 
 # Input hashes
 $(BANK)/stamps/synth.sha: FORCE
@@ -62,6 +63,14 @@ $(BANK)/stamps/place.sha: $(BANK)/stamps/pdn.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl $(BANK_SETTINGS) $(BANK_SDC) flow/bank/place.tcl
 $(BANK)/stamps/detail.sha: $(BANK)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/detail.tcl flow/bank/reports.tcl
+
+# The partition's abstract and timing views are written from its latest database
+BANK_VIEW_SOURCE = $(BANK)/5_detail.odb
+BANK_VIEW_FILES = $(BANK)/views/pbuf_bank.lef $(BANK)/views/pbuf_bank_slow.lib \
+  $(BANK)/views/pbuf_bank_typical.lib $(BANK)/views/pbuf_bank_fast.lib
+$(BANK)/stamps/views.sha: $(BANK)/stamps/detail.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SDC) flow/bank/abstract.tcl flow/bank/timing_view.tcl \
+	  flow/bank/views_check.tcl "SOURCE=$(BANK_VIEW_SOURCE)"
 
 # Synthesis in OpenROAD-flow-scripts, from a clean work folder
 $(BANK)/1_synth.v: $(BANK)/stamps/synth.sha
@@ -84,6 +93,26 @@ $(BANK)/4_place.odb: $(BANK)/stamps/place.sha $(BANK)/3_pdn.odb
 	$(call openroad_stage,flow/bank/place.tcl,4_place)
 $(BANK)/5_detail.odb: $(BANK)/stamps/detail.sha $(BANK)/4_place.odb
 	$(call openroad_stage,flow/bank/detail.tcl,5_detail)
+
+# Partition views: the abstract, then each corner's Liberty in a session of its own, then their check against
+# the database. A stamp marks the set as complete, so that a failed check leaves no usable views behind.
+$(BANK)/views/pbuf_bank.lef: $(BANK)/stamps/views.sha $(BANK_VIEW_SOURCE)
+	@rm -f $(BANK)/views/complete
+	@mkdir -p $(BANK)/logs
+	@echo "openroad flow/bank/abstract.tcl"
+	@BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) $(OPENROAD) flow/bank/abstract.tcl > $(BANK)/logs/6_abstract.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/6_abstract.log; rm -f $@; exit 1)
+$(BANK)/views/pbuf_bank_%.lib: $(BANK)/stamps/views.sha $(BANK_VIEW_SOURCE)
+	@rm -f $(BANK)/views/complete
+	@mkdir -p $(BANK)/logs
+	@echo "openroad flow/bank/timing_view.tcl ($*)"
+	@BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) VIEW_CORNER=$* $(OPENROAD) flow/bank/timing_view.tcl \
+	  > $(BANK)/logs/6_timing_view_$*.log 2>&1 || (tail -20 $(BANK)/logs/6_timing_view_$*.log; rm -f $@; exit 1)
+$(BANK)/views/complete: $(BANK_VIEW_FILES)
+	@echo "openroad flow/bank/views_check.tcl"
+	@BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) $(OPENROAD) flow/bank/views_check.tcl > $(BANK)/logs/6_views_check.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/6_views_check.log; exit 1)
+	@tail -1 $(BANK)/logs/6_views_check.log > $@
 
 # Congestion estimate and the floorplan and scan targets of the placed partition
 $(BANK)/logs/5_congestion.log: $(BANK)/5_detail.odb flow/bank/congestion.tcl $(BANK_SETTINGS)

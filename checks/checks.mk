@@ -22,3 +22,8 @@ check-floorplan-bad: build/bank/4_place.odb
 	  test $$status -ne 0 && grep -q '^FAIL macro_orientation' build/check/bank_bad.log \
 	  && grep -q '^FAIL pin_sides' build/check/bank_bad.log \
 	  && echo "floorplan check fails on the damaged partition, as it must"
+
+# Murphi models of the ordering protocol; outside CI, about four minutes
+.PHONY: model
+model:
+	$(MAKE) -C model

@@ -51,8 +51,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
-# Drivers and loads at the pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads at the pins. The partition's timing views are written with BANK_TIMING_VIEW set and no
+# driving cell, because write_timing_model would add that cell's delay to every arc.
+if {![info exists ::env(BANK_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # Port budgets

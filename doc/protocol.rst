@@ -217,7 +217,7 @@ Two differences from the RTL are abstracted. The model reports ``col_err`` in th
 register takes the group's last row, and the RTL one cycle later, because its compare is split over two cycles. The
 group decision falls in the same cycle in both, so the model's orders of decision, repair and next scrub read still
 hold. The model never raises ``cmd_hold`` after a scrub read (M1), while the RTL may, and then drops that scrub result
-and reads the group again from its first row. That path is covered by the bench (``+test=stalls``), not by the model.
+and reads the group again from its first row. That path is left to the bench, and no run has yet been shown to reach it.
 
 Bench tests
 -----------

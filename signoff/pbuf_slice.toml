@@ -3,9 +3,6 @@ include = "signoff/pbuf_slice.limits.toml"
 design = "design.json"
 patience = 4
 
-[vars]
-bank_views = "build/bank/views"
-
 [files]
 synth = "build/slice/1_synth.v"
 odb = "build/slice/6_final.odb"
@@ -35,12 +32,12 @@ lef = "views/core_pll.lef"
 lib = { slow = "views/core_pll_ss.lib", typical = "views/core_pll_tt.lib", fast = "views/core_pll_ff.lib" }
 model = ["models/core_pll_model.sv"]
 
-# Data-bank partition, hardened at its own level
+# Data-bank partition, hardened at its own level, with the views of its bank-views stage
 [[macro]]
 name = "pbuf_bank"
-lef = "$bank_views/pbuf_bank.lef"
+lef = "build/bank/views/pbuf_bank.lef"
 gds = "build/bank/6_final.gds"
-lib = { slow = "$bank_views/pbuf_bank_slow.lib", typical = "$bank_views/pbuf_bank_typical.lib", fast = "$bank_views/pbuf_bank_fast.lib" }
+lib = { slow = "build/bank/views/pbuf_bank_slow.lib", typical = "build/bank/views/pbuf_bank_typical.lib", fast = "build/bank/views/pbuf_bank_fast.lib" }
 
 # The reference clock stays defined in shift mode, where it times the PLL's lock output into its synchroniser
 [[timing.clock]]

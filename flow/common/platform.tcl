@@ -18,8 +18,12 @@ foreach master $sram_masters {
 
 # Timing views
 source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach {corner code} {slow SS fast FF} {
+# A script that sets platform_corners first loads only those, as the partition's timing views need.
+if {![info exists platform_corners]} {
+  set platform_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $platform_corners]
+foreach {corner code} $platform_corners {
   foreach tag $vt_tags {
     set vt ${tag}VT
     foreach group {AO OA SIMPLE} {
@@ -29,7 +33,7 @@ foreach {corner code} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
   }
 
-  # The SRAMs have one typical view, which serves both corners under the SDC's 10% derate.
+  # The SRAMs have one typical view, which serves every corner under the SDC's 10% derate.
   foreach master $sram_masters {
     read_liberty -corner $corner $lib_dir/$master.lib
   }

@@ -10,9 +10,11 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 SLICE_ORFS = $(SLICE)/orfs
 SLICE_ORFS_RESULTS = $(SLICE_ORFS)/results/asap7/pbuf_slice/base
 
-# The partition abstract; BANK_VIEWS on the command line points elsewhere while the partition is not hardened
+# The partition abstract from the bank-views stage. BANK_VIEWS on the command line points at other views,
+# which are then taken as they are.
 BANK_VIEWS ?= build/bank/views
 export BANK_VIEWS
+SLICE_BANK_STAGE = $(if $(filter build/bank/views,$(BANK_VIEWS)),build/bank/views/complete)
 SLICE_BANK_VIEWS = $(BANK_VIEWS)/pbuf_bank.lef $(BANK_VIEWS)/pbuf_bank_slow.lib $(BANK_VIEWS)/pbuf_bank_fast.lib
 SLICE_PLL_VIEWS = views/core_pll.lef views/core_pll_ss.lib views/core_pll_ff.lib
 SLICE_COMMON = $(COMMON) flow/slice/views.tcl $(SLICE_PLL_VIEWS) $(SLICE_BANK_VIEWS)
@@ -32,7 +34,7 @@ slice-congestion: $(SLICE)/reports/5_congestion.rpt
 $(SLICE)/stamps/synth.sha: FORCE
 	@test -n "$(SLICE_RTL)" || (echo "no RTL for pbuf_slice in rtl/"; exit 1)
 	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_CONFIG) flow/slice/synth_canonicalize.tcl $(SLICE_SDC) $(SLICE_PLL_VIEWS) "DONT_USE=$(SLICE_DONT_USE)"
-$(SLICE)/stamps/floorplan.sha: $(SLICE)/stamps/synth.sha FORCE
+$(SLICE)/stamps/floorplan.sha: $(SLICE)/stamps/synth.sha $(SLICE_BANK_STAGE) FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) flow/common/scan.tcl $(SLICE_SETTINGS) $(SLICE_SDC) \
 	  flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl
 $(SLICE)/stamps/pdn.sha: $(SLICE)/stamps/floorplan.sha FORCE
