@@ -30,6 +30,14 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# In the merged flow view scan_en changes only in shift, whose scan clock has ten core periods, so its paths
+# get ten cycles for setup, as in the partition. Hold counts in capture cycles (-end), because the CSR
+# registers capture at half the rate of the launching core clock.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+}
+
 # Reference clock, which keeps the PLL's lock output timed in shift mode too
 create_clock -name ref_clk -period 6400 [get_ports ref_clk]
 

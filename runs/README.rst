@@ -119,3 +119,43 @@ DRC comes with routing, which no run has reached yet.
      - not run
      - 114,256 (79.1%)
      - First placement of the slice
+   * - column-check register
+     - pbuf_bank
+     - detailed placement
+     - 1.8
+     - 0.0
+     - -6.4
+     - 0
+     - not run
+     - 11,965 (50.5%)
+     - Column-check register and the partition's own views
+   * - slice C: first partition views
+     - pbuf_slice
+     - detailed placement
+     - -965.5
+     - -111,454
+     - -584.1
+     - not run
+     - not run
+     - 114,344 (79.1%)
+     - Column-check register and the partition's own views
+   * - slice D: no clock-tree arcs
+     - pbuf_slice
+     - detailed placement
+     - -5.0
+     - -16.6
+     - -8,080
+     - not run
+     - not run
+     - 114,196 (79.0%)
+     - Column-check register and the partition's own views
+   * - slice E: hold multicycle in capture cycles
+     - pbuf_slice
+     - detailed placement
+     - -5.0
+     - -16.6
+     - 2.5
+     - 0
+     - not run
+     - 114,196 (79.0%)
+     - Column-check register and the partition's own views
