@@ -12,31 +12,34 @@ after placement have not been made yet (see Status).
 
 <img src="runs/slice-placement.png" width="320" alt="Slice after detailed placement: four partitions around the spine">
 
-Slice after detailed placement (run slice B): partitions 0 and 1 on the west, 2 and 3 on the east, pin fields facing
+Slice after detailed placement (run slice E): partitions 0 and 1 on the west, 2 and 3 on the east, pin fields facing
 the spine, which holds the top logic, the row-parity SRAMs at its ends and the PLL at the north end.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | placed, ideal clocks: partition WNS -2.9 ps, slice WNS -91.8 ps (slow corner) | bank E, slice B |
+| core clock | 941 ps | placed, ideal clocks, slow corner: partition WNS +1.8 ps, slice WNS -5.0 ps | column-check register, slice E |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL |
 | read latency | at most 13 cycles | 10 | bench `+test=workload`, RTL |
-| partition utilization | 53% | 50.9% at detailed placement | bank E |
-| partition outline | 1.4:1 tall | 131.3 x 185.8 um (1.41:1) | bank E |
-| slice outline | about 1.1:1 tall | 362.7 x 399.6 um (1.10:1) | slice B |
-| channels between partitions | at most 12 um | 11.98 um | slice B |
-| column-parity read-modify-write | closes in slot 1 | +133.8 ps at placement | bank E |
-| cells as placed | about 113,000 | about 134,000 (4 x 21,720 + 46,949) | bank E, slice B |
+| partition utilization | 53% | 50.5% at detailed placement | column-check register |
+| partition outline | 1.4:1 tall | 131.3 x 185.8 um (1.41:1) | column-check register |
+| slice outline | about 1.1:1 tall | 362.7 x 399.6 um (1.10:1) | slice E |
+| channels between partitions | at most 12 um | 11.98 um | slice E |
+| column-parity read-modify-write | closes in slot 1 | +299.2 ps at placement | column-check register |
+| cells as placed | about 113,000 | 129,605 (4 x 20,931 + 45,881), with `WQ_DEPTH` 2 | column-check register, slice E |
 | SLVT share | at most 28% | not measured yet | |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured yet | |
 | idle power | at most 15% of full load | not measured yet | |
-| scan | 8 chains per partition and at the top | 8 chains stitched at each level | bank E, slice B |
+| scan | 8 chains per partition and at the top | 8 chains stitched at each level | column-check register, slice E |
 | sign-off | SIGNOFF PASS at both levels | not run past `--early` | |
 
-Figures through the SRAMs rest on typical-only SRAM views derated by 10% and are estimates. Slice figures on paths
-into and out of the partitions used a development abstract of the partition and are estimates too.
+Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
+and are estimates. Slice figures on paths into and out of the partitions rest on the partition's views written from
+its placed database with ideal clocks, and are estimates too. The partition outline is larger than planned and its
+utilization below 53% (see the run record "Partition outline at the first synthesis"), and the cell count is above the plan because the
+top holds about 46,000 cells against an estimate of 17,000.
 
 ## Layout of the repository
 
