@@ -67,7 +67,10 @@
       "+test=cancel",
       "+test=failmask",
       "+test=csr",
-      "+test=resets"
+      "+test=resets",
+      "+test=ordering",
+      "+test=wqfull",
+      "+test=ingress"
     ]
   },
   "spec": "doc/specification.rst",

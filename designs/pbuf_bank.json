@@ -51,7 +51,10 @@
       "+test=cancel",
       "+test=failmask",
       "+test=csr",
-      "+test=resets"
+      "+test=resets",
+      "+test=ordering",
+      "+test=wqfull",
+      "+test=ingress"
     ]
   },
   "spec": "doc/specification.rst",

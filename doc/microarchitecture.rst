@@ -94,7 +94,7 @@ A write window runs as follows.
 The oldest staged beat is read in slot 1, not when ``cmd_write`` is captured, because partition 3 receives its beat
 one cycle after ``cmd_write`` when the commit falls just before a slot-3 cycle. With the queue not empty and no
 ``cmd_write``, the partition still runs slots 0 and 1 for its queue head, so the queue drains in every window
-without a cell write or a correction. ``WQ_DEPTH`` is 3 by default.
+without a cell write or a correction. ``WQ_DEPTH`` is 2, the value that brings the placed slice nearest its planned size.
 
 Queue forwarding compares ``cmd_addr`` with every valid entry in the read's own slot and registers the newest match.
 The queue changes only at the end of slot 1, so the match still holds one cycle later, when ``rd_data`` loads either

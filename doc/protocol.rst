@@ -26,7 +26,7 @@ outstanding read request, the scrubber and the row-parity store. The other three
 syndrome is this partition's bit XOR the row-parity bit. A bit flip can hit either row or the column-parity word
 between scrub passes, one at a time.
 
-Both models use one group of two rows, one data bit, a queue of two entries (``WQ_DEPTH`` is 3 in the plan) and the
+Both models use one group of two rows, one data bit, a queue of two entries (``WQ_DEPTH`` is 2 in the RTL) and the
 partition at beat index 0 (its beat arrives earliest before the commit) or 3 (it arrives after the commit). Ingress,
 read requests and scrub reads are free in every cycle, so every scrub interval from the minimum of four cycles up is
 covered.

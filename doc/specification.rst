@@ -601,3 +601,9 @@ synthesis the slice total is top + 4 x (partition at 3 + (D - 3) x entry), and D
 113,000 by more than 4,000. For example, a top of 20,000 cells and partitions of 22,000 at D = 3 give 108,000, and
 D = 4 gives about 116,000, which is nearer, so D becomes 4. If the total is still far off, the planned size is corrected here, and
 the design is neither padded nor cut.
+
+The first synthesis counted 24,351 cells per partition at D = 3 and 41,286 at the top, so the slice came to about
+138,700 cells at synthesis. D = 2 is the value nearest 113,000, and the placed slice then holds 4 x 20,931 + 45,881 =
+129,605 cells (run record "Column-check register and the partition's own views"). The planned size is therefore
+corrected to about 21,000 cells per partition and 46,000 at the top, 130,000 as placed. The top's estimate counted its
+flops but not the 512-bit muxes and XOR trees of the check, serialiser and ingress, which hold most of its cells.

@@ -9,6 +9,7 @@ module pbuf_tb;
   localparam logic [11:0] PLL_CONFIG   = 12'h000;
   localparam int          SWEEP_CYCLES = 1024;
   localparam int          PASS_CYCLES  = 1024;
+  localparam int          LATE_COMMIT_CYCLES = 8;
 
   // run options
   string       test_name = "workload";
@@ -209,6 +210,8 @@ module pbuf_tb;
     row_t       row;
     bit         alt;
     row_t       alt_row;
+    row_t       later [3];
+    int         later_count;
     bit         isolated;
   } read_t;
 
@@ -230,6 +233,10 @@ module pbuf_tb;
   int raw_same   = 0;
   int raw_next   = 0;
   int start_phase [4];
+
+  // reads that returned a cell committed after their acceptance
+  bit last_match_later = 1'b0;
+  int reads_saw_later  = 0;
 
   // egress
   int    out_beat = 0;
@@ -255,6 +262,14 @@ module pbuf_tb;
   bit     core_in_reset = 1'b1;
   longint core_assert_sample  = 4;
   longint core_release_sample = -1;
+
+  // in_ready low runs while a test watches them
+  bit in_watch       = 1'b0;
+  int in_low_run     = 0;
+  int in_low_runs    = 0;
+  int in_low_long    = 0;
+  int in_low_run_max = 0;
+  int in_low_cycles  = 0;
 
   // handshake results for the drivers
   bit in_fire = 1'b0;
@@ -306,6 +321,15 @@ module pbuf_tb;
       inj_applied++;
     end
     sb_stored[addr] = row;
+
+    // a read accepted one to eight cycles earlier may return this cell
+    foreach (out_queue[i]) begin
+      if (out_queue[i].addr == addr && cycle - out_queue[i].accept <= LATE_COMMIT_CYCLES &&
+          out_queue[i].later_count < 3) begin
+        out_queue[i].later[out_queue[i].later_count] = row;
+        out_queue[i].later_count++;
+      end
+    end
     if (read_cycle[addr] == cycle - 1) begin
       raw_before++;
     end
@@ -321,6 +345,7 @@ module pbuf_tb;
     entry.row      = sb_stored[addr];
     entry.alt      = sb_pending[addr] && sb_alt_enable;
     entry.alt_row  = clean_row(sb_true[addr]);
+    entry.later_count = 0;
     entry.isolated = (out_queue.size() == 0) && !out_valid;
     if (commit_cycle[addr] == cycle) begin
       raw_same++;
@@ -340,8 +365,9 @@ module pbuf_tb;
     bit    matched;
     logic [3:0] masks [2];
     bit    mask_ok [2];
-    row_t  rows [2];
+    row_t  rows [5];
     int    row_count;
+    int    match_row;
     string detail;
 
     masks[0]   = mask_prev;
@@ -349,9 +375,13 @@ module pbuf_tb;
     mask_ok[0] = (entry.accept <= mask_done_cycle + 6);
     mask_ok[1] = (entry.first >= mask_write_cycle - 1);
     rows[0]    = entry.row;
-    rows[1]    = entry.alt_row;
-    row_count  = entry.alt ? 2 : 1;
+    rows[1]    = entry.alt ? entry.alt_row : entry.row;
+    for (int k = 0; k < 3; k++) begin
+      rows[2 + k] = entry.later[k];
+    end
+    row_count  = 2 + entry.later_count;
     matched    = 1'b0;
+    match_row  = 9;
 
     for (int m = 0; m < 2; m++) begin
       for (int r = 0; r < row_count; r++) begin
@@ -359,9 +389,16 @@ module pbuf_tb;
           egress_expect(rows[r], masks[m], beats, expected_error);
           if (beats == got && expected_error == error) begin
             matched = 1'b1;
+            if (r < match_row) begin
+              match_row = r;
+            end
           end
         end
       end
+    end
+    last_match_later = match_row >= 2;
+    if (last_match_later) begin
+      reads_saw_later++;
     end
 
     if (!matched) begin
@@ -564,6 +601,32 @@ module pbuf_tb;
 
   // core port monitor
 
+  function automatic void end_low_run();
+    if (in_low_run > 0) begin
+      in_low_runs++;
+      if (in_low_run > 1) begin
+        in_low_long++;
+      end
+      if (in_low_run > in_low_run_max) begin
+        in_low_run_max = in_low_run;
+      end
+    end
+    in_low_run = 0;
+  endfunction
+
+  function automatic void watch_in_ready(bit enable);
+    if (enable) begin
+      in_low_run     = 0;
+      in_low_runs    = 0;
+      in_low_long    = 0;
+      in_low_run_max = 0;
+      in_low_cycles  = 0;
+    end else begin
+      end_low_run();
+    end
+    in_watch = enable;
+  endfunction
+
   always @(csr_clk_out) begin
     #0.4;
     monitor_core();
@@ -609,6 +672,15 @@ module pbuf_tb;
       end
       if (cycle >= window_start && cycle < window_end) begin
         window_in_beats++;
+      end
+    end
+
+    if (in_watch && !core_in_reset) begin
+      if (in_ready !== 1'b1) begin
+        in_low_run++;
+        in_low_cycles++;
+      end else begin
+        end_low_run();
       end
     end
 
@@ -1128,6 +1200,45 @@ module pbuf_tb;
     wait_idle();
   endtask
 
+  // test code then runs in a cycle whose number is phase modulo 4
+  task automatic align_phase(int phase);
+    while (cycle % 4 != phase) begin
+      step();
+    end
+  endtask
+
+  task automatic wait_reads(int limit, string what);
+    longint start;
+    start = cycle;
+    while (rd_queue.size() > 0 || rd_valid || out_queue.size() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("read not answered within %0d cycles %s", limit, what));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_corrections(int count, int limit);
+    longint start;
+    logic [31:0] data;
+    start = cycle;
+    data = 0;
+    while (cycle - start < limit && int'(data) < count) begin
+      step(50);
+      csr_read(CORR_COUNT, data);
+    end
+  endtask
+
+  // Core reset with the scrubber parked, so that a trial repeats its timing exactly
+  task automatic restart_parked();
+    csr_write(CTRL, 0);
+    @(posedge csr_clk_out);
+    #0.2;
+    pulse_rst_n();
+    wait_ready();
+  endtask
+
   task automatic pulse_rst_n();
     rst_n = 1'b0;
     #17.0;
@@ -1243,8 +1354,12 @@ module pbuf_tb;
   endtask
 
   // Random out_ready stalls beside the fastest scrub
+  localparam int M1_TARGETS [10] = '{0, 1, 2, 3, 12, 4, 8, 9, 10, 11};
+
   task automatic test_stalls();
     logic [31:0] data;
+    int rows [$];
+    int row;
     bring_up();
     csr_write(SCRUB_INTERVAL, 4);
     csr_write(IRQ_ENABLE, 32'h7);
@@ -1282,6 +1397,54 @@ module pbuf_tb;
     if (irq !== 1'b0) begin
       fail("irq high after the stalls");
     end
+
+    // stalls of 1 to 8 cycles from each phase, beside errors that the scrubber corrects
+    csr_write(CTRL, 0);
+
+    // one error in every other group, every injection target in turn
+    for (int a = 0; a < 256; a += 3) begin
+      put_cell(8'(a), rand_cell());
+    end
+    for (int g = 0; g < 32; g++) begin
+      // the bit steps through every byte lane and every 64-bit word
+      row = 8 * g + 4 + g % 4;
+      arm_inject(M1_TARGETS[g % 10], (72 * g + g % 8) % 512);
+      put_cell(8'(row), rand_cell());
+      rows.push_back(row);
+    end
+    wait_ingress_idle();
+
+    // reads offered every cycle; out_ready low for 1 to 8 cycles from each phase, spaced so that scans of
+    // groups with errors both finish and lose a row
+    rd_stream_period = 1;
+    csr_write(CTRL, 1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int length = 1; length <= 8; length++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          align_phase(phase);
+          out_ready_mode = 3;
+          step(length);
+          out_ready_mode = 0;
+          step(24 + (7 * length + 5 * phase + 3 * pass) % 29);
+        end
+      end
+    end
+    wait_corrections(rows.size(), 3 * PASS_CYCLES);
+    wait_idle();
+    csr_read(EGRESS_ERR_COUNT, data);
+    check_counters(rows.size(), 0, int'(data), "after the stalls beside the scrubber");
+    if (int'(data) != egress_errors_seen) begin
+      fail($sformatf("EGRESS_ERR_COUNT %0d, but %0d cells were sent with out_error", data, egress_errors_seen));
+    end
+
+    // every error corrected once, and nothing more in the next pass
+    foreach (rows[i]) begin
+      settle_row(rows[i]);
+    end
+    sb_alt_enable = 1'b0;
+    step(PASS_CYCLES + 200);
+    check_counters(rows.size(), 0, egress_errors_seen, "one pass after the corrections");
+    read_rows(rows);
   endtask
 
   // Cells at every window phase and reads against their commits
@@ -1524,7 +1687,7 @@ module pbuf_tb;
     row = 4 * 5 + 2;
 
     // Each trial starts from a core reset with the scrubber parked, so its timing repeats exactly.
-    trials = 5 + 29;
+    trials = 5 + 35;
     for (int trial = 0; trial < trials; trial++) begin
       target = trial % 5;
       csr_write(CTRL, 0);
@@ -1552,7 +1715,7 @@ module pbuf_tb;
         check_counters(1, 0, 0, "after the calibration");
       end else begin
         // commit the new cell at a chosen cycle relative to the correction event
-        offset = (trial - 5) - 24;
+        offset = (trial - 5) - 30;
         commit_at = enable_done + irq_offset[target] + offset;
         while (cycle < commit_at - 3) begin
           step();
@@ -1572,7 +1735,8 @@ module pbuf_tb;
         // a cancelled correction leaves a column bit that the next pass rewrites, and the pass after finds nothing
         step(PASS_CYCLES + 400);
         csr_read(CORR_COUNT, settled);
-        if (settled < data || settled > data + 1 || settled == 0) begin
+        // one flip is counted once: corrected, or cancelled and its column bit rewritten, or rewritten alone
+        if (data > 1 || settled != 1) begin
           fail($sformatf("CORR_COUNT went from %0d to %0d in the pass after a write near the correction", data,
                          settled));
         end
@@ -1581,14 +1745,43 @@ module pbuf_tb;
         read_rows('{row});
       end
     end
+    // a cell with an injected error, committed so that a correction of the same partition displaces its write
+    // into the write queue; its error must land with it
+    for (int trial = 0; trial < 24; trial++) begin
+      offset = trial / 4 - 9;
+      target = trial % 4;
+      restart_parked();
+      arm_inject(target, (offset * 101) & 9'h1F7);
+      put_cell(8'(row), rand_cell());
+      arm_inject(target, (offset * 59 + 300) & 9'h1F7);
+      csr_write(CTRL, 1);
+      enable_done = axi_write_done;
+      commit_at = enable_done + irq_offset[target] + offset;
+      while (cycle < commit_at - 3) begin
+        step();
+      end
+      put_cell(8'(200), rand_cell());
+      wait_ingress_idle();
+      step(60);
+      read_rows('{200});
+      if (egress_errors_seen == 0) begin
+        fail($sformatf("the cell committed at offset %0d lost its injected error", offset));
+      end
+    end
+
     foreach (outcome[k]) begin
-      $display("FIGURE cancel_offset_%0d_corrections %0d", k, outcome[k]);
+      if (k < 0) begin
+        $display("FIGURE cancel_offset_m%0d_corrections %0d", -k, outcome[k]);
+      end else begin
+        $display("FIGURE cancel_offset_%0d_corrections %0d", k, outcome[k]);
+      end
     end
   endtask
 
   // Reconstruction of a failed partition while traffic flows
   task automatic test_failmask();
     int error_rows [$];
+    int seen_before;
     logic [3:0] masks [6];
     logic [31:0] data;
     bring_up();
@@ -1655,6 +1848,291 @@ module pbuf_tb;
     csr_expect(CORR_COUNT, 24, '1, "after the pass with FAIL_MASK clear");
     csr_expect(UNCORR_COUNT, 0, '1, "after the pass with FAIL_MASK clear");
     read_rows(error_rows);
+
+    // FAIL_MASK written while egress is stalled: the serialiser holds the first cell and the check register the
+    // second, both sampled before the write, so both still report the error that the new mask would rebuild
+    csr_write(CTRL, 0);
+    arm_inject(1, 77);
+    put_cell(8'd100, rand_cell());
+    wait_ingress_idle();
+    seen_before = egress_errors_seen;
+    out_ready_mode = 3;
+    for (int i = 0; i < 3; i++) begin
+      put_read(8'd100, 0);
+    end
+    step(60);
+    csr_write(FAIL_MASK, 32'h2);
+    step(20);
+    out_ready_mode = 0;
+    wait_idle();
+    if (egress_errors_seen - seen_before < 2) begin
+      fail($sformatf("%0d of three stalled cells kept the FAIL_MASK they entered the check stage with",
+                     egress_errors_seen - seen_before));
+    end
+    csr_write(FAIL_MASK, 32'h0);
+  endtask
+
+  // Reads against a write to their row, and corrections beside back-to-back ingress
+  task automatic test_ordering();
+    logic [7:0] addr;
+    longint seen;
+    int later [10];
+    int target;
+    int row;
+    bit fired;
+    int rows [$];
+    bring_up();
+    latency_isolated_max = -1;
+
+    // fourth beat of the write 2 cycles before to 9 cycles after the read, at every phase
+    for (int k = 0; k < 10; k++) begin
+      later[k] = 0;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = -2; offset <= 9; offset++) begin
+        addr = 8'(16 + 4 * phase + offset % 4);
+        put_cell(addr, rand_cell());
+        wait_idle();
+        align_phase(phase);
+        put_read(addr, 6);
+        put_cell(addr, rand_cell(), offset + 3);
+        wait_idle();
+        seen = commit_cycle[addr] - read_cycle[addr];
+        if (seen != offset) begin
+          fail($sformatf("write committed %0d cycles after the read of row %0d, planned %0d", seen, addr, offset));
+        end else if (offset > 0) begin
+          later[offset] += last_match_later;
+        end
+      end
+    end
+    for (int k = 1; k <= LATE_COMMIT_CYCLES; k++) begin
+      $display("FIGURE ordering_offset_%0d_new_cell %0d", k, later[k]);
+    end
+
+    // back-to-back writes to one row must not hold its reads, at every phase of the commits
+    addr = 8'd40;
+    in_stream_addr_lo = 40;
+    in_stream_addr_hi = 40;
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_idle();
+      align_phase(phase);
+      in_stream = 1'b1;
+      step(24);
+      for (int k = 0; k < 8; k++) begin
+        put_read(addr, k % 4);
+        wait_reads(40, "beside back-to-back writes to its row");
+      end
+    end
+    wait_idle();
+    in_stream_addr_lo = 0;
+    in_stream_addr_hi = 255;
+    $display("FIGURE ordering_read_latency_cycles %0d", latency_isolated_max);
+    if (latency_isolated_max > 13 || latency_isolated_max < 0) begin
+      fail($sformatf("isolated read latency %0d cycles beside writes to its row", latency_isolated_max));
+    end
+    check_counters(0, 0, 0, "after the reads against writes");
+
+    // one correction while beats arrive every cycle, each beat index meeting the stall
+    // Reads go to other rows, so that no write waits for a read of its row.
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, IRQ_CORR | IRQ_UNCORR);
+    row = 4 * 2 + 1;
+    for (int trial = 0; trial < 8; trial++) begin
+      target = (trial < 4) ? 0 : 3;
+      restart_parked();
+      arm_inject(target, urand(0, 511));
+      put_cell(8'(row), rand_cell());
+      wait_ingress_idle();
+      csr_write(CTRL, 1);
+      step(trial % 4);
+      in_stream_addr_lo = 128;
+      in_stream_addr_hi = 159;
+      rd_stream_addr_lo = 160;
+      rd_stream_addr_hi = 191;
+      watch_in_ready(1'b1);
+      in_stream = 1'b1;
+      rd_stream_period = 4;
+      wait_irq(PASS_CYCLES, fired);
+      if (!fired) begin
+        fail($sformatf("no correction of target %0d row %0d beside full-rate ingress", target, row));
+      end
+      step(100);
+      watch_in_ready(1'b0);
+      wait_idle();
+      settle_row(row);
+      check_counters(1, 0, 0, "after a correction beside full-rate ingress");
+      csr_expect(LAST_ERR, last_err_value(row, target, KIND_CORRECTED), '1, "after a correction beside ingress");
+      $display("FIGURE ordering_stall_trial_%0d_low_runs %0d", trial, in_low_runs);
+      if (in_low_runs == 0 || in_low_run_max != 1) begin
+        fail($sformatf("in_ready low in %0d runs of up to %0d cycles around one correction", in_low_runs,
+                       in_low_run_max));
+      end
+      rows = '{row};
+      for (int a = 128; a < 160; a++) begin
+        rows.push_back(a);
+      end
+      read_rows(rows);
+    end
+    in_stream_addr_lo = 0;
+    in_stream_addr_hi = 255;
+    rd_stream_addr_lo = 0;
+    rd_stream_addr_hi = 255;
+  endtask
+
+  // Full-rate ingress beside reads of the rows being written, with nothing to correct
+  task automatic test_ingress();
+    logic [7:0] addr;
+    int total;
+    bring_up();
+    total = 0;
+    for (int count = 1; count <= 4; count += 3) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        wait_idle();
+        in_stream_addr_lo = 40;
+        in_stream_addr_hi = 40 + count - 1;
+        align_phase(phase);
+        in_stream = 1'b1;
+        step(24);
+        watch_in_ready(1'b1);
+        for (int k = 0; k < 16; k++) begin
+          put_read(8'(40 + k % count), k % 4);
+          wait_reads(40, "beside back-to-back writes to its row");
+        end
+        watch_in_ready(1'b0);
+        total += in_low_cycles;
+        if (in_low_cycles != 0) begin
+          fail($sformatf("in_ready low in %0d cycles of full-rate ingress to %0d rows beside their reads, phase %0d",
+                         in_low_cycles, count, phase));
+        end
+      end
+    end
+    wait_idle();
+    $display("FIGURE ingress_in_ready_low_cycles %0d", total);
+    check_counters(0, 0, 0, "after full-rate ingress beside reads");
+  endtask
+
+  // Corrections in one partition until its write queue fills, under full-rate ingress
+  task automatic test_wqfull();
+    int rows [$];
+    int row;
+    int target;
+    longint start;
+    bring_up();
+    csr_write(CTRL, 0);
+    csr_write(SCRUB_INTERVAL, 4);
+
+    // errors in groups 8 to 63, most of them in partition 2 and then in partition 1
+    for (int g = 8; g < 64; g++) begin
+      target = (g % 4 == 3) ? (g / 4) % 5 : (g < 36 ? 2 : 1);
+      row = 4 * g + g % 4;
+      arm_inject(target, urand(0, 511));
+      put_cell(8'(row), rand_cell());
+      rows.push_back(row);
+    end
+    wait_ingress_idle();
+
+    // beats every cycle and a read every four to rows 0 to 7, so that queued writes meet reads of their rows
+    in_stream_addr_lo = 0;
+    in_stream_addr_hi = 7;
+    rd_stream_addr_lo = 0;
+    rd_stream_addr_hi = 7;
+    in_stream = 1'b1;
+    rd_stream_period = 4;
+    step(64);
+    watch_in_ready(1'b1);
+    start = cycle;
+    csr_write(CTRL, 1);
+    wait_corrections(rows.size(), 3 * PASS_CYCLES);
+    watch_in_ready(1'b0);
+    $display("FIGURE wqfull_cycles %0d", cycle - start);
+    $display("FIGURE wqfull_in_ready_low_cycles %0d", in_low_cycles);
+    $display("FIGURE wqfull_in_ready_low_runs %0d", in_low_runs);
+    $display("FIGURE wqfull_in_ready_long_runs %0d", in_low_long);
+    $display("FIGURE wqfull_in_ready_longest_run %0d", in_low_run_max);
+    if (in_low_long == 0) begin
+      fail("in_ready never fell for more than one cycle: no write queue filled");
+    end
+
+    // with nothing left to correct, ingress takes a beat in every cycle; reads move to other rows, because a
+    // read of a row just before its commit holds ingress for a cycle (see the ingress run)
+    rd_stream_addr_lo = 16;
+    rd_stream_addr_hi = 31;
+    step(16);
+    watch_in_ready(1'b1);
+    step(PASS_CYCLES);
+    watch_in_ready(1'b0);
+    if (in_low_cycles != 0) begin
+      fail($sformatf("in_ready low in %0d cycles of a pass with nothing to correct", in_low_cycles));
+    end
+    wait_idle();
+    check_counters(rows.size(), 0, 0, "after the corrections under full-rate ingress");
+    foreach (rows[i]) begin
+      settle_row(rows[i]);
+    end
+    sb_alt_enable = 1'b0;
+    for (int a = 0; a < 16; a++) begin
+      rows.push_back(a);
+    end
+    read_rows(rows);
+    in_stream_addr_lo = 0;
+    in_stream_addr_hi = 255;
+    rd_stream_addr_lo = 0;
+    rd_stream_addr_hi = 255;
+  endtask
+
+  // IRQ_ENABLE then SCRUB_INTERVAL; the second data waits for the first response
+  task automatic overlapped_writes();
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    int aw_count = 0;
+    int w_count  = 0;
+    int b_count  = 0;
+    @(posedge csr_clk_out);
+    #0.2;
+    axi_write_active = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = IRQ_ENABLE;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = 32'h3;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b0;
+    for (int t = 0; t < 100 && b_count < 2; t++) begin
+      #0.2;
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_fire  = s_axi_wvalid && s_axi_wready === 1'b1;
+      b_fire  = s_axi_bready && s_axi_bvalid === 1'b1;
+      @(posedge csr_clk_out);
+      #0.2;
+      if (aw_fire) begin
+        aw_count++;
+        s_axi_awaddr  = SCRUB_INTERVAL;
+        s_axi_awvalid = (aw_count < 2);
+      end
+      if (w_fire) begin
+        w_count++;
+        s_axi_wvalid = 1'b0;
+      end
+      if (b_fire) begin
+        b_count++;
+        s_axi_bready = 1'b0;
+      end else if (s_axi_bvalid === 1'b1) begin
+        s_axi_bready = 1'b1;
+      end
+      if (b_count == 1 && w_count == 1) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata  = 32'd300;
+      end
+    end
+    if (b_count < 2 || aw_count != 2 || w_count != 2) begin
+      fail($sformatf("overlapped writes: %0d addresses, %0d data and %0d responses taken", aw_count, w_count,
+                     b_count));
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    axi_write_active = 1'b0;
+    csr_step(2);
   endtask
 
   // Every register through the AXI4-Lite port
@@ -1742,6 +2220,13 @@ module pbuf_tb;
       fail($sformatf("STATUS 0x%08h during a write", other));
     end
     csr_expect(SCRUB_INTERVAL, 32'd300);
+    csr_write(SCRUB_INTERVAL, 32'd256);
+
+    // a second write address right behind the first handshake, before its response
+    overlapped_writes();
+    csr_expect(IRQ_ENABLE, 32'h3, '1, "after two overlapped writes");
+    csr_expect(SCRUB_INTERVAL, 32'd300, '1, "after two overlapped writes");
+    csr_write(IRQ_ENABLE, 32'h0);
     csr_write(SCRUB_INTERVAL, 32'd256);
 
     // read-only registers ignore writes
@@ -2070,6 +2555,9 @@ module pbuf_tb;
       "failmask": test_failmask();
       "csr":      test_csr();
       "resets":   test_resets();
+      "ordering": test_ordering();
+      "ingress":  test_ingress();
+      "wqfull":   test_wqfull();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_idle();
