@@ -6,8 +6,45 @@ by a case that fails, and the plan was fixed as stated. Rows R1 to R10 came from
 found when the pipelines and budgets were worked through cycle by cycle for the Specification. Any later change of
 the architecture is reviewed the same way and added here.
 
-Every row names the testbench run (``+test=NAME``) or the flow run that covers it. None of these runs exists yet, so
-all are marked planned.
+Every row names the testbench run (``+test=NAME``) or the flow run that covers it, as planned before the runs existed.
+The table below gives where each stands at this landing. Bench results are from Verilator on the RTL
+(``signoff run --only lock,design,bench``), and flow figures from the placed databases named in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - status
+   * - R1
+     - ``phases`` and ``workload`` pass; the workload measures 512 bits per cycle in and out
+   * - R2
+     - ``stalls`` passes; ``workload`` measures 512 bits per cycle of egress
+   * - R3
+     - ``scrub`` passes with no false error after the sweep; the project's four-state Icarus run is not written yet
+   * - R4
+     - ``scrub`` passes at SCRUB_INTERVAL 4 beside full-rate writes; the Murphi pipeline model holds
+   * - R5
+     - ``cancel`` passes; the Murphi models hold, and their counterexamples P2 and P3 are bench tests
+   * - R6
+     - every bench run uses the project's SRAM models on RTL; the netlist runs (gatesim) are not run yet
+   * - R7
+     - not run: needs signoff timing in mode ``shift``
+   * - R8
+     - the floorplan check finds the PLL keep-outs (slice E); routing not run
+   * - R9
+     - slice placed on a 362.7 x 399.6 um outline, 1.10:1 (slice E)
+   * - R10
+     - read-modify-write slack +299.2 ps at placement (run "Column-check register and the partition's own views")
+   * - R11
+     - ``cancel`` passes
+   * - R12
+     - ``ordering`` passes; the Interface allows a write accepted 1 to 8 cycles after a read to be seen or not
+   * - R13
+     - ``ordering`` measures a worst first-beat latency of 12 cycles behind back-to-back writes; ``workload`` 10
+   * - R14
+     - fix built; ``resets`` passes, and whether it checks ``pll_locked`` low while ``pll_rst`` is high was not confirmed
+   * - R15
+     - no run in the slice
 
 .. list-table::
    :header-rows: 1
