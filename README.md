@@ -80,10 +80,10 @@ and on a damaged copy that it must fail, and the slice's synthesis with `signoff
 Closed: the specification and interface, the Murphi models (`make model`), the full RTL at full size, the
 testbench with twelve runs, and placement of both levels at 941 ps. Eleven bench runs pass on the RTL. The run
 `+test=ingress` fails: `in_ready` falls for one cycle under full-rate ingress when a read of a row is accepted just
-before that row commits, against the Ingress section of the interface. It stays in and is listed in `tb/pending`.
+before that row commits, against the Ingress section of the interface. It stays in and is listed in `signoff/pending`.
 With it left out, the bench catches 26 of 30 mutants and 19 of 20 in control logic, which meets both bars.
 
-Open, each listed with its figure in `signoff/pending` or `tb/pending`: the ingress stall above, the partition's
+Open, each listed with its figure in `signoff/pending`: the ingress stall above, the partition's
 utilization (50.5% against 53%), the slice's last 5 ps at placement, and everything after placement: clock trees,
 routing, GDS, views from the routed partition, every sign-off check after `--early`, flat timing across both levels,
 and the project's scripts for scan shift, four-state simulation, SLVT share and idle power.
