@@ -3,8 +3,11 @@ Design review
 
 The plan of the slice was reviewed before any design work, against the requirements alone. Each fault below is shown
 by a case that fails, and the plan was fixed as stated. Rows R1 to R10 came from that review. Rows R11 to R15 were
-found when the pipelines and budgets were worked through cycle by cycle for the Specification. Any later change of
-the architecture is reviewed the same way and added here.
+found when the pipelines and budgets were worked through cycle by cycle for the Specification. Rows R16 to R19 came
+from a second review of the plan, whose cases were then checked against the RTL. One more case of that review does
+not hold: a staging register overwritten in the phase in which a commit waits longest for its window. The write lands
+at the edge at which the beat two cells later arrives, not one cycle after it (Microarchitecture, Staging timing).
+Any later change of the architecture is reviewed the same way and added here.
 
 Every row names the testbench run (``+test=NAME``) or the flow run that covers it, as planned before the runs existed.
 The table below gives where each stands at this landing. Bench results are from Verilator on the RTL
@@ -45,6 +48,14 @@ The table below gives where each stands at this landing. Bench results are from 
      - fix built; ``resets`` passes, and whether it checks ``pll_locked`` low while ``pll_rst`` is high was not confirmed
    * - R15
      - no run in the slice
+   * - R16
+     - fix built; ``failmask`` passes, and ``failmask_zero`` is not written yet
+   * - R17
+     - no RTL change needed; ``scrubhold`` is not written yet
+   * - R18
+     - fix built; ``ingress`` passes with ``in_ready`` never low, and ``rowreuse`` is not written yet
+   * - R19
+     - no RTL change needed; the scan shift simulation is not written yet
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +193,44 @@ The table below gives where each stands at this landing. Bench results are from 
      - None inside the slice, whose budgets count from the mean clock arrival at its port registers. The integration
        notes make the alignment of the neighbours' clock with that arrival a condition on the chip.
      - top timing run in ``func`` for the slice's side, the chip's timing for the rest, planned
+   * - R16
+     - A partition marked failed beside a flipped bit. Partition 0 is marked failed and reads all zeros, and
+       partition 2 holds one flipped bit. Every row of the group is flagged and only partition 2's column check fails,
+       so the scrubber writes beat XOR syndrome, which carries beat 0, into all four rows of partition 2. A
+       correction of the row-parity store would erase the only copy that rebuilds partition 0. The RTL stopped new
+       scrub reads, but a re-read, a group decision or a repair already under way went on.
+     - high
+     - While FAIL_MASK is not 0 the scrubber writes and counts nothing. The group in progress is dropped with its
+       results in flight, its decision, corrections and repairs, and is scanned again once FAIL_MASK is 0
+       (Specification, Scrubbing and correction).
+     - ``+test=failmask_zero`` (a partition reading zeros, FAIL_MASK written during a group scan and during its
+       corrections), planned
+   * - R17
+     - A scrub read in flight when ``out_ready`` falls. Reads B, C and D are decided in cycles 2, 6 and 10, a scrub
+       read S in cycle 7 while nothing holds, and ``out_ready`` is low from cycle 8. B waits in the serialiser and C
+       in the check register, so S stays in the partition output register, which D needs in cycle 13. The plan keeps
+       either D or the row check of S.
+     - high
+     - None in the RTL, which already drops S when it cannot enter the check register, lets D overwrite it and scans
+       the group again. The Specification (Egress credits) now says so.
+     - ``+test=scrubhold``, planned
+   * - R18
+     - A read returns a cell written after it. The read waits in the request list while egress is stalled, the
+       sender rewrites the row, and the write lands first. Making the write wait for the read, as the RTL first did,
+       stalls ingress as long as ``out_ready`` stays low. Even without back-pressure it costs a window, with
+       ``in_ready`` low for one cycle, when the read is accepted in the slot-0 cycle just before the write commits.
+     - high
+     - A rule at the port: the first beat of a new cell for a row is accepted only after the first egress beat of
+       every earlier read of that row. A write never waits for a read, and a read waits only for writes committed
+       no later than its acceptance. Only a cell already in assembly at the read's acceptance can be seen, in
+       either order (Interface, Reads and egress).
+     - ``+test=rowreuse`` (stalled reads beside rewrites that keep the rule, with an assertion of the rule in every
+       run), ``+test=ingress``, planned
+   * - R19
+     - Scan capture with the PLL held in reset. The core reset is ``rst_n`` and PLL lock, so with lock low in test
+       mode every register with a reset loads its reset value in each capture cycle, and capture tests nothing.
+     - medium
+     - In test mode every reset synchroniser takes ``rst_n`` alone, past its flops, selected by the static
+       ``test_mode``, so functional mode gains no glitch path. The RTL already did this, and the Specification
+       (Resets) and Interface now say so. The lock synchroniser keeps its clear and reads 0.
+     - scan shift simulation with a capture cycle and the PLL held in reset, planned

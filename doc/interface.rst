@@ -181,6 +181,11 @@ core cycles after both are high. A handshake that completes on the first core ed
 is discarded with the traffic in flight, because the ready outputs are registers and fall one edge later. The CSR reset is asserted asynchronously by ``s_axi_aresetn`` low and released
 synchronously two CSR cycles after it rises.
 
+In test mode (``test_mode`` high) ``rst_n`` alone drives both the core reset and the CSR reset, past the
+synchronisers and without delay, so that scan capture works with the PLL held in reset. The PLL lock and
+``s_axi_aresetn`` then have no effect on the core and CSR registers, and ``pll_locked`` and STATUS.PLL_LOCKED read 0
+while the PLL is unlocked.
+
 After the core reset ends, the slice writes zero to every row of every beat store and of the row-parity store, and
 to every column-parity word, one row per window (1,024 cycles). ``in_ready`` and ``rd_ready`` stay low, and the
 scrubber is stopped, until the sweep ends. STATUS.INIT_DONE then reads 1. A read of a cell never written since the
@@ -198,20 +203,30 @@ A cell is four consecutive transfers on the ingress port, counted from reset. Be
 when its fourth beat is accepted, and only then does it become visible to reads. A cell whose fourth beat was never
 accepted (cut by a reset) is never written.
 
-``in_ready`` is low during reset and the zero sweep, while any partition's write queue is full, and in single cycles
-in which the scrubber needs the write path for a correction. With no corrections pending, ingress accepts one beat
-every cycle indefinitely (512 bits per cycle).
+``in_ready`` is low during reset and the zero sweep, while any partition's write queue is full, in single cycles in
+which the scrubber needs the write path for a correction, and for up to four cycles while a correction of the
+row-parity store holds a cell write back by one window. With no corrections pending, ingress accepts one beat every
+cycle indefinitely (512 bits per cycle), whatever the reads and ``out_ready`` do.
 
 Reads and egress
 ----------------
 
 A read request for address A, accepted in cycle t, returns the cell of the last write to A whose fourth beat was
-accepted in cycle t or earlier, unless a later write to A lands first. A write whose fourth beat is accepted in cycles
-t+1 to t+8 may or may not be seen (the order is free), and a write whose fourth beat is accepted in cycle t+9 or later
-is never seen. The read then returns either the cell named above or one of those later cells. Reads are answered
-in the order they were accepted, each as four beats with ``out_last`` on the fourth. Beats of one cell are sent back to
-back while ``out_ready`` is high. ``out_data``, ``out_last`` and ``out_error`` are stable while ``out_valid`` is high and
-``out_ready`` low.
+accepted in cycle t or earlier. If a cell for A was in assembly in cycle t, with its first beat accepted in cycle t or
+earlier and its fourth beat later, the read may return that cell instead, and which of the two it returns is free.
+For example, a read of A accepted in the same cycle as beat 2 of a new cell for A returns either the old or the new
+cell.
+
+A row may be rewritten only once its earlier reads have started to leave. The first beat of a new cell for A may be
+accepted only after the first beat of every read of A accepted before that beat has appeared on ``out_data``
+(``out_valid`` high with that beat, whether or not ``out_ready`` is high). A read discarded by a core reset no longer
+counts. The sender of the cells must keep this rule, because the slice never holds ingress back for a read and does
+not check it. A read of a row rewritten against the rule returns the cell named above or any later cell for A whose
+fourth beat was accepted before the read's first beat appeared.
+
+Reads are answered in the order they were accepted, each as four beats with ``out_last`` on the fourth. Beats of one
+cell are sent back to back while ``out_ready`` is high. ``out_data``, ``out_last`` and ``out_error`` are stable while
+``out_valid`` is high and ``out_ready`` low.
 
 With ``out_ready`` held high and no earlier read waiting, the first beat of a cell is valid at most 13 cycles after its
 request is accepted, and ``rd_ready`` stays high so that one read every four cycles is sustained (512 bits per cycle).
@@ -280,6 +295,14 @@ word per group. At the end of a group the scrubber knows which rows had a nonzer
 A correction is cancelled, and not counted, if a cell is committed to the same row after the scrub read that flagged
 the row. The new cell is then correct, and the column-parity bit that the cancelled correction leaves is found and
 rewritten in the next pass. Each event also writes LAST_ERR and sets its IRQ_STATUS bit.
+
+While any FAIL_MASK bit is set, the scrubber writes nothing to any store and counts nothing. A failed partition can
+read anything (all zeros, for example), which flags every row of a group and can make another store's column check
+look like the single failure, so a correction would overwrite good cells and the row parity that rebuilds the failed
+partition. Scrub reads stop, and the group in progress is abandoned together with its results still in flight, its
+decision and any correction or column-parity rewrite not yet written. When FAIL_MASK returns to 0, the scrubber
+scans that group again from its first row. A correction whose write command was already sent when FAIL_MASK took
+effect in the core still lands (see Registers for when a write to FAIL_MASK takes effect).
 
 Registers
 ---------
@@ -472,7 +495,8 @@ the slot of cycle P+1. All inputs come from top registers and all outputs leave 
 
 The column check of a group compares the group's column-parity word with the XOR of its four rows as the SRAM holds
 them. A write that lands in the group after its row was entered in the check also enters the XOR of its old and new
-data, so the check stays exact under traffic. The computed word is kept for ``cmd_repair`` until the next
+data, so the check stays exact under traffic. The new data enters without the bit that ``cmd_inject`` inverts, so
+such a bit is left to the next pass. The computed word is kept for ``cmd_repair`` until the next
 ``cmd_scrub``, and writes to the group keep updating it until then.
 
 The row-parity store at the top has the same SRAMs and the same operations, without staging or write queue: it takes

@@ -102,8 +102,11 @@ that entry or the SRAM output. A queued beat is forwarded without its injected b
 
 The column accumulator (``pbuf_store``) takes a scrub read at the end of the slot-0 cycle after the read. The first
 row of a group (row 4g) replaces it, the others XOR into it, and the row counts as accumulated from then on. A write
-that lands in slot 1 to an accumulated row of the accumulator's group XORs old beat and written beat (injected bit
-included) into it. For the group's last row, the column-parity word is read in the same slot 3. In the slot-0 cycle
+that lands in slot 1 to an accumulated row of the accumulator's group XORs old beat and written beat into it,
+the written beat without its injected bit. The row check has already passed that row, so a flip that only the column
+check saw would be taken for a column-parity error, and its repair would turn a correctable error into one that reads
+as uncorrectable in every later pass. Left out of this pass, the flip is found as a single error in the next one.
+For the group's last row, the column-parity word is read in the same slot 3. In the slot-0 cycle
 the accumulator, the row and the parity word meet in one XOR, and the OR of each 32-bit slice of the result is
 registered (16 flops). In slot 1 the 16 slice results are ORed into the ``col_err`` register. We split the compare
 because it starts at the SRAM outputs, which leave it about 640 ps at the slow corner, and the full 512-input OR took
@@ -138,8 +141,64 @@ Ingress
 ``in_ready`` for the next cycle is high when all of these hold: the zero sweep has ended, no partition's ``wq_full``
 (registered at the top) is high, the write bus is not reserved for a correction, and, if the next beat starts a cell,
 at most one other cell has its write still to issue. The last rule keeps a partition from needing a third staging
-register. A cell's staging is released by its write landing two cycles after ``cmd_write``, which is exactly when the
-beat of the cell two places later can arrive.
+register when a write is late. Nothing in the read path delays a write, so under full-rate ingress the rule only
+acts while a row-parity correction takes a write window.
+
+Staging timing
+~~~~~~~~~~~~~~
+
+Take cells back to back, cell 0 with beat k accepted in cycle k, so its fourth beat is accepted in cycle c = 3 and
+the scheduler sees the commit in cycle 4. Beat k is on the write bus with ``cmd_stage`` in cycle k + 2 and enters a
+staging register at the end of that cycle. The same beat of cell 2 enters at the end of cycle k + 10. The write of
+cell 0 is decided in the first slot-2 cycle from cycle 4 on, ``cmd_write`` is on the pins one cycle later, the
+partition reads the old row in slot 0 and writes in slot 1, at the end of cycle 3 + d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot of cycle 4
+     - write decision
+     - ``cmd_write`` on the pins
+     - old-data read (slot 0)
+     - write, end of cycle (d)
+     - partition 0 register free before cell 2 arrives
+     - row-parity register free before cell 2's word
+   * - 2
+     - 4
+     - 5
+     - 6
+     - 7 (4)
+     - 3 cycles
+     - 5 cycles
+   * - 1
+     - 5
+     - 6
+     - 7
+     - 8 (5)
+     - 2 cycles
+     - 4 cycles
+   * - 0
+     - 6
+     - 7
+     - 8
+     - 9 (6)
+     - 1 cycle
+     - 3 cycles
+   * - 3
+     - 7
+     - 8
+     - 9
+     - 10 (7)
+     - same edge
+     - 2 cycles
+
+Partition k has k cycles more than partition 0. The row-parity word enters its register at the end of cycle 4 and
+the word of cell 2 at the end of cycle 12. In the last phase partition 0 writes the beat of cell 0 at the end of
+cycle 10, the same edge at which the beat of cell 2 enters. The SRAM samples the register's old value at that edge,
+and with both registers full the new beat goes to the older one, whose write lands in that cycle, so two registers
+are enough in every phase. A write that the row-parity correction delays by a window keeps ``in_ready`` low for the
+first beat of cell 2 until the write of cell 0 is decided in cycle D. That beat is accepted in cycle D + 1 at the
+earliest and enters staging at the end of D + 3, again the edge at which the write lands.
 
 The write bus is one 512-bit register for all partitions. A correction word takes it for one cycle, so ``in_ready``
 is low in the slot-2 cycle two cycles before each slot-0 cycle in which a correction may be driven.
@@ -180,10 +239,12 @@ Without contention the first beat is valid 7 to 10 cycles after acceptance. The 
 
 Ordering. A read waits while a write to its row that was committed no later than its own acceptance has not issued.
 The write then lands in slot 1 of the window whose slot 2 serves the read. The longest such wait gives a first beat
-12 cycles after acceptance. A write waits while a read of its row that was accepted before its commit has not issued,
-so a read never returns a cell committed after it was accepted. Each pending write records how many queued reads
-precede its last older read of the same row, and the count falls with each read issued. Ingress stalls on this only when
-a read of the row is itself held back by missing credits.
+12 cycles after acceptance. Each queued read keeps a count of the writes ahead of it in issue order: the pending
+writes when it is accepted, plus the commit seen in the next cycle, whose fourth beat came in the read's own cycle.
+The head read is held while one of the writes within its count is for its row, and every write issued lowers all
+counts by one. A write never waits for a read. A read of a row rewritten while it waits can therefore return the
+newer cell, which the row-reuse rule of the Interface specification rules out for every cell but one already in
+assembly when the read was accepted.
 
 Credits and ready. Three credits cover the read output registers, the check register and the serialiser. A credit is
 taken at issue and returned the cycle after the serialiser sends a last beat. ``rd_ready`` for the next cycle is high
@@ -195,7 +256,11 @@ register at the end of any cycle in which that register holds no egress cell. Sc
 end of slot 0 and moves into the check register at the end of slot 2, if it holds no egress cell then. In slot 2 the
 scheduler drives ``cmd_hold`` for the next cycle when this window has a scrub read and the window's egress cell might
 still sit in ``rd_data`` in slot 0 with the check register full. The hold keeps the egress cell and drops that scrub
-result. The scrubber learns of every dropped result and scans the group again (see below). ``bank_act`` is high in
+result. A scrub read decided while nothing holds can still meet a full check register in its slot 2, when
+``out_ready`` fell after the decision. For example, with reads B, C and D decided in cycles 2, 6 and 10, a scrub read
+S in cycle 7 and ``out_ready`` low from cycle 8, B waits in the serialiser, C in the check register, and S cannot move
+in cycle 12. S is dropped, and D loads ``rd_data`` over it at the end of cycle 13. The scrubber learns of every dropped
+result and scans the group again (see below). ``bank_act`` is high in
 every cycle with a command strobe, a stage strobe or a change of ``cmd_hold``, and in reset.
 
 Zero sweep. After the core reset the scheduler drives ``cmd_zero`` for rows 0 to 255, one per window, to all five
@@ -251,10 +316,16 @@ flagged it removes the flipped bit, and the stray column-parity bit it leaves is
 row-parity store, which has no queue, the scheduler issues no cell write into the correction's window, and the waiting
 cell issues one window later.
 
-A group in which any scrub result was dropped by a hold, or whose scan stopped part way because scrubbing was disabled,
+A group in which any scrub result was dropped, or whose scan stopped part way because scrubbing was disabled,
 is scanned again from row 4g, because its row flags are incomplete or stale. The accumulators restart at row 4g. A
 hold does not stop the column check, which reads the SRAM outputs and not ``rd_data``, so the stores' ``col_err`` bits
 of such a group still arrive before its decision and are discarded with it.
+
+A nonzero FAIL_MASK stops the scrubber outright. In every cycle in which FAIL_MASK is not 0, the group in progress is
+marked lost as soon as one of its scrub reads has been issued, its decision is suppressed, the correction list is
+cleared, and no ``cmd_correct`` or ``cmd_repair`` is decided. Results and re-reads already in flight run out and are
+ignored. The group counter stays, so the same group is scanned again from row 4g once FAIL_MASK is 0. A correction
+decided one cycle before FAIL_MASK reaches the core is already on the partition pins and lands.
 
 LAST_ERR takes the row and store of a correction, the group's first row and the highest-numbered store of a repair,
 the group's first row and store 0 of an uncorrectable group, and the cell address and store 0 of an egress error. A
@@ -311,5 +382,3 @@ Open points
 * The ordering model asks that ``cmd_hold`` never follow a scrub read. The design drives it there when the egress path
   may stall, drops that scrub result and scans the group again, because the stricter rule stops scrubbing under
   sustained reads. Only a partial scrub read is lost, never a cell.
-* The read request path has one request register and a three-entry list, not the direct path to the issue register
-  of the specification's read pipeline, so the pipeline is one cycle longer than that table.

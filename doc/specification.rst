@@ -153,38 +153,48 @@ it has landed, as the next section explains.
 Read pipeline and ordering
 --------------------------
 
-A read request accepted in cycle 0, with w the wait for the egress slot (0 to 3 cycles):
+A read request accepted in cycle 0, with w the wait for the next slot-0 decision (0 to 3 cycles):
 
 .. list-table::
    :header-rows: 1
 
    * - register or event
      - cycle
-   * - scheduler issue register (spine, beside the partition pins)
+   * - request list (three entries, in order)
+     - 1
+   * - slot-0 decision
      - 1 + w
-   * - partition command register, SRAM read (slot 2)
+   * - scheduler command register (spine, beside the partition pins), ``cmd_read`` on the pins
      - 2 + w
-   * - SRAM output
+   * - partition command register, SRAM read (slot 2)
      - 3 + w
-   * - partition read output register (``rd_data``)
+   * - SRAM output
      - 4 + w
-   * - top check input register
+   * - partition read output register (``rd_data``)
      - 5 + w
-   * - serialiser, first beat on ``out_data``
+   * - top check input register
      - 6 + w
+   * - serialiser, first beat on ``out_data``
+     - 7 + w
 
-When the next cycle's slot is 1, the request goes straight from the port into the issue register. Otherwise it waits
-in one request register, and ``rd_ready`` stays low while it waits. A read therefore never waits behind another read,
-and it reaches its SRAM no later than five cycles after it was accepted.
+``rd_ready`` stays high while fewer than three reads are ahead of the serialiser, so a read can wait in the list
+behind older reads, for a credit, or for an older write to its row. Under back-pressure it waits as long as
+``out_ready`` stays low.
 
-This is what keeps the ordering rule of the Interface specification (Reads and egress). Take a write committed in
-cycle c that lands in cycle c + d, and a read of the same address accepted in cycle t.
+The ordering rule of the Interface specification (Reads and egress) rests on two rules of the scheduler and one of the
+sender. Take a read of address A accepted in cycle t.
 
-* If t < c, the read's SRAM cycle is at most t + 5 <= c + 4 <= c + d, and it cannot be c + d because that is a slot-1
-  cycle. The read sees the old cell.
-* If t >= c and the read's SRAM cycle comes before c + d, the scheduler holds the read until slot 2 of the write's
-  window, c + d + 1. The compare includes a cell whose fourth beat is accepted in the same cycle as the read, taken
-  from the ports, because its commit only reaches the input register one cycle later.
+* The read waits for every write to A committed no later than t. Each queued read keeps the number of pending writes
+  ahead of it in issue order, and it is not issued while one of them is for its row. A commit that the scheduler sees
+  in cycle t + 1 counts too, because its fourth beat was accepted in cycle t. A write issued in the slot-2 decision of
+  cycle D lands at the end of D + 3, and the read's SRAM cycle is D + 4 at the earliest, so the read sees it.
+* A write never waits for a read. Ingress therefore never stalls on a read, which full-rate ingress needs. A write
+  that waits for a read loses at least one window when the read was accepted in the slot-0 cycle just before the
+  write's commit, and as many windows as ``out_ready`` stays low when the read waits for a credit. Either delay holds
+  the next cell's first beat back, because each partition stages only two beats.
+* The sender starts no new cell for A until the read's first beat has appeared. The read's SRAM cycle comes before
+  its first beat, so the only later write that the read can meet is a cell for A already in assembly in cycle t,
+  and the Interface specification leaves that order free.
 
 A read that hits a cell still in a partition's write queue is not held, because the partition forwards the newest
 queued data.
@@ -192,17 +202,20 @@ queued data.
 Latency bound
 ~~~~~~~~~~~~~
 
-Without a hold, the first beat is valid by cycle 6 + 3 = 9. The worst hold is for a read accepted in the same cycle
-as the fourth beat of its own cell, in the phase with d = 7. Its natural slot is at c + 4, it is held to c + 8, and
-its first beat is valid in cycle 12. The requirement is 13, so the read path has one spare cycle. Exactly one stage
-(a second check stage or a channel register) may be added, and every partition's path must keep the same length.
+Without a hold, the first beat is valid by cycle 7 + 3 = 10. The worst hold is for a read accepted in the same cycle
+as the fourth beat of its own cell, in the phase with d = 7. Its natural decision is at c + 2, it is held to the next
+slot-0 decision at c + 6, after the write's decision at c + 4, and its first beat is valid in cycle c + 12. The
+requirement is 13, so the read path has one spare cycle. Exactly one stage (a second check stage or a channel
+register) may be added, and every partition's path must keep the same length.
 
 Egress credits
 ~~~~~~~~~~~~~~
 
 The check input register also takes the scrub row of slot 3, so the egress path is elastic. The partition read output
 register and the check input register each hold a cell while the serialiser is full (the top drives ``cmd_hold``),
-and scrub reads are deferred while they hold. The decision to issue a read is taken two cycles before its SRAM
+and scrub reads are deferred while they hold. A scrub read issued before the path began to hold can find the check
+input register taken by an egress cell. Its result then stays in the read output registers until the next egress cell
+overwrites it, and the scrubber scans that group again. The decision to issue a read is taken two cycles before its SRAM
 cycle. The serialiser sends the last beat at SRAM cycle + 7, and the returned credit is seen one cycle later, so the
 loop is ten cycles. At one read per four cycles, ceil(10 / 4) = 3 reads are in flight, and the three storage places
 (partition output, check input, serialiser) match three credits. Credits are taken when a read is accepted. A stage
@@ -258,9 +271,11 @@ row for a nonzero row syndrome, and one column-check bit from each partition and
 
 The column accumulator takes each store's own SRAM data, while the row check takes the data after queue forwarding.
 A write that lands in the group after its row was accumulated also XORs its old and new data into the accumulator,
-which the read-modify-write already forms, so the check stays exact under traffic. The column-parity word is read in
-the window of the group's last row. For example, at interval 256 the rows of group g are read 256 cycles apart, and
-a cell written to row 4g in between enters both the stored parity and the accumulator.
+which the read-modify-write already forms, so the check stays exact under traffic. An injected bit is left out of
+that XOR, because the row check has already passed the row. The group would otherwise show a column-only failure,
+whose repair writes the flip into the column parity and leaves the row flagged and uncorrectable in every later pass.
+The column-parity word is read in the window of the group's last row. For example, at interval 256 the rows of group g
+are read 256 cycles apart, and a cell written to row 4g in between enters both the stored parity and the accumulator.
 
 A correction re-reads the flagged row from all five stores in slot 3 (cycle X). The syndrome of that re-read, not
 the stored flag, gives the corrected beat, which is registered by X + 4 and written in slot 1 at X + 6. Two rules
@@ -274,6 +289,14 @@ keep the correction from writing an old beat over a new cell.
 
 A correction of the row-parity store uses a window that the scheduler keeps free of writes by holding ingress,
 because that store has no queue.
+
+The scrubber stops while any FAIL_MASK bit is set, and it writes nothing then. Take partition 0 marked failed with
+its SRAMs reading all zeros, and one flipped bit in partition 2. Every row syndrome of the group is then nonzero, the
+column check of partition 0 passes because zeros match zeros, and only partition 2 fails. The decision table would
+correct all four rows of partition 2 with the beat XOR the syndrome, which writes beat 0 into them, and a correction
+of the row-parity store would erase the only copy from which the egress check rebuilds partition 0. So the scrub
+reads stop, and the group in progress is dropped with its results still in flight, its decision, and every
+correction and column-parity rewrite not yet commanded. The scrubber scans the group again once FAIL_MASK is 0.
 
 Zero sweep
 ----------
@@ -322,6 +345,13 @@ every CSR register.
 
 The ready outputs are registers, so they fall at the first core edge after the synchronised reset falls. A handshake
 that completes on that edge belongs to the traffic that the reset discards.
+
+In test mode every reset synchroniser passes ``rst_n`` straight to its output and to its own asynchronous clear, in
+place of its functional source. The tester holds the PLL in reset, so without this the lock term would hold the core
+reset and every register with a reset would load its reset value in each capture cycle. The select is ``test_mode``,
+which is static in both modes, so the multiplexer adds no glitch path in functional mode. This covers the core, CSR
+and divider synchronisers. Only the lock synchroniser keeps its clear by lock low, so it holds ``pll_locked`` at 0
+while the PLL is in reset, a constant in capture. Its two flops have an asynchronous clear and stay off the chains.
 
 After a loss of lock, the core clock and the CSR clock stop at once. The core reset is asserted asynchronously but
 acts only when the clock returns, on the two edges before its release. The power-up order is:

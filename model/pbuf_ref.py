@@ -56,6 +56,10 @@ TARGET_COLUMN_BASE = 8
 TARGET_COLUMN_LAST = 12
 
 
+class OrderError(Exception):
+    """A row rewritten while an earlier read of it has not left the slice."""
+
+
 def xor_all(words):
     result = 0
     for word in words:
@@ -210,19 +214,30 @@ class PbufRef:
 
     # ingress
 
+    def check_rewrite(self, address):
+        """A new cell for a row may start only once every earlier read of the row has left."""
+        if any(queued == address for queued, _ in self.read_queue):
+            raise OrderError(f"row {address} rewritten before an earlier read of it left")
+
     def push_beat(self, data, address=0):
         """One accepted ingress beat. Returns the address when the beat commits a cell."""
         if not self.ingress_beats:
             self.ingress_address = address & 0xFF
+            self.check_rewrite(self.ingress_address)
         self.ingress_beats.append(data & BEAT_MASK)
         if len(self.ingress_beats) < PARTITIONS:
             return None
         beats = self.ingress_beats
         self.ingress_beats = []
-        self.write_cell(self.ingress_address, beats)
+        self.commit_cell(self.ingress_address, beats)
         return self.ingress_address
 
     def write_cell(self, address, beats):
+        """A whole cell accepted at once."""
+        self.check_rewrite(address & 0xFF)
+        self.commit_cell(address & 0xFF, beats)
+
+    def commit_cell(self, address, beats):
         """Commit a cell: every store's row and its group's column parity."""
         words = [beat & BEAT_MASK for beat in beats]
         words.append(xor_all(words))
@@ -248,7 +263,13 @@ class PbufRef:
         return xor_all(self.store[store][row] for store in range(STORES))
 
     def request_read(self, address):
-        """An accepted read request: it sees every cell committed up to now."""
+        """An accepted read request: it sees every cell committed up to now.
+
+        A cell for the same row whose first beat came before the request and
+        whose fourth beat comes after may be returned instead. The model
+        returns the older cell, and a caller that wants the newer one requests
+        the read after the fourth beat.
+        """
         address &= 0xFF
         words = [self.store[store][address] for store in range(STORES)]
         self.read_queue.append((address, words))
@@ -283,15 +304,24 @@ class PbufRef:
         rows = range(group * GROUP_ROWS, (group + 1) * GROUP_ROWS)
         return self.column[store][group] != xor_all(self.store[store][row] for row in rows)
 
-    def scrub_group(self, group, early_writes=None, late_writes=None):
+    def scrub_group(self, group, early_writes=None, late_writes=None, mask_write=None):
         """Check one group and act on it.
 
         early_writes and late_writes map a row to a cell committed to it after
         the group check, before or after the row is read again for its
-        correction. A late write cancels that row's correction.
+        correction. A late write cancels that row's correction. mask_write is
+        a FAIL_MASK value written after the group's scrub reads and before its
+        decision. With any partition marked failed, the group is left as it is
+        and nothing is counted.
         """
         early_writes = early_writes or {}
         late_writes = late_writes or {}
+        if mask_write is not None:
+            self.csr_write(FAIL_MASK, mask_write)
+        if self.fail_mask:
+            for row, cell in list(early_writes.items()) + list(late_writes.items()):
+                self.write_cell(row, cell)
+            return
         first = group * GROUP_ROWS
         rows = range(first, first + GROUP_ROWS)
         flagged = [row for row in rows if self.syndrome(row) != 0]

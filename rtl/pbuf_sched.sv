@@ -1,8 +1,9 @@
 // Window scheduler: owns the free-running slot counter and the registers that drive every store's command pins.
 // In each window it issues at most one cell write (decided in slot 2), one egress read (slot 0) and one scrub or
 // re-read (slot 1), and it passes the scrubber's repairs and corrections through. Writes go in commit order and
-// reads in acceptance order; a read waits for an older write to its row, and a write waits for an older read of
-// its row. It also runs the zero sweep, the read credits, the ready outputs and the egress register occupancy.
+// reads in acceptance order. A read waits for every write to its row committed no later than its acceptance, and a
+// write never waits for a read. It also runs the zero sweep, the read credits, the ready outputs and the egress
+// register occupancy.
 
 module pbuf_sched (
   input  logic        clk,
@@ -86,6 +87,9 @@ module pbuf_sched (
 
   // Read requests, oldest first
   logic [7:0]  rd_fifo_q [3];
+  logic [1:0]  rd_older_q [3];
+  logic [1:0]  rd_older [3];
+  logic [1:0]  rd_older_next [3];
   logic [1:0]  rd_count_q;
   logic        rd_ready_q;
   logic        rd_accept;
@@ -98,16 +102,13 @@ module pbuf_sched (
 
   // Committed writes not yet issued, oldest first
   logic [7:0]  pend_addr_q [2];
-  logic [1:0]  pend_older_q [2];
   logic [1:0]  pend_count_q;
-  logic [1:0]  commit_older;
-  logic [1:0]  commit_older_now;
   logic        head_valid;
   logic [7:0]  head_addr;
-  logic [1:0]  head_older;
   logic [7:0]  pend_addr_d [2];
-  logic [1:0]  pend_older_d [2];
   logic [1:0]  pend_count_d;
+  logic [7:0]  order_addr [2];
+  logic [1:0]  order_valid;
   logic [1:0]  open_q;
   logic [2:0]  open_d;
 
@@ -208,22 +209,46 @@ module pbuf_sched (
     end
   end
 
-  // Age of a new commit against the queued reads
-  // Reads accepted before the commit must not see it: the write waits until the last such read of its row has
-  // issued. The read accepted in the commit's own cycle is the newest entry and must see it.
+  // Writes in issue order: the pending list, then this cycle's commit
   always_comb begin
-    commit_older = 2'd0;
-    for (int k = 0; k < 3; k++) begin
-      if ((k < int'(rd_count_q) - int'(rd_accept_q)) && (rd_fifo_q[k] == commit_addr)) begin
-        commit_older = 2'(k + 1);
+    for (int i = 0; i < 2; i++) begin
+      if (i < int'(pend_count_q)) begin
+        order_addr[i]  = pend_addr_q[i];
+        order_valid[i] = 1'b1;
+      end else begin
+        order_addr[i]  = commit_addr;
+        order_valid[i] = commit && (i == int'(pend_count_q));
       end
     end
   end
 
+  // Writes older than each queued read
+  // Each read keeps the number of writes ahead of it in issue order that were committed no later than its own
+  // acceptance. A commit seen in the cycle after a read was accepted belongs to a fourth beat accepted in the read's
+  // cycle, so it counts for that read too. Every write issued lowers the counts by one.
   always_comb begin
-    commit_older_now = commit_older;
-    if (read_issue && (commit_older != 2'd0)) begin
-      commit_older_now = commit_older - 2'd1;
+    for (int k = 0; k < 3; k++) begin
+      rd_older[k] = rd_older_q[k];
+      if (rd_accept_q && commit && (k == int'(rd_count_q) - 1)) begin
+        rd_older[k] = rd_older_q[k] + 2'd1;
+      end
+      rd_older_next[k] = rd_older[k];
+      if (write_issue && (rd_older[k] != 2'd0)) begin
+        rd_older_next[k] = rd_older[k] - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      rd_older_q[k] <= rd_older_next[k];
+    end
+    if (read_issue) begin
+      rd_older_q[0] <= rd_older_next[1];
+      rd_older_q[1] <= rd_older_next[2];
+    end
+    if (rd_accept) begin
+      rd_older_q[rd_count_q - 2'(read_issue)] <= pend_count_d;
     end
   end
 
@@ -232,34 +257,26 @@ module pbuf_sched (
     if (pend_count_q != 2'd0) begin
       head_valid = 1'b1;
       head_addr  = pend_addr_q[0];
-      head_older = pend_older_q[0];
     end else begin
       head_valid = commit;
       head_addr  = commit_addr;
-      head_older = commit_older;
     end
   end
 
-  assign write_issue = slot2 && !sweep_q && head_valid && (head_older == 2'd0) && !write_block;
+  assign write_issue = slot2 && !sweep_q && head_valid && !write_block;
 
   // Pending writes after this cycle
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       pend_addr_d[i] = pend_addr_q[i];
-      pend_older_d[i] = pend_older_q[i];
-      if (read_issue && (pend_older_q[i] != 2'd0)) begin
-        pend_older_d[i] = pend_older_q[i] - 2'd1;
-      end
     end
     pend_count_d = pend_count_q;
     if (write_issue && (pend_count_q != 2'd0)) begin
       pend_addr_d[0] = pend_addr_d[1];
-      pend_older_d[0] = pend_older_d[1];
       pend_count_d = pend_count_q - 2'd1;
     end
     if (commit && !(write_issue && (pend_count_q == 2'd0))) begin
       pend_addr_d[pend_count_d[0]] = commit_addr;
-      pend_older_d[pend_count_d[0]] = commit_older_now;
       pend_count_d = pend_count_d + 2'd1;
     end
   end
@@ -274,8 +291,7 @@ module pbuf_sched (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      pend_addr_q[i]  <= pend_addr_d[i];
-      pend_older_q[i] <= pend_older_d[i];
+      pend_addr_q[i] <= pend_addr_d[i];
     end
   end
 
@@ -283,12 +299,9 @@ module pbuf_sched (
   always_comb begin
     read_blocked = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      if ((i < int'(pend_count_q)) && (pend_addr_q[i] == rd_fifo_q[0]) && (pend_older_q[i] == 2'd0)) begin
+      if (order_valid[i] && (i < int'(rd_older[0])) && (order_addr[i] == rd_fifo_q[0])) begin
         read_blocked = 1'b1;
       end
-    end
-    if (commit && (commit_addr == rd_fifo_q[0]) && (commit_older == 2'd0)) begin
-      read_blocked = 1'b1;
     end
   end
 

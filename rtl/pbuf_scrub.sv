@@ -1,7 +1,8 @@
 // Scrubber: reads one row per SCRUB_INTERVAL in slot 3, four rows to a group, and acts once the group's row
 // flags and column checks are in. A column-only failure rewrites that store's column-parity word, rows flagged
 // with exactly one failing store are re-read and written back corrected one at a time, and anything else is
-// counted as uncorrectable. A group with a scrub read lost to an egress hold is scanned again. The unit also
+// counted as uncorrectable. A group with a scrub read lost to an egress hold is scanned again, and so is the group
+// in progress when FAIL_MASK is set, because nothing is written while a partition is marked failed. The unit also
 // keeps the error counters, LAST_ERR and IRQ_STATUS, and applies an armed error injection to the next write.
 
 module pbuf_scrub (
@@ -63,6 +64,7 @@ module pbuf_scrub (
   localparam logic [1:0] KIND_UNCORRECTABLE = 2'd2;
   localparam logic [1:0] KIND_EGRESS = 2'd3;
 
+  logic        masked;
   logic        active;
   logic [14:0] interval_windows;
   logic [13:0] wait_q;
@@ -77,6 +79,7 @@ module pbuf_scrub (
   logic        paused;
   logic [4:0]  failed_q;
   logic        group_end;
+  logic        decide;
   logic [3:0]  rows;
   logic [4:0]  stores;
   logic        stores_one;
@@ -116,7 +119,10 @@ module pbuf_scrub (
 
   logic        inject_apply;
 
-  assign active = init_done & cfg_scrub_en & (cfg_fail_mask == 4'h0);
+  // A failed partition may read as zeros, which flags every row of a group while its own column check passes. Any
+  // correction or repair would then write wrong data over good cells, so the scrubber stops while a bit is set.
+  assign masked = cfg_fail_mask != 4'h0;
+  assign active = init_done & cfg_scrub_en & !masked;
 
   // Interval in windows, rounded up, at least one
   always_comb begin
@@ -144,8 +150,9 @@ module pbuf_scrub (
     end
   end
 
-  // A group whose scan stops part way is scanned again, because its earlier row flags go stale meanwhile
-  assign paused = !active && !correcting_q && (issued_q != 3'd0) && (issued_q != 3'd4);
+  // A group whose scan stops part way is scanned again, because its earlier row flags go stale meanwhile. With a
+  // partition marked failed, results still in flight are dropped as well.
+  assign paused = (issued_q != 3'd0) && (masked || (!active && !correcting_q && (issued_q != 3'd4)));
 
   // Group outcome, on the fourth result
   // The stores' column checks reach us one cycle before the last row's result, so failed_q already holds them.
@@ -175,8 +182,9 @@ module pbuf_scrub (
   end
 
   assign stores_one = store_count == 3'd1;
-  assign repair_event = group_end && !(lost_q || result_void) && (rows == 4'h0) && (stores != 5'h00);
-  assign uncorr_event = group_end && !(lost_q || result_void) && (rows != 4'h0) && !stores_one;
+  assign decide = group_end && !(lost_q || result_void || masked);
+  assign repair_event = decide && (rows == 4'h0) && (stores != 5'h00);
+  assign uncorr_event = decide && (rows != 4'h0) && !stores_one;
   assign repair_issue = repair_event ? stores : 5'h00;
 
   always_ff @(posedge clk) begin
@@ -209,7 +217,7 @@ module pbuf_scrub (
         flags_q   <= '0;
         lost_q    <= 1'b0;
         failed_q  <= '0;
-        if (!(lost_q || result_void)) begin
+        if (decide) begin
           if ((rows != 4'h0) && stores_one) begin
             correcting_q <= 1'b1;
             pending_q    <= rows;
@@ -219,12 +227,18 @@ module pbuf_scrub (
           end
         end
       end
-      if (correct_now || (reread_at_check && reread_valid && write_hits_row)) begin
+      if (correct_now || (correcting_q && !masked && reread_at_check && reread_valid && write_hits_row)) begin
         pending_q[row_index] <= 1'b0;
         if ((pending_q & ~(4'b0001 << row_index)) == 4'h0) begin
           correcting_q <= 1'b0;
           group_q      <= group_q + 6'd1;
         end
+      end
+
+      // Corrections still to do are dropped, and the group is scanned again once FAIL_MASK is clear
+      if (masked) begin
+        correcting_q <= 1'b0;
+        pending_q    <= '0;
       end
     end
   end
@@ -246,7 +260,7 @@ module pbuf_scrub (
   assign target_full = (target_q < 3'd4) && wq_full[target_q[1:0]];
   assign reread_issue = (slot_now == 2'd1) && active && correcting_q && !inflight_q && !defer && !target_full;
   assign write_hits_row = written_q[row_index] || (write_port_valid && (write_port_addr == fix_row));
-  assign correct_now = reread_at_check && reread_valid && !write_hits_row && !target_full;
+  assign correct_now = correcting_q && !masked && reread_at_check && reread_valid && !write_hits_row && !target_full;
   assign correct_issue = correct_now ? (5'b00001 << target_q) : 5'h00;
   assign correct_row = fix_row;
   assign correct_target = target_q;

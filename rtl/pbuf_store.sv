@@ -3,7 +3,7 @@
 // The owner drives one operation per cycle from its command registers. A write in slot 1 forms the new column
 // parity from the old word, the old beat and the new beat straight off the SRAM outputs, with no register between.
 // The column accumulator takes the scrub reads of a group and then folds in every write to a row it has already
-// taken, so it always equals the XOR of the group's rows as the SRAMs hold them.
+// taken, so it equals the XOR of the group's rows as the SRAMs hold them, apart from a bit injected since.
 
 module pbuf_store (
   input  logic         clk,
@@ -171,12 +171,14 @@ module pbuf_store (
   assign read_word = beat_rdata;
 
   // Column accumulator
-  // A scrub read returns its data in slot 0 and a write lands in slot 1, so the two updates never meet.
+  // A scrub read returns its data in slot 0 and a write lands in slot 1, so the two updates never meet. A write
+  // folds in the word without its injected bit. The row check already passed that row, so a flip seen only by the
+  // column check would pass for a column-parity error, and its repair would make the flip permanent.
   assign fold = op_write && (op_addr[7:2] == acc_group_q) && acc_rows_q[op_addr[1:0]];
   assign scrub_first = scrub_addr_q[1:0] == 2'd0;
   assign scrub_last = scrub_addr_q[1:0] == 2'd3;
   assign scrub_sum = (scrub_first ? '0 : acc_q) ^ beat_rdata;
-  assign acc_d = scrub_pend_q ? scrub_sum : (acc_q ^ beat_rdata ^ beat_wdata);
+  assign acc_d = scrub_pend_q ? scrub_sum : (acc_q ^ beat_rdata ^ write_word);
   assign acc_en = scrub_pend_q | fold;
 
   pbuf_clock_gate u_acc_gate (

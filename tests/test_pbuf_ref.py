@@ -205,6 +205,93 @@ def test_scrubber_stops_on_fail_mask(model, rng):
     assert model.csr_read(ref.CORR_COUNT) == 0
 
 
+def check_masked_group_untouched(model, rng):
+    # partition 0 marked failed and reading zeros, one flipped bit in partition 2
+    for row in range(8, 12):
+        model.write_cell(row, random_cell(rng))
+    inject(model, 2, 200)
+    model.write_cell(9, random_cell(rng))
+    for row in range(8, 12):
+        model.store[0][row] = 0
+    model.column[0][2] = 0
+    stores = [list(rows) for rows in model.store]
+    columns = [list(words) for words in model.column]
+    model.scrub_group(2, mask_write=0x1)
+    assert model.store == stores and model.column == columns
+    assert model.csr_read(ref.CORR_COUNT) == 0
+    assert model.csr_read(ref.UNCORR_COUNT) == 0
+    assert model.csr_read(ref.IRQ_STATUS) == 0
+
+
+def test_fail_mask_cancels_corrections(model, rng):
+    check_masked_group_untouched(model, rng)
+
+
+class MaskBlindScrubModel(ref.PbufRef):
+    """Acts on a group as if FAIL_MASK were clear."""
+
+    def scrub_group(self, group, early_writes=None, late_writes=None, mask_write=None):
+        if mask_write is not None:
+            self.csr_write(ref.FAIL_MASK, mask_write)
+        saved = self.fail_mask
+        self.fail_mask = 0
+        try:
+            super().scrub_group(group, early_writes, late_writes)
+        finally:
+            self.fail_mask = saved
+
+
+def test_mask_blind_scrubber_is_caught(rng):
+    with pytest.raises(AssertionError):
+        check_masked_group_untouched(MaskBlindScrubModel(), rng)
+
+
+def test_group_corrected_once_fail_mask_clears(model, rng):
+    cell = random_cell(rng)
+    inject(model, 3, 17)
+    model.write_cell(66, cell)
+    model.scrub_group(16, mask_write=0x8)
+    assert model.csr_read(ref.CORR_COUNT) == 0
+    model.csr_write(ref.FAIL_MASK, 0)
+    model.scrub_group(16)
+    assert model.csr_read(ref.CORR_COUNT) == 1
+    assert model.read_cell(66).beats == cell
+
+
+def check_rewrite_order(model, rng):
+    old = random_cell(rng)
+    new = random_cell(rng)
+    model.write_cell(12, old)
+    model.request_read(12)
+    model.request_read(13)
+    with pytest.raises(ref.OrderError):
+        model.push_beat(new[0], 12)
+    with pytest.raises(ref.OrderError):
+        model.write_cell(12, new)
+    model.write_cell(14, new)
+    assert model.pop_egress().beats == old
+    for beat in new:
+        model.push_beat(beat, 12)
+    assert model.pop_egress().address == 13
+    assert model.read_cell(12).beats == new
+
+
+def test_row_rewritten_only_after_its_reads_leave(model, rng):
+    check_rewrite_order(model, rng)
+
+
+class UncheckedOrderModel(ref.PbufRef):
+    """Lets a row be rewritten under a read that has not left."""
+
+    def check_rewrite(self, address):
+        pass
+
+
+def test_unchecked_rewrite_is_caught(rng):
+    with pytest.raises(pytest.fail.Exception):
+        check_rewrite_order(UncheckedOrderModel(), rng)
+
+
 def test_scrub_interval_rounding(model):
     for written, period in ((0, 4), (1, 4), (4, 4), (5, 8), (256, 256), (0xFFFF, 0x10000)):
         model.csr_write(ref.SCRUB_INTERVAL, written)
