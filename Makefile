@@ -11,18 +11,20 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 export FLOW_HOME
 
 STAMP = $(PYTHON) flow/common/stamp.py
+include flow/common/gds.mk
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 COMMON = flow/common/platform.tcl flow/common/settings.tcl
 
-# Run an OpenROAD stage script into its log, and show the log's end if it fails
+# Run an OpenROAD stage script into its log, with optional environment settings, and show the log's end if
+# it fails
 define openroad_stage
 	@mkdir -p $(dir $@)logs
-	@echo "openroad $(1)"
-	@$(OPENROAD) $(1) > $(dir $@)logs/$(2).log 2>&1 || (tail -30 $(dir $@)logs/$(2).log; exit 1)
+	@echo "openroad $(1) $(3)"
+	@$(3) $(OPENROAD) $(1) > $(dir $@)logs/$(2).log 2>&1 || (tail -30 $(dir $@)logs/$(2).log; exit 1)
 endef
 
-.PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-detail bank-picture bank-congestion \
-  bank-views bank-check clean-bank FORCE
+.PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-detail bank-cts bank-route bank-final \
+  bank-gds bank-picture bank-congestion bank-views bank-check clean-bank FORCE
 all: bank bank-views slice
 
 # ----------------------------------------------------------------------------------------------------------
@@ -40,13 +42,17 @@ BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 BANK_ORFS = $(BANK)/orfs
 BANK_ORFS_RESULTS = $(BANK_ORFS)/results/asap7/pbuf_bank/base
 
-bank: bank-detail bank-picture
+bank: bank-gds bank-picture
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/2_floorplan.odb
 bank-pdn: $(BANK)/3_pdn.odb
 bank-place: $(BANK)/4_place.odb
 bank-detail: $(BANK)/5_detail.odb
-bank-picture: $(BANK)/2_floorplan.png $(BANK)/5_detail.png
+bank-cts: $(BANK)/6_cts.odb
+bank-route: $(BANK)/7_route.odb
+bank-final: $(BANK)/8_final.odb
+bank-gds: $(BANK)/8_final.gds
+bank-picture: $(BANK)/2_floorplan.png $(BANK)/5_detail.png $(BANK)/8_final.png
 bank-congestion: $(BANK)/logs/5_congestion.log
 bank-views: $(BANK)/views/complete
 
@@ -63,12 +69,21 @@ $(BANK)/stamps/place.sha: $(BANK)/stamps/pdn.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl $(BANK_SETTINGS) $(BANK_SDC) flow/bank/place.tcl
 $(BANK)/stamps/detail.sha: $(BANK)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/detail.tcl flow/bank/reports.tcl
+$(BANK)/stamps/cts.sha: $(BANK)/stamps/detail.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/cts.tcl flow/bank/hold.tcl flow/common/clock_balance.tcl
+$(BANK)/stamps/route.sha: $(BANK)/stamps/cts.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/route.tcl flow/bank/hold.tcl \
+	  flow/bank/detail_route.tcl
+$(BANK)/stamps/final.sha: $(BANK)/stamps/route.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/final.tcl flow/bank/reports.tcl
+$(BANK)/stamps/gds.sha: $(BANK)/stamps/final.sha FORCE
+	@$(STAMP) $@ $< flow/common/gds.mk
 
 # The partition's abstract and timing views are written from its latest database
-BANK_VIEW_SOURCE = $(BANK)/5_detail.odb
+BANK_VIEW_SOURCE = $(BANK)/8_final.odb
 BANK_VIEW_FILES = $(BANK)/views/pbuf_bank.lef $(BANK)/views/pbuf_bank_slow.lib \
   $(BANK)/views/pbuf_bank_typical.lib $(BANK)/views/pbuf_bank_fast.lib
-$(BANK)/stamps/views.sha: $(BANK)/stamps/detail.sha FORCE
+$(BANK)/stamps/views.sha: $(BANK)/stamps/final.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SDC) flow/bank/abstract.tcl flow/bank/timing_view.tcl \
 	  flow/bank/views_check.tcl "SOURCE=$(BANK_VIEW_SOURCE)"
 
@@ -93,6 +108,21 @@ $(BANK)/4_place.odb: $(BANK)/stamps/place.sha $(BANK)/3_pdn.odb
 	$(call openroad_stage,flow/bank/place.tcl,4_place)
 $(BANK)/5_detail.odb: $(BANK)/stamps/detail.sha $(BANK)/4_place.odb
 	$(call openroad_stage,flow/bank/detail.tcl,5_detail)
+$(BANK)/6_cts.odb: $(BANK)/stamps/cts.sha $(BANK)/5_detail.odb
+	$(call openroad_stage,flow/bank/cts.tcl,6_1_tree)
+	$(call openroad_stage,flow/bank/hold.tcl,6_2_hold,HOLD_STAGE=cts)
+	$(call openroad_stage,flow/bank/report.tcl,6_3_report,REPORT_STAGE=6_cts)
+$(BANK)/7_route.odb: $(BANK)/stamps/route.sha $(BANK)/6_cts.odb
+	$(call openroad_stage,flow/bank/route.tcl,7_1_global_route)
+	$(call openroad_stage,flow/bank/hold.tcl,7_2_hold,HOLD_STAGE=route)
+	$(call openroad_stage,flow/bank/report.tcl,7_3_report,REPORT_STAGE=7_2_global_route_hold)
+	$(call openroad_stage,flow/bank/detail_route.tcl,7_4_detail_route)
+$(BANK)/8_final.odb: $(BANK)/stamps/final.sha $(BANK)/7_route.odb
+	$(call openroad_stage,flow/bank/final.tcl,8_final)
+
+# GDS: the final DEF streamed with the cells' layouts. The kit's SRAMs have no layout and stay empty cells.
+$(BANK)/8_final.gds: $(BANK)/stamps/gds.sha $(BANK)/8_final.odb
+	$(call stream_gds,pbuf_bank,$(BANK),$(BANK_GDS_LEFS),$(BANK_GDS_FILES))
 
 # Partition views: the abstract, then each corner's Liberty in a session of its own, then their check against
 # the database. A stamp marks the set as complete, so that a failed check leaves no usable views behind.

@@ -64,14 +64,17 @@ set outside [at_mean_arrival $clock]
 set budget [expr {0.6 * $period}]
 
 # Commands and reset from the top's scheduler registers
-set commands [get_ports {rst_n slot[*] cmd_*}]
+set gate_enables [get_ports {bank_act cmd_stage cmd_correct}]
+set commands [get_ports {rst_n slot[*] cmd_write cmd_inject cmd_inj_bit[*] cmd_zero cmd_read cmd_repair cmd_scrub \
+  cmd_reread cmd_hold cmd_addr[*]}]
 set_input_delay {*}$outside -max $budget $commands
 set_input_delay {*}$outside -min 0 $commands
 
-# The early clock enable feeds the root clock gate, whose clock pin lies ahead of the tree, so it gets
-# a smaller share of the cycle.
-set_input_delay {*}$outside -max [expr {0.35 * $period}] [get_ports bank_act]
-set_input_delay {*}$outside -min 0 [get_ports bank_act]
+# The early clock enable and the two commands that open the staging and correction registers' clock gates
+# reach a gate's enable check. A gate's clock pin is reached before the registers by most of the tree's
+# insertion delay, so these get a smaller share of the cycle.
+set_input_delay {*}$outside -max [expr {0.20 * $period}] $gate_enables
+set_input_delay {*}$outside -min 0 $gate_enables
 
 # Write data from the top's ingress registers
 set_input_delay {*}$outside -max $budget [get_ports {wr_data[*]}]

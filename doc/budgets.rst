@@ -20,14 +20,14 @@ delay inside the partition does not enter the figures. Minimum delays are 0 ps o
      - direction
      - ``func`` (``core_clk``, 941 ps)
      - ``shift`` (``scan_clk``, 10 ns)
-   * - ``rst_n``, ``slot``, ``cmd_*``, ``wr_data``
+   * - ``rst_n``, ``slot``, other ``cmd_*``, ``wr_data``
      - input
      - 60%, 565 ps
      - 60%, 6.0 ns
-   * - ``bank_act``
+   * - ``bank_act``, ``cmd_stage``, ``cmd_correct``
      - input
-     - 35%, 329 ps
-     - 35%, 3.5 ns
+     - 20%, 188 ps
+     - 20%, 2.0 ns
    * - ``rd_data``, ``col_err``, ``wq_full``
      - output
      - 60%, 565 ps
@@ -87,15 +87,21 @@ its outputs.
 The reset and the read data are the tight ones. A later stage that moves the read output registers further from the
 pin field, or lengthens the reset tree, has to buy the time back inside the partition, not with a larger budget.
 
-Early clock enable
+Clock gate enables
 ~~~~~~~~~~~~~~~~~~
 
-``bank_act`` opens the root clock gate in the cycle in which it arrives. The gate sits at the clock input, so its
-clock pin is reached before the registers by roughly the tree's insertion delay, which we expect near 250 ps. Counted
-from the registers' mean arrival, as every budget is, the gating check then closes about 250 ps earlier than a
-register's setup check. ``bank_act`` therefore gets 35% (329 ps): the top can launch it from a register beside the pins
-in about 160 ps, and the partition keeps 913 - 329 - 250 = 334 ps for the enable logic and the gate's setup, against
-the 249 ps measured.
+Three inputs end at a clock gate's enable check rather than at a register: ``bank_act`` at the root gate, and
+``cmd_stage`` and ``cmd_correct`` at the gates of the staging and correction registers. A gate's clock pin is
+reached before the registers it feeds by the part of the tree below it. On the partition's clock tree (run
+"partition clock tree") the root gate is clocked about 77 ps after the ``clk`` pin and the register-level gates
+about 250 ps after it, while the registers' mean arrival is about 520 ps at the slow corner. Counted from that
+mean, as every budget is, the check at a register-level gate therefore closes about 270 ps early, and the one at
+the root gate about 440 ps early, on top of the gate's own setup time of 60 to 80 ps.
+
+At 35%, the first figure we planned for ``bank_act``, the root gate missed by 136 ps and the staging gates by
+66 ps after global routing. These three inputs therefore get 20% (188 ps). The top launches each from a register
+beside the pin field, which takes about 160 ps at the slow corner, so 20% is what the top can deliver and
+leaves the partition 941 - 188 - 440 - 28 - 60 = 225 ps for the root gate's enable logic.
 
 Scan shift
 ~~~~~~~~~~

@@ -14,3 +14,6 @@ export MAX_ROUTING_LAYER      = M6
 
 # Placement
 export PLACE_DENSITY          = 0.62
+
+# Clock tree and repair
+export HOLD_MARGIN_PS         = 6

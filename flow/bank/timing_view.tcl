@@ -15,13 +15,14 @@ set source $::env(BANK_VIEW_SOURCE)
 read_db $source
 apply_platform_settings
 
-# The flow's merged view, with test_mode and scan_en free, so that the view has arcs for both modes
+# The flow's merged view, with test_mode and scan_en free, so that the view has arcs for both modes.
+# The clock tree is propagated, and its latency stays in every arc and in the clock tree path arcs.
 set ::env(BANK_TIMING_VIEW) 1
-read_sdc constraints/pbuf_bank.sdc
+read_spef [file rootname $source].spef
+read_constraints_with_tree constraints/pbuf_bank.sdc
 if {[llength [get_ports -filter "direction == input"]] == 0} {
   error "timing view: no design"
 }
-estimate_parasitics -placement
 
 set lib $build/views/pbuf_bank_$corner.lib
 file mkdir [file dirname $lib]
@@ -40,34 +41,10 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
   }
   set text [string map [list $plain $supply] $text]
 }
-# The flow builds no clock tree in the partition yet, so its views are of ideal clocks like the slice's timing.
-# The writer still adds the unbuffered clock net's delay as the clock tree path (up to 1.6 ns slow), which the
-# top subtracts from every arc, so those two arcs are dropped. With a built tree, the views are written with
-# propagated clocks and keep them.
-set kept {}
-set skip 0
-set dropped 0
-set lines [split $text "\n"]
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  if {!$skip && $line eq "      timing() \{" &&
-      [regexp {timing_type : (min|max)_clock_tree_path;} [lindex $lines [expr {$index + 2}]]]} {
-    set skip 1
-    incr dropped
-    continue
-  }
-  if {$skip} {
-    if {$line eq "      \}"} {
-      set skip 0
-    }
-    continue
-  }
-  lappend kept $line
+set tree_arcs [regexp -all {timing_type : (min|max)_clock_tree_path;} $text]
+if {$tree_arcs != 2} {
+  error "timing view: $tree_arcs clock tree path arcs in $lib, expected 2"
 }
-if {$dropped != 2} {
-  error "timing view: $dropped clock tree path arcs in $lib, expected 2"
-}
-set text [join $kept "\n"]
 
 if {![regexp {\n  nom_voltage +: ([0-9.]+);} $text line voltage]} {
   error "timing view: no nominal voltage in $lib"

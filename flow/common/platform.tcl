@@ -44,3 +44,11 @@ proc apply_platform_settings {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
   source $::platform_dir/setRC.tcl
 }
+
+# Constraints once the clock tree exists. The port budgets hang on the register nearest the mean clock arrival,
+# which the SDC picks as it is read, so the parasitics must be estimated or read before this.
+proc read_constraints_with_tree {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}

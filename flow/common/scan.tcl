@@ -104,15 +104,31 @@ proc remove_dangling_tie {net} {
   }
 }
 
-# Chains follow a Hilbert curve over the core, cut into equal parts. A chain may not end on a
-# synchroniser's first stage (names matching first_stages), because its output would then feed a port.
+# Driver of a flop's clock net: the clock gate or port that clocks it before the tree is built
+proc clock_source_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Chains follow a Hilbert curve over the core, cut into equal parts. Flops behind one clock gate stay together,
+# and the groups follow each other in the order of their centres on the curve, because neighbours on one
+# gate's subtree share more of the clock tree and need fewer hold buffers between them. A chain may not end on
+# a synchroniser's first stage (names matching first_stages), because its output would then feed a port.
 proc scan_stitch {chains in_format out_format {first_stages {}}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set order 10
   set cells [expr {1 << $order}]
   set span [expr {max([$core dx], [$core dy])}]
-  set flops {}
+  set members_of [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
@@ -122,9 +138,22 @@ proc scan_stitch {chains in_format out_format {first_stages {}}} {
     set y [expr {int(double(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $span * ($cells - 1))}]
     set x [expr {min(max($x, 0), $cells - 1)}]
     set y [expr {min(max($y, 0), $cells - 1)}]
-    lappend flops [list [hilbert_index $order $x $y] $inst]
+    dict lappend members_of [clock_source_of $inst] [list [hilbert_index $order $x $y] $inst]
   }
-  set flops [lsort -integer -index 0 $flops]
+
+  # Groups by the mean curve position of their flops
+  set groups {}
+  dict for {source items} $members_of {
+    set sum 0
+    foreach item $items {
+      incr sum [lindex $item 0]
+    }
+    lappend groups [list [expr {$sum / [llength $items]}] $source]
+  }
+  set flops {}
+  foreach group [lsort -integer -index 0 $groups] {
+    lappend flops {*}[lsort -integer -index 0 [dict get $members_of [lindex $group 1]]]
+  }
   set total [llength $flops]
   if {$total < $chains} {
     error "scan_stitch: $total scan flops for $chains chains"
