@@ -54,6 +54,7 @@
     "top": "pbuf_tb",
     "files": [
       "tb/pbuf_tb_pkg.sv",
+      "tb/pbuf_reuse_check.sv",
       "tb/pbuf_tb.sv"
     ],
     "inc": [],
@@ -61,14 +62,14 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=stalls",
-      "+test=phases",
-      "+test=scrub",
+      "+test=stalls,scrubhold",
+      "+test=phases,phases3",
+      "+test=scrub,scrubstart",
       "+test=cancel",
-      "+test=failmask",
-      "+test=csr",
+      "+test=failmask,failmask_zero",
+      "+test=csr,inject_other,testmode",
       "+test=resets",
-      "+test=ordering",
+      "+test=ordering,rowreuse",
       "+test=wqfull",
       "+test=ingress"
     ]

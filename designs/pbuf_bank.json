@@ -37,6 +37,7 @@
       "rtl/core_pll.sv",
       "rtl/pbuf_slice.sv",
       "tb/pbuf_tb_pkg.sv",
+      "tb/pbuf_reuse_check.sv",
       "tb/pbuf_tb.sv"
     ],
     "inc": [],
@@ -45,14 +46,14 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=stalls",
-      "+test=phases",
-      "+test=scrub",
+      "+test=stalls,scrubhold",
+      "+test=phases,phases3",
+      "+test=scrub,scrubstart",
       "+test=cancel",
-      "+test=failmask",
-      "+test=csr",
+      "+test=failmask,failmask_zero",
+      "+test=csr,inject_other,testmode",
       "+test=resets",
-      "+test=ordering",
+      "+test=ordering,rowreuse",
       "+test=wqfull",
       "+test=ingress"
     ]

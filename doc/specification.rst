@@ -218,7 +218,8 @@ input register taken by an egress cell. Its result then stays in the read output
 overwrites it, and the scrubber scans that group again. The decision to issue a read is taken two cycles before its SRAM
 cycle. The serialiser sends the last beat at SRAM cycle + 7, and the returned credit is seen one cycle later, so the
 loop is ten cycles. At one read per four cycles, ceil(10 / 4) = 3 reads are in flight, and the three storage places
-(partition output, check input, serialiser) match three credits. Credits are taken when a read is accepted. A stage
+(partition output, check input, serialiser) match three credits. A credit is taken when a read is issued, in its
+slot-0 decision, not when it is accepted, so an accepted read may wait in the request list for one. A stage
 added later must also hold a cell, and a loop of 13 cycles or more needs a fourth credit.
 
 A read held behind its own cell moves the egress stream by one window. In steady cut-through traffic, where every cell
@@ -281,8 +282,11 @@ A correction re-reads the flagged row from all five stores in slot 3 (cycle X). 
 the stored flag, gives the corrected beat, which is registered by X + 4 and written in slot 1 at X + 6. Two rules
 keep the correction from writing an old beat over a new cell.
 
-* The re-read waits, like an egress read, until every write to its row committed before it has landed. Without this,
-  a cell committed two to five cycles before X lands at X + 2, between the re-read and the correction.
+* The re-read does not wait for writes to its row. Instead, a ``cmd_write`` to the row driven after the scrub read
+  that flagged it, up to the cycle of the correction's decision (X + 4), cancels the correction, which is then
+  neither written nor counted. A cell committed two to five cycles before X, which lands at X + 2 between the re-read
+  and the correction, is one such write. The new cell stands, and the column-parity bit of the flip is repaired in the
+  next pass.
 * A cell committed to the row after the re-read cancels the correction. Such a cell lands no earlier than the
   correction's window, in which the failed partition queues it, and the column-parity bit that it carries over is
   repaired in the next pass.
@@ -637,3 +641,95 @@ The first synthesis counted 24,351 cells per partition at D = 3 and 41,286 at th
 129,605 cells (run record "Column-check register and the partition's own views"). The planned size is therefore
 corrected to about 21,000 cells per partition and 46,000 at the top, 130,000 as placed. The top's estimate counted its
 flops but not the 512-bit muxes and XOR trees of the check, serialiser and ingress, which hold most of its cells.
+
+Verification
+------------
+
+The slice testbench drives the slice ports and the AXI4-Lite port only, and checks every egress cell and register
+read against the Interface specification. Its scoreboard keeps the words that every row holds, flipped bits included.
+A read of row A accepted in cycle t expects the last cell committed to A by cycle t, or the cell for A that was in
+assembly in cycle t. The egress check table then gives the beats and ``out_error`` for each FAIL_MASK that the cell
+may have met on its way to the check stage. Where a correction is pending, the corrected row is accepted as well.
+Counters, LAST_ERR and IRQ_STATUS are read back after each step and compared with the events the test caused.
+
+Sign-off runs the bench at most twelve times, so one run may name several tests, separated by commas (for example
+``+test=phases,phases3``). Each test starts from a power-up of its own and prints its own verdict, and the run passes
+only if all of them pass. Every test is built from small shared tasks, and each runs in a process of its own, which
+keeps the compiled bench small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``+test=``)
+     - what it checks
+   * - ``workload``
+     - A beat in every cycle and a read every four cycles for 8,192 cycles. It measures 512 bits per cycle each way and
+       the read latency (at most 13 cycles), and gives the activity for power.
+   * - ``idle``
+     - The scrubber alone at its reset interval, the idle window for power.
+   * - ``stalls,scrubhold``
+     - Random and burst back-pressure beside the fastest scrub, with errors to correct. ``scrubhold`` reads back to
+       back beside the fastest scrub and holds ``out_ready`` low for 40 cycles from each of 40 cycles around the scan
+       of a group that holds an error. No cell is lost or reordered, egress runs at full rate afterwards, so no credit
+       was lost, and the error is corrected once.
+   * - ``phases,phases3``
+     - Cells starting at every window phase with reads around their commits. ``phases3`` sends six cells back to back
+       from zero to three cycles after the zero sweep, reads each one zero to two cycles after its commit, and reads
+       them all back. A read accepted with the first beat waits a different time in each of the four starts, which
+       shows that they met four window phases.
+   * - ``scrub,scrubstart``
+     - No false error beside full-rate writes, one error of each INJECT target, an uncorrectable group and its column
+       rewrites. ``scrubstart`` puts an error in each row of group 0 right after a core reset, which the first group
+       scanned must correct. It then makes a row-parity correction hold a write window while cells arrive back to
+       back, so that two writes wait at once, and reads every other cell in the cycle of its fourth beat.
+   * - ``cancel``
+     - A write to the row of a pending correction in each cycle from 30 before the correction event to 4 after, and
+       injected cells displaced into the write queue.
+   * - ``failmask,failmask_zero``
+     - Reconstruction under six FAIL_MASK values while traffic flows. ``failmask_zero`` marks partition 2 failed while
+       its SRAMs read zero, with one flipped bit in partition 0. During a full pass at the shortest interval nothing
+       is written or counted and ``irq`` stays low, and every cell reads as written with beat 2 rebuilt. Once the
+       partition reads again, the next pass corrects the flip and rewrites the one column-parity word that writes during
+       the fault left wrong.
+   * - ``csr,inject_other,testmode``
+     - Every register field, byte strobes, address and data in either order, held responses, unlisted addresses,
+       counters and interrupts. INJECT targets that name no store inject nothing, and a write without byte 2 keeps
+       TARGET. In test mode with ``scan_clk`` held, ``csr_clk_out`` stops, and the slice starts again from its resets.
+   * - ``resets``
+     - Each reset alone in mid-traffic, all three together at their minimum lengths, and resets in each cycle of a
+       register transfer.
+   * - ``ordering,rowreuse``
+     - A read against a write to its row whose fourth beat is planned from 2 cycles before to 9 after the read (P1).
+       From offset 4 the cell's first beat would follow the read, so the row reuse rule holds it back. Reads beside
+       back-to-back writes to their row, and a correction beside full-rate ingress (P4). ``rowreuse`` reads up to three
+       rows under four kinds of back-pressure and rewrites each row in the first cycle the rule allows, 48 times. Every
+       read returns the old cell.
+   * - ``wqfull``
+     - Corrections in one partition under full-rate ingress until its write queue fills.
+   * - ``ingress``
+     - Full-rate ingress to one and to four rows beside reads of them, with ``in_ready`` high throughout.
+
+Row reuse
+~~~~~~~~~
+
+A checker on the ports follows the row reuse rule of the Interface specification (Reads and egress) in every run. It
+tracks which reads of each row have not yet shown their first beat, and the first beat of a new cell for such a row
+fails the run. The drivers keep the rule: a cell's first beat waits while its row has such a read, and the random
+streams pick rows that are free. The run ``+test=rowreuse +reuse_break=1`` starts one rewrite early on purpose and
+must fail on the checker. It is kept out of the sign-off runs.
+
+Failed partition
+~~~~~~~~~~~~~~~~
+
+Sign-off does not let the bench reach inside the design, so a failed partition is made in the SRAM models. The bench
+sets one bit per partition in a package that the models read, and every SRAM of that partition then reads zero while
+its writes still land.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's coverage check runs every test and needs 90% of the lines and branches of each level's RTL. Two pieces of
+the slice RTL are out of the bench's reach, because they need far more cycles than a run has: the saturation of
+CORR_COUNT, which takes 65,535 corrections, and the saturation of the scrubber's interval counter, which takes 16,383
+windows with the scrubber stopped. The test-mode clock path needs a running ``scan_clk`` and is left to the scan shift
+simulation.

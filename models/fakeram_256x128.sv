@@ -10,6 +10,7 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
+  logic [127:0] read_word;
   logic [127:0] mem [0:255];
 
   always @(posedge clk) begin
@@ -21,14 +22,19 @@ module fakeram_256x128 (
         end
       end
       if (ce_in !== 1'b0) begin
-        rd_out <= 'x;
+        read_word <= 'x;
       end
     end else if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
-      rd_out <= 'x;
+      read_word <= 'x;
     end else if (ce_in) begin
-      rd_out <= mem[addr_in];
+      read_word <= mem[addr_in];
     end
   end
+
+  // testbench fault hook
+  int partition;
+  initial partition = pbuf_sram_fault::partition_of($sformatf("%m"));
+  assign rd_out = (partition >= 0 && pbuf_sram_fault::read_zero[partition[1:0]]) ? '0 : read_word;
 
 endmodule

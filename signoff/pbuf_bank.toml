@@ -4,17 +4,18 @@ design = "designs/pbuf_bank.json"
 
 [files]
 synth = "build/bank/1_synth.v"
-odb = "build/bank/6_final.odb"
-gds = "build/bank/6_final.gds"
+odb = "build/bank/8_final.odb"
+gds = "build/bank/8_final.gds"
 
-# SRAMs, with the project's overwrite models in place of the kit's
+# SRAMs, with the project's overwrite models in place of the kit's. The models read a fault hook that the
+# testbench sets.
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/pbuf_sram_fault.sv", "models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["models/pbuf_sram_fault.sv", "models/fakeram7_64x256.sv"]
 
 # The slice's PLL, which the slice bench around this partition needs
 [[macro]]
@@ -32,8 +33,8 @@ sdc = ["constraints/pbuf_bank.sdc"]
 # Port budgets (Budgets): every input comes from a top register beside the pins and every output goes to
 # one. The early clock enable reaches the root clock gate ahead of the tree, so its own entry comes first.
 [[timing.port]]
-name = ["bank_act"]
-input_pct = [0.0, 35.0]
+name = ["bank_act", "cmd_stage", "cmd_correct"]
+input_pct = [0.0, 20.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"

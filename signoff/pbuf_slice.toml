@@ -16,14 +16,15 @@ sdc = ["constraints/pbuf_slice.sdc"]
 name = "shift"
 sdc = ["constraints/pbuf_slice.sdc"]
 
-# SRAMs of the row-parity store, with the project's overwrite models in place of the kit's
+# SRAMs of the row-parity store, with the project's overwrite models in place of the kit's. The models
+# read a fault hook that the testbench sets.
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/pbuf_sram_fault.sv", "models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["models/pbuf_sram_fault.sv", "models/fakeram7_64x256.sv"]
 
 # PLL: a black box with the project's abstract, timing views and behavioural model
 [[macro]]
@@ -36,7 +37,7 @@ model = ["models/core_pll_model.sv"]
 [[macro]]
 name = "pbuf_bank"
 lef = "build/bank/views/pbuf_bank.lef"
-gds = "build/bank/6_final.gds"
+gds = "build/bank/8_final.gds"
 lib = { slow = "build/bank/views/pbuf_bank_slow.lib", typical = "build/bank/views/pbuf_bank_typical.lib", fast = "build/bank/views/pbuf_bank_fast.lib" }
 
 # The reference clock stays defined in shift mode, where it times the PLL's lock output into its synchroniser

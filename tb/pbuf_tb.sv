@@ -9,7 +9,7 @@ module pbuf_tb;
   localparam logic [11:0] PLL_CONFIG   = 12'h000;
   localparam int          SWEEP_CYCLES = 1024;
   localparam int          PASS_CYCLES  = 1024;
-  localparam int          LATE_COMMIT_CYCLES = 8;
+  localparam int          SCRUBHOLD_OFFSETS  = 40;
 
   // run options
   string       test_name = "workload";
@@ -113,12 +113,28 @@ module pbuf_tb;
     .scan_out      (scan_out)
   );
 
+  // row reuse rule, checked in every run
+  pbuf_reuse_check u_reuse (
+    .sample_clock (csr_clk_out),
+    .core_reset   (!rst_n || pll_rst),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_addr      (in_addr),
+    .rd_valid     (rd_valid),
+    .rd_ready     (rd_ready),
+    .rd_addr      (rd_addr),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_last     (out_last)
+  );
+
   // verdict
 
   int errors = 0;
 
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE reuse_breaks %0d", u_reuse.breaks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -220,6 +236,7 @@ module pbuf_tb;
   // ingress assembly
   int     in_beat = 0;
   logic [7:0] in_cell_addr;
+  longint     in_cell_start;
   cell_t  in_cell;
   longint commit_cycle [256];
   longint read_cycle   [256];
@@ -251,6 +268,7 @@ module pbuf_tb;
   // latency and throughput
   longint latency_isolated_max = -1;
   longint latency_loaded_max   = -1;
+  longint latency_log [$];
   bit     latency_loaded_track = 1'b0;
   longint window_start = -1;
   longint window_end   = -1;
@@ -322,10 +340,11 @@ module pbuf_tb;
     end
     sb_stored[addr] = row;
 
-    // a read accepted one to eight cycles earlier may return this cell
+    // A read accepted while this cell was in assembly may return it. So may a read whose first beat has not
+    // appeared, but only where the sender broke the reuse rule, which the reuse checker reports.
     foreach (out_queue[i]) begin
-      if (out_queue[i].addr == addr && cycle - out_queue[i].accept <= LATE_COMMIT_CYCLES &&
-          out_queue[i].later_count < 3) begin
+      if (out_queue[i].addr == addr && out_queue[i].later_count < 3 &&
+          (in_cell_start <= out_queue[i].accept || out_queue[i].first < 0)) begin
         out_queue[i].later[out_queue[i].later_count] = row;
         out_queue[i].later_count++;
       end
@@ -433,6 +452,8 @@ module pbuf_tb;
     logic [7:0] addr;
     int         gap;
     int         tag;
+    bit         first_beat;
+    bit         reuse_break;
   } in_item_t;
 
   typedef struct {
@@ -474,6 +495,8 @@ module pbuf_tb;
       item.addr = (b == 0) ? addr : 8'(rand32());
       item.gap  = (b == 0) ? gap : urand(0, beat_gap_max);
       item.tag  = 0;
+      item.first_beat  = (b == 0);
+      item.reuse_break = 1'b0;
       if (b == tag_beat) begin
         item.tag = next_tag;
         tag = next_tag;
@@ -497,6 +520,23 @@ module pbuf_tb;
     rd_queue.push_back(item);
   endfunction
 
+  // The first beat of a cell waits while a read of its row has not shown its first beat (Interface, row reuse).
+  function automatic bit reuse_allows(in_item_t item);
+    return !item.first_beat || item.reuse_break || u_reuse.row_free(item.addr);
+  endfunction
+
+  // a row of the stream's range that the reuse rule lets the next cell take now, where there is one
+  function automatic logic [7:0] stream_address();
+    logic [7:0] addr;
+    for (int i = 0; i < 16; i++) begin
+      addr = 8'(urand(in_stream_addr_lo, in_stream_addr_hi));
+      if (u_reuse.row_free(addr)) begin
+        return addr;
+      end
+    end
+    return addr;
+  endfunction
+
   function automatic void flush_drivers();
     in_queue.delete();
     rd_queue.delete();
@@ -517,6 +557,9 @@ module pbuf_tb;
     int tag;
 
     // ingress
+    if (in_valid && !in_fire && !reuse_allows(in_queue[0])) begin
+      in_valid = 1'b0;
+    end
     if (in_valid && in_fire) begin
       in_valid = 1'b0;
       if (in_queue.size() > 0) begin
@@ -525,19 +568,19 @@ module pbuf_tb;
       in_gap_left = -1;
     end
     if (drive_enable && in_stream && in_queue.size() == 0) begin
-      queue_cell(8'(urand(in_stream_addr_lo, in_stream_addr_hi)), rand_cell(), urand(0, in_stream_gap_max),
+      queue_cell(stream_address(), rand_cell(), urand(0, in_stream_gap_max),
                  in_stream_gap_max > 0 ? 1 : 0, -1, tag);
     end
     if (drive_enable && !in_valid && in_queue.size() > 0) begin
       if (in_gap_left < 0) begin
         in_gap_left = in_queue[0].gap;
       end
-      if (in_gap_left == 0) begin
+      if (in_gap_left > 0) begin
+        in_gap_left--;
+      end else if (reuse_allows(in_queue[0])) begin
         in_valid = 1'b1;
         in_data  = in_queue[0].data;
         in_addr  = in_queue[0].addr;
-      end else begin
-        in_gap_left--;
       end
     end
     if (!drive_enable) begin
@@ -662,6 +705,7 @@ module pbuf_tb;
     if (in_fire) begin
       if (in_beat == 0) begin
         in_cell_addr = in_addr;
+        in_cell_start = cycle;
         start_phase[cycle % 4]++;
       end
       in_cell[in_beat] = in_data;
@@ -703,6 +747,7 @@ module pbuf_tb;
       end else begin
         if (out_queue[0].first < 0) begin
           out_queue[0].first = cycle;
+          latency_log.push_back(cycle - out_queue[0].accept);
           if (out_queue[0].isolated && out_ready_mode == 0 && cycle - out_queue[0].accept > latency_isolated_max) begin
             latency_isolated_max = cycle - out_queue[0].accept;
           end
@@ -1884,7 +1929,8 @@ module pbuf_tb;
     bring_up();
     latency_isolated_max = -1;
 
-    // fourth beat of the write 2 cycles before to 9 cycles after the read, at every phase
+    // fourth beat of the write planned 2 cycles before to 9 cycles after the read, at every phase. From offset 4 on
+    // its first beat would follow the read, so the reuse rule holds it until the read's first beat has appeared.
     for (int k = 0; k < 10; k++) begin
       later[k] = 0;
     end
@@ -1898,14 +1944,17 @@ module pbuf_tb;
         put_cell(addr, rand_cell(), offset + 3);
         wait_idle();
         seen = commit_cycle[addr] - read_cycle[addr];
-        if (seen != offset) begin
+        if (offset <= 3 && seen != offset) begin
           fail($sformatf("write committed %0d cycles after the read of row %0d, planned %0d", seen, addr, offset));
+        end else if (offset > 3 && seen <= offset) begin
+          fail($sformatf("write committed %0d cycles after the read of row %0d, not held by the reuse rule", seen,
+                         addr));
         end else if (offset > 0) begin
           later[offset] += last_match_later;
         end
       end
     end
-    for (int k = 1; k <= LATE_COMMIT_CYCLES; k++) begin
+    for (int k = 1; k <= 3; k++) begin
       $display("FIGURE ordering_offset_%0d_new_cell %0d", k, later[k]);
     end
 
@@ -2537,39 +2586,548 @@ module pbuf_tb;
     csr_expect(STATUS, 32'h3, '1, "at the end");
   endtask
 
+  // Partition 2 marked failed and reading zero, beside one flipped bit in partition 0
+  task automatic test_failmask_zero();
+    int flipped_row;
+    logic [31:0] data;
+    bring_up();
+    csr_write(CTRL, 0);
+    csr_write(IRQ_ENABLE, 32'h7);
+    fill_rows(0, 255);
+    flipped_row = urand(0, 191);
+    arm_inject(0, urand(0, 511));
+    put_cell(8'(flipped_row), rand_cell());
+    wait_ingress_idle();
+    sb_alt_enable = 1'b0;
+
+    // a full pass at the shortest interval, with every other row read and writes to group 48 beside it
+    csr_write(FAIL_MASK, 32'h4);
+    pbuf_sram_fault::read_zero = 4'b0100;
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(CTRL, 1);
+    in_stream_addr_lo = 192;
+    in_stream_addr_hi = 195;
+    in_stream = 1'b1;
+    read_range(0, 191);
+    step(PASS_CYCLES + 200);
+    wait_idle();
+    check_counters(0, 0, 0, "with partition 2 failed and FAIL_MASK set");
+    csr_expect(LAST_ERR, 0, '1, "with partition 2 failed and FAIL_MASK set");
+    csr_expect(IRQ_STATUS, 0, '1, "with partition 2 failed and FAIL_MASK set");
+    expect_irq(1'b0, "with partition 2 failed and FAIL_MASK set");
+
+    // partition 2 reads again, FAIL_MASK clear, scrubber stopped: no store was written by a correction
+    csr_write(CTRL, 0);
+    step(40);
+    pbuf_sram_fault::read_zero = 4'h0;
+    csr_write(FAIL_MASK, 32'h0);
+    read_range(0, 255);
+    wait_idle();
+    if (egress_errors_seen != 1) begin
+      fail($sformatf("%0d cells with out_error after the failed partition returned, expected 1 (row %0d)",
+                     egress_errors_seen, flipped_row));
+    end
+    check_counters(0, 0, 1, "after the failed partition returned");
+    csr_expect(LAST_ERR, last_err_value(flipped_row, 0, KIND_EGRESS), LAST_ERR_NOSTORE_BITS,
+               "after the failed partition returned");
+
+    // The writes to group 48 read zero as old data and old parity, so partition 2's column word of that group
+    // holds the last beat written. The next pass corrects the flip and rewrites that word, and nothing else.
+    csr_write(CTRL, 1);
+    wait_corrections(2, 2 * PASS_CYCLES);
+    step(PASS_CYCLES + 200);
+    check_counters(2, 0, 1, "after a pass with the partition back");
+    csr_read(LAST_ERR, data);
+    if (data !== last_err_value(flipped_row, 0, KIND_CORRECTED) && data !== last_err_value(192, 2, KIND_CORRECTED))
+    begin
+      fail($sformatf("LAST_ERR 0x%08h after the pass with the partition back", data));
+    end
+    settle_row(flipped_row);
+    read_range(0, 255);
+  endtask
+
+  task automatic fill_rows(int first, int last);
+    for (int a = first; a <= last; a++) begin
+      put_cell(8'(a), rand_cell());
+    end
+    wait_ingress_idle();
+  endtask
+
+  task automatic read_range(int first, int last);
+    for (int a = first; a <= last; a++) begin
+      put_read(8'(a), 0);
+    end
+  endtask
+
+  // Six cells back to back from a chosen cycle after the zero sweep, a read of another row in the cycle of their
+  // first beat, and a read of each cell zero to two cycles after its commit, while older writes are still pending
+  task automatic phases3_stream(int gap, int base, output longint first, output longint last);
+    int tag;
+    int first_tag;
+    int last_tag;
+    put_read(8'(base + 100), gap);
+    for (int k = 0; k < 6; k++) begin
+      queue_cell(8'(base + k), rand_cell(), k == 0 ? gap : 0, 0, k == 0 ? 0 : 3, tag);
+      put_read(8'(base + k), 0, tag, k == 0 ? 3 : k % 3);
+      if (k == 0) begin
+        first_tag = tag;
+      end
+      if (k == 5) begin
+        last_tag = tag;
+      end
+    end
+    wait_ingress_idle();
+    first = tag_fire.exists(first_tag) ? tag_fire[first_tag] : -1;
+    last  = tag_fire.exists(last_tag) ? tag_fire[last_tag] : -1;
+  endtask
+
+  // Back-to-back cells starting in each of the four window phases
+  task automatic test_phases3();
+    longint ready_cycle;
+    longint first;
+    longint last;
+    longint latency [4];
+    int rows [$];
+    int base;
+    bring_up();
+    for (int gap = 0; gap < 4; gap++) begin
+      restart_parked();
+      ready_cycle = cycle;
+      base = 12 * gap + 9;
+      latency_log.delete();
+      phases3_stream(gap, base, first, last);
+      latency[gap] = latency_log.size() > 0 ? latency_log[0] : -1;
+      $display("FIGURE phases3_gap_%0d_read_latency %0d", gap, latency[gap]);
+      if (first - ready_cycle != gap) begin
+        fail($sformatf("first beat taken %0d cycles after the zero sweep, planned %0d", first - ready_cycle, gap));
+      end
+      if (last - first != 23) begin
+        fail($sformatf("six cells took %0d cycles from the first beat to the last, not 23", last - first));
+      end
+      rows.delete();
+      for (int k = 0; k < 6; k++) begin
+        rows.push_back(base + k);
+      end
+      read_rows(rows);
+    end
+
+    // the read beside each first beat waits a different time for its slot, so the four starts met four phases
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < i; j++) begin
+        if (latency[i] == latency[j]) begin
+          fail($sformatf("gaps %0d and %0d gave the same read latency %0d: not four window phases", j, i,
+                         latency[i]));
+        end
+      end
+    end
+    check_counters(0, 0, 0, "after the streams");
+  endtask
+
+  // Egress beats in every cycle of a window that starts after settle cycles
+  task automatic expect_full_rate(int settle, int length, string what);
+    step(settle);
+    window_start = cycle + 1;
+    window_end   = window_start + length;
+    window_out_beats = 0;
+    step(length + 1);
+    if (window_out_beats != length) begin
+      fail($sformatf("egress sent %0d beats in %0d cycles %s", window_out_beats, length, what));
+    end
+  endtask
+
+  // Rows 32 to 47 read back to back beside the fastest scrub, with one error to correct. With drop not negative,
+  // out_ready falls that many cycles after the scrubber starts and stays low for 40 cycles.
+  task automatic scrubhold_trial(int row, int target, longint drop, output longint irq_offset);
+    longint enable_done;
+    bit fired;
+    irq_offset = -1;
+    restart_parked();
+    fill_rows(32, 47);
+    arm_inject(target, urand(0, 511));
+    put_cell(8'(row), rand_cell());
+    wait_ingress_idle();
+    rd_stream_addr_lo = 32;
+    rd_stream_addr_hi = 47;
+    rd_stream_period = 1;
+    step(16);
+    csr_write(CTRL, 1);
+    enable_done = axi_write_done;
+    if (drop < 0) begin
+      wait_irq(PASS_CYCLES, fired);
+      if (fired) begin
+        irq_offset = cycle - enable_done;
+      end
+    end else begin
+      while (cycle < enable_done + drop) begin
+        step();
+      end
+      out_ready_mode = 3;
+      step(40);
+      out_ready_mode = 0;
+      expect_full_rate(24, 64, $sformatf("after out_ready was low from offset %0d", drop));
+    end
+    rd_stream_period = 0;
+    wait_idle();
+    wait_corrections(1, 3 * PASS_CYCLES);
+    check_counters(1, 0, 0, $sformatf("after the correction, out_ready low from offset %0d", drop));
+    csr_expect(LAST_ERR, last_err_value(row, target, KIND_CORRECTED), '1, "after the correction");
+    settle_row(row);
+    read_rows('{row});
+  endtask
+
+  // out_ready low for 40 cycles from each cycle around the scrub of a group that holds an error
+  task automatic test_scrubhold();
+    longint irq_offset;
+    longint unused;
+    int row;
+    bring_up();
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, IRQ_CORR | IRQ_UNCORR);
+    row = 4 * 6 + 1;
+    scrubhold_trial(row, 1, -1, irq_offset);
+    $display("FIGURE scrubhold_irq_offset %0d", irq_offset);
+    if (irq_offset < 0) begin
+      fail("no correction in the calibration trial");
+      return;
+    end
+    // The drops end eight cycles before the calibrated correction event, so they cover the scan of the group, its
+    // re-read and the correction write.
+    for (int k = 0; k < SCRUBHOLD_OFFSETS; k++) begin
+      scrubhold_trial(row, k % 5, irq_offset - SCRUBHOLD_OFFSETS - 8 + k, unused);
+    end
+  endtask
+
+  // A rewrite whose first beat waits until the reuse rule allows it, unless it is to break the rule
+  function automatic void queue_rewrite(logic [7:0] addr, int gap, bit break_rule);
+    int tag;
+    queue_cell(addr, rand_cell(), gap, 0, -1, tag);
+    in_queue[in_queue.size() - 4].reuse_break = break_rule;
+  endfunction
+
+  // Three reads, then each row rewritten as early as the rule allows, under one kind of back-pressure
+  task automatic rowreuse_round(int round, bit break_rule);
+    logic [7:0] rows [3];
+    logic [7:0] order [$];
+    logic [7:0] first;
+    int stall;
+    first = 8'(round % 8);
+    case (round % 3)
+      0: rows = '{first, first, first};
+      1: rows = '{first, 8'((round + 3) % 8), first};
+      default: rows = '{first, 8'((round + 3) % 8), 8'((round + 5) % 8)};
+    endcase
+
+    // egress held low across the reads, in random bursts, random, or high
+    stall = round % 4;
+    case (stall)
+      0: out_ready_mode = 0;
+      1: out_ready_mode = 3;
+      2: begin
+        out_ready_mode = 2;
+        burst_high_max = 3;
+        burst_low_max = 24;
+      end
+      default: begin
+        out_ready_mode = 1;
+        out_ready_percent = 40;
+      end
+    endcase
+    foreach (rows[k]) begin
+      put_read(rows[k], 0);
+    end
+    while (rd_queue.size() > 0 || rd_valid) begin
+      step();
+    end
+
+    // each row in the order in which its last read leaves
+    for (int k = 2; k >= 0; k--) begin
+      if (!(rows[k] inside {order})) begin
+        order.push_front(rows[k]);
+      end
+    end
+    foreach (order[i]) begin
+      queue_rewrite(order[i], (break_rule && i == 1) ? 12 : 0, break_rule && i == 1);
+    end
+    if (stall == 1) begin
+      step(20 + 7 * (round % 6));
+      out_ready_mode = 0;
+    end
+    wait_ingress_idle(4000);
+    out_ready_mode = 0;
+    wait_idle();
+  endtask
+
+  // Rows rewritten as soon as the first beat of every earlier read of them has appeared, under egress stalls.
+  // Every read must return the old cell. With +reuse_break=1 one rewrite of round 5 starts too early, and the reuse
+  // checker must fail the run.
+  task automatic test_rowreuse();
+    int reuse_break = 0;
+    int later_before;
+    int rows [$];
+    void'($value$plusargs("reuse_break=%d", reuse_break));
+    bring_up();
+    csr_write(SCRUB_INTERVAL, 4);
+    fill_rows(0, 7);
+    u_reuse.clear_rewrites();
+    later_before = reads_saw_later;
+    for (int round = 0; round < 48; round++) begin
+      rowreuse_round(round, reuse_break != 0 && round == 5);
+    end
+    for (int a = 0; a < 8; a++) begin
+      rows.push_back(a);
+    end
+    read_rows(rows);
+    $display("FIGURE rowreuse_rewrites %0d", u_reuse.rewrites);
+    $display("FIGURE rowreuse_rewrites_held %0d", u_reuse.rewrites_held);
+    $display("FIGURE rowreuse_reads_new_cell %0d", reads_saw_later - later_before);
+    $display("FIGURE rowreuse_margin_min %0d", u_reuse.margin_min);
+    $display("FIGURE rowreuse_margin_max %0d", u_reuse.margin_max);
+    if (u_reuse.margin_min != 1) begin
+      fail($sformatf("no rewrite came in the first cycle the rule allows (closest %0d)", u_reuse.margin_min));
+    end
+    if (u_reuse.rewrites_held < 8) begin
+      fail($sformatf("only %0d rewrites followed a read that back-pressure held", u_reuse.rewrites_held));
+    end
+    if (reads_saw_later != later_before) begin
+      fail($sformatf("%0d reads returned the cell that rewrote their row", reads_saw_later - later_before));
+    end
+    check_counters(0, 0, 0, "after the rewrites");
+  endtask
+
+  // An error in each row of group 0 right after a core reset, which the first group scanned must correct
+  task automatic test_scrubstart();
+    bit fired;
+    longint enable_done;
+    bring_up();
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, IRQ_CORR | IRQ_UNCORR);
+    for (int row = 0; row < 4; row++) begin
+      restart_parked();
+      arm_inject(row, urand(0, 511));
+      put_cell(8'(row), rand_cell());
+      wait_ingress_idle();
+      csr_write(CTRL, 1);
+      enable_done = axi_write_done;
+      wait_irq(PASS_CYCLES / 4, fired);
+      if (!fired) begin
+        fail($sformatf("no correction of row %0d within a quarter pass of the scrubber's start", row));
+      end
+      $display("FIGURE scrubstart_row_%0d_irq_offset %0d", row, cycle - enable_done);
+      csr_expect(LAST_ERR, last_err_value(row, row, KIND_CORRECTED), '1, "after the first group");
+      check_counters(1, 0, 0, "after the first group");
+      settle_row(row);
+      read_rows('{row});
+    end
+
+    // A row-parity correction holds a write window while cells arrive back to back, so two writes wait at once.
+    // Every other cell is read in the cycle of its fourth beat, so that a read can wait behind the older write of a
+    // row it does not read, and each read must return the new cell. The cells start zero to seven cycles after
+    // the scrubber, those of the first four trials read from the second cell and the others from the first.
+    for (int trial = 0; trial < 8; trial++) begin
+      restart_parked();
+      arm_inject(TARGET_ROW_PARITY, urand(0, 511));
+      put_cell(8'd2, rand_cell());
+      wait_ingress_idle();
+      csr_write(CTRL, 1);
+      step(trial);
+      cells_with_reads(100, 12, trial < 4 ? 1 : 0);
+      wait_idle();
+      check_counters(1, 0, 0, "after a row-parity correction beside back-to-back cells");
+      csr_expect(LAST_ERR, last_err_value(2, TARGET_ROW_PARITY, KIND_CORRECTED), '1,
+                 "after a row-parity correction beside back-to-back cells");
+      settle_row(2);
+      read_rows('{2});
+    end
+  endtask
+
+  // cells back to back to rows first and up, those of one parity read in the cycle of their fourth beat
+  function automatic void cells_with_reads(int first, int count, int parity);
+    int tag;
+    for (int k = 0; k < count; k++) begin
+      queue_cell(8'(first + k), rand_cell(), 0, 0, 3, tag);
+      if (k % 2 == parity) begin
+        put_read(8'(first + k), 0, tag, 0);
+      end
+    end
+  endfunction
+
+  // INJECT targets that name no store, and a write that leaves TARGET as it was
+  task automatic test_inject_other();
+    int targets [6] = '{5, 6, 7, 13, 14, 15};
+    int rows [$];
+    bring_up();
+    csr_write(CTRL, 0);
+    foreach (targets[i]) begin
+      arm_inject(targets[i], 37 * i);
+      put_cell(8'(4 * i + 1), rand_cell());
+      rows.push_back(4 * i + 1);
+      wait_ingress_idle();
+      csr_expect(INJECT, 32'(targets[i]) << 16 | 32'(37 * i), '1, "after a commit with no store targeted");
+    end
+    read_rows(rows);
+    if (egress_errors_seen != 0) begin
+      fail("out_error on a cell committed with an INJECT target that names no store");
+    end
+
+    // nor in any column-parity word: a pass at the shortest interval finds nothing
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(CTRL, 1);
+    step(PASS_CYCLES + 200);
+    check_counters(0, 0, 0, "after a pass over cells committed with no store targeted");
+    csr_write(CTRL, 0);
+
+    // byte 2 not written: TARGET stays 3
+    csr_write(INJECT, 32'h0003_0000);
+    wait_ingress_idle();
+    csr_write(INJECT, INJECT_ARM | 32'h000F_0055, 4'b1011);
+    csr_expect(INJECT, INJECT_ARM | 32'h0003_0055, '1, "after a write without byte 2");
+    put_cell(8'd60, rand_cell());
+    read_rows('{60});
+    if (egress_errors_seen != 1) begin
+      fail("no out_error for a cell injected in partition 3 by a write that left TARGET alone");
+    end
+  endtask
+
+  // With test_mode high the clocks come from scan_clk, held low here, so csr_clk_out stops
+  task automatic test_testmode();
+    longint edges;
+    bring_up();
+    put_cell(8'd3, rand_cell());
+    wait_ingress_idle();
+    test_mode = 1'b1;
+    #20.0;
+    edges = cycle;
+    #200.0;
+    if (cycle != edges || csr_clk_out !== scan_clk) begin
+      fail($sformatf("csr_clk_out made %0d edges in test mode with scan_clk held at %b", cycle - edges, scan_clk));
+    end
+    test_mode = 1'b0;
+
+    // the slice starts again from its resets
+    bring_up();
+    put_cell(8'd3, rand_cell());
+    read_rows('{3});
+  endtask
+
   // run selection and watchdog
 
-  initial begin
-    scoreboard_reset();
+  // A run may name several tests, separated by commas, each starting from a fresh bring-up
+  string  test_list [$];
+  longint test_start_ns = 0;
+
+  function automatic void split_tests(string names);
+    int first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        test_list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic void bench_defaults();
+    in_stream         = 1'b0;
+    in_stream_gap_max = 0;
+    in_stream_addr_lo = 0;
+    in_stream_addr_hi = 255;
+    rd_stream_period  = 0;
+    rd_stream_addr_lo = 0;
+    rd_stream_addr_hi = 255;
+    out_ready_mode    = 0;
+    out_ready_percent = 100;
+    burst_high_max    = 8;
+    burst_low_max     = 40;
+    sb_alt_enable     = 1'b1;
+    latency_isolated_max = -1;
+    latency_loaded_max   = -1;
+    latency_loaded_track = 1'b0;
+    window_start = -1;
+    window_end   = -1;
+    window_in_beats  = 0;
+    window_out_beats = 0;
+    raw_before = 0;
+    raw_same   = 0;
+    raw_next   = 0;
+    commits    = 0;
+    reads_saw_later = 0;
+    latency_log.delete();
     for (int p = 0; p < 4; p++) begin
       start_phase[p] = 0;
     end
+    note_csr_reset();
+    mask_prev = 4'h0;
+    mask_write_cycle = -1000;
+    mask_done_cycle  = -1000;
+    pbuf_sram_fault::read_zero = 4'h0;
+  endfunction
+
+  // One process per test keeps each test in a coroutine of its own, which keeps the compiled code small.
+  int test_go = -1;
+  string test_names [$] = '{"workload", "idle", "stalls", "phases", "scrub", "cancel",
+                          "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
+                          "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
+                          "scrubstart"};
+
+  initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
+  initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
+  initial forever begin wait (test_go ==  2); test_stalls();        test_go = -1; end
+  initial forever begin wait (test_go ==  3); test_phases();        test_go = -1; end
+  initial forever begin wait (test_go ==  4); test_scrub();         test_go = -1; end
+  initial forever begin wait (test_go ==  5); test_cancel();        test_go = -1; end
+  initial forever begin wait (test_go ==  6); test_failmask();      test_go = -1; end
+  initial forever begin wait (test_go ==  7); test_csr();           test_go = -1; end
+  initial forever begin wait (test_go ==  8); test_resets();        test_go = -1; end
+  initial forever begin wait (test_go ==  9); test_ordering();      test_go = -1; end
+  initial forever begin wait (test_go == 10); test_ingress();       test_go = -1; end
+  initial forever begin wait (test_go == 11); test_wqfull();        test_go = -1; end
+  initial forever begin wait (test_go == 12); test_failmask_zero(); test_go = -1; end
+  initial forever begin wait (test_go == 13); test_phases3();       test_go = -1; end
+  initial forever begin wait (test_go == 14); test_scrubhold();     test_go = -1; end
+  initial forever begin wait (test_go == 15); test_rowreuse();      test_go = -1; end
+  initial forever begin wait (test_go == 16); test_inject_other();  test_go = -1; end
+  initial forever begin wait (test_go == 17); test_testmode();      test_go = -1; end
+  initial forever begin wait (test_go == 18); test_scrubstart();    test_go = -1; end
+
+  task automatic run_test(string name);
+    foreach (test_names[i]) begin
+      if (test_names[i] == name) begin
+        test_go = i;
+        wait (test_go < 0);
+        return;
+      end
+    end
+    fail({"unknown test ", name});
+  endtask
+
+  initial begin
+    int errors_before;
+    scoreboard_reset();
+    bench_defaults();
     #0.05;
-    case (test_name)
-      "workload": test_workload();
-      "idle":     test_idle();
-      "stalls":   test_stalls();
-      "phases":   test_phases();
-      "scrub":    test_scrub();
-      "cancel":   test_cancel();
-      "failmask": test_failmask();
-      "csr":      test_csr();
-      "resets":   test_resets();
-      "ordering": test_ordering();
-      "ingress":  test_ingress();
-      "wqfull":   test_wqfull();
-      default:    fail({"unknown test ", test_name});
-    endcase
-    wait_idle();
-    if (inj_armed) begin
-      fail("an injection was armed but no cell took it");
+    split_tests(test_name);
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        bench_defaults();
+      end
+      errors_before = errors;
+      test_start_ns = longint'($realtime);
+      $display("TEST %s start", test_list[i]);
+      run_test(test_list[i]);
+      wait_idle();
+      if (inj_armed) begin
+        fail("an injection was armed but no cell took it");
+      end
+      $display("TEST %s %s", test_list[i], errors == errors_before ? "PASS" : "FAIL");
     end
     finish_run();
   end
 
+  // each test of a run has its own time limit
   initial begin
     #0.05;
-    #(300_000.0);
+    while ($realtime < test_start_ns + 300_000.0) begin
+      #1000.0;
+    end
     fail($sformatf("watchdog: run %s did not finish", test_name));
     finish_run();
   end
