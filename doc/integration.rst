@@ -133,8 +133,10 @@ Scan
 Full scan uses 40 chains, eight at the top (chains 0 to 7) and eight in each partition p (chains 8(p + 1) to 8(p + 1) + 7), on
 ``scan_in[39:0]`` and ``scan_out[39:0]``. The chains are about 470 flops long in a partition and about 1,150 at the
 top, so a load takes about 11.5 us at 100 MHz. Test mode needs ``test_mode`` high, ``scan_clk`` running and
-``scan_en`` high for shift. Clock gates take ``scan_en`` as their test enable. In test mode the reset synchronisers pass the reset
-ports straight through, so the tester controls the resets.
+``scan_en`` high for shift. Clock gates take ``scan_en`` as their test enable. In test mode the core, CSR and divider
+resets all follow ``rst_n`` alone, past their synchronisers and without delay, so the tester controls every reset
+with ``rst_n``. The CSR reset then ignores ``s_axi_aresetn``, and none of the three waits for PLL lock. Only the lock
+synchroniser keeps its clear by lock low.
 
 Timing views and budgets
 ------------------------

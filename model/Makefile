@@ -8,16 +8,17 @@ LIMIT ?= 300
 
 MODELS := pbuf_messages pbuf_pipeline
 
-# Each variant undoes one fix and must still fail with the message given
-# (spaces written as +).
+# Each variant undoes one fix, or lets the sender break the row reuse rule, and
+# must still fail with the message given (spaces written as +).
 VARIANTS := \
   pbuf_messages:CANCEL_RULE:0:correction+overwrites+a+different+cell \
   pbuf_messages:STALL_FOR_CORRECT:false:cmd_stage+and+cmd_correct+share+wr_data \
-  pbuf_messages:SCRUB_BLOCKS_HOLD:false:read+result+dropped+by+cmd_hold \
+  pbuf_messages:DROP_RESCAN:false:read+result+dropped+by+cmd_hold \
   pbuf_pipeline:CANCEL_RULE:0:correction+of+a+row+that+holds+no+error \
   pbuf_pipeline:CANCEL_RULE:1:correction+of+a+row+that+holds+no+error \
   pbuf_pipeline:STALL_FOR_CORRECT:false:cmd_stage+and+cmd_correct+share+wr_data \
-  pbuf_pipeline:HOLD_OLDER_ONLY:false:row-parity+store+returns+a+stale+cell
+  pbuf_pipeline:HOLD_OLDER_ONLY:false:read+issued+too+late+for+the+latency+bound \
+  pbuf_pipeline:REUSE_RULE:false:read+returns+a+cell+written+after+it
 
 .PHONY: all check variants clean
 

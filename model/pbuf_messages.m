@@ -5,7 +5,8 @@
 -- on every command that its state does not expect. Column parity is left to
 -- the pipeline model, so the scrubber's decision at the end of a group is free
 -- here, and no bit is ever flipped: a correction must rewrite a row with the
--- value that the row already holds.
+-- value that the row already holds. The egress consumer may stall in any cycle,
+-- and cmd_hold then keeps its cell and drops a scrub result.
 
 const
   QDEPTH : 2;
@@ -13,9 +14,9 @@ const
   -- re-read, 2: on a cmd_write after the scrub read that flagged the row
   CANCEL_RULE : 2;
   STALL_FOR_CORRECT : true;
-  -- false: scrub reads wait only while cmd_hold is high, true: a scrub read
-  -- also rules out cmd_hold until its result has been taken
-  SCRUB_BLOCKS_HOLD : true;
+  -- false: a scrub or re-read result dropped by cmd_hold goes unnoticed,
+  -- true: the scrubber scans the group again or repeats the re-read
+  DROP_RESCAN : true;
 
 type
   row_t : 0..1;
@@ -83,6 +84,8 @@ var
   sc : scrub_t;
   sc_row : row_t;
   sc_check : boolean;
+  sc_void : boolean;
+  sc_lost : boolean;
   flags : array [row_t] of boolean;
   touched : array [row_t] of boolean;
   corr_data : boolean;
@@ -152,10 +155,14 @@ end;
 -- a read result entering rd_data at the end of this cycle
 procedure load(d : boolean; c : content_t);
 begin
-  assert !hold_q "read result dropped by cmd_hold";
-  assert rd_content != RD_EGRESS "egress cell overwritten before the top took it";
-  rd_data := d;
-  rd_content := c;
+  if hold_q then
+    assert c = RD_SCRUB & DROP_RESCAN "read result dropped by cmd_hold";
+    sc_void := true;
+  else
+    assert rd_content != RD_EGRESS "egress cell overwritten before the top took it";
+    rd_data := d;
+    rd_content := c;
+  endif;
 end;
 
 procedure next_flagged();
@@ -189,7 +196,7 @@ begin
   ingress_valid := false; undefine ingress_reg; stage_valid := false; undefine stage_reg;
   commit_valid := false; undefine commit_addr; undefine commit_data;
   egress_busy := false; undefine egress_expect; hold_now := false;
-  sc := SC_IDLE; undefine sc_row; sc_check := false; undefine corr_data;
+  sc := SC_IDLE; undefine sc_row; sc_check := false; sc_void := false; sc_lost := false; undefine corr_data;
   busy_cycles := 0; full_cycles := 0;
 end;
 end;
@@ -204,7 +211,7 @@ ruleset take_beat : boolean; beat_addr : row_t; beat_data : boolean; read_choice
     & (slot = 2 | !scrub_go)
     & !(stall & slot = 0 & rd_content = RD_EGRESS & !hold_now)
     & (stall & (slot = 3 & egress_busy | rd_content = RD_EGRESS) | !stall)
-    & (slot = 1 & sc = SC_WAIT & sc_check | outcome = 0)
+    & (slot = 1 & sc = SC_WAIT & sc_check & !sc_void & !sc_lost | outcome = 0)
   ==>
   var
     drive : command_t;
@@ -219,7 +226,7 @@ ruleset take_beat : boolean; beat_addr : row_t; beat_data : boolean; read_choice
     ord : qcount_t;
   begin
     seen_full := wq_full;
-    if slot = 1 & sc_check then seen_rd := rd_data; else undefine seen_rd; endif;
+    if slot = 1 & sc_check & !sc_void then seen_rd := rd_data; else undefine seen_rd; endif;
 
     -- top: egress consumer takes a cell in rd_data unless it stalls
     if rd_content = RD_EGRESS & !stall then
@@ -277,12 +284,7 @@ ruleset take_beat : boolean; beat_addr : row_t; beat_data : boolean; read_choice
     endswitch;
 
     -- cmd_hold keeps an egress cell that the consumer cannot take
-    drive_hold := false;
-    if stall & (slot = 3 & egress_busy | slot = 0 & rd_content = RD_EGRESS) then
-      if !(SCRUB_BLOCKS_HOLD & sc_check) then
-        drive_hold := true;
-      endif;
-    endif;
+    drive_hold := stall & (slot = 3 & egress_busy | slot = 0 & rd_content = RD_EGRESS);
 
     -- partition operation of this cycle
     switch slot
@@ -386,9 +388,24 @@ ruleset take_beat : boolean; beat_addr : row_t; beat_data : boolean; read_choice
     if new_ingress then ingress_reg := beat_data; else undefine ingress_reg; endif;
 
     -- top: scrub and re-read results; the decision at a group end is free here
-    if slot = 1 & sc_check then
+    -- A lost result makes the group void, and a lost re-read is repeated.
+    if slot = 1 & sc_check & sc_void then
       sc_check := false;
-      if sc = SC_WAIT then
+      sc_void := false;
+      if sc = SC_SCAN then
+        sc_lost := true;
+      elsif sc = SC_WAIT then
+        sc := SC_IDLE;
+        sc_lost := false;
+      elsif sc = SC_REREAD_WAIT then
+        sc := SC_REREAD;
+      endif;
+    elsif slot = 1 & sc_check then
+      sc_check := false;
+      if sc = SC_WAIT & sc_lost then
+        sc := SC_IDLE;
+        sc_lost := false;
+      elsif sc = SC_WAIT then
         switch outcome
         case 0:
           sc := SC_IDLE;
@@ -404,10 +421,12 @@ ruleset take_beat : boolean; beat_addr : row_t; beat_data : boolean; read_choice
       endif;
     endif;
 
-    -- a group decision and its writes finish within six windows
-    if sc = SC_IDLE | sc = SC_SCAN then
+    -- a group decision and its writes finish within six windows of the last lost result
+    -- Cycles with an egress cell waiting in rd_data do not count, because scrub reads
+    -- wait for egress, which may stall for as long as the consumer likes.
+    if sc = SC_IDLE | sc = SC_SCAN | sc_void then
       busy_cycles := 0;
-    else
+    elsif rd_content != RD_EGRESS then
       busy_cycles := busy_cycles + 1;
       assert busy_cycles < 24 "scrubber stuck after a group check";
     endif;

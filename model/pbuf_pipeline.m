@@ -3,7 +3,8 @@
 -- One group of two rows, one data bit, a write queue of two entries. The top
 -- is reduced to the scheduler and scrubber decisions that drive this partition
 -- and to its row-parity store; the other three partitions hold zero, so the row
--- syndrome is the partition's bit XOR the row-parity bit.
+-- syndrome is the partition's bit XOR the row-parity bit. One read request is
+-- outstanding at a time, and it may wait for a credit in any window.
 
 const
   QDEPTH : 2;
@@ -14,6 +15,12 @@ const
   -- false: a read waits for any pending write to its row, true: only for one
   -- committed no later than the read was accepted
   HOLD_OLDER_ONLY : true;
+  -- true: the sender starts no cell for a row while an earlier read of that
+  -- row has not returned its data (the row reuse rule)
+  REUSE_RULE : true;
+  -- latest cmd_read after the read's acceptance: the 13 cycles allowed for its
+  -- first beat less the five from cmd_read to the serialiser
+  READ_LIMIT : 8;
 
 type
   row_t : 0..1;
@@ -94,9 +101,13 @@ var
   rq_addr : row_t;
   rq_expect : boolean;
   rq_hit : boolean;
-  rq_age : 0..2;
+  rq_age : 0..READ_LIMIT-1;
+  rq_waited : boolean;
+  rq_assembly : boolean;
   rq_late_true : boolean;
   rq_late_false : boolean;
+  rq_newer_true : boolean;
+  rq_newer_false : boolean;
   rq_flipped : boolean;
   rowpar_egress : boolean;
 
@@ -104,6 +115,8 @@ var
   sc : scrub_t;
   sc_row : row_t;
   sc_check : boolean;
+  sc_void : boolean;
+  sc_lost : boolean;
   flags : array [row_t] of boolean;
   touched : array [row_t] of boolean;
   corr_data : boolean;
@@ -131,6 +144,46 @@ begin
     endif;
   endfor;
   return v;
+end;
+
+-- a write to the read's row that the scheduler makes the read wait for
+function read_held() : boolean;
+begin
+  if HOLD_OLDER_ONLY then
+    return rq_hit;
+  endif;
+  return commit_valid & commit_addr = rq_addr;
+end;
+
+function read_waits_on(a : row_t) : boolean;
+begin
+  if rq = RQ_FREE then
+    return false;
+  endif;
+  return rq_addr = a;
+end;
+
+-- a commit after cmd_read lands after the read's SRAM cycle
+function read_unissued(a : row_t) : boolean;
+begin
+  if rq != RQ_NEW & rq != RQ_WAIT then
+    return false;
+  endif;
+  return rq_addr = a;
+end;
+
+procedure read_done();
+begin
+  rq := RQ_FREE; undefine rq_addr; undefine rq_expect; undefine rq_flipped; undefine rowpar_egress;
+  undefine rq_age; undefine rq_waited; undefine rq_assembly; undefine rq_hit;
+  undefine rq_late_true; undefine rq_late_false; undefine rq_newer_true; undefine rq_newer_false;
+end;
+
+procedure rescan();
+begin
+  sc := SC_IDLE; undefine sc_row;
+  flags[0] := false; flags[1] := false;
+  sc_lost := false;
 end;
 
 procedure queue_push(a : row_t; d : boolean; o : qcount_t);
@@ -227,8 +280,9 @@ begin
   landing_valid := false; undefine landing_addr; undefine landing_data;
   undefine rowpar_out;
   rq := RQ_FREE; undefine rq_addr; undefine rq_expect; undefine rq_flipped; undefine rowpar_egress;
-  undefine rq_age; undefine rq_late_true; undefine rq_late_false; undefine rq_hit;
-  sc := SC_IDLE; undefine sc_row; sc_check := false; undefine corr_data;
+  undefine rq_age; undefine rq_waited; undefine rq_assembly; undefine rq_hit;
+  undefine rq_late_true; undefine rq_late_false; undefine rq_newer_true; undefine rq_newer_false;
+  sc := SC_IDLE; undefine sc_row; sc_check := false; sc_void := false; sc_lost := false; undefine corr_data;
   busy_cycles := 0; full_cycles := 0;
   col_stray := false;
 end;
@@ -250,13 +304,20 @@ ruleset target : 0..2 do
   end;
 end;
 
-ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice : 0..2; scrub_go : boolean do
+-- choice is the free decision of the slot: in slot 0 a scrub or re-read result
+-- is lost, as an egress hold loses it, in slot 1 the read waits for a credit,
+-- and in slot 2 the next scrub read is due
+ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice : 0..2; choice : boolean do
   rule "cycle"
     (take_beat | (!beat_data & beat_addr = 0))
     & (!take_beat | beat = part | !beat_data)
     & (!take_beat | beat = 0 | beat_addr = 0)
     & (rq = RQ_FREE | read_choice = 0)
-    & (slot = 2 | !scrub_go)
+    & (!choice
+       | slot = 0 & (out_kind = K_SCRUB | out_kind = K_REREAD)
+       | slot = 1 & rq = RQ_WAIT & !read_held()
+       | slot = 2 & (sc = SC_IDLE | sc = SC_SCAN))
+    & !(REUSE_RULE & take_beat & beat = 0 & read_waits_on(beat_addr))
   ==>
   var
     drive : command_t;
@@ -272,9 +333,18 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
     fl : boolean;
     data : boolean;
     ord : qcount_t;
+    read_ok : boolean;
+    rowpar_ok : boolean;
+    drop : boolean;
+    no_credit : boolean;
+    scrub_go : boolean;
   begin
+    drop := slot = 0 & choice;
+    no_credit := slot = 1 & choice;
+    scrub_go := slot = 2 & choice;
+
     -- partition outputs as the top sees them in this cycle
-    if slot = 0 & rq = RQ_ISSUED | slot = 1 & sc_check then
+    if slot = 0 & rq = RQ_ISSUED | slot = 1 & sc_check & !sc_void then
       seen_rd := rd_data;
     else
       undefine seen_rd;
@@ -303,7 +373,9 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
       endif;
     case 1:
       if rq = RQ_WAIT then
-        if HOLD_OLDER_ONLY & !rq_hit | !HOLD_OLDER_ONLY & !(commit_valid & commit_addr = rq_addr) then
+        if no_credit then
+          rq_waited := true; undefine rq_age;
+        elsif !read_held() then
           drive.kind := K_READ; drive.addr := rq_addr;
         endif;
       endif;
@@ -332,9 +404,17 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
     new_col_err := false;
     switch slot
     case 0:
+      -- The top reads rd_data only in slots 0 and 1, so it is left unknown in between.
+      undefine rd_data;
       if out_kind = K_SCRUB | out_kind = K_REREAD then
         data := mem_out;
-        rd_data := forward(out_addr, data);
+
+        -- a lost result still reaches the column check, which takes the SRAM output
+        if drop then
+          sc_void := true;
+        else
+          rd_data := forward(out_addr, data);
+        endif;
         if out_kind = K_SCRUB then
           if out_addr = 0 then
             acc := data;
@@ -388,6 +468,7 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
       wp_active := false; undefine wp_from_queue; undefine wp_addr; wp_new := false; undefine wp_new_addr;
       out_kind := K_NONE; undefine out_addr; undefine mem_out; undefine colpar_out;
       wq_full := qcount = QDEPTH;
+      undefine rd_data;
       if landing_valid then
         rowpar[landing_addr] := landing_data;
         landing_valid := false; undefine landing_addr; undefine landing_data;
@@ -435,19 +516,22 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
       landing_valid := true; landing_addr := commit_addr; landing_data := commit_data;
       commit_valid := false; undefine commit_addr; undefine commit_data;
       if CANCEL_RULE != 0 then touched[drive.addr] := true; endif;
-      if rq != RQ_FREE then rq_hit := false; endif;
+      if rq = RQ_NEW | rq = RQ_WAIT then rq_hit := false; endif;
     endif;
 
     -- top: read request
     if drive.kind = K_READ then
       rq := RQ_ISSUED;
+      undefine rq_age; undefine rq_waited; undefine rq_assembly; undefine rq_hit;
     elsif slot = 0 & rq = RQ_ISSUED then
-      assert rowpar_egress = rq_expect
-        | rowpar_egress & rq_late_true | !rowpar_egress & rq_late_false "row-parity store returns a stale cell";
-      assert seen_rd = rq_expect | rq_flipped
-        | seen_rd & rq_late_true | !seen_rd & rq_late_false "read returns a stale cell";
-      rq := RQ_FREE; undefine rq_addr; undefine rq_expect; undefine rq_flipped; undefine rowpar_egress;
-      undefine rq_age; undefine rq_late_true; undefine rq_late_false; undefine rq_hit;
+      read_ok := seen_rd = rq_expect | rq_flipped | seen_rd & rq_late_true | !seen_rd & rq_late_false;
+      rowpar_ok := rowpar_egress = rq_expect | rowpar_egress & rq_late_true | !rowpar_egress & rq_late_false;
+      assert !(!read_ok & (seen_rd & rq_newer_true | !seen_rd & rq_newer_false)
+               | !rowpar_ok & (rowpar_egress & rq_newer_true | !rowpar_egress & rq_newer_false))
+        "read returns a cell written after it";
+      assert rowpar_ok "row-parity store returns a stale cell";
+      assert read_ok "read returns a stale cell";
+      read_done();
     endif;
 
     -- top: ingress
@@ -460,9 +544,12 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
         assert !commit_valid "two commits wait for one window";
         commit_valid := true; commit_addr := cell_addr; commit_data := cell_data;
         committed[cell_addr] := cell_data;
-        if rq != RQ_FREE then
-          if rq_addr = cell_addr & rq_age < 2 then
+        if read_unissued(cell_addr) then
+          if rq_assembly then
             if cell_data then rq_late_true := true; else rq_late_false := true; endif;
+            rq_assembly := false;
+          else
+            if cell_data then rq_newer_true := true; else rq_newer_false := true; endif;
           endif;
         endif;
         if CANCEL_RULE = 0 & !(drive.kind = K_REREAD & drive.addr = cell_addr) then
@@ -477,22 +564,45 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
     ingress_valid := new_ingress;
     if new_ingress then ingress_reg := beat_data; else undefine ingress_reg; endif;
 
-    if rq != RQ_FREE then
-      if rq_age < 2 then rq_age := rq_age + 1; endif;
+    -- a read that no credit held back is issued within READ_LIMIT cycles
+    if rq = RQ_NEW | rq = RQ_WAIT then
+      if !rq_waited then
+        assert rq_age + 1 < READ_LIMIT "read issued too late for the latency bound";
+        rq_age := rq_age + 1;
+      endif;
       if rq = RQ_NEW then rq := RQ_WAIT; endif;
     endif;
+
+    -- a cell in assembly now may be returned instead of the committed one
     if rq = RQ_FREE & read_choice != 0 then
       rq := RQ_NEW; rq_addr := read_choice - 1; rq_expect := committed[rq_addr];
-      rq_age := 0; rq_late_true := false; rq_late_false := false;
+      rq_age := 0; rq_waited := false;
+      rq_late_true := false; rq_late_false := false; rq_newer_true := false; rq_newer_false := false;
       rq_hit := commit_valid & commit_addr = rq_addr;
+      rq_assembly := false;
+      if beat != 0 then rq_assembly := cell_addr = rq_addr; endif;
     endif;
 
     -- top: row check of a scrub or re-read result
-    if slot = 1 & sc_check then
+    -- a lost result makes the group void, and a lost re-read is repeated
+    if slot = 1 & sc_check & sc_void then
+      sc_check := false;
+      sc_void := false;
+      if sc = SC_SCAN then
+        sc_lost := true;
+      elsif sc = SC_WAIT then
+        rescan();
+      elsif sc = SC_REREAD_WAIT then
+        sc := SC_REREAD;
+      endif;
+      undefine rowpar_out;
+    elsif slot = 1 & sc_check then
       fl := seen_rd != rowpar_out;
       sc_check := false;
       if sc = SC_SCAN then
         flags[0] := fl;
+      elsif sc = SC_WAIT & sc_lost then
+        rescan();
       elsif sc = SC_WAIT then
         flags[1] := fl;
         if !flags[0] & !flags[1] then
@@ -509,8 +619,8 @@ ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice
       undefine rowpar_out;
     endif;
 
-    -- a group decision and its writes finish within six windows
-    if sc = SC_IDLE | sc = SC_SCAN then
+    -- a group decision and its writes finish within six windows of the last lost result
+    if sc = SC_IDLE | sc = SC_SCAN | sc_void then
       busy_cycles := 0;
     else
       busy_cycles := busy_cycles + 1;
