@@ -167,3 +167,6 @@ FORCE:
 include flow/slice/slice.mk
 
 include checks/checks.mk
+
+include checks/layout.mk
+include checks/sim.mk

@@ -733,3 +733,32 @@ the slice RTL are out of the bench's reach, because they need far more cycles th
 CORR_COUNT, which takes 65,535 corrections, and the saturation of the scrubber's interval counter, which takes 16,383
 windows with the scrubber stopped. The test-mode clock path needs a running ``scan_clk`` and is left to the scan shift
 simulation.
+
+Checks by simulation
+~~~~~~~~~~~~~~~~~~~~
+
+Three of the project's own checks simulate the placed or final netlists. Cell models come from the kit's typical
+Liberty, with a latch model for the clock gates, and the SRAMs and the PLL use the models in ``models/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - passes when
+   * - ``check-scan-bank``, ``check-scan-slice``
+     - a random stream through every chain in shift mode (Verilator); at the slice, two captures with the PLL held
+       in reset, each with ``rst_n`` high and again low from the same loaded state
+     - every chain repeats its input after its traced length with the traced polarity, and every top unit with
+       synchronous-reset registers captures other values with ``rst_n`` high
+   * - ``check-four-state``, ``check-four-state-slice``
+     - power-up with every register unknown, the three resets, the zero sweep, a few cells and register accesses
+       (Icarus), on the RTL, with the partition netlist, or on the whole netlist
+     - no control output is X or Z after the resets have ended
+   * - ``check-power``
+     - the bench's idle and workload runs on the netlists, with activity recorded over the windows that the bench
+       prints, then standard-cell power at the typical corner in the functional mode
+     - idle standard-cell power of the slice and its four partitions is at most 15% of full load
+
+Each has a target ending in ``-bad`` that must fail on a damaged input made by a script in ``tests/cases/``.
+``SIM_BANK_ODB`` and ``SIM_SLICE_ODB`` select the databases.
