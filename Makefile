@@ -66,7 +66,7 @@ $(BANK)/stamps/floorplan.sha: $(BANK)/stamps/synth.sha FORCE
 $(BANK)/stamps/pdn.sha: $(BANK)/stamps/floorplan.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) flow/bank/pdn.tcl
 $(BANK)/stamps/place.sha: $(BANK)/stamps/pdn.sha FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl $(BANK_SETTINGS) $(BANK_SDC) flow/bank/place.tcl
+	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl flow/common/ports.tcl $(BANK_SETTINGS) $(BANK_SDC) flow/bank/place.tcl
 $(BANK)/stamps/detail.sha: $(BANK)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/detail.tcl flow/bank/reports.tcl
 $(BANK)/stamps/cts.sha: $(BANK)/stamps/detail.sha FORCE

@@ -52,3 +52,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement"
+
+# The partition's clock gates take scan_en as their test enable and it has no mode logic of its own, so the
+# test_mode port of the partition interface has no load inside it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition interface, but the partition's clock gates use scan_en as their test enable and nothing else depends on the mode"

@@ -7,11 +7,22 @@ set build build/bank
 read_db $build/7_route.odb
 apply_platform_settings
 
-# Fill, decaps first
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill, decaps first, in both Vt flavours so that every gap can match the implant of its neighbours
+set fillers {}
+foreach vt {R L} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
+
+# The database and the DEF are written before extraction, which drops the router's patch wires
+write_db $build/8_final.odb
+write_def $build/8_final.def
+write_verilog $build/8_final.v
+write_verilog -include_pwr_gnd $build/8_final_pg.v
 
 # Final timing on extracted parasitics, one extraction for each corner
 define_process_corner -ext_model_index 0 X
@@ -22,8 +33,3 @@ read_spef -corner fast $build/8_final.spef
 read_constraints_with_tree constraints/pbuf_bank.sdc
 report_stage $build/reports/8_final
 report_clock_skew -digits 1 > $build/reports/8_final_skew.rpt
-
-write_db $build/8_final.odb
-write_def $build/8_final.def
-write_verilog $build/8_final.v
-write_verilog -include_pwr_gnd $build/8_final_pg.v

@@ -16,6 +16,8 @@ proc area_figures {} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
       incr taps
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]

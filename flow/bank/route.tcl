@@ -22,8 +22,10 @@ global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion
 estimate_parasitics -global_routing
 read_constraints_with_tree constraints/pbuf_bank.sdc
 report_worst_slack -max -digits 1
+# Setup is repaired with a margin, because the extracted routes came out about 45 ps slower than the global
+# routes' estimate on the SRAM write data (run "partition routing")
 repair_design
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin [dict get $settings SETUP_MARGIN_PS] -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repaired.rpt

@@ -1,8 +1,8 @@
 # Data-bank partition: settings of the project's OpenROAD stages, by stage
 
 # Floorplan
-export DIE_AREA               = 0 0 131.328 185.76
-export CORE_AREA              = 1.08 1.08 130.248 184.68
+export DIE_AREA               = 0 0 131.112 182.79
+export CORE_AREA              = 1.08 1.08 130.032 181.71
 export BEAT_CHANNEL_UM        = 22.0
 export MACRO_HALO_UM          = 2.0
 export PIN_BAND_UM            = 60.0
@@ -17,3 +17,4 @@ export PLACE_DENSITY          = 0.62
 
 # Clock tree and repair
 export HOLD_MARGIN_PS         = 6
+export SETUP_MARGIN_PS        = 50

@@ -191,10 +191,25 @@ proc scan_stitch {chains in_format out_format {first_stages {}}} {
       }
     }
 
-    # The output port leaves its tie-off for the last flop's output
-    set old [$out_term getNet]
-    $out_term disconnect
-    $out_term connect $net
+    # The buffer at the output port leaves its tie-off for the last flop's output. The port keeps its own
+    # net, because a port moved onto the flop's net would leave the buffer driving a net of the port's name,
+    # which a netlist writer merges with the port and so with the flop's output.
+    set port_net [$out_term getNet]
+    set port_buffer ""
+    if {$port_net ne "NULL"} {
+      foreach term [$port_net getITerms] {
+        if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+          set port_buffer [$term getInst]
+        }
+      }
+    }
+    if {$port_buffer eq ""} {
+      error "scan_stitch: [$out_term getName] is not driven by a buffer"
+    }
+    set buffer_input [$port_buffer findITerm A]
+    set old [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $net
     if {$old ne "NULL"} {
       remove_dangling_tie $old
     }
