@@ -24,7 +24,7 @@ define openroad_stage
 endef
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-detail bank-cts bank-route bank-final \
-  bank-gds bank-picture bank-congestion bank-views bank-check clean-bank FORCE
+  bank-eco bank-gds bank-picture bank-congestion bank-views bank-check clean-bank FORCE
 all: bank bank-views slice
 
 # ----------------------------------------------------------------------------------------------------------
@@ -51,8 +51,9 @@ bank-detail: $(BANK)/5_detail.odb
 bank-cts: $(BANK)/6_cts.odb
 bank-route: $(BANK)/7_route.odb
 bank-final: $(BANK)/8_final.odb
-bank-gds: $(BANK)/8_final.gds
-bank-picture: $(BANK)/2_floorplan.png $(BANK)/5_detail.png $(BANK)/8_final.png
+bank-eco: $(BANK)/9_eco.odb
+bank-gds: $(BANK)/9_eco.gds
+bank-picture: $(BANK)/2_floorplan.png $(BANK)/5_detail.png $(BANK)/9_eco.png
 bank-congestion: $(BANK)/logs/5_congestion.log
 bank-views: $(BANK)/views/complete
 
@@ -66,24 +67,26 @@ $(BANK)/stamps/floorplan.sha: $(BANK)/stamps/synth.sha FORCE
 $(BANK)/stamps/pdn.sha: $(BANK)/stamps/floorplan.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) flow/bank/pdn.tcl
 $(BANK)/stamps/place.sha: $(BANK)/stamps/pdn.sha FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl flow/common/ports.tcl $(BANK_SETTINGS) $(BANK_SDC) flow/bank/place.tcl
+	@$(STAMP) $@ $< $(COMMON) flow/common/scan.tcl $(BANK_SETTINGS) $(BANK_SDC) flow/bank/place.tcl
 $(BANK)/stamps/detail.sha: $(BANK)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/detail.tcl flow/bank/reports.tcl
 $(BANK)/stamps/cts.sha: $(BANK)/stamps/detail.sha FORCE
-	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/cts.tcl flow/bank/hold.tcl flow/common/clock_balance.tcl
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/cts.tcl flow/bank/hold.tcl flow/common/clock_balance.tcl flow/common/ports.tcl
 $(BANK)/stamps/route.sha: $(BANK)/stamps/cts.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/route.tcl flow/bank/hold.tcl \
 	  flow/bank/detail_route.tcl
 $(BANK)/stamps/final.sha: $(BANK)/stamps/route.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/final.tcl flow/bank/reports.tcl
-$(BANK)/stamps/gds.sha: $(BANK)/stamps/final.sha FORCE
+$(BANK)/stamps/eco.sha: $(BANK)/stamps/final.sha FORCE
+	@$(STAMP) $@ $< $(COMMON) $(BANK_SETTINGS) $(BANK_SDC) flow/bank/eco.tcl flow/bank/report.tcl flow/bank/reports.tcl
+$(BANK)/stamps/gds.sha: $(BANK)/stamps/eco.sha FORCE
 	@$(STAMP) $@ $< flow/common/gds.mk
 
 # The partition's abstract and timing views are written from its latest database
-BANK_VIEW_SOURCE = $(BANK)/8_final.odb
+BANK_VIEW_SOURCE = $(BANK)/9_eco.odb
 BANK_VIEW_FILES = $(BANK)/views/pbuf_bank.lef $(BANK)/views/pbuf_bank_slow.lib \
   $(BANK)/views/pbuf_bank_typical.lib $(BANK)/views/pbuf_bank_fast.lib
-$(BANK)/stamps/views.sha: $(BANK)/stamps/final.sha FORCE
+$(BANK)/stamps/views.sha: $(BANK)/stamps/eco.sha FORCE
 	@$(STAMP) $@ $< $(COMMON) $(BANK_SDC) flow/bank/abstract.tcl flow/bank/timing_view.tcl \
 	  flow/bank/views_check.tcl "SOURCE=$(BANK_VIEW_SOURCE)"
 
@@ -120,9 +123,14 @@ $(BANK)/7_route.odb: $(BANK)/stamps/route.sha $(BANK)/6_cts.odb
 $(BANK)/8_final.odb: $(BANK)/stamps/final.sha $(BANK)/7_route.odb
 	$(call openroad_stage,flow/bank/final.tcl,8_final)
 
+# The last misses are repaired on the routed database
+$(BANK)/9_eco.odb: $(BANK)/stamps/eco.sha $(BANK)/8_final.odb
+	$(call openroad_stage,flow/bank/eco.tcl,9_eco)
+	$(call openroad_stage,flow/bank/report.tcl,9_eco_report,REPORT_STAGE=9_eco)
+
 # GDS: the final DEF streamed with the cells' layouts. The kit's SRAMs have no layout and stay empty cells.
-$(BANK)/8_final.gds: $(BANK)/stamps/gds.sha $(BANK)/8_final.odb
-	$(call stream_gds,pbuf_bank,$(BANK),$(BANK_GDS_LEFS),$(BANK_GDS_FILES))
+$(BANK)/9_eco.gds: $(BANK)/stamps/gds.sha $(BANK)/9_eco.odb
+	$(call stream_gds,pbuf_bank,$(BANK),$(BANK_GDS_LEFS),$(BANK_GDS_FILES),9_eco)
 
 # Partition views: the abstract, then each corner's Liberty in a session of its own, then their check against
 # the database. A stamp marks the set as complete, so that a failed check leaves no usable views behind.

@@ -2,8 +2,9 @@
 
 PYTHON ?= python3
 CHECK_BUILD ?= build/check
-SIM = $(CHECK_BUILD)/sim
-SIM_BANK_ODB ?= build/bank/5_detail.odb
+# The simulators run in their own folders, so the work folder is given as an absolute path
+SIM = $(abspath $(CHECK_BUILD))/sim
+SIM_BANK_ODB ?= build/bank/9_eco.odb
 SIM_SLICE_ODB ?= build/slice/5_detail.odb
 SIM_BANK_VIEWS ?= build/bank/views
 SIM_THREADS ?= 3

@@ -204,7 +204,7 @@ The table below gives where each stands at this landing. Bench results are from 
        results in flight, its decision, corrections and repairs, and is scanned again once FAIL_MASK is 0
        (Specification, Scrubbing and correction).
      - ``+test=failmask_zero`` (a partition reading zeros, FAIL_MASK written during a group scan and during its
-       corrections), planned
+       corrections), passes on RTL and on the partition's final netlist
    * - R17
      - A scrub read in flight when ``out_ready`` falls. Reads B, C and D are decided in cycles 2, 6 and 10, a scrub
        read S in cycle 7 while nothing holds, and ``out_ready`` is low from cycle 8. B waits in the serialiser and C
@@ -213,7 +213,7 @@ The table below gives where each stands at this landing. Bench results are from 
      - high
      - None in the RTL, which already drops S when it cannot enter the check register, lets D overwrite it and scans
        the group again. The Specification (Egress credits) now says so.
-     - ``+test=scrubhold``, planned
+     - ``+test=scrubhold``, passes on RTL and on the partition's final netlist
    * - R18
      - A read returns a cell written after it. The read waits in the request list while egress is stalled, the
        sender rewrites the row, and the write lands first. Making the write wait for the read, as the RTL first did,
@@ -225,7 +225,8 @@ The table below gives where each stands at this landing. Bench results are from 
        no later than its acceptance. Only a cell already in assembly at the read's acceptance can be seen, in
        either order (Interface, Reads and egress).
      - ``+test=rowreuse`` (stalled reads beside rewrites that keep the rule, with an assertion of the rule in every
-       run), ``+test=ingress``, planned
+       run), ``+test=ingress``, pass on RTL and on the partition's final netlist; the Murphi pipeline model's
+       variant without the rule fails as it must
    * - R19
      - Scan capture with the PLL held in reset. The core reset is ``rst_n`` and PLL lock, so with lock low in test
        mode every register with a reset loads its reset value in each capture cycle, and capture tests nothing.
@@ -233,4 +234,5 @@ The table below gives where each stands at this landing. Bench results are from 
      - In test mode every reset synchroniser takes ``rst_n`` alone, past its flops, selected by the static
        ``test_mode``, so functional mode gains no glitch path. The RTL already did this, and the Specification
        (Resets) and Interface now say so. The lock synchroniser keeps its clear and reads 0.
-     - scan shift simulation with a capture cycle and the PLL held in reset, planned
+     - scan shift simulation with a capture cycle and the PLL held in reset (``make check-scan-slice``), passed on
+       a trial slice netlist only; the routed slice is not built yet

@@ -2,9 +2,9 @@ Runs
 ====
 
 One row per run that decided something. WNS, TNS and hold are the slow-corner setup and fast-corner hold figures of
-the flow's merged timing view with ideal clocks, after the last step of the stage reached. Overflow is the global
-router's final overflow on the placed design (``make bank-congestion``), and area is standard cells and macros.
-DRC comes with routing, which no run has reached yet.
+the flow's merged timing view after the last step of the stage reached: with ideal clocks up to detailed placement,
+with the built tree and extracted parasitics after routing. Overflow is the global router's final overflow, and area
+is standard cells and macros. DRC is the router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,43 @@ DRC comes with routing, which no run has reached yet.
      - not run
      - 114,196 (79.0%)
      - Column-check register and the partition's own views
+   * - partition A: first tree
+     - pbuf_bank
+     - clock tree, hold repaired
+     - -46.8
+     - -1,226.8
+     - -133.4
+     -
+     -
+     - 33,529 cells (54.8%)
+     - Partition clock tree and routing
+   * - partition B: first routed
+     - pbuf_bank
+     - detailed route, final
+     - -44.2
+     - -1,070.0
+     - 5.5
+     - 0
+     - 0
+     - 24,136 cells (52.7%)
+     - Partition clock tree and routing
+   * - partition C: outline of RTL freeze, stitch fixed
+     - pbuf_bank
+     - ECO on the routed database
+     - 15.3
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 24,141 cells (52.7%)
+     - Partition clock tree and routing
+   * - partition D: M5 straps 4.32 um, hold in the ECO
+     - pbuf_bank
+     - ECO on the routed database, GDS
+     - 11.9
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 24,241 cells (52.8%)
+     - Partition clock tree and routing

@@ -4,8 +4,8 @@ design = "designs/pbuf_bank.json"
 
 [files]
 synth = "build/bank/1_synth.v"
-odb = "build/bank/8_final.odb"
-gds = "build/bank/8_final.gds"
+odb = "build/bank/9_eco.odb"
+gds = "build/bank/9_eco.gds"
 
 # SRAMs, with the project's overwrite models in place of the kit's. The models read a fault hook that the
 # testbench sets.

@@ -37,7 +37,7 @@ model = ["models/core_pll_model.sv"]
 [[macro]]
 name = "pbuf_bank"
 lef = "build/bank/views/pbuf_bank.lef"
-gds = "build/bank/8_final.gds"
+gds = "build/bank/9_eco.gds"
 lib = { slow = "build/bank/views/pbuf_bank_slow.lib", typical = "build/bank/views/pbuf_bank_typical.lib", fast = "build/bank/views/pbuf_bank_fast.lib" }
 
 # The reference clock stays defined in shift mode, where it times the PLL's lock output into its synchroniser

@@ -3,6 +3,7 @@
 
 source flow/common/settings.tcl
 source flow/common/platform.tcl
+source flow/common/ports.tcl
 set settings [read_settings flow/bank/settings.mk]
 set build build/bank
 set stage $::env(HOLD_STAGE)
@@ -17,6 +18,10 @@ if {$stage eq "cts"} {
   estimate_parasitics -placement
   read_constraints_with_tree constraints/pbuf_bank.sdc
   repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -verbose
+
+  # Inputs that neither repair nor hold buffering left behind a buffer get one at the pin. Done earlier, it
+  # put over 500 buffers into the pin band and global routing overflowed there.
+  buffer_bare_inputs BUFx4_ASAP7_75t_R {clk}
   detailed_placement
 } else {
   set_routing_layers -signal [dict get $settings MIN_ROUTING_LAYER]-[dict get $settings MAX_ROUTING_LAYER] \

@@ -3,7 +3,6 @@
 source flow/common/settings.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
-source flow/common/ports.tcl
 set settings [read_settings flow/bank/settings.mk]
 set build build/bank
 read_db $build/3_pdn.odb
@@ -19,8 +18,6 @@ scan_stitch 8 {scan_in[%d]} {scan_out[%d]} {*u_sync*stage1_q* *sync*stage1*}
 estimate_parasitics -placement
 repair_design
 
-# Inputs that repair left bare get a buffer. The clock port feeds the root gate alone.
-buffer_bare_inputs BUFx4_ASAP7_75t_R {clk}
 report_design_area
 
 write_db $build/4_place.odb

@@ -8,13 +8,13 @@ SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_64x25
 BANK_GDS_LEFS = $(CELL_LEFS) $(SRAM_LEFS)
 BANK_GDS_FILES = $(CELL_GDS)
 
-# stream_gds design, build folder, LEFs, GDS files. The technology file lists the LEFs by absolute path,
+# stream_gds design, build folder, LEFs, GDS files, stage. The technology file lists the LEFs by absolute path,
 # so the DEF can be read from the build folder.
 define stream_gds
 	@echo "klayout def2stream $(1)"
 	@$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(3) --reference-dir $(abspath $(2)) > $(2)/logs/8_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/8_final.def \
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/$(5).def \
 	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(2)/logs/8_gds.log 2>&1 || (tail -20 $(2)/logs/8_gds.log; rm -f $@; exit 1)
 	@grep -q "No orphan cells" $(2)/logs/8_gds.log || (tail -20 $(2)/logs/8_gds.log; rm -f $@; exit 1)

@@ -17,3 +17,7 @@ export MAX_ROUTING_LAYER      = M7
 
 # Placement
 export PLACE_DENSITY          = 0.55
+
+# Clock tree and repair
+export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
+export HOLD_MARGIN_PS         = 10

@@ -1,9 +1,11 @@
-# Views of the slice's own macros: the partition abstract and the PLL, at both corners
+# Views of the slice's own macros: the partition abstract and the PLL, at each corner that the session loads
 
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : [dict get $settings BANK_VIEWS]}]
 read_lef $bank_views/pbuf_bank.lef
 read_lef views/core_pll.lef
 foreach {corner pll_corner} {slow ss fast ff} {
-  read_liberty -corner $corner $bank_views/pbuf_bank_$corner.lib
-  read_liberty -corner $corner views/core_pll_$pll_corner.lib
+  if {[dict exists $platform_corners $corner]} {
+    read_liberty -corner $corner $bank_views/pbuf_bank_$corner.lib
+    read_liberty -corner $corner views/core_pll_$pll_corner.lib
+  }
 }

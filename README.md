@@ -7,39 +7,36 @@ one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the
 failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing and the sign-off runs
-after placement have not been made yet (see Status).
+The design is **not signed off**. The partition is routed to GDS and passes every signoff check but the port skew
+of one register (see Status); the slice is placed with a clock tree built in development, and is not routed yet.
 
-<img src="runs/slice-placement.png" width="320" alt="Slice after detailed placement: four partitions around the spine">
+<img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
-Slice after detailed placement (run slice E): partitions 0 and 1 on the west, 2 and 3 on the east, pin fields facing
-the spine, which holds the top logic, the row-parity SRAMs at its ends and the PLL at the north end.
+The routed partition (run partition D): beat SRAMs along the north edge, column-parity SRAMs below them, the pin field
+in the southern band of the east edge. The slice after detailed placement is in `runs/slice-placement.png`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | placed, ideal clocks, slow corner: partition WNS +1.8 ps, slice WNS -5.0 ps | column-check register, slice E |
-| ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL |
-| egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL |
-| read latency | at most 13 cycles | 10 | bench `+test=workload`, RTL |
-| partition utilization | 53% | 50.5% at detailed placement | column-check register |
-| partition outline | 1.4:1 tall | 131.3 x 185.8 um (1.41:1) | column-check register |
-| slice outline | about 1.1:1 tall | 362.7 x 399.6 um (1.10:1) | slice E |
-| channels between partitions | at most 12 um | 11.98 um | slice E |
-| column-parity read-modify-write | closes in slot 1 | +299.2 ps at placement | column-check register |
-| cells as placed | about 113,000 | 129,605 (4 x 20,931 + 45,881), with `WQ_DEPTH` 2 | column-check register, slice E |
-| SLVT share | at most 28% | not measured yet | |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured yet | |
-| idle power | at most 15% of full load | not measured yet | |
-| scan | 8 chains per partition and at the top | 8 chains stitched at each level | column-check register, slice E |
-| sign-off | SIGNOFF PASS at both levels | not run past `--early` | |
+| core clock | 941 ps | partition routed, extracted, slow corner: setup +11.9 ps, hold +5.0 ps (fast); signoff slack passes both modes and corners; slice: not routed | partition D |
+| ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
+| egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
+| read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
+| partition utilization | 53% | 52.8% (cells and macros over the core, final database) | partition D |
+| partition outline | 1.4:1 tall | 131.112 x 182.79 um (1.394:1), fixed at RTL freeze | partition D |
+| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), placed only | slice placement on the partition D outline |
+| channels between partitions | at most 12 um | 11.98 um | slice placement |
+| column-parity read-modify-write | closes in slot 1 | +248.5 ps, routed and extracted | partition D |
+| cells as placed | about 113,000 | partition 24,241 as routed; slice 45,297 at detailed placement, before its tree | partition D, slice placement |
+| SLVT share | at most 28% | 0% in the partition (RVT and LVT only) | partition D, `checks/layout/slvt_share.tcl` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes; 0.543% before the M5 straps went to 4.32 um); slice not run | partition C, D |
+| idle power | at most 15% of full load | 0.8% for the partitions on placed netlists (estimate, no clock tree) | `check-power` trial |
+| scan | 8 chains per partition and at the top | partition: 8 chains of 466 and 467 flops, shift simulation passes | partition D, `check-scan-bank` |
+| sign-off | SIGNOFF PASS at both levels | partition: every check but `clocks` (one port register 54 ps from the mean against 47) and `record`; slice: not run | partition D |
 
 Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
-and are estimates. Slice figures on paths into and out of the partitions rest on the partition's views written from
-its placed database with ideal clocks, and are estimates too. The partition outline is larger than planned and its
-utilization below 53% (see the run record "Partition outline at the first synthesis"), and the cell count is above the plan because the
-top holds about 46,000 cells against an estimate of 17,000.
+and are estimates. The slice outline and the idle power figure are estimates from placed databases.
 
 ## Layout of the repository
 
@@ -66,24 +63,30 @@ level and is the only sign-off.
 
 ## Building and testing
 
-    make bank            # partition: synthesis to detailed placement, databases under build/bank/
+    make bank            # partition: synthesis to GDS (build/bank/9_eco.gds), with its layout pictures
+    make bank-views      # partition abstract and Liberty for each corner, from the final database
     make slice           # slice: synthesis to detailed placement, databases under build/slice/
     make model           # Murphi models (outside CI)
+    make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
+    make check-scan-bank check-four-state check-power   # the project's own simulation checks
     bash .ci/run         # the test command: what CI runs
 
-`bash .ci/run` runs the reference model's tests, `signoff run --only lock,design,bench` (and mutants) on both levels,
-the partition flow through placement with `signoff run --early` on it, the floorplan check on the placed partition
-and on a damaged copy that it must fail, and the slice's synthesis with `signoff run --early` on its netlist.
+`bash .ci/run` runs the reference model's tests, `signoff run --only lock,design,bench,coverage` (and mutants) on
+both levels, the partition flow through placement with `signoff run --early` on it, the floorplan check on the placed
+partition and on a damaged copy that it must fail, and the slice's synthesis with `signoff run --early` on its
+netlist.
 
 ## Status
 
-Closed: the specification and interface, the Murphi models (`make model`), the full RTL at full size, the
-testbench with twelve runs, and placement of both levels at 941 ps. Eleven bench runs pass on the RTL. The run
-`+test=ingress` fails: `in_ready` falls for one cycle under full-rate ingress when a read of a row is accepted just
-before that row commits, against the Ingress section of the interface. It stays in and is listed in `signoff/pending`.
-With it left out, the bench catches 26 of 30 mutants and 19 of 20 in control logic, which meets both bars.
+RTL freeze: the RTL of both levels is frozen at this landing, with the partition outline 131.112 x 182.79 um at 52.8%
+utilization and the slice outline that follows from it (two partitions, a 100 um spine, 12 um channels and 8 um
+strips). Later RTL changes need a reason from a report, a review or a failing test.
 
-Open, each listed with its figure in `signoff/pending`: the ingress stall above, the partition's
-utilization (50.5% against 53%), the slice's last 5 ps at placement, and everything after placement: clock trees,
-routing, GDS, views from the routed partition, every sign-off check after `--early`, flat timing across both levels,
-and the project's scripts for scan shift, four-state simulation, SLVT share and idle power.
+Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
+and on the partition's final netlist, coverage 99.8% of lines and 99.4% of branches at the slice), mutants (27 of 30,
+19 of 20 in control logic), and the partition from synthesis to GDS, with its views.
+
+Open, each with its figure in `signoff/pending`: the slice's clock tree, routing and GDS, and so every slice check
+after `--early`; flat timing across both levels; the partition's port skew on one register and its signoff record;
+the slice's scan, four-state, halo and idle power figures on a
+routed slice.
