@@ -10,7 +10,8 @@ partition abstract moves the drawing without edits. This page derives the sizes 
 Outline
 -------
 
-The partition outline is 131.328 x 185.76 um (its floorplan settings). The slice adds a 100 um spine between the
+The partition outline is 131.112 x 182.79 um (its floorplan settings), fixed at RTL freeze for 53% utilization after
+the clock tree and routing (52.8% as built). The slice adds a 100 um spine between the
 columns, a channel of at most 12 um between the two partitions of each column, and an 8 um strip along the north
 and south edges.
 
@@ -21,14 +22,14 @@ and south edges.
      - derivation
      - um
    * - width
-     - 2 x 131.328 + 100, rounded up to the 0.054 um site
-     - 362.664
+     - 2 x 131.112 + 100, rounded up to the 0.054 um site
+     - 362.232
    * - height
-     - 2 x 185.76 + 12 + 2 x 8, rounded up to the 0.27 um row
-     - 399.60
+     - 2 x 182.79 + 12 + 2 x 8, rounded up to the 0.27 um row
+     - 393.66
    * - aspect
      - height / width
-     - 1.10
+     - 1.09
    * - channel
      - highest M4 track position at most 12 um above the south row
      - 11.976

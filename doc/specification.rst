@@ -12,7 +12,11 @@ store, ingress assembly, the window scheduler, the check and reconstruct stage, 
 the AXI4-Lite registers and the clocking with its own PLL. What the slice does at its ports and registers is given in
 the Interface specification. This page is the plan behind it. It derives the sizes and margins that the RTL, the flow
 and the testbench rely on. Figures marked as estimates come from the kit's typical-only SRAM views or from arithmetic
-on the plan, and no run has confirmed any of them yet.
+on the plan, and the run records say which figures a run has measured.
+
+The RTL is frozen. From this point an RTL change needs a reason from a report, a review or a failing test, and the
+outlines are fixed: the partition at 131.112 x 182.79 um (1.39:1 tall, 52.8% utilization as routed) and the slice at
+362.232 x 393.66 um (1.09:1 tall, with 12 um channels between the partitions).
 
 Rate and clock
 --------------

@@ -199,3 +199,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 0
      - 24,241 cells (52.8%)
      - Partition clock tree and routing
+   * - slice tree: first attempts
+     - pbuf_slice
+     - global route (detailed placement after repair failed)
+     - -200.8
+     - -23,291.6
+     - -56.0 (slow)
+     - 0 after wider margins
+     -
+     - 60,983 cells (80.0%)
+     - Slice clock tree, first attempts

@@ -47,25 +47,32 @@ proc area_figures {} {
   return $figures
 }
 
+# Figures and worst paths at each corner that the session loads
 proc report_stage {prefix} {
   file mkdir [file dirname $prefix]
   set figures [area_figures]
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  dict set figures setup_wns_slow_ps [expr {[sta::worst_slack_scene $slow max] * 1e12}]
-  dict set figures setup_tns_slow_ps [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]
-  dict set figures hold_wns_fast_ps [expr {[sta::worst_slack_scene $fast min] * 1e12}]
+  set corners [dict keys $::platform_corners]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    dict set figures setup_wns_${corner}_ps [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    dict set figures setup_tns_${corner}_ps [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    dict set figures hold_wns_${corner}_ps [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  }
 
   set banks [get_cells {u_bank_*}]
   set west_inputs [get_ports {in_valid in_data[*] in_addr[*] rd_valid rd_addr[*]}]
   set east_outputs [get_ports {out_valid out_data[*] out_last out_error}]
-  foreach {name args} [list \
-      to_banks [list -to $banks] from_banks [list -from $banks] \
-      west_inputs [list -from $west_inputs] east_outputs [list -to $east_outputs] \
-      csr [list -to [get_clocks csr_clk]]] {
-    set paths [find_timing_paths -path_delay max -corner slow {*}$args]
-    if {[llength $paths]} {
-      dict set figures ${name}_slack_slow_ps [get_property [lindex $paths 0] slack]
+  foreach corner $corners {
+    foreach {name args} [list \
+        to_banks [list -to $banks] from_banks [list -from $banks] \
+        west_inputs [list -from $west_inputs] east_outputs [list -to $east_outputs] \
+        csr [list -to [get_clocks csr_clk]]] {
+      foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -corner $corner {*}$args]
+        if {[llength $paths]} {
+          dict set figures ${name}_${kind}_${corner}_ps [get_property [lindex $paths 0] slack]
+        }
+      }
     }
   }
 
@@ -76,24 +83,31 @@ proc report_stage {prefix} {
   close $handle
 
   sta::redirect_file_begin $prefix.timing.rpt
-  puts "Worst setup paths, slow corner"
-  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1
-  puts "Into the partitions, slow corner"
-  report_checks -path_delay max -corner slow -to $banks -fields {slew cap} -digits 1
-  puts "Out of the partitions, slow corner"
-  report_checks -path_delay max -corner slow -from $banks -fields {slew cap} -digits 1
-  puts "West inputs and east outputs, slow corner"
-  report_checks -path_delay max -corner slow -from $west_inputs -fields {slew cap} -digits 1
-  report_checks -path_delay max -corner slow -to $east_outputs -fields {slew cap} -digits 1
-  puts "Worst hold paths, fast corner"
-  report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+  foreach corner $corners {
+    puts "Worst setup paths, $corner corner"
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1
+    puts "Into the partitions, $corner corner"
+    report_checks -path_delay max -corner $corner -to $banks -fields {slew cap} -digits 1
+    puts "Out of the partitions, $corner corner"
+    report_checks -path_delay max -corner $corner -from $banks -fields {slew cap} -digits 1
+    puts "West inputs and east outputs, $corner corner"
+    report_checks -path_delay max -corner $corner -from $west_inputs -fields {slew cap} -digits 1
+    report_checks -path_delay max -corner $corner -to $east_outputs -fields {slew cap} -digits 1
+    puts "Worst hold paths, $corner corner"
+    report_checks -path_delay min -corner $corner -group_path_count 3 -digits 1
+  }
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   sta::redirect_file_end
 
+  set timing {}
+  foreach corner $corners {
+    lappend timing "setup WNS [format %.1f [dict get $figures setup_wns_${corner}_ps]] ps $corner,\
+      TNS [format %.1f [dict get $figures setup_tns_${corner}_ps]] ps, hold WNS\
+      [format %.1f [dict get $figures hold_wns_${corner}_ps]] ps $corner"
+  }
   puts "report_stage [file tail $prefix]: [dict get $figures cells] cells\
     ([dict get $figures flops] flops, [dict get $figures scan_flops] scan, [dict get $figures buffers] buffers),\
     [format %.1f [dict get $figures utilization]]% utilization, spine rows [format %.1f [dict get $figures spine_utilization]]%,\
-    setup WNS [format %.1f [dict get $figures setup_wns_slow_ps]] ps slow,\
-    TNS [format %.1f [dict get $figures setup_tns_slow_ps]] ps, hold WNS [format %.1f [dict get $figures hold_wns_fast_ps]] ps fast"
+    [join $timing {; }]"
 }

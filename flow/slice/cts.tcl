@@ -1,0 +1,248 @@
+# Clock-tree stage of the slice at the slow corner: the top's tree, the partition clock pins and the CSR divider,
+# then setup and hold repair. The fast corner's hold repair follows in a session of its own (cts_fast.tcl).
+#
+# The core clock leaves the mux beside the PLL and runs through a trunk buffer down the spine to the tree
+# builder's root at the centre, which feeds the top's registers, its register-level clock gates and the SRAMs. The four partition clock pins
+# are kept out of that tree and driven from one buffer at the centre, because each partition's registers lie
+# behind a tree of its own (its Liberty view gives that insertion delay as the clock tree path). A delay line
+# ahead of whichever side is earlier then puts the top's registers at the partitions' mean register arrival,
+# from which the partition budgets count. Shorter lines bring the clock gates' register groups and the SRAMs
+# to the same arrival. The divider flop is clocked from the core mux output, and a delay line behind the CSR
+# mux puts the CSR registers with the core registers in both modes.
+#
+# Every arrival is measured with one corner loaded. With several, the timer gives the generated CSR clocks the
+# latency of another corner up to their source, which misplaced the CSR registers by 90 ps at the slow corner.
+
+set platform_corners {slow SS}
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/reports.tcl
+source flow/slice/clocks.tcl
+set build build/slice
+read_db $build/5_detail.odb
+apply_platform_settings
+read_sdc constraints/pbuf_slice.sdc
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc insts_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc centre_um {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+}
+
+# A buffer ahead of the load pins, at (x, y) in um, driving them on a new net. It is built in the database,
+# because the timer's pin names lose the escapes of bus bits in the database's names.
+proc buffer_loads {name master loads x y} {
+  set block [ord::get_db_block]
+  set input_net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output_net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Sinks kept out of the tree builder: the partitions are balanced by hand below, and the divider and the CSR
+# mux's test-mode input need earlier taps than the registers
+set core_mux [$block findInst u_clocking.u_clk_mux.u_mux]
+set csr_mux [$block findInst u_clocking.u_csr_clk_mux.u_mux]
+set core_root [[$core_mux findITerm Y] getNet]
+set partition_clocks [lmap inst [insts_of pbuf_bank] {$inst findITerm clk}]
+set divider_clock [[$block findInst u_clocking.u_div_q] findITerm CLK]
+set bypass_clock [$csr_mux findITerm B1]
+foreach iterm [concat $partition_clocks [list $divider_clock $bypass_clock]] {
+  if {[$iterm getNet] ne $core_root} {
+    error "cts: [iterm_name $iterm] is not on the core clock net"
+  }
+  $iterm disconnect
+}
+
+# The tree builder would move both clock muxes to their sinks, away from the PLL and the divider
+$core_mux setPlacementStatus FIRM
+$csr_mux setPlacementStatus FIRM
+
+# Trunk: one strong buffer beside the mux drives the spine down to the tree's root at the centre, so that neither
+# the mux's own weak edge nor the long wire's delay enters the branches that the tree builder balances
+lassign [centre_um [$core_mux getBBox]] mux_x mux_y
+set trunk_buffer [buffer_loads clock_trunk BUFx16f_ASAP7_75t_R [loads_of $core_root] $mux_x $mux_y]
+set trunk [[$trunk_buffer findITerm Y] getNet]
+
+# The tree builder's latency balancing crashes on a clock whose source is a macro pin (the PLL output), so the
+# core clock starts at the trunk buffer while the tree is built. The SDC is read again afterwards.
+set period [get_property [get_clocks core_clk] period]
+create_clock -name core_clk -period $period [get_pins clock_trunk/Y]
+
+# The platform's clock wire estimate is for thin layers, and the tree runs on M5 and M6.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable -repair_clock_nets
+
+# The tree builder's own branches (its register tree and its clock gates' tree) start on the trunk and the CSR mux
+set tree_roots [loads_of $trunk]
+set csr_tree_roots [loads_of [[$csr_mux findITerm Y] getNet]]
+
+# Clocks as constrained, propagated through the new tree
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+
+# Partition clock pins: one buffer at the centre of the four pins, on the trunk
+foreach iterm $partition_clocks {
+  $iterm connect $trunk
+}
+set xs [lmap iterm $partition_clocks {lindex [centre_um [$iterm getBBox]] 0}]
+set ys [lmap iterm $partition_clocks {lindex [centre_um [$iterm getBBox]] 1}]
+set hub_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+set hub_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+set hub [buffer_loads clock_partitions BUFx12f_ASAP7_75t_R $partition_clocks $hub_x $hub_y]
+set hub_input [$hub findITerm A]
+
+# The divider and the CSR mux's test-mode input start on the core mux output, the earliest point of the core clock
+$divider_clock connect $core_root
+$bypass_clock connect $core_root
+estimate_parasitics -placement
+
+# Puts delay buffers ahead of the load pins, beside the first, until the lag that the measure returns (how early
+# the load pins' side is) is within half a buffer's delay, or 15 ps where the first buffer also took a long wire's
+# delay. After the first buffer, each round adds as many as the last round's delay for each buffer says still fit.
+set delay_cell [dict get $settings CLOCK_DELAY_CELL]
+proc delay_line {tag loads measure} {
+  set lag [{*}$measure]
+  set step 0.0
+  set count 0
+  while {$lag > [expr {max(min($step, 30.0) / 2.0, 5.0)}]} {
+    set round [expr {$step > 0.0 ? max(1, int($lag / $step)) : 1}]
+    if {$count + $round > 60} {
+      error "delay_line $tag: $count buffers and still [format %.1f $lag] ps early"
+    }
+    for {set index 0} {$index < $round} {incr index} {
+      set first [lindex $loads 0]
+      lassign [centre_um [[$first getInst] getBBox]] x y
+      set buffer [buffer_loads clock_delay_${tag}_$count $::delay_cell $loads $x $y]
+      set loads [list [$buffer findITerm A]]
+      incr count
+    }
+    estimate_parasitics -placement
+    set after [{*}$measure]
+    set step [expr {($lag - $after) / $round}]
+    set lag $after
+  }
+  puts [format "delay_line %s: %d buffers, %.1f ps left (%.1f ps a buffer)" $tag $count $lag $step]
+  return $count
+}
+
+# How early one side is against the other, in ps
+proc top_mean {} {
+  return [mean_clock_arrival core_clk slow]
+}
+proc gate_early {pins} {
+  return [expr {[top_mean] - [mean_arrival_ps $pins core_clk slow]}]
+}
+proc sram_early {pin} {
+  return [expr {[top_mean] - [clock_arrival_ps $pin core_clk slow]}]
+}
+proc top_early {} {
+  return [expr {[partition_arrival_ps slow] - [top_mean]}]
+}
+proc partitions_early {} {
+  return [expr {-[top_early]}]
+}
+proc bypass_early {} {
+  return [expr {[clock_arrival_ps u_clocking.u_csr_clk_mux.u_mux/A1 csr_clk slow] -
+    [clock_arrival_ps u_clocking.u_csr_clk_mux.u_mux/B1 core_clk slow]}]
+}
+proc csr_early {} {
+  return [expr {[top_mean] - [mean_clock_arrival csr_clk slow]}]
+}
+
+# Clock gates: a gate whose registers the tree builder left early waits, the largest group first, so that a
+# gate behind another is judged after the one ahead of it has moved
+set groups {}
+foreach gate [clock_gates] {
+  set pins [gated_register_pins $gate]
+  if {[llength $pins]} {
+    lappend groups [list [llength $pins] $gate $pins]
+  }
+}
+set index 0
+foreach group [lsort -integer -decreasing -index 0 $groups] {
+  lassign $group count gate pins
+  delay_line gate_$index [list [$gate findITerm CLK]] [list gate_early $pins]
+  incr index
+}
+
+# SRAMs: the tree builder puts them on a macro tree of their own, which reaches them ahead of the registers
+set index 0
+foreach inst [insts_of fakeram*] {
+  delay_line sram_$index [list [$inst findITerm clk]] [list sram_early [$inst getName]/clk]
+  incr index
+}
+
+# Partitions against the top's registers: the earlier side waits
+puts [format "cts: partition insertion %.1f ps in the view, registers %.1f ps after the top's" \
+  [partition_insertion_ps slow] [top_early]]
+if {[top_early] > 0} {
+  delay_line top $tree_roots top_early
+} else {
+  delay_line partitions [list $hub_input] partitions_early
+}
+
+# CSR domain against the core: the test-mode input of the CSR mux waits for the divided clock, then the CSR
+# tree waits for the core registers
+delay_line bypass [list $bypass_clock] bypass_early
+delay_line csr $csr_tree_roots csr_early
+
+# Legalise the new buffers, then time with port budgets that count from the built tree
+detailed_placement
+check_placement -verbose
+set ::clock_tree_built 1
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage $build/reports/6_cts_tree_slow
+report_clocks $build/reports/6_cts_tree_slow
+
+# Setup, then hold with a margin for the flat timing
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $build/reports/6_cts_slow
+report_clocks $build/reports/6_cts_slow
+report_clock_skew -digits 1 > $build/reports/6_cts_skew_slow.rpt
+
+
+# New cells' supply pins
+global_connect
+write_db $build/6_cts_slow.odb

@@ -1,0 +1,31 @@
+# Clock-tree stage of the slice at the fast corner: hold repair in a session of its own, where the generated CSR
+# clocks get this corner's latency
+
+set platform_corners {fast FF}
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/reports.tcl
+source flow/slice/clocks.tcl
+set build build/slice
+read_db $build/6_cts_slow.odb
+apply_platform_settings
+set ::clock_tree_built 1
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clocks $build/reports/6_cts_fast
+
+repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $build/reports/6_cts_fast
+report_clock_skew -digits 1 > $build/reports/6_cts_skew_fast.rpt
+
+
+# New cells' supply pins
+global_connect
+write_db $build/6_cts.odb

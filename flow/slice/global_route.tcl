@@ -1,0 +1,87 @@
+# Global-routing stage of the slice at the slow corner: the PLL's pin-access band, global route, then setup and
+# hold repair on its parasitics. The fast corner's hold repair follows in a session of its own.
+
+set platform_corners {slow SS}
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/reports.tcl
+source flow/slice/clocks.tcl
+set build build/slice
+read_db $build/6_cts.odb
+apply_platform_settings
+set ::clock_tree_built 1
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# PLL pin-access band. The floorplan's obstruction covers the PLL and its north, east and west halo on M1 to M7.
+# The south halo is closed here on the same layers except for one M5 lane under each signal pin. A lane leads
+# only to its pin, so no other net can cross the band.
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set halo [expr {round([dict get $settings PLL_HALO_UM] * $dbu)}]
+set band_left [expr {[$pll_box xMin] - $halo}]
+set band_right [expr {[$pll_box xMax] + $halo}]
+set band_bottom [expr {[$pll_box yMin] - $halo}]
+set band_top [$pll_box yMin]
+set m5 [$tech findLayer M5]
+# A lane is one track with a track's room either side, the narrowest that the global router counts as open
+set lane_half [expr {[$m5 getPitch] + [$m5 getWidth] / 2}]
+set lanes {}
+foreach iterm [$pll getITerms] {
+  if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend lanes [list [expr {$centre - $lane_half}] [expr {$centre + $lane_half}]]
+}
+set lanes [lsort -integer -index 0 $lanes]
+foreach layer {M1 M2 M3 M4 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $band_left $band_bottom $band_right $band_top
+}
+set left $band_left
+foreach lane $lanes {
+  lassign $lane lane_left lane_right
+  odb::dbObstruction_create $block $m5 $left $band_bottom $lane_left $band_top
+  set left $lane_right
+}
+odb::dbObstruction_create $block $m5 $left $band_bottom $band_right $band_top
+puts "pll band: [llength $lanes] M5 lanes of [format %.3f [expr {2.0 * $lane_half / $dbu}]] um"
+
+source flow/slice/route_layers.tcl
+
+# Global route, which stops on any overflow, then repair on its parasitics
+pin_access
+global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_stage $build/reports/7_global_route_slow
+report_clocks $build/reports/7_global_route_slow
+
+# Slew repair first, legalised on its own: its repeaters on the port nets can land over the partitions, with
+# the nearest row up to 65 um away in the spine, beyond the reach of the legaliser inside timing repair
+set legal_reach {1300 250}
+global_route -start_incremental
+repair_design
+detailed_placement -max_displacement $legal_reach
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_slew.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+global_route -start_incremental
+detailed_placement -max_displacement $legal_reach
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage $build/reports/7_global_route_repaired_slow
+
+
+# New cells' supply pins
+global_connect
+write_db $build/7_global_route_slow.odb

@@ -1,0 +1,33 @@
+# Global-routing stage of the slice at the fast corner: the routes again, then hold repair on their parasitics
+
+set platform_corners {fast FF}
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/reports.tcl
+source flow/slice/clocks.tcl
+set build build/slice
+read_db $build/7_global_route_slow.odb
+apply_platform_settings
+set ::clock_tree_built 1
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+
+source flow/slice/route_layers.tcl
+global_route -congestion_report_file $build/reports/7_congestion_fast.rpt -congestion_iterations 50
+estimate_parasitics -global_routing
+report_stage $build/reports/7_global_route_fast
+report_clocks $build/reports/7_global_route_fast
+repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {1300 250}
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage $build/reports/7_global_route_repaired_fast
+
+
+# New cells' supply pins
+global_connect
+write_db $build/7_global_route.odb
