@@ -209,3 +209,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 60,983 cells (80.0%)
      - Slice clock tree, first attempts
+   * - slice F: placed on the routed partition's views
+     - pbuf_slice
+     - detailed placement
+     - -0.4
+     - -0.4
+     - -38.0
+     -
+     -
+     - 45,269 cells (79.1%)
+     - Slice clock tree, first attempts (placement only)

@@ -1,7 +1,8 @@
 Slice clock tree, first attempts
 ================================
 
-The slice's clock-tree and routing stages (``flow/slice/cts.tcl``, ``cts_fast.tcl``, ``global_route.tcl``,
+The slice was placed again on the views of the routed partition (run slice F in the table, setup -0.4 ps and hold
+-38.0 ps with ideal clocks). The slice's clock-tree and routing stages (``flow/slice/cts.tcl``, ``cts_fast.tcl``, ``global_route.tcl``,
 ``global_route_fast.tcl``, ``route.tcl``, ``final.tcl``, with the arrival helpers in ``clocks.tcl``) were written and
 run on a slice placed with partition views from a placed partition, whose Liberty has no clock tree path, so the
 partition insertion delay counted as 0. These runs tried the structure and the repair sequence, not the final

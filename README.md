@@ -25,10 +25,10 @@ in the southern band of the east edge. The slice after detailed placement is in 
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
 | partition utilization | 53% | 52.8% (cells and macros over the core, final database) | partition D |
 | partition outline | 1.4:1 tall | 131.112 x 182.79 um (1.394:1), fixed at RTL freeze | partition D |
-| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), placed only | slice placement on the partition D outline |
-| channels between partitions | at most 12 um | 11.98 um | slice placement |
+| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), placed only | slice F |
+| channels between partitions | at most 12 um | 11.98 um | slice F |
 | column-parity read-modify-write | closes in slot 1 | +248.5 ps, routed and extracted | partition D |
-| cells as placed | about 113,000 | partition 24,241 as routed; slice 45,297 at detailed placement, before its tree | partition D, slice placement |
+| cells as placed | about 113,000 | partition 24,241 as routed; slice 45,269 at detailed placement, before its tree | partition D, slice F |
 | SLVT share | at most 28% | 0% in the partition (RVT and LVT only) | partition D, `checks/layout/slvt_share.tcl` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes; 0.543% before the M5 straps went to 4.32 um); slice not run | partition C, D |
 | idle power | at most 15% of full load | 0.8% for the partitions on placed netlists (estimate, no clock tree) | `check-power` trial |
