@@ -178,3 +178,20 @@ include checks/checks.mk
 
 include checks/layout.mk
 include checks/sim.mk
+
+# Sign-off from this checkout: both levels to GDS with their views, the command at each level, then the
+# project's own checks on the routed databases. Every part runs to its verdict, and the target fails if any
+# part failed.
+SIGNOFF_OUT = build/signoff
+SIGNOFF_CHECKS = check-layout check-scan-bank check-scan-slice check-four-state check-four-state-slice check-power
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory bank-gds bank-views slice-final || status=1; \
+	for level in pbuf_bank pbuf_slice; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

@@ -275,8 +275,16 @@ by beat XOR syndrome as the beat moves to ``out_data``, so it keeps the syndrome
 the nonzero syndrome with FAIL_MASK 0, zero with one bit set and one with two or more.
 
 The serialiser loads a cell when it is empty or when its last beat is accepted, so cells go out back to back.
-``out_ready`` reaches only the clock-gate enables of the serialiser banks and a few control flops. A cell counts in
-EGRESS_ERR_COUNT when its last beat is accepted.
+``out_ready`` reaches only the load enable of the ``out_data`` register and a few control flops, never a clock gate.
+A gate's enable is checked at the gate's own clock pin, which its subtree puts well ahead of its registers, and
+``out_ready`` arrives 470 ps into the cycle from the east edge. The serialiser's gates therefore open on registered
+state alone: the ``out_data`` bank's while a cell is held or waiting, and the bank of beats 1 to 3 while a cell waits
+and the serialiser is empty or on its last beat. Those beats may then be overwritten before ``out_ready`` takes the
+waiting cell, because the last beat is already in ``out_data``. A cell counts in EGRESS_ERR_COUNT when its last beat
+is accepted.
+
+The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
+``in_valid``, and only a beat accepted in that cycle moves on to the write bus.
 
 Scrubber
 --------

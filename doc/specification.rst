@@ -418,15 +418,25 @@ The clock mux and the divider are placed beside it, which keeps ``csr_clk_out`` 
 selects ``scan_clk`` and the divider is bypassed, so shift runs on one clock. The divider flop is cleared only by
 lock low, never by a reset, so ``csr_clk_out`` runs whenever the core clock does.
 
-From the mux a trunk runs about 170 um down the spine to a balanced tree at the centre. The tree feeds the four
-partition clock pins, which all lie within about 70 um of the centre, the top's register banks and the row-parity
-SRAMs at the two ends of the spine. The top's tree treats each partition clock pin as a sink with that partition's
-own insertion delay, so that registers on both sides of the boundary share the same mean arrival.
+From the mux a trunk buffer drives about 170 um down the spine to the centre. There the tree builder's tree feeds
+the top's register banks, their clock gates and the row-parity SRAMs at the two ends of the spine. The four partition
+clock pins, which all lie within about 70 um of the centre, are kept out of that tree and driven from one buffer on
+the trunk, because each partition's registers sit behind the partition's own tree (its timing view gives that
+insertion delay). Delay buffers ahead of whichever side is earlier then put the top's registers at the partitions'
+mean register arrival, so that registers on both sides of the boundary share one mean arrival, from which the
+partition budgets count. Each register group (the registers behind one gate, or the tree's ungated registers) that
+the tree builder left early gets delay buffers of its own, and so does each SRAM.
 
 Clock gates near the root carry the idle target. Each partition has a root gate at its clock input, opened by
 ``bank_act`` or by its own pending work. At the top, the check stage, the egress serialiser and the ingress banks each
 have a gate at the end of the trunk. Only the slot counter, scheduler, scrubber, credit counters, reset copies and the
 CSR block run ungated. Every gate is an ICG cell with its test enable on ``scan_en``.
+
+A gate's enable is checked at its own clock pin, which its subtree puts ahead of its registers. A gate of 512 to
+2,560 registers had its clock pin about 330 ps ahead of them, so the clock-tree stage splits every gate that drives
+only registers into clones of at most 64 registers each, grouped by location, with the same enable. No enable comes
+from a port: ``out_ready`` and ``in_valid`` arrive too late in the cycle for any gate, so they reach register load
+enables only (see Check and egress in the microarchitecture).
 
 Idle power
 ~~~~~~~~~~
@@ -437,7 +447,8 @@ the kit's typical Liberty.
 
 * A scan flop's clock pin costs about 0.5 fJ per edge, so about 1 uW at 1.0625 GHz. The slice has about 24,200 flops
   (see Size plan), so full load spends about 25 mW on flop clock pins alone, before the tree and the data.
-* Idle keeps about 400 ungated flops (half of them at the CSR rate), the trunk and the gates, and 2% of the rest.
+* Idle keeps about 400 ungated flops (half of them at the CSR rate), the 512 flops of the ingress port register,
+  which load whenever ``in_ready`` is high, the trunk and the gates, and 2% of the rest.
 * An SLVT scan flop leaks about 22 nW against 0.2 nW for RVT at the typical corner. With SLVT at its limit of 28% of
   cells, leakage is about 0.3 mW.
 

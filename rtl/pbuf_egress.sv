@@ -2,7 +2,7 @@
 // A cell is taken from the check register when the serialiser is empty or its last beat is being accepted, so
 // cells leave back to back while out_ready is high. Beat 0 goes straight to the port register and beats 1 to 3
 // wait with the syndrome, and a failed partition's beat is rebuilt as it moves to the port. out_ready reaches only
-// clock-gate enables and a few control flops.
+// the port register's load enable and a few control flops, never a clock gate.
 
 module pbuf_egress (
   input  logic          clk,
@@ -56,8 +56,8 @@ module pbuf_egress (
   assign finish = valid_q & out_ready & last_q;
 
   // Port data
-  // The source depends on registered state only, and out_ready only opens the clock gate. A failed partition's
-  // beat is rebuilt as beat XOR syndrome on its way to the port.
+  // The source depends on registered state only. A failed partition's beat is rebuilt as beat XOR syndrome on
+  // its way to the port.
   assign first = !valid_q || last_q;
 
   always_comb begin
@@ -74,21 +74,27 @@ module pbuf_egress (
 
   assign data_d = source ^ (source_select ? source_syndrome : '0);
 
+  // The clock gates open on registered state alone. A gate's enable is checked at its own clock pin, ahead of
+  // its registers by the subtree's insertion delay, and out_ready arrives too late from the east edge for that.
   pbuf_clock_gate u_data_gate (
     .clk     (clk),
-    .en      (take | advance),
+    .en      (valid_q | cell_valid),
     .test_en (scan_en),
     .gclk    (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    data_q <= data_d;
+    if (take | advance) begin
+      data_q <= data_d;
+    end
   end
 
   // Beats 1 to 3
+  // They are loaded whenever the serialiser is empty or on its last beat. The last beat is already in data_q,
+  // so the waiting cell may overwrite them before out_ready takes it.
   pbuf_clock_gate u_hold_gate (
     .clk     (clk),
-    .en      (take),
+    .en      (cell_valid & first),
     .test_en (scan_en),
     .gclk    (hold_clk)
   );
@@ -99,7 +105,12 @@ module pbuf_egress (
     hold_q[2]  <= cell_beats[2047:1536];
     syndrome_q <= cell_syndrome;
     select_q   <= cell_select;
-    addr_q     <= cell_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      addr_q <= cell_addr;
+    end
   end
 
   // Control

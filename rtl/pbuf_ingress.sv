@@ -84,9 +84,11 @@ module pbuf_ingress (
   end
 
   // Port register
+  // It loads in every cycle in which the port is ready, and only a beat accepted in that cycle is used (held_q).
+  // in_valid arrives too late from the west edge for a clock gate's enable check.
   pbuf_clock_gate u_in_gate (
     .clk     (clk),
-    .en      (accept),
+    .en      (in_ready_q),
     .test_en (scan_en),
     .gclk    (in_clk)
   );

@@ -26,6 +26,78 @@ foreach inst [$block getInsts] {
 set margin 15
 remove_fillers
 global_route -start_incremental
+
+# Early port registers
+#
+# A few port registers hang on an upper level of their gated tree, beside its leaf buffers, and are clocked
+# up to 55 ps before the registers' mean arrival at the slow corner, where the port skew limit is 5% of the
+# period (47 ps). Each one that is more than 35 ps early gets up to three delay buffers ahead of its clock
+# pin. This costs it input hold from the top, which the hold repair below covers.
+proc slow_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Registers that an input port reaches at D, or that reach an output port, through buffers and inverters
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set chain [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+      set register [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
+      if {[$bterm getIoType] eq "INPUT" && [$term isInputSignal]} {
+        if {$chain} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {$register && [[$term getMTerm] getName] eq "D"} {
+          lappend port_registers $inst
+        }
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$term isOutputSignal]} {
+        if {$chain} {
+          lappend pending [[$inst findITerm A] getNet]
+        } elseif {$register} {
+          lappend port_registers $inst
+        }
+      }
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+puts "eco: [llength $port_registers] port registers"
+
+set early_limit 35
+set mean [mean_clock_arrival core_clk slow]
+foreach inst $port_registers {
+  set pin [get_pins [$inst getName]/CLK]
+  set count 0
+  while {[set early [expr {$mean - [slow_clock_arrival $pin]}]] > $early_limit && $count < 3} {
+    incr count
+    puts [format "eco: %s clocked %.1f ps early, delay buffer %d" [$inst getName] $early $count]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name clkdelay -net_name clkdelay
+    set mean [mean_clock_arrival core_clk slow]
+  }
+  if {$count > 0} {
+    puts [format "eco: %s now %.1f ps early" [$inst getName] $early]
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $margin -verbose
 repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose

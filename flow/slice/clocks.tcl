@@ -14,8 +14,9 @@ proc partition_insertion_ps {corner} {
   if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
     set scale 1000.0
   }
+  # The first quantifier sets a Tcl expression's greed, so every one here is lazy
   set values {}
-  foreach {- kind body} [regexp -all -inline {timing_type\s*:\s*(min|max)_clock_tree_path;(.*?)cell_fall} $text] {
+  foreach {- kind body} [regexp -all -inline {timing_type\s*?:\s*?(min|max)_clock_tree_path;(.*?)cell_fall} $text] {
     if {![regexp {cell_rise[^\{]*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $body -> value]} {
       error "partition_insertion_ps: unreadable $kind clock tree path in $path"
     }

@@ -72,6 +72,86 @@ proc buffer_loads {name master loads x y} {
   return $buffer
 }
 
+# Takes out a buffer that buffer_loads made, its loads going back to its input net
+proc remove_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set loads [loads_of $output_net]
+  odb::dbInst_destroy $buffer
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+
+# Clock-gate clones. A gate's enable is checked at the gate's clock pin, which its own subtree puts ahead of its
+# registers, and on the egress and ingress gates (512 to 2,560 registers, enables from the east and west ports)
+# that was 330 ps of the cycle. Each gate that drives only registers is therefore split by location into clones
+# of at most CLOCK_GATE_SINKS registers, with the same clock, enable and test enable, so that each clone's
+# subtree is one level deep.
+proc split_by_location {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex [centre_um [[$load getInst] getBBox]] 0}]
+  set ys [lmap load $loads {lindex [centre_um [[$load getInst] getBBox]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap load $loads x $xs y $ys {list [expr {$axis == 0 ? $x : $y}] $load}]
+  set sorted [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+set gate_limit [dict get $settings CLOCK_GATE_SINKS]
+set clones 0
+foreach gate [insts_of ICG*] {
+  set loads [loads_of [[$gate findITerm GCLK] getNet]]
+  set registers_only 1
+  foreach load $loads {
+    set master [[$load getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only || [llength $loads] <= $gate_limit} {
+    continue
+  }
+  set groups [split_by_location $loads $gate_limit]
+  set index 0
+  foreach group $groups {
+    set xs [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 0}]
+    set ys [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clock_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_clone_$index"]
+      $clock_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clock_net
+      foreach load $group {
+        $load disconnect
+        $load connect $clock_net
+      }
+      incr clones
+    }
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: $clones clock-gate clones"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # Sinks kept out of the tree builder: the partitions are balanced by hand below, and the divider and the CSR
 # mux's test-mode input need earlier taps than the registers
 set core_mux [$block findInst u_clocking.u_clk_mux.u_mux]
@@ -135,6 +215,7 @@ estimate_parasitics -placement
 # Puts delay buffers ahead of the load pins, beside the first, until the lag that the measure returns (how early
 # the load pins' side is) is within half a buffer's delay, or 15 ps where the first buffer also took a long wire's
 # delay. After the first buffer, each round adds as many as the last round's delay for each buffer says still fit.
+# A round that leaves the two sides further apart is taken out again.
 set delay_cell [dict get $settings CLOCK_DELAY_CELL]
 proc delay_line {tag loads measure} {
   set lag [{*}$measure]
@@ -145,15 +226,26 @@ proc delay_line {tag loads measure} {
     if {$count + $round > 60} {
       error "delay_line $tag: $count buffers and still [format %.1f $lag] ps early"
     }
+    set added {}
     for {set index 0} {$index < $round} {incr index} {
       set first [lindex $loads 0]
-      lassign [centre_um [[$first getInst] getBBox]] x y
-      set buffer [buffer_loads clock_delay_${tag}_$count $::delay_cell $loads $x $y]
+      lassign [centre_um [$first getBBox]] x y
+      set buffer [buffer_loads clock_delay_${tag}_[expr {$count + $index}] $::delay_cell $loads $x $y]
+      lappend added $buffer
       set loads [list [$buffer findITerm A]]
-      incr count
     }
     estimate_parasitics -placement
     set after [{*}$measure]
+    if {abs($after) > abs($lag)} {
+      foreach buffer [lreverse $added] {
+        remove_buffer $buffer
+      }
+      estimate_parasitics -placement
+      puts [format "delay_line %s: a round of %d took the lag from %.1f to %.1f ps and was taken out" \
+        $tag $round $lag $after]
+      break
+    }
+    incr count $round
     set step [expr {($lag - $after) / $round}]
     set lag $after
   }
@@ -185,20 +277,116 @@ proc csr_early {} {
   return [expr {[top_mean] - [mean_clock_arrival csr_clk slow]}]
 }
 
-# Clock gates: a gate whose registers the tree builder left early waits, the largest group first, so that a
-# gate behind another is judged after the one ahead of it has moved
+# Register groups: the registers behind each clock gate, and those that the tree builder's register tree
+# reaches without a gate. A group that the tree left early waits behind delay buffers at its gate's clock pin
+# (or its tree root's input), until it is within half a buffer of the target, the 90th percentile of the
+# groups' mean arrivals at the start. A group later than that stays as it is, since a delay can only be added.
+# All groups move in one round, so that a round costs one timing update, and a group behind a gate that moved
+# waits for the next round.
+proc gate_ahead {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    return $driver
+  }
+  return ""
+}
+
+# Registers that a clock net reaches through buffers alone
+proc free_register_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        # The tree builder's dummy loads are buffers with no output net
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
 set groups {}
 foreach gate [clock_gates] {
   set pins [gated_register_pins $gate]
   if {[llength $pins]} {
-    lappend groups [list [llength $pins] $gate $pins]
+    lappend groups [list [$gate findITerm CLK] $pins]
   }
 }
-set index 0
-foreach group [lsort -integer -decreasing -index 0 $groups] {
-  lassign $group count gate pins
-  delay_line gate_$index [list [$gate findITerm CLK]] [list gate_early $pins]
-  incr index
+foreach root $tree_roots {
+  set output [[$root getInst] findITerm Y]
+  if {![string match BUF* [[[$root getInst] getMaster] getName]] || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set pins [free_register_pins [$output getNet]]
+  if {[llength $pins]} {
+    lappend groups [list $root $pins]
+  }
+}
+
+set group_delay_ps 20.0
+set group_buffers 0
+set target ""
+for {set round 0} {$round < 4} {incr round} {
+  set plan [dict create]
+  set means {}
+  foreach group $groups {
+    lassign $group input pins
+    lappend means [mean_arrival_ps $pins core_clk slow]
+  }
+  if {$target eq ""} {
+    set sorted [lsort -real $means]
+    set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    puts [format "cts: %d register groups from %.1f to %.1f ps, target %.1f ps" [llength $groups] \
+      [lindex $sorted 0] [lindex $sorted end] $target]
+  }
+  foreach group $groups mean $means {
+    set count [expr {int(floor(($target - $mean) / $group_delay_ps + 0.5))}]
+    if {$count >= 1} {
+      dict set plan [lindex $group 0] $count
+    }
+  }
+  set moved 0
+  dict for {input count} $plan {
+    set ahead [gate_ahead $input]
+    if {$ahead ne "" && [dict exists $plan [$ahead findITerm CLK]]} {
+      continue
+    }
+    set loads [list $input]
+    lassign [centre_um [$input getBBox]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [buffer_loads clock_delay_group_$group_buffers $delay_cell $loads $x $y]
+      set loads [list [$buffer findITerm A]]
+      incr group_buffers
+    }
+    incr moved
+  }
+  puts "cts: group round $round, $moved groups delayed, $group_buffers buffers in all"
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # SRAMs: the tree builder puts them on a macro tree of their own, which reaches them ahead of the registers
@@ -225,10 +413,8 @@ delay_line csr $csr_tree_roots csr_early
 # Legalise the new buffers, then time with port budgets that count from the built tree
 detailed_placement
 check_placement -verbose
-set ::clock_tree_built 1
-read_sdc constraints/pbuf_slice.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_with_tree constraints/pbuf_slice.sdc
 report_stage $build/reports/6_cts_tree_slow
 report_clocks $build/reports/6_cts_tree_slow
 

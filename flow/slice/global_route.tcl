@@ -64,8 +64,8 @@ report_stage $build/reports/7_global_route_slow
 report_clocks $build/reports/7_global_route_slow
 
 # Slew repair first, legalised on its own: its repeaters on the port nets can land over the partitions, with
-# the nearest row up to 65 um away in the spine, beyond the reach of the legaliser inside timing repair
-set legal_reach {1300 250}
+# the nearest row up to a partition's width away in the spine, beyond the reach of the legaliser inside timing repair
+set legal_reach {140 30}
 global_route -start_incremental
 repair_design
 detailed_placement -max_displacement $legal_reach
@@ -73,7 +73,8 @@ global_route -end_incremental -congestion_report_file $build/reports/7_congestio
 estimate_parasitics -global_routing
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+# Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
+repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -max_iterations 400 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repaired.rpt

@@ -20,4 +20,5 @@ export PLACE_DENSITY          = 0.55
 
 # Clock tree and repair
 export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
+export CLOCK_GATE_SINKS       = 64
 export HOLD_MARGIN_PS         = 10
