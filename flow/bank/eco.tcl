@@ -90,7 +90,7 @@ foreach inst $port_registers {
   while {[set early [expr {$mean - [slow_clock_arrival $pin]}]] > $early_limit && $count < 3} {
     incr count
     puts [format "eco: %s clocked %.1f ps early, delay buffer %d" [$inst getName] $early $count]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name clkdelay -net_name clkdelay
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name clock_delay -net_name clock_delay_net
     set mean [mean_clock_arrival core_clk slow]
   }
   if {$count > 0} {

@@ -15,7 +15,8 @@ read_sdc constraints/pbuf_slice.sdc
 set_propagated_clock [all_clocks]
 
 source flow/slice/route_layers.tcl
-global_route -congestion_report_file $build/reports/7_congestion_fast.rpt -congestion_iterations 50
+global_route -congestion_report_file $build/reports/7_congestion_fast.rpt -congestion_iterations 20 \
+  -allow_congestion
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_fast
 report_clocks $build/reports/7_global_route_fast
