@@ -219,3 +219,23 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 45,269 cells (79.1%)
      - Slice clock tree, first attempts (placement only)
+   * - partition E: delay on the early port register
+     - pbuf_bank
+     - ECO on the routed database, GDS, SIGNOFF PASS
+     - 8.8
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - 24,245 cells (52.8%)
+     - Partition clock tree and routing
+   * - slice G: gate clones, group balance
+     - pbuf_slice
+     - global route (setup not repaired there)
+     - -193.7
+     - -249,823
+     - -8.1 (fast)
+     - 106 (PLL band)
+     -
+     - 54,175 cells (79.9%)
+     - Slice G: clock tree, routing and GDS

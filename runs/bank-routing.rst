@@ -109,3 +109,44 @@ Run D after the ECO: beat SRAMs along the north, column-parity SRAMs below them,
 
 Not checked here: flat timing with the slice, which is not routed; the partition's views were written from run D's
 ``9_eco`` database, one corner a session.
+
+Partition E: the early port register
+------------------------------------
+
+Run D's signoff failed one clocks item::
+
+    port_skew/func/SS/core_clk: 0.054063 ns (at most 0.04705), g_stage[0].beat_q[230]$_DFF_P_/CLK at 0.4109,
+    mean 0.465; 1 of 2126 port registers over
+
+That register sat on the level-3 net of its gated tree, beside the leaf buffers, rather than behind one of them.
+The ECO stage now measures the slow-corner arrival of every port register (reached from a port through buffers and
+inverters only) and puts up to three delay buffers ahead of the clock pin of any that is more than 35 ps early. It
+found 2,071 port registers and delayed one, by one BUFx2, from 54.2 ps to 28.1 ps early (the stage's own figure). The
+first try named the new cell and its net alike (``clkdelay7146``), which stopped the gate-level bench in signoff's
+yosys; the net now has a name of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (signoff)
+     - run D
+     - run E
+   * - port skew, SS / TT / FF
+     - 54.1 / 40.2 / 32.0 ps
+     - 29.7 / 25.3 / 23.1 ps
+   * - setup WNS, func, SS
+     - +11.97 ps
+     - +8.78 ps
+   * - hold WNS, func, FF
+     - +5.04 ps
+     - +3.79 ps
+   * - checks
+     - 26 pass, clocks fails
+     - 27 pass, SIGNOFF PASS
+
+Setup lost 3.2 ps because the mean arrival rose 2.1 ps. Hold lost 1.25 ps on another path
+(``w2_new_bit_q[4]`` to ``g_queue[0].entry_bit_q[4]``), whose clock trunk nets the ECO routed again differently.
+The ECO's 6 ps hold margin gave 3.8 ps after extraction. The port-register search finds 2,071 registers where
+signoff counts 2,126, so 55 port registers are not examined by it; none of the partition's 3,729 registers was more
+than 35 ps early in this run. The scan shift check (8 chains) and the four-state check (RTL and partition
+netlist) pass on run E.

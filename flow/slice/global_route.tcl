@@ -67,20 +67,23 @@ report_stage $build/reports/7_global_route_slow
 report_clocks $build/reports/7_global_route_slow
 
 # Slew repair first, legalised on its own: its repeaters on the port nets can land over the partitions, with
-# the nearest row up to a partition's width away in the spine, beyond the reach of the legaliser inside timing repair
+# the nearest row up to a partition's width away in the spine, beyond the reach of the legaliser inside timing
+# repair. Each repair is followed by a whole new global route, because the incremental one stops on the
+# PLL band's overflow (GRT-0232).
 set legal_reach {140 30}
-global_route -start_incremental
 repair_design
 detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_slew.rpt
+global_route -congestion_report_file $build/reports/7_congestion_slew.rpt -congestion_iterations 20 \
+  -allow_congestion
 estimate_parasitics -global_routing
 
-repair_timing -setup -verbose
+# No setup repair here: on this database it made about 480 moves in 13 minutes (TNS -233.6 ns to -116.9 ns) and
+# had not ended, so setup stays as the tree stage repaired it.
 # Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
 repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -max_iterations 400 -verbose
-global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repaired.rpt
+global_route -congestion_report_file $build/reports/7_congestion_repaired.rpt -congestion_iterations 20 \
+  -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_repaired_slow

@@ -22,9 +22,9 @@ report_stage $build/reports/7_global_route_fast
 report_clocks $build/reports/7_global_route_fast
 # Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
 repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -max_iterations 400 -verbose
-global_route -start_incremental
 detailed_placement -max_displacement {140 30}
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt
+global_route -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt -congestion_iterations 20 \
+  -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_repaired_fast

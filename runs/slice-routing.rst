@@ -1,0 +1,135 @@
+Slice G: clock tree, routing and GDS
+====================================
+
+Run slice G takes the slice from synthesis to GDS on the views of partition E. It is the first slice run past
+global route. Its clock-tree stage was run four times before this one, and each of those ended at the tree report.
+What they showed decided the stage as it now stands.
+
+Clock gates and port enables
+----------------------------
+
+The first tree, on the slice as frozen, missed setup by 577 ps at the enable of a clock gate::
+
+    out_ready (in)                                  1554.2
+    u_egress.u_data_gate.u_icg_clone_1/ENA          2118.9
+    u_egress.u_data_gate.u_icg_clone_1/CLK  clock network delay  704.8   (registers at 907 ps)
+
+A gate's enable is checked at the gate's own clock pin, which its subtree puts ahead of its registers. The egress
+serialiser's gates took ``out_ready``, which arrives 470 ps into the cycle from the east edge, and the ingress port
+register's gate took ``in_valid``, 380 ps into the cycle from the west edge. Two steps followed:
+
+* The RTL was changed (the one change after freeze, with this report as its reason). The serialiser's gates open on
+  registered state alone, ``out_ready`` only selects the ``out_data`` register's load, and the ingress port register
+  loads whenever ``in_ready`` is high. The bench passes on the new RTL (16 of 16 items, coverage and mutants pass in
+  signoff).
+* The clock-tree stage splits each gate that drives only registers into clones of at most 64 registers (161
+  clones), so that a gate's clock pin stands less than one subtree ahead of its registers.
+
+Register groups
+---------------
+
+After the tree builder, the register groups (the registers behind each gate, and the ungated ones) arrived between
+671 and 837 ps at the slow corner. Each group earlier than the 90th percentile gets delay buffers at its gate's
+clock pin, all groups in one round, four rounds at most: 196 buffers, after which the gated groups lie 23 ps
+before to 80 ps after the top's mean. Two tries did worse and were dropped:
+
+* The tree builder puts chains of 18 delay buffers (about 400 ps) on its branches when it balances its gate tree
+  against its register tree. With them taken out, the groups spread from 417 to 848 ps, the batch balance put in
+  2,030 buffers, and after legalisation the top's registers were at 1,279 ps. The chains stay.
+* A first batch balance measured each group against the moving mean and did not settle in three rounds.
+
+The delay lines of the SRAMs now start at the SRAM's clock pin rather than at the centre of the macro, which had put
+an 80 um wire into the first buffer.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - setup WNS, slow
+     - setup TNS, slow
+     - hold WNS
+   * - tree built, before repair
+     - 50,722
+     - -233.7 ps
+     - -215.9 ns
+     - -81.7 ps (slow)
+   * - setup and hold repair at the slow corner
+     - 50,722
+     - -188.6 ps
+     - -202.9 ns
+     - +9.8 ps (slow)
+   * - hold repair at the fast corner
+     - 53,509
+     -
+     -
+     - +9.8 ps (fast)
+   * - global route, repaired (slow session)
+     - 53,646
+     - -193.7 ps
+     - -249.8 ns
+     - -14.0 ps (slow)
+   * - global route, hold repaired (fast session)
+     - 54,175
+     -
+     -
+     - -6.7 ps before repair (fast)
+
+At the slow corner the top's registers have a mean arrival of 836 ps and the partition clock pins 427 ps, with
+404.8 ps of insertion in the partition's view, so the partitions' registers sit 4.6 ps before the top's. The CSR
+registers are 17.6 ps before the core registers.
+
+Where setup fails
+-----------------
+
+After the tree's repair, 2,553 endpoints missed setup at the slow corner. The largest groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst
+   * - ``u_egress.out_data[*]`` (from ``out_ready``)
+     - 512
+     - -171.7 ps
+   * - ``u_ingress.wr_data[*]``
+     - 503
+     - -132.8 ps
+   * - ``u_rowpar.u_store.acc_q[*]``
+     - 483
+     - -115.9 ps
+   * - row-parity SRAM write data
+     - 436
+     - -125.3 ps
+   * - ``u_ingress.g_parity[*].word_q[*]``, ``parity_acc_q[*]``
+     - 309
+     - -96.7 ps
+   * - ``u_ingress.in_data_q[*]`` (from ``in_data``)
+     - 125
+     - -152.3 ps
+
+Two causes stand behind most of them. The top's clock has about 840 ps of insertion at the slow corner, of which only
+the PLL, the mux and the trunk (about 230 ps) are common to two registers in different groups, so the 5% derates
+cost each path about 80 ps, against 32 ps of reconvergence credit. The port budgets count from a reference register
+and carry its derated latency as well. The second cause is the select nets that fan out to 512 registers
+(``correct_target``, ``parity_head_q``), whose buffer trees were left with 30 fF on a BUFx2 and 180 ps slews. The
+``out_ready`` path itself spends 137 ps on the port's own wire (41 fF from the east edge to the spine) before any
+logic.
+
+Setup repair at global route was tried and cut: it made about 480 moves in 13 minutes (TNS -233.6 ns to -116.9 ns)
+without ending, so in run G setup stays as the tree stage repaired it. The next steps are a top tree with less
+insertion (an own trunk to the gate groups in place of the tree builder's balancing chains), a setup repair that
+is given the time it needs, and buffer trees sized for the 512-way selects.
+
+Global route
+------------
+
+Global route leaves 106 units of overflow, all at the PLL's pin-access band: the gcells along the band's edges,
+which the band's obstructions cover only in part, count as closed, and the PLL's own nets (``pll_rst``,
+``pll_cfg[0]``) jog through them. The incremental router stops on such overflow (GRT-0232), so every repair is
+followed by a whole new global route with the overflow allowed, and the detailed router, which sees the true shapes,
+takes it from there.

@@ -7,19 +7,20 @@ one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the
 failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
-The design is **not signed off**. The partition is routed to GDS and passes every signoff check but the port skew
-of one register (see Status); the slice is placed with a clock tree built in development, and is not routed yet.
+The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition E). The
+slice has its clock tree and global route (run slice G) and misses setup at the slow corner by up to 194 ps; see
+Status.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
-The routed partition (run partition D): beat SRAMs along the north edge, column-parity SRAMs below them, the pin field
+The routed partition (run partition D, the same layout as E but one clock buffer): beat SRAMs along the north edge, column-parity SRAMs below them, the pin field
 in the southern band of the east edge. The slice after detailed placement is in `runs/slice-placement.png`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition routed, extracted, slow corner: setup +11.9 ps, hold +5.0 ps (fast); signoff slack passes both modes and corners; slice: not routed | partition D |
+| core clock | 941 ps | partition: setup +8.8 ps (SS), hold +3.8 ps (FF), signoff slack passes both modes and corners; slice after global route: setup -193.7 ps (TNS -249.8 ns) at the slow corner, not signed off | partition E, slice G |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
@@ -28,12 +29,12 @@ in the southern band of the east edge. The slice after detailed placement is in 
 | slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), placed only | slice F |
 | channels between partitions | at most 12 um | 11.98 um | slice F |
 | column-parity read-modify-write | closes in slot 1 | +248.5 ps, routed and extracted | partition D |
-| cells as placed | about 113,000 | partition 24,241 as routed; slice 45,269 at detailed placement, before its tree | partition D, slice F |
+| cells as placed | about 113,000 | partition 24,245 as routed; slice 54,175 after global route; 151,155 in all | partition E, slice G |
 | SLVT share | at most 28% | 0% in the partition (RVT and LVT only) | partition D, `checks/layout/slvt_share.tcl` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes; 0.543% before the M5 straps went to 4.32 um); slice not run | partition C, D |
 | idle power | at most 15% of full load | 0.8% for the partitions on placed netlists (estimate, no clock tree) | `check-power` trial |
-| scan | 8 chains per partition and at the top | partition: 8 chains of 466 and 467 flops, shift simulation passes | partition D, `check-scan-bank` |
-| sign-off | SIGNOFF PASS at both levels | partition: every check but `clocks` (one port register 54 ps from the mean against 47) and `record`; slice: not run | partition D |
+| scan | 8 chains per partition and at the top | partition: 8 chains of 466 and 467 flops, shift simulation passes | partition E, `check-scan-bank` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: lock, design, bench, coverage and mutants pass on the RTL, the layout checks wait for the routed slice | partition E, slice G |
 
 Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates. The slice outline and the idle power figure are estimates from placed databases.
@@ -66,6 +67,8 @@ level and is the only sign-off.
     make bank            # partition: synthesis to GDS (build/bank/9_eco.gds), with its layout pictures
     make bank-views      # partition abstract and Liberty for each corner, from the final database
     make slice           # slice: synthesis to detailed placement, databases under build/slice/
+    make slice-final     # slice: clock tree, global and detailed route, fill, GDS (build/slice/6_final.gds)
+    make signoff         # both levels to GDS, signoff at each level, then the project's own checks
     make model           # Murphi models (outside CI)
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
     make check-scan-bank check-four-state check-power   # the project's own simulation checks
@@ -84,9 +87,13 @@ strips). Later RTL changes need a reason from a report, a review or a failing te
 
 Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
 and on the partition's final netlist, coverage 99.8% of lines and 99.4% of branches at the slice), mutants (27 of 30,
-19 of 20 in control logic), and the partition from synthesis to GDS, with its views.
+19 of 20 in control logic), and the partition from synthesis to GDS with its views, signed off (run partition E).
 
-Open, each with its figure in `signoff/pending`: the slice's clock tree, routing and GDS, and so every slice check
-after `--early`; flat timing across both levels; the partition's port skew on one register and its signoff record;
-the slice's scan, four-state, halo and idle power figures on a
-routed slice.
+One RTL change followed the freeze, with a timing report as its reason: no clock gate's enable comes from a port
+(`out_ready`, `in_valid`), because a gate's enable is checked at its own clock pin, ahead of its registers, and those
+inputs arrive late in the cycle (see `runs/slice-routing.rst`).
+
+Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (run slice G: -193.7 ps after
+global route, from the top clock's 840 ps of insertion under 5% derates and from the port paths), its routing, GDS and
+layout signoff checks, flat timing across both levels, and the slice's scan, four-state, halo and idle power figures
+on a routed slice.
