@@ -231,11 +231,11 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Partition clock tree and routing
    * - slice G: gate clones, group balance
      - pbuf_slice
-     - global route (setup not repaired there)
-     - -193.7
-     - -249,823
-     - -8.1 (fast)
+     - detailed route, two router passes (setup not repaired at global route)
+     - -193.7 (global route)
+     - -249,823 (global route)
+     - -8.1 (fast, global route)
      - 106 (PLL band)
-     -
+     - 20,761
      - 54,175 cells (79.9%)
      - Slice G: clock tree, routing and GDS

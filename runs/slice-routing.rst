@@ -133,3 +133,14 @@ which the band's obstructions cover only in part, count as closed, and the PLL's
 ``pll_cfg[0]``) jog through them. The incremental router stops on such overflow (GRT-0232), so every repair is
 followed by a whole new global route with the overflow allowed, and the detailed router, which sees the true shapes,
 takes it from there.
+
+Detailed route
+--------------
+
+The router's first pass over the slice left 40,334 violations and its second was at 25,376 after 40 minutes,
+most of them end-of-line keep-outs, shorts and spacing on M6 and M7 (iteration 0: 7,761 eolKeepOut and 3,657
+shorts on M6, 4,134 eolKeepOut and 1,478 shorts on M7, 1,356 Rect Only on M6). That run was stopped as not
+converging within the session. The stage now bounds the router's passes (ROUTE_END_ITERATION, 1 in run G), and run
+G's route ended with 20,761 router violations and no antenna violation (the kit has no antenna rules) after
+64 minutes on 8 threads. Their cause on M6 and M7, where the partitions' pins and the spine's straps meet the top's
+signal routes, is the first thing to find before the router is given its full passes again.

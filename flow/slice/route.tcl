@@ -17,7 +17,10 @@ proc drc_count {report} {
   return $count
 }
 
-detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The router's passes are bounded by ROUTE_END_ITERATION. With the full 64, run slice G's first pass left 40,334
+# violations (most on M6 and M7) and its second took 40 minutes for 25,000.
+set end_iteration [dict get $settings ROUTE_END_ITERATION]
+detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set drc [drc_count $build/reports/8_route_drc.rpt]
 
 # The kit's technology LEF has no antenna rules, so the check finds nothing there. Repair, which also needs a
@@ -26,7 +29,7 @@ set antennas [check_antennas -report_file $build/reports/8_antennas.rpt]
 set rounds 0
 while {$antennas > 0 && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter $end_iteration -verbose 1
   set drc [drc_count $build/reports/8_route_drc.rpt]
   set antennas [check_antennas -report_file $build/reports/8_antennas.rpt]
   incr rounds

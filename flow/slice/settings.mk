@@ -12,6 +12,8 @@ export PLL_HALO_UM            = 4.0
 export PLL_ESCAPE_UM          = 7.0
 
 # Routing
+# One router pass only, until the violations on M6 and M7 are understood (run slice G)
+export ROUTE_END_ITERATION    = 1
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
