@@ -144,3 +144,20 @@ converging within the session. The stage now bounds the router's passes (ROUTE_E
 G's route ended with 20,761 router violations and no antenna violation (the kit has no antenna rules) after
 64 minutes on 8 threads. Their cause on M6 and M7, where the partitions' pins and the spine's straps meet the top's
 signal routes, is the first thing to find before the router is given its full passes again.
+
+Final stage and what was not run
+--------------------------------
+
+The final stage placed 110,747 fill cells of both thresholds and wrote the database, DEF, netlist and SPEF. The
+GDS step was started at the end of the session. Not run on run G: signoff past lock, design, bench, coverage and
+mutants (every layout check of the slice), flat timing across both levels, and the slice's own checks (scan, four-state,
+PLL halo, SLVT share, utilization, clock tree, idle power). Run G was placed and given its tree on views of the
+partition that differ from run E's final views in two clock-tree arcs by 0.4 ps (the ECO's net name was fixed
+after the slice had started), and its stages from global route on were run by their scripts outside make.
+
+Trials of the top tree on run G's placement, outside the flow, point to the next structure: the row-parity root gate
+cloned beside each of its gates and SRAMs, the trunk buffer held beside the mux, the trunk's loads split into an
+early net for those clones and a two-buffer main net, the ungated registers behind BUFx4 groups of 64, and the tree
+builder run on those nets only (``-clk_nets``). That gave a group spread of 61 ps straight out of the tree, against
+166 ps with the stage as it stands, and put the partition pins at about 300 ps, so the top's registers would sit near
+700 ps.

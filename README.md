@@ -8,8 +8,8 @@ failed partition, ingress assembly, the window scheduler, the egress check, a ba
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
 The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition E). The
-slice has its clock tree and global route (run slice G) and misses setup at the slow corner by up to 194 ps; see
-Status.
+slice is routed (run slice G) with 20,761 router violations left on M6 and M7, misses setup at the slow corner by up
+to 194 ps, and has no signoff run on its layout; see Status.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
@@ -94,6 +94,6 @@ One RTL change followed the freeze, with a timing report as its reason: no clock
 inputs arrive late in the cycle (see `runs/slice-routing.rst`).
 
 Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (run slice G: -193.7 ps after
-global route, from the top clock's 840 ps of insertion under 5% derates and from the port paths), its routing, GDS and
-layout signoff checks, flat timing across both levels, and the slice's scan, four-state, halo and idle power figures
+global route, from the top clock's 840 ps of insertion under 5% derates and from the port paths), its router violations,
+its GDS and layout signoff checks, flat timing across both levels, and the slice's scan, four-state, halo and idle power figures
 on a routed slice.
