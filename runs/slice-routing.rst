@@ -149,7 +149,8 @@ Final stage and what was not run
 --------------------------------
 
 The final stage placed 110,747 fill cells of both thresholds and wrote the database, DEF, netlist and SPEF. The
-GDS step was started at the end of the session. Not run on run G: signoff past lock, design, bench, coverage and
+GDS was streamed from the final DEF with the kit's cells and partition E's layout merged (132 MB, no orphan cells;
+the SRAMs and the PLL stay empty cells, as allowed by name). Not run on run G: signoff past lock, design, bench, coverage and
 mutants (every layout check of the slice), flat timing across both levels, and the slice's own checks (scan, four-state,
 PLL halo, SLVT share, utilization, clock tree, idle power). Run G was placed and given its tree on views of the
 partition that differ from run E's final views in two clock-tree arcs by 0.4 ps (the ECO's net name was fixed
@@ -161,3 +162,10 @@ early net for those clones and a two-buffer main net, the ungated registers behi
 builder run on those nets only (``-clk_nets``). That gave a group spread of 61 ps straight out of the tree, against
 166 ps with the stage as it stands, and put the partition pins at about 300 ps, so the top's registers would sit near
 700 ps.
+
+.. image:: slice-routing.png
+   :width: 360
+
+Run G after the final stage: the four partitions in two columns, the spine between them with the PLL at its north
+end and the row-parity SRAMs at both ends, the ingress and egress buses in the middle channels and the north and
+south strips.
