@@ -163,6 +163,75 @@ builder run on those nets only (``-clk_nets``). That gave a group spread of 61 p
 166 ps with the stage as it stands, and put the partition pins at about 300 ps, so the top's registers would sit near
 700 ps.
 
+Signoff and the project's checks on run G
+-----------------------------------------
+
+After the session that built it, run G's layout went through signoff in two runs of its own, on a checkout of the
+commit that made it: every layout, logic and timing check in one (``--only``, 16 minutes on 6 cores), and the DRC
+deck in the other (75 minutes on 3 cores, 296 of the die's 1,480 windows). The function checks had passed on the RTL
+before. Neither run is a sign-off, and the figures are run G's alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run G
+   * - size, placement, equiv, rtl, grid, parasitics, corners, power, macros, constrained, sdc, exceptions, levels
+     - pass
+   * - structure
+     - 15 constant outputs and 15 unread inputs of the AXI4-Lite port were not listed (the register map leaves
+       those bits unused); they are now listed with their reason
+   * - crossings
+     - the PLL lock's entries named a net that the layout netlist does not have (``pll_lock`` for ``u_pll.LOCK``);
+       now named by the PLL pin
+   * - routing
+     - 22,847 violations of the technology LEF's rules, most of them at the partitions' M6 pins, and 1,628 shorts
+   * - drc
+     - 16 rules fail in the windows checked, 2,864 of them ``M6 may not bend`` at the same pins
+   * - lvs
+     - 378 shorts between nets (no other item fails)
+   * - slack
+     - setup -217.3 ps at SS (``out_ready`` to ``u_egress.out_data``, 2,859 endpoints), hold -11.5 ps at SS
+       (``in_data`` to ``in_data_q``); in shift mode removal -167.4 ps at SS (``rst_n`` to the core reset
+       synchroniser) and hold -86.8 ps at SS (AXI4-Lite inputs to the CSR registers)
+   * - clocks
+     - clock slew 133.9 ps at TT at 8 pins (limit 60), and the divider flop 0.70 ns before the scan clock's mean
+       in shift mode (limit 0.5 ns)
+   * - electrical
+     - 277 pins over the slew limit at SS, worst 997 ps on the ``rst_n`` net, which met logic with no buffer, as did
+       27 more inputs (the PLL's configuration, the resets, AXI4-Lite controls)
+   * - ir
+     - VDD 1.67% at ``u_bank_2``, VSS 3.14% at the PLL (limit 1.5%); the AVDD feed points lay beyond the end of
+       the PLL grid's M9 strap and could not be judged
+
+Of the project's own checks, run on run G's database and netlists with ``make`` and the check variables pointed at
+copies of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run G
+   * - scan shift (``check-scan-slice``)
+     - pass: 40 chains, 9,760 scan flops, and the capture with the PLL in reset
+   * - four-state (``check-four-state-slice``)
+     - pass: 1,886 samples of 13 control outputs, none unknown
+   * - idle power (``check-power``)
+     - pass: idle 4.37 mW against 49.02 mW at full load, 8.9% (limit 15%)
+   * - SLVT share, utilization, PLL halo, clock tree
+     - pass: 0% SLVT; slice 1.087:1 tall at 79.9%, channels 11.976 um; no cell in the halo and only the PLL's 16
+       nets in its band; partition clock pins at 382 to 461 ps (SS) with up to 485 ps of slew
+   * - flat timing (``check-flat-timing``)
+     - fail: setup -240.9 ps (func, slow), hold -18.0 ps (func, slow), -13.3 ps (func, fast), -154.2 ps (shift,
+       slow) and -74.2 ps (shift, fast)
+
+The cause of the router's M6 and M7 violations is the partitions' M6 pins. Placed to put its M4 pins on the die's
+tracks, an upright partition had its M6 pins 48 nm off the M6 tracks and a flipped one 8 nm off, so each access to
+them bent or shorted at the partition's edge (18,271 of the router's 18,383 markers on M6, V6 and M7 lie within
+0.2 um of the two pin edges).
+The kit's tracks start 12 nm up on M4 and 16 nm up on M6, so no single track grid serves the pins of an upright and
+a flipped copy at once.
+
 .. image:: slice-routing.png
    :width: 360
 

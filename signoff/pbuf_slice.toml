@@ -77,16 +77,31 @@ reason = "asynchronous assertion from outside pins, released through the reset s
 
 [[crossing]]
 scheme = "reset"
-from = ["pll_lock"]
+from = ["u_pll.LOCK"]
 to = ["u_clocking.u_core_rst_sync.*", "u_clocking.u_div_rst_sync.*"]
 modes = ["func"]
 reason = "a loss of PLL lock asserts the core and divider resets asynchronously; release is synchronised"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["pll_lock"]
+from = ["u_pll.LOCK"]
 to = ["u_clocking.u_lock_sync.*"]
 reason = "the asynchronous PLL lock enters the CSR domain through a two-flop synchroniser for STATUS"
+
+# AXI4-Lite bits that the register map leaves unused (Interface, AXI4-Lite)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[20]",
+  "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+  "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "registers are word-aligned 32-bit words, and no register has a field in bits 30 to 20 of the write data"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]", "s_axi_rdata[20]",
+  "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]",
+  "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]"]
+reason = "every access answers OKAY, and no register has a field in bits 30 to 20 of the read data"
 
 # Scan: the top's chains 0 to 7 are stitched after placement; chains 8 to 39 run through the partitions
 [[inserted]]
@@ -96,7 +111,8 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into the top's eight chains after global placement"
 
 # Bumps: VDD and VSS on a 50 um pitch each, three feed points on the M9 strap under each 16 um pad, and the
-# PLL's AVDD bump over its body, as flow/slice/bumps.py prints them for the outline
+# PLL's AVDD bump over its body, fed where its M9 column crosses the M8 rows, as flow/slice/bumps.py prints
+# them for the outline
 [power]
 sources.VDD = [
   ["M9", 22.5, 16.5], ["M9", 22.5, 22.5], ["M9", 22.5, 28.5], ["M9", 22.5, 66.5],
@@ -181,4 +197,4 @@ sources.VSS = [
   ["M9", 347.5, 253.5], ["M9", 347.5, 291.5], ["M9", 347.5, 297.5], ["M9", 347.5, 303.5],
   ["M9", 347.5, 341.5], ["M9", 347.5, 347.5], ["M9", 347.5, 353.5],
 ]
-sources.AVDD = [["M9", 182.5, 373.5], ["M9", 182.5, 379.5]]
+sources.AVDD = [["M9", 182.5, 362.5], ["M9", 182.5, 372.5]]

@@ -40,12 +40,18 @@ def main():
         rows = [", ".join(items[i:i + 4]) for i in range(0, len(items), 4)]
         return f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]"
 
-    # The PLL's AVDD straps stand on the VDD columns over its body, one every strap pitch
-    column = VDD_OFFSET + STRAP_PITCH * -(-(pll_x + 1.0 - VDD_OFFSET) // STRAP_PITCH)
-    centre_y = pll_y + PLL_HEIGHT / 2
+    # The PLL's AVDD straps stand on the VDD columns and rows over its body, one every strap pitch, as
+    # flow/slice/pdn.tcl builds them. The M9 columns end on the last M8 row, so the feed points are the crossings.
+    def first_line(start):
+        return VDD_OFFSET + STRAP_PITCH * -(-(start + 1.0 - VDD_OFFSET) // STRAP_PITCH)
+
     avdd = []
+    column = first_line(pll_x)
     while column + 0.8 <= pll_x + PLL_WIDTH:
-        avdd += [f'["M9", {column:.1f}, {centre_y - 3.0:.1f}]', f'["M9", {column:.1f}, {centre_y + 3.0:.1f}]']
+        row = first_line(pll_y)
+        while row + 0.8 <= pll_y + PLL_HEIGHT:
+            avdd.append(f'["M9", {column:.1f}, {row:.1f}]')
+            row += STRAP_PITCH
         column += STRAP_PITCH
     print(sources("VDD", VDD_OFFSET + 2 * STRAP_PITCH))
     print(sources("VSS", VSS_OFFSET + 4 * STRAP_PITCH))
