@@ -1,14 +1,21 @@
 # Clock-tree stage of the slice at the slow corner: the top's tree, the partition clock pins and the CSR divider,
 # then setup and hold repair. The fast corner's hold repair follows in a session of its own (cts_fast.tcl).
 #
-# The core clock leaves the mux beside the PLL and runs through a trunk buffer down the spine to the tree
-# builder's root at the centre, which feeds the top's registers, its register-level clock gates and the SRAMs. The four partition clock pins
-# are kept out of that tree and driven from one buffer at the centre, because each partition's registers lie
-# behind a tree of its own (its Liberty view gives that insertion delay as the clock tree path). A delay line
-# ahead of whichever side is earlier then puts the top's registers at the partitions' mean register arrival,
-# from which the partition budgets count. Shorter lines bring the clock gates' register groups and the SRAMs
-# to the same arrival. The divider flop is clocked from the core mux output, and a delay line behind the CSR
-# mux puts the CSR registers with the core registers in both modes.
+# The core clock leaves the mux beside the PLL. One strong buffer beside the mux starts the spine trunk, which
+# splits at the die's centre into an early net for the root clock gates (those that gate other gates or the
+# SRAMs) and a two-buffer chain for everything else, so that the gates' own delay is taken out of the skew
+# between gated and ungated registers. The registers with no gate sit in groups of at most CLOCK_GATE_SINKS
+# behind a buffer each. The tree builder then builds only below those nets and every gate's output
+# (-clk_nets), and none of its own trunk. The four partition clock pins have a trunk of their own from the
+# mux, because each partition's registers lie behind a tree of its own (its Liberty view gives that insertion
+# delay as the clock tree path): a buffer beside the mux, one halfway to the centre, and one for each column of
+# partitions beside its pins. A delay line ahead of whichever side is earlier then puts the top's registers at
+# the partitions' mean register arrival, from which the partition budgets count. Shorter lines bring the
+# register groups and the SRAMs to the same arrival. The divider flop is clocked from the core mux output, and
+# a delay line behind the CSR mux puts the CSR registers with the core registers in both modes.
+#
+# A study of this tree on run slice G's placement brought the spread of the register groups' mean arrivals
+# from 166 to 61 ps before balancing, and the top's registers from 836 to about 740 ps at the slow corner.
 #
 # Every arrival is measured with one corner loaded. With several, the timer gives the generated CSR clocks the
 # latency of another corner up to their source, which misplaced the CSR registers by 90 ps at the slow corner.
@@ -148,6 +155,57 @@ foreach gate [insts_of ICG*] {
   }
 }
 puts "cts: $clones clock-gate clones"
+
+# Root gates, those that drive other gates or an SRAM's clock: a clone beside each such load, and their
+# registers split by location as above, so that no load of a root gate waits behind a long net
+set roots 0
+foreach gate [insts_of ICG*] {
+  set loads [loads_of [[$gate findITerm GCLK] getNet]]
+  set singles {}
+  set registers {}
+  foreach load $loads {
+    set master [[$load getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
+      lappend singles $load
+    } else {
+      lappend registers $load
+    }
+  }
+  if {![llength $singles]} {
+    continue
+  }
+  set groups [lmap load $singles {list $load}]
+  if {[llength $registers]} {
+    set groups [concat $groups [split_by_location $registers $gate_limit]]
+  }
+  set index 0
+  foreach group $groups {
+    set xs [lmap load $group {lindex [centre_um [$load getBBox]] 0}]
+    set ys [lmap load $group {lindex [centre_um [$load getBBox]] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$index > 0} {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_root_$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clock_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_root_$index"]
+      $clock_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clock_net
+      foreach load $group {
+        $load disconnect
+        $load connect $clock_net
+      }
+      incr roots
+    } else {
+      set clone $gate
+    }
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: $roots root-gate clones"
 detailed_placement
 estimate_parasitics -placement
 repair_design
@@ -171,10 +229,11 @@ foreach iterm [concat $partition_clocks [list $divider_clock $bypass_clock]] {
 $core_mux setPlacementStatus FIRM
 $csr_mux setPlacementStatus FIRM
 
-# Trunk: one strong buffer beside the mux drives the spine down to the tree's root at the centre, so that neither
-# the mux's own weak edge nor the long wire's delay enters the branches that the tree builder balances
+# Trunk: one strong buffer beside the mux, fixed there, drives the spine down to the die's centre, so that
+# neither the mux's own weak edge nor the long wire's delay enters the branches below
 lassign [centre_um [$core_mux getBBox]] mux_x mux_y
 set trunk_buffer [buffer_loads clock_trunk BUFx16f_ASAP7_75t_R [loads_of $core_root] $mux_x $mux_y]
+$trunk_buffer setPlacementStatus FIRM
 set trunk [[$trunk_buffer findITerm Y] getNet]
 
 # The tree builder's latency balancing crashes on a clock whose source is a macro pin (the PLL output), so the
@@ -182,13 +241,81 @@ set trunk [[$trunk_buffer findITerm Y] getNet]
 set period [get_property [get_clocks core_clk] period]
 create_clock -name core_clk -period $period [get_pins clock_trunk/Y]
 
+# Loads of the trunk: the root gates on the early net, the rest behind the chain
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set early {}
+set late {}
+foreach load [loads_of $trunk] {
+  set inst [$load getInst]
+  set is_root 0
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach below [loads_of [[$inst findITerm GCLK] getNet]] {
+      set master [[$below getInst] getMaster]
+      if {[string match ICG* [$master getName]] || [$master isBlock]} {
+        set is_root 1
+      }
+    }
+  }
+  if {$is_root} {
+    lappend early $load
+  } else {
+    lappend late $load
+  }
+}
+
+# Registers with no gate: a buffer for each group of at most CLOCK_GATE_SINKS, at the group's centroid
+set registers {}
+set others {}
+foreach load $late {
+  set master [[$load getInst] getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend registers $load
+  } else {
+    lappend others $load
+  }
+}
+set free_nets {}
+set index 0
+foreach group [split_by_location $registers $gate_limit] {
+  set xs [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 0}]
+  set ys [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set free [buffer_loads clock_free_$index BUFx4_ASAP7_75t_R $group $x $y]
+  lappend others [$free findITerm A]
+  lappend free_nets [[[$free findITerm Y] getNet] getName]
+  incr index
+}
+puts "cts: $index buffers for [llength $registers] registers with no gate, [llength $early] root gates early"
+set early_buffer [buffer_loads clock_tree_early BUFx12f_ASAP7_75t_R $early $centre_x $centre_y]
+set main_buffer [buffer_loads clock_tree_main_0 BUFx12f_ASAP7_75t_R $others $centre_x $centre_y]
+buffer_loads clock_tree_main_1 BUFx12f_ASAP7_75t_R [list [$main_buffer findITerm A]] $centre_x $centre_y
+
+# The tree builder builds below the listed nets only: the early and main nets, the CSR mux's output, every
+# gate's output and the free registers' buffers. Gated branches listed this way are not balanced against each
+# other, which the register-group balancing below does instead.
+set clk_nets [list [[[$early_buffer findITerm Y] getNet] getName] [[[$main_buffer findITerm Y] getNet] getName] \
+  [[[$csr_mux findITerm Y] getNet] getName]]
+foreach gate [insts_of ICG*] {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend clk_nets [$net getName]
+  }
+}
+set clk_nets [concat $clk_nets $free_nets]
+
 # The platform's clock wire estimate is for thin layers, and the tree runs on M5 and M6.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -clk_nets [join $clk_nets " "]
 
-# The tree builder's own branches (its register tree and its clock gates' tree) start on the trunk and the CSR mux
+# The trunk buffer was put at the mux's centre, off the sites: it is legalised with the rest from here on
+$trunk_buffer setPlacementStatus PLACED
+
+# The roots of the top's branches, which a delay line shifts as one: the early buffer and the chain's input
 set tree_roots [loads_of $trunk]
 set csr_tree_roots [loads_of [[$csr_mux findITerm Y] getNet]]
 
@@ -196,15 +323,34 @@ set csr_tree_roots [loads_of [[$csr_mux findITerm Y] getNet]]
 read_sdc constraints/pbuf_slice.sdc
 set_propagated_clock [all_clocks]
 
-# Partition clock pins: one buffer at the centre of the four pins, on the trunk
-foreach iterm $partition_clocks {
-  $iterm connect $trunk
-}
+# Partition clock pins: a trunk of their own from the mux output, a buffer halfway to the centre and one
+# beside each column's pins, 3 um into the spine
 set xs [lmap iterm $partition_clocks {lindex [centre_um [$iterm getBBox]] 0}]
 set ys [lmap iterm $partition_clocks {lindex [centre_um [$iterm getBBox]] 1}]
+foreach iterm $partition_clocks {
+  $iterm connect $core_root
+}
 set hub_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
 set hub_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-set hub [buffer_loads clock_partitions BUFx12f_ASAP7_75t_R $partition_clocks $hub_x $hub_y]
+set west {}
+set east {}
+foreach iterm $partition_clocks x $xs {
+  if {$x < $hub_x} {
+    lappend west $iterm
+  } else {
+    lappend east $iterm
+  }
+}
+set column_inputs {}
+foreach side [list $west $east] name {west east} {
+  set side_x [expr {[tcl::mathop::+ {*}[lmap iterm $side {lindex [centre_um [$iterm getBBox]] 0}]] / [llength $side]}]
+  set side_x [expr {$side_x < $hub_x ? $side_x + 3.0 : $side_x - 3.0}]
+  lappend column_inputs [[buffer_loads clock_partitions_$name BUFx16f_ASAP7_75t_R $side $side_x $hub_y] findITerm A]
+}
+set half [buffer_loads clock_partitions_1 BUFx16f_ASAP7_75t_R $column_inputs \
+  [expr {($mux_x + $hub_x) / 2.0}] [expr {($mux_y + $hub_y) / 2.0}]]
+set hub [buffer_loads clock_partitions_trunk BUFx16f_ASAP7_75t_R [list [$half findITerm A]] $mux_x \
+  [expr {$mux_y - 2.0}]]
 set hub_input [$hub findITerm A]
 
 # The divider and the CSR mux's test-mode input start on the core mux output, the earliest point of the core clock
@@ -334,14 +480,12 @@ foreach gate [clock_gates] {
     lappend groups [list [$gate findITerm CLK] $pins]
   }
 }
-foreach root $tree_roots {
-  set output [[$root getInst] findITerm Y]
-  if {![string match BUF* [[[$root getInst] getMaster] getName]] || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set pins [free_register_pins [$output getNet]]
-  if {[llength $pins]} {
-    lappend groups [list $root $pins]
+foreach inst [$block getInsts] {
+  if {[string match clock_free_* [$inst getName]]} {
+    set pins [free_register_pins [[$inst findITerm Y] getNet]]
+    if {[llength $pins]} {
+      lappend groups [list [$inst findITerm A] $pins]
+    }
   }
 }
 

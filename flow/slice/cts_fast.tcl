@@ -28,4 +28,4 @@ report_clock_skew -digits 1 > $build/reports/6_cts_skew_fast.rpt
 
 # New cells' supply pins
 global_connect
-write_db $build/6_cts.odb
+write_db $build/6_cts_fast.odb

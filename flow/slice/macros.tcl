@@ -89,8 +89,54 @@ place_on_track [lindex $banks 3] $east_x $south_y R180
 set south_top [expr {$south_y + $bank_height}]
 set track_step 0.048
 lassign [track_origin [[lindex $banks 0] getMaster] R0 0 [expr {$south_top + $channel - $track_step}]] - north_y
+
+# The partitions' pins lie on M4 and M6, and track_origin puts only the M4 ones on the die's tracks. The kit's
+# tracks start 12 nm up on M4 and 16 nm up on M6, so an upright partition can have both on track, and the north
+# row steps down by whole M4 pitches until its M6 pins are too. A partition flipped upside down keeps its M4
+# pins on track but its M6 pins then lie 8 nm off any position that the die's M6 pitch allows; run slice G's
+# router left 18,000 violations on M6, V6 and M7 at the partition edges from pins 8 and 48 nm off track. The
+# south half of the die therefore gets M6 tracks of its own, on the south partitions' pins.
+proc pin_centre_y {master orient layer_name} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          return [expr {$orient in {MX R180} ? [$master getHeight] - $centre : $centre}]
+        }
+      }
+    }
+  }
+  error "macros: [$master getName] has no pin on $layer_name"
+}
+proc track_offset {layer_name y} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
+  lassign [$grid getGridPatternY 0] origin count step
+  return [expr {(($y - $origin) % $step + $step) % $step}]
+}
+set bank_master [[lindex $banks 0] getMaster]
+set north_m6 [pin_centre_y $bank_master R0 M6]
+set north_track_y $north_y
+set steps 0
+while {[track_offset M6 [expr {[dbu $north_y] + $north_m6}]] != 0} {
+  set north_y [expr {$north_y - $track_step}]
+  if {[incr steps] > 4} {
+    error "macros: no north partition position puts both M4 and M6 pins on track"
+  }
+}
 place_on_track [lindex $banks 0] 0 $north_y R0
 place_on_track [lindex $banks 2] $east_x $north_y MY
+foreach inst $banks {
+  set orient [$inst getOrient]
+  set y [expr {[[$inst getBBox] yMin] + [pin_centre_y $bank_master $orient M6]}]
+  puts [format "macros: %s %s, M4 pins %d nm and M6 pins %d nm off the die's tracks" [$inst getName] $orient \
+    [track_offset M4 [expr {[[$inst getBBox] yMin] + [pin_centre_y $bank_master $orient M4]}]] [track_offset M6 $y]]
+}
+
 set north_top [expr {$north_y + $bank_height}]
 set centre_y [expr {($south_top + $north_y) / 2}]
 set channel_um [expr {$north_y - $south_top}]
@@ -113,14 +159,41 @@ place_on_track [lindex $beats 1] $beat_east_x $north_beat_y R0
 place_on_track [lindex $beats 2] $spine_left $south_beat_y R180
 place_on_track [lindex $beats 3] $beat_east_x $south_beat_y MX
 
-# The PLL's pins leave through its south halo and the escape gap above the column-parity SRAM
-set pll_y [expr {$north_top - $pll_halo - $pll_height}]
+# The PLL's pins leave through its south halo and the escape gap above the column-parity SRAM. Its place counts
+# from the north partitions' top before their step down onto the M6 tracks: 48 nm lower, its halo ended just
+# short of a row, whose tap cells then stood where the grid round the PLL has no rails.
+set pll_y [expr {$north_track_y + $bank_height - $pll_halo - $pll_height}]
 set north_parity_y [expr {$pll_y - $pll_halo - [dict get $settings PLL_ESCAPE_UM] - $parity_height}]
 set south_parity_y [expr {2 * $centre_y - $north_parity_y - $parity_height}]
 set parity_x [expr {$spine_centre - $parity_width / 2}]
 place_on_track [lindex $parities 0] $parity_x $north_parity_y R0
 place_on_track [lindex $parities 1] $parity_x $south_parity_y MX
 place_on_track $pll [expr {$spine_centre - $pll_width / 2}] $pll_y R0
+
+# M6 tracks: the die's own pattern above the channel's centre line, and below it one through the south
+# partitions' M6 pins, at least a pitch short of the first track above
+set m6 [$tech findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+set x_patterns {}
+for {set index 0} {$index < [$m6_grid getNumGridPatternsX]} {incr index} {
+  lappend x_patterns [$m6_grid getGridPatternX $index]
+}
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
+set south_pin_y [expr {[[[lindex $banks 1] getBBox] yMin] + [pin_centre_y $bank_master MX M6]}]
+set south_origin [expr {$south_pin_y % $m6_step}]
+set boundary [dbu [expr {($south_top + $north_y) / 2}]]
+set north_first [expr {$m6_origin + int(ceil(double($boundary - $m6_origin) / $m6_step)) * $m6_step}]
+set south_count [expr {($north_first - $m6_step - $south_origin) / $m6_step}]
+set north_count [expr {$m6_count - ($north_first - $m6_origin) / $m6_step}]
+odb::dbTrackGrid_destroy $m6_grid
+set m6_grid [odb::dbTrackGrid_create $block $m6]
+foreach pattern $x_patterns {
+  $m6_grid addGridPatternX {*}$pattern
+}
+$m6_grid addGridPatternY $south_origin $south_count $m6_step
+$m6_grid addGridPatternY $north_first $north_count $m6_step
+puts [format "macros: M6 tracks from %.3f um every %.3f um up to %.3f um, then from %.3f um" [um $south_origin] \
+  [um $m6_step] [um [expr {$south_origin + ($south_count - 1) * $m6_step}]] [um $north_first]]
 
 # Halos: the SRAMs' and partitions' keep the spine's cells off their pin edges, the PLL's is its 4 um keep-out
 foreach inst [concat $banks $beats $parities] {

@@ -3,6 +3,7 @@
 source flow/common/settings.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/common/ports.tcl
 set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 set build build/slice
@@ -18,6 +19,10 @@ scan_stitch 8 {scan_in[%d]} {scan_out[%d]} {*stage1_q*}
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# Inputs that repair left without a buffer get one at the pin: in run slice G signoff found 28 ports (the PLL's
+# configuration, the resets and AXI4-Lite controls) that met logic or the PLL's pins directly
+buffer_bare_inputs BUFx4_ASAP7_75t_R {}
 report_design_area
 
 write_db $build/4_place.odb

@@ -12,8 +12,9 @@ export PLL_HALO_UM            = 4.0
 export PLL_ESCAPE_UM          = 7.0
 
 # Routing
-# One router pass only, until the violations on M6 and M7 are understood (run slice G)
-export ROUTE_END_ITERATION    = 1
+# Router passes. Run slice G's first two left 20,761 violations, most of them at partition pins off the M6
+# tracks; with the pins on track the router gets eight passes.
+export ROUTE_END_ITERATION    = 8
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 

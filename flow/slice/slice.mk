@@ -46,11 +46,13 @@ $(SLICE)/stamps/floorplan.sha: $(SLICE)/stamps/synth.sha $(SLICE_BANK_STAGE) FOR
 $(SLICE)/stamps/pdn.sha: $(SLICE)/stamps/floorplan.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/pdn.tcl
 $(SLICE)/stamps/place.sha: $(SLICE)/stamps/pdn.sha FORCE
-	@$(STAMP) $@ $< $(SLICE_COMMON) flow/common/scan.tcl $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/place.tcl
+	@$(STAMP) $@ $< $(SLICE_COMMON) flow/common/scan.tcl flow/common/ports.tcl $(SLICE_SETTINGS) $(SLICE_SDC) \
+	  flow/slice/place.tcl
 $(SLICE)/stamps/detail.sha: $(SLICE)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/detail.tcl flow/slice/reports.tcl
 $(SLICE)/stamps/cts.sha: $(SLICE)/stamps/detail.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/cts.tcl flow/slice/cts_fast.tcl \
+	  flow/slice/hold_shift.tcl \
 	  flow/slice/clocks.tcl flow/slice/reports.tcl
 $(SLICE)/stamps/global_route.sha: $(SLICE)/stamps/cts.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/global_route.tcl \
@@ -91,8 +93,12 @@ $(SLICE)/5_detail.odb: $(SLICE)/stamps/detail.sha $(SLICE)/4_place.odb
 	$(call openroad_stage,flow/slice/detail.tcl,5_detail)
 $(SLICE)/6_cts_slow.odb: $(SLICE)/stamps/cts.sha $(SLICE)/5_detail.odb
 	$(call openroad_stage,flow/slice/cts.tcl,6_cts_slow)
-$(SLICE)/6_cts.odb: $(SLICE)/6_cts_slow.odb
+$(SLICE)/6_cts_fast.odb: $(SLICE)/6_cts_slow.odb
 	$(call openroad_stage,flow/slice/cts_fast.tcl,6_cts_fast)
+$(SLICE)/6_cts_shift_slow.odb: $(SLICE)/6_cts_fast.odb
+	$(call openroad_stage,flow/slice/hold_shift.tcl,6_cts_shift_slow,HOLD_CORNER=slow HOLD_IN=$< HOLD_OUT=$@)
+$(SLICE)/6_cts.odb: $(SLICE)/6_cts_shift_slow.odb
+	$(call openroad_stage,flow/slice/hold_shift.tcl,6_cts_shift_fast,HOLD_CORNER=fast HOLD_IN=$< HOLD_OUT=$@)
 $(SLICE)/7_global_route_slow.odb: $(SLICE)/stamps/global_route.sha $(SLICE)/6_cts.odb
 	$(call openroad_stage,flow/slice/global_route.tcl,7_global_route_slow)
 $(SLICE)/7_global_route.odb: $(SLICE)/7_global_route_slow.odb

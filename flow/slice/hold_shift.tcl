@@ -1,0 +1,31 @@
+# Hold repair of the slice in signoff's shift mode, at one corner a session (HOLD_CORNER slow or fast), from
+# HOLD_IN to HOLD_OUT. The flow's own view times the functional clocks with scan_en free; signoff's shift mode
+# also times the AXI4-Lite inputs and the resets' removal against the scan clock, with the tester's budgets,
+# and run slice G missed those by up to 87 ps of hold and 167 ps of removal at the slow corner.
+
+set corner $::env(HOLD_CORNER)
+set platform_corners [dict get {slow {slow SS} fast {fast FF}} $corner]
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/reports.tcl
+source flow/slice/clocks.tcl
+read_db $::env(HOLD_IN)
+apply_platform_settings
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) shift
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+puts "hold_shift $corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before repair"
+repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "hold_shift $corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps after repair"
+
+# New cells' supply pins
+global_connect
+write_db $::env(HOLD_OUT)
