@@ -40,9 +40,15 @@ and south edges.
 The partitions are placed R0 (copy 0, north-west), MX (copy 1, south-west), MY (copy 2, north-east) and R180
 (copy 3, south-east), so each pin field sits on the spine edge next to the channel. A mirrored copy's pins must
 still land on the top's tracks. The script shifts each copy's origin up to the next position that puts the
-partition's M4 pins on the top's M4 tracks. M4 and M6 cannot both be on track for an MX or R180 copy, because the
-two pitches (48 and 64 nm) would need origins of opposite parity. The MX and R180 copies' M6 pins are therefore
-half a track off the top's M6 tracks, which the router reaches with an off-track access.
+partition's M4 pins on the top's M4 tracks, and the north copies then step down by whole M4 pitches until their M6
+pins are on the M6 tracks too (48 nm in the present outline). The kit's tracks start 12 nm up on M4 and 16 nm up on
+M6, so a copy flipped upside down has its M6 pins 8 nm off any position of the die's M6 grid. The die therefore has
+two M6 track patterns: its own above the channel's centre line, and below it one that runs through the south
+copies' M6 pins, ending at least a pitch short of the first track above. Run slice G, with pins off the M6 tracks,
+left 18,271 router violations on M6, V6 and M7 within 0.2 um of the pin edges.
+
+The PLL's place counts from the north copies' top before that step, because 48 nm lower its halo ended just short of
+a row whose tap cells then stood where the grid round the PLL has no rails.
 
 Spine
 -----

@@ -418,14 +418,17 @@ The clock mux and the divider are placed beside it, which keeps ``csr_clk_out`` 
 selects ``scan_clk`` and the divider is bypassed, so shift runs on one clock. The divider flop is cleared only by
 lock low, never by a reset, so ``csr_clk_out`` runs whenever the core clock does.
 
-From the mux a trunk buffer drives about 170 um down the spine to the centre. There the tree builder's tree feeds
-the top's register banks, their clock gates and the row-parity SRAMs at the two ends of the spine. The four partition
-clock pins, which all lie within about 70 um of the centre, are kept out of that tree and driven from one buffer on
-the trunk, because each partition's registers sit behind the partition's own tree (its timing view gives that
-insertion delay). Delay buffers ahead of whichever side is earlier then put the top's registers at the partitions'
-mean register arrival, so that registers on both sides of the boundary share one mean arrival, from which the
-partition budgets count. Each register group (the registers behind one gate, or the tree's ungated registers) that
-the tree builder left early gets delay buffers of its own, and so does each SRAM.
+From the mux a trunk buffer drives about 170 um down the spine to the centre. There the trunk splits in two. An early
+net feeds the root clock gates (the row-parity store's gate clones beside each of its gates and SRAMs), and a chain
+of two buffers feeds everything else: the register-level gates and, in groups of at most 64 behind a buffer each,
+the ungated registers. The tree builder builds only below those nets and each gate's output, so the gates' own
+delay does not open a gap between gated and ungated registers. The four partition clock pins, which all lie within
+about 70 um of the centre, have a trunk of their own from the mux: a buffer beside the mux, one halfway to the
+centre, and one beside each column's pins. Each partition's registers sit behind the partition's own tree (its
+timing view gives that insertion delay). Delay buffers ahead of whichever side is earlier then put the top's
+registers at the partitions' mean register arrival, so that registers on both sides of the boundary share one mean
+arrival, from which the partition budgets count. Each register group (the registers behind one gate, or behind one
+of the ungated groups' buffers) that arrives early gets delay buffers of its own, and so does each SRAM.
 
 Clock gates near the root carry the idle target. Each partition has a root gate at its clock input, opened by
 ``bank_act`` or by its own pending work. At the top, the check stage, the egress serialiser and the ingress banks each

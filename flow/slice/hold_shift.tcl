@@ -3,8 +3,8 @@
 # also times the AXI4-Lite inputs and the resets' removal against the scan clock, with the tester's budgets,
 # and run slice G missed those by up to 87 ps of hold and 167 ps of removal at the slow corner.
 
-set corner $::env(HOLD_CORNER)
-set platform_corners [dict get {slow {slow SS} fast {fast FF}} $corner]
+set hold_corner $::env(HOLD_CORNER)
+set platform_corners [dict get {slow {slow SS} fast {fast FF}} $hold_corner]
 source flow/common/settings.tcl
 source flow/common/platform.tcl
 set settings [read_settings flow/slice/settings.mk]
@@ -19,12 +19,12 @@ read_sdc constraints/pbuf_slice.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-puts "hold_shift $corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before repair"
+puts "hold_shift $hold_corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before repair"
 repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-puts "hold_shift $corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps after repair"
+puts "hold_shift $hold_corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps after repair"
 
 # New cells' supply pins
 global_connect

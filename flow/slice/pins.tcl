@@ -28,6 +28,25 @@ proc band_slots {bands} {
   return [lsort -real -index 0 $slots]
 }
 
+# The pin placer snaps a pin to the first track pattern of its layer, which on M6 is the south half's. A pin off
+# its track is drawn again on the track.
+proc centre_pin {port y} {
+  set wanted [dbu $y]
+  foreach bpin [[$::block findBTerm $port] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set half [expr {([$box yMax] - [$box yMin]) / 2}]
+      if {[$box yMin] + $half == $wanted} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set left [$box xMin]
+      set right [$box xMax]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer $left [expr {$wanted - $half}] $right [expr {$wanted + $half}]
+    }
+  }
+}
+
 proc spread_pins {ports x slots} {
   set step [expr {double([llength $slots]) / [llength $ports]}]
   if {$step < 1.0} {
@@ -38,6 +57,7 @@ proc spread_pins {ports x slots} {
     lassign [lindex $slots [expr {int($index * $step)}]] y layer
     set size [expr {$layer eq "M4" ? {0.072 0.024} : {0.072 0.032}}]
     place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+    centre_pin $port $y
     incr index
   }
   return [expr {100.0 / $step}]
