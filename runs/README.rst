@@ -239,3 +239,23 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 20,761
      - 54,175 cells (79.9%)
      - Slice G: clock tree, routing and GDS
+   * - slice G: signoff on the layout
+     - pbuf_slice
+     - signoff (layout, logic and timing checks; DRC in 296 windows) and the project's checks
+     - -217.3 (signoff, SS)
+     - -277,400 (signoff, SS)
+     - -11.5 (SS, func); -167.4 removal (SS, shift)
+     -
+     - 22,847 (signoff routing)
+     - 54,175 cells (79.9%)
+     - Slice G: clock tree, routing and GDS
+   * - slice H: pins on track, new top tree
+     - pbuf_slice
+     - detailed route (running at this record)
+     - -212.3 (global route)
+     - -110,686 (global route)
+     - -4.2 (fast, global route)
+     - 2 (PLL band)
+     - 19,474 after the router's first pass
+     - 51,814 cells (79.7%)
+     - Slice H: pins on track, a new top tree, and signoff on the layout
