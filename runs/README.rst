@@ -251,11 +251,11 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Slice G: clock tree, routing and GDS
    * - slice H: pins on track, new top tree
      - pbuf_slice
-     - detailed route (running at this record)
-     - -212.3 (global route)
-     - -110,686 (global route)
-     - -4.2 (fast, global route)
+     - GDS; signoff on the layout and the project's checks
+     - -192.6 (signoff, SS)
+     - -132,800 (signoff, SS)
+     - -7.1 (FF, func); -13.7 (FF, shift)
      - 2 (PLL band)
-     - 19,474 after the router's first pass
+     - 32
      - 51,814 cells (79.7%)
      - Slice H: pins on track, a new top tree, and signoff on the layout

@@ -84,3 +84,66 @@ The east and west ports stand on the die's edges, beyond the partitions, so each
 latency with the late derate (801 ps), and the ``out_data`` register's own clock arrives with the early derate
 (685 ps), so the two take 116 ps of the cycle between them. The ``in_data`` inputs and the 512-way selects that
 follow them fail the same way. No tree or repair step removes the port wire or the derate on 700 ps of latency.
+
+Detailed route
+--------------
+
+The router's eight passes took 2 h 14 min on 8 threads. Violations after each pass: 19,474, 2,643, 1,802, 120, 60,
+51, 51, 32 and 32 (run G: 40,334 and 23,374 after its two). The pins on track took the M6, V6 and M7 markers of the
+first pass from 20,669 to 454. The 32 left are all M5 spacing between the PLL's own nets (``pll_cfg``, ``pll_rst``,
+``ref_clk``, ``pll_clk``, ``pll_lock``) and the routing obstructions that close the PLL's pin band on either side of
+each net's lane, which exist in the database only and are not drawn in the layout.
+
+The final stage placed the fill and wrote the database, DEF, netlist and SPEF, and ``make`` streamed the GDS
+(130 MB). The stage report on the extracted final database reads setup -192.6 ps and TNS -137.9 ns at the slow
+corner, hold +1.7 ps.
+
+Signoff and the project's checks
+--------------------------------
+
+Signoff ran on run H's layout in two parts, as for run G: the layout, logic and timing checks (14 minutes on 7
+cores) and the DRC deck on 5 cores. Neither is a sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run H
+     - run G
+   * - routing
+     - 32 markers, all M5 spacing to the PLL band's obstructions
+     - 22,847 and 1,628 shorts
+   * - lvs
+     - pass
+     - 378 shorts
+   * - structure
+     - pass (the unused AXI4-Lite bits listed)
+     - 30 bits not listed
+   * - crossings
+     - the lock's asynchronous clear of its own synchroniser has no entry (now listed)
+     - entries named a net the netlist lacks
+   * - slack, setup at SS
+     - -192.6 ps, 1,757 endpoints, TNS -132.8 ns
+     - -217.3 ps, 2,859 endpoints, TNS -277.4 ns
+   * - slack, hold
+     - -7.1 ps at FF (func), -13.7 ps at FF (shift)
+     - -11.5 ps at SS (func); removal -167.4 ps and hold -86.8 ps at SS (shift)
+   * - clocks
+     - slew 109.7 ps at TT at 37 pins; divider flop 0.63 ns early in shift mode
+     - slew 133.9 ps at 8 pins; divider flop 0.70 ns early
+   * - electrical
+     - 255 pins over the slew limit at SS, worst 1.205 ns behind ``rst_n``; every input buffered
+     - 277 pins, 28 bare inputs
+   * - ir
+     - VDD 1.671%, VSS 3.140%, AVDD passes
+     - VDD 1.672%, VSS 3.136%, AVDD not judged
+
+Size, placement, macros, grid, parasitics, corners, equiv, rtl, power, sdc, constrained, exceptions and levels
+pass. The project's checks on run H: flat timing fails with setup -213.9 ps (func, slow) and hold -18.1 ps (slow)
+and -7.1 ps (fast); SLVT share (0%), utilization (79.7%, channels 11.928 um), PLL halo, clock tree, scan shift
+through the 40 chains and the four-state run pass.
+
+.. image:: slice-h-routing.png
+   :width: 360
+
+Run H after the final stage.

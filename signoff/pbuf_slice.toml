@@ -78,9 +78,16 @@ reason = "asynchronous assertion from outside pins, released through the reset s
 [[crossing]]
 scheme = "reset"
 from = ["u_pll.LOCK"]
-to = ["u_clocking.u_core_rst_sync.*", "u_clocking.u_div_rst_sync.*"]
+to = ["u_clocking.u_core_rst_sync.*", "u_clocking.u_div_rst_sync.*", "u_clocking.u_lock_sync.*"]
 modes = ["func"]
-reason = "a loss of PLL lock asserts the core and divider resets asynchronously; release is synchronised"
+reason = "a loss of PLL lock asserts the core and divider resets and clears the lock synchroniser asynchronously; release is synchronised"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.LOCK"]
+to = ["u_clocking.u_lock_sync.*"]
+modes = ["shift"]
+reason = "in test mode the lock still clears its own synchroniser asynchronously, while rst_n drives the other resets"
 
 [[crossing]]
 scheme = "synchroniser"

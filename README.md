@@ -8,8 +8,8 @@ failed partition, ingress assembly, the window scheduler, the egress check, a ba
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
 The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition E). The
-slice has a GDS and a signoff report on its layout (run slice G), which fails routing, DRC, LVS, slack, clocks,
-electrical and IR drop; run slice H, with the partition pins on track and a new top tree, is being routed. See Status.
+slice (run slice H) is routed to GDS with 32 router markers left at the PLL's pin band, passes LVS, and misses setup at
+the slow corner by 192.6 ps and IR drop on both rails in signoff; see Status.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
@@ -20,21 +20,21 @@ in the southern band of the east edge. The slice after detailed placement is in 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +8.8 ps (SS), hold +3.8 ps (FF), signoff slack passes both modes and corners; slice: setup -217.3 ps at SS in signoff (run G), -212.3 ps after global route (run H); flat timing -240.9 ps setup, -154.2 ps hold (shift, slow) | partition E, slice G and H |
+| core clock | 941 ps | partition: setup +8.8 ps (SS), hold +3.8 ps (FF), signoff slack passes both modes and corners; slice: setup -192.6 ps at SS, hold -13.7 ps at FF in signoff; flat timing -213.9 ps setup, -18.1 ps hold | partition E, slice H |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
 | partition utilization | 53% | 52.8% (cells and macros over the core, final database) | partition D |
 | partition outline | 1.4:1 tall | 131.112 x 182.79 um (1.394:1), fixed at RTL freeze | partition D |
-| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 79.9% with the partitions | slice G, `check-utilization` |
-| channels between partitions | at most 12 um | 11.976 um | slice G, `check-utilization` |
+| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 79.7% with the partitions | slice H, `check-utilization` |
+| channels between partitions | at most 12 um | 11.928 um | slice H, `check-utilization` |
 | column-parity read-modify-write | closes in slot 1 | +248.5 ps, routed and extracted | partition D |
 | cells as placed | about 113,000 | partition 24,245 as routed; slice 51,814 after global route; 148,794 in all | partition E, slice H |
-| SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition E, slice G, `check-slvt` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.67%, VSS 3.14% in signoff (run G), 1.30% and 1.28% with a wider top grid in a study on run G's layout | partition D, slice G |
+| SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition E, slice H, `check-slvt` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.67%, VSS 3.14% in signoff (run H), 1.30% and 1.28% with the wider top grid now in the flow, in a study on run G's layout | partition D, slice H |
 | idle power | at most 15% of full load | 8.9% (4.37 of 49.02 mW of standard-cell power, routed netlists of both levels) | slice G, `check-power` |
-| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice G, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: function checks pass on the RTL, and on run G's layout 13 checks pass and routing, drc, lvs, slack, clocks, electrical, ir, structure and crossings fail | partition E, slice G |
+| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice H, `check-scan-slice` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: function checks pass on the RTL, and on run H's layout 14 checks pass and routing, slack, clocks, electrical, ir and crossings fail | partition E, slice H |
 
 Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
@@ -93,10 +93,11 @@ One RTL change followed the freeze, with a timing report as its reason: no clock
 (`out_ready`, `in_valid`), because a gate's enable is checked at its own clock pin, ahead of its registers, and those
 inputs arrive late in the cycle (see `runs/slice-routing.rst`).
 
-Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (about -210 ps in runs G and
-H, from the east and west port wires beyond the partitions and the derates on 700 ps of clock latency), its router
-violations, DRC, LVS and IR drop, the clock and slew items of its signoff run, and flat timing across both levels.
-The slice's own checks (scan, four-state, idle power, SLVT, utilization, PLL halo) pass on run G.
+Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-192.6 ps in run H, from the east
+and west port wires beyond the partitions and the derates on 700 ps of clock latency), a few picoseconds of hold,
+its IR drop (a wider top grid is in the flow for the next run), clock slew and the divider flop's place in shift
+mode, slew behind `rst_n`, DRC, and flat timing across both levels. The slice's own checks (scan, four-state, SLVT,
+utilization, PLL halo) pass on run H, and idle power (8.9%) on run G.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
 without the partition's own signoff run counted each partition at 0 W, and still passed with no note. The slice's
