@@ -168,11 +168,11 @@ Power grid
      - whole die, onto the partitions' M6 pins
    * - M8
      - VDD, VSS
-     - 1.6, 10.0
+     - 1.5, 5.0
      - whole die
    * - M9
      - VDD, VSS
-     - 1.6, 10.0
+     - 2.0, 10.0
      - whole die, under the bumps
 
 The M5 and M6 straps are fenced into the spine while the grid is built, so the channels and strips keep those
@@ -184,11 +184,18 @@ VDD and VSS bumps stand on a 50 um pitch each, VDD at (22.5 + 50i, 22.5 + 50j) a
 47.5 + 50j) um, on the M9 straps of their own net. Signoff takes three feed points on the strap under each 16 um
 pad. ``flow/slice/bumps.py`` prints that list for the outline.
 
-The PLL has a grid of its own over its body. Its M8 and M9 straps lie on the die grid's strap positions, AVDD on the
-VDD ones and VSS on the VSS ones, and drop onto the PLL's M7 supply pins. The die grid's straps stop 1 um beyond
-the PLL's halo, and the PLL grid's M9 VSS straps are bridged across that gap to the die grid's straps in line with
-them. The AVDD bump sits over the PLL, on its AVDD M9 strap. The routing obstruction over the PLL is lifted while
-its grid is built and put back afterwards.
+The PLL has a grid of its own over its body. Its M8 and M9 straps lie on the die grid's strap positions, which count
+from the core's corner, AVDD on the VDD ones and VSS on the VSS ones, and drop onto the PLL's M7 supply pins. Its M9
+columns start with VSS, so the PLL's ground leaves on two columns. The die grid's straps stop 1 um beyond the PLL's
+halo, and the PLL grid's VSS straps are bridged across that gap to the die grid's straps in line with them, on M9
+above and below and on M8 to the left and right. The AVDD bump sits over the PLL, on its AVDD M9 strap. The routing
+obstruction over the PLL is lifted while its grid is built and put back afterwards.
+
+The M7 straps start 1.05 um from the core's corner, so that each partition's centre column has a strap of each net
+within 1.9 um. With M8 at 1.5 um on a 5 um pitch, M9 at 2.0 um (the deck's widest) and the PLL grid as above, a
+study on run slice G's layout, whose supply wiring was rebuilt by this grid, read 1.30% on VDD and 1.28% on VSS in
+signoff's static drop, against 1.67% and 3.14% with run G's own grid. The grid has not yet been through a routed run
+or the DRC deck.
 
 Scan
 ----

@@ -118,7 +118,7 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into the top's eight chains after global placement"
 
 # Bumps: VDD and VSS on a 50 um pitch each, three feed points on the M9 strap under each 16 um pad, and the
-# PLL's AVDD bump over its body, fed where its M9 column crosses the M8 rows, as flow/slice/bumps.py prints
+# PLL's AVDD bump over its body, fed on its M9 column between the PLL grid's rows, as flow/slice/bumps.py prints
 # them for the outline
 [power]
 sources.VDD = [

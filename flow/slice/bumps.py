@@ -40,8 +40,8 @@ def main():
         rows = [", ".join(items[i:i + 4]) for i in range(0, len(items), 4)]
         return f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]"
 
-    # The PLL's AVDD straps stand on the VDD columns and rows over its body, one every strap pitch, as
-    # flow/slice/pdn.tcl builds them. The M9 columns end on the last M8 row, so the feed points are the crossings.
+    # The PLL's AVDD straps stand on the VDD columns and rows over its body, one every strap pitch. The M9
+    # column ends on the PLL grid's last M8 row, so the feed points stay between its first and last row.
     def first_line(start):
         return VDD_OFFSET + STRAP_PITCH * -(-(start + 1.0 - VDD_OFFSET) // STRAP_PITCH)
 

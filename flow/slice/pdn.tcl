@@ -47,9 +47,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 1.05 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -66,23 +66,28 @@ add_pdn_connect -grid srams -layers {M4 M5}
 define_pdn_grid -name banks -macro -cells {pbuf_bank} -voltage_domains CORE -grid_over_pg_pins
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# PLL: a grid over its body whose straps lie on the die grid's tracks, AVDD on the VDD columns and rows and
-# VSS on the VSS ones. pdngen cuts the die grid's straps back to 1 um beyond the PLL's halo.
+# PLL: a grid over its body whose straps lie on the die grid's tracks, AVDD on the VDD rows and column and
+# VSS on the VSS ones. The die grid counts its offsets from the core's corner. The M9 columns start with VSS,
+# so the PLL's ground leaves on two columns. pdngen cuts the die grid's straps back to 1 um beyond the PLL's halo.
 set strap_pitch 10.0
 set vdd_centre 2.5
+set vss_centre 7.5
 set pll_halo [dict get $settings PLL_HALO_UM]
 set pll [$block findInst u_pll]
 set pll_box [$pll getBBox]
 set pll_left [expr {double([$pll_box xMin]) / $dbu}]
 set pll_bottom [expr {double([$pll_box yMin]) / $dbu}]
-set first_column [expr {$vdd_centre + $strap_pitch * ceil(($pll_left + 1.0 - $vdd_centre) / $strap_pitch)}]
-set first_row [expr {$vdd_centre + $strap_pitch * ceil(($pll_bottom + 1.0 - $vdd_centre) / $strap_pitch)}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set first_column [expr {$core_left + $vss_centre + $strap_pitch * ceil(($pll_left + 1.0 - $core_left - $vss_centre) / $strap_pitch)}]
+set first_row [expr {$core_bottom + $vdd_centre + $strap_pitch * ceil(($pll_bottom + 1.0 - $core_bottom - $vdd_centre) / $strap_pitch)}]
 define_pdn_grid -name pll -macro -instances [$pll getName] -voltage_domains CORE -grid_over_boundary \
   -halo [list $pll_halo $pll_halo $pll_halo $pll_halo]
-add_pdn_stripe -grid pll -layer M8 -width 1.6 -spacing 3.4 -pitch $strap_pitch \
+add_pdn_stripe -grid pll -layer M8 -width 1.5 -spacing 1.0 -pitch [expr {$strap_pitch / 2}] \
   -offset [expr {$first_row - $pll_bottom}] -nets {AVDD VSS}
-add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 3.4 -pitch $strap_pitch \
-  -offset [expr {$first_column - $pll_left}] -nets {AVDD VSS} -extend_to_boundary
+add_pdn_stripe -grid pll -layer M9 -width 2.0 -spacing 3.0 -pitch $strap_pitch \
+  -offset [expr {$first_column - $pll_left}] -nets {VSS AVDD} -extend_to_boundary
 add_pdn_connect -grid pll -layers {M7 M8}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
@@ -107,25 +112,33 @@ foreach keepout $pll_keepouts {
   odb::dbObstruction_create $block $m7 {*}$keepout
 }
 
-# VSS bridges: each VSS strap of the PLL grid on M9 is joined across the gaps to the die grid's strap in line
-# with it, above and below
+# VSS bridges: each VSS strap of the PLL grid (the straps inside its box) is joined across the halo to the die
+# grid's strap in line with it, above and below on M9, left and right on M8
+set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set vss [$block findNet VSS]
-set straps {}
+set columns {}
+set rows {}
 foreach swire [$vss getSWires] {
   foreach box [$swire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $m9} {
-      lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    if {[$box isVia]} {
+      continue
+    }
+    if {[$box getTechLayer] eq $m9} {
+      lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    if {[$box getTechLayer] eq $m8} {
+      lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
     }
   }
 }
 set bridges [odb::dbSWire_create $vss ROUTED]
-foreach strap $straps {
+foreach strap $columns {
   lassign $strap x_min x_max y_min y_max
-  if {$x_min < [$pll_box xMin] || $x_max > [$pll_box xMax]} {
+  if {$x_min < [$pll_box xMin] || $x_max > [$pll_box xMax] || $y_min < [$pll_box yMin] || $y_max > [$pll_box yMax]} {
     continue
   }
-  foreach other $straps {
+  foreach other $columns {
     lassign $other other_min other_max other_bottom other_top
     if {$other_min != $x_min || $other_max != $x_max} {
       continue
@@ -135,6 +148,24 @@ foreach strap $straps {
     }
     if {$other_bottom > $y_max && $other_bottom - $y_max < 20 * $dbu} {
       odb::dbSBox_create $bridges $m9 $x_min $y_max $x_max $other_bottom STRIPE
+    }
+  }
+}
+foreach strap $rows {
+  lassign $strap y_min y_max x_min x_max
+  if {$y_min < [$pll_box yMin] || $y_max > [$pll_box yMax] || $x_min < [$pll_box xMin] || $x_max > [$pll_box xMax]} {
+    continue
+  }
+  foreach other $rows {
+    lassign $other other_min other_max other_left other_right
+    if {$other_min != $y_min || $other_max != $y_max} {
+      continue
+    }
+    if {$other_right < $x_min && $x_min - $other_right < 20 * $dbu} {
+      odb::dbSBox_create $bridges $m8 $other_right $y_min $x_min $y_max STRIPE
+    }
+    if {$other_left > $x_max && $other_left - $x_max < 20 * $dbu} {
+      odb::dbSBox_create $bridges $m8 $x_max $y_min $other_left $y_max STRIPE
     }
   }
 }
