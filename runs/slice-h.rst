@@ -120,7 +120,8 @@ cores) and the DRC deck on 5 cores. Neither is a sign-off.
      - pass (the unused AXI4-Lite bits listed)
      - 30 bits not listed
    * - crossings
-     - the lock's asynchronous clear of its own synchroniser has no entry (now listed)
+     - the lock's asynchronous clear of its own synchroniser had no entry; with it listed, ``--only crossings``
+       on run H passes
      - entries named a net the netlist lacks
    * - slack, setup at SS
      - -192.6 ps, 1,757 endpoints, TNS -132.8 ns

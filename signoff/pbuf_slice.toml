@@ -76,6 +76,12 @@ modes = ["func"]
 reason = "asynchronous assertion from outside pins, released through the reset synchronisers of each domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.LOCK"]
+to = ["u_clocking.u_lock_sync.*"]
+reason = "the asynchronous PLL lock enters the CSR domain through a two-flop synchroniser for STATUS"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_pll.LOCK"]
 to = ["u_clocking.u_core_rst_sync.*", "u_clocking.u_div_rst_sync.*", "u_clocking.u_lock_sync.*"]
@@ -88,12 +94,6 @@ from = ["u_pll.LOCK"]
 to = ["u_clocking.u_lock_sync.*"]
 modes = ["shift"]
 reason = "in test mode the lock still clears its own synchroniser asynchronously, while rst_n drives the other resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_pll.LOCK"]
-to = ["u_clocking.u_lock_sync.*"]
-reason = "the asynchronous PLL lock enters the CSR domain through a two-flop synchroniser for STATUS"
 
 # AXI4-Lite bits that the register map leaves unused (Interface, AXI4-Lite)
 [[allow]]

@@ -34,7 +34,7 @@ in the southern band of the east edge. The slice after detailed placement is in 
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.67%, VSS 3.14% in signoff (run H), 1.30% and 1.28% with the wider top grid now in the flow, in a study on run G's layout | partition D, slice H |
 | idle power | at most 15% of full load | 8.9% (4.37 of 49.02 mW of standard-cell power, routed netlists of both levels) | slice G, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice H, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: function checks pass on the RTL, and on run H's layout 14 checks pass and routing, slack, clocks, electrical, ir and crossings fail | partition E, slice H |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: function checks pass on the RTL, and on run H's layout 15 checks pass (crossings in a run of its own after its entries were mended) and routing, slack, clocks, electrical and ir fail | partition E, slice H |
 
 Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
