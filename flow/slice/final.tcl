@@ -8,6 +8,21 @@ set build build/slice
 read_db $build/8_route.odb
 apply_platform_settings
 
+# The obstructions that close the PLL's pin band beside each lane guided the router only. Left in the database,
+# signoff's routing check counted the PLL's own wires in the lanes against them (32 markers in run slice H).
+set block [ord::get_db_block]
+set pll_box [[$block findInst u_pll] getBBox]
+set band_bottom [expr {[$pll_box yMin] - round([dict get $settings PLL_HALO_UM] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box yMin] == $band_bottom && [$box yMax] == [$pll_box yMin]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "final: $removed obstructions of the PLL band removed"
+
 # Fill, decaps first
 # Rows of both thresholds get fill of their own flavour
 set fillers {}
