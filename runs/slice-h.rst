@@ -116,6 +116,9 @@ cores) and the DRC deck on 5 cores. Neither is a sign-off.
    * - lvs
      - pass
      - 378 shorts
+   * - drc
+     - pass in the windows drawn
+     - 16 rules fail
    * - structure
      - pass (the unused AXI4-Lite bits listed)
      - 30 bits not listed
@@ -140,9 +143,11 @@ cores) and the DRC deck on 5 cores. Neither is a sign-off.
      - VDD 1.672%, VSS 3.136%, AVDD not judged
 
 Size, placement, macros, grid, parasitics, corners, equiv, rtl, power, sdc, constrained, exceptions and levels
-pass. The project's checks on run H: flat timing fails with setup -213.9 ps (func, slow) and hold -18.1 ps (slow)
+pass. The DRC deck passes in the 296 of 1,480 windows that it drew (50 minutes on 5 cores; run G failed 16 rules
+there). In a third part, the bench (16 of 16 items), gatesim on the synthesised and final netlists (24 items) and
+the goals (ingress and egress 512 bits a cycle, read latency 10 cycles) pass, in 13 minutes on 4 cores. The project's checks on run H: flat timing fails with setup -213.9 ps (func, slow) and hold -18.1 ps (slow)
 and -7.1 ps (fast); SLVT share (0%), utilization (79.7%, channels 11.928 um), PLL halo, clock tree, scan shift
-through the 40 chains and the four-state run pass.
+through the 40 chains, the four-state run and idle power (3.90 of 47.57 mW, 8.2%) pass.
 
 .. image:: slice-h-routing.png
    :width: 360

@@ -8,8 +8,8 @@ failed partition, ingress assembly, the window scheduler, the egress check, a ba
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
 The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition E). The
-slice (run slice H) is routed to GDS with 32 router markers left at the PLL's pin band, passes LVS, and misses setup at
-the slow corner by 192.6 ps and IR drop on both rails in signoff; see Status.
+slice (run slice H) is routed to GDS with 32 router markers left at the PLL's pin band, passes DRC, LVS and gatesim,
+and misses setup at the slow corner by 192.6 ps and IR drop on both rails in signoff; see Status.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
@@ -32,9 +32,9 @@ in the southern band of the east edge. The slice after detailed placement is in 
 | cells as placed | about 113,000 | partition 24,245 as routed; slice 51,814 after global route; 148,794 in all | partition E, slice H |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition E, slice H, `check-slvt` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.67%, VSS 3.14% in signoff (run H), 1.30% and 1.28% with the wider top grid now in the flow, in a study on run G's layout | partition D, slice H |
-| idle power | at most 15% of full load | 8.9% (4.37 of 49.02 mW of standard-cell power, routed netlists of both levels) | slice G, `check-power` |
+| idle power | at most 15% of full load | 8.2% (3.90 of 47.57 mW of standard-cell power, routed netlists of both levels) | slice H, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice H, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: function checks pass on the RTL, and on run H's layout 15 checks pass (crossings in a run of its own after its entries were mended) and routing, slack, clocks, electrical and ir fail | partition E, slice H |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: function checks pass on the RTL, and on run H (in parts) bench, gatesim, goals, DRC, LVS and 16 more checks pass (crossings after its entries were mended) and routing, slack, clocks, electrical and ir fail | partition E, slice H |
 
 Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
@@ -96,8 +96,8 @@ inputs arrive late in the cycle (see `runs/slice-routing.rst`).
 Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-192.6 ps in run H, from the east
 and west port wires beyond the partitions and the derates on 700 ps of clock latency), a few picoseconds of hold,
 its IR drop (a wider top grid is in the flow for the next run), clock slew and the divider flop's place in shift
-mode, slew behind `rst_n`, DRC, and flat timing across both levels. The slice's own checks (scan, four-state, SLVT,
-utilization, PLL halo) pass on run H, and idle power (8.9%) on run G.
+mode, slew behind `rst_n`, 32 router markers at the PLL band, and flat timing across both levels. The slice's own checks (scan, four-state, SLVT,
+utilization, PLL halo, idle power at 8.2%) pass on run H.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
 without the partition's own signoff run counted each partition at 0 W, and still passed with no note. The slice's
