@@ -163,6 +163,17 @@ proc clock_figures {} {
     dict set figures partition_insertion_${corner}_ps [partition_insertion_ps $corner]
     dict set figures partition_minus_top_${corner}_ps [expr {[partition_arrival_ps $corner] - $core}]
     dict set figures csr_minus_core_${corner}_ps [expr {[dict get $figures csr_clk_mean_${corner}_ps] - $core}]
+    set worst 0.0
+    set over 0
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 60.0} {
+        incr over
+      }
+    }
+    dict set figures clock_pin_slew_worst_${corner}_ps $worst
+    dict set figures clock_pins_over_60ps_${corner} $over
     dict set figures forwarded_minus_csr_${corner}_ps \
       [expr {[clock_arrival_ps u_clocking.u_csr_clk_out_buf/Y csr_clk $corner] - [dict get $figures csr_clk_mean_${corner}_ps]}]
   }

@@ -306,11 +306,13 @@ foreach gate [insts_of ICG*] {
 }
 set clk_nets [concat $clk_nets $free_nets]
 
-# The platform's clock wire estimate is for thin layers, and the tree runs on M5 and M6.
+# The platform's clock wire estimate is for thin layers, and the tree runs on M5 and M6. Leaf clusters are
+# kept within 20 um: at the default 50 um, 37 register clock pins of run slice H had up to 110 ps of slew at the
+# typical corner (limit 60 ps), behind leaf buffers of 9 to 11 sinks.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets -clk_nets [join $clk_nets " "]
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -clk_nets [join $clk_nets " "]
 
 # The trunk buffer was put at the mux's centre, off the sites: it is legalised with the rest from here on
 $trunk_buffer setPlacementStatus PLACED
@@ -548,6 +550,14 @@ if {[top_early] > 0} {
 } else {
   delay_line partitions [list $hub_input] partitions_early
 }
+
+# Divider flop. Shift mode times every register against the scan clock's mean arrival, and at the mux output
+# the divider flop was 0.63 ns ahead of that mean in run slice H, against a limit of 0.5 ns. A line at its clock
+# pin puts it 450 ps ahead of the top's mean, and the CSR line below is shorter by as much.
+proc divider_early {} {
+  return [expr {[top_mean] - 450.0 - [clock_arrival_ps u_clocking.u_div_q/CLK core_clk slow]}]
+}
+delay_line divider [list $divider_clock] divider_early
 
 # CSR domain against the core: the test-mode input of the CSR mux waits for the divided clock, then the CSR
 # tree waits for the core registers

@@ -71,7 +71,9 @@ report_clocks $build/reports/7_global_route_slow
 # repair. Each repair is followed by a whole new global route, because the incremental one stops on the
 # PLL band's overflow (GRT-0232).
 set legal_reach {140 30}
-repair_design
+# With the margins, repair aims 25% under the limits: run slice H, repaired to the limits here, left 255 pins over
+# the slew limit at the slow corner once the nets were routed and extracted, most within 40% of it.
+repair_design -slew_margin 25 -cap_margin 25
 detailed_placement -max_displacement $legal_reach
 global_route -congestion_report_file $build/reports/7_congestion_slew.rpt -congestion_iterations 20 \
   -allow_congestion

@@ -23,6 +23,13 @@ repair_design
 # Inputs that repair left without a buffer get one at the pin: in run slice G signoff found 28 ports (the PLL's
 # configuration, the resets and AXI4-Lite controls) that met logic or the PLL's pins directly
 buffer_bare_inputs BUFx4_ASAP7_75t_R {}
+
+# The flow's view holds test_mode at 0, and repair leaves a constant net alone, so in run slice H its net ran
+# 390 um from the south edge to the clock muxes beside the PLL with 1.2 ns of slew. It is repaired with the
+# case analysis lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 report_design_area
 
 write_db $build/4_place.odb

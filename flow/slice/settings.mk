@@ -24,4 +24,5 @@ export PLACE_DENSITY          = 0.55
 # Clock tree and repair
 export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
 export CLOCK_GATE_SINKS       = 64
-export HOLD_MARGIN_PS         = 10
+# Hold margin of every repair. At 10 ps, run slice H ended 7.1 ps short at the fast corner after routing.
+export HOLD_MARGIN_PS         = 20
