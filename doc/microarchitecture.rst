@@ -230,7 +230,7 @@ Reads. Accepted requests wait in a three-entry list and issue in order in slot-0
    * - 5 + w
      - ``rd_data``; moved into the check register if it is empty
    * - 6 + w
-     - check register; the serialiser takes the cell if it is empty or sending its last beat
+     - check register; the serialiser takes the cell into register A once A is empty and owes no beat
    * - 7 + w
      - first beat on ``out_data``
 
@@ -249,7 +249,8 @@ assembly when the read was accepted.
 Credits and ready. Three credits cover the read output registers, the check register and the serialiser. A credit is
 taken at issue and returned the cycle after the serialiser sends a last beat. ``rd_ready`` for the next cycle is high
 when the zero sweep has ended and fewer than three reads are outstanding, a read being outstanding from its
-acceptance until the cycle after the serialiser takes its cell.
+acceptance until the cycle after the serialiser takes its cell, or after the last beat of the cell before leaves if
+that is later.
 
 Egress occupancy. An egress cell lands in the read output registers at the end of slot 3 and moves into the check
 register at the end of any cycle in which that register holds no egress cell. Scrub data lands in ``rd_data`` at the
@@ -274,14 +275,28 @@ FAIL_MASK. The syndrome is the XOR of the five words. With one partition failed,
 by beat XOR syndrome as the beat moves to ``out_data``, so it keeps the syndrome with beats 1 to 3. ``out_error`` is
 the nonzero syndrome with FAIL_MASK 0, zero with one bit set and one with two or more.
 
-The serialiser loads a cell when it is empty or when its last beat is accepted, so cells go out back to back.
-``out_ready`` reaches only the load enable of the ``out_data`` register and a few control flops, never a clock gate.
-A gate's enable is checked at the gate's own clock pin, which its subtree puts well ahead of its registers, and
-``out_ready`` arrives 470 ps into the cycle from the east edge. The serialiser's gates therefore open on registered
-state alone: the ``out_data`` bank's while a cell is held or waiting, and the bank of beats 1 to 3 while a cell waits
-and the serialiser is empty or on its last beat. Those beats may then be overwritten before ``out_ready`` takes the
-waiting cell, because the last beat is already in ``out_data``. A cell counts in EGRESS_ERR_COUNT when its last beat
-is accepted.
+The serialiser has two output registers, A for beats 0 and 2 and B for beats 1 and 3. A select flop, toggled by
+every transfer, puts B on the port when it is set and A otherwise. ``out_ready`` arrives 470 ps into the cycle from
+the east edge, too late to reach 512 load enables or a clock gate, whose enable is checked at the gate's own clock
+pin well ahead of its registers. A register is therefore refilled only at an edge after a cycle in which its own
+valid flag was already low, so its gate, load enable and data select see registered state alone. ``out_ready``
+reaches only the two valid flags, the select and the event flops (``loaded``, ``done``, ``done_error``,
+``done_addr``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in cycle t + 1 while B sends
+beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves in every cycle.
+
+The serialiser takes a cell from the check register when A is empty and owes no beat. Beat 0 goes straight into A,
+beats 1 to 3 wait with the syndrome, and B loads beat 1 from them one cycle later, so a cell taken into an empty
+serialiser shows its first beat in the next cycle. The waiting beats are never overwritten early. B loads beat 3 at
+the second edge after it sent beat 1, and a take comes at the second edge after A sent beat 2, which is one edge
+later at the soonest. A cell can be taken while the last beat of the cell before still waits in B. We then hold back
+its ``loaded`` event until that beat leaves, so that no more than three reads are ever ahead of the serialiser. A
+cell counts in EGRESS_ERR_COUNT when its last beat is accepted.
+
+A and B of a port bit in the north or south strip stand beside the spine's corner where that strip starts, about
+200 um from the check register (see the floorplan). The output select and the data selects of A and B (beat 0 or 2,
+beat 1 or 3) therefore have sixteen copies each, one for every group of 32 port bits, so that no 512-way select tree
+lies on the way to the east edge. Each copy toggles with its master flop, which keeps the copies apart through
+synthesis. ``out_ready`` then reaches sixteen select flops instead of one.
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.
@@ -342,12 +357,18 @@ first core cycle of the CSR pulse, and an event in that cycle is counted after t
 
 INJECT is applied to the first cell write issued while ARM is 1 and ``inject_taken`` is low.
 
+The row-parity store forms its write word one cycle early. In the slot-0 cycle of a window it registers the
+correction word when ``cmd_correct`` is on its pins, else the oldest row-parity register, which stays in place until
+its write lands. The slot-1 write and the column-parity update then start from that register beside the SRAMs
+rather than from two 512-way selects at the centre of the spine.
+
 Size
 ----
 
 A quick mapping of the RTL onto the ASAP7 RVT typical Liberty (Yosys ``synth`` and ABC, no scan, no buffering,
 partitions as black boxes for the top) gives the following estimates. The flow's synthesis replaces them. They predate
-the split column check, which adds 17 flops to each store.
+the split column check, which adds 17 flops to each store. The serialiser's row was mapped again for its two output
+registers (2,588 flops and about 8,300 cells before), while the row for the whole top still counts the earlier one.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +389,8 @@ the split column check, which adds 17 flops to each store.
      - 2,564
      - 6,860
    * - of which serialiser
-     - 2,588
-     - 7,770
+     - 3,160
+     - 10,600
    * - of which ingress
      - 2,581
      - 6,750

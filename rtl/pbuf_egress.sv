@@ -1,8 +1,9 @@
-// Egress serialiser: holds one checked cell and sends it as four beats, out_last on the fourth.
-// A cell is taken from the check register when the serialiser is empty or its last beat is being accepted, so
-// cells leave back to back while out_ready is high. Beat 0 goes straight to the port register and beats 1 to 3
-// wait with the syndrome, and a failed partition's beat is rebuilt as it moves to the port. out_ready reaches only
-// the port register's load enable and a few control flops, never a clock gate.
+// Egress serialiser: sends each checked cell as four beats, with out_last on the fourth. Beats alternate between two
+// output registers, A with beats 0 and 2 and B with beats 1 and 3, and a select flop that toggles on every transfer
+// puts one of them on the port. A register is refilled only after a cycle in which its valid flag was already low,
+// so its load enable, data select and clock gate see registered state alone, and out_ready reaches only the valid
+// flags, the select and the event flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
+// to 3 wait with the syndrome, and a failed partition's beat is rebuilt on its way into A or B.
 
 module pbuf_egress (
   input  logic          clk,
@@ -32,69 +33,129 @@ module pbuf_egress (
   output logic [7:0]    done_addr
 );
 
-  logic          valid_q;
-  logic          last_q;
-  logic          error_q;
-  logic [1:0]    beat_q;
-  logic [511:0]  data_q;
-  logic [511:0]  data_d;
-  logic          data_clk;
+  logic [15:0]   sel_q;
+  logic          transfer;
+  logic          finish;
+  logic          last_waits;
+  logic          behind_q;
+
+  logic          a_valid_q;
+  logic          a_error_q;
+  logic          a_due_q;
+  logic          a_load;
+  logic          a_pop;
+  logic [511:0]  a_source;
+  logic [511:0]  a_syndrome;
+  logic [15:0]   a_select;
+  logic [15:0]   a_due_copy_q;
+  logic          a_due_toggle;
+  logic [511:0]  a_data_d;
+  logic [511:0]  a_data_q;
+  logic          a_clk;
+
+  logic          b_valid_q;
+  logic          b_last_q;
+  logic          b_error_q;
+  logic [1:0]    b_due_q;
+  logic          b_load;
+  logic          b_pop;
+  logic [511:0]  b_source;
+  logic [15:0]   b_select;
+  logic [15:0]   b_first_copy_q;
+  logic          b_first_toggle;
+  logic [511:0]  b_data_d;
+  logic [511:0]  b_data_q;
+  logic [7:0]    b_addr_q;
+  logic          b_clk;
+
   logic [511:0]  hold_q [3];
   logic [511:0]  syndrome_q;
-  logic [3:0]    select_q;
+  logic [3:1]    select_q;
+  logic          error_q;
   logic [7:0]    addr_q;
   logic          hold_clk;
-  logic          advance;
-  logic          finish;
-  logic          first;
-  logic [511:0]  source;
-  logic [511:0]  source_syndrome;
-  logic          source_select;
 
-  assign take = cell_valid & (!valid_q | (out_ready & last_q));
-  assign advance = valid_q & out_ready & !last_q;
-  assign finish = valid_q & out_ready & last_q;
+  // Loads
+  // Take needs no check of B. B loads beat 3 at the second edge after sending beat 1, and a take comes at the second
+  // edge after A sent beat 2, which is one edge later at the soonest.
+  assign take = cell_valid & !a_valid_q & !a_due_q;
+  assign a_load = take | (!a_valid_q & a_due_q);
+  assign b_load = !b_valid_q & (b_due_q != 2'd0);
 
-  // Port data
-  // The source depends on registered state only. A failed partition's beat is rebuilt as beat XOR syndrome on
-  // its way to the port.
-  assign first = !valid_q || last_q;
+  // Data select copies
+  // Each copy toggles with its master flop. Written as a toggle, the copies stay apart through synthesis.
+  assign a_due_toggle = (take | (a_due_q & !a_load)) ^ a_due_q;
+  assign b_first_toggle = (take | (b_due_q[1] & !b_load)) ^ b_due_q[1];
 
-  always_comb begin
-    if (first) begin
-      source          = cell_beats[511:0];
-      source_syndrome = cell_syndrome;
-      source_select   = cell_select[0];
-    end else begin
-      source          = hold_q[beat_q];
-      source_syndrome = syndrome_q;
-      source_select   = select_q[beat_q + 2'd1];
-    end
+  // Port
+  // The select is kept as sixteen copies that toggle together, each driving the selects of 32 port bits, so that
+  // no select tree stands between a copy and its bits on the way to the east edge.
+  assign out_valid = sel_q[0] ? b_valid_q : a_valid_q;
+  assign out_last = sel_q[0] & b_last_q;
+  assign out_error = sel_q[0] ? b_error_q : a_error_q;
+
+  for (genvar k = 0; k < 16; k++) begin : g_port
+    assign out_data[32 * k +: 32] = sel_q[k] ? b_data_q[32 * k +: 32] : a_data_q[32 * k +: 32];
   end
 
-  assign data_d = source ^ (source_select ? source_syndrome : '0);
+  assign transfer = out_valid & out_ready;
+  assign a_pop = transfer & !sel_q[0];
+  assign b_pop = transfer & sel_q[0];
+  assign finish = b_pop & b_last_q;
 
-  // The clock gates open on registered state alone. A gate's enable is checked at its own clock pin, ahead of
-  // its registers by the subtree's insertion delay, and out_ready arrives too late from the east edge for that.
-  pbuf_clock_gate u_data_gate (
+  // Register A: beat 0 from the check register, beat 2 from hold
+  // The registers of each group of 32 bits stand beside their port pins, and each group has its own copy of the
+  // data select, as of the port select.
+  for (genvar k = 0; k < 16; k++) begin : g_a
+    always_comb begin
+      if (a_due_copy_q[k]) begin
+        a_source[32 * k +: 32]   = hold_q[1][32 * k +: 32];
+        a_syndrome[32 * k +: 32] = syndrome_q[32 * k +: 32];
+        a_select[k]              = select_q[2];
+      end else begin
+        a_source[32 * k +: 32]   = cell_beats[32 * k +: 32];
+        a_syndrome[32 * k +: 32] = cell_syndrome[32 * k +: 32];
+        a_select[k]              = cell_select[0];
+      end
+    end
+
+    assign a_data_d[32 * k +: 32] = a_source[32 * k +: 32] ^ (a_select[k] ? a_syndrome[32 * k +: 32] : '0);
+  end
+
+  pbuf_clock_gate u_a_gate (
     .clk     (clk),
-    .en      (valid_q | cell_valid),
+    .en      (a_load),
     .test_en (scan_en),
-    .gclk    (data_clk)
+    .gclk    (a_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    if (take | advance) begin
-      data_q <= data_d;
-    end
+  always_ff @(posedge a_clk) begin
+    a_data_q <= a_data_d;
+  end
+
+  // Register B: beats 1 and 3 from hold
+  for (genvar k = 0; k < 16; k++) begin : g_b
+    assign b_source[32 * k +: 32] = b_first_copy_q[k] ? hold_q[0][32 * k +: 32] : hold_q[2][32 * k +: 32];
+    assign b_select[k] = b_first_copy_q[k] ? select_q[1] : select_q[3];
+    assign b_data_d[32 * k +: 32] = b_source[32 * k +: 32] ^ (b_select[k] ? syndrome_q[32 * k +: 32] : '0);
+  end
+
+  pbuf_clock_gate u_b_gate (
+    .clk     (clk),
+    .en      (b_load),
+    .test_en (scan_en),
+    .gclk    (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_data_q <= b_data_d;
+    b_addr_q <= addr_q;
   end
 
   // Beats 1 to 3
-  // They are loaded whenever the serialiser is empty or on its last beat. The last beat is already in data_q,
-  // so the waiting cell may overwrite them before out_ready takes it.
   pbuf_clock_gate u_hold_gate (
     .clk     (clk),
-    .en      (cell_valid & first),
+    .en      (take),
     .test_en (scan_en),
     .gclk    (hold_clk)
   );
@@ -104,53 +165,76 @@ module pbuf_egress (
     hold_q[1]  <= cell_beats[1535:1024];
     hold_q[2]  <= cell_beats[2047:1536];
     syndrome_q <= cell_syndrome;
-    select_q   <= cell_select;
+    select_q   <= cell_select[3:1];
+    error_q    <= cell_error;
+    addr_q     <= cell_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      addr_q <= cell_addr;
-    end
-  end
+  // A cell taken while the last beat of the one before still waits in B is reported as loaded only when that beat
+  // leaves. The scheduler counts reads ahead of the serialiser up to loaded, and the port allows at most three.
+  assign last_waits = b_valid_q & b_last_q & !finish;
 
   // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q    <= 1'b0;
-      last_q     <= 1'b0;
-      error_q    <= 1'b0;
-      beat_q     <= 2'd0;
+      sel_q      <= '0;
+      a_valid_q  <= 1'b0;
+      a_error_q  <= 1'b0;
+      a_due_q    <= 1'b0;
+      a_due_copy_q <= '0;
+      b_valid_q  <= 1'b0;
+      b_last_q   <= 1'b0;
+      b_error_q  <= 1'b0;
+      b_due_q    <= 2'd0;
+      b_first_copy_q <= '0;
+      behind_q   <= 1'b0;
       loaded     <= 1'b0;
       done       <= 1'b0;
       done_error <= 1'b0;
     end else begin
-      if (take) begin
-        valid_q <= 1'b1;
-        last_q  <= 1'b0;
-        error_q <= cell_error;
-        beat_q  <= 2'd0;
-      end else if (advance) begin
-        last_q <= beat_q == 2'd2;
-        beat_q <= beat_q + 2'd1;
-      end else if (finish) begin
-        valid_q <= 1'b0;
-        last_q  <= 1'b0;
+      sel_q <= sel_q ^ {16{transfer}};
+
+      if (a_load) begin
+        a_valid_q <= 1'b1;
+        a_error_q <= a_due_q ? error_q : cell_error;
+      end else if (a_pop) begin
+        a_valid_q <= 1'b0;
       end
-      loaded     <= take;
+
+      if (take) begin
+        a_due_q <= 1'b1;
+      end else if (a_load) begin
+        a_due_q <= 1'b0;
+      end
+
+      if (b_load) begin
+        b_valid_q <= 1'b1;
+        b_last_q  <= b_due_q == 2'd1;
+        b_error_q <= error_q;
+      end else if (b_pop) begin
+        b_valid_q <= 1'b0;
+      end
+
+      if (take) begin
+        b_due_q <= 2'd2;
+      end else if (b_load) begin
+        b_due_q <= b_due_q - 2'd1;
+      end
+
+      a_due_copy_q   <= a_due_copy_q ^ {16{a_due_toggle}};
+      b_first_copy_q <= b_first_copy_q ^ {16{b_first_toggle}};
+
+      behind_q   <= (take | behind_q) & last_waits;
+      loaded     <= (take | behind_q) & !last_waits;
       done       <= finish;
-      done_error <= finish & error_q;
+      done_error <= finish & b_error_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      done_addr <= addr_q;
+      done_addr <= b_addr_q;
     end
   end
-
-  assign out_valid = valid_q;
-  assign out_data = data_q;
-  assign out_last = last_q;
-  assign out_error = error_q;
 
 endmodule

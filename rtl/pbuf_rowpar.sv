@@ -49,8 +49,8 @@ module pbuf_rowpar (
   logic [1:0]   inject_q;
   logic [8:0]   inj_bit_q;
   logic [7:0]   addr_q;
-  logic [511:0] correct_data_q;
-  logic         correct_clk;
+  logic [511:0] write_word_q;
+  logic         word_clk;
 
   logic         w2_active_q;
   logic         w2_zero_q;
@@ -113,21 +113,24 @@ module pbuf_rowpar (
     inj_bit_q <= cmd_inj_bit;
   end
 
-  // Correction data
-  pbuf_clock_gate u_correct_gate (
-    .clk     (store_clk),
-    .en      (cmd_correct),
-    .test_en (scan_en),
-    .gclk    (correct_clk)
-  );
-
-  always_ff @(posedge correct_clk) begin
-    correct_data_q <= wr_data;
-  end
-
   // Slot 0: old data of the row about to be written
   assign slot0 = slot_q == 2'd0;
   assign old_read = slot0 & write_q & !zero_q;
+
+  // Write word
+  // The choice between a correction and the oldest row parity is made in the cycle before the write, so that in
+  // slot 1 the SRAM write data and the column-parity update start from this register beside the SRAMs. The
+  // oldest row parity stays in place until its write lands.
+  pbuf_clock_gate u_word_gate (
+    .clk     (store_clk),
+    .en      (slot0 | cmd_correct),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    write_word_q <= cmd_correct ? wr_data : parity_word;
+  end
 
   always_ff @(posedge store_clk) begin
     if (!rst_n) begin
@@ -150,7 +153,7 @@ module pbuf_rowpar (
   // Slot 1: correction or write
   assign do_write = w2_active_q & !w2_zero_q & !correct_q;
   assign do_zero = w2_active_q & w2_zero_q & !correct_q;
-  assign write_word = correct_q ? correct_data_q : parity_word;
+  assign write_word = write_word_q;
   assign parity_pop = do_write;
 
   always_comb begin
