@@ -430,6 +430,10 @@ registers at the partitions' mean register arrival, so that registers on both si
 arrival, from which the partition budgets count. Each register group (the registers behind one gate, or behind one
 of the ungated groups' buffers) that arrives early gets delay buffers of its own, and so does each SRAM.
 
+The divider flop takes the core clock from the mux output through a delay line that puts it 450 ps ahead of the top's
+mean register arrival, and the CSR tree's own delay line is shorter by as much. In shift mode every register is timed
+against the scan clock's mean arrival, and a divider flop right at the mux output was 0.63 ns ahead of it.
+
 Clock gates near the root carry the idle target. Each partition has a root gate at its clock input, opened by
 ``bank_act`` or by its own pending work. At the top, the check stage, the egress serialiser and the ingress banks each
 have a gate at the end of the trunk. Only the slot counter, scheduler, scrubber, credit counters, reset copies and the
