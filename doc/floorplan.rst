@@ -140,6 +140,16 @@ ports can reach the spine only along the three bands. Each band keeps 0.5 um fro
 three bands offer 914 tracks, so the 532 west pins take 58% of them and the 516 east pins 56%. The pins are spread evenly over
 every track of the bands in bus order, with the handshakes and addresses in the middle of the channel.
 
+Port registers
+~~~~~~~~~~~~~~
+
+A west or east port in one of the strips reaches the spine at a corner, about 200 um from the centre where the
+logic behind it sits. Before global placement, ``flow/slice/port_registers.tcl`` fixes the register of every such
+port beside its corner, next to the row-parity SRAMs: the ``in_data`` port registers, and the egress output registers
+A and B with their output select. The port net then runs only along the strip, and the register's other side has a
+whole cycle to the centre. The registers are released after global placement and legalised with the rest. In a
+study on run slice I's netlist, this took the worst west input from -40.3 to +60.1 ps of setup slack at placement.
+
 Power grid
 ----------
 

@@ -325,6 +325,42 @@ set csr_tree_roots [loads_of [[$csr_mux findITerm Y] getNet]]
 read_sdc constraints/pbuf_slice.sdc
 set_propagated_clock [all_clocks]
 
+# Long leaves. Where a gate's registers lie scattered, a leaf of the tree builder spans up to 50 um, and in run
+# slice H such leaves left 37 register clock pins over the 60 ps slew limit at the typical corner. A net whose
+# registers see more than 50 ps at the slow corner on the placement estimate is split by location into two halves,
+# each behind a buffer of its own, so that both halves stay equally deep.
+set split_nets 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set long_nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= 50.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $long_nets $net] < 0} {
+      lappend long_nets $net
+    }
+  }
+  foreach net $long_nets {
+    set loads [loads_of $net]
+    set half [expr {([llength $loads] + 1) / 2}]
+    foreach group [split_by_location $loads $half] {
+      set xs [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 0}]
+      set ys [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 1}]
+      buffer_loads clock_split_$split_nets BUFx12f_ASAP7_75t_R $group \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      incr split_nets
+    }
+  }
+  puts "cts: split round $round, [llength $long_nets] clock nets over 50 ps"
+}
+
 # Partition clock pins: a trunk of their own from the mux output, a buffer halfway to the centre and one
 # beside each column's pins, 3 um into the spine
 set xs [lmap iterm $partition_clocks {lindex [centre_um [$iterm getBBox]] 0}]

@@ -11,7 +11,12 @@ read_db $build/3_pdn.odb
 apply_platform_settings
 read_sdc constraints/pbuf_slice.sdc
 
+source flow/slice/port_registers.tcl
 global_placement -density [dict get $settings PLACE_DENSITY] -timing_driven -routability_driven
+
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 
 # The top's eight chains by location; chains 8 to 39 pass through the partitions as the RTL wires them
 scan_stitch 8 {scan_in[%d]} {scan_out[%d]} {*stage1_q*}
