@@ -259,3 +259,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 32
      - 51,814 cells (79.7%)
      - Slice H: pins on track, a new top tree, and signoff on the layout
+   * - slice port paths: three studies on run I's netlist
+     - pbuf_slice
+     - clock tree (4 threads, own builds)
+     - -91.3 (clock tree, placement estimate)
+     - -3,374 (clock tree)
+     -
+     -
+     -
+     -
+     - Slice port paths: port registers at the spine corners, a two-register serialiser
