@@ -104,13 +104,13 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
-  set corner "$band [expr {$west ? "west" : "east"}]"
+  set spine_corner "$band [expr {$west ? "west" : "east"}]"
   foreach inst [port_registers $bterm] {
     if {[lsearch -exact $fixed $inst] >= 0} {
       continue
     }
-    set count [expr {[dict exists $placed $corner] ? [dict get $placed $corner] : 0}]
-    dict set placed $corner [expr {$count + 1}]
+    set count [expr {[dict exists $placed $spine_corner] ? [dict get $placed $spine_corner] : 0}]
+    dict set placed $spine_corner [expr {$count + 1}]
     set column [expr {$count / 24}]
     set slot [expr {$count % 24}]
     set column_x [expr {round($column * 2.0 * $dbu)}]
@@ -122,6 +122,6 @@ foreach bterm [$block getBTerms] {
     lappend fixed $inst
   }
 }
-dict for {corner count} $placed {
-  puts "port_registers: $count cells fixed at the $corner corner"
+dict for {spine_corner count} $placed {
+  puts "port_registers: $count cells fixed at the $spine_corner corner"
 }

@@ -3,9 +3,9 @@
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : [dict get $settings BANK_VIEWS]}]
 read_lef $bank_views/pbuf_bank.lef
 read_lef views/core_pll.lef
-foreach {corner pll_corner} {slow ss fast ff} {
-  if {[dict exists $platform_corners $corner]} {
-    read_liberty -corner $corner $bank_views/pbuf_bank_$corner.lib
-    read_liberty -corner $corner views/core_pll_$pll_corner.lib
+foreach {view_corner pll_corner} {slow ss fast ff} {
+  if {[dict exists $platform_corners $view_corner]} {
+    read_liberty -corner $view_corner $bank_views/pbuf_bank_$view_corner.lib
+    read_liberty -corner $view_corner views/core_pll_$pll_corner.lib
   }
 }
