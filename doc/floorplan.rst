@@ -202,10 +202,11 @@ above and below and on M8 to the left and right. The AVDD bump sits over the PLL
 obstruction over the PLL is lifted while its grid is built and put back afterwards.
 
 The M7 straps start 1.05 um from the core's corner, so that each partition's centre column has a strap of each net
-within 1.9 um. With M8 at 1.5 um on a 5 um pitch, M9 at 2.0 um (the deck's widest) and the PLL grid as above, a
-study on run slice G's layout, whose supply wiring was rebuilt by this grid, read 1.30% on VDD and 1.28% on VSS in
-signoff's static drop, against 1.67% and 3.14% with run G's own grid. The grid has not yet been through a routed run
-or the DRC deck.
+within 1.9 um. With M8 at 1.5 um on a 5 um pitch, M9 at 2.0 um (the deck's widest) and the PLL grid as above, a study
+on run slice G's layout, whose supply wiring was rebuilt by this grid, read 1.30% on VDD and 1.28% on VSS in signoff's
+static drop, against 1.67% and 3.14% with run G's own grid. Routed with this grid, run slice I read 1.24% on VDD,
+1.28% on VSS and 0.29% on AVDD in signoff, against the top's share of 1.5%, and the DRC deck passed in the 296 windows
+that it drew.
 
 Scan
 ----

@@ -622,15 +622,15 @@ estimates.
    * - check input registers
      -
      - 2,560
-   * - egress serialiser and corrected-beat register
+   * - egress serialiser, two output registers and beats 1 to 3
      -
-     - 2,560
+     - 3,160
    * - commands, scheduler, scrubber, credits, CSR
      - about 130
      - about 450
    * - total flops
      - about 3,750
-     - about 9,200
+     - about 9,800
 
 .. list-table::
    :header-rows: 1

@@ -259,6 +259,16 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 32
      - 51,814 cells (79.7%)
      - Slice H: pins on track, a new top tree, and signoff on the layout
+   * - slice I: wider top grid, PLL band cleared
+     - pbuf_slice
+     - GDS; one whole signoff run and the project's checks
+     - -204.4 (signoff, SS)
+     - -150,700 (signoff, SS)
+     - -2.4 (SS, func); -0.2 (FF, func); -37.2 (SS, shift)
+     - 2 (PLL band)
+     - 32 (router, at obstructions removed by the final stage); signoff routing and DRC pass
+     - 54,549 cells (79.9%)
+     - Slice I: the wider top grid, the PLL band cleared, and one whole signoff run
    * - slice port paths: three studies on run I's netlist
      - pbuf_slice
      - clock tree (4 threads, own builds)

@@ -8,33 +8,34 @@ failed partition, ingress assembly, the window scheduler, the egress check, a ba
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
 The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition E). The
-slice (run slice H) is routed to GDS with 32 router markers left at the PLL's pin band, passes DRC, LVS and gatesim,
-and misses setup at the slow corner by 192.6 ps and IR drop on both rails in signoff; see Status.
+slice (run slice I) is routed to GDS with no routing violation and passes DRC, LVS, IR drop and gatesim in signoff,
+but misses setup at the slow corner by 204.4 ps, with small hold, clock-slew and slew misses; see Status. The RTL and
+flow at this landing carry the fixes of the port paths, which no routed run has yet used.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
 The routed partition (run partition D, the same layout as E but one clock buffer): beat SRAMs along the north edge, column-parity SRAMs below them, the pin field
-in the southern band of the east edge. The slice after detailed placement is in `runs/slice-placement.png`.
+in the southern band of the east edge. The routed slice of run slice I is in `runs/slice-i-routing.png`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +8.8 ps (SS), hold +3.8 ps (FF), signoff slack passes both modes and corners; slice: setup -192.6 ps at SS, hold -13.7 ps at FF in signoff; flat timing -213.9 ps setup, -18.1 ps hold | partition E, slice H |
+| core clock | 941 ps | partition: setup +8.8 ps (SS), hold +3.8 ps (FF), signoff slack passes both modes and corners; slice: setup -204.4 ps at SS, hold -37.2 ps at SS in shift mode in signoff; flat timing -214.2 ps setup, -36.7 ps hold | partition E, slice I |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
 | partition utilization | 53% | 52.8% (cells and macros over the core, final database) | partition D |
 | partition outline | 1.4:1 tall | 131.112 x 182.79 um (1.394:1), fixed at RTL freeze | partition D |
-| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 79.7% with the partitions | slice H, `check-utilization` |
-| channels between partitions | at most 12 um | 11.928 um | slice H, `check-utilization` |
+| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 79.9% with the partitions | slice I, `check-utilization` |
+| channels between partitions | at most 12 um | 11.928 um | slice I, `check-utilization` |
 | column-parity read-modify-write | closes in slot 1 | +248.5 ps, routed and extracted | partition D |
-| cells as placed | about 113,000 | partition 24,245 as routed; slice 51,814 after global route; 148,794 in all | partition E, slice H |
-| SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition E, slice H, `check-slvt` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.67%, VSS 3.14% in signoff (run H), 1.30% and 1.28% with the wider top grid now in the flow, in a study on run G's layout | partition D, slice H |
-| idle power | at most 15% of full load | 8.2% (3.90 of 47.57 mW of standard-cell power, routed netlists of both levels) | slice H, `check-power` |
-| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice H, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: function checks pass on the RTL, and on run H (in parts) bench, gatesim, goals, DRC, LVS and 16 more checks pass (crossings after its entries were mended) and routing, slack, clocks, electrical and ir fail | partition E, slice H |
+| cells as placed | about 113,000 | partition 24,245 as routed; slice 54,549 after global route; 151,529 in all | partition E, slice I |
+| SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition E, slice I, `check-slvt` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.24%, VSS 1.28%, AVDD 0.29% at the top in signoff | partition D, slice I |
+| idle power | at most 15% of full load | 8.1% (3.920 of 48.195 mW of standard-cell power, routed netlists of both levels) | slice I, `check-power` |
+| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice I, `check-scan-slice` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: SIGNOFF OPEN (26 checks pass, including DRC, LVS, IR drop, routing and gatesim; slack, clocks and electrical open) | partition E, slice I |
 
 Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
@@ -86,18 +87,28 @@ utilization and the slice outline that follows from it (two partitions, a 100 um
 strips). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
-and on the partition's final netlist, coverage 99.8% of lines and 99.4% of branches at the slice), mutants (27 of 30,
+and on the partition's final netlist, coverage 99.8% of lines and 99.5% of branches at the slice), mutants (28 of 30,
 19 of 20 in control logic), and the partition from synthesis to GDS with its views, signed off (run partition E).
 
-One RTL change followed the freeze, with a timing report as its reason: no clock gate's enable comes from a port
-(`out_ready`, `in_valid`), because a gate's enable is checked at its own clock pin, ahead of its registers, and those
-inputs arrive late in the cycle (see `runs/slice-routing.rst`).
+Three RTL changes followed the freeze, each with a timing report as its reason:
+- No clock gate's enable comes from a port (`out_ready`, `in_valid`), because a gate's enable is checked at its own
+  clock pin, ahead of its registers, and those inputs arrive late in the cycle (see `runs/slice-routing.rst`).
+- The egress serialiser has two output registers behind a registered select, with sixteen copies of its selects,
+  so that `out_ready` reaches sixteen select flops instead of the load enables of 512 port registers.
+- The row-parity store registers its write word one cycle ahead of the write.
 
-Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-192.6 ps in run H, from the east
-and west port wires beyond the partitions and the derates on 700 ps of clock latency), a few picoseconds of hold,
-its IR drop (a wider top grid is in the flow for the next run), clock slew and the divider flop's place in shift
-mode, slew behind `rst_n`, 32 router markers at the PLL band, and flat timing across both levels. The slice's own checks (scan, four-state, SLVT,
-utilization, PLL halo, idle power at 8.2%) pass on run H.
+The last two, with the flow's port registers fixed at the spine corners, come from `runs/slice-port-paths.rst`: in
+studies on run I's netlist they took setup after global route from -222.1 ps to -84.9 ps and TNS from -103.1 ns
+to -9.2 ns. The bench, coverage and mutants pass on the changed RTL. No routed run has used them yet, so `make`
+from this landing rebuilds the slice from synthesis, and the signoff figures of run I (its RTL and flow are at commit
+51d535f) stand for the slice until the next run.
+
+Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-204.4 ps in run I, from the
+east and west port wires beyond the partitions and the derates on 700 ps of clock latency), hold on the `in_data`
+port registers in shift mode (-37.2 ps at SS) and a few picoseconds in func, clock slew at 16 register clock pins,
+slew at 130 pins at SS, and flat timing across both levels (-214.2 ps setup, -36.7 ps hold at the slow corner on the
+partitions' read data into the check registers). The slice's own checks (scan, four-state, SLVT, utilization, PLL
+halo, clock tree, idle power at 8.1%) pass on run I.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
 without the partition's own signoff run counted each partition at 0 W, and still passed with no note. The slice's
