@@ -118,9 +118,9 @@ followed, with ``--record``: SIGNOFF OPEN, 26 checks passed, and slack, clocks a
 rows (35 minutes).
 
 The project's checks on run I: flat timing fails with setup -214.2 ps (func, slow) and hold -36.7 ps (slow, the
-partitions' read data into ``u_check.beats``), -0.2 ps (func, fast) and -7.0 ps (shift, fast). Scan shift through
-the 40 chains with the capture in PLL reset, the four-state run, SLVT (0%), utilization (79.9%, channels
-11.928 um), PLL halo and the clock tree pass, and idle power is 8.1% of full load (3.920 of 48.195 mW of standard-cell power).
+partitions' read data into ``u_check.beats``), -0.2 ps (func, fast) and -7.0 ps (shift, fast). Scan shift through the
+40 chains with the capture in PLL reset, the four-state run, SLVT (0%), utilization (79.9%, channels 11.928 um), PLL
+halo and the clock tree pass, and idle power is 8.1% of full load (3.920 of 48.195 mW of standard-cell power).
 
 What failed or was not checked
 ------------------------------
