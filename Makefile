@@ -179,11 +179,31 @@ include checks/checks.mk
 include checks/layout.mk
 include checks/sim.mk
 
+# Proof that the egress serialiser's two output registers never load in the same cycle, and the same proof on a
+# copy whose B register loads while it still holds a beat, which must fail
+PROOF = build/proof
+.PHONY: proof proof-bad
+proof:
+	@rm -rf $(PROOF)/egress_loads
+	@mkdir -p $(PROOF)
+	@cd formal && sby -f -d ../$(PROOF)/egress_loads egress_loads.sby > /dev/null; status=$$?; \
+	  tail -1 ../$(PROOF)/egress_loads/logfile.txt; exit $$status
+proof-bad:
+	@rm -rf $(PROOF)/bad
+	@mkdir -p $(PROOF)/bad
+	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/pbuf_egress.sv && (echo "proof-bad: the mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_loads.sby
+	@cp formal/clock_gate_stub.sv $(PROOF)/bad/
+	@cd $(PROOF)/bad && sby -f -d run egress_loads.sby > /dev/null; tail -1 run/logfile.txt; \
+	  if grep -q 'DONE (FAIL' run/logfile.txt; then echo "proof-bad: fails as it must"; \
+	  else echo "proof-bad: the proof did not fail as it must"; exit 1; fi
+
 # Sign-off from this checkout: both levels to GDS with their views, the command at each level, then the
 # project's own checks on the routed databases. Every part runs to its verdict, and the target fails if any
 # part failed.
 SIGNOFF_OUT = build/signoff
-SIGNOFF_CHECKS = check-layout check-scan-bank check-scan-slice check-four-state check-four-state-slice check-power
+SIGNOFF_CHECKS = proof check-layout check-scan-bank check-scan-slice check-four-state check-four-state-slice check-power
 .PHONY: signoff
 signoff:
 	@status=0; \

@@ -236,3 +236,68 @@ The table below gives where each stands at this landing. Bench results are from 
        (Resets) and Interface now say so. The lock synchroniser keeps its clear and reads 0.
      - scan shift simulation with a capture cycle and the PLL held in reset (``make check-scan-slice``), passed on
        a trial slice netlist only; the routed slice is not built yet
+
+Changes since RTL freeze
+------------------------
+
+Four changes were reviewed the same way, by a reviewer who had no part in them and had only the requirements, the
+specification and the change: the egress serialiser with two output registers and copied selects, the row-parity
+write word registered a cycle early, clock-gate enables kept off the ports, and the port fields of the floorplan
+(registers beside the west and east pins in rows at the ends of the strips and the channel). The reviewer worked
+the serialiser in a unit simulation of six seeds of 200,000 cycles (stalls at every beat, a stall on the last beat
+with the next cell ready, core resets in mid-traffic) and the rest on paper. No fault was shown in the row-parity
+word or the clock-gate enables. The faults below were found and fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R20
+     - With A and B beside the east pins, the east bands carry their load data instead of the 512 port wires:
+       1,024 wires with the data selects at the spine and 3,072 with them beside the registers, against 911 M4 and
+       M6 tracks in the bands and the floorplan's 60% ceiling.
+     - high
+     - A and B never load in the same cycle, so both take one shared 512-bit next-beat word formed at the spine.
+     - ``make proof`` (``a_load`` and ``b_load`` never high together after reset, by property-directed
+       reachability) and ``make proof-bad`` (a B that loads while full fails it); ``workload`` and ``stalls``;
+       global route of the slice with the port fields
+   * - R21
+     - Band rails between a port field and the spine, fed only at their two ends 116 um apart, drop about 17 mV
+       (2.4%) under one repeater per west net, against the top's share of 1.5%.
+     - high
+     - No rows in the stretches between the port fields and the spine. A driver at either end takes a net across.
+     - signoff's IR check on the routed slice with the port fields
+   * - R22
+     - Tying every band rail to the M7 straps instead costs at least 186 of the 911 band tracks.
+     - medium
+     - Not needed once the stretches hold no rows.
+     - global route overflow of the slice with the port fields
+   * - R23
+     - The M6 straps of a port field lie on about 30 of its M6 pin tracks, so those pins must change layer within
+       the micron between the die edge and the strap.
+     - low
+     - None. The straps start 1 um inside the die edge, and the router drops those pins to M5 or M4 there.
+     - router violations within 1 um of the west and east edges in the routed slice
+   * - R24
+     - Pins in bus order split the 32-bit groups 4 and 11 between a strip and the channel, 190 um apart, so a
+       select copy drives bits in two bands.
+     - low
+     - Pins go to the bands in whole 32-bit groups, and the handshake has a seventeenth select copy of its own.
+     - the pin stage's report of each band's share; setup of ``out_data`` in the slice runs
+   * - R25
+     - The interface page says every output is driven from a register, but the egress outputs come through a select
+       of A and B, and the list of flops that ``out_ready`` reaches leaves out ``behind_q``.
+     - low
+     - The interface, integration and microarchitecture pages now say so.
+     - signoff's output port paths time the select
+   * - R26
+     - The bench holds ``in_data`` at the last beat while ``in_valid`` is low, so a consumer that read the ingress
+       port register a cycle late across a gap would go unseen.
+     - low
+     - The bench should drive random data on idle cycles. Not done yet.
+     - none yet

@@ -137,18 +137,29 @@ Pins
 
 The partitions reach the west and east die edges, and the top routes only M7 over them, so the west and east
 ports can reach the spine only along the three bands. Each band keeps 0.5 um from the partitions. On M4 and M6 the
-three bands offer 914 tracks, so the 532 west pins take 58% of them and the 516 east pins 56%. The pins are spread evenly over
-every track of the bands in bus order, with the handshakes and addresses in the middle of the channel.
+three bands offer 911 tracks, so the 532 west pins take 58% of them and the 516 east pins 57%. The pins go in bus
+order, whole 32-bit groups to a band, with the handshakes and addresses in the middle of the channel, and each band's
+pins are spread evenly over its tracks, at most 62% of them in any band.
 
-Port registers
-~~~~~~~~~~~~~~
+Port fields
+~~~~~~~~~~~
 
-A west or east port in one of the strips reaches the spine at a corner, about 200 um from the centre where the
-logic behind it sits. Before global placement, ``flow/slice/port_registers.tcl`` fixes the register of every such
-port beside its corner, next to the row-parity SRAMs: the ``in_data`` port registers, and the egress output registers
-A and B with their output select. The port net then runs only along the strip, and the register's other side has a
-whole cycle to the centre. The registers are released after global placement and legalised with the rest. In a
-study on run slice I's netlist, this took the worst west input from -40.3 to +60.1 ps of setup slack at placement.
+Each band has rows at its west and east ends, 28 um deep on the west and 44 um on the east, called the port fields.
+Before global placement, ``flow/slice/port_registers.tcl`` fixes in them the register of every west input port
+(``in_data`` and the others that a port reaches directly), and for every east output the two output registers A and
+B with the select cell that drives the pin. The cells of a field go into its rows in the order of their pins, each
+row taking an equal share, so a register sits within a few microns of its pin. The fields are 49% to 65% full
+with these cells, which leaves room for the select copies, hold buffers and drivers that the placer and repair put
+beside them. The registers are released after global placement and legalised with the rest.
+
+A port then sees only its pin wire, and the path from the register to the spine, about 116 um of band on the
+west and 92 um on the east, has a whole cycle. No rows stand in the stretch between a field and the spine, which
+keeps its M2 to M6 tracks for the buses and needs no supply there. A driver at either end takes a net across:
+116 um of M4 is about 2.4 kohm and 22 fF with the platform's wire figures.
+
+The east field holds 512 A and 512 B registers, so the egress serialiser gives both one shared next-beat word (see
+the microarchitecture), and the east bands carry 512 data wires, as many as before. Each 32-bit group keeps its pins,
+its registers and its own select copy in one band.
 
 Power grid
 ----------
@@ -163,15 +174,15 @@ Power grid
    * - M1, M2
      - cell rails
      - 0.018, 0.54
-     - spine rows
+     - spine and port field rows
    * - M5
      - VDD, VSS
      - 0.12, 5.4
-     - spine only
+     - spine and port fields
    * - M6
      - VDD, VSS
      - 0.288, 5.4
-     - spine only
+     - spine and port fields, from 1 um inside the die edge
    * - M7
      - VDD, VSS
      - 0.544, 10.88
@@ -185,8 +196,8 @@ Power grid
      - 2.0, 10.0
      - whole die, under the bumps
 
-The M5 and M6 straps are fenced into the spine while the grid is built, so the channels and strips keep those
-layers for the buses. The SRAMs' M4 supply pins join the M5 straps, and the partitions' M6 pins join M7. The vias
+The M5 and M6 straps are fenced into the spine and the port fields while the grid is built, so the stretches of
+the channel and strips between them keep those layers for the buses. The SRAMs' M4 supply pins join the M5 straps, and the partitions' M6 pins join M7. The vias
 from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the default arrays break the
 deck's via spacing.
 

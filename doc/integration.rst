@@ -55,7 +55,9 @@ Pins by edge
 
 The west and east pins lie only in the rows of the 12 um channel between the partitions and of the 8 um strips along
 the north and south edges, since the partitions fill the rest of those edges. Minimum delays are 0 ps on every port.
-Every port is driven from or captured by a register, and there is no path from one port to another.
+Every port is driven from or captured by a register, and there is no path from one port to another. The egress
+outputs come from one of two registers through a registered select, so they may glitch within the cycle and must be
+sampled on the clock.
 
 Clocks
 ------

@@ -280,8 +280,8 @@ every transfer, puts B on the port when it is set and A otherwise. ``out_ready``
 the east edge, too late to reach 512 load enables or a clock gate, whose enable is checked at the gate's own clock
 pin well ahead of its registers. A register is therefore refilled only at an edge after a cycle in which its own
 valid flag was already low, so its gate, load enable and data select see registered state alone. ``out_ready``
-reaches only the two valid flags, the select and the event flops (``loaded``, ``done``, ``done_error``,
-``done_addr``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in cycle t + 1 while B sends
+reaches only the two valid flags, the select, ``behind_q`` and the event flops (``loaded``, ``done``,
+``done_error``, ``done_addr``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in cycle t + 1 while B sends
 beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves in every cycle.
 
 The serialiser takes a cell from the check register when A is empty and owes no beat. Beat 0 goes straight into A,
@@ -292,11 +292,18 @@ later at the soonest. A cell can be taken while the last beat of the cell before
 its ``loaded`` event until that beat leaves, so that no more than three reads are ever ahead of the serialiser. A
 cell counts in EGRESS_ERR_COUNT when its last beat is accepted.
 
-A and B of a port bit in the north or south strip stand beside the spine's corner where that strip starts, about
-200 um from the check register (see the floorplan). The output select and the data selects of A and B (beat 0 or 2,
-beat 1 or 3) therefore have sixteen copies each, one for every group of 32 port bits, so that no 512-way select tree
-lies on the way to the east edge. Each copy toggles with its master flop, which keeps the copies apart through
-synthesis. ``out_ready`` then reaches sixteen select flops instead of one.
+A and B of every port bit stand in the east port field beside their pin, about 130 um from the spine along a strip
+or the channel (see the floorplan). A and B never load in the same cycle: each load follows a take or the pop of the
+same register's previous beat, and pops come one a cycle in the order A, B, A, B. Both registers therefore take one
+512-bit next-beat word, formed at the spine from beat 0 of the check register or the waiting beats, with the
+reconstruction applied, so that only 512 data wires cross the band. A proof (``make proof``, the formal folder) shows
+that ``a_load`` and ``b_load`` are never high together after reset.
+
+The output select has seventeen copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie
+in one band, so that no select tree lies between a copy and its bits, and the seventeenth serves ``out_valid``,
+``out_last``, ``out_error`` and the pops. The data selects of the next-beat word (beat 0 or 2, beat 1 or 3) have
+sixteen copies each. Each copy toggles with its master flop, which keeps the copies apart through synthesis.
+``out_ready`` then reaches seventeen select flops and ``behind_q`` instead of one.
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.

@@ -3,7 +3,8 @@
 // puts one of them on the port. A register is refilled only after a cycle in which its valid flag was already low,
 // so its load enable, data select and clock gate see registered state alone, and out_ready reaches only the valid
 // flags, the select and the event flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
-// to 3 wait with the syndrome, and a failed partition's beat is rebuilt on its way into A or B.
+// to 3 wait with the syndrome, and a failed partition's beat is rebuilt on its way into A or B. A and B never load
+// in the same cycle, so both take one shared next-beat word, and only 512 data wires reach the east edge.
 
 module pbuf_egress (
   input  logic          clk,
@@ -33,7 +34,7 @@ module pbuf_egress (
   output logic [7:0]    done_addr
 );
 
-  logic [15:0]   sel_q;
+  logic [16:0]   sel_q;
   logic          transfer;
   logic          finish;
   logic          last_waits;
@@ -68,6 +69,8 @@ module pbuf_egress (
   logic [7:0]    b_addr_q;
   logic          b_clk;
 
+  logic [511:0]  next_data;
+
   logic [511:0]  hold_q [3];
   logic [511:0]  syndrome_q;
   logic [3:1]    select_q;
@@ -88,19 +91,20 @@ module pbuf_egress (
   assign b_first_toggle = (take | (b_due_q[1] & !b_load)) ^ b_due_q[1];
 
   // Port
-  // The select is kept as sixteen copies that toggle together, each driving the selects of 32 port bits, so that
-  // no select tree stands between a copy and its bits on the way to the east edge.
-  assign out_valid = sel_q[0] ? b_valid_q : a_valid_q;
-  assign out_last = sel_q[0] & b_last_q;
-  assign out_error = sel_q[0] ? b_error_q : a_error_q;
+  // The select is kept as seventeen copies that toggle together. Sixteen each drive the selects of 32 port bits
+  // beside their pins, so that no select tree stands between a copy and its bits, and the last one serves the
+  // handshake.
+  assign out_valid = sel_q[16] ? b_valid_q : a_valid_q;
+  assign out_last = sel_q[16] & b_last_q;
+  assign out_error = sel_q[16] ? b_error_q : a_error_q;
 
   for (genvar k = 0; k < 16; k++) begin : g_port
     assign out_data[32 * k +: 32] = sel_q[k] ? b_data_q[32 * k +: 32] : a_data_q[32 * k +: 32];
   end
 
   assign transfer = out_valid & out_ready;
-  assign a_pop = transfer & !sel_q[0];
-  assign b_pop = transfer & sel_q[0];
+  assign a_pop = transfer & !sel_q[16];
+  assign b_pop = transfer & sel_q[16];
   assign finish = b_pop & b_last_q;
 
   // Register A: beat 0 from the check register, beat 2 from hold
@@ -130,7 +134,7 @@ module pbuf_egress (
   );
 
   always_ff @(posedge a_clk) begin
-    a_data_q <= a_data_d;
+    a_data_q <= next_data;
   end
 
   // Register B: beats 1 and 3 from hold
@@ -148,9 +152,30 @@ module pbuf_egress (
   );
 
   always_ff @(posedge b_clk) begin
-    b_data_q <= b_data_d;
+    b_data_q <= next_data;
     b_addr_q <= addr_q;
   end
+
+  // Next beat
+  // Each load follows a take or the pop of that register's previous beat, one beat a cycle, so a_load and b_load
+  // are never high together (proved in formal/egress_loads.sby).
+  assign next_data = a_load ? a_data_d : b_data_d;
+
+`ifdef FORMAL
+  logic formal_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      formal_reset_seen <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (formal_reset_seen && rst_n) begin
+      assert (!(a_load && b_load));
+    end
+  end
+`endif
 
   // Beats 1 to 3
   pbuf_clock_gate u_hold_gate (
@@ -192,7 +217,7 @@ module pbuf_egress (
       done       <= 1'b0;
       done_error <= 1'b0;
     end else begin
-      sel_q <= sel_q ^ {16{transfer}};
+      sel_q <= sel_q ^ {17{transfer}};
 
       if (a_load) begin
         a_valid_q <= 1'b1;

@@ -107,7 +107,8 @@ if {$level eq "pbuf_slice"} {
 }
 
 # Channels. Two partitions face each other when their outlines overlap along one axis. The gap between them is a
-# channel when no macro and no row lies in it; a gap with rows is the top's placement region (the spine).
+# channel when no macro lies in it and rows cover at most half of it. The spine is the gap that rows fill; a
+# channel may hold the short rows of a port field at its end.
 proc gap_between {a b} {
   set box_a [$a getBBox]
   set box_b [$b getBBox]
@@ -153,10 +154,19 @@ if {$level eq "pbuf_slice"} {
         }
       }
       set rows 0
+      set row_cover 0.0
+      lassign $gap gap_left gap_bottom gap_right gap_top
       foreach row [$block getRows] {
-        if {[overlaps [$row getBBox] {*}$gap]} {
+        set box [$row getBBox]
+        if {[overlaps $box {*}$gap]} {
           incr rows
+          set row_cover [expr {$row_cover + double(min([$box xMax], $gap_right) - max([$box xMin], $gap_left)) \
+            * (min([$box yMax], $gap_top) - max([$box yMin], $gap_bottom))}]
         }
+      }
+      set gap_area [expr {double($gap_right - $gap_left) * ($gap_top - $gap_bottom)}]
+      if {$row_cover <= 0.5 * $gap_area} {
+        set rows 0
       }
       if {[llength $between] || $rows} {
         puts [format "utilization %s: %s gap %.3f um holds %d macros and %d rows, no channel" \

@@ -15,6 +15,9 @@ apply_platform_settings
 # The margin covers the few ps by which partition paths read worse in the slice's flat timing
 set margin [dict get $settings HOLD_MARGIN_PS]
 if {$stage eq "cts"} {
+  # Clock wires as the tree stage estimates them. On the platform's thin-layer estimate the trunk's long nets
+  # read twice the skew, and the repair added more than twice the hold buffers.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   read_constraints_with_tree constraints/pbuf_bank.sdc
   repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -verbose

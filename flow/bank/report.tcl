@@ -16,6 +16,8 @@ if {[file exists $build/$stage.spef]} {
     -clock M4-[dict get $settings MAX_ROUTING_LAYER]
   estimate_parasitics -global_routing
 } else {
+  # Clock wires as the tree stage estimates them: the tree runs on M5 and M6
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 read_constraints_with_tree constraints/pbuf_bank.sdc

@@ -19,7 +19,23 @@ apply_platform_settings
 # The clock tree is propagated, and its latency stays in every arc and in the clock tree path arcs.
 set ::env(BANK_TIMING_VIEW) 1
 read_spef [file rootname $source].spef
-read_constraints_with_tree constraints/pbuf_bank.sdc
+
+# The writer keeps the SDC's output load in every output table, beneath the load that the top itself puts on the
+# pin, which made each clock-to-output arc up to 37 ps late at the slow corner. A later set_load does not undo it,
+# so the view reads a copy of the SDC without that line.
+set handle [open constraints/pbuf_bank.sdc r]
+set sdc [read $handle]
+close $handle
+set load_line "set_load 5.0 \[all_outputs\]\n"
+if {[string first $load_line $sdc] < 0} {
+  error "timing view: no output load in constraints/pbuf_bank.sdc"
+}
+file mkdir $build/views
+set view_sdc $build/views/pbuf_bank_${corner}_view.sdc
+set handle [open $view_sdc w]
+puts -nonewline $handle [string map [list $load_line ""] $sdc]
+close $handle
+read_constraints_with_tree $view_sdc
 if {[llength [get_ports -filter "direction == input"]] == 0} {
   error "timing view: no design"
 }
@@ -41,6 +57,99 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
   }
   set text [string map [list $plain $supply] $text]
 }
+
+# Early arcs. The writer gives each output one clock-to-output arc, from its latest path at the cells' largest pin
+# capacitances and without derates, and the top's timer read that arc for hold as well. Each output gets a second
+# arc, earlier by the gap between its latest and earliest arrival without derates. The two arcs carry modes of their
+# own, because OpenSTA keeps only the first of two arcs between the same pins that differ in nothing else. The top's
+# timer then takes the early arc for hold and the late one for setup, and applies its own derates to each.
+unset_timing_derate
+sta::worst_slack_cmd max
+proc output_arrival_ps {port edge side} {
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator $edge $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp { \^ clk_src } [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$found eq "" || ($side eq "min" && $time < $found) || ($side eq "max" && $time > $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc shift_table {block table gap} {
+  set pattern [string map [list TABLE $table] {TABLE\(\S+\) \u007b\s*index_1\("[^"]*"\);\s*values\("([^"]*)"}]
+  if {![regexp -indices $pattern $block -> values]} {
+    error "timing view: no $table table"
+  }
+  set shifted [lmap value [split [string range $block {*}$values] ,] {format %.5f [expr {$value - $gap}]}]
+  return [string replace $block {*}$values [join $shifted ,]]
+}
+
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "timing view: $lib is not in ps"
+}
+set arc_type "timing_type : rising_edge;"
+set edits {}
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_name $port]
+  set start [string first "pin(\"$name\") \{" $text]
+  set open [string first "timing() \{" $text $start]
+  if {$start < 0 || $open < 0} {
+    error "timing view: no arc at $name in $lib"
+  }
+  set depth 0
+  for {set close $open} {$close < [string length $text]} {incr close} {
+    set character [string index $text $close]
+    if {$character eq "\{"} {
+      incr depth
+    } elseif {$character eq "\}" && [incr depth -1] == 0} {
+      break
+    }
+  }
+  set late [string range $text $open $close]
+  if {[string first $arc_type $late] < 0} {
+    error "timing view: the first arc at $name is no clock-to-output arc"
+  }
+  set early $late
+  foreach {edge table} {rise cell_rise fall cell_fall} {
+    set latest [output_arrival_ps $port $edge max]
+    set earliest [output_arrival_ps $port $edge min]
+    if {$latest eq "" || $earliest eq ""} {
+      error "timing view: no clocked $edge arrival at $name"
+    }
+    set early [shift_table $early $table [expr {max(0.0, $latest - $earliest)}]]
+  }
+  set late [string map [list $arc_type "$arc_type\n        mode (arrival, \"late\");"] $late]
+  set early [string map [list $arc_type "$arc_type\n        mode (arrival, \"early\");"] $early]
+  lappend edits [list $open $close "$late\n      $early"]
+}
+set pieces {}
+set position 0
+foreach edit [lsort -integer -index 0 $edits] {
+  lassign $edit open close arcs
+  lappend pieces [string range $text $position [expr {$open - 1}]] $arcs
+  set position [expr {$close + 1}]
+}
+lappend pieces [string range $text $position end]
+set text [join $pieces ""]
+set cell_line "\n  cell (\"pbuf_bank\") \{\n"
+if {[string first $cell_line $text] < 0} {
+  error "timing view: no cell pbuf_bank in $lib"
+}
+set modes "    mode_definition (arrival) \{\n      mode_value (late) \{\n      \}\n      mode_value (early) \{\n      \}\n    \}\n"
+set text [string map [list $cell_line "$cell_line$modes"] $text]
+set clocked_arcs [regexp -all {timing_type : rising_edge;\s+mode \(arrival, "(late|early)"\);} $text]
+if {$clocked_arcs != 2 * [llength $edits]} {
+  error "timing view: $clocked_arcs clock-to-output arcs for [llength $edits] outputs in $lib"
+}
+
 set tree_arcs [regexp -all {timing_type : (min|max)_clock_tree_path;} $text]
 if {$tree_arcs != 2} {
   error "timing view: $tree_arcs clock tree path arcs in $lib, expected 2"

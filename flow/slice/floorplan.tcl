@@ -82,8 +82,35 @@ dict for {term net} $nets {
 source flow/slice/macros.tcl
 source flow/slice/pins.tcl
 
-# Taps and end caps, with rows cut round the spine's macros
+# Port fields. Every west and east port enters through a strip or the channel, about 130 um from the spine, so the
+# bands get rows at their west and east ends, where the port registers stand beside their pins. The stretch
+# between a field and the spine holds no rows: its M4 and M6 tracks carry the buses, and a driver at either end
+# takes a net across it (116 um of M4 is about 2.4 kohm and 22 fF). Rows keep a halo's width from the partitions.
+source flow/slice/regions.tcl
+set regions [slice_regions $block]
 set halo [dict get $settings MACRO_HALO_UM]
+set core [$block getCoreArea]
+set site_dbu [dbu $site_width]
+set field_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach band [dict get $regions bands] {
+    lassign $band low high
+    if {[$box yMin] < $low + [dbu $halo] || [$box yMax] > $high - [dbu $halo]} {
+      continue
+    }
+    foreach side {west east} {
+      set sites [expr {[dbu [dict get $settings [string toupper $side]_FIELD_UM]] / $site_dbu}]
+      set x [expr {$side eq "west" ? [$core xMin] : [$core xMax] - $sites * $site_dbu}]
+      odb::dbRow_create $block ${side}_field_[$row getName] [$row getSite] $x [$box yMin] [$row getOrient] \
+        HORIZONTAL $sites $site_dbu
+      incr field_rows
+    }
+  }
+}
+puts "floorplan: $field_rows rows in the port fields"
+
+# Taps and end caps, with rows cut round the spine's macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 

@@ -17,21 +17,31 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
-set rows [$block getRows]
 
-# The spine's M5 and M6 straps stay in the spine: the channels and strips keep those layers for signals.
-# Temporary obstructions over the partition columns fence them in while the grid is built.
-set spine_left [$die xMax]
-set spine_right [$die xMin]
-foreach row $rows {
-  set spine_left [expr {min($spine_left, [[$row getBBox] xMin])}]
-  set spine_right [expr {max($spine_right, [[$row getBBox] xMax])}]
+# The M5 and M6 straps stay in the spine and the port fields: the strips and the channel between keep those
+# layers for signals. Temporary obstructions over the rest fence them in while the grid is built. The fields'
+# straps also keep a micron clear of the die edge, where the ports sit on M4 and M6.
+source flow/slice/regions.tcl
+set regions [slice_regions $block]
+set spine_left [dict get $regions spine_left]
+set spine_right [dict get $regions spine_right]
+set west_field [expr {[$die xMin] + round([dict get $settings WEST_FIELD_UM] * $dbu)}]
+set east_field [expr {[$die xMax] - round([dict get $settings EAST_FIELD_UM] * $dbu)}]
+set edge [expr {round(1.0 * $dbu)}]
+set fenced [list \
+  [list $west_field [$die yMin] $spine_left [$die yMax]] \
+  [list $spine_right [$die yMin] $east_field [$die yMax]] \
+  [list [$die xMin] [$die yMin] [expr {[$die xMin] + $edge}] [$die yMax]] \
+  [list [expr {[$die xMax] - $edge}] [$die yMin] [$die xMax] [$die yMax]]]
+foreach span [dict get $regions partition_spans] {
+  lassign $span low high
+  lappend fenced [list [$die xMin] $low $west_field $high] [list $east_field $low [$die xMax] $high]
 }
 set fences {}
 foreach layer {M5 M6} {
-  set routing_layer [$tech findLayer $layer]
-  lappend fences [odb::dbObstruction_create $block $routing_layer [$die xMin] [$die yMin] $spine_left [$die yMax]]
-  lappend fences [odb::dbObstruction_create $block $routing_layer $spine_right [$die yMin] [$die xMax] [$die yMax]]
+  foreach box $fenced {
+    lappend fences [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+  }
 }
 
 # Nets

@@ -1,9 +1,8 @@
 # Pin placement by interface and edge
 #
 # West (ingress, read requests) and east (egress) pins can reach the die edge past the partitions only in the
-# north and south strips and the channel. They are spread evenly over every M4 and M6 track of those bands, in
-# bus order with the handshakes and addresses in the middle of the channel, so that each band carries the same
-# share of the bus. North (AXI4-Lite, status, clocking) and south (test) pins sit on M5 and M7 over the spine,
+# north and south strips and the channel. They go in bus order, whole 32-bit groups to a band, with the handshakes
+# and addresses in the middle of the channel, each band taking its share of the bus over its M4 and M6 tracks. North (AXI4-Lite, status, clocking) and south (test) pins sit on M5 and M7 over the spine,
 # clear of the PLL's routing keep-out, ordered by the pin placer.
 
 set edge_margin 0.5
@@ -11,17 +10,15 @@ set west_bands [list [list $edge_margin [expr {$south_y - $edge_margin}]] \
   [list [expr {$south_top + $edge_margin}] [expr {$north_y - $edge_margin}]] \
   [list [expr {$north_top + $edge_margin}] [expr {$die_height - $edge_margin}]]]
 
-# Track positions on M4 and M6 inside the bands, south to north
-proc band_slots {bands} {
+# Track positions on M4 and M6 inside a band, south to north
+proc band_slots {band} {
+  lassign $band low high
   set slots {}
   foreach layer {M4 M6} {
     set grid [$::block findTrackGrid [$::tech findLayer $layer]]
     foreach y [$grid getGridY] {
-      foreach band $bands {
-        lassign $band low high
-        if {[um $y] >= $low && [um $y] <= $high} {
-          lappend slots [list [um $y] $layer]
-        }
+      if {[um $y] >= $low && [um $y] <= $high} {
+        lappend slots [list [um $y] $layer]
       }
     }
   }
@@ -47,37 +44,64 @@ proc centre_pin {port y} {
   }
 }
 
-proc spread_pins {ports x slots} {
-  set step [expr {double([llength $slots]) / [llength $ports]}]
-  if {$step < 1.0} {
-    error "pins: [llength $ports] pins for [llength $slots] tracks"
-  }
+# Ports come in units that stay in one band: each 32-bit data group, whose output select is one flop, and the
+# control ports. Units fill the bands south to north, each band up to its share of the tracks, and each band's
+# ports are spread evenly over its tracks.
+proc spread_pins {units x bands} {
+  set band_slots [lmap band $bands {band_slots $band}]
+  set total_slots [llength [concat {*}$band_slots]]
+  set total_ports [llength [concat {*}$units]]
+  set band_ports [lrepeat [llength $bands] {}]
   set index 0
-  foreach port $ports {
-    lassign [lindex $slots [expr {int($index * $step)}]] y layer
-    set size [expr {$layer eq "M4" ? {0.072 0.024} : {0.072 0.032}}]
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
-    centre_pin $port $y
-    incr index
+  foreach unit $units {
+    set target [expr {double($total_ports) * [llength [lindex $band_slots $index]] / $total_slots}]
+    set count [llength [lindex $band_ports $index]]
+    if {$index < [llength $bands] - 1 && $count > 0 && $count + [llength $unit] / 2.0 > $target} {
+      incr index
+    }
+    lset band_ports $index [concat [lindex $band_ports $index] $unit]
   }
-  return [expr {100.0 / $step}]
+  set worst 0.0
+  foreach ports $band_ports slots $band_slots {
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set step [expr {double([llength $slots]) / [llength $ports]}]
+    if {$step < 1.0} {
+      error "pins: [llength $ports] pins for [llength $slots] tracks"
+    }
+    set worst [expr {max($worst, 100.0 / $step)}]
+    set index 0
+    foreach port $ports {
+      lassign [lindex $slots [expr {int($index * $step)}]] y layer
+      set size [expr {$layer eq "M4" ? {0.072 0.024} : {0.072 0.032}}]
+      place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+      centre_pin $port $y
+      incr index
+    }
+  }
+  return [list $total_slots $worst]
 }
 
-# Data bits first and last, control in the middle
-proc edge_order {data control} {
+# Data groups first and last, control in the middle
+proc edge_units {data control} {
   set data [lsort -dictionary $data]
-  set half [expr {[llength $data] / 2}]
-  return [concat [lrange $data 0 [expr {$half - 1}]] [lsort -dictionary $control] [lrange $data $half end]]
+  set units {}
+  for {set first 0} {$first < [llength $data]} {incr first 32} {
+    lappend units [lrange $data $first [expr {$first + 31}]]
+  }
+  set half [expr {[llength $units] / 2}]
+  return [concat [lrange $units 0 [expr {$half - 1}]] [list [lsort -dictionary $control]] [lrange $units $half end]]
 }
 
-set slots [band_slots $west_bands]
-set west_order [edge_order [lmap port [get_ports {in_data[*]}] {get_full_name $port}] \
+set west_units [edge_units [lmap port [get_ports {in_data[*]}] {get_full_name $port}] \
   [lmap port [get_ports {in_valid in_ready in_addr[*] rd_valid rd_ready rd_addr[*]}] {get_full_name $port}]]
-set east_order [edge_order [lmap port [get_ports {out_data[*]}] {get_full_name $port}] \
+set east_units [edge_units [lmap port [get_ports {out_data[*]}] {get_full_name $port}] \
   [lmap port [get_ports {out_valid out_ready out_last out_error}] {get_full_name $port}]]
-set west_share [spread_pins $west_order 0 $slots]
-set east_share [spread_pins $east_order $die_width $slots]
-puts [format "pins: west and east bands %d tracks, %.0f%% and %.0f%% taken" [llength $slots] $west_share $east_share]
+lassign [spread_pins $west_units 0 $west_bands] tracks west_share
+lassign [spread_pins $east_units $die_width $west_bands] tracks east_share
+puts [format "pins: west and east bands %d tracks, at most %.0f%% and %.0f%% taken in a band" $tracks $west_share \
+  $east_share]
 
 set north_pins [get_ports {s_axi_* irq pll_locked ref_clk pll_rst pll_cfg* rst_n csr_clk_out}]
 set south_pins [get_ports {scan_* test_mode}]

@@ -1,4 +1,4 @@
-# Port registers of the strip bands, fixed beside the spine's corners while the rest is placed
+# Port registers of the west and east ports, fixed in the port fields beside their pins while the rest is placed
 
 proc port_registers {bterm} {
   set net [$bterm getNet]
@@ -51,39 +51,11 @@ proc port_registers {bterm} {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+source flow/slice/regions.tcl
+set regions [slice_regions $block]
 
-# Spine rows and the macros at its two ends
-set spine_left [$die xMax]
-set spine_right [$die xMin]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set spine_left [expr {min($spine_left, [$box xMin])}]
-  set spine_right [expr {max($spine_right, [$box xMax])}]
-}
-set north_limit [$die yMax]
-set south_limit [$die yMin]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "pbuf_bank"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] > $centre_y} {
-    set north_limit [expr {min($north_limit, [$box yMin])}]
-  } else {
-    set south_limit [expr {max($south_limit, [$box yMax])}]
-  }
-}
-set corner_gap [expr {round(3.0 * $dbu)}]
-
-# A west or east port in the north or south strip reaches the spine at its corner, about 200 um from the centre
-# where the placer would put the register among the logic it feeds. Beside the corner, the port net takes only the
-# strip, and the register's other side, which has a whole cycle, runs to the centre. In a study on run slice I's
-# netlist this took the west inputs from -40.3 to +60.1 ps of setup slack at placement. Each corner's registers
-# form a block of columns from the spine edge and the macros' edge.
-set fixed {}
-set placed [dict create]
+# Each band's ports, south to north, with the cells that go beside them
+set ports [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -92,36 +64,118 @@ foreach bterm [$block getBTerms] {
   if {!$found} {
     continue
   }
-  set west [expr {$x < [$die xMin] + $dbu}]
-  set east [expr {$x > [$die xMax] - $dbu}]
-  if {!$west && !$east} {
-    continue
-  }
-  if {$y > $north_limit} {
-    set band north
-  } elseif {$y < $south_limit} {
-    set band south
+  if {$x < [$die xMin] + $dbu} {
+    set side west
+  } elseif {$x > [$die xMax] - $dbu} {
+    set side east
   } else {
     continue
   }
-  set spine_corner "$band [expr {$west ? "west" : "east"}]"
-  foreach inst [port_registers $bterm] {
-    if {[lsearch -exact $fixed $inst] >= 0} {
-      continue
+  set band 0
+  foreach span [dict get $regions bands] {
+    if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+      dict lappend ports [list $side $band] [list $y $bterm]
     }
-    set count [expr {[dict exists $placed $spine_corner] ? [dict get $placed $spine_corner] : 0}]
-    dict set placed $spine_corner [expr {$count + 1}]
-    set column [expr {$count / 24}]
-    set slot [expr {$count % 24}]
-    set column_x [expr {round($column * 2.0 * $dbu)}]
-    set row_y [expr {round($slot * 0.27 * $dbu)}]
-    set inst_x [expr {$west ? $spine_left + $corner_gap + $column_x : $spine_right - $corner_gap - $column_x}]
-    set inst_y [expr {$band eq "north" ? $north_limit - $corner_gap - $row_y : $south_limit + $corner_gap + $row_y}]
-    $inst setLocation $inst_x $inst_y
-    $inst setPlacementStatus FIRM
-    lappend fixed $inst
+    incr band
   }
 }
-dict for {spine_corner count} $placed {
-  puts "port_registers: $count cells fixed at the $spine_corner corner"
+
+# The cells of a field go into its rows in the order of their pins, each row taking an equal share of their
+# width, spread evenly from the die edge and stepping over the tap cells. A port's register then sits within a
+# few microns of its pin, and the path from the register to the spine, about 130 um along the band, has a whole
+# cycle.
+set tap_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend tap_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set fixed {}
+set site [expr {round(0.054 * $dbu)}]
+dict for {key entries} $ports {
+  lassign $key side band
+  lassign [lindex [dict get $regions bands] $band] low high
+  set field [expr {round([dict get $settings [string toupper $side]_FIELD_UM] * $dbu)}]
+  set cells {}
+  foreach entry [lsort -integer -index 0 $entries] {
+    foreach inst [port_registers [lindex $entry 1]] {
+      if {[lsearch -exact $fixed $inst] < 0} {
+        lappend cells $inst
+        lappend fixed $inst
+      }
+    }
+  }
+
+  # Rows of the field, and the fixed cells already in them as distances from the die edge
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low || [$box yMax] > $high} {
+      continue
+    }
+    if {($side eq "west" && [$box xMin] != [$die xMin]) || ($side eq "east" && [$box xMax] != [$die xMax])} {
+      continue
+    }
+    set field [$box dx]
+    set taken {}
+    set row_boxes [expr {[dict exists $tap_boxes [$box yMin]] ? [dict get $tap_boxes [$box yMin]] : {}}]
+    foreach placed_box $row_boxes {
+      lassign $placed_box left right
+      if {$side eq "west" && $left < [$die xMin] + $field} {
+        lappend taken [list [expr {$left - [$die xMin]}] [expr {$right - [$die xMin]}]]
+      } elseif {$side eq "east" && $right > [$die xMax] - $field} {
+        lappend taken [list [expr {[$die xMax] - $right}] [expr {[$die xMax] - $left}]]
+      }
+    }
+    lappend rows [list [$box yMin] $row [lsort -integer -index 0 $taken]]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  if {[llength $rows] == 0} {
+    error "port_registers: no rows in the $side field of band $band"
+  }
+
+  set total 0
+  foreach inst $cells {
+    incr total [[$inst getMaster] getWidth]
+  }
+  set share [expr {double($total) / [llength $rows]}]
+  set fill [expr {100.0 * $share / $field}]
+  if {$fill > 75.0} {
+    error [format "port_registers: the %s field of band %d would be %.0f%% full" $side $band $fill]
+  }
+  set index 0
+  set placed_width 0
+  foreach item $rows {
+    lassign $item row_y row taken
+    set row_cells {}
+    set row_width 0
+    set row_number [expr {[lsearch -exact $rows $item] + 1}]
+    while {$index < [llength $cells] && ($placed_width + $row_width < $share * $row_number || $row_number == [llength $rows])} {
+      set inst [lindex $cells $index]
+      lappend row_cells $inst
+      incr row_width [[$inst getMaster] getWidth]
+      incr index
+    }
+    incr placed_width $row_width
+    set gap [expr {max(0, ($field - 2 * $site - $row_width) / ([llength $row_cells] + 1))}]
+    set distance [expr {$site + $gap}]
+    foreach inst $row_cells {
+      set width [[$inst getMaster] getWidth]
+      foreach interval $taken {
+        lassign $interval start end
+        if {$distance < $end && $distance + $width > $start} {
+          set distance $end
+        }
+      }
+      set distance [expr {(($distance + $site - 1) / $site) * $site}]
+      set inst_x [expr {$side eq "west" ? [$die xMin] + $distance : [$die xMax] - $distance - $width}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $inst_x $row_y
+      $inst setPlacementStatus FIRM
+      set distance [expr {$distance + $width + $gap}]
+    }
+  }
+  puts [format "port_registers: %d cells fixed in the %s field of band %d, %d rows at %.0f%%" \
+    [llength $cells] $side $band [llength $rows] $fill]
 }

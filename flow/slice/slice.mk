@@ -42,12 +42,12 @@ $(SLICE)/stamps/synth.sha: FORCE
 	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_CONFIG) flow/slice/synth_canonicalize.tcl $(SLICE_SDC) $(SLICE_PLL_VIEWS) "DONT_USE=$(SLICE_DONT_USE)"
 $(SLICE)/stamps/floorplan.sha: $(SLICE)/stamps/synth.sha $(SLICE_BANK_STAGE) FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) flow/common/scan.tcl $(SLICE_SETTINGS) $(SLICE_SDC) \
-	  flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl
+	  flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/pdn.sha: $(SLICE)/stamps/floorplan.sha FORCE
-	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/pdn.tcl
+	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/pdn.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/place.sha: $(SLICE)/stamps/pdn.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) flow/common/scan.tcl flow/common/ports.tcl $(SLICE_SETTINGS) $(SLICE_SDC) \
-	  flow/slice/place.tcl flow/slice/port_registers.tcl
+	  flow/slice/place.tcl flow/slice/port_registers.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/detail.sha: $(SLICE)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/detail.tcl flow/slice/reports.tcl
 $(SLICE)/stamps/cts.sha: $(SLICE)/stamps/detail.sha FORCE
