@@ -103,6 +103,13 @@ west beat SRAM across a 15.7 um channel, and the east SRAM's read data reaches i
 beat SRAM and 57.5 um from the east one. The south end is the north end mirrored about the channel's centre line,
 so both halves of the store are equally far from the check stage at the centre.
 
+The plan keeps each column-parity SRAM's pins within about 40 um of the pins of the two beat SRAMs it covers, so that
+the read-modify-write closes inside its two slots. The floorplan check measures from pin edge to pin edge, and reads
+38.4 and 38.5 um in the partition. Between the centres of the pin fields the partition has 54.5 um and the row-parity
+store 57.5 um, because a field is tens of microns long. The path is what the distance stands for, and it closes
+with 248.5 ps to spare at the slow corner after routing (run partition D). The SRAMs therefore stay where they are,
+and the target is held by the pin-edge measure.
+
 The PLL is centred on the spine with its 4 um halo against the north strip. The column-parity SRAM below it is
 placed 7 um lower than the halo needs, which leaves an escape gap for the PLL's signal pins between the south halo
 and the SRAM. The halo is a placement blockage all round. A routing obstruction on M1 to M7 covers the macro and its

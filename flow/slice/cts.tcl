@@ -361,8 +361,10 @@ for {set round 0} {$round < 2} {incr round} {
   puts "cts: split round $round, [llength $long_nets] clock nets over 50 ps"
 }
 
-# Partition clock pins: a trunk of their own from the mux output, a buffer halfway to the centre and one
-# beside each column's pins, 3 um into the spine
+# Partition clock pins: a buffer at the centre on the top's trunk and one beside each column's pins, 3 um into
+# the spine. Sharing the trunk puts the mux, the trunk buffer and the spine wire on the common path of every path
+# between the partitions and the top's registers, where the 5% derates cancel; with a trunk of its own from the
+# mux only the mux was common.
 set xs [lmap iterm $partition_clocks {lindex [centre_um [$iterm getBBox]] 0}]
 set ys [lmap iterm $partition_clocks {lindex [centre_um [$iterm getBBox]] 1}]
 foreach iterm $partition_clocks {
@@ -385,11 +387,10 @@ foreach side [list $west $east] name {west east} {
   set side_x [expr {$side_x < $hub_x ? $side_x + 3.0 : $side_x - 3.0}]
   lappend column_inputs [[buffer_loads clock_partitions_$name BUFx16f_ASAP7_75t_R $side $side_x $hub_y] findITerm A]
 }
-set half [buffer_loads clock_partitions_1 BUFx16f_ASAP7_75t_R $column_inputs \
-  [expr {($mux_x + $hub_x) / 2.0}] [expr {($mux_y + $hub_y) / 2.0}]]
-set hub [buffer_loads clock_partitions_trunk BUFx16f_ASAP7_75t_R [list [$half findITerm A]] $mux_x \
-  [expr {$mux_y - 2.0}]]
+set hub [buffer_loads clock_partitions_centre BUFx16f_ASAP7_75t_R $column_inputs $hub_x $hub_y]
 set hub_input [$hub findITerm A]
+$hub_input disconnect
+$hub_input connect $trunk
 
 # The divider and the CSR mux's test-mode input start on the core mux output, the earliest point of the core clock
 $divider_clock connect $core_root
