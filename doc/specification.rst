@@ -423,8 +423,9 @@ net feeds the root clock gates (the row-parity store's gate clones beside each o
 of two buffers feeds everything else: the register-level gates and, in groups of at most 64 behind a buffer each,
 the ungated registers. The tree builder builds only below those nets and each gate's output, so the gates' own
 delay does not open a gap between gated and ungated registers. The four partition clock pins, which all lie within
-about 70 um of the centre, have a trunk of their own from the mux: a buffer beside the mux, one halfway to the
-centre, and one beside each column's pins. Each partition's registers sit behind the partition's own tree (its
+about 70 um of the centre, hang on the same trunk at the centre: a buffer there and one beside each column's pins.
+The mux, the trunk buffer and the spine wire are then common to every path between a partition and the top, so the
+5% derates cancel on them. Each partition's registers sit behind the partition's own tree (its
 timing view gives that insertion delay). Delay buffers ahead of whichever side is earlier then put the top's
 registers at the partitions' mean register arrival, so that registers on both sides of the boundary share one mean
 arrival, from which the partition budgets count. Each register group (the registers behind one gate, or behind one
@@ -441,7 +442,9 @@ CSR block run ungated. Every gate is an ICG cell with its test enable on ``scan_
 
 A gate's enable is checked at its own clock pin, which its subtree puts ahead of its registers. A gate of 512 to
 2,560 registers had its clock pin about 330 ps ahead of them, so the clock-tree stage splits every gate that drives
-only registers into clones of at most 64 registers each, grouped by location, with the same enable. No enable comes
+only registers into clones of at most 64 registers each, grouped by location, with the same enable. Registers in a
+port field are never grouped with the spine's, and a clone whose registers stand in a port field is placed at the
+spine's edge beside that field, so that its enable stays inside the spine and only the gated clock crosses the band. No enable comes
 from a port: ``out_ready`` and ``in_valid`` arrive too late in the cycle for any gate, so they reach register load
 enables only (see Check and egress in the microarchitecture).
 

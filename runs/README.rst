@@ -279,3 +279,43 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Slice port paths: port registers at the spine corners, a two-register serialiser
+   * - partition F: trunk beside the root gate, views without the output load
+     - pbuf_bank
+     - ECO on the routed database, GDS, views; signoff passes every check but record on its first run
+     - 14.9
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 23,078 cells (52.1%)
+     - Partition clock tree with its own trunk
+   * - slice K1: port fields across whole bands
+     - pbuf_slice
+     - detailed placement (own build, 6 threads)
+     - -194.3
+     - -5,104.8
+     - -37.5 (fast)
+     -
+     -
+     - 49,881 cells (79.5%)
+     - Slice port fields
+   * - slice K2: port fields, shared next-beat word
+     - pbuf_slice
+     - clock tree, slow repair -155.1 ps; fast hold repair failed to legalise (DPL-0036)
+     - -42.4 (placement)
+     - -834.4 (placement)
+     - -41.2 (fast, placement)
+     -
+     -
+     - 49,496 cells (79.5%)
+     - Slice port fields
+   * - slice K3: K2 on partition F's views, field-aware clones
+     - pbuf_slice
+     - clock tree (stopped in setup repair at -158.5 ps)
+     - -40.3 (placement)
+     - -1,087.1 (placement)
+     - -63.9 (fast, placement)
+     -
+     -
+     - 49,579 cells (79.5%)
+     - Slice port fields

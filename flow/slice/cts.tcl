@@ -112,6 +112,50 @@ proc split_by_location {loads limit} {
     [split_by_location [lrange $sorted $half end] $limit]]
 }
 
+# Port fields. A load at the west or east end of a band lies in a port field, and a clone or a group never mixes
+# a field's registers with the spine's.
+set die [$block getDieArea]
+set west_field [expr {[$die xMin] + round([dict get $settings WEST_FIELD_UM] * $dbu)}]
+set east_field [expr {[$die xMax] - round([dict get $settings EAST_FIELD_UM] * $dbu)}]
+proc field_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[$box xMax] <= $::west_field} {
+    return west
+  } elseif {[$box xMin] >= $::east_field} {
+    return east
+  }
+  return spine
+}
+proc split_by_field {loads limit} {
+  set parts [dict create]
+  foreach load $loads {
+    dict lappend parts [field_of $load] $load
+  }
+  set groups {}
+  dict for {field part} $parts {
+    lappend groups {*}[split_by_location $part $limit]
+  }
+  return $groups
+}
+
+# A clone of a gate whose registers lie in a port field stands at the spine's edge beside that field, level with
+# its registers, and not among them. Its enable then comes from the spine's logic over a few microns, and only
+# the gated clock crosses the band. In a study with the clones among their registers, the egress enables reached
+# the east fields over 400 um of the spine and the bands and missed the gates' check by 280 ps.
+proc clone_place {group x y} {
+  set field [field_of [lindex $group 0]]
+  if {$field eq "west"} {
+    set x [expr {double($::spine_left_dbu) / $::dbu + 2.0}]
+  } elseif {$field eq "east"} {
+    set x [expr {double($::spine_right_dbu) / $::dbu - 2.0}]
+  }
+  return [list $x $y]
+}
+source flow/slice/regions.tcl
+set regions [slice_regions $block]
+set spine_left_dbu [dict get $regions spine_left]
+set spine_right_dbu [dict get $regions spine_right]
+
 set gate_limit [dict get $settings CLOCK_GATE_SINKS]
 set clones 0
 foreach gate [insts_of ICG*] {
@@ -123,16 +167,20 @@ foreach gate [insts_of ICG*] {
       set registers_only 0
     }
   }
-  if {!$registers_only || [llength $loads] <= $gate_limit} {
+  if {!$registers_only} {
     continue
   }
-  set groups [split_by_location $loads $gate_limit]
+  set groups [split_by_field $loads $gate_limit]
+  if {[llength $groups] == 1 && [field_of [lindex $loads 0]] eq "spine"} {
+    continue
+  }
   set index 0
   foreach group $groups {
     set xs [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 0}]
     set ys [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [clone_place $group $x $y] x y
     if {$index == 0} {
       set clone $gate
     } else {
@@ -176,7 +224,7 @@ foreach gate [insts_of ICG*] {
   }
   set groups [lmap load $singles {list $load}]
   if {[llength $registers]} {
-    set groups [concat $groups [split_by_location $registers $gate_limit]]
+    set groups [concat $groups [split_by_field $registers $gate_limit]]
   }
   set index 0
   foreach group $groups {
@@ -278,7 +326,7 @@ foreach load $late {
 }
 set free_nets {}
 set index 0
-foreach group [split_by_location $registers $gate_limit] {
+foreach group [split_by_field $registers $gate_limit] {
   set xs [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 0}]
   set ys [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 1}]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -519,8 +567,10 @@ foreach gate [clock_gates] {
     lappend groups [list [$gate findITerm CLK] $pins]
   }
 }
+# The tree builder's clock-net repair clones some of the free registers' buffers (clone_N_clock_free_M), and their
+# registers form groups too. Left out, the egress select copies in the south-east field stayed 200 ps early.
 foreach inst [$block getInsts] {
-  if {[string match clock_free_* [$inst getName]]} {
+  if {[string match *clock_free_* [$inst getName]]} {
     set pins [free_register_pins [[$inst findITerm Y] getNet]]
     if {[llength $pins]} {
       lappend groups [list [$inst findITerm A] $pins]

@@ -13,8 +13,8 @@ export PLL_ESCAPE_UM          = 7.0
 # Port fields at the west and east ends of the strips and the channel. The west field takes 514 input registers
 # (187 um2), a buffer at each pin and up to two hold buffers a port, the east field 2,566 cells of the egress
 # output registers and their selects (494 um2) with their select copies and drivers. At 16 um the south-west
-# field's registers and pin buffers did not legalise.
-export WEST_FIELD_UM          = 28.0
+# field's registers and pin buffers did not legalise, and at 28 um its fast-corner hold buffers did not.
+export WEST_FIELD_UM          = 40.0
 export EAST_FIELD_UM          = 44.0
 
 # Routing
