@@ -281,7 +281,8 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Slice port paths: port registers at the spine corners, a two-register serialiser
    * - partition F: trunk beside the root gate, views without the output load
      - pbuf_bank
-     - ECO on the routed database, GDS, views; signoff passes every check but record on its first run
+     - ECO on the routed database, GDS, views, SIGNOFF PASS (the first run failed only its record, whose figures
+       were partition E's; the second ran with --record)
      - 14.9
      - 0
      - 5.9

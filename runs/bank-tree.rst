@@ -148,3 +148,11 @@ mode, slow corner:
 
 The figures of the studies are from the partition's own stage timing, and the table of partition F from its stage
 reports and the clock-tree report. Sign-off of partition F is recorded in the run table.
+
+Sign-off
+--------
+
+``signoff run signoff/pbuf_bank.toml`` on partition F passed every check but ``record``, whose figures were still
+partition E's (cell area 3,407.6 against 3,565.2 um2). A second whole run with ``--record`` gave SIGNOFF PASS (28
+checks passed; frozen, antenna, rebuilt, levels and faults not applicable) and wrote partition F's figures to
+``runs/signoff.csv``.

@@ -89,18 +89,18 @@ pbuf_bank,bench_wqfull_in_ready_long_runs,18
 pbuf_bank,bench_wqfull_in_ready_longest_run,8
 pbuf_bank,bench_wqfull_in_ready_low_cycles,178
 pbuf_bank,bench_wqfull_in_ready_low_runs,74
-pbuf_bank,cell_area_um2,3565.2
+pbuf_bank,cell_area_um2,3407.61
 pbuf_bank,core_area_um2,23292.6
 pbuf_bank,die_area_um2,23966
 pbuf_bank,excepted_endpoints,0
 pbuf_bank,exceptions,3
-pbuf_bank,hold_slack_ns,0.003787
+pbuf_bank,hold_slack_ns,0.005926
 pbuf_bank,period_ns,0.941
-pbuf_bank,power_mw,41.1801
-pbuf_bank,setup_slack_ns,0.008778
+pbuf_bank,power_mw,40.643
+pbuf_bank,setup_slack_ns,0.014903
 pbuf_bank,synth_cells,18467
 pbuf_bank,timed_endpoints,21873
-pbuf_bank,wire_length_um,333608
+pbuf_bank,wire_length_um,327988
 pbuf_slice,bench_cancel_irq_offset_target_0,126
 pbuf_slice,bench_cancel_irq_offset_target_1,126
 pbuf_slice,bench_cancel_irq_offset_target_2,126
