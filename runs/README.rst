@@ -320,3 +320,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 49,579 cells (79.5%)
      - Slice port fields
+   * - slice K4: west field 40 um, cloned group buffers balanced
+     - pbuf_slice
+     - clock tree, slow corner -58.2 ps; fast hold repair failed to legalise (DPL-0036, south-west field)
+     - -58.2 (clock tree)
+     - -6,133 (clock tree)
+     - 18.7 (slow, clock tree)
+     -
+     -
+     - 57,060 cells (80.2%)
+     - Slice port fields

@@ -40,8 +40,8 @@ Runs
      - as K2
    * - K4
      - K3 with a 40 um west field and the cloned free-register buffers in the group balance
-     - see below
-     -
+     - -37.9 / -1,001.9
+     - as K2
 
 K1's rows in the stretch between a field and the spine had no supply but the rails' two ends, 116 um apart, and
 their routing would have taken the M2 to M6 tracks that carry the buses, so from K2 on the stretches hold no rows and
@@ -72,8 +72,26 @@ K3's tree stage, on partition F's views: partition insertion 278.0 ps in the vie
 register groups from 462.3 to 646.7 ps before balance against a target of 593.5 ps, registers' mean 600.1 ps (670.2
 ps in K2), and the partitions put 3 delay buffers ahead of their trunk where K2's top had needed 4.
 
+K4 then reached the end of the clock-tree stage's slow corner at -58.2 ps and TNS -6.1 ns, against -155.1 ps and
+-8.3 ns in K2. The registers' mean arrival at SS fell to 538.0 ps (670.2 ps in K2, 804.3 ps in run I) and 12 register
+clock pins were over 60 ps at the slow corner's estimate (35 in K2). No port path is among the worst any more:
+
+.. code-block:: text
+
+    -58.2  u_rowpar.w2_active_q        -> u_rowpar.u_store.u_beat_3.u_mem   (SRAM clocked 18 to 58 ps early)
+    -51.8  u_rowpar.w2_bit_q[4]        -> u_rowpar.u_store.u_beat_3.u_mem
+    -47.4  u_check.beats[392]          -> u_egress.a_data_q[392]            (syndrome, next-beat select, band)
+    -18.7  u_egress.sel_q[16]          -> out_error
+    +39.6  in_valid                    -> u_ingress.commit_addr[6]
+
+Its fast-corner hold repair then added 6,535 buffers for 4,203 endpoints and again failed to legalise them in the
+south-west field (DPL-0036, 51 cells). After the slow corner's repair that field was already 67% full with 824 hold
+buffers for its 160 inputs, about five a port: the west field's registers are clocked later than the port
+registers' mean arrival, from which the input budgets count, and the derates on about 540 ps of insertion add to
+that. The SRAM delay lines are also measured before the last legalisation and repair, which left the SRAMs early.
+
 What was not run
 ----------------
 
-No study reached global route in this record's first version. No spine-corner build of K2's netlist was made, so the
+No study reached global route. No spine-corner build of K2's netlist was made, so the
 two placements are compared on run I's netlist at detailed placement only (spine corners against K1).

@@ -7,37 +7,40 @@ one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the
 failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
-The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition E). The
-slice (run slice I) is routed to GDS with no routing violation and passes DRC, LVS, IR drop and gatesim in signoff,
-but misses setup at the slow corner by 204.4 ps, with small hold, clock-slew and slew misses; see Status. The RTL and
-flow at this landing carry the fixes of the port paths, which no routed run has yet used.
+The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition F). The
+slice's last routed run (slice I, RTL and flow at commit 51d535f) passes DRC, LVS, IR drop and gatesim in signoff but
+misses setup at the slow corner by 204.4 ps, with hold, clock-slew and slew misses; see Status. The flow at this
+landing puts the port registers in port fields beside their pins, which no routed run has used yet.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
-The routed partition (run partition D, the same layout as E but one clock buffer): beat SRAMs along the north edge, column-parity SRAMs below them, the pin field
-in the southern band of the east edge. The routed slice of run slice I is in `runs/slice-i-routing.png`.
+The routed partition (run partition D; partition F's layout is in `runs/bank-f-routing.png`): beat SRAMs along the
+north edge, column-parity SRAMs below them, the pin field in the southern band of the east edge. The routed slice of
+run slice I is in `runs/slice-i-routing.png`, and the placed slice with its port fields (study K2) in
+`runs/slice-k2-placement.png`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +8.8 ps (SS), hold +3.8 ps (FF), signoff slack passes both modes and corners; slice: setup -204.4 ps at SS, hold -37.2 ps at SS in shift mode in signoff; flat timing -214.2 ps setup, -36.7 ps hold | partition E, slice I |
+| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -204.4 ps at SS, hold -37.2 ps at SS in shift mode in signoff; flat timing -214.2 ps setup, -36.7 ps hold | partition F, slice I |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
-| partition utilization | 53% | 52.8% (cells and macros over the core, final database) | partition D |
+| partition utilization | 53% | 52.1% (cells and macros over the core, final database) | partition F |
 | partition outline | 1.4:1 tall | 131.112 x 182.79 um (1.394:1), fixed at RTL freeze | partition D |
 | slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 79.9% with the partitions | slice I, `check-utilization` |
 | channels between partitions | at most 12 um | 11.928 um | slice I, `check-utilization` |
-| column-parity read-modify-write | closes in slot 1 | +248.5 ps, routed and extracted | partition D |
-| cells as placed | about 113,000 | partition 24,245 as routed; slice 54,549 after global route; 151,529 in all | partition E, slice I |
+| column-parity read-modify-write | closes in slot 1 | +254.6 ps, routed and extracted | partition F |
+| cells as placed | about 113,000 | partition 23,078 as routed; slice 54,549 after global route; 146,861 in all | partition F, slice I |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition E, slice I, `check-slvt` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.24%, VSS 1.28%, AVDD 0.29% at the top in signoff | partition D, slice I |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.24%, VSS 1.28%, AVDD 0.29% at the top in signoff | partition F, slice I |
 | idle power | at most 15% of full load | 8.1% (3.920 of 48.195 mW of standard-cell power, routed netlists of both levels) | slice I, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice I, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (27 checks); slice: SIGNOFF OPEN (26 checks pass, including DRC, LVS, IR drop, routing and gatesim; slack, clocks and electrical open) | partition E, slice I |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF OPEN (26 checks pass, including DRC, LVS, IR drop, routing and gatesim; slack, clocks and electrical open) | partition F, slice I |
 
-Run names are those of `runs/README.rst`. Figures through the SRAMs rest on typical-only SRAM views derated by 10%
+Run names are those of `runs/README.rst`. Partition F was built from commit cb52b78 and slice I from commit
+51d535f (on partition E's views). Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
 
 ## Layout of the repository
@@ -60,7 +63,7 @@ and are estimates.
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, rumur (for `make model`) and the sign-off command `signoff`, which judges every
+Verilator, Icarus Verilog, KLayout, rumur (for `make model`), SymbiYosys with its ABC engine (for `make proof`) and the sign-off command `signoff`, which judges every
 level and is the only sign-off.
 
 ## Building and testing
@@ -71,6 +74,7 @@ level and is the only sign-off.
     make slice-final     # slice: clock tree, global and detailed route, fill, GDS (build/slice/6_final.gds)
     make signoff         # both levels to GDS, signoff at each level, then the project's own checks
     make model           # Murphi models (outside CI)
+    make proof           # the egress load proof; make proof-bad shows it failing on a broken serialiser
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
     make check-scan-bank check-four-state check-power   # the project's own simulation checks
     bash .ci/run         # the test command: what CI runs
@@ -82,33 +86,45 @@ netlist.
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at this landing, with the partition outline 131.112 x 182.79 um at 52.8%
+RTL freeze: the RTL of both levels was frozen with the partition outline 131.112 x 182.79 um at 52.8%
 utilization and the slice outline that follows from it (two partitions, a 100 um spine, 12 um channels and 8 um
 strips). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
 and on the partition's final netlist, coverage 99.8% of lines and 99.5% of branches at the slice), mutants (28 of 30,
-19 of 20 in control logic), and the partition from synthesis to GDS with its views, signed off (run partition E).
+19 of 20 in control logic), and the partition from synthesis to GDS with its views, signed off (run partition F).
 
-Three RTL changes followed the freeze, each with a timing report as its reason:
+RTL changes after the freeze, each with a report, a review or a proof as its reason, and each reviewed once
+(`doc/design_review.rst`, rows R20 to R26):
 - No clock gate's enable comes from a port (`out_ready`, `in_valid`), because a gate's enable is checked at its own
   clock pin, ahead of its registers, and those inputs arrive late in the cycle (see `runs/slice-routing.rst`).
-- The egress serialiser has two output registers behind a registered select, with sixteen copies of its selects,
-  so that `out_ready` reaches sixteen select flops instead of the load enables of 512 port registers.
+- The egress serialiser has two output registers behind a registered select with seventeen copies, so that
+  `out_ready` reaches seventeen select flops instead of the load enables of 512 port registers. Both registers take
+  one shared next-beat word, since they never load in the same cycle (`make proof`), so that only 512 data wires
+  cross the east bands.
 - The row-parity store registers its write word one cycle ahead of the write.
 
-The last two, with the flow's port registers fixed at the spine corners, come from `runs/slice-port-paths.rst`: in
-studies on run I's netlist they took setup after global route from -222.1 ps to -84.9 ps and TNS from -103.1 ns
-to -9.2 ns. The bench, coverage and mutants pass on the changed RTL. No routed run has used them yet, so `make`
-from this landing rebuilds the slice from synthesis, and the signoff figures of run I (its RTL and flow are at commit
-51d535f) stand for the slice until the next run.
+The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`).
 
-Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-204.4 ps in run I, from the
-east and west port wires beyond the partitions and the derates on 700 ps of clock latency), hold on the `in_data`
-port registers in shift mode (-37.2 ps at SS) and a few picoseconds in func, clock slew at 16 register clock pins,
-slew at 130 pins at SS, and flat timing across both levels (-214.2 ps setup, -36.7 ps hold at the slow corner on the
-partitions' read data into the check registers). The slice's own checks (scan, four-state, SLVT, utilization, PLL
-halo, clock tree, idle power at 8.1%) pass on run I.
+Partition F replaced partition E: a trunk of three buffers beside its root gate cut the register insertion at SS from
+472.6-535.0 to 307.3-350.5 ps (`runs/bank-tree.rst`), and its timing views leave out the SDC's output load and carry
+an early arc for hold, which had hidden 56.7 ps of the flat hold miss (`runs/partition-view-hold.rst`).
+
+The slice flow at this landing puts the west input registers and the egress output registers in port fields, rows at
+the ends of the strips and the channel beside the pins (`doc/floorplan.rst`). In studies K1 to K4 on 5 or 6
+threads (`runs/slice-port-fields.rst`) this took detailed placement from -96.0 ps (port registers at the spine
+corners) to -37.9 ps, and the clock-tree stage from -155.1 to -58.2 ps with the registers' mean arrival at 538.0 ps
+(804.3 ps in run I). The fast-corner hold repair of K4 did not legalise its buffers in the south-west field, so no
+study has reached global route yet, and no routed run has used this flow. `make` from this landing rebuilds the
+slice from synthesis. Slice I's signoff figures, built on partition E's views at commit 51d535f, stand for the slice
+until the next routed run; slice I is not timed against partition F.
+
+Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-204.4 ps in run I), hold on
+the `in_data` port registers in shift mode (-37.2 ps at SS) and a few picoseconds in func, clock slew at 16 register
+clock pins, slew at 130 pins at SS, and flat timing across both levels (-214.2 ps setup, -36.7 ps hold at the slow
+corner). The slice's own checks (scan, four-state, SLVT, utilization, PLL halo, clock tree, idle power at 8.1%) pass
+on run I. A scripted ECO stage for the routed slice is written (`flow/slice/eco*.tcl`) but has not yet run to its end
+on a routed database, and `make signoff` has not yet been run from a clean checkout.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
 without the partition's own signoff run counted each partition at 0 W, and still passed with no note. The slice's
