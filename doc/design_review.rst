@@ -10,8 +10,8 @@ at the edge at which the beat two cells later arrives, not one cycle after it (M
 Any later change of the architecture is reviewed the same way and added here.
 
 Every row names the testbench run (``+test=NAME``) or the flow run that covers it, as planned before the runs existed.
-The table below gives where each stands at this landing. Bench results are from Verilator on the RTL
-(``signoff run --only lock,design,bench``), and flow figures from the placed databases named in the run records.
+The table below gives where each stands. Bench results are from Verilator on the RTL (signoff's bench, coverage and
+mutants checks), and flow figures from the routed runs named in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +23,21 @@ The table below gives where each stands at this landing. Bench results are from 
    * - R2
      - ``stalls`` passes; ``workload`` measures 512 bits per cycle of egress
    * - R3
-     - ``scrub`` passes with no false error after the sweep; the project's four-state Icarus run is not written yet
+     - ``scrub`` passes with no false error after the sweep; the project's four-state Icarus run (``make check-four-state-slice``) passes on run slice I
    * - R4
      - ``scrub`` passes at SCRUB_INTERVAL 4 beside full-rate writes; the Murphi pipeline model holds
    * - R5
      - ``cancel`` passes; the Murphi models hold, and their counterexamples P2 and P3 are bench tests
    * - R6
-     - every bench run uses the project's SRAM models on RTL; the netlist runs (gatesim) are not run yet
+     - every bench run uses the project's SRAM models; signoff's gatesim passes on partition F's and slice I's netlists
    * - R7
-     - not run: needs signoff timing in mode ``shift``
+     - signoff times ``shift`` at both corners: partition F passes; slice I misses hold by 37.2 ps at SS on ``in_data``
    * - R8
-     - the floorplan check finds the PLL keep-outs (slice E); routing not run
+     - slice I routed with the PLL's nets through the south band; the halo check passes on it and fails on its bad input
    * - R9
-     - slice placed on a 362.7 x 399.6 um outline, 1.10:1 (slice E)
+     - slice routed on the 362.232 x 393.66 um outline, 1.087:1 (slice I)
    * - R10
-     - read-modify-write slack +299.2 ps at placement (run "Column-check register and the partition's own views")
+     - read-modify-write slack +254.6 ps after routing (partition F)
    * - R11
      - ``cancel`` passes
    * - R12
@@ -47,15 +47,15 @@ The table below gives where each stands at this landing. Bench results are from 
    * - R14
      - fix built; ``resets`` passes, and whether it checks ``pll_locked`` low while ``pll_rst`` is high was not confirmed
    * - R15
-     - no run in the slice
+     - the slice's side is timed in ``func`` by signoff (slice I); the chip's side is the integration notes' condition
    * - R16
-     - fix built; ``failmask`` passes, and ``failmask_zero`` is not written yet
+     - fix built; ``failmask`` and ``failmask_zero`` pass
    * - R17
-     - no RTL change needed; ``scrubhold`` is not written yet
+     - no RTL change needed; ``scrubhold`` passes
    * - R18
-     - fix built; ``ingress`` passes with ``in_ready`` never low, and ``rowreuse`` is not written yet
+     - fix built; ``ingress`` and ``rowreuse`` pass
    * - R19
-     - no RTL change needed; the scan shift simulation is not written yet
+     - no RTL change needed; the scan shift simulation with a capture cycle and the PLL in reset passes on run slice I (``make check-scan-slice``)
 
 .. list-table::
    :header-rows: 1
