@@ -570,7 +570,7 @@ foreach gate [clock_gates] {
 # The tree builder's clock-net repair clones some of the free registers' buffers (clone_N_clock_free_M), and their
 # registers form groups too. Left out, the egress select copies in the south-east field stayed 200 ps early.
 foreach inst [$block getInsts] {
-  if {[string match *clock_free_* [$inst getName]]} {
+  if {[regexp {^(clone_[0-9]+_)?clock_free_[0-9]+$} [$inst getName]]} {
     set pins [free_register_pins [[$inst findITerm Y] getNet]]
     if {[llength $pins]} {
       lappend groups [list [$inst findITerm A] $pins]

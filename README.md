@@ -127,5 +127,7 @@ on run I. A scripted ECO stage for the routed slice is written (`flow/slice/eco*
 on a routed database, and `make signoff` has not yet been run from a clean checkout.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
-without the partition's own signoff run counted each partition at 0 W, and still passed with no note. The slice's
-IR figures here come from runs that had the partition's run (41.18 mW a copy).
+without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again on this landing's
+`signoff` (1.6d) with `--only ir` in an empty folder: the four partitions again had 0 W in its power table
+(`power/instances.tsv`) and the check passed with only its note on the supplies. The slice's IR figures here come
+from runs that had the partition's run (41.18 mW a copy).
