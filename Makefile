@@ -178,6 +178,7 @@ include checks/checks.mk
 
 include checks/layout.mk
 include checks/sim.mk
+include flow/handoff.mk
 
 # Proof that the egress serialiser's two output registers never load in the same cycle, and the same proof on a
 # copy whose B register loads while it still holds a beat, which must fail

@@ -150,20 +150,23 @@ Timing views and budgets
      - content
      - status
    * - GDS and LEF of the slice
-     - outline, pins by edge, obstructions on M1 to M7, power pins on M9
-     - not built yet
+     - outline, pins by edge, obstructions on M1 to M8, M9 obstructed but for the supply straps that the bumps land on
+     - built by ``make handoff`` from the final databases and read back (KLayout against the LEF)
    * - Liberty of the slice
-     - slow, typical and fast corners, port arcs against the core and CSR clocks
-     - not built yet
+     - slow, typical and fast corners, each written in a session of its own
+     - built, but with no arcs on the data ports: the writer gives arcs only against a clock that enters at a port,
+       and the core and CSR clocks start inside the slice at the PLL and the divider. Until that is solved the ports
+       are timed from the netlist, SPEF and SDC, or against the budgets below
    * - netlist, SPEF, SDC
-     - final netlist, extracted parasitics, constraints of modes ``func`` and ``shift``
-     - not built yet
+     - final netlist, extracted parasitics for each corner, constraints of modes ``func`` and ``shift``
+     - built and read back by OpenSTA, one mode and corner a session
    * - partition budgets
-     - port budgets of ``pbuf_bank`` against the top (Budgets)
-     - written before the first partition run
+     - the partition's signoff configuration, limits and SDC (Budgets)
+     - copied into the hand-off
    * - PLL views
-     - LEF and Liberty of ``core_pll`` written from the clocking team's sheet, and its behavioural model
-     - not built yet
+     - LEF and Liberty of ``core_pll`` written from the clocking team's sheet, with a note of every figure taken from
+       the sheet and every one assumed
+     - copied into the hand-off with its note
 
 The timing targets are the slow corner (SS, 0.63 V, 100 C) with 5% OCV for setup, and the fast corner as well for
 hold, with a setup uncertainty of 28 ps (PLL jitter included) and a hold uncertainty of 8 ps.
@@ -171,7 +174,8 @@ hold, with a setup uncertainty of 28 ps (PLL jitter included) and a hold uncerta
 What is not delivered yet
 -------------------------
 
-Nothing has been synthesised, placed or signed off, so every view above and every figure in these notes is a plan or
-an estimate. The slice is not signed off until both levels and flat timing pass. Open items that touch the chip are
+The partition signs off. The slice is routed (run slice I) but not signed off, and its flow has changed since that run,
+so the views that ``make handoff`` builds today come from a database that misses setup and hold (README, Status).
+The slice is not signed off until both levels and flat timing pass. Open items that touch the chip are
 the clock alignment of the west and east neighbours (Design review, R15), the PLL's real lock time and supply current
 from the clocking team's sheet, and the final bump map, which follows from the first power-grid run.

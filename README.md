@@ -73,6 +73,7 @@ level and is the only sign-off.
     make slice           # slice: synthesis to detailed placement, databases under build/slice/
     make slice-final     # slice: clock tree, global and detailed route, fill, GDS (build/slice/6_final.gds)
     make signoff         # both levels to GDS, signoff at each level, then the project's own checks
+    make handoff         # views for chip integration under build/handoff, each read back; make handoff-bad fails on damaged ones
     make model           # Murphi models (outside CI)
     make proof           # the egress load proof; make proof-bad shows it failing on a broken serialiser
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
@@ -124,7 +125,9 @@ the `in_data` port registers in shift mode (-37.2 ps at SS) and a few picosecond
 clock pins, slew at 130 pins at SS, and flat timing across both levels (-214.2 ps setup, -36.7 ps hold at the slow
 corner). The slice's own checks (scan, four-state, SLVT, utilization, PLL halo, clock tree, idle power at 8.1%) pass
 on run I. A scripted ECO stage for the routed slice is written (`flow/slice/eco*.tcl`) but has not yet run to its end
-on a routed database, and `make signoff` has not yet been run from a clean checkout.
+on a routed database, and `make signoff` has not yet been run from a clean checkout. `make handoff` builds the
+hand-off views from the final databases and reads each back, but its slice Liberty has no arcs on the data ports,
+because the core clock starts inside the slice at the PLL.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
 without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again on this landing's
