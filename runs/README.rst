@@ -330,3 +330,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 57,060 cells (80.2%)
      - Slice port fields
+   * - slice K5: west field 60 um
+     - pbuf_slice
+     - global route stopped after 45 minutes of overflow iterations
+     - -85.2 (clock tree)
+     - -9,826 (clock tree)
+     - 19.7 (fast, clock tree)
+     - not converged
+     -
+     - 64,302 cells (80.5%)
+     - Slice port fields

@@ -90,6 +90,13 @@ buffers for its 160 inputs, about five a port: the west field's registers are cl
 registers' mean arrival, from which the input budgets count, and the derates on about 540 ps of insertion add to
 that. The SRAM delay lines are also measured before the last legalisation and repair, which left the SRAMs early.
 
+K5 widened the west field to 60 um (``WEST_FIELD_UM``, a study setting not in the flow at this landing). Its
+fast-corner hold repair then legalised: 7,000 or so hold buffers in all, 64,302 cells after the tree. The slow
+corner's repair ended at -85.2 ps and TNS -9.8 ns, again on the check register through the next-beat word into A
+and B, with the registers' mean arrival at 605.0 ps (the group target rose from 551.1 to 596.0 ps) and 26 register
+clock pins over 60 ps at the slow corner's estimate. Its global route then ran many rounds of extra iterations
+against overflow, and disabled the non-default rule on the ingress gates' clock nets, which cross the west bands.
+
 What was not run
 ----------------
 
