@@ -151,16 +151,16 @@ pins are spread evenly over its tracks, at most 62% of them in any band.
 Port fields
 ~~~~~~~~~~~
 
-Each band has rows at its west and east ends, 28 um deep on the west and 44 um on the east, called the port fields.
+Each band has rows at its west and east ends, 60 um deep on the west and 44 um on the east, called the port fields.
 Before global placement, ``flow/slice/port_registers.tcl`` fixes in them the register of every west input port
 (``in_data`` and the others that a port reaches directly), and for every east output the two output registers A and
 B with the select cell that drives the pin. The cells of a field go into its rows in the order of their pins, each
-row taking an equal share, so a register sits within a few microns of its pin. The fields are 49% to 65% full
-with these cells, which leaves room for the select copies, hold buffers and drivers that the placer and repair put
-beside them. The registers are released after global placement and legalised with the rest.
+row taking an equal share, so a register sits within a few microns of its pin. These cells fill 13% to 16% of the west
+field's rows and 47% to 59% of the east field's, which leaves room for the select copies, drivers and the hold buffers of
+the west inputs, about five a port at the fast corner (study K5). The registers are released after global placement and legalised with the rest.
 
-A port then sees only its pin wire, and the path from the register to the spine, about 116 um of band on the
-west and 92 um on the east, has a whole cycle. No rows stand in the stretch between a field and the spine, which
+A port then sees only its pin wire, and the path from the register to the spine, about 70 um of band on the
+west and 87 um on the east, has a whole cycle. No rows stand in the stretch between a field and the spine, which
 keeps its M2 to M6 tracks for the buses and needs no supply there. A driver at either end takes a net across:
 116 um of M4 is about 2.4 kohm and 22 fF with the platform's wire figures.
 

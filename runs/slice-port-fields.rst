@@ -97,8 +97,25 @@ and B, with the registers' mean arrival at 605.0 ps (the group target rose from 
 clock pins over 60 ps at the slow corner's estimate. Its global route then ran many rounds of extra iterations
 against overflow, and disabled the non-default rule on the ingress gates' clock nets, which cross the west bands.
 
+K6 took K5's placement through the clock-tree stage with the check registers' groups aimed 80 ps ahead of the top's
+other groups (``CHECK_CLOCK_ADVANCE_PS``). The check registers take the partitions' read data, whose hold now shows
+about 41 ps short at SS on partition F's early arcs, and feed the next-beat word. The slow corner's repair ended at
+-61.8 ps and TNS -2.3 ns (K5: -85.2 ps and -9.8 ns) with 431 fewer cells, and the next-beat path left the list of
+worst paths:
+
+.. code-block:: text
+
+    -61.8  out_ready            -> u_egress.sel_q[0]      (south-east field, 190 um from the pin in the channel)
+    -55.9  out_ready            -> u_egress.sel_q[2]
+    -15.4  u_egress.sel_q[16]   -> out_error
+
+The global route of K5, run again alone on its clock-tree database with five extra iterations a round, disabled the
+non-default rule of gated clock nets one at a time, round after round: the ingress gates' clones, whose gated clocks
+cross the west bands from the spine's edge, the egress B gates' clones across the east bands, and the check stage's
+clones at the centre.
+
 What was not run
 ----------------
 
-No study reached global route. No spine-corner build of K2's netlist was made, so the
+No study reached the end of global route. No spine-corner build of K2's netlist was made, so the
 two placements are compared on run I's netlist at detailed placement only (spine corners against K1).

@@ -578,6 +578,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The check registers take the partitions' read data, with over 200 ps of setup to spare, and feed the egress
+# next-beat word, the slice's tightest setup path. Their groups aim earlier than the rest, so that the hold of the
+# read data needs no buffers among the check stage's congested wiring, and the next-beat path gains as much. With
+# the partitions' early clock-to-output arcs, that hold missed by about 41 ps at the slow corner.
+set check_advance [dict get $settings CHECK_CLOCK_ADVANCE_PS]
 set group_delay_ps 20.0
 set group_buffers 0
 set target ""
@@ -595,7 +600,11 @@ for {set round 0} {$round < 4} {incr round} {
       [lindex $sorted 0] [lindex $sorted end] $target]
   }
   foreach group $groups mean $means {
-    set count [expr {int(floor(($target - $mean) / $group_delay_ps + 0.5))}]
+    set group_target $target
+    if {[string match u_check.* [lindex [lindex $group 1] 0]]} {
+      set group_target [expr {$target - $check_advance}]
+    }
+    set count [expr {int(floor(($group_target - $mean) / $group_delay_ps + 0.5))}]
     if {$count >= 1} {
       dict set plan [lindex $group 0] $count
     }

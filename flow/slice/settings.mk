@@ -11,10 +11,10 @@ export MACRO_HALO_UM          = 1.0
 export PLL_HALO_UM            = 4.0
 export PLL_ESCAPE_UM          = 7.0
 # Port fields at the west and east ends of the strips and the channel. The west field takes 514 input registers
-# (187 um2), a buffer at each pin and up to two hold buffers a port, the east field 2,566 cells of the egress
+# (187 um2), a buffer at each pin and about five hold buffers a port, the east field 2,566 cells of the egress
 # output registers and their selects (494 um2) with their select copies and drivers. At 16 um the south-west
-# field's registers and pin buffers did not legalise, and at 28 um its fast-corner hold buffers did not.
-export WEST_FIELD_UM          = 40.0
+# field's registers and pin buffers did not legalise, and at 28 and 40 um its fast-corner hold buffers did not.
+export WEST_FIELD_UM          = 60.0
 export EAST_FIELD_UM          = 44.0
 
 # Routing
@@ -32,3 +32,6 @@ export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
 export CLOCK_GATE_SINKS       = 64
 # Hold margin of every repair. At 10 ps, run slice H ended 7.1 ps short at the fast corner after routing.
 export HOLD_MARGIN_PS         = 20
+# Useful skew of the check registers ahead of the top's other register groups: the read data's hold (41 ps short
+# at SS on the partition's early arcs) plus the hold margin, and about 20 ps more
+export CHECK_CLOCK_ADVANCE_PS = 80
