@@ -340,3 +340,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 64,302 cells (80.5%)
      - Slice port fields
+   * - slice K6: check registers 80 ps early
+     - pbuf_slice
+     - clock tree, all four repairs (slow, fast, shift slow, shift fast)
+     - -61.8 (clock tree)
+     - -2,311 (clock tree)
+     - 19.7 (fast, clock tree)
+     -
+     -
+     - 62,823 cells (80.5%)
+     - Slice port fields

@@ -114,9 +114,10 @@ an early arc for hold, which had hidden 56.7 ps of the flat hold miss (`runs/par
 The slice flow at this landing puts the west input registers and the egress output registers in port fields, rows at
 the ends of the strips and the channel beside the pins (`doc/floorplan.rst`). In studies K1 to K4 on 5 or 6
 threads (`runs/slice-port-fields.rst`) this took detailed placement from -96.0 ps (port registers at the spine
-corners) to -37.9 ps, and the clock-tree stage from -155.1 to -58.2 ps with the registers' mean arrival at 538.0 ps
-(804.3 ps in run I). The fast-corner hold repair of K4 did not legalise its buffers in the south-west field, so no
-study has reached global route yet, and no routed run has used this flow. `make` from this landing rebuilds the
+corners) to -37.9 ps, and the clock-tree stage from -155.1 ps (K2) to -61.8 ps with TNS -2.3 ns (K6), with the
+registers' mean arrival near 600 ps (804.3 ps in run I). Fast-corner hold needs about five buffers on each west input,
+which legalise only in a 60 um west field, and K5's global route did not converge within 45 minutes of overflow
+iterations, so no study has reached the end of global route yet, and no routed run has used this flow. `make` from this landing rebuilds the
 slice from synthesis. Slice I's signoff figures, built on partition E's views at commit 51d535f, stand for the slice
 until the next routed run; slice I is not timed against partition F.
 
