@@ -350,3 +350,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 62,823 cells (80.5%)
      - Slice port fields
+   * - slice I ECO: a session per mode, held nets
+     - pbuf_slice
+     - ECO on run slice I's routed database, signoff slack, clocks, electrical and routing
+     - -199.4 (signoff, SS)
+     - -135,200 (signoff, SS)
+     - -9.1 (SS, shift); 0.0 (func)
+     -
+     - 388 rule violations, 13 shorts (signoff routing FAIL)
+     -
+     - ECO stage on run slice I's routed database

@@ -22,7 +22,7 @@ SLICE_ROUTE_REPORTS = $(SLICE)/reports/8_route_slow.figures $(SLICE)/reports/8_r
 SLICE_FINAL_REPORTS = $(SLICE)/reports/9_final_slow.figures $(SLICE)/reports/9_final_fast.figures
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-detail slice-picture slice-congestion \
-  slice-cts slice-global-route slice-route slice-final clean-slice
+  slice-cts slice-global-route slice-route slice-final slice-eco clean-slice
 slice: slice-detail slice-picture
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -159,3 +159,5 @@ $(SLICE)/%.png: $(SLICE)/%.odb flow/common/picture.tcl
 
 clean-slice:
 	rm -rf $(SLICE)
+
+include flow/slice/eco.mk

@@ -1,0 +1,211 @@
+# Figures and netlist state shared by the slice's ECO sessions
+
+# Pins over a slew or capacitance limit in one scene, and the worst slack among them
+proc limit_violations {scene check} {
+  set report $::build/reports/eco_${check}_[pid].tmp
+  report_check_types -$check -violators -scenes $scene -digits 3 > $report
+  set handle [open $report r]
+  set count 0
+  set worst 0.0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> limit value slack]} {
+      incr count
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  close $handle
+  file delete $report
+  return [list $count $worst]
+}
+
+# Setup and hold slack, and slew and capacitance misses, of every scene that the session loads
+proc eco_figures {} {
+  set figures [dict create]
+  foreach name [dict keys $::platform_corners] {
+    set scene [sta::find_scene $name]
+    foreach {kind delay} {setup max hold min} {
+      dict set figures ${name}_${kind}_wns_ps [expr {min(0.0, [sta::worst_slack_scene $scene $delay]) * 1e12}]
+      dict set figures ${name}_${kind}_tns_ps [expr {[sta::total_negative_slack_scene_cmd $scene $delay] * 1e12}]
+    }
+    foreach check {max_slew max_capacitance} {
+      lassign [limit_violations $name $check] count worst
+      dict set figures ${name}_${check}_pins $count
+      dict set figures ${name}_${check}_worst_slack $worst
+    }
+  }
+  return $figures
+}
+
+proc write_figures {figures path} {
+  set handle [open $path w]
+  dict for {key value} $figures {
+    puts $handle [format "%-34s %.3f" $key $value]
+  }
+  close $handle
+}
+
+proc read_figures {path} {
+  set figures [dict create]
+  set handle [open $path r]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+      dict set figures {*}$line
+    }
+  }
+  close $handle
+  return $figures
+}
+
+proc print_figures {label figures} {
+  foreach name [dict keys $::platform_corners] {
+    puts [format "%s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), slew %d pins, cap %d pins" \
+      $label $name [dict get $figures ${name}_setup_wns_ps] [dict get $figures ${name}_setup_tns_ps] \
+      [dict get $figures ${name}_hold_wns_ps] [dict get $figures ${name}_hold_tns_ps] \
+      [dict get $figures ${name}_max_slew_pins] [dict get $figures ${name}_max_capacitance_pins]]
+  }
+}
+
+# Before and after, written to a report. A slack or TNS may not fall by more than a tenth of a picosecond,
+# and no count may rise. Returns the number of figures that ended worse.
+proc compare_figures {before after report} {
+  set worse 0
+  set handle [open $report w]
+  puts $handle [format "%-34s %12s %12s" figure before after]
+  dict for {key value} $before {
+    set now [dict get $after $key]
+    set line [format "%-34s %12.1f %12.1f" $key $value $now]
+    if {[string match *_pins $key] ? $now > $value : $now < $value - 0.1} {
+      append line "  worse"
+      incr worse
+    }
+    puts $handle $line
+  }
+  close $handle
+  return $worse
+}
+
+# Master, location and orientation of every instance, and the pins of every signal net
+proc netlist_state {} {
+  set instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+      lappend pins [$term getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $instances $nets]
+}
+
+# Cells that are new, resized or moved since the state was taken, and the signal nets that are new, whose pins
+# changed, or that reach such a cell
+proc netlist_changes {state} {
+  lassign $state instances_before nets_before
+  lassign [netlist_state] instances nets
+  set cells [dict create]
+  dict for {name value} $instances {
+    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $value} {
+      dict set cells $name 1
+    }
+  }
+  set touched {}
+  dict for {name pins} $nets {
+    set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+      if {$moved} {
+        break
+      }
+      set moved [dict exists $cells [file dirname $pin]]
+    }
+    if {$moved} {
+      lappend touched $name
+    }
+  }
+  return [list [dict keys $cells] $touched]
+}
+
+# The cells and nets that the ECO has changed so far travel with each database (NAME.cells and NAME.nets, one
+# name a line), for the later sessions' estimates and the route stage
+proc read_changes {odb} {
+  set changes {}
+  foreach kind {cells nets} {
+    set names {}
+    set path [file rootname $odb].$kind
+    if {[file exists $path]} {
+      set handle [open $path r]
+      set names [split [string trim [read $handle]] \n]
+      close $handle
+    }
+    lappend changes $names
+  }
+  return $changes
+}
+
+proc write_changes {odb cells nets} {
+  foreach kind {cells nets} names [list $cells $nets] {
+    set handle [open [file rootname $odb].$kind w]
+    puts $handle [join [lsort -unique $names] \n]
+    close $handle
+  }
+}
+
+# Setup slack (ps) of the endpoints within a bound, as a dict by pin, and its file
+proc setup_slacks {bound} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $bound] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+proc write_slacks {slacks path} {
+  set handle [open $path w]
+  dict for {pin slack} $slacks {
+    puts $handle [list $pin $slack]
+  }
+  close $handle
+}
+
+proc read_slacks {path} {
+  set slacks [dict create]
+  set handle [open $path r]
+  foreach line [split [string trim [read $handle]] \n] {
+    dict set slacks {*}$line
+  }
+  close $handle
+  return $slacks
+}
+
+# Hold repair that leaves alone every endpoint whose setup slack in another view (a dict by pin, in ps) would
+# not pay for the delay: those endpoints are set false for hold during the repair only
+proc repair_hold_within {margin other_setup} {
+  set excluded {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set need [expr {$margin - [get_property $path slack]}]
+    if {[dict exists $other_setup $name] && [dict get $other_setup $name] < $need} {
+      lappend excluded $pin
+      puts [format "eco: hold at %s left (%.1f ps short, setup %.1f ps elsewhere)" $name \
+        [expr {-[get_property $path slack]}] [dict get $other_setup $name]]
+    }
+  }
+  foreach pin $excluded {
+    set_false_path -hold -to $pin
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  foreach pin $excluded {
+    unset_path_exceptions -hold -to $pin
+  }
+  return [llength $excluded]
+}

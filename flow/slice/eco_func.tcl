@@ -1,0 +1,100 @@
+# ECO of the routed slice in signoff's func mode at one corner a session (ECO_CORNER slow or fast), from ECO_IN
+# to ECO_OUT: slew and capacitance repair, setup repair at the slow corner and hold repair. Cells are sized and
+# added here, and the route stage legalises and routes them. The slow session writes its endpoints' setup
+# slack beside its database, which the fast session (ECO_SETUP) reads.
+
+set corner $::env(ECO_CORNER)
+set platform_corners [list $corner [dict get {slow SS fast FF} $corner]]
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/eco_figures.tcl
+set build build/slice
+read_db $::env(ECO_IN)
+apply_platform_settings
+
+# Parasitics
+#
+# The timer keeps the extraction of every net that the ECO leaves alone, and estimates from placement the
+# nets that it changes, those of earlier sessions included. Estimating all nets from global routing would
+# replace the extraction (setup read -230.7 ps in place of -204.4 ps), and the incremental global route of the
+# routed database lacks some pins' routes (RSZ-0074), so only the source of the estimates is set.
+# estimate_parasitic_net crashes until a repair has run, so a hold repair runs first, before the parasitics
+# and constraints are read, where it changes nothing. Run after read_spef, it estimated some nets again (setup
+# TNS -142.4 ns in place of -156.1 ns) and took global routes for the rest.
+est::set_parasitics_src placement
+repair_timing -hold -max_iterations 1
+read_spef $build/6_final.spef
+est::set_parasitics_src placement
+lassign [read_changes $::env(ECO_IN)] earlier_cells earlier_nets
+foreach name $earlier_nets {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    est::estimate_parasitic_net $net
+  }
+}
+puts "eco func $corner: [llength $earlier_nets] nets of earlier sessions estimated"
+
+# Constraints once the parasitics are in, since the SDC measures the port budgets' clock arrival
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+
+file mkdir $build/reports
+set prefix $build/reports/[file rootname [file tail $::env(ECO_OUT)]]
+set before [eco_figures]
+write_figures $before ${prefix}_before.figures
+print_figures "eco func before," $before
+sta::redirect_file_begin ${prefix}_before.timing.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 10 -digits 1
+sta::redirect_file_end
+
+remove_fillers
+set state [netlist_state]
+
+# Slew and capacitance, with a margin for the next extraction of the changed nets
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup repair is bounded to the worst 5% of the failing endpoints and to four passes. A pass visits every
+# endpoint that it works on, so on run slice I's 2,662 neither -max_iterations (100) nor -max_passes (80)
+# stopped it: past 580 moves, WNS wandered between -150 and -215 ps. Bounded so, it ended in 6.6 minutes
+# with both modes loaded, and takes under two at one corner. The fast corner has no setup misses.
+if {$corner eq "slow"} {
+  set start [clock seconds]
+  repair_timing -setup -setup_margin 5 -repair_tns 5 -max_passes 4 -verbose
+  puts "eco func $corner: setup repair took [expr {[clock seconds] - $start}] s"
+}
+
+# Hold repair. At the fast corner it leaves the endpoints whose slow setup slack would not pay for the delay.
+if {$corner eq "slow"} {
+  repair_timing -hold -hold_margin 5 -verbose
+} else {
+  repair_hold_within 5 [read_slacks $::env(ECO_SETUP)]
+}
+
+set after [eco_figures]
+write_figures $after ${prefix}_after.figures
+print_figures "eco func after," $after
+sta::redirect_file_begin ${prefix}_after.timing.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 10 -digits 1
+sta::redirect_file_end
+
+lassign [netlist_changes $state] cells nets
+puts "eco func $corner: [llength $cells] cells added, resized or moved, [llength $nets] nets touched"
+set worse [compare_figures $before $after $prefix.compare]
+if {$worse > 0} {
+  error "eco func $corner: $worse figures worse than before the repair, see $prefix.compare"
+}
+
+if {$corner eq "slow"} {
+  write_slacks [setup_slacks 100] [file rootname $::env(ECO_OUT)].setup
+}
+
+# New cells' supply pins
+global_connect
+write_db $::env(ECO_OUT)
+write_changes $::env(ECO_OUT) [concat $earlier_cells $cells] [concat $earlier_nets $nets]

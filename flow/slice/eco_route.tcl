@@ -1,0 +1,191 @@
+# Route stage of the slice's ECO, from ECO_IN to ECO_OUT: legalisation of the cells that the timing sessions
+# added, resized or moved, routing of the nets that they touched, fill, then the database, DEF, netlist and
+# extraction as the final stage writes them
+
+set platform_corners {slow SS}
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/eco_figures.tcl
+set build build/slice
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+lassign [read_changes $::env(ECO_IN)] cell_names net_names
+puts "eco route: [llength $cell_names] cells and [llength $net_names] nets changed by the timing sessions"
+
+# Legalisation moves only the changed cells. Repeaters on the port nets can land over the partitions, with
+# the nearest row up to a partition's width away, as at global route.
+set changed [dict create]
+foreach name $cell_names {
+  dict set changed $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set state [netlist_state]
+detailed_placement -max_displacement {140 30}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+lassign [netlist_changes $state] moved_cells moved_nets
+puts "eco route: legalisation moved [llength $moved_cells] cells"
+
+# Touched nets lose their wires
+set touched {}
+foreach name [lsort -unique [concat $net_names $moved_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend touched $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco route: [llength $touched] nets routed again"
+
+# Global route of the touched nets
+#
+# The incremental global route starts only after the edits: built from the routed wires, it stopped repair at
+# the first resized cell (GRT-0703, no route segment at the pin). Each touched net is connected again so that
+# it counts as changed. The nets that the timing sessions created are unknown to it and got no route that way
+# (228 on run slice I), so each of them is then made again under its own name, in a second round.
+source flow/slice/route_layers.tcl
+set start [clock seconds]
+global_route -start_incremental
+foreach net $touched {
+  set term [lindex [$net getITerms] 0]
+  if {$term ne ""} {
+    $term disconnect
+    $term connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
+
+set unrouted {}
+foreach net $touched {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] > 1 && [llength [$net getBTerms]] == 0} {
+    lappend unrouted $net
+  }
+}
+global_route -start_incremental
+foreach net $unrouted {
+  set name [$net getName]
+  set remade [odb::dbNet_create $block ${name}_eco]
+  $remade setSigType [$net getSigType]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $remade
+  }
+  odb::dbNet_destroy $net
+  $remade rename $name
+}
+global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion_new.rpt
+set touched {}
+foreach name [lsort -unique [concat $net_names $moved_nets]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend touched $net
+  }
+}
+puts "eco route: global route took [expr {[clock seconds] - $start}] s, [llength $unrouted] nets in the second round"
+
+# Detailed route of the touched nets alone
+#
+# The router's first pass visits every net of the slice however few changed, and on run slice I that pass had
+# not ended after 45 minutes on 4 threads. Every other signal net is therefore held for the router as a
+# special net, with its wiring copied into special wires, and gets its own wiring back afterwards. The
+# router writes new access points for every pin, and it crashed doing so where a pin kept the old ones, so
+# they are cleared first.
+set start [clock seconds]
+set held {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          NONE
+      }
+    }
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  lappend held [list $net $wire $special]
+}
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    $term clearPrefAccessPoints
+  }
+}
+puts "eco route: [llength $held] nets held in [expr {[clock seconds] - $start}] s"
+
+set start [clock seconds]
+detailed_route -output_drc $build/reports/9_eco_drc.rpt -droute_end_iter [dict get $settings ROUTE_END_ITERATION] \
+  -verbose 1
+puts "eco route: detailed route took [expr {[clock seconds] - $start}] s"
+foreach item $held {
+  lassign $item net wire special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  $wire attach $net
+}
+
+set handle [open $build/reports/9_eco_drc.rpt r]
+set drc [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
+close $handle
+set antennas [check_antennas -report_file $build/reports/9_eco_antennas.rpt]
+set open 0
+foreach net $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+puts "eco route: $drc router violations, $antennas antenna violations, $open touched nets without wires"
+if {$open > 0 || $antennas > 0} {
+  error "eco route: $open touched nets left open, $antennas antenna violations"
+}
+
+# Fill, decaps first, with each row's own threshold flavour
+set fillers {}
+foreach vt {R L} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patches, so the database and DEF are written first
+set output [file rootname $::env(ECO_OUT)]
+write_db $output.odb
+write_def $output.def
+write_verilog $output.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $output.spef

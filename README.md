@@ -125,8 +125,9 @@ Open, each with its figure in `signoff/pending`: the slice's setup at the slow c
 the `in_data` port registers in shift mode (-37.2 ps at SS) and a few picoseconds in func, clock slew at 16 register
 clock pins, slew at 130 pins at SS, and flat timing across both levels (-214.2 ps setup, -36.7 ps hold at the slow
 corner). The slice's own checks (scan, four-state, SLVT, utilization, PLL halo, clock tree, idle power at 8.1%) pass
-on run I. A scripted ECO stage for the routed slice is written (`flow/slice/eco*.tcl`) but has not yet run to its end
-on a routed database, and `make signoff` has not yet been run from a clean checkout. `make handoff` builds the
+on run I. A scripted ECO stage for the routed slice (`make slice-eco`) ran to its end on a copy of run I: it cleared func hold
+and most slew pins, but its route left 388 routing violations (`runs/slice-i-eco.rst`), so it is not yet part of
+`make signoff`, and `make signoff` has not yet been run from a clean checkout. `make handoff` builds the
 hand-off views from the final databases and reads each back, but its slice Liberty has no arcs on the data ports,
 because the core clock starts inside the slice at the PLL.
 
