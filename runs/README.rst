@@ -342,7 +342,7 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Slice port fields
    * - slice K6: check registers 80 ps early
      - pbuf_slice
-     - clock tree, all four repairs (slow, fast, shift slow, shift fast)
+     - clock tree, all four repairs; global route stopped after 41 minutes of overflow iterations
      - -61.8 (clock tree)
      - -2,311 (clock tree)
      - 19.7 (fast, clock tree)

@@ -114,6 +114,11 @@ non-default rule of gated clock nets one at a time, round after round: the ingre
 cross the west bands from the spine's edge, the egress B gates' clones across the east bands, and the check stage's
 clones at the centre.
 
+K6's own global route (8 threads) was stopped after 41 minutes and 82 extra iterations against overflow, with the
+non-default rule taken off four of the ingress gates' clock nets, which cross the west bands. The band-crossing gated
+clocks with double-spaced wires are the next thing to take out of the bands: a clone in the field with its enable
+registered there, or no non-default rule on those nets.
+
 What was not run
 ----------------
 
