@@ -346,7 +346,7 @@ is standard cells and macros. DRC is the router's own count of violations.
      - -61.8 (clock tree)
      - -2,311 (clock tree)
      - 19.7 (fast, clock tree)
-     -
+     - not converged
      -
      - 62,823 cells (80.5%)
      - Slice port fields
