@@ -27,6 +27,7 @@ set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
+source flow/slice/hold_repair.tcl
 set build build/slice
 read_db $build/5_detail.odb
 apply_platform_settings
@@ -113,7 +114,9 @@ proc split_by_location {loads limit} {
 }
 
 # Port fields. A load at the west or east end of a band lies in a port field, and a clone or a group never mixes
-# a field's registers with the spine's.
+# a field's registers with the spine's, or one band's field with another's. In study L1 a clone whose registers
+# lay in both the channel's and the south strip's east fields was split again by the tree builder, and the copy
+# in the south strip took its enable over 190 um of the partition's M7 (339 ps of slew, 61 ps of setup missed).
 set die [$block getDieArea]
 set west_field [expr {[$die xMin] + round([dict get $settings WEST_FIELD_UM] * $dbu)}]
 set east_field [expr {[$die xMax] - round([dict get $settings EAST_FIELD_UM] * $dbu)}]
@@ -126,10 +129,22 @@ proc field_of {iterm} {
   }
   return spine
 }
+proc band_of {iterm} {
+  set y [lindex [centre_um [[$iterm getInst] getBBox]] 1]
+  set index 0
+  foreach band [dict get $::regions bands] {
+    if {$y * $::dbu >= [lindex $band 0] && $y * $::dbu <= [lindex $band 1]} {
+      return $index
+    }
+    incr index
+  }
+  return ""
+}
 proc split_by_field {loads limit} {
   set parts [dict create]
   foreach load $loads {
-    dict lappend parts [field_of $load] $load
+    set field [field_of $load]
+    dict lappend parts [expr {$field eq "spine" ? "spine" : "$field [band_of $load]"}] $load
   }
   set groups {}
   dict for {field part} $parts {
@@ -138,19 +153,10 @@ proc split_by_field {loads limit} {
   return $groups
 }
 
-# A clone of a gate whose registers lie in a port field stands at the spine's edge beside that field, level with
-# its registers, and not among them. Its enable then comes from the spine's logic over a few microns, and only
-# the gated clock crosses the band. In a study with the clones among their registers, the egress enables reached
-# the east fields over 400 um of the spine and the bands and missed the gates' check by 280 ps.
-proc clone_place {group x y} {
-  set field [field_of [lindex $group 0]]
-  if {$field eq "west"} {
-    set x [expr {double($::spine_left_dbu) / $::dbu + 2.0}]
-  } elseif {$field eq "east"} {
-    set x [expr {double($::spine_right_dbu) / $::dbu - 2.0}]
-  }
-  return [list $x $y]
-}
+# A clone stands at its registers' centroid. Clones of field registers were placed at the spine's edge up to
+# study K6, but the tree builder moves a gate that is only PLACED to its registers, and it did so with every one.
+# Fixed at the spine's edge (study L2), the east fields' gated clocks crossed the bands and their registers came
+# over 50 ps after the registers' mean arrival.
 source flow/slice/regions.tcl
 set regions [slice_regions $block]
 set spine_left_dbu [dict get $regions spine_left]
@@ -180,7 +186,6 @@ foreach gate [insts_of ICG*] {
     set ys [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [clone_place $group $x $y] x y
     if {$index == 0} {
       set clone $gate
     } else {
@@ -289,6 +294,16 @@ set trunk [[$trunk_buffer findITerm Y] getNet]
 set period [get_property [get_clocks core_clk] period]
 create_clock -name core_clk -period $period [get_pins clock_trunk/Y]
 
+# The west field's gates and register buffers hang on a net of their own beside the early one, since the
+# balance can only delay a group, and it aims them ahead of the registers' mean. On the chain (study L1) they
+# came 12 ps after the mean. On the early net (study L2), with the check registers' gates, they deepened the root
+# gates' tree, and every group behind it came 44 ps later.
+proc gate_advanced {gate} {
+  set loads [loads_of [[$gate findITerm GCLK] getNet]]
+  return [expr {[llength $loads] && [field_of [lindex $loads 0]] eq "west"}]
+}
+set advanced {}
+
 # Loads of the trunk: the root gates on the early net, the rest behind the chain
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
@@ -308,6 +323,8 @@ foreach load [loads_of $trunk] {
   }
   if {$is_root} {
     lappend early $load
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && [gate_advanced $inst]} {
+    lappend advanced $load
   } else {
     lappend late $load
   }
@@ -332,12 +349,17 @@ foreach group [split_by_field $registers $gate_limit] {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set free [buffer_loads clock_free_$index BUFx4_ASAP7_75t_R $group $x $y]
-  lappend others [$free findITerm A]
+  if {[field_of [lindex $group 0]] eq "west"} {
+    lappend advanced [$free findITerm A]
+  } else {
+    lappend others [$free findITerm A]
+  }
   lappend free_nets [[[$free findITerm Y] getNet] getName]
   incr index
 }
 puts "cts: $index buffers for [llength $registers] registers with no gate, [llength $early] root gates early"
 set early_buffer [buffer_loads clock_tree_early BUFx12f_ASAP7_75t_R $early $centre_x $centre_y]
+set advanced_buffer [buffer_loads clock_tree_west BUFx12f_ASAP7_75t_R $advanced $centre_x $centre_y]
 set main_buffer [buffer_loads clock_tree_main_0 BUFx12f_ASAP7_75t_R $others $centre_x $centre_y]
 buffer_loads clock_tree_main_1 BUFx12f_ASAP7_75t_R [list [$main_buffer findITerm A]] $centre_x $centre_y
 
@@ -345,7 +367,7 @@ buffer_loads clock_tree_main_1 BUFx12f_ASAP7_75t_R [list [$main_buffer findITerm
 # gate's output and the free registers' buffers. Gated branches listed this way are not balanced against each
 # other, which the register-group balancing below does instead.
 set clk_nets [list [[[$early_buffer findITerm Y] getNet] getName] [[[$main_buffer findITerm Y] getNet] getName] \
-  [[[$csr_mux findITerm Y] getNet] getName]]
+  [[[$advanced_buffer findITerm Y] getNet] getName] [[[$csr_mux findITerm Y] getNet] getName]]
 foreach gate [insts_of ICG*] {
   set net [[$gate findITerm GCLK] getNet]
   if {$net ne "NULL"} {
@@ -582,12 +604,50 @@ foreach inst [$block getInsts] {
 # next-beat word, the slice's tightest setup path. Their groups aim earlier than the rest, so that the hold of the
 # read data needs no buffers among the check stage's congested wiring, and the next-beat path gains as much. With
 # the partitions' early clock-to-output arcs, that hold missed by about 41 ps at the slow corner.
+#
+# Port fields. The input budgets count from the register nearest the mean arrival, so a west field register
+# clocked after that mean needs as much more hold delay on its input, among the field's congested wiring. In
+# study K6 the ingress registers stood about 70 ps after the mean at the slow corner and 80 ps at the fast one,
+# which took nine hold buffers an input. Their groups aim WEST_FIELD_CLOCK_ADVANCE_PS ahead of the registers'
+# mean arrival. The east field's groups in the north and south strips hold the select copies that out_ready
+# reaches 190 um from its pin in the channel, and the A and B registers that the next-beat word reaches from the
+# spine; they aim EAST_STRIP_CLOCK_DELAY_PS after that mean, from the output paths' setup slack of over 100 ps.
+# Both stay inside the port registers' limit of 5% of the period from the mean. The field groups aim at the mean
+# as each round measures it, and not at the target: the check registers' advance holds the mean about 14 ps under
+# the target, which in study L2 put the east strips' groups 54 ps after the mean.
 set check_advance [dict get $settings CHECK_CLOCK_ADVANCE_PS]
-set group_delay_ps 20.0
+set west_advance [dict get $settings WEST_FIELD_CLOCK_ADVANCE_PS]
+set east_delay [dict get $settings EAST_STRIP_CLOCK_DELAY_PS]
+set channel [lindex [dict get $regions bands] 1]
+# A group's aim: {target offset} or {mean offset}
+proc group_aim {pins} {
+  set inst [$::block findInst [file dirname [lindex $pins 0]]]
+  if {[string match u_check.* [$inst getName]]} {
+    return [list target [expr {-$::check_advance}]]
+  }
+  set field [field_of [$inst findITerm [file tail [lindex $pins 0]]]]
+  set y [lindex [centre_um [$inst getBBox]] 1]
+  set in_channel [expr {$y * $::dbu >= [lindex $::channel 0] && $y * $::dbu <= [lindex $::channel 1]}]
+  if {$field eq "west"} {
+    return [list mean [expr {-$::west_advance}]]
+  } elseif {$field eq "east" && !$in_channel} {
+    return [list mean $::east_delay]
+  } elseif {$field eq "east"} {
+    return [list mean 0.0]
+  }
+  return [list target 0.0]
+}
+
+# The delay a buffer adds is measured after each round from the groups that moved, and the next round's counts
+# use it. With a fixed 20 ps for BUFx2, which gives 25 to 30 ps at the slow corner, study K6's long lines
+# overshot their target by up to 40 ps.
+set group_delay_ps [dict get $settings CLOCK_DELAY_CELL_PS]
 set group_buffers 0
 set target ""
-for {set round 0} {$round < 4} {incr round} {
+set aims [lmap group $groups {group_aim [lindex $group 1]}]
+for {set round 0} {$round < 6} {incr round} {
   set plan [dict create]
+  set registers_mean [top_mean]
   set means {}
   foreach group $groups {
     lassign $group input pins
@@ -598,23 +658,36 @@ for {set round 0} {$round < 4} {incr round} {
     set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
     puts [format "cts: %d register groups from %.1f to %.1f ps, target %.1f ps" [llength $groups] \
       [lindex $sorted 0] [lindex $sorted end] $target]
-  }
-  foreach group $groups mean $means {
-    set group_target $target
-    if {[string match u_check.* [lindex [lindex $group 1] 0]]} {
-      set group_target [expr {$target - $check_advance}]
+  } elseif {[info exists moved_means]} {
+    set steps {}
+    dict for {input before} $moved_means {
+      set index [lsearch -exact -index 0 $groups $input]
+      lappend steps [expr {([lindex $means $index] - $before) / [dict get $plan_before $input]}]
     }
-    set count [expr {int(floor(($group_target - $mean) / $group_delay_ps + 0.5))}]
+    if {[llength $steps]} {
+      set group_delay_ps [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+      puts [format "cts: %.1f ps a delay buffer, the median of %d groups" $group_delay_ps [llength $steps]]
+    }
+  }
+  foreach group $groups mean $means aim $aims {
+    lassign $aim base offset
+    set aimed [expr {($base eq "mean" ? $registers_mean : $target) + $offset}]
+    set count [expr {int(floor(($aimed - $mean) / $group_delay_ps + 0.5))}]
     if {$count >= 1} {
       dict set plan [lindex $group 0] $count
     }
   }
   set moved 0
+  set moved_means [dict create]
+  set plan_before [dict create]
   dict for {input count} $plan {
     set ahead [gate_ahead $input]
     if {$ahead ne "" && [dict exists $plan [$ahead findITerm CLK]]} {
       continue
     }
+    set index [lsearch -exact -index 0 $groups $input]
+    dict set moved_means $input [lindex $means $index]
+    dict set plan_before $input $count
     set loads [list $input]
     lassign [centre_um [$input getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
@@ -629,6 +702,15 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   estimate_parasitics -placement
+}
+set aim_means [dict create]
+foreach group $groups aim $aims {
+  dict lappend aim_means $aim [mean_arrival_ps [lindex $group 1] core_clk slow]
+}
+dict for {aim values} $aim_means {
+  lassign $aim base offset
+  puts [format "cts: groups aimed %+.0f ps from the %s: %d, mean %.1f ps (target %.1f ps, registers' mean %.1f ps)" \
+    $offset $base [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $target [top_mean]]
 }
 
 # SRAMs: the tree builder puts them on a macro tree of their own, which reaches them ahead of the registers
@@ -660,23 +742,83 @@ delay_line divider [list $divider_clock] divider_early
 delay_line bypass [list $bypass_clock] bypass_early
 delay_line csr $csr_tree_roots csr_early
 
-# Legalise the new buffers, then time with port budgets that count from the built tree
+# Legalise the new buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Group trim. Legalising moves the delay buffers, most in the crowded port fields, and in study L4 the west field's
+# groups came 28 ps later than balanced. Each group's line is shortened or lengthened once more towards its aim.
+proc line_ahead {input} {
+  set line {}
+  set net [$input getNet]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay_group_* [$driver getName]]} {
+      return $line
+    }
+    lappend line $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set registers_mean [top_mean]
+set trimmed 0
+foreach group $groups aim $aims {
+  lassign $group input pins
+  lassign $aim base offset
+  set aimed [expr {($base eq "mean" ? $registers_mean : $target) + $offset}]
+  set count [expr {int(floor(($aimed - [mean_arrival_ps $pins core_clk slow]) / $group_delay_ps + 0.5))}]
+  if {$count < 0} {
+    foreach buffer [lrange [line_ahead $input] 0 [expr {-$count - 1}]] {
+      remove_buffer $buffer
+      incr trimmed -1
+    }
+  } elseif {$count > 0} {
+    set loads [list $input]
+    lassign [centre_um [$input getBBox]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [buffer_loads clock_delay_group_$group_buffers $delay_cell $loads $x $y]
+      set loads [list [$buffer findITerm A]]
+      incr group_buffers
+      incr trimmed
+    }
+  }
+}
+puts "cts: group trim, $trimmed buffers net"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+set aim_means [dict create]
+foreach group $groups aim $aims {
+  dict lappend aim_means $aim [mean_arrival_ps [lindex $group 1] core_clk slow]
+}
+dict for {aim values} $aim_means {
+  lassign $aim base offset
+  puts [format "cts: after the trim, groups aimed %+.0f ps from the %s: mean %.1f ps (registers' mean %.1f ps)" \
+    $offset $base [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [top_mean]]
+}
+
+# Timing with port budgets that count from the built tree
 read_constraints_with_tree constraints/pbuf_slice.sdc
 report_stage $build/reports/6_cts_tree_slow
 report_clocks $build/reports/6_cts_tree_slow
 
 # Setup, then hold with a margin for the flat timing
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+repair_hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage $build/reports/6_cts_slow
 report_clocks $build/reports/6_cts_slow
 report_clock_skew -digits 1 > $build/reports/6_cts_skew_slow.rpt
+
+# Setup slack for the fast and shift sessions' hold repair
+write_slacks [setup_slacks 300] $build/6_cts_slow.setup
 
 
 # New cells' supply pins

@@ -8,6 +8,7 @@ set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
+source flow/slice/hold_repair.tcl
 set build build/slice
 read_db $build/6_cts_slow.odb
 apply_platform_settings
@@ -18,7 +19,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clocks $build/reports/6_cts_fast
 
-repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+# Hold repair that keeps off the endpoints whose slow-corner setup would not pay for the delay
+repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $build/6_cts_slow.setup] \
+  [dict get $settings HOLD_DELAY_SCALE] -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

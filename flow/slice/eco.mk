@@ -15,13 +15,15 @@ slice-eco: $(SLICE)/9_eco.gds $(SLICE_ECO_BEFORE) $(SLICE_ECO_CHECKS)
 
 # Input hashes
 $(SLICE)/stamps/eco_func.sha: $(SLICE)/stamps/final.sha FORCE
-	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_func.tcl flow/slice/eco_figures.tcl
+	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_func.tcl flow/slice/eco_figures.tcl \
+	  flow/slice/hold_repair.tcl
 $(SLICE)/stamps/eco_shift.sha: $(SLICE)/stamps/eco_func.sha FORCE
 	@$(STAMP) $@ $< flow/slice/eco_shift.tcl
 $(SLICE)/stamps/eco_route.sha: $(SLICE)/stamps/eco_shift.sha FORCE
 	@$(STAMP) $@ $< flow/slice/eco_route.tcl flow/slice/route_layers.tcl
 $(SLICE)/stamps/eco_check.sha: FORCE
-	@$(STAMP) $@ $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_check.tcl flow/slice/eco_figures.tcl
+	@$(STAMP) $@ $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_check.tcl flow/slice/eco_figures.tcl \
+	  flow/slice/hold_repair.tcl
 $(SLICE)/stamps/eco_gds.sha: $(SLICE)/stamps/eco_route.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_LEFS) $(SLICE_CELL_GDS) $(BANK_GDS) $(SLICE_LYT_TEMPLATE) $(FLOW_HOME)/util/def2stream.py \
 	  "ALLOW_EMPTY=$(SLICE_GDS_ALLOW_EMPTY)"

@@ -159,53 +159,5 @@ proc write_changes {odb cells nets} {
   }
 }
 
-# Setup slack (ps) of the endpoints within a bound, as a dict by pin, and its file
-proc setup_slacks {bound} {
-  set slacks [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $bound] {
-    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
-  }
-  return $slacks
-}
-
-proc write_slacks {slacks path} {
-  set handle [open $path w]
-  dict for {pin slack} $slacks {
-    puts $handle [list $pin $slack]
-  }
-  close $handle
-}
-
-proc read_slacks {path} {
-  set slacks [dict create]
-  set handle [open $path r]
-  foreach line [split [string trim [read $handle]] \n] {
-    dict set slacks {*}$line
-  }
-  close $handle
-  return $slacks
-}
-
-# Hold repair that leaves alone every endpoint whose setup slack in another view (a dict by pin, in ps) would
-# not pay for the delay: those endpoints are set false for hold during the repair only
-proc repair_hold_within {margin other_setup} {
-  set excluded {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    set need [expr {$margin - [get_property $path slack]}]
-    if {[dict exists $other_setup $name] && [dict get $other_setup $name] < $need} {
-      lappend excluded $pin
-      puts [format "eco: hold at %s left (%.1f ps short, setup %.1f ps elsewhere)" $name \
-        [expr {-[get_property $path slack]}] [dict get $other_setup $name]]
-    }
-  }
-  foreach pin $excluded {
-    set_false_path -hold -to $pin
-  }
-  repair_timing -hold -hold_margin $margin -verbose
-  foreach pin $excluded {
-    unset_path_exceptions -hold -to $pin
-  }
-  return [llength $excluded]
-}
+# Setup slacks between sessions and the setup-aware hold repair
+source flow/slice/hold_repair.tcl

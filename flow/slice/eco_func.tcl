@@ -70,7 +70,7 @@ if {$corner eq "slow"} {
 
 # Hold repair. At the fast corner it leaves the endpoints whose slow setup slack would not pay for the delay.
 if {$corner eq "slow"} {
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_hold -hold_margin 5 -verbose
 } else {
   repair_hold_within 5 [read_slacks $::env(ECO_SETUP)]
 }

@@ -8,6 +8,7 @@ set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
+source flow/slice/hold_repair.tcl
 set build build/slice
 read_db $build/6_cts.odb
 apply_platform_settings
@@ -56,6 +57,31 @@ puts "pll band: [llength $lanes] M5 lanes of [format %.3f [expr {2.0 * $lane_hal
 
 source flow/slice/route_layers.tcl
 
+# Only the trunk's nets keep the tree builder's double-spaced rule. The tree builder gives the root net below
+# every listed gate that rule, and wherever gcells still overflow, the router takes it off one such net at a time,
+# each after a full round of extra iterations: in studies K5, K6 and L1 that took about ten minutes a net, and the
+# global route did not end. The nets below a gate run a few tens of microns.
+set trunk_rules 0
+set leaf_rules 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {[regexp {^(clock_trunk|clock_tree_|clock_partitions_|u_clocking\.)} $driver]} {
+    incr trunk_rules
+  } else {
+    $net setNonDefaultRule NULL
+    incr leaf_rules
+  }
+}
+puts "global route: double spacing kept on $trunk_rules trunk nets and taken off $leaf_rules others"
+
 # Global route, then repair on its parasitics. A few gcells under the PLL band's south edge, which the band's
 # obstructions cover only in part, count as closed, and the PLL's own nets jog through them. That overflow
 # (108 units on M6, nothing else) is left to the detailed router, which sees the true shapes.
@@ -82,13 +108,16 @@ estimate_parasitics -global_routing
 # No setup repair here: on this database it made about 480 moves in 13 minutes (TNS -233.6 ns to -116.9 ns) and
 # had not ended, so setup stays as the tree stage repaired it.
 # Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
-repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -max_iterations 400 -verbose
+repair_hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -max_iterations 400 -verbose
 detailed_placement -max_displacement $legal_reach
 global_route -congestion_report_file $build/reports/7_congestion_repaired.rpt -congestion_iterations 20 \
   -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_repaired_slow
+
+# Setup slack for the fast session's hold repair
+write_slacks [setup_slacks 300] $build/7_global_route_slow.setup
 
 
 # New cells' supply pins

@@ -7,6 +7,7 @@ set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
+source flow/slice/hold_repair.tcl
 set build build/slice
 read_db $build/7_global_route_slow.odb
 apply_platform_settings
@@ -21,7 +22,8 @@ estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_fast
 report_clocks $build/reports/7_global_route_fast
 # Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
-repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -max_iterations 400 -verbose
+repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $build/7_global_route_slow.setup] \
+  [dict get $settings HOLD_DELAY_SCALE] -max_iterations 400 -verbose
 detailed_placement -max_displacement {140 30}
 global_route -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt -congestion_iterations 20 \
   -allow_congestion

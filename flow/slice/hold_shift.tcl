@@ -1,5 +1,6 @@
 # Hold repair of the slice in signoff's shift mode, at one corner a session (HOLD_CORNER slow or fast), from
-# HOLD_IN to HOLD_OUT. The flow's own view times the functional clocks with scan_en free; signoff's shift mode
+# HOLD_IN to HOLD_OUT, kept off the endpoints whose slow-corner setup in the functional mode (HOLD_SETUP) would
+# not pay for the delay. The flow's own view times the functional clocks with scan_en free; signoff's shift mode
 # also times the AXI4-Lite inputs and the resets' removal against the scan clock, with the tester's budgets,
 # and run slice G missed those by up to 87 ps of hold and 167 ps of removal at the slow corner.
 
@@ -11,6 +12,7 @@ set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
+source flow/slice/hold_repair.tcl
 read_db $::env(HOLD_IN)
 apply_platform_settings
 set ::clock_tree_built 1
@@ -20,7 +22,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 puts "hold_shift $hold_corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before repair"
-repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $::env(HOLD_SETUP)] \
+  [expr {$hold_corner eq "fast" ? [dict get $settings HOLD_DELAY_SCALE] : 1.0}] -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
