@@ -57,30 +57,18 @@ puts "pll band: [llength $lanes] M5 lanes of [format %.3f [expr {2.0 * $lane_hal
 
 source flow/slice/route_layers.tcl
 
-# Only the trunk's nets keep the tree builder's double-spaced rule. The tree builder gives the root net below
-# every listed gate that rule, and wherever gcells still overflow, the router takes it off one such net at a time,
-# each after a full round of extra iterations: in studies K5, K6 and L1 that took about ten minutes a net, and the
-# global route did not end. The nets below a gate run a few tens of microns.
-set trunk_rules 0
-set leaf_rules 0
+# Clock nets take the default rule. Wherever gcells still overflow after the extra iterations, the router takes
+# the tree builder's double-spaced rule off one clock net at a time, each after a full round of iterations: in
+# studies K5, K6, L1 and L4 that took about ten minutes a net, the trunk's own net among them, and the global
+# route did not end.
+set rules 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-    }
-  }
-  if {[regexp {^(clock_trunk|clock_tree_|clock_partitions_|u_clocking\.)} $driver]} {
-    incr trunk_rules
-  } else {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
-    incr leaf_rules
+    incr rules
   }
 }
-puts "global route: double spacing kept on $trunk_rules trunk nets and taken off $leaf_rules others"
+puts "global route: the default rule on $rules clock nets"
 
 # Global route, then repair on its parasitics. A few gcells under the PLL band's south edge, which the band's
 # obstructions cover only in part, count as closed, and the PLL's own nets jog through them. That overflow
