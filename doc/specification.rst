@@ -442,11 +442,17 @@ CSR block run ungated. Every gate is an ICG cell with its test enable on ``scan_
 
 A gate's enable is checked at its own clock pin, which its subtree puts ahead of its registers. A gate of 512 to
 2,560 registers had its clock pin about 330 ps ahead of them, so the clock-tree stage splits every gate that drives
-only registers into clones of at most 64 registers each, grouped by location, with the same enable. Registers in a
-port field are never grouped with the spine's, and a clone whose registers stand in a port field is placed at the
-spine's edge beside that field, so that its enable stays inside the spine and only the gated clock crosses the band. No enable comes
-from a port: ``out_ready`` and ``in_valid`` arrive too late in the cycle for any gate, so they reach register load
-enables only (see Check and egress in the microarchitecture).
+only registers into clones of at most 64 registers each, grouped by location, with the same enable. A clone never
+mixes a port field's registers with the spine's, or one band's field with another's, and it stands among its
+registers. No enable comes from a port: ``out_ready`` and ``in_valid`` arrive too late in the cycle for any gate, so
+they reach register load enables only (see Check and egress in the microarchitecture).
+
+The port fields' groups take useful skew within the port registers' limit of 5% of the period from the mean arrival.
+The input budgets count from the register nearest that mean, so the west field's groups aim 25 ps ahead of it, which
+saves about one hold delay cell on each of the 514 inputs. Their gates and buffers hang on a tree of their own from
+the trunk, since a group can only be delayed. The east field's groups in the strips aim 20 ps after the mean, which
+gives the same to ``out_ready`` on its 190 um to the far select copies and to the next-beat word into A and B. The
+check registers aim 80 ps ahead of the others, for the hold of the partitions' read data.
 
 Idle power
 ~~~~~~~~~~

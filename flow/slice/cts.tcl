@@ -766,12 +766,13 @@ proc line_ahead {input} {
   }
 }
 set registers_mean [top_mean]
+set means [lmap group $groups {mean_arrival_ps [lindex $group 1] core_clk slow}]
 set trimmed 0
-foreach group $groups aim $aims {
+foreach group $groups aim $aims mean $means {
   lassign $group input pins
   lassign $aim base offset
   set aimed [expr {($base eq "mean" ? $registers_mean : $target) + $offset}]
-  set count [expr {int(floor(($aimed - [mean_arrival_ps $pins core_clk slow]) / $group_delay_ps + 0.5))}]
+  set count [expr {int(floor(($aimed - $mean) / $group_delay_ps + 0.5))}]
   if {$count < 0} {
     foreach buffer [lrange [line_ahead $input] 0 [expr {-$count - 1}]] {
       remove_buffer $buffer
