@@ -350,6 +350,27 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 62,823 cells (80.5%)
      - Slice port fields
+   * - slice L1: hold delay cells, measured balance, setup-aware fast hold repair
+     - pbuf_slice
+     - clock tree, all four repairs; global route stopped in extra iterations (4,899 overflow after 8)
+     - -61.1 (clock tree)
+     - -1,503 (clock tree)
+     - 20.0 (slow, clock tree)
+     - not converged
+     -
+     - 53,787 cells after the slow repair (80.0%)
+     - Slice global route with port fields
+   * - slice L4: L1 with a west tree of its own, aims from the mean, clones kept to a band
+     - pbuf_slice
+     - global route ended (field clock nets on the default rule) with 8,659 overflow, 7,763 of it at the south-west
+       field's partition corner
+     - -53.5 (clock tree)
+     - -1,045 (clock tree)
+     - 19.9 (slow, clock tree)
+     - 8,659
+     -
+     - 53,543 cells after the slow repair (80.0%)
+     - Slice global route with port fields
    * - slice I ECO: a session per mode, held nets
      - pbuf_slice
      - ECO on run slice I's routed database, signoff slack, clocks, electrical and routing

@@ -294,13 +294,13 @@ set trunk [[$trunk_buffer findITerm Y] getNet]
 set period [get_property [get_clocks core_clk] period]
 create_clock -name core_clk -period $period [get_pins clock_trunk/Y]
 
-# The west field's gates and register buffers hang on a net of their own beside the early one, since the
-# balance can only delay a group, and it aims them ahead of the registers' mean. On the chain (study L1) they
-# came 12 ps after the mean. On the early net (study L2), with the check registers' gates, they deepened the root
-# gates' tree, and every group behind it came 44 ps later.
+# The port fields' gates and register buffers hang on a net of their own beside the early one, since the
+# balance can only delay a group, and it aims them at arrivals of their own. On the chain the west field's groups
+# came 12 ps after the mean (study L1) and the east field's up to 28 ps (study L5). On the early net (study L2),
+# with the check registers' gates, they deepened the root gates' tree, and every group behind it came 44 ps later.
 proc gate_advanced {gate} {
   set loads [loads_of [[$gate findITerm GCLK] getNet]]
-  return [expr {[llength $loads] && [field_of [lindex $loads 0]] eq "west"}]
+  return [expr {[llength $loads] && [field_of [lindex $loads 0]] ne "spine"}]
 }
 set advanced {}
 
@@ -349,7 +349,7 @@ foreach group [split_by_field $registers $gate_limit] {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set free [buffer_loads clock_free_$index BUFx4_ASAP7_75t_R $group $x $y]
-  if {[field_of [lindex $group 0]] eq "west"} {
+  if {[field_of [lindex $group 0]] ne "spine"} {
     lappend advanced [$free findITerm A]
   } else {
     lappend others [$free findITerm A]
@@ -359,7 +359,7 @@ foreach group [split_by_field $registers $gate_limit] {
 }
 puts "cts: $index buffers for [llength $registers] registers with no gate, [llength $early] root gates early"
 set early_buffer [buffer_loads clock_tree_early BUFx12f_ASAP7_75t_R $early $centre_x $centre_y]
-set advanced_buffer [buffer_loads clock_tree_west BUFx12f_ASAP7_75t_R $advanced $centre_x $centre_y]
+set advanced_buffer [buffer_loads clock_tree_fields BUFx12f_ASAP7_75t_R $advanced $centre_x $centre_y]
 set main_buffer [buffer_loads clock_tree_main_0 BUFx12f_ASAP7_75t_R $others $centre_x $centre_y]
 buffer_loads clock_tree_main_1 BUFx12f_ASAP7_75t_R [list [$main_buffer findITerm A]] $centre_x $centre_y
 
@@ -619,23 +619,34 @@ set check_advance [dict get $settings CHECK_CLOCK_ADVANCE_PS]
 set west_advance [dict get $settings WEST_FIELD_CLOCK_ADVANCE_PS]
 set east_delay [dict get $settings EAST_STRIP_CLOCK_DELAY_PS]
 set channel [lindex [dict get $regions bands] 1]
+
+# The balance measures the slow corner only. A field branch's long wires keep their delay at the fast corner
+# while its buffers halve theirs, so its registers move against the mean between the corners, by these amounts
+# (fast minus slow, ps, by band from south to north) in study L5: the south-west field 35 ps later, the north-west
+# 27 ps earlier. A field group aims half its band's shift off its aim at the slow corner, and stays within 38 ps
+# of the mean there.
+set corner_shift {west {0 35.0 1 19.0 2 -27.0} east {0 11.0 1 9.0 2 15.0}}
 # A group's aim: {target offset} or {mean offset}
 proc group_aim {pins} {
   set inst [$::block findInst [file dirname [lindex $pins 0]]]
   if {[string match u_check.* [$inst getName]]} {
     return [list target [expr {-$::check_advance}]]
   }
-  set field [field_of [$inst findITerm [file tail [lindex $pins 0]]]]
-  set y [lindex [centre_um [$inst getBBox]] 1]
-  set in_channel [expr {$y * $::dbu >= [lindex $::channel 0] && $y * $::dbu <= [lindex $::channel 1]}]
-  if {$field eq "west"} {
-    return [list mean [expr {-$::west_advance}]]
-  } elseif {$field eq "east" && !$in_channel} {
-    return [list mean $::east_delay]
-  } elseif {$field eq "east"} {
-    return [list mean 0.0]
+  set iterm [$inst findITerm [file tail [lindex $pins 0]]]
+  set field [field_of $iterm]
+  if {$field eq "spine"} {
+    return [list target 0.0]
   }
-  return [list target 0.0]
+  set band [band_of $iterm]
+  if {$field eq "west"} {
+    set aim [expr {-$::west_advance}]
+  } elseif {$band != 1} {
+    set aim $::east_delay
+  } else {
+    set aim 0.0
+  }
+  set aim [expr {$aim - [dict get $::corner_shift $field $band] / 2.0}]
+  return [list mean [expr {max(-38.0, min(38.0, $aim))}]]
 }
 
 # The delay a buffer adds is measured after each round from the groups that moved, and the next round's counts

@@ -35,9 +35,68 @@ foreach inst $locked {
 lassign [netlist_changes $state] moved_cells moved_nets
 puts "eco route: legalisation moved [llength $moved_cells] cells"
 
+# Nets whose wires pass within 2 um of a changed or moved cell are routed again with the touched ones. Held
+# for the router as they were, they left 388 violations and 13 shorts around run slice I's new cells.
+set margin [expr {round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set bucket [expr {10 * $margin}]
+set hot [dict create]
+foreach name [lsort -unique [concat $cell_names $moved_cells]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+    [expr {[$box yMax] + $margin}]]
+  for {set bx [expr {[lindex $rect 0] / $bucket}]} {$bx <= [lindex $rect 2] / $bucket} {incr bx} {
+    for {set by [expr {[lindex $rect 1] / $bucket}]} {$by <= [lindex $rect 3] / $bucket} {incr by} {
+      dict lappend hot "$bx $by" $rect
+    }
+  }
+}
+proc near_change {wire} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set bx [expr {$x0 / $::bucket}]} {$bx <= $x1 / $::bucket} {incr bx} {
+        for {set by [expr {$y0 / $::bucket}]} {$by <= $y1 / $::bucket} {incr by} {
+          if {![dict exists $::hot "$bx $by"]} {
+            continue
+          }
+          foreach rect [dict get $::hot "$bx $by"] {
+            if {$x0 <= [lindex $rect 2] && $x1 >= [lindex $rect 0] && $y0 <= [lindex $rect 3] && $y1 >= [lindex $rect 1]} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set near {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[near_change $wire]} {
+    lappend near [$net getName]
+  }
+}
+puts "eco route: [llength $near] more nets pass within 2 um of a changed cell"
+
 # Touched nets lose their wires
 set touched {}
-foreach name [lsort -unique [concat $net_names $moved_nets]] {
+foreach name [lsort -unique [concat $net_names $moved_nets $near]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -88,7 +147,7 @@ foreach net $unrouted {
 }
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion_new.rpt
 set touched {}
-foreach name [lsort -unique [concat $net_names $moved_nets]] {
+foreach name [lsort -unique [concat $net_names $moved_nets $near]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     lappend touched $net

@@ -45,20 +45,27 @@ proc centre_pin {port y} {
 }
 
 # Ports come in units that stay in one band: each 32-bit data group, whose output select is one flop, and the
-# control ports. Units fill the bands south to north, each band up to its share of the tracks, and each band's
-# ports are spread evenly over its tracks.
-proc spread_pins {units x bands} {
+# control ports. Units fill the bands south to north, each band up to its share of the tracks, or up to the
+# number of units given for it, and each band's ports are spread evenly over its tracks.
+proc spread_pins {units x bands {counts {}}} {
   set band_slots [lmap band $bands {band_slots $band}]
   set total_slots [llength [concat {*}$band_slots]]
   set total_ports [llength [concat {*}$units]]
   set band_ports [lrepeat [llength $bands] {}]
   set index 0
+  set taken 0
   foreach unit $units {
     set target [expr {double($total_ports) * [llength [lindex $band_slots $index]] / $total_slots}]
     set count [llength [lindex $band_ports $index]]
-    if {$index < [llength $bands] - 1 && $count > 0 && $count + [llength $unit] / 2.0 > $target} {
+    if {[llength $counts]} {
+      if {$index < [llength $bands] - 1 && $taken == [lindex $counts $index]} {
+        incr index
+        set taken 0
+      }
+    } elseif {$index < [llength $bands] - 1 && $count > 0 && $count + [llength $unit] / 2.0 > $target} {
       incr index
     }
+    incr taken
     lset band_ports $index [concat [lindex $band_ports $index] $unit]
   }
   set worst 0.0
@@ -98,7 +105,10 @@ set west_units [edge_units [lmap port [get_ports {in_data[*]}] {get_full_name $p
   [lmap port [get_ports {in_valid in_ready in_addr[*] rd_valid rd_ready rd_addr[*]}] {get_full_name $port}]]
 set east_units [edge_units [lmap port [get_ports {out_data[*]}] {get_full_name $port}] \
   [lmap port [get_ports {out_valid out_ready out_last out_error}] {get_full_name $port}]]
-lassign [spread_pins $west_units 0 $west_bands] tracks west_share
+# The west strips take four data groups each and the channel the rest with the controls. With five groups in the
+# south strip (its share of the tracks), the south-west field's inputs, their registers and hold cells overflowed
+# the global router where the field meets the partition's corner (studies L4 and L5).
+lassign [spread_pins $west_units 0 $west_bands {4 9}] tracks west_share
 lassign [spread_pins $east_units $die_width $west_bands] tracks east_share
 puts [format "pins: west and east bands %d tracks, at most %.0f%% and %.0f%% taken in a band" $tracks $west_share \
   $east_share]

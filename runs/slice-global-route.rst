@@ -1,0 +1,167 @@
+Slice global route with port fields (studies L1 to L5)
+=====================================================
+
+Studies K5 and K6 put the port registers in fields at the band ends, and neither global route ended: the router
+ran round after round of extra iterations and took the double-spaced rule off one gated clock net a round. We
+ran K6's clock-tree database through global route again with a congestion report every four iterations
+(``global_route -congestion_report_iter_step 4``) to see where the overflow was, then changed the clock tree and
+hold repair and judged each change on K6's placement. Each study started from K6's detailed placement (same
+netlist, partition F's views) and ran the clock-tree and global-route stages as the flow runs them, on 4 to 8
+threads.
+
+Cause
+-----
+
+K6's overflow stood between 52,369 and 61,869 units through the first 16 extra iterations, almost all of it in
+the west port field: 16,735 units in the strips' and the channel's horizontal tracks and about 20,000 on routes
+that spilled over the partitions' edges, where a top net has no horizontal track. The west field held 6,332 cells
+in its 1,680 um2, of which 4,680 were BUFx2 hold buffers, nine on each input on average.
+
+.. code-block:: text
+
+    violation type: Horizontal congestion
+        srcs: net:in_data_8__buffered net:in_data[112] net:in_data[127] ... (33 nets)
+        comment: capacity:24 usage:34 overflow:10
+        bbox = (5.1300, 7.9800) - (5.7000, 8.5500) on Layer -
+
+Three things put them there.
+
+* The register-group balance took a BUFx2 for 20 ps, where it gives 25 to 30 ps at the slow corner, so every long
+  line overshot. The ingress groups had six buffers each and came 68 ps (slow) and 83 ps (fast) after the register
+  nearest the mean arrival, from which the input budgets count.
+* Hold repair had only BUFx2, about 13 ps at the fast corner. The kit's HB4xp67 gives about 34 ps for the same
+  area, but the platform bars every ``*xp*`` cell.
+* The fast-corner and shift-mode hold repairs run in sessions of their own (a generated clock's latency would mix
+  corners otherwise) and saw no slow-corner setup. They put five hold buffers on ``out_ready`` ahead of its fanout,
+  which took the far select copies from -61.8 ps to -258.2 ps of setup at the slow corner.
+
+The clones of the field registers' clock gates, placed at the spine's edge since study K3, were all found among
+their registers: the tree builder moves a gate that is only PLACED to its sinks. One clone held registers in both
+the channel's and the south strip's east fields, and the tree builder cloned it again into the south strip, whose
+enable then ran 190 um over the partition (339 ps of slew, -61.1 ps at the gate in study L1).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - study
+     - change
+   * - L1
+     - HB1xp67 to HB4xp67 let into hold repair only (``flow/slice/hold_repair.tcl``); the group balance measures
+       each round's buffer delay; the fast and shift sessions keep off endpoints whose slow setup would not pay for
+       the delay (twice the fast delay); west field groups aimed 20 ps early and the east strips' 20 ps late
+   * - L2
+     - L1 with the west field's and check registers' gates on the early net, the east clones fixed (FIRM) at the
+       spine's edge, and clone groups kept to one band
+   * - L3
+     - L2 with the field groups aimed from the registers' mean, not the target
+   * - L4
+     - L1 with clone groups kept to one band, the west field's gates and buffers on a tree of their own, the
+       field groups aimed from the registers' mean, and the double-spaced rule taken off the field's clock nets
+   * - L5
+     - L4 with a trim of every group's line after legalisation, and every clock net on the default rule at
+       global route
+   * - L6
+     - L5 with the clock wires cut into 50 um pieces after the tree (``repair_clock_nets -max_wire_length 50``)
+   * - L7
+     - L5 with the east field's gates on the fields' own tree too, and each field group's aim corrected by half of
+       its band's shift between the corners as measured in L5
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - study
+     - hold cells in the west field
+     - west groups from the mean (ps, SS)
+     - east strip groups from the mean (ps, SS)
+     - register mean (ps, SS)
+     - setup after the tree (ps, SS)
+     - global route
+   * - K6
+     - 4,680 BUFx2
+     - +68 (one register, signoff's reference)
+     - 
+     - 597.4
+     - -61.8
+     - 52,369 to 61,869 overflow, not ended
+   * - L1
+     - 1,480 HB4xp67
+     - +12
+     - +20
+     - 592.3
+     - -61.1
+     - 4,899 overflow after 8 iterations, not ended
+   * - L2
+     - not reached
+     - -2
+     - +54
+     - 626.5
+     - not reached
+     - not run
+   * - L3
+     - not reached
+     - -21
+     - +71
+     - 663.8
+     - not reached
+     - not run
+   * - L4
+     - 1,222 HB4xp67
+     - -21 at the balance, +4 after legalisation
+     - +18
+     - 591.0
+     - -53.5
+     - 8,659 overflow, 7,763 of it at the south-west field
+   * - L5
+     - not counted
+     - -28 (south -19, channel -34, north -26)
+     - +25 to +28
+     - 593.7
+     - -48.6
+     - 2,528 overflow, 2,179 of it at the south-west field
+   * - L6
+     - not reached
+     - -19
+     - +44 to +59
+     - 661.8
+     - -40.4
+     - not run
+
+L2 and L3 were stopped after the balance. On the early net, the west and check gates deepened the root gates' tree
+and raised the target from 596.0 to 640.3 ps (L2) and 680.2 ps (L3), and the east clones fixed at the spine's edge
+put their registers 54 to 71 ps after the mean, past the port registers' limit of 47 ps.
+
+Of L1's 4,899 units, about 4,500 came from 14 nets that each cross a partition vertically in a column with no
+capacity (320 gcells each): buffer chains that repair_design strung between the fields of two bands. Global route
+counts no M7 track over the partitions, though their abstract obstructs only M1 to M6.
+
+L4's global route ended once the field's clock nets had the default rule, after 10 min 41 s, but with 8,659 units
+of overflow, 7,763 of them where the south-west field meets the partition's corner (x 0 to 20 um, y 8 to 20 um).
+The south strip holds 160 of the west pins against the north strip's 128, and its registers had three delay cells
+an input against two in the north.
+
+L5's trim brought the west groups to the aim at the slow corner, but the fast corner moved them by band, because a
+branch's long wires keep their delay there while its buffers halve theirs:
+
+.. code-block:: text
+
+    in_data_q, from the registers' mean     slow     fast
+    south strip                            -19.1    +15.6
+    channel                                -34.2    -15.0
+    north strip                            -26.1    -52.8
+    a_data_q south strip                   +28.2    +39.0
+    sel_q channel (latest)                 +42.0    +46.5
+
+So the south-west field still needed hold delay at the fast corner, and the north-west and the channel's select
+copies came close to the port registers' limit of 47 ps. L6 cut the clock wires shorter, which raised every
+register's insertion by about 68 ps and put the east field 44 to 59 ps after the mean, so it was dropped.
+
+What was not run
+----------------
+
+No study was routed in detail. L2 and L3 were not taken to global route.
