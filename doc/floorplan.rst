@@ -146,7 +146,11 @@ The partitions reach the west and east die edges, and the top routes only M7 ove
 ports can reach the spine only along the three bands. Each band keeps 0.5 um from the partitions. On M4 and M6 the
 three bands offer 911 tracks, so the 532 west pins take 58% of them and the 516 east pins 57%. The pins go in bus
 order, whole 32-bit groups to a band, with the handshakes and addresses in the middle of the channel, and each band's
-pins are spread evenly over its tracks, at most 62% of them in any band.
+pins are spread evenly over its tracks. On the east each band takes its share of the tracks, at most 62% of them in
+any band. On the west each strip takes four groups and the channel eight with the controls, 70% of its tracks: with
+a fifth group in the south strip, its share of the tracks, the south-west field's inputs and their hold delay cells
+overflowed the global router where the field meets the partition's corner (see the record of the slice's global
+route).
 
 Port fields
 ~~~~~~~~~~~
@@ -156,8 +160,8 @@ Before global placement, ``flow/slice/port_registers.tcl`` fixes in them the reg
 (``in_data`` and the others that a port reaches directly), and for every east output the two output registers A and
 B with the select cell that drives the pin. The cells of a field go into its rows in the order of their pins, each
 row taking an equal share, so a register sits within a few microns of its pin. These cells fill 13% to 16% of the west
-field's rows and 47% to 59% of the east field's, which leaves room for the select copies, drivers and the hold buffers of
-the west inputs, about five a port at the fast corner (study K5). The registers are released after global placement and legalised with the rest.
+field's rows and 47% to 59% of the east field's, which leaves room for the select copies, drivers and the hold delay
+cells of the west inputs, two or three a port at the fast corner (studies L1 to L5). The registers are released after global placement and legalised with the rest.
 
 A port then sees only its pin wire, and the path from the register to the spine, about 70 um of band on the
 west and 87 um on the east, has a whole cycle. No rows stand in the stretch between a field and the spine, which

@@ -131,6 +131,13 @@ Results
      - 661.8
      - -40.4
      - not run
+   * - L7
+     - not counted
+     - -20 (south), -32 (channel), +4 (north)
+     - +22 (south), +19 (north)
+     - 557.9
+     - -47.8
+     - not run
 
 L2 and L3 were stopped after the balance. On the early net, the west and check gates deepened the root gates' tree
 and raised the target from 596.0 to 640.3 ps (L2) and 680.2 ps (L3), and the east clones fixed at the spine's edge
@@ -158,10 +165,25 @@ branch's long wires keep their delay there while its buffers halve theirs:
     sel_q channel (latest)                 +42.0    +46.5
 
 So the south-west field still needed hold delay at the fast corner, and the north-west and the channel's select
-copies came close to the port registers' limit of 47 ps. L6 cut the clock wires shorter, which raised every
+copies came close to the port registers' limit of 47 ps.
+
+L7 put the east field's gates on the fields' tree as well and corrected each band's aim by half of L5's shift. The
+registers' mean fell from 593.7 to 557.9 ps, but on the new tree the bands moved differently, so L5's shifts no
+longer applied, and the south strips' groups stayed later than their aims at the slow corner:
+
+.. code-block:: text
+
+    from the registers' mean (ps)           slow     fast
+    in_data_q south / channel / north      -20.0 / -32.3 / +4.1     +28.6 / -1.1 / -20.4
+    a_data_q  south / channel / north      +21.6 / +12.5 / +19.2    +43.9 / +14.5 / -18.9
+
+L7's tree stage ended at -47.8 ps (TNS -2.2 ns) with 1,088 hold buffers at the slow corner. Its global route was
+not run, since the release build had started from the new pin split by then. L6 cut the clock wires shorter, which raised every
 register's insertion by about 68 ps and put the east field 44 to 59 ps after the mean, so it was dropped.
 
 What was not run
 ----------------
 
-No study was routed in detail. L2 and L3 were not taken to global route.
+No study was routed in detail. L2, L3, L6 and L7 were not taken to global route, and L5's stage after the global
+route was stopped. The shifts between the corners were measured on each study's clock-tree database with
+placement parasitics, not on a routed one.

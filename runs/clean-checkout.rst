@@ -1,0 +1,62 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` builds both levels from synthesis and runs the sign-off command at each, then the project's own
+checks. We ran it in a fresh clone with an empty build folder, on 6 threads for the partition and 10 for the
+slice (``NUM_CORES``).
+
+Partition
+---------
+
+The partition was built from commit 5a7058b, whose partition flow is unchanged since run partition F. Its
+figures, views and sign-off equal run F's: the three Liberty views are identical byte for byte, and only the GDS
+differs, in its time stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - synthesis
+     - 37
+   * - floorplan
+     - 8
+   * - power grid
+     - 28
+   * - placement
+     - 57
+   * - detailed placement
+     - 24
+   * - clock tree, hold repair
+     - 97
+   * - global and detailed route
+     - 1,710
+   * - final
+     - 44
+   * - ECO
+     - 1,034
+   * - GDS
+     - 6
+   * - timing views (three corners)
+     - 57
+   * - total
+     - 3,102
+   * - ``signoff run signoff/pbuf_bank.toml``
+     - 564
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 59 s
+    PASS  routing      6 of 6 items passed, 396 s
+    PASS  drc          3 of 3 items passed, 468 s
+    PASS  gatesim      24 of 24 items passed, 564 s
+    SIGNOFF PASS pbuf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +14.9 ps and hold +5.9 ps, as in run F.
+
+Slice
+-----
+
+The first slice build of this checkout (commit a7028ed to f093ee7) was stopped after its global route, which left
+10,183 units of overflow, 8,999 of them at the south-west port field (see the record of the slice's global route).
+The build was started again from the floorplan at commit f46fa0a.
