@@ -91,24 +91,24 @@ proc spread_pins {units x bands {counts {}}} {
 }
 
 # Data groups first and last, control in the middle
-proc edge_units {data control} {
+proc edge_units {data control {width 32}} {
   set data [lsort -dictionary $data]
   set units {}
-  for {set first 0} {$first < [llength $data]} {incr first 32} {
-    lappend units [lrange $data $first [expr {$first + 31}]]
+  for {set first 0} {$first < [llength $data]} {incr first $width} {
+    lappend units [lrange $data $first [expr {$first + $width - 1}]]
   }
   set half [expr {[llength $units] / 2}]
   return [concat [lrange $units 0 [expr {$half - 1}]] [list [lsort -dictionary $control]] [lrange $units $half end]]
 }
 
 set west_units [edge_units [lmap port [get_ports {in_data[*]}] {get_full_name $port}] \
-  [lmap port [get_ports {in_valid in_ready in_addr[*] rd_valid rd_ready rd_addr[*]}] {get_full_name $port}]]
+  [lmap port [get_ports {in_valid in_ready in_addr[*] rd_valid rd_ready rd_addr[*]}] {get_full_name $port}] 16]
 set east_units [edge_units [lmap port [get_ports {out_data[*]}] {get_full_name $port}] \
   [lmap port [get_ports {out_valid out_ready out_last out_error}] {get_full_name $port}]]
-# The west strips take four data groups each and the channel the rest with the controls. With five groups in the
-# south strip (its share of the tracks), the south-west field's inputs, their registers and hold cells overflowed
-# the global router where the field meets the partition's corner (studies L4 and L5).
-lassign [spread_pins $west_units 0 $west_bands {4 9}] tracks west_share
+# The west inputs have no select, so they go in 16-bit units, 144 bits to each strip and 224 with the controls to
+# the channel. The global router overflowed the west field next to its pins with 160 in the south strip (studies
+# L4 and L5) and with 276 in the channel, and not with 128 in a strip or 244 in the channel.
+lassign [spread_pins $west_units 0 $west_bands {9 15}] tracks west_share
 lassign [spread_pins $east_units $die_width $west_bands] tracks east_share
 puts [format "pins: west and east bands %d tracks, at most %.0f%% and %.0f%% taken in a band" $tracks $west_share \
   $east_share]
