@@ -371,6 +371,36 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 53,543 cells after the slow repair (80.0%)
      - Slice global route with port fields
+   * - slice L5: L4 with the group trim, every clock net on the default rule
+     - pbuf_slice
+     - global route ended with 2,528 overflow, 2,179 of it at the south-west field
+     - -48.6 (clock tree)
+     - -879 (clock tree)
+     - -4.3 (slow, clock tree)
+     - 2,528
+     -
+     - 53,544 cells after the slow repair (80.0%)
+     - Slice global route with port fields
+   * - clean checkout, slice build 1 (a7028ed to f093ee7)
+     - pbuf_slice
+     - global route ended with 10,183 overflow (8,999 at the south-west field); stopped
+     - -54.6 (clock tree)
+     - -1,276 (clock tree)
+     - 20.0 (slow, clock tree)
+     - 10,183
+     -
+     - 53,491 cells after the slow repair (80.0%)
+     - Sign-off from a clean checkout
+   * - clean checkout, slice build 2 (f46fa0a)
+     - pbuf_slice
+     - global route ended with 8,386 overflow (8,264 at the channel's west field); stopped
+     - -45.6 (clock tree)
+     - -2,299 (clock tree)
+     - 20.0 (slow, clock tree)
+     - 8,386
+     -
+     - 53,498 cells after the slow repair (80.0%)
+     - Sign-off from a clean checkout
    * - slice I ECO: a session per mode, held nets
      - pbuf_slice
      - ECO on run slice I's routed database, signoff slack, clocks, electrical and routing

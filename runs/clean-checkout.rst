@@ -57,6 +57,34 @@ Setup +14.9 ps and hold +5.9 ps, as in run F.
 Slice
 -----
 
-The first slice build of this checkout (commit a7028ed to f093ee7) was stopped after its global route, which left
-10,183 units of overflow, 8,999 of them at the south-west port field (see the record of the slice's global route).
-The build was started again from the floorplan at commit f46fa0a.
+Three slice builds were started in this checkout, each from the floorplan after a change of the pin split, and the
+first two were stopped after their global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - west pins (south strip, channel, north strip)
+     - clock tree, setup at SS
+     - global-route overflow
+     - where
+   * - a7028ed to f093ee7
+     - 160, 244, 128
+     - -54.6 ps, TNS -1.3 ns
+     - 10,183
+     - 8,999 at the south-west field
+   * - f46fa0a
+     - 128, 276, 128
+     - -45.6 ps, TNS -2.3 ns
+     - 8,386
+     - 8,264 at the channel's west field
+   * - 03c5cb6
+     - 144, 244, 144
+     - running
+     - running
+     -
+
+Synthesis took about a minute, floorplan and power grid 3 minutes, placement 18 minutes on 10 threads, the clock-tree
+stage with its four repairs 30 minutes, and the first global route 10 min 28 s. In both stopped builds the overflow
+sat next to the west pins in a band with more inputs than the north strip's 128 or the channel's 244, where the
+routes spilled over the partitions' corners.
