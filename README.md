@@ -7,10 +7,11 @@ one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the
 failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
-The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition F). The
-slice's last routed run (slice I, RTL and flow at commit 51d535f) passes DRC, LVS, IR drop and gatesim in signoff but
-misses setup at the slow corner by 204.4 ps, with hold, clock-slew and slew misses; see Status. The flow at this
-landing puts the port registers in port fields beside their pins, which no routed run has used yet.
+The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition F, built
+again from a clean checkout with the same figures). The slice's last routed run (slice I, RTL and flow at commit
+51d535f) passes DRC, LVS, IR drop and gatesim in signoff but misses setup at the slow corner by 204.4 ps, with hold,
+clock-slew and slew misses; see Status. The flow at this landing puts the port registers in port fields beside their
+pins, which no routed run has used yet: its global route still overflows next to the west pins.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
@@ -112,13 +113,23 @@ Partition F replaced partition E: a trunk of three buffers beside its root gate 
 an early arc for hold, which had hidden 56.7 ps of the flat hold miss (`runs/partition-view-hold.rst`).
 
 The slice flow at this landing puts the west input registers and the egress output registers in port fields, rows at
-the ends of the strips and the channel beside the pins (`doc/floorplan.rst`). In studies K1 to K4 on 5 or 6
-threads (`runs/slice-port-fields.rst`) this took detailed placement from -96.0 ps (port registers at the spine
-corners) to -37.9 ps, and the clock-tree stage from -155.1 ps (K2) to -61.8 ps with TNS -2.3 ns (K6), with the
-registers' mean arrival near 600 ps (804.3 ps in run I). Fast-corner hold needs about five buffers on each west input,
-which legalise only in a 60 um west field, and K5's global route did not converge within 45 minutes of overflow
-iterations, so no study has reached the end of global route yet, and no routed run has used this flow. `make` from this landing rebuilds the
-slice from synthesis. Slice I's signoff figures, built on partition E's views at commit 51d535f, stand for the slice
+the ends of the strips and the channel beside the pins (`doc/floorplan.rst`). In studies K1 to K6
+(`runs/slice-port-fields.rst`) this took detailed placement from -96.0 ps (port registers at the spine corners) to
+-37.9 ps and the clock-tree stage to -61.8 ps, but K5's and K6's global routes did not end. Studies L1 to L7
+(`runs/slice-global-route.rst`) found why: 4,680 BUFx2 hold buffers in the west field, from a register-group balance
+that overshot by up to 40 ps, hold repair without the kit's delay cells, and fast-corner hold repair blind to slow
+setup; and the router taking the double-spaced rule off one clock net at a time. The flow now repairs hold with
+HB4xp67 delay cells, measures each balance round's buffer delay and trims every group after legalisation, keeps the
+fast and shift repairs off endpoints whose slow setup can't pay for the delay, gives the port fields a clock tree of
+their own with useful skew inside the port registers' limit, and routes every clock net on the default rule. L5's
+global route then ended with 2,528 units of overflow (K6: over 52,000 and still iterating), almost all next to the
+west pins in the south strip. Two builds from a clean checkout (`runs/clean-checkout.rst`) then moved that overflow
+between bands with the pin split (10,183 units with 160 inputs in the south strip, 8,386 with 276 in the channel),
+and this landing splits the west pins 144, 244 and 144. No slice run has been routed with port fields.
+
+`make signoff` has run from a clean checkout for the partition: its build (3,102 s on 6 threads) and sign-off (564 s)
+reproduce run F exactly, SIGNOFF PASS. The slice's build from that checkout at this landing's commit was still running
+when this was written. Slice I's signoff figures, built on partition E's views at commit 51d535f, stand for the slice
 until the next routed run; slice I is not timed against partition F.
 
 Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-204.4 ps in run I), hold on
