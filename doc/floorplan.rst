@@ -147,10 +147,10 @@ ports can reach the spine only along the three bands. Each band keeps 0.5 um fro
 three bands offer 911 tracks, so the 532 west pins take 58% of them and the 516 east pins 57%. The pins go in bus
 order, whole 32-bit groups to a band, with the handshakes and addresses in the middle of the channel, and each band's
 pins are spread evenly over its tracks. On the east each band takes its share of the tracks, at most 62% of them in
-any band. On the west each strip takes four groups and the channel eight with the controls, 70% of its tracks: with
-a fifth group in the south strip, its share of the tracks, the south-west field's inputs and their hold delay cells
-overflowed the global router where the field meets the partition's corner (see the record of the slice's global
-route).
+any band. The west inputs have no select, so they go in 16-bit units: 144 to each strip and 224 with the controls
+to the channel. The global router overflowed the west field next to its pins with 160 inputs in the south strip (its
+share of the tracks) and with 276 in the channel, but not with 128 in a strip or 244 in the channel (see the record
+of the slice's global route and the clean-checkout builds).
 
 Port fields
 ~~~~~~~~~~~
