@@ -301,3 +301,69 @@ word or the clock-gate enables. The faults below were found and fixed as stated.
      - low
      - The bench should drive random data on idle cycles. Not done yet.
      - none yet
+
+The clock-tree, hold-repair and pin changes of the port-field flow (the west pins' split in 16-bit units, the port
+fields' own clock branch and useful skew, the hold delay cells, and every clock net on the default rule at global
+route) were reviewed the same way, on paper only, from the requirements, the specification and the change. No
+flow was run for the review. The faults found stand below, all still open; each names the run that must show it
+closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R27
+     - A south-west group aims -38 ps from the mean at the slow corner and may stop half a delay buffer (12 to 15 ps)
+       earlier, past the port registers' limit of 47 ps. The corner shifts that correct each band's aim were
+       measured in one study (L5) and moved on the next tree (L7), and later legalisations still move the delay
+       buffers.
+     - high
+     - Not fixed. Round early aims towards the mean, clamp to about 28 ps, fix the delay buffers after the trim.
+     - signoff's port-register skew (``clocks``) at both corners on the routed slice; the project's clock-tree
+       report of each port register's arrival against the mean
+   * - R28
+     - Endpoints that the fast and shift hold repairs leave for their slow setup keep their hold miss, with no
+       record, and the test (slow setup under twice the delay) has no setup margin.
+     - high
+     - Not fixed. The count is printed in each session's log (49 at the fast corner in the clean-checkout build
+       at commit f46fa0a).
+     - signoff's hold in both modes at both corners on the routed slice, before and after the ECO stage
+   * - R29
+     - The kit's HB1xp67 to HB4xp67 are barred by the platform for a reason not examined, and a weak delay cell on
+       a long field net can break the slew and capacitance limits.
+     - medium
+     - Not fixed. The cells are let in for hold repair only.
+     - detailed-route DRC and signoff's ``drc``, ``electrical``, ``equiv`` and ``gatesim`` on a routed slice with
+       them
+   * - R30
+     - Without double spacing the clock nets take more coupling capacitance than the tree was built for, on the
+       170 um trunk and the long field branches, where the 60 ps clock-slew limit at the typical corner was missed
+       before (run slice H).
+     - medium
+     - Not fixed. The rule came off because the router took it off one net a round and never ended.
+     - signoff's clock-pin slew at the typical corner on the routed slice
+   * - R31
+     - 144 inputs in each west strip lie between the 128 that routed clean and the 160 that overflowed, and 244 in
+       the channel take about 63% of its tracks.
+     - medium
+     - Not fixed until a global route of this split has no overflow next to the west pins.
+     - global route of the clean-checkout build at commit 03c5cb6
+   * - R32
+     - The group trim has no guard for a gate whose own group and a child gate's group are both off their aim, has
+       no bound on the measured delay a buffer, and runs after the partitions' and the CSR clock's lines were set
+       against the mean it may move.
+     - medium
+     - Not fixed.
+     - the clock-tree stage's report of the partitions' and the CSR clock's offsets from the top's mean
+   * - R33
+     - The north-west field launches up to about 38 ps early at the fast corner into the spine, and the east strips
+       capture about 27 ps late from the next-beat word, so hold moves onto those paths and onto scan hops between
+       field and spine; the field gates' enable checks tighten as well.
+     - medium
+     - Not fixed.
+     - signoff's hold in both modes and clock-gating setup on the routed slice
