@@ -57,8 +57,9 @@ Setup +14.9 ps and hold +5.9 ps, as in run F.
 Slice
 -----
 
-Three slice builds were started in this checkout, each from the floorplan after a change of the pin split, and the
-first two were stopped after their global route.
+Three slice builds were started in this checkout, each from the floorplan after a change of the pin split. The
+first two were stopped after their global route; the third, with 144 inputs in each strip and 244 in the channel,
+was the first port-field build whose global route ended without overflow to speak of.
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +81,24 @@ first two were stopped after their global route.
      - 8,264 at the channel's west field
    * - 03c5cb6
      - 144, 244, 144
-     - running
-     - running
-     -
+     - -49.2 ps, TNS -1.7 ns
+     - 47 (first global route, 7 min 58 s)
+     - 33 in the west field, the rest in the spine
 
 Synthesis took about a minute, floorplan and power grid 3 minutes, placement 18 minutes on 10 threads, the clock-tree
 stage with its four repairs 30 minutes, and the first global route 10 min 28 s. In both stopped builds the overflow
 sat next to the west pins in a band with more inputs than the north strip's 128 or the channel's 244, where the
 routes spilled over the partitions' corners.
+
+In build 3 the global route's own parasitics gave -740.4 ps of setup at the slow corner before the stage's repairs
+(TNS -34.8 ns), on ``out_ready`` to the south strip's select copies: the net from the channel field to the strip
+field runs about 400 um (79.7 fF) behind one BUFx6f, with 807.4 ps at the copy's XNOR. West inputs stood at
+-159.7 ps and east outputs at -98.8 ps. The global-route stage repairs slew, capacitance and hold but not setup.
+
+.. code-block:: text
+
+    Startpoint: out_ready (input port clocked by core_clk)
+    Endpoint: u_egress.sel_q[3]$_SDFF_PN0_
+         5   79.7   37.7   39.8 1452.8 v rebuffer25483/Y (BUFx6f_ASAP7_75t_R)
+         1    1.5   64.9  807.4 2260.3 v _66034_/Y (XNOR2x2_ASAP7_75t_L)
+                                 -740.4   slack (VIOLATED)
