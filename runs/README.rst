@@ -401,6 +401,16 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 53,498 cells after the slow repair (80.0%)
      - Sign-off from a clean checkout
+   * - clean checkout, slice build 3 (03c5cb6): west pins 144, 244, 144
+     - pbuf_slice
+     - first global route ended with 47 overflow; -740.4 ps on global-route parasitics before the stage's repairs
+     - -49.2 (clock tree)
+     - -1,679 (clock tree)
+     - 20.0 (slow, clock tree)
+     - 47
+     -
+     - 53,502 cells after the slow repair (80.0%)
+     - Sign-off from a clean checkout
    * - slice I ECO: a session per mode, held nets
      - pbuf_slice
      - ECO on run slice I's routed database, signoff slack, clocks, electrical and routing

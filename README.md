@@ -11,7 +11,8 @@ The design is **not signed off**. The partition is routed to GDS and signs off (
 again from a clean checkout with the same figures). The slice's last routed run (slice I, RTL and flow at commit
 51d535f) passes DRC, LVS, IR drop and gatesim in signoff but misses setup at the slow corner by 204.4 ps, with hold,
 clock-slew and slew misses; see Status. The flow at this landing puts the port registers in port fields beside their
-pins, which no routed run has used yet: its global route still overflows next to the west pins.
+pins, which no routed run has used yet. Its first build to end global route without overflow to speak of (47 units,
+from a clean checkout at commit 03c5cb6) was still running when this was written.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
@@ -124,8 +125,11 @@ fast and shift repairs off endpoints whose slow setup can't pay for the delay, g
 their own with useful skew inside the port registers' limit, and routes every clock net on the default rule. L5's
 global route then ended with 2,528 units of overflow (K6: over 52,000 and still iterating), almost all next to the
 west pins in the south strip. Two builds from a clean checkout (`runs/clean-checkout.rst`) then moved that overflow
-between bands with the pin split (10,183 units with 160 inputs in the south strip, 8,386 with 276 in the channel),
-and this landing splits the west pins 144, 244 and 144. No slice run has been routed with port fields.
+between bands with the pin split (10,183 units with 160 inputs in the south strip, 8,386 with 276 in the channel).
+With the west pins split 144, 244 and 144, the third build's global route ended with 47 units of overflow. Its
+global-route parasitics put `out_ready` to the south strip's select copies at -740.4 ps before the stage's repairs,
+on a 400 um net across a partition that nothing repairs for setup before the ECO stage. No slice run has been routed
+with port fields.
 
 `make signoff` has run from a clean checkout for the partition: its build (3,102 s on 6 threads) and sign-off (564 s)
 reproduce run F exactly, SIGNOFF PASS. The slice's build from that checkout at this landing's commit was still running
