@@ -147,7 +147,8 @@ hand-off views from the final databases and reads each back, but its slice Liber
 because the core clock starts inside the slice at the PLL.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
-without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again on this landing's
-`signoff` (1.6d) with `--only ir` in an empty folder: the four partitions again had 0 W in its power table
-(`power/instances.tsv`) and the check passed with only its note on the supplies. The slice's IR figures here come
+without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again at
+this landing, still on `signoff` 1.6d, with `--only ir` in an empty folder on run slice I's database: the four
+partitions again had 0 W in its power table (`power/instances.tsv`) and the check passed in 532 s with only its note
+on the supplies. The slice's IR figures here come
 from runs that had the partition's run (41.18 mW a copy).
