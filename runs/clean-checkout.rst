@@ -102,3 +102,26 @@ field runs about 400 um (79.7 fF) behind one BUFx6f, with 807.4 ps at the copy's
          5   79.7   37.7   39.8 1452.8 v rebuffer25483/Y (BUFx6f_ASAP7_75t_R)
          1    1.5   64.9  807.4 2260.3 v _66034_/Y (XNOR2x2_ASAP7_75t_L)
                                  -740.4   slack (VIOLATED)
+
+After the stage's slew, capacitance and hold repairs the slow corner stood at -354.0 ps (TNS -34.7 ns), with
+``out_ready`` to the strip copies now behind four field repeaters (each 67 to 79 ps, the net crossing the partition on
+M7) and the west inputs at -139.3 ps:
+
+.. code-block:: text
+
+    Startpoint: in_data[46] (input port clocked by core_clk)
+                   633.7  633.7   clock network delay (propagated)      (reference register, late)
+       1.3   44.2  114.7 1131.4 v hold30149/Y (HB4xp67_ASAP7_75t_R)
+       1.1   40.3  120.4 1251.7 v hold26986/Y (HB4xp67_ASAP7_75t_R)
+       1.0   38.7  117.6 1369.3 v hold26175/Y (HB4xp67_ASAP7_75t_R)
+       0.8   36.0  114.9 1484.3 v hold26987/Y (HB4xp67_ASAP7_75t_R)
+                   504.1 1445.1   clock network delay (propagated)      (in_data_q[46], early)
+                         -139.3   slack (VIOLATED)
+
+Two things show here. First, an HB4xp67 with about 40 ps of input slew gives 115 to 120 ps at the slow corner,
+against about 40 ps at the fast one, so the fast and shift hold repairs' scale of 2.0 between the corners is too
+small by half, and they put four delay cells on inputs whose slow setup could not pay for them. Second, the south
+strip's west register stands about 61 ps ahead of the registers' mean (591.5 ps) on the global route's parasitics,
+past the port registers' limit of 47 ps, where the clock-tree stage's placement estimate put its group 18 ps ahead of
+a mean of 554.8 ps. The global route added about 37 ps to the mean and not to the field branch, so the balance,
+which runs on placement estimates, does not hold once the clock nets are routed.
