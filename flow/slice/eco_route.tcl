@@ -35,10 +35,10 @@ foreach inst $locked {
 lassign [netlist_changes $state] moved_cells moved_nets
 puts "eco route: legalisation moved [llength $moved_cells] cells"
 
-# Nets whose wires pass within 2 um of a changed or moved cell are routed again with the touched ones. Held
+# Nets whose wires pass within 0.5 um of a changed or moved cell are routed again with the touched ones. Held
 # for the router as they were, they left 388 violations and 13 shorts around run slice I's new cells.
-set margin [expr {round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set bucket [expr {10 * $margin}]
+set margin [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set bucket [expr {40 * $margin}]
 set hot [dict create]
 foreach name [lsort -unique [concat $cell_names $moved_cells]] {
   set inst [$block findInst $name]
@@ -92,7 +92,7 @@ foreach net [$block getNets] {
     lappend near [$net getName]
   }
 }
-puts "eco route: [llength $near] more nets pass within 2 um of a changed cell"
+puts "eco route: [llength $near] more nets pass within 0.5 um of a changed cell"
 
 # Touched nets lose their wires
 set touched {}
