@@ -200,15 +200,15 @@ proof-bad:
 	  if grep -q 'DONE (FAIL' run/logfile.txt; then echo "proof-bad: fails as it must"; \
 	  else echo "proof-bad: the proof did not fail as it must"; exit 1; fi
 
-# Sign-off from this checkout: both levels to GDS with their views, the command at each level, then the
-# project's own checks on the routed databases. Every part runs to its verdict, and the target fails if any
+# Sign-off from this checkout: both levels to GDS with their views and ECO stages, the command at each level,
+# then the project's own checks on the routed databases. Every part runs to its verdict, and the target fails if any
 # part failed.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CHECKS = proof check-layout check-scan-bank check-scan-slice check-four-state check-four-state-slice check-power
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory bank-gds bank-views slice-final || status=1; \
+	$(MAKE) --no-print-directory bank-gds bank-views slice-eco || status=1; \
 	for level in pbuf_bank pbuf_slice; do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \

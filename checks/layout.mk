@@ -8,15 +8,15 @@ LAYOUT_PYTHON = openroad -python -exit
 
 # Databases and views of each level
 CHECK_BANK_ODB ?= build/bank/9_eco.odb
-CHECK_SLICE_ODB ?= build/slice/6_final.odb
+CHECK_SLICE_ODB ?= build/slice/9_eco.odb
 CHECK_BANK_LIB_SLOW ?= build/bank/views/pbuf_bank_slow.lib
 CHECK_BANK_LIB_FAST ?= build/bank/views/pbuf_bank_fast.lib
 
 # Flat timing inputs, with a SPEF of each level for each corner
-FLAT_SLICE_NETLIST ?= build/slice/6_final.v
+FLAT_SLICE_NETLIST ?= build/slice/9_eco.v
 FLAT_BANK_NETLIST ?= build/bank/9_eco.v
-FLAT_SLICE_SPEF_SLOW ?= build/slice/6_final.spef
-FLAT_SLICE_SPEF_FAST ?= build/slice/6_final.spef
+FLAT_SLICE_SPEF_SLOW ?= build/slice/9_eco.spef
+FLAT_SLICE_SPEF_FAST ?= build/slice/9_eco.spef
 FLAT_BANK_SPEF_SLOW ?= build/bank/9_eco.spef
 FLAT_BANK_SPEF_FAST ?= build/bank/9_eco.spef
 FLAT_PLL_LIB_SLOW ?= views/core_pll_ss.lib
@@ -95,7 +95,7 @@ check-pll-halo:
 # Both modes at each level; at the slice, func times the PLL clock and shift the scan clock through the mux.
 # With an empty SPEF variable, parasitics are estimated from placement.
 CHECK_BANK_SPEF ?= build/bank/9_eco.spef
-CHECK_SLICE_SPEF ?= build/slice/6_final.spef
+CHECK_SLICE_SPEF ?= build/slice/9_eco.spef
 check-clock-tree:
 	@mkdir -p $(CHECK_BUILD); status=0; \
 	for mode in func shift; do \

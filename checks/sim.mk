@@ -5,7 +5,7 @@ CHECK_BUILD ?= build/check
 # The simulators run in their own folders, so the work folder is given as an absolute path
 SIM = $(abspath $(CHECK_BUILD))/sim
 SIM_BANK_ODB ?= build/bank/9_eco.odb
-SIM_SLICE_ODB ?= build/slice/6_final.odb
+SIM_SLICE_ODB ?= build/slice/9_eco.odb
 SIM_BANK_VIEWS ?= build/bank/views
 SIM_THREADS ?= 3
 SIM_OPENROAD = openroad -exit -no_init -threads 1

@@ -8,12 +8,12 @@ HANDOFF_OPENROAD = openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_STA = sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-HANDOFF_ENV = HANDOFF_SOURCE=$(SLICE)/6_final.odb HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_ENV = HANDOFF_SOURCE=$(SLICE)/9_eco.odb HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
 
-# The final databases and views, which make signoff builds (slice-final, bank-gds, bank-views). They are named by
+# The final databases and views, which make signoff builds (slice-eco, bank-gds, bank-views). They are named by
 # absolute path, so that make takes them as they stand and never reruns the stages behind them, and a missing one
 # stops the hand-off.
-HANDOFF_SLICE = $(abspath $(SLICE))/6_final
+HANDOFF_SLICE = $(abspath $(SLICE))/9_eco
 HANDOFF_BANK_VIEWS = $(abspath $(BANK_VIEWS))
 HANDOFF_BANK_GDS = $(abspath $(BANK_GDS))
 HANDOFF_BANK = $(HANDOFF_BANK_VIEWS)/pbuf_bank.lef \
@@ -121,7 +121,7 @@ $(HANDOFF_WORK)/copies.ok: $(HANDOFF_PLL) $(HANDOFF_BUDGETS)
 # The note, from its template, once every view is there and read back
 $(HANDOFF)/README.rst: $(HANDOFF_CHECKS) flow/handoff/README.rst.in flow/handoff/readme.py
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "FAIL handoff: $$view is missing"; exit 1; }; done
-	$(PYTHON) flow/handoff/readme.py flow/handoff/README.rst.in $@ $(SLICE)/6_final.odb $(BANK_VIEWS) \
+	$(PYTHON) flow/handoff/readme.py flow/handoff/README.rst.in $@ $(SLICE)/9_eco.odb $(BANK_VIEWS) \
 	  $(HANDOFF_CHECKS)
 
 # The read-back must fail on damaged copies: a GDS cut short, and a LEF that has lost a pin

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/slice/1_synth.v"
-odb = "build/slice/6_final.odb"
-gds = "build/slice/6_final.gds"
+odb = "build/slice/9_eco.odb"
+gds = "build/slice/9_eco.gds"
 
 [[mode]]
 name = "func"

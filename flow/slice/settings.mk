@@ -45,5 +45,6 @@ export CHECK_CLOCK_ADVANCE_PS = 80
 export WEST_FIELD_CLOCK_ADVANCE_PS = 25
 export EAST_STRIP_CLOCK_DELAY_PS = 20
 # Ratio of the slow corner's cell delays to the fast corner's for the hold delay cells, with which a fast-corner
-# hold repair weighs the slow corner's setup slack of an endpoint against the delay it would add
-export HOLD_DELAY_SCALE       = 2.0
+# hold repair weighs the slow corner's setup slack of an endpoint against the delay it would add. HB4xp67 on a
+# west field net measured 115 to 120 ps at SS against about 40 ps at FF in the clean-checkout build at 03c5cb6.
+export HOLD_DELAY_SCALE       = 3.0
