@@ -181,6 +181,61 @@ L7's tree stage ended at -47.8 ps (TNS -2.2 ns) with 1,088 hold buffers at the s
 not run, since the release build had started from the new pin split by then. L6 cut the clock wires shorter, which raised every
 register's insertion by about 68 ps and put the east field 44 to 59 ps after the mean, so it was dropped.
 
+M7 over the partitions
+----------------------
+
+Study L1 found the global router counting no vertical track over the partitions, though their abstract obstructs
+only M1 to M6. We traced it on the slice's floorplan database (commit f934a31, a partition abstract written from
+the partition's power-grid stage) with three two-cell probe nets: one from the channel's east field at x = 300 um
+straight down to the south strip, one up the west side, and one over the middle of a partition. The router sent
+the first along the die edge on M3, through the 1.08 um strip that the partition's obstruction leaves open at its
+outer edge, and reported the third as overflow:
+
+.. code-block:: text
+
+    violation type: Vertical congestion
+    	srcs: net:horiz
+    	comment: capacity:0 usage:1 overflow:1
+    	bbox = (301.5300, 121.9800) - (302.1000, 122.5500) on Layer -
+
+The derated resources per layer, from the router's own table, show that the closure follows the abstract's
+highest obstructed layer and the master's class, not the obstructions themselves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition abstract as read by the global router
+     - M5
+     - M6
+     - M7
+   * - block, obstructions M1 to M6 (as built)
+     - 1,145,105
+     - 971,666
+     - 990,853
+   * - block, obstructions M1 to M5
+     - 1,145,105
+     - 1,677,083
+     - 3,009,485
+   * - block, obstructions M1 to M4
+     - 2,315,197
+     - 2,687,557
+     - 3,009,485
+   * - block, no obstructions
+     - 3,736,023
+     - 2,687,557
+     - 3,009,485
+   * - core cell, obstructions M1 to M6
+     - 1,151,485
+     - 976,236
+     - 3,009,485
+
+With the master taken as a core cell, the first probe went straight down on M7 over the partition. The global-route
+stages and the ECO route therefore call the router through ``route_globally`` (the slice's routing-layer script),
+which makes the partitions core cells for the router's own run only and blocks again for the legaliser, the
+detailed router and the database. The detailed router reads the true obstructions, M1 to M6. This is the cause
+of the nets that L1 found crossing a partition in a column with no capacity, and of ``out_ready`` reaching the strip
+select copies over about 400 um in the clean-checkout build 3.
+
 What was not run
 ----------------
 
