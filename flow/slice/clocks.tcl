@@ -128,6 +128,52 @@ proc clock_gates {} {
   return $gates
 }
 
+# Registers of the port fields against the top's mean arrival, by field and band (0 south, 1 channel, 2 north):
+# the mean offset of each, and the largest offset either way, which signoff holds to its port-register limit
+proc field_offsets {corner core} {
+  if {[info procs slice_regions] eq ""} {
+    source flow/slice/regions.tcl
+  }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set west_edge [expr {[$die xMin] + round([dict get $::settings WEST_FIELD_UM] * $dbu)}]
+  set east_edge [expr {[$die xMax] - round([dict get $::settings EAST_FIELD_UM] * $dbu)}]
+  set bands [dict get [slice_regions $block] bands]
+  set offsets [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    if {[$box xMax] <= $west_edge} {
+      set field west
+    } elseif {[$box xMin] >= $east_edge} {
+      set field east
+    } else {
+      continue
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set band 0
+    foreach span $bands {
+      if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+        break
+      }
+      incr band
+    }
+    dict lappend offsets ${field}_$band [expr {[dict get $corners $corner] * 1e12 - $core}]
+  }
+  set figures [dict create]
+  dict for {key values} $offsets {
+    dict set figures field_${key}_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst 0.0
+    foreach value $values {
+      if {abs($value) > abs($worst)} {
+        set worst $value
+      }
+    }
+    dict set figures field_${key}_worst $worst
+  }
+  return $figures
+}
+
 proc clock_figures {} {
   set figures [dict create]
   foreach corner [dict keys $::platform_corners] {
@@ -173,6 +219,9 @@ proc clock_figures {} {
       }
     }
     dict set figures clock_pin_slew_worst_${corner}_ps $worst
+    dict for {key value} [field_offsets $corner $core] {
+      dict set figures ${key}_${corner}_ps $value
+    }
     dict set figures clock_pins_over_60ps_${corner} $over
     dict set figures forwarded_minus_csr_${corner}_ps \
       [expr {[clock_arrival_ps u_clocking.u_csr_clk_out_buf/Y csr_clk $corner] - [dict get $figures csr_clk_mean_${corner}_ps]}]
