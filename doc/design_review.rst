@@ -299,8 +299,12 @@ word or the clock-gate enables. The faults below were found and fixed as stated.
      - The bench holds ``in_data`` at the last beat while ``in_valid`` is low, so a consumer that read the ingress
        port register a cycle late across a gap would go unseen.
      - low
-     - The bench should drive random data on idle cycles. Not done yet.
-     - none yet
+     - Fixed in the bench. In every test, ``in_data`` and ``in_addr``, ``rd_addr`` and the AXI4-Lite address, data
+       and strobe inputs carry new random data in each cycle in which their valid is low. The inputs stay still
+       only inside the power window of ``idle``, so the idle power reference still sees no input activity.
+     - All twelve bench runs pass on the RTL (signoff's bench check, and seeds 2 to 4 by hand). An RTL copy whose
+       ingress takes the live ``in_data`` in the cycle after an accept when ``in_valid`` is low fails all twelve
+       runs with beat mismatches, and passes all twelve with the bench as it was before this fix.
 
 The clock-tree, hold-repair and pin changes of the port-field flow (the west pins' split in 16-bit units, the port
 fields' own clock branch and useful skew, the hold delay cells, and every clock net on the default rule at global

@@ -471,6 +471,7 @@ module pbuf_tb;
   int       next_tag = 1;
 
   bit drive_enable      = 1'b1;
+  bit inputs_still      = 1'b0;
   bit in_stream         = 1'b0;
   int in_stream_gap_max = 0;
   int in_stream_addr_lo = 0;
@@ -640,6 +641,17 @@ module pbuf_tb;
       end
       default: out_ready = 1'b0;
     endcase
+
+    // random data on idle channels
+    if (!inputs_still) begin
+      if (!in_valid) begin
+        in_data = random_source::idle_beat();
+        in_addr = 8'(random_source::idle_word());
+      end
+      if (!rd_valid) begin
+        rd_addr = 8'(random_source::idle_word());
+      end
+    end
   endfunction
 
   // core port monitor
@@ -803,6 +815,23 @@ module pbuf_tb;
   int     csr_resets = 0;
   always @(negedge s_axi_aresetn) begin
     csr_resets++;
+  end
+
+  // The master tasks drive at 0.2 ns after a CSR edge, so idle data changes at 0.3 ns.
+  always @(posedge csr_clk_out) begin
+    #0.3;
+    if (!inputs_still) begin
+      if (!s_axi_awvalid) begin
+        s_axi_awaddr = 12'(random_source::idle_word());
+      end
+      if (!s_axi_wvalid) begin
+        s_axi_wdata = random_source::idle_word();
+        s_axi_wstrb = 4'(random_source::idle_word());
+      end
+      if (!s_axi_arvalid) begin
+        s_axi_araddr = 12'(random_source::idle_word());
+      end
+    end
   end
 
   bit     axi_write_active = 1'b0;
@@ -1390,9 +1419,14 @@ module pbuf_tb;
     end
     read_rows(addrs);
     step(16);
+
+    // Idle data stops for the power window, so the inputs stay still and the idle power reference counts the
+    // scrubber alone, as it did before idle data was added.
+    inputs_still = 1'b1;
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     step(8192);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+    inputs_still = 1'b0;
     read_rows(addrs);
     check_counters(0, 0, 0, "after the idle window");
     csr_expect(IRQ_STATUS, 0, '1, "after the idle window");
@@ -2171,6 +2205,7 @@ module pbuf_tb;
       if (b_count == 1 && w_count == 1) begin
         s_axi_wvalid = 1'b1;
         s_axi_wdata  = 32'd300;
+        s_axi_wstrb  = 4'hF;
       end
     end
     if (b_count < 2 || aw_count != 2 || w_count != 2) begin

@@ -88,18 +88,40 @@ package pbuf_tb_pkg;
   endfunction
 
   // Reproducible random numbers from +seed. A class keeps one copy of this code in the build.
+  // Data on idle input cycles has a stream of its own, so the cells and gaps of a test do not depend on it.
   class random_source;
     static longint unsigned state = 64'h9E37_79B9_7F4A_7C15;
+    static longint unsigned idle_state = 64'hD1B5_4A32_D192_ED03;
 
     static function void seed(int unsigned value);
       state ^= 64'(value) * 64'h2545_F491_4F6C_DD1D;
+      idle_state ^= 64'(value) * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    static function longint unsigned shift(longint unsigned value);
+      value ^= value << 13;
+      value ^= value >> 7;
+      value ^= value << 17;
+      return value;
     endfunction
 
     static function int unsigned word();
-      state ^= state << 13;
-      state ^= state >> 7;
-      state ^= state << 17;
+      state = shift(state);
       return state[31:0];
+    endfunction
+
+    static function int unsigned idle_word();
+      idle_state = shift(idle_state);
+      return idle_state[31:0];
+    endfunction
+
+    static function beat_t idle_beat();
+      beat_t value;
+      for (int w = 0; w < 8; w++) begin
+        idle_state = shift(idle_state);
+        value[64*w +: 64] = idle_state;
+      end
+      return value;
     endfunction
 
     static function int range(int low, int high);
