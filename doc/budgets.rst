@@ -50,8 +50,9 @@ Derivation
 The top's part of an input path is a register beside the pin field and a short hop to the pin. At the slow corner an
 ``SDFHx1`` takes about 92 ps from clock to output, one buffer into the 5 fF load about 30 ps, and 20 um of wire a few
 picoseconds. The two trees will not be balanced exactly, and we allow 30 ps of skew between the top's port registers
-and the partition's mean, which is the port skew that signoff accepts on ASAP7. With 5% OCV on top of that, the top
-needs about 160 ps, or 17% of the period.
+and the partition's mean, inside the port-register limit that signoff holds on ASAP7 (5% of the period or 30 ps,
+whichever is larger, so 47 ps at 941 ps). With 5% OCV on top of that, the top needs about 160 ps, or 17% of the
+period.
 
 The partition's part was measured on the detailed placement with ``WQ_DEPTH`` 3 (run D of the placement record), with
 ideal clocks, and includes the capturing register's setup time. With ``WQ_DEPTH`` 2 (run E) the worst input and output

@@ -519,11 +519,12 @@ store and the PLL. Copy 0 (north-west) is placed R0, copy 1 (south-west) MX, cop
 (south-east) R180, so the four pin fields meet at the middle of the spine, and no partition-to-top wire crosses a
 channel.
 
-The outline is 2 x 126 + 100 = 352 um wide and 2 x 177 + 12 + 2 x 8 = 382 um tall, 1.09:1 tall. The pin fields cover
-the spine's edges from y = 125 to 257 um, which leaves 125 um at each end. Each end holds half of the row-parity store
-(two upright beat SRAMs with their channel, about 55 um wide, and one 64x256, 33.25 um wide), so about 89 of the
-100 um. The north end also holds the PLL with its 4 um halo, 26 x 30 um, above the 84 um SRAMs, which uses 114 of the
-125 um. Both ends are tight, and the spine is widened at the first floorplan if they do not fit.
+The outline is 2 x 131.112 + 100 = 362.232 um wide and 2 x 182.79 + 12 + 2 x 8 = 393.66 um tall (after rounding to
+the site and row), 1.09:1 tall, and the Slice floorplan document derives each figure. The pin fields cover the
+spine's edges from about y = 134 to 266 um, which leaves about 125 um at each end. Each end holds half of the
+row-parity store (two upright beat SRAMs with their channel and one 64x256), and the north end also holds the PLL
+with its 4 um halo. At the first estimate (2 x 126 + 100 by 2 x 177 + 28 um) both ends looked tight; at the frozen
+outline every macro and halo fits, as placed in every slice run since run slice G.
 
 The partition pins bring 4 x 1,077 = 4,308 wires, 4,096 of them data, into the spine between y = 125 and 257. That
 band has about 8,470 horizontal tracks on M2, M4 and M6 across the 100 um spine. If each wire runs about 50 um to the
