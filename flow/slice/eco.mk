@@ -14,7 +14,10 @@ SLICE_ECO_ROUTE_CORES ?= $(NUM_CORES)
 slice-eco: $(SLICE)/9_eco.gds $(SLICE_ECO_BEFORE) $(SLICE_ECO_CHECKS)
 
 # Input hashes
-$(SLICE)/stamps/eco_func.sha: $(SLICE)/stamps/final.sha FORCE
+$(SLICE)/stamps/eco_clock.sha: $(SLICE)/stamps/final.sha FORCE
+	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_clock.tcl flow/slice/clocks.tcl \
+	  flow/slice/regions.tcl flow/slice/eco_figures.tcl
+$(SLICE)/stamps/eco_func.sha: $(SLICE)/stamps/eco_clock.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_func.tcl flow/slice/eco_figures.tcl \
 	  flow/slice/hold_repair.tcl
 $(SLICE)/stamps/eco_shift.sha: $(SLICE)/stamps/eco_func.sha FORCE
@@ -28,13 +31,21 @@ $(SLICE)/stamps/eco_gds.sha: $(SLICE)/stamps/eco_route.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_LEFS) $(SLICE_CELL_GDS) $(BANK_GDS) $(SLICE_LYT_TEMPLATE) $(FLOW_HOME)/util/def2stream.py \
 	  "ALLOW_EMPTY=$(SLICE_GDS_ALLOW_EMPTY)"
 
-# Timing repair, one mode and corner a session. Each database carries the names of the cells and nets changed
+# The port fields' clock groups first, measured at the fast corner and trimmed at the slow one
+# (flow/slice/eco_clock.tcl). Then timing repair, one mode and corner a session. Each database carries the names of the cells and nets changed
 # so far (9_*.cells, 9_*.nets), which the later sessions estimate again and the route stage legalises and
 # routes again. The func mode's slow setup slack (9_1_eco_func_slow.setup) keeps the later hold repairs off
 # the endpoints that it cannot spare.
 SLICE_ECO_SETUP = $(SLICE)/9_1_eco_func_slow.setup
-$(SLICE)/9_1_eco_func_slow.odb: $(SLICE)/stamps/eco_func.sha $(SLICE)/6_final.odb $(SLICE)/6_final.spef
-	$(call openroad_stage,flow/slice/eco_func.tcl,9_1_eco_func_slow,ECO_CORNER=slow ECO_IN=$(SLICE)/6_final.odb ECO_OUT=$@)
+$(SLICE)/9_0_eco_clock_fast.offsets: $(SLICE)/stamps/eco_clock.sha $(SLICE)/6_final.odb $(SLICE)/6_final.spef
+	$(call openroad_stage,flow/slice/eco_clock.tcl,9_0_eco_clock_fast,ECO_CORNER=fast ECO_IN=$(SLICE)/6_final.odb \
+	  ECO_OFFSETS_OUT=$@)
+$(SLICE)/9_0_eco_clock.odb: $(SLICE)/9_0_eco_clock_fast.offsets
+	$(call openroad_stage,flow/slice/eco_clock.tcl,9_0_eco_clock_slow,ECO_CORNER=slow ECO_IN=$(SLICE)/6_final.odb \
+	  ECO_OFFSETS=$< ECO_OUT=$@)
+$(SLICE)/9_1_eco_func_slow.odb: $(SLICE)/stamps/eco_func.sha $(SLICE)/9_0_eco_clock.odb
+	$(call openroad_stage,flow/slice/eco_func.tcl,9_1_eco_func_slow,ECO_CORNER=slow ECO_IN=$(SLICE)/9_0_eco_clock.odb \
+	  ECO_OUT=$@)
 $(SLICE)/9_1_eco_func.odb: $(SLICE)/9_1_eco_func_slow.odb
 	$(call openroad_stage,flow/slice/eco_func.tcl,9_1_eco_func_fast,ECO_CORNER=fast ECO_IN=$< ECO_OUT=$@ \
 	  ECO_SETUP=$(SLICE_ECO_SETUP))

@@ -1,0 +1,238 @@
+# ECO of the port fields' clock groups on the routed slice, one corner a session, from ECO_IN. The fast session
+# (ECO_CORNER fast) writes each group's spread of offsets from the registers' mean, and its delay buffers'
+# delay, to ECO_OFFSETS. The slow session measures the same, reads the fast figures, and lengthens or shortens
+# each group's delay line by the count that leaves the worse corner nearest the mean, into ECO_OUT.
+#
+# The clock-tree stage aims the field groups on placement estimates at the slow corner alone. Routed, the south-west
+# field stood 61 ps ahead of the mean at the slow corner (the clean-checkout build at commit 03c5cb6) against
+# signoff's limit of 5% of the period, and the bands moved by different amounts between the corners.
+
+set corner $::env(ECO_CORNER)
+set platform_corners [list $corner [dict get {slow SS fast FF} $corner]]
+source flow/common/settings.tcl
+source flow/common/platform.tcl
+set settings [read_settings flow/slice/settings.mk]
+source flow/slice/views.tcl
+source flow/slice/clocks.tcl
+source flow/slice/eco_figures.tcl
+source flow/slice/regions.tcl
+set build build/slice
+read_db $::env(ECO_IN)
+apply_platform_settings
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Extraction, with the new clock nets estimated from placement as in the func sessions
+est::set_parasitics_src placement
+repair_timing -hold -max_iterations 1
+read_spef $build/6_final.spef
+est::set_parasitics_src placement
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc constraints/pbuf_slice.sdc
+set_propagated_clock [all_clocks]
+
+# Field groups: a clock gate or a free registers' buffer whose registers all lie in one port field's band
+set die [$block getDieArea]
+set west_edge [expr {[$die xMin] + round([dict get $settings WEST_FIELD_UM] * $dbu)}]
+set east_edge [expr {[$die xMax] - round([dict get $settings EAST_FIELD_UM] * $dbu)}]
+set bands [dict get [slice_regions $block] bands]
+proc field_band {inst} {
+  set box [$inst getBBox]
+  if {[$box xMax] <= $::west_edge} {
+    set field west
+  } elseif {[$box xMin] >= $::east_edge} {
+    set field east
+  } else {
+    return spine
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set band 0
+  foreach span $::bands {
+    if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+      break
+    }
+    incr band
+  }
+  return "$field $band"
+}
+
+proc field_of_pins {pins} {
+  set places [lsort -unique [lmap pin $pins {field_band [$::block findInst [file dirname $pin]]}]]
+  return [expr {[llength $places] == 1 ? [lindex $places 0] : "spine"}]
+}
+
+set groups {}
+foreach gate [clock_gates] {
+  set pins [gated_register_pins $gate]
+  if {[llength $pins] && [field_of_pins $pins] ne "spine"} {
+    lappend groups [list [$gate findITerm CLK] $pins]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clone_[0-9]+_)?clock_free_[0-9]+$} [$inst getName]]} {
+    set pins [free_register_pins [[$inst findITerm Y] getNet]]
+    if {[llength $pins] && [field_of_pins $pins] ne "spine"} {
+      lappend groups [list [$inst findITerm A] $pins]
+    }
+  }
+}
+puts "eco clock $corner: [llength $groups] field groups"
+
+# Earliest and latest register of a group against the registers' mean, in ps
+proc group_spread {pins mean} {
+  set times [lmap pin $pins {expr {[clock_arrival_ps $pin core_clk $::corner] - $mean}}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Delay of the delay buffers at this corner, the mean over the lines' buffers
+proc buffer_delay_ps {} {
+  set delays {}
+  foreach inst [$::block getInsts] {
+    if {[string match clock_delay_group_* [$inst getName]] && [llength $delays] < 200} {
+      set name [$inst getName]
+      lappend delays [expr {[clock_arrival_ps $name/Y core_clk $::corner] - [clock_arrival_ps $name/A core_clk $::corner]}]
+    }
+  }
+  if {[llength $delays] == 0} {
+    error "eco clock: no delay buffer to measure"
+  }
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+proc measure {} {
+  set mean [lindex [register_arrivals_ps core_clk $::corner] 1]
+  set spreads [dict create]
+  foreach group $::groups {
+    lassign $group input pins
+    dict set spreads [iterm_name $input] [group_spread $pins $mean]
+  }
+  return $spreads
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc worst_offset {spreads} {
+  set worst 0.0
+  dict for {name spread} $spreads {
+    foreach value $spread {
+      if {abs($value) > abs($worst)} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+set spreads [measure]
+set delay [buffer_delay_ps]
+puts [format "eco clock %s: delay buffer %.1f ps, worst field register %+.1f ps from the mean" $corner $delay \
+  [worst_offset $spreads]]
+
+if {$corner eq "fast"} {
+  set handle [open $::env(ECO_OFFSETS_OUT) w]
+  puts $handle [list delay $delay spreads $spreads]
+  close $handle
+  exit
+}
+
+# Slow session. A group moves only where its worse corner is more than 35 ps from the mean, which leaves 12 ps of
+# the limit for the mean's own move and the legalisation of the new buffers. It takes the smallest change of its
+# line, from -(the line's length) to +4 buffers, that brings both corners within 35 ps, or else the change that
+# leaves the worse corner nearest the mean, each step gaining at least a quarter of a buffer. A smaller move
+# leaves more of the useful skew that the tree stage gave the field.
+set handle [open $::env(ECO_OFFSETS) r]
+set fast [read $handle]
+close $handle
+set fast_delay [dict get $fast delay]
+set fast_spreads [dict get $fast spreads]
+set bound 35.0
+set delay_cell [dict get $settings CLOCK_DELAY_CELL]
+set state [netlist_state]
+set moved 0
+set added 0
+set index 0
+foreach group $groups {
+  lassign $group input pins
+  set name [iterm_name $input]
+  if {![dict exists $fast_spreads $name]} {
+    error "eco clock: no fast-corner figures for $name"
+  }
+  set line [line_ahead $input]
+  set worst_at {apply {{slow fast count slow_delay fast_delay} {
+    set worst 0.0
+    foreach value $slow {
+      set worst [expr {max($worst, abs($value + $count * $slow_delay))}]
+    }
+    foreach value $fast {
+      set worst [expr {max($worst, abs($value + $count * $fast_delay))}]
+    }
+    return $worst
+  }}}
+  set now [{*}$worst_at [dict get $spreads $name] [dict get $fast_spreads $name] 0 $delay $fast_delay]
+  if {$now <= $bound} {
+    continue
+  }
+  set best 0
+  set best_worst $now
+  set counts {}
+  for {set step 1} {$step <= max(4, [llength $line])} {incr step} {
+    lappend counts [expr {-$step}] $step
+  }
+  foreach count $counts {
+    if {$count < -[llength $line] || $count > 4} {
+      continue
+    }
+    set worst [{*}$worst_at [dict get $spreads $name] [dict get $fast_spreads $name] $count $delay $fast_delay]
+    if {$worst <= $bound} {
+      set best $count
+      set best_worst $worst
+      break
+    }
+    if {$worst < $best_worst - $delay / 4.0} {
+      set best $count
+      set best_worst $worst
+    }
+  }
+  if {$best == 0} {
+    continue
+  }
+  puts [format "eco clock: %s %+d buffers, worse corner %.1f to %.1f ps" $name $best $now $best_worst]
+  incr moved
+  if {$best < 0} {
+    foreach buffer [lrange $line 0 [expr {-$best - 1}]] {
+      remove_buffer $buffer
+      incr added -1
+    }
+  } else {
+    set box [[$input getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set loads [list $input]
+    for {set step 0} {$step < $best} {incr step} {
+      while {[$block findInst clock_delay_group_eco_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [buffer_loads clock_delay_group_eco_$index $delay_cell $loads $x $y]
+      set loads [list [$buffer findITerm A]]
+      incr added
+    }
+  }
+}
+lassign [netlist_changes $state] cells nets
+foreach name $nets {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    est::estimate_parasitic_net $net
+  }
+}
+set after [measure]
+puts [format "eco clock slow: %d groups moved, %+d delay buffers; worst field register %+.1f ps from the mean before,\
+  %+.1f ps after (slow corner, new nets estimated)" $moved $added [worst_offset $spreads] [worst_offset $after]]
+
+global_connect
+write_db $::env(ECO_OUT)
+write_changes $::env(ECO_OUT) $cells $nets
