@@ -201,18 +201,33 @@ proof-bad:
 	  else echo "proof-bad: the proof did not fail as it must"; exit 1; fi
 
 # Sign-off from this checkout: both levels to GDS with their views and ECO stages, the command at each level,
-# then the project's own checks on the routed databases. Every part runs to its verdict, and the target fails if any
-# part failed.
+# then the project's own checks on the routed databases. The partition's sign-off runs in the background while
+# the slice is built, and the slice's beside the checks; the slice's run reads the partition's verdict, so it
+# starts once that is in. Each run writes its own log. Every part runs to its verdict, and the target fails if
+# any part failed.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CHECKS = proof check-layout check-scan-bank check-scan-slice check-four-state check-four-state-slice check-power
+define signoff_level
+	echo "signoff run signoff/$(1).toml (log $(SIGNOFF_OUT)/$(1).log)"; \
+	  (signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/$(1).status) &
+endef
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory bank-gds bank-views slice-eco || status=1; \
-	for level in pbuf_bank pbuf_slice; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
+	mkdir -p $(SIGNOFF_OUT); \
+	rm -f $(SIGNOFF_OUT)/*.status; \
+	$(MAKE) --no-print-directory bank-gds bank-views || status=1; \
+	$(call signoff_level,pbuf_bank) \
+	$(MAKE) --no-print-directory slice-eco || status=1; \
+	wait; \
+	$(call signoff_level,pbuf_slice) \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	wait; \
+	for level in pbuf_bank pbuf_slice; do \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	exit $$status

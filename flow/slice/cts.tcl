@@ -54,6 +54,45 @@ proc centre_um {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+}
+
+# A buffer ahead of the load pins, at (x, y) in um, driving them on a new net. It is built in the database,
+# because the timer's pin names lose the escapes of bus bits in the database's names.
+proc buffer_loads {name master loads x y} {
+  set block [ord::get_db_block]
+  set input_net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output_net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Takes out a buffer that buffer_loads made, its loads going back to its input net
+proc remove_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set loads [loads_of $output_net]
+  odb::dbInst_destroy $buffer
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+
 # Clock-gate clones. A gate's enable is checked at the gate's clock pin, which its own subtree puts ahead of its
 # registers, and on the egress and ingress gates (512 to 2,560 registers, enables from the east and west ports)
 # that was 330 ps of the cycle. Each gate that drives only registers is therefore split by location into clones
@@ -519,6 +558,30 @@ proc gate_ahead {iterm} {
   return ""
 }
 
+# Registers that a clock net reaches through buffers alone
+proc free_register_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        # The tree builder's dummy loads are buffers with no output net
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
 set groups {}
 foreach gate [clock_gates] {
   set pins [gated_register_pins $gate]
@@ -696,6 +759,23 @@ estimate_parasitics -placement
 
 # Group trim. Legalising moves the delay buffers, most in the crowded port fields, and in study L4 the west field's
 # groups came 28 ps later than balanced. Each group's line is shortened or lengthened once more towards its aim.
+proc line_ahead {input} {
+  set line {}
+  set net [$input getNet]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay_group_* [$driver getName]]} {
+      return $line
+    }
+    lappend line $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set registers_mean [top_mean]
 set means [lmap group $groups {mean_arrival_ps [lindex $group 1] core_clk slow}]
 set trimmed 0

@@ -16,7 +16,7 @@ slice-eco: $(SLICE)/9_eco.gds $(SLICE_ECO_BEFORE) $(SLICE_ECO_CHECKS)
 # Input hashes
 $(SLICE)/stamps/eco_clock.sha: $(SLICE)/stamps/final.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_clock.tcl flow/slice/clocks.tcl \
-	  flow/slice/regions.tcl flow/slice/eco_figures.tcl
+	  flow/slice/clock_edits.tcl flow/slice/regions.tcl flow/slice/eco_figures.tcl
 $(SLICE)/stamps/eco_func.sha: $(SLICE)/stamps/eco_clock.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_func.tcl flow/slice/eco_figures.tcl \
 	  flow/slice/hold_repair.tcl

@@ -14,6 +14,7 @@ source flow/common/platform.tcl
 set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 source flow/slice/clocks.tcl
+source flow/slice/clock_edits.tcl
 source flow/slice/eco_figures.tcl
 source flow/slice/regions.tcl
 set build build/slice

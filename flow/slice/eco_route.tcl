@@ -117,7 +117,7 @@ puts "eco route: [llength $touched] nets routed again"
 # (228 on run slice I), so each of them is then made again under its own name, in a second round.
 source flow/slice/route_layers.tcl
 set start [clock seconds]
-route_globally -start_incremental
+global_route -start_incremental
 foreach net $touched {
   set term [lindex [$net getITerms] 0]
   if {$term ne ""} {
@@ -125,7 +125,7 @@ foreach net $touched {
     $term connect $net
   }
 }
-route_globally -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
 
 set unrouted {}
 foreach net $touched {
@@ -133,7 +133,7 @@ foreach net $touched {
     lappend unrouted $net
   }
 }
-route_globally -start_incremental
+global_route -start_incremental
 foreach net $unrouted {
   set name [$net getName]
   set remade [odb::dbNet_create $block ${name}_eco]
@@ -145,7 +145,7 @@ foreach net $unrouted {
   odb::dbNet_destroy $net
   $remade rename $name
 }
-route_globally -end_incremental -congestion_report_file $build/reports/9_eco_congestion_new.rpt
+global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion_new.rpt
 set touched {}
 foreach name [lsort -unique [concat $net_names $moved_nets $near]] {
   set net [$block findNet $name]

@@ -74,7 +74,7 @@ puts "global route: the default rule on $rules clock nets"
 # obstructions cover only in part, count as closed, and the PLL's own nets jog through them. That overflow
 # (108 units on M6, nothing else) is left to the detailed router, which sees the true shapes.
 pin_access
-route_globally -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 20 -allow_congestion \
+global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 20 -allow_congestion \
   -verbose
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_slow
@@ -89,7 +89,7 @@ set legal_reach {140 30}
 # the slew limit at the slow corner once the nets were routed and extracted, most within 40% of it.
 repair_design -slew_margin 25 -cap_margin 25
 detailed_placement -max_displacement $legal_reach
-route_globally -congestion_report_file $build/reports/7_congestion_slew.rpt -congestion_iterations 20 \
+global_route -congestion_report_file $build/reports/7_congestion_slew.rpt -congestion_iterations 20 \
   -allow_congestion
 estimate_parasitics -global_routing
 
@@ -98,7 +98,7 @@ estimate_parasitics -global_routing
 # Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
 repair_hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -max_iterations 400 -verbose
 detailed_placement -max_displacement $legal_reach
-route_globally -congestion_report_file $build/reports/7_congestion_repaired.rpt -congestion_iterations 20 \
+global_route -congestion_report_file $build/reports/7_congestion_repaired.rpt -congestion_iterations 20 \
   -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -16,7 +16,7 @@ read_sdc constraints/pbuf_slice.sdc
 set_propagated_clock [all_clocks]
 
 source flow/slice/route_layers.tcl
-route_globally -congestion_report_file $build/reports/7_congestion_fast.rpt -congestion_iterations 20 \
+global_route -congestion_report_file $build/reports/7_congestion_fast.rpt -congestion_iterations 20 \
   -allow_congestion
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_fast
@@ -25,7 +25,7 @@ report_clocks $build/reports/7_global_route_fast
 repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $build/7_global_route_slow.setup] \
   [dict get $settings HOLD_DELAY_SCALE] -max_iterations 400 -verbose
 detailed_placement -max_displacement {140 30}
-route_globally -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt -congestion_iterations 20 \
+global_route -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt -congestion_iterations 20 \
   -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
