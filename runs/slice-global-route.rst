@@ -230,11 +230,30 @@ highest obstructed layer and the master's class, not the obstructions themselves
      - 3,009,485
 
 With the master taken as a core cell, the first probe went straight down on M7 over the partition. The global-route
-stages and the ECO route therefore call the router through ``route_globally`` (the slice's routing-layer script),
-which makes the partitions core cells for the router's own run only and blocks again for the legaliser, the
-detailed router and the database. The detailed router reads the true obstructions, M1 to M6. This is the cause
-of the nets that L1 found crossing a partition in a column with no capacity, and of ``out_ready`` reaching the strip
-select copies over about 400 um in the clean-checkout build 3.
+and ECO-route stages at commit 2a144c3 therefore ran the router with the partitions as core cells, and blocks again
+for the legaliser, the detailed router and the database. In the clean-checkout run at commit b39a3d1 (placement and
+tree as in build 3, 12 threads) the first global route took 35 minutes and ended with 15,433 units of overflow,
+against 47 in build 3 with the partitions as blocks:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              719650        277471           38.56%             9 /  1 / 448
+    M3             1079919        462545           42.83%             3 / 15 / 742
+    M4             1010092        451160           44.67%            10 /  1 / 1166
+    M5             1065410        399662           37.51%             2 / 14 / 1108
+    M6              853205        218739           25.64%            14 /  5 / 10033
+    M7             2649634        204793            7.73%             5 /  8 / 1936
+    report_stage 7_global_route_slow: ... setup WNS -377.4 ps slow, TNS -44782.9 ps, hold WNS 11.8 ps slow
+
+Of the overflow, 14,694 units lay over the west partitions within 16 um of their pin edge (x = 115 to 131 um), at
+gcells of no capacity, on the partitions' own nets (``bank_rd_data`` and the like, 1,999 nets). A core cell's pins
+count as inside its obstruction, which reaches the pin edge, so the router left each pin through the partition. A
+block's pins are opened for it. Setup before the repairs (-377.4 ps against -740.4 ps in build 3) shows what the
+straight M7 path is worth to ``out_ready``, but the run was stopped, and the stages went back to the partitions as
+blocks (commit 3c897b6). The router's own capacity model above a block's highest obstructed layer stays the cause,
+and a way round it that keeps the pins open (obstructions drawn in the slice for M1 to M6 and none in the abstract,
+or pins reached through a cut-out) is not tried yet.
 
 What was not run
 ----------------
