@@ -5,7 +5,9 @@ set source $::env(BANK_VIEW_SOURCE)
 set lef $build/views/pbuf_bank.lef
 read_db $source
 
-# Every layer that the partition uses is covered whole, so the top routes nothing but M7 and up across it.
+# Every layer that the partition uses is covered whole, so the top routes nothing but M7 and up across it. M6 is
+# left to the slice, which draws it round the signal pins (see the slice's regions script): with M6 in the
+# abstract, the global router also closed M7 over the partition.
 file mkdir [file dirname $lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
@@ -16,6 +18,25 @@ close $handle
 if {![regsub {(\n  SIZE [^\n]*\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
   error "abstract: no SIZE line in $lef"
 }
+set kept {}
+set section ""
+set dropped 0
+foreach line [split $text \n] {
+  if {$line eq "  OBS" || $line eq "  END"} {
+    set section [expr {$line eq "  OBS" ? "obs" : ""}]
+  } elseif {$section ne "" && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+    set section [expr {$layer eq "M6" ? "m6" : "obs"}]
+  }
+  if {$section eq "m6"} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {$dropped == 0} {
+  error "abstract: no M6 obstruction in $lef"
+}
+set text [join $kept \n]
 set handle [open $lef w]
 puts -nonewline $handle $text
 close $handle

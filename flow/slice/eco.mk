@@ -23,7 +23,7 @@ $(SLICE)/stamps/eco_func.sha: $(SLICE)/stamps/eco_clock.sha FORCE
 $(SLICE)/stamps/eco_shift.sha: $(SLICE)/stamps/eco_func.sha FORCE
 	@$(STAMP) $@ $< flow/slice/eco_shift.tcl
 $(SLICE)/stamps/eco_route.sha: $(SLICE)/stamps/eco_shift.sha FORCE
-	@$(STAMP) $@ $< flow/slice/eco_route.tcl flow/slice/route_layers.tcl
+	@$(STAMP) $@ $< flow/slice/eco_route.tcl flow/slice/route_layers.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/eco_check.sha: FORCE
 	@$(STAMP) $@ $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_check.tcl flow/slice/eco_figures.tcl \
 	  flow/slice/hold_repair.tcl

@@ -11,6 +11,8 @@ source flow/slice/eco_figures.tcl
 set build build/slice
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+source flow/slice/regions.tcl
+puts "eco route: [close_partition_m6 $block] M6 obstructions over the partitions"
 lassign [read_changes $::env(ECO_IN)] cell_names net_names
 puts "eco route: [llength $cell_names] cells and [llength $net_names] nets changed by the timing sessions"
 
@@ -238,6 +240,8 @@ foreach vt {R L} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
+puts "eco route: [open_partition_m6 $block] M6 obstructions over the partitions removed"
 
 # Extraction drops the router's patches, so the database and DEF are written first
 set output [file rootname $::env(ECO_OUT)]

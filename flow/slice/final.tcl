@@ -22,6 +22,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "final: $removed obstructions of the PLL band removed"
+source flow/slice/regions.tcl
+puts "final: [open_partition_m6 $block] M6 obstructions over the partitions removed"
 
 # Fill, decaps first
 # Rows of both thresholds get fill of their own flavour

@@ -195,6 +195,9 @@ foreach swire [$avdd getSWires] {
 }
 $avdd_pin setPlacementStatus FIRM
 
+# M6 over the partitions, now that the grid's vias onto their supply pins are in
+puts "pdn: [close_partition_m6 $block] M6 obstructions over the partitions"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_power_grid -net AVDD

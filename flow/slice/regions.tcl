@@ -43,3 +43,84 @@ proc slice_regions {block} {
   }
   return [dict create spine_left $spine_left spine_right $spine_right bands $bands partition_spans $spans]
 }
+
+# M6 over the partitions
+#
+# The partition abstract obstructs M1 to M5 only, and the slice draws its M6 obstructions itself. The global
+# router takes a block's whole area as closed one layer above the highest layer that its abstract obstructs, so
+# with M6 in the abstract it counted no M7 over the partitions, and every net between two bands went round through
+# the spine. Drawn in the slice, M6 stays closed over each partition except on its signal pins, and M7 is open. The
+# obstructions stand from the power grid to the end of routing and are taken out before a database is written for
+# signoff, whose routing check would count the grid's M6 vias onto the partitions' supply pins against them.
+proc close_partition_m6 {block} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pbuf_bank"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        if {[[[lindex [$mpin getGeometry] 0] getTechLayer] getName] eq "M6"} {
+          set pin [$iterm getBBox]
+          lappend pins [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        }
+      }
+    }
+
+    # Whole-width strips between the pins' rows, and in a pin's row the partition beside the pin
+    set y [$box yMin]
+    foreach pin [lsort -integer -index 1 $pins] {
+      lassign $pin x0 y0 x1 y1
+      if {$y0 > $y} {
+        odb::dbObstruction_create $block $m6 [$box xMin] $y [$box xMax] $y0
+        incr count
+      }
+      if {$x0 > [$box xMin]} {
+        odb::dbObstruction_create $block $m6 [$box xMin] $y0 $x0 $y1
+        incr count
+      }
+      if {$x1 < [$box xMax]} {
+        odb::dbObstruction_create $block $m6 $x1 $y0 [$box xMax] $y1
+        incr count
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < [$box yMax]} {
+      odb::dbObstruction_create $block $m6 [$box xMin] $y [$box xMax] [$box yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc open_partition_m6 {block} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pbuf_bank"} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[$shape getTechLayer] ne $m6} {
+      continue
+    }
+    foreach box $boxes {
+      if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && [$shape yMin] >= [$box yMin] &&
+          [$shape yMax] <= [$box yMax]} {
+        odb::dbObstruction_destroy $obstruction
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}

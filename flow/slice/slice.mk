@@ -61,7 +61,7 @@ $(SLICE)/stamps/global_route.sha: $(SLICE)/stamps/cts.sha FORCE
 $(SLICE)/stamps/route.sha: $(SLICE)/stamps/global_route.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/route.tcl flow/slice/route_layers.tcl
 $(SLICE)/stamps/final.sha: $(SLICE)/stamps/route.sha FORCE
-	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/final.tcl
+	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/final.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/report.sha: FORCE
 	@$(STAMP) $@ $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/stage_report.tcl flow/slice/clocks.tcl \
 	  flow/slice/reports.tcl
