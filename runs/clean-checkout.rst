@@ -125,3 +125,126 @@ strip's west register stands about 61 ps ahead of the registers' mean (591.5 ps)
 past the port registers' limit of 47 ps, where the clock-tree stage's placement estimate put its group 18 ps ahead of
 a mean of 554.8 ps. The global route added about 37 ps to the mean and not to the field branch, so the balance,
 which runs on placement estimates, does not hold once the clock nets are routed.
+
+Build 4, on a new machine
+-------------------------
+
+The machine was replaced between sessions, so every stage ran again from a fresh clone. The partition was built at
+commit f934a31 on 6 threads and is identical to run F (setup +14.9 ps, hold +5.9 ps, 23,078 cells). Its sign-off,
+run on the new machine's tools with the bench that drives random data on idle inputs, passed in 762 s (SIGNOFF
+PASS, 28 checks). ``make signoff`` was then started in the same checkout at commit b39a3d1 on 12 threads, which
+reused the partition's stages, since their inputs had not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (slice)
+     - time
+     - setup at SS (ps)
+     - notes
+   * - synthesis
+     - 1 min 36 s
+     -
+     -
+   * - floorplan, power grid
+     - 3 min 41 s
+     -
+     -
+   * - placement
+     - 25 min
+     -
+     -
+   * - detailed placement
+     - 9 min 50 s
+     - -38.5 (TNS -1.0 ns)
+     - ideal clocks
+   * - clock tree, slow session
+     - 19 min 17 s
+     - -49.2 (TNS -1.7 ns)
+     - -165.5 ps before the stage's repairs
+   * - clock tree, fast and shift hold sessions
+     - 4 min 34 s
+     -
+     - 2,994 hold cells at FF, hold -6.9 ps at FF after
+   * - global route, slow session
+     - 48 min 43 s
+     - -347.7 (TNS -35.3 ns)
+     - -896.6 ps before the repairs; first route 7 units of overflow, 683 after the repairs
+
+The first global route at commit b39a3d1 treated the partitions as core cells to open M7 over them, and was stopped
+after 35 minutes with 15,433 units of overflow at the partitions' pin edges (see the record of the slice's global
+route). The stages from global route on were started again at commit 3c897b6 with the partitions as blocks; the
+partition's sign-off ran beside the first 13 minutes of that global route.
+
+The hold delay cells' slow-to-fast ratio of 3 kept the west inputs off the slow path: they stood at -150.2 ps after the
+global-route repairs with no delay cell on the worst (-139.3 ps with four in build 3), because the global route
+itself now costs them their margin. ``out_ready`` to the south strip's select copies was again the worst path:
+
+.. code-block:: text
+
+    Startpoint: out_ready (input port clocked by core_clk)
+    Endpoint: u_egress.sel_q[3]$_SDFF_PN0_
+                      636.2  636.2   clock network delay (propagated)
+                      470.0 1106.2 v input external delay
+         1    2.5   63.2  135.6 1261.7 v hold27614/Y (HB4xp67_ASAP7_75t_R)
+         1   21.7   23.6   37.9 1459.1 v wire30220/Y (BUFx16f_ASAP7_75t_R)
+         1   19.1   26.9   79.5 1538.6 v wire30219/Y (BUFx16f_ASAP7_75t_R)
+         1   16.5   19.2   64.0 1602.7 v wire30218/Y (BUFx12f_ASAP7_75t_R)
+         5   26.4   27.1   79.1 1681.8 v wire30217/Y (BUFx12f_ASAP7_75t_R)
+                      560.0 1501.0   clock network delay (propagated)
+                            -347.7   slack (VIOLATED)
+
+The global route's parasitics moved the port fields' clock groups far from where the tree stage had put them on
+the placement's estimate. Mean offset of each field's registers from the registers' mean arrival, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - tree stage, SS
+     - tree stage, FF
+     - global route, SS
+   * - west, south strip
+     - -18.0
+     - +30.2
+     - +121.1
+   * - west, channel
+     - -29.2
+     - +1.3
+     - -71.4
+   * - west, north strip
+     - -7.5
+     - -27.0
+     - +14.0
+   * - east, south strip
+     - +24.1
+     - +46.8
+     - +134.7
+   * - east, channel
+     - -6.6
+     - +6.2
+     - -32.3
+   * - east, north strip
+     - +25.0
+     - -14.5
+     - +47.4
+
+The clock path to an east south-strip register shows why. The field branch hangs off a net from the spine to the
+strip whose estimate runs straight across the partition, while the global route takes it round through the spine
+and along the strip: that net's load went from 39.5 to 73.9 fF, and the delay at the repeater it drives from 113.2
+to 249.8 ps.
+
+.. code-block:: text
+
+    placement estimate                                        global route
+     2   39.5   30.9  123.4  296.3 ^ wire25223/Y (BUFx24)       2   73.9   30.2  108.3  288.0 ^ wire25223/Y
+     1    2.6   19.8  113.2  409.5 ^ wire25222/Y (BUFx10)       1    2.6   32.6  249.8  537.8 ^ wire25222/Y
+     9   11.1   21.5   31.2  440.7 ^ clone_5_clock_tree_fields/Y  9   12.5   23.8   36.4  574.1 ^ clone_5_clock_tree_fields/Y
+                15.2    0.7  625.3 ^ u_egress.a_data_q[100]/CLK             16.6    1.6  768.6 ^ u_egress.a_data_q[100]/CLK
+
+Both worst classes, ``out_ready`` to the strip copies and the strip fields' clocks, come from the one cause:
+the global router counts no M7 over the partitions, so a net between the spine and a strip field, or between two
+bands, detours where every estimate before global route goes straight. The flow at commit 17a7d44 draws M6 over
+the partitions in the slice instead of in the partition's abstract, which opens M7 to the global router and keeps
+the partitions' pins open (see the record of the slice's global route). The run here was stopped after its global
+route to give the threads to a build of that flow.
