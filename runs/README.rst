@@ -421,3 +421,33 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 388 rule violations, 13 shorts (signoff routing FAIL)
      -
      - ECO stage on run slice I's routed database
+   * - clean checkout, slice build 4 (b39a3d1): partitions as core cells for the global router
+     - pbuf_slice
+     - first global route ended with 15,433 overflow at the partitions' pin edges; stopped
+     - -49.2 (clock tree)
+     - -1,679 (clock tree)
+     - -6.9 (fast, clock tree)
+     - 15,433
+     -
+     - 56,708 cells after the clock-tree sessions (80.2%)
+     - Slice global route with port fields; Sign-off from a clean checkout
+   * - clean checkout, slice build 4 (3c897b6): global route again with the partitions as blocks
+     - pbuf_slice
+     - global route, slow session; -896.6 ps before its repairs; field clocks up to +134.7 ps from the mean; stopped
+     - -347.7 (global route)
+     - -35,300 (global route)
+     - 20.1 (slow, global route)
+     - 7 (683 after the repairs)
+     -
+     - 57,235 cells (80.3%)
+     - Sign-off from a clean checkout
+   * - partition on the new machine (f934a31), sign-off at b39a3d1
+     - pbuf_bank
+     - GDS, views and sign-off, SIGNOFF PASS in 762 s
+     - +14.9
+     - 0
+     - +5.9
+     -
+     - 0 (signoff routing and drc pass)
+     - 23,078 cells (52.1%)
+     - Sign-off from a clean checkout
