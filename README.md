@@ -8,11 +8,11 @@ failed partition, ingress assembly, the window scheduler, the egress check, a ba
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
 The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition F, built
-again from a clean checkout with the same figures). The slice's last routed run (slice I, RTL and flow at commit
-51d535f) passes DRC, LVS, IR drop and gatesim in signoff but misses setup at the slow corner by 204.4 ps, with hold,
-clock-slew and slew misses; see Status. The flow at this landing puts the port registers in port fields beside their
-pins, which no routed run has used yet. Its first build to end global route without overflow to speak of (47 units,
-from a clean checkout at commit 03c5cb6) was still running when this was written.
+again from a clean checkout on a new machine with the same figures). The slice's last routed run (slice I, RTL and
+flow at commit 51d535f) passes DRC, LVS, IR drop and gatesim in signoff but misses setup at the slow corner by
+204.4 ps, with hold, clock-slew and slew misses. No slice with its port registers beside the pins has been routed
+yet: the clean-checkout builds stopped at global route, where the router's model of the partitions closed M7 over
+them (see Status). Release 1.0 has not been made.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
@@ -74,6 +74,7 @@ level and is the only sign-off.
     make bank-views      # partition abstract and Liberty for each corner, from the final database
     make slice           # slice: synthesis to detailed placement, databases under build/slice/
     make slice-final     # slice: clock tree, global and detailed route, fill, GDS (build/slice/6_final.gds)
+    make slice-eco       # slice: ECO stage on the routed database, GDS (build/slice/9_eco.gds), which signoff reads
     make signoff         # both levels to GDS, signoff at each level, then the project's own checks
     make handoff         # views for chip integration under build/handoff, each read back; make handoff-bad fails on damaged ones
     make model           # Murphi models (outside CI)
@@ -113,38 +114,40 @@ Partition F replaced partition E: a trunk of three buffers beside its root gate 
 472.6-535.0 to 307.3-350.5 ps (`runs/bank-tree.rst`), and its timing views leave out the SDC's output load and carry
 an early arc for hold, which had hidden 56.7 ps of the flat hold miss (`runs/partition-view-hold.rst`).
 
-The slice flow at this landing puts the west input registers and the egress output registers in port fields, rows at
-the ends of the strips and the channel beside the pins (`doc/floorplan.rst`). In studies K1 to K6
-(`runs/slice-port-fields.rst`) this took detailed placement from -96.0 ps (port registers at the spine corners) to
--37.9 ps and the clock-tree stage to -61.8 ps, but K5's and K6's global routes did not end. Studies L1 to L7
-(`runs/slice-global-route.rst`) found why: 4,680 BUFx2 hold buffers in the west field, from a register-group balance
-that overshot by up to 40 ps, hold repair without the kit's delay cells, and fast-corner hold repair blind to slow
-setup; and the router taking the double-spaced rule off one clock net at a time. The flow now repairs hold with
-HB4xp67 delay cells, measures each balance round's buffer delay and trims every group after legalisation, keeps the
-fast and shift repairs off endpoints whose slow setup can't pay for the delay, gives the port fields a clock tree of
-their own with useful skew inside the port registers' limit, and routes every clock net on the default rule. L5's
-global route then ended with 2,528 units of overflow (K6: over 52,000 and still iterating), almost all next to the
-west pins in the south strip. Two builds from a clean checkout (`runs/clean-checkout.rst`) then moved that overflow
-between bands with the pin split (10,183 units with 160 inputs in the south strip, 8,386 with 276 in the channel).
-With the west pins split 144, 244 and 144, the third build's global route ended with 47 units of overflow. Its
-global-route parasitics put `out_ready` to the south strip's select copies at -740.4 ps before the stage's repairs,
-on a 400 um net across a partition that nothing repairs for setup before the ECO stage. No slice run has been routed
-with port fields.
+The slice flow puts the west input registers and the egress output registers in port fields, rows at the ends of
+the strips and the channel beside the pins (`doc/floorplan.rst`). Studies K1 to K6 (`runs/slice-port-fields.rst`) and
+L1 to L7 (`runs/slice-global-route.rst`) took it to a global route that ends, with hold repair on the kit's delay
+cells, a measured group balance and trim, setup-aware fast and shift hold repair, a clock branch of the port fields'
+own, and every clock net on the default rule. The clean-checkout builds (`runs/clean-checkout.rst`) then settled the
+west pin split at 144, 244 and 144 (47 units of overflow in build 3, 7 in build 4).
 
-`make signoff` has run from a clean checkout for the partition: its build (3,102 s on 6 threads) and sign-off (564 s)
-reproduce run F exactly, SIGNOFF PASS. The slice's build from that checkout at this landing's commit was still running
-when this was written. Slice I's signoff figures, built on partition E's views at commit 51d535f, stand for the slice
-until the next routed run; slice I is not timed against partition F.
+Build 4 (commit 3c897b6) stood at -347.7 ps (TNS -35.3 ns) at the slow corner after its global-route repairs, and
+its global route put the south strips' field clocks up to +134.7 ps from the registers' mean (+24.1 ps on the
+tree stage's estimate). Both come from one cause, found with probe nets on the floorplan: the global router closes a
+block's area one layer above the highest layer its abstract obstructs, so with M6 in the partition abstract it
+counted no M7 over the partitions, and every net between the spine and a strip field, `out_ready` to the strip
+select copies among them, went round where every estimate before global route went straight. Taking the
+partitions as core cells opened M7 but closed their pins (15,433 units of overflow). The flow at commit 17a7d44
+leaves M6 out of the abstract and draws it in the slice over each partition except its signal pins, which opened M7
+on the floorplan with the pins reached cleanly. A build of it was running when this was written.
+
+The ECO stage of the routed slice is now part of `make signoff`, and signoff, the project's checks and the hand-off
+read its database (`build/slice/9_eco.*`). It trims the port fields' clock groups on the routed parasitics at both
+corners first (`flow/slice/eco_clock.tcl`; on build 4's tree-stage database it took the worst field register from
+48.5 ps at FF to 34.3 ps), then repairs each mode at each corner and routes what changed. Neither the trim nor the
+stage's route with the nets near changed cells released has run on a routed slice yet.
+
+`make signoff` has run from a clean checkout for the partition twice, on two machines, each time reproducing run F
+exactly with SIGNOFF PASS. The slice's part has reached global route from a clean checkout (build 4, stage times in
+`runs/clean-checkout.rst`) but not routing. Slice I's signoff figures, built on partition E's views at commit
+51d535f, stand for the slice until the next routed run; slice I is not timed against partition F.
 
 Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-204.4 ps in run I), hold on
 the `in_data` port registers in shift mode (-37.2 ps at SS) and a few picoseconds in func, clock slew at 16 register
 clock pins, slew at 130 pins at SS, and flat timing across both levels (-214.2 ps setup, -36.7 ps hold at the slow
 corner). The slice's own checks (scan, four-state, SLVT, utilization, PLL halo, clock tree, idle power at 8.1%) pass
-on run I. A scripted ECO stage for the routed slice (`make slice-eco`) ran to its end on a copy of run I: it cleared func hold
-and most slew pins, but its route left 388 routing violations (`runs/slice-i-eco.rst`), so it is not yet part of
-`make signoff`, and `make signoff` has not yet been run from a clean checkout. `make handoff` builds the
-hand-off views from the final databases and reads each back, but its slice Liberty has no arcs on the data ports,
-because the core clock starts inside the slice at the PLL.
+on run I. `make handoff` builds the hand-off views from the final databases and reads each back, but its slice
+Liberty has no arcs on the data ports, because the core clock starts inside the slice at the PLL.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
 without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again at
@@ -152,3 +155,10 @@ this landing, still on `signoff` 1.6d, with `--only ir` in an empty folder on ru
 partitions again had 0 W in its power table (`power/instances.tsv`) and the check passed in 532 s with only its note
 on the supplies. The slice's IR figures here come
 from runs that had the partition's run (41.18 mW a copy).
+
+## Release 1.0
+
+Release 1.0 has not been made. It is cut from a clean checkout once `make signoff` and `make handoff` have run there
+to their end, from the signed-off databases or, where misses remain, from the best routed ones. No slice of the
+present flow has been routed from a clean checkout yet, and run slice I's routed database (commit 51d535f) predates
+the port fields, the ECO stage and partition F, so it is not released.
