@@ -172,6 +172,19 @@ The east field holds 512 A and 512 B registers, so the egress serialiser gives b
 the microarchitecture), and the east bands carry 512 data wires, as many as before. Each 32-bit group keeps its pins,
 its registers and its own select copy in one band.
 
+Routing over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes only M7 over a partition, and only vertically, so a net between two bands or between the spine and
+a strip field crosses a partition on M7. The partition's abstract obstructs M1 to M5, and the slice draws M6 itself
+over each partition, less its signal pins, from the power-grid stage to the end of routing
+(``flow/slice/regions.tcl``). With M6 in the abstract, OpenROAD's global router also closed M7 over the whole
+partition, because it closes a block one layer above the highest layer that its abstract obstructs. Nets then went
+round through the spine, and in clean-checkout build 4 that put ``out_ready`` to the strip select copies at
+-347.7 ps and the strip fields' clocks up to 134.7 ps after the registers' mean. The drawn obstructions are taken
+out before a database is written for signoff, whose routing check would count the grid's M6 vias onto the
+partitions' supply pins against them.
+
 Power grid
 ----------
 
