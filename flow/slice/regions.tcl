@@ -54,6 +54,15 @@ proc slice_regions {block} {
 # signoff, whose routing check would count the grid's M6 vias onto the partitions' supply pins against them.
 proc close_partition_m6 {block} {
   set m6 [[ord::get_db_tech] findLayer M6]
+  foreach box [[[ord::get_db] findMaster pbuf_bank] getObstructions] {
+    if {[$box getTechLayer] eq $m6} {
+      error "regions: the partition abstract obstructs M6, so the global router would close M7 over it"
+    }
+  }
+
+  # A pin's cut-out reaches one M6 spacing past the pin on either side, so that a wire on the pin keeps its spacing
+  # to the obstructions. The partition's own M6 keeps at least that spacing from its pins.
+  set spacing [$m6 getSpacing]
   set count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pbuf_bank"} {
@@ -68,12 +77,12 @@ proc close_partition_m6 {block} {
       foreach mpin [[$iterm getMTerm] getMPins] {
         if {[[[lindex [$mpin getGeometry] 0] getTechLayer] getName] eq "M6"} {
           set pin [$iterm getBBox]
-          lappend pins [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+          lappend pins [list [$pin xMin] [expr {[$pin yMin] - $spacing}] [$pin xMax] [expr {[$pin yMax] + $spacing}]]
         }
       }
     }
 
-    # Whole-width strips between the pins' rows, and in a pin's row the partition beside the pin
+    # Whole-width strips between the pins' cut-outs, and in a cut-out's rows the partition beside the pin
     set y [$box yMin]
     foreach pin [lsort -integer -index 1 $pins] {
       lassign $pin x0 y0 x1 y1
