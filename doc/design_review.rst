@@ -371,3 +371,46 @@ closed.
      - medium
      - Not fixed.
      - signoff's hold in both modes and clock-gating setup on the routed slice
+
+The change that leaves M6 out of the partition abstract and draws it in the slice (commit 17a7d44) was reviewed the
+same way, on paper, from the requirements, the specification, the floorplan document and the change. No flow was
+run for the review. It found no case in which a top-level wire or via lands on the partition's own M6 in any
+routing stage; its faults stand below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R34
+     - ``out_ready`` and the field clock branches now cross the partitions on M7, and the slice is extracted with the
+       partition's abstract, which holds no M6 but its pins and supply straps, so the coupling to the partition's
+       own M6 under those nets is in neither level's SPEF and their timing is optimistic.
+     - medium
+     - Not fixed. Extract a sample of the crossing nets with the partition's layout merged in and carry the
+       difference as a stated margin on them.
+     - none yet
+   * - R35
+     - Signoff's routing check reads the partition abstract, which no longer obstructs M6, so a later step that
+       routes the final database without the drawn obstructions could put M6 across a partition and pass it.
+     - low
+     - Not fixed. Only the ECO route routes the final database, and it draws the obstructions again first.
+     - signoff's DRC and LVS on the merged layout
+   * - R36
+     - A partition abstract from before the change, given on the command line, still obstructs M6, and the slice
+       would draw its own M6 over it with M7 closed again, silently.
+     - low
+     - The slice's M6 drawing stops on an abstract that obstructs M6.
+     - seen to stop on the earlier abstract (the slice's floorplan database at commit f934a31)
+   * - R37
+     - Each pin's cut-out was the pin's own box, so a wire on the pin touched the obstructions above and below it,
+       which the detailed router counts against its spacing.
+     - medium
+     - The cut-out reaches one M6 spacing past the pin on either side; the partition's own M6 keeps that spacing
+       from its pins.
+     - router violations on M6 and V6 within 0.2 um of the pin edges in the first detailed route of the change
+       (not run yet)
