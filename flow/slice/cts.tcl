@@ -821,7 +821,9 @@ report_clocks $build/reports/6_cts_tree_slow
 
 # Setup, then hold with a margin for the flat timing
 repair_timing -setup -verbose
+set deferred [defer_field_hold]
 repair_hold -hold_margin [dict get $settings HOLD_MARGIN_PS] -verbose
+restore_field_hold $deferred
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -19,9 +19,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clocks $build/reports/6_cts_fast
 
-# Hold repair that keeps off the endpoints whose slow-corner setup would not pay for the delay
+# Hold repair that keeps off the endpoints whose slow-corner setup would not pay for the delay, and off the port
+# fields
+set deferred [defer_field_hold]
 repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $build/6_cts_slow.setup] \
   [dict get $settings HOLD_DELAY_SCALE] -verbose
+restore_field_hold $deferred
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

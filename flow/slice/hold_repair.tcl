@@ -81,3 +81,40 @@ proc repair_hold_within {margin other_setup {scale 1.0} args} {
   puts "hold repair: [llength $excluded] endpoints left for their setup elsewhere"
   return [llength $excluded]
 }
+
+# Registers of the port fields. Their clock branches moved by up to 140 ps between the placement estimate and the
+# global route in clean-checkout build 4, where the tree stage's fast session had put three HB4xp67 cells on each of
+# the worst west inputs (about 400 ps of setup at the slow corner) that the routed clocks did not need. The tree
+# stage's hold repairs therefore leave these registers to the global-route stage and the ECO, which time the routed
+# branches: the registers are set false for hold while those repairs run.
+proc port_field_registers {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set west_edge [expr {[$die xMin] + round([dict get $::settings WEST_FIELD_UM] * $dbu)}]
+  set east_edge [expr {[$die xMax] - round([dict get $::settings EAST_FIELD_UM] * $dbu)}]
+  set cells {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $west_edge || [$box xMin] >= $east_edge} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc defer_field_hold {} {
+  set cells [port_field_registers]
+  set_false_path -hold -to $cells
+  puts "hold repair: [llength $cells] port-field registers left to the routed stages"
+  return $cells
+}
+
+proc restore_field_hold {cells} {
+  unset_path_exceptions -hold -to $cells
+}

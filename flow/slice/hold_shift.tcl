@@ -22,8 +22,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 puts "hold_shift $hold_corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before repair"
+set deferred [defer_field_hold]
 repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $::env(HOLD_SETUP)] \
   [expr {$hold_corner eq "fast" ? [dict get $settings HOLD_DELAY_SCALE] : 1.0}] -verbose
+restore_field_hold $deferred
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
