@@ -255,6 +255,81 @@ blocks (commit 3c897b6). The router's own capacity model above a block's highest
 and a way round it that keeps the pins open (obstructions drawn in the slice for M1 to M6 and none in the abstract,
 or pins reached through a cut-out) is not tried yet.
 
+Study N1: M6 drawn in the slice
+-------------------------------
+
+N1 built the slice at commit 17a7d44 from the floorplan, with the partition of run F and its views written again
+by the new abstract (M1 to M5 obstructed) and 3,692 M6 obstructions drawn over the partitions at the power-grid
+stage, on 12 threads. Placement, detailed placement and the tree stage came out exactly as in clean-checkout build
+4 (-38.5 ps at detailed placement, -49.2 ps after the tree stage), so the global route is the first step that
+differs.
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6              845869        228986           27.07%             1 /  0 / 34
+    M7             2649634        170922            6.45%             1 /  0 /  1
+    Total          7360501       1924072           26.14%             4 /  1 / 43
+    report_stage 7_global_route_slow: ... setup WNS -187.4 ps slow, TNS -40663.1 ps, hold WNS 14.8 ps slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the first global route's parasitics
+     - build 4 (partitions as blocks)
+     - N1 (M6 drawn in the slice)
+   * - overflow
+     - 7
+     - 43
+   * - setup at SS, before the stage's repairs
+     - -896.6 ps (``out_ready`` to the strip copies)
+     - -187.4 ps (``in_data`` behind three HB4xp67)
+   * - ``out_ready`` paths among the worst
+     - all
+     - none
+   * - west field, south strip, from the mean
+     - +121.1 ps
+     - -62.6 ps
+   * - west field, channel
+     - -71.4 ps
+     - -49.3 ps
+   * - west field, north strip
+     - +14.0 ps
+     - +22.9 ps
+   * - east field, south strip
+     - +134.7 ps
+     - -11.7 ps
+   * - east field, channel
+     - -32.3 ps
+     - -14.1 ps
+   * - east field, north strip
+     - +47.4 ps
+     - +56.2 ps
+
+With M7 open, ``out_ready`` reaches the strip select copies straight across the partitions, and the south strips'
+field clocks no longer detour. Three field groups still stand past the port registers' limit of 47 ps at the slow
+corner (west south strip -64.8 ps at its worst register, west channel -56.2 ps, east north strip +63.1 ps), which
+the ECO stage's trim is for.
+
+The worst paths are now the west inputs, each behind three HB4xp67 cells (about 400 ps at SS) that the tree stage's
+fast session added on the placement estimate, when the south-west field stood 30 ps after the mean at the fast corner:
+
+.. code-block:: text
+
+    Startpoint: in_data[108] (input port clocked by core_clk)
+                      635.6  635.6   clock network delay (propagated)
+                      380.0 1015.6 v input external delay
+         1    1.2   42.2  138.8 1199.6 v hold27102/Y (HB4xp67_ASAP7_75t_R)
+         1    1.7   51.4  127.7 1327.3 v hold26345/Y (HB4xp67_ASAP7_75t_R)
+         1    2.4   61.4  138.1 1465.3 v hold27103/Y (HB4xp67_ASAP7_75t_R)
+                      466.0 1407.0   clock network delay (propagated)
+                            -187.4   slack (VIOLATED)
+
+The flow at commit d8fe8f1 therefore leaves the 1,555 port-field registers out of the tree stage's hold repairs, to
+the global-route stage and the ECO, which time routed clock branches. Study N2 runs that flow's tree and
+global-route stages on N1's detailed placement. N1's repairs after its global route and its detailed route had not
+ended when this was written.
+
 What was not run
 ----------------
 
