@@ -451,3 +451,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 0 (signoff routing and drc pass)
      - 23,078 cells (52.1%)
      - Sign-off from a clean checkout
+   * - slice N1 (17a7d44): M6 drawn in the slice, M7 open to the global router
+     - pbuf_slice
+     - first global route; -187.4 ps before the stage's repairs (build 4: -896.6); field clocks within 65 ps
+     - -187.4 (global route, before repairs)
+     - -40,663 (global route, before repairs)
+     - 14.8 (slow, global route)
+     - 43
+     -
+     - 56,708 cells (80.2%)
+     - Slice global route with port fields

@@ -12,7 +12,7 @@ again from a clean checkout on a new machine with the same figures). The slice's
 flow at commit 51d535f) passes DRC, LVS, IR drop and gatesim in signoff but misses setup at the slow corner by
 204.4 ps, with hold, clock-slew and slew misses. No slice with its port registers beside the pins has been routed
 yet: the clean-checkout builds stopped at global route, where the router's model of the partitions closed M7 over
-them (see Status). Release 1.0 has not been made.
+them, which the flow now works round (see Status). Release 1.0 has not been made.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 
@@ -129,7 +129,7 @@ counted no M7 over the partitions, and every net between the spine and a strip f
 select copies among them, went round where every estimate before global route went straight. Taking the
 partitions as core cells opened M7 but closed their pins (15,433 units of overflow). The flow at commit 17a7d44
 leaves M6 out of the abstract and draws it in the slice over each partition except its signal pins, which opened M7
-on the floorplan with the pins reached cleanly. A build of it was running when this was written.
+on the floorplan with the pins reached cleanly. In study N1 (`runs/slice-global-route.rst`) its first global route put setup at -187.4 ps before the stage's repairs, against -896.6 ps in build 4, with `out_ready` off the worst paths and the south strips' field clocks within 65 ps of the mean. The worst paths are now west inputs behind tree-stage hold cells that the routed clocks do not need, so the flow at commit d8fe8f1 leaves the port-field registers' hold to the global-route stage and the ECO. No build of these commits had been routed when this was written.
 
 The ECO stage of the routed slice is now part of `make signoff`, and signoff, the project's checks and the hand-off
 read its database (`build/slice/9_eco.*`). It trims the port fields' clock groups on the routed parasitics at both
