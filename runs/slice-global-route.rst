@@ -327,8 +327,7 @@ fast session added on the placement estimate, when the south-west field stood 30
 
 The flow at commit d8fe8f1 therefore leaves the 1,555 port-field registers out of the tree stage's hold repairs, to
 the global-route stage and the ECO, which time routed clock branches. Study N2 runs that flow's tree and
-global-route stages on N1's detailed placement. N1's repairs after its global route and its detailed route had not
-ended when this was written.
+global-route stages on N1's detailed placement. After the stage's repairs N1 stood at -177.4 ps (TNS -35.4 ns, 46 units of overflow), against -347.7 ps in build 4, with the west inputs at -177.4 ps and ``out_ready`` at -161.8 ps. Its fast-corner session was skipped, and its detailed route was started from the slow session's database with the M6 cut-outs of commit dcb30f5 drawn again; it had not ended when this was written.
 
 What was not run
 ----------------
