@@ -178,7 +178,8 @@ longer applied, and the south strips' groups stayed later than their aims at the
     a_data_q  south / channel / north      +21.6 / +12.5 / +19.2    +43.9 / +14.5 / -18.9
 
 L7's tree stage ended at -47.8 ps (TNS -2.2 ns) with 1,088 hold buffers at the slow corner. Its global route was
-not run, since the release build had started from the new pin split by then. L6 cut the clock wires shorter, which raised every
+not run, since the release build had started from the new pin split by then. L6 cut the clock wires shorter, which
+raised every
 register's insertion by about 68 ps and put the east field 44 to 59 ps after the mean, so it was dropped.
 
 M7 over the partitions
@@ -327,7 +328,10 @@ fast session added on the placement estimate, when the south-west field stood 30
 
 The flow at commit d8fe8f1 therefore leaves the 1,555 port-field registers out of the tree stage's hold repairs, to
 the global-route stage and the ECO, which time routed clock branches. Study N2 runs that flow's tree and
-global-route stages on N1's detailed placement. After the stage's repairs N1 stood at -177.4 ps (TNS -35.4 ns, 46 units of overflow), against -347.7 ps in build 4, with the west inputs at -177.4 ps and ``out_ready`` at -161.8 ps. Its fast-corner session was skipped, and its detailed route was started from the slow session's database with the M6 cut-outs of commit dcb30f5 drawn again; it had not ended when this was written.
+global-route stages on N1's detailed placement. After the stage's repairs N1 stood at -177.4 ps (TNS -35.4 ns, 46
+units of overflow), against -347.7 ps in build 4, with the west inputs at -177.4 ps and ``out_ready`` at -161.8 ps.
+Its fast-corner session was skipped, and its detailed route was started from the slow session's database with the M6
+cut-outs of commit dcb30f5 drawn again; it had not ended when this was written.
 
 What was not run
 ----------------
