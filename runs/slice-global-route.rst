@@ -326,6 +326,9 @@ fast session added on the placement estimate, when the south-west field stood 30
                       466.0 1407.0   clock network delay (propagated)
                             -187.4   slack (VIOLATED)
 
+The layout of N1 after the global-route stage is in ``runs/slice-n1-global-route.png`` (the drawn M6 obstructions
+show as the partitions' hatching, with the pin fields' cut-outs at the spine edges).
+
 The flow at commit d8fe8f1 therefore leaves the 1,555 port-field registers out of the tree stage's hold repairs, to
 the global-route stage and the ECO, which time routed clock branches. Study N2 runs that flow's tree and
 global-route stages on N1's detailed placement. After the stage's repairs N1 stood at -177.4 ps (TNS -35.4 ns, 46
