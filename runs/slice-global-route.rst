@@ -327,7 +327,8 @@ fast session added on the placement estimate, when the south-west field stood 30
                             -187.4   slack (VIOLATED)
 
 The layout of N1 after the global-route stage is in ``runs/slice-n1-global-route.png`` (the drawn M6 obstructions
-show as the partitions' hatching, with the pin fields' cut-outs at the spine edges).
+cover the partitions, in narrow strips across the band of the pin fields, where they run between the pins'
+cut-outs).
 
 The flow at commit d8fe8f1 therefore leaves the 1,555 port-field registers out of the tree stage's hold repairs, to
 the global-route stage and the ECO, which time routed clock branches. Study N2 runs that flow's tree and
