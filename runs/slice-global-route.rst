@@ -335,7 +335,21 @@ the global-route stage and the ECO, which time routed clock branches. Study N2 r
 global-route stages on N1's detailed placement. After the stage's repairs N1 stood at -177.4 ps (TNS -35.4 ns, 46
 units of overflow), against -347.7 ps in build 4, with the west inputs at -177.4 ps and ``out_ready`` at -161.8 ps.
 Its fast-corner session was skipped, and its detailed route was started from the slow session's database with the M6
-cut-outs of commit dcb30f5 drawn again; it had not ended when this was written.
+cut-outs of commit dcb30f5 drawn again, on 8 threads. Its first pass took 19 minutes and left 16,888 violations,
+most on M2 and M3 in the spine; on M6 and V6 it left 239 spacing, 479 short, 221 end-of-line and 112 cut markers,
+which the router's later passes work on (run slice G's first pass left 40,334, most on M6 and M7). Where the M6 and
+V6 markers lie, at the pins' cut-outs or elsewhere, is read from the router's report once the route ends, and it
+had not ended when this was written.
+
+.. code-block:: text
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    175      0    220      0    121      0     78      0
+    EOL                  0    411      0    167      0    168      0     27      0     26      0      0
+    Metal Spacing       27    290      0    991      0    534      0     90      0    239      0      0
+    Recheck             15   2371      0   1653      0    798      0    357      0    161      0     31
+    Short                0   1157     38    409     15    687     44    371     33    479     34     62
+    eolKeepOut           0   2802      0    528      0    910      0    162      0    195      0     12
 
 What was not run
 ----------------
