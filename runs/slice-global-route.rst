@@ -336,7 +336,7 @@ global-route stages on N1's detailed placement. After the stage's repairs N1 sto
 units of overflow), against -347.7 ps in build 4, with the west inputs at -177.4 ps and ``out_ready`` at -161.8 ps.
 Its fast-corner session was skipped, and its detailed route was started from the slow session's database with the M6
 cut-outs of commit dcb30f5 drawn again, on 8 threads. Its first pass took 19 minutes and left 16,888 violations,
-most on M2 and M3 in the spine; on M6 and V6 it left 239 spacing, 479 short, 221 end-of-line and 112 cut markers,
+most on M2 and M3; on M6 and V6 it left 239 spacing, 479 short, 221 end-of-line and 112 cut markers,
 which the router's later passes work on (run slice G's first pass left 40,334, most on M6 and M7). Where the M6 and
 V6 markers lie, at the pins' cut-outs or elsewhere, is read from the router's report once the route ends, and it
 had not ended when this was written.
