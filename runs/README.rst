@@ -461,3 +461,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 56,708 cells (80.2%)
      - Slice global route with port fields
+   * - slice N2 (d8fe8f1): N1's placement, port-field hold left to the routed stages
+     - pbuf_slice
+     - global route, slow session; -157.7 ps before the repairs
+     - -134.4 (global route)
+     - -19,294 (global route)
+     - 17.2 (slow, global route)
+     - 19
+     -
+     - 56,200 cells (80.2%)
+     - Slice global route with port fields

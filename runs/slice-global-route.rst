@@ -351,6 +351,58 @@ had not ended when this was written.
     Short                0   1157     38    409     15    687     44    371     33    479     34     62
     eolKeepOut           0   2802      0    528      0    910      0    162      0    195      0     12
 
+Study N2: port-field hold left to the routed stages
+---------------------------------------------------
+
+N2 ran the tree and global-route stages of commit d8fe8f1 on N1's detailed placement (tree stage on 4 threads,
+global route on 12), with the stage scripts called directly. The tree stage's hold repairs left the 1,555
+port-field registers alone and added 1,092 fewer cells than N1's (55,404 against 56,496 after the tree stage's
+sessions). The first global route ended with 19 units of overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, global-route stage
+     - build 4
+     - N1
+     - N2
+   * - setup before the stage's repairs
+     - -896.6 ps
+     - -187.4 ps
+     - -157.7 ps (TNS -23.1 ns)
+   * - setup after the stage's repairs
+     - -347.7 ps (TNS -35.3 ns)
+     - -177.4 ps (TNS -35.4 ns)
+     - -134.4 ps (TNS -19.3 ns)
+   * - west inputs after the repairs
+     - -150.2 ps
+     - -177.4 ps
+     - -54.4 ps
+   * - east outputs after the repairs
+     - -5.8 ps
+     - -11.9 ps
+     - +8.8 ps
+   * - hold after the repairs
+     - +20.1 ps
+     - +36.8 ps
+     - +17.2 ps
+
+The worst path after the repairs is the next-beat word from the check registers to the east field's B registers, whose
+last net crosses the channel to the field behind a BUFx6f with 349 ps of slew at the register:
+
+.. code-block:: text
+
+    Startpoint: u_check.beats[1114]$_DFF_P_
+    Endpoint: u_egress.b_data_q[90]$_DFF_P_
+         2   33.9   42.5   41.6 1389.7 ^ rebuffer25372/Y (BUFx6f_ASAP7_75t_L)
+                   349.0  116.3 1506.0 ^ u_egress.b_data_q[90]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                            -134.4   slack (VIOLATED)
+
+Before the repairs, ``rd_addr[6]`` into the scheduler's read queue in the spine stood at -157.7 ps behind one HB4xp67
+that the tree stage's fast session put at the port, driving 21.6 fF with 517 ps of slew (R29). The field groups stood
+where N1's did (west south strip -68.2 ps, west channel -54.3 ps, east north strip +55.8 ps from the mean). N2's
+fast-corner session and its detailed route were not run.
+
 What was not run
 ----------------
 
