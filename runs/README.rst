@@ -471,3 +471,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 56,200 cells (80.2%)
      - Slice global route with port fields
+   * - slice N1 (17a7d44), detailed route from the global route's slow session
+     - pbuf_slice
+     - detailed route, 8 passes; extracted, slow corner
+     - -153.8
+     - -38,416
+     - -20.6 (slow; fast session skipped)
+     - 46
+     - 286 (121 on M6 at the partitions' pin edges)
+     - 57,176 cells (80.3%)
+     - Slice global route with port fields

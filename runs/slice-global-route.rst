@@ -337,9 +337,24 @@ units of overflow), against -347.7 ps in build 4, with the west inputs at -177.4
 Its fast-corner session was skipped, and its detailed route was started from the slow session's database with the M6
 cut-outs of commit dcb30f5 drawn again, on 8 threads. Its first pass took 19 minutes and left 16,888 violations,
 most on M2 and M3; on M6 and V6 it left 239 spacing, 479 short, 221 end-of-line and 112 cut markers,
-which the router's later passes work on (run slice G's first pass left 40,334, most on M6 and M7). Where the M6 and
-V6 markers lie, at the pins' cut-outs or elsewhere, is read from the router's report once the route ends, and it
-had not ended when this was written.
+which the router's later passes work on (run slice G's first pass left 40,334, most on M6 and M7). After its eight
+passes
+(62 minutes) the router left 286 violations: 182 on M6, of which 121 lie within 0.3 um of the partitions' pin edges
+(x = 131.1 and 231.1 um) and 147 name an obstruction, so the drawn cut-outs are still too tight where a wire lands on
+a pin (R37 stays open), and the rest are spread over M2 to M5 and V4.
+
+.. code-block:: text
+
+    violation type: Short
+    	srcs: obstruction:  net:net17203
+    	bbox = (231.2480, 221.9520) - (...) on Layer M6
+
+On its extracted parasitics at the slow corner the routed N1 stands at -153.8 ps (TNS -38.4 ns), hold -20.6 ps (its
+fast-corner hold session was skipped), the first routed slice with port fields. The worst paths are ``out_ready``
+into the egress state behind one HB4xp67 that the tree stage's fast session put at the port (134.2 ps), and the west
+inputs at -151.7 ps, whose tree-stage hold cells study N2 leaves out; the east outputs stand at -34.5 ps. Three field
+groups stand past the port registers' limit (east north strip +74.3 ps, west south strip -63.3 ps, west channel
+-47.2 ps at their worst registers), for the ECO stage's trim. N1's final and ECO stages were not run.
 
 .. code-block:: text
 

@@ -129,7 +129,7 @@ counted no M7 over the partitions, and every net between the spine and a strip f
 select copies among them, went round where every estimate before global route went straight. Taking the
 partitions as core cells opened M7 but closed their pins (15,433 units of overflow). The flow at commit 17a7d44
 leaves M6 out of the abstract and draws it in the slice over each partition except its signal pins, which opened M7
-on the floorplan with the pins reached cleanly. In study N1 (`runs/slice-global-route.rst`) its first global route put setup at -187.4 ps before the stage's repairs, against -896.6 ps in build 4, and -177.4 ps after them (build 4: -347.7 ps), with `out_ready` off the worst paths and the south strips' field clocks within 65 ps of the mean. The worst paths are now west inputs behind tree-stage hold cells that the routed clocks do not need, so the flow at commit d8fe8f1 leaves the port-field registers' hold to the global-route stage and the ECO. In study N2 that took the global-route stage to -134.4 ps (TNS -19.3 ns) after its repairs, with the next-beat word into the east field's B registers now the worst path. No build of these commits had been routed from a clean checkout when this was written.
+on the floorplan with the pins reached cleanly. In study N1 (`runs/slice-global-route.rst`) its first global route put setup at -187.4 ps before the stage's repairs, against -896.6 ps in build 4, and -177.4 ps after them (build 4: -347.7 ps), with `out_ready` off the worst paths and the south strips' field clocks within 65 ps of the mean. The worst paths are now west inputs behind tree-stage hold cells that the routed clocks do not need, so the flow at commit d8fe8f1 leaves the port-field registers' hold to the global-route stage and the ECO. In study N2 that took the global-route stage to -134.4 ps (TNS -19.3 ns) after its repairs, with the next-beat word into the east field's B registers now the worst path. Study N1 was routed in detail: -153.8 ps (TNS -38.4 ns) at the slow corner on extraction, the first routed slice with port fields, with 286 router violations, 121 of them where wires land on the partitions' M6 pins next to the drawn obstructions. No build of these commits had been routed from a clean checkout when this was written.
 
 The ECO stage of the routed slice is now part of `make signoff`, and signoff, the project's checks and the hand-off
 read its database (`build/slice/9_eco.*`). It trims the port fields' clock groups on the routed parasitics at both
