@@ -347,7 +347,7 @@ a pin (R37 stays open), and the rest are spread over M2 to M5 and V4.
 
     violation type: Short
     	srcs: obstruction:  net:net17203
-    	bbox = (231.2480, 221.9520) - (...) on Layer M6
+    	bbox = (231.2480, 221.9520) - (231.2990, 221.9840) on Layer M6
 
 On its extracted parasitics at the slow corner the routed N1 stands at -153.8 ps (TNS -38.4 ns), hold -20.6 ps (its
 fast-corner hold session was skipped), the first routed slice with port fields. The worst paths are ``out_ready``
