@@ -354,7 +354,8 @@ fast-corner hold session was skipped), the first routed slice with port fields. 
 into the egress state behind one HB4xp67 that the tree stage's fast session put at the port (134.2 ps), and the west
 inputs at -151.7 ps, whose tree-stage hold cells study N2 leaves out; the east outputs stand at -34.5 ps. Three field
 groups stand past the port registers' limit (east north strip +74.3 ps, west south strip -63.3 ps, west channel
--47.2 ps at their worst registers), for the ECO stage's trim. N1's final and ECO stages were not run.
+-47.2 ps at their worst registers), for the ECO stage's trim. N1's final and ECO stages were not run. Its routed layout is in ``runs/slice-n1-routing.png``: the vertical M7 wires
+over the partitions are the nets that crossed between bands and to the strip fields.
 
 .. code-block:: text
 

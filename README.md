@@ -18,7 +18,7 @@ them, which the flow now works round (see Status). Release 1.0 has not been made
 
 The routed partition (run partition D; partition F's layout is in `runs/bank-f-routing.png`): beat SRAMs along the
 north edge, column-parity SRAMs below them, the pin field in the southern band of the east edge. The routed slice of
-run slice I is in `runs/slice-i-routing.png`, and the placed slice with its port fields (study K2) in
+run slice I is in `runs/slice-i-routing.png`, the first routed slice with port fields (study N1) in `runs/slice-n1-routing.png`, and the placed slice with its port fields (study K2) in
 `runs/slice-k2-placement.png`.
 
 ## Targets and measured results
