@@ -410,7 +410,8 @@ routing stage; its faults stand below.
      - Each pin's cut-out was the pin's own box, so a wire on the pin touched the obstructions above and below it,
        which the detailed router counts against its spacing.
      - medium
-     - The cut-out reaches one M6 spacing past the pin on either side; the partition's own M6 keeps that spacing
-       from its pins.
-     - router violations on M6 and V6 within 0.2 um of the pin edges in the first detailed route of the change
-       (not run yet)
+     - The cut-out reaches one M6 spacing past the pin on either side. Study N1's detailed route still left 121
+       of its 286 violations on M6 at the pin edges, with wires running about 50 nm past the pins' inner ends into
+       the obstruction, so the cut-out now also reaches two M6 pitches past the inner end. Still open.
+     - router violations on M6 within 0.3 um of the pin edges: 121 in study N1; the next detailed route shows the
+       longer cut-out

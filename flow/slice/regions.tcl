@@ -61,8 +61,12 @@ proc close_partition_m6 {block} {
   }
 
   # A pin's cut-out reaches one M6 spacing past the pin on either side, so that a wire on the pin keeps its spacing
-  # to the obstructions. The partition's own M6 keeps at least that spacing from its pins.
+  # to the obstructions, and two M6 pitches past its inner end, where the router's wires ran about 50 nm past the
+  # pin into the obstruction (study N1: 121 of its 286 violations at the pin edges). The partition's own M6 keeps at
+  # least a spacing from its pins. Past a pin's inner end we take its track to hold only the partition's wire to that
+  # pin, which signoff's DRC of the merged layout checks.
   set spacing [$m6 getSpacing]
+  set overrun [expr {2 * [$m6 getPitch]}]
   set count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pbuf_bank"} {
@@ -77,7 +81,14 @@ proc close_partition_m6 {block} {
       foreach mpin [[$iterm getMTerm] getMPins] {
         if {[[[lindex [$mpin getGeometry] 0] getTechLayer] getName] eq "M6"} {
           set pin [$iterm getBBox]
-          lappend pins [list [$pin xMin] [expr {[$pin yMin] - $spacing}] [$pin xMax] [expr {[$pin yMax] + $spacing}]]
+          set left [$pin xMin]
+          set right [$pin xMax]
+          if {$right >= [$box xMax]} {
+            set left [expr {$left - $overrun}]
+          } else {
+            set right [expr {$right + $overrun}]
+          }
+          lappend pins [list $left [expr {[$pin yMin] - $spacing}] $right [expr {[$pin yMax] + $spacing}]]
         }
       }
     }
