@@ -354,7 +354,8 @@ fast-corner hold session was skipped), the first routed slice with port fields. 
 into the egress state behind one HB4xp67 that the tree stage's fast session put at the port (134.2 ps), and the west
 inputs at -151.7 ps, whose tree-stage hold cells study N2 leaves out; the east outputs stand at -34.5 ps. Three field
 groups stand past the port registers' limit (east north strip +74.3 ps, west south strip -63.3 ps, west channel
--47.2 ps at their worst registers), for the ECO stage's trim. N1's final and ECO stages were not run. Its routed layout is in ``runs/slice-n1-routing.png``: the vertical M7 wires
+-47.2 ps at their worst registers), for the ECO stage's trim. N1's final and ECO stages were not run. Its routed
+layout is in ``runs/slice-n1-routing.png``: the vertical M7 wires
 over the partitions are the nets that crossed between bands and to the strip fields.
 
 .. code-block:: text
@@ -417,7 +418,8 @@ last net crosses the channel to the field behind a BUFx6f with 349 ps of slew at
 Before the repairs, ``rd_addr[6]`` into the scheduler's read queue in the spine stood at -157.7 ps behind one HB4xp67
 that the tree stage's fast session put at the port, driving 21.6 fF with 517 ps of slew (R29). The field groups stood
 where N1's did (west south strip -68.2 ps, west channel -54.3 ps, east north strip +55.8 ps from the mean). N2's
-fast-corner session and its detailed route were not run.
+fast-corner session, run afterwards on 6 threads, took hold at FF from -39.6 to -6.9 ps with 1,181 cells, the port
+fields' among them, and left 59 endpoints for their slow setup. N2 was not routed in detail.
 
 What was not run
 ----------------
