@@ -418,8 +418,8 @@ last net crosses the channel to the field behind a BUFx6f with 349 ps of slew at
 Before the repairs, ``rd_addr[6]`` into the scheduler's read queue in the spine stood at -157.7 ps behind one HB4xp67
 that the tree stage's fast session put at the port, driving 21.6 fF with 517 ps of slew (R29). The field groups stood
 where N1's did (west south strip -68.2 ps, west channel -54.3 ps, east north strip +55.8 ps from the mean). N2's
-fast-corner session, run afterwards on 6 threads, took hold at FF from -39.6 to -6.9 ps with 1,181 cells, the port
-fields' among them, and left 59 endpoints for their slow setup. N2 was not routed in detail.
+fast-corner session, run afterwards on 6 threads, took hold at FF from -39.6 to -6.9 ps with 1,181 cells, and
+left 59 endpoints for their slow setup. N2 was not routed in detail.
 
 What was not run
 ----------------
