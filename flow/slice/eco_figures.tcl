@@ -66,8 +66,9 @@ proc print_figures {label figures} {
 }
 
 # Before and after, written to a report. A slack or TNS may not fall by more than a tenth of a picosecond,
-# and no count may rise. Returns the number of figures that ended worse.
-proc compare_figures {before after report} {
+# and no count may rise. Returns the number of figures that ended worse, leaving out those whose keys match a
+# pattern of ADVISORY, which are marked in the report only.
+proc compare_figures {before after report {advisory {}}} {
   set worse 0
   set handle [open $report w]
   puts $handle [format "%-34s %12s %12s" figure before after]
@@ -75,8 +76,18 @@ proc compare_figures {before after report} {
     set now [dict get $after $key]
     set line [format "%-34s %12.1f %12.1f" $key $value $now]
     if {[string match *_pins $key] ? $now > $value : $now < $value - 0.1} {
-      append line "  worse"
-      incr worse
+      set counted 1
+      foreach pattern $advisory {
+        if {[string match $pattern $key]} {
+          set counted 0
+        }
+      }
+      if {$counted} {
+        append line "  worse"
+        incr worse
+      } else {
+        append line "  worse (estimate, judged after extraction)"
+      }
     }
     puts $handle $line
   }
@@ -161,3 +172,69 @@ proc write_changes {odb cells nets} {
 
 # Setup slacks between sessions and the setup-aware hold repair
 source flow/slice/hold_repair.tcl
+
+# Legalisation inside an ECO session of the cells changed since STATE or by earlier sessions (earlier_cells),
+# every other placed cell held where it stands, then a new estimate of every net changed since STATE, so that the next repair and the session's figures
+# see the cells where the route stage will find them. Repair puts repeaters along a net's route, over a partition
+# too, where there are no rows. The reach in y (100 um, over half a partition's height) lets such a repeater move
+# to the strip or channel on its net's path: with the global-route stage's 30 um, a BUFx16f on out_ready's net from
+# the east channel field to the south-east strip, placed over the partition between them, went 109 um west into the
+# spine in the route stage, and setup on the extracted result read -438.1 ps against -58.2 ps at the session's
+# end (study N1's ECO).
+set eco_legal_reach {140 100}
+proc legalise_changes {state label} {
+  lassign [netlist_changes $state] cells
+  # The cells of earlier sessions move too: the clock stage places its delay buffers without legalising them
+  set cells [lsort -unique [concat $cells $::earlier_cells]]
+  set changed [dict create]
+  foreach name $cells {
+    dict set changed $name 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before [dict create]
+  foreach name $cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      dict set before $name [$inst getLocation]
+    }
+  }
+  detailed_placement -max_displacement $::eco_legal_reach
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  set farthest 0.0
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name location} $before {
+    lassign $location x0 y0
+    lassign [[[ord::get_db_block] findInst $name] getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($unit)}]
+    if {$distance > 0} {
+      incr moved
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  lassign [netlist_changes $state] cells nets
+  foreach name $nets {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  puts [format "%s: legalisation moved %d of %d changed cells, farthest %.1f um; %d nets estimated again" \
+    $label $moved [dict size $before] $farthest [llength $nets]]
+}
+
+# The timing sessions' slew and capacitance figures rest on placement estimates of the nets that they change.
+# A net from the spine or the channel to a strip field crosses a partition, where no repeater can stand, and
+# the estimate on the platform's signal layers reads it far slower than its route on the upper layers: study N1's
+# fast session put 5 pins at 345 ps on out_ready's 185 um net to the south-east strip, a net whose extracted
+# slew before the ECO was within the limit. Within the sessions those figures are reported but do not stop the
+# flow; the check after extraction (eco_check.tcl) judges every figure.
+set eco_session_advisory {*_max_slew_* *_max_capacitance_*}

@@ -55,8 +55,10 @@ sta::redirect_file_end
 remove_fillers
 set state [netlist_state]
 
-# Slew and capacitance, with a margin for the next extraction of the changed nets
+# Slew and capacitance, with a margin for the next extraction of the changed nets. Each repair is legalised
+# before the next one reads the timing.
 repair_design -slew_margin 10 -cap_margin 10
+legalise_changes $state "eco func $corner, slew and capacitance"
 
 # Setup repair is bounded to the worst 5% of the failing endpoints and to four passes. A pass visits every
 # endpoint that it works on, so on run slice I's 2,662 neither -max_iterations (100) nor -max_passes (80)
@@ -66,6 +68,10 @@ if {$corner eq "slow"} {
   set start [clock seconds]
   repair_timing -setup -setup_margin 5 -repair_tns 5 -max_passes 4 -verbose
   puts "eco func $corner: setup repair took [expr {[clock seconds] - $start}] s"
+  legalise_changes $state "eco func $corner, setup"
+  # Slew and capacitance again, on the legal places
+  repair_design -slew_margin 10 -cap_margin 10
+  legalise_changes $state "eco func $corner, slew and capacitance after setup"
 }
 
 # Hold repair. At the fast corner it leaves the endpoints whose slow setup slack would not pay for the delay.
@@ -74,6 +80,11 @@ if {$corner eq "slow"} {
 } else {
   repair_hold_within 5 [read_slacks $::env(ECO_SETUP)]
 }
+legalise_changes $state "eco func $corner, hold"
+# Slew and capacitance once more, for the hold buffers and the cells that legalisation moved: at the fast corner
+# of study N1's ECO, a repeater moved 42.8 um and the hold buffers left 5 pins over the slew limit
+repair_design -slew_margin 10 -cap_margin 10
+legalise_changes $state "eco func $corner, slew and capacitance after hold"
 
 set after [eco_figures]
 write_figures $after ${prefix}_after.figures
@@ -85,7 +96,7 @@ sta::redirect_file_end
 
 lassign [netlist_changes $state] cells nets
 puts "eco func $corner: [llength $cells] cells added, resized or moved, [llength $nets] nets touched"
-set worse [compare_figures $before $after $prefix.compare]
+set worse [compare_figures $before $after $prefix.compare $eco_session_advisory]
 if {$worse > 0} {
   error "eco func $corner: $worse figures worse than before the repair, see $prefix.compare"
 }

@@ -16,8 +16,8 @@ puts "eco route: [close_partition_m6 $block] M6 obstructions over the partitions
 lassign [read_changes $::env(ECO_IN)] cell_names net_names
 puts "eco route: [llength $cell_names] cells and [llength $net_names] nets changed by the timing sessions"
 
-# Legalisation moves only the changed cells. Repeaters on the port nets can land over the partitions, with
-# the nearest row up to a partition's width away, as at global route.
+# Legalisation moves only the changed cells. The timing sessions have legalised their own (legalise_changes),
+# so this moves nothing unless a session's database was edited after it.
 set changed [dict create]
 foreach name $cell_names {
   dict set changed $name 1
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 set state [netlist_state]
-detailed_placement -max_displacement {140 30}
+detailed_placement -max_displacement $::eco_legal_reach
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

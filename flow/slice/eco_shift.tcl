@@ -49,6 +49,7 @@ set state [netlist_state]
 # slack would not pay for it are left.
 set left [repair_hold_within 5 [read_slacks $::env(ECO_SETUP)]]
 puts "eco shift $corner: $left hold endpoints left for func setup"
+legalise_changes $state "eco shift $corner, hold"
 
 set after [eco_figures]
 write_figures $after ${prefix}_after.figures
@@ -59,7 +60,7 @@ sta::redirect_file_end
 
 lassign [netlist_changes $state] cells nets
 puts "eco shift $corner: [llength $cells] cells added, resized or moved, [llength $nets] nets touched"
-set worse [compare_figures $before $after $prefix.compare]
+set worse [compare_figures $before $after $prefix.compare $eco_session_advisory]
 if {$worse > 0} {
   error "eco shift $corner: $worse figures worse than before the repair, see $prefix.compare"
 }
