@@ -26,8 +26,9 @@ if not size:
     fail(f"no SIZE in {written}")
 outline = db.Box(0, 0, nanometres(size.group(1)), nanometres(size.group(2)))
 
-# The writer gives each supply its M9 straps and, on M8, the die grid's stubs at the slice edges. The chip feeds
-# the slice from bumps over the M9 straps only, so the M8 stubs are dropped from the pins and M8 stays obstructed.
+# The writer gives each supply its M9 straps and, on M8, the die grid's stubs at the slice edges, and on M1 and M2
+# the ends of the port fields' row rails, which reach the west and east edges. The chip feeds the slice from bumps
+# over the M9 straps only, so every supply shape below M9 is dropped from the pins, and M1 to M8 stay obstructed.
 output = []
 strap_region = db.Region()
 pin = None
@@ -41,7 +42,7 @@ for line in lines:
     if pin in SUPPLIES:
         if match := re.match(r"\s+LAYER (\S+) ;", line):
             layer = match.group(1)
-        if layer == "M8" and (line.strip().startswith(("LAYER", "RECT"))):
+        if layer != "M9" and (line.strip().startswith(("LAYER", "RECT"))):
             continue
         if layer == "M9" and (match := re.match(r"\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)):
             strap_region.insert(db.Box(*(nanometres(value) for value in match.groups())))

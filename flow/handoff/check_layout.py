@@ -9,8 +9,9 @@ import klayout.db as db
 
 # Cells that stay empty: the kit ships no SRAM layout, and the PLL is a black box
 EMPTY_ALLOWED = re.compile(r"fakeram.*|core_pll$")
-# Supply labels on the die grid's M8 stubs at the slice edges, which the abstract leaves out
-OFF_ABSTRACT = {("VDD", "M8"), ("VSS", "M8")}
+# Supply labels that the abstract leaves out: on the die grid's M8 stubs at the slice edges, and on M1 and M2 at
+# the ends of the port fields' row rails, which reach the west and east edges
+OFF_ABSTRACT = {(supply, metal) for supply in ("VDD", "VSS") for metal in ("M1", "M2", "M8")}
 
 
 def nanometres(value):
