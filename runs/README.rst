@@ -481,3 +481,23 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 286 (121 on M6 at the partitions' pin edges)
      - 57,176 cells (80.3%)
      - Slice global route with port fields
+   * - slice N1 ECO (scripts at da2f86f): the stage on N1's routed database
+     - pbuf_slice
+     - ECO, route session, check after extraction (FAIL: worse than before)
+     - -438.1
+     - -82,186
+     - 0.0 (slow)
+     -
+     - 227 (202 at the partitions' pin edges)
+     -
+     - ECO stage on study N1's routed database
+   * - slice N1 ECO (scripts at 2860002): each session legalises its changes
+     - pbuf_slice
+     - ECO timing sessions only, estimates on legal places
+     - -84.2 (estimate)
+     - -2,652 (estimate)
+     - 0.0 (slow and fast)
+     -
+     -
+     -
+     - ECO stage on study N1's routed database
