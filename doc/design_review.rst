@@ -412,6 +412,10 @@ routing stage; its faults stand below.
      - medium
      - The cut-out reaches one M6 spacing past the pin on either side. Study N1's detailed route still left 121
        of its 286 violations on M6 at the pin edges, with wires running about 50 nm past the pins' inner ends into
-       the obstruction, so the cut-out now also reaches two M6 pitches past the inner end. Still open.
-     - router violations on M6 within 0.3 um of the pin edges: 121 in study N1; the next detailed route shows the
-       longer cut-out
+       the obstruction, so the cut-out now also reaches two M6 pitches past the inner end. The clean-checkout
+       build 5 (commit da2f86f), routed with the longer cut-outs, still left 284 violations, 105 of them M6 spacing
+       to the obstructions at the pin edges (x about 131.1 and 231.1 um) and 29 M6 shorts there; the twelve
+       markers read were 32 to 64 nm tall, above and below wires at the pins, so the spacing is missed in y.
+       Still open.
+     - router violations on M6 within 0.3 um of the pin edges: 121 in study N1, 105 spacing and 29 shorts in
+       build 5

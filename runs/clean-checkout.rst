@@ -248,3 +248,76 @@ bands, detours where every estimate before global route goes straight. The flow 
 the partitions in the slice instead of in the partition's abstract, which opens M7 to the global router and keeps
 the partitions' pins open (see the record of the slice's global route). The run here was stopped after its global
 route to give the threads to a build of that flow.
+
+Build 5, the release build
+--------------------------
+
+The machine and its build folder were kept from the previous session. ``make NUM_CORES=10 signoff`` was started in
+a fresh clone at commit da2f86f. Its partition stages were taken as built, except for the abstract and the three
+timing views, whose script had changed (the abstract leaves M6 to the slice); the partition's sign-off passed again
+(SIGNOFF PASS, 28 checks). The slice was built from its floorplan, since the partition abstract is one of the
+floorplan's inputs.
+
+While it ran, the ECO stage was tried on study N1's routed database (see the record of the ECO stage on study N1),
+which showed that the stage estimated its repairs at places that legalisation later moved by up to 109 um. Commit
+2860002 legalises inside each timing session. Once build 5 reached its ECO stage, ``make signoff`` was stopped and
+started again in the same clone at commit b599b54, whose changes against da2f86f touch only the ECO and hand-off
+scripts and the records; every stage up to the routed database was taken as built, by content, and the ECO stage
+ran from its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (slice, 10 threads)
+     - time
+     - setup at SS (ps)
+     - notes
+   * - floorplan, power grid
+     - 2 min 19 s
+     -
+     - synthesis taken as built
+   * - placement
+     - 17 min 49 s
+     -
+     -
+   * - detailed placement
+     - 5 min 47 s
+     -
+     -
+   * - clock tree, slow session
+     - 11 min 37 s
+     - -49.2 (TNS -1.7 ns)
+     -
+   * - clock tree, fast and shift hold sessions
+     - 2 min 54 s
+     -
+     -
+   * - global route, slow session
+     - 44 min 34 s
+     - -134.4 (TNS -19.3 ns)
+     - -157.7 ps before the repairs; every figure equal to study N2's
+   * - global route, fast session
+     - 52 min 46 s
+     -
+     - hold -6.9 ps at FF after its repair, which ran past 980 iterations at a positive slack
+   * - detailed route
+     - 50 min 18 s
+     -
+     - 8 passes, 284 violations left
+   * - final (fill, extraction)
+     - 53 s
+     -
+     -
+   * - ECO: clock trim, fast and slow
+     - 3 min 7 s
+     -
+     - 20 field groups moved, 7 delay buffers fewer; worst field register -71.7 ps from the mean before, +33.8 ps
+       after (slow, new nets estimated)
+   * - ECO: func, slow session
+     - 5 min 42 s
+     - -255.9 to -154.0 (TNS -85.3 to -4.5 ns), estimates on legal places
+     - 134 slew pins to 27; 1,340 cells added, resized or moved
+   * - ECO: func fast, shift slow and fast
+     - 3 min 32 s
+     -
+     - hold -13.4 ps (func, FF) and -5.6 ps (shift, SS) to 0.0 ps
