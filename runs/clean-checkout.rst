@@ -318,6 +318,100 @@ ran from its start.
      - -255.9 to -154.0 (TNS -85.3 to -4.5 ns), estimates on legal places
      - 134 slew pins to 27; 1,340 cells added, resized or moved
    * - ECO: func fast, shift slow and fast
-     - 3 min 32 s
+     - 3 min 25 s
      -
-     - hold -13.4 ps (func, FF) and -5.6 ps (shift, SS) to 0.0 ps
+     - hold -13.4 ps (func, FF) and -5.6 ps (shift, SS) to 0.0 ps; the shift fast session added 127 cells
+   * - ECO: route
+     - 45 min 11 s
+     -
+     - legalisation moved no cell; 2,890 changed and 18,558 nearby nets routed again (detailed route 2,629 s);
+       219 router violations left
+   * - ECO: GDS, checks before and after
+     - 3 min
+     - -267.8 (TNS -20.3 ns) on extraction
+     - the check after the ECO failed on its worse WNS, as it must (see below)
+
+The ECO stage on extraction, every mode and corner (the make target stopped at the first failed check, and the
+other three were run by hand in the same checkout afterwards):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - before (routed database)
+     - after the ECO
+   * - func, SS
+     - setup -255.9 ps (TNS -78.5 ns), 134 slew pins, 1 capacitance pin
+     - setup -267.8 ps (TNS -20.3 ns), hold 0.0, 55 slew pins (worst slack -145.4 ps), none over capacitance
+   * - func, FF
+     - hold -13.4 ps (TNS -118.4 ps), 34 slew pins (worst slack -119.4 ps)
+     - hold 0.0, 31 slew pins (worst slack -146.1 ps: the check fails)
+   * - shift, SS
+     - hold -10.7 ps (TNS -63.3 ps)
+     - hold 0.0
+   * - shift, FF
+     - hold -37.3 ps (TNS -1.25 ns)
+     - hold 0.0 (worst slew slack as at func, FF: the check fails)
+
+The ECO took TNS from -78.5 to -20.3 ns and cleared hold in both modes at both corners, but its worst setup path
+came out 11.9 ps worse than the routed database's, on ``out_ready`` to the south-east strip's select copies:
+
+.. code-block:: text
+
+    615.5  615.5   clock network delay (propagated)
+    470.0 1085.5 v input external delay
+     19.9 1105.4 v out_ready (in)
+    134.1 1239.5 v hold31011/Y (HB4xp67_ASAP7_75t_R)
+     34.6 1274.1 v port_buffer_out_ready/Y (BUFx12f_ASAP7_75t_L)
+    ...
+     29.5 1445.6 v wire30932/Y (BUFx16f_ASAP7_75t_R)
+     31.4 1477.0 v wire30936/Y (BUFx16f_ASAP7_75t_R)
+     30.6 1507.7 v wire30937/Y (BUFx16f_ASAP7_75t_R)
+     34.5 1542.1 v wire30981/Y (BUFx16f_ASAP7_75t_R)
+     90.6 1632.7 v _66034_/Y (XNOR2x2_ASAP7_75t_L)
+     25.0 1657.7 v _66035_/Y (AND2x4_ASAP7_75t_L)
+          1657.8   data arrival time
+    514.1 1455.1   clock network delay (propagated)
+          -267.8   slack (VIOLATED)
+
+``hold31011`` is in none of the func sessions' changed cells, nor the shift slow session's, only in the shift fast
+session's: that session's hold repair put a delay cell on the ``out_ready`` port net, ahead of every load. The
+repair leaves alone the endpoints whose func setup cannot pay for a delay, but a delay cell on a shared net reaches
+them all the same. The four BUFx16f stand on the 185 um of partition between the channel's east field and the
+strip, and the select copy's clock arrives 101 ps before the port budget's reference register.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/pbuf_slice.toml`` on the ECO database, inside ``make signoff`` at commit b599b54, whose
+pending list still named run slice I's figures:
+
+.. code-block:: text
+
+    OPEN  electrical   6 of 13 items passed, 156 s
+            fail slew/func/SS: 55 pins over; worst u_egress.u_hold_gate.u_icg_clone_21/SE 0.4654 ns (at most 0.32)
+            fail port_buffers: 509 ports meet logic with no buffer or pad between: out_data[0], out_data[100], ...
+    OPEN  slack        42 of 45 items passed, 159 s
+            fail setup/func/SS: -0.26779 ns (at least 0), out_ready to u_egress.sel_q[3]$_SDFF_PN0_/D; 585 of 24191 endpoints miss, by 20.27 ns in all
+            fail output_setup/func/SS: -0.019989 ns (at least 0), u_egress.sel_q[8]$_SDFF_PN0_/QN to out_data[284]; 4 of 585 endpoints miss
+            fail setup/func/TT: -0.032422 ns (at least 0), out_ready to u_egress.sel_q[3]$_SDFF_PN0_/D; 13 of 24191 endpoints miss
+    FAIL  ir           2 of 3 items passed, 734 s
+            fail drop/VSS: 1.6487 % (at most 1.5), 11.5 mV at wire28965 (59.4, 387.18)
+    OPEN  clocks       10 of 13 items passed, 771 s
+            fail port_skew/func/SS/core_clk: 0.049014 ns (at most 0.04705), u_sched.rd_fifo_q[1][5]$_DFFE_PP_/CLK at 0.6174, mean 0.5683; 7 of 1634 port registers over
+            fail slew/func/TT: 78.891 ps (at most 60), u_ingress.stage[1]$_SDFF_PN0_/CLK; 1 of 10342 pins over
+    FAIL  lvs          6 of 7 items passed, 774 s
+            fail shorts: 35 shorts: in_data[151] to net31029, in_data[200] to in_data_221__buffered, in_data[217] to in_data[249], ...
+    FAIL  routing      4 of 27 items passed, 1252 s
+
+Signoff's routing check counted 1,864 markers: 1,416 corner spacing (M2 to M5), 180 end-of-line keep-out and 50
+end-of-line spacing on M4, 102 shorts on M2 to M6, and the rest end-of-line and cut spacing; the router's own count
+after the ECO's route was 219. Hold passed in both modes at every corner (slack), and size, structure, placement,
+grid, design, crossings, coverage, macros, bench, parasitics, corners, rtl, power, equiv, exceptions, constrained,
+gatesim, sdc and mutants passed.
+
+The project's checks on the same databases: flat timing FAIL (setup -271.7 ps func slow; hold -3.1 ps shift slow
+and -0.3 ps shift fast; func hold +21.6 ps slow and +4.4 ps fast), PLL halo FAIL (one via of another net in the
+south band), and PASS for the SLVT share (0%), utilization (1.087:1, 80.4%, channels 11.928 um), the clock-tree
+report, scan on both levels (8 and 40 chains, capture with the PLL in reset), four-state on the RTL and both
+netlists, and the egress load proof.
