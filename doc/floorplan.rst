@@ -241,7 +241,8 @@ within 1.9 um. With M8 at 1.5 um on a 5 um pitch, M9 at 2.0 um (the deck's wides
 on run slice G's layout, whose supply wiring was rebuilt by this grid, read 1.30% on VDD and 1.28% on VSS in signoff's
 static drop, against 1.67% and 3.14% with run G's own grid. Routed with this grid, run slice I read 1.24% on VDD,
 1.28% on VSS and 0.29% on AVDD in signoff, against the top's share of 1.5%, and the DRC deck passed in the 296 windows
-that it drew.
+that it drew. Build 5, the first routed slice with port fields, read 1.23% on VDD, 1.65% on VSS and 0.29% on AVDD:
+VSS is over the top's share, worst at 59.4, 387.18 um in the north strip's west port field; its cause is open.
 
 Scan
 ----

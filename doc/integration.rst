@@ -119,8 +119,10 @@ and none on M8.
 Each bump has a 16 um pad. ``flow/slice/bumps.py`` prints the map for the outline, and the signoff configuration of
 the slice holds it. Static IR drop is at most 2% per rail from bump to cell at 0.70 V, shared as 0.5% inside each
 partition and 1.5% at the top. Any drop above the bumps, in the package and the chip's distribution, is the chip's
-own and is not included. In signoff, run slice I read 1.24% on ``VDD``, 1.28% on ``VSS`` and 0.29% on ``AVDD`` against
-the top's 1.5%, with the macro power estimates below. The standard-cell power of the slice at full load was 48.195 mW
+own and is not included. In signoff, build 5 (the release) read 1.23% on ``VDD``, 1.65% on ``VSS`` and 0.29% on
+``AVDD`` against the top's 1.5%, with the macro power estimates below; ``VSS`` is over, worst at 59.4, 387.18 um in
+the north strip's west port field, and its cause is open (run slice I, before the port fields, read 1.24%, 1.28% and
+0.29%). The standard-cell power of the slice at full load was 48.195 mW
 at the typical corner with the testbench's workload activity, and 3.920 mW when idle (run slice I,
 ``check-power``).
 

@@ -674,9 +674,10 @@ The first synthesis counted 24,351 cells per partition at D = 3 and 41,286 at th
 corrected to about 21,000 cells per partition and 46,000 at the top, 130,000 as placed. The top's estimate counted its
 flops but not the 512-bit muxes and XOR trees of the check, serialiser and ingress, which hold most of its cells.
 
-As routed, the partition holds 23,078 cells (run partition F), and the top 54,549 after global route (run slice I),
-146,861 in all. The top grew by its clock tree, its hold buffers and the repeaters of the 512-bit buses, and its last
-studies (``runs/slice-port-fields.rst``) add about 6,000 hold buffers for the port fields' inputs at the fast corner.
+As routed, the partition holds 23,078 cells (run partition F), and the top 57,381 after its global route in build 5,
+the release (54,549 in run slice I, before the port fields), 149,693 in all. The top grew by its clock tree, its hold
+buffers and the repeaters of the 512-bit buses; the port fields' inputs took about 6,000 hold buffers at the fast
+corner in their studies (record: Slice port fields).
 
 Verification
 ------------

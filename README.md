@@ -8,41 +8,44 @@ failed partition, ingress assembly, the window scheduler, the egress check, a ba
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
 The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition F, built
-again from a clean checkout on a new machine with the same figures). The slice's last routed run (slice I, RTL and
-flow at commit 51d535f) passes DRC, LVS, IR drop and gatesim in signoff but misses setup at the slow corner by
-204.4 ps, with hold, clock-slew and slew misses. No slice with its port registers beside the pins has been routed
-yet: the clean-checkout builds stopped at global route, where the router's model of the partitions closed M7 over
-them, which the flow now works round (see Status). Release 1.0 has not been made.
+again from a clean checkout on each new machine with the same figures, last in build 5). The slice was routed from a
+clean checkout for the first time in build 5 (`make signoff` in a fresh clone, flow at commit b599b54), with its port
+registers in port fields beside the pins and the ECO stage on the routed database: hold passes in both modes at every
+corner, but setup misses by 267.8 ps at the slow corner, and signoff fails the slice on routing rules, LVS shorts and
+IR drop, with slack, clocks and electrical open (see Status). Release 1.0 is cut from build 5 as the best routed
+slice, not signed off (see Release 1.0).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
+<img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
 
 The routed partition (run partition D; partition F's layout is in `runs/bank-f-routing.png`): beat SRAMs along the
 north edge, column-parity SRAMs below them, the pin field in the southern band of the east edge. The routed slice of
-run slice I is in `runs/slice-i-routing.png`, the first routed slice with port fields (study N1) in `runs/slice-n1-routing.png`, and the placed slice with its port fields (study K2) in
-`runs/slice-k2-placement.png`.
+build 5, the release, is in `runs/slice-build5-routing.png`: the four partitions at the corners, the spine between
+them with the row-parity SRAMs and the PLL, and the port fields at the ends of the strips and the channel.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -204.4 ps at SS, hold -37.2 ps at SS in shift mode in signoff; flat timing -214.2 ps setup, -36.7 ps hold | partition F, slice I |
+| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -267.8 ps at SS and -32.4 ps at TT (func), hold passes in both modes at every corner in signoff; flat timing -271.7 ps setup (func, SS), -3.1 ps hold (shift, SS), func hold passes | partition F, build 5 |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
 | partition utilization | 53% | 52.1% (cells and macros over the core, final database) | partition F |
 | partition outline | 1.4:1 tall | 131.112 x 182.79 um (1.394:1), fixed at RTL freeze | partition D |
-| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 79.9% with the partitions | slice I, `check-utilization` |
-| channels between partitions | at most 12 um | 11.928 um | slice I, `check-utilization` |
+| slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 80.4% with the partitions | build 5, `check-utilization` |
+| channels between partitions | at most 12 um | 11.928 um | build 5, `check-utilization` |
 | column-parity read-modify-write | closes in slot 1 | +254.6 ps, routed and extracted | partition F |
-| cells as placed | about 113,000 | partition 23,078 as routed; slice 54,549 after global route; 146,861 in all | partition F, slice I |
-| SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition E, slice I, `check-slvt` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.24%, VSS 1.28%, AVDD 0.29% at the top in signoff | partition F, slice I |
+| cells as placed | about 113,000 | partition 23,078 as routed; slice 57,381 after its global route; 149,693 in all | partition F, build 5 |
+| SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition F, build 5, `check-slvt` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VSS 1.65% at the top in signoff, over its 1.5% (VDD and AVDD pass) | partition F, build 5 |
 | idle power | at most 15% of full load | 8.1% (3.920 of 48.195 mW of standard-cell power, routed netlists of both levels) | slice I, `check-power` |
-| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (9,760 flops) shift, and the capture with the PLL in reset passes | partition E, slice I, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF OPEN (26 checks pass, including DRC, LVS, IR drop, routing and gatesim; slack, clocks and electrical open) | partition F, slice I |
+| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL (routing, LVS shorts, IR drop; slack, clocks and electrical open; 19 checks pass, gatesim, equivalence and hold among them) | partition F, build 5 |
 
-Run names are those of `runs/README.rst`. Partition F was built from commit cb52b78 and slice I from commit
-51d535f (on partition E's views). Figures through the SRAMs rest on typical-only SRAM views derated by 10%
+Run names are those of the run table (Runs). Partition F was built from commit cb52b78; build 5 ran `make signoff`
+in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
+b599b54 (record: Sign-off from a clean checkout, build 5). Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
 
 ## Layout of the repository
@@ -115,39 +118,49 @@ Partition F replaced partition E: a trunk of three buffers beside its root gate 
 an early arc for hold, which had hidden 56.7 ps of the flat hold miss (`runs/partition-view-hold.rst`).
 
 The slice flow puts the west input registers and the egress output registers in port fields, rows at the ends of
-the strips and the channel beside the pins (`doc/floorplan.rst`). Studies K1 to K6 (`runs/slice-port-fields.rst`) and
-L1 to L7 (`runs/slice-global-route.rst`) took it to a global route that ends, with hold repair on the kit's delay
-cells, a measured group balance and trim, setup-aware fast and shift hold repair, a clock branch of the port fields'
-own, and every clock net on the default rule. The clean-checkout builds (`runs/clean-checkout.rst`) then settled the
-west pin split at 144, 244 and 144 (47 units of overflow in build 3, 7 in build 4).
+the strips and the channel beside the pins (`doc/floorplan.rst`). Studies K1 to K6 and L1 to L7 took it to a global
+route (records: Slice port fields; Slice global route with port fields). The global router then counted no M7 over
+the partitions, because it closes a block's area one layer above the highest layer that its abstract obstructs, so
+every net between the spine and a strip field detoured (clean-checkout build 4, -347.7 ps after the global route's
+repairs). The flow now leaves M6 out of the partition abstract and draws it in the slice over each partition except
+its signal pins (commit 17a7d44), and leaves the port-field registers' hold to the routed stages (commit d8fe8f1):
+study N2 reached -134.4 ps (TNS -19.3 ns) after the global route's repairs, and build 5 repeated that global route
+figure for figure.
 
-Build 4 (commit 3c897b6) stood at -347.7 ps (TNS -35.3 ns) at the slow corner after its global-route repairs, and
-its global route put the south strips' field clocks up to +134.7 ps from the registers' mean (+24.1 ps on the
-tree stage's estimate). Both come from one cause, found with probe nets on the floorplan: the global router closes a
-block's area one layer above the highest layer its abstract obstructs, so with M6 in the partition abstract it
-counted no M7 over the partitions, and every net between the spine and a strip field, `out_ready` to the strip
-select copies among them, went round where every estimate before global route went straight. Taking the
-partitions as core cells opened M7 but closed their pins (15,433 units of overflow). The flow at commit 17a7d44
-leaves M6 out of the abstract and draws it in the slice over each partition except its signal pins, which opened M7
-on the floorplan with the pins reached cleanly. In study N1 (`runs/slice-global-route.rst`) its first global route put setup at -187.4 ps before the stage's repairs, against -896.6 ps in build 4, and -177.4 ps after them (build 4: -347.7 ps), with `out_ready` off the worst paths and the south strips' field clocks within 65 ps of the mean. The worst paths are now west inputs behind tree-stage hold cells that the routed clocks do not need, so the flow at commit d8fe8f1 leaves the port-field registers' hold to the global-route stage and the ECO. In study N2 that took the global-route stage to -134.4 ps (TNS -19.3 ns) after its repairs, with the next-beat word into the east field's B registers now the worst path. Study N1 was routed in detail: -153.8 ps (TNS -38.4 ns) at the slow corner on extraction, the first routed slice with port fields, with 286 router violations, 121 of them where wires land on the partitions' M6 pins next to the drawn obstructions. No build of these commits had been routed from a clean checkout when this was written.
+Build 5 is the first slice routed from a clean checkout with port fields (record: Sign-off from a clean checkout,
+build 5). Its detailed route left 284 router violations after eight passes, and the routed database stood at
+-255.9 ps (TNS -78.5 ns) at the slow corner on extraction. The ECO stage (`flow/slice/eco*.tcl`) trimmed the port
+fields' clock groups (worst field register -71.7 ps from the mean before, +33.8 ps after), then repaired each mode at
+each corner, legalising each repair before the next (commit 2860002, after a trial on study N1's routed database
+in which a repeater legalised 109 um away had left -438.1 ps; record: ECO stage on study N1's routed database), and
+routed what changed. On extraction it took TNS to -20.3 ns and hold to zero in both modes at both corners, with
+setup at -267.8 ps: the shift-mode hold repair put a delay cell on the `out_ready` port net, ahead of the
+select copies' func paths, which also cross 185 um of partition from the channel's east field to each strip and are
+clocked about 100 ps before the port budget's reference register.
 
-The ECO stage of the routed slice is now part of `make signoff`, and signoff, the project's checks and the hand-off
-read its database (`build/slice/9_eco.*`). It trims the port fields' clock groups on the routed parasitics at both
-corners first (`flow/slice/eco_clock.tcl`; on build 4's tree-stage database it took the worst field register from
-48.5 ps at FF to 34.3 ps), then repairs each mode at each corner and routes what changed. Neither the trim nor the
-stage's route with the nets near changed cells released has run on a routed slice yet.
+Open, each with its figure, cause and attempts in `signoff/pending` (build 5 unless named):
+- setup at the slow corner: -267.8 ps, 585 endpoints, TNS -20.3 ns, worst `out_ready` to the strip fields' select
+  copies; output setup -20.0 ps on 4 ports; -32.4 ps at TT;
+- routing rules: 1,864 markers in signoff's check (1,416 corner spacing) against 219 in the router's own count
+  after the ECO's route, which holds every untouched net as a special net; 35 LVS shorts, the five that signoff
+  names on `in_data` nets at the west pin field; on M6 at the partitions' pin edges the drawn obstructions still
+  take 134 of the detailed route's 284 violations (design review R37);
+- static IR drop on VSS 1.65% against 1.5% at the top, in the north strip's west field;
+- port skew 49.0 ps against 47.05 ps at 7 of 1,634 port registers, and clock slew 78.9 ps at TT on one pin (run
+  slice I had 16 at up to 114.7 ps);
+- slew at 55 pins at SS, worst the field clock gates' test-enable pins at 0.465 ns; 509 output ports with no
+  buffer between the logic and the pin;
+- flat timing: setup -271.7 ps (func, slow), hold -3.1 ps (shift, slow) and -0.3 ps (shift, fast); func hold now
+  passes at both corners (run slice I missed it by 36.7 ps on partition E's views);
+- the PLL halo: one via of another net in the PLL's south band.
 
-`make signoff` has run from a clean checkout for the partition twice, on two machines, each time reproducing run F
-exactly with SIGNOFF PASS. The slice's part has reached global route from a clean checkout (build 4, stage times in
-`runs/clean-checkout.rst`) but not routing. Slice I's signoff figures, built on partition E's views at commit
-51d535f, stand for the slice until the next routed run; slice I is not timed against partition F.
+The slice's own checks pass on build 5 otherwise: scan (40 chains, capture with the PLL in reset), four-state on the
+RTL and both netlists, SLVT share 0%, utilization, the clock-tree report, and the egress load proof; signoff's
+gatesim, equivalence, sdc, crossings, coverage and mutants pass at the slice.
 
-Open, each with its figure in `signoff/pending`: the slice's setup at the slow corner (-204.4 ps in run I), hold on
-the `in_data` port registers in shift mode (-37.2 ps at SS) and a few picoseconds in func, clock slew at 16 register
-clock pins, slew at 130 pins at SS, and flat timing across both levels (-214.2 ps setup, -36.7 ps hold at the slow
-corner). The slice's own checks (scan, four-state, SLVT, utilization, PLL halo, clock tree, idle power at 8.1%) pass
-on run I. `make handoff` builds the hand-off views from the final databases and reads each back, but its slice
-Liberty has no arcs on the data ports, because the core clock starts inside the slice at the PLL.
+`make handoff` builds the hand-off views from build 5's databases and reads each back (record: ECO stage on study
+N1's routed database, where it first ran to its end on a slice with port fields); its slice Liberty has no arcs on
+the data ports, because the core clock starts inside the slice at the PLL.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
 without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again at
