@@ -501,3 +501,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - ECO stage on study N1's routed database
+   * - clean checkout, slice build 5 (da2f86f to the route, b599b54 for the ECO): the release build
+     - pbuf_slice
+     - GDS, ECO, signoff (FAIL: routing, drc, lvs, ir, record; open: slack, clocks, electrical)
+     - -267.8 (signoff, SS; -255.9 before the ECO)
+     - -20,270 (signoff, SS; -78,480 before the ECO)
+     - 0.0 (every mode and corner)
+     -
+     - 284 after the route, 219 after the ECO; signoff's routing check 1,864
+     - 57,381 cells after the global route (80.4%)
+     - Sign-off from a clean checkout

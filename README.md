@@ -12,7 +12,7 @@ again from a clean checkout on each new machine with the same figures, last in b
 clean checkout for the first time in build 5 (`make signoff` in a fresh clone, flow at commit b599b54), with its port
 registers in port fields beside the pins and the ECO stage on the routed database: hold passes in both modes at every
 corner, but setup misses by 267.8 ps at the slow corner, and signoff fails the slice on routing rules, LVS shorts and
-IR drop, with slack, clocks and electrical open (see Status). Release 1.0 is cut from build 5 as the best routed
+IR drop, DRC and its recorded figures, with slack, clocks and electrical open (see Status). Release 1.0 is cut from build 5 as the best routed
 slice, not signed off (see Release 1.0).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
@@ -41,7 +41,7 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VSS 1.65% at the top in signoff, over its 1.5% (VDD and AVDD pass) | partition F, build 5 |
 | idle power | at most 15% of full load | 8.1% (3.920 of 48.195 mW of standard-cell power, routed netlists of both levels) | slice I, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL (routing, LVS shorts, IR drop; slack, clocks and electrical open; 19 checks pass, gatesim, equivalence and hold among them) | partition F, build 5 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL (routing, DRC, LVS shorts, IR drop and the design's recorded figures; slack, clocks and electrical open; 21 checks pass, gatesim and equivalence among them, and hold within slack) | partition F, build 5 |
 
 Run names are those of the run table (Runs). Partition F was built from commit cb52b78; build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
@@ -163,15 +163,35 @@ N1's routed database, where it first ran to its end on a slice with port fields)
 the data ports, because the core clock starts inside the slice at the PLL.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
-without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again at
-this landing, still on `signoff` 1.6d, with `--only ir` in an empty folder on run slice I's database: the four
+without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again later,
+still on `signoff` 1.6d, with `--only ir` in an empty folder on run slice I's database: the four
 partitions again had 0 W in its power table (`power/instances.tsv`) and the check passed in 532 s with only its note
 on the supplies. The slice's IR figures here come
 from runs that had the partition's run (41.18 mW a copy).
 
 ## Release 1.0
 
-Release 1.0 has not been made. It is cut from a clean checkout once `make signoff` and `make handoff` have run there
-to their end, from the signed-off databases or, where misses remain, from the best routed ones. No slice of the
-present flow has been routed from a clean checkout yet, and run slice I's routed database (commit 51d535f) predates
-the port fields, the ECO stage and partition F, so it is not released.
+Release 1.0 is cut from build 5 and is **not signed off**. It is the best routed slice so far: against run slice I
+(commit 51d535f, the last routed slice before it, on partition E's views and with its port registers at the spine)
+it has hold closed in both modes at every corner (run I: -37.2 ps in shift mode), setup TNS -20.3 ns (run I:
+-150.7 ns) and 55 slew pins at SS (run I: 130), with its worst setup path 63.4 ps worse (-267.8 ps against
+-204.4 ps) and routing-rule, LVS and IR misses that run I's final database did not have.
+
+How it was made: `make NUM_CORES=10 signoff` in a fresh clone built the partition's views and the slice to its
+routed database at commit da2f86f (the partition's stages were taken as built, except its abstract and timing views, whose script had changed); once the ECO
+stage was reached it was stopped and started again in the same clone at commit b599b54, whose changes against da2f86f
+touch only the ECO and hand-off scripts and the run records, so that every earlier stage was taken as built by its
+inputs' content. `make handoff` then ran in that clone on the final databases. The release commit is the one that
+adds this section; against b599b54 it changes only the documents, the run records and `signoff/pending`.
+
+| level | verdict (build 5) | open or failed |
+|---|---|---|
+| `pbuf_bank` | SIGNOFF PASS, 28 checks; RELEASE_BANK | none |
+| `pbuf_slice` | SIGNOFF FAIL (21 checks pass) | fails: routing (1,864 markers), drc (1,285 markers on the 296 windows drawn, 1,172 of them corner spacing on M2 and M3), lvs (35 shorts), ir (VSS 1.65%), and record (the design's recorded figures were an earlier run's); open: slack (-267.8 ps at SS), clocks (port skew 49.0 ps, one clock pin at 78.9 ps at TT), electrical (55 slew pins, 509 unbuffered ports) |
+
+`signoff run --release` was not run at the slice, since items are open there. Each miss stands in
+`signoff/pending` with its figure, cause and the attempts made; the project's own checks fail flat timing and the
+PLL halo (see Status). The hand-off views of build 5 are listed in `build/handoff/README.rst`, which `make handoff`
+writes. Every view was read back by a tool that consumes it: OpenSTA on the netlist, SPEF and SDC in both modes at
+three corners (func: setup -267.8 ps at SS, -35.8 ps at TT, +71.9 ps at FF), OpenROAD on the LEF and the three Liberty
+views, KLayout on the GDS against the LEF, and the copies against their sources (10 min 45 s on 3 threads).
