@@ -23,19 +23,19 @@ mutants checks), and flow figures from the routed runs named in the run records.
    * - R2
      - ``stalls`` passes; ``workload`` measures 512 bits per cycle of egress
    * - R3
-     - ``scrub`` passes with no false error after the sweep; the project's four-state Icarus run (``make check-four-state-slice``) passes on run slice I
+     - ``scrub`` passes with no false error after the sweep; the project's four-state Icarus run (``make check-four-state-slice``) passes on run slice I and on build 5, the release
    * - R4
      - ``scrub`` passes at SCRUB_INTERVAL 4 beside full-rate writes; the Murphi pipeline model holds
    * - R5
      - ``cancel`` passes; the Murphi models hold, and their counterexamples P2 and P3 are bench tests
    * - R6
-     - every bench run uses the project's SRAM models; signoff's gatesim passes on partition F's and slice I's netlists
+     - every bench run uses the project's SRAM models; signoff's gatesim passes on partition F's netlist and on build 5's (slice I's before it)
    * - R7
-     - signoff times ``shift`` at both corners: partition F passes; slice I misses hold by 37.2 ps at SS on ``in_data``
+     - signoff times ``shift`` at both corners: partition F passes; build 5 passes hold in both modes at every corner (slice I missed shift hold by 37.2 ps at SS on ``in_data``); flat timing still misses shift hold by 3.1 ps at SS
    * - R8
-     - slice I routed with the PLL's nets through the south band; the halo check passes on it and fails on its bad input
+     - slice I routed with the PLL's nets through the south band; the halo check passes on it and fails on its bad input; on build 5 it fails on one via of another net in the south band (open)
    * - R9
-     - slice routed on the 362.232 x 393.66 um outline, 1.087:1 (slice I)
+     - slice routed on the 362.232 x 393.66 um outline, 1.087:1 (slice I, build 5)
    * - R10
      - read-modify-write slack +254.6 ps after routing (partition F)
    * - R11
