@@ -186,10 +186,10 @@ adds this section; against b599b54 it changes only the documents, the run record
 
 | level | verdict (build 5) | open or failed |
 |---|---|---|
-| `pbuf_bank` | SIGNOFF PASS, 28 checks; RELEASE_BANK | none |
+| `pbuf_bank` | SIGNOFF PASS, 28 checks; `signoff run --release` in the same clone also SIGNOFF PASS, 28 checks | none |
 | `pbuf_slice` | SIGNOFF FAIL (21 checks pass) | fails: routing (1,864 markers), drc (1,285 markers on the 296 windows drawn, 1,172 of them corner spacing on M2 and M3), lvs (35 shorts), ir (VSS 1.65%), and record (the design's recorded figures were an earlier run's); open: slack (-267.8 ps at SS), clocks (port skew 49.0 ps, one clock pin at 78.9 ps at TT), electrical (55 slew pins, 509 unbuffered ports) |
 
-`signoff run --release` was not run at the slice, since items are open there. Each miss stands in
+`signoff run --release` passes at the partition and was not run at the slice, where items are open. Each miss stands in
 `signoff/pending` with its figure, cause and the attempts made; the project's own checks fail flat timing and the
 PLL halo (see Status). The hand-off views of build 5 are listed in `build/handoff/README.rst`, which `make handoff`
 writes. Every view was read back by a tool that consumes it: OpenSTA on the netlist, SPEF and SDC in both modes at
