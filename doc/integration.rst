@@ -122,9 +122,9 @@ partition and 1.5% at the top. Any drop above the bumps, in the package and the 
 own and is not included. In signoff, build 5 (the release) read 1.23% on ``VDD``, 1.65% on ``VSS`` and 0.29% on
 ``AVDD`` against the top's 1.5%, with the macro power estimates below; ``VSS`` is over, worst at 59.4, 387.18 um in
 the north strip's west port field, and its cause is open (run slice I, before the port fields, read 1.24%, 1.28% and
-0.29%). The standard-cell power of the slice at full load was 48.195 mW
-at the typical corner with the testbench's workload activity, and 3.920 mW when idle (run slice I,
-``check-power``).
+0.29%). The standard-cell power of the slice at full load was 47.261 mW
+at the typical corner with the testbench's workload activity, and 4.222 mW when idle, 8.9% (build 5, ``check-power``;
+run slice I read 48.195 and 3.920 mW).
 
 PLL supply
 ----------

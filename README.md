@@ -39,7 +39,7 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 | cells as placed | about 113,000 | partition 23,078 as routed; slice 57,381 after its global route; 149,693 in all | partition F, build 5 |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition F, build 5, `check-slvt` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VSS 1.65% at the top in signoff, over its 1.5% (VDD and AVDD pass) | partition F, build 5 |
-| idle power | at most 15% of full load | 8.1% (3.920 of 48.195 mW of standard-cell power, routed netlists of both levels) | slice I, `check-power` |
+| idle power | at most 15% of full load | 8.9% (4.222 of 47.261 mW of standard-cell power, routed netlists of both levels) | build 5, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL (routing, DRC, LVS shorts, IR drop and the design's recorded figures; slack, clocks and electrical open; 21 checks pass, gatesim and equivalence among them, and hold within slack) | partition F, build 5 |
 
@@ -155,7 +155,8 @@ Open, each with its figure, cause and attempts in `signoff/pending` (build 5 unl
 - the PLL halo: one via of another net in the PLL's south band.
 
 The slice's own checks pass on build 5 otherwise: scan (40 chains, capture with the PLL in reset), four-state on the
-RTL and both netlists, SLVT share 0%, utilization, the clock-tree report, and the egress load proof; signoff's
+RTL and both netlists, SLVT share 0%, utilization, the clock-tree report, idle power at 8.9% of full load, and the
+egress load proof; signoff's
 gatesim, equivalence, sdc, crossings, coverage and mutants pass at the slice.
 
 `make handoff` builds the hand-off views from build 5's databases and reads each back (record: ECO stage on study
