@@ -377,7 +377,10 @@ tool that consumes it.
      - compared with their sources, and the configuration parsed as TOML
 
 ``make handoff-bad`` must see the layout read-back fail on a GDS cut short and on a LEF without ``out_last``. The
-views have so far been built, and every read-back passed, on run slice I's routed database.
+views were built, and every read-back passed, on run slice I's routed database, on study N1's ECO database, and on
+build 5's, the release (10 min 45 s on 3 threads). On N1 the views read-back first failed on 334 supply shapes on M1
+and M2 in the abstract, the ends of the port fields' row rails at the west and east edges; the abstract now gives the
+supplies on M9 only.
 
 The slice Liberty carries the pins, their capacitances and the arcs of ``ref_clk``, but no arcs on the data ports.
 The core and CSR clocks start inside the slice, at the PLL and the divider, and the timing-model writer gives arcs
