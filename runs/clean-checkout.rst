@@ -415,3 +415,9 @@ and -0.3 ps shift fast; func hold +21.6 ps slow and +4.4 ps fast), PLL halo FAIL
 south band), and PASS for the SLVT share (0%), utilization (1.087:1, 80.4%, channels 11.928 um), the clock-tree
 report, scan on both levels (8 and 40 chains, capture with the PLL in reset), four-state on the RTL and both
 netlists, and the egress load proof.
+
+With build 5's rows in the pending list, ``signoff run signoff/pbuf_slice.toml --record`` was run again in the same
+clone (its own output folder, 37 minutes beside the hand-off): SIGNOFF OPEN, 21 checks passed, routing, ir, drc, lvs,
+slack, clocks and electrical open on their rows, with the same figures; it wrote the slice's figures to the run
+figures table (``runs/signoff.csv``). ``signoff run signoff/pbuf_bank.toml --release`` in the same clone gave
+SIGNOFF PASS, 28 checks. ``make handoff`` ran there to its end in 10 min 45 s on 3 threads, every read-back passing.

@@ -11,8 +11,8 @@ The design is **not signed off**. The partition is routed to GDS and signs off (
 again from a clean checkout on each new machine with the same figures, last in build 5). The slice was routed from a
 clean checkout for the first time in build 5 (`make signoff` in a fresh clone, flow at commit b599b54), with its port
 registers in port fields beside the pins and the ECO stage on the routed database: hold passes in both modes at every
-corner, but setup misses by 267.8 ps at the slow corner, and signoff fails the slice on routing rules, LVS shorts and
-IR drop, DRC and its recorded figures, with slack, clocks and electrical open (see Status). Release 1.0 is cut from build 5 as the best routed
+corner, but setup misses by 267.8 ps at the slow corner, and the slice's signoff stands at SIGNOFF OPEN with routing
+rules, DRC, LVS shorts, IR drop, slack, clocks and electrical on the pending list (see Status). Release 1.0 is cut from build 5 as the best routed
 slice, not signed off (see Release 1.0).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
@@ -41,7 +41,7 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VSS 1.65% at the top in signoff, over its 1.5% (VDD and AVDD pass) | partition F, build 5 |
 | idle power | at most 15% of full load | 8.9% (4.222 of 47.261 mW of standard-cell power, routed netlists of both levels) | build 5, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL (routing, DRC, LVS shorts, IR drop and the design's recorded figures; slack, clocks and electrical open; 21 checks pass, gatesim and equivalence among them, and hold within slack) | partition F, build 5 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF OPEN (21 checks pass, gatesim and equivalence among them, and hold within slack; routing, DRC, LVS shorts, IR drop, slack, clocks and electrical open on the pending list) | partition F, build 5 |
 
 Run names are those of the run table (Runs). Partition F was built from commit cb52b78; build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
@@ -188,7 +188,7 @@ adds this section; against b599b54 it changes only the documents, the run record
 | level | verdict (build 5) | open or failed |
 |---|---|---|
 | `pbuf_bank` | SIGNOFF PASS, 28 checks; `signoff run --release` in the same clone also SIGNOFF PASS, 28 checks | none |
-| `pbuf_slice` | SIGNOFF FAIL (21 checks pass) | fails: routing (1,864 markers), drc (1,285 markers on the 296 windows drawn, 1,172 of them corner spacing on M2 and M3), lvs (35 shorts), ir (VSS 1.65%), and record (the design's recorded figures were an earlier run's); open: slack (-267.8 ps at SS), clocks (port skew 49.0 ps, one clock pin at 78.9 ps at TT), electrical (55 slew pins, 509 unbuffered ports) |
+| `pbuf_slice` | SIGNOFF FAIL inside `make signoff`, whose pending list still named run slice I; then SIGNOFF OPEN, 21 checks, with `--record` and build 5's pending rows (its figures are now in `runs/signoff.csv`) | open: routing (1,864 markers), drc (1,285 markers on the 296 windows drawn, 1,172 of them corner spacing on M2 and M3), lvs (35 shorts), ir (VSS 1.65%), slack (-267.8 ps at SS), clocks (port skew 49.0 ps, one clock pin at 78.9 ps at TT), electrical (55 slew pins, 509 unbuffered ports) |
 
 `signoff run --release` passes at the partition and was not run at the slice, where items are open. Each miss stands in
 `signoff/pending` with its figure, cause and the attempts made; the project's own checks fail flat timing and the
