@@ -182,8 +182,9 @@ How it was made: `make NUM_CORES=10 signoff` in a fresh clone built the partitio
 routed database at commit da2f86f (the partition's stages were taken as built, except its abstract and timing views, whose script had changed); once the ECO
 stage was reached it was stopped and started again in the same clone at commit b599b54, whose changes against da2f86f
 touch only the ECO and hand-off scripts and the run records, so that every earlier stage was taken as built by its
-inputs' content. `make handoff` then ran in that clone on the final databases. The release commit is the one that
-adds this section; against b599b54 it changes only the documents, the run records and `signoff/pending`.
+inputs' content. `make handoff` then ran in that clone on the final databases. The release commit carries the tag
+`release-1.0`; against b599b54 it changes only the documents, the run records (the run figures table among them) and
+`signoff/pending`, so that its design, constraints and flow are those that built build 5.
 
 | level | verdict (build 5) | open or failed |
 |---|---|---|
