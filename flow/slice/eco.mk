@@ -16,17 +16,17 @@ slice-eco: $(SLICE)/9_eco.gds $(SLICE_ECO_BEFORE) $(SLICE_ECO_CHECKS)
 # Input hashes
 $(SLICE)/stamps/eco_clock.sha: $(SLICE)/stamps/final.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_clock.tcl flow/slice/clocks.tcl \
-	  flow/slice/clock_edits.tcl flow/slice/regions.tcl flow/slice/eco_figures.tcl
+	  flow/slice/clock_edits.tcl flow/slice/regions.tcl flow/slice/eco_figures.tcl flow/slice/hold_protect.tcl
 $(SLICE)/stamps/eco_func.sha: $(SLICE)/stamps/eco_clock.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_func.tcl flow/slice/eco_figures.tcl \
-	  flow/slice/hold_repair.tcl
+	  flow/slice/hold_repair.tcl flow/slice/hold_protect.tcl
 $(SLICE)/stamps/eco_shift.sha: $(SLICE)/stamps/eco_func.sha FORCE
 	@$(STAMP) $@ $< flow/slice/eco_shift.tcl
 $(SLICE)/stamps/eco_route.sha: $(SLICE)/stamps/eco_shift.sha FORCE
 	@$(STAMP) $@ $< flow/slice/eco_route.tcl flow/slice/route_layers.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/eco_check.sha: FORCE
 	@$(STAMP) $@ $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/eco_check.tcl flow/slice/eco_figures.tcl \
-	  flow/slice/hold_repair.tcl
+	  flow/slice/hold_repair.tcl flow/slice/hold_protect.tcl
 $(SLICE)/stamps/eco_gds.sha: $(SLICE)/stamps/eco_route.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_LEFS) $(SLICE_CELL_GDS) $(BANK_GDS) $(SLICE_LYT_TEMPLATE) $(FLOW_HOME)/util/def2stream.py \
 	  "ALLOW_EMPTY=$(SLICE_GDS_ALLOW_EMPTY)"
@@ -34,9 +34,10 @@ $(SLICE)/stamps/eco_gds.sha: $(SLICE)/stamps/eco_route.sha FORCE
 # The port fields' clock groups first, measured at the fast corner and trimmed at the slow one
 # (flow/slice/eco_clock.tcl). Then timing repair, one mode and corner a session. Each database carries the names of the cells and nets changed
 # so far (9_*.cells, 9_*.nets), which the later sessions estimate again and the route stage legalises and
-# routes again. The func mode's slow setup slack (9_1_eco_func_slow.setup) keeps the later hold repairs off
-# the endpoints that it cannot spare.
+# routes again. The func mode's slow setup slack (9_1_eco_func_slow.setup, and its setup-critical nets in
+# 9_1_eco_func_slow.critical) keeps the later hold repairs off the endpoints and nets that it cannot spare.
 SLICE_ECO_SETUP = $(SLICE)/9_1_eco_func_slow.setup
+SLICE_ECO_CRITICAL = $(SLICE)/9_1_eco_func_slow.critical
 $(SLICE)/9_0_eco_clock_fast.offsets: $(SLICE)/stamps/eco_clock.sha $(SLICE)/6_final.odb $(SLICE)/6_final.spef
 	$(call openroad_stage,flow/slice/eco_clock.tcl,9_0_eco_clock_fast,ECO_CORNER=fast ECO_IN=$(SLICE)/6_final.odb \
 	  ECO_OFFSETS_OUT=$@)
@@ -48,13 +49,13 @@ $(SLICE)/9_1_eco_func_slow.odb: $(SLICE)/stamps/eco_func.sha $(SLICE)/9_0_eco_cl
 	  ECO_OUT=$@)
 $(SLICE)/9_1_eco_func.odb: $(SLICE)/9_1_eco_func_slow.odb
 	$(call openroad_stage,flow/slice/eco_func.tcl,9_1_eco_func_fast,ECO_CORNER=fast ECO_IN=$< ECO_OUT=$@ \
-	  ECO_SETUP=$(SLICE_ECO_SETUP))
+	  ECO_SETUP=$(SLICE_ECO_SETUP) ECO_CRITICAL=$(SLICE_ECO_CRITICAL))
 $(SLICE)/9_2_eco_shift_slow.odb: $(SLICE)/stamps/eco_shift.sha $(SLICE)/9_1_eco_func.odb
 	$(call openroad_stage,flow/slice/eco_shift.tcl,9_2_eco_shift_slow,ECO_CORNER=slow ECO_IN=$(SLICE)/9_1_eco_func.odb \
-	  ECO_OUT=$@ ECO_SETUP=$(SLICE_ECO_SETUP))
+	  ECO_OUT=$@ ECO_SETUP=$(SLICE_ECO_SETUP) ECO_CRITICAL=$(SLICE_ECO_CRITICAL))
 $(SLICE)/9_2_eco_shift.odb: $(SLICE)/9_2_eco_shift_slow.odb
 	$(call openroad_stage,flow/slice/eco_shift.tcl,9_2_eco_shift_fast,ECO_CORNER=fast ECO_IN=$< ECO_OUT=$@ \
-	  ECO_SETUP=$(SLICE_ECO_SETUP))
+	  ECO_SETUP=$(SLICE_ECO_SETUP) ECO_CRITICAL=$(SLICE_ECO_CRITICAL))
 
 # Legalisation, routing of the touched nets, fill and extraction, on SLICE_ECO_ROUTE_CORES threads
 $(SLICE)/9_eco.odb: $(SLICE)/stamps/eco_route.sha $(SLICE)/9_2_eco_shift.odb

@@ -173,6 +173,8 @@ proc write_changes {odb cells nets} {
 # Setup slacks between sessions and the setup-aware hold repair
 source flow/slice/hold_repair.tcl
 
+source flow/slice/hold_protect.tcl
+
 # Legalisation inside an ECO session of the cells changed since STATE or by earlier sessions (earlier_cells),
 # every other placed cell held where it stands, then a new estimate of every net changed since STATE, so that the next repair and the session's figures
 # see the cells where the route stage will find them. Repair puts repeaters along a net's route, over a partition

@@ -1,7 +1,7 @@
 # ECO of the routed slice in signoff's func mode at one corner a session (ECO_CORNER slow or fast), from ECO_IN
 # to ECO_OUT: slew and capacitance repair, setup repair at the slow corner and hold repair. Cells are sized and
 # added here, and the route stage legalises and routes them. The slow session writes its endpoints' setup
-# slack beside its database, which the fast session (ECO_SETUP) reads.
+# slack beside its database (ECO_SETUP) and its setup-critical nets (ECO_CRITICAL), which the fast session reads.
 
 set corner $::env(ECO_CORNER)
 set platform_corners [list $corner [dict get {slow SS fast FF} $corner]]
@@ -78,7 +78,7 @@ if {$corner eq "slow"} {
 if {$corner eq "slow"} {
   repair_hold -hold_margin 5 -verbose
 } else {
-  repair_hold_within 5 [read_slacks $::env(ECO_SETUP)]
+  repair_hold_protected $::env(ECO_CRITICAL) 5 [read_slacks $::env(ECO_SETUP)] [dict get $settings HOLD_DELAY_SCALE]
 }
 legalise_changes $state "eco func $corner, hold"
 # Slew and capacitance once more, for the hold buffers and the cells that legalisation moved: at the fast corner
@@ -101,8 +101,15 @@ if {$worse > 0} {
   error "eco func $corner: $worse figures worse than before the repair, see $prefix.compare"
 }
 
+# The slow session's setup, for the hold repairs of the later sessions: each endpoint's slack up to 300 ps
+# (repair_hold_within), and the nets whose drivers have under 100 ps, which those repairs leave alone
+# (repair_hold_protected). An HB4xp67 took 100 to 164 ps at the slow corner on build 5's routed paths; the
+# protected repairs take only the two smaller delay cells.
 if {$corner eq "slow"} {
-  write_slacks [setup_slacks 100] [file rootname $::env(ECO_OUT)].setup
+  write_slacks [setup_slacks 300] [file rootname $::env(ECO_OUT)].setup
+  set critical [setup_critical_nets 100]
+  write_slacks $critical [file rootname $::env(ECO_OUT)].critical
+  puts "eco func $corner: [dict size $critical] nets with under 100 ps of setup slack"
 }
 
 # New cells' supply pins

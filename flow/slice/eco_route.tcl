@@ -157,63 +157,24 @@ foreach name [lsort -unique [concat $net_names $moved_nets $near]] {
 }
 puts "eco route: global route took [expr {[clock seconds] - $start}] s, [llength $unrouted] nets in the second round"
 
-# Detailed route of the touched nets alone
+# Detailed route of the slice, the touched nets without wires and every other net with its own
 #
-# The router's first pass visits every net of the slice however few changed, and on run slice I that pass had
-# not ended after 45 minutes on 4 threads. Every other signal net is therefore held for the router as a
-# special net, with its wiring copied into special wires, and gets its own wiring back afterwards. The
-# router writes new access points for every pin, and it crashed doing so where a pin kept the old ones, so
-# they are cleared first.
-set start [clock seconds]
-set held {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWirePathItr]
-  $shapes begin $wire
-  while {[$shapes getNextPath $path]} {
-    while {[$shapes getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-          NONE
-      }
-    }
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  lappend held [list $net $wire $special]
-}
+# Until build 5 every untouched net was held for the router as a special net, with its wiring copied into
+# special wires, so that the router's passes visited only the touched nets. Its own count then read 219
+# violations, but signoff's checker, with the wiring given back, found 1,864 markers (1,416 corner spacing on
+# M2 and M3) and the layout check 35 shorts: the router does not judge its new wires against special wiring as
+# it judges them against regular wiring. The router now sees every net as it is, keeps the routed ones and
+# routes the open ones, so that its count is signoff's. Its first pass visits every net of the slice. Access points
+# are cleared so that the router computes them afresh for every pin, the changed cells' included.
 foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {
     $term clearPrefAccessPoints
   }
 }
-puts "eco route: [llength $held] nets held in [expr {[clock seconds] - $start}] s"
-
 set start [clock seconds]
 detailed_route -output_drc $build/reports/9_eco_drc.rpt -droute_end_iter [dict get $settings ROUTE_END_ITERATION] \
   -verbose 1
 puts "eco route: detailed route took [expr {[clock seconds] - $start}] s"
-foreach item $held {
-  lassign $item net wire special
-  odb::dbSWire_destroy $special
-  $net clearSpecial
-  $wire attach $net
-}
 
 set handle [open $build/reports/9_eco_drc.rpt r]
 set drc [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]

@@ -1,6 +1,7 @@
 # ECO of the routed slice in signoff's shift mode at one corner a session (ECO_CORNER slow or fast), from ECO_IN
 # to ECO_OUT: hold repair on the tester's input budgets, the scan hops and the resets' removal. The func mode's
-# slow setup slack (ECO_SETUP, from the func sessions) keeps the repair off endpoints that func cannot spare.
+# slow setup slack (ECO_SETUP and ECO_CRITICAL, from the func sessions) keeps the repair off endpoints and nets
+# that func cannot spare.
 
 set corner $::env(ECO_CORNER)
 set platform_corners [list $corner [dict get {slow SS fast FF} $corner]]
@@ -46,8 +47,9 @@ remove_fillers
 set state [netlist_state]
 
 # Hold repair. A delay for hold here lengthens the same path in func mode, so the endpoints whose func setup
-# slack would not pay for it are left.
-set left [repair_hold_within 5 [read_slacks $::env(ECO_SETUP)]]
+# slack would not pay for it are left, and the nets on func's setup-critical paths are not touched.
+set left [repair_hold_protected $::env(ECO_CRITICAL) 5 [read_slacks $::env(ECO_SETUP)] \
+  [dict get $settings HOLD_DELAY_SCALE]]
 puts "eco shift $corner: $left hold endpoints left for func setup"
 legalise_changes $state "eco shift $corner, hold"
 

@@ -1,0 +1,79 @@
+# Nets on setup-critical paths of another view, kept out of a hold repair (sourced after hold_repair.tcl).
+#
+# repair_hold_within leaves alone the endpoints whose own setup cannot pay for a delay, but a repair for a
+# different endpoint can still put its delay cell on a net that the two share. In the ECO of clean-checkout
+# build 5, the shift-mode fast session put an HB4xp67 (134 ps at the slow corner) on out_ready's port net ahead of
+# every select copy, for a few picoseconds of hold at one load, and the func fast session strung five of them on
+# the configuration path to u_scrub.wait_q for 13.4 ps of hold: setup at the slow corner read -267.8 and
+# -152.9 ps after extraction. The slow session therefore writes every net whose driver's setup slack is under a
+# bound (ps), and the sessions at the other corner and mode hold those nets dont_touch while their hold repair
+# runs, so that it inserts only on branches with setup to spare. On build 5's database before the ECO, a bound of
+# 150 ps held 28,720 nets (out_ready's at -139.6 ps among them), computed in 25 s.
+proc setup_critical_nets {bound} {
+  # Slacks as the timer reports them, in the libraries' unit (ps), as setup_slacks writes them
+  set nets [dict create]
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    set slack [get_property $port slack_max]
+    if {[string is double -strict $slack] && $slack < $bound} {
+      set term [[ord::get_db_block] findBTerm [get_full_name $port]]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        dict set nets [[$term getNet] getName] $slack
+      }
+    }
+  }
+  foreach cell [get_cells -quiet *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack >= $bound} {
+        continue
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        set name [get_full_name $net]
+        if {![dict exists $nets $name] || [dict get $nets $name] > $slack} {
+          dict set nets $name $slack
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# repair_hold_within with the nets of a setup_critical_nets file held dont_touch, and with the two smaller hold
+# delay cells only (HB1xp67 and HB2xp67), so that a net with more slack than the file's bound does not lose it all
+# to one or two HB4xp67; the remaining arguments go to repair_hold_within
+proc repair_hold_protected {critical_file args} {
+  set protected {}
+  set missing 0
+  dict for {name slack} [read_slacks $critical_file] {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      incr missing
+      continue
+    }
+    lappend protected $net
+  }
+  if {[llength $protected]} {
+    set_dont_touch $protected
+  }
+  puts "hold repair: [llength $protected] setup-critical nets held dont_touch ($missing no longer in the netlist)"
+  set larger [get_lib_cells {*/HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  rename hold_delay_cells hold_delay_cells_all
+  proc hold_delay_cells {} {
+    set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+    if {![llength $cells]} {
+      error "hold repair: no hold delay cells in the loaded libraries"
+    }
+    return $cells
+  }
+  set_dont_use $larger
+  set status [catch {repair_hold_within {*}$args} result options]
+  rename hold_delay_cells {}
+  rename hold_delay_cells_all hold_delay_cells
+  if {[llength $protected]} {
+    unset_dont_touch $protected
+  }
+  return -options $options $result
+}
