@@ -1,7 +1,7 @@
 # ECO of the routed slice in signoff's shift mode at one corner a session (ECO_CORNER slow or fast), from ECO_IN
-# to ECO_OUT: hold repair on the tester's input budgets, the scan hops and the resets' removal, then slew and
-# capacitance repair of the scan-enable nets. The func mode's slow setup slack (ECO_SETUP and ECO_CRITICAL, from
-# the func sessions) keeps the hold repair off endpoints and nets that func cannot spare.
+# to ECO_OUT: hold repair on the tester's input budgets, the scan hops and the resets' removal. The func mode's
+# slow setup slack (ECO_SETUP and ECO_CRITICAL, from the func sessions) keeps the repair off endpoints and nets
+# that func cannot spare.
 
 set corner $::env(ECO_CORNER)
 set platform_corners [list $corner [dict get {slow SS fast FF} $corner]]
@@ -52,13 +52,6 @@ set left [repair_hold_protected $::env(ECO_CRITICAL) 5 [read_slacks $::env(ECO_S
   [dict get $settings HOLD_DELAY_SCALE]]
 puts "eco shift $corner: $left hold endpoints left for func setup"
 legalise_changes $state "eco shift $corner, hold"
-
-# Slew and capacitance. The func sessions hold scan_en at 0 by case analysis, and their repair_design left its
-# nets alone, while signoff judges their slew in func mode too: build 5 ended with 24 SE pins of the egress hold
-# gate's clones at up to 0.465 ns at the slow corner, all on one net with 55 fF of wire from a BUFx24. Here
-# scan_en is free.
-repair_design -slew_margin 10 -cap_margin 10
-legalise_changes $state "eco shift $corner, slew and capacitance"
 
 set after [eco_figures]
 write_figures $after ${prefix}_after.figures
