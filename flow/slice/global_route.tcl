@@ -85,9 +85,10 @@ report_clocks $build/reports/7_global_route_slow
 # the nearest row up to a partition's width away in the spine, beyond the reach of the legaliser inside timing
 # repair. Each repair is followed by a whole new global route, because the incremental one stops on the
 # PLL band's overflow (GRT-0232). The reach in y (100 um, over half a partition's height) lets a repeater
-# placed over a partition move to the strip or channel on its net's path: with 30 um the legaliser of
-# clean-checkout build 5 sent one 45.7 um sideways, and in study N1's ECO a BUFx16f on out_ready's net went
-# 109 um into the spine (the ECO sessions use the same reach).
+# placed over a partition move to the strip or channel on its net's path, as in the ECO sessions, where with
+# 30 um a BUFx16f on out_ready's net went 109 um into the spine (study N1's ECO). Here the slew repair's
+# legalisation moved its farthest cell 45.7 um with either reach (clean-checkout build 5 with 30 um, build 6
+# with 100 um), at the same wire length.
 set legal_reach {140 100}
 # With the margins, repair aims 25% under the limits: run slice H, repaired to the limits here, left 255 pins over
 # the slew limit at the slow corner once the nets were routed and extracted, most within 40% of it.
