@@ -513,11 +513,11 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Sign-off from a clean checkout
    * - study E2 (ECO scripts at 2311f38 on build 5's routed database): protected hold repair, plain detailed route
      - pbuf_slice
-     - ECO, extraction, signoff's routing, lvs, slack, electrical and clocks checks (drc separately)
+     - ECO, extraction, signoff's routing, lvs, slack, electrical, clocks and drc checks
      - -132.8 (signoff, SS; build 5's ECO -267.8)
      - -12,540 (signoff, SS)
      - -13.9 (func and shift, FF: the parity SRAM's write data)
      -
-     - 236 after the ECO route; signoff's routing check 99 (build 5: 1,864)
+     - 236 after the ECO route; signoff's routing check 99 (build 5: 1,864); drc 6 markers (build 5: 1,285)
      - 57,381 cells after the global route (80.4%)
      - ECO stage with protected hold repair and a plain detailed route, on build 5's routed database

@@ -164,7 +164,10 @@ Probes that changed nothing and were not kept
 DRC
 ---
 
-See the drc paragraph below once its run has ended.
+``signoff run --only drc`` on the study's GDS (its own folder, 2,603 s): 6 markers on the 296 windows that the
+deck drew, against build 5's 1,285 on the same windows. Two are M4 spacing (M4.S.2) at the west channel's
+``in_data`` pins (4.42 and 4.45, 196.00 um); four are M6 bends (M6.AUX.3) at x 130.03 um, the west partitions'
+pin edge (y 124.36, 183.43, 183.46 um and one more). No corner-spacing marker is left.
 
 What follows
 ------------
