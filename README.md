@@ -138,6 +138,14 @@ setup at -267.8 ps: the shift-mode hold repair put a delay cell on the `out_read
 select copies' func paths, which also cross 185 um of partition from the channel's east field to each strip and are
 clocked about 100 ps before the port budget's reference register.
 
+Since release 1.0 (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed
+database): the ECO's hold repairs at the fast corner and in shift mode now leave the slow session's setup-critical
+nets alone and take only the two smaller delay cells, and its route stage lets the router see every net as it is
+instead of holding the untouched ones as special wiring (commit 2311f38). Run on build 5's routed database (study
+E2), signoff read setup -132.8 ps at SS (TNS -12.5 ns; build 5 -267.8 ps, -20.3 ns), 99 routing markers (1,864),
+6 DRC markers on the deck's windows (1,285) and 15 LVS shorts (35), most of what is left at the partitions' pin
+edges; hold now misses by 13.9 ps at FF on 8 write-data pins of the parity SRAM, whose setup at SS has 15 to 30 ps.
+
 Open, each with its figure, cause and attempts in `signoff/pending` (build 5 unless named):
 - setup at the slow corner: -267.8 ps, 585 endpoints, TNS -20.3 ns, worst `out_ready` to the strip fields' select
   copies; output setup -20.0 ps on 4 ports; -32.4 ps at TT;
