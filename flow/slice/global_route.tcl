@@ -9,7 +9,6 @@ source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
 source flow/slice/hold_repair.tcl
-source flow/slice/hold_protect.tcl
 set build build/slice
 read_db $build/6_cts.odb
 apply_platform_settings
@@ -84,12 +83,8 @@ report_clocks $build/reports/7_global_route_slow
 # Slew repair first, legalised on its own: its repeaters on the port nets can land over the partitions, with
 # the nearest row up to a partition's width away in the spine, beyond the reach of the legaliser inside timing
 # repair. Each repair is followed by a whole new global route, because the incremental one stops on the
-# PLL band's overflow (GRT-0232). The reach in y (100 um, over half a partition's height) lets a repeater
-# placed over a partition move to the strip or channel on its net's path, as in the ECO sessions, where with
-# 30 um a BUFx16f on out_ready's net went 109 um into the spine (study N1's ECO). Here the slew repair's
-# legalisation moved its farthest cell 45.7 um with either reach (clean-checkout build 5 with 30 um, build 6
-# with 100 um), at the same wire length.
-set legal_reach {140 100}
+# PLL band's overflow (GRT-0232).
+set legal_reach {140 30}
 # With the margins, repair aims 25% under the limits: run slice H, repaired to the limits here, left 255 pins over
 # the slew limit at the slow corner once the nets were routed and extracted, most within 40% of it.
 repair_design -slew_margin 25 -cap_margin 25
@@ -109,12 +104,8 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_repaired_slow
 
-# Setup slack for the fast session's hold repair: each endpoint's, and the nets with under 100 ps, which that
-# repair leaves alone (flow/slice/hold_protect.tcl)
+# Setup slack for the fast session's hold repair
 write_slacks [setup_slacks 300] $build/7_global_route_slow.setup
-set critical [setup_critical_nets 100]
-write_slacks $critical $build/7_global_route_slow.critical
-puts "global route: [dict size $critical] nets with under 100 ps of setup slack"
 
 
 # New cells' supply pins

@@ -8,7 +8,6 @@ source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
 source flow/slice/hold_repair.tcl
-source flow/slice/hold_protect.tcl
 set build build/slice
 read_db $build/7_global_route_slow.odb
 apply_platform_settings
@@ -23,11 +22,9 @@ estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_fast
 report_clocks $build/reports/7_global_route_fast
 # Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
-# Nets on the slow corner's setup-critical paths are left alone (flow/slice/hold_protect.tcl).
-repair_hold_protected $build/7_global_route_slow.critical [dict get $settings HOLD_MARGIN_PS] \
-  [read_slacks $build/7_global_route_slow.setup] [dict get $settings HOLD_DELAY_SCALE] -max_iterations 400 -verbose
-# The same reach as the slow session's legalisation (flow/slice/global_route.tcl)
-detailed_placement -max_displacement {140 100}
+repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $build/7_global_route_slow.setup] \
+  [dict get $settings HOLD_DELAY_SCALE] -max_iterations 400 -verbose
+detailed_placement -max_displacement {140 30}
 global_route -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt -congestion_iterations 20 \
   -allow_congestion
 check_placement -verbose
