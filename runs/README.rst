@@ -521,3 +521,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 236 after the ECO route; signoff's routing check 99 (build 5: 1,864); drc 6 markers (build 5: 1,285)
      - 57,381 cells after the global route (80.4%)
      - ECO stage with protected hold repair and a plain detailed route, on build 5's routed database
+   * - build 6 (2311f38): protected hold repair in the global route's fast session
+     - pbuf_slice
+     - detailed route, final stage and the ECO's timing sessions; stopped before the ECO's route
+     - -171.6 (routed, extracted, before the ECO; -137.7 estimated after its sessions)
+     - -30,601 (routed, before the ECO)
+     - -4.9 (FF, shift, estimated after the ECO's sessions)
+     - 630 congested gcells in the fast session's last global route (build 5: 17)
+     - 1,105 after the route (557 at the west edge)
+     - 57,434 cells after the global route (80.3%)
+     - Build 6: protected hold repair in the global route's fast session

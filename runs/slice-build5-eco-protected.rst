@@ -169,6 +169,17 @@ deck drew, against build 5's 1,285 on the same windows. Two are M4 spacing (M4.S
 ``in_data`` pins (4.42 and 4.45, 196.00 um); four are M6 bends (M6.AUX.3) at x 130.03 um, the west partitions'
 pin edge (y 124.36, 183.43, 183.46 um and one more). No corner-spacing marker is left.
 
+Project checks
+--------------
+
+``make check-layout`` on the study's databases: flat timing FAIL, setup -127.9 ps (func, slow), hold -13.9 ps
+(func, fast), -11.2 ps (shift, slow) and -13.9 ps (shift, fast); SLVT share 0% (PASS), utilization 80.4% (PASS),
+PLL halo PASS (build 5 had one via of another net in the PLL's south band), clock tree PASS (slow corner core_clk
+latency 102.9 to 795.2 ps over all sinks, csr_clk skew 9.8 ps).
+
+The layout picture of the study's routed slice is ``runs/slice-e2-routing.png`` (written by
+``flow/common/picture.tcl`` from its ECO database).
+
 What follows
 ------------
 

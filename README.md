@@ -145,22 +145,30 @@ instead of holding the untouched ones as special wiring (commit 2311f38). Run on
 E2), signoff read setup -132.8 ps at SS (TNS -12.5 ns; build 5 -267.8 ps, -20.3 ns), 99 routing markers (1,864),
 6 DRC markers on the deck's windows (1,285) and 15 LVS shorts (35), most of what is left at the partitions' pin
 edges; hold now misses by 13.9 ps at FF on 8 write-data pins of the parity SRAM, whose setup at SS has 15 to 30 ps.
+Build 6 took the same protection into the global route's fast session: its routed database read -171.6 ps (TNS
+-30.6 ns) before the ECO against build 5's -255.9 ps (-78.5 ns), but that session's last global route congested 528
+gcells at the west edge (build 5: 17) and its detailed route left 1,105 violations, 557 there; the global route went
+back to build 5's, and the ECO's route and signoff were not run on build 6 (record: Build 6: protected hold repair
+in the global route's fast session).
 
-Open, each with its figure, cause and attempts in `signoff/pending` (build 5 unless named):
-- setup at the slow corner: -267.8 ps, 585 endpoints, TNS -20.3 ns, worst `out_ready` to the strip fields' select
-  copies; output setup -20.0 ps on 4 ports; -32.4 ps at TT;
-- routing rules: 1,864 markers in signoff's check (1,416 corner spacing) against 219 in the router's own count
-  after the ECO's route, which holds every untouched net as a special net; 35 LVS shorts, the five that signoff
-  names on `in_data` nets at the west pin field; on M6 at the partitions' pin edges the drawn obstructions still
-  take 134 of the detailed route's 284 violations (design review R37);
-- static IR drop on VSS 1.65% against 1.5% at the top, in the north strip's west field;
-- port skew 49.0 ps against 47.05 ps at 7 of 1,634 port registers, and clock slew 78.9 ps at TT on one pin (run
-  slice I had 16 at up to 114.7 ps);
-- slew at 55 pins at SS, worst the field clock gates' test-enable pins at 0.465 ns; 509 output ports with no
-  buffer between the logic and the pin;
-- flat timing: setup -271.7 ps (func, slow), hold -3.1 ps (shift, slow) and -0.3 ps (shift, fast); func hold now
-  passes at both corners (run slice I missed it by 36.7 ps on partition E's views);
-- the PLL halo: one via of another net in the PLL's south band.
+Open, each with its figure, cause and attempts in `signoff/pending` (study E2, the flow as it now stands, unless
+named):
+- setup at the slow corner: -132.8 ps, 508 endpoints, TNS -12.5 ns, worst `out_ready` to the strip fields' select
+  copies (about 190 um of wire over a partition after the `transfer` gate's fan-out in the east channel field, and
+  the copies clocked about 100 ps before the port budget's reference); output setup -21.3 ps on 7 ports;
+- hold at FF in both modes: -13.9 ps on 8 write-data pins of the parity SRAM, whose setup at SS has 15 to 30 ps;
+  -8.2 ps at SS in shift mode on 2 scheduler registers behind `rd_addr`;
+- routing rules: 99 markers in signoff's check, 20 of them shorts, and 15 LVS shorts, at the partitions' pin edges
+  (the drawn M6 obstructions against the pins, design review R37) and at the west channel's `in_data` pins;
+  6 DRC markers on the deck's windows (M6 bends at the west partitions' pin edge, M4 spacing at the west pins);
+- static IR drop on VSS 1.65% against 1.5% at the top, in the north strip's west field (build 5);
+- port skew 51.6 ps against 47.05 ps at 7 of 1,634 port registers, and clock slew 76.8 ps at TT on one pin;
+- slew at 45 pins at SS, the worst on next-beat word nets from the spine to the strips over a partition and on
+  one `scan_en` net to the egress hold gate's clones, which no repair_design has touched; 509 output ports with
+  no buffer between the logic and the pin;
+- flat timing: setup -127.9 ps (func, slow), hold -13.9 ps (func and shift, fast) and -11.2 ps (shift, slow).
+
+The PLL halo check passes on study E2 (build 5 had one via of another net in the PLL's south band).
 
 The slice's own checks pass on build 5 otherwise: scan (40 chains, capture with the PLL in reset), four-state on the
 RTL and both netlists, SLVT share 0%, utilization, the clock-tree report, idle power at 8.9% of full load, and the
