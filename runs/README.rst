@@ -513,7 +513,7 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Sign-off from a clean checkout
    * - study E2 (ECO scripts at 2311f38 on build 5's routed database): protected hold repair, plain detailed route
      - pbuf_slice
-     - ECO, extraction, signoff's routing, lvs, slack, electrical, clocks and drc checks
+     - ECO, extraction, full signoff with --record (SIGNOFF OPEN, 22 checks pass)
      - -132.8 (signoff, SS; build 5's ECO -267.8)
      - -12,540 (signoff, SS)
      - -13.9 (func and shift, FF: the parity SRAM's write data)

@@ -148,6 +148,12 @@ ps), the ``transfer`` AND (29.6 ps), five repeaters of its fan-out in the east c
 XNOR at the south-east strip's select copy (90.5 ps, behind about 190 um of wire over partition 3) reach the
 copy 132.8 ps late; the copy's clock arrives at 513.9 ps.
 
+The failing endpoints at SS in func mode by class (signoff's timing table): ``out_ready`` to the select copies
+-132.8 ps (5 endpoints); ``u_check`` to the egress A and B registers in the strips -112.7 ps (259; build 5: -130.8,
+266); ``u_sched`` to ``u_ingress.wr_data`` -50.5 ps (151); ``u_rowpar`` to the parity and beat SRAMs -45.8 ps (47);
+the egress's own registers to A and B -43.9 ps (12); ``out_ready`` to the other egress event registers -24.0 ps
+(11); outputs -21.3 ps (7); the rest within 21 ps.
+
 Probes that changed nothing and were not kept
 ----------------------------------------------
 
@@ -168,6 +174,15 @@ DRC
 deck drew, against build 5's 1,285 on the same windows. Two are M4 spacing (M4.S.2) at the west channel's
 ``in_data`` pins (4.42 and 4.45, 196.00 um); four are M6 bends (M6.AUX.3) at x 130.03 um, the west partitions'
 pin edge (y 124.36, 183.43, 183.46 um and one more). No corner-spacing marker is left.
+
+Full signoff run
+----------------
+
+``signoff run signoff/pbuf_slice.toml --record`` on the study's databases, with the pending rows carrying its
+figures and the partition's verdict from its own run on the same partition database (SIGNOFF PASS, 28 checks):
+SIGNOFF OPEN, 22 checks passed; open: routing, ir (VSS 1.64% at 59.4, 387.18 um, as in build 5), drc, lvs, slack,
+clocks, electrical, each with the figures above; ``record`` not applicable under ``--record``, which wrote the study's
+figures into ``runs/signoff.csv``.
 
 Project checks
 --------------

@@ -13,7 +13,10 @@ clean checkout for the first time in build 5 (`make signoff` in a fresh clone, f
 registers in port fields beside the pins and the ECO stage on the routed database: hold passes in both modes at every
 corner, but setup misses by 267.8 ps at the slow corner, and the slice's signoff stands at SIGNOFF OPEN with routing
 rules, DRC, LVS shorts, IR drop, slack, clocks and electrical on the pending list (see Status). Release 1.0 is cut from build 5 as the best routed
-slice, not signed off (see Release 1.0).
+slice at the time, not signed off (see Release 1.0). Since then the ECO stage keeps its hold repairs off setup-critical
+nets and routes every net as the router sees it: on build 5's routed slice (study E2, the flow as it now stands) signoff
+reads setup -132.8 ps at SS, hold -13.9 ps at FF, 99 routing markers and 15 LVS shorts, still SIGNOFF OPEN on the same
+items (see Status; its layout picture is `runs/slice-e2-routing.png`).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
@@ -27,7 +30,7 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -267.8 ps at SS and -32.4 ps at TT (func), hold passes in both modes at every corner in signoff; flat timing -271.7 ps setup (func, SS), -3.1 ps hold (shift, SS), func hold passes | partition F, build 5 |
+| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -132.8 ps at SS (func), hold -13.9 ps at FF (both modes) and -8.2 ps at SS (shift) in signoff; flat timing -127.9 ps setup (func, SS), -13.9 ps hold (FF) | partition F, study E2 |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
@@ -38,12 +41,12 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 | column-parity read-modify-write | closes in slot 1 | +254.6 ps, routed and extracted | partition F |
 | cells as placed | about 113,000 | partition 23,078 as routed; slice 57,381 after its global route; 149,693 in all | partition F, build 5 |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition F, build 5, `check-slvt` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VSS 1.65% at the top in signoff, over its 1.5% (VDD and AVDD pass) | partition F, build 5 |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VSS 1.64% at the top in signoff, over its 1.5% (VDD and AVDD pass) | partition F, study E2 |
 | idle power | at most 15% of full load | 8.9% (4.222 of 47.261 mW of standard-cell power, routed netlists of both levels) | build 5, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF OPEN (21 checks pass, gatesim and equivalence among them, and hold within slack; routing, DRC, LVS shorts, IR drop, slack, clocks and electrical open on the pending list) | partition F, build 5 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF OPEN (22 checks pass, gatesim and equivalence among them; routing, DRC, LVS shorts, IR drop, slack, clocks and electrical open on the pending list) | partition F, study E2 |
 
-Run names are those of the run table (Runs). Partition F was built from commit cb52b78; build 5 ran `make signoff`
+Run names are those of the run table (Runs). Study E2 is build 5's routed slice with the ECO stage of commit 2311f38, which is the flow as it now stands (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed database); its slice signoff ran in full with `--record`. Partition F was built from commit cb52b78; build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
 b599b54 (record: Sign-off from a clean checkout, build 5). Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
@@ -205,7 +208,7 @@ inputs' content. `make handoff` then ran in that clone on the final databases. T
 | level | verdict (build 5) | open or failed |
 |---|---|---|
 | `pbuf_bank` | SIGNOFF PASS, 28 checks; `signoff run --release` in the same clone also SIGNOFF PASS, 28 checks | none |
-| `pbuf_slice` | SIGNOFF FAIL inside `make signoff`, whose pending list still named run slice I; then SIGNOFF OPEN, 21 checks, with `--record` and build 5's pending rows (its figures are now in `runs/signoff.csv`) | open: routing (1,864 markers), drc (1,285 markers on the 296 windows drawn, 1,172 of them corner spacing on M2 and M3), lvs (35 shorts), ir (VSS 1.65%), slack (-267.8 ps at SS), clocks (port skew 49.0 ps, one clock pin at 78.9 ps at TT), electrical (55 slew pins, 509 unbuffered ports) |
+| `pbuf_slice` | SIGNOFF FAIL inside `make signoff`, whose pending list still named run slice I; then SIGNOFF OPEN, 21 checks, with `--record` and build 5's pending rows (its figures went into `runs/signoff.csv`, where study E2's run has since replaced them) | open: routing (1,864 markers), drc (1,285 markers on the 296 windows drawn, 1,172 of them corner spacing on M2 and M3), lvs (35 shorts), ir (VSS 1.65%), slack (-267.8 ps at SS), clocks (port skew 49.0 ps, one clock pin at 78.9 ps at TT), electrical (55 slew pins, 509 unbuffered ports) |
 
 `signoff run --release` passes at the partition and was not run at the slice, where items are open. Each miss stands in
 `signoff/pending` with its figure, cause and the attempts made; the project's own checks fail flat timing and the
