@@ -201,8 +201,9 @@ What follows
 - The router's remaining markers are at the partitions' pin edges (R37) and at the west channel's ``in_data``
   pins: the route stage's own, not the ECO's. Of signoff's 81 markers at the pin edges, 50 are the router's own
   wires on M2 to M5 within about 1 um inside a partition, shorts with the partition's M1 to M5 obstruction (which
-  reaches the edge): via stacks down from M6 pins, where the spine's rows start 1 um from the edge (x 132.08 um)
-  and its cells stand against the pins. The other 31 are M6 shorts and end-of-line rules between the slice's
+  reaches the edge): via stacks down from M6 pins, where the spine's rows start 1 um from the edge (x 132.08 um
+  beside the west partitions, 230.15 um beside the east ones). Whether cells in those rows crowd the pins is not
+  read yet. The other 31 are M6 shorts and end-of-line rules between the slice's
   nets at the pins. A keep-out beside the pin edges is a floorplan change, not yet tried.
 - The parity SRAM's write-data pins need 4 to 14 ps more hold at FF and have 15 to 30 ps of setup at SS. A
   delay cell costs more at SS than it gives at FF (an HB4xp67 gives about 34 ps at FF and took 100 to 164 ps at
