@@ -416,6 +416,9 @@ routing stage; its faults stand below.
        build 5 (commit da2f86f), routed with the longer cut-outs, still left 284 violations, 105 of them M6 spacing
        to the obstructions at the pin edges (x about 131.1 and 231.1 um) and 29 M6 shorts there; the twelve
        markers read were 32 to 64 nm tall, above and below wires at the pins, so the spacing is missed in y.
-       Still open.
+       Study E2 (build 5's route with the ECO of commit 2311f38, every net routed as the router sees it) left
+       218 of the router's 236 violations within 2 um of the pin edges; of signoff's 81 markers there, 50 are
+       via stacks from the M6 pins down through the partition's own M1 to M5 obstruction and 31 M6 rules
+       between the slice's nets. Still open.
      - router violations on M6 within 0.3 um of the pin edges: 121 in study N1, 105 spacing and 29 shorts in
-       build 5
+       build 5; signoff's routing markers at the pin edges: 81 in study E2
