@@ -531,3 +531,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 1,105 after the route (557 at the west edge)
      - 57,434 cells after the global route (80.3%)
      - Build 6: protected hold repair in the global route's fast session
+   * - probe G7: build 6's fast global-route session, setup-critical nets protected, all four delay cells
+     - pbuf_slice
+     - global route, fast session
+     -
+     -
+     - -7.1 (fast, global route)
+     - 19 congested gcells, none at the west edge (build 6: 630)
+     -
+     - 57,365 cells (80.3%)
+     - Build 6: protected hold repair in the global route's fast session

@@ -78,11 +78,51 @@ ECO timing sessions (estimates)
      - hold -13.4 ps (TNS -61.5), 8 left
      - hold -4.9 ps (TNS -14.4), 5 left
 
+Probe G7: all four delay cells
+------------------------------
+
+The fast session alone, again from build 6's slow-session database (equal to build 5's), with the same 22,098
+nets held dont_touch but all four delay cells let in, and the legaliser reach of 30 um in y (4 threads, 56 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fast session
+     - build 5
+     - build 6
+     - probe G7
+   * - congested gcells in its last global route
+     - 17
+     - 630 (528 at the west edge)
+     - 19 (none at the west edge)
+   * - hold cells within 10 um of the west edge
+     - 750 HB4xp67
+     - 426 HB2xp67, 332 HB4xp67
+     - 750 HB4xp67
+   * - hold at FF after its repair
+     - -6.9 ps
+     - -5.3 ps
+     - -7.1 ps
+   * - cells
+     - 57,381
+     - 57,434
+     - 57,365
+   * - loads of ``out_ready``'s buffered net
+     - an HB4xp67 hold cell among them
+     - no hold cell
+     - no hold cell
+
+So the congestion came with the smaller delay cells at the west pin field, not with the protection. The global
+route's fast session now holds the setup-critical nets and keeps all four cells (commit after 3f6cf7e,
+``repair_hold_protected_all_cells`` in ``flow/slice/hold_protect.tcl``); its detailed route, ECO and signoff have
+not run yet.
+
 Verdict
 -------
 
 Timing came out better at every step that was measured, and the routing worse: the detailed route's 557 new
 violations at the west edge would have gone into the ECO's route and signoff. The global route stage went back to
 build 5's (commit 809865b), so that the flow keeps the route that signoff reads clean at the west edge; the ECO keeps
-its protected hold repair. The ECO's route, extraction and signoff were not run on build 6. Next: the protected
-repair in the global route with all four delay cells, judged at the global route's congestion report first.
+its protected hold repair. The ECO's route, extraction and signoff were not run on build 6. Probe G7 above then
+judged the protected repair with all four delay cells at the global route's congestion report, and the flow took
+it.

@@ -9,6 +9,7 @@ source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
 source flow/slice/hold_repair.tcl
+source flow/slice/hold_protect.tcl
 set build build/slice
 read_db $build/6_cts.odb
 apply_platform_settings
@@ -104,8 +105,12 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_repaired_slow
 
-# Setup slack for the fast session's hold repair
+# Setup slack for the fast session's hold repair: each endpoint's, and the nets with under 100 ps, which that
+# repair leaves alone (flow/slice/hold_protect.tcl)
 write_slacks [setup_slacks 300] $build/7_global_route_slow.setup
+set critical [setup_critical_nets 100]
+write_slacks $critical $build/7_global_route_slow.critical
+puts "global route: [dict size $critical] nets with under 100 ps of setup slack"
 
 
 # New cells' supply pins

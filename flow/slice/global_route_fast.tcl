@@ -8,6 +8,7 @@ source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
 source flow/slice/hold_repair.tcl
+source flow/slice/hold_protect.tcl
 set build build/slice
 read_db $build/7_global_route_slow.odb
 apply_platform_settings
@@ -21,9 +22,11 @@ global_route -congestion_report_file $build/reports/7_congestion_fast.rpt -conge
 estimate_parasitics -global_routing
 report_stage $build/reports/7_global_route_fast
 report_clocks $build/reports/7_global_route_fast
-# Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain
-repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $build/7_global_route_slow.setup] \
-  [dict get $settings HOLD_DELAY_SCALE] -max_iterations 400 -verbose
+# Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain. The
+# slow session's setup-critical nets are left alone: unprotected, this repair put an HB4xp67 on out_ready's
+# buffered net ahead of every select copy in build 5 (41 ps at SS once the ECO had resized it to a BUFx4).
+repair_hold_protected_all_cells $build/7_global_route_slow.critical [dict get $settings HOLD_MARGIN_PS] \
+  [read_slacks $build/7_global_route_slow.setup] [dict get $settings HOLD_DELAY_SCALE] -max_iterations 400 -verbose
 detailed_placement -max_displacement {140 30}
 global_route -congestion_report_file $build/reports/7_congestion_repaired_fast.rpt -congestion_iterations 20 \
   -allow_congestion

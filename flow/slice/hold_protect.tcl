@@ -41,10 +41,8 @@ proc setup_critical_nets {bound} {
   return $nets
 }
 
-# repair_hold_within with the nets of a setup_critical_nets file held dont_touch, and with the two smaller hold
-# delay cells only (HB1xp67 and HB2xp67), so that a net with more slack than the file's bound does not lose it all
-# to one or two HB4xp67; the remaining arguments go to repair_hold_within
-proc repair_hold_protected {critical_file args} {
+# The nets of a setup_critical_nets file, held dont_touch; returns them for release_protected_nets
+proc protect_critical_nets {critical_file} {
   set protected {}
   set missing 0
   dict for {name slack} [read_slacks $critical_file] {
@@ -59,6 +57,20 @@ proc repair_hold_protected {critical_file args} {
     set_dont_touch $protected
   }
   puts "hold repair: [llength $protected] setup-critical nets held dont_touch ($missing no longer in the netlist)"
+  return $protected
+}
+
+proc release_protected_nets {protected} {
+  if {[llength $protected]} {
+    unset_dont_touch $protected
+  }
+}
+
+# repair_hold_within with the nets of a setup_critical_nets file held dont_touch, and with the two smaller hold
+# delay cells only (HB1xp67 and HB2xp67), so that a net with more slack than the file's bound does not lose it all
+# to one or two HB4xp67; the remaining arguments go to repair_hold_within. The ECO's sessions use it.
+proc repair_hold_protected {critical_file args} {
+  set protected [protect_critical_nets $critical_file]
   set larger [get_lib_cells {*/HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   rename hold_delay_cells hold_delay_cells_all
   proc hold_delay_cells {} {
@@ -72,8 +84,17 @@ proc repair_hold_protected {critical_file args} {
   set status [catch {repair_hold_within {*}$args} result options]
   rename hold_delay_cells {}
   rename hold_delay_cells_all hold_delay_cells
-  if {[llength $protected]} {
-    unset_dont_touch $protected
-  }
+  release_protected_nets $protected
+  return -options $options $result
+}
+
+# The same with all four delay cells, for the global route's fast session. There the two smaller cells alone
+# congested the west pin field: build 6's last global route had 630 congested gcells, 528 of them within 12 um of
+# the west edge, and its detailed route 557 violations there; with all four (probe G7) it had 19, none there, as
+# build 5 had 17 unprotected.
+proc repair_hold_protected_all_cells {critical_file args} {
+  set protected [protect_critical_nets $critical_file]
+  set status [catch {repair_hold_within {*}$args} result options]
+  release_protected_nets $protected
   return -options $options $result
 }

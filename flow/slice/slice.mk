@@ -57,7 +57,7 @@ $(SLICE)/stamps/cts.sha: $(SLICE)/stamps/detail.sha FORCE
 $(SLICE)/stamps/global_route.sha: $(SLICE)/stamps/cts.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/global_route.tcl \
 	  flow/slice/global_route_fast.tcl flow/slice/route_layers.tcl flow/slice/clocks.tcl flow/slice/reports.tcl \
-	  flow/slice/hold_repair.tcl
+	  flow/slice/hold_repair.tcl flow/slice/hold_protect.tcl
 $(SLICE)/stamps/route.sha: $(SLICE)/stamps/global_route.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/route.tcl flow/slice/route_layers.tcl
 $(SLICE)/stamps/final.sha: $(SLICE)/stamps/route.sha FORCE

@@ -152,7 +152,10 @@ Build 6 took the same protection into the global route's fast session: its route
 -30.6 ns) before the ECO against build 5's -255.9 ps (-78.5 ns), but that session's last global route congested 528
 gcells at the west edge (build 5: 17) and its detailed route left 1,105 violations, 557 there; the global route went
 back to build 5's, and the ECO's route and signoff were not run on build 6 (record: Build 6: protected hold repair
-in the global route's fast session).
+in the global route's fast session). Probe G7 then ran that session with the protection and all four delay cells:
+19 congested gcells, none at the west edge, and no hold cell on `out_ready`'s net, so the global route now protects
+its fast hold repair that way. No slice has been routed with it yet: the figures below are study E2's, on build 5's
+global route.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (study E2, the flow as it now stands, unless
 named):
