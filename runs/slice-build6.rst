@@ -113,7 +113,7 @@ nets held dont_touch but all four delay cells let in, and the legaliser reach of
      - no hold cell
 
 So the congestion came with the smaller delay cells at the west pin field, not with the protection. The global
-route's fast session now holds the setup-critical nets and keeps all four cells (commit after 3f6cf7e,
+route's fast session now holds the setup-critical nets and keeps all four cells (commit b52d559,
 ``repair_hold_protected_all_cells`` in ``flow/slice/hold_protect.tcl``); its detailed route, ECO and signoff have
 not run yet.
 

@@ -14,7 +14,7 @@ registers in port fields beside the pins and the ECO stage on the routed databas
 corner, but setup misses by 267.8 ps at the slow corner, and the slice's signoff stands at SIGNOFF OPEN with routing
 rules, DRC, LVS shorts, IR drop, slack, clocks and electrical on the pending list (see Status). Release 1.0 is cut from build 5 as the best routed
 slice at the time, not signed off (see Release 1.0). Since then the ECO stage keeps its hold repairs off setup-critical
-nets and routes every net as the router sees it: on build 5's routed slice (study E2, the flow as it now stands) signoff
+nets and routes every net as the router sees it: on build 5's routed slice (study E2, the last routed slice) signoff
 reads setup -132.8 ps at SS, hold -13.9 ps at FF, 99 routing markers and 15 LVS shorts, still SIGNOFF OPEN on the same
 items (see Status; its layout picture is `runs/slice-e2-routing.png`).
 
@@ -46,7 +46,7 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF OPEN (22 checks pass, gatesim and equivalence among them; routing, DRC, LVS shorts, IR drop, slack, clocks and electrical open on the pending list) | partition F, study E2 |
 
-Run names are those of the run table (Runs). Study E2 is build 5's routed slice with the ECO stage of commit 2311f38, which is the flow as it now stands (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed database); its slice signoff ran in full with `--record`. Partition F was built from commit cb52b78; build 5 ran `make signoff`
+Run names are those of the run table (Runs). Study E2 is build 5's routed slice with the ECO stage of commit 2311f38, the ECO that the flow now runs; the global route's fast hold repair has since been protected too (commit b52d559), and no slice has been routed with that yet (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed database); its slice signoff ran in full with `--record`. Partition F was built from commit cb52b78; build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
 b599b54 (record: Sign-off from a clean checkout, build 5). Figures through the SRAMs rest on typical-only SRAM views derated by 10%
 and are estimates.
@@ -157,7 +157,7 @@ in the global route's fast session). Probe G7 then ran that session with the pro
 its fast hold repair that way. No slice has been routed with it yet: the figures below are study E2's, on build 5's
 global route.
 
-Open, each with its figure, cause and attempts in `signoff/pending` (study E2, the flow as it now stands, unless
+Open, each with its figure, cause and attempts in `signoff/pending` (study E2, the last routed slice, unless
 named):
 - setup at the slow corner: -132.8 ps, 508 endpoints, TNS -12.5 ns, worst `out_ready` to the strip fields' select
   copies (about 190 um of wire over a partition after the `transfer` gate's fan-out in the east channel field, and
