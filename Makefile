@@ -180,25 +180,40 @@ include checks/layout.mk
 include checks/sim.mk
 include flow/handoff.mk
 
-# Proof that the egress serialiser's two output registers never load in the same cycle, and the same proof on a
-# copy whose B register loads while it still holds a beat, which must fail
+# Proofs: the egress serialiser's two output registers never load in the same cycle, and the check register with
+# its syndrome register matches the one that formed the syndrome after the register. Each also runs on a copy with
+# a fault, which must fail.
 PROOF = build/proof
 .PHONY: proof proof-bad
 proof:
-	@rm -rf $(PROOF)/egress_loads
+	@rm -rf $(PROOF)/egress_loads $(PROOF)/check_syndrome
 	@mkdir -p $(PROOF)
-	@cd formal && sby -f -d ../$(PROOF)/egress_loads egress_loads.sby > /dev/null; status=$$?; \
-	  tail -1 ../$(PROOF)/egress_loads/logfile.txt; exit $$status
+	@status=0; \
+	for proof in egress_loads check_syndrome; do \
+	  (cd formal && sby -f -d ../$(PROOF)/$$proof $$proof.sby > /dev/null) || status=1; \
+	  echo "$$proof: $$(tail -1 $(PROOF)/$$proof/logfile.txt)"; \
+	done; \
+	exit $$status
 proof-bad:
 	@rm -rf $(PROOF)/bad
-	@mkdir -p $(PROOF)/bad
-	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/pbuf_egress.sv
-	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/pbuf_egress.sv && (echo "proof-bad: the mutation did not apply"; exit 1) || true
-	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_loads.sby
-	@cp formal/clock_gate_stub.sv $(PROOF)/bad/
-	@cd $(PROOF)/bad && sby -f -d run egress_loads.sby > /dev/null; tail -1 run/logfile.txt; \
-	  if grep -q 'DONE (FAIL' run/logfile.txt; then echo "proof-bad: fails as it must"; \
-	  else echo "proof-bad: the proof did not fail as it must"; exit 1; fi
+	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/check
+	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
+	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress/
+	@sed 's/bank_data\[2047:1536\] ^$$/bank_data[2047:1536];/; /^ *parity_data;$$/d' rtl/pbuf_check.sv > $(PROOF)/bad/check/pbuf_check.sv
+	@cmp -s rtl/pbuf_check.sv $(PROOF)/bad/check/pbuf_check.sv && (echo "proof-bad: the check mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_check.sv$$|$(CURDIR)/$(PROOF)/bad/check/pbuf_check.sv|' formal/check_syndrome.sby > $(PROOF)/bad/check/check_syndrome.sby
+	@cp formal/clock_gate_latch.sv formal/pbuf_check_ref.sv formal/check_equiv.sv $(PROOF)/bad/check/
+	@status=0; \
+	for proof in egress/egress_loads check/check_syndrome; do \
+	  dir=$(PROOF)/bad/$$(dirname $$proof); \
+	  (cd $$dir && sby -f -d run $$(basename $$proof).sby > /dev/null); \
+	  echo "$$proof: $$(tail -1 $$dir/run/logfile.txt)"; \
+	  if grep -q 'DONE (FAIL' $$dir/run/logfile.txt; then echo "proof-bad: $$proof fails as it must"; \
+	  else echo "proof-bad: $$proof did not fail as it must"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Sign-off from this checkout: both levels to GDS with their views and ECO stages, the command at each level,
 # then the project's own checks on the routed databases. The partition's sign-off runs in the background while

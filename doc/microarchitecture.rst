@@ -270,10 +270,14 @@ stores. INIT_DONE rises one window after the last one lands, about 1,030 cycles 
 Check and egress
 ----------------
 
-The check register takes the four ``rd_data`` words and the row-parity word together. An egress cell also samples
-FAIL_MASK. The syndrome is the XOR of the five words. With one partition failed, the serialiser replaces that beat
-by beat XOR syndrome as the beat moves to ``out_data``, so it keeps the syndrome with beats 1 to 3. ``out_error`` is
-the nonzero syndrome with FAIL_MASK 0, zero with one bit set and one with two or more.
+The check register takes the four ``rd_data`` words and the row syndrome together. The syndrome is the XOR of the
+four words and the row-parity word, formed ahead of the register, so that the serialiser's beat-0 path starts at a
+register. An egress cell also samples FAIL_MASK. With one partition failed, the serialiser replaces that beat by
+beat XOR syndrome as the beat moves to ``out_data``, so it keeps the syndrome with beats 1 to 3. ``out_error`` is the
+nonzero syndrome with FAIL_MASK 0, zero with one bit set and one with two or more. A re-read row's corrected word is
+the repaired partition's beat XOR the syndrome, and for the row-parity store the XOR of the four beats. The
+check register's outputs equal, cycle for cycle, those of one that held the row-parity word and formed the syndrome
+after it (``make proof``).
 
 The serialiser has two output registers, A for beats 0 and 2 and B for beats 1 and 3. A select flop, toggled by
 every transfer, puts B on the port when it is set and A otherwise. ``out_ready`` arrives 470 ps into the cycle from
@@ -297,7 +301,8 @@ or the channel (see the floorplan). A and B never load in the same cycle: each l
 same register's previous beat, and pops come one a cycle in the order A, B, A, B. Both registers therefore take one
 512-bit next-beat word, formed at the spine from beat 0 of the check register or the waiting beats, with the
 reconstruction applied, so that only 512 data wires cross the band. A proof (``make proof``, the formal folder) shows
-that ``a_load`` and ``b_load`` are never high together after reset.
+that ``a_load`` and ``b_load`` are never high together after reset. The word's beat-0 path therefore holds only the
+reconstruct XOR and the word select ahead of its 130 um to A and B.
 
 The output select has seventeen copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie
 in one band, so that no select tree lies between a copy and its bits, and the seventeenth serves ``out_valid``,

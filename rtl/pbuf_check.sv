@@ -1,8 +1,10 @@
-// Check and reconstruct: registers the four partition beats and the row-parity word of one row and forms the
-// row syndrome, the XOR of all five. An egress cell samples FAIL_MASK as it enters. With one partition marked
-// failed, its beat is replaced by the XOR of the other three and the row parity, which the serialiser applies as
-// the beat XOR the syndrome. A scrub row only needs the syndrome's nonzero flag, and a re-read row yields the
-// corrected word of the store being repaired.
+// Check and reconstruct: registers the four partition beats of one row and its row syndrome, the XOR of the four
+// beats and the row-parity word, formed ahead of the register so that the serialiser's beat-0 path starts at a
+// register. An egress cell samples FAIL_MASK as it enters. With one partition marked failed, its beat is replaced
+// by the XOR of the other three and the row parity, which the serialiser applies as the beat XOR the syndrome. A
+// scrub row only needs the syndrome's nonzero flag, and a re-read row yields the corrected word of the store being
+// repaired. Every output equals, cycle for cycle, that of a check register holding the row-parity word and forming
+// the syndrome after it.
 
 module pbuf_check (
   input  logic          clk,
@@ -29,7 +31,7 @@ module pbuf_check (
 );
 
   logic [2047:0] beats_q;
-  logic [511:0]  parity_q;
+  logic [511:0]  syndrome_q;
   logic          data_clk;
   logic [3:0]    mask_q;
   logic          nonzero;
@@ -45,8 +47,9 @@ module pbuf_check (
   );
 
   always_ff @(posedge data_clk) begin
-    beats_q  <= bank_data;
-    parity_q <= parity_data;
+    beats_q    <= bank_data;
+    syndrome_q <= bank_data[511:0] ^ bank_data[1023:512] ^ bank_data[1535:1024] ^ bank_data[2047:1536] ^
+                  parity_data;
   end
 
   always_ff @(posedge clk) begin
@@ -58,7 +61,7 @@ module pbuf_check (
   end
 
   // Row syndrome
-  assign syndrome = beats_q[511:0] ^ beats_q[1023:512] ^ beats_q[1535:1024] ^ beats_q[2047:1536] ^ parity_q;
+  assign syndrome = syndrome_q;
   assign nonzero = |syndrome;
 
   // FAIL_MASK outcome
@@ -68,17 +71,18 @@ module pbuf_check (
   assign beats = beats_q;
   assign flag = nonzero;
 
-  // Corrected word of the store being repaired
+  // Corrected word of the store being repaired: a partition's beat XOR the syndrome, and for the row-parity store
+  // the XOR of the four beats, which is its word XOR the syndrome.
   always_comb begin
     case (correct_target)
-      3'd0:    target_word = beats_q[511:0];
-      3'd1:    target_word = beats_q[1023:512];
-      3'd2:    target_word = beats_q[1535:1024];
-      3'd3:    target_word = beats_q[2047:1536];
-      default: target_word = parity_q;
+      3'd0:    target_word = beats_q[511:0] ^ syndrome_q;
+      3'd1:    target_word = beats_q[1023:512] ^ syndrome_q;
+      3'd2:    target_word = beats_q[1535:1024] ^ syndrome_q;
+      3'd3:    target_word = beats_q[2047:1536] ^ syndrome_q;
+      default: target_word = beats_q[511:0] ^ beats_q[1023:512] ^ beats_q[1535:1024] ^ beats_q[2047:1536];
     endcase
   end
 
-  assign correct_word = target_word ^ syndrome;
+  assign correct_word = target_word;
 
 endmodule

@@ -71,7 +71,7 @@ and are estimates.
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, rumur (for `make model`), SymbiYosys with its ABC engine (for `make proof`) and the sign-off command `signoff`, which judges every
+Verilator, Icarus Verilog, KLayout, rumur (for `make model`), SymbiYosys with its ABC engine and Yices (for `make proof`) and the sign-off command `signoff`, which judges every
 level and is the only sign-off.
 
 ## Building and testing
@@ -84,7 +84,7 @@ level and is the only sign-off.
     make signoff         # both levels to GDS, signoff at each level, then the project's own checks
     make handoff         # views for chip integration under build/handoff, each read back; make handoff-bad fails on damaged ones
     make model           # Murphi models (outside CI)
-    make proof           # the egress load proof; make proof-bad shows it failing on a broken serialiser
+    make proof           # the egress load and check-register proofs; make proof-bad shows each failing on a fault
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
     make check-scan-bank check-four-state check-power   # the project's own simulation checks
     bash .ci/run         # the test command: what CI runs
