@@ -422,3 +422,44 @@ routing stage; its faults stand below.
        between the slice's nets. Still open.
      - router violations on M6 within 0.3 um of the pin edges: 121 in study N1, 105 spacing and 29 shorts in
        build 5; signoff's routing markers at the pin edges: 81 in study E2
+
+The check register's syndrome register (the row syndrome registered in place of the row-parity word, commit
+3b18ef1) was reviewed the same way, from the requirements, the specification and the change. The reviewer compared
+the former and the new module in an Icarus unit simulation, four seeds of 200,000 cycles in two-state logic (reset
+pulses, scan-shift bursts, every scrub target, consistent, corrupted and all-zero rows) and three seeds of 100,000
+cycles with unknown bits in the data and on the load, and found no output that differs once the data registers have
+loaded. ``make proof`` proves the same by k-induction for the beats, the syndrome, the nonzero flag and the corrected
+word; the FAIL_MASK outcome is left out of the proof, since its register and logic are unchanged and it reads only
+that flag. The rows below stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R38
+     - The three XOR levels of the syndrome now lie on the paths from the partitions' read data and the row-parity
+       store's read data into the check register, which is clocked 80 ps early for the hold of that data. No run
+       had measured the setup of those paths with the XOR tree on them.
+     - medium
+     - Measured at the probe's global route (see the run record of the check register's syndrome register).
+     - signoff's setup at SS on the routed slice
+   * - R39
+     - A row-parity word with unknown bits gave an unknown corrected word for the row-parity store before the
+       change; the new module forms that word from the four beats alone, so a four-state run no longer shows an
+       unknown row-parity read in it. No output becomes unknown where it was known before.
+     - low
+     - None needed: ``make check-four-state`` judges the control outputs only.
+     - the reviewer's four-state unit simulation
+   * - R40
+     - The row-parity store's corrected word needs its own four-input XOR of the registered beats, estimated at
+       about 1,536 XOR2 cells.
+     - low
+     - Synthesis of the slice gave 42,955 cells against 42,184 (chip area 15,434.8 against 15,263.6 um2), so the
+       four-input XOR was largely shared; keeping the row-parity word registered as well would add 512 scan
+       flops.
+     - synthesis statistics of the slice

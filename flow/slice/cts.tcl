@@ -28,6 +28,7 @@ source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
 source flow/slice/hold_repair.tcl
+source flow/slice/hold_protect.tcl
 set build build/slice
 read_db $build/5_detail.odb
 apply_platform_settings
@@ -831,8 +832,11 @@ report_stage $build/reports/6_cts_slow
 report_clocks $build/reports/6_cts_slow
 report_clock_skew -digits 1 > $build/reports/6_cts_skew_slow.rpt
 
-# Setup slack for the fast and shift sessions' hold repair
+# Setup slack for the fast and shift sessions' hold repair, and the nets that those repairs leave alone
 write_slacks [setup_slacks 300] $build/6_cts_slow.setup
+set critical [setup_critical_nets 100]
+write_slacks $critical $build/6_cts_slow.critical
+puts "cts: [dict size $critical] nets with under 100 ps of setup slack"
 
 
 # New cells' supply pins

@@ -13,6 +13,7 @@ source flow/slice/views.tcl
 source flow/slice/reports.tcl
 source flow/slice/clocks.tcl
 source flow/slice/hold_repair.tcl
+source flow/slice/hold_protect.tcl
 read_db $::env(HOLD_IN)
 apply_platform_settings
 set ::clock_tree_built 1
@@ -22,9 +23,14 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 puts "hold_shift $hold_corner: worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps before repair"
+# At the fast corner the functional mode's setup-critical nets (HOLD_CRITICAL) are left alone as well
 set deferred [defer_field_hold]
-repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $::env(HOLD_SETUP)] \
-  [expr {$hold_corner eq "fast" ? [dict get $settings HOLD_DELAY_SCALE] : 1.0}] -verbose
+if {$hold_corner eq "fast"} {
+  repair_hold_protected_all_cells $::env(HOLD_CRITICAL) [dict get $settings HOLD_MARGIN_PS] \
+    [read_slacks $::env(HOLD_SETUP)] [dict get $settings HOLD_DELAY_SCALE] -verbose
+} else {
+  repair_hold_within [dict get $settings HOLD_MARGIN_PS] [read_slacks $::env(HOLD_SETUP)] 1.0 -verbose
+}
 restore_field_hold $deferred
 detailed_placement
 check_placement -verbose

@@ -52,7 +52,7 @@ $(SLICE)/stamps/detail.sha: $(SLICE)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/detail.tcl flow/slice/reports.tcl
 $(SLICE)/stamps/cts.sha: $(SLICE)/stamps/detail.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/cts.tcl flow/slice/cts_fast.tcl \
-	  flow/slice/hold_shift.tcl flow/slice/hold_repair.tcl \
+	  flow/slice/hold_shift.tcl flow/slice/hold_repair.tcl flow/slice/hold_protect.tcl \
 	  flow/slice/clocks.tcl flow/slice/reports.tcl
 $(SLICE)/stamps/global_route.sha: $(SLICE)/stamps/cts.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/global_route.tcl \
@@ -99,7 +99,7 @@ $(SLICE)/6_cts_fast.odb: $(SLICE)/6_cts_slow.odb
 $(SLICE)/6_cts_shift_slow.odb: $(SLICE)/6_cts_fast.odb
 	$(call openroad_stage,flow/slice/hold_shift.tcl,6_cts_shift_slow,HOLD_CORNER=slow HOLD_IN=$< HOLD_OUT=$@ HOLD_SETUP=$(SLICE)/6_cts_slow.setup)
 $(SLICE)/6_cts.odb: $(SLICE)/6_cts_shift_slow.odb
-	$(call openroad_stage,flow/slice/hold_shift.tcl,6_cts_shift_fast,HOLD_CORNER=fast HOLD_IN=$< HOLD_OUT=$@ HOLD_SETUP=$(SLICE)/6_cts_slow.setup)
+	$(call openroad_stage,flow/slice/hold_shift.tcl,6_cts_shift_fast,HOLD_CORNER=fast HOLD_IN=$< HOLD_OUT=$@ HOLD_SETUP=$(SLICE)/6_cts_slow.setup HOLD_CRITICAL=$(SLICE)/6_cts_slow.critical)
 $(SLICE)/7_global_route_slow.odb: $(SLICE)/stamps/global_route.sha $(SLICE)/6_cts.odb
 	$(call openroad_stage,flow/slice/global_route.tcl,7_global_route_slow)
 $(SLICE)/7_global_route.odb: $(SLICE)/7_global_route_slow.odb
