@@ -446,7 +446,8 @@ that flag. The rows below stand.
        store's read data into the check register, which is clocked 80 ps early for the hold of that data. No run
        had measured the setup of those paths with the XOR tree on them.
      - medium
-     - Measured at the probe's global route (see the run record of the check register's syndrome register).
+     - None needed so far: probe C1's global route (placement-estimated parasitics, SS) gives the syndrome
+       register 132.7 ps of setup and the beat registers 283.9 ps; hold into either has 69.9 ps.
      - signoff's setup at SS on the routed slice
    * - R39
      - A row-parity word with unknown bits gave an unknown corrected word for the row-parity store before the
