@@ -184,6 +184,105 @@ source flow/slice/hold_protect.tcl
 # spine in the route stage, and setup on the extracted result read -438.1 ps against -58.2 ps at the session's
 # end (study N1's ECO).
 set eco_legal_reach {140 100}
+# Stacked repeaters. The estimate of a net that crosses a partition reads it far slower than its route (see the
+# advisory figures below), so repair_design buffers it along its Steiner path, over the partition, and
+# legalisation takes those buffers back to the nearest rows, where they stand in a chain beside each other and
+# only add delay. Study E2's database had six such buffers on out_ready's transfer net at the channel's east end,
+# 167 ps of the -132.8 ps miss at the south-east select copies; with the first five removed the path read -2.6 ps.
+# A chain of three or more single-load buffers, each within 10 um of the next, keeps only its last buffer. Hold
+# buffers and clock nets are left alone.
+proc remove_stacked_buffers {label} {
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![stacked_buffer_candidate $inst]} {
+      continue
+    }
+    set output [stacked_buffer_output $inst]
+    set loads [$output getITerms]
+    if {[llength $loads] != 2 || [llength [$output getBTerms]]} {
+      continue
+    }
+    set load ""
+    foreach term $loads {
+      if {[$term getInst] ne $inst && [[$term getMTerm] getName] eq "A"} {
+        set load [$term getInst]
+      }
+    }
+    if {$load eq "" || ![stacked_buffer_candidate $load]} {
+      continue
+    }
+    set box0 [$inst getBBox]
+    set box1 [$load getBBox]
+    set dx [expr {([$box0 xMin] + [$box0 xMax] - [$box1 xMin] - [$box1 xMax]) / 2.0}]
+    set dy [expr {([$box0 yMin] + [$box0 yMax] - [$box1 yMin] - [$box1 yMax]) / 2.0}]
+    set distance [expr {(abs($dx) + abs($dy)) / $unit}]
+    if {$distance < 10.0} {
+      dict set next [$inst getName] [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set chains 0
+  set removed 0
+  dict for {first following} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    set name $first
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] < 3} {
+      continue
+    }
+    set last [$block findInst [lindex $chain end]]
+    set input_net [[[$block findInst $first] findITerm A] getNet]
+    set last_input [$last findITerm A]
+    $last_input disconnect
+    foreach name [lrange $chain 0 end-1] {
+      set inst [$block findInst $name]
+      set output [stacked_buffer_output $inst]
+      odb::dbInst_destroy $inst
+      if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+    $last_input connect $input_net
+    est::estimate_parasitic_net [get_nets [$input_net getName]]
+    incr chains
+  }
+  puts "$label: $removed stacked buffers removed from $chains chains"
+}
+
+proc stacked_buffer_candidate {inst} {
+  if {![string match BUFx* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+    return 0
+  }
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [stacked_buffer_output $inst]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  foreach net [list $input $output] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc stacked_buffer_output {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
 proc legalise_changes {state label} {
   lassign [netlist_changes $state] cells
   # The cells of earlier sessions move too: the clock stage places its delay buffers without legalising them
@@ -222,6 +321,7 @@ proc legalise_changes {state label} {
       set farthest [expr {max($farthest, $distance)}]
     }
   }
+  remove_stacked_buffers $label
   lassign [netlist_changes $state] cells nets
   foreach name $nets {
     set net [get_nets -quiet $name]
