@@ -187,8 +187,8 @@ set eco_legal_reach {140 100}
 # Stacked repeaters. The estimate of a net that crosses a partition reads it far slower than its route (see the
 # advisory figures below), so repair_design buffers it along its Steiner path, over the partition, and
 # legalisation takes those buffers back to the nearest rows, where they stand in a chain beside each other and
-# only add delay. Study E2's database had six such buffers on out_ready's transfer net at the channel's east end,
-# 167 ps of the -132.8 ps miss at the south-east select copies; with the first five removed the path read -2.6 ps.
+# only add delay. Study E2's database had a chain of six on out_ready's transfer net at the channel's east end, and
+# the first five took 136 ps of the path to the south-east select copies; without them it read -2.6 ps, not -132.8.
 # A chain of three or more single-load buffers, each within 10 um of the next, keeps only its last buffer. Hold
 # buffers and clock nets are left alone.
 proc remove_stacked_buffers {label} {
