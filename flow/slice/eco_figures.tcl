@@ -259,6 +259,71 @@ proc remove_stacked_buffers {label} {
   puts "$label: $removed stacked buffers removed from $chains chains"
 }
 
+# Slew misses on a net with many loads that repair_design leaves as they are, such as study E2's scan_en branch
+# to 23 clock gates of the egress hold registers (a BUFx24 on 54.8 fF, 85 to 89 ps at 11 SE pins). The loads of
+# each such net are split in two halves along its longer side, and each half gets a BUFx12f at its centre.
+proc split_slow_fanout_nets {label} {
+  set report $::build/reports/eco_split_[pid].tmp
+  report_check_types -max_slew -violators -digits 3 > $report
+  set handle [open $report r]
+  set nets [dict create]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  close $handle
+  file delete $report
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  foreach name [dict keys $nets] {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial] || [$db_net isDoNotTouch]} {
+      continue
+    }
+    set loads {}
+    foreach term [$db_net getITerms] {
+      if {[$term isInputSignal]} {
+        set box [[$term getInst] getBBox]
+        lappend loads [list [$term getInst] [$term getMTerm] [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+      }
+    }
+    if {[llength $loads] < 6 || [llength [$db_net getBTerms]]} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 2}]
+    set ys [lmap load $loads {lindex $load 3}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 2 : 3}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set pins [get_pins [lmap load $group {string cat [[lindex $load 0] getName] / [[lindex $load 1] getName]}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
+      # insert_buffer crashes without names of its own
+      set index 0
+      while {[$block findInst split_slew_$index] ne "NULL" || [$block findNet split_slew_net_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell [get_lib_cells */BUFx12f_ASAP7_75t_R] -net [get_nets $name] -load_pins $pins \
+        -location [list $x $y] -buffer_name split_slew_$index -net_name split_slew_net_$index
+    }
+    incr split
+  }
+  puts "$label: $split nets with slew misses split in two"
+}
+
 proc stacked_buffer_candidate {inst} {
   if {![string match BUFx* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
     return 0

@@ -84,6 +84,7 @@ legalise_changes $state "eco func $corner, hold"
 # Slew and capacitance once more, for the hold buffers and the cells that legalisation moved: at the fast corner
 # of study N1's ECO, a repeater moved 42.8 um and the hold buffers left 5 pins over the slew limit
 repair_design -slew_margin 10 -cap_margin 10
+split_slow_fanout_nets "eco func $corner"
 legalise_changes $state "eco func $corner, slew and capacitance after hold"
 
 set after [eco_figures]
