@@ -184,6 +184,170 @@ source flow/slice/hold_protect.tcl
 # spine in the route stage, and setup on the extracted result read -438.1 ps against -58.2 ps at the session's
 # end (study N1's ECO).
 set eco_legal_reach {140 100}
+# Stacked repeaters. The estimate of a net that crosses a partition reads it far slower than its route (see the
+# advisory figures below), so repair_design buffers it along its Steiner path, over the partition, and
+# legalisation takes those buffers back to the nearest rows, where they stand in a chain beside each other and
+# only add delay. Study E2's database had a chain of six on out_ready's transfer net at the channel's east end, and
+# the first five took 136 ps of the path to the south-east select copies; without them it read -2.6 ps, not -132.8.
+# A chain of three or more single-load buffers, each within 10 um of the next, keeps only its last buffer. Hold
+# buffers and clock nets are left alone.
+proc remove_stacked_buffers {label} {
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![stacked_buffer_candidate $inst]} {
+      continue
+    }
+    set output [stacked_buffer_output $inst]
+    set loads [$output getITerms]
+    if {[llength $loads] != 2 || [llength [$output getBTerms]]} {
+      continue
+    }
+    set load ""
+    foreach term $loads {
+      if {[$term getInst] ne $inst && [[$term getMTerm] getName] eq "A"} {
+        set load [$term getInst]
+      }
+    }
+    if {$load eq "" || ![stacked_buffer_candidate $load]} {
+      continue
+    }
+    set box0 [$inst getBBox]
+    set box1 [$load getBBox]
+    set dx [expr {([$box0 xMin] + [$box0 xMax] - [$box1 xMin] - [$box1 xMax]) / 2.0}]
+    set dy [expr {([$box0 yMin] + [$box0 yMax] - [$box1 yMin] - [$box1 yMax]) / 2.0}]
+    set distance [expr {(abs($dx) + abs($dy)) / $unit}]
+    if {$distance < 10.0} {
+      dict set next [$inst getName] [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set chains 0
+  set removed 0
+  dict for {first following} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    set name $first
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] < 3} {
+      continue
+    }
+    set last [$block findInst [lindex $chain end]]
+    set input_net [[[$block findInst $first] findITerm A] getNet]
+    set last_input [$last findITerm A]
+    $last_input disconnect
+    foreach name [lrange $chain 0 end-1] {
+      set inst [$block findInst $name]
+      set output [stacked_buffer_output $inst]
+      odb::dbInst_destroy $inst
+      if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+    $last_input connect $input_net
+    est::estimate_parasitic_net [get_nets [$input_net getName]]
+    incr chains
+  }
+  puts "$label: $removed stacked buffers removed from $chains chains"
+}
+
+# Slew misses on a net with many loads that repair_design leaves as they are, such as study E2's scan_en branch
+# to 23 clock gates of the egress hold registers (a BUFx24 on 54.8 fF, 85 to 89 ps at 11 SE pins). The loads of
+# each such net are split in two halves along its longer side, and each half gets a BUFx12f at its centre.
+proc split_slow_fanout_nets {label} {
+  set report $::build/reports/eco_split_[pid].tmp
+  report_check_types -max_slew -violators -digits 3 > $report
+  set handle [open $report r]
+  set nets [dict create]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  close $handle
+  file delete $report
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  foreach name [dict keys $nets] {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial] || [$db_net isDoNotTouch]} {
+      continue
+    }
+    set loads {}
+    foreach term [$db_net getITerms] {
+      if {[$term isInputSignal]} {
+        set box [[$term getInst] getBBox]
+        lappend loads [list [$term getInst] [$term getMTerm] [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+      }
+    }
+    if {[llength $loads] < 6 || [llength [$db_net getBTerms]]} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 2}]
+    set ys [lmap load $loads {lindex $load 3}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 2 : 3}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set pins [get_pins [lmap load $group {string cat [[lindex $load 0] getName] / [[lindex $load 1] getName]}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
+      # insert_buffer crashes without names of its own
+      set index 0
+      while {[$block findInst split_slew_$index] ne "NULL" || [$block findNet split_slew_net_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell [get_lib_cells */BUFx12f_ASAP7_75t_R] -net [get_nets $name] -load_pins $pins \
+        -location [list $x $y] -buffer_name split_slew_$index -net_name split_slew_net_$index
+    }
+    incr split
+  }
+  puts "$label: $split nets with slew misses split in two"
+}
+
+proc stacked_buffer_candidate {inst} {
+  if {![string match BUFx* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+    return 0
+  }
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [stacked_buffer_output $inst]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  foreach net [list $input $output] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc stacked_buffer_output {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
 proc legalise_changes {state label} {
   lassign [netlist_changes $state] cells
   # The cells of earlier sessions move too: the clock stage places its delay buffers without legalising them
@@ -222,6 +386,7 @@ proc legalise_changes {state label} {
       set farthest [expr {max($farthest, $distance)}]
     }
   }
+  remove_stacked_buffers $label
   lassign [netlist_changes $state] cells nets
   foreach name $nets {
     set net [get_nets -quiet $name]
