@@ -173,6 +173,8 @@ module pbuf_egress (
   always_comb begin
     if (formal_reset_seen && rst_n) begin
       assert (!(a_load && b_load));
+      assert (!a_load || next_data == a_data_d);
+      assert (!b_load || next_data == b_data_d);
     end
   end
 `endif
