@@ -3,8 +3,7 @@
 // register. An egress cell samples FAIL_MASK as it enters. With one partition marked failed, its beat is replaced
 // by the XOR of the other three and the row parity, which the serialiser applies as the beat XOR the syndrome. A
 // scrub row only needs the syndrome's nonzero flag, and a re-read row yields the corrected word of the store being
-// repaired. Every output equals, cycle for cycle, that of a check register holding the row-parity word and forming
-// the syndrome after it.
+// repaired.
 
 module pbuf_check (
   input  logic          clk,

@@ -601,8 +601,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The check registers take the partitions' read data, with over 200 ps of setup to spare, and feed the egress
-# next-beat word, the slice's tightest setup path. Their groups aim earlier than the rest, so that the hold of the
+# The check registers take the partitions' read data and the syndrome formed from it, with 132.7 ps of setup to
+# spare at probe C1's global route, and feed the egress next-beat word. Their groups aim earlier than the rest, so that the hold of the
 # read data needs no buffers among the check stage's congested wiring, and the next-beat path gains as much. With
 # the partitions' early clock-to-output arcs, that hold missed by about 41 ps at the slow corner.
 #
