@@ -219,7 +219,8 @@ proof-bad:
 # then the project's own checks on the routed databases. The partition's sign-off runs in the background while
 # the slice is built, and the slice's beside the checks; the slice's run reads the partition's verdict, so it
 # starts once that is in. Each run writes its own log. Every part runs to its verdict, and the target fails if
-# any part failed.
+# any part failed. A slice whose flow failed gets neither its sign-off nor the checks, which would otherwise read
+# the databases of an earlier build.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CHECKS = proof check-layout check-scan-bank check-scan-slice check-four-state check-four-state-slice check-power
 define signoff_level
@@ -231,18 +232,22 @@ endef
 signoff:
 	@status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
-	rm -f $(SIGNOFF_OUT)/*.status; \
+	rm -f $(SIGNOFF_OUT)/*.status $(SIGNOFF_OUT)/*.log; \
 	$(MAKE) --no-print-directory bank-gds bank-views || status=1; \
 	$(call signoff_level,pbuf_bank) \
-	$(MAKE) --no-print-directory slice-eco || status=1; \
-	wait; \
-	$(call signoff_level,pbuf_slice) \
-	for target in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	if $(MAKE) --no-print-directory slice-eco; then \
+	  wait; \
+	  $(call signoff_level,pbuf_slice) \
+	  for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	  done; \
+	else \
+	  status=1; \
+	  echo "slice flow failed: no slice sign-off and no checks"; \
+	fi; \
 	wait; \
 	for level in pbuf_bank pbuf_slice; do \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log 2>/dev/null || echo "$$level: no sign-off run"; \
 	  test "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	exit $$status

@@ -541,3 +541,33 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 57,365 cells (80.3%)
      - Build 6: protected hold repair in the global route's fast session
+   * - study E3: stacked repeaters on study E2's ECO database
+     - pbuf_slice
+     - timing sessions only (no route)
+     - -112.7 (SS, after removing 11 stacked buffers from 4 chains; E2 -132.8)
+     - -11,956 (SS; E2 -12,598)
+     - -13.9 (FF, unchanged)
+     -
+     -
+     -
+     - Study E3: stacked repeaters on nets across a partition
+   * - build 7 (5f5f900, ECO scripts of ebc0eff): global route's protected hold repair, routed
+     - pbuf_slice
+     - detailed route and the ECO's timing sessions; the ECO's route killed out of memory, no sign-off
+     - -68.5 (estimated after the ECO's sessions; -160.3 routed and extracted before them)
+     - -433 (estimated after the ECO's sessions; -28,100 before)
+     - 0.0 (estimated after the ECO's sessions, every mode and corner)
+     - 19 congested gcells in the fast session's last global route
+     - 301 after the route
+     - 57,365 cells after the global route (80.3%)
+     - Build 7: the global route's protected hold repair, routed
+   * - probe C1 (ffacd3a): the check register's syndrome register, protected hold repair in the tree stage
+     - pbuf_slice
+     - global route (its route was killed out of memory beside build 7's ECO route)
+     - -83.9 (SS, global route after repair; build 5 -134.4)
+     - -7,685 (SS, global route after repair; build 5 -19,294)
+     - -17.1 (FF, global route; 133 endpoints left for their setup)
+     - 27 congested gcells in the fast session's last global route, none at the west edge
+     -
+     - 55,865 cells after the global route (80.2%); synthesis 42,955 (build 5: 42,184)
+     - Probe C1: the check register's syndrome register, and protected hold repair in the tree stage
