@@ -113,6 +113,9 @@ RTL changes after the freeze, each with a report, a review or a proof as its rea
   one shared next-beat word, since they never load in the same cycle (`make proof`), so that only 512 data wires
   cross the east bands.
 - The row-parity store registers its write word one cycle ahead of the write.
+- The check register holds the row syndrome in place of the row-parity word, formed ahead of the register, so
+  that the serialiser's beat-0 path starts at a register (`make proof` shows every output unchanged; design review
+  R38 to R40; record: Probe C1).
 
 The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`).
 
@@ -154,23 +157,41 @@ gcells at the west edge (build 5: 17) and its detailed route left 1,105 violatio
 back to build 5's, and the ECO's route and signoff were not run on build 6 (record: Build 6: protected hold repair
 in the global route's fast session). Probe G7 then ran that session with the protection and all four delay cells:
 19 congested gcells, none at the west edge, and no hold cell on `out_ready`'s net, so the global route now protects
-its fast hold repair that way. No slice has been routed with it yet: the figures below are study E2's, on build 5's
-global route.
+its fast hold repair that way.
+
+Build 7 routed the slice with that global route (record: Build 7: the global route's protected hold repair,
+routed). Its ECO now takes out stacked repeaters, the chains that the slew repair leaves at the nearest rows when it
+buffers a net over a partition (commit 95671f1; study E3 found 136 ps of them on `out_ready`'s path to the
+south-east select copies), and splits nets with many loads that still miss the slew limit (commit ebc0eff, for the
+`scan_en` branch to the egress hold gate's clones). Its ECO sessions read setup -68.5 ps at SS (TNS -0.43 ns) and
+no hold miss on their estimates, against study E2's -154.0 ps (-4.5 ns) and -13.4 ps, but its ECO route was killed
+out of memory beside a second slice route, so build 7 has no extracted result and no sign-off. Probe C1 took two
+more changes to the global route: the check register's syndrome register (commit 3b18ef1) and the tree stage's
+fast hold repairs kept off setup-critical nets (commit ffacd3a), which had put HB4xp67 cells ahead of the
+write-data select and on the configuration path to the scrubber. Its global route read -83.9 ps at SS after repair
+(TNS -7.7 ns) against build 5's -134.4 ps (-19.3 ns). The slice SDC now also declares false the paths into the
+egress A and B registers from the registers that form only the other register's word (commit c378251, with the
+egress proof's new assertions). Build 8 (commit a2729ed) was started from synthesis with all of these; it has not
+reached a verdict. The figures below are study E2's, on build 5's global route, the last slice that went through
+sign-off.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (study E2, the last routed slice, unless
 named):
 - setup at the slow corner: -132.8 ps, 508 endpoints, TNS -12.5 ns, worst `out_ready` to the strip fields' select
   copies (about 190 um of wire over a partition after the `transfer` gate's fan-out in the east channel field, and
-  the copies clocked about 100 ps before the port budget's reference); output setup -21.3 ps on 7 ports;
+  the copies clocked about 100 ps before the port budget's reference; study E3 found 136 ps of it in a chain of
+  stacked repeaters, which the ECO now removes); output setup -21.3 ps on 7 ports;
 - hold at FF in both modes: -13.9 ps on 8 write-data pins of the parity SRAM, whose setup at SS has 15 to 30 ps;
-  -8.2 ps at SS in shift mode on 2 scheduler registers behind `rd_addr`;
+  -8.2 ps at SS in shift mode on 2 scheduler registers behind `rd_addr` (build 7's ECO sessions left no hold
+  miss on their estimates);
 - routing rules: 99 markers in signoff's check, 20 of them shorts, and 15 LVS shorts, at the partitions' pin edges
   (the drawn M6 obstructions against the pins, design review R37) and at the west channel's `in_data` pins;
   6 DRC markers on the deck's windows (M6 bends at the west partitions' pin edge, M4 spacing at the west pins);
 - static IR drop on VSS 1.65% against 1.5% at the top, in the north strip's west field (build 5);
 - port skew 51.6 ps against 47.05 ps at 7 of 1,634 port registers, and clock slew 76.8 ps at TT on one pin;
 - slew at 45 pins at SS, the worst on next-beat word nets from the spine to the strips over a partition and on
-  one `scan_en` net to the egress hold gate's clones, which no repair_design has touched; 509 output ports with
+  one `scan_en` net to the egress hold gate's clones, which no repair_design has touched and the ECO now splits
+  (study E3's database: 45 slew pins to 34); 509 output ports with
   no buffer between the logic and the pin;
 - flat timing: setup -127.9 ps (func, slow), hold -13.9 ps (func and shift, fast) and -11.2 ps (shift, slow).
 
