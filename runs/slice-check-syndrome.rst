@@ -60,7 +60,11 @@ At placement the check register's class is gone; the worst path is ``out_ready``
 route's slow session the worst paths after repair are ``u_csr.cfg_inject_arm`` to ``u_sched.cmd_inject`` (-83.9
 ps, behind three HB4xp67 of the tree stage's slow session, whose hold repair is still unprotected), a row-parity
 store write (-58.0 ps), B's word into A and A's into B through the shared next-beat word (-56.0 ps, paths that
-never load, see below) and an output (-46.3 ps, ``u_egress.sel_q[6]`` to ``out_data[202]``).
+never load, see below) and an output (-46.3 ps, ``u_egress.sel_q[6]`` to ``out_data[202]``). The first comes from
+the tree: the scheduler's injection registers (``u_sched.cmd_inj_bit``) are clocked at 773.6 ps at SS, about 200 ps
+after the registers' mean, so the configuration registers clocked by ``csr_clk`` at 556.5 ps missed hold into them by
+up to 94.3 ps before the tree stage's slow-session repair, whose delay cells on ``cfg_inject_arm``'s net then cost
+the setup into ``u_sched.cmd_inject``.
 
 R38 read on the global route's slow database (before its repairs) with placement-estimated parasitics at SS:
 the worst setup into the syndrome register has 132.7 ps (``u_check.syndrome[476]``), into the beat registers
