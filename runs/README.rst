@@ -571,3 +571,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      - 55,865 cells after the global route (80.2%); synthesis 42,955 (build 5: 42,184)
      - Probe C1: the check register's syndrome register, and protected hold repair in the tree stage
+   * - build 8 (a2729ed): syndrome register, protected tree-stage hold repair, egress false paths, build 7's ECO
+     - pbuf_slice
+     - global route, slow session (running at the end of the session)
+     - -106.6 (SS, global route before repair)
+     - -9,585 (SS, global route before repair)
+     -
+     -
+     -
+     - 54,378 cells at the global route (80.1%)
+     - Build 8: the syndrome register, protected tree-stage hold repair and the egress false paths

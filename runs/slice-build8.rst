@@ -1,0 +1,45 @@
+Build 8: the syndrome register, protected tree-stage hold repair and the egress false paths
+==========================================================================================
+
+Build 8 carries every change of probe C1 (the check register's syndrome register, the tree stage's fast hold
+repairs kept off setup-critical nets), the ECO's stacked-repeater removal and slow-net split of build 7, and the
+false paths into the egress A and B registers from the registers that form only the other register's word.
+
+How it was run
+--------------
+
+``make NUM_CORES=10 signoff`` in the main checkout at commit a2729ed, started at 14:09 with build 7's stages in the
+``build`` folder: the RTL and SDC changes ran the slice from synthesis; the partition was taken as built and signed
+off again. It had not reached its detailed route when this record was written, and the next ``make signoff``
+resumes from its last finished stage.
+
+Figures so far
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, figure
+     - probe C1
+     - build 8
+   * - synthesis, cells
+     - 42,955
+     - 42,955
+   * - detailed placement, setup WNS and TNS at SS
+     - -1.3 ps, -3.1 ps
+     - 2.1 ps, 0.0 ps
+   * - tree, setup WNS and TNS at SS after repair
+     - -53.4 ps, -461.9 ps
+     - -55.7 ps, -434.8 ps
+   * - tree, hold buffers (slow, fast, shift slow, shift fast)
+     - 150, 2,166, 24, 16
+     - 170, 2,074, 17, 21
+   * - global route, setup WNS and TNS at SS before repair
+     - -88.4 ps, -5,669.8 ps
+     - -106.6 ps, -9,584.7 ps
+
+The global route's worst paths before repair are the egress registers' data selects: ``u_egress.select_q[3]``
+(beat 3's syndrome select, one register for all 512 bits) into ``a_data_q[65]`` (-106.6 ps, a path into A from a
+register of B's word, which the false paths do not yet name) and into ``b_data_q[65]`` (-97.3 ps), and
+``u_check.mask_q[0]`` into ``a_data_q`` (-80.8 ps). Each select is one register driving 512 bits along the east
+edge, where the data selects have sixteen copies.
