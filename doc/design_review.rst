@@ -424,11 +424,10 @@ routing stage; its faults stand below.
        build 5; signoff's routing markers at the pin edges: 81 in study E2
 
 The check register's syndrome register (the row syndrome registered in place of the row-parity word, commit
-3b18ef1) was reviewed the same way, from the requirements, the specification and the change. The reviewer compared
-the former and the new module in an Icarus unit simulation, four seeds of 200,000 cycles in two-state logic (reset
+3b18ef1) was reviewed the same way, from the requirements, the specification and the change. The former and the
+new module were compared in an Icarus unit simulation, four seeds of 200,000 cycles in two-state logic (reset
 pulses, scan-shift bursts, every scrub target, consistent, corrupted and all-zero rows) and three seeds of 100,000
-cycles with unknown bits in the data and on the load, and found no output that differs once the data registers have
-loaded. ``make proof`` proves the same by k-induction for the beats, the syndrome, the nonzero flag and the corrected
+cycles with unknown bits in the data and on the load, and no output differed once the data registers had loaded. ``make proof`` proves the same by k-induction for the beats, the syndrome, the nonzero flag and the corrected
 word; the FAIL_MASK outcome is left out of the proof, since its register and logic are unchanged and it reads only
 that flag. The rows below stand.
 
