@@ -193,8 +193,11 @@ if {$functional} {
   # A and B share one next-beat word, which a_load steers: A loads only with a_load, when the word is A's, and B
   # only with b_load, when it is B's (the clock gates see those enables), and the two are never high together
   # (formal/egress_loads.sby). The registers that form only the other register's word therefore reach A or B
-  # through the word on no cycle that loads it: B's data select copies into A, and A's data select copies and the
-  # check register, which feeds beat 0 into A alone, into B.
-  set_false_path -from [get_cells {u_egress.b_first_copy_q*}] -to [get_pins {u_egress.a_data_q*/D}]
-  set_false_path -from [get_cells {u_egress.a_due_copy_q* u_check.beats* u_check.syndrome* u_check.mask_q*}] -to [get_pins {u_egress.b_data_q*/D}]
+  # through the word on no cycle that loads it: B's data select copies and the syndrome selects of beats 1 and 3
+  # into A, and A's data select copies, the syndrome select of beat 2 and the check register, which feeds beat 0
+  # into A alone, into B.
+  set_false_path -from [get_cells {u_egress.b_first_copy_q* u_egress.select_q[1]* u_egress.select_q[3]*}] \
+    -to [get_pins {u_egress.a_data_q*/D}]
+  set_false_path -from [get_cells {u_egress.a_due_copy_q* u_egress.select_q[2]* u_check.beats* u_check.syndrome* \
+    u_check.mask_q*}] -to [get_pins {u_egress.b_data_q*/D}]
 }
