@@ -7,3 +7,25 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_layer 0.2
+
+# No M7 capacity for the global router over an 8 um strip of each partition beside its pin edge. Over a partition
+# the slice has no other horizontal layer (M2 to M5 are in the abstract's obstruction, M6 in the drawn one), so a
+# net that the global router puts on M7 there can change track or reach its pin only through those obstructions:
+# study E2's routing check had 81 markers at the pin edges, 78 of them from 15 such nets. In routed copies of the
+# west pin edge this took them from 111 to 0 and the copy's global-route overflow to 0; a 2 um strip left 31.
+set strip [expr {round(8.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set die [[ord::get_db_block] getDieArea]
+set spine_x [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "pbuf_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $spine_x} {
+    set region [list [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    set region [list [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set_global_routing_region_adjustment [lmap value $region {expr {double($value) / $unit}}] -layer M7 -adjustment 1.0
+}
