@@ -419,7 +419,10 @@ routing stage; its faults stand below.
        Study E2 (build 5's route with the ECO of commit 2311f38, every net routed as the router sees it) left
        218 of the router's 236 violations within 2 um of the pin edges; of signoff's 81 markers there, 50 are
        via stacks from the M6 pins down through the partition's own M1 to M5 obstruction and 31 M6 rules
-       between the slice's nets. Still open.
+       between the slice's nets. Study P1 traced 78 of the 81 to 15 nets that the global router had put on M7
+       over the partitions beside the pin edges, where no other horizontal layer is open to the slice; the global
+       route now has no M7 capacity over an 8 um strip there (commit c5a9882), which took routed copies of the
+       west edge from 111 markers to 0. Not yet shown on a routed slice.
      - router violations on M6 within 0.3 um of the pin edges: 121 in study N1, 105 spacing and 29 shorts in
        build 5; signoff's routing markers at the pin edges: 81 in study E2
 

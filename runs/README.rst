@@ -573,11 +573,31 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Probe C1: the check register's syndrome register, and protected hold repair in the tree stage
    * - build 8 (a2729ed): syndrome register, protected tree-stage hold repair, egress false paths, build 7's ECO
      - pbuf_slice
-     - global route, slow session (running at the end of the session)
+     - global route, slow session; stopped there for the pin-edge setting and more egress false paths (build 9)
      - -106.6 (SS, global route before repair)
      - -9,585 (SS, global route before repair)
      -
      -
      -
      - 54,378 cells at the global route (80.1%)
+     - Build 8: the syndrome register, protected tree-stage hold repair and the egress false paths
+   * - study P1: pin-edge routing markers of study E2, routed copies of a west pin edge
+     - pbuf_slice
+     - global and detailed route of window copies (2 threads), the router's checker run as signoff runs it
+     -
+     -
+     -
+     - 175 to 0 (west wide copy)
+     - pin-edge markers 111 to 0 with no M7 capacity over an 8 um strip
+     -
+     - Study P1: routing markers at the partitions' pin edges
+   * - build 9 (c5a9882): build 8 with the pin-edge setting and the egress syndrome-select false paths
+     - pbuf_slice
+     - started from synthesis at the end of the session
+     -
+     -
+     -
+     -
+     -
+     -
      - Build 8: the syndrome register, protected tree-stage hold repair and the egress false paths

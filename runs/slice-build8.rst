@@ -43,3 +43,10 @@ The global route's worst paths before repair are the egress registers' data sele
 register of B's word, which the false paths do not yet name) and into ``b_data_q[65]`` (-97.3 ps), and
 ``u_check.mask_q[0]`` into ``a_data_q`` (-80.8 ps). Each select is one register driving 512 bits along the east
 edge, where the data selects have sixteen copies.
+
+Build 8 was stopped during its global route's slow session, to take two changes: the false paths into A and B now
+also name the syndrome selects of the other register's beats (commit 3e70749; on build 8's tree database no path
+is left from ``select_q[3]`` into A or from ``select_q[2]`` into B, while ``select_q[3]`` into B stays timed at
+-53.1 ps), and the global route has no M7 capacity beside the partitions' pin edges (commit c5a9882, study P1).
+Build 9 (commit c5a9882) was started from synthesis with ``make NUM_CORES=10 signoff`` at 15:24; the next ``make
+signoff`` resumes from its last finished stage.
