@@ -171,8 +171,12 @@ fast hold repairs kept off setup-critical nets (commit ffacd3a), which had put H
 write-data select and on the configuration path to the scrubber. Its global route read -83.9 ps at SS after repair
 (TNS -7.7 ns) against build 5's -134.4 ps (-19.3 ns). The slice SDC now also declares false the paths into the
 egress A and B registers from the registers that form only the other register's word (commit c378251, with the
-egress proof's new assertions). Build 8 (commit a2729ed) was started from synthesis with all of these; it has not
-reached a verdict. The figures below are study E2's, on build 5's global route, the last slice that went through
+egress proof's new assertions, extended to the syndrome selects in commit 3e70749). Study P1 traced 78 of study
+E2's 81 routing markers at the partitions' pin edges to nets that the global router had put on M7 over the
+partitions; the global route now has no M7 capacity over an 8 um strip there (commit c5a9882), which cleared routed
+copies of the west edge (111 markers to 0). Build 8 (commit a2729ed) met setup at detailed placement and was
+stopped at its global route for those two changes; build 9 (commit c5a9882) was started from synthesis with all of
+them and has not reached a verdict. The figures below are study E2's, on build 5's global route, the last slice that went through
 sign-off.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (study E2, the last routed slice, unless
