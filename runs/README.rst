@@ -601,3 +601,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Build 8: the syndrome register, protected tree-stage hold repair and the egress false paths
+   * - study P2: west channel input-pin markers of study E2, routed copies
+     - pbuf_slice
+     - signoff's routing check on a box of E2's databases before and after the ECO; routed window copies
+     -
+     -
+     -
+     -
+     - 0 markers before the ECO, 18 after (the ECO's shift-mode hold cells)
+     -
+     - Study P2: routing markers at the west channel's input pins

@@ -50,3 +50,7 @@ is left from ``select_q[3]`` into A or from ``select_q[2]`` into B, while ``sele
 -53.1 ps), and the global route has no M7 capacity beside the partitions' pin edges (commit c5a9882, study P1).
 Build 9 (commit c5a9882) was started from synthesis with ``make NUM_CORES=10 signoff`` at 15:24; the next ``make
 signoff`` resumes from its last finished stage.
+
+Build 9 reached its global route within the session: setup -1.1 ps (TNS -2.6 ps) at detailed placement, -41.0 ps
+(TNS -405.8 ps) after the tree, and -105.1 ps (TNS -5,535.6 ps) at the global route's slow session before repair
+(build 8: -106.6 ps, -9,584.7 ps).
