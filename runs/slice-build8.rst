@@ -53,4 +53,5 @@ signoff`` resumes from its last finished stage.
 
 Build 9 reached its global route within the session: setup -1.1 ps (TNS -2.6 ps) at detailed placement, -41.0 ps
 (TNS -405.8 ps) after the tree, and -105.1 ps (TNS -5,535.6 ps) at the global route's slow session before repair
-(build 8: -106.6 ps, -9,584.7 ps).
+(build 8: -106.6 ps, -9,584.7 ps), and -94.6 ps (TNS -3,518.2 ps, hold 17.8 ps) after that session's repair (probe
+C1: -83.9 ps, -7,685.2 ps; build 5: -134.4 ps, -19,293.5 ps). Its fast session was running when the session ended.
