@@ -348,7 +348,95 @@ proc stacked_buffer_output {inst} {
   return [[$inst findITerm Y] getNet]
 }
 
+# Delay cells on port nets. Hold repair puts a new delay cell at its driver, and for an input port that is the
+# pile of port and hold buffers that fills the first 5 um of the port field's rows beside the pins. In study E2
+# the shift-mode session added 90 HB2xp67 at the pile's east face; the ECO route then rerouted every net near
+# them, and signoff's routing check found 18 markers there, against none on the same box before the ECO (study
+# P2). A new delay cell whose input is an input port is therefore moved to the end of the port's chain of delay
+# and buffer cells, ahead of the register that the chain feeds, and placed on that register's far side from the
+# port, so that it adds the same delay but neither stands in the pile nor takes new wiring there.
+proc delay_cell_chain_end {net} {
+  # The chain of single-load buffer and delay cells from NET: {cells last_net load}, or {} where it forks
+  set cells {}
+  while {1} {
+    if {[llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      return {}
+    }
+    set loads [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match HB* $master] && ![string match BUFx* $master]} {
+      return [list $cells $net $load]
+    }
+    if {[$inst isDoNotTouch] || [llength $cells] > 20} {
+      return {}
+    }
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+}
+
+proc move_port_delay_cells {instances_before label} {
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  set rewired 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $instances_before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set port_net [$input getNet]
+    if {$port_net eq "NULL"} {
+      continue
+    }
+    set ports [lmap term [$port_net getBTerms] {if {[$term getIoType] eq "INPUT"} {set term} else continue}]
+    if {[llength $ports] != 1} {
+      continue
+    }
+    set chain [delay_cell_chain_end [[$inst findITerm Y] getNet]]
+    if {![llength $chain]} {
+      continue
+    }
+    lassign $chain cells last_net load
+    if {[llength $cells]} {
+      # Port -> this cell -> chain -> load becomes port -> chain -> this cell -> load
+      set first [[lindex $cells 0] findITerm A]
+      set own_net [[$inst findITerm Y] getNet]
+      $first disconnect
+      $first connect $port_net
+      $input disconnect
+      $input connect $last_net
+      $load disconnect
+      $load connect $own_net
+      incr rewired
+    }
+    set port_x [[[lindex $ports 0] getBBox] xMin]
+    set target [$load getInst]
+    set box [$target getBBox]
+    set width [expr {[[$inst getMaster] getWidth]}]
+    set gap [expr {round(0.5 * $unit)}]
+    if {[$box xMin] >= $port_x} {
+      set x [expr {[$box xMax] + $gap}]
+    } else {
+      set x [expr {[$box xMin] - $gap - $width}]
+    }
+    $inst setLocation $x [$box yMin]
+    incr moved
+  }
+  puts "$label: $moved new delay cells on input port nets placed at their registers, $rewired of them moved to\
+    the end of their port's delay chain"
+}
+
 proc legalise_changes {state label} {
+  move_port_delay_cells [lindex $state 0] $label
   lassign [netlist_changes $state] cells
   # The cells of earlier sessions move too: the clock stage places its delay buffers without legalising them
   set cells [lsort -unique [concat $cells $::earlier_cells]]
