@@ -225,9 +225,14 @@ the channel and strips between them keep those layers for the buses. The SRAMs' 
 from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the default arrays break the
 deck's via spacing.
 
-VDD and VSS bumps stand on a 50 um pitch each, VDD at (22.5 + 50i, 22.5 + 50j) and VSS at (47.5 + 50i,
-47.5 + 50j) um, on the M9 straps of their own net. Signoff takes three feed points on the strap under each 16 um
-pad. ``flow/slice/bumps.py`` prints that list for the outline.
+VDD and VSS bumps stand on a 50 um pitch each, VDD at (22.5 + 50i, 35 + 50j) and VSS at (47.5 + 50i,
+10 + 50j) um, on the M9 straps of their own net, so that each rail has a row within about 35 um of the north and
+the south edge. Signoff takes three feed points on the strap under each 16 um pad. ``flow/slice/bumps.py`` prints
+that list for the outline. With both rails' rows at their columns' offsets (22.5 and 47.5 um), the last VSS row
+stood 46 um short of the north edge, and the north strip read 1.64% of VSS drop against the top's 1.5% (study
+E2); with these rows the same database read 1.56% on VSS and 1.25% on VDD (study B1). VSS is then worst at the east
+end of the west channel's port field, whose own grid (two M6 strap pairs in the channel's 12 um) is the open
+cause.
 
 The PLL has a grid of its own over its body. Its M8 and M9 straps lie on the die grid's strap positions, which count
 from the core's corner, AVDD on the VDD ones and VSS on the VSS ones, and drop onto the PLL's M7 supply pins. Its M9

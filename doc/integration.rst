@@ -107,11 +107,11 @@ and none on M8.
      - bump centres (um, from the lower left corner)
      - bumps
    * - ``VDD``
-     - (22.5 + 50i, 22.5 + 50j), without the one at (172.5, 372.5) over the PLL
+     - (22.5 + 50i, 35 + 50j), without the one at (172.5, 385) over the PLL
      - 55
    * - ``VSS``
-     - (47.5 + 50i, 47.5 + 50j)
-     - 49
+     - (47.5 + 50i, 10 + 50j), without the one at (197.5, 360) beside the PLL's halo
+     - 55
    * - ``AVDD``
      - over the PLL on its ``AVDD`` M9 strap at x = 182.5, fed at y = 362.5 and 372.5
      - 1
@@ -120,9 +120,13 @@ Each bump has a 16 um pad. ``flow/slice/bumps.py`` prints the map for the outlin
 the slice holds it. Static IR drop is at most 2% per rail from bump to cell at 0.70 V, shared as 0.5% inside each
 partition and 1.5% at the top. Any drop above the bumps, in the package and the chip's distribution, is the chip's
 own and is not included. In signoff, build 5 (the release) read 1.23% on ``VDD``, 1.65% on ``VSS`` and 0.29% on
-``AVDD`` against the top's 1.5%, with the macro power estimates below; ``VSS`` is over, worst at 59.4, 387.18 um in
-the north strip's west port field, and its cause is open (run slice I, before the port fields, read 1.24%, 1.28% and
-0.29%). The standard-cell power of the slice at full load was 47.261 mW
+``AVDD`` against the top's 1.5%, with the macro power estimates below and the earlier bump rows (both rails' rows
+from their columns' offsets, 22.5 and 47.5 um); ``VSS`` was over, worst at 59.4, 387.18 um in the north strip's
+west port field, 46 um north of the last ``VSS`` row. With the rows above, signoff's IR check on study E2's
+database read 1.25% on ``VDD`` and 1.56% on ``VSS`` (study B1), where the same check with the earlier rows read 1.23%
+and 1.64%. ``VSS`` is still over, now worst at 59.45, 197.1 um, the east end of the west channel's port field, where
+the earlier rows had a ``VSS`` bump 12 um away and still read 10.3 mV: the channel field's own grid (two M6 strap
+pairs in its 12 um, tied to M7 every 10.88 um) is the open cause. The standard-cell power of the slice at full load was 47.261 mW
 at the typical corner with the testbench's workload activity, and 4.222 mW when idle, 8.9% (build 5, ``check-power``;
 run slice I read 48.195 and 3.920 mW).
 

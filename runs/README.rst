@@ -611,3 +611,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 0 markers before the ECO, 18 after (the ECO's shift-mode hold cells)
      -
      - Study P2: routing markers at the west channel's input pins
+   * - study B1: bump rows
+     - pbuf_slice
+     - signoff's IR check alone on study E2's database, two bump maps
+     -
+     -
+     -
+     -
+     -
+     -
+     - Study B1: bump rows and the VSS drop (VSS 1.64% to 1.56%, VDD 1.23% to 1.25%)

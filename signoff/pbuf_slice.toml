@@ -117,91 +117,96 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into the top's eight chains after global placement"
 
-# Bumps: VDD and VSS on a 50 um pitch each, three feed points on the M9 strap under each 16 um pad, and the
-# PLL's AVDD bump over its body, fed on its M9 column between the PLL grid's rows, as flow/slice/bumps.py prints
-# them for the outline
+# Bumps: VDD and VSS on a 50 um pitch each (VDD rows from y = 35 um, VSS rows from y = 10 um), three feed points
+# on the M9 strap under each 16 um pad, and the PLL's AVDD bump over its body, fed on its M9 column between the
+# PLL grid's rows, as flow/slice/bumps.py prints them for the outline
 [power]
 sources.VDD = [
-  ["M9", 22.5, 16.5], ["M9", 22.5, 22.5], ["M9", 22.5, 28.5], ["M9", 22.5, 66.5],
-  ["M9", 22.5, 72.5], ["M9", 22.5, 78.5], ["M9", 22.5, 116.5], ["M9", 22.5, 122.5],
-  ["M9", 22.5, 128.5], ["M9", 22.5, 166.5], ["M9", 22.5, 172.5], ["M9", 22.5, 178.5],
-  ["M9", 22.5, 216.5], ["M9", 22.5, 222.5], ["M9", 22.5, 228.5], ["M9", 22.5, 266.5],
-  ["M9", 22.5, 272.5], ["M9", 22.5, 278.5], ["M9", 22.5, 316.5], ["M9", 22.5, 322.5],
-  ["M9", 22.5, 328.5], ["M9", 22.5, 366.5], ["M9", 22.5, 372.5], ["M9", 22.5, 378.5],
-  ["M9", 72.5, 16.5], ["M9", 72.5, 22.5], ["M9", 72.5, 28.5], ["M9", 72.5, 66.5],
-  ["M9", 72.5, 72.5], ["M9", 72.5, 78.5], ["M9", 72.5, 116.5], ["M9", 72.5, 122.5],
-  ["M9", 72.5, 128.5], ["M9", 72.5, 166.5], ["M9", 72.5, 172.5], ["M9", 72.5, 178.5],
-  ["M9", 72.5, 216.5], ["M9", 72.5, 222.5], ["M9", 72.5, 228.5], ["M9", 72.5, 266.5],
-  ["M9", 72.5, 272.5], ["M9", 72.5, 278.5], ["M9", 72.5, 316.5], ["M9", 72.5, 322.5],
-  ["M9", 72.5, 328.5], ["M9", 72.5, 366.5], ["M9", 72.5, 372.5], ["M9", 72.5, 378.5],
-  ["M9", 122.5, 16.5], ["M9", 122.5, 22.5], ["M9", 122.5, 28.5], ["M9", 122.5, 66.5],
-  ["M9", 122.5, 72.5], ["M9", 122.5, 78.5], ["M9", 122.5, 116.5], ["M9", 122.5, 122.5],
-  ["M9", 122.5, 128.5], ["M9", 122.5, 166.5], ["M9", 122.5, 172.5], ["M9", 122.5, 178.5],
-  ["M9", 122.5, 216.5], ["M9", 122.5, 222.5], ["M9", 122.5, 228.5], ["M9", 122.5, 266.5],
-  ["M9", 122.5, 272.5], ["M9", 122.5, 278.5], ["M9", 122.5, 316.5], ["M9", 122.5, 322.5],
-  ["M9", 122.5, 328.5], ["M9", 122.5, 366.5], ["M9", 122.5, 372.5], ["M9", 122.5, 378.5],
-  ["M9", 172.5, 16.5], ["M9", 172.5, 22.5], ["M9", 172.5, 28.5], ["M9", 172.5, 66.5],
-  ["M9", 172.5, 72.5], ["M9", 172.5, 78.5], ["M9", 172.5, 116.5], ["M9", 172.5, 122.5],
-  ["M9", 172.5, 128.5], ["M9", 172.5, 166.5], ["M9", 172.5, 172.5], ["M9", 172.5, 178.5],
-  ["M9", 172.5, 216.5], ["M9", 172.5, 222.5], ["M9", 172.5, 228.5], ["M9", 172.5, 266.5],
-  ["M9", 172.5, 272.5], ["M9", 172.5, 278.5], ["M9", 172.5, 316.5], ["M9", 172.5, 322.5],
-  ["M9", 172.5, 328.5], ["M9", 222.5, 16.5], ["M9", 222.5, 22.5], ["M9", 222.5, 28.5],
-  ["M9", 222.5, 66.5], ["M9", 222.5, 72.5], ["M9", 222.5, 78.5], ["M9", 222.5, 116.5],
-  ["M9", 222.5, 122.5], ["M9", 222.5, 128.5], ["M9", 222.5, 166.5], ["M9", 222.5, 172.5],
-  ["M9", 222.5, 178.5], ["M9", 222.5, 216.5], ["M9", 222.5, 222.5], ["M9", 222.5, 228.5],
-  ["M9", 222.5, 266.5], ["M9", 222.5, 272.5], ["M9", 222.5, 278.5], ["M9", 222.5, 316.5],
-  ["M9", 222.5, 322.5], ["M9", 222.5, 328.5], ["M9", 222.5, 366.5], ["M9", 222.5, 372.5],
-  ["M9", 222.5, 378.5], ["M9", 272.5, 16.5], ["M9", 272.5, 22.5], ["M9", 272.5, 28.5],
-  ["M9", 272.5, 66.5], ["M9", 272.5, 72.5], ["M9", 272.5, 78.5], ["M9", 272.5, 116.5],
-  ["M9", 272.5, 122.5], ["M9", 272.5, 128.5], ["M9", 272.5, 166.5], ["M9", 272.5, 172.5],
-  ["M9", 272.5, 178.5], ["M9", 272.5, 216.5], ["M9", 272.5, 222.5], ["M9", 272.5, 228.5],
-  ["M9", 272.5, 266.5], ["M9", 272.5, 272.5], ["M9", 272.5, 278.5], ["M9", 272.5, 316.5],
-  ["M9", 272.5, 322.5], ["M9", 272.5, 328.5], ["M9", 272.5, 366.5], ["M9", 272.5, 372.5],
-  ["M9", 272.5, 378.5], ["M9", 322.5, 16.5], ["M9", 322.5, 22.5], ["M9", 322.5, 28.5],
-  ["M9", 322.5, 66.5], ["M9", 322.5, 72.5], ["M9", 322.5, 78.5], ["M9", 322.5, 116.5],
-  ["M9", 322.5, 122.5], ["M9", 322.5, 128.5], ["M9", 322.5, 166.5], ["M9", 322.5, 172.5],
-  ["M9", 322.5, 178.5], ["M9", 322.5, 216.5], ["M9", 322.5, 222.5], ["M9", 322.5, 228.5],
-  ["M9", 322.5, 266.5], ["M9", 322.5, 272.5], ["M9", 322.5, 278.5], ["M9", 322.5, 316.5],
-  ["M9", 322.5, 322.5], ["M9", 322.5, 328.5], ["M9", 322.5, 366.5], ["M9", 322.5, 372.5],
-  ["M9", 322.5, 378.5],
+  ["M9", 22.5, 29.0], ["M9", 22.5, 35.0], ["M9", 22.5, 41.0], ["M9", 22.5, 79.0],
+  ["M9", 22.5, 85.0], ["M9", 22.5, 91.0], ["M9", 22.5, 129.0], ["M9", 22.5, 135.0],
+  ["M9", 22.5, 141.0], ["M9", 22.5, 179.0], ["M9", 22.5, 185.0], ["M9", 22.5, 191.0],
+  ["M9", 22.5, 229.0], ["M9", 22.5, 235.0], ["M9", 22.5, 241.0], ["M9", 22.5, 279.0],
+  ["M9", 22.5, 285.0], ["M9", 22.5, 291.0], ["M9", 22.5, 329.0], ["M9", 22.5, 335.0],
+  ["M9", 22.5, 341.0], ["M9", 22.5, 379.0], ["M9", 22.5, 385.0], ["M9", 22.5, 391.0],
+  ["M9", 72.5, 29.0], ["M9", 72.5, 35.0], ["M9", 72.5, 41.0], ["M9", 72.5, 79.0],
+  ["M9", 72.5, 85.0], ["M9", 72.5, 91.0], ["M9", 72.5, 129.0], ["M9", 72.5, 135.0],
+  ["M9", 72.5, 141.0], ["M9", 72.5, 179.0], ["M9", 72.5, 185.0], ["M9", 72.5, 191.0],
+  ["M9", 72.5, 229.0], ["M9", 72.5, 235.0], ["M9", 72.5, 241.0], ["M9", 72.5, 279.0],
+  ["M9", 72.5, 285.0], ["M9", 72.5, 291.0], ["M9", 72.5, 329.0], ["M9", 72.5, 335.0],
+  ["M9", 72.5, 341.0], ["M9", 72.5, 379.0], ["M9", 72.5, 385.0], ["M9", 72.5, 391.0],
+  ["M9", 122.5, 29.0], ["M9", 122.5, 35.0], ["M9", 122.5, 41.0], ["M9", 122.5, 79.0],
+  ["M9", 122.5, 85.0], ["M9", 122.5, 91.0], ["M9", 122.5, 129.0], ["M9", 122.5, 135.0],
+  ["M9", 122.5, 141.0], ["M9", 122.5, 179.0], ["M9", 122.5, 185.0], ["M9", 122.5, 191.0],
+  ["M9", 122.5, 229.0], ["M9", 122.5, 235.0], ["M9", 122.5, 241.0], ["M9", 122.5, 279.0],
+  ["M9", 122.5, 285.0], ["M9", 122.5, 291.0], ["M9", 122.5, 329.0], ["M9", 122.5, 335.0],
+  ["M9", 122.5, 341.0], ["M9", 122.5, 379.0], ["M9", 122.5, 385.0], ["M9", 122.5, 391.0],
+  ["M9", 172.5, 29.0], ["M9", 172.5, 35.0], ["M9", 172.5, 41.0], ["M9", 172.5, 79.0],
+  ["M9", 172.5, 85.0], ["M9", 172.5, 91.0], ["M9", 172.5, 129.0], ["M9", 172.5, 135.0],
+  ["M9", 172.5, 141.0], ["M9", 172.5, 179.0], ["M9", 172.5, 185.0], ["M9", 172.5, 191.0],
+  ["M9", 172.5, 229.0], ["M9", 172.5, 235.0], ["M9", 172.5, 241.0], ["M9", 172.5, 279.0],
+  ["M9", 172.5, 285.0], ["M9", 172.5, 291.0], ["M9", 172.5, 329.0], ["M9", 172.5, 335.0],
+  ["M9", 172.5, 341.0], ["M9", 222.5, 29.0], ["M9", 222.5, 35.0], ["M9", 222.5, 41.0],
+  ["M9", 222.5, 79.0], ["M9", 222.5, 85.0], ["M9", 222.5, 91.0], ["M9", 222.5, 129.0],
+  ["M9", 222.5, 135.0], ["M9", 222.5, 141.0], ["M9", 222.5, 179.0], ["M9", 222.5, 185.0],
+  ["M9", 222.5, 191.0], ["M9", 222.5, 229.0], ["M9", 222.5, 235.0], ["M9", 222.5, 241.0],
+  ["M9", 222.5, 279.0], ["M9", 222.5, 285.0], ["M9", 222.5, 291.0], ["M9", 222.5, 329.0],
+  ["M9", 222.5, 335.0], ["M9", 222.5, 341.0], ["M9", 222.5, 379.0], ["M9", 222.5, 385.0],
+  ["M9", 222.5, 391.0], ["M9", 272.5, 29.0], ["M9", 272.5, 35.0], ["M9", 272.5, 41.0],
+  ["M9", 272.5, 79.0], ["M9", 272.5, 85.0], ["M9", 272.5, 91.0], ["M9", 272.5, 129.0],
+  ["M9", 272.5, 135.0], ["M9", 272.5, 141.0], ["M9", 272.5, 179.0], ["M9", 272.5, 185.0],
+  ["M9", 272.5, 191.0], ["M9", 272.5, 229.0], ["M9", 272.5, 235.0], ["M9", 272.5, 241.0],
+  ["M9", 272.5, 279.0], ["M9", 272.5, 285.0], ["M9", 272.5, 291.0], ["M9", 272.5, 329.0],
+  ["M9", 272.5, 335.0], ["M9", 272.5, 341.0], ["M9", 272.5, 379.0], ["M9", 272.5, 385.0],
+  ["M9", 272.5, 391.0], ["M9", 322.5, 29.0], ["M9", 322.5, 35.0], ["M9", 322.5, 41.0],
+  ["M9", 322.5, 79.0], ["M9", 322.5, 85.0], ["M9", 322.5, 91.0], ["M9", 322.5, 129.0],
+  ["M9", 322.5, 135.0], ["M9", 322.5, 141.0], ["M9", 322.5, 179.0], ["M9", 322.5, 185.0],
+  ["M9", 322.5, 191.0], ["M9", 322.5, 229.0], ["M9", 322.5, 235.0], ["M9", 322.5, 241.0],
+  ["M9", 322.5, 279.0], ["M9", 322.5, 285.0], ["M9", 322.5, 291.0], ["M9", 322.5, 329.0],
+  ["M9", 322.5, 335.0], ["M9", 322.5, 341.0], ["M9", 322.5, 379.0], ["M9", 322.5, 385.0],
+  ["M9", 322.5, 391.0],
 ]
 sources.VSS = [
-  ["M9", 47.5, 41.5], ["M9", 47.5, 47.5], ["M9", 47.5, 53.5], ["M9", 47.5, 91.5],
-  ["M9", 47.5, 97.5], ["M9", 47.5, 103.5], ["M9", 47.5, 141.5], ["M9", 47.5, 147.5],
-  ["M9", 47.5, 153.5], ["M9", 47.5, 191.5], ["M9", 47.5, 197.5], ["M9", 47.5, 203.5],
-  ["M9", 47.5, 241.5], ["M9", 47.5, 247.5], ["M9", 47.5, 253.5], ["M9", 47.5, 291.5],
-  ["M9", 47.5, 297.5], ["M9", 47.5, 303.5], ["M9", 47.5, 341.5], ["M9", 47.5, 347.5],
-  ["M9", 47.5, 353.5], ["M9", 97.5, 41.5], ["M9", 97.5, 47.5], ["M9", 97.5, 53.5],
-  ["M9", 97.5, 91.5], ["M9", 97.5, 97.5], ["M9", 97.5, 103.5], ["M9", 97.5, 141.5],
-  ["M9", 97.5, 147.5], ["M9", 97.5, 153.5], ["M9", 97.5, 191.5], ["M9", 97.5, 197.5],
-  ["M9", 97.5, 203.5], ["M9", 97.5, 241.5], ["M9", 97.5, 247.5], ["M9", 97.5, 253.5],
-  ["M9", 97.5, 291.5], ["M9", 97.5, 297.5], ["M9", 97.5, 303.5], ["M9", 97.5, 341.5],
-  ["M9", 97.5, 347.5], ["M9", 97.5, 353.5], ["M9", 147.5, 41.5], ["M9", 147.5, 47.5],
-  ["M9", 147.5, 53.5], ["M9", 147.5, 91.5], ["M9", 147.5, 97.5], ["M9", 147.5, 103.5],
-  ["M9", 147.5, 141.5], ["M9", 147.5, 147.5], ["M9", 147.5, 153.5], ["M9", 147.5, 191.5],
-  ["M9", 147.5, 197.5], ["M9", 147.5, 203.5], ["M9", 147.5, 241.5], ["M9", 147.5, 247.5],
-  ["M9", 147.5, 253.5], ["M9", 147.5, 291.5], ["M9", 147.5, 297.5], ["M9", 147.5, 303.5],
-  ["M9", 147.5, 341.5], ["M9", 147.5, 347.5], ["M9", 147.5, 353.5], ["M9", 197.5, 41.5],
-  ["M9", 197.5, 47.5], ["M9", 197.5, 53.5], ["M9", 197.5, 91.5], ["M9", 197.5, 97.5],
-  ["M9", 197.5, 103.5], ["M9", 197.5, 141.5], ["M9", 197.5, 147.5], ["M9", 197.5, 153.5],
-  ["M9", 197.5, 191.5], ["M9", 197.5, 197.5], ["M9", 197.5, 203.5], ["M9", 197.5, 241.5],
-  ["M9", 197.5, 247.5], ["M9", 197.5, 253.5], ["M9", 197.5, 291.5], ["M9", 197.5, 297.5],
-  ["M9", 197.5, 303.5], ["M9", 197.5, 341.5], ["M9", 197.5, 347.5], ["M9", 197.5, 353.5],
-  ["M9", 247.5, 41.5], ["M9", 247.5, 47.5], ["M9", 247.5, 53.5], ["M9", 247.5, 91.5],
-  ["M9", 247.5, 97.5], ["M9", 247.5, 103.5], ["M9", 247.5, 141.5], ["M9", 247.5, 147.5],
-  ["M9", 247.5, 153.5], ["M9", 247.5, 191.5], ["M9", 247.5, 197.5], ["M9", 247.5, 203.5],
-  ["M9", 247.5, 241.5], ["M9", 247.5, 247.5], ["M9", 247.5, 253.5], ["M9", 247.5, 291.5],
-  ["M9", 247.5, 297.5], ["M9", 247.5, 303.5], ["M9", 247.5, 341.5], ["M9", 247.5, 347.5],
-  ["M9", 247.5, 353.5], ["M9", 297.5, 41.5], ["M9", 297.5, 47.5], ["M9", 297.5, 53.5],
-  ["M9", 297.5, 91.5], ["M9", 297.5, 97.5], ["M9", 297.5, 103.5], ["M9", 297.5, 141.5],
-  ["M9", 297.5, 147.5], ["M9", 297.5, 153.5], ["M9", 297.5, 191.5], ["M9", 297.5, 197.5],
-  ["M9", 297.5, 203.5], ["M9", 297.5, 241.5], ["M9", 297.5, 247.5], ["M9", 297.5, 253.5],
-  ["M9", 297.5, 291.5], ["M9", 297.5, 297.5], ["M9", 297.5, 303.5], ["M9", 297.5, 341.5],
-  ["M9", 297.5, 347.5], ["M9", 297.5, 353.5], ["M9", 347.5, 41.5], ["M9", 347.5, 47.5],
-  ["M9", 347.5, 53.5], ["M9", 347.5, 91.5], ["M9", 347.5, 97.5], ["M9", 347.5, 103.5],
-  ["M9", 347.5, 141.5], ["M9", 347.5, 147.5], ["M9", 347.5, 153.5], ["M9", 347.5, 191.5],
-  ["M9", 347.5, 197.5], ["M9", 347.5, 203.5], ["M9", 347.5, 241.5], ["M9", 347.5, 247.5],
-  ["M9", 347.5, 253.5], ["M9", 347.5, 291.5], ["M9", 347.5, 297.5], ["M9", 347.5, 303.5],
-  ["M9", 347.5, 341.5], ["M9", 347.5, 347.5], ["M9", 347.5, 353.5],
+  ["M9", 47.5, 4.0], ["M9", 47.5, 10.0], ["M9", 47.5, 16.0], ["M9", 47.5, 54.0],
+  ["M9", 47.5, 60.0], ["M9", 47.5, 66.0], ["M9", 47.5, 104.0], ["M9", 47.5, 110.0],
+  ["M9", 47.5, 116.0], ["M9", 47.5, 154.0], ["M9", 47.5, 160.0], ["M9", 47.5, 166.0],
+  ["M9", 47.5, 204.0], ["M9", 47.5, 210.0], ["M9", 47.5, 216.0], ["M9", 47.5, 254.0],
+  ["M9", 47.5, 260.0], ["M9", 47.5, 266.0], ["M9", 47.5, 304.0], ["M9", 47.5, 310.0],
+  ["M9", 47.5, 316.0], ["M9", 47.5, 354.0], ["M9", 47.5, 360.0], ["M9", 47.5, 366.0],
+  ["M9", 97.5, 4.0], ["M9", 97.5, 10.0], ["M9", 97.5, 16.0], ["M9", 97.5, 54.0],
+  ["M9", 97.5, 60.0], ["M9", 97.5, 66.0], ["M9", 97.5, 104.0], ["M9", 97.5, 110.0],
+  ["M9", 97.5, 116.0], ["M9", 97.5, 154.0], ["M9", 97.5, 160.0], ["M9", 97.5, 166.0],
+  ["M9", 97.5, 204.0], ["M9", 97.5, 210.0], ["M9", 97.5, 216.0], ["M9", 97.5, 254.0],
+  ["M9", 97.5, 260.0], ["M9", 97.5, 266.0], ["M9", 97.5, 304.0], ["M9", 97.5, 310.0],
+  ["M9", 97.5, 316.0], ["M9", 97.5, 354.0], ["M9", 97.5, 360.0], ["M9", 97.5, 366.0],
+  ["M9", 147.5, 4.0], ["M9", 147.5, 10.0], ["M9", 147.5, 16.0], ["M9", 147.5, 54.0],
+  ["M9", 147.5, 60.0], ["M9", 147.5, 66.0], ["M9", 147.5, 104.0], ["M9", 147.5, 110.0],
+  ["M9", 147.5, 116.0], ["M9", 147.5, 154.0], ["M9", 147.5, 160.0], ["M9", 147.5, 166.0],
+  ["M9", 147.5, 204.0], ["M9", 147.5, 210.0], ["M9", 147.5, 216.0], ["M9", 147.5, 254.0],
+  ["M9", 147.5, 260.0], ["M9", 147.5, 266.0], ["M9", 147.5, 304.0], ["M9", 147.5, 310.0],
+  ["M9", 147.5, 316.0], ["M9", 147.5, 354.0], ["M9", 147.5, 360.0], ["M9", 147.5, 366.0],
+  ["M9", 197.5, 4.0], ["M9", 197.5, 10.0], ["M9", 197.5, 16.0], ["M9", 197.5, 54.0],
+  ["M9", 197.5, 60.0], ["M9", 197.5, 66.0], ["M9", 197.5, 104.0], ["M9", 197.5, 110.0],
+  ["M9", 197.5, 116.0], ["M9", 197.5, 154.0], ["M9", 197.5, 160.0], ["M9", 197.5, 166.0],
+  ["M9", 197.5, 204.0], ["M9", 197.5, 210.0], ["M9", 197.5, 216.0], ["M9", 197.5, 254.0],
+  ["M9", 197.5, 260.0], ["M9", 197.5, 266.0], ["M9", 197.5, 304.0], ["M9", 197.5, 310.0],
+  ["M9", 197.5, 316.0], ["M9", 247.5, 4.0], ["M9", 247.5, 10.0], ["M9", 247.5, 16.0],
+  ["M9", 247.5, 54.0], ["M9", 247.5, 60.0], ["M9", 247.5, 66.0], ["M9", 247.5, 104.0],
+  ["M9", 247.5, 110.0], ["M9", 247.5, 116.0], ["M9", 247.5, 154.0], ["M9", 247.5, 160.0],
+  ["M9", 247.5, 166.0], ["M9", 247.5, 204.0], ["M9", 247.5, 210.0], ["M9", 247.5, 216.0],
+  ["M9", 247.5, 254.0], ["M9", 247.5, 260.0], ["M9", 247.5, 266.0], ["M9", 247.5, 304.0],
+  ["M9", 247.5, 310.0], ["M9", 247.5, 316.0], ["M9", 247.5, 354.0], ["M9", 247.5, 360.0],
+  ["M9", 247.5, 366.0], ["M9", 297.5, 4.0], ["M9", 297.5, 10.0], ["M9", 297.5, 16.0],
+  ["M9", 297.5, 54.0], ["M9", 297.5, 60.0], ["M9", 297.5, 66.0], ["M9", 297.5, 104.0],
+  ["M9", 297.5, 110.0], ["M9", 297.5, 116.0], ["M9", 297.5, 154.0], ["M9", 297.5, 160.0],
+  ["M9", 297.5, 166.0], ["M9", 297.5, 204.0], ["M9", 297.5, 210.0], ["M9", 297.5, 216.0],
+  ["M9", 297.5, 254.0], ["M9", 297.5, 260.0], ["M9", 297.5, 266.0], ["M9", 297.5, 304.0],
+  ["M9", 297.5, 310.0], ["M9", 297.5, 316.0], ["M9", 297.5, 354.0], ["M9", 297.5, 360.0],
+  ["M9", 297.5, 366.0], ["M9", 347.5, 4.0], ["M9", 347.5, 10.0], ["M9", 347.5, 16.0],
+  ["M9", 347.5, 54.0], ["M9", 347.5, 60.0], ["M9", 347.5, 66.0], ["M9", 347.5, 104.0],
+  ["M9", 347.5, 110.0], ["M9", 347.5, 116.0], ["M9", 347.5, 154.0], ["M9", 347.5, 160.0],
+  ["M9", 347.5, 166.0], ["M9", 347.5, 204.0], ["M9", 347.5, 210.0], ["M9", 347.5, 216.0],
+  ["M9", 347.5, 254.0], ["M9", 347.5, 260.0], ["M9", 347.5, 266.0], ["M9", 347.5, 304.0],
+  ["M9", 347.5, 310.0], ["M9", 347.5, 316.0], ["M9", 347.5, 354.0], ["M9", 347.5, 360.0],
+  ["M9", 347.5, 366.0],
 ]
 sources.AVDD = [["M9", 182.5, 362.5], ["M9", 182.5, 372.5]]
