@@ -621,3 +621,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Study B1: bump rows and the VSS drop (VSS 1.64% to 1.56%, VDD 1.23% to 1.25%)
+   * - build 9: pin-edge global route, port delay cells at their registers, bump rows
+     - pbuf_slice
+     - ECO route and sign-off by hand (the ECO check stopped make signoff on 1.4 ps of shift hold)
+     - -60.9
+     - -1,137
+     - -15.9
+     - 2 gcells (PLL band)
+     - 57
+     -
+     - Build 9: the slice routed with the pin-edge global route and the ECO's port delay cells (signoff: routing 1 marker, LVS 1 short, DRC, IR and clocks pass)
