@@ -191,16 +191,16 @@ pbuf_slice,bench_wqfull_in_ready_long_runs,18
 pbuf_slice,bench_wqfull_in_ready_longest_run,8
 pbuf_slice,bench_wqfull_in_ready_low_cycles,178
 pbuf_slice,bench_wqfull_in_ready_low_runs,74
-pbuf_slice,cell_area_um2,9288.86
+pbuf_slice,cell_area_um2,9230.99
 pbuf_slice,core_area_um2,142205
 pbuf_slice,die_area_um2,142596
-pbuf_slice,excepted_endpoints,36
-pbuf_slice,exceptions,7
-pbuf_slice,hold_slack_ns,-0.013944
+pbuf_slice,excepted_endpoints,1060
+pbuf_slice,exceptions,9
+pbuf_slice,hold_slack_ns,-0.015869
 pbuf_slice,max_delays_ns,0.941
 pbuf_slice,period_ns,6.4
-pbuf_slice,power_mw,238.542
-pbuf_slice,setup_slack_ns,-0.132829
-pbuf_slice,synth_cells,42173
+pbuf_slice,power_mw,237.284
+pbuf_slice,setup_slack_ns,-0.060949
+pbuf_slice,synth_cells,42944
 pbuf_slice,timed_endpoints,60134
-pbuf_slice,wire_length_um,1.10267e+06
+pbuf_slice,wire_length_um,1.11015e+06
