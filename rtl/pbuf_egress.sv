@@ -70,6 +70,9 @@ module pbuf_egress (
   logic          b_clk;
 
   logic [511:0]  next_data;
+  logic [15:0]   b_load_copy_q;
+  logic          b_load_next;
+  logic          b_load_toggle;
 
   logic [511:0]  hold_q [3];
   logic [511:0]  syndrome_q;
@@ -158,8 +161,16 @@ module pbuf_egress (
 
   // Next beat
   // Each load follows a take or the pop of that register's previous beat, one beat a cycle, so a_load and b_load
-  // are never high together (proved in formal/egress_loads.sby).
-  assign next_data = a_load ? a_data_d : b_data_d;
+  // are never high together (proved in formal/egress_loads.sby). The word is selected by b_load, which each group
+  // of 32 bits keeps in a copy of its own beside its bits, so that no 512-load select crosses from the spine. A copy
+  // holds next cycle's b_load: with B empty, B loads next only after a take finds no beat due; with B full, it
+  // loads next after a pop with a beat still due or taken now.
+  assign b_load_next = b_valid_q ? b_pop & (take | (b_due_q != 2'd0)) : (b_due_q == 2'd0) & take;
+  assign b_load_toggle = b_load_next ^ b_load;
+
+  for (genvar k = 0; k < 16; k++) begin : g_next
+    assign next_data[32 * k +: 32] = b_load_copy_q[k] ? b_data_d[32 * k +: 32] : a_data_d[32 * k +: 32];
+  end
 
 `ifdef FORMAL
   logic formal_reset_seen = 1'b0;
@@ -173,6 +184,7 @@ module pbuf_egress (
   always_comb begin
     if (formal_reset_seen && rst_n) begin
       assert (!(a_load && b_load));
+      assert (b_load_copy_q == {16{b_load}});
       assert (!a_load || next_data == a_data_d);
       assert (!b_load || next_data == b_data_d);
     end
@@ -214,6 +226,7 @@ module pbuf_egress (
       b_error_q  <= 1'b0;
       b_due_q    <= 2'd0;
       b_first_copy_q <= '0;
+      b_load_copy_q <= '0;
       behind_q   <= 1'b0;
       loaded     <= 1'b0;
       done       <= 1'b0;
@@ -250,6 +263,7 @@ module pbuf_egress (
 
       a_due_copy_q   <= a_due_copy_q ^ {16{a_due_toggle}};
       b_first_copy_q <= b_first_copy_q ^ {16{b_first_toggle}};
+      b_load_copy_q  <= b_load_copy_q ^ {16{b_load_toggle}};
 
       behind_q   <= (take | behind_q) & last_waits;
       loaded     <= (take | behind_q) & !last_waits;
