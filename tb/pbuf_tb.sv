@@ -10,6 +10,11 @@ module pbuf_tb;
   localparam int          SWEEP_CYCLES = 1024;
   localparam int          PASS_CYCLES  = 1024;
   localparam int          SCRUBHOLD_OFFSETS  = 40;
+  localparam real         SCAN_PERIOD_NS     = 10.0;
+
+  // Core edges from rst_n rising to in_ready and rd_ready: two in the reset synchroniser, three to the first sweep
+  // decision in slot 2, 255 windows to the last, one window to INIT_DONE and one edge through the ready registers
+  localparam int          READY_EDGES  = 2 + 3 + 4 * 255 + 4 + 1;
 
   // run options
   string       test_name = "workload";
@@ -280,6 +285,13 @@ module pbuf_tb;
   bit     core_in_reset = 1'b1;
   longint core_assert_sample  = 4;
   longint core_release_sample = -1;
+
+  // edges from the last rst_n rise, while the PLL stays locked
+  longint ready_from = -1;
+
+  always @(posedge rst_n) begin
+    ready_from = (pll_locked === 1'b1 && !pll_rst && !test_mode) ? cycle : -1;
+  end
 
   // in_ready low runs while a test watches them
   bit in_watch       = 1'b0;
@@ -710,6 +722,18 @@ module pbuf_tb;
         fail($sformatf("in_ready %b, rd_ready %b %0d cycles after the core reset, inside the zero sweep",
                        in_ready, rd_ready, cycle - core_release_sample));
       end
+    end
+
+    // ready exactly READY_EDGES after rst_n
+    if (reset_inputs || test_mode) begin
+      ready_from = -1;
+    end else if (ready_from >= 0 &&
+                 (in_ready === 1'b1 || rd_ready === 1'b1 || cycle - ready_from > READY_EDGES)) begin
+      if (cycle - ready_from != READY_EDGES || in_ready !== 1'b1 || rd_ready !== 1'b1) begin
+        fail($sformatf("in_ready %b, rd_ready %b %0d core edges after rst_n rose, expected both high from edge %0d",
+                       in_ready, rd_ready, cycle - ready_from, READY_EDGES));
+      end
+      ready_from = -1;
     end
 
     // ingress
@@ -3023,9 +3047,12 @@ module pbuf_tb;
     end
   endtask
 
-  // With test_mode high the clocks come from scan_clk, held low here, so csr_clk_out stops
+  // With test_mode high every clock comes from scan_clk, so csr_clk_out stops while it is held and follows it
+  // while it runs, and the registers answer on it.
   task automatic test_testmode();
     longint edges;
+    int missed;
+    bit scan_running;
     bring_up();
     put_cell(8'd3, rand_cell());
     wait_ingress_idle();
@@ -3035,6 +3062,36 @@ module pbuf_tb;
     #200.0;
     if (cycle != edges || csr_clk_out !== scan_clk) begin
       fail($sformatf("csr_clk_out made %0d edges in test mode with scan_clk held at %b", cycle - edges, scan_clk));
+    end
+
+    // scan_clk running
+    missed = 0;
+    for (int k = 0; k < 16; k++) begin
+      scan_clk = ~scan_clk;
+      #(SCAN_PERIOD_NS / 4.0);
+      if (csr_clk_out !== scan_clk) begin
+        missed++;
+      end
+      #(SCAN_PERIOD_NS / 4.0);
+    end
+    if (missed != 0) begin
+      fail($sformatf("csr_clk_out missed %0d of 16 scan_clk edges in test mode", missed));
+    end else begin
+      scan_running = 1'b1;
+      fork
+        while (scan_running) begin
+          scan_clk = 1'b1;
+          #(SCAN_PERIOD_NS / 2.0);
+          scan_clk = 1'b0;
+          #(SCAN_PERIOD_NS / 2.0);
+        end
+        begin
+          csr_write(SCRUB_INTERVAL, 32'd60);
+          csr_expect(SCRUB_INTERVAL, 32'd60, '1, "written in test mode on scan_clk");
+          csr_expect(STATUS, 32'h3, '1, "in test mode on scan_clk");
+          scan_running = 1'b0;
+        end
+      join
     end
     test_mode = 1'b0;
 
