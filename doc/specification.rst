@@ -732,6 +732,8 @@ keeps the compiled bench small.
      - Every register field, byte strobes, address and data in either order, held responses, unlisted addresses,
        counters and interrupts. INJECT targets that name no store inject nothing, and a write without byte 2 keeps
        TARGET. In test mode with ``scan_clk`` held, ``csr_clk_out`` stops, and the slice starts again from its resets.
+       With ``scan_clk`` running at 10 ns, ``csr_clk_out`` follows it, and SCRUB_INTERVAL and STATUS are written and
+       read on that clock.
    * - ``resets``
      - Each reset alone in mid-traffic, all three together at their minimum lengths, and resets in each cycle of a
        register transfer.
@@ -768,8 +770,15 @@ Coverage and mutants
 Sign-off's coverage check runs every test and needs 90% of the lines and branches of each level's RTL. Two pieces of
 the slice RTL are out of the bench's reach, because they need far more cycles than a run has: the saturation of
 CORR_COUNT, which takes 65,535 corrections, and the saturation of the scrubber's interval counter, which takes 16,383
-windows with the scrubber stopped. The test-mode clock path needs a running ``scan_clk`` and is left to the scan shift
-simulation.
+windows with the scrubber stopped.
+
+In every run the bench's monitor also checks that ``in_ready`` and ``rd_ready`` rise exactly 1,030 core edges after
+``rst_n`` rises while the PLL is locked and test mode is off: two edges in the reset synchroniser, three to the zero
+sweep's first decision and four for each of the other 255 rows, a four-edge window to INIT_DONE and one edge through
+the ready registers. That check and the ``testmode`` run with a running ``scan_clk`` catch the two mutants that an
+earlier bench left alive (the reset synchroniser's first stage without its reset, and the CSR clock mux's test
+input tied low). Sign-off finds the one survivor left (bit 2 of the scrubber's ``written_q`` reset value) equivalent:
+each bit is cleared by its own scrub read after any reset before a correction can read it.
 
 Checks by simulation
 ~~~~~~~~~~~~~~~~~~~~
