@@ -777,8 +777,10 @@ In every run the bench's monitor also checks that ``in_ready`` and ``rd_ready`` 
 sweep's first decision and four for each of the other 255 rows, a four-edge window to INIT_DONE and one edge through
 the ready registers. That check and the ``testmode`` run with a running ``scan_clk`` catch the two mutants that an
 earlier bench left alive (the reset synchroniser's first stage without its reset, and the CSR clock mux's test
-input tied low). Sign-off finds the one survivor left (bit 2 of the scrubber's ``written_q`` reset value) equivalent:
-each bit is cleared by its own scrub read after any reset before a correction can read it.
+input tied low). One mutant still survives: bit 2 of the scrubber's ``written_q`` reset value inverted. We found no
+test for it, because reading the RTL shows it cannot be seen at the ports: ``written_q`` is read only while a
+correction is pending, which needs four scrub results after the reset, and each of those four reads clears its own
+bit first. That argument has not been proved formally.
 
 Checks by simulation
 ~~~~~~~~~~~~~~~~~~~~
