@@ -190,9 +190,9 @@ set_false_path -hold -through [get_pins u_pll/LOCK]
 
 # Egress next-beat word
 if {$functional} {
-  # A and B share one next-beat word, which a_load steers: A loads only with a_load, when the word is A's, and B
-  # only with b_load, when it is B's (the clock gates see those enables), and the two are never high together
-  # (formal/egress_loads.sby). The registers that form only the other register's word therefore reach A or B
+  # A and B share one next-beat word, which the copies of b_load steer: A loads only with a_load, when the copies
+  # are low and the word is A's, and B only with b_load, when they are high and it is B's (the clock gates see
+  # those enables). The two loads are never high together and every copy equals b_load (formal/egress_loads.sby). The registers that form only the other register's word therefore reach A or B
   # through the word on no cycle that loads it: B's data select copies and the syndrome selects of beats 1 and 3
   # into A, and A's data select copies, the syndrome select of beat 2 and the check register, which feeds beat 0
   # into A alone, into B.

@@ -263,8 +263,9 @@ word or the clock-gate enables. The faults below were found and fixed as stated.
        M6 tracks in the bands and the floorplan's 60% ceiling.
      - high
      - A and B never load in the same cycle, so both take one shared 512-bit next-beat word formed at the spine.
-     - ``make proof`` (``a_load`` and ``b_load`` never high together after reset, by property-directed
-       reachability) and ``make proof-bad`` (a B that loads while full fails it); ``workload`` and ``stalls``;
+     - ``make proof`` (``a_load`` and ``b_load`` never high together after reset, and every copy of the word select
+       equal to ``b_load``, by property-directed reachability) and ``make proof-bad`` (a B that loads while full, and
+       a copy that misses a take, each fail it); ``workload`` and ``stalls``;
        global route of the slice with the port fields
    * - R21
      - Band rails between a port field and the spine, fed only at their two ends 116 um apart, drop about 17 mV
@@ -466,3 +467,50 @@ that flag. The rows below stand.
        four-input XOR was largely shared; keeping the row-parity word registered as well would add 512 scan
        flops.
      - synthesis statistics of the slice
+
+The word select's copies in the egress serialiser (the next-beat word selected by sixteen copies of ``b_load`` in
+place of one ``a_load``) were reviewed the same way, from the requirements, the specification and the change. The
+former and the new module were driven with the same random inputs and compared at every output in every cycle
+after reset, with ``scan_en`` low: four seeds and 2,000,000 cycles in Icarus (four-state, 264 resets) and eight
+seeds and 40,000,000 cycles in Verilator (two-state, 11,011 resets), with no difference. Three faulty copies (the
+take term dropped from the next cycle's ``b_load``, the empty-B term set to 0, the copies reset to 1) each
+differed within 53 cycles and each failed the proof. The derivation of the next cycle's ``b_load`` was checked
+against all 32 combinations of B's state and the inputs. A formal comparison of the two modules proved seven
+control outputs equal after reset but stopped at its time limit for ``out_data`` and ``done_addr``, which rest on
+the simulations and the derivation. No functional fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R41
+     - ``out_ready`` now reaches the sixteen copies of the word select through B's pop. The copies stand beside
+       their muxes at the spine, about 130 um from the east channel's ``out_ready`` pin, and ``out_ready`` to the
+       select copies has been the slice's worst setup path in earlier builds.
+     - medium
+     - None made: ``out_ready`` already reaches the spine's valid flags, ``sel_q[16]`` and ``behind_q``, and the
+       copies add the same logic depth as the select copies. To be judged on build 10's routed slice.
+     - signoff's setup at SS on build 10
+   * - R42
+     - With ``scan_en`` high, both clock gates are open and A and B take the word in every cycle, now A's word
+       where they took B's before, and a copy made wrong by a scan load stays wrong until the next reset.
+     - low
+     - None needed: shift ignores D once the scan flops are in, capture runs with ``scan_en`` low, the older
+       select copies behave the same way, and the slice starts again from its resets after test mode.
+     - the reviewer's random ``scan_en`` run (10% of cycles, outputs differ only with ``scan_en`` high)
+   * - R43
+     - The next-beat word now follows the check register in cycles where neither register loads, so it toggles
+       at idle.
+     - low
+     - None needed: the word's wires are gated at A and B, and the cost is a few microwatts.
+     - ``make check-power`` (idle at most 15% of full load)
+   * - R44
+     - No negative check exercised the next cycle's ``b_load`` itself.
+     - low
+     - ``make proof-bad`` now also fails a copy with the take term dropped.
+     - ``make proof-bad``

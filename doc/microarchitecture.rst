@@ -284,8 +284,8 @@ every transfer, puts B on the port when it is set and A otherwise. ``out_ready``
 the east edge, too late to reach 512 load enables or a clock gate, whose enable is checked at the gate's own clock
 pin well ahead of its registers. A register is therefore refilled only at an edge after a cycle in which its own
 valid flag was already low, so its gate, load enable and data select see registered state alone. ``out_ready``
-reaches only the two valid flags, the select, ``behind_q`` and the event flops (``loaded``, ``done``,
-``done_error``, ``done_addr``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in cycle t + 1 while B sends
+reaches only the two valid flags, the select, the copies of the word select, ``behind_q`` and the event flops
+(``loaded``, ``done``, ``done_error``, ``done_addr``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in cycle t + 1 while B sends
 beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves in every cycle.
 
 The serialiser takes a cell from the check register when A is empty and owes no beat. Beat 0 goes straight into A,
@@ -304,11 +304,19 @@ reconstruction applied, so that only 512 data wires cross the band. A proof (``m
 that ``a_load`` and ``b_load`` are never high together after reset. The word's beat-0 path therefore holds only the
 reconstruct XOR and the word select ahead of its 130 um to A and B.
 
+The word select is ``b_load``, which the registered flags of B give, kept in sixteen copies, one for each group of
+32 bits beside that group's muxes. A single ``a_load`` had driven all 512 muxes, and on build 9's routed database the
+paths from ``a_valid_q`` through that select tree into A and B were the worst class (229 endpoints, -119.3 ps at SS
+before the ECO). Each copy is loaded with the next cycle's ``b_load``. With B empty, B loads next only after a take
+that finds no beat due, and with B full, after a pop while a beat is still due or a cell is taken, so ``out_ready``
+reaches the copies through B's pop. The proof also shows that every copy equals ``b_load`` after reset.
+
 The output select has seventeen copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie
 in one band, so that no select tree lies between a copy and its bits, and the seventeenth serves ``out_valid``,
 ``out_last``, ``out_error`` and the pops. The data selects of the next-beat word (beat 0 or 2, beat 1 or 3) have
 sixteen copies each. Each copy toggles with its master flop, which keeps the copies apart through synthesis.
-``out_ready`` then reaches seventeen select flops and ``behind_q`` instead of one.
+``out_ready`` then reaches seventeen select flops, the sixteen word select copies and ``behind_q`` instead of one
+flop.
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.
@@ -381,6 +389,7 @@ A quick mapping of the RTL onto the ASAP7 RVT typical Liberty (Yosys ``synth`` a
 partitions as black boxes for the top) gives the following estimates. The flow's synthesis replaces them. They predate
 the split column check, which adds 17 flops to each store. The serialiser's row was mapped again for its two output
 registers (2,588 flops and about 8,300 cells before), while the row for the whole top still counts the earlier one.
+Neither counts the sixteen copies of the word select added later.
 
 .. list-table::
    :header-rows: 1

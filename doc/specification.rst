@@ -451,7 +451,8 @@ The port fields' groups take useful skew within the port registers' limit of 5% 
 The input budgets count from the register nearest that mean, so the west field's groups aim 25 ps ahead of it, which
 saves about one hold delay cell on each of the 514 inputs. Their gates and buffers hang on a tree of their own from
 the trunk, since a group can only be delayed. The east field's groups in the strips aim 20 ps after the mean, which
-gives the same to ``out_ready`` on its 190 um to the far select copies and to the next-beat word into A and B. The
+gives the same to ``out_ready`` on its 190 um to the far select copies and to the next-beat word into A and B.
+``out_ready`` also reaches the copies of the word select at the spine, through B's pop. The
 check registers aim 80 ps ahead of the others, for the hold of the partitions' read data.
 
 Idle power

@@ -2,7 +2,7 @@
 // output registers, A with beats 0 and 2 and B with beats 1 and 3, and a select flop that toggles on every transfer
 // puts one of them on the port. A register is refilled only after a cycle in which its valid flag was already low,
 // so its load enable, data select and clock gate see registered state alone, and out_ready reaches only the valid
-// flags, the select and the event flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
+// flags, the selects, the word select's copies and the event flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
 // to 3 wait with the syndrome, and a failed partition's beat is rebuilt on its way into A or B. A and B never load
 // in the same cycle, so both take one shared next-beat word, and only 512 data wires reach the east edge.
 
@@ -161,10 +161,10 @@ module pbuf_egress (
 
   // Next beat
   // Each load follows a take or the pop of that register's previous beat, one beat a cycle, so a_load and b_load
-  // are never high together (proved in formal/egress_loads.sby). The word is selected by b_load, which each group
-  // of 32 bits keeps in a copy of its own beside its bits, so that no 512-load select crosses from the spine. A copy
-  // holds next cycle's b_load: with B empty, B loads next only after a take finds no beat due; with B full, it
-  // loads next after a pop with a beat still due or taken now.
+  // are never high together (proved in formal/egress_loads.sby). The word is selected by b_load, and each group of
+  // 32 bits keeps a copy of it beside its muxes, so that no 512-load select stands on the path. A copy holds next
+  // cycle's b_load. With B empty, B loads next only after a take finds no beat due. With B full, it loads next
+  // after a pop while a beat is still due or a cell is taken.
   assign b_load_next = b_valid_q ? b_pop & (take | (b_due_q != 2'd0)) : (b_due_q == 2'd0) & take;
   assign b_load_toggle = b_load_next ^ b_load;
 
