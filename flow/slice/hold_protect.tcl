@@ -98,3 +98,59 @@ proc repair_hold_protected_all_cells {critical_file args} {
   release_protected_nets $protected
   return -options $options $result
 }
+
+# Hold misses that the protected repair leaves, because their endpoint's setup elsewhere cannot pay for a delay
+# there. A path whose hold and setup limits meet at the endpoint often splits before it: done_addr takes its hold
+# from b_addr_q and its setup from out_ready through the enable, and the parity store's write data its hold from the
+# word register and its setup from the write select. The delay then goes on the hold path's own branch, at the
+# latest input pin of the path whose net is not setup-critical in the slow view (the critical file holds every net
+# under 100 ps there), one HB1xp67 or HB2xp67 a pin, which take about 25 and 60 ps of that.
+proc repair_hold_branches {critical_file margin label} {
+  set critical [read_slacks $critical_file]
+  set block [ord::get_db_block]
+  set used [dict create]
+  set inserted 0
+  set index 0
+  for {set round 0} {$round < 2} {incr round} {
+    set placed 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+      set need [expr {$margin - [get_property $path slack]}]
+      set points [get_property $path points]
+      set target ""
+      for {set k [expr {[llength $points] - 1}]} {$k >= 1} {incr k -1} {
+        set pin [get_property [lindex $points $k] pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $critical [get_full_name $net]] || [dict exists $used [get_full_name $pin]]} {
+          continue
+        }
+        set target $pin
+        break
+      }
+      if {$target eq ""} {
+        continue
+      }
+      set master [expr {$need <= 12.0 ? "HB1xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
+      while {[$block findInst hold_branch_$index] ne "NULL" || [$block findNet hold_branch_net_$index] ne "NULL"} {
+        incr index
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      lassign [$inst getLocation] x y
+      set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell [get_lib_cells */$master] -net $net -load_pins $target \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name hold_branch_$index -net_name hold_branch_net_$index
+      dict set used [get_full_name $target] 1
+      incr placed
+      incr inserted
+    }
+    if {!$placed} {
+      break
+    }
+  }
+  puts "$label: $inserted delay cells on hold branches off setup-critical nets"
+  return $inserted
+}
