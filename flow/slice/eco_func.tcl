@@ -79,7 +79,7 @@ if {$corner eq "slow"} {
   repair_hold -hold_margin 5 -verbose
 } else {
   repair_hold_protected $::env(ECO_CRITICAL) 5 [read_slacks $::env(ECO_SETUP)] [dict get $settings HOLD_DELAY_SCALE]
-  repair_hold_branches $::env(ECO_CRITICAL) 5 "eco func $corner"
+  repair_hold_branches $::env(ECO_CRITICAL) $::env(ECO_SETUP) 5 "eco func $corner"
 }
 legalise_changes $state "eco func $corner, hold"
 # Slew and capacitance once more, for the hold buffers and the cells that legalisation moved: at the fast corner

@@ -51,7 +51,7 @@ set state [netlist_state]
 set left [repair_hold_protected $::env(ECO_CRITICAL) 5 [read_slacks $::env(ECO_SETUP)] \
   [dict get $settings HOLD_DELAY_SCALE]]
 puts "eco shift $corner: $left hold endpoints left for func setup"
-repair_hold_branches $::env(ECO_CRITICAL) 5 "eco shift $corner"
+repair_hold_branches $::env(ECO_CRITICAL) $::env(ECO_SETUP) 5 "eco shift $corner"
 legalise_changes $state "eco shift $corner, hold"
 
 set after [eco_figures]

@@ -104,9 +104,12 @@ proc repair_hold_protected_all_cells {critical_file args} {
 # from b_addr_q and its setup from out_ready through the enable, and the parity store's write data its hold from the
 # word register and its setup from the write select. The delay then goes on the hold path's own branch, at the
 # latest input pin of the path whose net is not setup-critical in the slow view (the critical file holds every net
-# under 100 ps there), one HB1xp67 or HB2xp67 a pin, which take about 25 and 60 ps of that.
-proc repair_hold_branches {critical_file margin label} {
+# under 100 ps there), one HB1xp67 or HB2xp67 a pin, which take about 25 and 60 ps of that. The endpoint's own pin
+# qualifies on its own slow setup slack (the setup file lists every endpoint under 300 ps), since a cell there
+# delays no other load of its net.
+proc repair_hold_branches {critical_file setup_file margin label} {
   set critical [read_slacks $critical_file]
+  set setup [read_slacks $setup_file]
   set block [ord::get_db_block]
   set used [dict create]
   set inserted 0
@@ -124,7 +127,12 @@ proc repair_hold_branches {critical_file margin label} {
           continue
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || [dict exists $critical [get_full_name $net]] || [dict exists $used [get_full_name $pin]]} {
+        set name [get_full_name $pin]
+        if {$net eq "" || [dict exists $used $name]} {
+          continue
+        }
+        set own_slack [expr {[dict exists $setup $name] ? [dict get $setup $name] : 300.0}]
+        if {[dict exists $critical [get_full_name $net]] && !($k == [llength $points] - 1 && $own_slack >= 100.0)} {
           continue
         }
         set target $pin
@@ -137,8 +145,7 @@ proc repair_hold_branches {critical_file margin label} {
       while {[$block findInst hold_branch_$index] ne "NULL" || [$block findNet hold_branch_net_$index] ne "NULL"} {
         incr index
       }
-      set inst [$block findInst [get_full_name $cell]]
-      lassign [$inst getLocation] x y
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
       set unit [[ord::get_db_tech] getDbUnitsPerMicron]
       insert_buffer -buffer_cell [get_lib_cells */$master] -net $net -load_pins $target \
         -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
