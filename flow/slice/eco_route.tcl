@@ -13,6 +13,31 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 source flow/slice/regions.tcl
 puts "eco route: [close_partition_m6 $block] M6 obstructions over the partitions"
+
+# The PLL's south band is the PLL's own nets' way to its pins, and no other net may cross it. Build 9's ECO route
+# ran three other nets through the band's west end (15 shapes in the PLL halo check), which its first route had kept
+# clear, so the band's two ends beyond the pins stay closed to the router while it runs.
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set pll_halo [expr {round([dict get $settings PLL_HALO_UM] * $unit)}]
+set pin_boxes [lmap iterm [$pll getITerms] {
+  if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+  $iterm getBBox
+}]
+set pins_left [tcl::mathfunc::min {*}[lmap box $pin_boxes {$box xMin}]]
+set pins_right [tcl::mathfunc::max {*}[lmap box $pin_boxes {$box xMax}]]
+set band_bottom [expr {[$pll_box yMin] - $pll_halo}]
+set band_ends {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lappend band_ends [odb::dbObstruction_create $block $tech_layer [expr {[$pll_box xMin] - $pll_halo}] $band_bottom \
+    [expr {$pins_left - $unit}] [$pll_box yMin]]
+  lappend band_ends [odb::dbObstruction_create $block $tech_layer [expr {$pins_right + $unit}] $band_bottom \
+    [expr {[$pll_box xMax] + $pll_halo}] [$pll_box yMin]]
+}
+puts [format "eco route: the PLL band closed west of %.3f um and east of %.3f um" \
+  [expr {double($pins_left - $unit) / $unit}] [expr {double($pins_right + $unit) / $unit}]]
 lassign [read_changes $::env(ECO_IN)] cell_names net_names
 puts "eco route: [llength $cell_names] cells and [llength $net_names] nets changed by the timing sessions"
 
@@ -203,6 +228,9 @@ global_connect
 check_placement -verbose
 
 puts "eco route: [open_partition_m6 $block] M6 obstructions over the partitions removed"
+foreach obstruction $band_ends {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Extraction drops the router's patches, so the database and DEF are written first
 set output [file rootname $::env(ECO_OUT)]
