@@ -631,3 +631,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 57
      -
      - Build 9: the slice routed with the pin-edge global route and the ECO's port delay cells (signoff: routing 1 marker, LVS 1 short, DRC, IR and clocks pass)
+   * - study H1: hold misses left for setup, repaired on their own branch
+     - pbuf_slice
+     - the ECO's func fast session on build 9's database, three versions of the hold pass
+     -
+     -
+     - 0.0
+     -
+     -
+     -
+     - Study H1: hold misses left for setup, repaired on their own branch (build 9's session: -15.8 ps)

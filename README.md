@@ -16,7 +16,12 @@ rules, DRC, LVS shorts, IR drop, slack, clocks and electrical on the pending lis
 slice at the time, not signed off (see Release 1.0). Since then the ECO stage keeps its hold repairs off setup-critical
 nets and routes every net as the router sees it: on build 5's routed slice (study E2, the last routed slice) signoff
 reads setup -132.8 ps at SS, hold -13.9 ps at FF, 99 routing markers and 15 LVS shorts, still SIGNOFF OPEN on the same
-items (see Status; its layout picture is `runs/slice-e2-routing.png`).
+items (see Status; its layout picture is `runs/slice-e2-routing.png`). Build 9, the last routed slice, adds the
+syndrome register, a global route that keeps M7 free beside the partitions' pin edges and an ECO that puts the delay
+cells of port nets beside their registers: signoff reads setup -60.9 ps at SS, hold -15.9 ps at FF, one routing
+marker and one LVS short, and DRC, IR drop and the clock checks pass (SIGNOFF FAIL only because the pending list
+still named those three and the recorded figures were study E2's; record: Build 9; picture
+`runs/slice-build9-routing.png`).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
@@ -30,7 +35,7 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -132.8 ps at SS (func), hold -13.9 ps at FF (both modes) and -8.2 ps at SS (shift) in signoff; flat timing -127.9 ps setup (func, SS), -13.9 ps hold (FF) | partition F, study E2 |
+| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -60.9 ps at SS (func), output setup -52.7 ps, hold -15.9 ps at FF (both modes) and -1.4 ps at SS (shift) in signoff; flat timing -61.4 ps setup (func, SS), -15.9 ps hold (FF) | partition F, build 9 |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes) | bench `+test=workload`, `+test=ordering` |
@@ -41,10 +46,10 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 | column-parity read-modify-write | closes in slot 1 | +254.6 ps, routed and extracted | partition F |
 | cells as placed | about 113,000 | partition 23,078 as routed; slice 57,381 after its global route; 149,693 in all | partition F, build 5 |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition F, build 5, `check-slvt` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VSS 1.64% at the top in signoff, over its 1.5% (VDD and AVDD pass) | partition F, study E2 |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.25%, VSS 1.46%, AVDD 0.29% at the top in signoff, with the bump rows of study B1 | partition F, build 9 |
 | idle power | at most 15% of full load | 8.9% (4.222 of 47.261 mW of standard-cell power, routed netlists of both levels) | build 5, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF OPEN (22 checks pass, gatesim and equivalence among them; routing, DRC, LVS shorts, IR drop, slack, clocks and electrical open on the pending list) | partition F, study E2 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (29 checks); slice: 22 checks pass, DRC, IR and clocks pass but for their stale pending rows, slack, electrical, routing (1 marker) and LVS (1 short) open, record against study E2's figures | partition F, build 9 |
 
 Run names are those of the run table (Runs). Study E2 is build 5's routed slice with the ECO stage of commit 2311f38, the ECO that the flow now runs; the global route's fast hold repair has since been protected too (commit b52d559), and no slice has been routed with that yet (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed database); its slice signoff ran in full with `--record`. Partition F was built from commit cb52b78; build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
@@ -101,8 +106,11 @@ utilization and the slice outline that follows from it (two partitions, a 100 um
 strips). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
-and on the partition's final netlist, coverage 99.8% of lines and 99.5% of branches at the slice), mutants (28 of 30,
-19 of 20 in control logic), and the partition from synthesis to GDS with its views, signed off (run partition F).
+and on the partition's final netlist, coverage 99.8% of lines and 99.5% of branches at the slice), mutants (29 of 30
+caught or equivalent, 20 of 20 in control logic, with the bench's exact ready time after a reset and a test-mode run
+on a running `scan_clk`; the one survivor, bit 2 of the scrubber's `written_q` reset value, cannot be seen at the
+ports, as the specification's testbench section explains), and the partition from synthesis to GDS with its views,
+signed off (run partition F).
 
 RTL changes after the freeze, each with a report, a review or a proof as its reason, and each reviewed once
 (`doc/design_review.rst`, rows R20 to R26):
@@ -116,6 +124,10 @@ RTL changes after the freeze, each with a report, a review or a proof as its rea
 - The check register holds the row syndrome in place of the row-parity word, formed ahead of the register, so
   that the serialiser's beat-0 path starts at a register (`make proof` shows every output unchanged; design review
   R38 to R40; record: Probe C1).
+- The serialiser's next-beat word is selected by sixteen copies of `b_load`, one beside each group's muxes, in
+  place of one `a_load` with 512 loads, the worst class of build 9's routed slice (229 endpoints, -119.3 ps before
+  the ECO). `make proof` shows every copy equal to `b_load`, and a review compared the former and new module over
+  42,000,000 random cycles with no difference (design review R41 to R44).
 
 The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`).
 
@@ -176,46 +188,45 @@ E2's 81 routing markers at the partitions' pin edges to nets that the global rou
 partitions; the global route now has no M7 capacity over an 8 um strip there (commit c5a9882), which cleared routed
 copies of the west edge (111 markers to 0). Build 8 (commit a2729ed) met setup at detailed placement and was
 stopped at its global route for those two changes; build 9 (commit c5a9882) was started from synthesis with all of
-them and has not reached a verdict. The figures below are study E2's, on build 5's global route, the last slice that went through
-sign-off.
+them, and ran to its routed ECO database and sign-off (record: Build 9).
 
-Open, each with its figure, cause and attempts in `signoff/pending` (study E2, the last routed slice, unless
-named):
-- setup at the slow corner: -132.8 ps, 508 endpoints, TNS -12.5 ns, worst `out_ready` to the strip fields' select
-  copies (about 190 um of wire over a partition after the `transfer` gate's fan-out in the east channel field, and
-  the copies clocked about 100 ps before the port budget's reference; study E3 found 136 ps of it in a chain of
-  stacked repeaters, which the ECO now removes); output setup -21.3 ps on 7 ports;
-- hold at FF in both modes: -13.9 ps on 8 write-data pins of the parity SRAM, whose setup at SS has 15 to 30 ps;
-  -8.2 ps at SS in shift mode on 2 scheduler registers behind `rd_addr` (build 7's ECO sessions left no hold
-  miss on their estimates);
-- routing rules: 99 markers in signoff's check, 20 of them shorts, and 15 LVS shorts, at the partitions' pin edges
-  (the drawn M6 obstructions against the pins, design review R37) and at the west channel's `in_data` pins;
-  6 DRC markers on the deck's windows (M6 bends at the west partitions' pin edge, M4 spacing at the west pins);
-- static IR drop on VSS 1.65% against 1.5% at the top, in the north strip's west field (build 5);
-- port skew 51.6 ps against 47.05 ps at 7 of 1,634 port registers, and clock slew 76.8 ps at TT on one pin;
-- slew at 45 pins at SS, the worst on next-beat word nets from the spine to the strips over a partition and on
-  one `scan_en` net to the egress hold gate's clones, which no repair_design has touched and the ECO now splits
-  (study E3's database: 45 slew pins to 34); 509 output ports with
-  no buffer between the logic and the pin;
-- flat timing: setup -127.9 ps (func, slow), hold -13.9 ps (func and shift, fast) and -11.2 ps (shift, slow).
+Build 9 is the best routed slice so far. Its routed database read -119.3 ps at SS before the ECO (TNS -14.2 ns), the
+worst class the egress word select; after the ECO and extraction the flow's own check read -60.9 ps (TNS -1.2 ns)
+and stopped `make signoff` on a 1.4 ps hold miss at one shift-mode endpoint that the routed database did not have.
+Signoff, run by hand on that database, found one routing marker and one LVS short (study E2: 99 and 15), the
+markers at the pin edges and the west channel gone, DRC clean on the deck's windows, IR drop within the top's 1.5% (VSS 1.46%,
+with the bump rows of study B1) and the clock checks passing. Its record check fails on the wider exceptions of the
+egress false paths against study E2's recorded figures; build 9's figures were then recorded.
 
-The PLL halo check passes on study E2 (build 5 had one via of another net in the PLL's south band).
+Build 10 (started from synthesis in this session) carries the word select's copies, the bench's new checks, two ECO
+changes and a closed PLL band in the ECO route: hold misses that the ECO leaves for their endpoint's setup now get a
+delay cell on the hold path's own branch (study H1: on build 9's database the func fast session ended with no hold
+miss, against -15.8 ps), and the ECO route keeps other nets out of the PLL's south band, where build 9's ECO route
+put three. It has not reached a verdict.
 
-The slice's own checks pass on build 5 otherwise: scan (40 chains, capture with the PLL in reset), four-state on the
-RTL and both netlists, SLVT share 0%, utilization, the clock-tree report, idle power at 8.9% of full load, and the
-egress load proof; signoff's
-gatesim, equivalence, sdc, crossings, coverage and mutants pass at the slice.
+Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
+- setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
+  the strip fields, and `out_ready` to the south-east select copies (-55.8 ps, the copies about 35 ps before the
+  mean); output setup -52.7 ps on 3 ports;
+- hold at FF in both modes: -15.9 ps on 8 write-data pins of the parity SRAM, -1.6 ps at TT, and -1.4 ps at SS in
+  shift mode on one `in_data` bit;
+- routing: 1 marker and 1 LVS short, an M6 short at the east partitions' pin edge;
+- slew at 14 pins at SS on next-beat word nets, and 512 output ports with no buffer between the logic and the pin;
+- flat timing: setup -61.4 ps (func, slow), hold -15.9 ps (fast) and -5.0 ps (shift, slow);
+- the PLL halo check: 15 shapes of three other nets in the PLL's south band, from build 9's ECO route.
+
+The slice's own checks pass on build 9 otherwise: SLVT share 0%, utilization (80.3%, channels 11.928 um), and the
+clock-tree report; scan, four-state and idle power were last run on build 5 and pass there; signoff's gatesim,
+equivalence, sdc, crossings, coverage and mutants pass at the slice.
 
 `make handoff` builds the hand-off views from build 5's databases and reads each back (record: ECO stage on study
 N1's routed database, where it first ran to its end on a slice with port fields); its slice Liberty has no arcs on
 the data ports, because the core clock starts inside the slice at the PLL.
 
 A weakness of the sign-off command, seen in the grid study on run G's layout: `signoff run --only ir` in a folder
-without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Tried again later,
-still on `signoff` 1.6d, with `--only ir` in an empty folder on run slice I's database: the four
-partitions again had 0 W in its power table (`power/instances.tsv`) and the check passed in 532 s with only its note
-on the supplies. The slice's IR figures here come
-from runs that had the partition's run (41.18 mW a copy).
+without the partition's own signoff run counted each partition at 0 W, and still passed with no note. Seen again in
+study B1 on `signoff` 1.6d (0.072 W on VDD against 0.235 W with the partition's run); the slice's IR figures here come
+from runs that had the partition's run (40.6 mW a copy in build 9).
 
 ## Release 1.0
 
