@@ -29,6 +29,9 @@ repair_design
 # configuration, the resets and AXI4-Lite controls) that met logic or the PLL's pins directly
 buffer_bare_inputs BUFx4_ASAP7_75t_R {}
 
+# Outputs too: build 9's sign-off found the 512 out_data pins driven straight by the output select
+buffer_bare_outputs BUFx4_ASAP7_75t_R
+
 # The flow's view holds test_mode at 0, and repair leaves a constant net alone, so in run slice H its net ran
 # 390 um from the south edge to the clock muxes beside the PLL with 1.2 ns of slew. It is repaired with the
 # case analysis lifted.
