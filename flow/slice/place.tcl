@@ -4,6 +4,7 @@ source flow/common/settings.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/ports.tcl
+source flow/slice/output_buffers.tcl
 set settings [read_settings flow/slice/settings.mk]
 source flow/slice/views.tcl
 set build build/slice

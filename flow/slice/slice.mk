@@ -47,7 +47,7 @@ $(SLICE)/stamps/pdn.sha: $(SLICE)/stamps/floorplan.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) flow/slice/pdn.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/place.sha: $(SLICE)/stamps/pdn.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) flow/common/scan.tcl flow/common/ports.tcl $(SLICE_SETTINGS) $(SLICE_SDC) \
-	  flow/slice/place.tcl flow/slice/port_registers.tcl flow/slice/regions.tcl
+	  flow/slice/place.tcl flow/slice/output_buffers.tcl flow/slice/port_registers.tcl flow/slice/regions.tcl
 $(SLICE)/stamps/detail.sha: $(SLICE)/stamps/place.sha FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON) $(SLICE_SETTINGS) $(SLICE_SDC) flow/slice/detail.tcl flow/slice/reports.tcl
 $(SLICE)/stamps/cts.sha: $(SLICE)/stamps/detail.sha FORCE
