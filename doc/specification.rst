@@ -451,7 +451,8 @@ The port fields' groups take useful skew within the port registers' limit of 5% 
 The input budgets count from the register nearest that mean, so the west field's groups aim 25 ps ahead of it, which
 saves about one hold delay cell on each of the 514 inputs. Their gates and buffers hang on a tree of their own from
 the trunk, since a group can only be delayed. The east field's groups in the strips aim 20 ps after the mean, which
-gives the same to ``out_ready`` on its 190 um to the far select copies and to the next-beat word into A and B. The
+gives the same to ``out_ready`` on its 190 um to the far select copies and to the next-beat word into A and B.
+``out_ready`` also reaches the copies of the word select at the spine, through B's pop. The
 check registers aim 80 ps ahead of the others, for the hold of the partitions' read data.
 
 Idle power
@@ -732,6 +733,8 @@ keeps the compiled bench small.
      - Every register field, byte strobes, address and data in either order, held responses, unlisted addresses,
        counters and interrupts. INJECT targets that name no store inject nothing, and a write without byte 2 keeps
        TARGET. In test mode with ``scan_clk`` held, ``csr_clk_out`` stops, and the slice starts again from its resets.
+       With ``scan_clk`` running at 10 ns, ``csr_clk_out`` follows it, and SCRUB_INTERVAL and STATUS are written and
+       read on that clock.
    * - ``resets``
      - Each reset alone in mid-traffic, all three together at their minimum lengths, and resets in each cycle of a
        register transfer.
@@ -768,8 +771,17 @@ Coverage and mutants
 Sign-off's coverage check runs every test and needs 90% of the lines and branches of each level's RTL. Two pieces of
 the slice RTL are out of the bench's reach, because they need far more cycles than a run has: the saturation of
 CORR_COUNT, which takes 65,535 corrections, and the saturation of the scrubber's interval counter, which takes 16,383
-windows with the scrubber stopped. The test-mode clock path needs a running ``scan_clk`` and is left to the scan shift
-simulation.
+windows with the scrubber stopped.
+
+In every run the bench's monitor also checks that ``in_ready`` and ``rd_ready`` rise exactly 1,030 core edges after
+``rst_n`` rises while the PLL is locked and test mode is off: two edges in the reset synchroniser, three to the zero
+sweep's first decision and four for each of the other 255 rows, a four-edge window to INIT_DONE and one edge through
+the ready registers. That check and the ``testmode`` run with a running ``scan_clk`` catch the two mutants that an
+earlier bench left alive (the reset synchroniser's first stage without its reset, and the CSR clock mux's test
+input tied low). One mutant still survives: bit 2 of the scrubber's ``written_q`` reset value inverted. We found no
+test for it, because reading the RTL shows it cannot be seen at the ports: ``written_q`` is read only while a
+correction is pending, which needs four scrub results after the reset, and each of those four reads clears its own
+bit first. That argument has not been proved formally.
 
 Checks by simulation
 ~~~~~~~~~~~~~~~~~~~~

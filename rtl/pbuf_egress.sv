@@ -2,7 +2,7 @@
 // output registers, A with beats 0 and 2 and B with beats 1 and 3, and a select flop that toggles on every transfer
 // puts one of them on the port. A register is refilled only after a cycle in which its valid flag was already low,
 // so its load enable, data select and clock gate see registered state alone, and out_ready reaches only the valid
-// flags, the select and the event flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
+// flags, the selects, the word select's copies and the event flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
 // to 3 wait with the syndrome, and a failed partition's beat is rebuilt on its way into A or B. A and B never load
 // in the same cycle, so both take one shared next-beat word, and only 512 data wires reach the east edge.
 
@@ -70,6 +70,9 @@ module pbuf_egress (
   logic          b_clk;
 
   logic [511:0]  next_data;
+  logic [15:0]   b_load_copy_q;
+  logic          b_load_next;
+  logic          b_load_toggle;
 
   logic [511:0]  hold_q [3];
   logic [511:0]  syndrome_q;
@@ -158,8 +161,16 @@ module pbuf_egress (
 
   // Next beat
   // Each load follows a take or the pop of that register's previous beat, one beat a cycle, so a_load and b_load
-  // are never high together (proved in formal/egress_loads.sby).
-  assign next_data = a_load ? a_data_d : b_data_d;
+  // are never high together (proved in formal/egress_loads.sby). The word is selected by b_load, and each group of
+  // 32 bits keeps a copy of it beside its muxes, so that no 512-load select stands on the path. A copy holds next
+  // cycle's b_load. With B empty, B loads next only after a take finds no beat due. With B full, it loads next
+  // after a pop while a beat is still due or a cell is taken.
+  assign b_load_next = b_valid_q ? b_pop & (take | (b_due_q != 2'd0)) : (b_due_q == 2'd0) & take;
+  assign b_load_toggle = b_load_next ^ b_load;
+
+  for (genvar k = 0; k < 16; k++) begin : g_next
+    assign next_data[32 * k +: 32] = b_load_copy_q[k] ? b_data_d[32 * k +: 32] : a_data_d[32 * k +: 32];
+  end
 
 `ifdef FORMAL
   logic formal_reset_seen = 1'b0;
@@ -173,6 +184,7 @@ module pbuf_egress (
   always_comb begin
     if (formal_reset_seen && rst_n) begin
       assert (!(a_load && b_load));
+      assert (b_load_copy_q == {16{b_load}});
       assert (!a_load || next_data == a_data_d);
       assert (!b_load || next_data == b_data_d);
     end
@@ -214,6 +226,7 @@ module pbuf_egress (
       b_error_q  <= 1'b0;
       b_due_q    <= 2'd0;
       b_first_copy_q <= '0;
+      b_load_copy_q <= '0;
       behind_q   <= 1'b0;
       loaded     <= 1'b0;
       done       <= 1'b0;
@@ -250,6 +263,7 @@ module pbuf_egress (
 
       a_due_copy_q   <= a_due_copy_q ^ {16{a_due_toggle}};
       b_first_copy_q <= b_first_copy_q ^ {16{b_first_toggle}};
+      b_load_copy_q  <= b_load_copy_q ^ {16{b_load_toggle}};
 
       behind_q   <= (take | behind_q) & last_waits;
       loaded     <= (take | behind_q) & !last_waits;
