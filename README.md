@@ -19,9 +19,8 @@ reads setup -132.8 ps at SS, hold -13.9 ps at FF, 99 routing markers and 15 LVS 
 items (see Status; its layout picture is `runs/slice-e2-routing.png`). Build 9, the last routed slice, adds the
 syndrome register, a global route that keeps M7 free beside the partitions' pin edges and an ECO that puts the delay
 cells of port nets beside their registers: signoff reads setup -60.9 ps at SS, hold -15.9 ps at FF, one routing
-marker and one LVS short, and DRC, IR drop and the clock checks pass (SIGNOFF FAIL only because the pending list
-still named those three and the recorded figures were study E2's; record: Build 9; picture
-`runs/slice-build9-routing.png`).
+marker and one LVS short, and DRC, IR drop and the clock checks pass: SIGNOFF OPEN with 25 checks passed, its
+figures recorded (record: Build 9; picture `runs/slice-build9-routing.png`).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
@@ -49,7 +48,7 @@ them with the row-parity SRAMs and the PLL, and the port fields at the ends of t
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.25%, VSS 1.46%, AVDD 0.29% at the top in signoff, with the bump rows of study B1 | partition F, build 9 |
 | idle power | at most 15% of full load | 8.9% (4.222 of 47.261 mW of standard-cell power, routed netlists of both levels) | build 5, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (29 checks); slice: 22 checks pass, DRC, IR and clocks pass but for their stale pending rows, slack, electrical, routing (1 marker) and LVS (1 short) open, record against study E2's figures | partition F, build 9 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (29 checks); slice: SIGNOFF OPEN, 25 checks pass (DRC, IR and clocks among them), slack, electrical, routing (1 marker) and LVS (1 short) open | partition F, build 9 (`--record`) |
 
 Run names are those of the run table (Runs). Study E2 is build 5's routed slice with the ECO stage of commit 2311f38, the ECO that the flow now runs; the global route's fast hold repair has since been protected too (commit b52d559), and no slice has been routed with that yet (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed database); its slice signoff ran in full with `--record`. Partition F was built from commit cb52b78; build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
@@ -199,10 +198,12 @@ with the bump rows of study B1) and the clock checks passing. Its record check f
 egress false paths against study E2's recorded figures; build 9's figures were then recorded.
 
 Build 10 (started from synthesis in this session) carries the word select's copies, the bench's new checks, two ECO
-changes and a closed PLL band in the ECO route: hold misses that the ECO leaves for their endpoint's setup now get a
+changes, a buffer at every output pin that logic drives (512 `out_data` pins had none) and a closed PLL band in the
+ECO route: hold misses that the ECO leaves for their endpoint's setup now get a
 delay cell on the hold path's own branch (study H1: on build 9's database the func fast session ended with no hold
 miss, against -15.8 ps), and the ECO route keeps other nets out of the PLL's south band, where build 9's ECO route
-put three. It has not reached a verdict.
+put three. Its synthesis, floorplan and grid ran in a clone of this commit's content; it was resumed from placement
+with `make NUM_CORES=10 signoff` in this checkout and has not reached a verdict.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
