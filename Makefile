@@ -201,7 +201,7 @@ proof-bad:
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress/
-	@sed 's/b_pop & (take | /b_pop \& (/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_take/pbuf_egress.sv
+	@sed 's/sel_q\[16\] & (take | /sel_q[16] \& (/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_take/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_take/pbuf_egress.sv && (echo "proof-bad: the word select mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_take/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_take/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_take/

@@ -71,8 +71,8 @@ module pbuf_egress (
 
   logic [511:0]  next_data;
   logic [15:0]   b_load_copy_q;
-  logic          b_load_next;
-  logic          b_load_toggle;
+  logic          b_load_popped;
+  logic          b_load_held;
 
   logic [511:0]  hold_q [3];
   logic [511:0]  syndrome_q;
@@ -164,9 +164,10 @@ module pbuf_egress (
   // are never high together (proved in formal/egress_loads.sby). The word is selected by b_load, and each group of
   // 32 bits keeps a copy of it beside its muxes, so that no 512-load select stands on the path. A copy holds next
   // cycle's b_load. With B empty, B loads next only after a take finds no beat due. With B full, it loads next
-  // after a pop while a beat is still due or a cell is taken.
-  assign b_load_next = b_valid_q ? b_pop & (take | (b_due_q != 2'd0)) : (b_due_q == 2'd0) & take;
-  assign b_load_toggle = b_load_next ^ b_load;
+  // after a pop while a beat is still due or a cell is taken. Both cases are formed ahead of the transfer, which
+  // arrives late from out_ready and only selects between them at each copy.
+  assign b_load_popped = b_valid_q ? sel_q[16] & (take | (b_due_q != 2'd0)) : (b_due_q == 2'd0) & take;
+  assign b_load_held = !b_valid_q & (b_due_q == 2'd0) & take;
 
   for (genvar k = 0; k < 16; k++) begin : g_next
     assign next_data[32 * k +: 32] = b_load_copy_q[k] ? b_data_d[32 * k +: 32] : a_data_d[32 * k +: 32];
@@ -263,7 +264,8 @@ module pbuf_egress (
 
       a_due_copy_q   <= a_due_copy_q ^ {16{a_due_toggle}};
       b_first_copy_q <= b_first_copy_q ^ {16{b_first_toggle}};
-      b_load_copy_q  <= b_load_copy_q ^ {16{b_load_toggle}};
+      b_load_copy_q  <= transfer ? b_load_copy_q ^ {16{b_load_popped ^ b_load}}
+                                 : b_load_copy_q ^ {16{b_load_held ^ b_load}};
 
       behind_q   <= (take | behind_q) & last_waits;
       loaded     <= (take | behind_q) & !last_waits;
