@@ -202,8 +202,10 @@ changes, a buffer at every output pin that logic drives (512 `out_data` pins had
 ECO route: hold misses that the ECO leaves for their endpoint's setup now get a
 delay cell on the hold path's own branch (study H1: on build 9's database the func fast session ended with no hold
 miss, against -15.8 ps), and the ECO route keeps other nets out of the PLL's south band, where build 9's ECO route
-put three. Its synthesis, floorplan and grid ran in a clone of this commit's content; it was resumed from placement
-with `make NUM_CORES=10 signoff` in this checkout and has not reached a verdict.
+put three. Its first run reached detailed placement, where `out_ready` to the new copies was the worst path (-14.2 ps
+with ideal clocks, as design review R41 feared); the copies' next value now lets the transfer select last (commit
+065a4b6), and build 10 was started again from synthesis with `make NUM_CORES=10 signoff`. It has not reached a
+verdict.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
