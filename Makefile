@@ -239,10 +239,10 @@ signoff:
 	rm -f $(SIGNOFF_OUT)/*.status $(SIGNOFF_OUT)/*.log; \
 	$(MAKE) --no-print-directory bank-gds bank-views || status=1; \
 	$(call signoff_level,pbuf_bank) \
-	if $(MAKE) --no-print-directory slice-eco; then \
+	if $(MAKE) --no-print-directory slice-eco-layout; then \
 	  wait; \
 	  $(call signoff_level,pbuf_slice) \
-	  for target in $(SIGNOFF_CHECKS); do \
+	  for target in slice-eco-check $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	  done; \
 	else \

@@ -10,8 +10,13 @@ SLICE_ECO_BEFORE = $(foreach view,$(SLICE_ECO_VIEWS),$(SLICE)/reports/9_eco_befo
 SLICE_ECO_CHECKS = $(foreach view,$(SLICE_ECO_VIEWS),$(SLICE)/reports/9_eco_$(view).figures)
 SLICE_ECO_ROUTE_CORES ?= $(NUM_CORES)
 
-.PHONY: slice-eco
-slice-eco: $(SLICE)/9_eco.gds $(SLICE_ECO_BEFORE) $(SLICE_ECO_CHECKS)
+# slice-eco-layout builds the ECO's database, extraction and layout; slice-eco-check compares each mode and corner
+# with the routed database before the ECO. make signoff runs the check as one of its parts, so that a figure
+# that the ECO made worse fails the target without stopping the sign-off run and the other checks.
+.PHONY: slice-eco slice-eco-layout slice-eco-check
+slice-eco: slice-eco-layout slice-eco-check
+slice-eco-layout: $(SLICE)/9_eco.gds $(SLICE)/9_eco.spef $(SLICE)/9_eco.v
+slice-eco-check: $(SLICE_ECO_BEFORE) $(SLICE_ECO_CHECKS)
 
 # Input hashes
 $(SLICE)/stamps/eco_clock.sha: $(SLICE)/stamps/final.sha FORCE

@@ -84,7 +84,9 @@ level and is the only sign-off.
     make bank-views      # partition abstract and Liberty for each corner, from the final database
     make slice           # slice: synthesis to detailed placement, databases under build/slice/
     make slice-final     # slice: clock tree, global and detailed route, fill, GDS (build/slice/6_final.gds)
-    make slice-eco       # slice: ECO stage on the routed database, GDS (build/slice/9_eco.gds), which signoff reads
+    make slice-eco       # slice: ECO stage on the routed database, GDS (build/slice/9_eco.gds), which signoff reads,
+                         # and the ECO check of each mode and corner against the routed database (slice-eco-layout
+                         # and slice-eco-check make the two halves; make signoff runs the check as one of its parts)
     make signoff         # both levels to GDS, signoff at each level, then the project's own checks
     make handoff         # views for chip integration under build/handoff, each read back; make handoff-bad fails on damaged ones
     make model           # Murphi models (outside CI)
