@@ -199,15 +199,34 @@ markers at the pin edges and the west channel gone, DRC clean on the deck's wind
 with the bump rows of study B1) and the clock checks passing. Its record check fails on the wider exceptions of the
 egress false paths against study E2's recorded figures; build 9's figures were then recorded.
 
-Build 10 (started from synthesis in this session) carries the word select's copies, the bench's new checks, two ECO
-changes, a buffer at every output pin that logic drives (512 `out_data` pins had none) and a closed PLL band in the
-ECO route: hold misses that the ECO leaves for their endpoint's setup now get a
-delay cell on the hold path's own branch (study H1: on build 9's database the func fast session ended with no hold
-miss, against -15.8 ps), and the ECO route keeps other nets out of the PLL's south band, where build 9's ECO route
-put three. Its first run reached detailed placement, where `out_ready` to the new copies was the worst path (-14.2 ps
-with ideal clocks, as design review R41 feared); the copies' next value now lets the transfer select last (commit
-065a4b6), and build 10 was started again from synthesis with `make NUM_CORES=10 signoff`. It has not reached a
-verdict.
+Build 10 carries the word select's copies, the bench's new checks, two ECO changes, a buffer at every output pin that
+logic drives (512 `out_data` pins had none) and a closed PLL band in the ECO route: hold misses that the ECO leaves for
+their endpoint's setup now get a delay cell on the hold path's own branch (study H1: on build 9's database the func
+fast session ended with no hold miss, against -15.8 ps), and the ECO route keeps other nets out of the PLL's south
+band, where build 9's ECO route put three. Its first run reached detailed placement, where `out_ready` to the new
+copies was the worst path (-14.2 ps with ideal clocks, as design review R41 feared); the copies' next value now lets
+the transfer select last (commit 065a4b6), and build 10 ran again from synthesis with `make NUM_CORES=12 signoff` in
+the main checkout (commit 01a763d, which also makes the slice's ECO check one part of `make signoff` rather than a
+gate). Its detailed placement read -1.9 ps with ideal clocks, its global route -92.8 ps at SS before repair and
+-83.5 ps after (build 9: -94.6 ps), its detailed route left 122 router violations (build 9: 124), and its ECO
+sessions took the func slow estimate from -98.6 ps (TNS -6.26 ns) to -44.6 ps (TNS -0.74 ns; build 9: -114.5 ps),
+worst `out_ready` to `u_egress.b_load_copy_q[14]`, with no hold or setup miss in the other three sessions.
+
+Build 11 is prepared on the branch `build11` and has not been built: studies on build 9's and build 10's databases
+judged each change before it went in.
+- The ECO clock stage aims each port field's clock group at half the gap between the setup slack of the paths it
+  launches and those it captures, within 35 ps of the mean (study U1): on build 9's routed database its func slow
+  session read -36.6 ps (TNS -0.26 ns) against -114.5 ps (TNS -0.69 ns), with the other sessions clean.
+- The global router gets no M2 or M3 along the bands between the spine and the east port fields, where it had put
+  some of the next-beat word's 120 um strip runs (study S1): build 10's netlist read -43.0 ps at the slow global
+  route before repair against -92.8 ps, and -68.2 ps after against -83.5 ps. Relays at the strip corners, tried
+  first, did not help (-95.4 ps).
+- `done_addr` loads B's address in every cycle, which takes `out_ready` off its eight enables (the worst class left
+  in study S1's run); `make proof` has a new proof of the whole serialiser against commit 01a763d, `make proof-bad`
+  new cases, and the bench a test (`lasterr`) that a wrong `done_addr` fails (design review R50 to R52).
+- Registers of their own for `out_valid`, `out_last` and `out_error` were tried and taken out again: their
+  next-value terms pulled `transfer`'s gate into the spine, and the slow global route read -203.7 ps on `out_ready`
+  to the select copies (trial F1, design review R45 to R49).
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
