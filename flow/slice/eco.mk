@@ -66,7 +66,8 @@ $(SLICE)/9_2_eco_shift.odb: $(SLICE)/9_2_eco_shift_slow.odb
 $(SLICE)/9_eco.odb: $(SLICE)/stamps/eco_route.sha $(SLICE)/9_2_eco_shift.odb
 	@mkdir -p $(SLICE)/logs
 	@echo "openroad flow/slice/eco_route.tcl"
-	@ECO_IN=$(SLICE)/9_2_eco_shift.odb ECO_OUT=$@ openroad -exit -no_init -threads $(SLICE_ECO_ROUTE_CORES) \
+	@ECO_IN=$(SLICE)/9_2_eco_shift.odb ECO_OUT=$@ ECO_LOG=$(SLICE)/logs/9_eco.log \
+	  openroad -exit -no_init -threads $(SLICE_ECO_ROUTE_CORES) \
 	  flow/slice/eco_route.tcl > $(SLICE)/logs/9_eco.log 2>&1 || (tail -30 $(SLICE)/logs/9_eco.log; exit 1)
 $(SLICE)/9_eco.def $(SLICE)/9_eco.v $(SLICE)/9_eco.spef: $(SLICE)/9_eco.odb ;
 

@@ -196,9 +196,55 @@ foreach inst [$block getInsts] {
     $term clearPrefAccessPoints
   }
 }
+#
+# A routed pin of a net that no ECO touched can be left without an access point once the changed cells beside it
+# are placed; when a later pass rips that net up, the router stops (DRT-1231, build 10: the scan input of
+# u_egress.a_data_q[479] in the 2nd optimisation pass). Such a net's wires are destroyed, so that the router
+# routes it afresh with the others, and the route is run again, at most three times.
 set start [clock seconds]
-detailed_route -output_drc $build/reports/9_eco_drc.rpt -droute_end_iter [dict get $settings ROUTE_END_ITERATION] \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/9_eco_drc.rpt \
+    -droute_end_iter [dict get $settings ROUTE_END_ITERATION] -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set handle [open $::env(ECO_LOG) r]
+  set log [read $handle]
+  close $handle
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] == 0} {
+    error "eco route: DRT-1231 without a pin named in $::env(ECO_LOG)"
+  }
+  set cleared 0
+  foreach pin $pins {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm $pin]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco route: no pin $pin to clear"
+    }
+    foreach term [[$iterm getInst] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco route: DRT-1231 in attempt $attempt, wires of $cleared nets at [llength $pins] pins destroyed"
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      $term clearPrefAccessPoints
+    }
+  }
+}
 puts "eco route: detailed route took [expr {[clock seconds] - $start}] s"
 
 set handle [open $build/reports/9_eco_drc.rpt r]
