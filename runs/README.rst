@@ -641,3 +641,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Study H1: hold misses left for setup, repaired on their own branch (build 9's session: -15.8 ps)
+   * - build 10: the word select's copies, hold branches, output buffers
+     - pbuf_slice
+     - ECO sessions; the ECO route stopped on DRT-1231 and was started again with commit 9f73f12
+     - -44.6 (ECO session estimate)
+     - -738
+     - 0.0
+     - 7 gcells (PLL band)
+     - 122 (route)
+     -
+     - Build 10: the word select's copies, hold branches and output buffers (build 9's ECO func slow session: -114.5 ps)

@@ -1,0 +1,60 @@
+Build 10: the word select's copies, hold branches and output buffers
+====================================================================
+
+Build 10 is the first routed slice with the next-beat word selected by sixteen copies of ``b_load`` (design review
+R41 to R44), the ECO's hold repair on the hold path's own branch (study H1), a buffer at every output pin that logic
+drives, and the PLL band's ends closed during the ECO route.
+
+How it was run
+--------------
+
+``make NUM_CORES=12 signoff`` in the main checkout from synthesis, on the content of commit 01a763d (started 23:47);
+the partition was taken as built and signed off again (SIGNOFF PASS, 29 checks). A first run of build 10, before the
+copies' next value let the transfer select last (commit 065a4b6), had reached detailed placement at -14.2 ps with
+``out_ready`` to the copies worst; it was stopped there.
+
+The ECO route stopped in its second optimisation pass, 50 minutes in, on a pin with no access point:
+
+::
+
+    [ERROR DRT-1231] Pin u_egress.a_data_q\[479\]$_DFF_P_/SI does not have access point
+    Error: eco_route.tcl, 201 DRT-1231
+
+The pin's net had not been touched by the ECO. The ECO route now destroys the wires of the nets at such a pin's cell
+and routes again (commit 9f73f12), and ``make NUM_CORES=12 signoff`` was started again at that commit, resuming at
+the ECO route with every earlier stage taken as built.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 43,536 cells
+   * - detailed placement, SS
+     - setup -1.9 ps (TNS -4.3 ps), ideal clocks
+   * - tree, SS after repair
+     - setup -39.3 ps (TNS -824.4 ps); -226.8 ps before repair
+   * - global route, slow session
+     - setup -92.8 ps (TNS -3,368.4 ps) before repair, -83.5 ps (TNS -4,019.6 ps) after, hold -2.1 ps at SS;
+       overflow 7, on ``pll_rst``'s net in the PLL's band
+   * - global route, fast session
+     - hold -0.7 ps at FF after repair
+   * - detailed route
+     - 122 router violations (86 metal spacing, 20 shorts, 16 end-of-line and cut spacing; 66 on M6, 40 on M5)
+   * - ECO clock stage
+     - 4 field groups moved, +4 delay buffers (worst field register -48.6 to -34.8 ps from the mean at SS)
+   * - ECO func slow session
+     - setup -98.6 ps (TNS -6,260.9 ps) before repair, worst ``u_egress.select_q[1]`` to ``b_data_q[484]``;
+       -44.6 ps (TNS -738.4 ps) after, worst ``out_ready`` to ``u_egress.b_load_copy_q[14]``
+   * - ECO func fast, shift slow and shift fast sessions
+     - no setup or hold miss; 3 slew pins at SS
+   * - ECO route, first run
+     - stopped by DRT-1231 (above)
+
+The copies' class that design review R41 feared is the worst left after the ECO's setup repair on its estimates
+(``out_ready`` to ``b_load_copy_q[14]``, -44.6 ps); before it, the worst was the next-beat word's select
+``select_q[1]`` to ``b_data_q[484]``. Build 9's ECO func slow session read -119.3 ps before repair and -114.5 ps after.
