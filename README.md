@@ -210,7 +210,10 @@ the main checkout (commit 01a763d, which also makes the slice's ECO check one pa
 gate). Its detailed placement read -1.9 ps with ideal clocks, its global route -92.8 ps at SS before repair and
 -83.5 ps after (build 9: -94.6 ps), its detailed route left 122 router violations (build 9: 124), and its ECO
 sessions took the func slow estimate from -98.6 ps (TNS -6.26 ns) to -44.6 ps (TNS -0.74 ns; build 9: -114.5 ps),
-worst `out_ready` to `u_egress.b_load_copy_q[14]`, with no hold or setup miss in the other three sessions.
+worst `out_ready` to `u_egress.b_load_copy_q[14]`, with no hold or setup miss in the other three sessions. Its ECO
+route stopped 50 minutes in on a routed pin left without an access point (DRT-1231 at the scan input of
+`u_egress.a_data_q[479]`); the ECO route now destroys such a net's wires and routes again (commit 9f73f12), and build
+10 was resumed from its ECO route. It has no sign-off yet (record: Build 10).
 
 Build 11 is prepared on the branch `build11` and has not been built: studies on build 9's and build 10's databases
 judged each change before it went in.
@@ -226,7 +229,10 @@ judged each change before it went in.
   new cases, and the bench a test (`lasterr`) that a wrong `done_addr` fails (design review R50 to R52).
 - Registers of their own for `out_valid`, `out_last` and `out_error` were tried and taken out again: their
   next-value terms pulled `transfer`'s gate into the spine, and the slow global route read -203.7 ps on `out_ready`
-  to the select copies (trial F1, design review R45 to R49).
+  to the select copies (trial F1, design review R45 to R49). The branch `port-candidates` holds a second form, not
+  yet reviewed, placed or merged: each port register takes one of two candidates formed in the spine a cycle ahead,
+  chosen by a transfer formed beside the pin from the register itself, so that no `out_ready` path reaches the spine
+  through them (`make proof`, `make proof-bad`, the bench, coverage and an old-against-new comparison pass on it).
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
