@@ -641,3 +641,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Study H1: hold misses left for setup, repaired on their own branch (build 9's session: -15.8 ps)
+   * - study U1: the ECO clock stage aims each field group by its slack
+     - pbuf_slice
+     - the ECO's clock stage and four repair sessions on build 9's routed database
+     - -36.6 (session estimate)
+     - -259
+     - 0.0
+     -
+     -
+     -
+     - Study U1: the ECO clock stage aims each field group by its slack (build 9's func slow session: -114.5 ps, TNS -694 ps)

@@ -1,7 +1,7 @@
 # ECO of the port fields' clock groups on the routed slice, one corner a session, from ECO_IN. The fast session
 # (ECO_CORNER fast) writes each group's spread of offsets from the registers' mean, and its delay buffers'
-# delay, to ECO_OFFSETS. The slow session measures the same, reads the fast figures, and lengthens or shortens
-# each group's delay line by the count that leaves the worse corner nearest the mean, into ECO_OUT.
+# delay, to ECO_OFFSETS. The slow session measures the same, reads the fast figures and each group's setup slack,
+# and lengthens or shortens each group's delay line towards the group's useful skew, into ECO_OUT.
 #
 # The clock-tree stage aims the field groups on placement estimates at the slow corner alone. Routed, the south-west
 # field stood 61 ps ahead of the mean at the slow corner (the clean-checkout build at commit 03c5cb6) against
@@ -140,11 +140,42 @@ if {$corner eq "fast"} {
   exit
 }
 
-# Slow session. A group moves only where its worse corner is more than 35 ps from the mean, which leaves 12 ps of
-# the limit for the mean's own move and the legalisation of the new buffers. It takes the smallest change of its
-# line, from -(the line's length) to +4 buffers, that brings both corners within 35 ps, or else the change that
-# leaves the worse corner nearest the mean, each step gaining at least a quarter of a buffer. A smaller move
-# leaves more of the useful skew that the tree stage gave the field.
+# Slow session. Each group aims half the gap between the setup slack of the paths that it launches and of those
+# that it captures away from the mean, so that both sides of the field's registers gain alike. Routed, the tree
+# stage's aims on placement estimates had moved by up to 55 ps: in build 9 the south-east strip's select copies
+# stood about 35 ps before the mean, out_ready reached them with -55.8 ps and their outputs left with 79 ps. A group
+# takes the change of its delay line, from -(the line's length) to +4 buffers, that brings both corners nearest its
+# aim while both stay within 35 ps of the mean, which leaves 12 ps of signoff's limit for the mean's own move and the
+# legalisation of the new buffers. Where no change keeps both corners within 35 ps, it takes the one that leaves
+# the worse corner nearest the mean. A group moves only for a gain of half a buffer.
+proc group_slacks {pins} {
+  set capture 1e6
+  set launch 1e6
+  foreach clock_pin $pins {
+    set inst [$::block findInst [file dirname $clock_pin]]
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] in {POWER GROUND} || $name in {CLK SE SI}} {
+        continue
+      }
+      set pin [get_pins -quiet [list [string map {\\ {}} [$inst getName]/$name]]]
+      if {[llength $pin] != 1} {
+        error "eco clock: no timing pin [$inst getName]/$name"
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e5} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set launch [expr {min($launch, $slack)}]
+      } else {
+        set capture [expr {min($capture, $slack)}]
+      }
+    }
+  }
+  return [list $capture $launch]
+}
+
 set handle [open $::env(ECO_OFFSETS) r]
 set fast [read $handle]
 close $handle
@@ -156,52 +187,54 @@ set state [netlist_state]
 set moved 0
 set added 0
 set index 0
+proc line_offsets {slow fast count slow_delay fast_delay} {
+  set values [lmap value $slow {expr {$value + $count * $slow_delay}}]
+  lappend values {*}[lmap value $fast {expr {$value + $count * $fast_delay}}]
+  return $values
+}
+proc distance {values aim} {
+  return [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $aim)}}]]
+}
 foreach group $groups {
   lassign $group input pins
   set name [iterm_name $input]
+  lassign [group_slacks $pins] capture launch
+  set middle [expr {([tcl::mathop::+ {*}[dict get $spreads $name]]) / 2.0}]
+  if {$capture < 1e6 && $launch < 1e6} {
+    set aim [expr {$middle + max(-$bound, min($bound, ($launch - $capture) / 2.0))}]
+  } else {
+    set aim $middle
+  }
   if {![dict exists $fast_spreads $name]} {
     error "eco clock: no fast-corner figures for $name"
   }
   set line [line_ahead $input]
-  set worst_at {apply {{slow fast count slow_delay fast_delay} {
-    set worst 0.0
-    foreach value $slow {
-      set worst [expr {max($worst, abs($value + $count * $slow_delay))}]
-    }
-    foreach value $fast {
-      set worst [expr {max($worst, abs($value + $count * $fast_delay))}]
-    }
-    return $worst
-  }}}
-  set now [{*}$worst_at [dict get $spreads $name] [dict get $fast_spreads $name] 0 $delay $fast_delay]
-  if {$now <= $bound} {
+  set slow_spread [dict get $spreads $name]
+  set fast_spread [dict get $fast_spreads $name]
+  set choices {}
+  for {set count [expr {-[llength $line]}]} {$count <= 4} {incr count} {
+    set values [line_offsets $slow_spread $fast_spread $count $delay $fast_delay]
+    lappend choices [list $count [distance $values 0.0] [distance $values $aim]]
+  }
+  set inside [lmap choice $choices {if {[lindex $choice 1] <= $bound} {set choice} else continue}]
+  if {[llength $inside]} {
+    set pick [lindex [lsort -real -index 2 $inside] 0]
+    set score 2
+  } else {
+    set pick [lindex [lsort -real -index 1 $choices] 0]
+    set score 1
+  }
+  set now [lindex $choices [lsearch -exact -index 0 $choices 0]]
+  set best [lindex $pick 0]
+  puts [format "eco clock: %s slow %+.1f to %+.1f, fast %+.1f to %+.1f ps, setup slack in %.1f out %.1f ps, aim %+.1f" \
+    $name {*}$slow_spread {*}$fast_spread $capture $launch $aim]
+  if {$best == 0 || ([lindex $now 1] <= $bound && [lindex $now $score] - [lindex $pick $score] < $delay / 2.0)} {
     continue
   }
-  set best 0
-  set best_worst $now
-  set counts {}
-  for {set step 1} {$step <= max(4, [llength $line])} {incr step} {
-    lappend counts [expr {-$step}] $step
-  }
-  foreach count $counts {
-    if {$count < -[llength $line] || $count > 4} {
-      continue
-    }
-    set worst [{*}$worst_at [dict get $spreads $name] [dict get $fast_spreads $name] $count $delay $fast_delay]
-    if {$worst <= $bound} {
-      set best $count
-      set best_worst $worst
-      break
-    }
-    if {$worst < $best_worst - $delay / 4.0} {
-      set best $count
-      set best_worst $worst
-    }
-  }
-  if {$best == 0} {
-    continue
-  }
-  puts [format "eco clock: %s %+d buffers, worse corner %.1f to %.1f ps" $name $best $now $best_worst]
+  set now [lindex $now $score]
+  set best_worst [lindex $pick $score]
+  puts [format "eco clock: %s %+d buffers, %s %.1f to %.1f ps" $name $best \
+    [expr {$score == 2 ? "worse corner from the aim" : "worse corner from the mean"}] $now $best_worst]
   incr moved
   if {$best < 0} {
     foreach buffer [lrange $line 0 [expr {-$best - 1}]] {
