@@ -651,3 +651,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Study U1: the ECO clock stage aims each field group by its slack (build 9's func slow session: -114.5 ps, TNS -694 ps)
+   * - study S1: relays at the strip corners; M2 and M3 closed along the east bands
+     - pbuf_slice
+     - global route at the slow corner before repair, build 10's netlist
+     - -43.0 (M2 and M3 closed; relays -95.4)
+     - -1,838
+     - -64.7 (slow)
+     - 8
+     -
+     -
+     - Study S1: the next-beat word's runs along the east bands (build 10's own global route: -92.8 ps, TNS -3,368 ps)

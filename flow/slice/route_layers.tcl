@@ -29,3 +29,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set_global_routing_region_adjustment [lmap value $region {expr {double($value) / $unit}}] -layer M7 -adjustment 1.0
 }
+
+# No M2 or M3 capacity for the global router along the bands between the spine and the east port fields. No cell
+# stands there, and the router had put some of the next-beat word's 120 um strip runs on M2, at over twice M4's
+# resistance (study S1: -92.8 to -43.0 ps at the slow global route).
+set field [expr {round([dict get $settings EAST_FIELD_UM] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set spans {}
+set east_edge [$die xMin]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "pbuf_bank"} {
+    set box [$inst getBBox]
+    lappend spans [list [$box yMin] [$box yMax]]
+    if {[$box xMin] > $spine_x} {
+      set east_edge [$box xMin]
+    }
+  }
+}
+set spans [lsort -unique -integer -index 0 $spans]
+set bands [list [list [$die yMin] [lindex $spans 0 0]] [list [lindex $spans 0 1] [lindex $spans 1 0]] \
+  [list [lindex $spans 1 1] [$die yMax]]]
+foreach band $bands {
+  set region [list $east_edge [lindex $band 0] [expr {[$die xMax] - $field}] [lindex $band 1]]
+  foreach layer {M2 M3} {
+    set_global_routing_region_adjustment [lmap value $region {expr {double($value) / $unit}}] -layer $layer \
+      -adjustment 1.0
+  }
+}
