@@ -166,7 +166,8 @@ cells of the west inputs, two or three a port at the fast corner (studies L1 to 
 A port then sees only its pin wire, and the path from the register to the spine, about 70 um of band on the
 west and 87 um on the east, has a whole cycle. No rows stand in the stretch between a field and the spine, which
 keeps its M2 to M6 tracks for the buses and needs no supply there. A driver at either end takes a net across:
-116 um of M4 is about 2.4 kohm and 22 fF with the platform's wire figures.
+116 um of M4 is about 2.4 kohm and 22 fF with the platform's wire figures. On the east side the global router gets
+no M2 or M3 there, because a next-beat word bit routed on M2 has over twice that resistance (study S1).
 
 The east field holds 512 A and 512 B registers, so the egress serialiser gives both one shared next-beat word (see
 the microarchitecture), and the east bands carry 512 data wires, as many as before. Each 32-bit group keeps its pins,
