@@ -196,7 +196,7 @@ proof:
 	exit $$status
 proof-bad:
 	@rm -rf $(PROOF)/bad
-	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/check
+	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/egress_flag $(PROOF)/bad/check
 	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
@@ -205,12 +205,16 @@ proof-bad:
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_take/pbuf_egress.sv && (echo "proof-bad: the word select mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_take/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_take/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_take/
+	@sed 's/(b_load | (b_valid_q & !b_pop))/(b_load | b_valid_q)/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_flag/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_flag/pbuf_egress.sv && (echo "proof-bad: the flag copy mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_flag/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_flag/egress_loads.sby
+	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_flag/
 	@sed 's/bank_data\[2047:1536\] ^$$/bank_data[2047:1536];/; /^ *parity_data;$$/d' rtl/pbuf_check.sv > $(PROOF)/bad/check/pbuf_check.sv
 	@cmp -s rtl/pbuf_check.sv $(PROOF)/bad/check/pbuf_check.sv && (echo "proof-bad: the check mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_check.sv$$|$(CURDIR)/$(PROOF)/bad/check/pbuf_check.sv|' formal/check_syndrome.sby > $(PROOF)/bad/check/check_syndrome.sby
 	@cp formal/clock_gate_latch.sv formal/pbuf_check_ref.sv formal/check_equiv.sv $(PROOF)/bad/check/
 	@status=0; \
-	for proof in egress/egress_loads egress_take/egress_loads check/check_syndrome; do \
+	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_loads check/check_syndrome; do \
 	  dir=$(PROOF)/bad/$$(dirname $$proof); \
 	  (cd $$dir && sby -f -d run $$(basename $$proof).sby > /dev/null); \
 	  echo "$$proof: $$(tail -1 $$dir/run/logfile.txt)"; \

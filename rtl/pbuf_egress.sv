@@ -34,7 +34,8 @@ module pbuf_egress (
   output logic [7:0]    done_addr
 );
 
-  logic [16:0]   sel_q;
+  logic [19:0]   sel_q;
+  logic          beat_valid;
   logic          transfer;
   logic          finish;
   logic          last_waits;
@@ -53,6 +54,10 @@ module pbuf_egress (
   logic [511:0]  a_data_d;
   logic [511:0]  a_data_q;
   logic          a_clk;
+  logic          a_valid_copy_q;
+  logic          a_valid_toggle;
+  logic          a_error_copy_q;
+  logic          a_error_toggle;
 
   logic          b_valid_q;
   logic          b_last_q;
@@ -68,6 +73,12 @@ module pbuf_egress (
   logic [511:0]  b_data_q;
   logic [7:0]    b_addr_q;
   logic          b_clk;
+  logic          b_valid_copy_q;
+  logic          b_valid_toggle;
+  logic          b_last_copy_q;
+  logic          b_last_toggle;
+  logic          b_error_copy_q;
+  logic          b_error_toggle;
 
   logic [511:0]  next_data;
   logic [15:0]   b_load_copy_q;
@@ -93,19 +104,29 @@ module pbuf_egress (
   assign a_due_toggle = (take | (a_due_q & !a_load)) ^ a_due_q;
   assign b_first_toggle = (take | (b_due_q[1] & !b_load)) ^ b_due_q[1];
 
+  // Port flag copies
+  // out_valid, out_last and out_error show copies of A's and B's flags, which load only their port's gate and their
+  // own toggle. The masters feed the pops and events in the spine.
+  assign a_valid_toggle = (a_load | (a_valid_q & !a_pop)) ^ a_valid_q;
+  assign b_valid_toggle = (b_load | (b_valid_q & !b_pop)) ^ b_valid_q;
+  assign b_last_toggle = (b_load ? b_due_q == 2'd1 : b_last_q) ^ b_last_q;
+  assign a_error_toggle = (a_load ? (a_due_q ? error_q : cell_error) : a_error_q) ^ a_error_q;
+  assign b_error_toggle = (b_load ? error_q : b_error_q) ^ b_error_q;
+
   // Port
-  // The select is kept as seventeen copies that toggle together. Sixteen each drive the selects of 32 port bits
-  // beside their pins, so that no select tree stands between a copy and its bits, and the last one serves the
-  // handshake.
-  assign out_valid = sel_q[16] ? b_valid_q : a_valid_q;
-  assign out_last = sel_q[16] & b_last_q;
-  assign out_error = sel_q[16] ? b_error_q : a_error_q;
+  // The select is kept as twenty copies that toggle together. Sixteen each drive the selects of 32 port bits
+  // beside their pins, so that no select tree stands between a copy and its bits. Bit 16 serves the handshake, and
+  // bits 17 to 19 drive out_valid, out_last and out_error alone.
+  assign out_valid = sel_q[17] ? b_valid_copy_q : a_valid_copy_q;
+  assign out_last = sel_q[18] & b_last_copy_q;
+  assign out_error = sel_q[19] ? b_error_copy_q : a_error_copy_q;
 
   for (genvar k = 0; k < 16; k++) begin : g_port
     assign out_data[32 * k +: 32] = sel_q[k] ? b_data_q[32 * k +: 32] : a_data_q[32 * k +: 32];
   end
 
-  assign transfer = out_valid & out_ready;
+  assign beat_valid = sel_q[16] ? b_valid_q : a_valid_q;
+  assign transfer = beat_valid & out_ready;
   assign a_pop = transfer & !sel_q[16];
   assign b_pop = transfer & sel_q[16];
   assign finish = b_pop & b_last_q;
@@ -186,6 +207,12 @@ module pbuf_egress (
     if (formal_reset_seen && rst_n) begin
       assert (!(a_load && b_load));
       assert (b_load_copy_q == {16{b_load}});
+      assert (sel_q == {20{sel_q[16]}});
+      assert (a_valid_copy_q == a_valid_q);
+      assert (b_valid_copy_q == b_valid_q);
+      assert (b_last_copy_q == b_last_q);
+      assert (a_error_copy_q == a_error_q);
+      assert (b_error_copy_q == b_error_q);
       assert (!a_load || next_data == a_data_d);
       assert (!b_load || next_data == b_data_d);
     end
@@ -228,12 +255,17 @@ module pbuf_egress (
       b_due_q    <= 2'd0;
       b_first_copy_q <= '0;
       b_load_copy_q <= '0;
+      a_valid_copy_q <= 1'b0;
+      b_valid_copy_q <= 1'b0;
+      b_last_copy_q  <= 1'b0;
+      a_error_copy_q <= 1'b0;
+      b_error_copy_q <= 1'b0;
       behind_q   <= 1'b0;
       loaded     <= 1'b0;
       done       <= 1'b0;
       done_error <= 1'b0;
     end else begin
-      sel_q <= sel_q ^ {17{transfer}};
+      sel_q <= sel_q ^ {20{transfer}};
 
       if (a_load) begin
         a_valid_q <= 1'b1;
@@ -266,6 +298,11 @@ module pbuf_egress (
       b_first_copy_q <= b_first_copy_q ^ {16{b_first_toggle}};
       b_load_copy_q  <= transfer ? b_load_copy_q ^ {16{b_load_popped ^ b_load}}
                                  : b_load_copy_q ^ {16{b_load_held ^ b_load}};
+      a_valid_copy_q <= a_valid_copy_q ^ a_valid_toggle;
+      b_valid_copy_q <= b_valid_copy_q ^ b_valid_toggle;
+      b_last_copy_q  <= b_last_copy_q ^ b_last_toggle;
+      a_error_copy_q <= a_error_copy_q ^ a_error_toggle;
+      b_error_copy_q <= b_error_copy_q ^ b_error_toggle;
 
       behind_q   <= (take | behind_q) & last_waits;
       loaded     <= (take | behind_q) & !last_waits;
