@@ -180,9 +180,9 @@ include checks/layout.mk
 include checks/sim.mk
 include flow/handoff.mk
 
-# Proofs: the egress serialiser's two output registers never load in the same cycle, and the check register with
-# its syndrome register matches the one that formed the syndrome after the register. Each also runs on a copy with
-# a fault, which must fail.
+# Proofs: the egress serialiser's two output registers never load in the same cycle and its port flag registers
+# match the flags that they stand for, and the check register with its syndrome register matches the one that
+# formed the syndrome after the register. Each also runs on a copy with a fault, which must fail.
 PROOF = build/proof
 .PHONY: proof proof-bad
 proof:
@@ -205,8 +205,8 @@ proof-bad:
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_take/pbuf_egress.sv && (echo "proof-bad: the word select mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_take/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_take/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_take/
-	@sed 's/(b_load | (b_valid_q & !b_pop))/(b_load | b_valid_q)/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_flag/pbuf_egress.sv
-	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_flag/pbuf_egress.sv && (echo "proof-bad: the flag copy mutation did not apply"; exit 1) || true
+	@sed 's/out_valid <= sel_next ? /out_valid <= sel_q[16] ? /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_flag/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_flag/pbuf_egress.sv && (echo "proof-bad: the port flag mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_flag/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_flag/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_flag/
 	@sed 's/bank_data\[2047:1536\] ^$$/bank_data[2047:1536];/; /^ *parity_data;$$/d' rtl/pbuf_check.sv > $(PROOF)/bad/check/pbuf_check.sv

@@ -284,9 +284,10 @@ every transfer, puts B on the port when it is set and A otherwise. ``out_ready``
 the east edge, too late to reach 512 load enables or a clock gate, whose enable is checked at the gate's own clock
 pin well ahead of its registers. A register is therefore refilled only at an edge after a cycle in which its own
 valid flag was already low, so its gate, load enable and data select see registered state alone. ``out_ready``
-reaches only the two valid flags and their port copies, the select, the copies of the word select, ``behind_q`` and
-the event flops (``loaded``, ``done``, ``done_error``, ``done_addr``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in cycle t + 1 while B sends
-beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves in every cycle.
+reaches only the two valid flags, the select, the port flag registers, the copies of the word select, ``behind_q``
+and the event flops (``loaded``, ``done``, ``done_error``, ``done_addr``). With ``out_ready`` held high, A sends beat
+k in cycle t, its flag is low in cycle t + 1 while B sends beat k + 1, and A shows beat k + 2 in cycle t + 2, so one
+beat leaves in every cycle.
 
 The serialiser takes a cell from the check register when A is empty and owes no beat. Beat 0 goes straight into A,
 beats 1 to 3 wait with the syndrome, and B loads beat 1 from them one cycle later, so a cell taken into an empty
@@ -311,18 +312,35 @@ before the ECO). Each copy is loaded with the next cycle's ``b_load``. With B em
 that finds no beat due, and with B full, after a pop while a beat is still due or a cell is taken, so ``out_ready``
 reaches the copies through B's pop. The proof also shows that every copy equals ``b_load`` after reset.
 
-The output select has twenty copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie in
-one band, so that no select tree lies between a copy and its bits. The seventeenth (``sel_q[16]``) serves the pops
-and events, and each of the last three drives the select of one port: ``out_valid``, ``out_last`` or ``out_error``.
-These three ports also show copies of the flags of A and B (``a_valid_copy_q``, ``b_valid_copy_q``,
-``b_last_copy_q``, ``a_error_copy_q``, ``b_error_copy_q``). The masters feed the pops, ``finish``, ``last_waits`` and
-``done_error`` as well, and on build 9's routed database those loads held them in the spine, about 120 um from their
-pins, with ``out_error`` 52.7 ps short of its output budget at SS. A port's copies load only its gate and their own
-toggles, and the spine keeps using the masters. The data selects of the next-beat word (beat 0 or 2, beat 1 or 3)
-have sixteen copies each. Each copy toggles with its master flop, which keeps the copies apart through synthesis, and
-the proof (``make proof``) shows that every copy of the select and of the flags equals its master after reset.
-``out_ready`` then reaches twenty select flops, the two valid flags and their copies, the sixteen word select copies
-and ``behind_q`` instead of one flop.
+The output select has seventeen copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie in
+one band, so that no select tree lies between a copy and its bits, and the seventeenth (``sel_q[16]``) serves the
+handshake and the port flags. The data selects of the next-beat word (beat 0 or 2, beat 1 or 3) have sixteen copies
+each. Each copy toggles with its master flop, which keeps the copies apart through synthesis. ``out_ready`` then reaches
+seventeen select flops, the sixteen word select copies, the three port flag registers and ``behind_q`` instead of one
+flop.
+
+``out_valid``, ``out_last`` and ``out_error`` come from registers of their own, which stand beside their pins in the
+east port field. Each is loaded with the select of A's and B's flags that the port shows in the next cycle, formed
+from the next select and the next flags, the same terms that ``sel_q[16]`` and the flags load. The flags feed the
+pops, ``finish``, ``last_waits`` and ``done_error`` as well, and on build 9's routed database, where the ports were
+selected from them directly, those loads held the flags in the spine, about 120 um from the pins, with ``out_error``
+52.7 ps short of its output budget at SS. The port-register placement follows each output's cone a few cells deep
+and leaves free any register with more than two loads. Each port flag register drives only its pin, through one
+inverter in the netlist, so all three are fixed beside their pins and the path from the spine has the whole cycle.
+The transfer takes its valid from the flags, not from the ``out_valid`` register, to keep spine loads off that
+register. The proof (``make proof``) shows that after reset each port equals the select of the flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - equals after reset
+   * - ``out_valid``
+     - ``sel_q[16] ? b_valid_q : a_valid_q``
+   * - ``out_last``
+     - ``sel_q[16] & b_last_q``
+   * - ``out_error``
+     - ``sel_q[16] ? b_error_q : a_error_q``
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.
