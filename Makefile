@@ -180,9 +180,10 @@ include checks/layout.mk
 include checks/sim.mk
 include flow/handoff.mk
 
-# Proofs: the egress serialiser's two output registers never load in the same cycle and its port flag registers
-# match the flags that they stand for, and the check register with its syndrome register matches the one that
-# formed the syndrome after the register. Each also runs on a copy with a fault, which must fail.
+# Proofs: the egress serialiser's two output registers never load in the same cycle, its port flag registers
+# match the flags that they stand for and done_addr holds the finished cell's address whenever done is high, and
+# the check register with its syndrome register matches the one that formed the syndrome after the register. Each
+# also runs on a copy with a fault, which must fail.
 PROOF = build/proof
 .PHONY: proof proof-bad
 proof:
@@ -196,7 +197,8 @@ proof:
 	exit $$status
 proof-bad:
 	@rm -rf $(PROOF)/bad
-	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/egress_flag $(PROOF)/bad/check
+	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/egress_flag $(PROOF)/bad/egress_addr \
+	  $(PROOF)/bad/check
 	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
@@ -209,12 +211,17 @@ proof-bad:
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_flag/pbuf_egress.sv && (echo "proof-bad: the port flag mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_flag/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_flag/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_flag/
+	@sed 's/^    done_addr <= b_addr_q;$$/    done_addr <= addr_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_addr/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_addr/pbuf_egress.sv && (echo "proof-bad: the event address mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_addr/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_addr/egress_loads.sby
+	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_addr/
 	@sed 's/bank_data\[2047:1536\] ^$$/bank_data[2047:1536];/; /^ *parity_data;$$/d' rtl/pbuf_check.sv > $(PROOF)/bad/check/pbuf_check.sv
 	@cmp -s rtl/pbuf_check.sv $(PROOF)/bad/check/pbuf_check.sv && (echo "proof-bad: the check mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_check.sv$$|$(CURDIR)/$(PROOF)/bad/check/pbuf_check.sv|' formal/check_syndrome.sby > $(PROOF)/bad/check/check_syndrome.sby
 	@cp formal/clock_gate_latch.sv formal/pbuf_check_ref.sv formal/check_equiv.sv $(PROOF)/bad/check/
 	@status=0; \
-	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_loads check/check_syndrome; do \
+	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_loads egress_addr/egress_loads \
+	  check/check_syndrome; do \
 	  dir=$(PROOF)/bad/$$(dirname $$proof); \
 	  (cd $$dir && sby -f -d run $$(basename $$proof).sby > /dev/null); \
 	  echo "$$proof: $$(tail -1 $$dir/run/logfile.txt)"; \

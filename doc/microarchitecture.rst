@@ -285,9 +285,9 @@ the east edge, too late to reach 512 load enables or a clock gate, whose enable 
 pin well ahead of its registers. A register is therefore refilled only at an edge after a cycle in which its own
 valid flag was already low, so its gate, load enable and data select see registered state alone. ``out_ready``
 reaches only the two valid flags, the select, the port flag registers, the copies of the word select, ``behind_q``
-and the event flops (``loaded``, ``done``, ``done_error``, ``done_addr``). With ``out_ready`` held high, A sends beat
-k in cycle t, its flag is low in cycle t + 1 while B sends beat k + 1, and A shows beat k + 2 in cycle t + 2, so one
-beat leaves in every cycle.
+and the event flags (``loaded``, ``done``, ``done_error``). With ``out_ready`` held high, A sends beat k in cycle t,
+its flag is low in cycle t + 1 while B sends beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves
+in every cycle.
 
 The serialiser takes a cell from the check register when A is empty and owes no beat. Beat 0 goes straight into A,
 beats 1 to 3 wait with the syndrome, and B loads beat 1 from them one cycle later, so a cell taken into an empty
@@ -296,6 +296,12 @@ the second edge after it sent beat 1, and a take comes at the second edge after 
 later at the soonest. A cell can be taken while the last beat of the cell before still waits in B. We then hold back
 its ``loaded`` event until that beat leaves, so that no more than three reads are ever ahead of the serialiser. A
 cell counts in EGRESS_ERR_COUNT when its last beat is accepted.
+
+``done_addr`` loads B's cell address in every cycle, and the scrubber reads it only with ``done_error``, in the
+cycle after a last beat left B, when it holds that cell's address. Loading it only on that beat's transfer would
+put ``out_ready`` on its eight enables in the spine, which on build 10's global route made it the second-worst
+setup class at SS (-83.2 ps before repair). The proof (``make proof``) shows that whenever ``done`` is high,
+``done_addr`` equals the address of the cell whose last beat left in the cycle before.
 
 A and B of every port bit stand in the east port field beside their pin, about 130 um from the spine along a strip
 or the channel (see the floorplan). A and B never load in the same cycle: each load follows a take or the pop of the

@@ -4,9 +4,9 @@
 // value that the select and the flags of A and B will give. A register is refilled only after a cycle in which its
 // valid flag was already low, so its load enable, data select and clock gate see registered state alone, and
 // out_ready reaches only the valid flags, the selects, the port flag registers, the word select's copies and the
-// event flops. Beat 0 comes straight from the check register as the cell is taken, beats 1 to 3 wait with the
-// syndrome, and a failed partition's beat is rebuilt on its way into A or B. A and B never load in the same cycle,
-// so both take one shared next-beat word, and only 512 data wires reach the east edge.
+// loaded, done and done_error flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
+// to 3 wait with the syndrome, and a failed partition's beat is rebuilt on its way into A or B. A and B never load
+// in the same cycle, so both take one shared next-beat word, and only 512 data wires reach the east edge.
 
 module pbuf_egress (
   input  logic          clk,
@@ -294,10 +294,29 @@ module pbuf_egress (
     end
   end
 
+  // Event address
+  // done_addr loads b_addr_q in every cycle, not only on finish, to keep out_ready off its eight enables. Its one
+  // reader takes it only with done_error, in the cycle after a finish, when it holds the address of the cell whose
+  // last beat left.
+  always_ff @(posedge clk) begin
+    done_addr <= b_addr_q;
+  end
+
+`ifdef FORMAL
+  logic [7:0] formal_finish_addr;
+
   always_ff @(posedge clk) begin
     if (finish) begin
-      done_addr <= b_addr_q;
+      formal_finish_addr <= b_addr_q;
     end
   end
+
+  always_comb begin
+    if (formal_reset_seen) begin
+      assert (!done_error || done);
+      assert (!done || done_addr == formal_finish_addr);
+    end
+  end
+`endif
 
 endmodule
