@@ -1,0 +1,76 @@
+// Miter: the egress serialiser against its reference from commit 01a763d, both on the same inputs. From the first
+// reset edge on, with rst_n low as well, every output must agree in every step, done_addr only while done is high.
+
+module egress_equiv (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          cell_valid,
+  input  logic [2047:0] cell_beats,
+  input  logic [511:0]  cell_syndrome,
+  input  logic [3:0]    cell_select,
+  input  logic          cell_error,
+  input  logic [7:0]    cell_addr,
+  input  logic          out_ready
+);
+
+  logic          take_ref, take_dut;
+  logic          valid_ref, valid_dut;
+  logic [511:0]  data_ref, data_dut;
+  logic          last_ref, last_dut;
+  logic          error_ref, error_dut;
+  logic          loaded_ref, loaded_dut;
+  logic          done_ref, done_dut;
+  logic          done_error_ref, done_error_dut;
+  logic [7:0]    done_addr_ref, done_addr_dut;
+
+  pbuf_egress_ref u_ref (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
+    .cell_syndrome (cell_syndrome), .cell_select (cell_select), .cell_error (cell_error), .cell_addr (cell_addr),
+    .take (take_ref), .out_valid (valid_ref), .out_ready (out_ready), .out_data (data_ref), .out_last (last_ref),
+    .out_error (error_ref), .loaded (loaded_ref), .done (done_ref), .done_error (done_error_ref),
+    .done_addr (done_addr_ref)
+  );
+
+  pbuf_egress u_dut (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
+    .cell_syndrome (cell_syndrome), .cell_select (cell_select), .cell_error (cell_error), .cell_addr (cell_addr),
+    .take (take_dut), .out_valid (valid_dut), .out_ready (out_ready), .out_data (data_dut), .out_last (last_dut),
+    .out_error (error_dut), .loaded (loaded_dut), .done (done_dut), .done_error (done_error_dut),
+    .done_addr (done_addr_dut)
+  );
+
+  // The clock toggles at every step of the proof, so that the clock gates' latches see each enable for a whole phase
+  logic clk_before = 1'b0;
+
+  always @($global_clock) begin
+    clk_before <= clk;
+  end
+
+  always_comb begin
+    assume (clk != clk_before);
+  end
+
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (reset_seen) begin
+      assert (take_dut == take_ref);
+      assert (valid_dut == valid_ref);
+      assert (data_dut == data_ref);
+      assert (last_dut == last_ref);
+      assert (error_dut == error_ref);
+      assert (loaded_dut == loaded_ref);
+      assert (done_dut == done_ref);
+      assert (done_error_dut == done_error_ref);
+      assert (!done_ref || done_addr_dut == done_addr_ref);
+    end
+  end
+
+endmodule
