@@ -332,9 +332,13 @@ pops, ``finish``, ``last_waits`` and ``done_error`` as well, and on build 9's ro
 selected from them directly, those loads held the flags in the spine, about 120 um from the pins, with ``out_error``
 52.7 ps short of its output budget at SS. The port-register placement follows each output's cone a few cells deep
 and leaves free any register with more than two loads. Each port flag register drives only its pin, through one
-inverter in the netlist, so all three are fixed beside their pins and the path from the spine has the whole cycle.
-The transfer takes its valid from the flags, not from the ``out_valid`` register, to keep spine loads off that
-register. The proof (``make proof``) shows that after reset each port equals the select of the flags.
+inverter in the netlist, so all three are fixed beside their pins. Their paths from registers in the spine have the
+whole cycle, but ``out_ready`` has only what its input delay leaves. It reaches all three registers through the next
+select (``sel_next``), and ``out_valid`` also through the next valid flags of A and B. These terms also load
+``sel_q[16]``, ``a_valid_q`` and ``b_valid_q``, so if the gates that form them are placed at the spine, ``out_ready``
+crosses the 130 um between port field and spine twice. This path has not yet been timed on a placed slice (design
+review R45). The transfer takes its valid from the flags, not from the ``out_valid`` register, to keep spine loads off
+that register. The proof (``make proof``) shows that after reset each port equals the select of the flags.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +351,12 @@ register. The proof (``make proof``) shows that after reset each port equals the
      - ``sel_q[16] & b_last_q``
    * - ``out_error``
      - ``sel_q[16] ? b_error_q : a_error_q``
+
+The flags load from the same next-value terms as the port flag registers, so a fault in one of those terms moves a
+flag and its port together and passes that proof. Another proof (``make proof``) therefore compares the whole
+serialiser with the one of commit 01a763d, before the port flag registers. Both start with the same register contents
+and get the same inputs, and from the first reset edge every output is equal in every cycle, ``done_addr`` whenever
+``done`` is high. Beat 2 that takes its error from ``cell_error`` instead of the waiting beats fails it.
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.

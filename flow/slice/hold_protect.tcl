@@ -99,13 +99,12 @@ proc repair_hold_protected_all_cells {critical_file args} {
   return -options $options $result
 }
 
-# Hold misses that the protected repair leaves, because their endpoint's setup elsewhere cannot pay for a delay
-# there. A path whose hold and setup limits meet at the endpoint often splits before it: done_addr takes its hold
-# from b_addr_q and its setup from out_ready through the enable, and the parity store's write data its hold from the
-# word register and its setup from the write select. The delay then goes on the hold path's own branch, at the
-# latest input pin of the path whose net is not setup-critical in the slow view (the critical file holds every net
-# under 100 ps there), one HB1xp67 or HB2xp67 a pin, which take about 25 and 60 ps of that. The endpoint's own pin
-# qualifies on its own slow setup slack (the setup file lists every endpoint under 300 ps), since a cell there
+# Hold misses that the protected repair leaves, because their endpoint's setup elsewhere cannot pay for a delay there. A
+# path whose hold and setup limits meet at the endpoint often splits before it, as the parity store's write data takes
+# its hold from the word register and its setup from the write select. The delay then goes on the hold path's own
+# branch, at the latest input pin of the path whose net is not setup-critical in the slow view (the critical file holds
+# every net under 100 ps there), one HB1xp67 or HB2xp67 a pin, which take about 25 and 60 ps of that. The endpoint's own
+# pin qualifies on its own slow setup slack (the setup file lists every endpoint under 300 ps), since a cell there
 # delays no other load of its net.
 proc repair_hold_branches {critical_file setup_file margin label} {
   set critical [read_slacks $critical_file]
