@@ -514,3 +514,66 @@ the simulations and the derivation. No functional fault was found.
      - low
      - ``make proof-bad`` now also fails a copy with the take term dropped.
      - ``make proof-bad``
+
+The port flag registers of the egress serialiser were reviewed the same way, from the requirements, the specification
+and the change. In this change (commit 3d88062, which takes the copies of commit 1c01e4f out again), ``out_valid``,
+``out_last`` and ``out_error`` are registers loaded with the next cycle's select of the flags. The former module
+(commit 01a763d) and the new one were driven with the same random inputs in Icarus for four seeds of 200,000 cycles,
+in four-state logic, and every output was compared in every cycle after reset. The runs had 1,072 resets, 801 of
+them with a cell in flight. ``out_ready`` was random, periodic, alternating, high with single drops, or held low, and
+bursts of ``scan_en`` ended in scan loads. The outputs differed only in the first cycle after a scan load. A formal
+comparison of the two modules from arbitrary power-up states proved every control output and ``done_addr`` equal
+after reset, with ``scan_en`` free. Five faulty port registers each differed within 1,704 cycles and failed both the
+comparison and the proof: ``out_valid`` loaded with the current select, ``out_last`` from ``b_last_q``,
+``out_error`` selected by ``sel_q[16]``, ``out_error`` from ``a_error_q``, and the registers without reset. No
+functional fault was found. Nothing was placed or timed for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R45
+     - ``out_ready`` now reaches the three port flag registers, which stand a few microns from its pin in the
+       channel's east field. Its path goes through the next-value gates that also load ``sel_q[16]``, ``b_valid_q``
+       and ``loaded`` in the spine (a quick unplaced mapping shares them). If those gates are placed at the spine,
+       ``out_ready`` crosses about 130 um there and back within its 471 ps.
+     - medium
+     - None made. No stated rule is broken, because the registers have no clock gate, no load enable and no A or B
+       data select. If a placed run shows the trip, the shared gates are duplicated at the field for the port
+       registers.
+     - setup at SS from ``out_ready`` to ``u_egress.out_valid``, ``out_last`` and ``out_error`` on the next placed
+       slice (none yet)
+   * - R46
+     - ``make proof`` compares each port register with the new module's own flags, which now load from the same
+       next-value terms. A fault in one of those terms therefore passes it, although the port differs from
+       commit 01a763d. For example, beat 2 that takes its error from ``cell_error`` passes.
+     - low
+     - None needed for this change. The reviewer's formal comparison with commit 01a763d passes, and it fails on
+       that fault.
+     - the reviewer's formal comparison; the bench's ``out_error`` check, which was not run for the review
+   * - R47
+     - ``make proof-bad`` exercises the ``out_valid`` assertion only. Losing the ``out_last`` or ``out_error``
+       assertion would go unnoticed.
+     - low
+     - Not fixed. An ``out_error`` mutation (select by ``sel_q[16]``) fails the proof at step 4 and can be added.
+     - ``make proof-bad``
+   * - R48
+     - After a scan load, the port flag registers can disagree with the flags for one cycle. A beat can then be
+       shown and not popped, or popped without being shown.
+     - low
+     - None needed. The registers never read their own value, so they agree again one edge later, and functional
+       operation after test mode starts from a core reset. The transfer takes its valid from the flags, which keeps
+       the handshake right. Taken from the register, the valid would leave the serialiser out of step until reset.
+     - the reviewer's scan-load runs (the first cycle differed after 172 of 205 loads, no later cycle differed)
+   * - R49
+     - The Interface (Slice ports) and the Integration notes (Port budgets) still say that ``out_valid``,
+       ``out_last`` and ``out_error`` come through a select and may glitch within the cycle. The Microarchitecture
+       gives the path from the spine the whole cycle, but ``out_ready`` does not have it.
+     - low
+     - Not fixed. The select sentences should name ``out_data`` alone.
+     - reading
