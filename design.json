@@ -67,7 +67,7 @@
       "+test=scrub,scrubstart",
       "+test=cancel",
       "+test=failmask,failmask_zero",
-      "+test=csr,inject_other,testmode",
+      "+test=csr,inject_other,testmode,lasterr",
       "+test=resets",
       "+test=ordering,rowreuse",
       "+test=wqfull",

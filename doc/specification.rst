@@ -729,12 +729,15 @@ keeps the compiled bench small.
        is written or counted and ``irq`` stays low, and every cell reads as written with beat 2 rebuilt. Once the
        partition reads again, the next pass corrects the flip and rewrites the one column-parity word that writes during
        the fault left wrong.
-   * - ``csr,inject_other,testmode``
+   * - ``csr,inject_other,testmode,lasterr``
      - Every register field, byte strobes, address and data in either order, held responses, unlisted addresses,
        counters and interrupts. INJECT targets that name no store inject nothing, and a write without byte 2 keeps
        TARGET. In test mode with ``scan_clk`` held, ``csr_clk_out`` stops, and the slice starts again from its resets.
        With ``scan_clk`` running at 10 ns, ``csr_clk_out`` follows it, and SCRUB_INTERVAL and STATUS are written and
-       read on that clock.
+       read on that clock. ``lasterr`` reads each cell with an error back to back with a clean one while ``out_ready``
+       holds its last beat for 1 to 8 cycles, so that the clean cell is taken while that beat waits, and then groups
+       of three reads under random back-pressure. After each, LAST_ERR must name the last cell sent with
+       ``out_error``.
    * - ``resets``
      - Each reset alone in mid-traffic, all three together at their minimum lengths, and resets in each cycle of a
        register transfer.

@@ -249,6 +249,7 @@ module pbuf_tb;
   int     reads_accepted = 0;
   int     cells_checked = 0;
   int     egress_errors_seen = 0;
+  int     last_error_addr = -1;
 
   // coverage of the ordering rule and of the window phase
   int raw_before = 0;
@@ -269,6 +270,10 @@ module pbuf_tb;
   beat_t out_data_prev;
   bit    out_last_prev;
   bit    out_error_prev;
+  int    out_wait = 0;
+  int    last_beat_wait = 0;
+  longint last_beat_cycle = -100;
+  int    cells_after_held_last = 0;
 
   // latency and throughput
   longint latency_isolated_max = -1;
@@ -318,7 +323,10 @@ module pbuf_tb;
     out_beat = 0;
     out_hold_prev = 1'b0;
     out_fire_prev = 1'b0;
+    out_wait = 0;
+    last_beat_cycle = -100;
     egress_errors_seen = 0;
+    last_error_addr = -1;
   endfunction
 
   function automatic void note_core_reset();
@@ -453,6 +461,7 @@ module pbuf_tb;
     end
     if (error) begin
       egress_errors_seen++;
+      last_error_addr = entry.addr;
     end
     cells_checked++;
   endfunction
@@ -492,12 +501,15 @@ module pbuf_tb;
   int rd_stream_addr_lo = 0;
   int rd_stream_addr_hi = 255;
 
-  // out_ready: 0 always high, 1 random, 2 random bursts, 3 held low
+  // out_ready: 0 always high, 1 random, 2 random bursts, 3 held low, 4 low for last_hold cycles on each last beat
   int out_ready_mode    = 0;
   int out_ready_percent = 100;
   int burst_left        = 0;
   int burst_high_max    = 8;
   int burst_low_max     = 40;
+  int last_hold         = 4;
+  int last_hold_left    = 0;
+  bit last_shown        = 1'b0;
 
   function automatic void queue_cell(logic [7:0] addr, cell_t data_cell, int gap = 0, int beat_gap_max = 0,
                                      int tag_beat = -1, output int tag);
@@ -651,7 +663,17 @@ module pbuf_tb;
         end
         burst_left--;
       end
-      default: out_ready = 1'b0;
+      3: out_ready = 1'b0;
+      default: begin
+        if (out_valid === 1'b1 && out_last === 1'b1 && !last_shown) begin
+          last_hold_left = last_hold;
+        end
+        last_shown = out_valid === 1'b1 && out_last === 1'b1;
+        out_ready = (last_hold_left == 0);
+        if (last_hold_left > 0) begin
+          last_hold_left--;
+        end
+      end
     endcase
 
     // random data on idle channels
@@ -783,6 +805,9 @@ module pbuf_tb;
       end else begin
         if (out_queue[0].first < 0) begin
           out_queue[0].first = cycle;
+          if (cycle == last_beat_cycle + 1 && last_beat_wait >= 4) begin
+            cells_after_held_last++;
+          end
           latency_log.push_back(cycle - out_queue[0].accept);
           if (out_queue[0].isolated && out_ready_mode == 0 && cycle - out_queue[0].accept > latency_isolated_max) begin
             latency_isolated_max = cycle - out_queue[0].accept;
@@ -812,8 +837,13 @@ module pbuf_tb;
           end
           if (out_beat == 4) begin
             out_beat = 0;
+            last_beat_cycle = cycle;
+            last_beat_wait = out_wait;
             check_cell(out_queue.pop_front(), out_got, out_error_first);
           end
+          out_wait = 0;
+        end else begin
+          out_wait++;
         end
       end
     end else if (!core_in_reset) begin
@@ -3047,6 +3077,62 @@ module pbuf_tb;
     end
   endtask
 
+  task automatic expect_last_error(string what);
+    if (last_error_addr < 0) begin
+      fail({"no cell with out_error ", what});
+    end
+    csr_expect(LAST_ERR, last_err_value(last_error_addr, 0, KIND_EGRESS), LAST_ERR_NOSTORE_BITS, what);
+    csr_expect(EGRESS_ERR_COUNT, egress_errors_seen, '1, what);
+  endtask
+
+  // LAST_ERR after an egress error whose last beat waits while the next cell is taken
+  task automatic test_lasterr();
+    int errored [$];
+    int clean [$];
+    bring_up();
+
+    // The scrubber stays off, because its corrections of the injected rows would overwrite LAST_ERR.
+    csr_write(CTRL, 0);
+    for (int i = 0; i < 8; i++) begin
+      put_cell(8'(64 + 3 * i), rand_cell());
+      clean.push_back(64 + 3 * i);
+      arm_inject(i % 5, urand(0, 511));
+      put_cell(8'(16 + 5 * i), rand_cell());
+      errored.push_back(16 + 5 * i);
+    end
+    wait_ingress_idle();
+    sb_alt_enable = 1'b0;
+    cells_after_held_last = 0;
+
+    // an errored cell read back to back with a clean one, its last beat held for 1 to 8 cycles
+    out_ready_mode = 4;
+    foreach (errored[i]) begin
+      last_hold = i + 1;
+      put_read(8'(errored[i]));
+      put_read(8'(clean[i]));
+      wait_idle();
+      expect_last_error($sformatf("after row %0d, its last beat held for %0d cycles", errored[i], last_hold));
+    end
+
+    // A cell that shows its first beat right after a last beat held for four cycles or more was taken while
+    // that beat waited, which is the case that the address must survive.
+    $display("FIGURE lasterr_cells_after_held_last %0d", cells_after_held_last);
+    if (cells_after_held_last == 0) begin
+      fail("no cell followed a held last beat without a gap");
+    end
+
+    // three reads back to back from both sets, under random back-pressure
+    out_ready_mode = 1;
+    for (int group = 0; group < 16; group++) begin
+      out_ready_percent = urand(20, 80);
+      for (int r = 0; r < 3; r++) begin
+        put_read(8'(urand(0, 1) == 1 ? errored[urand(0, 7)] : clean[urand(0, 7)]));
+      end
+      wait_idle();
+      expect_last_error($sformatf("after group %0d of random reads", group));
+    end
+  endtask
+
   // With test_mode high every clock comes from scan_clk, so csr_clk_out stops while it is held and follows it
   // while it runs, and the registers answer on it.
   task automatic test_testmode();
@@ -3129,6 +3215,9 @@ module pbuf_tb;
     out_ready_percent = 100;
     burst_high_max    = 8;
     burst_low_max     = 40;
+    last_hold         = 4;
+    last_hold_left    = 0;
+    last_shown        = 1'b0;
     sb_alt_enable     = 1'b1;
     latency_isolated_max = -1;
     latency_loaded_max   = -1;
@@ -3158,7 +3247,7 @@ module pbuf_tb;
   string test_names [$] = '{"workload", "idle", "stalls", "phases", "scrub", "cancel",
                           "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
                           "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
-                          "scrubstart"};
+                          "scrubstart", "lasterr"};
 
   initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
   initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
@@ -3179,6 +3268,7 @@ module pbuf_tb;
   initial forever begin wait (test_go == 16); test_inject_other();  test_go = -1; end
   initial forever begin wait (test_go == 17); test_testmode();      test_go = -1; end
   initial forever begin wait (test_go == 18); test_scrubstart();    test_go = -1; end
+  initial forever begin wait (test_go == 19); test_lasterr();       test_go = -1; end
 
   task automatic run_test(string name);
     foreach (test_names[i]) begin
