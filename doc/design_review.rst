@@ -577,3 +577,57 @@ functional fault was found. Nothing was placed or timed for this review.
      - low
      - Not fixed. The select sentences should name ``out_data`` alone.
      - reading
+
+The event address of the egress serialiser (commit 205c271, ``done_addr`` loaded from ``b_addr_q`` in every cycle
+instead of only on ``finish``) was reviewed the same way. Its only reader is the scrubber, which writes it into
+LAST_ERR with ``done_error``, and ``done_error`` is never high without ``done``. A formal comparison with commit
+01a763d from arbitrary power-up states, with ``scan_en`` free, proved every control output equal after reset and
+``done_addr`` equal whenever ``done`` is high. The same comparison with ``done_addr`` checked in every cycle fails at
+step 13, so the register does differ while ``done`` is low. Four seeds of 200,000 cycles in Icarus, with the inputs,
+resets and scan loads of the R45 review, showed no output difference, and ``done_addr`` named the right cell at each
+of 60,539 finished cells taken since a reset (30,439 with ``done_error``, 15,397 of them finished after the next cell
+had been taken while their last beat waited in B). Four faulty copies each failed the comparison and differed in
+every seed within 876 cycles: ``done_addr`` from ``addr_q``, from ``cell_addr``, loaded one edge late, and
+``b_addr_q`` clocked in every cycle. LAST_ERR and every other slice output are therefore unchanged in every
+cycle, and no functional fault was found. Nothing was synthesized, placed or timed for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R50
+     - No bench run took a new cell while the last beat of a cell with an error still waited in B, which is the only
+       case in which B's address and the hold address differ at a finish. ``done_addr`` loaded from ``addr_q`` gives
+       LAST_ERR the next cell's address there, and it passed every run, ``scrub``, ``csr`` and ``failmask_zero``
+       among them.
+     - medium
+     - The bench's ``lasterr`` reads each cell with an error back to back with a clean one while ``out_ready`` holds
+       its last beat for 1 to 8 cycles, then groups of three reads under random back-pressure, and compares LAST_ERR
+       with the last cell that the scoreboard saw sent with ``out_error``. It passes on the RTL and on the serialiser
+       of commit 01a763d, and fails on that fault from the first pair (LAST_ERR 0x3040 for row 16).
+     - ``+test=lasterr``, in the run with ``csr``
+   * - R51
+     - ``make proof`` compares ``done_addr`` with a copy of ``b_addr_q`` taken on ``finish``, and its clock gate stand-in
+       loads ``b_addr_q`` in every cycle. A fault in B's address register therefore passes it. For example, with
+       ``b_addr_q`` clocked in every cycle, LAST_ERR names the next cell, yet the proof passes. The Microarchitecture
+       (Check and egress) says that the proof shows ``done_addr`` holding the finished cell's address, which it does
+       not.
+     - low
+     - Not fixed. The sentence should say that ``done_addr`` equals ``b_addr_q`` as it was when the last beat left.
+       The reviewer's comparison with 01a763d fails on that fault at step 13, and ``lasterr`` fails on it from the
+       second pair.
+     - ``+test=lasterr``; the reviewer's formal comparison
+   * - R52
+     - On build 9, ``done_addr`` missed hold at the fast corner from ``b_addr_q`` and could not take a delay on its
+       shared net, because its setup came from ``out_ready`` through the enable (study H1). Its D pin is now driven by
+       ``b_addr_q`` alone, so the hold path loses the select, while the setup path now starts at a register.
+     - low
+     - None needed: with about a cycle of setup, the hold repair can put its delay at the endpoint's own pin. The
+       comment above ``repair_hold_branches`` still gives ``out_ready`` as the setup source of ``done_addr`` and
+       should be updated.
+     - signoff's hold at FF and setup at SS into ``u_egress.done_addr`` on the next routed slice (none yet)
