@@ -553,14 +553,15 @@ functional fault was found. Nothing was placed or timed for this review.
        next-value terms. A fault in one of those terms therefore passes it, although the port differs from
        commit 01a763d. For example, beat 2 that takes its error from ``cell_error`` passes.
      - low
-     - None needed for this change. The reviewer's formal comparison with commit 01a763d passes, and it fails on
-       that fault.
-     - the reviewer's formal comparison; the bench's ``out_error`` check, which was not run for the review
+     - ``make proof`` now also compares the whole serialiser with the one of commit 01a763d (``egress_equiv``), and
+       ``make proof-bad`` fails it on that fault (``egress_shared``).
+     - ``make proof``, ``make proof-bad``
    * - R47
      - ``make proof-bad`` exercises the ``out_valid`` assertion only. Losing the ``out_last`` or ``out_error``
        assertion would go unnoticed.
      - low
-     - Not fixed. An ``out_error`` mutation (select by ``sel_q[16]``) fails the proof at step 4 and can be added.
+     - ``make proof-bad`` now has an ``out_last`` case (``b_last_q`` for its next value) and an ``out_error`` case
+       (selected by ``sel_q[16]``), which fail at steps 5 and 4.
      - ``make proof-bad``
    * - R48
      - After a scan load, the port flag registers can disagree with the flags for one cycle. A beat can then be
@@ -575,7 +576,8 @@ functional fault was found. Nothing was placed or timed for this review.
        ``out_last`` and ``out_error`` come through a select and may glitch within the cycle. The Microarchitecture
        gives the path from the spine the whole cycle, but ``out_ready`` does not have it.
      - low
-     - Not fixed. The select sentences should name ``out_data`` alone.
+     - Fixed: the Interface and the Integration notes name ``out_data`` alone, and the Microarchitecture says that
+       ``out_ready`` reaches the port flag registers through the next-value terms.
      - reading
 
 The event address of the egress serialiser (commit 205c271, ``done_addr`` loaded from ``b_addr_q`` in every cycle
@@ -618,16 +620,15 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        (Check and egress) says that the proof shows ``done_addr`` holding the finished cell's address, which it does
        not.
      - low
-     - Not fixed. The sentence should say that ``done_addr`` equals ``b_addr_q`` as it was when the last beat left.
-       The reviewer's comparison with 01a763d fails on that fault at step 13, and ``lasterr`` fails on it from the
-       second pair.
-     - ``+test=lasterr``; the reviewer's formal comparison
+     - The Microarchitecture's sentence stands. ``make proof`` now also compares the serialiser with the one of
+       commit 01a763d, with the clock gates' latch model as in the reviewer's comparison, which failed on that fault
+       at step 13; the new proof was not run on that fault. ``lasterr`` fails on it from the second pair.
+     - ``+test=lasterr``; ``egress_equiv`` (not run on this fault)
    * - R52
      - On build 9, ``done_addr`` missed hold at the fast corner from ``b_addr_q`` and could not take a delay on its
        shared net, because its setup came from ``out_ready`` through the enable (study H1). Its D pin is now driven by
        ``b_addr_q`` alone, so the hold path loses the select, while the setup path now starts at a register.
      - low
      - None needed: with about a cycle of setup, the hold repair can put its delay at the endpoint's own pin. The
-       comment above ``repair_hold_branches`` still gives ``out_ready`` as the setup source of ``done_addr`` and
-       should be updated.
+       comment above ``repair_hold_branches`` no longer uses ``done_addr`` as its example.
      - signoff's hold at FF and setup at SS into ``u_egress.done_addr`` on the next routed slice (none yet)

@@ -90,7 +90,7 @@ level and is the only sign-off.
     make signoff         # both levels to GDS, signoff at each level, then the project's own checks
     make handoff         # views for chip integration under build/handoff, each read back; make handoff-bad fails on damaged ones
     make model           # Murphi models (outside CI)
-    make proof           # the egress load and check-register proofs; make proof-bad shows each failing on a fault
+    make proof           # the egress load, egress equivalence and check-register proofs; make proof-bad shows each failing on a fault
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
     make check-scan-bank check-four-state check-power   # the project's own simulation checks
     bash .ci/run         # the test command: what CI runs
