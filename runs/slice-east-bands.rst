@@ -51,6 +51,9 @@ stands. These nets then take M4 to M7, and the detailed router follows the guide
      - 8
      - ``out_ready`` to ``u_egress.done_addr[1]``
 
+After the stage's slew and hold repairs the closed layers read -68.2 ps (TNS -1,912 ps, hold +14.2 ps at SS)
+against build 10's -83.5 ps (TNS -4,020 ps, hold -2.1 ps).
+
 With M2 and M3 closed the next-beat word leaves the worst paths, and ``out_ready`` to ``done_addr`` leads (taken off
 its enable in the RTL since). The port groups moved by up to 10 ps either way (east outputs -16.8 to -27.0 ps,
 west inputs +15.5 to +6.6 ps), within what a new global route moves them. The relays are not kept.
