@@ -661,3 +661,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Study S1: the next-beat word's runs along the east bands (build 10's own global route: -92.8 ps, TNS -3,368 ps)
+   * - trial F1: registers of their own for out_valid, out_last and out_error
+     - pbuf_slice
+     - global route at the slow corner before repair (commit e042f05, 4 threads)
+     - -203.7
+     - -7,530
+     - -78.9 (slow)
+     -
+     -
+     -
+     - Trial F1: registers of their own for out_valid, out_last and out_error (taken out again; study S1's run without them: -43.0 ps)
