@@ -180,11 +180,10 @@ include checks/layout.mk
 include checks/sim.mk
 include flow/handoff.mk
 
-# Proofs: the egress serialiser's two output registers never load in the same cycle, its port flag registers
-# match the flags that they stand for and done_addr holds the finished cell's address whenever done is high, the
-# serialiser matches the one of commit 01a763d at every output, and the check register with its syndrome register
-# matches the one that formed the syndrome after the register. Each also runs on a copy with a fault, which must
-# fail.
+# Proofs: the egress serialiser's two output registers never load in the same cycle and done_addr holds the
+# finished cell's address whenever done is high, the serialiser matches the one of commit 01a763d at every output,
+# and the check register with its syndrome register matches the one that formed the syndrome after the register.
+# Each also runs on a copy with a fault, which must fail.
 PROOF = build/proof
 .PHONY: proof proof-bad
 proof:
@@ -199,7 +198,7 @@ proof:
 proof-bad:
 	@rm -rf $(PROOF)/bad
 	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/egress_flag $(PROOF)/bad/egress_last \
-	  $(PROOF)/bad/egress_error $(PROOF)/bad/egress_addr $(PROOF)/bad/egress_shared $(PROOF)/bad/check
+	  $(PROOF)/bad/egress_error $(PROOF)/bad/egress_addr $(PROOF)/bad/egress_error_load $(PROOF)/bad/check
 	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
@@ -208,33 +207,33 @@ proof-bad:
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_take/pbuf_egress.sv && (echo "proof-bad: the word select mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_take/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_take/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_take/
-	@sed 's/out_valid <= sel_next ? /out_valid <= sel_q[16] ? /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_flag/pbuf_egress.sv
-	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_flag/pbuf_egress.sv && (echo "proof-bad: the port flag mutation did not apply"; exit 1) || true
-	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_flag/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_flag/egress_loads.sby
-	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_flag/
-	@sed 's/out_last  <= sel_next & b_last_next;/out_last  <= sel_next \& b_last_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_last/pbuf_egress.sv
+	@sed 's/assign out_valid = sel_q\[16\] ? b_valid_q : a_valid_q;/assign out_valid = sel_q[16] ? a_valid_q : b_valid_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_flag/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_flag/pbuf_egress.sv && (echo "proof-bad: the out_valid mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_flag/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_flag/egress_equiv.sby
+	@cp formal/clock_gate_latch.sv formal/pbuf_egress_ref.sv formal/egress_equiv.sv $(PROOF)/bad/egress_flag/
+	@sed 's/assign out_last = sel_q\[16\] & b_last_q;/assign out_last = b_last_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_last/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_last/pbuf_egress.sv && (echo "proof-bad: the out_last mutation did not apply"; exit 1) || true
-	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_last/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_last/egress_loads.sby
-	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_last/
-	@sed 's/out_error <= sel_next ? /out_error <= sel_q[16] ? /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_error/pbuf_egress.sv
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_last/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_last/egress_equiv.sby
+	@cp formal/clock_gate_latch.sv formal/pbuf_egress_ref.sv formal/egress_equiv.sv $(PROOF)/bad/egress_last/
+	@sed 's/assign out_error = sel_q\[16\] ? b_error_q : a_error_q;/assign out_error = sel_q[16] ? a_error_q : a_error_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_error/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_error/pbuf_egress.sv && (echo "proof-bad: the out_error mutation did not apply"; exit 1) || true
-	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_error/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_error/egress_loads.sby
-	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_error/
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_error/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_error/egress_equiv.sby
+	@cp formal/clock_gate_latch.sv formal/pbuf_egress_ref.sv formal/egress_equiv.sv $(PROOF)/bad/egress_error/
 	@sed 's/^    done_addr <= b_addr_q;$$/    done_addr <= addr_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_addr/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_addr/pbuf_egress.sv && (echo "proof-bad: the event address mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_addr/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_addr/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_addr/
-	@sed 's/a_error_next = a_load ? (a_due_q ? error_q : cell_error) : /a_error_next = a_load ? cell_error : /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_shared/pbuf_egress.sv
-	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_shared/pbuf_egress.sv && (echo "proof-bad: the shared next-term mutation did not apply"; exit 1) || true
-	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_shared/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_shared/egress_equiv.sby
-	@cp formal/clock_gate_latch.sv formal/pbuf_egress_ref.sv formal/egress_equiv.sv $(PROOF)/bad/egress_shared/
+	@sed 's/a_error_q <= a_due_q ? error_q : cell_error;/a_error_q <= cell_error;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_error_load/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_error_load/pbuf_egress.sv && (echo "proof-bad: the a_error_q mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_error_load/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_error_load/egress_equiv.sby
+	@cp formal/clock_gate_latch.sv formal/pbuf_egress_ref.sv formal/egress_equiv.sv $(PROOF)/bad/egress_error_load/
 	@sed 's/bank_data\[2047:1536\] ^$$/bank_data[2047:1536];/; /^ *parity_data;$$/d' rtl/pbuf_check.sv > $(PROOF)/bad/check/pbuf_check.sv
 	@cmp -s rtl/pbuf_check.sv $(PROOF)/bad/check/pbuf_check.sv && (echo "proof-bad: the check mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_check.sv$$|$(CURDIR)/$(PROOF)/bad/check/pbuf_check.sv|' formal/check_syndrome.sby > $(PROOF)/bad/check/check_syndrome.sby
 	@cp formal/clock_gate_latch.sv formal/pbuf_check_ref.sv formal/check_equiv.sv $(PROOF)/bad/check/
 	@status=0; \
-	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_loads egress_last/egress_loads \
-	  egress_error/egress_loads egress_addr/egress_loads egress_shared/egress_equiv check/check_syndrome; do \
+	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_equiv egress_last/egress_equiv \
+	  egress_error/egress_equiv egress_addr/egress_loads egress_error_load/egress_equiv check/check_syndrome; do \
 	  dir=$(PROOF)/bad/$$(dirname $$proof); \
 	  (cd $$dir && sby -f -d run $$(basename $$proof).sby > /dev/null); \
 	  echo "$$proof: $$(tail -1 $$dir/run/logfile.txt)"; \

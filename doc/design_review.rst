@@ -526,7 +526,8 @@ comparison of the two modules from arbitrary power-up states proved every contro
 after reset, with ``scan_en`` free. Five faulty port registers each differed within 1,704 cycles and failed both the
 comparison and the proof: ``out_valid`` loaded with the current select, ``out_last`` from ``b_last_q``,
 ``out_error`` selected by ``sel_q[16]``, ``out_error`` from ``a_error_q``, and the registers without reset. No
-functional fault was found. Nothing was placed or timed for this review.
+functional fault was found. Nothing was placed or timed for this review. The registers were later taken out again
+(R45), so the rows below no longer apply.
 
 .. list-table::
    :header-rows: 1
@@ -543,41 +544,48 @@ functional fault was found. Nothing was placed or timed for this review.
        and ``loaded`` in the spine (a quick unplaced mapping shares them). If those gates are placed at the spine,
        ``out_ready`` crosses about 130 um there and back within its 471 ps.
      - medium
-     - None made. No stated rule is broken, because the registers have no clock gate, no load enable and no A or B
-       data select. If a placed run shows the trip, the shared gates are duplicated at the field for the port
-       registers.
-     - setup at SS from ``out_ready`` to ``u_egress.out_valid``, ``out_last`` and ``out_error`` on the next placed
-       slice (none yet)
+     - Port flag registers taken out after a global-route trial, so the case no longer applies. The trial, with the
+       registers and the free-running ``done_addr``, put ``out_ready`` to the select copies at -203.7 ps at SS (TNS
+       -7.53 ns), against -83.5 ps for the same flow with neither, because the gate that forms the transfer from the
+       flags went to the spine. ``out_valid``, ``out_last`` and ``out_error`` are again the selects of commit 01a763d, and the transfer
+       is formed from ``out_valid``.
+     - setup at SS from ``out_ready`` on the next placed slice (none yet)
    * - R46
      - ``make proof`` compares each port register with the new module's own flags, which now load from the same
        next-value terms. A fault in one of those terms therefore passes it, although the port differs from
        commit 01a763d. For example, beat 2 that takes its error from ``cell_error`` passes.
      - low
-     - ``make proof`` now also compares the whole serialiser with the one of commit 01a763d (``egress_equiv``), and
-       ``make proof-bad`` fails it on that fault (``egress_shared``).
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies. The flags load as at commit 01a763d, with no shared next-value terms.
+       ``make proof`` keeps the comparison with commit 01a763d (``egress_equiv``), and ``make proof-bad`` fails it
+       on that fault in A's error load (``egress_error_load``).
      - ``make proof``, ``make proof-bad``
    * - R47
      - ``make proof-bad`` exercises the ``out_valid`` assertion only. Losing the ``out_last`` or ``out_error``
        assertion would go unnoticed.
      - low
-     - ``make proof-bad`` now has an ``out_last`` case (``b_last_q`` for its next value) and an ``out_error`` case
-       (selected by ``sel_q[16]``), which fail at steps 5 and 4.
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies, and ``egress_loads`` has no port assertions left. ``make proof-bad`` now
+       fails ``egress_equiv`` on ``out_valid`` with its arms swapped, ``out_last`` without ``sel_q[16]`` and
+       ``out_error`` taking ``a_error_q`` in both arms, at steps 4, 10 and 8.
      - ``make proof-bad``
    * - R48
      - After a scan load, the port flag registers can disagree with the flags for one cycle. A beat can then be
        shown and not popped, or popped without being shown.
      - low
-     - None needed. The registers never read their own value, so they agree again one edge later, and functional
-       operation after test mode starts from a core reset. The transfer takes its valid from the flags, which keeps
-       the handshake right. Taken from the register, the valid would leave the serialiser out of step until reset.
-     - the reviewer's scan-load runs (the first cycle differed after 172 of 205 loads, no later cycle differed)
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies. The ports are selected from the flags, as the transfer is, and agree with
+       them in every cycle.
+     - none needed
    * - R49
      - The Interface (Slice ports) and the Integration notes (Port budgets) still say that ``out_valid``,
        ``out_last`` and ``out_error`` come through a select and may glitch within the cycle. The Microarchitecture
        gives the path from the spine the whole cycle, but ``out_ready`` does not have it.
      - low
-     - Fixed: the Interface and the Integration notes name ``out_data`` alone, and the Microarchitecture says that
-       ``out_ready`` reaches the port flag registers through the next-value terms.
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies. The Interface and the Integration notes again say that the egress
+       outputs, the flags included, come through a select and may glitch within the cycle, and the Microarchitecture
+       no longer describes the registers.
      - reading
 
 The event address of the egress serialiser (commit 205c271, ``done_addr`` loaded from ``b_addr_q`` in every cycle

@@ -285,9 +285,9 @@ The minimum delay is 0 ps on every port, so the slice meets hold with nothing ou
 drives a slice input must have its data at the pin within the input delay of the reference edge, its clock skew to
 that edge included, and must not change it before that edge. A neighbour that captures a slice output has the output
 delay for its wire, skew and setup, and may need no hold time after the edge. Every input is captured by a register
-and every output leaves from one, and no path runs from one port to another. ``out_valid``, ``out_last`` and
-``out_error`` leave straight from registers of their own. ``out_data`` comes from one of two registers through a select
-that is itself a register, so it may glitch within the cycle and must be sampled on the clock.
+and every output leaves from one, and no path runs from one port to another. The egress outputs come from one of two
+registers through a select that is itself a register, so they may glitch within the cycle and must be sampled on the
+clock.
 
 Scan
 ----

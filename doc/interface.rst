@@ -142,11 +142,11 @@ Slice ports
      - scan
      - scan chains. Chains 0 to 7 are the top's, and chains 8(p+1) to 8(p+1)+7 are partition p's.
 
-Every input is captured by a register. Every output is driven from a register, except that ``out_data`` comes from
-one of two registers through a select that is itself a register, so it may glitch within the cycle and must be sampled
-on the clock. Its 470 ps budget includes the select. ``out_valid``, ``out_last`` and ``out_error`` come straight from
-registers of their own. There is no combinational path from one port to another. ``in_ready``, ``rd_ready``,
-``out_valid`` and ``s_axi_*ready`` are low while the logic behind them is in reset.
+Every input is captured by a register. Every output is driven from a register, except that ``out_valid``,
+``out_data``, ``out_last`` and ``out_error`` come from one of two registers through a select that is itself a register,
+so they may glitch within the cycle and must be sampled on the clock. Their 470 ps budget includes the select. There
+is no combinational path from one port to another. ``in_ready``, ``rd_ready``, ``out_valid`` and ``s_axi_*ready`` are
+low while the logic behind them is in reset.
 
 Clocks
 ------

@@ -284,10 +284,9 @@ every transfer, puts B on the port when it is set and A otherwise. ``out_ready``
 the east edge, too late to reach 512 load enables or a clock gate, whose enable is checked at the gate's own clock
 pin well ahead of its registers. A register is therefore refilled only at an edge after a cycle in which its own
 valid flag was already low, so its gate, load enable and data select see registered state alone. ``out_ready``
-reaches only the two valid flags, the select, the port flag registers, the copies of the word select, ``behind_q``
-and the event flags (``loaded``, ``done``, ``done_error``). With ``out_ready`` held high, A sends beat k in cycle t,
-its flag is low in cycle t + 1 while B sends beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves
-in every cycle.
+reaches only the two valid flags, the select, the copies of the word select, ``behind_q`` and the event flags
+(``loaded``, ``done``, ``done_error``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in
+cycle t + 1 while B sends beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves in every cycle.
 
 The serialiser takes a cell from the check register when A is empty and owes no beat. Beat 0 goes straight into A,
 beats 1 to 3 wait with the syndrome, and B loads beat 1 from them one cycle later, so a cell taken into an empty
@@ -302,6 +301,12 @@ cycle after a last beat left B, when it holds that cell's address. Loading it on
 put ``out_ready`` on its eight enables in the spine, which on build 10's global route made it the second-worst
 setup class at SS (-83.2 ps before repair). The proof (``make proof``) shows that whenever ``done`` is high,
 ``done_addr`` equals the address of the cell whose last beat left in the cycle before.
+
+A second proof (``make proof``) compares the whole serialiser with the one of commit 01a763d, which loaded
+``done_addr`` only on that transfer and is otherwise the same. Both start with the same register contents and get the
+same inputs, and from the first reset edge every output is equal in every cycle, ``done_addr`` whenever ``done`` is
+high. A port flag selected from the wrong register fails it, and so does beat 2 that takes its error from
+``cell_error`` instead of the waiting beats.
 
 A and B of every port bit stand in the east port field beside their pin, about 130 um from the spine along a strip
 or the channel (see the floorplan). A and B never load in the same cycle: each load follows a take or the pop of the
@@ -318,45 +323,19 @@ before the ECO). Each copy is loaded with the next cycle's ``b_load``. With B em
 that finds no beat due, and with B full, after a pop while a beat is still due or a cell is taken, so ``out_ready``
 reaches the copies through B's pop. The proof also shows that every copy equals ``b_load`` after reset.
 
-The output select has seventeen copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie in
-one band, so that no select tree lies between a copy and its bits, and the seventeenth (``sel_q[16]``) serves the
-handshake and the port flags. The data selects of the next-beat word (beat 0 or 2, beat 1 or 3) have sixteen copies
-each. Each copy toggles with its master flop, which keeps the copies apart through synthesis. ``out_ready`` then reaches
-seventeen select flops, the sixteen word select copies, the three port flag registers and ``behind_q`` instead of one
+The output select has seventeen copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie
+in one band, so that no select tree lies between a copy and its bits, and the seventeenth serves ``out_valid``,
+``out_last``, ``out_error`` and the pops. The data selects of the next-beat word (beat 0 or 2, beat 1 or 3) have
+sixteen copies each. Each copy toggles with its master flop, which keeps the copies apart through synthesis.
+``out_ready`` then reaches seventeen select flops, the sixteen word select copies and ``behind_q`` instead of one
 flop.
 
-``out_valid``, ``out_last`` and ``out_error`` come from registers of their own, which stand beside their pins in the
-east port field. Each is loaded with the select of A's and B's flags that the port shows in the next cycle, formed
-from the next select and the next flags, the same terms that ``sel_q[16]`` and the flags load. The flags feed the
-pops, ``finish``, ``last_waits`` and ``done_error`` as well, and on build 9's routed database, where the ports were
-selected from them directly, those loads held the flags in the spine, about 120 um from the pins, with ``out_error``
-52.7 ps short of its output budget at SS. The port-register placement follows each output's cone a few cells deep
-and leaves free any register with more than two loads. Each port flag register drives only its pin, through one
-inverter in the netlist, so all three are fixed beside their pins. Their paths from registers in the spine have the
-whole cycle, but ``out_ready`` has only what its input delay leaves. It reaches all three registers through the next
-select (``sel_next``), and ``out_valid`` also through the next valid flags of A and B. These terms also load
-``sel_q[16]``, ``a_valid_q`` and ``b_valid_q``, so if the gates that form them are placed at the spine, ``out_ready``
-crosses the 130 um between port field and spine twice. This path has not yet been timed on a placed slice (design
-review R45). The transfer takes its valid from the flags, not from the ``out_valid`` register, to keep spine loads off
-that register. The proof (``make proof``) shows that after reset each port equals the select of the flags.
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - equals after reset
-   * - ``out_valid``
-     - ``sel_q[16] ? b_valid_q : a_valid_q``
-   * - ``out_last``
-     - ``sel_q[16] & b_last_q``
-   * - ``out_error``
-     - ``sel_q[16] ? b_error_q : a_error_q``
-
-The flags load from the same next-value terms as the port flag registers, so a fault in one of those terms moves a
-flag and its port together and passes that proof. Another proof (``make proof``) therefore compares the whole
-serialiser with the one of commit 01a763d, before the port flag registers. Both start with the same register contents
-and get the same inputs, and from the first reset edge every output is equal in every cycle, ``done_addr`` whenever
-``done`` is high. Beat 2 that takes its error from ``cell_error`` instead of the waiting beats fails it.
+We keep ``out_valid``, ``out_last`` and ``out_error`` as selects of the flags, and the transfer is formed from
+``out_valid``. Port flag registers loaded from the next select and the next flags were tried and taken out again.
+With them the transfer was formed from the flags in the spine, so ``out_ready`` ran from its pin to a gate there and
+the transfer came back to the east field. A globally routed trial with these registers and the free-running
+``done_addr`` put ``out_ready`` to the select copies at -203.7 ps at SS (TNS -7.53 ns), against -83.5 ps for the
+same flow with neither.
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.

@@ -1,12 +1,11 @@
 // Egress serialiser: sends each checked cell as four beats, with out_last on the fourth. Beats alternate between two
 // output registers, A with beats 0 and 2 and B with beats 1 and 3, and a select flop that toggles on every transfer
-// puts one of them on the port. out_valid, out_last and out_error come from registers of their own, loaded with the
-// value that the select and the flags of A and B will give. A register is refilled only after a cycle in which its
-// valid flag was already low, so its load enable, data select and clock gate see registered state alone, and
-// out_ready reaches only the valid flags, the selects, the port flag registers, the word select's copies and the
-// loaded, done and done_error flops. Beat 0 comes straight from the check register as the cell is taken, beats 1
-// to 3 wait with the syndrome, and a failed partition's beat is rebuilt on its way into A or B. A and B never load
-// in the same cycle, so both take one shared next-beat word, and only 512 data wires reach the east edge.
+// puts one of them on the port. A register is refilled only after a cycle in which its valid flag was already low,
+// so its load enable, data select and clock gate see registered state alone, and out_ready reaches only the valid
+// flags, the selects, the word select's copies and the loaded, done and done_error flops. Beat 0 comes straight from
+// the check register as the cell is taken, beats 1 to 3 wait with the syndrome, and a failed partition's beat is
+// rebuilt on its way into A or B. A and B never load in the same cycle, so both take one shared next-beat word, and
+// only 512 data wires reach the east edge.
 
 module pbuf_egress (
   input  logic          clk,
@@ -37,17 +36,13 @@ module pbuf_egress (
 );
 
   logic [16:0]   sel_q;
-  logic          sel_next;
-  logic          beat_valid;
   logic          transfer;
   logic          finish;
   logic          last_waits;
   logic          behind_q;
 
   logic          a_valid_q;
-  logic          a_valid_next;
   logic          a_error_q;
-  logic          a_error_next;
   logic          a_due_q;
   logic          a_load;
   logic          a_pop;
@@ -61,11 +56,8 @@ module pbuf_egress (
   logic          a_clk;
 
   logic          b_valid_q;
-  logic          b_valid_next;
   logic          b_last_q;
-  logic          b_last_next;
   logic          b_error_q;
-  logic          b_error_next;
   logic [1:0]    b_due_q;
   logic          b_load;
   logic          b_pop;
@@ -106,14 +98,15 @@ module pbuf_egress (
   // The select is kept as seventeen copies that toggle together. Sixteen each drive the selects of 32 port bits
   // beside their pins, so that no select tree stands between a copy and its bits, and the last one serves the
   // handshake.
+  assign out_valid = sel_q[16] ? b_valid_q : a_valid_q;
+  assign out_last = sel_q[16] & b_last_q;
+  assign out_error = sel_q[16] ? b_error_q : a_error_q;
+
   for (genvar k = 0; k < 16; k++) begin : g_port
     assign out_data[32 * k +: 32] = sel_q[k] ? b_data_q[32 * k +: 32] : a_data_q[32 * k +: 32];
   end
 
-  // The transfer takes out_valid from the flags of A and B, not from the out_valid register, so that the register
-  // loads only its pin and is placed beside it.
-  assign beat_valid = sel_q[16] ? b_valid_q : a_valid_q;
-  assign transfer = beat_valid & out_ready;
+  assign transfer = out_valid & out_ready;
   assign a_pop = transfer & !sel_q[16];
   assign b_pop = transfer & sel_q[16];
   assign finish = b_pop & b_last_q;
@@ -194,9 +187,6 @@ module pbuf_egress (
     if (formal_reset_seen && rst_n) begin
       assert (!(a_load && b_load));
       assert (b_load_copy_q == {16{b_load}});
-      assert (out_valid == (sel_q[16] ? b_valid_q : a_valid_q));
-      assert (out_last == (sel_q[16] & b_last_q));
-      assert (out_error == (sel_q[16] ? b_error_q : a_error_q));
       assert (!a_load || next_data == a_data_d);
       assert (!b_load || next_data == b_data_d);
     end
@@ -225,15 +215,6 @@ module pbuf_egress (
   // leaves. The scheduler counts reads ahead of the serialiser up to loaded, and the port allows at most three.
   assign last_waits = b_valid_q & b_last_q & !finish;
 
-  // Next flags
-  // The flags and the port flag registers load from the same terms.
-  assign sel_next = sel_q[16] ^ transfer;
-  assign a_valid_next = a_load | (a_valid_q & !a_pop);
-  assign a_error_next = a_load ? (a_due_q ? error_q : cell_error) : a_error_q;
-  assign b_valid_next = b_load | (b_valid_q & !b_pop);
-  assign b_last_next = b_load ? b_due_q == 2'd1 : b_last_q;
-  assign b_error_next = b_load ? error_q : b_error_q;
-
   // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,14 +233,15 @@ module pbuf_egress (
       loaded     <= 1'b0;
       done       <= 1'b0;
       done_error <= 1'b0;
-      out_valid  <= 1'b0;
-      out_last   <= 1'b0;
-      out_error  <= 1'b0;
     end else begin
       sel_q <= sel_q ^ {17{transfer}};
 
-      a_valid_q <= a_valid_next;
-      a_error_q <= a_error_next;
+      if (a_load) begin
+        a_valid_q <= 1'b1;
+        a_error_q <= a_due_q ? error_q : cell_error;
+      end else if (a_pop) begin
+        a_valid_q <= 1'b0;
+      end
 
       if (take) begin
         a_due_q <= 1'b1;
@@ -267,9 +249,13 @@ module pbuf_egress (
         a_due_q <= 1'b0;
       end
 
-      b_valid_q <= b_valid_next;
-      b_last_q  <= b_last_next;
-      b_error_q <= b_error_next;
+      if (b_load) begin
+        b_valid_q <= 1'b1;
+        b_last_q  <= b_due_q == 2'd1;
+        b_error_q <= error_q;
+      end else if (b_pop) begin
+        b_valid_q <= 1'b0;
+      end
 
       if (take) begin
         b_due_q <= 2'd2;
@@ -281,11 +267,6 @@ module pbuf_egress (
       b_first_copy_q <= b_first_copy_q ^ {16{b_first_toggle}};
       b_load_copy_q  <= transfer ? b_load_copy_q ^ {16{b_load_popped ^ b_load}}
                                  : b_load_copy_q ^ {16{b_load_held ^ b_load}};
-
-      // Port flags
-      out_valid <= sel_next ? b_valid_next : a_valid_next;
-      out_last  <= sel_next & b_last_next;
-      out_error <= sel_next ? b_error_next : a_error_next;
 
       behind_q   <= (take | behind_q) & last_waits;
       loaded     <= (take | behind_q) & !last_waits;
