@@ -629,9 +629,9 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        not.
      - low
      - The Microarchitecture's sentence stands. ``make proof`` now also compares the serialiser with the one of
-       commit 01a763d, with the clock gates' latch model as in the reviewer's comparison, which failed on that fault
-       at step 13; the new proof was not run on that fault. ``lasterr`` fails on it from the second pair.
-     - ``+test=lasterr``; ``egress_equiv`` (not run on this fault)
+       commit 01a763d, with the clock gates' latch model as in the reviewer's comparison, and fails on that fault at
+       step 14. ``lasterr`` fails on it from the second pair.
+     - ``+test=lasterr``; ``egress_equiv``
    * - R52
      - On build 9, ``done_addr`` missed hold at the fast corner from ``b_addr_q`` and could not take a delay on its
        shared net, because its setup came from ``out_ready`` through the enable (study H1). Its D pin is now driven by
