@@ -514,3 +514,129 @@ the simulations and the derivation. No functional fault was found.
      - low
      - ``make proof-bad`` now also fails a copy with the take term dropped.
      - ``make proof-bad``
+
+The port flag registers of the egress serialiser were reviewed the same way, from the requirements, the specification
+and the change. In this change (commit 3d88062, which takes the copies of commit 1c01e4f out again), ``out_valid``,
+``out_last`` and ``out_error`` are registers loaded with the next cycle's select of the flags. The former module
+(commit 01a763d) and the new one were driven with the same random inputs in Icarus for four seeds of 200,000 cycles,
+in four-state logic, and every output was compared in every cycle after reset. The runs had 1,072 resets, 801 of
+them with a cell in flight. ``out_ready`` was random, periodic, alternating, high with single drops, or held low, and
+bursts of ``scan_en`` ended in scan loads. The outputs differed only in the first cycle after a scan load. A formal
+comparison of the two modules from arbitrary power-up states proved every control output and ``done_addr`` equal
+after reset, with ``scan_en`` free. Five faulty port registers each differed within 1,704 cycles and failed both the
+comparison and the proof: ``out_valid`` loaded with the current select, ``out_last`` from ``b_last_q``,
+``out_error`` selected by ``sel_q[16]``, ``out_error`` from ``a_error_q``, and the registers without reset. No
+functional fault was found. Nothing was placed or timed for this review. The registers were later taken out again
+(R45), so the rows below no longer apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R45
+     - ``out_ready`` now reaches the three port flag registers, which stand a few microns from its pin in the
+       channel's east field. Its path goes through the next-value gates that also load ``sel_q[16]``, ``b_valid_q``
+       and ``loaded`` in the spine (a quick unplaced mapping shares them). If those gates are placed at the spine,
+       ``out_ready`` crosses about 130 um there and back within its 471 ps.
+     - medium
+     - Port flag registers taken out after a global-route trial, so the case no longer applies. The trial, with the
+       registers and the free-running ``done_addr``, put ``out_ready`` to the select copies at -203.7 ps at SS (TNS
+       -7.53 ns), against -83.5 ps for the same flow with neither, because the gate that forms the transfer from the
+       flags went to the spine. ``out_valid``, ``out_last`` and ``out_error`` are again the selects of commit 01a763d, and the transfer
+       is formed from ``out_valid``.
+     - setup at SS from ``out_ready`` on the next placed slice (none yet)
+   * - R46
+     - ``make proof`` compares each port register with the new module's own flags, which now load from the same
+       next-value terms. A fault in one of those terms therefore passes it, although the port differs from
+       commit 01a763d. For example, beat 2 that takes its error from ``cell_error`` passes.
+     - low
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies. The flags load as at commit 01a763d, with no shared next-value terms.
+       ``make proof`` keeps the comparison with commit 01a763d (``egress_equiv``), and ``make proof-bad`` fails it
+       on that fault in A's error load (``egress_error_load``).
+     - ``make proof``, ``make proof-bad``
+   * - R47
+     - ``make proof-bad`` exercises the ``out_valid`` assertion only. Losing the ``out_last`` or ``out_error``
+       assertion would go unnoticed.
+     - low
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies, and ``egress_loads`` has no port assertions left. ``make proof-bad`` now
+       fails ``egress_equiv`` on ``out_valid`` with its arms swapped, ``out_last`` without ``sel_q[16]`` and
+       ``out_error`` taking ``a_error_q`` in both arms, at steps 4, 10 and 8.
+     - ``make proof-bad``
+   * - R48
+     - After a scan load, the port flag registers can disagree with the flags for one cycle. A beat can then be
+       shown and not popped, or popped without being shown.
+     - low
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies. The ports are selected from the flags, as the transfer is, and agree with
+       them in every cycle.
+     - none needed
+   * - R49
+     - The Interface (Slice ports) and the Integration notes (Port budgets) still say that ``out_valid``,
+       ``out_last`` and ``out_error`` come through a select and may glitch within the cycle. The Microarchitecture
+       gives the path from the spine the whole cycle, but ``out_ready`` does not have it.
+     - low
+     - Port flag registers taken out after the global-route trial (-203.7 ps, ``out_ready``'s gate in the spine, see
+       R45), so the case no longer applies. The Interface and the Integration notes again say that the egress
+       outputs, the flags included, come through a select and may glitch within the cycle, and the Microarchitecture
+       no longer describes the registers.
+     - reading
+
+The event address of the egress serialiser (commit 205c271, ``done_addr`` loaded from ``b_addr_q`` in every cycle
+instead of only on ``finish``) was reviewed the same way. Its only reader is the scrubber, which writes it into
+LAST_ERR with ``done_error``, and ``done_error`` is never high without ``done``. A formal comparison with commit
+01a763d from arbitrary power-up states, with ``scan_en`` free, proved every control output equal after reset and
+``done_addr`` equal whenever ``done`` is high. The same comparison with ``done_addr`` checked in every cycle fails at
+step 13, so the register does differ while ``done`` is low. Four seeds of 200,000 cycles in Icarus, with the inputs,
+resets and scan loads of the R45 review, showed no output difference, and ``done_addr`` named the right cell at each
+of 60,539 finished cells taken since a reset (30,439 with ``done_error``, 15,397 of them finished after the next cell
+had been taken while their last beat waited in B). Four faulty copies each failed the comparison and differed in
+every seed within 876 cycles: ``done_addr`` from ``addr_q``, from ``cell_addr``, loaded one edge late, and
+``b_addr_q`` clocked in every cycle. LAST_ERR and every other slice output are therefore unchanged in every
+cycle, and no functional fault was found. Nothing was synthesized, placed or timed for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R50
+     - No bench run took a new cell while the last beat of a cell with an error still waited in B, which is the only
+       case in which B's address and the hold address differ at a finish. ``done_addr`` loaded from ``addr_q`` gives
+       LAST_ERR the next cell's address there, and it passed every run, ``scrub``, ``csr`` and ``failmask_zero``
+       among them.
+     - medium
+     - The bench's ``lasterr`` reads each cell with an error back to back with a clean one while ``out_ready`` holds
+       its last beat for 1 to 8 cycles, then groups of three reads under random back-pressure, and compares LAST_ERR
+       with the last cell that the scoreboard saw sent with ``out_error``. It passes on the RTL and on the serialiser
+       of commit 01a763d, and fails on that fault from the first pair (LAST_ERR 0x3040 for row 16).
+     - ``+test=lasterr``, in the run with ``csr``
+   * - R51
+     - ``make proof`` compares ``done_addr`` with a copy of ``b_addr_q`` taken on ``finish``, and its clock gate stand-in
+       loads ``b_addr_q`` in every cycle. A fault in B's address register therefore passes it. For example, with
+       ``b_addr_q`` clocked in every cycle, LAST_ERR names the next cell, yet the proof passes. The Microarchitecture
+       (Check and egress) says that the proof shows ``done_addr`` holding the finished cell's address, which it does
+       not.
+     - low
+     - The Microarchitecture's sentence stands. ``make proof`` now also compares the serialiser with the one of
+       commit 01a763d, with the clock gates' latch model as in the reviewer's comparison, and fails on that fault at
+       step 14. ``lasterr`` fails on it from the second pair.
+     - ``+test=lasterr``; ``egress_equiv``
+   * - R52
+     - On build 9, ``done_addr`` missed hold at the fast corner from ``b_addr_q`` and could not take a delay on its
+       shared net, because its setup came from ``out_ready`` through the enable (study H1). Its D pin is now driven by
+       ``b_addr_q`` alone, so the hold path loses the select, while the setup path now starts at a register.
+     - low
+     - None needed: with about a cycle of setup, the hold repair can put its delay at the endpoint's own pin. The
+       comment above ``repair_hold_branches`` no longer uses ``done_addr`` as its example.
+     - signoff's hold at FF and setup at SS into ``u_egress.done_addr`` on the next routed slice (none yet)

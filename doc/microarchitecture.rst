@@ -284,9 +284,9 @@ every transfer, puts B on the port when it is set and A otherwise. ``out_ready``
 the east edge, too late to reach 512 load enables or a clock gate, whose enable is checked at the gate's own clock
 pin well ahead of its registers. A register is therefore refilled only at an edge after a cycle in which its own
 valid flag was already low, so its gate, load enable and data select see registered state alone. ``out_ready``
-reaches only the two valid flags, the select, the copies of the word select, ``behind_q`` and the event flops
-(``loaded``, ``done``, ``done_error``, ``done_addr``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in cycle t + 1 while B sends
-beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves in every cycle.
+reaches only the two valid flags, the select, the copies of the word select, ``behind_q`` and the event flags
+(``loaded``, ``done``, ``done_error``). With ``out_ready`` held high, A sends beat k in cycle t, its flag is low in
+cycle t + 1 while B sends beat k + 1, and A shows beat k + 2 in cycle t + 2, so one beat leaves in every cycle.
 
 The serialiser takes a cell from the check register when A is empty and owes no beat. Beat 0 goes straight into A,
 beats 1 to 3 wait with the syndrome, and B loads beat 1 from them one cycle later, so a cell taken into an empty
@@ -295,6 +295,18 @@ the second edge after it sent beat 1, and a take comes at the second edge after 
 later at the soonest. A cell can be taken while the last beat of the cell before still waits in B. We then hold back
 its ``loaded`` event until that beat leaves, so that no more than three reads are ever ahead of the serialiser. A
 cell counts in EGRESS_ERR_COUNT when its last beat is accepted.
+
+``done_addr`` loads B's cell address in every cycle, and the scrubber reads it only with ``done_error``, in the
+cycle after a last beat left B, when it holds that cell's address. Loading it only on that beat's transfer would
+put ``out_ready`` on its eight enables in the spine, which on build 10's global route made it the second-worst
+setup class at SS (-83.2 ps before repair). The proof (``make proof``) shows that whenever ``done`` is high,
+``done_addr`` equals the address of the cell whose last beat left in the cycle before.
+
+A second proof (``make proof``) compares the whole serialiser with the one of commit 01a763d, which loaded
+``done_addr`` only on that transfer and is otherwise the same. Both start with the same register contents and get the
+same inputs, and from the first reset edge every output is equal in every cycle, ``done_addr`` whenever ``done`` is
+high. A port flag selected from the wrong register fails it, and so does beat 2 that takes its error from
+``cell_error`` instead of the waiting beats.
 
 A and B of every port bit stand in the east port field beside their pin, about 130 um from the spine along a strip
 or the channel (see the floorplan). A and B never load in the same cycle: each load follows a take or the pop of the
@@ -317,6 +329,13 @@ in one band, so that no select tree lies between a copy and its bits, and the se
 sixteen copies each. Each copy toggles with its master flop, which keeps the copies apart through synthesis.
 ``out_ready`` then reaches seventeen select flops, the sixteen word select copies and ``behind_q`` instead of one
 flop.
+
+We keep ``out_valid``, ``out_last`` and ``out_error`` as selects of the flags, and the transfer is formed from
+``out_valid``. Port flag registers loaded from the next select and the next flags were tried and taken out again.
+With them the transfer was formed from the flags in the spine, so ``out_ready`` ran from its pin to a gate there and
+the transfer came back to the east field. A globally routed trial with these registers and the free-running
+``done_addr`` put ``out_ready`` to the select copies at -203.7 ps at SS (TNS -7.53 ns), against -83.5 ps for the
+same flow with neither.
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.

@@ -641,6 +641,36 @@ is standard cells and macros. DRC is the router's own count of violations.
      -
      -
      - Study H1: hold misses left for setup, repaired on their own branch (build 9's session: -15.8 ps)
+   * - study U1: the ECO clock stage aims each field group by its slack
+     - pbuf_slice
+     - the ECO's clock stage and four repair sessions on build 9's routed database
+     - -36.6 (session estimate)
+     - -259
+     - 0.0
+     -
+     -
+     -
+     - Study U1: the ECO clock stage aims each field group by its slack (build 9's func slow session: -114.5 ps, TNS -694 ps)
+   * - study S1: relays at the strip corners; M2 and M3 closed along the east bands
+     - pbuf_slice
+     - global route at the slow corner before repair, build 10's netlist
+     - -43.0 (M2 and M3 closed; relays -95.4)
+     - -1,838
+     - -64.7 (slow)
+     - 8
+     -
+     -
+     - Study S1: the next-beat word's runs along the east bands (build 10's own global route: -92.8 ps, TNS -3,368 ps)
+   * - trial F1: registers of their own for out_valid, out_last and out_error
+     - pbuf_slice
+     - global route at the slow corner before repair (commit e042f05, 4 threads)
+     - -203.7
+     - -7,530
+     - -78.9 (slow)
+     -
+     -
+     -
+     - Trial F1: registers of their own for out_valid, out_last and out_error (taken out again; study S1's run without them: -43.0 ps)
    * - build 10: the word select's copies, hold branches, output buffers
      - pbuf_slice
      - ECO sessions; the ECO route stopped on DRT-1231 and was started again with commit 9f73f12
