@@ -22,7 +22,19 @@ The ECO route stopped in its second optimisation pass, 50 minutes in, on a pin w
 
 The pin's net had not been touched by the ECO. The ECO route now destroys the wires of the nets at such a pin's cell
 and routes again (commit 9f73f12), and ``make NUM_CORES=12 signoff`` was started again at that commit, resuming at
-the ECO route with every earlier stage taken as built.
+the ECO route with every earlier stage taken as built. The second run stopped on the same pin at the same point of
+its second optimisation pass (61 minutes in), destroyed the wires of the four nets at that cell and started its
+detailed route again:
+
+::
+
+    [ERROR DRT-1231] Pin u_egress.a_data_q\[479\]$_DFF_P_/SI does not have access point
+    eco route: DRT-1231 in attempt 1, wires of 4 nets at 1 pins destroyed
+    [INFO DRT-0195] Start 0th optimization iteration.
+
+The same pin at the same point in both runs suggests a cause in the ECO route's own setup rather than in the changed
+cells: it clears the preferred access points of every pin before the route, and a pin of a net that keeps its wires
+may then have none when a later pass rips that net up. This was not tested. Build 10 has no sign-off.
 
 Stages
 ------

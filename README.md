@@ -213,9 +213,10 @@ sessions took the func slow estimate from -98.6 ps (TNS -6.26 ns) to -44.6 ps (T
 worst `out_ready` to `u_egress.b_load_copy_q[14]`, with no hold or setup miss in the other three sessions. Its ECO
 route stopped 50 minutes in on a routed pin left without an access point (DRT-1231 at the scan input of
 `u_egress.a_data_q[479]`); the ECO route now destroys such a net's wires and routes again (commit 9f73f12), and build
-10 was resumed from its ECO route. It has no sign-off yet (record: Build 10).
+10 was resumed from its ECO route. The resumed route met the same pin at the same point, destroyed the wires of the
+four nets at its cell and started its detailed route again. Build 10 has no sign-off (record: Build 10).
 
-Build 11 is prepared on the branch `build11` and has not been built: studies on build 9's and build 10's databases
+Build 11's changes are merged (commit a5307ae) and have not been built: studies on build 9's and build 10's databases
 judged each change before it went in.
 - The ECO clock stage aims each port field's clock group at half the gap between the setup slack of the paths it
   launches and those it captures, within 35 ps of the mean (study U1): on build 9's routed database its func slow
