@@ -23,7 +23,7 @@ The ECO route stopped in its second optimisation pass, 50 minutes in, on a pin w
 The pin's net had not been touched by the ECO. The ECO route now destroys the wires of the nets at such a pin's cell
 and routes again (commit 9f73f12), and ``make NUM_CORES=12 signoff`` was started again at that commit, resuming at
 the ECO route with every earlier stage taken as built. The second run stopped on the same pin at the same point of
-its second optimisation pass (61 minutes in), destroyed the wires of the four nets at that cell and started its
+its second optimisation pass, about an hour in, destroyed the wires of the four nets at that cell and started its
 detailed route again:
 
 ::
