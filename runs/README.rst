@@ -673,11 +673,11 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Trial F1: registers of their own for out_valid, out_last and out_error (taken out again; study S1's run without them: -43.0 ps)
    * - build 10: the word select's copies, hold branches, output buffers
      - pbuf_slice
-     - ECO sessions; the ECO route stopped on DRT-1231 and was started again with commit 9f73f12
+     - ECO route (stopped on DRT-1231 twice, routed again; no sign-off)
      - -44.6 (ECO session estimate)
      - -738
      - 0.0
      - 7 gcells (PLL band)
-     - 122 (route)
+     - 122 (route), 843 (ECO route)
      -
      - Build 10: the word select's copies, hold branches and output buffers (build 9's ECO func slow session: -114.5 ps)

@@ -34,7 +34,14 @@ detailed route again:
 
 The same pin at the same point in both runs suggests a cause in the ECO route's own setup rather than in the changed
 cells: it clears the preferred access points of every pin before the route, and a pin of a net that keeps its wires
-may then have none when a later pass rips that net up. This was not tested. Build 10 has no sign-off.
+may then have none when a later pass rips that net up. This was not tested.
+
+The second attempt passed the point of the stop and ended after 7,416 s of detailed routing with 843 router
+violations (build 9's ECO route: 57): 311 on M2, 236 on M3, 155 on M6, among them 259 metal spacing, 208
+end-of-line keep-out, 144 shorts and 132 left for recheck. The make was stopped there, because build 11's changes had
+been merged into the checkout meanwhile and its next step would have signed off build 10's database against build
+11's RTL. Build 10 has no sign-off; its ECO database is kept outside the repository for a sign-off by hand at its own
+commit.
 
 Stages
 ------
@@ -66,6 +73,8 @@ Stages
      - no setup or hold miss; 3 slew pins at SS
    * - ECO route, first run
      - stopped by DRT-1231 (above)
+   * - ECO route, second run
+     - stopped by DRT-1231 again, routed again from the start: 843 router violations
 
 The copies' class that design review R41 feared is the worst left after the ECO's setup repair on its estimates
 (``out_ready`` to ``b_load_copy_q[14]``, -44.6 ps); before it, the worst was the next-beat word's select

@@ -214,7 +214,8 @@ worst `out_ready` to `u_egress.b_load_copy_q[14]`, with no hold or setup miss in
 route stopped 50 minutes in on a routed pin left without an access point (DRT-1231 at the scan input of
 `u_egress.a_data_q[479]`); the ECO route now destroys such a net's wires and routes again (commit 9f73f12), and build
 10 was resumed from its ECO route. The resumed route met the same pin at the same point, destroyed the wires of the
-four nets at its cell and started its detailed route again. Build 10 has no sign-off (record: Build 10).
+four nets at its cell and started its detailed route again, which ended with 843 router violations (build 9: 57).
+Build 10 has no sign-off (record: Build 10).
 
 Build 11's changes are merged (commit a5307ae) and have not been built: studies on build 9's and build 10's databases
 judged each change before it went in.
