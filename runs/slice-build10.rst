@@ -43,6 +43,23 @@ been merged into the checkout meanwhile and its next step would have signed off 
 11's RTL. Build 10 has no sign-off; its ECO database is kept outside the repository for a sign-off by hand at its own
 commit.
 
+The slice's sign-off run had started four minutes before the stop, with build 11's RTL already in the checkout, and
+was stopped with it. Its checks that read only the ECO database and the SDC (which did not change) are build 10's,
+the others are not:
+
+- slack: setup -98.7 ps at SS in func mode (82 endpoints, TNS -2.07 ns), worst ``u_check.mask_q[0]`` to
+  ``u_egress.a_data_q[146]``, the next-beat word's class that study S1 addresses; output setup -13.5 ps on 4
+  ``out_data`` ports (``sel_q[14]`` to ``out_data[477]``), where build 9 had -52.7 ps on the three control ports;
+  hold -4.8 ps at SS in shift mode on 2 endpoints (``rd_addr[0]`` to ``u_sched.rd_fifo_q[1][0]``) and no hold
+  miss at FF or TT, where build 9 had -15.9 ps (study H1's branch cells at work);
+- electrical: 15 slew pins at SS, worst 0.447 ns at ``place13774/A``;
+- structure failed on 521 combinational loops and 521 nets with fighting drivers, ``out_data``, ``in_ready`` and
+  ``irq`` among them. The output buffers of build 10 moved each port to a new net and left the logic on the old
+  net, which kept the port's name; the netlist writer names a port's net after the port, so the written netlist
+  joined each buffer's input to its output. The buffers now keep the port on its net and move the logic to a new
+  one (commit after this record; a netlist written after the change shows ``port_buffer_out_data_0_`` from
+  ``out_data_0__logic`` to ``out_data[0]``).
+
 Stages
 ------
 
