@@ -215,7 +215,12 @@ route stopped 50 minutes in on a routed pin left without an access point (DRT-12
 `u_egress.a_data_q[479]`); the ECO route now destroys such a net's wires and routes again (commit 9f73f12), and build
 10 was resumed from its ECO route. The resumed route met the same pin at the same point, destroyed the wires of the
 four nets at its cell and started its detailed route again, which ended with 843 router violations (build 9: 57).
-Build 10 has no sign-off (record: Build 10).
+Build 10 has no sign-off (record: Build 10). A sign-off run that started on its ECO database was stopped after four
+minutes, because build 11's RTL was by then in the checkout; its timing of that database read setup -98.7 ps at SS
+(the next-beat word to the strip fields), output setup -13.5 ps on 4 `out_data` ports (the control ports' -52.7 ps
+of build 9 gone) and hold -4.8 ps at SS in shift mode with no miss at FF, and its structure check found that the new
+output buffers had been written with their input joined to their output; they now keep the port on its own net
+(commit 411c5a8).
 
 Build 11's changes are merged (commit a5307ae) and have not been built: studies on build 9's and build 10's databases
 judged each change before it went in.
