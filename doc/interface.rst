@@ -121,6 +121,8 @@ Slice ports
      - 12
      - static
      - PLL configuration. Must be stable while ``pll_rst`` is high. The PLL takes it when ``pll_rst`` falls.
+       Passed unchanged to the PLL's CFG pins. The clocking team's data sheet gives the encoding and the value for
+       1.0625 GHz from 156.25 MHz. The behavioural model ignores it.
    * - ``rst_n``
      - in
      - 1
@@ -221,18 +223,20 @@ cell.
 
 A row may be rewritten only once its earlier reads have started to leave. The first beat of a new cell for A may be
 accepted only after the first beat of every read of A accepted before that beat has appeared on ``out_data``
-(``out_valid`` high with that beat, whether or not ``out_ready`` is high). A read discarded by a core reset no longer
-counts. The sender of the cells must keep this rule, because the slice never holds ingress back for a read and does
-not check it. A read of a row rewritten against the rule returns the cell named above or any later cell for A whose
-fourth beat was accepted before the read's first beat appeared.
+(``out_valid`` high with that beat, whether or not ``out_ready`` is high), in the cycle in which it first appears or
+later. A read discarded by a core reset no longer counts. The sender of the cells must keep this rule, because the
+slice never holds ingress back for a read and does not check it. A read of a row rewritten against the rule returns
+the cell named above or any later cell for A whose fourth beat was accepted before the read's first beat appeared.
 
 Reads are answered in the order they were accepted, each as four beats with ``out_last`` on the fourth. Beats of one
 cell are sent back to back while ``out_ready`` is high. ``out_data``, ``out_last`` and ``out_error`` are stable while
 ``out_valid`` is high and ``out_ready`` low.
 
-With ``out_ready`` held high and no earlier read waiting, the first beat of a cell is valid at most 13 cycles after its
-request is accepted, and ``rd_ready`` stays high so that one read every four cycles is sustained (512 bits per cycle).
-The slice accepts at most three reads ahead of the serialiser: ``rd_ready`` falls while three are outstanding.
+With ``out_ready`` held high and no earlier read waiting, the first beat of a cell is valid at most 13 cycles after
+its request is accepted. One case takes up to 16 cycles: a read accepted in the cycle of its own cell's fourth beat,
+while a row-parity correction holds that cell's write back one window. With ``out_ready`` high, ``rd_ready`` stays
+high so that one read every four cycles is sustained (512 bits per cycle). The slice accepts at most three reads ahead
+of the serialiser: ``rd_ready`` falls while three are outstanding.
 
 Egress check
 ------------
@@ -261,10 +265,11 @@ EGRESS_ERR_COUNT and sets IRQ_STATUS.EGRESS.
 Scrubbing and correction
 ------------------------
 
-The scrubber reads one row every SCRUB_INTERVAL cycles, rows 0 to 255 in turn, while CTRL.SCRUB_EN is 1, FAIL_MASK is
-0 and the zero sweep has ended. Every four rows form a group (rows 4g to 4g+3), and each store keeps one column-parity
-word per group. At the end of a group the scrubber knows which rows had a nonzero row syndrome and which stores
-(four partitions and the row-parity store) failed their column check, and acts as follows.
+The scrubber reads one row every SCRUB_INTERVAL cycles, rows 0 to 255 in turn, and the first row of a group no earlier
+than eight cycles after the last row of the group before, while CTRL.SCRUB_EN is 1, FAIL_MASK is 0 and the zero sweep
+has ended. Every four rows form a group (rows 4g to 4g+3), and each store keeps one column-parity word per group. At
+the end of a group the scrubber knows which rows had a nonzero row syndrome and which stores (four partitions and the
+row-parity store) failed their column check, and acts as follows.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +315,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at word addresses on the AXI4-Lite port. ``s_axi_wstrb`` selects the bytes written.
-Addresses not listed read zero and ignore writes. Both responses are always OKAY. The write address and write data
-may arrive in either order. The slice handles one write and one read at a time.
+Address bits [1:0] are ignored. Addresses not listed read zero and ignore writes. Bits outside the listed fields read
+zero and ignore writes. Both responses are always OKAY. The write address and write data may arrive in either order.
+The slice handles one write and one read at a time.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +337,8 @@ may arrive in either order. The slice handles one write and one read at a time.
      - RW
      - 256
      - [15:0] cycles between scrub reads. The scrubber reads in slot 3 of a window, so the interval is rounded up to a
-       multiple of four. Values below 4 act as 4.
+       multiple of four. Values below 4 act as 4. Reads return the value written. A new value also applies to the
+       wait in progress.
    * - 0x008
      - FAIL_MASK
      - RW
@@ -344,22 +351,23 @@ may arrive in either order. The slice handles one write and one read at a time.
      - [31] ARM, [19:16] TARGET, [8:0] BIT. While ARM is 1, the next cell committed has bit BIT of one stored word
        inverted after its parity is formed, and ARM then clears itself. TARGET 0 to 3 is the beat of partition 0 to 3,
        4 the row-parity word, 8 to 11 the column-parity word of partition 0 to 3, and 12 the row-parity store's
-       column-parity word. Other TARGET values inject nothing but still clear ARM.
+       column-parity word. Other TARGET values inject nothing but still clear ARM. If a core reset discards that
+       cell before it is written, ARM may stay 1 for the next cell.
    * - 0x010
      - CORR_COUNT
      - RO, write clears
      - 0
-     - [15:0] corrections, saturating
+     - [15:0] corrections, saturating. A write with any byte strobe set clears it.
    * - 0x014
      - UNCORR_COUNT
      - RO, write clears
      - 0
-     - [15:0] uncorrectable groups, saturating
+     - [15:0] uncorrectable groups, saturating. A write with any byte strobe set clears it.
    * - 0x018
      - EGRESS_ERR_COUNT
      - RO, write clears
      - 0
-     - [15:0] cells sent with ``out_error`` high, saturating
+     - [15:0] cells sent with ``out_error`` high, saturating. A write with any byte strobe set clears it.
    * - 0x01C
      - LAST_ERR
      - RO

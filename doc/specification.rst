@@ -206,11 +206,13 @@ queued data.
 Latency bound
 ~~~~~~~~~~~~~
 
-Without a hold, the first beat is valid by cycle 7 + 3 = 10. The worst hold is for a read accepted in the same cycle
-as the fourth beat of its own cell, in the phase with d = 7. Its natural decision is at c + 2, it is held to the next
-slot-0 decision at c + 6, after the write's decision at c + 4, and its first beat is valid in cycle c + 12. The
-requirement is 13, so the read path has one spare cycle. Exactly one stage (a second check stage or a channel
-register) may be added, and every partition's path must keep the same length.
+Without a hold, the first beat is valid by cycle 7 + 3 = 10. A read accepted in the same cycle as the fourth beat of
+its own cell, in the phase with d = 7, is held longest by the write alone. Its natural decision is at c + 2, it is
+held to the next slot-0 decision at c + 6, after the write's decision at c + 4, and its first beat is valid in cycle
+c + 12. The requirement is 13, so this path has one spare cycle. Exactly one stage (a second check stage or a channel
+register) may be added, and every partition's path must keep the same length. If a row-parity correction also holds
+that cell's write back one window, the read waits one window more and its first beat is valid in cycle c + 16, which
+misses the requirement (Microarchitecture, Open points).
 
 Egress credits
 ~~~~~~~~~~~~~~
@@ -271,8 +273,10 @@ Scrubbing and correction
 ------------------------
 
 The scrubber reads one row per SCRUB_INTERVAL cycles in slot 3. At the reset interval of 256 a pass over the 256 rows
-takes 65,536 cycles (62 us). At the shortest interval, 4, it takes 1,024 cycles. For each group it keeps a flag per
-row for a nonzero row syndrome, and one column-check bit from each partition and from the row-parity store.
+takes 65,536 cycles (62 us). At the shortest interval, 4, it takes 1,280 cycles, because a group's first read is
+decided no earlier than the repair slot of the group before (Microarchitecture, Scrubber), so each group takes five
+windows. Intervals of 8 and more run as written. For each group it keeps a flag per row for a nonzero row syndrome,
+and one column-check bit from each partition and from the row-parity store.
 
 The column accumulator takes each store's own SRAM data, while the row check takes the data after queue forwarding.
 A write that lands in the group after its row was accumulated also XORs its old and new data into the accumulator,
