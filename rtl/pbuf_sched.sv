@@ -46,6 +46,7 @@ module pbuf_sched (
   output logic        init_done,
   output logic [3:0]  wq_full_seen,
   output logic [4:0]  col_err_seen,
+  input  logic        scrub_request,
   input  logic        scrub_issue,
   input  logic        reread_issue,
   input  logic [7:0]  scrub_row,
@@ -127,6 +128,8 @@ module pbuf_sched (
   logic        egress_move;
   logic        scrub_move;
   logic        hold_d;
+  logic        late;
+  logic        skip_q;
 
   // Command registers
   logic [1:0]  slot_port_q;
@@ -305,7 +308,7 @@ module pbuf_sched (
     end
   end
 
-  assign read_issue = slot0 && init_done_q && (rd_count_q != 2'd0) && (credits_q != 2'd0) && !read_blocked;
+  assign read_issue = slot0 && init_done_q && (rd_count_q != 2'd0) && (credits_q != 2'd0) && !read_blocked && !skip_q;
 
   // Credits: one per cell between issue and the serialiser's last beat
   // Reads ahead of the serialiser: accepted and not yet loaded into it
@@ -386,7 +389,23 @@ module pbuf_sched (
   assign check_load_egress = egress_move;
   assign check_valid = c_egress_q;
   assign check_addr = c_addr_q;
-  assign defer = r_egress_q & c_egress_q;
+
+  // Scrub deferral
+  // A scrub decided now gets the check register in its slot 2 only if this window's egress cell can enter it at
+  // the end of the next slot 0 and leave at the end of slot 1, so the cell ahead of it must leave for the
+  // serialiser now. After a stall, back-to-back reads can keep every cell there a cycle or more longer, and they
+  // stay in that phase while reads wait. The scrub then waits a window and that window issues no egress read,
+  // which brings the stream back into step.
+  assign late = read_pipe_q[1] & (r_egress_q | (c_egress_q & !egress_take));
+  assign defer = (r_egress_q & c_egress_q) | late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_q <= 1'b0;
+    end else begin
+      skip_q <= (scrub_request & late) | (skip_q & !slot0);
+    end
+  end
 
   // Scrub results, one cycle after the check register held the row
   always_ff @(posedge clk) begin

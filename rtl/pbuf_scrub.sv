@@ -1,9 +1,9 @@
-// Scrubber: reads one row per SCRUB_INTERVAL in slot 3, four rows to a group, and acts once the group's row
-// flags and column checks are in. A column-only failure rewrites that store's column-parity word, rows flagged
-// with exactly one failing store are re-read and written back corrected one at a time, and anything else is
-// counted as uncorrectable. A group with a scrub read lost to an egress hold is scanned again, and so is the group
-// in progress when FAIL_MASK is set, because nothing is written while a partition is marked failed. The unit also
-// keeps the error counters, LAST_ERR and IRQ_STATUS, and applies an armed error injection to the next write.
+// Scrubber: reads one row per SCRUB_INTERVAL in slot 3, four rows to a group, and acts once the group's row flags and
+// column checks are in. A column-only failure rewrites that store's column-parity word, rows flagged with exactly one
+// failing store are re-read and written back corrected one at a time, and anything else is counted as uncorrectable. A
+// group with a scrub result lost to the egress path is scanned again, and so is the group in progress when FAIL_MASK is
+// set, because nothing is written while a partition is marked failed. The unit also keeps the error counters, LAST_ERR
+// and IRQ_STATUS, and applies an armed error injection to the next write.
 
 module pbuf_scrub (
   input  logic        clk,
@@ -40,6 +40,7 @@ module pbuf_scrub (
   input  logic [7:0]  egress_error_addr,
 
   // Requests for this cycle's decision
+  output logic        scrub_request,
   output logic        scrub_issue,
   output logic        reread_issue,
   output logic [7:0]  scrub_row,
@@ -134,8 +135,10 @@ module pbuf_scrub (
 
   assign due = (15'(wait_q) + 15'd1) >= interval_windows;
 
-  // Scrub reads
-  assign scrub_issue = (slot_now == 2'd1) && active && !correcting_q && (issued_q < 3'd4) && due && !defer;
+  // Scrub reads and re-reads, a slot-1 decision that the scheduler may defer
+  assign scrub_request = (slot_now == 2'd1) && active &&
+                         (correcting_q ? (!inflight_q && !target_full) : ((issued_q < 3'd4) && due));
+  assign scrub_issue = scrub_request && !correcting_q && !defer;
   assign scrub_row = correcting_q ? fix_row : {group_q, issued_q[1:0]};
 
   always_ff @(posedge clk) begin
@@ -258,7 +261,7 @@ module pbuf_scrub (
 
   assign fix_row = {group_q, row_index};
   assign target_full = (target_q < 3'd4) && wq_full[target_q[1:0]];
-  assign reread_issue = (slot_now == 2'd1) && active && correcting_q && !inflight_q && !defer && !target_full;
+  assign reread_issue = scrub_request && correcting_q && !defer;
   assign write_hits_row = written_q[row_index] || (write_port_valid && (write_port_addr == fix_row));
   assign correct_now = correcting_q && !masked && reread_at_check && reread_valid && !write_hits_row && !target_full;
   assign correct_issue = correct_now ? (5'b00001 << target_q) : 5'h00;

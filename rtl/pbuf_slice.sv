@@ -139,6 +139,7 @@ module pbuf_slice (
   logic          write_block;
   logic [9:0]    inject;
   logic          write_issue;
+  logic          scrub_request;
   logic          defer;
   logic          result_valid;
   logic          result_void;
@@ -286,6 +287,7 @@ module pbuf_slice (
     .init_done         (init_done),
     .wq_full_seen      (wq_full_seen),
     .col_err_seen      (col_err_seen),
+    .scrub_request     (scrub_request),
     .scrub_issue       (scrub_issue),
     .reread_issue      (reread_issue),
     .scrub_row         (scrub_row),
@@ -341,6 +343,7 @@ module pbuf_slice (
     .write_issue        (write_issue),
     .egress_error       (egress_done_error),
     .egress_error_addr  (egress_done_addr),
+    .scrub_request      (scrub_request),
     .scrub_issue        (scrub_issue),
     .reread_issue       (reread_issue),
     .scrub_row          (scrub_row),
