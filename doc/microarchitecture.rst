@@ -254,15 +254,22 @@ that is later.
 
 Egress occupancy. An egress cell lands in the read output registers at the end of slot 3 and moves into the check
 register at the end of any cycle in which that register holds no egress cell. Scrub data lands in ``rd_data`` at the
-end of slot 0 and moves into the check register at the end of slot 2, if it holds no egress cell then. In slot 2 the
-scheduler drives ``cmd_hold`` for the next cycle when this window has a scrub read and the window's egress cell might
-still sit in ``rd_data`` in slot 0 with the check register full. The hold keeps the egress cell and drops that scrub
-result. A scrub read decided while nothing holds can still meet a full check register in its slot 2, when
-``out_ready`` fell after the decision. For example, with reads B, C and D decided in cycles 2, 6 and 10, a scrub read
-S in cycle 7 and ``out_ready`` low from cycle 8, B waits in the serialiser, C in the check register, and S cannot move
-in cycle 12. S is dropped, and D loads ``rd_data`` over it at the end of cycle 13. The scrubber learns of every dropped
-result and scans the group again (see below). ``bank_act`` is high in
-every cycle with a command strobe, a stage strobe or a change of ``cmd_hold``, and in reset.
+end of slot 0 and moves into the check register at the end of slot 2, if it holds no egress cell then. In a window
+with an egress read, a scrub read is decided only if the check register will be empty at the end of the decision cycle
+(see Scrubber), so with ``out_ready`` high this window's cell enters it at the end of slot 0 and leaves at the end of
+slot 1. A scrub read decided so can still meet a full check register in its slot 2, when ``out_ready`` fell after the
+decision. For example, with reads B, C and D decided in cycles 2, 6 and 10, a scrub read S in cycle 7 and
+``out_ready`` low from cycle 8, B waits in the serialiser, C in the check register, and S cannot move in cycle 12. S is
+dropped, and D loads ``rd_data`` over it at the end of cycle 13. The scrubber learns of every dropped result and scans
+the group again (see below).
+
+In slot 2 the scheduler drives ``cmd_hold`` for the next cycle when this window has a scrub read and the window's egress
+cell might still sit in ``rd_data`` in slot 0 with the check register full. The hold would keep the egress cell and drop
+that scrub result. The deferral leaves no such case. With an egress read in the window, the check register is empty at
+the end of the decision cycle and only this window's cell can enter it before slot 0. Without one, a cell still in
+``rd_data`` moves on at the end of the decision cycle, because the decision waits while ``rd_data`` and the check
+register both hold egress cells. So ``cmd_hold`` stays low, and the rule remains as a guard for the egress cell.
+``bank_act`` is high in every cycle with a command strobe, a stage strobe or a change of ``cmd_hold``, and in reset.
 
 Zero sweep. After the core reset the scheduler drives ``cmd_zero`` for rows 0 to 255, one per window, to all five
 stores. INIT_DONE rises one window after the last one lands, about 1,030 cycles after the reset ends.
@@ -343,9 +350,10 @@ The ingress port register loads in every cycle in which ``in_ready`` is high, fo
 Scrubber
 --------
 
-The scrubber issues a scrub read of row 4g + i (i = 0 to 3) in a slot-1 decision when SCRUB_EN is 1, FAIL_MASK is 0,
-the sweep has ended, the interval has elapsed (in whole windows, at least one), and ``rd_data`` and the check register
-are not both holding egress cells. A scrub decided in cycle D gives its result as follows.
+The scrubber asks for a scrub read of row 4g + i (i = 0 to 3) in a slot-1 decision (``scrub_request``) when SCRUB_EN
+is 1, FAIL_MASK is 0, the sweep has ended and the interval has elapsed (in whole windows, at least one), and issues it
+unless the scheduler defers it (``defer``). A re-read for a correction is asked for and deferred in the same way. A
+scrub decided in cycle D gives its result as follows.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +374,42 @@ are not both holding egress cells. A scrub decided in cycle D gives its result a
    * - D + 7
      - row flag registered; for the group's last row, the group decision
 
+The scheduler defers the decision while ``rd_data`` and the check register both hold egress cells, and while the window
+is late. A window is late when its egress read was issued in the slot-0 cycle before and the cell ahead of it will not
+leave the check register for the serialiser at the end of this cycle, because it still sits in ``rd_data`` or because
+the serialiser is not taking it (``egress_take`` low). The scrub data would then find this window's cell in the check
+register in slot 2. With reads back to back the late window repeats. A stall of one cycle, for example, leaves every
+later cell in the check register from the end of slot 0 to the end of slot 2, and the serialiser, which sends one cell
+per window, keeps that phase for as long as reads wait. So when a requested read is deferred in a late window, the next
+slot-0 decision issues no egress read, and the read at the head of the request list waits for the window after. The
+serialiser then finishes the cells it holds, idles for one to three cycles and takes the next cell at the end of slot 1
+again, and the scrub read goes in the next window, which is never late. A window can be late only after ``out_ready``
+was low, so with ``out_ready`` held high egress and the read latency are unchanged. The cost and the bound on the
+scrubber's delay are given in the Specification (Scrubbing and correction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - kind
+     - timing
+     - function
+   * - ``late``
+     - logic of ``read_pipe_q[1]``, ``r_egress_q``, ``c_egress_q`` and ``egress_take``
+     - slot 1
+     - part of ``defer``
+   * - ``skip_q``
+     - flop in ``pbuf_sched``
+     - set at the end of slot 1 by ``scrub_request`` and ``late``, read in slot 0, cleared at the end of slot 0
+     - blocks ``read_issue`` in that slot-0 decision
+   * - ``scrub_request``
+     - logic in ``pbuf_scrub``
+     - slot 1
+     - the issue condition of a scrub read or re-read without ``defer``
+
+Every input of ``late`` is a register or, for ``egress_take``, the AND of the check register's flag with the
+serialiser's ``a_valid_q`` and ``a_due_q``, so ``out_ready`` reaches none of it and the data paths are untouched.
+
 The group decision follows the table of the Interface specification. The stores' ``col_err`` bits, registered at the
 top in D + 6, are kept in a register of failed stores, and the decision at D + 7 takes them from there alone. A repair
 is driven in the next slot-1 cycle (D + 8). The next group's first scrub read is decided no earlier than that same
@@ -378,10 +422,10 @@ flagged it removes the flipped bit, and the stray column-parity bit it leaves is
 row-parity store, which has no queue, the scheduler issues no cell write into the correction's window, and the waiting
 cell issues one window later.
 
-A group in which any scrub result was dropped, or whose scan stopped part way because scrubbing was disabled,
-is scanned again from row 4g, because its row flags are incomplete or stale. The accumulators restart at row 4g. A
-hold does not stop the column check, which reads the SRAM outputs and not ``rd_data``, so the stores' ``col_err`` bits
-of such a group still arrive before its decision and are discarded with it.
+A group in which any scrub result was dropped, or whose scan stopped part way because scrubbing was disabled, is scanned
+again from row 4g, because its row flags are incomplete or stale. The accumulators restart at row 4g. A lost result does
+not stop the column check, which reads the SRAM outputs and not ``rd_data``, so the stores' ``col_err`` bits of such a
+group still arrive before its decision and are discarded with it.
 
 A nonzero FAIL_MASK stops the scrubber outright. In every cycle in which FAIL_MASK is not 0, the group in progress is
 marked lost as soon as one of its scrub reads has been issued, its decision is suppressed, the correction list is
@@ -448,6 +492,8 @@ Open points
 * A read held back by an older write that waits for a row-parity correction window can see a first beat after up to
   16 cycles, beyond the 13 of the specification. It needs a flagged row-parity error and a read of a cell committed
   in the same cycle.
-* The ordering model asks that ``cmd_hold`` never follow a scrub read. The design drives it there when the egress path
-  may stall, drops that scrub result and scans the group again, because the stricter rule stops scrubbing under
-  sustained reads. Only a partial scrub read is lost, never a cell.
+* A scrub result is still lost when ``out_ready`` falls in the cycle of the read's decision or one of the three after
+  it, and the group is then scanned again. Only a partial scrub read is lost, never a cell, and once ``out_ready``
+  stays high the scrubber catches up within the bound of the Specification (Scrubbing and correction). Stalls that
+  recur within every group scan can hold it back for as long as they last, and each late window given to a scrub read
+  costs the port up to three cycles beyond the stall.

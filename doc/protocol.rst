@@ -13,12 +13,13 @@ The models
 
 ``model/pbuf_messages.m`` follows the commands on the partition ports. The top sends ``cmd_stage``, ``cmd_write``,
 ``cmd_read``, ``cmd_scrub``, ``cmd_reread``, ``cmd_correct``, ``cmd_repair`` and ``cmd_hold`` one cycle ahead of the
-operation, and reads ``wq_full`` and ``rd_data``. The partition asserts on every command that its state does not expect.
-Column parity is left out, so the scrubber's decision at the end of a group is free, and a correction must rewrite a
-row with the value that the row already holds. The egress consumer may refuse a cell in any cycle, which the top must
-announce with ``cmd_hold`` one cycle ahead. As in the RTL, the top raises ``cmd_hold`` even when a scrub read or a
-re-read is in flight. The hold then drops that result, the top learns of it, and the scrubber scans the group again
-from its first row or issues the re-read again.
+operation, and reads ``wq_full`` and ``rd_data``. The partition asserts on every command that its state does not
+expect. Column parity is left out, so the scrubber's decision at the end of a group is free, and a correction must
+rewrite a row with the value that the row already holds. The egress consumer may refuse a cell in any cycle, which
+the top must announce with ``cmd_hold`` one cycle ahead. The model lets the top raise ``cmd_hold`` even when a scrub
+read or a re-read is in flight, which the RTL avoids by deferring such a read (Microarchitecture, Scrubber). The hold
+then drops that result, the top learns of it, and the scrubber scans the group again from its first row or issues the
+re-read again.
 
 ``model/pbuf_pipeline.m`` follows one partition cycle by cycle: the command registers, two staging registers, a write
 queue of two entries with forwarding of the newest entry, the SRAM output (unknown after a write, and any use of it is
@@ -34,8 +35,8 @@ the reads do. A read waits for a write to its row committed no later than its ac
 credit, which it may wait for in any window for as long as the checker likes. That stands for older reads in the
 request list and for ``out_ready`` held low. The sender keeps the row reuse rule of the Interface specification
 (Reads and egress), so no new cell for row A starts while a read of A waits. A scrub or re-read result may be lost in
-any window, as a hold loses it, and the scrubber then scans the group again or repeats the re-read. The column
-accumulator still takes the SRAM output of a lost scrub read, as in the RTL.
+any window, as a full check register loses it, and the scrubber then scans the group again or repeats the re-read.
+The column accumulator still takes the SRAM output of a lost scrub read, as in the RTL.
 
 Both models use one group of two rows, one data bit, a queue of two entries (``WQ_DEPTH`` is 2 in the RTL) and the
 partition at beat index 0 (its beat arrives earliest before the commit) or 3 (it arrives after the commit). Ingress,
@@ -112,11 +113,12 @@ the times vary by some tens of percent from run to run.
      - 68,497,316
      - 212 s (1.1 GB)
 
-Deadlock is checked as bounded response, because the clock rule is always enabled, and rumur's ``liveness`` proof
-was far too slow for these state counts (a few thousand states proved per second). A read that waits for an older
-write is released by that write's ``cmd_write``, which the scheduler drives in the next slot 3 without condition, and
-the latency bound above covers it. Egress under ``out_ready`` held low is unbounded by design and is not checked, and
-neither is a scrubber whose results a hold keeps dropping.
+Deadlock is checked as bounded response, because the clock rule is always enabled, and rumur's ``liveness`` proof was
+far too slow for these state counts (a few thousand states proved per second). A read that waits for an older write
+is released by that write's ``cmd_write``, which the scheduler drives in the next slot 3 without condition, and the
+latency bound above covers it. Egress under ``out_ready`` held low is unbounded by design and is not checked, and
+neither is the scrubber's progress while its results keep being lost. The Specification gives the RTL's bound
+(Scrubbing and correction).
 
 Decisions
 ---------
@@ -209,7 +211,10 @@ the same sequence with the cycle offsets kept and the window phase swept over al
      - a scrub read result is lost, and the scrubber would take whatever ``rd_data`` holds for it
      - The top marks every result that a hold drops, or that the check register cannot take, as lost. The scrubber
        scans the group again from its first row, or issues a lost re-read again. The plan ruled out ``cmd_hold`` in the
-       slot-3 cycle after a scrub read instead, which stops scrubbing under sustained reads.
+       slot-3 cycle after a scrub read instead, which stops scrubbing under sustained reads. The RTL defers a scrub
+       read that this window's egress cell could block and then gives it a window without an egress read, so it
+       never drives ``cmd_hold`` after one, and a result that a later stall keeps out of the check register is marked
+       lost.
 
 P2 and P4 also fail in the message model (P2 as "correction overwrites a different cell"). P3 does not, because that
 model has no flips, so rewriting a freshly written row with its own value is harmless there. Its third-entry case

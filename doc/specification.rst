@@ -216,15 +216,16 @@ Egress credits
 ~~~~~~~~~~~~~~
 
 The check input register also takes the scrub row of slot 3, so the egress path is elastic. The partition read output
-register and the check input register each hold a cell while the serialiser is full (the top drives ``cmd_hold``),
-and scrub reads are deferred while they hold. A scrub read issued before the path began to hold can find the check
-input register taken by an egress cell. Its result then stays in the read output registers until the next egress cell
-overwrites it, and the scrubber scans that group again. The decision to issue a read is taken two cycles before its SRAM
-cycle. The serialiser sends the last beat at SRAM cycle + 7, and the returned credit is seen one cycle later, so the
-loop is ten cycles. At one read per four cycles, ceil(10 / 4) = 3 reads are in flight, and the three storage places
-(partition output, check input, serialiser) match three credits. A credit is taken when a read is issued, in its
-slot-0 decision, not when it is accepted, so an accepted read may wait in the request list for one. A stage
-added later must also hold a cell, and a loop of 13 cycles or more needs a fourth credit.
+register and the check input register each hold a cell while the serialiser is full, and scrub reads are deferred while
+they hold, or while the egress cell ahead of the window's read cannot leave in time (see Scrubbing and correction). A
+scrub read issued before the path began to hold can find the check input register taken by an egress cell. Its result
+then stays in the read output registers until the next egress cell overwrites it, and the scrubber scans that group
+again. The decision to issue a read is taken two cycles before its SRAM cycle. The serialiser sends the last beat at
+SRAM cycle + 7, and the returned credit is seen one cycle later, so the loop is ten cycles. At one read per four cycles,
+ceil(10 / 4) = 3 reads are in flight, and the three storage places (partition output, check input, serialiser) match
+three credits. A credit is taken when a read is issued, in its slot-0 decision, not when it is accepted, so an accepted
+read may wait in the request list for one. A stage added later must also hold a cell, and a loop of 13 cycles or more
+needs a fourth credit.
 
 A read held behind its own cell moves the egress stream by one window. In steady cut-through traffic, where every cell
 is read as soon as it is committed, the phase is the same for every cell and no window is lost. A single such read in
@@ -271,8 +272,23 @@ Scrubbing and correction
 ------------------------
 
 The scrubber reads one row per SCRUB_INTERVAL cycles in slot 3. At the reset interval of 256 a pass over the 256 rows
-takes 65,536 cycles (62 us). At the shortest interval, 4, it takes 1,024 cycles. For each group it keeps a flag per
-row for a nonzero row syndrome, and one column-check bit from each partition and from the row-parity store.
+takes 65,536 cycles (62 us), and a group scan 1,024. At the shortest interval, 4, the first read of a group waits for
+the decision on the group before, so a group scan takes five windows (20 cycles) and a pass 1,280 cycles. For each
+group it keeps a flag per row for a nonzero row syndrome, and one column-check bit from each partition and from the
+row-parity store.
+
+Egress traffic can delay the scrubber but not stop it. A scrub read or re-read takes the check register in its slot 2,
+so this window's egress cell must enter that register at the end of the next slot 0 and leave it at the end of slot 1.
+With reads back to back, a stall of ``out_ready`` can leave the egress stream a cycle or more late against the window,
+and it stays late for as long as reads keep coming. The scheduler then defers the scrub read by one window and issues no
+egress read in that window, which brings the stream back in step and costs the port up to three cycles. With
+``out_ready`` held high the stream is never late. A scrub result is lost only when ``out_ready`` is low, with
+``out_valid`` high, in the cycle of the read's decision or one of the three after it, and the group is then scanned
+again. A stall of any length therefore costs the scrubber at most the group in progress and three windows of deferral. A
+single flipped bit, present when the stall ends or flipped later, is repaired within one pass and two group scans of the
+later of the two, plus 28 cycles for the deferral, the group decision and the write. That is 1,348 cycles at
+SCRUB_INTERVAL 4 and 67,612 cycles at 256. Stalls that recur within every group scan can hold the scrubber back for as
+long as they last.
 
 The column accumulator takes each store's own SRAM data, while the row check takes the data after queue forwarding.
 A write that lands in the group after its row was accumulated also XORs its old and new data into the accumulator,
