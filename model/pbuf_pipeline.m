@@ -305,8 +305,8 @@ ruleset target : 0..2 do
 end;
 
 -- choice is the free decision of the slot: in slot 0 a scrub or re-read result
--- is lost, as an egress hold loses it, in slot 1 the read waits for a credit,
--- and in slot 2 the next scrub read is due
+-- is lost, as a full check register loses it, in slot 1 the read waits for a
+-- credit, and in slot 2 the next scrub read is due
 ruleset take_beat : boolean; beat_data : boolean; beat_addr : row_t; read_choice : 0..2; choice : boolean do
   rule "cycle"
     (take_beat | (!beat_data & beat_addr = 0))
