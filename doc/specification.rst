@@ -284,9 +284,10 @@ and it stays late for as long as reads keep coming. The scheduler then defers th
 egress read in that window, which brings the stream back in step and costs the port up to three cycles. With
 ``out_ready`` held high the stream is never late. A scrub result is lost only when ``out_ready`` is low, with
 ``out_valid`` high, in the cycle of the read's decision or one of the three after it, and the group is then scanned
-again. A stall of any length therefore costs the scrubber at most the group in progress and three windows of deferral. A
-single flipped bit, present when the stall ends or flipped later, is repaired within one pass and two group scans of the
-later of the two, plus 28 cycles for the deferral, the group decision and the write. That is 1,348 cycles at
+again. Reads decided after a stall has ended are never lost to it, so once a stall of any length ends, the scrubber has
+at most the group in progress to scan again and three windows of deferral ahead of it. A single flipped bit whose row is
+not rewritten meanwhile, present when the stall ends or flipped later, is repaired within one pass and two group scans
+of the later of the two, plus 28 cycles for the deferral, the group decision and the write. That is 1,348 cycles at
 SCRUB_INTERVAL 4 and 67,612 cycles at 256. Stalls that recur within every group scan can hold the scrubber back for as
 long as they last.
 
