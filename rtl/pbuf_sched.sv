@@ -56,7 +56,6 @@ module pbuf_sched (
   input  logic        write_block,
   input  logic [9:0]  inject,
   input  logic [8:0]  inject_bit,
-  output logic        write_issue,
   output logic        defer,
   output logic        result_valid,
   output logic        result_void,
@@ -96,16 +95,23 @@ module pbuf_sched (
   logic        rd_accept_q;
   logic        read_issue;
   logic        read_blocked;
+  logic        write_issue;
   logic [1:0]  outstanding_q;
   logic [2:0]  outstanding_d;
   logic [1:0]  credits_q;
 
-  // Committed writes not yet issued, oldest first
+  // Committed writes not yet issued, oldest first, each with the injection taken at its commit
   logic [7:0]  pend_addr_q [2];
+  logic [9:0]  pend_inject_q [2];
+  logic [8:0]  pend_inj_bit_q [2];
   logic [1:0]  pend_count_q;
   logic        head_valid;
   logic [7:0]  head_addr;
+  logic [9:0]  head_inject;
+  logic [8:0]  head_inj_bit;
   logic [7:0]  pend_addr_d [2];
+  logic [9:0]  pend_inject_d [2];
+  logic [8:0]  pend_inj_bit_d [2];
   logic [1:0]  pend_count_d;
   logic [7:0]  order_addr [2];
   logic [1:0]  order_valid;
@@ -255,11 +261,15 @@ module pbuf_sched (
   // Oldest write
   always_comb begin
     if (pend_count_q != 2'd0) begin
-      head_valid = 1'b1;
-      head_addr  = pend_addr_q[0];
+      head_valid   = 1'b1;
+      head_addr    = pend_addr_q[0];
+      head_inject  = pend_inject_q[0];
+      head_inj_bit = pend_inj_bit_q[0];
     end else begin
-      head_valid = commit;
-      head_addr  = commit_addr;
+      head_valid   = commit;
+      head_addr    = commit_addr;
+      head_inject  = inject;
+      head_inj_bit = inject_bit;
     end
   end
 
@@ -268,15 +278,21 @@ module pbuf_sched (
   // Pending writes after this cycle
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      pend_addr_d[i] = pend_addr_q[i];
+      pend_addr_d[i]    = pend_addr_q[i];
+      pend_inject_d[i]  = pend_inject_q[i];
+      pend_inj_bit_d[i] = pend_inj_bit_q[i];
     end
     pend_count_d = pend_count_q;
     if (write_issue && (pend_count_q != 2'd0)) begin
-      pend_addr_d[0] = pend_addr_d[1];
+      pend_addr_d[0]    = pend_addr_d[1];
+      pend_inject_d[0]  = pend_inject_d[1];
+      pend_inj_bit_d[0] = pend_inj_bit_d[1];
       pend_count_d = pend_count_q - 2'd1;
     end
     if (commit && !(write_issue && (pend_count_q == 2'd0))) begin
-      pend_addr_d[pend_count_d[0]] = commit_addr;
+      pend_addr_d[pend_count_d[0]]    = commit_addr;
+      pend_inject_d[pend_count_d[0]]  = inject;
+      pend_inj_bit_d[pend_count_d[0]] = inject_bit;
       pend_count_d = pend_count_d + 2'd1;
     end
   end
@@ -291,7 +307,9 @@ module pbuf_sched (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      pend_addr_q[i] <= pend_addr_d[i];
+      pend_addr_q[i]    <= pend_addr_d[i];
+      pend_inject_q[i]  <= pend_inject_d[i];
+      pend_inj_bit_q[i] <= pend_inj_bit_d[i];
     end
   end
 
@@ -452,7 +470,7 @@ module pbuf_sched (
       hold_port_q    <= hold_d;
       correct_port_q <= correct_issue;
       repair_port_q  <= repair_issue;
-      inject_port_q  <= write_issue ? inject : '0;
+      inject_port_q  <= write_issue ? head_inject : '0;
       act_q          <= act_d;
       bank_rst_n_q   <= '1;
       wq_full_q      <= wq_full;
@@ -462,7 +480,7 @@ module pbuf_sched (
 
   always_ff @(posedge clk) begin
     addr_port_q    <= addr_d;
-    inj_bit_port_q <= inject_bit;
+    inj_bit_port_q <= head_inj_bit;
   end
 
   assign slot = slot_port_q;

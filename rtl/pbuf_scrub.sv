@@ -3,7 +3,7 @@
 // with exactly one failing store are re-read and written back corrected one at a time, and anything else is
 // counted as uncorrectable. A group with a scrub read lost to an egress hold is scanned again, and so is the group
 // in progress when FAIL_MASK is set, because nothing is written while a partition is marked failed. The unit also
-// keeps the error counters, LAST_ERR and IRQ_STATUS, and applies an armed error injection to the next write.
+// keeps the error counters, LAST_ERR and IRQ_STATUS, and attaches an armed error injection to the next commit.
 
 module pbuf_scrub (
   input  logic        clk,
@@ -33,7 +33,7 @@ module pbuf_scrub (
   input  logic        reread_valid,
   input  logic        write_port_valid,
   input  logic [7:0]  write_port_addr,
-  input  logic        write_issue,
+  input  logic        commit,
 
   // Egress errors
   input  logic        egress_error,
@@ -388,8 +388,8 @@ module pbuf_scrub (
     end
   end
 
-  // Error injection into the next committed write
-  assign inject_apply = write_issue && cfg_inject_arm && !inject_taken;
+  // Error injection into the next committed cell, which carries it through the write list
+  assign inject_apply = commit && cfg_inject_arm && !inject_taken;
 
   always_comb begin
     inject = 10'h000;

@@ -138,7 +138,6 @@ module pbuf_slice (
   logic          bus_reserve;
   logic          write_block;
   logic [9:0]    inject;
-  logic          write_issue;
   logic          defer;
   logic          result_valid;
   logic          result_void;
@@ -296,7 +295,6 @@ module pbuf_slice (
     .write_block       (write_block),
     .inject            (inject),
     .inject_bit        (cfg_inject_bit),
-    .write_issue       (write_issue),
     .defer             (defer),
     .result_valid      (result_valid),
     .result_void       (result_void),
@@ -338,7 +336,7 @@ module pbuf_slice (
     .reread_valid       (reread_valid),
     .write_port_valid   (cmd_write),
     .write_port_addr    (cmd_addr),
-    .write_issue        (write_issue),
+    .commit             (commit),
     .egress_error       (egress_done_error),
     .egress_error_addr  (egress_done_addr),
     .scrub_issue        (scrub_issue),
