@@ -42,6 +42,7 @@ module pbuf_csr (
   output logic [15:0] cfg_scrub_interval,
   output logic [3:0]  cfg_fail_mask,
   output logic        cfg_inject_arm,
+  output logic [1:0]  cfg_inject_request,
   output logic [3:0]  cfg_inject_target,
   output logic [8:0]  cfg_inject_bit,
 
@@ -58,7 +59,7 @@ module pbuf_csr (
   input  logic [15:0] last_err,
   input  logic [2:0]  irq_status,
   input  logic        init_done,
-  input  logic        inject_taken
+  input  logic [1:0]  inject_taken
 );
 
   // Register offsets, word index
@@ -92,6 +93,11 @@ module pbuf_csr (
   logic        write_go;
   logic        read_go;
   logic [31:0] read_value;
+
+  logic        inject_write;
+  logic        inject_pending;
+  logic [1:0]  inject_next;
+  logic [1:0]  inject_fresh;
 
   logic [2:0]  irq_enable_q;
   logic        irq_q;
@@ -145,6 +151,22 @@ module pbuf_csr (
     end
   end
 
+  // INJECT request token
+  // An ARM write gives a token from 1 to 3 that differs from both the old one and the core's inject_taken, because
+  // the core may take the old token at the edge where the write lands. The core reset returns inject_taken to 0,
+  // which no token uses, so a request not yet taken survives it. ARM clears at the first CSR edge after its token
+  // is taken, so that a later core reset cannot arm it again.
+  assign inject_write = write_go && aw_word_q == INJECT_ADDR && w_strb_q[3];
+  assign inject_pending = cfg_inject_arm && (cfg_inject_request != inject_taken);
+  assign inject_next = (cfg_inject_request == 2'd3) ? 2'd1 : cfg_inject_request + 2'd1;
+
+  always_comb begin
+    inject_fresh = inject_next;
+    if (inject_next == inject_taken) begin
+      inject_fresh = (inject_next == 2'd3) ? 2'd1 : inject_next + 2'd1;
+    end
+  end
+
   // Configuration registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,6 +174,7 @@ module pbuf_csr (
       cfg_scrub_interval <= 16'd256;
       cfg_fail_mask      <= 4'h0;
       cfg_inject_arm     <= 1'b0;
+      cfg_inject_request <= 2'd0;
       cfg_inject_target  <= 4'h0;
       cfg_inject_bit     <= 9'h000;
       irq_enable_q       <= 3'b000;
@@ -180,12 +203,13 @@ module pbuf_csr (
         if (w_strb_q[2]) begin
           cfg_inject_target <= w_data_q[19:16];
         end
-        if (w_strb_q[3]) begin
-          cfg_inject_arm <= w_data_q[31];
-        end
       end
-      // The core has applied the injection. This clear wins over a write of ARM in the same cycle.
-      if (inject_taken) begin
+      if (inject_write) begin
+        cfg_inject_arm <= w_data_q[31];
+        if (w_data_q[31]) begin
+          cfg_inject_request <= inject_fresh;
+        end
+      end else if (!inject_pending) begin
         cfg_inject_arm <= 1'b0;
       end
       if (write_go && aw_word_q == IRQ_ENABLE_ADDR && w_strb_q[0]) begin
@@ -219,7 +243,7 @@ module pbuf_csr (
       SCRUB_INTERVAL_ADDR:   read_value[15:0] = cfg_scrub_interval;
       FAIL_MASK_ADDR:        read_value[3:0] = cfg_fail_mask;
       INJECT_ADDR: begin
-        read_value[31]    = cfg_inject_arm;
+        read_value[31]    = inject_pending;
         read_value[19:16] = cfg_inject_target;
         read_value[8:0]   = cfg_inject_bit;
       end

@@ -16,6 +16,7 @@ module pbuf_scrub (
   input  logic [15:0] cfg_scrub_interval,
   input  logic [3:0]  cfg_fail_mask,
   input  logic        cfg_inject_arm,
+  input  logic [1:0]  cfg_inject_request,
   input  logic [3:0]  cfg_inject_target,
   input  logic        clr_corr_count,
   input  logic        clr_uncorr_count,
@@ -57,7 +58,7 @@ module pbuf_scrub (
   output logic [15:0] egress_err_count,
   output logic [15:0] last_err,
   output logic [2:0]  irq_status,
-  output logic        inject_taken
+  output logic [1:0]  inject_taken
 );
 
   localparam logic [1:0] KIND_CORRECTED = 2'd1;
@@ -389,7 +390,7 @@ module pbuf_scrub (
   end
 
   // Error injection into the next committed cell, which carries it through the write list
-  assign inject_apply = commit && cfg_inject_arm && !inject_taken;
+  assign inject_apply = commit && cfg_inject_arm && (cfg_inject_request != inject_taken);
 
   always_comb begin
     inject = 10'h000;
@@ -412,11 +413,9 @@ module pbuf_scrub (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_taken <= 1'b0;
-    end else if (!cfg_inject_arm) begin
-      inject_taken <= 1'b0;
+      inject_taken <= 2'd0;
     end else if (inject_apply) begin
-      inject_taken <= 1'b1;
+      inject_taken <= cfg_inject_request;
     end
   end
 

@@ -76,6 +76,7 @@ module pbuf_slice (
   logic [15:0]   cfg_scrub_interval;
   logic [3:0]    cfg_fail_mask;
   logic          cfg_inject_arm;
+  logic [1:0]    cfg_inject_request;
   logic [3:0]    cfg_inject_target;
   logic [8:0]    cfg_inject_bit;
   logic          clr_corr_count;
@@ -88,7 +89,7 @@ module pbuf_slice (
   logic [15:0]   last_err;
   logic [2:0]    irq_status;
   logic          init_done;
-  logic          inject_taken;
+  logic [1:0]    inject_taken;
 
   // Ingress
   logic          in_ready_next;
@@ -213,6 +214,7 @@ module pbuf_slice (
     .cfg_scrub_interval (cfg_scrub_interval),
     .cfg_fail_mask      (cfg_fail_mask),
     .cfg_inject_arm     (cfg_inject_arm),
+    .cfg_inject_request (cfg_inject_request),
     .cfg_inject_target  (cfg_inject_target),
     .cfg_inject_bit     (cfg_inject_bit),
     .clr_corr_count     (clr_corr_count),
@@ -321,6 +323,7 @@ module pbuf_slice (
     .cfg_scrub_interval (cfg_scrub_interval),
     .cfg_fail_mask      (cfg_fail_mask),
     .cfg_inject_arm     (cfg_inject_arm),
+    .cfg_inject_request (cfg_inject_request),
     .cfg_inject_target  (cfg_inject_target),
     .clr_corr_count     (clr_corr_count),
     .clr_uncorr_count   (clr_uncorr_count),
