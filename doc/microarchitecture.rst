@@ -394,7 +394,21 @@ the group's first row and store 0 of an uncorrectable group, and the cell addres
 scrub event wins over an egress error in the same cycle, and both are counted. Counter and IRQ_STATUS clears act on the
 first core cycle of the CSR pulse, and an event in that cycle is counted after the clear.
 
-INJECT is applied to the first cell write issued while ARM is 1 and ``inject_taken`` is low.
+INJECT is taken by a commit. The CSR block keeps ARM as written together with a request token from 1 to 3, and the
+scrubber keeps in ``inject_taken`` the token it took last (0 after the core reset). A commit seen while ARM is set
+and the two tokens differ takes the injection: the scrubber copies the token, and the cell enters the write list
+with its ``cmd_inject`` bits and BIT, which go to the pins with its write. A later INJECT write therefore never
+changes a cell already committed, even one that waits in the list for a row-parity correction. ARM reads 1 while it
+is set and the tokens differ, and the CSR block clears it at the first CSR edge after the take.
+
+An ARM write gives a token unlike both the current one and ``inject_taken``, because the core may take the current token
+at the same edge at which the write lands. For example, take a fourth beat accepted at the end of cycle c, so that the
+commit is seen in cycle c + 1, and a write data handshake at the end of cycle c - 1. The write lands at the end of cycle
+c + 1, the edge at which the commit takes the old token with the old TARGET and BIT, and the new token arms the next
+commit. An ARM 0 write clears ARM and leaves the token. A core reset alone keeps a request that was not yet taken,
+because no request uses token 0. A cell that took the request and is then lost to a core reset loses its injection, and
+ARM stays 0, unless the reset reaches ``inject_taken`` before the CSR edge that clears ARM. The first commit after the
+reset then takes the request again.
 
 The row-parity store forms its write word one cycle early. In the slot-0 cycle of a window it registers the
 correction word when ``cmd_correct`` is on its pins, else the oldest row-parity register, which stays in place until
