@@ -3,7 +3,7 @@
 // failing store are re-read and written back corrected one at a time, and anything else is counted as uncorrectable. A
 // group with a scrub result lost to the egress path is scanned again, and so is the group in progress when FAIL_MASK is
 // set, because nothing is written while a partition is marked failed. The unit also keeps the error counters, LAST_ERR
-// and IRQ_STATUS, and applies an armed error injection to the next write.
+// and IRQ_STATUS, and attaches an armed error injection to the next commit.
 
 module pbuf_scrub (
   input  logic        clk,
@@ -16,6 +16,7 @@ module pbuf_scrub (
   input  logic [15:0] cfg_scrub_interval,
   input  logic [3:0]  cfg_fail_mask,
   input  logic        cfg_inject_arm,
+  input  logic [1:0]  cfg_inject_request,
   input  logic [3:0]  cfg_inject_target,
   input  logic        clr_corr_count,
   input  logic        clr_uncorr_count,
@@ -33,7 +34,7 @@ module pbuf_scrub (
   input  logic        reread_valid,
   input  logic        write_port_valid,
   input  logic [7:0]  write_port_addr,
-  input  logic        write_issue,
+  input  logic        commit,
 
   // Egress errors
   input  logic        egress_error,
@@ -58,7 +59,7 @@ module pbuf_scrub (
   output logic [15:0] egress_err_count,
   output logic [15:0] last_err,
   output logic [2:0]  irq_status,
-  output logic        inject_taken
+  output logic [1:0]  inject_taken
 );
 
   localparam logic [1:0] KIND_CORRECTED = 2'd1;
@@ -391,8 +392,8 @@ module pbuf_scrub (
     end
   end
 
-  // Error injection into the next committed write
-  assign inject_apply = write_issue && cfg_inject_arm && !inject_taken;
+  // Error injection into the next committed cell, which carries it through the write list
+  assign inject_apply = commit && cfg_inject_arm && (cfg_inject_request != inject_taken);
 
   always_comb begin
     inject = 10'h000;
@@ -415,11 +416,9 @@ module pbuf_scrub (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_taken <= 1'b0;
-    end else if (!cfg_inject_arm) begin
-      inject_taken <= 1'b0;
+      inject_taken <= 2'd0;
     end else if (inject_apply) begin
-      inject_taken <= 1'b1;
+      inject_taken <= cfg_inject_request;
     end
   end
 

@@ -76,6 +76,7 @@ module pbuf_slice (
   logic [15:0]   cfg_scrub_interval;
   logic [3:0]    cfg_fail_mask;
   logic          cfg_inject_arm;
+  logic [1:0]    cfg_inject_request;
   logic [3:0]    cfg_inject_target;
   logic [8:0]    cfg_inject_bit;
   logic          clr_corr_count;
@@ -88,7 +89,7 @@ module pbuf_slice (
   logic [15:0]   last_err;
   logic [2:0]    irq_status;
   logic          init_done;
-  logic          inject_taken;
+  logic [1:0]    inject_taken;
 
   // Ingress
   logic          in_ready_next;
@@ -138,7 +139,6 @@ module pbuf_slice (
   logic          bus_reserve;
   logic          write_block;
   logic [9:0]    inject;
-  logic          write_issue;
   logic          scrub_request;
   logic          defer;
   logic          result_valid;
@@ -215,6 +215,7 @@ module pbuf_slice (
     .cfg_scrub_interval (cfg_scrub_interval),
     .cfg_fail_mask      (cfg_fail_mask),
     .cfg_inject_arm     (cfg_inject_arm),
+    .cfg_inject_request (cfg_inject_request),
     .cfg_inject_target  (cfg_inject_target),
     .cfg_inject_bit     (cfg_inject_bit),
     .clr_corr_count     (clr_corr_count),
@@ -298,7 +299,6 @@ module pbuf_slice (
     .write_block       (write_block),
     .inject            (inject),
     .inject_bit        (cfg_inject_bit),
-    .write_issue       (write_issue),
     .defer             (defer),
     .result_valid      (result_valid),
     .result_void       (result_void),
@@ -325,6 +325,7 @@ module pbuf_slice (
     .cfg_scrub_interval (cfg_scrub_interval),
     .cfg_fail_mask      (cfg_fail_mask),
     .cfg_inject_arm     (cfg_inject_arm),
+    .cfg_inject_request (cfg_inject_request),
     .cfg_inject_target  (cfg_inject_target),
     .clr_corr_count     (clr_corr_count),
     .clr_uncorr_count   (clr_uncorr_count),
@@ -340,7 +341,7 @@ module pbuf_slice (
     .reread_valid       (reread_valid),
     .write_port_valid   (cmd_write),
     .write_port_addr    (cmd_addr),
-    .write_issue        (write_issue),
+    .commit             (commit),
     .egress_error       (egress_done_error),
     .egress_error_addr  (egress_done_addr),
     .scrub_request      (scrub_request),
