@@ -2,6 +2,8 @@
 // The PLL clock, or scan_clk in test mode, is the core clock. A toggle flop divides it by two for the CSR
 // domain, and test mode bypasses the divider so that every register shifts on scan_clk. Each domain gets a
 // reset synchroniser, and the PLL lock is synchronised into the CSR domain for the status register.
+// Each synchroniser gives the port handshake registers its asynchronously cleared chain and every other register
+// its edge-aligned copy.
 
 module pbuf_clocking (
   input  logic pll_clk,
@@ -13,12 +15,17 @@ module pbuf_clocking (
   output logic core_clk,
   output logic csr_clk,
   output logic csr_clk_out,
+  output logic core_clear_n,
   output logic core_rst_n,
+  output logic csr_clear_n,
   output logic csr_rst_n,
   output logic pll_locked_csr
 );
 
   logic core_arst_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic div_clear_n;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic div_rst_n;
   logic div_d;
   logic div_qn;
@@ -36,22 +43,25 @@ module pbuf_clocking (
   assign core_arst_n = rst_n & pll_lock;
 
   pbuf_reset_sync u_core_rst_sync (
-    .clk        (core_clk),
-    .arst_n     (core_arst_n),
-    .test_mode  (test_mode),
-    .test_rst_n (rst_n),
-    .rst_n_out  (core_rst_n)
+    .clk         (core_clk),
+    .arst_n      (core_arst_n),
+    .test_mode   (test_mode),
+    .test_rst_n  (rst_n),
+    .clear_n_out (core_clear_n),
+    .rst_n_out   (core_rst_n)
   );
 
   // Divider reset
   // Only a loss of lock restarts the divider, because the core clock has stopped then anyway. A core or CSR
-  // reset alone leaves csr_clk and csr_clk_out running.
+  // reset alone leaves csr_clk and csr_clk_out running. The divider takes the edge-aligned copy, so after lock
+  // returns it toggles once more from its old state and then holds csr_clk high for two edges.
   pbuf_reset_sync u_div_rst_sync (
-    .clk        (core_clk),
-    .arst_n     (pll_lock),
-    .test_mode  (test_mode),
-    .test_rst_n (rst_n),
-    .rst_n_out  (div_rst_n)
+    .clk         (core_clk),
+    .arst_n      (pll_lock),
+    .test_mode   (test_mode),
+    .test_rst_n  (rst_n),
+    .clear_n_out (div_clear_n),
+    .rst_n_out   (div_rst_n)
   );
 
   // Divide by two
@@ -85,11 +95,12 @@ module pbuf_clocking (
 
   // CSR reset
   pbuf_reset_sync u_csr_rst_sync (
-    .clk        (csr_clk),
-    .arst_n     (s_axi_aresetn),
-    .test_mode  (test_mode),
-    .test_rst_n (rst_n),
-    .rst_n_out  (csr_rst_n)
+    .clk         (csr_clk),
+    .arst_n      (s_axi_aresetn),
+    .test_mode   (test_mode),
+    .test_rst_n  (rst_n),
+    .clear_n_out (csr_clear_n),
+    .rst_n_out   (csr_rst_n)
   );
 
   // Lock into the CSR domain

@@ -7,6 +7,7 @@
 module pbuf_csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
 
   // AXI4-Lite write
   // Address bits [1:0] select a byte within the word and are ignored
@@ -97,30 +98,26 @@ module pbuf_csr (
   logic        irq_q;
 
   // Write channel
-  // After reset every handshake register is clear, a state that only reset reaches, so the ready
-  // outputs rise one cycle after the reset is released.
+  // The registers behind the handshake outputs clear at once with the CSR reset and have no synchronous reset.
+  // Their clear ends one edge before the reset copy's. At the edge that ends the copy they find every handshake
+  // register clear, a state that only reset reaches, and raise the ready outputs, so the first transfer is taken
+  // by released registers.
   assign write_idle = !aw_ready_q && !aw_full_q && !w_ready_q && !w_full_q && !b_valid_q;
   assign write_go = aw_full_q && w_full_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       aw_ready_q <= 1'b0;
-      aw_full_q  <= 1'b0;
       w_ready_q  <= 1'b0;
-      w_full_q   <= 1'b0;
       b_valid_q  <= 1'b0;
     end else begin
       if (s_axi_awvalid && aw_ready_q) begin
         aw_ready_q <= 1'b0;
-        aw_full_q  <= 1'b1;
       end
       if (s_axi_wvalid && w_ready_q) begin
         w_ready_q <= 1'b0;
-        w_full_q  <= 1'b1;
       end
       if (write_go) begin
-        aw_full_q <= 1'b0;
-        w_full_q  <= 1'b0;
         b_valid_q <= 1'b1;
       end
       if (b_valid_q && s_axi_bready) begin
@@ -131,6 +128,24 @@ module pbuf_csr (
       if (write_idle) begin
         aw_ready_q <= 1'b1;
         w_ready_q  <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_full_q <= 1'b0;
+      w_full_q  <= 1'b0;
+    end else begin
+      if (s_axi_awvalid && aw_ready_q) begin
+        aw_full_q <= 1'b1;
+      end
+      if (s_axi_wvalid && w_ready_q) begin
+        w_full_q <= 1'b1;
+      end
+      if (write_go) begin
+        aw_full_q <= 1'b0;
+        w_full_q  <= 1'b0;
       end
     end
   end
@@ -237,8 +252,8 @@ module pbuf_csr (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       ar_ready_q <= 1'b0;
       r_valid_q  <= 1'b0;
     end else begin

@@ -5,11 +5,13 @@
 // flags, the selects, the word select's copies and the loaded, done and done_error flops. Beat 0 comes straight from
 // the check register as the cell is taken, beats 1 to 3 wait with the syndrome, and a failed partition's beat is
 // rebuilt on its way into A or B. A and B never load in the same cycle, so both take one shared next-beat word, and
-// only 512 data wires reach the east edge.
+// only 512 data wires reach the east edge. out_valid selects the flags through two more select copies that the core
+// reset clears at once, so it is low at the pin from the assertion of that reset.
 
 module pbuf_egress (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          clear_n,
   input  logic          scan_en,
 
   // Check register
@@ -36,6 +38,10 @@ module pbuf_egress (
 );
 
   logic [16:0]   sel_q;
+  logic          sel_next;
+  logic          flag_valid;
+  logic          valid_sel_a_q;
+  logic          valid_sel_b_q;
   logic          transfer;
   logic          finish;
   logic          last_waits;
@@ -98,7 +104,7 @@ module pbuf_egress (
   // The select is kept as seventeen copies that toggle together. Sixteen each drive the selects of 32 port bits
   // beside their pins, so that no select tree stands between a copy and its bits, and the last one serves the
   // handshake.
-  assign out_valid = sel_q[16] ? b_valid_q : a_valid_q;
+  assign flag_valid = sel_q[16] ? b_valid_q : a_valid_q;
   assign out_last = sel_q[16] & b_last_q;
   assign out_error = sel_q[16] ? b_error_q : a_error_q;
 
@@ -106,7 +112,24 @@ module pbuf_egress (
     assign out_data[32 * k +: 32] = sel_q[k] ? b_data_q[32 * k +: 32] : a_data_q[32 * k +: 32];
   end
 
-  assign transfer = out_valid & out_ready;
+  assign transfer = flag_valid & out_ready;
+  assign sel_next = sel_q[16] ^ transfer;
+
+  // Valid selects
+  // Two copies of the handshake select, one per flag, with an asynchronous clear and no synchronous reset. While
+  // the core reset clears them, out_valid is low and a transfer seen inside is one that the reset discards. After
+  // the clear ends they take sel_next at the first edge, when the reset copy still holds sel_q at 0.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      valid_sel_a_q <= 1'b0;
+      valid_sel_b_q <= 1'b0;
+    end else begin
+      valid_sel_a_q <= !sel_next;
+      valid_sel_b_q <= sel_next;
+    end
+  end
+
+  assign out_valid = (valid_sel_b_q & b_valid_q) | (valid_sel_a_q & a_valid_q);
   assign a_pop = transfer & !sel_q[16];
   assign b_pop = transfer & sel_q[16];
   assign finish = b_pop & b_last_q;

@@ -7,6 +7,7 @@
 module pbuf_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clear_n,
   input  logic         scan_en,
 
   // West port
@@ -63,14 +64,22 @@ module pbuf_ingress (
   assign cell_start = accept & (beat_q == 2'd0);
   assign first_next = (beat_q + 2'(accept)) == 2'd0;
 
+  // The port register clears at once with the core reset, also while the PLL has stopped the clock. It has no
+  // synchronous reset: once its clear ends, ready_next is low until the zero sweep is over.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready_q  <= 1'b0;
       beat_q      <= 2'd0;
       held_q      <= 1'b0;
       held_beat_q <= 2'd0;
     end else begin
-      in_ready_q  <= ready_next;
       beat_q      <= beat_q + 2'(accept);
       held_q      <= accept;
       held_beat_q <= beat_q;

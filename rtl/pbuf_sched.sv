@@ -8,6 +8,7 @@
 module pbuf_sched (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
 
   // Read requests
   input  logic        rd_valid,
@@ -315,11 +316,18 @@ module pbuf_sched (
     if (!rst_n) begin
       credits_q     <= 2'd3;
       outstanding_q <= 2'd0;
-      rd_ready_q    <= 1'b0;
     end else begin
       credits_q     <= credits_q - 2'(read_issue) + 2'(egress_done);
       outstanding_q <= outstanding_d[1:0];
-      rd_ready_q    <= init_done_q && (outstanding_d < 3'd3);
+    end
+  end
+
+  // Port register, cleared at once with the core reset as in_ready's is
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      rd_ready_q <= 1'b0;
+    end else begin
+      rd_ready_q <= init_done_q && (outstanding_d < 3'd3);
     end
   end
 

@@ -67,7 +67,9 @@ module pbuf_slice (
   logic          pll_lock;
   logic          core_clk;
   logic          csr_clk;
+  logic          core_clear_n;
   logic          core_rst_n;
+  logic          csr_clear_n;
   logic          csr_rst_n;
   logic          pll_locked_csr;
 
@@ -181,7 +183,9 @@ module pbuf_slice (
     .core_clk       (core_clk),
     .csr_clk        (csr_clk),
     .csr_clk_out    (csr_clk_out),
+    .core_clear_n   (core_clear_n),
     .core_rst_n     (core_rst_n),
+    .csr_clear_n    (csr_clear_n),
     .csr_rst_n      (csr_rst_n),
     .pll_locked_csr (pll_locked_csr)
   );
@@ -190,6 +194,7 @@ module pbuf_slice (
   pbuf_csr u_csr (
     .clk                (csr_clk),
     .rst_n              (csr_rst_n),
+    .clear_n            (csr_clear_n),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),
@@ -233,6 +238,7 @@ module pbuf_slice (
   pbuf_ingress u_ingress (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clear_n      (core_clear_n),
     .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
@@ -256,6 +262,7 @@ module pbuf_slice (
   pbuf_sched u_sched (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .clear_n           (core_clear_n),
     .rd_valid          (rd_valid),
     .rd_addr           (rd_addr),
     .rd_ready          (rd_ready),
@@ -516,6 +523,7 @@ module pbuf_slice (
   pbuf_egress u_egress (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .clear_n       (core_clear_n),
     .scan_en       (scan_en),
     .cell_valid    (check_valid),
     .cell_beats    (check_beats),
