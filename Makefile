@@ -181,8 +181,8 @@ include checks/sim.mk
 include flow/handoff.mk
 
 # Proofs: the egress serialiser's two output registers never load in the same cycle and done_addr holds the
-# finished cell's address whenever done is high, the serialiser matches the one of commit 01a763d at every output,
-# and the check register with its syndrome register matches the one that formed the syndrome after the register.
+# finished cell's address whenever done is high, the serialiser matches the one of commit 01a763d at every output
+# (out_valid while the core reset's clear is released, and low while it holds), and the check register with its syndrome register matches the one that formed the syndrome after the register.
 # Each also runs on a copy with a fault, which must fail.
 PROOF = build/proof
 .PHONY: proof proof-bad
@@ -198,7 +198,8 @@ proof:
 proof-bad:
 	@rm -rf $(PROOF)/bad
 	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/egress_flag $(PROOF)/bad/egress_last \
-	  $(PROOF)/bad/egress_error $(PROOF)/bad/egress_addr $(PROOF)/bad/egress_error_load $(PROOF)/bad/check
+	  $(PROOF)/bad/egress_clear $(PROOF)/bad/egress_error $(PROOF)/bad/egress_addr $(PROOF)/bad/egress_error_load \
+	  $(PROOF)/bad/check
 	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
@@ -207,10 +208,14 @@ proof-bad:
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_take/pbuf_egress.sv && (echo "proof-bad: the word select mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_take/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress_take/egress_loads.sby
 	@cp formal/clock_gate_stub.sv $(PROOF)/bad/egress_take/
-	@sed 's/assign out_valid = sel_q\[16\] ? b_valid_q : a_valid_q;/assign out_valid = sel_q[16] ? a_valid_q : b_valid_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_flag/pbuf_egress.sv
+	@sed 's/assign out_valid = (valid_sel_b_q & b_valid_q) | (valid_sel_a_q & a_valid_q);/assign out_valid = (valid_sel_a_q \& b_valid_q) | (valid_sel_b_q \& a_valid_q);/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_flag/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_flag/pbuf_egress.sv && (echo "proof-bad: the out_valid mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_flag/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_flag/egress_equiv.sby
 	@cp formal/clock_gate_latch.sv formal/pbuf_egress_ref.sv formal/egress_equiv.sv $(PROOF)/bad/egress_flag/
+	@sed 's/^  assign out_valid = .*/  assign out_valid = flag_valid;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_clear/pbuf_egress.sv
+	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_clear/pbuf_egress.sv && (echo "proof-bad: the out_valid clear mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_clear/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_clear/egress_equiv.sby
+	@cp formal/clock_gate_latch.sv formal/pbuf_egress_ref.sv formal/egress_equiv.sv $(PROOF)/bad/egress_clear/
 	@sed 's/assign out_last = sel_q\[16\] & b_last_q;/assign out_last = b_last_q;/' rtl/pbuf_egress.sv > $(PROOF)/bad/egress_last/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress_last/pbuf_egress.sv && (echo "proof-bad: the out_last mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress_last/pbuf_egress.sv|' formal/egress_equiv.sby > $(PROOF)/bad/egress_last/egress_equiv.sby
@@ -232,7 +237,8 @@ proof-bad:
 	@sed 's|^../rtl/pbuf_check.sv$$|$(CURDIR)/$(PROOF)/bad/check/pbuf_check.sv|' formal/check_syndrome.sby > $(PROOF)/bad/check/check_syndrome.sby
 	@cp formal/clock_gate_latch.sv formal/pbuf_check_ref.sv formal/check_equiv.sv $(PROOF)/bad/check/
 	@status=0; \
-	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_equiv egress_last/egress_equiv \
+	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_equiv egress_clear/egress_equiv \
+	  egress_last/egress_equiv \
 	  egress_error/egress_equiv egress_addr/egress_loads egress_error_load/egress_equiv check/check_syndrome; do \
 	  dir=$(PROOF)/bad/$$(dirname $$proof); \
 	  (cd $$dir && sby -f -d run $$(basename $$proof).sby > /dev/null); \

@@ -1,9 +1,10 @@
 // Miter: the egress serialiser against its reference from commit 01a763d, both on the same inputs. From the first
-// reset edge on, with rst_n low as well, every output must agree in every step, done_addr only while done is high.
+// reset edge on, with the reset low as well, every output must agree in every step, done_addr only while done is
+// high, and out_valid only while the core reset's clear is released (it is low while the clear holds).
 
 module egress_equiv (
   input  logic          clk,
-  input  logic          rst_n,
+  input  logic          arst_n,
   input  logic          scan_en,
   input  logic          cell_valid,
   input  logic [2047:0] cell_beats,
@@ -24,6 +25,25 @@ module egress_equiv (
   logic          done_error_ref, done_error_dut;
   logic [7:0]    done_addr_ref, done_addr_dut;
 
+  // The core reset as the slice makes it: a chain that arst_n clears at once, and its edge-aligned copy
+  logic          stage1_q;
+  logic          stage2_q;
+  logic          rst_n;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rst_n <= stage2_q;
+  end
+
   pbuf_egress_ref u_ref (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
     .cell_syndrome (cell_syndrome), .cell_select (cell_select), .cell_error (cell_error), .cell_addr (cell_addr),
@@ -33,7 +53,7 @@ module egress_equiv (
   );
 
   pbuf_egress u_dut (
-    .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
+    .clk (clk), .rst_n (rst_n), .clear_n (stage2_q), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
     .cell_syndrome (cell_syndrome), .cell_select (cell_select), .cell_error (cell_error), .cell_addr (cell_addr),
     .take (take_dut), .out_valid (valid_dut), .out_ready (out_ready), .out_data (data_dut), .out_last (last_dut),
     .out_error (error_dut), .loaded (loaded_dut), .done (done_dut), .done_error (done_error_dut),
@@ -62,7 +82,7 @@ module egress_equiv (
   always_comb begin
     if (reset_seen) begin
       assert (take_dut == take_ref);
-      assert (valid_dut == valid_ref);
+      assert (valid_dut == (valid_ref && stage2_q));
       assert (data_dut == data_ref);
       assert (last_dut == last_ref);
       assert (error_dut == error_ref);
