@@ -204,9 +204,12 @@ Resets and their order
      - the AXI4-Lite handshakes and the configuration registers
 
 ``pll_rst`` goes straight to the PLL. The two logic resets are asserted asynchronously and released synchronously
-inside the slice, two cycles of their own clock after they rise, so the chip has only to meet the minimum lengths.
-``in_ready``, ``rd_ready``, ``out_valid`` and the AXI4-Lite ready outputs are low while the logic behind them is in
-reset, so no port accepts a transfer then.
+inside the slice, so the chip has only to meet the minimum lengths. The logic runs again from the fourth edge of its
+own clock after the reset rises (Interface, Resets). ``in_ready``, ``rd_ready``, ``out_valid`` and the AXI4-Lite
+handshake outputs fall as soon as a reset of the logic behind them is asserted, also with the clocks stopped by the
+PLL, and stay low until that logic is ready again, so no port accepts a transfer then. Their fall is asynchronous,
+so a neighbour may still see a transfer in the cycle in which the reset is asserted, and the slice discards it with
+the rest of the traffic in flight.
 
 ``pll_cfg`` is static. It must be stable while ``pll_rst`` is high, and the PLL takes it when ``pll_rst`` falls. Both
 come from the chip's reference-clock domain. At power-up the order is as follows.
@@ -215,7 +218,7 @@ come from the chip's reference-clock domain. At power-up the order is as follows
 2. Release ``pll_rst``. The PLL locks (102.4 ns in the behavioural model), the core clock and ``csr_clk_out`` start,
    and ``pll_locked`` rises two CSR cycles after lock.
 3. ``rst_n`` and ``s_axi_aresetn`` may be released at any time. The core reset is held inside until lock and ends
-   three core cycles after it. The CSR reset needs ``csr_clk_out`` running to end.
+   four core cycles after it. The CSR reset needs ``csr_clk_out`` running to end.
 4. After the core reset the zero sweep takes 1,024 core cycles (0.96 us). When it ends, ``in_ready`` and ``rd_ready``
    rise and STATUS.INIT_DONE reads 1.
 
@@ -285,9 +288,10 @@ The minimum delay is 0 ps on every port, so the slice meets hold with nothing ou
 drives a slice input must have its data at the pin within the input delay of the reference edge, its clock skew to
 that edge included, and must not change it before that edge. A neighbour that captures a slice output has the output
 delay for its wire, skew and setup, and may need no hold time after the edge. Every input is captured by a register
-and every output leaves from one, and no path runs from one port to another. The egress outputs come from one of two
-registers through a select that is itself a register, so they may glitch within the cycle and must be sampled on the
-clock.
+and every output leaves from one, and no path runs from one port to another, except the asynchronous assertion of
+``rst_n``, ``s_axi_aresetn`` and (through the PLL's lock) ``pll_rst``, which clears the registers behind the handshake
+outputs through the reset synchronisers. The egress outputs come from one of two registers through a select that is
+itself a register, so they may glitch within the cycle and must be sampled on the clock.
 
 Scan
 ----
@@ -317,8 +321,11 @@ selects ``scan_clk`` in place of the core clock and bypasses the divider, so eve
 4 ns budget in the ``shift`` mode together with shift and capture. The tester holds the PLL in reset
 (``pll_rst`` high), so ``pll_locked`` reads 0. In test mode ``rst_n`` alone drives the core, CSR and divider resets,
 past their synchronisers and without delay, so the tester controls every reset with ``rst_n``, and
-``s_axi_aresetn`` and the PLL lock have no effect. The divider flop and the two flops of the lock synchroniser are not
-on the chains. The scan shift simulation with a capture in PLL reset passes on run slice I (``check-scan-slice``).
+``s_axi_aresetn`` and the PLL lock have no effect. Registers with an asynchronous clear have no scan twin in ASAP7 and
+are not on the chains: the flops of the four synchronisers' chains, the registers behind ``in_ready``, ``rd_ready`` and
+the five AXI4-Lite handshake outputs, and the two valid selects of ``out_valid``. The divider flop is not on them
+either. The scan shift simulation with a capture in PLL reset passes on run slice I (``check-scan-slice``), which had
+the earlier reset structure.
 
 Estimates
 ---------

@@ -144,9 +144,11 @@ Slice ports
 
 Every input is captured by a register. Every output is driven from a register, except that ``out_valid``,
 ``out_data``, ``out_last`` and ``out_error`` come from one of two registers through a select that is itself a register,
-so they may glitch within the cycle and must be sampled on the clock. Their 470 ps budget includes the select. There
-is no combinational path from one port to another. ``in_ready``, ``rd_ready``, ``out_valid`` and ``s_axi_*ready`` are
-low while the logic behind them is in reset.
+so they may glitch within the cycle and must be sampled on the clock. Their 470 ps budget includes the select. No path
+runs from one port to another, except that the assertion of a reset clears handshake outputs asynchronously.
+``in_ready``, ``rd_ready``, ``out_valid``, ``s_axi_*ready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
+moment a reset of the logic behind them is asserted until that logic is ready again, also while the PLL is in reset
+or unlocked and the clocks are stopped (see Resets).
 
 Clocks
 ------
@@ -178,10 +180,22 @@ Resets
      - 4 ``ref_clk`` cycles (25.6 ns)
      - the PLL. Lock falls, and with it the core reset is asserted (below).
 
-The core reset is asserted asynchronously by ``rst_n`` low or by the PLL lock low, and released synchronously two
-core cycles after both are high. A handshake that completes on the first core edge after the core reset is asserted
-is discarded with the traffic in flight, because the ready outputs are registers and fall one edge later. The CSR reset is asserted asynchronously by ``s_axi_aresetn`` low and released
-synchronously two CSR cycles after it rises.
+The core reset is asserted by ``rst_n`` low or by the PLL lock low. ``in_ready``, ``rd_ready`` and ``out_valid`` fall
+at once, because the registers behind them have an asynchronous clear. Every other core register has a synchronous
+reset that takes effect from the next core edge on, so a reset asserted at any time against the clock clears all bits
+of a register at the same edge. The release is synchronous. The core logic runs again from the fourth core edge after
+``rst_n`` and the lock are both high, and ``in_ready`` and ``rd_ready`` rise at the 1,031st, at the end of the zero
+sweep (below).
+
+A loss of lock stops the core clock, so the core registers other than those three are reset only when it returns.
+At the first core edge after lock they take one step from the state in which the clock stopped, which no port
+shows, and they are reset at the second and third. A transfer that a neighbour sees in the cycle in which a reset is
+asserted is discarded with the traffic in flight.
+
+The CSR reset works in the same way in CSR cycles. ``s_axi_aresetn`` low clears ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` at once and the other CSR registers from the next CSR edge on,
+so the core sees each configuration register with its old or its reset value, never a mixture of bits. After
+``s_axi_aresetn`` rises the ready outputs rise at the third CSR edge, and the first transfer can complete at the fourth.
 
 In test mode (``test_mode`` high) ``rst_n`` alone drives both the core reset and the CSR reset, past the
 synchronisers and without delay, so that scan capture works with the PLL held in reset. The PLL lock and

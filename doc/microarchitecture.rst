@@ -324,18 +324,20 @@ that finds no beat due, and with B full, after a pop while a beat is still due o
 reaches the copies through B's pop. The proof also shows that every copy equals ``b_load`` after reset.
 
 The output select has seventeen copies. Sixteen each drive the selects of one group of 32 port bits, whose pins lie
-in one band, so that no select tree lies between a copy and its bits, and the seventeenth serves ``out_valid``,
+in one band, so that no select tree lies between a copy and its bits, and the seventeenth serves the transfer,
 ``out_last``, ``out_error`` and the pops. The data selects of the next-beat word (beat 0 or 2, beat 1 or 3) have
 sixteen copies each. Each copy toggles with its master flop, which keeps the copies apart through synthesis.
-``out_ready`` then reaches seventeen select flops, the sixteen word select copies and ``behind_q`` instead of one
-flop.
+``out_ready`` then reaches seventeen select flops, the two valid selects below, the sixteen word select copies and
+``behind_q`` instead of one flop.
 
-We keep ``out_valid``, ``out_last`` and ``out_error`` as selects of the flags, and the transfer is formed from
-``out_valid``. Port flag registers loaded from the next select and the next flags were tried and taken out again.
-With them the transfer was formed from the flags in the spine, so ``out_ready`` ran from its pin to a gate there and
-the transfer came back to the east field. A globally routed trial with these registers and the free-running
-``done_addr`` put ``out_ready`` to the select copies at -203.7 ps at SS (TNS -7.53 ns), against -83.5 ps for the
-same flow with neither.
+We keep ``out_valid``, ``out_last`` and ``out_error`` as selects of the flags. The transfer is formed from the
+seventeenth copy's select of the flags, and ``out_valid`` selects the same flags through two more copies, one for each
+flag, which the core reset clears at once (Specification, Resets). The flow places those two copies and their gate in
+the channel's east port field beside the pin. Port flag registers loaded from the next select and the next flags were
+tried and taken out again. With them the transfer was formed from the flags in the spine, so ``out_ready`` ran from
+its pin to a gate there and the transfer came back to the east field. A globally routed trial with these registers
+and the free-running ``done_addr`` put ``out_ready`` to the select copies at -203.7 ps at SS (TNS -7.53 ns), against
+-83.5 ps for the same flow with neither.
 
 The ingress port register loads in every cycle in which ``in_ready`` is high, for the same reason with
 ``in_valid``, and only a beat accepted in that cycle moves on to the write bus.
