@@ -204,7 +204,7 @@ Resets and their order
      - the AXI4-Lite handshakes and the configuration registers
 
 ``pll_rst`` goes straight to the PLL. The two logic resets are asserted asynchronously and released synchronously
-inside the slice, so the chip has only to meet the minimum lengths. The logic runs again from the fourth edge of its
+inside the slice, so the chip has only to meet the minimum lengths. The logic runs again from the fifth edge of its
 own clock after the reset rises (Interface, Resets). ``in_ready``, ``rd_ready``, ``out_valid`` and the AXI4-Lite
 handshake outputs fall as soon as a reset of the logic behind them is asserted, also with the clocks stopped by the
 PLL, and stay low until that logic is ready again, so no port accepts a transfer then. Their fall is asynchronous,
@@ -218,7 +218,7 @@ come from the chip's reference-clock domain. At power-up the order is as follows
 2. Release ``pll_rst``. The PLL locks (102.4 ns in the behavioural model), the core clock and ``csr_clk_out`` start,
    and ``pll_locked`` rises two CSR cycles after lock.
 3. ``rst_n`` and ``s_axi_aresetn`` may be released at any time. The core reset is held inside until lock and ends
-   four core cycles after it. The CSR reset needs ``csr_clk_out`` running to end.
+   five core cycles after it. The CSR reset needs ``csr_clk_out`` running to end.
 4. After the core reset the zero sweep takes 1,024 core cycles (0.96 us). When it ends, ``in_ready`` and ``rd_ready``
    rise and STATUS.INIT_DONE reads 1.
 

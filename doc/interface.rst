@@ -182,20 +182,22 @@ Resets
 
 The core reset is asserted by ``rst_n`` low or by the PLL lock low. ``in_ready``, ``rd_ready`` and ``out_valid`` fall
 at once, because the registers behind them have an asynchronous clear. Every other core register has a synchronous
-reset that takes effect from the next core edge on, so a reset asserted at any time against the clock clears all bits
-of a register at the same edge. The release is synchronous. The core logic runs again from the fourth core edge after
-``rst_n`` and the lock are both high, and ``in_ready`` and ``rd_ready`` rise at the 1,031st, at the end of the zero
+reset, which passes two flops and takes effect at the third core edge after the assertion, so a reset asserted at
+any time against the clock clears all bits of a register at the same edge. Until then the logic runs on, but no
+port accepts a transfer. The release is synchronous. The core logic runs again from the fifth core edge after
+``rst_n`` and the lock are both high, and ``in_ready`` and ``rd_ready`` rise at the 1,032nd, at the end of the zero
 sweep (below).
 
 A loss of lock stops the core clock, so the core registers other than those three are reset only when it returns.
-At the first core edge after lock they take one step from the state in which the clock stopped, which no port
-shows, and they are reset at the second and third. A transfer that a neighbour sees in the cycle in which a reset is
-asserted is discarded with the traffic in flight.
+At the first two core edges after lock they take two more steps from the state in which the clock stopped, which no
+port shows, and they are reset at the third and fourth. A transfer that a neighbour sees in the cycle in which a
+reset is asserted is discarded with the traffic in flight.
 
 The CSR reset works in the same way in CSR cycles. ``s_axi_aresetn`` low clears ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` at once and the other CSR registers from the next CSR edge on,
-so the core sees each configuration register with its old or its reset value, never a mixture of bits. After
-``s_axi_aresetn`` rises the ready outputs rise at the third CSR edge, and the first transfer can complete at the fourth.
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` at once and the other CSR registers at the third CSR edge, so
+the core sees each configuration register with its old or its reset value, never a mixture of bits. After
+``s_axi_aresetn`` rises the ready outputs rise at the fourth CSR edge, and the first transfer can complete at the
+fifth.
 
 In test mode (``test_mode`` high) ``rst_n`` alone drives both the core reset and the CSR reset, past the
 synchronisers and without delay, so that scan capture works with the PLL held in reset. The PLL lock and

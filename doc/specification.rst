@@ -325,11 +325,11 @@ Resets
      - edges the logic needs
      - minimum length (Interface)
    * - ``rst_n``
-     - core, chain cleared by ``rst_n`` low or PLL lock low and released after two core edges, copy one edge later
+     - core, chain cleared by ``rst_n`` low or PLL lock low and released after two core edges, copy two edges later
      - two core edges
      - 16 core cycles
    * - ``s_axi_aresetn``
-     - CSR, chain cleared by ``s_axi_aresetn`` low and released after two CSR edges, copy one edge later
+     - CSR, chain cleared by ``s_axi_aresetn`` low and released after two CSR edges, copy two edges later
      - one CSR edge
      - 8 CSR cycles
    * - ``pll_rst``
@@ -337,23 +337,24 @@ Resets
      - set by the PLL
      - 4 ``ref_clk`` cycles
 
-Each synchroniser is a chain of two flops with an asynchronous clear, and a copy of the chain's output in a flop
+Each synchroniser is a chain of two flops with an asynchronous clear, and a copy of the chain's output through two flops
 without one. The copy changes only at clock edges, and it is the synchronous reset of every register other than the
 synchronisers and the handshake registers below, because ASAP7 has no scan flop with an asynchronous reset. A reset
-taken straight from the chain would reach each flop at no defined time against the edge at which it is asserted,
-so that some bits of a register could keep their value and others be cleared or go metastable. With FAIL_MASK at
-0x3, for example, the core could then see 0x1 for one CSR cycle and rebuild beat 0 from a failed partition's beat 1
-with ``out_error`` low. Through the copy, every register of a domain is reset at the same edge, and the core sees
-each configuration register with its old or its reset value.
+taken straight from the chain would reach each flop at no defined time against the edge at which it is asserted, so that
+some bits of a register could keep their value and others be cleared or go metastable. With FAIL_MASK at 0x3, for
+example, the core could then see 0x1 for one CSR cycle and rebuild beat 0 from a failed partition's beat 1 with
+``out_error`` low. Through the copy, every register of a domain is reset at the same edge, and the core sees each
+configuration register with its old or its reset value. The first copy flop is the only one that samples the chain as it
+falls, and it drives only the second, so it has a whole cycle to settle.
 
-The registers behind the handshake outputs are the exception: ``in_ready_q``, ``rd_ready_q``, the AXI4-Lite
-registers behind ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, and
-two copies of the egress handshake select through which ``out_valid`` selects the A and B flags. They take the
-chain's output as an asynchronous clear and have no synchronous reset, so the outputs fall as the reset is asserted,
-also while the PLL holds the clocks stopped. The clear ends one edge before the copy, and at that edge the logic
-that feeds them is still in reset, so they stay low until it runs. The egress serialiser keeps its own select for
-its transfers. While the valid selects are cleared and the rest is not yet reset, a transfer seen inside belongs to
-the traffic that the reset discards. These registers are not scanned.
+The registers behind the handshake outputs are the exception: ``in_ready_q``, ``rd_ready_q``, the AXI4-Lite registers
+behind ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, and two copies of
+the egress handshake select through which ``out_valid`` selects the A and B flags. They take the chain's output, gated
+with the first copy, as an asynchronous clear and have no synchronous reset, so the outputs fall as the reset is
+asserted, also while the PLL holds the clocks stopped. The clear ends one edge before the copy, and at that edge the
+logic that feeds them is still in reset, so they stay low until it runs. The egress serialiser keeps its own select for
+its transfers. While the valid selects are cleared and the rest is not yet reset, a transfer seen inside belongs to the
+traffic that the reset discards. These registers are not scanned.
 
 For the core reset the deepest register is inside a partition behind its root clock gate.
 
@@ -363,7 +364,7 @@ For the core reset the deepest register is inside a partition behind its root cl
    the second edge, which clears the partition. The partition's copy still holds 0 at that edge even when the
    synchronised reset has just been released, because the copy lags by one cycle.
 
-The chain holds its output low for two edges after ``rst_n`` rises, and the copy follows it one edge later, so any
+The chain holds its output low for two edges after ``rst_n`` rises, and the copy follows it two edges later, so any
 pulse that clears the chain gives both edges. The 16 cycles of the Interface specification are therefore margin for
 the chip's reset tree, and they are the length at which the testbench drives the reset. The same holds for the CSR
 reset, where one CSR edge clears every CSR register.
@@ -377,11 +378,11 @@ while the PLL is in reset, a constant in capture. Its two flops have an asynchro
 
 After a loss of lock, the core clock and the CSR clock stop at once. The handshake registers are cleared then, but the
 copy can only fall at a clock edge, so the rest of the core acts on the reset only when the clock returns. At the
-first edge after lock the core registers take one more step from the state in which the clock stopped, and the two
-edges before the release reset them. The divider takes its own synchroniser's copy in the same way: it toggles once
-more at the first edge and then holds ``csr_clk`` high for two edges. In one of its two phases a CSR edge therefore
-falls on the second core edge after lock and sees that last step of the core, which is what the CSR logic would have
-seen had lock been lost two core cycles later. The power-up order is:
+first two edges after lock the core registers take two more steps from the state in which the clock stopped, and
+the third and fourth edges reset them. The divider takes its own synchroniser's copy in the same way: it toggles at
+the first two edges and then holds ``csr_clk`` high for two. A CSR edge at the second or third core edge after lock
+can therefore see those steps of the core, which is what the CSR logic would have seen had lock been lost two or
+three core cycles later. The power-up order is:
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +394,7 @@ seen had lock been lost two core cycles later. The power-up order is:
    * - PLL lock after ``pll_rst`` falls (behavioural model, 16 ``ref_clk`` edges)
      - 102.4 ns
    * - core reset release and partition copy
-     - 4 core cycles
+     - 5 core cycles
    * - zero sweep, then STATUS.INIT_DONE
      - 1,024 core cycles
    * - from ``pll_rst`` falling to ready
@@ -795,8 +796,8 @@ the slice RTL are out of the bench's reach, because they need far more cycles th
 CORR_COUNT, which takes 65,535 corrections, and the saturation of the scrubber's interval counter, which takes 16,383
 windows with the scrubber stopped.
 
-In every run the bench's monitor also checks that ``in_ready`` and ``rd_ready`` rise exactly 1,031 core edges after
-``rst_n`` rises while the PLL is locked and test mode is off: two edges in the reset synchroniser's chain and one in its
+In every run the bench's monitor also checks that ``in_ready`` and ``rd_ready`` rise exactly 1,032 core edges after
+``rst_n`` rises while the PLL is locked and test mode is off: two edges in the reset synchroniser's chain and two in its
 copy, three to the zero sweep's first decision and four for each of the other 255 rows, a four-edge window to INIT_DONE
 and one edge through the ready registers. That check and the ``testmode`` run with a running ``scan_clk`` catch the two
 mutants that an earlier bench left alive (the reset synchroniser's first stage without its reset, and the CSR clock

@@ -25,10 +25,13 @@ module egress_equiv (
   logic          done_error_ref, done_error_dut;
   logic [7:0]    done_addr_ref, done_addr_dut;
 
-  // The core reset as the slice makes it: a chain that arst_n clears at once, and its edge-aligned copy
+  // The core reset as the slice makes it: a chain that arst_n clears at once, its edge-aligned copy in two flops,
+  // and the clear, which falls with the chain and rises with the first copy
   logic          stage1_q;
   logic          stage2_q;
+  logic          copy1_q;
   logic          rst_n;
+  logic          clear_n;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -41,8 +44,11 @@ module egress_equiv (
   end
 
   always_ff @(posedge clk) begin
-    rst_n <= stage2_q;
+    copy1_q <= stage2_q;
+    rst_n   <= copy1_q;
   end
+
+  assign clear_n = stage2_q & copy1_q;
 
   pbuf_egress_ref u_ref (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
@@ -53,7 +59,7 @@ module egress_equiv (
   );
 
   pbuf_egress u_dut (
-    .clk (clk), .rst_n (rst_n), .clear_n (stage2_q), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
+    .clk (clk), .rst_n (rst_n), .clear_n (clear_n), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
     .cell_syndrome (cell_syndrome), .cell_select (cell_select), .cell_error (cell_error), .cell_addr (cell_addr),
     .take (take_dut), .out_valid (valid_dut), .out_ready (out_ready), .out_data (data_dut), .out_last (last_dut),
     .out_error (error_dut), .loaded (loaded_dut), .done (done_dut), .done_error (done_error_dut),
@@ -82,7 +88,7 @@ module egress_equiv (
   always_comb begin
     if (reset_seen) begin
       assert (take_dut == take_ref);
-      assert (valid_dut == (valid_ref && stage2_q));
+      assert (valid_dut == (valid_ref && clear_n));
       assert (data_dut == data_ref);
       assert (last_dut == last_ref);
       assert (error_dut == error_ref);

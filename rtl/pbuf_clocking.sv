@@ -54,7 +54,7 @@ module pbuf_clocking (
   // Divider reset
   // Only a loss of lock restarts the divider, because the core clock has stopped then anyway. A core or CSR
   // reset alone leaves csr_clk and csr_clk_out running. The divider takes the edge-aligned copy, so after lock
-  // returns it toggles once more from its old state and then holds csr_clk high for two edges.
+  // returns it toggles twice more from its old state and then holds csr_clk high for two edges.
   pbuf_reset_sync u_div_rst_sync (
     .clk         (core_clk),
     .arst_n      (pll_lock),

@@ -1,9 +1,9 @@
-// Reset synchroniser: an asynchronously cleared chain, and a copy of it that changes only at clock edges
+// Reset synchroniser: a chain cleared at once, and a copy of it that changes only at clock edges
 //
-// clear_n_out falls at once and rises after two clock edges. It is meant only for the asynchronous clears of the
-// port handshake registers, which must fall while the clock is stopped. rst_n_out follows it one edge later and is
-// the synchronous reset of every other register, so its assertion reaches them at a clock edge like any data and
-// a reset asserted in mid-cycle never leaves some bits of a register cleared and others not.
+// rst_n_out is the synchronous reset of every register but the port handshake registers. It passes two flops
+// without an asynchronous clear, so an assertion in mid-cycle reaches the registers at an edge, after a whole
+// cycle in which the first copy can settle. clear_n_out clears the handshake registers, also with the clock
+// stopped, and ends one edge before rst_n_out does.
 
 module pbuf_reset_sync (
   input  logic clk,
@@ -17,7 +17,8 @@ module pbuf_reset_sync (
   logic clear_n;
   logic stage1_q;
   logic stage2_q;
-  logic copy_q;
+  logic copy1_q;
+  logic copy2_q;
 
   // Scan owns the reset in test mode
   assign clear_n = test_mode ? test_rst_n : arst_n;
@@ -32,12 +33,15 @@ module pbuf_reset_sync (
     end
   end
 
-  // Edge-aligned copy, without an asynchronous clear
+  // Edge-aligned copy
   always_ff @(posedge clk) begin
-    copy_q <= stage2_q;
+    copy1_q <= stage2_q;
+    copy2_q <= copy1_q;
   end
 
-  assign clear_n_out = test_mode ? test_rst_n : stage2_q;
-  assign rst_n_out = test_mode ? test_rst_n : copy_q;
+  // The clear falls with the chain and rises with the first copy. The copy can only go metastable as the chain
+  // falls, when the chain alone already holds the clear.
+  assign clear_n_out = test_mode ? test_rst_n : stage2_q & copy1_q;
+  assign rst_n_out = test_mode ? test_rst_n : copy2_q;
 
 endmodule

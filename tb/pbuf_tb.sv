@@ -12,10 +12,10 @@ module pbuf_tb;
   localparam int          SCRUBHOLD_OFFSETS  = 40;
   localparam real         SCAN_PERIOD_NS     = 10.0;
 
-  // Core edges from rst_n rising to in_ready and rd_ready: two in the reset synchroniser and one in its copy, three
+  // Core edges from rst_n rising to in_ready and rd_ready: two in the reset synchroniser and two in its copy, three
   // to the first sweep decision in slot 2, 255 windows to the last, one window to INIT_DONE and one edge through the
   // ready registers
-  localparam int          READY_EDGES  = 3 + 3 + 4 * 255 + 4 + 1;
+  localparam int          READY_EDGES  = 4 + 3 + 4 * 255 + 4 + 1;
 
   // run options
   string       test_name = "workload";
