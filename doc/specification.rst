@@ -345,7 +345,8 @@ some bits of a register could keep their value and others be cleared or go metas
 example, the core could then see 0x1 for one CSR cycle and rebuild beat 0 from a failed partition's beat 1 with
 ``out_error`` low. Through the copy, every register of a domain is reset at the same edge, and the core sees each
 configuration register with its old or its reset value. The first copy flop is the only one that samples the chain as it
-falls, and it drives only the second, so it has a whole cycle to settle.
+falls. It drives the second and the handshake clear below, whose other input is then low, so it has a whole cycle to
+settle.
 
 The registers behind the handshake outputs are the exception: ``in_ready_q``, ``rd_ready_q``, the AXI4-Lite registers
 behind ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, and two copies of
