@@ -805,7 +805,12 @@ mutants that an earlier bench left alive (the reset synchroniser's first stage w
 mux's test input tied low). One mutant still survives: bit 2 of the scrubber's ``written_q`` reset value inverted. We
 found no test for it, because reading the RTL shows it cannot be seen at the ports: ``written_q`` is read only while a
 correction is pending, which needs four scrub results after the reset, and each of those four reads clears its own bit
-first. That argument has not been proved formally.
+first. That argument has not been proved formally. A second survivor is ``!aw_ready_q`` held at 1 in the CSR write
+channel's idle term. It differs only in a state with ``aw_ready_q`` high and ``w_ready_q``, ``w_full_q`` and
+``aw_full_q`` low, which a synchronous CSR reset after a write data handshake alone would leave if the handshake
+registers kept their values. They cannot: the reset copy falls only after the clear has cleared them. The mutant
+proof takes the clear and the reset as independent inputs and finds the difference. This argument too rests on
+reading the RTL.
 
 Checks by simulation
 ~~~~~~~~~~~~~~~~~~~~
