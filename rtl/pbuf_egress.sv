@@ -130,6 +130,7 @@ module pbuf_egress (
   end
 
   assign out_valid = (valid_sel_b_q & b_valid_q) | (valid_sel_a_q & a_valid_q);
+
   assign a_pop = transfer & !sel_q[16];
   assign b_pop = transfer & sel_q[16];
   assign finish = b_pop & b_last_q;

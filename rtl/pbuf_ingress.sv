@@ -65,7 +65,7 @@ module pbuf_ingress (
   assign first_next = (beat_q + 2'(accept)) == 2'd0;
 
   // The port register clears at once with the core reset, also while the PLL has stopped the clock. It has no
-  // synchronous reset: once its clear ends, ready_next is low until the zero sweep is over.
+  // synchronous reset, because ready_next stays low after its clear ends until the zero sweep is over.
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       in_ready_q <= 1'b0;
