@@ -62,9 +62,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=stalls,scrubhold",
+      "+test=stalls,scrubhold,scrubstall",
       "+test=phases,phases3",
-      "+test=scrub,scrubstart",
+      "+test=scrub,scrubstart,scrubload",
       "+test=cancel",
       "+test=failmask,failmask_zero",
       "+test=csr,inject_other,testmode,lasterr",

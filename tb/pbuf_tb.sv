@@ -3187,6 +3187,127 @@ module pbuf_tb;
     read_rows('{3});
   endtask
 
+  // CORR_COUNT read until it reaches count or limit cycles pass from start; seen is the cycle of that read, or -1
+  task automatic wait_corr_count(int count, longint start, longint limit, output longint seen);
+    logic [31:0] data;
+    seen = -1;
+    while (cycle - start <= limit) begin
+      csr_read(CORR_COUNT, data);
+      if (int'(data) >= count) begin
+        seen = cycle;
+        return;
+      end
+      step(12);
+    end
+  endtask
+
+  // A scrub pass at interval 4: 64 groups of five windows, four rows and the window of the group's decision
+  // (Microarchitecture, Scrubber)
+  localparam int PASS_CYCLES_4 = 64 * 5 * 4;
+
+  // A column-parity flip committed at any point of a pass is repaired within two passes of its commit: the scan
+  // reaches its group within one, and a commit that meets the scan of its own group leaves the injected bit to
+  // the next (Interface, Partition ports). The margin covers the decision, the repair write and the CSR read.
+  localparam int SCRUBSTALL_BOUND = 2 * PASS_CYCLES_4 + 40;
+
+  // One out_ready stall of 1 to 4 cycles, from each window phase, while a read is offered in every cycle at
+  // interval 4. A column-parity flip made 100 cycles later must be repaired as it would be without the stall.
+  task automatic test_scrubstall();
+    int row;
+    int bit_index;
+    longint committed;
+    longint repaired;
+    longint latency_max;
+    logic [31:0] data;
+    bring_up();
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, 32'h0);
+    latency_max = 0;
+    for (int length = 1; length <= 4; length++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        restart_parked();
+        csr_write(CTRL, 1);
+        rd_stream_period = 1;
+        step(200);
+
+        // the stall
+        align_phase(phase);
+        out_ready_mode = 3;
+        step(length);
+        out_ready_mode = 0;
+        step(100);
+
+        // one wrong column-parity bit of partition 0 in one group
+        row = urand(0, 255);
+        bit_index = urand(0, 511);
+        arm_inject(TARGET_COLUMN, bit_index);
+        put_cell(8'(row), rand_cell());
+        wait_ingress_idle();
+        committed = commit_cycle[row];
+        wait_corr_count(1, committed, SCRUBSTALL_BOUND, repaired);
+        if (repaired < 0) begin
+          fail($sformatf("column-parity flip of row %0d not repaired within %0d cycles of its commit, after a %0d-cycle out_ready stall from phase %0d with a read offered in every cycle",
+                         row, SCRUBSTALL_BOUND, length, phase));
+        end else if (repaired - committed > latency_max) begin
+          latency_max = repaired - committed;
+        end
+        rd_stream_period = 0;
+        wait_idle();
+        check_counters(repaired < 0 ? 0 : 1, 0, 0, $sformatf("after a %0d-cycle stall from phase %0d", length,
+                       phase));
+        if (repaired >= 0) begin
+          csr_expect(LAST_ERR, last_err_value(row & ~3, 0, KIND_CORRECTED), '1, "after the column rewrite");
+        end
+      end
+    end
+    $display("FIGURE scrubstall_repair_cycles_max %0d", latency_max);
+  endtask
+
+  // A pass at the reset interval of 256 is 64 groups of 1,024 cycles.
+  localparam int PASS_CYCLES_256 = 64 * 4 * 256;
+  localparam int SCRUBLOAD_FLIPS = 8;
+
+  // Reads offered in every cycle and out_ready low in about 1% of cycles at the reset interval. The scrubber
+  // starts at group 0 when the zero sweep ends, and flips go into groups 2 to 30, which a scan that loses no
+  // group reaches in about 31,000 cycles. Every flip must be repaired within one pass of the sweep's end, which
+  // leaves the scan about 33 lost groups. The back-pressure runs for about half a pass: three passes
+  // (196,608 cycles, about 13 s of simulation) do not fit the bench's time budget.
+  task automatic test_scrubload();
+    int rows [$];
+    int row;
+    longint ready_cycle;
+    longint repaired;
+    logic [31:0] data;
+    bring_up();
+    ready_cycle = cycle;
+    rd_stream_period = 1;
+    out_ready_mode = 1;
+    out_ready_percent = 99;
+    for (int k = 0; k < SCRUBLOAD_FLIPS; k++) begin
+      row = 4 * (2 + 4 * k) + k % 4;
+      arm_inject(TARGET_COLUMN, urand(0, 511));
+      put_cell(8'(row), rand_cell());
+      rows.push_back(row);
+    end
+    wait_ingress_idle();
+    wait_corr_count(SCRUBLOAD_FLIPS, ready_cycle, PASS_CYCLES_256, repaired);
+    csr_read(CORR_COUNT, data);
+    if (repaired < 0) begin
+      fail($sformatf("%0d of %0d column-parity flips repaired in one pass (%0d cycles) at interval 256 with a read offered in every cycle and out_ready low in 1%% of cycles",
+                     data, SCRUBLOAD_FLIPS, PASS_CYCLES_256));
+    end else begin
+      $display("FIGURE scrubload_repair_cycles %0d", repaired - ready_cycle);
+    end
+    rd_stream_period = 0;
+    out_ready_mode = 0;
+    wait_idle();
+    check_counters(int'(data), 0, 0, "after the flips under random back-pressure");
+    if (repaired >= 0) begin
+      csr_expect(LAST_ERR, 32'(KIND_CORRECTED) << 12, 32'h3000, "after the flips under random back-pressure");
+    end
+    read_rows(rows);
+  endtask
+
   // run selection and watchdog
 
   // A run may name several tests, separated by commas, each starting from a fresh bring-up
@@ -3247,7 +3368,7 @@ module pbuf_tb;
   string test_names [$] = '{"workload", "idle", "stalls", "phases", "scrub", "cancel",
                           "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
                           "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
-                          "scrubstart", "lasterr"};
+                          "scrubstart", "lasterr", "scrubstall", "scrubload"};
 
   initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
   initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
@@ -3269,6 +3390,8 @@ module pbuf_tb;
   initial forever begin wait (test_go == 17); test_testmode();      test_go = -1; end
   initial forever begin wait (test_go == 18); test_scrubstart();    test_go = -1; end
   initial forever begin wait (test_go == 19); test_lasterr();       test_go = -1; end
+  initial forever begin wait (test_go == 20); test_scrubstall();    test_go = -1; end
+  initial forever begin wait (test_go == 21); test_scrubload();     test_go = -1; end
 
   task automatic run_test(string name);
     foreach (test_names[i]) begin
