@@ -68,7 +68,7 @@
       "+test=cancel",
       "+test=failmask,failmask_zero",
       "+test=csr,inject_other,testmode,lasterr",
-      "+test=resets",
+      "+test=pllready,resets",
       "+test=ordering,rowreuse",
       "+test=wqfull",
       "+test=ingress"

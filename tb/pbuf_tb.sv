@@ -864,6 +864,84 @@ module pbuf_tb;
     out_error_prev = out_error;
   endfunction
 
+  // ready outputs between core edges
+
+  // From a PLL reset (or power-on) until the zero sweep has ended, in_ready, rd_ready and out_valid must read 0
+  // at every instant, not only at the edges that the core monitor samples. The core clock stops with lock, so a
+  // register that drives a pin keeps its value until the clock returns.
+  bit       pins_armed      = 1'b0;
+  bit       pins_watch      = 1'b0;
+  longint   pins_from_cycle = 0;
+  realtime  pins_from_ns    = 0.0;
+  string    pins_cause      = "";
+  bit [2:0] pins_flagged    = '0;
+  longint   pins_samples    = 0;
+
+  // No initial value on purpose. A netlist simulation from a random start fills it, and there a flop whose
+  // asynchronous clear has been low since time zero keeps its random value until the first clock edge, so
+  // power-on is judged only from a start of all zeros or all ones.
+  logic [63:0] start_state;
+
+  function automatic void pins_start(string cause);
+    if (pins_armed && !pins_watch) begin
+      pins_watch      = 1'b1;
+      pins_from_cycle = cycle;
+      pins_from_ns    = $realtime;
+      pins_cause      = cause;
+      pins_flagged    = '0;
+    end
+  endfunction
+
+  // in_ready and rd_ready may rise once the sweep that follows the core reset's release has ended
+  function automatic bit pins_ready_allowed();
+    return !core_in_reset && core_release_sample > pins_from_cycle &&
+           cycle >= core_release_sample + SWEEP_CYCLES;
+  endfunction
+
+  function automatic void pins_flag(int index, string name, logic value, string rule);
+    if (!pins_flagged[index]) begin
+      pins_flagged[index] = 1'b1;
+      fail($sformatf("%s is %b at %0.3f ns, %0.3f ns after %s (pll_rst %b, pll_locked %b): %s", name, value,
+                     $realtime, $realtime - pins_from_ns, pins_cause, pll_rst, pll_locked, rule));
+    end
+  endfunction
+
+  function automatic void check_ready_pins();
+    if (!pins_watch) begin
+      return;
+    end
+    pins_samples++;
+    if (in_ready !== 1'b0 && !pins_ready_allowed()) begin
+      pins_flag(0, "in_ready", in_ready, "low until the zero sweep after the core reset has ended");
+    end
+    if (rd_ready !== 1'b0 && !pins_ready_allowed()) begin
+      pins_flag(1, "rd_ready", rd_ready, "low until the zero sweep after the core reset has ended");
+    end
+    if (out_valid !== 1'b0) begin
+      pins_flag(2, "out_valid", out_valid, "low until a read is accepted after the core reset");
+    end
+  endfunction
+
+  always @(posedge pll_rst) begin
+    pins_start("pll_rst rose");
+  end
+
+  always @(negedge pll_locked) begin
+    pins_start("pll_locked fell");
+  end
+
+  // A pin is judged 1 ps after it or a reset input changes, once the zero-delay logic behind it has settled.
+  always @(in_ready or rd_ready or out_valid or pll_rst or pll_locked) begin
+    #0.001;
+    check_ready_pins();
+  end
+
+  initial forever begin
+    wait (pins_watch);
+    #0.1;
+    check_ready_pins();
+  end
+
   // AXI4-Lite master
 
   int     csr_resets = 0;
@@ -3308,6 +3386,66 @@ module pbuf_tb;
     read_rows(rows);
   endtask
 
+  // PLL reset with beat 0 of a cell waiting and both ready outputs high. The pin watch checks in_ready, rd_ready
+  // and out_valid between core edges from pll_rst rising until the zero sweep ends, and from power-on when this
+  // test opens its run.
+  task automatic test_pllready();
+    longint start;
+    pins_armed = 1'b1;
+    bring_up();
+    if (pins_watch) begin
+      $display("FIGURE pllready_power_on_samples %0d", pins_samples);
+    end
+    pins_watch = 1'b0;
+    csr_write(CTRL, 0);
+    put_cell(8'd5, rand_cell());
+    wait_ingress_idle();
+
+    for (int trial = 0; trial < 2; trial++) begin
+      // trial 0: one beat waiting on a stalled port; trial 1: traffic at full rate, reset at a random point
+      if (trial == 0) begin
+        out_ready_mode = 3;
+        put_read(8'd5);
+        start = cycle;
+        while (out_valid !== 1'b1 && cycle - start < 40) begin
+          step();
+        end
+        step(4);
+        if (out_valid !== 1'b1 || in_ready !== 1'b1 || rd_ready !== 1'b1) begin
+          fail($sformatf("before the PLL reset: out_valid %b, in_ready %b, rd_ready %b, expected all high",
+                         out_valid, in_ready, rd_ready));
+        end
+      end else begin
+        in_stream = 1'b1;
+        rd_stream_period = 4;
+        step(urand(100, 200));
+        #(urand(0, 9) * 0.09);
+      end
+      pins_samples = 0;
+      pulse_pll_rst();
+      step(1);
+      out_ready_mode = 0;
+      wait_ready();
+      step(2);
+      $display("FIGURE pllready_trial_%0d_samples %0d", trial, pins_samples);
+      if (!pins_watch || pins_samples < 1000) begin
+        fail($sformatf("pin watch ran %0d samples over the PLL reset", pins_samples));
+      end
+      pins_watch = 1'b0;
+      in_stream = 1'b0;
+      rd_stream_period = 0;
+      wait_idle();
+      if (pll_locked !== 1'b1) begin
+        fail("pll_locked low after the PLL reset");
+      end
+      csr_expect(STATUS, 32'h3, '1, "after the PLL reset");
+      check_counters(0, 0, 0, "after the PLL reset");
+      put_cell(8'd5, rand_cell());
+      read_rows('{5, 6});
+    end
+    pins_armed = 1'b0;
+  endtask
+
   // run selection and watchdog
 
   // A run may name several tests, separated by commas, each starting from a fresh bring-up
@@ -3368,7 +3506,7 @@ module pbuf_tb;
   string test_names [$] = '{"workload", "idle", "stalls", "phases", "scrub", "cancel",
                           "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
                           "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
-                          "scrubstart", "lasterr", "scrubstall", "scrubload"};
+                          "scrubstart", "lasterr", "scrubstall", "scrubload", "pllready"};
 
   initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
   initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
@@ -3392,6 +3530,7 @@ module pbuf_tb;
   initial forever begin wait (test_go == 19); test_lasterr();       test_go = -1; end
   initial forever begin wait (test_go == 20); test_scrubstall();    test_go = -1; end
   initial forever begin wait (test_go == 21); test_scrubload();     test_go = -1; end
+  initial forever begin wait (test_go == 22); test_pllready();      test_go = -1; end
 
   task automatic run_test(string name);
     foreach (test_names[i]) begin
@@ -3410,6 +3549,14 @@ module pbuf_tb;
     bench_defaults();
     #0.05;
     split_tests(test_name);
+    if (test_list.size() > 0 && test_list[0] == "pllready") begin
+      if (start_state === '0 || start_state === '1) begin
+        pins_armed = 1'b1;
+        pins_start("power-on");
+      end else begin
+        $display("NOTE pin watch not applied from power-on: the run starts from random state");
+      end
+    end
     foreach (test_list[i]) begin
       if (i > 0) begin
         bench_defaults();
