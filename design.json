@@ -67,7 +67,7 @@
       "+test=scrub,scrubstart,scrubload",
       "+test=cancel",
       "+test=failmask,failmask_zero",
-      "+test=csr,inject_other,testmode,lasterr",
+      "+test=csr,inject_other,rearm,testmode,lasterr",
       "+test=pllready,resets",
       "+test=ordering,rowreuse",
       "+test=wqfull",

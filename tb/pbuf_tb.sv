@@ -970,6 +970,7 @@ module pbuf_tb;
   bit     axi_read_active  = 1'b0;
   longint axi_write_start  = 0;
   longint axi_write_done   = 0;
+  longint axi_wdata_cycle  = 0;
 
   // configuration the bench has written
   logic [31:0] cfg_ctrl       = 32'h1;
@@ -1016,6 +1017,9 @@ module pbuf_tb;
       #0.2;
       aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
       w_fire  = s_axi_wvalid && s_axi_wready === 1'b1;
+      if (w_fire) begin
+        axi_wdata_cycle = cycle;
+      end
       if (s_axi_bvalid === 1'b1) begin
         if (!(aw_done && w_done)) begin
           fail("bvalid before both the write address and the write data were taken");
@@ -3446,6 +3450,90 @@ module pbuf_tb;
     pins_armed = 1'b0;
   endtask
 
+  // A second INJECT with ARM whose write data is taken k cycles after the commit that used the first. The
+  // delays cover k = 2 to 15, each parity from a cell start in each window phase, and the two phases of
+  // csr_clk against the window come from core resets released one core cycle apart.
+  task automatic test_rearm();
+    int b1;
+    int b2;
+    int seen_before;
+    int commits_before;
+    longint committed;
+    longint k;
+    longint ready_cycle [2];
+    bit ok;
+    logic [31:0] value;
+    bit k_seen [2][16];
+    bring_up();
+    csr_write(CTRL, 0);
+    csr_write(FAIL_MASK, 0);
+    sb_alt_enable = 1'b0;
+    for (int csr_phase = 0; csr_phase < 2; csr_phase++) begin
+      @(posedge csr_clk_out);
+      #(0.2 + csr_phase * 0.941);
+      pulse_rst_n();
+      wait_ready();
+      ready_cycle[csr_phase] = cycle;
+      for (int i = 0; i < 16; i++) begin
+        k_seen[csr_phase][i] = 1'b0;
+      end
+
+      for (int start = 0; start < 4; start++) begin
+        for (int delay = 0; delay < 7; delay++) begin
+          b1 = urand(0, 511);
+          b2 = urand(0, 511);
+          arm_inject(0, b1);
+          align_phase(start);
+          commits_before = commits;
+          put_cell(8'd10, rand_cell());
+          for (int t = 0; t < 40 && commits == commits_before; t++) begin
+            step();
+          end
+          if (commits == commits_before) begin
+            fail("the cell for row 10 was not committed within 40 cycles");
+            return;
+          end
+          committed = commit_cycle[10];
+
+          // the second write goes out at once, its data held back by delay CSR cycles
+          value = INJECT_ARM | 32'h0001_0000 | 32'(b2);
+          axi_write(INJECT, value, 4'hF, 0, delay, 0, ok);
+          k = axi_wdata_cycle - committed;
+          if (k >= 0 && k < 16) begin
+            k_seen[csr_phase][k] = 1'b1;
+          end
+          if (ok) begin
+            note_config(INJECT, value, 4'hF, axi_write_start, axi_write_done);
+          end
+          step(12);
+          csr_expect(INJECT, value, '1, $sformatf("12 cycles after its write, data taken %0d cycles after the commit that used the previous ARM (csr phase %0d)",
+                                                  k, csr_phase));
+
+          // row 20 takes the second injection: beat 1 with bit b2 inverted, out_error high
+          seen_before = egress_errors_seen;
+          put_cell(8'd20, rand_cell());
+          read_rows('{10, 20});
+          if (egress_errors_seen - seen_before != 2) begin
+            fail($sformatf("%0d of rows 10 and 20 sent with out_error, INJECT data taken %0d cycles after the commit of row 10 (csr phase %0d)",
+                           egress_errors_seen - seen_before, k, csr_phase));
+          end
+        end
+      end
+    end
+
+    // both phases of csr_clk against the window, and every delay from 2 to 6 in each
+    if (ready_cycle[0] % 2 == ready_cycle[1] % 2) begin
+      fail("both core resets gave the same phase of csr_clk against the window");
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int d = 2; d <= 6; d++) begin
+        if (!k_seen[p][d]) begin
+          fail($sformatf("no INJECT write with its data %0d cycles after the commit in csr phase %0d", d, p));
+        end
+      end
+    end
+  endtask
+
   // run selection and watchdog
 
   // A run may name several tests, separated by commas, each starting from a fresh bring-up
@@ -3506,7 +3594,7 @@ module pbuf_tb;
   string test_names [$] = '{"workload", "idle", "stalls", "phases", "scrub", "cancel",
                           "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
                           "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
-                          "scrubstart", "lasterr", "scrubstall", "scrubload", "pllready"};
+                          "scrubstart", "lasterr", "scrubstall", "scrubload", "pllready", "rearm"};
 
   initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
   initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
@@ -3531,6 +3619,7 @@ module pbuf_tb;
   initial forever begin wait (test_go == 20); test_scrubstall();    test_go = -1; end
   initial forever begin wait (test_go == 21); test_scrubload();     test_go = -1; end
   initial forever begin wait (test_go == 22); test_pllready();      test_go = -1; end
+  initial forever begin wait (test_go == 23); test_rearm();         test_go = -1; end
 
   task automatic run_test(string name);
     foreach (test_names[i]) begin
