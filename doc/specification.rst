@@ -705,21 +705,27 @@ keeps the compiled bench small.
        the read latency (at most 13 cycles), and gives the activity for power.
    * - ``idle``
      - The scrubber alone at its reset interval, the idle window for power.
-   * - ``stalls,scrubhold``
+   * - ``stalls,scrubhold,scrubstall``
      - Random and burst back-pressure beside the fastest scrub, with errors to correct. ``scrubhold`` reads back to
        back beside the fastest scrub and holds ``out_ready`` low for 40 cycles from each of 40 cycles around the scan
        of a group that holds an error. No cell is lost or reordered, egress runs at full rate afterwards, so no credit
-       was lost, and the error is corrected once.
+       was lost, and the error is corrected once. ``scrubstall`` offers a read in every cycle at interval 4 and holds
+       ``out_ready`` low once, for one to four cycles from each window phase. A column-parity flip made 100 cycles
+       later must be repaired within two passes of its commit (2,600 cycles, with a pass of 64 groups of five windows).
    * - ``phases,phases3``
      - Cells starting at every window phase with reads around their commits. ``phases3`` sends six cells back to back
        from zero to three cycles after the zero sweep, reads each one zero to two cycles after its commit, and reads
        them all back. A read accepted with the first beat waits a different time in each of the four starts, which
        shows that they met four window phases.
-   * - ``scrub,scrubstart``
+   * - ``scrub,scrubstart,scrubload``
      - No false error beside full-rate writes, one error of each INJECT target, an uncorrectable group and its column
        rewrites. ``scrubstart`` puts an error in each row of group 0 right after a core reset, which the first group
        scanned must correct. It then makes a row-parity correction hold a write window while cells arrive back to
        back, so that two writes wait at once, and reads every other cell in the cycle of its fourth beat.
+       ``scrubload`` keeps the reset interval, offers a read in every cycle and holds ``out_ready`` low in about 1%
+       of cycles at random. Column-parity flips in groups 2 to 30 must all be repaired within one pass (65,536 cycles)
+       of the zero sweep's end. The back-pressure lasts about half a pass, because three passes would not fit the
+       bench's time budget.
    * - ``cancel``
      - A write to the row of a pending correction in each cycle from 30 before the correction event to 4 after, and
        injected cells displaced into the write queue.
@@ -729,7 +735,7 @@ keeps the compiled bench small.
        is written or counted and ``irq`` stays low, and every cell reads as written with beat 2 rebuilt. Once the
        partition reads again, the next pass corrects the flip and rewrites the one column-parity word that writes during
        the fault left wrong.
-   * - ``csr,inject_other,testmode,lasterr``
+   * - ``csr,inject_other,rearm,testmode,lasterr``
      - Every register field, byte strobes, address and data in either order, held responses, unlisted addresses,
        counters and interrupts. INJECT targets that name no store inject nothing, and a write without byte 2 keeps
        TARGET. In test mode with ``scan_clk`` held, ``csr_clk_out`` stops, and the slice starts again from its resets.
@@ -737,10 +743,15 @@ keeps the compiled bench small.
        read on that clock. ``lasterr`` reads each cell with an error back to back with a clean one while ``out_ready``
        holds its last beat for 1 to 8 cycles, so that the clean cell is taken while that beat waits, and then groups
        of three reads under random back-pressure. After each, LAST_ERR must name the last cell sent with
-       ``out_error``.
-   * - ``resets``
-     - Each reset alone in mid-traffic, all three together at their minimum lengths, and resets in each cycle of a
-       register transfer.
+       ``out_error``. ``rearm`` writes INJECT with ARM again with its data taken 2 to 15 cycles after the commit
+       that used the previous ARM, from cells started in each window phase and in both phases of the CSR clock
+       against the window. ARM must read 1 twelve cycles after the write, and the next cell must carry the new flip.
+   * - ``pllready,resets``
+     - ``pllready`` resets the PLL for 25.6 ns while beat 0 of a cell waits on a stalled port, and again in
+       mid-traffic. From ``pll_rst`` rising until the zero sweep has ended, ``in_ready``, ``rd_ready`` and
+       ``out_valid`` are sampled on every change and every 0.1 ns, and must be 0. The same holds from power-on,
+       which is not judged from a random start. ``resets`` applies each reset alone in mid-traffic, all three
+       together at their minimum lengths, and resets in each cycle of a register transfer.
    * - ``ordering,rowreuse``
      - A read against a write to its row whose fourth beat is planned from 2 cycles before to 9 after the read (P1).
        From offset 4 the cell's first beat would follow the read, so the row reuse rule holds it back. Reads beside
