@@ -3300,7 +3300,6 @@ module pbuf_tb;
     longint committed;
     longint repaired;
     longint latency_max;
-    logic [31:0] data;
     bring_up();
     csr_write(SCRUB_INTERVAL, 4);
     csr_write(IRQ_ENABLE, 32'h0);
