@@ -62,13 +62,13 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=stalls,scrubhold",
+      "+test=stalls,scrubhold,scrubstall",
       "+test=phases,phases3",
-      "+test=scrub,scrubstart",
+      "+test=scrub,scrubstart,scrubload",
       "+test=cancel",
       "+test=failmask,failmask_zero",
-      "+test=csr,inject_other,testmode,lasterr",
-      "+test=resets",
+      "+test=csr,inject_other,rearm,testmode,lasterr",
+      "+test=pllready,resets",
       "+test=ordering,rowreuse",
       "+test=wqfull",
       "+test=ingress"

@@ -865,6 +865,84 @@ module pbuf_tb;
     out_error_prev = out_error;
   endfunction
 
+  // ready outputs between core edges
+
+  // From a PLL reset (or power-on) until the zero sweep has ended, in_ready, rd_ready and out_valid must read 0
+  // at every instant, not only at the edges that the core monitor samples. The core clock stops with lock, so a
+  // register that drives a pin keeps its value until the clock returns.
+  bit       pins_armed      = 1'b0;
+  bit       pins_watch      = 1'b0;
+  longint   pins_from_cycle = 0;
+  realtime  pins_from_ns    = 0.0;
+  string    pins_cause      = "";
+  bit [2:0] pins_flagged    = '0;
+  longint   pins_samples    = 0;
+
+  // No initial value on purpose. A netlist simulation from a random start fills it, and there a flop whose
+  // asynchronous clear has been low since time zero keeps its random value until the first clock edge, so
+  // power-on is judged only from a start of all zeros or all ones.
+  logic [63:0] start_state;
+
+  function automatic void pins_start(string cause);
+    if (pins_armed && !pins_watch) begin
+      pins_watch      = 1'b1;
+      pins_from_cycle = cycle;
+      pins_from_ns    = $realtime;
+      pins_cause      = cause;
+      pins_flagged    = '0;
+    end
+  endfunction
+
+  // in_ready and rd_ready may rise once the sweep that follows the core reset's release has ended
+  function automatic bit pins_ready_allowed();
+    return !core_in_reset && core_release_sample > pins_from_cycle &&
+           cycle >= core_release_sample + SWEEP_CYCLES;
+  endfunction
+
+  function automatic void pins_flag(int index, string name, logic value, string rule);
+    if (!pins_flagged[index]) begin
+      pins_flagged[index] = 1'b1;
+      fail($sformatf("%s is %b at %0.3f ns, %0.3f ns after %s (pll_rst %b, pll_locked %b): %s", name, value,
+                     $realtime, $realtime - pins_from_ns, pins_cause, pll_rst, pll_locked, rule));
+    end
+  endfunction
+
+  function automatic void check_ready_pins();
+    if (!pins_watch) begin
+      return;
+    end
+    pins_samples++;
+    if (in_ready !== 1'b0 && !pins_ready_allowed()) begin
+      pins_flag(0, "in_ready", in_ready, "low until the zero sweep after the core reset has ended");
+    end
+    if (rd_ready !== 1'b0 && !pins_ready_allowed()) begin
+      pins_flag(1, "rd_ready", rd_ready, "low until the zero sweep after the core reset has ended");
+    end
+    if (out_valid !== 1'b0) begin
+      pins_flag(2, "out_valid", out_valid, "low until a read is accepted after the core reset");
+    end
+  endfunction
+
+  always @(posedge pll_rst) begin
+    pins_start("pll_rst rose");
+  end
+
+  always @(negedge pll_locked) begin
+    pins_start("pll_locked fell");
+  end
+
+  // A pin is judged 1 ps after it or a reset input changes, once the zero-delay logic behind it has settled.
+  always @(in_ready or rd_ready or out_valid or pll_rst or pll_locked) begin
+    #0.001;
+    check_ready_pins();
+  end
+
+  initial forever begin
+    wait (pins_watch);
+    #0.1;
+    check_ready_pins();
+  end
+
   // AXI4-Lite master
 
   int     csr_resets = 0;
@@ -893,6 +971,7 @@ module pbuf_tb;
   bit     axi_read_active  = 1'b0;
   longint axi_write_start  = 0;
   longint axi_write_done   = 0;
+  longint axi_wdata_cycle  = 0;
 
   // configuration the bench has written
   logic [31:0] cfg_ctrl       = 32'h1;
@@ -939,6 +1018,9 @@ module pbuf_tb;
       #0.2;
       aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
       w_fire  = s_axi_wvalid && s_axi_wready === 1'b1;
+      if (w_fire) begin
+        axi_wdata_cycle = cycle;
+      end
       if (s_axi_bvalid === 1'b1) begin
         if (!(aw_done && w_done)) begin
           fail("bvalid before both the write address and the write data were taken");
@@ -3188,6 +3270,270 @@ module pbuf_tb;
     read_rows('{3});
   endtask
 
+  // CORR_COUNT read until it reaches count or limit cycles pass from start; seen is the cycle of that read, or -1
+  task automatic wait_corr_count(int count, longint start, longint limit, output longint seen);
+    logic [31:0] data;
+    seen = -1;
+    while (cycle - start <= limit) begin
+      csr_read(CORR_COUNT, data);
+      if (int'(data) >= count) begin
+        seen = cycle;
+        return;
+      end
+      step(12);
+    end
+  endtask
+
+  // A scrub pass at interval 4: 64 groups of five windows, four rows and the window of the group's decision
+  // (Microarchitecture, Scrubber)
+  localparam int PASS_CYCLES_4 = 64 * 5 * 4;
+
+  // A column-parity flip committed at any point of a pass is repaired within two passes of its commit: the scan
+  // reaches its group within one, and a commit that meets the scan of its own group leaves the injected bit to
+  // the next (Interface, Partition ports). The margin covers the decision, the repair write and the CSR read.
+  localparam int SCRUBSTALL_BOUND = 2 * PASS_CYCLES_4 + 40;
+
+  // One out_ready stall of 1 to 4 cycles, from each window phase, while a read is offered in every cycle at
+  // interval 4. A column-parity flip made 100 cycles later must be repaired as it would be without the stall.
+  task automatic test_scrubstall();
+    int row;
+    int bit_index;
+    longint committed;
+    longint repaired;
+    longint latency_max;
+    bring_up();
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, 32'h0);
+    latency_max = 0;
+    for (int length = 1; length <= 4; length++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        restart_parked();
+        csr_write(CTRL, 1);
+        rd_stream_period = 1;
+        step(200);
+
+        // the stall
+        align_phase(phase);
+        out_ready_mode = 3;
+        step(length);
+        out_ready_mode = 0;
+        step(100);
+
+        // one wrong column-parity bit of partition 0 in one group
+        row = urand(0, 255);
+        bit_index = urand(0, 511);
+        arm_inject(TARGET_COLUMN, bit_index);
+        put_cell(8'(row), rand_cell());
+        wait_ingress_idle();
+        committed = commit_cycle[row];
+        wait_corr_count(1, committed, SCRUBSTALL_BOUND, repaired);
+        if (repaired < 0) begin
+          fail($sformatf("column-parity flip of row %0d not repaired within %0d cycles of its commit, after a %0d-cycle out_ready stall from phase %0d with a read offered in every cycle",
+                         row, SCRUBSTALL_BOUND, length, phase));
+        end else if (repaired - committed > latency_max) begin
+          latency_max = repaired - committed;
+        end
+        rd_stream_period = 0;
+        wait_idle();
+        check_counters(repaired < 0 ? 0 : 1, 0, 0, $sformatf("after a %0d-cycle stall from phase %0d", length,
+                       phase));
+        if (repaired >= 0) begin
+          csr_expect(LAST_ERR, last_err_value(row & ~3, 0, KIND_CORRECTED), '1, "after the column rewrite");
+        end
+      end
+    end
+    $display("FIGURE scrubstall_repair_cycles_max %0d", latency_max);
+  endtask
+
+  // A pass at the reset interval of 256 is 64 groups of 1,024 cycles.
+  localparam int PASS_CYCLES_256 = 64 * 4 * 256;
+  localparam int SCRUBLOAD_FLIPS = 8;
+
+  // Reads offered in every cycle and out_ready low in about 1% of cycles at the reset interval. The scrubber
+  // starts at group 0 when the zero sweep ends, and flips go into groups 2 to 30, which a scan that loses no
+  // group reaches in about 31,000 cycles. Every flip must be repaired within one pass of the sweep's end, which
+  // leaves the scan about 33 lost groups. The back-pressure runs for about half a pass: three passes
+  // (196,608 cycles, about 13 s of simulation) do not fit the bench's time budget.
+  task automatic test_scrubload();
+    int rows [$];
+    int row;
+    longint ready_cycle;
+    longint repaired;
+    logic [31:0] data;
+    bring_up();
+    ready_cycle = cycle;
+    rd_stream_period = 1;
+    out_ready_mode = 1;
+    out_ready_percent = 99;
+    for (int k = 0; k < SCRUBLOAD_FLIPS; k++) begin
+      row = 4 * (2 + 4 * k) + k % 4;
+      arm_inject(TARGET_COLUMN, urand(0, 511));
+      put_cell(8'(row), rand_cell());
+      rows.push_back(row);
+    end
+    wait_ingress_idle();
+    wait_corr_count(SCRUBLOAD_FLIPS, ready_cycle, PASS_CYCLES_256, repaired);
+    csr_read(CORR_COUNT, data);
+    if (repaired < 0) begin
+      fail($sformatf("%0d of %0d column-parity flips repaired in one pass (%0d cycles) at interval 256 with a read offered in every cycle and out_ready low in 1%% of cycles",
+                     data, SCRUBLOAD_FLIPS, PASS_CYCLES_256));
+    end else begin
+      $display("FIGURE scrubload_repair_cycles %0d", repaired - ready_cycle);
+    end
+    rd_stream_period = 0;
+    out_ready_mode = 0;
+    wait_idle();
+    check_counters(int'(data), 0, 0, "after the flips under random back-pressure");
+    if (repaired >= 0) begin
+      csr_expect(LAST_ERR, 32'(KIND_CORRECTED) << 12, 32'h3000, "after the flips under random back-pressure");
+    end
+    read_rows(rows);
+  endtask
+
+  // PLL reset with beat 0 of a cell waiting and both ready outputs high. The pin watch checks in_ready, rd_ready
+  // and out_valid between core edges from pll_rst rising until the zero sweep ends, and from power-on when this
+  // test opens its run.
+  task automatic test_pllready();
+    longint start;
+    pins_armed = 1'b1;
+    bring_up();
+    if (pins_watch) begin
+      $display("FIGURE pllready_power_on_samples %0d", pins_samples);
+    end
+    pins_watch = 1'b0;
+    csr_write(CTRL, 0);
+    put_cell(8'd5, rand_cell());
+    wait_ingress_idle();
+
+    for (int trial = 0; trial < 2; trial++) begin
+      // trial 0: one beat waiting on a stalled port; trial 1: traffic at full rate, reset at a random point
+      if (trial == 0) begin
+        out_ready_mode = 3;
+        put_read(8'd5);
+        start = cycle;
+        while (out_valid !== 1'b1 && cycle - start < 40) begin
+          step();
+        end
+        step(4);
+        if (out_valid !== 1'b1 || in_ready !== 1'b1 || rd_ready !== 1'b1) begin
+          fail($sformatf("before the PLL reset: out_valid %b, in_ready %b, rd_ready %b, expected all high",
+                         out_valid, in_ready, rd_ready));
+        end
+      end else begin
+        in_stream = 1'b1;
+        rd_stream_period = 4;
+        step(urand(100, 200));
+        #(urand(0, 9) * 0.09);
+      end
+      pins_samples = 0;
+      pulse_pll_rst();
+      step(1);
+      out_ready_mode = 0;
+      wait_ready();
+      step(2);
+      $display("FIGURE pllready_trial_%0d_samples %0d", trial, pins_samples);
+      if (!pins_watch || pins_samples < 1000) begin
+        fail($sformatf("pin watch ran %0d samples over the PLL reset", pins_samples));
+      end
+      pins_watch = 1'b0;
+      in_stream = 1'b0;
+      rd_stream_period = 0;
+      wait_idle();
+      if (pll_locked !== 1'b1) begin
+        fail("pll_locked low after the PLL reset");
+      end
+      csr_expect(STATUS, 32'h3, '1, "after the PLL reset");
+      check_counters(0, 0, 0, "after the PLL reset");
+      put_cell(8'd5, rand_cell());
+      read_rows('{5, 6});
+    end
+    pins_armed = 1'b0;
+  endtask
+
+  // A second INJECT with ARM whose write data is taken k cycles after the commit that used the first. The
+  // delays cover k = 2 to 15, each parity from a cell start in each window phase, and the two phases of
+  // csr_clk against the window come from core resets released one core cycle apart.
+  task automatic test_rearm();
+    int b1;
+    int b2;
+    int seen_before;
+    int commits_before;
+    longint committed;
+    longint k;
+    longint ready_cycle [2];
+    bit ok;
+    logic [31:0] value;
+    bit k_seen [2][16];
+    bring_up();
+    csr_write(CTRL, 0);
+    csr_write(FAIL_MASK, 0);
+    sb_alt_enable = 1'b0;
+    for (int csr_phase = 0; csr_phase < 2; csr_phase++) begin
+      @(posedge csr_clk_out);
+      #(0.2 + csr_phase * 0.941);
+      pulse_rst_n();
+      wait_ready();
+      ready_cycle[csr_phase] = cycle;
+      for (int i = 0; i < 16; i++) begin
+        k_seen[csr_phase][i] = 1'b0;
+      end
+
+      for (int start = 0; start < 4; start++) begin
+        for (int delay = 0; delay < 7; delay++) begin
+          b1 = urand(0, 511);
+          b2 = urand(0, 511);
+          arm_inject(0, b1);
+          align_phase(start);
+          commits_before = commits;
+          put_cell(8'd10, rand_cell());
+          for (int t = 0; t < 40 && commits == commits_before; t++) begin
+            step();
+          end
+          if (commits == commits_before) begin
+            fail("the cell for row 10 was not committed within 40 cycles");
+            return;
+          end
+          committed = commit_cycle[10];
+
+          // the second write goes out at once, its data held back by delay CSR cycles
+          value = INJECT_ARM | 32'h0001_0000 | 32'(b2);
+          axi_write(INJECT, value, 4'hF, 0, delay, 0, ok);
+          k = axi_wdata_cycle - committed;
+          if (k >= 0 && k < 16) begin
+            k_seen[csr_phase][k] = 1'b1;
+          end
+          if (ok) begin
+            note_config(INJECT, value, 4'hF, axi_write_start, axi_write_done);
+          end
+          step(12);
+          csr_expect(INJECT, value, '1, $sformatf("12 cycles after its write, data taken %0d cycles after the commit that used the previous ARM (csr phase %0d)",
+                                                  k, csr_phase));
+
+          // row 20 takes the second injection: beat 1 with bit b2 inverted, out_error high
+          seen_before = egress_errors_seen;
+          put_cell(8'd20, rand_cell());
+          read_rows('{10, 20});
+          if (egress_errors_seen - seen_before != 2) begin
+            fail($sformatf("%0d of rows 10 and 20 sent with out_error, INJECT data taken %0d cycles after the commit of row 10 (csr phase %0d)",
+                           egress_errors_seen - seen_before, k, csr_phase));
+          end
+        end
+      end
+    end
+
+    // both phases of csr_clk against the window, and every delay from 2 to 6 in each
+    if (ready_cycle[0] % 2 == ready_cycle[1] % 2) begin
+      fail("both core resets gave the same phase of csr_clk against the window");
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int d = 2; d <= 6; d++) begin
+        if (!k_seen[p][d]) begin
+          fail($sformatf("no INJECT write with its data %0d cycles after the commit in csr phase %0d", d, p));
+        end
+      end
+    end
+  endtask
+
   // run selection and watchdog
 
   // A run may name several tests, separated by commas, each starting from a fresh bring-up
@@ -3248,7 +3594,7 @@ module pbuf_tb;
   string test_names [$] = '{"workload", "idle", "stalls", "phases", "scrub", "cancel",
                           "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
                           "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
-                          "scrubstart", "lasterr"};
+                          "scrubstart", "lasterr", "scrubstall", "scrubload", "pllready", "rearm"};
 
   initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
   initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
@@ -3270,6 +3616,10 @@ module pbuf_tb;
   initial forever begin wait (test_go == 17); test_testmode();      test_go = -1; end
   initial forever begin wait (test_go == 18); test_scrubstart();    test_go = -1; end
   initial forever begin wait (test_go == 19); test_lasterr();       test_go = -1; end
+  initial forever begin wait (test_go == 20); test_scrubstall();    test_go = -1; end
+  initial forever begin wait (test_go == 21); test_scrubload();     test_go = -1; end
+  initial forever begin wait (test_go == 22); test_pllready();      test_go = -1; end
+  initial forever begin wait (test_go == 23); test_rearm();         test_go = -1; end
 
   task automatic run_test(string name);
     foreach (test_names[i]) begin
@@ -3288,6 +3638,14 @@ module pbuf_tb;
     bench_defaults();
     #0.05;
     split_tests(test_name);
+    if (test_list.size() > 0 && test_list[0] == "pllready") begin
+      if (start_state === '0 || start_state === '1) begin
+        pins_armed = 1'b1;
+        pins_start("power-on");
+      end else begin
+        $display("NOTE pin watch not applied from power-on: the run starts from random state");
+      end
+    end
     foreach (test_list[i]) begin
       if (i > 0) begin
         bench_defaults();
