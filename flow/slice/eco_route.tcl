@@ -189,18 +189,31 @@ puts "eco route: global route took [expr {[clock seconds] - $start}] s, [llength
 # violations, but signoff's checker, with the wiring given back, found 1,864 markers (1,416 corner spacing on
 # M2 and M3) and the layout check 35 shorts: the router does not judge its new wires against special wiring as
 # it judges them against regular wiring. The router now sees every net as it is, keeps the routed ones and
-# routes the open ones, so that its count is signoff's. Its first pass visits every net of the slice. Access points
-# are cleared so that the router computes them afresh for every pin, the changed cells' included.
-foreach inst [$block getInsts] {
-  foreach term [$inst getITerms] {
-    $term clearPrefAccessPoints
-  }
-}
+# routes the open ones, so that its count is signoff's. Its first pass visits every net of the slice.
 #
-# A routed pin of a net that no ECO touched can be left without an access point once the changed cells beside it
-# are placed; when a later pass rips that net up, the router stops (DRT-1231, build 10: the scan input of
-# u_egress.a_data_q[479] in the 2nd optimisation pass). Such a net's wires are destroyed, so that the router
-# routes it afresh with the others, and the route is run again, at most three times.
+# Only the changed and moved cells' pins lose their access points, so that the router computes them afresh there.
+# Build 10 cleared every pin's: an untouched pin beside a new cell then found no access point, and the router
+# stopped when a later pass ripped up its net (DRT-1231, the scan input of u_egress.a_data_q[479], twice at the
+# same point). Untouched pins keep the access points that their wires were routed to.
+set access_cells [lsort -unique [concat $cell_names $moved_cells]]
+proc clear_access {block names} {
+  set count 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      $term clearPrefAccessPoints
+      incr count
+    }
+  }
+  return $count
+}
+puts "eco route: access points of [clear_access $block $access_cells] pins cleared"
+#
+# Should the router still stop on a pin without an access point, that net's wires and those of the other nets at
+# its cell are destroyed, its cell's pins are cleared as well, and the route is run again, at most three times.
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build/reports/9_eco_drc.rpt \
@@ -237,13 +250,10 @@ for {set attempt 1} {1} {incr attempt} {
         incr cleared
       }
     }
+    lappend access_cells [[$iterm getInst] getName]
   }
   puts "eco route: DRT-1231 in attempt $attempt, wires of $cleared nets at [llength $pins] pins destroyed"
-  foreach inst [$block getInsts] {
-    foreach term [$inst getITerms] {
-      $term clearPrefAccessPoints
-    }
-  }
+  puts "eco route: access points of [clear_access $block [lsort -unique $access_cells]] pins cleared"
 }
 puts "eco route: detailed route took [expr {[clock seconds] - $start}] s"
 
