@@ -183,14 +183,17 @@ include flow/handoff.mk
 # Proofs: the egress serialiser's two output registers never load in the same cycle and done_addr holds the
 # finished cell's address whenever done is high, the serialiser matches the one of commit 01a763d at every output
 # (out_valid while the core reset's clear is released, and low while it holds), and the check register with its syndrome register matches the one that formed the syndrome after the register.
+# The CSR block's INJECT request is proved against an abstract core on the clocks of the timed design, and a cover
+# run shows that each hand-over event that proof allows for is reached.
 # Each also runs on a copy with a fault, which must fail.
 PROOF = build/proof
 .PHONY: proof proof-bad
 proof:
-	@rm -rf $(PROOF)/egress_loads $(PROOF)/egress_equiv $(PROOF)/check_syndrome
+	@rm -rf $(PROOF)/egress_loads $(PROOF)/egress_equiv $(PROOF)/check_syndrome $(PROOF)/inject_handover \
+	  $(PROOF)/inject_handover_cover
 	@mkdir -p $(PROOF)
 	@status=0; \
-	for proof in egress_loads egress_equiv check_syndrome; do \
+	for proof in egress_loads egress_equiv check_syndrome inject_handover inject_handover_cover; do \
 	  (cd formal && sby -f -d ../$(PROOF)/$$proof $$proof.sby > /dev/null) || status=1; \
 	  echo "$$proof: $$(tail -1 $(PROOF)/$$proof/logfile.txt)"; \
 	done; \
