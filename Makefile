@@ -202,7 +202,7 @@ proof-bad:
 	@rm -rf $(PROOF)/bad
 	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/egress_flag $(PROOF)/bad/egress_last \
 	  $(PROOF)/bad/egress_clear $(PROOF)/bad/egress_error $(PROOF)/bad/egress_addr $(PROOF)/bad/egress_error_load \
-	  $(PROOF)/bad/check
+	  $(PROOF)/bad/check $(PROOF)/bad/csr_inject
 	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
@@ -239,10 +239,15 @@ proof-bad:
 	@cmp -s rtl/pbuf_check.sv $(PROOF)/bad/check/pbuf_check.sv && (echo "proof-bad: the check mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_check.sv$$|$(CURDIR)/$(PROOF)/bad/check/pbuf_check.sv|' formal/check_syndrome.sby > $(PROOF)/bad/check/check_syndrome.sby
 	@cp formal/clock_gate_latch.sv formal/pbuf_check_ref.sv formal/check_equiv.sv $(PROOF)/bad/check/
+	@sed 's/assign inject_next = (cfg_inject_request == /assign inject_next = (cfg_inject_request != /' rtl/pbuf_csr.sv > $(PROOF)/bad/csr_inject/pbuf_csr.sv
+	@cmp -s rtl/pbuf_csr.sv $(PROOF)/bad/csr_inject/pbuf_csr.sv && (echo "proof-bad: the inject token mutation did not apply"; exit 1) || true
+	@sed 's|^../rtl/pbuf_csr.sv$$|$(CURDIR)/$(PROOF)/bad/csr_inject/pbuf_csr.sv|; s|^../rtl/pbuf_reset_sync.sv$$|$(CURDIR)/rtl/pbuf_reset_sync.sv|' formal/inject_handover.sby > $(PROOF)/bad/csr_inject/inject_handover.sby
+	@cp formal/inject_handover.sv $(PROOF)/bad/csr_inject/
 	@status=0; \
 	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_equiv egress_clear/egress_equiv \
 	  egress_last/egress_equiv \
-	  egress_error/egress_equiv egress_addr/egress_loads egress_error_load/egress_equiv check/check_syndrome; do \
+	  egress_error/egress_equiv egress_addr/egress_loads egress_error_load/egress_equiv check/check_syndrome \
+	  csr_inject/inject_handover; do \
 	  dir=$(PROOF)/bad/$$(dirname $$proof); \
 	  (cd $$dir && sby -f -d run $$(basename $$proof).sby > /dev/null); \
 	  echo "$$proof: $$(tail -1 $$dir/run/logfile.txt)"; \
