@@ -11,27 +11,30 @@ module inject_handover (
   input  logic        s_axi_arvalid,
   input  logic [11:0] s_axi_araddr,
   input  logic        s_axi_rready,
+  input  logic        csr_tick,
   input  logic        commit,
   input  logic        core_reset
 );
 
   localparam logic [9:0] INJECT_ADDR = 10'h003;
 
-  // Every step of the proof is half a core cycle. csr_clk rises with every other core edge, and flops on both
-  // clocks take the values from before that shared edge, as in the timed design.
-  logic [1:0] phase = 2'd0;
-
-  always @($global_clock) begin
-    phase <= phase + 2'd1;
-  end
-
-  logic core_clk;
+  // Every step of the proof is half a core cycle. csr_clk rises with any chosen core edge, which covers the divider,
+  // its restart after lock and test mode, where both clocks are one. Flops on both clocks take the values from before
+  // a shared edge, as in the timed design.
+  logic core_clk = 1'b0;
+  logic csr_select = 1'b0;
   logic csr_clk;
   logic shared;
 
-  assign core_clk = phase[0];
-  assign csr_clk  = phase[0] ^ phase[1];
-  assign shared   = phase == 2'd0;
+  always @($global_clock) begin
+    core_clk <= !core_clk;
+    if (!core_clk) begin
+      csr_select <= csr_tick;
+    end
+  end
+
+  assign csr_clk = core_clk && csr_select;
+  assign shared  = csr_tick;
 
   // CSR reset
   logic csr_clear_n;
@@ -221,9 +224,16 @@ module inject_handover (
   end
 
   // Reachability
+  logic shared_before;
+
+  always_ff @(posedge core_clk) begin
+    shared_before <= shared;
+  end
+
   always_ff @(posedge core_clk) begin
     if (reset_seen && csr_rst_n) begin
       race: cover (shared && inject_landing && w_arm && state == OWED && take);
+      race_divided: cover (shared && !shared_before && inject_landing && w_arm && state == OWED && take);
       race_both: cover (shared && inject_landing && w_arm && state == OWED && take && inject_taken != 2'd0);
       discard: cover (state == TOOK && !shared && core_reset);
       reset_after_seen: cover (state == SEEN && core_reset && inject_taken != 2'd0);
