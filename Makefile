@@ -184,16 +184,23 @@ include flow/handoff.mk
 # finished cell's address whenever done is high, the serialiser matches the one of commit 01a763d at every output
 # (out_valid while the core reset's clear is released, and low while it holds), and the check register with its syndrome register matches the one that formed the syndrome after the register.
 # The CSR block's INJECT request is proved against an abstract core on the clocks of the timed design, and a cover
-# run shows that each hand-over event that proof allows for is reached.
+# run shows that each hand-over event that proof allows for is reached. The CSR block also equals its copy with the
+# write-idle term on s_axi_awready held true, under the clear and reset of its synchroniser.
 # Each also runs on a copy with a fault, which must fail.
 PROOF = build/proof
+CSR_READY_MUTANT = sed -e "s/^module pbuf_csr (/module pbuf_csr_mutant (/" \
+  -e "s/assign write_idle = !aw_ready_q \&\& /assign write_idle = 1'b1 \&\& /" rtl/pbuf_csr.sv
+CSR_READY_APPLIED = grep -q "^module pbuf_csr_mutant" $(1) && grep -q "assign write_idle = 1'b1 " $(1) \
+  || (echo "the write-idle change to pbuf_csr did not apply"; exit 1)
 .PHONY: proof proof-bad
 proof:
 	@rm -rf $(PROOF)/egress_loads $(PROOF)/egress_equiv $(PROOF)/check_syndrome $(PROOF)/inject_handover \
-	  $(PROOF)/inject_handover_cover
-	@mkdir -p $(PROOF)
+	  $(PROOF)/inject_handover_cover $(PROOF)/csr_ready_equiv $(PROOF)/csr_ready_mutant
+	@mkdir -p $(PROOF)/csr_ready_mutant
+	@$(CSR_READY_MUTANT) > $(PROOF)/csr_ready_mutant/pbuf_csr_mutant.sv
+	@$(call CSR_READY_APPLIED,$(PROOF)/csr_ready_mutant/pbuf_csr_mutant.sv)
 	@status=0; \
-	for proof in egress_loads egress_equiv check_syndrome inject_handover inject_handover_cover; do \
+	for proof in egress_loads egress_equiv check_syndrome inject_handover inject_handover_cover csr_ready_equiv; do \
 	  (cd formal && sby -f -d ../$(PROOF)/$$proof $$proof.sby > /dev/null) || status=1; \
 	  echo "$$proof: $$(tail -1 $(PROOF)/$$proof/logfile.txt)"; \
 	done; \
@@ -202,7 +209,7 @@ proof-bad:
 	@rm -rf $(PROOF)/bad
 	@mkdir -p $(PROOF)/bad/egress $(PROOF)/bad/egress_take $(PROOF)/bad/egress_flag $(PROOF)/bad/egress_last \
 	  $(PROOF)/bad/egress_clear $(PROOF)/bad/egress_error $(PROOF)/bad/egress_addr $(PROOF)/bad/egress_error_load \
-	  $(PROOF)/bad/check $(PROOF)/bad/csr_inject
+	  $(PROOF)/bad/check $(PROOF)/bad/csr_inject $(PROOF)/bad/csr_ready
 	@sed 's/assign b_load = !b_valid_q & /assign b_load = /' rtl/pbuf_egress.sv > $(PROOF)/bad/egress/pbuf_egress.sv
 	@cmp -s rtl/pbuf_egress.sv $(PROOF)/bad/egress/pbuf_egress.sv && (echo "proof-bad: the egress mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_egress.sv$$|$(CURDIR)/$(PROOF)/bad/egress/pbuf_egress.sv|' formal/egress_loads.sby > $(PROOF)/bad/egress/egress_loads.sby
@@ -243,11 +250,16 @@ proof-bad:
 	@cmp -s rtl/pbuf_csr.sv $(PROOF)/bad/csr_inject/pbuf_csr.sv && (echo "proof-bad: the inject token mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_csr.sv$$|$(CURDIR)/$(PROOF)/bad/csr_inject/pbuf_csr.sv|; s|^../rtl/pbuf_reset_sync.sv$$|$(CURDIR)/rtl/pbuf_reset_sync.sv|' formal/inject_handover.sby > $(PROOF)/bad/csr_inject/inject_handover.sby
 	@cp formal/inject_handover.sv $(PROOF)/bad/csr_inject/
+	@$(CSR_READY_MUTANT) > $(PROOF)/bad/csr_ready/pbuf_csr_mutant.sv
+	@$(call CSR_READY_APPLIED,$(PROOF)/bad/csr_ready/pbuf_csr_mutant.sv)
+	@sed 's/^      assume (test_mode == test_mode_first);$$/      assume (1);/' formal/csr_ready_equiv.sv > $(PROOF)/bad/csr_ready/csr_ready_equiv.sv
+	@cmp -s formal/csr_ready_equiv.sv $(PROOF)/bad/csr_ready/csr_ready_equiv.sv && (echo "proof-bad: the test_mode release did not apply"; exit 1) || true
+	@sed 's|^../rtl/|$(CURDIR)/rtl/|; s|^../build/proof/csr_ready_mutant/|$(CURDIR)/$(PROOF)/bad/csr_ready/|' formal/csr_ready_equiv.sby > $(PROOF)/bad/csr_ready/csr_ready_equiv.sby
 	@status=0; \
 	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_equiv egress_clear/egress_equiv \
 	  egress_last/egress_equiv \
 	  egress_error/egress_equiv egress_addr/egress_loads egress_error_load/egress_equiv check/check_syndrome \
-	  csr_inject/inject_handover; do \
+	  csr_inject/inject_handover csr_ready/csr_ready_equiv; do \
 	  dir=$(PROOF)/bad/$$(dirname $$proof); \
 	  (cd $$dir && sby -f -d run $$(basename $$proof).sby > /dev/null); \
 	  echo "$$proof: $$(tail -1 $$dir/run/logfile.txt)"; \
