@@ -839,8 +839,18 @@ first. That argument has not been proved formally. A second survivor is ``!aw_re
 channel's idle term. It differs only in a state with ``aw_ready_q`` high and ``w_ready_q``, ``w_full_q`` and
 ``aw_full_q`` low, which a synchronous CSR reset after a write data handshake alone would leave if the handshake
 registers kept their values. They cannot: the reset copy falls only after the clear has cleared them. The mutant
-proof takes the clear and the reset as independent inputs and finds the difference. This argument too rests on
-reading the RTL.
+proof takes the clear and the reset as independent inputs and finds the difference. ``make proof``
+(``csr_ready_equiv``) proves the block and this mutant equal at every output when the clear and the reset come from
+the CSR reset synchroniser and ``test_mode`` is held, as both functional operation and test hold it. A switch of
+``test_mode`` while the block runs can end the reset copy with the handshake registers released, and the two then
+differ.
+
+A third survivor inverts ``cfg_inject_request == 2'd3`` in the INJECT request's ``inject_next``. An ARM write can
+then give the token that the core takes at the same shared edge, and the new request reads as already taken. The
+bench cannot see this, because in zero-delay simulation ``csr_clk`` comes from a flop on the core clock and the CSR
+block samples ``inject_taken`` after the shared edge, where the timed design samples it before. ``make proof``
+(``inject_handover``) checks the hand-over with the timed design's sampling, against a core that may take the armed
+token or reset at any edge, and ``make proof-bad`` shows it failing on this mutant.
 
 Checks by simulation
 ~~~~~~~~~~~~~~~~~~~~

@@ -90,7 +90,8 @@ level and is the only sign-off.
     make signoff         # both levels to GDS, signoff at each level, then the project's own checks
     make handoff         # views for chip integration under build/handoff, each read back; make handoff-bad fails on damaged ones
     make model           # Murphi models (outside CI)
-    make proof           # the egress load, egress equivalence and check-register proofs; make proof-bad shows each failing on a fault
+    make proof           # the egress load, egress equivalence, check-register, INJECT hand-over and CSR write-idle proofs, with a
+                         # cover run of the hand-over; make proof-bad shows each proof failing on a fault
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
     make check-scan-bank check-four-state check-power   # the project's own simulation checks
     bash .ci/run         # the test command: what CI runs
@@ -107,10 +108,11 @@ utilization and the slice outline that follows from it (two partitions, a 100 um
 strips). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
-and on the partition's final netlist, coverage 99.8% of lines and 99.5% of branches at the slice), mutants (29 of 30
-caught or equivalent, 20 of 20 in control logic, with the bench's exact ready time after a reset and a test-mode run
-on a running `scan_clk`; the one survivor, bit 2 of the scrubber's `written_q` reset value, cannot be seen at the
-ports, as the specification's testbench section explains), and the partition from synthesis to GDS with its views,
+and on the partition's final netlist, coverage 99.8% of lines and 99.5% of branches at the slice), mutants (28 of 30
+caught and 19 of 20 in control logic, with the bench's exact ready time after a reset and a test-mode run on a
+running `scan_clk`; of the three survivors, `make proof` shows the CSR write-idle one equivalent under the reset
+synchroniser and catches the INJECT token one, which zero-delay simulation cannot see, and bit 2 of the scrubber's
+`written_q` reset value cannot be seen at the ports, as the specification's testbench section explains), and the partition from synthesis to GDS with its views,
 signed off (run partition F).
 
 RTL changes after the freeze, each with a report, a review or a proof as its reason, and each reviewed once
