@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reset-domain check of the RTL: registers that an asynchronously asserted reset resets or holds at a clock edge."""
+"""Reset-domain check of the RTL: registers that see an asynchronously asserted reset, or a register it clears, at a clock edge."""
 
 import argparse
 import fnmatch
@@ -121,7 +121,7 @@ def instance_modules(files):
             text = comment.sub("", source.read())
         names = module_re.findall(text)
         for name in names:
-            module_file[name] = path
+            module_file[name] = os.path.realpath(path)
         if len(names) == 1:
             children[names[0]] = {inst: mod for mod, inst in instance_re.findall(text)}
     return children, module_file
@@ -211,8 +211,8 @@ def read_exceptions(path, label):
 
 
 def bit_range(indices):
-    indices = sorted(indices)
-    if indices == [None]:
+    indices = sorted(index for index in indices if index is not None)
+    if not indices:
         return ""
     if indices == list(range(indices[0], indices[-1] + 1)):
         return f"[{indices[-1]}:{indices[0]}]" if len(indices) > 1 else f"[{indices[0]}]"
@@ -376,6 +376,7 @@ def main():
     # Register names: the alias in the module that holds the register, else the shortest one
     def register_name(cell_name, cell, q_bit):
         source_file = (cell.get("attributes", {}).get("src") or "").split(":")[0]
+        source_file = os.path.realpath(source_file) if source_file else ""
         kit_cell = re.match(r"^\$flatten\\(.+?)\.\$auto", cell_name)
         if not source_file and kit_cell:
             return kit_cell.group(1), None
@@ -444,8 +445,21 @@ def main():
     endpoint_base = [base[bit] if isinstance(bit, int) else constant[bit] for _, _, bit in endpoints]
 
     # Reset sources of each net: the asserted asynchronous flop outputs and roots that reach it through logic.
-    # Where a gate's output is known, only the inputs that decide it pass their sources on, so that a mux held
-    # by the test mode does not pass on its other input.
+    # Only the inputs that decide a gate pass their sources on: a known select and the input it picks, the
+    # controlling inputs of an AND or OR. A mux held by the test mode then passes on only the functional path.
+    def deciding(kind, values, output):
+        if output == UNKNOWN or kind in ("$_BUF_", "$_NOT_", "$_XOR_", "$_XNOR_"):
+            return range(len(values))
+        if kind in ("$_MUX_", "$_NMUX_"):
+            select = values[2]
+            return [2, 1 if select == ONE else 0] if select in (ZERO, ONE) else range(3)
+        effective = list(values)
+        if kind in ("$_ANDNOT_", "$_ORNOT_"):
+            effective[1] = invert(effective[1])
+        control = ZERO if kind in ("$_AND_", "$_NAND_", "$_ANDNOT_") else ONE
+        chosen = [number for number, item in enumerate(effective) if item == control]
+        return chosen or range(len(values))
+
     def source_masks(source_bits, value):
         mask = defaultdict(int)
         for number, bit in enumerate(source_bits):
@@ -458,41 +472,27 @@ def main():
             masks = [mask.get(bit, 0) if isinstance(bit, int) else 0 for bit in inputs]
             if not any(masks):
                 continue
-            values = [get(bit) for bit in inputs] + [UNKNOWN] * (3 - len(inputs))
-            deciding = list(range(len(inputs)))
-            if value[output] != UNKNOWN:
-                chosen = []
-                for number in deciding:
-                    trial = list(values)
-                    trial[number] = UNKNOWN
-                    if evaluate(kind, *trial) != value[output]:
-                        chosen.append(number)
-                deciding = chosen or deciding
-            for number in deciding:
+            for number in deciding(kind, [get(bit) for bit in inputs], value[output]):
                 mask[output] |= masks[number]
         return mask
 
     async_names = {}
     for cell_name, cell in async_flops:
         q_bit = cell["connections"]["Q"][0]
-        name, index = register_name(cell_name, cell, q_bit)
-        async_names[q_bit] = name if index is None else f"{name}[{index}]"
+        async_names[q_bit] = register_name(cell_name, cell, q_bit)
 
     findings = {}
     for root, bit, level in sources:
         value, asserted = run((bit, level))
         source_bits = [bit] + sorted(asserted)
-        source_label = [root] + [async_names[q] for q in sorted(asserted)]
-        masks = None
+        source_label = [(root, None)] + [async_names[q] for q in sorted(asserted)]
+        masks = source_masks(source_bits, value)
 
-        def record(key, what, kind, d_bit, extra):
-            nonlocal masks
-            if masks is None:
-                masks = source_masks(source_bits, value)
+        def record(what, name, index, kind, d_bit, src):
             mask = masks.get(d_bit, 0) if isinstance(d_bit, int) else 0
-            via = [source_label[n] for n in range(len(source_bits)) if mask >> n & 1] or [root]
-            entry = findings.setdefault(key, {"what": what, "kind": kind, "via": set(), "roots": set(), **extra})
-            entry["via"].update(via)
+            via = tuple(sorted((source_label[n] for n in range(len(source_bits)) if mask >> n & 1),
+                               key=str)) or ((root, None),)
+            entry = findings.setdefault((what, name, index, kind, via), {"src": src, "roots": set()})
             entry["roots"].add(root)
 
         for number, (cell_name, cell, d_bit, q_bit) in enumerate(flops):
@@ -510,24 +510,28 @@ def main():
                 kind = "reset"
             elif forced_d == own and base_d != own:
                 kind = "hold"
+            elif isinstance(d_bit, int) and masks.get(d_bit, 0):
+                kind = "data"
             else:
                 continue
             name, index = register_name(cell_name, cell, q_bit)
             src = re.sub(r"^(.*?:\d+)\..*$", r"\1", (cell.get("attributes", {}).get("src") or "").split("|")[0])
-            record(("reg", name, index), "register", kind, d_bit, {"name": name, "index": index, "src": src})
+            record("register", name, index, kind, d_bit, src)
 
         for number, (pin, cell_kind, bit) in enumerate(endpoints):
             if value[bit] in (ZERO, ONE) and endpoint_base[number] not in (ZERO, ONE):
-                record(("pin", pin, None), f"{cell_kind} input", "reset", bit,
-                       {"name": pin, "index": None, "src": ""})
+                record(f"{cell_kind} input", pin, None, "reset", bit, "")
+            elif masks.get(bit, 0):
+                record(f"{cell_kind} input", pin, None, "data", bit, "")
 
     # Exceptions
     open_findings = {}
     waived = defaultdict(int)
     for key, entry in findings.items():
-        full = entry["name"] if entry["index"] is None else f"{entry['name']}[{entry['index']}]"
+        what, name, index, kind, via = key
+        full = name if index is None else f"{name}[{index}]"
         match = next((e for e in exceptions if fnmatch.fnmatchcase(full, e["pattern"])
-                      or fnmatch.fnmatchcase(entry["name"], e["pattern"])), None)
+                      or fnmatch.fnmatchcase(name, e["pattern"])), None)
         if match:
             match["used"] += 1
             waived[match["pattern"]] += 1
@@ -536,11 +540,16 @@ def main():
     unused = [e for e in exceptions if e["used"] == 0]
 
     # Report: grouped by source, then register
-    groups = defaultdict(lambda: defaultdict(list))
-    for entry in open_findings.values():
-        via = " + ".join(sorted(entry["via"]))
-        groups[via][(entry["what"], entry["name"], entry["kind"], entry["src"])].append(
-            entry["index"])
+    # A source register's bits share one group
+    groups = defaultdict(lambda: defaultdict(set))
+    group_roots = defaultdict(set)
+    group_bits = defaultdict(lambda: defaultdict(set))
+    for (what, name, index, kind, via), entry in open_findings.items():
+        group = tuple(sorted({source for source, _ in via}))
+        groups[group][(what, name, kind, entry["src"])].add(index)
+        group_roots[group].update(entry["roots"])
+        for source, bit in via:
+            group_bits[group][source].add(bit)
     report = os.path.join(args.work, "findings.txt")
     held = ", ".join(f"{port}={value}" for port, value in sorted(holds.items())) or "none"
     print(f"reset-domains {args.top}: {len(flops) + len(async_flops)} flip-flop bits "
@@ -549,19 +558,24 @@ def main():
     print(f"reset-domains {args.top}: asynchronous roots: "
           + ", ".join(f"{name} ({'low' if level == ZERO else 'high'})" for name, _, level in sources))
     for name, _, _ in sources:
-        reached = [entry for entry in findings.values() if name in entry["roots"]]
-        print(f"reset-domains {args.top}: {name} asserts the reset of {len(reached)} bits")
+        reached = {key[:3] for key, entry in findings.items() if name in entry["roots"]}
+        print(f"reset-domains {args.top}: {name} reaches {len(reached)} bits")
+    order = {"reset": 0, "hold": 1, "capture": 2, "data": 3}
     with open(report, "w") as out:
-        for via in sorted(groups):
-            registers = groups[via]
+        for group in sorted(groups):
+            registers = groups[group]
+            via = " + ".join(source + bit_range(group_bits[group][source]) for source in group)
             bits = sum(len(indices) for indices in registers.values())
-            roots_seen = sorted({root for entry in open_findings.values()
-                                 if " + ".join(sorted(entry["via"])) == via for root in entry["roots"]})
-            line = (f"source {via} (asserted by {', '.join(roots_seen)}): {len(registers)} registers, "
-                    f"{bits} bits")
+            kinds = defaultdict(int)
+            for (_, _, kind, _), indices in registers.items():
+                kinds[kind] += len(indices)
+            counts = ", ".join(f"{kinds[kind]} {kind}" for kind in sorted(kinds, key=order.get))
+            line = (f"source {via} (asserted by {', '.join(sorted(group_roots[group]))}): "
+                    f"{len(registers)} registers, {bits} bits ({counts})")
             print(f"reset-domains {args.top}: {line}")
             out.write(line + "\n")
-            for number, (key, indices) in enumerate(sorted(registers.items(), key=lambda item: item[0][1])):
+            listed = sorted(registers.items(), key=lambda item: (order[item[0][2]], item[0][1]))
+            for number, (key, indices) in enumerate(listed):
                 what, name, kind, src = key
                 text = f"  {name}{bit_range(indices)}  {kind}" + (f"  {src}" if src else "") + \
                     ("" if what == "register" else f"  ({what})")
@@ -576,10 +590,10 @@ def main():
     if unused:
         for e in unused:
             print(f"reset-domains {args.top}: {args.allow}:{e['line']}: {e['pattern']} matches no finding")
-    bits = sum(len(indices) for registers in groups.values() for indices in registers.values())
-    registers = sum(len(registers) for registers in groups.values())
+    bits = len({key[:3] for key in open_findings})
+    registers = len({key[:2] for key in open_findings})
     if open_findings or unused:
-        print(f"{LABEL} FAIL {args.top}: {registers} registers ({bits} bits) take a reset whose assertion is "
+        print(f"{LABEL} FAIL {args.top}: {registers} registers ({bits} bits) see a reset whose assertion is "
               f"asynchronous" + (f", {len(unused)} unused exceptions" if unused else ""))
         sys.exit(1)
     print(f"{LABEL} PASS {args.top}: no register takes an asynchronously asserted reset at a clock edge")
