@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reset-domain check of the RTL: registers that see an asynchronously asserted reset, or a register it clears, at a clock edge."""
+"""Reset-domain check of the RTL: registers that see an asynchronously asserted reset at a clock edge."""
 
 import argparse
 import fnmatch
@@ -557,10 +557,8 @@ def main():
           f"held for the analysis: {held}")
     print(f"reset-domains {args.top}: asynchronous roots: "
           + ", ".join(f"{name} ({'low' if level == ZERO else 'high'})" for name, _, level in sources))
-    for name, _, _ in sources:
-        reached = {key[:3] for key, entry in findings.items() if name in entry["roots"]}
-        print(f"reset-domains {args.top}: {name} reaches {len(reached)} bits")
     order = {"reset": 0, "hold": 1, "capture": 2, "data": 3}
+    summary = []
     with open(report, "w") as out:
         for group in sorted(groups):
             registers = groups[group]
@@ -573,6 +571,7 @@ def main():
             line = (f"source {via} (asserted by {', '.join(sorted(group_roots[group]))}): "
                     f"{len(registers)} registers, {bits} bits ({counts})")
             print(f"reset-domains {args.top}: {line}")
+            summary.append(line)
             out.write(line + "\n")
             listed = sorted(registers.items(), key=lambda item: (order[item[0][2]], item[0][1]))
             for number, (key, indices) in enumerate(listed):
@@ -584,6 +583,13 @@ def main():
                     print(f"reset-domains {args.top}: {text}")
             if len(registers) > args.show:
                 print(f"reset-domains {args.top}:   ... {len(registers) - args.show} more in {report}")
+
+    # Counts again, for a log's tail
+    for name, _, _ in sources:
+        reached = {key[:3] for key, entry in findings.items() if name in entry["roots"]}
+        print(f"reset-domains {args.top}: {name} reaches {len(reached)} bits")
+    for line in summary:
+        print(f"reset-domains {args.top}: {line}")
     for pattern, count in sorted(waived.items()):
         print(f"reset-domains {args.top}: excepted by {pattern}: {count} bits")
 
