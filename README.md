@@ -93,12 +93,13 @@ level and is the only sign-off.
     make proof           # the egress load, egress equivalence and check-register proofs; make proof-bad shows each failing on a fault
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
     make check-scan-bank check-four-state check-power   # the project's own simulation checks
+    make check-reset-domains   # reset-domain check of the slice RTL; make check-reset-domains-bad shows it failing on a bad case
     bash .ci/run         # the test command: what CI runs
 
 `bash .ci/run` runs the reference model's tests, `signoff run --only lock,design,bench,coverage` (and mutants) on
 both levels, the partition flow through placement with `signoff run --early` on it, the floorplan check on the placed
-partition and on a damaged copy that it must fail, and the slice's synthesis with `signoff run --early` on its
-netlist.
+partition and on a damaged copy that it must fail, the reset-domain check of the RTL with the bad case that it must
+fail, and the slice's synthesis with `signoff run --early` on its netlist.
 
 ## Status
 
@@ -131,6 +132,12 @@ RTL changes after the freeze, each with a report, a review or a proof as its rea
   42,000,000 random cycles with no difference (design review R41 to R44).
 
 The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`).
+
+The reset-domain check (`make check-reset-domains`) fails on this RTL with 122 registers (439 bits). The
+configuration registers and the AXI4-Lite handshakes take a synchronous reset from the CSR reset synchroniser's
+output, which is cleared asynchronously, so a CSR reset that falls near a CSR clock edge can leave the core a mixture
+of old and reset configuration bits. The core's registers do the same with the core reset synchroniser, the CSR
+clock divider with its own, and the STATUS read register samples the lock synchroniser.
 
 Partition F replaced partition E: a trunk of three buffers beside its root gate cut the register insertion at SS from
 472.6-535.0 to 307.3-350.5 ps (`runs/bank-tree.rst`), and its timing views leave out the SDC's output load and carry
