@@ -137,7 +137,7 @@ The reset-domain check (`make check-reset-domains`) fails on this RTL with 122 r
 configuration registers and the AXI4-Lite handshakes take a synchronous reset from the CSR reset synchroniser's
 output, which is cleared asynchronously, so a CSR reset that falls near a CSR clock edge can leave the core a mixture
 of old and reset configuration bits. The core's registers do the same with the core reset synchroniser, the CSR
-clock divider with its own, and the STATUS read register samples the lock synchroniser.
+clock divider with its own, and the read data register samples the lock synchroniser through STATUS.
 
 Partition F replaced partition E: a trunk of three buffers beside its root gate cut the register insertion at SS from
 472.6-535.0 to 307.3-350.5 ps (`runs/bank-tree.rst`), and its timing views leave out the SDC's output load and carry
