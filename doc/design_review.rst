@@ -640,3 +640,87 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
      - None needed: with about a cycle of setup, the hold repair can put its delay at the endpoint's own pin. The
        comment above ``repair_hold_branches`` no longer uses ``done_addr`` as its example.
      - signoff's hold at FF and setup at SS into ``u_egress.done_addr`` on the next routed slice (none yet)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R53
+     - Back-pressure in step with the scrub decisions stops the scrubber. At the reset interval, with a read offered
+       in every cycle, ``out_ready`` is low for one cycle right after a scrub read is decided and again 256 cycles
+       later, in every 516 cycles (0.4% of cycles). A drop in the four cycles after a decision loses that result and
+       with it the group, and the deferral that follows adds exactly the window that keeps the next decisions in step
+       with the pattern. A throw-away bench run decided no group in 200,006 cycles (388 results lost) with egress at
+       508 bits per cycle, and a column-parity flip in row 100 stayed unrepaired. At interval 4
+       one drop in every 24 cycles (a group scan and one deferred window) left 20 of its 24 phases with no group
+       decided in 8,000 cycles, although the period is longer than a group scan. The Specification (Scrubbing and
+       correction) says that egress traffic can delay the scrubber but not stop it, and the Microarchitecture (Open
+       points) limits the hold-back to stalls that recur within every group scan.
+     - high
+     - Open. A scrub result must not depend on ``out_ready`` after its decision, for example through a place for
+       scrub data that an egress cell cannot take.
+     - a bench run with a read in every cycle and single-cycle drops of ``out_ready`` in step with the decisions (one
+       in 24 cycles at interval 4 in every phase, the 256 and 260 cycle pattern at 256), in which a column-parity
+       flip must be repaired within a stated bound
+   * - R54
+     - The clear of the AXI4-Lite handshake registers reaches their synchronous fanout at no defined time against
+       the CSR edge. ``aw_ready_q`` and ``w_ready_q`` enable the loads of ``aw_word_q``, ``w_data_q``, ``w_strb_q``,
+       ``aw_full_q`` and ``w_full_q``, which run on the reset copy for two more CSR edges. Take FAIL_MASK written
+       with 0x3, so that ``aw_word_q`` holds word 2 and ``w_data_q`` 0x3, and then a write of 0 to IRQ_ENABLE
+       (word 9) whose two handshakes come at a CSR edge in whose capture window ``s_axi_aresetn`` falls. Each of
+       those flops loads or keeps its value on its own. With the address bits kept, data bit 0 kept, data bit 1
+       loaded and both full flags set, the next edge writes 0x1 to FAIL_MASK, and the core sees it for one CSR cycle
+       before the reset copy clears it. That is the example of the Specification (Resets), which the Interface
+       (Resets) says cannot happen. In the core, ``in_ready_q`` and ``rd_ready_q`` feed ``beat_q``, ``held_q``, the
+       ingress port register's clock gate and the read list the same way, but those are reset two edges later.
+     - medium
+     - Open. For example, hold ``write_go`` and the clear pulses off while the first copy flop is low, which stops
+       every write whose registers may have loaded after the assertion.
+     - a structural check of the synthesized CSR block that no register cleared by ``csr_clear_n`` reaches a
+       register that can write a configuration register, and a gate-level run with ``s_axi_aresetn`` falling inside
+       the capture window of a write's handshake edge (none yet)
+   * - R55
+     - A write whose handshakes end in the CSR cycle before ``s_axi_aresetn`` falls still lands, with no response.
+       In a throw-away bench run with CORR_COUNT at 1, a write to CORR_COUNT took both handshakes at one CSR edge and
+       ``s_axi_aresetn`` fell 0.3 ns later. ``s_axi_bvalid`` never rose, the clear pulse went out at the next edge and
+       CORR_COUNT read 0 after the reset. Before the reset copy, that edge reset the CSR registers and dropped the
+       write. A write to FAIL_MASK, CTRL or INJECT lands the same way and holds for two CSR cycles, so the core sees
+       a third value and not only the old or the reset one (Interface, Resets). A counter or IRQ_STATUS clear, and an
+       injection that a commit takes in those cycles, outlast the CSR reset that the Interface says abandons the
+       transfer.
+     - low
+     - Open. The write cannot be dropped at that edge without sampling the reset asynchronously again, so the
+       Interface (Resets) can say that such a write may take effect without a response.
+     - ``+test=resets``, with writes to CORR_COUNT and IRQ_STATUS whose handshakes end in each of the two CSR cycles
+       before ``s_axi_aresetn`` falls
+   * - R56
+     - ``in_ready``, ``rd_ready`` and ``out_valid`` now fall at any time against the clock of a neighbour that keeps
+       running, under ``rst_n`` alone, ``pll_rst`` or a loss of lock. For some assertion times the fall lands in the
+       setup and hold window of the neighbour's capture flop, which can then go metastable, and a sender may count a
+       beat as taken in one part of its logic and not in another. The Integration notes (Port budgets) still say that
+       every output leaves from a register, after the reference edge and with no hold time needed, and give no rule
+       for capturing the fall. The time from the reset pins or the PLL's ``LOCK`` to the three pins is bounded by no
+       constraint either: the timer does not time through clear arcs (``sta_preset_clear_arcs_enabled`` reads 0 and
+       neither the SDC nor signoff sets it), so the statement that a neighbour may see a transfer only in the cycle
+       of the assertion (Integration notes, Resets and their order) rests on no figure.
+     - medium
+     - Open. The Integration notes must tell the chip how a neighbour captures the fall (a reset shared with the
+       slice's, or a capture that tolerates it), and the fall needs a bound in the SDC with timing through the clear
+       arcs.
+     - reading; a timing report from ``rst_n`` and ``u_pll/LOCK`` through the clears to the three pins with clear
+       arcs timed (not run)
+   * - R57
+     - ``scrubstall`` allows 2,600 cycles from the commit and drives stalls of one to four cycles only, while the
+       Specification (Scrubbing and correction) gives 1,348 cycles at interval 4 from the later of the stall's end
+       and the flip, for a stall of any length. A change that doubled the scrubber's delay would pass it. The RTL
+       meets the figure: in 120 throw-away trials with stalls of 1 to 100 cycles in every phase and the flip made
+       after or before the stall, the worst repair took 1,269 cycles from the commit and 1,211 from the stall's end,
+       and no scrub result decided after a stall ended was lost.
+     - low
+     - Open. Hold ``scrubstall`` to the Specification's figure and add longer stalls and flips made before them.
+     - ``+test=scrubstall``
