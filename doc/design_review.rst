@@ -675,8 +675,10 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        (word 9) whose two handshakes come at a CSR edge in whose capture window ``s_axi_aresetn`` falls. Each of
        those flops loads or keeps its value on its own. With the address bits kept, data bit 0 kept, data bit 1
        loaded and both full flags set, the next edge writes 0x1 to FAIL_MASK, and the core sees it for one CSR cycle
-       before the reset copy clears it. That is the example of the Specification (Resets), which the Interface
-       (Resets) says cannot happen. In the core, ``in_ready_q`` and ``rd_ready_q`` feed ``beat_q``, ``held_q``, the
+       before the reset copy clears it. A throw-away bench run with that skew modelled (the reset 20 ps before the
+       edge, the address flops and data bit 0 seeing the clear 50 ps before the other flops) read FAIL_MASK 0x1 in
+       the CSR cycle after the edge. That is the example of the Specification (Resets), which the Interface (Resets)
+       says cannot happen. In the core, ``in_ready_q`` and ``rd_ready_q`` feed ``beat_q``, ``held_q``, the
        ingress port register's clock gate and the read list the same way, but those are reset two edges later.
      - medium
      - Open. For example, hold ``write_go`` and the clear pulses off while the first copy flop is low, which stops
