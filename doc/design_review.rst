@@ -720,9 +720,10 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
      - ``scrubstall`` allows 2,600 cycles from the commit and drives stalls of one to four cycles only, while the
        Specification (Scrubbing and correction) gives 1,348 cycles at interval 4 from the later of the stall's end
        and the flip, for a stall of any length. A change that doubled the scrubber's delay would pass it. The RTL
-       meets the figure: in 120 throw-away trials with stalls of 1 to 100 cycles in every phase and the flip made
-       after or before the stall, the worst repair took 1,269 cycles from the commit and 1,211 from the stall's end,
-       and no scrub result decided after a stall ended was lost.
+       meets the figure: in 240 throw-away trials over two seeds, with stalls of 1 to 100 cycles in every phase and a
+       column-parity flip made after the stall or a flip of any stored word made before it, the worst repair took
+       1,305 cycles from the commit and 1,229 from the stall's end, and no scrub read or re-read decided after a
+       stall ended was lost.
      - low
      - Open. Hold ``scrubstall`` to the Specification's figure and add longer stalls and flips made before them.
      - ``+test=scrubstall``
