@@ -656,8 +656,8 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        later, in every 516 cycles (0.4% of cycles). A drop in the four cycles after a decision loses that result and
        with it the group, and the deferral that follows adds exactly the window that keeps the next decisions in step
        with the pattern. A throw-away bench run decided no group in 200,006 cycles (388 results lost) with egress at
-       508 bits per cycle, and a column-parity flip in row 100 stayed unrepaired. At interval 4
-       one drop in every 24 cycles (a group scan and one deferred window) left 20 of its 24 phases with no group
+       508 bits per cycle, and a column-parity flip in row 100 stayed unrepaired until the drops stopped. At
+       interval 4 one drop in every 24 cycles (a group scan and one deferred window) left 20 of its 24 phases with no group
        decided in 8,000 cycles, although the period is longer than a group scan. The Specification (Scrubbing and
        correction) says that egress traffic can delay the scrubber but not stop it, and the Microarchitecture (Open
        points) limits the hold-back to stalls that recur within every group scan.
