@@ -250,10 +250,10 @@ proof-bad:
 	@cmp -s rtl/pbuf_csr.sv $(PROOF)/bad/csr_inject/pbuf_csr.sv && (echo "proof-bad: the inject token mutation did not apply"; exit 1) || true
 	@sed 's|^../rtl/pbuf_csr.sv$$|$(CURDIR)/$(PROOF)/bad/csr_inject/pbuf_csr.sv|; s|^../rtl/pbuf_reset_sync.sv$$|$(CURDIR)/rtl/pbuf_reset_sync.sv|' formal/inject_handover.sby > $(PROOF)/bad/csr_inject/inject_handover.sby
 	@cp formal/inject_handover.sv $(PROOF)/bad/csr_inject/
-	@$(CSR_READY_MUTANT) > $(PROOF)/bad/csr_ready/pbuf_csr_mutant.sv
+	@$(CSR_READY_MUTANT) | sed 's/assign s_axi_rresp   = 2.b00;/assign s_axi_rresp   = {1'"'"'b0, r_data_q[0]};/' > $(PROOF)/bad/csr_ready/pbuf_csr_mutant.sv
 	@$(call CSR_READY_APPLIED,$(PROOF)/bad/csr_ready/pbuf_csr_mutant.sv)
-	@sed 's/^      assume (test_mode == test_mode_first);$$/      assume (1);/' formal/csr_ready_equiv.sv > $(PROOF)/bad/csr_ready/csr_ready_equiv.sv
-	@cmp -s formal/csr_ready_equiv.sv $(PROOF)/bad/csr_ready/csr_ready_equiv.sv && (echo "proof-bad: the test_mode release did not apply"; exit 1) || true
+	@grep -q 'r_data_q\[0\]};' $(PROOF)/bad/csr_ready/pbuf_csr_mutant.sv || (echo "proof-bad: the response mutation did not apply"; exit 1)
+	@cp formal/csr_ready_equiv.sv $(PROOF)/bad/csr_ready/csr_ready_equiv.sv
 	@sed 's|^../rtl/|$(CURDIR)/rtl/|; s|^../build/proof/csr_ready_mutant/|$(CURDIR)/$(PROOF)/bad/csr_ready/|' formal/csr_ready_equiv.sby > $(PROOF)/bad/csr_ready/csr_ready_equiv.sby
 	@status=0; \
 	for proof in egress/egress_loads egress_take/egress_loads egress_flag/egress_equiv egress_clear/egress_equiv \

@@ -2,7 +2,6 @@
 """Reset-domain check of the RTL: registers that see an asynchronously asserted reset at a clock edge."""
 
 import argparse
-import fnmatch
 import json
 import os
 import re
@@ -206,7 +205,9 @@ def read_exceptions(path, label):
             parts = line.split(None, 1)
             if len(parts) < 2:
                 fail(label, f"{path}:{number}: a pattern needs a reason")
-            exceptions.append({"pattern": parts[0], "reason": parts[1], "line": number, "used": 0})
+            # Only * is a wildcard, so that bit indices in brackets match as written
+            regex = re.compile(".*".join(re.escape(piece) for piece in parts[0].split("*")))
+            exceptions.append({"pattern": parts[0], "regex": regex, "reason": parts[1], "line": number, "used": 0})
     return exceptions
 
 
@@ -530,8 +531,7 @@ def main():
     for key, entry in findings.items():
         what, name, index, kind, via = key
         full = name if index is None else f"{name}[{index}]"
-        match = next((e for e in exceptions if fnmatch.fnmatchcase(full, e["pattern"])
-                      or fnmatch.fnmatchcase(name, e["pattern"])), None)
+        match = next((e for e in exceptions if e["regex"].fullmatch(full) or e["regex"].fullmatch(name)), None)
         if match:
             match["used"] += 1
             waived[match["pattern"]] += 1

@@ -183,23 +183,23 @@ Resets
      - the PLL. Lock falls, and with it the core reset is asserted (below).
 
 The core reset is asserted by ``rst_n`` low or by the PLL lock low. ``in_ready``, ``rd_ready`` and ``out_valid`` fall
-at once, because the registers behind them have an asynchronous clear. Every other core register has a synchronous
-reset, which passes two flops and takes effect at the third core edge after the assertion, so a reset asserted at
-any time against the clock clears all bits of a register at the same edge. Until then the logic runs on, but no
-port accepts a transfer. The release is synchronous. The core logic runs again from the fifth core edge after
-``rst_n`` and the lock are both high, and ``in_ready`` and ``rd_ready`` rise at the 1,032nd, at the end of the zero
-sweep (below).
+at once, because the registers that drive them have an asynchronous clear. Every other core register has a synchronous
+reset, which passes two flops and takes effect at the third core edge after the assertion, so a reset asserted at any
+time against the clock clears all bits of a register at the same edge. Until then the logic runs on, but no port
+accepts a transfer. The release is synchronous. The core logic runs again from the fifth core edge after ``rst_n`` and
+the lock are both high, and ``in_ready`` and ``rd_ready`` rise at the 1,032nd, at the end of the zero sweep (below).
 
 A loss of lock stops the core clock, so the core registers other than those three are reset only when it returns.
 At the first two core edges after lock they take two more steps from the state in which the clock stopped, which no
 port shows, and they are reset at the third and fourth. A transfer that a neighbour sees in the cycle in which a
 reset is asserted is discarded with the traffic in flight.
 
-The CSR reset works in the same way in CSR cycles. ``s_axi_aresetn`` low clears ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` at once and the other CSR registers at the third CSR edge, so
-the core sees each configuration register with its old or its reset value, never a mixture of bits. After
-``s_axi_aresetn`` rises the ready outputs rise at the fourth CSR edge, and the first transfer can complete at the
-fifth.
+The CSR reset works in the same way in CSR cycles. ``s_axi_aresetn`` low takes ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low at once and resets the CSR registers at the third CSR
+edge. A write whose handshakes completed before the assertion can still take effect, without a response. No other
+write takes effect after the assertion, so the core sees each configuration register with its old value, that
+written value or its reset value, never a mixture of bits. After ``s_axi_aresetn`` rises the ready outputs rise at
+the fifth CSR edge, and the first transfer can complete at the sixth.
 
 In test mode (``test_mode`` high) ``rst_n`` alone drives both the core reset and the CSR reset, past the
 synchronisers and without delay, so that scan capture works with the PLL held in reset. The PLL lock and

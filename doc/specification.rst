@@ -356,25 +356,29 @@ Resets
      - set by the PLL
      - 4 ``ref_clk`` cycles
 
-Each synchroniser is a chain of two flops with an asynchronous clear, and a copy of the chain's output through two flops
-without one. The copy changes only at clock edges, and it is the synchronous reset of every register other than the
-synchronisers and the handshake registers below, because ASAP7 has no scan flop with an asynchronous reset. A reset
-taken straight from the chain would reach each flop at no defined time against the edge at which it is asserted, so that
-some bits of a register could keep their value and others be cleared or go metastable. With FAIL_MASK at 0x3, for
-example, the core could then see 0x1 for one CSR cycle and rebuild beat 0 from a failed partition's beat 1 with
+Each synchroniser is a chain of two flops with an asynchronous clear, and a copy of the chain's output through two
+flops without one. The copy changes only at clock edges, and it is the synchronous reset of every register other than
+the synchronisers and the handshake registers below, because ASAP7 has no scan flop with an asynchronous reset. A
+reset taken straight from the chain would reach each flop at no defined time against the edge at which it is asserted,
+so that some bits of a register could keep their value and others be cleared or go metastable. With FAIL_MASK at 0x3,
+for example, the core could then see 0x1 for one CSR cycle and rebuild beat 0 from a failed partition's beat 1 with
 ``out_error`` low. Through the copy, every register of a domain is reset at the same edge, and the core sees each
-configuration register with its old or its reset value. The first copy flop is the only one that samples the chain as it
-falls. It drives the second and the handshake clear below, whose other input is then low, so it has a whole cycle to
-settle.
+configuration register with its old value, a value written by a transfer completed before the assertion, or its reset
+value. The first copy flop is the only one that samples the chain as it falls. It drives the second and the handshake
+clear below, whose other input is then low, so it has a whole cycle to settle.
 
-The registers behind the handshake outputs are the exception: ``in_ready_q``, ``rd_ready_q``, the AXI4-Lite registers
-behind ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, and two copies of
-the egress handshake select through which ``out_valid`` selects the A and B flags. They take the chain's output, gated
-with the first copy, as an asynchronous clear and have no synchronous reset, so the outputs fall as the reset is
-asserted, also while the PLL holds the clocks stopped. The clear ends one edge before the copy, and at that edge the
-logic that feeds them is still in reset, so they stay low until it runs. The egress serialiser keeps its own select for
-its transfers. While the valid selects are cleared and the rest is not yet reset, a transfer seen inside belongs to the
-traffic that the reset discards. These registers are not scanned.
+The handshake outputs must fall as the reset is asserted, also while the PLL holds the clocks stopped, so each is
+driven through a path that the chain's output, gated with the first copy, clears at once. ``in_ready`` and
+``rd_ready`` come from port copies of ``in_ready_q`` and ``rd_ready_q``, and ``out_valid`` selects the A and B flags
+through two copies of the egress handshake select. The copies take the same next value as their masters, have that
+clear as an asynchronous clear and no synchronous reset, and only the pins read them. The AXI4-Lite outputs
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are their registers
+gated with the CSR clear. No other register sees the clear, because a clear that lands at an edge could load part of a
+transfer. From the assertion until the copy resets them, the registers behind the outputs run on, and a transfer seen
+inside then belongs to the traffic that the reset discards. For the CSR the first copy also stops every register
+write from the first edge after the assertion, so a half-loaded write never reaches a configuration register. The
+clear ends one edge before the copy, and at that edge the logic that feeds the port copies is still in reset, so they
+stay low until it runs. The port copies are not scanned.
 
 For the core reset the deepest register is inside a partition behind its root clock gate.
 

@@ -56,6 +56,7 @@ module csr_ready_equiv (
 
   // CSR reset
   logic clear_n;
+  logic early_n;
   logic rst_n;
 
   pbuf_reset_sync u_rst_sync (
@@ -64,6 +65,7 @@ module csr_ready_equiv (
     .test_mode   (test_mode),
     .test_rst_n  (test_rst_n),
     .clear_n_out (clear_n),
+    .early_n_out (early_n),
     .rst_n_out   (rst_n)
   );
 
@@ -82,7 +84,7 @@ module csr_ready_equiv (
   logic [5:0]  clr_ref, clr_mut;
 
   pbuf_csr u_ref (
-    .clk (clk), .rst_n (rst_n), .clear_n (clear_n),
+    .clk (clk), .rst_n (rst_n), .clear_n (clear_n), .early_n (early_n),
     .s_axi_awvalid (s_axi_awvalid), .s_axi_awready (awready_ref), .s_axi_awaddr (s_axi_awaddr),
     .s_axi_wvalid (s_axi_wvalid), .s_axi_wready (wready_ref), .s_axi_wdata (s_axi_wdata), .s_axi_wstrb (s_axi_wstrb),
     .s_axi_bvalid (bvalid_ref), .s_axi_bready (s_axi_bready), .s_axi_bresp (bresp_ref),
@@ -99,7 +101,7 @@ module csr_ready_equiv (
   );
 
   pbuf_csr_mutant u_mut (
-    .clk (clk), .rst_n (rst_n), .clear_n (clear_n),
+    .clk (clk), .rst_n (rst_n), .clear_n (clear_n), .early_n (early_n),
     .s_axi_awvalid (s_axi_awvalid), .s_axi_awready (awready_mut), .s_axi_awaddr (s_axi_awaddr),
     .s_axi_wvalid (s_axi_wvalid), .s_axi_wready (wready_mut), .s_axi_wdata (s_axi_wdata), .s_axi_wstrb (s_axi_wstrb),
     .s_axi_bvalid (bvalid_mut), .s_axi_bready (s_axi_bready), .s_axi_bresp (bresp_mut),

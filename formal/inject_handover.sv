@@ -38,6 +38,7 @@ module inject_handover (
 
   // CSR reset
   logic csr_clear_n;
+  logic csr_early_n;
   logic csr_rst_n;
 
   pbuf_reset_sync u_csr_rst_sync (
@@ -46,6 +47,7 @@ module inject_handover (
     .test_mode   (1'b0),
     .test_rst_n  (1'b0),
     .clear_n_out (csr_clear_n),
+    .early_n_out (csr_early_n),
     .rst_n_out   (csr_rst_n)
   );
 
@@ -77,6 +79,7 @@ module inject_handover (
     .clk                (csr_clk),
     .rst_n              (csr_rst_n),
     .clear_n            (csr_clear_n),
+    .early_n            (csr_early_n),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),

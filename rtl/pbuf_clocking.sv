@@ -18,6 +18,7 @@ module pbuf_clocking (
   output logic core_clear_n,
   output logic core_rst_n,
   output logic csr_clear_n,
+  output logic csr_early_n,
   output logic csr_rst_n,
   output logic pll_locked_csr
 );
@@ -48,6 +49,7 @@ module pbuf_clocking (
     .test_mode   (test_mode),
     .test_rst_n  (rst_n),
     .clear_n_out (core_clear_n),
+    .early_n_out (),
     .rst_n_out   (core_rst_n)
   );
 
@@ -61,6 +63,7 @@ module pbuf_clocking (
     .test_mode   (test_mode),
     .test_rst_n  (rst_n),
     .clear_n_out (div_clear_n),
+    .early_n_out (),
     .rst_n_out   (div_rst_n)
   );
 
@@ -100,6 +103,7 @@ module pbuf_clocking (
     .test_mode   (test_mode),
     .test_rst_n  (rst_n),
     .clear_n_out (csr_clear_n),
+    .early_n_out (csr_early_n),
     .rst_n_out   (csr_rst_n)
   );
 

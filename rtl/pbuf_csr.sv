@@ -8,6 +8,7 @@ module pbuf_csr (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear_n,
+  input  logic        early_n,
 
   // AXI4-Lite write
   // Address bits [1:0] select a byte within the word and are ignored
@@ -104,26 +105,31 @@ module pbuf_csr (
   logic        irq_q;
 
   // Write channel
-  // The registers behind the handshake outputs clear at once with the CSR reset and have no synchronous reset.
-  // Their clear ends one edge before the reset copy's. At the edge that ends the copy they find every handshake
-  // register clear, a state that only reset reaches, and raise the ready outputs, so the first transfer is taken
-  // by released registers.
+  // After reset every handshake register is clear, a state that only reset reaches, so the ready
+  // outputs rise one cycle after the reset is released. A reset asserted in mid-cycle can leave a transfer half
+  // loaded at the next edge, so from that edge until the reset copy takes effect no write is performed.
   assign write_idle = !aw_ready_q && !aw_full_q && !w_ready_q && !w_full_q && !b_valid_q;
-  assign write_go = aw_full_q && w_full_q;
+  assign write_go = aw_full_q && w_full_q && early_n;
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       aw_ready_q <= 1'b0;
+      aw_full_q  <= 1'b0;
       w_ready_q  <= 1'b0;
+      w_full_q   <= 1'b0;
       b_valid_q  <= 1'b0;
     end else begin
       if (s_axi_awvalid && aw_ready_q) begin
         aw_ready_q <= 1'b0;
+        aw_full_q  <= 1'b1;
       end
       if (s_axi_wvalid && w_ready_q) begin
         w_ready_q <= 1'b0;
+        w_full_q  <= 1'b1;
       end
       if (write_go) begin
+        aw_full_q <= 1'b0;
+        w_full_q  <= 1'b0;
         b_valid_q <= 1'b1;
       end
       if (b_valid_q && s_axi_bready) begin
@@ -134,24 +140,6 @@ module pbuf_csr (
       if (write_idle) begin
         aw_ready_q <= 1'b1;
         w_ready_q  <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_full_q <= 1'b0;
-      w_full_q  <= 1'b0;
-    end else begin
-      if (s_axi_awvalid && aw_ready_q) begin
-        aw_full_q <= 1'b1;
-      end
-      if (s_axi_wvalid && w_ready_q) begin
-        w_full_q <= 1'b1;
-      end
-      if (write_go) begin
-        aw_full_q <= 1'b0;
-        w_full_q  <= 1'b0;
       end
     end
   end
@@ -276,8 +264,8 @@ module pbuf_csr (
     endcase
   end
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ar_ready_q <= 1'b0;
       r_valid_q  <= 1'b0;
     end else begin
@@ -311,12 +299,16 @@ module pbuf_csr (
     end
   end
 
-  assign s_axi_awready = aw_ready_q;
-  assign s_axi_wready  = w_ready_q;
-  assign s_axi_bvalid  = b_valid_q;
+  // Handshake outputs
+  // The reset's clear takes them low at once, while the registers behind them run on until the reset copy reaches
+  // them at an edge. Clearing those registers directly would let a clear that lands at an edge load part of a
+  // transfer, and the configuration register written from it, before the reset takes effect.
+  assign s_axi_awready = aw_ready_q & clear_n;
+  assign s_axi_wready  = w_ready_q & clear_n;
+  assign s_axi_bvalid  = b_valid_q & clear_n;
   assign s_axi_bresp   = 2'b00;
-  assign s_axi_arready = ar_ready_q;
-  assign s_axi_rvalid  = r_valid_q;
+  assign s_axi_arready = ar_ready_q & clear_n;
+  assign s_axi_rvalid  = r_valid_q & clear_n;
   assign s_axi_rdata   = r_data_q;
   assign s_axi_rresp   = 2'b00;
   assign pll_locked    = pll_locked_csr;

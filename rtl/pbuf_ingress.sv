@@ -36,6 +36,7 @@ module pbuf_ingress (
 );
 
   logic         in_ready_q;
+  logic         in_ready_port_q;
   logic         accept;
   logic [1:0]   beat_q;
   logic [7:0]   cell_addr_q;
@@ -64,13 +65,23 @@ module pbuf_ingress (
   assign cell_start = accept & (beat_q == 2'd0);
   assign first_next = (beat_q + 2'(accept)) == 2'd0;
 
-  // The port register clears at once with the core reset, also while the PLL has stopped the clock. It has no
-  // synchronous reset, because ready_next stays low after its clear ends until the zero sweep is over.
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       in_ready_q <= 1'b0;
     end else begin
       in_ready_q <= ready_next;
+    end
+  end
+
+  // Port copy of in_ready_q
+  // It clears at once with the core reset, also while the PLL has stopped the clock, and only the pin reads it, so
+  // no register sees the clear land in mid-cycle. It has no synchronous reset, because ready_next stays low after
+  // its clear ends until the zero sweep is over.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      in_ready_port_q <= 1'b0;
+    end else begin
+      in_ready_port_q <= ready_next;
     end
   end
 
@@ -196,7 +207,7 @@ module pbuf_ingress (
   end
 
   assign parity_word = parity_q[parity_head_q];
-  assign in_ready = in_ready_q;
+  assign in_ready = in_ready_port_q;
   assign wr_data = wr_data_q;
   assign stage = stage_q;
 

@@ -3,7 +3,7 @@
 // rst_n_out is the synchronous reset of every register but the port handshake registers. It passes two flops
 // without an asynchronous clear, so an assertion in mid-cycle reaches the registers at an edge, after a whole
 // cycle in which the first copy can settle. clear_n_out clears the handshake registers, also with the clock
-// stopped, and ends one edge before rst_n_out does.
+// stopped, and ends one edge before rst_n_out does. early_n_out is the first copy, one edge ahead of rst_n_out.
 
 module pbuf_reset_sync (
   input  logic clk,
@@ -11,6 +11,7 @@ module pbuf_reset_sync (
   input  logic test_mode,
   input  logic test_rst_n,
   output logic clear_n_out,
+  output logic early_n_out,
   output logic rst_n_out
 );
 
@@ -42,6 +43,7 @@ module pbuf_reset_sync (
   // The clear falls with the chain and rises with the first copy. The copy can only go metastable as the chain
   // falls, when the chain alone already holds the clear.
   assign clear_n_out = test_mode ? test_rst_n : stage2_q & copy1_q;
+  assign early_n_out = test_mode ? test_rst_n : copy1_q;
   assign rst_n_out = test_mode ? test_rst_n : copy2_q;
 
 endmodule

@@ -93,6 +93,8 @@ module pbuf_sched (
   logic [1:0]  rd_older_next [3];
   logic [1:0]  rd_count_q;
   logic        rd_ready_q;
+  logic        rd_ready_port_q;
+  logic        rd_ready_next;
   logic        rd_accept;
   logic        rd_accept_q;
   logic        read_issue;
@@ -343,12 +345,22 @@ module pbuf_sched (
     end
   end
 
-  // Port register, cleared at once with the core reset as in_ready's is
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  assign rd_ready_next = init_done_q && (outstanding_d < 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rd_ready_q <= 1'b0;
     end else begin
-      rd_ready_q <= init_done_q && (outstanding_d < 3'd3);
+      rd_ready_q <= rd_ready_next;
+    end
+  end
+
+  // Port copy of rd_ready_q, cleared at once with the core reset as in_ready's is, and read by the pin alone
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      rd_ready_port_q <= 1'b0;
+    end else begin
+      rd_ready_port_q <= rd_ready_next;
     end
   end
 
@@ -524,7 +536,7 @@ module pbuf_sched (
   assign cmd_addr = addr_port_q;
   assign bank_act = act_q;
   assign bank_rst_n = bank_rst_n_q;
-  assign rd_ready = rd_ready_q;
+  assign rd_ready = rd_ready_port_q;
   assign slot_now = slot_q;
   assign init_done = init_done_q;
   assign wq_full_seen = wq_full_q;

@@ -70,6 +70,7 @@ module pbuf_slice (
   logic          core_clear_n;
   logic          core_rst_n;
   logic          csr_clear_n;
+  logic          csr_early_n;
   logic          csr_rst_n;
   logic          pll_locked_csr;
 
@@ -187,6 +188,7 @@ module pbuf_slice (
     .core_clear_n   (core_clear_n),
     .core_rst_n     (core_rst_n),
     .csr_clear_n    (csr_clear_n),
+    .csr_early_n    (csr_early_n),
     .csr_rst_n      (csr_rst_n),
     .pll_locked_csr (pll_locked_csr)
   );
@@ -196,6 +198,7 @@ module pbuf_slice (
     .clk                (csr_clk),
     .rst_n              (csr_rst_n),
     .clear_n            (csr_clear_n),
+    .early_n            (csr_early_n),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),
