@@ -365,7 +365,8 @@ for example, the core could then see 0x1 for one CSR cycle and rebuild beat 0 fr
 ``out_error`` low. Through the copy, every register of a domain is reset at the same edge, and the core sees each
 configuration register with its old value, a value written by a transfer completed before the assertion, or its reset
 value. The first copy flop is the only one that samples the chain as it falls. It drives the second and the handshake
-clear below, whose other input is then low, so it has a whole cycle to settle.
+clear below, whose other input is then low, so it has a whole cycle to settle. In the CSR domain it also stops the
+register writes (below), which leaves it a CSR cycle (1.88 ns) less the write enable's logic.
 
 The handshake outputs must fall as the reset is asserted, also while the PLL holds the clocks stopped, so each is
 driven through a path that the chain's output, gated with the first copy, clears at once. ``in_ready`` and
