@@ -681,11 +681,12 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        says cannot happen. In the core, ``in_ready_q`` and ``rd_ready_q`` feed ``beat_q``, ``held_q``, the
        ingress port register's clock gate and the read list the same way, but those are reset two edges later.
      - medium
-     - Open. For example, hold ``write_go`` and the clear pulses off while the first copy flop is low, which stops
-       every write whose registers may have loaded after the assertion.
-     - a structural check of the synthesized CSR block that no register cleared by ``csr_clear_n`` reaches a
-       register that can write a configuration register, and a gate-level run with ``s_axi_aresetn`` falling inside
-       the capture window of a write's handshake edge (none yet)
+     - No register but a port copy takes the clear now. The AXI4-Lite handshake registers take the reset copy, and
+       their outputs are gated with the clear. ``in_ready`` and ``rd_ready`` come from port copies that only the pins
+       read. ``write_go`` and with it every register write and clear pulse is held off while the CSR synchroniser's
+       first copy is low.
+     - ``make check-reset-domains``, which lists 22 registers (120 bits) behind the clears of the earlier structure
+       and passes with three listed exceptions; no gate-level run with the reset inside a capture window
    * - R55
      - A write whose handshakes end in the CSR cycle before ``s_axi_aresetn`` falls still lands, with no response.
        In a throw-away bench run with CORR_COUNT at 1, a write to CORR_COUNT took both handshakes at one CSR edge and
@@ -696,10 +697,10 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        injection that a commit takes in those cycles, outlast the CSR reset that the Interface says abandons the
        transfer.
      - low
-     - Open. The write cannot be dropped at that edge without sampling the reset asynchronously again, so the
-       Interface (Resets) can say that such a write may take effect without a response.
-     - ``+test=resets``, with writes to CORR_COUNT and IRQ_STATUS whose handshakes end in each of the two CSR cycles
-       before ``s_axi_aresetn`` falls
+     - The write cannot be dropped at that edge without sampling the reset asynchronously again. The Interface
+       (Resets) now says that a write whose handshakes completed before the assertion can take effect without a
+       response, and that the core sees the old value, that written value or the reset value.
+     - reading; the bench has no run with a write's handshakes just before ``s_axi_aresetn`` falls
    * - R56
      - ``in_ready``, ``rd_ready`` and ``out_valid`` now fall at any time against the clock of a neighbour that keeps
        running, under ``rst_n`` alone, ``pll_rst`` or a loss of lock. For some assertion times the fall lands in the
@@ -711,9 +712,9 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        neither the SDC nor signoff sets it), so the statement that a neighbour may see a transfer only in the cycle
        of the assertion (Integration notes, Resets and their order) rests on no figure.
      - medium
-     - Open. The Integration notes must tell the chip how a neighbour captures the fall (a reset shared with the
-       slice's, or a capture that tolerates it), and the fall needs a bound in the SDC with timing through the clear
-       arcs.
+     - The Integration notes (Port budgets) now say that the fall is not timed, can come at any time against a
+       neighbour's clock and can leave its capture register metastable in that cycle, whose transfer belongs to the
+       discarded traffic. The fall has no bound in the SDC yet (listed in the open items).
      - reading; a timing report from ``rst_n`` and ``u_pll/LOCK`` through the clears to the three pins with clear
        arcs timed (not run)
    * - R57
