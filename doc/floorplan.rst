@@ -159,11 +159,13 @@ Each band has rows at its west and east ends, 60 um deep on the west and 44 um o
 Before global placement, ``flow/slice/port_registers.tcl`` fixes in them the register of every west input port
 (``in_data`` and the others that a port reaches directly) and the registers of ``in_ready`` and ``rd_ready``, and for
 every east output the two output registers A and B with the select cell that drives the pin. For ``out_valid`` the
-select's registers are its two valid selects, and its flags stay free. The cells of a field go into its rows in the
-order of their pins, each row taking an equal share, so a register sits within a few microns of its pin. These cells
-fill 13% to 16% of the west field's rows and 47% to 59% of the east field's, which leaves room for the select copies,
-drivers and the hold delay cells of the west inputs, two or three a port at the fast corner (studies L1 to L5). The
-registers are released after global placement and legalised with the rest.
+select's registers are its two valid selects, and its flags stay free. The gates that ``out_ready`` drives, which form
+the egress handshake, are fixed beside its pin, so that the flags and the select, placed by their loads in the spine,
+cannot pull them away. The cells of a field go into its rows in the order of their pins, each row taking an equal
+share, so a register sits within a few microns of its pin. These cells fill 13% to 16% of the west field's rows and
+47% to 59% of the east field's, which leaves room for the select copies, drivers and the hold delay cells of the west
+inputs, two or three a port at the fast corner (studies L1 to L5). The registers are released after global placement
+and legalised with the rest.
 
 A port then sees only its pin wire, and the path from the register to the spine, about 70 um of band on the
 west and 87 um on the east, has a whole cycle. No rows stand in the stretch between a field and the spine, which

@@ -1,11 +1,20 @@
 # Port registers of the west and east ports, fixed in the port fields beside their pins while the rest is placed
 
-proc port_registers {bterm} {
+proc port_registers {bterm side} {
   set net [$bterm getNet]
   set found {}
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend found [$iterm getInst]
+      }
+    }
+    # An east input without a register, out_ready, forms the egress handshake in its first gates. They stay at the
+    # pin, because their other inputs, the flags and the select, are placed by their loads in the spine and would
+    # otherwise pull the gates away from the pin (build 12's first placement: 129 ps of pin wire into out_ready's
+    # first buffer, -197 ps into the select copies).
+    if {[llength $found] == 0 && $side eq "east"} {
+      foreach iterm [$net getITerms] {
         lappend found [$iterm getInst]
       }
     }
@@ -99,7 +108,7 @@ dict for {key entries} $ports {
   set field [expr {round([dict get $settings [string toupper $side]_FIELD_UM] * $dbu)}]
   set cells {}
   foreach entry [lsort -integer -index 0 $entries] {
-    foreach inst [port_registers [lindex $entry 1]] {
+    foreach inst [port_registers [lindex $entry 1] $side] {
       if {[lsearch -exact $fixed $inst] < 0} {
         lappend cells $inst
         lappend fixed $inst
