@@ -833,24 +833,20 @@ CORR_COUNT, which takes 65,535 corrections, and the saturation of the scrubber's
 windows with the scrubber stopped.
 
 In every run the bench's monitor also checks that ``in_ready`` and ``rd_ready`` rise exactly 1,032 core edges after
-``rst_n`` rises while the PLL is locked and test mode is off: two edges in the reset synchroniser's chain and two in its
-copy, three to the zero sweep's first decision and four for each of the other 255 rows, a four-edge window to INIT_DONE
-and one edge through the ready registers. That check and the ``testmode`` run with a running ``scan_clk`` catch the two
-mutants that an earlier bench left alive (the reset synchroniser's first stage without its reset, and the CSR clock
-mux's test input tied low). One mutant still survives: bit 2 of the scrubber's ``written_q`` reset value inverted. We
-found no test for it, because reading the RTL shows it cannot be seen at the ports: ``written_q`` is read only while a
-correction is pending, which needs four scrub results after the reset, and each of those four reads clears its own bit
-first. That argument has not been proved formally. A second survivor is ``!aw_ready_q`` held at 1 in the CSR write
-channel's idle term. It differs only in a state with ``aw_ready_q`` high and ``w_ready_q``, ``w_full_q`` and
-``aw_full_q`` low, which a synchronous CSR reset after a write data handshake alone would leave if the handshake
-registers kept their values. They cannot: the reset copy falls only after the clear has cleared them. The mutant
-proof takes the clear and the reset as independent inputs and finds the difference. ``make proof``
-(``csr_ready_equiv``) proves the block and this mutant equal at every output when the clear and the reset come from
-the CSR reset synchroniser and ``test_mode`` is held, as both functional operation and test hold it. A switch of
-``test_mode`` while the block runs can end the reset copy with the handshake registers released, and the two then
-differ.
+``rst_n`` rises while the PLL is locked and test mode is off: two edges in the reset synchroniser's chain and two in
+its copy, three to the zero sweep's first decision and four for each of the other 255 rows, a four-edge window to
+INIT_DONE and one edge through the ready registers. That check and the ``testmode`` run with a running ``scan_clk``
+catch the two mutants that an earlier bench left alive (the reset synchroniser's first stage without its reset, and
+the CSR clock mux's test input tied low). One mutant still survives: bit 2 of the scrubber's ``written_q`` reset value
+inverted. We found no test for it, because reading the RTL shows it cannot be seen at the ports: ``written_q`` is read
+only while a correction is pending, which needs four scrub results after the reset, and each of those four reads
+clears its own bit first. That argument has not been proved formally. Holding ``!aw_ready_q`` at 1 in the CSR write
+channel's idle term differs only in a state with ``aw_ready_q`` high and the other handshake registers low, which no
+reset leaves, because every handshake register takes the same reset copy. ``make proof`` (``csr_ready_equiv``) proves
+the block and this mutant equal at every output with the reset from the CSR reset synchroniser and ``test_mode`` held,
+as both functional operation and test hold it.
 
-A third survivor inverts ``cfg_inject_request == 2'd3`` in the INJECT request's ``inject_next``. An ARM write can
+A second survivor inverts ``cfg_inject_request == 2'd3`` in the INJECT request's ``inject_next``. An ARM write can
 then give the token that the core takes at the same shared edge, and the new request reads as already taken. The
 bench cannot see this, because in zero-delay simulation ``csr_clk`` comes from a flop on the core clock and the CSR
 block samples ``inject_taken`` after the shared edge, where the timed design samples it before. ``make proof``
