@@ -109,12 +109,11 @@ utilization and the slice outline that follows from it (two partitions, a 100 um
 strips). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
-and on the partition's final netlist, coverage 99.8% of lines and 99.5% of branches at the slice), mutants (28 of 30
-caught and 19 of 20 in control logic, with the bench's exact ready time after a reset and a test-mode run on a
-running `scan_clk`; of the three survivors, `make proof` shows the CSR write-idle one equivalent under the reset
-synchroniser and catches the INJECT token one, which zero-delay simulation cannot see, and bit 2 of the scrubber's
-`written_q` reset value cannot be seen at the ports, as the specification's testbench section explains), and the partition from synthesis to GDS with its views,
-signed off (run partition F).
+and on the partition's final netlist; coverage 99.8% of lines and 99.5% of branches at the slice), mutants (29 of 30
+caught and 19 of 20 in control logic; of the two survivors, bit 2 of the scrubber's `written_q` reset value cannot be
+seen at the ports, as the specification's testbench section explains, and `make proof` catches the INJECT token one,
+which zero-delay simulation cannot see), and the partition from synthesis to GDS with its views, signed off (run
+partition F).
 
 RTL changes after the freeze, each with a report, a review or a proof as its reason, and each reviewed once
 (`doc/design_review.rst`, rows R20 to R26):
@@ -135,11 +134,23 @@ RTL changes after the freeze, each with a report, a review or a proof as its rea
 
 The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`).
 
-The reset-domain check (`make check-reset-domains`) fails on this RTL with 122 registers (439 bits). The
-configuration registers and the AXI4-Lite handshakes take a synchronous reset from the CSR reset synchroniser's
-output, which is cleared asynchronously, so a CSR reset that falls near a CSR clock edge can leave the core a mixture
-of old and reset configuration bits. The core's registers do the same with the core reset synchroniser, the CSR
-clock divider with its own, and the read data register samples the lock synchroniser through STATUS.
+Four faults found at the ports after build 10 are mended in the RTL (design review R53 to R57 for what the review of
+the mends found):
+- Scrubbing under egress load: with a read offered in every cycle, one short `out_ready` stall left the egress stream
+  late against the window for good, and every scrub result was then dropped. A scrub read that finds the stream late
+  is now deferred one window, and that window issues no egress read. Back-pressure locked to the scrub decisions can
+  still stop the scrubber (design review R53, open).
+- Handshake outputs in reset: `in_ready`, `rd_ready` and `out_valid` stayed high while the PLL was in reset or
+  unlocked, because their registers reset only at a core edge. They now come from port copies that the reset
+  synchroniser's clear takes low at once, and the AXI4-Lite handshake outputs are gated with the CSR clear.
+- INJECT re-arm: an ARM written a few cycles after the commit that used the previous ARM was lost. An ARM write now
+  gives a request token that the core acknowledges at the commit it injects, and the injection travels with its cell
+  through the write list (`make proof`, `inject_handover`).
+- Reset assertion: every register with a synchronous reset took the synchroniser's asynchronously cleared output, so
+  a CSR reset near an edge could leave the core a mixture of old and reset FAIL_MASK bits. Each synchroniser now
+  gives those registers a copy through two flops without a clear. The reset-domain check (`make
+  check-reset-domains`) passes with three listed exceptions, and fails on the RTL before the mend with 122 registers
+  (439 bits).
 
 Partition F replaced partition E: a trunk of three buffers beside its root gate cut the register insertion at SS from
 472.6-535.0 to 307.3-350.5 ps (`runs/bank-tree.rst`), and its timing views leave out the SDC's output load and carry
