@@ -109,7 +109,7 @@ utilization and the slice outline that follows from it (two partitions, a 100 um
 strips). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
-and on the partition's final netlist; coverage 99.8% of lines and 99.5% of branches at the slice), mutants (29 of 30
+and on the partition's final netlist; coverage 99.8% of lines and 99.3% of branches at the slice), mutants (29 of 30
 caught and 19 of 20 in control logic; of the two survivors, bit 2 of the scrubber's `written_q` reset value cannot be
 seen at the ports, as the specification's testbench section explains, and `make proof` catches the INJECT token one,
 which zero-delay simulation cannot see), and the partition from synthesis to GDS with its views, signed off (run
