@@ -48,6 +48,7 @@ module pbuf_sched (
   output logic [3:0]  wq_full_seen,
   output logic [4:0]  col_err_seen,
   input  logic        scrub_request,
+  input  logic        guard,
   input  logic        scrub_issue,
   input  logic        reread_issue,
   input  logic [7:0]  scrub_row,
@@ -135,7 +136,8 @@ module pbuf_sched (
   logic        egress_move;
   logic        scrub_move;
   logic        hold_d;
-  logic        late;
+  logic        behind;
+  logic        egress_clear;
   logic        skip_q;
 
   // Command registers
@@ -417,19 +419,26 @@ module pbuf_sched (
   assign check_addr = c_addr_q;
 
   // Scrub deferral
-  // A scrub decided now gets the check register in its slot 2 only if this window's egress cell can enter it at
-  // the end of the next slot 0 and leave at the end of slot 1, so the cell ahead of it must leave for the
-  // serialiser now. After a stall, back-to-back reads can keep every cell there a cycle or more longer, and they
-  // stay in that phase while reads wait. The scrub then waits a window and that window issues no egress read,
-  // which brings the stream back into step.
-  assign late = read_pipe_q[1] & (r_egress_q | (c_egress_q & !egress_take));
-  assign defer = (r_egress_q & c_egress_q) | late;
+  // With out_ready high, a scrub decided now finds the check register free in its slot 2 if that register is empty
+  // or hands its cell to the serialiser now, and rd_data holds no cell with another beside it in the check register
+  // or behind it in this window's read. In step the stream always meets this. After a stall, back-to-back reads can
+  // keep every cell a cycle or more behind, and they stay in that phase while reads wait, and during a long stall the
+  // cells wait in the check register. The scrub then waits a window and that window issues no egress read, which
+  // drains the path and brings the stream back into step.
+  assign behind = (c_egress_q & !egress_take) | (r_egress_q & (c_egress_q | read_pipe_q[1]));
+
+  // Guarded reads
+  // Even in step, out_ready low in the four cycles after the decision keeps this window's cell in the check register
+  // in slot 2. A guarded read waits until no egress cell can reach the check register before that slot: none issued
+  // in this window and none in rd_data, and the check register empty or handing its cell to the serialiser now.
+  assign egress_clear = !read_pipe_q[1] & !r_egress_q & (!c_egress_q | egress_take);
+  assign defer = behind | (guard & !egress_clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skip_q <= 1'b0;
     end else begin
-      skip_q <= (scrub_request & late) | (skip_q & !slot0);
+      skip_q <= (scrub_request & defer) | (skip_q & !slot0);
     end
   end
 

@@ -1,9 +1,10 @@
 // Scrubber: reads one row per SCRUB_INTERVAL in slot 3, four rows to a group, and acts once the group's row flags and
 // column checks are in. A column-only failure rewrites that store's column-parity word, rows flagged with exactly one
 // failing store are re-read and written back corrected one at a time, and anything else is counted as uncorrectable. A
-// group with a scrub result lost to the egress path is scanned again, and so is the group in progress when FAIL_MASK is
-// set, because nothing is written while a partition is marked failed. The unit also keeps the error counters, LAST_ERR
-// and IRQ_STATUS, and attaches an armed error injection to the next commit.
+// group with a scrub result lost to the egress path is scanned again, after a second loss with guarded reads that no
+// egress cell can displace, and so is the group in progress when FAIL_MASK is set, because nothing is written while a
+// partition is marked failed. The unit also keeps the error counters, LAST_ERR and IRQ_STATUS, and attaches an armed
+// error injection to the next commit.
 
 module pbuf_scrub (
   input  logic        clk,
@@ -42,6 +43,7 @@ module pbuf_scrub (
 
   // Requests for this cycle's decision
   output logic        scrub_request,
+  output logic        guard,
   output logic        scrub_issue,
   output logic        reread_issue,
   output logic [7:0]  scrub_row,
@@ -78,6 +80,10 @@ module pbuf_scrub (
   logic [2:0]  results_q;
   logic [3:0]  flags_q;
   logic        lost_q;
+  logic        dropped_q;
+  logic        egress_loss;
+  logic        lost_once_q;
+  logic        guard_q;
   logic        paused;
   logic [4:0]  failed_q;
   logic        group_end;
@@ -141,6 +147,7 @@ module pbuf_scrub (
                          (correcting_q ? (!inflight_q && !target_full) : ((issued_q < 3'd4) && due));
   assign scrub_issue = scrub_request && !correcting_q && !defer;
   assign scrub_row = correcting_q ? fix_row : {group_q, issued_q[1:0]};
+  assign guard = guard_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,6 +193,8 @@ module pbuf_scrub (
   end
 
   assign stores_one = store_count == 3'd1;
+  assign egress_loss = (group_end && (dropped_q || result_void)) ||
+                       (correcting_q && !masked && reread_at_check && !reread_valid);
   assign decide = group_end && !(lost_q || result_void || masked);
   assign repair_event = decide && (rows == 4'h0) && (stores != 5'h00);
   assign uncorr_event = decide && (rows != 4'h0) && !stores_one;
@@ -198,6 +207,9 @@ module pbuf_scrub (
       results_q    <= '0;
       flags_q      <= '0;
       lost_q       <= 1'b0;
+      dropped_q    <= 1'b0;
+      lost_once_q  <= 1'b0;
+      guard_q      <= 1'b0;
       failed_q     <= '0;
       correcting_q <= 1'b0;
       pending_q    <= '0;
@@ -213,13 +225,26 @@ module pbuf_scrub (
       if (result_valid) begin
         flags_q[results_q[1:0]] <= result_flag & !result_void;
         lost_q                  <= lost_q | result_void | paused;
+        dropped_q               <= dropped_q | result_void;
         results_q               <= results_q + 3'd1;
       end
+
+      // Losses to the egress path: a scan with a lost result, or a lost re-read
+      // A guarded read costs an egress read, so the first loss only repeats the scan or re-read. After a second,
+      // every later read of the group is guarded.
+      if (egress_loss) begin
+        lost_once_q <= 1'b1;
+        if (lost_once_q) begin
+          guard_q <= 1'b1;
+        end
+      end
+
       if (group_end) begin
         issued_q  <= '0;
         results_q <= '0;
         flags_q   <= '0;
         lost_q    <= 1'b0;
+        dropped_q <= 1'b0;
         failed_q  <= '0;
         if (decide) begin
           if ((rows != 4'h0) && stores_one) begin
@@ -227,7 +252,9 @@ module pbuf_scrub (
             pending_q    <= rows;
             target_q     <= store_index;
           end else begin
-            group_q <= group_q + 6'd1;
+            group_q     <= group_q + 6'd1;
+            lost_once_q <= 1'b0;
+            guard_q     <= 1'b0;
           end
         end
       end
@@ -236,6 +263,8 @@ module pbuf_scrub (
         if ((pending_q & ~(4'b0001 << row_index)) == 4'h0) begin
           correcting_q <= 1'b0;
           group_q      <= group_q + 6'd1;
+          lost_once_q  <= 1'b0;
+          guard_q      <= 1'b0;
         end
       end
 

@@ -142,6 +142,7 @@ module pbuf_slice (
   logic          write_block;
   logic [9:0]    inject;
   logic          scrub_request;
+  logic          guard;
   logic          defer;
   logic          result_valid;
   logic          result_void;
@@ -296,6 +297,7 @@ module pbuf_slice (
     .wq_full_seen      (wq_full_seen),
     .col_err_seen      (col_err_seen),
     .scrub_request     (scrub_request),
+    .guard             (guard),
     .scrub_issue       (scrub_issue),
     .reread_issue      (reread_issue),
     .scrub_row         (scrub_row),
@@ -352,6 +354,7 @@ module pbuf_slice (
     .egress_error       (egress_done_error),
     .egress_error_addr  (egress_done_addr),
     .scrub_request      (scrub_request),
+    .guard              (guard),
     .scrub_issue        (scrub_issue),
     .reread_issue       (reread_issue),
     .scrub_row          (scrub_row),
