@@ -662,8 +662,10 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        correction) says that egress traffic can delay the scrubber but not stop it, and the Microarchitecture (Open
        points) limits the hold-back to stalls that recur within every group scan.
      - high
-     - Open. A scrub result must not depend on ``out_ready`` after its decision, for example through a place for
-       scrub data that an egress cell cannot take.
+     - Fixed in the RTL without a place for scrub data. A scrub read waits while the check register holds a cell
+       that the serialiser does not take, so a stall loses one scan or one re-read at most. After a group's second
+       loss, its reads wait until no egress cell can reach the check register before their slot 2 and cannot be
+       lost, so a group needs three scans at most. The Specification (Scrubbing and correction) gives the bound.
      - a bench run with a read in every cycle and single-cycle drops of ``out_ready`` in step with the decisions (one
        in 24 cycles at interval 4 in every phase, the 256 and 260 cycle pattern at 256), in which a column-parity
        flip must be repaired within a stated bound

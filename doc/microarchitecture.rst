@@ -261,14 +261,14 @@ slot 1. A scrub read decided so can still meet a full check register in its slot
 decision. For example, with reads B, C and D decided in cycles 2, 6 and 10, a scrub read S in cycle 7 and
 ``out_ready`` low from cycle 8, B waits in the serialiser, C in the check register, and S cannot move in cycle 12. S is
 dropped, and D loads ``rd_data`` over it at the end of cycle 13. The scrubber learns of every dropped result and scans
-the group again (see below).
+the group again (see Scrubber).
 
 In slot 2 the scheduler drives ``cmd_hold`` for the next cycle when this window has a scrub read and the window's egress
 cell might still sit in ``rd_data`` in slot 0 with the check register full. The hold would keep the egress cell and drop
 that scrub result. The deferral leaves no such case. With an egress read in the window, the check register is empty at
 the end of the decision cycle and only this window's cell can enter it before slot 0. Without one, a cell still in
 ``rd_data`` moves on at the end of the decision cycle, because the decision waits while ``rd_data`` and the check
-register both hold egress cells. So ``cmd_hold`` stays low, and the rule remains as a guard for the egress cell.
+register both hold egress cells. So ``cmd_hold`` stays low, and the rule remains to protect the egress cell.
 ``bank_act`` is high in every cycle with a command strobe, a stage strobe or a change of ``cmd_hold``, and in reset.
 
 Zero sweep. After the core reset the scheduler drives ``cmd_zero`` for rows 0 to 255, one per window, to all five
@@ -376,18 +376,29 @@ scrub decided in cycle D gives its result as follows.
    * - D + 7
      - row flag registered; for the group's last row, the group decision
 
-The scheduler defers the decision while ``rd_data`` and the check register both hold egress cells, and while the window
-is late. A window is late when its egress read was issued in the slot-0 cycle before and the cell ahead of it will not
-leave the check register for the serialiser at the end of this cycle, because it still sits in ``rd_data`` or because
-the serialiser is not taking it (``egress_take`` low). The scrub data would then find this window's cell in the check
-register in slot 2. With reads back to back the late window repeats. A stall of one cycle, for example, leaves every
-later cell in the check register from the end of slot 0 to the end of slot 2, and the serialiser, which sends one cell
-per window, keeps that phase for as long as reads wait. So when a requested read is deferred in a late window, the next
-slot-0 decision issues no egress read, and the read at the head of the request list waits for the window after. The
-serialiser then finishes the cells it holds, idles for one to three cycles and takes the next cell at the end of slot 1
-again, and the scrub read goes in the next window, which is never late. A window can be late only after ``out_ready``
-was low, so with ``out_ready`` held high egress and the read latency are unchanged. The cost and the bound on the
-scrubber's delay are given in the Specification (Scrubbing and correction).
+The scheduler defers the decision while the egress cells ahead of the scrub read are behind the window (``behind``):
+the check register holds a cell that the serialiser does not take in this cycle (``egress_take`` low), or ``rd_data``
+holds a cell while the check register holds another or this window's egress read was issued in the slot-0 cycle
+before. Otherwise, with ``out_ready`` high, this window's cell enters the check register at the end of slot 0 and
+leaves at the end of slot 1, and the scrub data finds the register free in slot 2. With ``out_ready`` held high the
+stream is always in step and nothing is deferred. A stall of one cycle, for example, leaves every later cell in the
+check register from the end of slot 0 to the end of slot 2, and the serialiser, which sends one cell per window, keeps
+that phase for as long as reads wait. During a long stall the cells wait in the check register. When a requested read
+is deferred, the next slot-0 decision issues no egress read, and the read at the head of the request list waits for the
+window after. The serialiser then finishes the cells it holds, idles for one to three cycles and takes the next cell at
+the end of slot 1 again.
+
+A read decided in step still loses its result if ``out_ready`` falls in the cycle of its decision or one of the three
+after it (see Scheduler). The cell that took the check register then stays there until the stall ends, so every later
+read is deferred and a stall loses results of one scan or one re-read at most. The scrubber counts these losses for
+the group in progress. The first only repeats the scan or the re-read, because a guarded read costs an egress read.
+After the second, every read and re-read of the group is guarded (``guard``) until the scrubber moves on to the next
+group. A guarded read is deferred unless no egress cell can reach the check register before its slot 2 whatever
+``out_ready`` does (``egress_clear``): no egress read issued in the slot-0 cycle before, none in ``rd_data``, and the
+check register empty or handing its cell to the serialiser in this cycle. The next egress read then lands in
+``rd_data`` at the end of the following slot 3, after the scrub data has moved on, so the result cannot be lost. With
+reads back to back and the stream in step, a guarded read waits one window and the port loses one cell for it. The
+cost and the bound on the scrubber's delay are given in the Specification (Scrubbing and correction).
 
 .. list-table::
    :header-rows: 1
@@ -396,21 +407,30 @@ scrubber's delay are given in the Specification (Scrubbing and correction).
      - kind
      - timing
      - function
-   * - ``late``
+   * - ``behind``
      - logic of ``read_pipe_q[1]``, ``r_egress_q``, ``c_egress_q`` and ``egress_take``
      - slot 1
      - part of ``defer``
+   * - ``egress_clear``
+     - logic of the same four signals
+     - slot 1
+     - with ``guard``, part of ``defer``
    * - ``skip_q``
      - flop in ``pbuf_sched``
-     - set at the end of slot 1 by ``scrub_request`` and ``late``, read in slot 0, cleared at the end of slot 0
+     - set at the end of slot 1 by ``scrub_request`` and ``defer``, read in slot 0, cleared at the end of slot 0
      - blocks ``read_issue`` in that slot-0 decision
    * - ``scrub_request``
      - logic in ``pbuf_scrub``
      - slot 1
      - the issue condition of a scrub read or re-read without ``defer``
+   * - ``lost_once_q``, ``guard_q``
+     - flops in ``pbuf_scrub``
+     - set by the group's first and second loss (``egress_loss``), cleared when the group counter advances
+     - ``guard`` is ``guard_q``
 
-Every input of ``late`` is a register or, for ``egress_take``, the AND of the check register's flag with the
-serialiser's ``a_valid_q`` and ``a_due_q``, so ``out_ready`` reaches none of it and the data paths are untouched.
+Every input of ``behind`` and ``egress_clear`` is a register or, for ``egress_take``, the AND of the check register's
+flag with the serialiser's ``a_valid_q`` and ``a_due_q``, so ``out_ready`` reaches none of it and the data paths are
+untouched.
 
 The group decision follows the table of the Interface specification. The stores' ``col_err`` bits, registered at the
 top in D + 6, are kept in a register of failed stores, and the decision at D + 7 takes them from there alone. A repair
@@ -425,9 +445,10 @@ row-parity store, which has no queue, the scheduler issues no cell write into th
 cell issues one window later.
 
 A group in which any scrub result was dropped, or whose scan stopped part way because scrubbing was disabled, is scanned
-again from row 4g, because its row flags are incomplete or stale. The accumulators restart at row 4g. A lost result does
-not stop the column check, which reads the SRAM outputs and not ``rd_data``, so the stores' ``col_err`` bits of such a
-group still arrive before its decision and are discarded with it.
+again from row 4g, because its row flags are incomplete or stale. A scan with dropped results counts as one loss when
+its fourth result arrives, and a dropped re-read when its result is due. The accumulators restart at row 4g. A lost
+result does not stop the column check, which reads the SRAM outputs and not ``rd_data``, so the stores' ``col_err`` bits
+of such a group still arrive before its decision and are discarded with it.
 
 A nonzero FAIL_MASK stops the scrubber outright. In every cycle in which FAIL_MASK is not 0, the group in progress is
 marked lost as soon as one of its scrub reads has been issued, its decision is suppressed, the correction list is
@@ -508,8 +529,8 @@ Open points
 * A read held back by an older write that waits for a row-parity correction window can see a first beat after up to
   16 cycles, beyond the 13 of the specification. It needs a flagged row-parity error and a read of a cell committed
   in the same cycle.
-* A scrub result is still lost when ``out_ready`` falls in the cycle of the read's decision or one of the three after
-  it, and the group is then scanned again. Only a partial scrub read is lost, never a cell, and once ``out_ready``
-  stays high the scrubber catches up within the bound of the Specification (Scrubbing and correction). Stalls that
-  recur within every group scan can hold it back for as long as they last, and each late window given to a scrub read
-  costs the port up to three cycles beyond the stall.
+* A scrub result is still lost when ``out_ready`` falls in the cycle of an unguarded read's decision or one of the
+  three after it. Only a partial scrub read is lost, never a cell, and a group's guarded scan cannot be lost.
+  Back-pressure in step with the scans can still make every group take three scans, which roughly triples the time of
+  a pass, and each deferral or guarded read costs the port one cell. The bound is given in the Specification
+  (Scrubbing and correction).

@@ -281,17 +281,38 @@ from each partition and from the row-parity store.
 
 Egress traffic can delay the scrubber but not stop it. A scrub read or re-read takes the check register in its slot 2,
 so this window's egress cell must enter that register at the end of the next slot 0 and leave it at the end of slot 1.
-With reads back to back, a stall of ``out_ready`` can leave the egress stream a cycle or more late against the window,
-and it stays late for as long as reads keep coming. The scheduler then defers the scrub read by one window and issues
-no egress read in that window, which brings the stream back in step and costs the port up to three cycles. With
-``out_ready`` held high the stream is never late. A scrub result is lost only when ``out_ready`` is low, with
-``out_valid`` high, in the cycle of the read's decision or one of the three after it, and the group is then scanned
-again. Reads decided after a stall has ended are never lost to it, so once a stall of any length ends, the scrubber
-has at most the group in progress to scan again and three windows of deferral ahead of it. A single flipped bit whose
-row is not rewritten meanwhile, present when the stall ends or flipped later, is repaired within one pass and two
-group scans of the later of the two, plus 28 cycles for the deferral, the group decision and the write. That is 1,348
-cycles at SCRUB_INTERVAL 4 and 67,612 cycles at 256. Stalls that recur within every group scan can hold the scrubber
-back for as long as they last.
+With ``out_ready`` held high the egress stream always keeps that step. A stall of ``out_ready`` can leave the stream a
+cycle or more late against the window, and with reads back to back it stays late for as long as reads keep coming.
+During a long stall the cells wait in the check register. The scheduler then defers the scrub read by one window and
+issues no egress read in that window, which drains the path and brings the stream back in step. Each such window
+costs the port up to four cycles, and none arises while ``out_ready`` stays high.
+
+A result is still lost when ``out_ready`` is low, with ``out_valid`` high, in the cycle of the read's decision or one of
+the three after it. The group is then scanned again, or the re-read repeated. A single stall of any length loses
+results of one group scan or one re-read at most, because the cell that took the check register stays there until the
+stall ends and every later read is deferred meanwhile. Once a group has lost results twice, every later read and
+re-read of that group is guarded. A guarded read is issued only when no egress cell can reach the check register
+before its slot 2, whatever ``out_ready`` does, so it is never lost. With reads back to back it waits one window, and
+the egress read withheld for it costs the port one cell. Under any ``out_ready`` pattern a group therefore needs at
+most three scans, the last of them guarded, and at most two repeated re-reads.
+
+The bound counts only windows without a stall, a stall being a cycle with ``out_valid`` high and ``out_ready`` low. A
+scrub read or re-read is issued within two windows of falling due, plus one window for each window with a stall in
+which it waits, because each deferral withholds the next egress read and the three cells that the credits allow ahead
+of it leave within two windows. In step an unguarded read does not wait and a guarded one waits one window. A group
+scan takes S windows, with S = 5 at SCRUB_INTERVAL 4 and S = 4 ceil(SCRUB_INTERVAL / 4) from 8 on. A group is
+therefore decided within 3S + 24 windows without a stall from its first read, which is 39 windows (156 cycles) at
+SCRUB_INTERVAL 4 and 792 windows (3,168 cycles) at 256. A single flipped bit whose row is not rewritten meanwhile is
+repaired within 65 such group times of the flip, for the group in progress, which may have passed the row, the other
+63 groups and the flip's own group, plus 28 cycles for the re-read and the write. That is 10,168 cycles at
+SCRUB_INTERVAL 4 and 205,948 cycles at 256, not counting the windows with a stall.
+
+Once ``out_ready`` stays high, reads decided afterwards are never lost, so the scrubber has at most the group in
+progress to scan again, guarded if that group has lost results twice, and three windows of deferral ahead of it. A
+single flipped bit whose row is not rewritten meanwhile, present when the last stall ends or flipped later, is
+repaired within one pass, one group scan and one guarded group scan of the later of the two, plus 28 cycles for the
+deferral, the group decision and the write. A guarded scan takes S + 4 windows. That is 1,364 cycles at
+SCRUB_INTERVAL 4 and 67,628 cycles at 256.
 
 The column accumulator takes each store's own SRAM data, while the row check takes the data after queue forwarding.
 A write that lands in the group after its row was accumulated also XORs its old and new data into the accumulator,
