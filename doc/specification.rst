@@ -750,8 +750,10 @@ keeps the compiled bench small.
        back beside the fastest scrub and holds ``out_ready`` low for 40 cycles from each of 40 cycles around the scan
        of a group that holds an error. No cell is lost or reordered, egress runs at full rate afterwards, so no credit
        was lost, and the error is corrected once. ``scrubstall`` offers a read in every cycle at interval 4 and holds
-       ``out_ready`` low once, for one to four cycles from each window phase. A column-parity flip made 100 cycles
-       later must be repaired within two passes of its commit (2,600 cycles, with a pass of 64 groups of five windows).
+       ``out_ready`` low once in each of 22 trials, for one to four cycles from every window phase and for 5 to 100
+       cycles in stalls that start and end in every phase between them. A column-parity flip, committed just before
+       the stall or at its end in the group behind the scan, must be repaired within 1,348 cycles of the later of the
+       two (Scrubbing and correction).
    * - ``phases,phases3``
      - Cells starting at every window phase with reads around their commits. ``phases3`` sends six cells back to back
        from zero to three cycles after the zero sweep, reads each one zero to two cycles after its commit, and reads

@@ -3270,8 +3270,9 @@ module pbuf_tb;
     read_rows('{3});
   endtask
 
-  // CORR_COUNT read until it reaches count or limit cycles pass from start; seen is the cycle of that read, or -1
-  task automatic wait_corr_count(int count, longint start, longint limit, output longint seen);
+  // CORR_COUNT read every gap cycles until it reaches count or limit cycles pass from start; seen is the cycle in
+  // which that read ended, or -1
+  task automatic wait_corr_count(int count, longint start, longint limit, output longint seen, input int gap = 12);
     logic [31:0] data;
     seen = -1;
     while (cycle - start <= limit) begin
@@ -3280,73 +3281,123 @@ module pbuf_tb;
         seen = cycle;
         return;
       end
-      step(12);
+      step(gap);
     end
   endtask
 
-  // A scrub pass at interval 4: 64 groups of five windows, four rows and the window of the group's decision
-  // (Microarchitecture, Scrubber)
-  localparam int PASS_CYCLES_4 = 64 * 5 * 4;
+  // Scrub timing (Specification, Scrubbing and correction). At interval 4 a group scan takes five windows, and at
+  // 256 four reads. After an out_ready stall of any length a flipped bit is repaired within one pass and two group
+  // scans, plus 28 cycles, of the later of the stall's end and the flip: 1,348 and 67,612 cycles.
+  localparam int GROUP_CYCLES_4   = 5 * 4;
+  localparam int PASS_CYCLES_4    = 64 * GROUP_CYCLES_4;
+  localparam int STALL_BOUND_4    = PASS_CYCLES_4 + 2 * GROUP_CYCLES_4 + 28;
+  localparam int GROUP_CYCLES_256 = 4 * 256;
+  localparam int PASS_CYCLES_256  = 64 * GROUP_CYCLES_256;
+  localparam int STALL_BOUND_256  = PASS_CYCLES_256 + 2 * GROUP_CYCLES_256 + 28;
 
-  // A column-parity flip committed at any point of a pass is repaired within two passes of its commit: the scan
-  // reaches its group within one, and a commit that meets the scan of its own group leaves the injected bit to
-  // the next (Interface, Partition ports). The margin covers the decision, the repair write and the CSR read.
-  localparam int SCRUBSTALL_BOUND = 2 * PASS_CYCLES_4 + 40;
+  // column-parity repairs seen, and the group and read-back cycle of the last one
+  int     repairs = 0;
+  int     scan_group_seen = 0;
+  longint scan_seen_cycle = 0;
 
-  // One out_ready stall of 1 to 4 cycles, from each window phase, while a read is offered in every cycle at
-  // interval 4. A column-parity flip made 100 cycles later must be repaired as it would be without the stall.
-  task automatic test_scrubstall();
+  // the group in scan at interval 4, if nothing has held the scan back since the last repair
+  function automatic int scan_group_now();
+    return (scan_group_seen + 1 + int'((cycle - scan_seen_cycle) / GROUP_CYCLES_4)) % 64;
+  endfunction
+
+  // Wait for the next column-parity repair, of row's group, within limit cycles of from, with CORR_COUNT read
+  // every gap cycles. Latency counts to the end of the read that shows it, or is -1 when it does not come. A miss
+  // fails the test only if judge is set.
+  task automatic expect_repair(int row, longint from, longint limit, int gap, bit judge, string what,
+                               output longint latency);
+    longint seen;
+    latency = -1;
+    wait_corr_count(repairs + 1, from, limit, seen, gap);
+    if (seen < 0 || seen - from > limit) begin
+      if (judge) begin
+        fail($sformatf("column-parity flip of row %0d not repaired within %0d cycles %s", row, limit, what));
+      end
+      return;
+    end
+    repairs++;
+    latency = seen - from;
+    scan_group_seen = row / 4;
+    scan_seen_cycle = seen;
+    csr_expect(LAST_ERR, last_err_value(row & ~3, 0, KIND_CORRECTED), '1, {"after the column rewrite ", what});
+  endtask
+
+  // One out_ready stall from a window phase, with a column-parity flip committed before it or at its end. The flip
+  // is aimed one group behind the scan at the stall's start, which a stall can only hold back, so the repair waits
+  // for most of a pass.
+  task automatic scrubstall_trial(int length, int phase, bit flip_first, inout longint latency_max);
     int row;
-    int bit_index;
-    longint committed;
-    longint repaired;
+    longint stall_end;
+    longint from;
+    longint latency;
+    string what;
+
+    arm_inject(TARGET_COLUMN, urand(0, 511));
+    row = 4 * ((scan_group_now() + 63) % 64) + urand(0, 3);
+    if (flip_first) begin
+      put_cell(8'(row), rand_cell());
+      wait_ingress_idle();
+      step(urand(0, 16));
+    end
+
+    align_phase(phase);
+    out_ready_mode = 3;
+    step(length);
+    out_ready_mode = 0;
+    stall_end = cycle;
+
+    if (!flip_first) begin
+      put_cell(8'(row), rand_cell());
+      wait_ingress_idle();
+    end
+    from = commit_cycle[row] > stall_end ? commit_cycle[row] : stall_end;
+    what = $sformatf("of the later of its commit and the end of a %0d-cycle out_ready stall from phase %0d",
+                     length, phase);
+    if (flip_first) begin
+      what = {what, ", flip first"};
+    end
+    expect_repair(row, from, STALL_BOUND_4, 0, 1'b1, what, latency);
+    if (latency < 0) begin
+      expect_repair(row, cycle, PASS_CYCLES_4 + STALL_BOUND_4, 0, 1'b1, "more, after missing its bound",
+                    latency);
+    end else if (latency > latency_max) begin
+      latency_max = latency;
+    end
+  endtask
+
+  // Single out_ready stalls of 1 to 100 cycles while a read is offered in every cycle at interval 4. Stalls of 1 to
+  // 4 cycles start in every window phase, with the flip before the stall in half the trials of each length and
+  // each phase. The longer ones start and end in every phase between them, with the flip first in every other.
+  task automatic test_scrubstall();
+    int short_lengths [$] = '{1, 2, 3, 4};
+    int long_lengths [$]  = '{5, 9, 17, 33, 65, 100};
     longint latency_max;
     bring_up();
     csr_write(SCRUB_INTERVAL, 4);
     csr_write(IRQ_ENABLE, 32'h0);
+    rd_stream_period = 1;
+    repairs = 0;
+    scan_group_seen = 63;
+    scan_seen_cycle = cycle;
     latency_max = 0;
-    for (int length = 1; length <= 4; length++) begin
+    foreach (short_lengths[i]) begin
       for (int phase = 0; phase < 4; phase++) begin
-        restart_parked();
-        csr_write(CTRL, 1);
-        rd_stream_period = 1;
-        step(200);
-
-        // the stall
-        align_phase(phase);
-        out_ready_mode = 3;
-        step(length);
-        out_ready_mode = 0;
-        step(100);
-
-        // one wrong column-parity bit of partition 0 in one group
-        row = urand(0, 255);
-        bit_index = urand(0, 511);
-        arm_inject(TARGET_COLUMN, bit_index);
-        put_cell(8'(row), rand_cell());
-        wait_ingress_idle();
-        committed = commit_cycle[row];
-        wait_corr_count(1, committed, SCRUBSTALL_BOUND, repaired);
-        if (repaired < 0) begin
-          fail($sformatf("column-parity flip of row %0d not repaired within %0d cycles of its commit, after a %0d-cycle out_ready stall from phase %0d with a read offered in every cycle",
-                         row, SCRUBSTALL_BOUND, length, phase));
-        end else if (repaired - committed > latency_max) begin
-          latency_max = repaired - committed;
-        end
-        rd_stream_period = 0;
-        wait_idle();
-        check_counters(repaired < 0 ? 0 : 1, 0, 0, $sformatf("after a %0d-cycle stall from phase %0d", length,
-                       phase));
-        if (repaired >= 0) begin
-          csr_expect(LAST_ERR, last_err_value(row & ~3, 0, KIND_CORRECTED), '1, "after the column rewrite");
-        end
+        scrubstall_trial(short_lengths[i], phase, (i + phase) % 2 == 1, latency_max);
       end
     end
+    foreach (long_lengths[i]) begin
+      scrubstall_trial(long_lengths[i], i % 4, i % 2 == 1, latency_max);
+    end
+    rd_stream_period = 0;
+    wait_idle();
+    check_counters(repairs, 0, 0, "after the stalls");
     $display("FIGURE scrubstall_repair_cycles_max %0d", latency_max);
   endtask
 
-  // A pass at the reset interval of 256 is 64 groups of 1,024 cycles.
-  localparam int PASS_CYCLES_256 = 64 * 4 * 256;
   localparam int SCRUBLOAD_FLIPS = 8;
 
   // Reads offered in every cycle and out_ready low in about 1% of cycles at the reset interval. The scrubber
