@@ -62,9 +62,9 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=stalls,scrubhold,scrubstall",
+      "+test=stalls,scrubhold,scrubstall,scrublock",
       "+test=phases,phases3",
-      "+test=scrub,scrubstart,scrubload",
+      "+test=scrub,scrubstart,scrubload,scrublock256",
       "+test=cancel",
       "+test=failmask,failmask_zero",
       "+test=csr,inject_other,rearm,testmode,lasterr",

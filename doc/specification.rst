@@ -745,7 +745,7 @@ keeps the compiled bench small.
        the read latency (at most 13 cycles), and gives the activity for power.
    * - ``idle``
      - The scrubber alone at its reset interval, the idle window for power.
-   * - ``stalls,scrubhold,scrubstall``
+   * - ``stalls,scrubhold,scrubstall,scrublock``
      - Random and burst back-pressure beside the fastest scrub, with errors to correct. ``scrubhold`` reads back to
        back beside the fastest scrub and holds ``out_ready`` low for 40 cycles from each of 40 cycles around the scan
        of a group that holds an error. No cell is lost or reordered, egress runs at full rate afterwards, so no credit
@@ -753,13 +753,17 @@ keeps the compiled bench small.
        ``out_ready`` low once in each of 22 trials, for one to four cycles from every window phase and for 5 to 100
        cycles in stalls that start and end in every phase between them. A column-parity flip, committed just before
        the stall or at its end in the group behind the scan, must be repaired within 1,348 cycles of the later of the
-       two (Scrubbing and correction).
+       two (Scrubbing and correction). ``scrublock`` drops ``out_ready`` for one cycle in every 24, a group scan and
+       one deferred window, from each of the 24 phases against a restart of the scrubber at interval 4, with a read
+       offered in every cycle. A column-parity flip committed before the restart, three groups ahead of the scan, must
+       be repaired within 1,348 cycles of its commit while the drops go on. Where it is not, the drops stop, and it
+       must be repaired within 1,348 cycles of the last one.
    * - ``phases,phases3``
      - Cells starting at every window phase with reads around their commits. ``phases3`` sends six cells back to back
        from zero to three cycles after the zero sweep, reads each one zero to two cycles after its commit, and reads
        them all back. A read accepted with the first beat waits a different time in each of the four starts, which
        shows that they met four window phases.
-   * - ``scrub,scrubstart,scrubload``
+   * - ``scrub,scrubstart,scrubload,scrublock256``
      - No false error beside full-rate writes, one error of each INJECT target, an uncorrectable group and its column
        rewrites. ``scrubstart`` puts an error in each row of group 0 right after a core reset, which the first group
        scanned must correct. It then makes a row-parity correction hold a write window while cells arrive back to
@@ -767,7 +771,10 @@ keeps the compiled bench small.
        ``scrubload`` keeps the reset interval, offers a read in every cycle and holds ``out_ready`` low in about 1%
        of cycles at random. Column-parity flips in groups 2 to 30 must all be repaired within one pass (65,536 cycles)
        of the zero sweep's end. The back-pressure lasts about half a pass, because three passes would not fit the
-       bench's time budget.
+       bench's time budget. ``scrublock256`` keeps the reset interval, offers a read in every cycle and drops
+       ``out_ready`` for one cycle just after a scrub decision and again 256 cycles later, in every 516 cycles, from
+       the first decision after the zero sweep. A column-parity flip in group 63, which the scan reaches last, must be
+       repaired within 67,612 cycles of its commit.
    * - ``cancel``
      - A write to the row of a pending correction in each cycle from 30 before the correction event to 4 after, and
        injected cells displaced into the write queue.

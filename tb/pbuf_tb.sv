@@ -502,7 +502,8 @@ module pbuf_tb;
   int rd_stream_addr_lo = 0;
   int rd_stream_addr_hi = 255;
 
-  // out_ready: 0 always high, 1 random, 2 random bursts, 3 held low, 4 low for last_hold cycles on each last beat
+  // out_ready: 0 always high, 1 random, 2 random bursts, 3 held low, 4 low for last_hold cycles on each last beat,
+  // 5 low for one cycle at drop_origin and drop_origin + drop_second in every drop_period cycles
   int out_ready_mode    = 0;
   int out_ready_percent = 100;
   int burst_left        = 0;
@@ -511,6 +512,11 @@ module pbuf_tb;
   int last_hold         = 4;
   int last_hold_left    = 0;
   bit last_shown        = 1'b0;
+  longint drop_origin   = 0;
+  int drop_period       = 24;
+  int drop_second       = -1;
+  int drops             = 0;
+  longint drop_end      = 0;
 
   function automatic void queue_cell(logic [7:0] addr, cell_t data_cell, int gap = 0, int beat_gap_max = 0,
                                      int tag_beat = -1, output int tag);
@@ -665,6 +671,14 @@ module pbuf_tb;
         burst_left--;
       end
       3: out_ready = 1'b0;
+      5: begin
+        out_ready = !(cycle >= drop_origin && ((cycle - drop_origin) % drop_period == 0 ||
+                                               (cycle - drop_origin) % drop_period == drop_second));
+        if (!out_ready) begin
+          drops++;
+          drop_end = cycle + 1;
+        end
+      end
       default: begin
         if (out_valid === 1'b1 && out_last === 1'b1 && !last_shown) begin
           last_hold_left = last_hold;
@@ -1331,7 +1345,9 @@ module pbuf_tb;
     end
   endtask
 
-  // wait for the zero sweep to end
+  // wait for the zero sweep to end; sweep_end_cycle is the cycle in which in_ready rose
+  longint sweep_end_cycle = -1;
+
   task automatic wait_ready(int limit = 3 * SWEEP_CYCLES);
     longint start;
     start = cycle;
@@ -1342,6 +1358,7 @@ module pbuf_tb;
       end
       step();
     end
+    sweep_end_cycle = cycle;
   endtask
 
   task automatic bring_up(bit check_sweep_status = 1'b0);
@@ -3295,6 +3312,11 @@ module pbuf_tb;
   localparam int PASS_CYCLES_256  = 64 * GROUP_CYCLES_256;
   localparam int STALL_BOUND_256  = PASS_CYCLES_256 + 2 * GROUP_CYCLES_256 + 28;
 
+  // Bounds for drops that recur, counted from the flip's commit. The Specification gives none for this case, so
+  // they hold its single-stall figures.
+  localparam int SCRUBLOCK_BOUND_4   = STALL_BOUND_4;
+  localparam int SCRUBLOCK_BOUND_256 = STALL_BOUND_256;
+
   // column-parity repairs seen, and the group and read-back cycle of the last one
   int     repairs = 0;
   int     scan_group_seen = 0;
@@ -3396,6 +3418,96 @@ module pbuf_tb;
     wait_idle();
     check_counters(repairs, 0, 0, "after the stalls");
     $display("FIGURE scrubstall_repair_cycles_max %0d", latency_max);
+  endtask
+
+  // Single-cycle out_ready drops in step with the scrub decisions, with a read offered in every cycle. At
+  // interval 4 one drop comes in every 24 cycles, a group scan and the window that a deferral adds, from each of the
+  // 24 phases against a restart of the scrubber. The flip is committed while the scrubber is stopped, three groups
+  // past the last repair, and must be repaired within SCRUBLOCK_BOUND_4 of its commit while the drops go on.
+  // Once they stop, the single-stall bound holds from the last one.
+  task automatic test_scrublock();
+    int row;
+    longint latency;
+    longint latency_max;
+    string missed;
+    int missed_count;
+    bring_up();
+    csr_write(CTRL, 0);
+    csr_write(SCRUB_INTERVAL, 4);
+    csr_write(IRQ_ENABLE, 32'h0);
+    rd_stream_period = 1;
+    repairs = 0;
+    scan_group_seen = 63;
+    latency_max = 0;
+    missed = "";
+    missed_count = 0;
+    for (int phase = 0; phase < 24; phase++) begin
+      row = 4 * ((scan_group_seen + 3) % 64) + urand(0, 3);
+      arm_inject(TARGET_COLUMN, urand(0, 511));
+      put_cell(8'(row), rand_cell());
+      wait_ingress_idle();
+
+      // restart in a fixed window phase, the first drop 8 to 31 cycles after the write response
+      align_phase(0);
+      csr_write(CTRL, 1);
+      drop_origin = axi_write_done + 8 + phase;
+      drop_period = 24;
+      drop_second = -1;
+      out_ready_mode = 5;
+      expect_repair(row, commit_cycle[row], SCRUBLOCK_BOUND_4, 0, 1'b0, "", latency);
+      out_ready_mode = 0;
+
+      if (latency < 0) begin
+        $display("scrublock phase %0d: flip of row %0d not repaired within %0d cycles of its commit", phase, row,
+                 SCRUBLOCK_BOUND_4);
+        missed = {missed, $sformatf(" %0d", phase)};
+        missed_count++;
+        expect_repair(row, drop_end, STALL_BOUND_4, 0, 1'b1, "of the last drop", latency);
+      end else if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      csr_write(CTRL, 0);
+    end
+    rd_stream_period = 0;
+    wait_idle();
+    check_counters(repairs, 0, 0, "after the drops");
+    if (missed_count > 0) begin
+      fail($sformatf("%0d of 24 phases of one out_ready drop in 24 cycles at interval 4 left a column-parity flip unrepaired for %0d cycles of its commit, phases%s",
+                     missed_count, SCRUBLOCK_BOUND_4, missed));
+    end
+    $display("FIGURE scrublock_repair_cycles_max %0d", latency_max);
+  endtask
+
+  // At the reset interval the drops come one cycle after a scrub decision and 256 cycles later, in every 516
+  // cycles. in_ready rises in slot 0 of the first window after the zero sweep, and the first scrub read is
+  // decided in the slot-1 cycle that follows. The drop one cycle after that decision falls inside the bring-up, and
+  // the first to act follows the second read. The flip goes into group 63, which the scan reaches last, so the
+  // drops must let a whole pass go by within SCRUBLOCK_BOUND_256 of its commit.
+  task automatic test_scrublock256();
+    int row;
+    longint latency;
+    bring_up();
+    drop_origin = sweep_end_cycle + 2;
+    drop_period = 516;
+    drop_second = 256;
+    out_ready_mode = 5;
+    rd_stream_period = 1;
+    repairs = 0;
+    row = 4 * 63 + urand(0, 3);
+    arm_inject(TARGET_COLUMN, urand(0, 511));
+    put_cell(8'(row), rand_cell());
+    wait_ingress_idle();
+    expect_repair(row, commit_cycle[row], SCRUBLOCK_BOUND_256, 12, 1'b1,
+                  "of its commit at interval 256, out_ready low one cycle after a scrub decision and 256 cycles later in every 516",
+                  latency);
+    $display("FIGURE scrublock256_drops %0d", drops);
+    out_ready_mode = 0;
+    rd_stream_period = 0;
+    wait_idle();
+    if (latency >= 0) begin
+      $display("FIGURE scrublock256_repair_cycles %0d", latency);
+      check_counters(1, 0, 0, "after the drops at interval 256");
+    end
   endtask
 
   localparam int SCRUBLOAD_FLIPS = 8;
@@ -3616,6 +3728,10 @@ module pbuf_tb;
     last_hold         = 4;
     last_hold_left    = 0;
     last_shown        = 1'b0;
+    drop_origin       = 0;
+    drop_period       = 24;
+    drop_second       = -1;
+    drops             = 0;
     sb_alt_enable     = 1'b1;
     latency_isolated_max = -1;
     latency_loaded_max   = -1;
@@ -3645,7 +3761,8 @@ module pbuf_tb;
   string test_names [$] = '{"workload", "idle", "stalls", "phases", "scrub", "cancel",
                           "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
                           "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
-                          "scrubstart", "lasterr", "scrubstall", "scrubload", "pllready", "rearm"};
+                          "scrubstart", "lasterr", "scrubstall", "scrubload", "pllready", "rearm",
+                          "scrublock", "scrublock256"};
 
   initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
   initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
@@ -3671,6 +3788,8 @@ module pbuf_tb;
   initial forever begin wait (test_go == 21); test_scrubload();     test_go = -1; end
   initial forever begin wait (test_go == 22); test_pllready();      test_go = -1; end
   initial forever begin wait (test_go == 23); test_rearm();         test_go = -1; end
+  initial forever begin wait (test_go == 24); test_scrublock();     test_go = -1; end
+  initial forever begin wait (test_go == 25); test_scrublock256();  test_go = -1; end
 
   task automatic run_test(string name);
     foreach (test_names[i]) begin
