@@ -137,9 +137,10 @@ The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage
 Four faults found at the ports after build 10 are mended in the RTL (design review R53 to R57 for what the review of
 the mends found):
 - Scrubbing under egress load: with a read offered in every cycle, one short `out_ready` stall left the egress stream
-  late against the window for good, and every scrub result was then dropped. A scrub read that finds the stream late
-  is now deferred one window, and that window issues no egress read. Back-pressure locked to the scrub decisions can
-  still stop the scrubber (design review R53, open).
+  late against the window for good, and every scrub result was then dropped. A scrub read now waits while the egress
+  path is behind, and the next egress read is withheld meanwhile, so one stall loses at most one scan. A group that
+  loses results twice is scanned again with guarded reads, which wait until no egress cell can take the check
+  register, so back-pressure locked to the scrub decisions (design review R53) delays a group by at most two scans.
 - Handshake outputs in reset: `in_ready`, `rd_ready` and `out_valid` stayed high while the PLL was in reset or
   unlocked, because their registers reset only at a core edge. They now come from port copies that the reset
   synchroniser's clear takes low at once, and the AXI4-Lite handshake outputs are gated with the CSR clear.
