@@ -681,3 +681,23 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 122 (route), 843 (ECO route)
      -
      - Build 10: the word select's copies, hold branches and output buffers (build 9's ECO func slow session: -114.5 ps)
+   * - build 12: the mended RTL (commit 15bebc5)
+     - pbuf_slice
+     - tree stage (stopped in the slow global route)
+     - -265.7
+     -
+     -
+     -
+     -
+     -
+     - Builds 12 and 13: the mended RTL, first placements
+   * - build 13: the handshake gates fixed at ``out_ready`` (commit d54d48c)
+     - pbuf_slice
+     - tree stage (global route running)
+     - -75.8
+     -
+     - -70.7 (before the hold stages)
+     -
+     -
+     -
+     - Builds 12 and 13: the mended RTL, first placements

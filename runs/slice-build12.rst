@@ -1,0 +1,105 @@
+Builds 12 and 13: the mended RTL, first placements
+===================================================
+
+Builds 12 and 13 are the first slices laid out with the mends of the scrubber under egress load, the handshake
+outputs in reset, the INJECT hand-over and the reset copies (README, Status). Both ran ``make NUM_CORES=12
+signoff`` in a clone of the main checkout with the partition copied in as built on this machine.
+
+The partition
+-------------
+
+The partition was built again from synthesis on a new machine (``make NUM_CORES=8 bank bank-views``, under an hour) and
+came out figure for figure as run partition F: 23,078 cells, 52.1%, setup +14.9 ps at SS, hold +5.9 ps at FF. Its
+sign-off in build 12 passed 27 checks and failed only the record check, on the bench's phase counts::
+
+    fail bench_phases_start_phase_0: 109, recorded as 22 (within 0.44)
+    fail bench_phases_start_phase_2: 22, recorded as 109 (within 2.18)
+
+The reset copy releases the core two edges later, so the window phase at which the bench's cells start turns by two,
+and the four counts swap places. The figures are to be recorded again on the final RTL.
+
+Build 12: the handshake gates left the pin
+------------------------------------------
+
+Build 12 (commit 15bebc5) had ``out_valid`` driven through the two new valid selects. The port field script fixes
+the cells in an output's cone up to registers that feed only the pin, so it now fixed the OAI22 and the two valid
+selects, while the flags' mux, which had driven the pin before, stayed free. The gates that form the handshake from
+``out_ready`` and the flags then followed the flags and the select into the spine:
+
+::
+
+    out_ready (in)                 129.1   599.1   39.8 fF of pin wire to the first buffer
+    _68915_/Y (XNOR2x2)            166.7  1043.3
+    u_egress.sel_q[0]/D                   1069.7   slack -197.0 ps (detailed placement)
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build 10
+     - build 12
+   * - detailed placement, SS
+     - -1.9 ps
+     - -197.0 ps
+   * - tree stage after repair, SS
+     - -39.3 ps
+     - -265.7 ps (``out_ready`` to ``u_egress.sel_q[7]``)
+
+This is the failure mode of trial F1. Build 12 was stopped in its slow global route. The port field script now also
+fixes the gates that an east input without a register drives, which is ``out_ready``'s handshake (commit d54d48c).
+
+Build 13
+--------
+
+Build 13 (commit d54d48c, which also has the handshake change of commit 23524d1, but not the guarded rescan of
+commit 0196007) was started from synthesis at 15:34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build 10
+     - build 13
+   * - synthesis (cells)
+     - 43,536
+     - 43,054 (build 12: 43,085)
+   * - detailed placement, SS
+     - -1.9 ps
+     - -5.6 ps
+   * - tree stage after repair, SS
+     - -39.3 ps
+     - -75.8 ps
+   * - tree stage, FF hold before the hold stages
+     -
+     - -70.7 ps
+
+The tree stage's worst class is still ``out_ready`` to the word select copies, now through the handshake gate at
+the pin, whose output runs unbuffered into the spine (an AO21x2 driving 21 fF, 137 ps slew):
+
+::
+
+    port_buffer_out_ready/Y (BUFx12f)      27.5  1159.6
+    _68713_/Y (AO21x2)                     70.0  1229.6
+    place16117/Y (BUFx6f)                  82.8  1312.4
+    _68714_/Y (OA21x2)                     69.2  1381.7
+    u_egress.b_load_copy_q[2]/D                  1520.8   slack -75.8 ps
+
+The port copy of ``rd_ready`` (DFFASRHQNx1, 55.4 ps setup against 14 to 37 ps for the scan flops) is the worst west
+endpoint at -8.6 ps. The placement is in ``runs/slice-build13-placement.png``.
+
+ECO route access points
+-----------------------
+
+The ECO route now clears the preferred access points of the changed and moved cells' pins only (commit 15bebc5).
+With no routed slice on the new machine, the change was tried on a copy of the partition's routed database by a
+throw-away script: 40 BUFx2 cells inserted on 40 nets, the nets' wires destroyed inside an incremental global route,
+the new cells legalised with the others locked, and only the new cells' 160 pins cleared. The detailed route
+recomputed pin access for all 278 unique instance patterns, ended at 0 violations after four passes (114, 42, 0) in
+1,459 s on 4 threads, and left no touched net without wires. That shows that the new cells get access points, not
+that the DRT-1231 stop of build 10 is gone, which only a slice ECO route can show.
+
+Not run
+-------
+
+Build 13's global routes, routes, ECO and sign-off were still running when this record was written; their figures
+follow in the run table.
