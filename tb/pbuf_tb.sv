@@ -272,6 +272,7 @@ module pbuf_tb;
   bit    out_last_prev;
   bit    out_error_prev;
   int    out_wait = 0;
+  longint stall_cycles = 0;
   int    last_beat_wait = 0;
   longint last_beat_cycle = -100;
   int    cells_after_held_last = 0;
@@ -503,7 +504,7 @@ module pbuf_tb;
   int rd_stream_addr_hi = 255;
 
   // out_ready: 0 always high, 1 random, 2 random bursts, 3 held low, 4 low for last_hold cycles on each last beat,
-  // 5 low for one cycle at drop_origin and drop_origin + drop_second in every drop_period cycles
+  // 5 low for one cycle at drop_origin + each of drop_offsets in every drop_period cycles
   int out_ready_mode    = 0;
   int out_ready_percent = 100;
   int burst_left        = 0;
@@ -514,7 +515,7 @@ module pbuf_tb;
   bit last_shown        = 1'b0;
   longint drop_origin   = 0;
   int drop_period       = 24;
-  int drop_second       = -1;
+  int drop_offsets [$]  = '{0};
   int drops             = 0;
   longint drop_end      = 0;
 
@@ -672,8 +673,14 @@ module pbuf_tb;
       end
       3: out_ready = 1'b0;
       5: begin
-        out_ready = !(cycle >= drop_origin && ((cycle - drop_origin) % drop_period == 0 ||
-                                               (cycle - drop_origin) % drop_period == drop_second));
+        out_ready = 1'b1;
+        if (cycle >= drop_origin) begin
+          foreach (drop_offsets[i]) begin
+            if ((cycle - drop_origin) % drop_period == drop_offsets[i]) begin
+              out_ready = 1'b0;
+            end
+          end
+        end
         if (!out_ready) begin
           drops++;
           drop_end = cycle + 1;
@@ -859,6 +866,7 @@ module pbuf_tb;
           out_wait = 0;
         end else begin
           out_wait++;
+          stall_cycles++;
         end
       end
     end else if (!core_in_reset) begin
@@ -3288,11 +3296,13 @@ module pbuf_tb;
   endtask
 
   // CORR_COUNT read every gap cycles until it reaches count or limit cycles pass from start; seen is the cycle in
-  // which that read ended, or -1
-  task automatic wait_corr_count(int count, longint start, longint limit, output longint seen, input int gap = 12);
+  // which that read ended, or -1. With stall_base set, the limit grows by a window for every stall cycle counted
+  // since stall_cycles read stall_base.
+  task automatic wait_corr_count(int count, longint start, longint limit, output longint seen, input int gap = 12,
+                                 input longint stall_base = -1);
     logic [31:0] data;
     seen = -1;
-    while (cycle - start <= limit) begin
+    while (cycle - start <= stall_limit(limit, stall_base)) begin
       csr_read(CORR_COUNT, data);
       if (int'(data) >= count) begin
         seen = cycle;
@@ -3302,20 +3312,32 @@ module pbuf_tb;
     end
   endtask
 
-  // Scrub timing (Specification, Scrubbing and correction). At interval 4 a group scan takes five windows, and at
-  // 256 four reads. After an out_ready stall of any length a flipped bit is repaired within one pass and two group
-  // scans, plus 28 cycles, of the later of the stall's end and the flip: 1,348 and 67,612 cycles.
+  // The scrub bounds count windows without a stall. Every stall cycle is taken as a window of its own, which is
+  // exact for drops of one cycle and generous for longer stalls.
+  function automatic longint stall_limit(longint limit, longint stall_base);
+    return stall_base < 0 ? limit : limit + 4 * (stall_cycles - stall_base);
+  endfunction
+
+  // Scrub timing (Specification, Scrubbing and correction). A group scan takes S windows, five at interval 4 and
+  // 256 at 256, and a guarded scan S + 4.
   localparam int GROUP_CYCLES_4   = 5 * 4;
   localparam int PASS_CYCLES_4    = 64 * GROUP_CYCLES_4;
-  localparam int STALL_BOUND_4    = PASS_CYCLES_4 + 2 * GROUP_CYCLES_4 + 28;
   localparam int GROUP_CYCLES_256 = 4 * 256;
   localparam int PASS_CYCLES_256  = 64 * GROUP_CYCLES_256;
-  localparam int STALL_BOUND_256  = PASS_CYCLES_256 + 2 * GROUP_CYCLES_256 + 28;
 
-  // Bounds for drops that recur, counted from the flip's commit. The Specification gives none for this case, so
-  // they hold its single-stall figures.
-  localparam int SCRUBLOCK_BOUND_4   = STALL_BOUND_4;
-  localparam int SCRUBLOCK_BOUND_256 = STALL_BOUND_256;
+  // after the last stall, one pass, one group scan, one guarded scan and 28 cycles: 1,364
+  localparam int STALL_BOUND_4 = PASS_CYCLES_4 + GROUP_CYCLES_4 + (GROUP_CYCLES_4 + 16) + 28;
+
+  // a group decided within 3S + 24 windows without a stall from its first read: 156 and 3,168 cycles
+  localparam int DECIDE_CYCLES_4   = 4 * (3 * 5 + 24);
+  localparam int DECIDE_CYCLES_256 = 4 * (3 * 256 + 24);
+
+  // scrublock: the group at the restart, the one after it and the flip's, then 28 cycles: 496 and stall windows
+  localparam int SCRUBLOCK_GROUPS  = 3;
+  localparam int SCRUBLOCK_BOUND_4 = SCRUBLOCK_GROUPS * DECIDE_CYCLES_4 + 28;
+
+  // scrublock256: group k decided within k + 1 group decisions of the first scrub read, then 28 cycles
+  localparam int SCRUBLOCK256_GROUPS = 3;
 
   // column-parity repairs seen, and the group and read-back cycle of the last one
   int     repairs = 0;
@@ -3328,16 +3350,17 @@ module pbuf_tb;
   endfunction
 
   // Wait for the next column-parity repair, of row's group, within limit cycles of from, with CORR_COUNT read
-  // every gap cycles. Latency counts to the end of the read that shows it, or is -1 when it does not come. A miss
-  // fails the test only if judge is set.
+  // every gap cycles and the limit grown for stalls when stall_base is set. Latency counts to the end of the read
+  // that shows it, or is -1 when it does not come. A miss fails the test only if judge is set.
   task automatic expect_repair(int row, longint from, longint limit, int gap, bit judge, string what,
-                               output longint latency);
+                               output longint latency, input longint stall_base = -1);
     longint seen;
     latency = -1;
-    wait_corr_count(repairs + 1, from, limit, seen, gap);
-    if (seen < 0 || seen - from > limit) begin
+    wait_corr_count(repairs + 1, from, limit, seen, gap, stall_base);
+    if (seen < 0 || seen - from > stall_limit(limit, stall_base)) begin
       if (judge) begin
-        fail($sformatf("column-parity flip of row %0d not repaired within %0d cycles %s", row, limit, what));
+        fail($sformatf("column-parity flip of row %0d not repaired within %0d cycles %s", row,
+                       stall_limit(limit, stall_base), what));
       end
       return;
     end
@@ -3423,10 +3446,13 @@ module pbuf_tb;
   // Single-cycle out_ready drops in step with the scrub decisions, with a read offered in every cycle. At
   // interval 4 one drop comes in every 24 cycles, a group scan and the window that a deferral adds, from each of the
   // 24 phases against a restart of the scrubber. The flip is committed while the scrubber is stopped, three groups
-  // past the last repair, and must be repaired within SCRUBLOCK_BOUND_4 of its commit while the drops go on.
-  // Once they stop, the single-stall bound holds from the last one.
+  // past the last repair, and the scan stopped in one of those three. It must be repaired within three group
+  // decisions and 28 cycles of the restart, and a window more for each stall, while the drops go on. Where it is
+  // not, the drops stop, and it must be repaired within STALL_BOUND_4 of the last one.
   task automatic test_scrublock();
     int row;
+    longint from;
+    longint stall_base;
     longint latency;
     longint latency_max;
     string missed;
@@ -3442,24 +3468,27 @@ module pbuf_tb;
     missed = "";
     missed_count = 0;
     for (int phase = 0; phase < 24; phase++) begin
-      row = 4 * ((scan_group_seen + 3) % 64) + urand(0, 3);
+      row = 4 * ((scan_group_seen + SCRUBLOCK_GROUPS) % 64) + urand(0, 3);
       arm_inject(TARGET_COLUMN, urand(0, 511));
       put_cell(8'(row), rand_cell());
       wait_ingress_idle();
 
       // restart in a fixed window phase, the first drop 8 to 31 cycles after the write response
+      // CTRL takes effect in the core at most four cycles after the write response (Interface, Registers).
       align_phase(0);
       csr_write(CTRL, 1);
+      from = axi_write_done + 4;
+      stall_base = stall_cycles;
       drop_origin = axi_write_done + 8 + phase;
       drop_period = 24;
-      drop_second = -1;
+      drop_offsets = '{0};
       out_ready_mode = 5;
-      expect_repair(row, commit_cycle[row], SCRUBLOCK_BOUND_4, 0, 1'b0, "", latency);
+      expect_repair(row, from, SCRUBLOCK_BOUND_4, 0, 1'b0, "", latency, stall_base);
       out_ready_mode = 0;
 
       if (latency < 0) begin
-        $display("scrublock phase %0d: flip of row %0d not repaired within %0d cycles of its commit", phase, row,
-                 SCRUBLOCK_BOUND_4);
+        $display("scrublock phase %0d: flip of row %0d not repaired within %0d cycles of the restart", phase, row,
+                 stall_limit(SCRUBLOCK_BOUND_4, stall_base));
         missed = {missed, $sformatf(" %0d", phase)};
         missed_count++;
         expect_repair(row, drop_end, STALL_BOUND_4, 0, 1'b1, "of the last drop", latency);
@@ -3472,42 +3501,61 @@ module pbuf_tb;
     wait_idle();
     check_counters(repairs, 0, 0, "after the drops");
     if (missed_count > 0) begin
-      fail($sformatf("%0d of 24 phases of one out_ready drop in 24 cycles at interval 4 left a column-parity flip unrepaired for %0d cycles of its commit, phases%s",
-                     missed_count, SCRUBLOCK_BOUND_4, missed));
+      fail($sformatf("%0d of 24 phases of one out_ready drop in 24 cycles at interval 4 left a column-parity flip unrepaired for %0d group decisions (%0d cycles and a window per stall) of the restart, phases%s",
+                     missed_count, SCRUBLOCK_GROUPS, SCRUBLOCK_BOUND_4, missed));
     end
     $display("FIGURE scrublock_repair_cycles_max %0d", latency_max);
   endtask
 
-  // At the reset interval the drops come one cycle after a scrub decision and 256 cycles later, in every 516
-  // cycles. in_ready rises in slot 0 of the first window after the zero sweep, and the first scrub read is
-  // decided in the slot-1 cycle that follows. The drop one cycle after that decision falls inside the bring-up, and
-  // the first to act follows the second read. The flip goes into group 63, which the scan reaches last, so the
-  // drops must let a whole pass go by within SCRUBLOCK_BOUND_256 of its commit.
+  // At the reset interval a drop one cycle after an in-step scrub decision loses that result. It also leaves the
+  // egress stream late, so the next read is deferred by two windows, which drains the path and cannot lose it, and
+  // the read after that is in step again. Drops 520 cycles apart (256 + 264) thus hit every other read, two in each
+  // of a group's first two scans, and the third scan is guarded and left alone. in_ready rises in slot 0 of the
+  // first window after the zero sweep and the first scrub read is decided in the slot-1 cycle that follows, so the
+  // first drop comes one cycle after the second read's decision. The four drops repeat every 2,860 cycles, the time
+  // from group 0's first drop to group 1's first read, which keeps groups 0 to 2 at three scans each before the
+  // drops fall out of step. A flip in each of those groups must be repaired within k + 1 group decisions and 28
+  // cycles of the first scrub read, k the group, and a window more for each stall. A flip in group 63 would be held
+  // to the pass bound of 205,948 cycles, which the bench's time budget does not allow.
   task automatic test_scrublock256();
-    int row;
+    int rows [$];
+    longint from;
+    longint stall_base;
     longint latency;
+    longint latency_max;
     bring_up();
-    drop_origin = sweep_end_cycle + 2;
-    drop_period = 516;
-    drop_second = 256;
+    from = sweep_end_cycle + 1;
+    stall_base = stall_cycles;
+    drop_origin = sweep_end_cycle + 258;
+    drop_period = 2860;
+    drop_offsets = '{0, 520, 1040, 1560};
     out_ready_mode = 5;
     rd_stream_period = 1;
     repairs = 0;
-    row = 4 * 63 + urand(0, 3);
-    arm_inject(TARGET_COLUMN, urand(0, 511));
-    put_cell(8'(row), rand_cell());
+    for (int k = 0; k < SCRUBLOCK256_GROUPS; k++) begin
+      rows.push_back(4 * k + urand(0, 3));
+      arm_inject(TARGET_COLUMN, urand(0, 511));
+      put_cell(8'(rows[k]), rand_cell());
+    end
     wait_ingress_idle();
-    expect_repair(row, commit_cycle[row], SCRUBLOCK_BOUND_256, 12, 1'b1,
-                  "of its commit at interval 256, out_ready low one cycle after a scrub decision and 256 cycles later in every 516",
-                  latency);
+    latency_max = 0;
+    foreach (rows[k]) begin
+      expect_repair(rows[k], from, (k + 1) * DECIDE_CYCLES_256 + 28, 12, 1'b1,
+                    $sformatf("of the first scrub read at interval 256, out_ready low four times in every 2860 cycles after the scrub decisions, group %0d", k),
+                    latency, stall_base);
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
     $display("FIGURE scrublock256_drops %0d", drops);
     out_ready_mode = 0;
     rd_stream_period = 0;
     wait_idle();
-    if (latency >= 0) begin
-      $display("FIGURE scrublock256_repair_cycles %0d", latency);
-      check_counters(1, 0, 0, "after the drops at interval 256");
+    if (repairs == SCRUBLOCK256_GROUPS) begin
+      $display("FIGURE scrublock256_repair_cycles %0d", latency_max);
+      check_counters(repairs, 0, 0, "after the drops at interval 256");
     end
+    read_rows(rows);
   endtask
 
   localparam int SCRUBLOAD_FLIPS = 8;
@@ -3730,7 +3778,7 @@ module pbuf_tb;
     last_shown        = 1'b0;
     drop_origin       = 0;
     drop_period       = 24;
-    drop_second       = -1;
+    drop_offsets      = '{0};
     drops             = 0;
     sb_alt_enable     = 1'b1;
     latency_isolated_max = -1;
