@@ -3339,6 +3339,9 @@ module pbuf_tb;
   // scrublock256: group k decided within k + 1 group decisions of the first scrub read, then 28 cycles
   localparam int SCRUBLOCK256_GROUPS = 3;
 
+  // at least two lost scans and three reads of the third for each group held back: 2,816 cycles
+  localparam int HELD_GROUP_CYCLES_256 = 2 * GROUP_CYCLES_256 + 3 * 256;
+
   // column-parity repairs seen, and the group and read-back cycle of the last one
   int     repairs = 0;
   int     scan_group_seen = 0;
@@ -3510,13 +3513,16 @@ module pbuf_tb;
   // At the reset interval a drop one cycle after an in-step scrub decision loses that result. It also leaves the
   // egress stream late, so the next read is deferred by two windows, which drains the path and cannot lose it, and
   // the read after that is in step again. Drops 520 cycles apart (256 + 264) thus hit every other read, two in each
-  // of a group's first two scans, and the third scan is guarded and left alone. in_ready rises in slot 0 of the
+  // of a group's first two scans. A fifth drop comes where the third scan's second read would be in step: a guarded
+  // read only waits for it, and a third scan that is not guarded would be lost. in_ready rises in slot 0 of the
   // first window after the zero sweep and the first scrub read is decided in the slot-1 cycle that follows, so the
-  // first drop comes one cycle after the second read's decision. The four drops repeat every 2,860 cycles, the time
-  // from group 0's first drop to group 1's first read, which keeps groups 0 to 2 at three scans each before the
-  // drops fall out of step. A flip in each of those groups must be repaired within k + 1 group decisions and 28
-  // cycles of the first scrub read, k the group, and a window more for each stall. A flip in group 63 would be held
-  // to the pass bound of 205,948 cycles, which the bench's time budget does not allow.
+  // first drop comes one cycle after the second read's decision. The five drops repeat every 2,864 cycles, the
+  // time from group 0's first drop to the one after group 1's first decision, which keeps groups 0 to 2 at three
+  // scans each before the drops fall out of step. A flip in each of those groups must be repaired within k + 1
+  // group decisions and 28 cycles of the first scrub read, k the group, and a window more for each stall. A repair
+  // sooner than k + 1 times HELD_GROUP_CYCLES_256 shows that the drops no longer cost each group two scans, and
+  // fails the test as out of step. A flip in group 63 would be held to the pass bound of 205,948 cycles, which the bench's time
+  // budget does not allow.
   task automatic test_scrublock256();
     int rows [$];
     longint from;
@@ -3527,8 +3533,8 @@ module pbuf_tb;
     from = sweep_end_cycle + 1;
     stall_base = stall_cycles;
     drop_origin = sweep_end_cycle + 258;
-    drop_period = 2860;
-    drop_offsets = '{0, 520, 1040, 1560};
+    drop_period = 2864;
+    drop_offsets = '{0, 520, 1040, 1560, 2080};
     out_ready_mode = 5;
     rd_stream_period = 1;
     repairs = 0;
@@ -3541,8 +3547,12 @@ module pbuf_tb;
     latency_max = 0;
     foreach (rows[k]) begin
       expect_repair(rows[k], from, (k + 1) * DECIDE_CYCLES_256 + 28, 12, 1'b1,
-                    $sformatf("of the first scrub read at interval 256, out_ready low four times in every 2860 cycles after the scrub decisions, group %0d", k),
+                    $sformatf("of the first scrub read at interval 256, out_ready low five times in every 2864 cycles after the scrub decisions, group %0d", k),
                     latency, stall_base);
+      if (latency >= 0 && latency < (k + 1) * HELD_GROUP_CYCLES_256) begin
+        fail($sformatf("group %0d repaired %0d cycles after the first scrub read, sooner than %0d for two lost scans of each group up to it: the drops are out of step with the decisions",
+                       k, latency, (k + 1) * HELD_GROUP_CYCLES_256));
+      end
       if (latency > latency_max) begin
         latency_max = latency;
       end
