@@ -778,12 +778,13 @@ keeps the compiled bench small.
        was lost, and the error is corrected once. ``scrubstall`` offers a read in every cycle at interval 4 and holds
        ``out_ready`` low once in each of 22 trials, for one to four cycles from every window phase and for 5 to 100
        cycles in stalls that start and end in every phase between them. A column-parity flip, committed just before
-       the stall or at its end in the group behind the scan, must be repaired within 1,348 cycles of the later of the
+       the stall or at its end in the group behind the scan, must be repaired within 1,364 cycles of the later of the
        two (Scrubbing and correction). ``scrublock`` drops ``out_ready`` for one cycle in every 24, a group scan and
        one deferred window, from each of the 24 phases against a restart of the scrubber at interval 4, with a read
-       offered in every cycle. A column-parity flip committed before the restart, three groups ahead of the scan, must
-       be repaired within 1,348 cycles of its commit while the drops go on. Where it is not, the drops stop, and it
-       must be repaired within 1,348 cycles of the last one.
+       offered in every cycle. A column-parity flip committed while the scrubber is stopped, at most three groups
+       ahead of the scan, must be repaired within three group decisions and 28 cycles of the restart (496 cycles, and
+       four more for each stall cycle) while the drops go on. Where it is not, the drops stop, and it must be repaired
+       within 1,364 cycles of the last one.
    * - ``phases,phases3``
      - Cells starting at every window phase with reads around their commits. ``phases3`` sends six cells back to back
        from zero to three cycles after the zero sweep, reads each one zero to two cycles after its commit, and reads
@@ -798,9 +799,13 @@ keeps the compiled bench small.
        of cycles at random. Column-parity flips in groups 2 to 30 must all be repaired within one pass (65,536 cycles)
        of the zero sweep's end. The back-pressure lasts about half a pass, because three passes would not fit the
        bench's time budget. ``scrublock256`` keeps the reset interval, offers a read in every cycle and drops
-       ``out_ready`` for one cycle just after a scrub decision and again 256 cycles later, in every 516 cycles, from
-       the first decision after the zero sweep. A column-parity flip in group 63, which the scan reaches last, must be
-       repaired within 67,612 cycles of its commit.
+       ``out_ready`` for one cycle after every other scrub decision of a group's first two scans and once in its third,
+       five drops in every 2,864 cycles from the second decision after the zero sweep. Groups 0 to 2 then lose two
+       scans each and are decided by their guarded third. A column-parity flip in group k of these must be repaired
+       within k + 1 group decisions and 28 cycles of the first scrub read (3,196, 6,364 and 9,532 cycles, and four
+       more for each stall cycle). A repair sooner than 2,816 cycles for each group up to its own fails the test,
+       because the drops have then fallen out of step. A flip in group 63 would be held to the pass bound, which
+       does not fit the bench's time budget.
    * - ``cancel``
      - A write to the row of a pending correction in each cycle from 30 before the correction event to 4 after, and
        injected cells displaced into the write queue.
