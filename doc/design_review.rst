@@ -666,9 +666,12 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        that the serialiser does not take, so a stall loses one scan or one re-read at most. After a group's second
        loss, its reads wait until no egress cell can reach the check register before their slot 2 and cannot be
        lost, so a group needs three scans at most. The Specification (Scrubbing and correction) gives the bound.
-     - a bench run with a read in every cycle and single-cycle drops of ``out_ready`` in step with the decisions (one
-       in 24 cycles at interval 4 in every phase, the 256 and 260 cycle pattern at 256), in which a column-parity
-       flip must be repaired within a stated bound
+     - ``+test=scrublock``: one drop in 24 cycles at interval 4 from each of 24 phases against a restart, and a
+       column-parity flip at most three groups ahead repaired within 496 cycles of the restart and four more for
+       each stall cycle (worst 302). ``+test=scrublock256``: five drops in every 2,864 cycles at interval 256, which
+       cost groups 0 to 2 two scans each, and a flip in each repaired within 3,196, 6,364 and 9,532 cycles of the
+       first scrub read and four more for each stall cycle (2,881, 6,007 and 9,133). A throw-away copy of the
+       scrubber without the guard fails both.
    * - R54
      - The clear of the AXI4-Lite handshake registers reaches their synchronous fanout at no defined time against
        the CSR edge. ``aw_ready_q`` and ``w_ready_q`` enable the loads of ``aw_word_q``, ``w_data_q``, ``w_strb_q``,
@@ -728,5 +731,7 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
        1,305 cycles from the commit and 1,229 from the stall's end, and no scrub read or re-read decided after a
        stall ended was lost.
      - low
-     - Open. Hold ``scrubstall`` to the Specification's figure and add longer stalls and flips made before them.
-     - ``+test=scrubstall``
+     - Fixed in the bench. ``scrubstall`` is held to the Specification's 1,364 cycles at interval 4 from the later
+       of the stall's end and the flip, with stalls of 1 to 4 cycles from every window phase and of 5 to 100 cycles
+       starting and ending in every phase, and the column-parity flip made before the stall or at its end.
+     - ``+test=scrubstall`` (worst repair 1,299 cycles)
