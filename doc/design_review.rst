@@ -730,3 +730,49 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
      - low
      - Open. Hold ``scrubstall`` to the Specification's figure and add longer stalls and flips made before them.
      - ``+test=scrubstall``
+   * - R58
+     - A CSR write can take effect although ``s_axi_aresetn`` fell before its handshake and the master never saw
+       the handshake complete. ``aw_ready_q`` and ``w_ready_q`` no longer see the clear, so they take AW and W at
+       the first CSR edge after the assertion while the gated ``s_axi_awready`` and ``s_axi_wready`` are already
+       low at the pins. ``early_n`` stops the write only if the first copy of the CSR synchroniser took the chain's
+       fall at that edge. When the assertion falls in the copy's capture window and the copy resolves to 1,
+       ``write_go`` performs the write at the next edge. In a throw-away bench run, FAIL_MASK held 0x1 and a write
+       of 0x2 to FAIL_MASK was presented for edge E in three orders (AW at E - 1 and W at E, W at E - 1 and AW at
+       E, both at E). ``s_axi_aresetn`` fell 20 ps before E, and the copy was held at 1 for that one cycle. The
+       master saw a ready output low 12 ps before E, yet FAIL_MASK held 0x2 inside from E + 1 until the reset copy
+       cleared it. With the copy taking 0, or the fall in mid-cycle, no such write landed. The Interface (Resets)
+       says that no other write than one completed before the assertion takes effect, the Specification (Resets)
+       and the comment in ``pbuf_csr`` say that the first copy stops every write from the first edge after the
+       assertion so that a half-loaded write never lands, and the Integration notes (Port budgets) say that a
+       transfer in that cycle is discarded. If the master's own reset moves its AW or W signals inside that edge's
+       capture window, the write that lands can be half loaded. The run did not model that.
+     - low
+     - Open. Gate the AXI4-Lite ready and valid outputs with the first copy as well, so that the pins and
+       ``write_go`` follow the same sample of the reset (the outputs then fall at the first CSR edge after the
+       assertion), or state the case in the Interface (Resets) and the Integration notes.
+     - a bench run with ``s_axi_aresetn`` falling just before a handshake edge and each outcome of the first copy
+       forced (not in the bench)
+   * - R59
+     - The exception list of ``make check-reset-domains`` lets ``u_clocking.u_csr_rst_sync.copy1_q`` pass with the
+       reason given for the core synchroniser's copy: besides the second copy it feeds only the clear's AND gate,
+       whose other input is low whenever the copy can be metastable. The CSR copy now also drives ``early_n`` into
+       ``write_go``, and through it the enables of every configuration register, the clear pulses, the INJECT
+       token, ``aw_full_q``, ``w_full_q`` and ``b_valid_q``. The other inputs of ``write_go`` are high when a
+       write's handshakes ended at that edge (R58). The check stops at the copy. A throw-away run with an empty
+       exception list reports the copy only as a capture of ``stage2_q``, so nothing reports that fanout. The
+       Specification (Resets) states it correctly, with a CSR cycle less the write enable's logic to settle.
+     - low
+     - Open. Give the CSR copy its own reason in the exception list.
+     - reading; ``make check-reset-domains``
+   * - R60
+     - The Microarchitecture (Scrubber, and Open points) says that a result is lost when ``out_ready`` falls in the
+       cycle of the read's decision or one of the three after it. A result is also lost when ``out_ready`` fell
+       earlier and is still low in those cycles. In a stall on a last beat in B, register A is empty, so the cell
+       in the check register is taken during the stall, and the next scrub read is not deferred. In throw-away runs
+       at interval 4 with ``out_ready`` low at random in 10% to 60% of cycles, 257 of 2,516 lost results had
+       ``out_ready`` low from before their decision. One, decided in cycle 7,542, had ``out_ready`` low from the
+       cycle before. Every lost result had ``out_ready`` low, with ``out_valid`` high, in one of the four cycles,
+       as the Specification (Scrubbing and correction) says.
+     - low
+     - Open. Say "is low" in the Microarchitecture, as the Specification does.
+     - reading
