@@ -293,8 +293,9 @@ and every output leaves from one, and no path runs from one port to another, exc
 the reset synchronisers (the port copies of ``in_ready``, ``rd_ready`` and ``out_valid`` are cleared, and the
 AXI4-Lite handshake outputs are gated with the CSR reset's clear). That fall is not timed and can come at any time
 against a neighbour's clock, so a neighbour's capture register can go metastable in that cycle, and the transfer
-belongs to the traffic that the reset discards. The egress outputs come from one of two registers through a select
-that is itself a register, so they may glitch within the cycle and must be sampled on the clock.
+belongs to the traffic that the reset discards, except an AXI4-Lite write presented at the first CSR edge after the
+assertion, which can still take effect (Interface, Resets). The egress outputs come from one of two registers through
+a select that is itself a register, so they may glitch within the cycle and must be sampled on the clock.
 
 Scan
 ----

@@ -196,10 +196,12 @@ reset is asserted is discarded with the traffic in flight.
 
 The CSR reset works in the same way in CSR cycles. ``s_axi_aresetn`` low takes ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low at once and resets the CSR registers at the third CSR
-edge. A write whose handshakes completed before the assertion can still take effect, without a response. No other
-write takes effect after the assertion, so the core sees each configuration register with its old value, that
-written value or its reset value, never a mixture of bits. After ``s_axi_aresetn`` rises the ready outputs rise at
-the fifth CSR edge, and the first transfer can complete at the sixth.
+edge. A write whose handshakes completed before the assertion can still take effect, without a response, and so can a
+write that the master presents at the first CSR edge after an assertion that falls just before that edge. Later writes
+do not take effect. The master holds its address and data stable while it presents them, so the core sees each
+configuration register with its old value, a written value or its reset value, never a mixture of bits. After
+``s_axi_aresetn`` rises the ready outputs rise at the fifth CSR edge, and the first transfer can complete at the
+sixth.
 
 In test mode (``test_mode`` high) ``rst_n`` alone drives both the core reset and the CSR reset, past the
 synchronisers and without delay, so that scan capture works with the PLL held in reset. The PLL lock and

@@ -388,17 +388,17 @@ is deferred, the next slot-0 decision issues no egress read, and the read at the
 window after. The serialiser then finishes the cells it holds, idles for one to three cycles and takes the next cell at
 the end of slot 1 again.
 
-A read decided in step still loses its result if ``out_ready`` falls in the cycle of its decision or one of the three
-after it (see Scheduler). The cell that took the check register then stays there until the stall ends, so every later
-read is deferred and a stall loses results of one scan or one re-read at most. The scrubber counts these losses for
-the group in progress. The first only repeats the scan or the re-read, because a guarded read costs an egress read.
-After the second, every read and re-read of the group is guarded (``guard``) until the scrubber moves on to the next
-group. A guarded read is deferred unless no egress cell can reach the check register before its slot 2 whatever
-``out_ready`` does (``egress_clear``): no egress read issued in the slot-0 cycle before, none in ``rd_data``, and the
-check register empty or handing its cell to the serialiser in this cycle. The next egress read then lands in
-``rd_data`` at the end of the following slot 3, after the scrub data has moved on, so the result cannot be lost. With
-reads back to back and the stream in step, a guarded read waits one window and the port loses one cell for it. The
-cost and the bound on the scrubber's delay are given in the Specification (Scrubbing and correction).
+A read decided in step still loses its result if ``out_ready`` is low, with ``out_valid`` high, in the cycle of its
+decision or one of the three after it (see Scheduler). The cell that took the check register then stays there until
+the stall ends, so every later read is deferred and a stall loses results of one scan or one re-read at most. The
+scrubber counts these losses for the group in progress. The first only repeats the scan or the re-read, because a
+guarded read costs an egress read. After the second, every read and re-read of the group is guarded (``guard``) until
+the scrubber moves on to the next group. A guarded read is deferred unless no egress cell can reach the check register
+before its slot 2 whatever ``out_ready`` does (``egress_clear``): no egress read issued in the slot-0 cycle before,
+none in ``rd_data``, and the check register empty or handing its cell to the serialiser in this cycle. The next egress
+read then lands in ``rd_data`` at the end of the following slot 3, after the scrub data has moved on, so the result
+cannot be lost. With reads back to back and the stream in step, a guarded read waits one window and the port loses one
+cell for it. The cost and the bound on the scrubber's delay are given in the Specification (Scrubbing and correction).
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +529,8 @@ Open points
 * A read held back by an older write that waits for a row-parity correction window can see a first beat after up to
   16 cycles, beyond the 13 of the specification. It needs a flagged row-parity error and a read of a cell committed
   in the same cycle.
-* A scrub result is still lost when ``out_ready`` falls in the cycle of an unguarded read's decision or one of the
-  three after it. Only a partial scrub read is lost, never a cell, and a group's guarded scan cannot be lost.
+* A scrub result is still lost when ``out_ready`` is low, with ``out_valid`` high, in the cycle of an unguarded read's
+  decision or one of the three after it. Only a partial scrub read is lost, never a cell, and a group's guarded scan cannot be lost.
   Back-pressure in step with the scans can still make every group take three scans, which roughly triples the time of
   a pass, and each deferral or guarded read costs the port one cell. The bound is given in the Specification
   (Scrubbing and correction).

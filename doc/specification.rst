@@ -397,8 +397,10 @@ clear as an asynchronous clear and no synchronous reset, and only the pins read 
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are their registers
 gated with the CSR clear. No other register sees the clear, because a clear that lands at an edge could load part of a
 transfer. From the assertion until the copy resets them, the registers behind the outputs run on, and a transfer seen
-inside then belongs to the traffic that the reset discards. For the CSR the first copy also stops every register
-write from the first edge after the assertion, so a half-loaded write never reaches a configuration register. The
+inside then belongs to the traffic that the reset discards. For the CSR the first copy also stops every register write
+once it has taken the assertion. A reset that falls just before an edge can leave the copy its old value at that edge,
+and a write whose handshakes the master presents then still lands, with the value presented. A master whose own reset
+moves its address or data inside that edge's capture window could still load part of a write (design review R58). The
 clear ends one edge before the copy, and at that edge the logic that feeds the port copies is still in reset, so they
 stay low until it runs. The port copies are not scanned.
 

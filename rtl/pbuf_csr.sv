@@ -107,7 +107,8 @@ module pbuf_csr (
   // Write channel
   // After reset every handshake register is clear, a state that only reset reaches, so the ready
   // outputs rise one cycle after the reset is released. A reset asserted in mid-cycle can leave a transfer half
-  // loaded at the next edge, so from that edge until the reset copy takes effect no write is performed.
+  // loaded at the next edge, so once the synchroniser's first copy has taken the assertion no write is performed
+  // until the reset copy takes effect.
   assign write_idle = !aw_ready_q && !aw_full_q && !w_ready_q && !w_full_q && !b_valid_q;
   assign write_go = aw_full_q && w_full_q && early_n;
 
