@@ -39,14 +39,14 @@ pbuf_bank,bench_cancel_offset_m7_corrections,0
 pbuf_bank,bench_cancel_offset_m8_corrections,0
 pbuf_bank,bench_cancel_offset_m9_corrections,0
 pbuf_bank,bench_cells_checked,2215
-pbuf_bank,bench_cycles,10257
+pbuf_bank,bench_cycles,10259
 pbuf_bank,bench_egress_bits_per_cycle,512
-pbuf_bank,bench_idle_end_ns,8877.5
-pbuf_bank,bench_idle_start_ns,1168.8
+pbuf_bank,bench_idle_end_ns,8881.3
+pbuf_bank,bench_idle_start_ns,1172.6
 pbuf_bank,bench_ingress_bits_per_cycle,512
 pbuf_bank,bench_ingress_in_ready_low_cycles,0
-pbuf_bank,bench_load_end_ns,9627.5
-pbuf_bank,bench_load_start_ns,1916.9
+pbuf_bank,bench_load_end_ns,9631.3
+pbuf_bank,bench_load_start_ns,1920.7
 pbuf_bank,bench_ordering_offset_1_new_cell,1
 pbuf_bank,bench_ordering_offset_2_new_cell,0
 pbuf_bank,bench_ordering_offset_3_new_cell,0
@@ -67,10 +67,10 @@ pbuf_bank,bench_phases_cells,160
 pbuf_bank,bench_phases_read_before_commit,10
 pbuf_bank,bench_phases_read_next_cycle,45
 pbuf_bank,bench_phases_read_same_cycle,49
-pbuf_bank,bench_phases_start_phase_0,22
-pbuf_bank,bench_phases_start_phase_1,14
-pbuf_bank,bench_phases_start_phase_2,109
-pbuf_bank,bench_phases_start_phase_3,15
+pbuf_bank,bench_phases_start_phase_0,109
+pbuf_bank,bench_phases_start_phase_1,15
+pbuf_bank,bench_phases_start_phase_2,22
+pbuf_bank,bench_phases_start_phase_3,14
 pbuf_bank,bench_read_latency_cycles,10
 pbuf_bank,bench_read_latency_loaded_cycles,10
 pbuf_bank,bench_reuse_breaks,0
