@@ -257,10 +257,18 @@ judged each change before it went in.
   new cases, and the bench a test (`lasterr`) that a wrong `done_addr` fails (design review R50 to R52).
 - Registers of their own for `out_valid`, `out_last` and `out_error` were tried and taken out again: their
   next-value terms pulled `transfer`'s gate into the spine, and the slow global route read -203.7 ps on `out_ready`
-  to the select copies (trial F1, design review R45 to R49). The branch `port-candidates` holds a second form, not
-  yet reviewed, placed or merged: each port register takes one of two candidates formed in the spine a cycle ahead,
-  chosen by a transfer formed beside the pin from the register itself, so that no `out_ready` path reaches the spine
-  through them (`make proof`, `make proof-bad`, the bench, coverage and an old-against-new comparison pass on it).
+  to the select copies (trial F1, design review R45 to R49). A second form, in which each port register takes one of
+  two candidates formed in the spine a cycle ahead, was written on a branch that is not in this repository, and was
+  neither reviewed nor placed. Build 10 met output setup on those three ports, so it was not taken further.
+
+Builds 12 and 13 lay out the mended RTL (record: Builds 12 and 13). In build 12 (commit 15bebc5), with `out_valid`
+driven from the valid selects, the gates that form the egress handshake from `out_ready` followed the flags into the
+spine: -197.0 ps at detailed placement and -265.7 ps after the tree stage on `out_ready` to the select copies. It was
+stopped, and the port field script now fixes `out_ready`'s first gates beside its pin (commit d54d48c). Build 13, at
+that commit and without the guarded rescan of commit 0196007, read -5.6 ps at detailed placement, -75.8 ps after the
+tree stage, and at its slow global route -70.0 ps before repair (TNS -6.77 ns, overflow 1) and -78.7 ps after (TNS
+-5.07 ns), worst `out_ready` to the word select copies (build 10: -92.8 and -83.5 ps). No slice with the mended RTL
+has been routed or signed off yet.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
