@@ -132,7 +132,9 @@ RTL changes after the freeze, each with a report, a review or a proof as its rea
   the ECO). `make proof` shows every copy equal to `b_load`, and a review compared the former and new module over
   42,000,000 random cycles with no difference (design review R41 to R44).
 
-The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`).
+The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`). The bench's runs took
+41 s together with the machine loaded by a layout run on 12 threads, over the 40 s that sign-off's bench rules ask,
+and 37 s in a run on 3 jobs beside it; `cancel` alone takes 14 s.
 
 Four faults found at the ports after build 10 are mended in the RTL (design review R53 to R57 for what the review of
 the mends found):
