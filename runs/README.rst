@@ -693,11 +693,11 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Builds 12 and 13: the mended RTL, first placements
    * - build 13: the handshake gates fixed at ``out_ready`` (commit d54d48c)
      - pbuf_slice
-     - tree stage (global route running)
-     - -75.8
-     -
-     - -70.7 (before the hold stages)
-     -
+     - global route (detailed route running)
+     - -78.7
+     - -5,066
+     - -19.0
+     - 1
      -
      -
      - Builds 12 and 13: the mended RTL, first placements

@@ -98,8 +98,35 @@ recomputed pin access for all 278 unique instance patterns, ended at 0 violation
 1,459 s on 4 threads, and left no touched net without wires. That shows that the new cells get access points, not
 that the DRT-1231 stop of build 10 is gone, which only a slice ECO route can show.
 
+Build 13's global routes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build 10
+     - build 13
+   * - slow global route before repair
+     - -92.8 ps, TNS -3,368 ps, overflow 7
+     - -70.0 ps, TNS -6,766 ps, overflow 1
+   * - slow global route after repair
+     - -83.5 ps, TNS -4,020 ps
+     - -78.7 ps, TNS -5,066 ps
+   * - fast global route after repair, hold
+     - -0.7 ps
+     - -19.0 ps
+
+The slow route's worst classes before repair were the next-beat word to the strip fields (``u_check.mask_q[0]`` to
+``u_egress.a_data_q[151]``, -70.0 ps), the scrubber's group to the ingress write data (``u_scrub.group_q[1]`` to
+``u_ingress.wr_data[158]``, -69.1 ps, through a buffer with 46 loads and 234 ps of wire into the last gate) and
+``out_ready`` to the word select copies (-65.9 ps). Repair left the last class worst: the AO21x2 beside the pin
+drives 23.6 fF into the spine with a slew of 157 ps, and the copies are clocked 91 ps before the reference. The fast
+route's worst hold is the new INJECT token path from ``u_csr.cfg_inject_request[1]`` to ``u_scrub.inject_taken[0]``
+(-19.0 ps), a CSR-to-core path whose launch clock arrives 182 ps before the capture clock at FF.
+
 Not run
 -------
 
-Build 13's global routes, routes, ECO and sign-off were still running when this record was written; their figures
-follow in the run table.
+Build 13's route, ECO and sign-off were still running when this record was written; their figures follow in the run
+table.
