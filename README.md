@@ -281,7 +281,11 @@ Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unl
 - routing: 1 marker and 1 LVS short, an M6 short at the east partitions' pin edge;
 - slew at 14 pins at SS on next-beat word nets, and 512 output ports with no buffer between the logic and the pin;
 - flat timing: setup -61.4 ps (func, slow), hold -15.9 ps (fast) and -5.0 ps (shift, slow);
-- the PLL halo check: 15 shapes of three other nets in the PLL's south band, from build 9's ECO route.
+- the PLL halo check: 15 shapes of three other nets in the PLL's south band, from build 9's ECO route;
+- the read latency: up to 16 cycles in one case (Specification, Latency bound);
+- the handshake outputs' fall at a reset's assertion, which no constraint bounds and the timer does not time (design
+  review R56), and a half-loaded CSR write if the master's own reset moves its address or data inside the capture
+  window of the first CSR edge after the assertion (design review R58, not simulated).
 
 The slice's own checks pass on build 9 otherwise: SLVT share 0%, utilization (80.3%, channels 11.928 um), and the
 clock-tree report; scan, four-state and idle power were last run on build 5 and pass there; signoff's gatesim,
