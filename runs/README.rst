@@ -693,11 +693,11 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Builds 12 and 13: the mended RTL, first placements
    * - build 13: the handshake gates fixed at ``out_ready`` (commit d54d48c)
      - pbuf_slice
-     - global route (detailed route running)
-     - -78.7
-     - -5,066
-     - -19.0
+     - ECO sessions (ECO route running)
+     - -98.0 (ECO session estimate)
+     - -1,547
+     - -15.0 (shift, FF)
      - 1
-     -
+     - 117 (route)
      -
      - Builds 12 and 13: the mended RTL, first placements

@@ -125,8 +125,44 @@ drives 23.6 fF into the spine with a slew of 157 ps, and the copies are clocked 
 route's worst hold is the new INJECT token path from ``u_csr.cfg_inject_request[1]`` to ``u_scrub.inject_taken[0]``
 (-19.0 ps), a CSR-to-core path whose launch clock arrives 182 ps before the capture clock at FF.
 
+Build 13's route and ECO sessions
+---------------------------------
+
+The detailed route ended with 117 router violations and no antenna violation (build 10: 122). The ECO clock stage
+moved 21 field groups with 6 delay buffers (worst field register -67.1 ps from the mean before, +34.9 ps after). The
+ECO sessions' estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before
+     - after
+     - build 10 after
+   * - func slow, setup
+     - -101.7 ps, TNS -12.46 ns
+     - -98.0 ps, TNS -1.55 ns
+     - -44.6 ps, TNS -0.74 ns
+   * - func fast, hold
+     - -53.7 ps
+     - -3.1 ps
+     - clean
+   * - shift slow, hold
+     - -7.5 ps
+     - clean
+     - clean
+   * - shift fast, hold
+     - -17.2 ps
+     - -15.0 ps
+     - clean
+
+The func slow session's worst path is ``out_ready`` to the handshake select copy ``u_egress.sel_q[0]``, whose
+XNOR2x2 (the copy's toggle) stands at the transfer's end and drives the wire into the strip field (175.9 ps). The
+func fast miss is the INJECT token path into ``u_scrub.inject_taken[0]``, and the shift fast miss is ``out_ready``
+to the valid select ``u_egress.valid_sel_a_q`` (a DFFASRHQNx1, not scanned), whose net the hold repair leaves alone
+because it carries the func session's setup-critical path.
+
 Not run
 -------
 
-Build 13's route, ECO and sign-off were still running when this record was written; their figures follow in the run
-table.
+Build 13's ECO route and sign-off were still running when this record was written.
