@@ -269,8 +269,10 @@ spine: -197.0 ps at detailed placement and -265.7 ps after the tree stage on `ou
 stopped, and the port field script now fixes `out_ready`'s first gates beside its pin (commit d54d48c). Build 13, at
 that commit and without the guarded rescan of commit 0196007, read -5.6 ps at detailed placement, -75.8 ps after the
 tree stage, and at its slow global route -70.0 ps before repair (TNS -6.77 ns, overflow 1) and -78.7 ps after (TNS
--5.07 ns), worst `out_ready` to the word select copies (build 10: -92.8 and -83.5 ps). No slice with the mended RTL
-has been routed or signed off yet.
+-5.07 ns), worst `out_ready` to the word select copies (build 10: -92.8 and -83.5 ps). Its route ended with 117
+router violations, and its ECO sessions read -98.0 ps (TNS -1.55 ns) at SS on their estimates, worst `out_ready` to
+the handshake select copy `sel_q[0]`, with hold -3.1 ps at FF and -15.0 ps in shift mode at FF on `out_ready` to a
+valid select (build 10: -44.6 ps, hold clean). No slice with the mended RTL has been signed off.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
