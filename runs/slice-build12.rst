@@ -128,7 +128,8 @@ route's worst hold is the new INJECT token path from ``u_csr.cfg_inject_request[
 Build 13's route and ECO sessions
 ---------------------------------
 
-The detailed route ended with 117 router violations and no antenna violation (build 10: 122). The ECO clock stage
+The detailed route ended with 117 router violations and no antenna violation (build 10: 122). The routed slice
+before the ECO is in ``runs/slice-build13-routing.png``. The ECO clock stage
 moved 21 field groups with 6 delay buffers (worst field register -67.1 ps from the mean before, +34.9 ps after). The
 ECO sessions' estimates:
 
