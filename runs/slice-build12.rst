@@ -163,7 +163,25 @@ func fast miss is the INJECT token path into ``u_scrub.inject_taken[0]``, and th
 to the valid select ``u_egress.valid_sel_a_q`` (a DFFASRHQNx1, not scanned), whose net the hold repair leaves alone
 because it carries the func session's setup-critical path.
 
+Build 13's ECO route
+--------------------
+
+The ECO route cleared the access points of 3,888 pins (the changed and moved cells') and routed 11,606 nets again.
+Its second optimisation pass stopped on a pin without an access point, as build 10's had, on another scan input:
+
+::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 10% with 886 violations.
+    [ERROR DRT-1231] Pin u_check.beats\[872\]$_DFF_P_/SI does not have access point
+    eco route: DRT-1231 in attempt 1, wires of 4 nets at 1 pins destroyed
+    eco route: access points of 3895 pins cleared
+
+So clearing every pin's access points was not the cause, or not the only one. Both stops were on the SI pin of an
+SDFHx1 whose net the ECO had not touched, in the second pass. The retry destroyed the four nets at that cell and
+routed on from 827 violations.
+
 Not run
 -------
 
-Build 13's ECO route and sign-off were still running when this record was written.
+Build 13's ECO route had not ended, and its sign-off had not started, when this record was written.
