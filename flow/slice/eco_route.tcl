@@ -191,10 +191,8 @@ puts "eco route: global route took [expr {[clock seconds] - $start}] s, [llength
 # it judges them against regular wiring. The router now sees every net as it is, keeps the routed ones and
 # routes the open ones, so that its count is signoff's. Its first pass visits every net of the slice.
 #
-# Only the changed and moved cells' pins lose their access points, so that the router computes them afresh there.
-# Build 10 cleared every pin's: an untouched pin beside a new cell then found no access point, and the router
-# stopped when a later pass ripped up its net (DRT-1231, the scan input of u_egress.a_data_q[479], twice at the
-# same point). Untouched pins keep the access points that their wires were routed to.
+# Only the changed and moved cells' pins lose their access points, so that the router computes them afresh there,
+# and untouched pins keep the access points that their wires were routed to.
 set access_cells [lsort -unique [concat $cell_names $moved_cells]]
 proc clear_access {block names} {
   set count 0
@@ -212,8 +210,10 @@ proc clear_access {block names} {
 }
 puts "eco route: access points of [clear_access $block $access_cells] pins cleared"
 #
-# Should the router still stop on a pin without an access point, that net's wires and those of the other nets at
-# its cell are destroyed, its cell's pins are cleared as well, and the route is run again, at most three times.
+# The router can still stop in a later pass on an untouched pin without an access point when it rips up that pin's
+# net (DRT-1231, the scan input of an SDFHx1 in the second pass, in builds 10 and 13). The wires of the nets at that
+# pin's cell are then destroyed, its cell's pins are cleared as well, and the route is run again, at most three
+# times.
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build/reports/9_eco_drc.rpt \
