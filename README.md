@@ -12,18 +12,18 @@ again from a clean checkout on each new machine with the same figures, last in b
 clean checkout for the first time in build 5 (`make signoff` in a fresh clone, flow at commit b599b54), with its port
 registers in port fields beside the pins and the ECO stage on the routed database: hold passes in both modes at every
 corner, but setup misses by 267.8 ps at the slow corner, and the slice's signoff stands at SIGNOFF OPEN with routing
-rules, DRC, LVS shorts, IR drop, slack, clocks and electrical on the pending list (see Status). Release 1.0 is cut from build 5 as the best routed
-slice at the time, not signed off (see Release 1.0). Since then the ECO stage keeps its hold repairs off setup-critical
-nets and routes every net as the router sees it: on build 5's routed slice (study E2, the last routed slice) signoff
-reads setup -132.8 ps at SS, hold -13.9 ps at FF, 99 routing markers and 15 LVS shorts, still SIGNOFF OPEN on the same
-items (see Status; its layout picture is `runs/slice-e2-routing.png`). Build 9, the last slice signed off by hand, adds the
-syndrome register, a global route that keeps M7 free beside the partitions' pin edges and an ECO that puts the delay
-cells of port nets beside their registers: signoff reads setup -60.9 ps at SS, hold -15.9 ps at FF, one routing
-marker and one LVS short, and DRC, IR drop and the clock checks pass: SIGNOFF OPEN with 25 checks passed, its
-figures recorded (record: Build 9; picture `runs/slice-build9-routing.png`). Build 13 lays out
-the RTL with four mends to its ports, scrubber and resets (see Status): it is routed, with 117 router violations
-and -98.0 ps at SS in its ECO sessions' estimates, and its ECO route and sign-off had not ended when this was
-written (record: Builds 12 and 13; picture `runs/slice-build13-routing.png`).
+rules, DRC, LVS shorts, IR drop, slack, clocks and electrical on the pending list (see Status). Release 1.0 is cut
+from build 5 as the best routed slice at the time, not signed off (see Release 1.0). Since then the ECO stage keeps
+its hold repairs off setup-critical nets and routes every net as the router sees it: on build 5's routed slice (study
+E2, the last routed slice) signoff reads setup -132.8 ps at SS, hold -13.9 ps at FF, 99 routing markers and 15 LVS
+shorts, still SIGNOFF OPEN on the same items (see Status; its layout picture is `runs/slice-e2-routing.png`). Build 9,
+the last slice that signoff judged in full, adds the syndrome register, a global route that keeps M7 free beside the
+partitions' pin edges and an ECO that puts the delay cells of port nets beside their registers: signoff reads setup
+-60.9 ps at SS, hold -15.9 ps at FF, one routing marker and one LVS short, and DRC, IR drop and the clock checks pass:
+SIGNOFF OPEN with 25 checks passed, its figures recorded (record: Build 9; picture `runs/slice-build9-routing.png`).
+Build 13 lays out the RTL with four mends to its ports, scrubber and resets (see Status): it is routed, with 117
+router violations and -98.0 ps at SS in its ECO sessions' estimates, and its ECO route and sign-off had not ended when
+this was written (record: Builds 12 and 13; picture `runs/slice-build13-routing.png`).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
