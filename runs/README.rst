@@ -693,11 +693,11 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Builds 12 and 13: the mended RTL, first placements
    * - build 13: the handshake gates fixed at ``out_ready`` (commit d54d48c)
      - pbuf_slice
-     - ECO sessions (ECO route running)
-     - -98.0 (ECO session estimate)
-     - -1,547
-     - -15.0 (shift, FF)
+     - ECO route (DRT-1231 once, routed again; sign-off running)
+     - -80.9 (ECO check, extracted)
+     - -1,460
+     - -14.7 (shift, FF)
      - 1
-     - 117 (route)
+     - 117 (route), 893 (ECO route)
      -
      - Builds 12 and 13: the mended RTL, first placements

@@ -178,10 +178,37 @@ Its second optimisation pass stopped on a pin without an access point, as build 
     eco route: access points of 3895 pins cleared
 
 So clearing every pin's access points was not the cause, or not the only one. Both stops were on the SI pin of an
-SDFHx1 whose net the ECO had not touched, in the second pass. The retry destroyed the four nets at that cell and
-routed on from 827 violations.
+SDFHx1 whose net the ECO had not touched, in the second pass. The retry destroyed the four nets at that cell, and the
+router's passes began again from the first (21,764 violations after it). The second attempt passed the point of the
+stop and ended after 3,898 s of detailed routing with 893 router violations and no antenna violation (build 10's
+ECO route: 843, build 9's: 57): 250 metal spacing, 229 end-of-line keep-out, 170 left for recheck and 132 shorts,
+most on M3 (132 markers of the spacing and short kinds) and M6 (126). So an ECO route that is stopped and run again
+leaves hundreds of violations, and the stop itself needs its cause found.
+
+The ECO check on the extracted ECO database (make signoff's ``slice-eco-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before the ECO
+     - after the ECO
+   * - func slow, setup
+     - see the sessions above
+     - -80.9 ps, TNS -1.46 ns (``out_ready`` to ``u_egress.b_load_copy_q[9]``)
+   * - func fast, hold
+     -
+     - clean
+   * - shift slow, hold
+     -
+     - clean
+   * - shift fast, hold
+     -
+     - -14.7 ps (``out_ready`` to ``u_egress.valid_sel_a_q``)
+
+The project's flat timing (``make check-layout``) read -88.0 ps setup in func mode at SS.
 
 Not run
 -------
 
-Build 13's ECO route had not ended, and its sign-off had not started, when this record was written.
+Build 13's sign-off of the slice was running when this record was written (its equivalence check had passed).
