@@ -22,8 +22,9 @@ partitions' pin edges and an ECO that puts the delay cells of port nets beside t
 -60.9 ps at SS, hold -15.9 ps at FF, one routing marker and one LVS short, and DRC, IR drop and the clock checks pass:
 SIGNOFF OPEN with 25 checks passed, its figures recorded (record: Build 9; picture `runs/slice-build9-routing.png`).
 Build 13 lays out the RTL with four mends to its ports, scrubber and resets (see Status): it is routed, with 117
-router violations and -98.0 ps at SS in its ECO sessions' estimates, and its ECO route and sign-off had not ended when
-this was written (record: Builds 12 and 13; picture `runs/slice-build13-routing.png`).
+router violations; after its ECO, whose route stopped once on DRT-1231, ran again and left 893 router violations, the
+ECO check on extraction read -80.9 ps at SS and -14.7 ps of hold in shift mode at FF, and its sign-off had not ended
+when this was written (record: Builds 12 and 13; picture `runs/slice-build13-routing.png`).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
@@ -275,7 +276,11 @@ tree stage, and at its slow global route -70.0 ps before repair (TNS -6.77 ns, o
 -5.07 ns), worst `out_ready` to the word select copies (build 10: -92.8 and -83.5 ps). Its route ended with 117
 router violations, and its ECO sessions read -98.0 ps (TNS -1.55 ns) at SS on their estimates, worst `out_ready` to
 the handshake select copy `sel_q[0]`, with hold -3.1 ps at FF and -15.0 ps in shift mode at FF on `out_ready` to a
-valid select (build 10: -44.6 ps, hold clean). No slice with the mended RTL has been signed off.
+valid select (build 10: -44.6 ps, hold clean). Its ECO route stopped in its second pass on DRT-1231 at another
+untouched scan input, so clearing only the changed cells' access points did not prevent it; the retry routed again
+and left 893 router violations (build 10: 843). The ECO check on extraction read -80.9 ps (TNS -1.46 ns) at SS on
+`out_ready` to the word select copies, hold clean except -14.7 ps in shift mode at FF, and flat timing -88.0 ps. No
+slice with the mended RTL has been signed off.
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
