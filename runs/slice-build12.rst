@@ -208,7 +208,37 @@ The ECO check on the extracted ECO database (make signoff's ``slice-eco-check``)
 
 The project's flat timing (``make check-layout``) read -88.0 ps setup in func mode at SS.
 
+Build 13's sign-off
+-------------------
+
+``make signoff`` ran signoff on the slice's ECO database. Every check but DRC had reported when this record was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -80.9 ps at SS (57 of 24,325 endpoints, TNS -1.33 ns, ``out_ready`` to ``u_egress.b_load_copy_q[9]``);
+       output setup -61.0 ps (10 ports, ``u_egress.sel_q[16]`` to ``out_last``); hold -14.7 ps at FF and -4.5 ps at
+       TT in shift mode (``out_ready`` to ``u_egress.valid_sel_a_q``); no other hold miss
+   * - clocks
+     - fail: port skew 102.5 ps at SS against 47.05 ps on 2 of 1,646 port registers (``u_scrub.uncorr_count[8]``
+       worst), and clock slew 64.5 ps at TT against 60 ps on 13 pins (``u_csr.w_data_q[2]``)
+   * - electrical
+     - 14 slew pins at SS (worst 0.392 ns at ``u_egress.b_data_q[437]/D``), 4 at TT and FF
+   * - routing, LVS
+     - 3 shorts on M6 at the east partitions' pin edge (x = 231.0 to 231.2 um, ``u_ingress.wr_data[151]`` and
+       ``[152]``) and 3 end-of-line markers there
+   * - equiv, rtl, structure, crossings, gatesim, bench, coverage, mutants, grid, ir, power, parasitics, corners,
+       sdc, constrained, exceptions, placement, size, macros
+     - pass
+
+The clocks check fails on items that build 9 passed and that no open item lists. The scrubber's counter bit counts
+as a port register because STATUS reads reach it from the north pins.
+
 Not run
 -------
 
-Build 13's sign-off of the slice was running when this record was written (its equivalence check had passed).
+The DRC check of build 13's sign-off and its verdict were not in when this record was written.
