@@ -235,8 +235,8 @@ written:
        sdc, constrained, exceptions, placement, size, macros
      - pass
 
-The clocks check fails on items that build 9 passed and that no open item lists. The scrubber's counter bit counts
-as a port register because STATUS reads reach it from the north pins.
+The clocks check fails on items that build 9 passed and that no open item lists; why signoff counts the scrubber's
+counter bit among the port registers was not looked into.
 
 Not run
 -------
