@@ -693,7 +693,7 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Builds 12 and 13: the mended RTL, first placements
    * - build 13: the handshake gates fixed at ``out_ready`` (commit d54d48c)
      - pbuf_slice
-     - ECO route (DRT-1231 once, routed again; sign-off running)
+     - sign-off (SIGNOFF FAIL: clocks, levels, record; open: routing, lvs, slack, electrical)
      - -80.9 (ECO check, extracted)
      - -1,460
      - -14.7 (shift, FF)

@@ -238,7 +238,11 @@ written:
 The clocks check fails on items that build 9 passed and that no open item lists; why signoff counts the scrubber's
 counter bit among the port registers was not looked into.
 
-Not run
--------
+DRC passed (3 of 3 items). The verdict::
 
-The DRC check of build 13's sign-off and its verdict were not in when this record was written.
+    SIGNOFF FAIL pbuf_slice (not signed off): 22 passed; failed: clocks, levels, record; open: routing, lvs, slack,
+    electrical
+
+Levels fails because the partition's sign-off in the same run failed its record check (build 13's clone predates
+the partition's bench figures recorded again on the mended RTL), and record because the slice's bench figures were
+not recorded again (six new figures, and the start phases turned by two).

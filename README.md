@@ -23,10 +23,10 @@ partitions' pin edges and an ECO that puts the delay cells of port nets beside t
 SIGNOFF OPEN with 25 checks passed, its figures recorded (record: Build 9; picture `runs/slice-build9-routing.png`).
 Build 13 lays out the RTL with four mends to its ports, scrubber and resets (see Status): it is routed, with 117
 router violations; after its ECO, whose route stopped once on DRT-1231, ran again and left 893 router violations, the
-ECO check on extraction read -80.9 ps at SS and -14.7 ps of hold in shift mode at FF. Its sign-off, whose DRC check
-had not ended when this was written, fails on the clocks check (port skew on 2 port registers, clock slew on 13 pins
-at TT) besides the open setup, hold, slew and 3 M6 shorts (record: Builds 12 and 13; picture
-`runs/slice-build13-routing.png`).
+ECO check on extraction read -80.9 ps at SS and -14.7 ps of hold in shift mode at FF. Its sign-off reads SIGNOFF FAIL:
+the clocks check fails (port skew on 2 port registers, clock slew on 13 pins at TT), and levels and record on figures
+not yet recorded again, besides the open setup, hold, slew and 3 M6 shorts; DRC passes (record: Builds 12 and 13;
+picture `runs/slice-build13-routing.png`).
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
