@@ -141,14 +141,15 @@ pbuf_slice,bench_cancel_offset_m7_corrections,0
 pbuf_slice,bench_cancel_offset_m8_corrections,0
 pbuf_slice,bench_cancel_offset_m9_corrections,0
 pbuf_slice,bench_cells_checked,2215
-pbuf_slice,bench_cycles,10257
+pbuf_slice,bench_cycles,10259
 pbuf_slice,bench_egress_bits_per_cycle,512
-pbuf_slice,bench_idle_end_ns,8983
-pbuf_slice,bench_idle_start_ns,1274.3
+pbuf_slice,bench_idle_end_ns,8986.8
+pbuf_slice,bench_idle_start_ns,1278.1
 pbuf_slice,bench_ingress_bits_per_cycle,512
 pbuf_slice,bench_ingress_in_ready_low_cycles,0
-pbuf_slice,bench_load_end_ns,9733
-pbuf_slice,bench_load_start_ns,2022.4
+pbuf_slice,bench_lasterr_cells_after_held_last,5
+pbuf_slice,bench_load_end_ns,9736.7
+pbuf_slice,bench_load_start_ns,2026.2
 pbuf_slice,bench_ordering_offset_1_new_cell,1
 pbuf_slice,bench_ordering_offset_2_new_cell,0
 pbuf_slice,bench_ordering_offset_3_new_cell,0
@@ -169,10 +170,13 @@ pbuf_slice,bench_phases_cells,160
 pbuf_slice,bench_phases_read_before_commit,10
 pbuf_slice,bench_phases_read_next_cycle,45
 pbuf_slice,bench_phases_read_same_cycle,49
-pbuf_slice,bench_phases_start_phase_0,22
-pbuf_slice,bench_phases_start_phase_1,14
-pbuf_slice,bench_phases_start_phase_2,109
-pbuf_slice,bench_phases_start_phase_3,15
+pbuf_slice,bench_phases_start_phase_0,109
+pbuf_slice,bench_phases_start_phase_1,15
+pbuf_slice,bench_phases_start_phase_2,22
+pbuf_slice,bench_phases_start_phase_3,14
+pbuf_slice,bench_pllready_power_on_samples,11278
+pbuf_slice,bench_pllready_trial_0_samples,10985
+pbuf_slice,bench_pllready_trial_1_samples,11007
 pbuf_slice,bench_read_latency_cycles,10
 pbuf_slice,bench_read_latency_loaded_cycles,10
 pbuf_slice,bench_reuse_breaks,0
@@ -182,6 +186,11 @@ pbuf_slice,bench_rowreuse_reads_new_cell,0
 pbuf_slice,bench_rowreuse_rewrites,96
 pbuf_slice,bench_rowreuse_rewrites_held,71
 pbuf_slice,bench_scrubhold_irq_offset,148
+pbuf_slice,bench_scrubload_repair_cycles,35088
+pbuf_slice,bench_scrublock256_drops,16
+pbuf_slice,bench_scrublock256_repair_cycles,9133
+pbuf_slice,bench_scrublock_repair_cycles_max,302
+pbuf_slice,bench_scrubstall_repair_cycles_max,1299
 pbuf_slice,bench_scrubstart_row_0_irq_offset,26
 pbuf_slice,bench_scrubstart_row_1_irq_offset,26
 pbuf_slice,bench_scrubstart_row_2_irq_offset,26
