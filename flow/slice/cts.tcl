@@ -398,8 +398,12 @@ set_propagated_clock [all_clocks]
 
 # Long leaves. Where a gate's registers lie scattered, a leaf of the tree builder spans up to 50 um, and in run
 # slice H such leaves left 37 register clock pins over the 60 ps slew limit at the typical corner. A net whose
-# registers see more than 50 ps at the slow corner on the placement estimate is split by location into two halves,
-# each behind a buffer of its own, so that both halves stay equally deep.
+# registers see more than 50 ps at the slow corner on the placement estimate is split by location into two halves.
+# Where a buffer drives it, the buffer keeps the first half and a copy of it on the same input net takes the
+# second, so that the registers stay at the depth of the rest of the tree. Build 13 put each half behind a buffer
+# of its own instead, and two rounds of that made 30 leaves two levels deeper: the scrubber's counters, a scan
+# chain's last register among them, came 100 ps after the registers' mean, beyond signoff's port-register limit.
+# A gate's leaf still gets a buffer for each half.
 set split_nets 0
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
@@ -418,18 +422,48 @@ for {set round 0} {$round < 2} {incr round} {
       lappend long_nets $net
     }
   }
+  set copies 0
   foreach net $long_nets {
     set loads [loads_of $net]
     set half [expr {([llength $loads] + 1) / 2}]
-    foreach group [split_by_location $loads $half] {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    set halves [split_by_location $loads $half]
+    set centres {}
+    foreach group $halves {
       set xs [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 0}]
       set ys [lmap load $group {lindex [centre_um [[$load getInst] getBBox]] 1}]
-      buffer_loads clock_split_$split_nets BUFx12f_ASAP7_75t_R $group \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [llength $halves] == 2} {
+      lassign [lindex $centres 0] x y
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      lassign [lindex $centres 1] x y
+      set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$split_nets]
+      set copy_net [odb::dbNet_create $block clock_split_${split_nets}_out]
+      $copy_net setSigType CLOCK
+      foreach load [lindex $halves 1] {
+        $load disconnect
+        $load connect $copy_net
+      }
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      incr split_nets
+      incr copies
+      continue
+    }
+    foreach group $halves centre $centres {
+      buffer_loads clock_split_$split_nets BUFx12f_ASAP7_75t_R $group {*}$centre
       incr split_nets
     }
   }
-  puts "cts: split round $round, [llength $long_nets] clock nets over 50 ps"
+  puts "cts: split round $round, [llength $long_nets] clock nets over 50 ps, $copies split by a copy of their buffer"
 }
 
 # Partition clock pins: a buffer at the centre on the top's trunk and one beside each column's pins, 3 um into
