@@ -83,3 +83,56 @@ proc line_ahead {input} {
     set net [[$driver findITerm A] getNet]
   }
 }
+
+# Splits a leaf net by location into two halves, the driving buffer keeping the first and a copy of it on the
+# same input net taking the second, so that the registers keep their depth in the tree
+proc split_leaf {net name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  set loads [loads_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} {
+    return ""
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $load]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  set centre {}
+  foreach part [list $first $second] {
+    lappend centre [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / [llength $part]}] \
+      [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+  }
+  $driver setLocation [lindex $centre 0] [lindex $centre 1]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_out]
+  $copy_net setSigType CLOCK
+  foreach item $second {
+    set load [lindex $item 2]
+    $load disconnect
+    $load connect $copy_net
+  }
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  $copy setLocation [lindex $centre 2] [lindex $centre 3]
+  $copy setPlacementStatus PLACED
+  return $copy
+}

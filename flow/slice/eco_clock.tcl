@@ -256,6 +256,38 @@ foreach group $groups {
     }
   }
 }
+
+# Long leaves on the routed parasitics. The clock-tree stage splits leaves on placement estimates, and routed,
+# 13 register clock pins of build 13's CSR leaves still stood at 64.5 ps in signoff at the typical corner (limit
+# 60 ps). A leaf whose registers see more than 50 ps here is split by a copy of its buffer.
+set long_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 50.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[lsearch -exact $long_nets $net] < 0} {
+    lappend long_nets $net
+  }
+}
+set index 0
+set split 0
+foreach net $long_nets {
+  while {[$block findInst clock_split_eco_$index] ne "NULL"} {
+    incr index
+  }
+  if {[split_leaf $net clock_split_eco_$index] ne ""} {
+    incr split
+  }
+}
+puts "eco clock slow: [llength $long_nets] leaves over 50 ps, $split split"
+
 lassign [netlist_changes $state] cells nets
 foreach name $nets {
   set net [get_nets -quiet $name]
