@@ -55,6 +55,61 @@ sta::redirect_file_end
 remove_fillers
 set state [netlist_state]
 
+# Weak drivers on the failing paths. A logic gate that drives a long wire on a failing path gets a strong buffer
+# beside it, which takes the wire, because the setup repair leaves such a gate as it is: in build 13, out_ready's
+# handshake AO21x2 drove 25.6 fF of wire across the spine with a slew of 174 ps, and the repeater at the wire's far
+# end took 92 ps on that slew. A driver counts when its output slew is over 100 ps at the slow corner. It runs
+# before the setup repair and again after it, since the repair's own moves leave new such drivers (an XNOR2x2 at
+# 178.5 ps in front of the handshake select copy u_egress.sel_q[0], in a trial on build 13's database).
+proc buffer_weak_drivers {state label} {
+  set block [ord::get_db_block]
+  set weak {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 100.0} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock] || [regexp {^(BUF|INV|HB|TIE)} [$master getName]]} {
+        continue
+      }
+      # The clock muxes stay as the tree stage built them, on the paths whose data is a clock too
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match u_clocking.* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {[lsearch -exact $weak $iterm] < 0} {
+        lappend weak $iterm
+      }
+    }
+  }
+  set index 0
+  foreach iterm $weak {
+    while {[$block findInst eco_drive_$index] ne "NULL"} {
+      incr index
+    }
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] eco_drive_$index]
+    set wire [odb::dbNet_create $block eco_drive_${index}_in]
+    $iterm disconnect
+    $iterm connect $wire
+    [$buffer findITerm A] connect $wire
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$label: [$inst getName] ([[$inst getMaster] getName]) drives [$net getName] through eco_drive_$index"
+  }
+  legalise_changes $state $label
+}
+if {$corner eq "slow"} {
+  buffer_weak_drivers $state "eco func $corner, drivers"
+}
+
 # Slew and capacitance, with a margin for the next extraction of the changed nets. Each repair is legalised
 # before the next one reads the timing.
 repair_design -slew_margin 10 -cap_margin 10
@@ -69,6 +124,7 @@ if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 5 -repair_tns 5 -max_passes 4 -verbose
   puts "eco func $corner: setup repair took [expr {[clock seconds] - $start}] s"
   legalise_changes $state "eco func $corner, setup"
+  buffer_weak_drivers $state "eco func $corner, drivers after setup"
   # Slew and capacitance again, on the legal places
   repair_design -slew_margin 10 -cap_margin 10
   legalise_changes $state "eco func $corner, slew and capacitance after setup"
