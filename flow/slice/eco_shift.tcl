@@ -52,6 +52,36 @@ set left [repair_hold_protected $::env(ECO_CRITICAL) 5 [read_slacks $::env(ECO_S
   [dict get $settings HOLD_DELAY_SCALE]]
 puts "eco shift $corner: $left hold endpoints left for func setup"
 repair_hold_branches $::env(ECO_CRITICAL) $::env(ECO_SETUP) 5 "eco shift $corner"
+
+# Endpoints that both repairs leave. A delay cell at the register's own data pin lengthens no other path, so it
+# goes in wherever the endpoint's func setup slack pays for it, HOLD_DELAY_SCALE times the delay needed here.
+# The branch repair takes an endpoint only with 100 ps of setup slack, and build 13 kept -14.7 ps at the fast
+# corner on out_ready to u_egress.valid_sel_a_q, whose func setup slack was 96 ps.
+set block [ord::get_db_block]
+set setup [read_slacks $::env(ECO_SETUP)]
+set scale [dict get $settings HOLD_DELAY_SCALE]
+set index 0
+set placed 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set need [expr {5.0 - [get_property $path slack]}]
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[get_property $pin direction] ne "input" || ![dict exists $setup $name] ||
+    [dict get $setup $name] < $scale * $need + 5.0} {
+    continue
+  }
+  set master [expr {$need <= 12.0 ? "HB1xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
+  while {[$block findInst hold_endpoint_$index] ne "NULL" || [$block findNet hold_endpoint_net_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [get_lib_cells */$master] -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    -buffer_name hold_endpoint_$index -net_name hold_endpoint_net_$index
+  incr placed
+}
+puts "eco shift $corner: $placed delay cells at endpoints left by the hold repairs"
 legalise_changes $state "eco shift $corner, hold"
 
 set after [eco_figures]
