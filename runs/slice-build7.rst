@@ -3,7 +3,8 @@ Build 7: the global route's protected hold repair, routed
 
 Build 7 is the first slice routed with the global route's fast session that leaves the slow session's
 setup-critical nets alone and takes all four delay cells (commit b52d559, probe G7), and the first whose ECO
-removes stacked repeaters (commit 95671f1, study E3) and splits slow nets with many loads (commit ebc0eff).
+removes stacked repeaters (commit 95671f1, study E3) and splits nets with many loads that still miss the slew
+limit (commit ebc0eff, for study E2's ``scan_en`` branch to the egress hold gate's clones).
 
 How it was run
 --------------

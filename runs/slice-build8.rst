@@ -3,7 +3,8 @@ Build 8: the syndrome register, protected tree-stage hold repair and the egress 
 
 Build 8 carries every change of probe C1 (the check register's syndrome register, the tree stage's fast hold
 repairs kept off setup-critical nets), the ECO's stacked-repeater removal and slow-net split of build 7, and the
-false paths into the egress A and B registers from the registers that form only the other register's word.
+false paths into the egress A and B registers from the registers that form only the other register's word (commit
+c378251, with the egress proof's new assertions).
 
 How it was run
 --------------
