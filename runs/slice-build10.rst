@@ -8,7 +8,8 @@ drives, and the PLL band's ends closed during the ECO route.
 How it was run
 --------------
 
-``make NUM_CORES=12 signoff`` in the main checkout from synthesis, on the content of commit 01a763d (started 23:47);
+``make NUM_CORES=12 signoff`` in the main checkout from synthesis, on the content of commit 01a763d (started 23:47),
+which also makes the slice's ECO check one part of ``make signoff`` that runs to its verdict, not a gate that stops it;
 the partition was taken as built and signed off again (SIGNOFF PASS, 29 checks). A first run of build 10, before the
 copies' next value let the transfer select last (commit 065a4b6), had reached detailed placement at -14.2 ps with
 ``out_ready`` to the copies worst; it was stopped there.
@@ -57,7 +58,7 @@ the others are not:
   ``irq`` among them. The output buffers of build 10 moved each port to a new net and left the logic on the old
   net, which kept the port's name; the netlist writer names a port's net after the port, so the written netlist
   joined each buffer's input to its output. The buffers now keep the port on its net and move the logic to a new
-  one (commit after this record; a netlist written after the change shows ``port_buffer_out_data_0_`` from
+  one (commit 411c5a8; a netlist written after the change shows ``port_buffer_out_data_0_`` from
   ``out_data_0__logic`` to ``out_data[0]``).
 
 Stages
