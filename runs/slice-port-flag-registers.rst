@@ -51,8 +51,10 @@ the spine at 182.8, 230.0 um. ``out_ready`` then ran 167 um from its pin at 362.
 Forming ``transfer`` from the port register instead would keep its gate at the pin, but the port registers' next
 values depend on ``transfer`` through the spine's flags, so ``out_ready`` would then cross to the spine and back
 within its 471 ps. A port register whose two candidate next values (with and without a transfer) are formed in the
-spine a cycle ahead, with ``transfer`` choosing at the register, as the ``b_load`` copies do, would avoid both; it
-has not been written.
+spine a cycle ahead, with ``transfer`` choosing at the register, as the ``b_load`` copies do, would avoid both. It
+was written later on a branch that is not in this repository, and was neither reviewed nor placed. Build 10 met
+output setup on the three ports (its output setup misses were on 4 ``out_data`` ports), so that form was not taken
+further.
 
 The port flag registers are taken out again; ``done_addr`` loaded in every cycle stays. The output setup of the
 three ports stays open. Not run: the repaired global route and anything later of this trial.
