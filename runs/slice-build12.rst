@@ -2,8 +2,10 @@ Builds 12 and 13: the mended RTL, first placements
 ===================================================
 
 Builds 12 and 13 are the first slices laid out with the mends of the scrubber under egress load, the handshake
-outputs in reset, the INJECT hand-over and the reset copies (README, Status). Both ran ``make NUM_CORES=12
-signoff`` in a clone of the main checkout with the partition copied in as built on this machine.
+outputs in reset, the INJECT hand-over and the reset copies (README, Status). They also carry build 11's changes,
+which were merged (commit a5307ae) and never built on their own: the ECO clock stage of study U1, no M2 or M3 along
+the east bands (study S1), and ``done_addr`` loaded in every cycle. Both ran ``make NUM_CORES=12 signoff`` in a
+clone of the main checkout with the partition copied in as built on this machine.
 
 The partition
 -------------
