@@ -7,34 +7,18 @@ one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the
 failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
-The design is **not signed off**. The partition is routed to GDS and signs off (SIGNOFF PASS, run partition F, built
-again from a clean checkout on each new machine with the same figures, last in build 5). The slice was routed from a
-clean checkout for the first time in build 5 (`make signoff` in a fresh clone, flow at commit b599b54), with its port
-registers in port fields beside the pins and the ECO stage on the routed database: hold passes in both modes at every
-corner, but setup misses by 267.8 ps at the slow corner, and the slice's signoff stands at SIGNOFF OPEN with routing
-rules, DRC, LVS shorts, IR drop, slack, clocks and electrical on the pending list (see Status). Release 1.0 is cut
-from build 5 as the best routed slice at the time, not signed off (see Release 1.0). Since then the ECO stage keeps
-its hold repairs off setup-critical nets and routes every net as the router sees it: on build 5's routed slice (study
-E2, the last routed slice) signoff reads setup -132.8 ps at SS, hold -13.9 ps at FF, 99 routing markers and 15 LVS
-shorts, still SIGNOFF OPEN on the same items (see Status; its layout picture is `runs/slice-e2-routing.png`). Build 9,
-the last slice that signoff judged in full, adds the syndrome register, a global route that keeps M7 free beside the
-partitions' pin edges and an ECO that puts the delay cells of port nets beside their registers: signoff reads setup
--60.9 ps at SS, hold -15.9 ps at FF, one routing marker and one LVS short, and DRC, IR drop and the clock checks pass:
-SIGNOFF OPEN with 25 checks passed, its figures recorded (record: Build 9; picture `runs/slice-build9-routing.png`).
-Build 13 lays out the RTL with four mends to its ports, scrubber and resets (see Status): it is routed, with 117
-router violations; after its ECO, whose route stopped once on DRT-1231, ran again and left 893 router violations, the
-ECO check on extraction read -80.9 ps at SS and -14.7 ps of hold in shift mode at FF. Its sign-off reads SIGNOFF FAIL:
-the clocks check fails (port skew on 2 port registers, clock slew on 13 pins at TT), and levels and record on figures
-not yet recorded again, besides the open setup, hold, slew and 3 M6 shorts; DRC passes (record: Builds 12 and 13;
-picture `runs/slice-build13-routing.png`).
+The design is **not signed off**. The partition signs off (SIGNOFF PASS, run partition F). The slice's latest
+laid-out build is build 14, whose sign-off reads {{B14:verdict}}. Its figures and what failed are given under Status
+(Latest build). Release 1.0 is cut from build 5, an earlier routed slice, and is not signed off (see Release 1.0).
+Each open item stands in `signoff/pending` with its figure and cause.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
 
-The routed partition (run partition D; partition F's layout is in `runs/bank-f-routing.png`): beat SRAMs along the
-north edge, column-parity SRAMs below them, the pin field in the southern band of the east edge. The routed slice of
-build 5, the release, is in `runs/slice-build5-routing.png`: the four partitions at the corners, the spine between
-them with the row-parity SRAMs and the PLL, and the port fields at the ends of the strips and the channel.
+The first picture is the routed partition (run partition D; partition F's layout is in `runs/bank-f-routing.png`),
+with the beat SRAMs along the north edge, the column-parity SRAMs below them and the pin field in the southern band of
+the east edge. The second is build 5's routed slice, the release: the four partitions at the corners, the spine
+between them with the row-parity SRAMs and the PLL, and the port fields at the ends of the strips and the channel.
 
 ## Targets and measured results
 
