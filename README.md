@@ -15,9 +15,9 @@ Each open item stands in `signoff/pending` with its figure and cause.
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
 
-The first picture is the routed partition (run partition D; partition F's layout is in `runs/bank-f-routing.png`),
-with the beat SRAMs along the north edge, the column-parity SRAMs below them and the pin field in the southern band of
-the east edge. The second is build 5's routed slice, the release: the four partitions at the corners, the spine
+The first picture is the routed partition (run partition D; partition F's layout is `runs/bank-f-routing.png`),
+with the beat SRAMs along the north edge, the column-parity SRAMs below them and the pin field in the southern band
+of the east edge. The second is build 5's routed slice, the release: the four partitions at the corners, the spine
 between them with the row-parity SRAMs and the PLL, and the port fields at the ends of the strips and the channel.
 
 ## Targets and measured results
@@ -94,179 +94,87 @@ fail, and the slice's synthesis with `signoff run --early` on its netlist.
 
 ## Status
 
-RTL freeze: the RTL of both levels was frozen with the partition outline 131.112 x 182.79 um at 52.8%
-utilization and the slice outline that follows from it (two partitions, a 100 um spine, 12 um channels and 8 um
-strips). Later RTL changes need a reason from a report, a review or a failing test.
+### RTL
 
-Closed: the specification and interface, the Murphi models, the full RTL, the testbench (twelve runs, all pass on RTL
-and on the partition's final netlist; coverage 99.8% of lines and 99.3% of branches at the slice), mutants (29 of 30
-caught and 19 of 20 in control logic; of the two survivors, bit 2 of the scrubber's `written_q` reset value cannot be
-seen at the ports, as the specification's testbench section explains, and `make proof` catches the INJECT token one,
-which zero-delay simulation cannot see), and the partition from synthesis to GDS with its views, signed off (run
-partition F).
-
-RTL changes after the freeze, each with a report, a review or a proof as its reason, and each reviewed once
-(`doc/design_review.rst`, rows R20 to R26):
+The RTL of both levels was frozen with the partition outline 131.112 x 182.79 um at 52.8% utilization and the slice
+outline that follows from it (two partitions, a 100 um spine, 12 um channels and 8 um strips). A later change needs
+a reason from a report, a review or a failing test. The changes that stand in the design now were each reviewed once
+(Design review, Changes since RTL freeze, rows R20 to R26 for the first three):
 - No clock gate's enable comes from a port (`out_ready`, `in_valid`), because a gate's enable is checked at its own
-  clock pin, ahead of its registers, and those inputs arrive late in the cycle (see `runs/slice-routing.rst`).
-- The egress serialiser has two output registers behind a registered select with seventeen copies, so that
-  `out_ready` reaches seventeen select flops instead of the load enables of 512 port registers. Both registers take
-  one shared next-beat word, since they never load in the same cycle (`make proof`), so that only 512 data wires
-  cross the east bands.
+  clock pin, ahead of its registers, and those inputs arrive late (record: Slice G: clock tree, routing and GDS).
+- The egress serialiser has two output registers behind a registered select with seventeen copies, so `out_ready`
+  reaches seventeen select flops and not 512 load enables. Both registers take one shared next-beat word, since they
+  never load in the same cycle (`make proof`), so only 512 data wires cross the east bands.
 - The row-parity store registers its write word one cycle ahead of the write.
-- The check register holds the row syndrome in place of the row-parity word, formed ahead of the register, so
-  that the serialiser's beat-0 path starts at a register (`make proof` shows every output unchanged; design review
-  R38 to R40; record: Probe C1).
-- The serialiser's next-beat word is selected by sixteen copies of `b_load`, one beside each group's muxes, in
-  place of one `a_load` with 512 loads, the worst class of build 9's routed slice (229 endpoints, -119.3 ps before
-  the ECO). `make proof` shows every copy equal to `b_load`, and a review compared the former and new module over
-  42,000,000 random cycles with no difference (design review R41 to R44).
+- The check register holds the row syndrome in place of the row-parity word, so that the serialiser's beat-0 path
+  starts at a register (design review R38 to R40; record: Probe C1).
+- The next-beat word is selected by sixteen copies of `b_load`, in place of one `a_load` with 512 loads, and `make
+  proof` shows every copy equal to `b_load` (design review R41 to R44).
+- `done_addr` loads B's address in every cycle, which takes `out_ready` off its eight enables (design review R50 to
+  R52).
 
-The bench, coverage and mutants pass on this RTL (signoff `--only bench,coverage,mutants`). The bench's runs took
-41 s together with the machine loaded by a layout run on 12 threads, over the 40 s that sign-off's bench rules ask,
-and 37 s in a run on 3 jobs beside it; `cancel` alone takes 14 s.
-
-Four faults found at the ports after build 10 are mended in the RTL (design review R53 to R57 for what the review of
-the mends found):
-- Scrubbing under egress load: with a read offered in every cycle, one short `out_ready` stall left the egress stream
-  late against the window for good, and every scrub result was then dropped. A scrub read now waits while the egress
-  path is behind, and the next egress read is withheld meanwhile, so one stall loses at most one scan. A group that
-  loses results twice is scanned again with guarded reads, which wait until no egress cell can take the check
-  register, so back-pressure locked to the scrub decisions (design review R53) delays a group by at most two scans.
+Four faults found at the ports are mended (design review R53 to R57):
+- Scrubbing under egress load: a short `out_ready` stall could leave every later scrub result dropped. A scrub read
+  now waits while egress is behind, and a group that loses results twice is scanned with guarded reads, so
+  back-pressure delays a group by at most two scans (Specification, Scrubbing and correction).
 - Handshake outputs in reset: `in_ready`, `rd_ready` and `out_valid` stayed high while the PLL was in reset or
-  unlocked, because their registers reset only at a core edge. They now come from port copies that the reset
-  synchroniser's clear takes low at once, and the AXI4-Lite handshake outputs are gated with the CSR clear.
-- INJECT re-arm: an ARM written a few cycles after the commit that used the previous ARM was lost. An ARM write now
-  gives a request token that the core acknowledges at the commit it injects, and the injection travels with its cell
-  through the write list (`make proof`, `inject_handover`).
-- Reset assertion: every register with a synchronous reset took the synchroniser's asynchronously cleared output, so
-  a CSR reset near an edge could leave the core a mixture of old and reset FAIL_MASK bits. Each synchroniser now
-  gives those registers a copy through two flops without a clear. The reset-domain check (`make
-  check-reset-domains`) passes with three listed exceptions, and fails on the RTL before the mend with 122 registers
-  (439 bits).
+  unlocked. They now come from port copies that the reset synchroniser's clear takes low at once, and the AXI4-Lite
+  handshake outputs are gated with the CSR clear.
+- INJECT re-arm: an ARM written a few cycles after the commit that used the previous one was lost. An ARM write now
+  gives a request token that the core acknowledges at the commit it injects (`make proof`, `inject_handover`).
+- Reset assertion: a CSR reset near an edge could leave the core a mixture of old and reset FAIL_MASK bits. Every
+  register with a synchronous reset now takes a copy of the synchroniser's output through two flops without a clear.
 
-Partition F replaced partition E: a trunk of three buffers beside its root gate cut the register insertion at SS from
-472.6-535.0 to 307.3-350.5 ps (`runs/bank-tree.rst`), and its timing views leave out the SDC's output load and carry
-an early arc for hold, which had hidden 56.7 ps of the flat hold miss (`runs/partition-view-hold.rst`).
+### Function verification
 
-The slice flow puts the west input registers and the egress output registers in port fields, rows at the ends of
-the strips and the channel beside the pins (`doc/floorplan.rst`). Studies K1 to K6 and L1 to L7 took it to a global
-route (records: Slice port fields; Slice global route with port fields). The global router then counted no M7 over
-the partitions, because it closes a block's area one layer above the highest layer that its abstract obstructs, so
-every net between the spine and a strip field detoured (clean-checkout build 4, -347.7 ps after the global route's
-repairs). The flow now leaves M6 out of the partition abstract and draws it in the slice over each partition except
-its signal pins (commit 17a7d44), and leaves the port-field registers' hold to the routed stages (commit d8fe8f1):
-study N2 reached -134.4 ps (TNS -19.3 ns) after the global route's repairs, and build 5 repeated that global route
-figure for figure.
+The specification and interface, the Murphi models and the full RTL are complete. The testbench's twelve runs pass
+on the RTL and on the partition's final netlist, and the bench, coverage (99.8% of lines and 99.3% of branches at
+the slice) and mutants pass on the final RTL (signoff `--only bench,coverage,mutants`). Mutants: 29 of 30 are
+caught, 19 of 20 in control logic. Of the two survivors, bit 2 of the scrubber's `written_q` reset value cannot be
+seen at the ports (Specification, Coverage and mutants), and `make proof` catches the INJECT token one, which
+zero-delay simulation cannot see. The bench's runs took 41 s beside a layout run on 12 threads, over the 40 s that
+sign-off's bench rules ask, and 37 s beside it on 3 jobs (`cancel` alone 14 s). `make check-reset-domains` passes
+with three listed exceptions and fails on the RTL before the reset mend (122 registers, 439 bits).
 
-Build 5 is the first slice routed from a clean checkout with port fields (record: Sign-off from a clean checkout,
-build 5). Its detailed route left 284 router violations after eight passes, and the routed database stood at
--255.9 ps (TNS -78.5 ns) at the slow corner on extraction. The ECO stage (`flow/slice/eco*.tcl`) trimmed the port
-fields' clock groups (worst field register -71.7 ps from the mean before, +33.8 ps after), then repaired each mode at
-each corner, legalising each repair before the next (commit 2860002, after a trial on study N1's routed database
-in which a repeater legalised 109 um away had left -438.1 ps; record: ECO stage on study N1's routed database), and
-routed what changed. On extraction it took TNS to -20.3 ns and hold to zero in both modes at both corners, with
-setup at -267.8 ps: the shift-mode hold repair put a delay cell on the `out_ready` port net, ahead of the
-select copies' func paths, which also cross 185 um of partition from the channel's east field to each strip and are
-clocked about 100 ps before the port budget's reference register.
+### Partition
 
-Since release 1.0 (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed
-database): the ECO's hold repairs at the fast corner and in shift mode now leave the slow session's setup-critical
-nets alone and take only the two smaller delay cells, and its route stage lets the router see every net as it is
-instead of holding the untouched ones as special wiring (commit 2311f38). Run on build 5's routed database (study
-E2), signoff read setup -132.8 ps at SS (TNS -12.5 ns; build 5 -267.8 ps, -20.3 ns), 99 routing markers (1,864),
-6 DRC markers on the deck's windows (1,285) and 15 LVS shorts (35), most of what is left at the partitions' pin
-edges; hold now misses by 13.9 ps at FF on 8 write-data pins of the parity SRAM, whose setup at SS has 15 to 30 ps.
-Build 6 took the same protection into the global route's fast session: its routed database read -171.6 ps (TNS
--30.6 ns) before the ECO against build 5's -255.9 ps (-78.5 ns), but that session's last global route congested 528
-gcells at the west edge (build 5: 17) and its detailed route left 1,105 violations, 557 there; the global route went
-back to build 5's, and the ECO's route and signoff were not run on build 6 (record: Build 6: protected hold repair
-in the global route's fast session). Probe G7 then ran that session with the protection and all four delay cells:
-19 congested gcells, none at the west edge, and no hold cell on `out_ready`'s net, so the global route now protects
-its fast hold repair that way.
+The partition signs off (SIGNOFF PASS, run partition F), built again on each new machine with the same figures
+(records: Sign-off from a clean checkout; Builds 12 and 13). Partition F has a trunk of three buffers beside its
+root gate (record: Partition clock tree with its own trunk), and timing views without the SDC's output load and with
+an early arc for hold (record: Partition views against flat timing: hold on the read data).
 
-Build 7 routed the slice with that global route (record: Build 7: the global route's protected hold repair,
-routed). Its ECO now takes out stacked repeaters, the chains that the slew repair leaves at the nearest rows when it
-buffers a net over a partition (commit 95671f1; study E3 found 136 ps of them on `out_ready`'s path to the
-south-east select copies), and splits nets with many loads that still miss the slew limit (commit ebc0eff, for the
-`scan_en` branch to the egress hold gate's clones). Its ECO sessions read setup -68.5 ps at SS (TNS -0.43 ns) and
-no hold miss on their estimates, against study E2's -154.0 ps (-4.5 ns) and -13.4 ps, but its ECO route was killed
-out of memory beside a second slice route, so build 7 has no extracted result and no sign-off. Probe C1 took two
-more changes to the global route: the check register's syndrome register (commit 3b18ef1) and the tree stage's
-fast hold repairs kept off setup-critical nets (commit ffacd3a), which had put HB4xp67 cells ahead of the
-write-data select and on the configuration path to the scrubber. Its global route read -83.9 ps at SS after repair
-(TNS -7.7 ns) against build 5's -134.4 ps (-19.3 ns). The slice SDC now also declares false the paths into the
-egress A and B registers from the registers that form only the other register's word (commit c378251, with the
-egress proof's new assertions, extended to the syndrome selects in commit 3e70749). Study P1 traced 78 of study
-E2's 81 routing markers at the partitions' pin edges to nets that the global router had put on M7 over the
-partitions; the global route now has no M7 capacity over an 8 um strip there (commit c5a9882), which cleared routed
-copies of the west edge (111 markers to 0). Build 8 (commit a2729ed) met setup at detailed placement and was
-stopped at its global route for those two changes; build 9 (commit c5a9882) was started from synthesis with all of
-them, and ran to its routed ECO database and sign-off (record: Build 9).
+### Slice flow
 
-Build 9 is the best routed slice so far. Its routed database read -119.3 ps at SS before the ECO (TNS -14.2 ns), the
-worst class the egress word select; after the ECO and extraction the flow's own check read -60.9 ps (TNS -1.2 ns)
-and stopped `make signoff` on a 1.4 ps hold miss at one shift-mode endpoint that the routed database did not have.
-Signoff, run by hand on that database, found one routing marker and one LVS short (study E2: 99 and 15), the
-markers at the pin edges and the west channel gone, DRC clean on the deck's windows, IR drop within the top's 1.5% (VSS 1.46%,
-with the bump rows of study B1) and the clock checks passing. Its record check fails on the wider exceptions of the
-egress false paths against study E2's recorded figures; build 9's figures were then recorded.
+The west input and east output registers stand in port fields beside the pins, with `out_ready`'s handshake gates
+fixed at its pin (Slice floorplan, Port fields). The slice draws M6 over each partition except its signal pins, so
+M7 over the partitions stays open to the global router, except over an 8 um strip beside their pin edges (Slice
+floorplan, Routing over the partitions). The global router gets no M2 or M3 along the east bands. The clock-tree
+stage puts the registers in groups behind gate clones or buffers, a port field's apart from the spine's, and aims
+the check registers and west fields ahead of the mean arrival and the east strip fields after it. Its hold repairs
+leave the port-field registers to the global route and the ECO, and every fast-corner and shift-mode hold repair
+leaves the slow view's setup-critical nets alone. The ECO stage on the routed database aims each port field's group
+by its setup slack and splits clock leaves over 50 ps of slew. It then repairs each mode at each corner in a session
+of its own (slew and setup in func mode at SS, hold in the other three), routes what changed, and checks every mode
+and corner against the routed database.
 
-Build 10 carries the word select's copies, the bench's new checks, two ECO changes, a buffer at every output pin that
-logic drives (512 `out_data` pins had none) and a closed PLL band in the ECO route: hold misses that the ECO leaves for
-their endpoint's setup now get a delay cell on the hold path's own branch (study H1: on build 9's database the func
-fast session ended with no hold miss, against -15.8 ps), and the ECO route keeps other nets out of the PLL's south
-band, where build 9's ECO route put three. Its first run reached detailed placement, where `out_ready` to the new
-copies was the worst path (-14.2 ps with ideal clocks, as design review R41 feared); the copies' next value now lets
-the transfer select last (commit 065a4b6), and build 10 ran again from synthesis with `make NUM_CORES=12 signoff` in
-the main checkout (commit 01a763d, which also makes the slice's ECO check one part of `make signoff` rather than a
-gate). Its detailed placement read -1.9 ps with ideal clocks, its global route -92.8 ps at SS before repair and
--83.5 ps after (build 9: -94.6 ps), its detailed route left 122 router violations (build 9: 124), and its ECO
-sessions took the func slow estimate from -98.6 ps (TNS -6.26 ns) to -44.6 ps (TNS -0.74 ns; build 9: -114.5 ps),
-worst `out_ready` to `u_egress.b_load_copy_q[14]`, with no hold or setup miss in the other three sessions. Its ECO
-route stopped 50 minutes in on a routed pin left without an access point (DRT-1231 at the scan input of
-`u_egress.a_data_q[479]`); the ECO route now destroys such a net's wires and routes again (commit 9f73f12), and build
-10 was resumed from its ECO route. The resumed route met the same pin at the same point, destroyed the wires of the
-four nets at its cell and started its detailed route again, which ended with 843 router violations (build 9: 57).
-Build 10 has no sign-off (record: Build 10). A sign-off run that started on its ECO database was stopped after four
-minutes, because build 11's RTL was by then in the checkout; its timing of that database read setup -98.7 ps at SS
-(the next-beat word to the strip fields), output setup -13.5 ps on 4 `out_data` ports (the control ports' -52.7 ps
-of build 9 gone) and hold -4.8 ps at SS in shift mode with no miss at FF, and its structure check found that the new
-output buffers had been written with their input joined to their output; they now keep the port on its own net
-(commit 411c5a8).
+### Latest build
 
-Build 11's changes are merged (commit a5307ae) and have not been built: studies on build 9's and build 10's databases
-judged each change before it went in.
-- The ECO clock stage aims each port field's clock group at half the gap between the setup slack of the paths it
-  launches and those it captures, within 35 ps of the mean (study U1): on build 9's routed database its func slow
-  session read -36.6 ps (TNS -0.26 ns) against -114.5 ps (TNS -0.69 ns), with the other sessions clean.
-- The global router gets no M2 or M3 along the bands between the spine and the east port fields, where it had put
-  some of the next-beat word's 120 um strip runs (study S1): build 10's netlist read -43.0 ps at the slow global
-  route before repair against -92.8 ps, and -68.2 ps after against -83.5 ps. Relays at the strip corners, tried
-  first, did not help (-95.4 ps).
-- `done_addr` loads B's address in every cycle, which takes `out_ready` off its eight enables (the worst class left
-  in study S1's run); `make proof` has a new proof of the whole serialiser against commit 01a763d, `make proof-bad`
-  new cases, and the bench a test (`lasterr`) that a wrong `done_addr` fails (design review R50 to R52).
-- Registers of their own for `out_valid`, `out_last` and `out_error` were tried and taken out again: their
-  next-value terms pulled `transfer`'s gate into the spine, and the slow global route read -203.7 ps on `out_ready`
-  to the select copies (trial F1, design review R45 to R49). A second form, in which each port register takes one of
-  two candidates formed in the spine a cycle ahead, was written on a branch that is not in this repository, and was
-  neither reviewed nor placed. Build 10 met output setup on those three ports, so it was not taken further.
+Build 14 (commit {{B14:commit}}; record: {{B14:record}}):
 
-Builds 12 and 13 lay out the mended RTL (record: Builds 12 and 13). In build 12 (commit 15bebc5), with `out_valid`
-driven from the valid selects, the gates that form the egress handshake from `out_ready` followed the flags into the
-spine: -197.0 ps at detailed placement and -265.7 ps after the tree stage on `out_ready` to the select copies. It was
-stopped, and the port field script now fixes `out_ready`'s first gates beside its pin (commit d54d48c). Build 13, at
-that commit and without the guarded rescan of commit 0196007, read -5.6 ps at detailed placement, -75.8 ps after the
-tree stage, and at its slow global route -70.0 ps before repair (TNS -6.77 ns, overflow 1) and -78.7 ps after (TNS
--5.07 ns), worst `out_ready` to the word select copies (build 10: -92.8 and -83.5 ps). Its route ended with 117
-router violations, and its ECO sessions read -98.0 ps (TNS -1.55 ns) at SS on their estimates, worst `out_ready` to
-the handshake select copy `sel_q[0]`, with hold -3.1 ps at FF and -15.0 ps in shift mode at FF on `out_ready` to a
-valid select (build 10: -44.6 ps, hold clean). Its ECO route stopped in its second pass on DRT-1231 at another
-untouched scan input, so clearing only the changed cells' access points did not prevent it; the retry routed again
-and left 893 router violations (build 10: 843). The ECO check on extraction read -80.9 ps (TNS -1.46 ns) at SS on
-`out_ready` to the word select copies, hold clean except -14.7 ps in shift mode at FF, and flat timing -88.0 ps. No
-slice with the mended RTL has been signed off.
+| stage | build 14 |
+|---|---|
+| detailed placement, tree stage, SS | setup {{B14:placement_setup}}, {{B14:tree_setup}} |
+| slow global route, before and after repair | setup {{B14:global_route_before}}, {{B14:global_route_after}} |
+| detailed route, ECO route | {{B14:route_violations}} and {{B14:eco_route_violations}} router violations |
+| ECO check on extraction | setup {{B14:eco_check_setup}} at SS, hold {{B14:eco_check_hold}} |
+| sign-off | {{B14:verdict}}, {{B14:checks_passed}} checks passed, setup {{B14:setup}} at SS, hold {{B14:hold}} |
+| failed or open | {{B14:failed}} |
+
+The best earlier figures are build 9's (record: Build 9): setup -60.9 ps at SS, hold -15.9 ps at FF, 1 routing
+marker and 1 LVS short, SIGNOFF OPEN with 25 checks passed. Build 13, the first with the mended RTL, read SIGNOFF
+FAIL (record: Builds 12 and 13).
+
+### Open items and checks
 
 Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
 - setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
