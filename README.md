@@ -40,10 +40,11 @@ between them with the row-parity SRAMs and the PLL, and the port fields at the e
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (29 checks); slice: SIGNOFF OPEN, 25 checks pass (DRC, IR and clocks among them), slack, electrical, routing (1 marker) and LVS (1 short) open | partition F, build 9 (`--record`) |
 
-Run names are those of the run table (Runs). Study E2 is build 5's routed slice with the ECO stage of commit 2311f38, the ECO that the flow now runs; the global route's fast hold repair has since been protected too (commit b52d559), and no slice has been routed with that yet (record: ECO stage with protected hold repair and a plain detailed route, on build 5's routed database); its slice signoff ran in full with `--record`. Partition F was built from commit cb52b78; build 5 ran `make signoff`
+Run names are those of the run table (Runs). Partition F was built from commit cb52b78. Build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
-b599b54 (record: Sign-off from a clean checkout, build 5). Figures through the SRAMs rest on typical-only SRAM views derated by 10%
-and are estimates.
+b599b54 (record: Sign-off from a clean checkout, build 5). Build 9's slice figures come from its sign-off on its ECO
+database, run by hand (record: Build 9). Figures through the SRAMs rest on typical-only SRAM views derated by 10% and
+are estimates.
 
 ## Layout of the repository
 
