@@ -139,10 +139,11 @@ with three listed exceptions and fails on the RTL before the reset mend (122 reg
 
 ### Partition
 
-The partition signs off (SIGNOFF PASS, run partition F), built again on each new machine with the same figures
-(records: Sign-off from a clean checkout; Builds 12 and 13). Partition F has a trunk of three buffers beside its
-root gate (record: Partition clock tree with its own trunk), and timing views without the SDC's output load and with
-an early arc for hold (record: Partition views against flat timing: hold on the read data).
+The partition is built from synthesis to GDS with its views and signs off (SIGNOFF PASS, run partition F). Built
+again on each new machine, it gave the same figures (records: Sign-off from a clean checkout, Builds 12 and 13).
+Partition F has a trunk of three buffers beside its root gate (record: Partition clock tree with its own trunk), and
+timing views without the SDC's output load and with an early arc for hold (record: Partition views against flat
+timing: hold on the read data).
 
 ### Slice flow
 
@@ -160,7 +161,7 @@ and corner against the routed database.
 
 ### Latest build
 
-Build 14 (commit {{B14:commit}}; record: {{B14:record}}):
+Build 14 (commit {{B14:commit}}, record: {{B14:record}}) is the latest laid-out slice:
 
 | stage | build 14 |
 |---|---|
