@@ -121,9 +121,45 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $near] more nets pass within 0.5 um of a changed cell"
 
+# Nets that the routed database left shorted to each other, most on M6 at the east partitions' pin edge, are routed
+# again with the touched nets, on new guides. The main route's passes could not part them: build 13 had 2 such
+# shorts and signoff's routing check found 3 after the ECO, and build 14 has 9.
+set shorted {}
+set gone 0
+set handle [open $build/reports/8_route_drc.rpt r]
+set report [read $handle]
+close $handle
+foreach block_text [split [regsub -all {violation type:} $report "\x01"] "\x01"] {
+  if {![regexp {^\s*Short} $block_text] || ![regexp {srcs:([^\n]*)} $block_text -> sources]} {
+    continue
+  }
+  set names [regexp -all -inline {net:(\S+)} $sources]
+  set signal {}
+  foreach {- name} $names {
+    if {$name ni {VDD VSS AVDD}} {
+      lappend signal $name
+    }
+  }
+  if {[llength $signal] != 2 || [string match *obstruction* $sources]} {
+    continue
+  }
+  foreach name $signal {
+    if {[$block findNet $name] eq "NULL"} {
+      set name [string map {\\ {}} $name]
+    }
+    if {[$block findNet $name] eq "NULL"} {
+      incr gone
+      continue
+    }
+    lappend shorted $name
+  }
+}
+set shorted [lsort -unique $shorted]
+puts "eco route: [llength $shorted] nets of the routed database's shorts routed again ($gone no longer in the netlist)"
+
 # Touched nets lose their wires
 set touched {}
-foreach name [lsort -unique [concat $net_names $moved_nets $near]] {
+foreach name [lsort -unique [concat $net_names $moved_nets $near $shorted]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -174,7 +210,7 @@ foreach net $unrouted {
 }
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion_new.rpt
 set touched {}
-foreach name [lsort -unique [concat $net_names $moved_nets $near]] {
+foreach name [lsort -unique [concat $net_names $moved_nets $near $shorted]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     lappend touched $net
