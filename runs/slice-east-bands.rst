@@ -58,5 +58,5 @@ With M2 and M3 closed the next-beat word leaves the worst paths, and ``out_ready
 its enable in the RTL since). The port groups moved by up to 10 ps either way (east outputs -16.8 to -27.0 ps,
 west inputs +15.5 to +6.6 ps), within what a new global route moves them. The relays are not kept.
 
-Not run: the repaired global route with relays, detailed routing and extraction of either change. Build 11 is the
-first build with the closed layers.
+Not run: the repaired global route with relays, detailed routing and extraction of either change. Build 11, which
+merged the closed layers, was never built on its own; builds 12 to 14 are the first with them.
