@@ -701,3 +701,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 117 (route), 893 (ECO route)
      -
      - Builds 12 and 13: the mended RTL, first placements
+   * - build 14: the final RTL, leaves split by buffer copies, ECO drivers and endpoint delays
+     - pbuf_slice
+     - sign-off (SIGNOFF FAIL: clocks, record; open: routing, lvs, slack, electrical)
+     - -95.4 (ECO check, extracted)
+     - -1,210
+     - -34.9 (shift, FF)
+     - 5
+     - 142 (route), 583 (ECO route)
+     -
+     - Build 14: the final RTL laid out once

@@ -7,10 +7,11 @@ one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the
 failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
-The design is **not signed off**. The partition signs off (SIGNOFF PASS, run partition F). The slice's latest
-laid-out build is build 14, whose sign-off reads {{B14:verdict}}. Its figures and what failed are given under Status
-(Latest build). Release 1.0 is cut from build 5, an earlier routed slice, and is not signed off (see Release 1.0).
-Each open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The partition signs off (SIGNOFF PASS, run partition F). The slice's latest laid-out
+build is build 14, whose sign-off reads SIGNOFF FAIL (23 checks passed; failed: clocks, record; open: routing, LVS,
+slack, electrical). Its figures and what failed are given under Status (Latest build). Release 1.0 is cut from build
+5, an earlier routed slice, and is not signed off (see Release 1.0). Each open item stands in `signoff/pending` with
+its figure and cause.
 
 <img src="runs/bank-routing.png" width="240" alt="Routed partition: four beat SRAMs along the north, two column-parity SRAMs below, pins on the east edge">
 <img src="runs/slice-build5-routing.png" width="240" alt="Routed slice of build 5: four partitions at the corners, the spine with the row-parity SRAMs and the PLL between them">
@@ -24,7 +25,7 @@ between them with the row-parity SRAMs and the PLL, and the port fields at the e
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice: setup -60.9 ps at SS (func), output setup -52.7 ps, hold -15.9 ps at FF (both modes) and -1.4 ps at SS (shift) in signoff; flat timing -61.4 ps setup (func, SS), -15.9 ps hold (FF) | partition F, build 9 |
+| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice (final RTL): setup -95.4 ps at SS (func), output setup -39.4 ps, hold -18.9 ps at FF (func) and -34.9 ps at FF (shift) in signoff; flat timing -95.4 ps setup (func, SS), -44.5 ps hold (shift, FF); best earlier slice (RTL before the port mends): setup -60.9 ps, hold -15.9 ps | partition F, build 14, build 9 |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (12 behind back-to-back writes); missed in one case: up to 16 for a read accepted in the cycle of its own cell's fourth beat while a row-parity correction holds that write back one window (Specification, Latency bound) | bench `+test=workload`, `+test=ordering`; the 16-cycle case from the Specification's derivation, not measured |
@@ -33,17 +34,17 @@ between them with the row-parity SRAMs and the PLL, and the port fields at the e
 | slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 80.4% with the partitions | build 5, `check-utilization` |
 | channels between partitions | at most 12 um | 11.928 um | build 5, `check-utilization` |
 | column-parity read-modify-write | closes in slot 1 | +254.6 ps, routed and extracted | partition F |
-| cells as placed | about 113,000 | partition 23,078 as routed; slice 57,381 after its global route; 149,693 in all | partition F, build 5 |
+| cells as placed | about 113,000 | partition 23,078 as routed; slice 57,245 after its global route; 149,557 in all | partition F, build 14 |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition F, build 5, `check-slvt` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.25%, VSS 1.46%, AVDD 0.29% at the top in signoff, with the bump rows of study B1 | partition F, build 9 |
-| idle power | at most 15% of full load | 8.9% (4.222 of 47.261 mW of standard-cell power, routed netlists of both levels) | build 5, `check-power` |
-| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,333 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 5, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (29 checks); slice: SIGNOFF OPEN, 25 checks pass (DRC, IR and clocks among them), slack, electrical, routing (1 marker) and LVS (1 short) open | partition F, build 9 (`--record`) |
+| idle power | at most 15% of full load | 9.2% (4.269 of 46.485 mW of standard-cell power, routed netlists of both levels) | build 14, `check-power` |
+| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,400 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 14, `check-scan-slice` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL, 23 checks pass (DRC and IR among them), clocks and record fail, slack, electrical, routing and LVS open | partition F, build 14 |
 
 Run names are those of the run table (Runs). Partition F was built from commit cb52b78. Build 5 ran `make signoff`
 in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
 b599b54 (record: Sign-off from a clean checkout, build 5). Build 9's slice figures come from its sign-off on its ECO
-database, run by hand (record: Build 9). Figures through the SRAMs rest on typical-only SRAM views derated by 10% and
+database, run by hand (record: Build 9), and build 14's from `make signoff` (record: Build 14). Figures through the SRAMs rest on typical-only SRAM views derated by 10% and
 are estimates.
 
 ## Layout of the repository
@@ -155,47 +156,67 @@ stage puts the registers in groups behind gate clones or buffers, a port field's
 the check registers and west fields ahead of the mean arrival and the east strip fields after it. Its hold repairs
 leave the port-field registers to the global route and the ECO, and every fast-corner and shift-mode hold repair
 leaves the slow view's setup-critical nets alone. The ECO stage on the routed database aims each port field's group
-by its setup slack and splits clock leaves over 50 ps of slew. It then repairs each mode at each corner in a session
-of its own (slew and setup in func mode at SS, hold in the other three), routes what changed, and checks every mode
-and corner against the routed database.
+by its setup slack and splits clock leaves over 50 ps of slew by a copy of their buffer. It then repairs each mode at
+each corner in a session of its own (slew and setup in func mode at SS, with a strong buffer beside each weak logic
+driver on a failing path, and hold in the other three, with a delay cell at an endpoint's own pin where its setup
+pays for it), routes what changed together with the nets that the routed database left shorted, and checks every
+mode and corner against the routed database.
 
 ### Latest build
 
-Build 14 (commit {{B14:commit}}, record: {{B14:record}}) is the latest laid-out slice:
+Build 14 (record: Build 14) is the latest laid-out slice and the first with the final RTL. It was built from
+synthesis in a clone of the main checkout, its stages on the scripts of commit a96ca8d (`make signoff`), with the
+partition of run partition F. Picture: `runs/slice-build14-routing.png` (routed, after the ECO) and
+`runs/slice-build14-placement.png`.
 
-| stage | build 14 |
-|---|---|
-| detailed placement, tree stage, SS | setup {{B14:placement_setup}}, {{B14:tree_setup}} |
-| slow global route, before and after repair | setup {{B14:global_route_before}}, {{B14:global_route_after}} |
-| detailed route, ECO route | {{B14:route_violations}} and {{B14:eco_route_violations}} router violations |
-| ECO check on extraction | setup {{B14:eco_check_setup}} at SS, hold {{B14:eco_check_hold}} |
-| sign-off | {{B14:verdict}}, {{B14:checks_passed}} checks passed, setup {{B14:setup}} at SS, hold {{B14:hold}} |
-| failed or open | {{B14:failed}} |
+| stage | build 14 | build 13 |
+|---|---|---|
+| detailed placement, ideal clocks, SS | setup -1.0 ps | -5.6 ps |
+| tree stage after its repair, SS | setup -46.4 ps (TNS -0.88 ns) | -75.8 ps (TNS -1.39 ns) |
+| slow global route, before and after repair | setup -107.6 and -143.6 ps (port paths read against a reference chosen before any parasitics) | -70.0 and -78.7 ps |
+| detailed route, ECO route | 142 and 583 router violations | 117 and 893 |
+| routed, extracted, func at SS, before the ECO | setup -136.1 ps (TNS -10.83 ns) | -101.2 ps (TNS -13.39 ns) |
+| ECO check on extraction | setup -95.4 ps (TNS -1.21 ns), hold -18.9 ps at FF in func mode | -80.9 ps, hold -14.7 ps in shift mode |
+| sign-off | SIGNOFF FAIL, 23 checks passed; failed: clocks, record; open: routing, lvs, slack, electrical | SIGNOFF FAIL, 22 checks passed |
 
-The best earlier figures are build 9's (record: Build 9): setup -60.9 ps at SS, hold -15.9 ps at FF, 1 routing
-marker and 1 LVS short, SIGNOFF OPEN with 25 checks passed. Build 13, the first with the mended RTL, read SIGNOFF
-FAIL (record: Builds 12 and 13).
+Sign-off of build 14 in detail: setup -95.4 ps at SS (109 endpoints, TNS -1.14 ns, one next-beat word bit, the next
+path -49.4 ps), output setup -39.4 ps on 3 ports, hold on one endpoint (`out_ready` to `u_egress.valid_sel_a_q`, -18.9
+ps at FF in func mode and -34.9 ps in shift mode), 21 slew pins at SS, 4 LVS shorts at the east partitions' pin edge,
+and the clocks check failed on port skew (82.7 ps on 2 scrubber registers) and on one clock pin's slew (the divider's,
+134.0 ps at TT). Routing found 7 M6 shorts and 12 end-of-line markers at that pin edge, and 2 M2 shorts of a CSR clock
+net with the PLL, which the ECO clock stage's leaf split caused. The record check failed on the exceptions' reach
+(1,064 excepted endpoints against 1,060 recorded). DRC, IR, equivalence, gatesim, crossings, bench, coverage and
+mutants pass, and the partition's sign-off in the same run passed 28 checks. The project's checks read flat timing
+setup -95.4 ps and hold -44.5 ps (shift, fast), and the PLL halo check failed on one M2 shape of a CSR clock net in
+the PLL's west halo. `make proof`, the scan shift simulation through all 40 chains and the four-state simulations
+pass.
+
+The best earlier figures are build 9's, on the RTL before the four port mends (record: Build 9): setup -60.9 ps at
+SS, hold -15.9 ps at FF, 1 routing marker and 1 LVS short, SIGNOFF OPEN with 25 checks passed.
 
 ### Open items and checks
 
-Open, each with its figure, cause and attempts in `signoff/pending` (build 9 unless named):
-- setup at the slow corner: -60.9 ps, 72 endpoints, TNS -1.14 ns, the next-beat word's 330 um from the spine to
-  the strip fields, and `out_ready` to the south-east select copies (-55.8 ps, the copies about 35 ps before the
-  mean); output setup -52.7 ps on 3 ports;
-- hold at FF in both modes: -15.9 ps on 8 write-data pins of the parity SRAM, -1.6 ps at TT, and -1.4 ps at SS in
-  shift mode on one `in_data` bit;
-- routing: 1 marker and 1 LVS short, an M6 short at the east partitions' pin edge;
-- slew at 14 pins at SS on next-beat word nets, and 512 output ports with no buffer between the logic and the pin;
-- flat timing: setup -61.4 ps (func, slow), hold -15.9 ps (fast) and -5.0 ps (shift, slow);
-- the PLL halo check: 15 shapes of three other nets in the PLL's south band, from build 9's ECO route;
+Open, each with its figure, cause and attempts in `signoff/pending` (build 14, with build 9's best figure where
+it is better):
+- setup at the slow corner: -95.4 ps (build 9: -60.9 ps), the next-beat word's runs from the spine to the strip
+  fields and `out_ready` to the select copies across a partition; output setup -39.4 ps on 3 ports;
+- hold on `out_ready` to `u_egress.valid_sel_a_q` in both modes (-34.9 ps at FF in shift mode), a register clocked
+  about 79 ps after the port budget's reference, whose func setup slack does not pay for a delay cell;
+- clocks: port skew on the scrubber's registers behind one free-register buffer (82.7 ps against 47.05 ps), and the
+  divider's clock pin at 134.0 ps of slew at TT, which the tree stage's divider balance left without a buffer;
+- routing and LVS: shorts on M6 at the east partitions' pin edge (build 14: 4 in LVS; build 9: 1);
+- slew at 21 pins at SS on next-beat word nets (build 9: 14);
+- flat timing: setup -95.4 ps (func, slow), hold -44.5 ps (shift, fast) (build 9: -61.4 and -15.9 ps);
+- the PLL halo check: one shape of a CSR clock net in the west halo (build 14), from the ECO route;
 - the read latency: up to 16 cycles in one case (Specification, Latency bound);
 - the handshake outputs' fall at a reset's assertion, which no constraint bounds and the timer does not time (design
   review R56), and a half-loaded CSR write if the master's own reset moves its address or data inside the capture
   window of the first CSR edge after the assertion (design review R58, not simulated).
 
-The slice's own checks pass on build 9 otherwise: SLVT share 0%, utilization (80.3%, channels 11.928 um), and the
-clock-tree report; scan, four-state and idle power were last run on build 5 and pass there; signoff's gatesim,
-equivalence, sdc, crossings, coverage and mutants pass at the slice.
+The slice's own checks on build 14: SLVT share 0%, utilization (80.4%, channels 11.928 um) and the clock-tree report
+pass, and so do the scan shift simulation through all 40 chains, the four-state simulations and `make proof`; idle
+power is 9.2% of full load (4.269 of 46.485 mW of standard-cell power, limit 15%); signoff's gatesim, equivalence,
+sdc, crossings, coverage, IR and power pass at the slice.
 
 `make handoff` builds the hand-off views from build 5's databases and reads each back (record: ECO stage on study
 N1's routed database, where it first ran to its end on a slice with port fields); its slice Liberty has no arcs on
