@@ -116,10 +116,17 @@ proc split_leaf {net name} {
   set half [expr {[llength $sorted] / 2}]
   set first [lrange $sorted 0 [expr {$half - 1}]]
   set second [lrange $sorted $half end]
+  # Each buffer stands at the register nearest its half's centroid. At the centroid itself, build 14's copy on a CSR
+  # leaf whose registers lay on both sides of the PLL was legalised to the PLL halo's edge, and its route crossed
+  # the PLL.
   set centre {}
   foreach part [list $first $second] {
-    lappend centre [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / [llength $part]}] \
-      [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+    set nearest [lindex [lsort -integer -index 0 [lmap item $part {
+      list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] [lindex $item 0] [lindex $item 1]
+    }]] 0]
+    lappend centre [lindex $nearest 1] [lindex $nearest 2]
   }
   $driver setLocation [lindex $centre 0] [lindex $centre 1]
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
