@@ -260,7 +260,9 @@ Next
   its own review.
 - ``u_egress.valid_sel_a_q`` takes the useful skew of its group for setup and then misses hold by up to 34.9 ps;
   its group needs a hold-aware aim in the ECO clock stage, or the register a group of its own.
-- The ECO clock stage's leaf split must keep its buffer out of the PLL's halo and off the macros' edges.
+- The ECO clock stage's leaf split now puts each buffer at the register nearest its half's centroid (commit
+  3df6d65). Run again on build 14's routed database, it put the CSR leaf's copy at a register 2.7 um west of the
+  PLL's halo; that has not been routed.
 - The tree stage's divider balance must keep a buffer beside the divider however small the lag.
 - The global-route stage should read the SDC after the global route's parasitics.
 - The ECO route's DRT-1231 stop (three builds, second pass each time) is still not understood.
