@@ -167,7 +167,8 @@ Clocks
 
 ``ref_clk`` is asynchronous to every other clock. The AXI4-Lite master must be clocked from ``csr_clk_out``, because
 the north-edge budgets count from that pin. ``csr_clk_out`` runs whenever the core clock does, so it stops while the
-PLL is held in reset or unlocked, and so does the master's clock. In test mode it carries ``scan_clk``.
+PLL is held in reset or unlocked, and so does the master's clock. After lock it can stay high for up to four core
+cycles before it toggles. In test mode it carries ``scan_clk``.
 
 The core clock never leaves the slice, and the west and east budgets count from its mean arrival at the slice's
 registers. The chip must therefore clock the upstream pipeline and the egress neighbour in line with that arrival

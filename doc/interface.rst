@@ -251,8 +251,9 @@ cell are sent back to back while ``out_ready`` is high. ``out_data``, ``out_last
 ``out_valid`` is high and ``out_ready`` low.
 
 With ``out_ready`` held high and no earlier read waiting, the first beat of a cell is valid at most 13 cycles after
-its request is accepted. One case takes up to 16 cycles: a read accepted in the cycle of its own cell's fourth beat,
-while a row-parity correction holds that cell's write back one window. With ``out_ready`` high, ``rd_ready`` stays
+its request is accepted. One case takes longer: while a row-parity correction holds a cell's write back one window, a
+read of that cell accepted in the cycle of its fourth beat or in one of the two cycles after it has its first beat at
+most 16 cycles after that fourth beat. With ``out_ready`` high, ``rd_ready`` stays
 high so that one read every four cycles is sustained (512 bits per cycle). The slice accepts at most three reads ahead
 of the serialiser: ``rd_ready`` falls while three are outstanding.
 

@@ -527,8 +527,8 @@ Open points
 -----------
 
 * A read held back by an older write that waits for a row-parity correction window can see a first beat after up to
-  16 cycles, beyond the 13 of the specification. It needs a flagged row-parity error and a read of a cell committed
-  in the same cycle.
+  16 cycles, beyond the 13 of the specification. It needs a flagged row-parity error and a read of a cell accepted in
+  the cycle of that cell's fourth beat or in one of the two cycles after it.
 * A scrub result is still lost when ``out_ready`` is low, with ``out_valid`` high, in the cycle of an unguarded read's
   decision or one of the three after it. Only a partial scrub read is lost, never a cell, and a group's guarded scan cannot be lost.
   Back-pressure in step with the scans can still make every group take three scans, which roughly triples the time of

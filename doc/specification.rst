@@ -206,13 +206,15 @@ queued data.
 Latency bound
 ~~~~~~~~~~~~~
 
-Without a hold, the first beat is valid by cycle 7 + 3 = 10. A read accepted in the same cycle as the fourth beat of
+Without a hold, the first beat is valid by cycle 7 + 3 = 10, or by cycle 11 when the read arrives in the slot-0 cycle
+of a window whose egress read is withheld for a deferred scrub read (Scrubbing and correction). A read accepted in the same cycle as the fourth beat of
 its own cell, in the phase with d = 7, is held longest by the write alone. Its natural decision is at c + 2, it is
 held to the next slot-0 decision at c + 6, after the write's decision at c + 4, and its first beat is valid in cycle
 c + 12. The requirement is 13, so this path has one spare cycle. Exactly one stage (a second check stage or a channel
 register) may be added, and every partition's path must keep the same length. If a row-parity correction also holds
-that cell's write back one window, the read waits one window more and its first beat is valid in cycle c + 16, which
-misses the requirement (Microarchitecture, Open points).
+that cell's write back one window, the read waits one window more and its first beat is valid in cycle c + 16, and so
+is that of a read of the cell accepted at c + 1 or c + 2. This misses the requirement (Microarchitecture, Open
+points).
 
 Egress credits
 ~~~~~~~~~~~~~~
@@ -428,7 +430,8 @@ After a loss of lock, the core clock and the CSR clock stop at once. The handsha
 copy can only fall at a clock edge, so the rest of the core acts on the reset only when the clock returns. At the
 first two edges after lock the core registers take two more steps from the state in which the clock stopped, and
 the third and fourth edges reset them. The divider takes its own synchroniser's copy in the same way: it toggles at
-the first two edges and then holds ``csr_clk`` high for two. A CSR edge at the second or third core edge after lock
+the first two edges and then holds ``csr_clk`` high for two. At the first lock after power-up the copy starts from any
+value, so the hold can last up to four edges. A CSR edge at the second or third core edge after lock
 can therefore see those steps of the core, which is what the CSR logic would have seen had lock been lost two or
 three core cycles later. The power-up order is:
 
@@ -484,7 +487,7 @@ Clock plan
 The PLL sits at the north end of the spine, so ``ref_clk`` has a short route from the north edge and no other load.
 The clock mux and the divider are placed beside it, which keeps ``csr_clk_out`` short as well. In test mode the mux
 selects ``scan_clk`` and the divider is bypassed, so shift runs on one clock. The divider flop is cleared only by
-lock low, never by a reset, so ``csr_clk_out`` runs whenever the core clock does.
+lock low, never by a reset, so ``csr_clk_out`` runs whenever the core clock does, after lock as Resets describes.
 
 From the mux a trunk buffer drives about 170 um down the spine to the centre. There the trunk splits in two. An early
 net feeds the root clock gates (the row-parity store's gate clones beside each of its gates and SRAMs), and a chain

@@ -28,7 +28,7 @@ between them with the row-parity SRAMs and the PLL, and the port fields at the e
 | core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice (final RTL): setup -95.4 ps at SS (func), output setup -39.4 ps, hold -18.9 ps at FF (func) and -34.9 ps at FF (shift) in signoff; flat timing -95.4 ps setup (func, SS), -44.5 ps hold (shift, FF); best earlier slice (RTL before the port mends): setup -60.9 ps, hold -15.9 ps | partition F, build 14, build 9 |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
-| read latency | at most 13 cycles | 10 (12 behind back-to-back writes); missed in one case: up to 16 for a read accepted in the cycle of its own cell's fourth beat while a row-parity correction holds that write back one window (Specification, Latency bound) | bench `+test=workload`, `+test=ordering`; the 16-cycle case from the Specification's derivation, not measured |
+| read latency | at most 13 cycles | 10 (11 when its window's egress read is withheld for a deferred scrub read, 12 behind back-to-back writes); missed in one case: while a row-parity correction holds a cell's write back one window, a read of that cell accepted in the cycle of its fourth beat or in one of the two cycles after it has its first beat up to 16 cycles after that fourth beat (Specification, Latency bound) | bench `+test=workload`, `+test=ordering`; the 16-cycle case from the Specification's derivation, not measured |
 | partition utilization | 53% | 52.1% (cells and macros over the core, final database) | partition F |
 | partition outline | 1.4:1 tall | 131.112 x 182.79 um (1.394:1), fixed at RTL freeze | partition D |
 | slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 80.4% with the partitions | build 5, `check-utilization` |
