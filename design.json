@@ -68,7 +68,7 @@
       "+test=cancel",
       "+test=failmask,failmask_zero",
       "+test=csr,inject_other,rearm,testmode,lasterr",
-      "+test=pllready,resets",
+      "+test=pllready,resets,relock",
       "+test=ordering,rowreuse",
       "+test=wqfull",
       "+test=ingress"

@@ -785,3 +785,21 @@ cycle, and no functional fault was found. Nothing was synthesized, placed or tim
      - The Microarchitecture (Scrubber, and Open points) now says that ``out_ready`` is low, with ``out_valid``
        high, in one of those cycles.
      - reading
+   * - R61
+     - After a loss of lock the core registers take two steps from where the clock stopped, and the ingress took
+       beats on ``in_ready_q``, not on the port copy that the pin shows. With INJECT armed, three beats of a cell
+       for row A taken and ``pll_rst`` high for 4 to 6 ``ref_clk`` cycles, a beat 0 of row B that the neighbour
+       offered while the PLL was unlocked was taken at the first edge after lock as A's fourth beat. That commit
+       reached the scrubber at the second edge and took the INJECT token, and the CSR cleared ARM before the core
+       reset at the third edge. In the 6 of 12 trials that stop the CSR clock high, INJECT read ARM 0 before row B
+       was committed, and row B returned with no flip and ``out_error`` low. Read requests and egress transfers were
+       taken the same way on registers other than those behind the pins.
+     - high
+     - A beat, a read request and an egress transfer are taken on the registers that drive ``in_ready``,
+       ``rd_ready`` and ``out_valid``, so none is taken while a pin shows no handshake. The handshake state behind
+       them can take the clear in part at the assertion edge. The core reset clears it two edges later, and only
+       the ingress's one-bit flag of a taken beat reaches the INJECT token in that time. ``make check-reset-domains``
+       lists that state with its reasons.
+     - ``relock`` (fails on the RTL before the change in the 6 trials with the CSR clock stopped high);
+       ``make check-reset-domains``; ``make proof`` (the egress against its reference with ``out_ready`` gated by
+       the clear)

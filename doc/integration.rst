@@ -291,7 +291,7 @@ that edge included, and must not change it before that edge. A neighbour that ca
 delay for its wire, skew and setup, and may need no hold time after the edge. Every input is captured by a register
 and every output leaves from one, and no path runs from one port to another, except the asynchronous assertion of
 ``rst_n``, ``s_axi_aresetn`` and (through the PLL's lock) ``pll_rst``, which takes the handshake outputs low through
-the reset synchronisers (the port copies of ``in_ready``, ``rd_ready`` and ``out_valid`` are cleared, and the
+the reset synchronisers (the registers behind ``in_ready``, ``rd_ready`` and ``out_valid`` are cleared, and the
 AXI4-Lite handshake outputs are gated with the CSR reset's clear). That fall is not timed and can come at any time
 against a neighbour's clock, so a neighbour's capture register can go metastable in that cycle, and the transfer
 belongs to the traffic that the reset discards, except an AXI4-Lite write presented at the first CSR edge after the
@@ -327,7 +327,7 @@ selects ``scan_clk`` in place of the core clock and bypasses the divider, so eve
 (``pll_rst`` high), so ``pll_locked`` reads 0. In test mode ``rst_n`` alone drives the core, CSR and divider resets,
 past their synchronisers and without delay, so the tester controls every reset with ``rst_n``, and
 ``s_axi_aresetn`` and the PLL lock have no effect. Registers with an asynchronous clear have no scan twin in ASAP7 and
-are not on the chains: the flops of the four synchronisers' chains, the port copies behind ``in_ready`` and
+are not on the chains: the flops of the four synchronisers' chains, the registers behind ``in_ready`` and
 ``rd_ready``, and the two valid selects of ``out_valid``. The divider flop is not on them
 either. The scan shift simulation with a capture in PLL reset passes on run slice I (``check-scan-slice``), which had
 the earlier reset structure.

@@ -191,8 +191,9 @@ the lock are both high, and ``in_ready`` and ``rd_ready`` rise at the 1,032nd, a
 
 A loss of lock stops the core clock, so the core registers other than those three are reset only when it returns.
 At the first two core edges after lock they take two more steps from the state in which the clock stopped, which no
-port shows, and they are reset at the third and fourth. A transfer that a neighbour sees in the cycle in which a
-reset is asserted is discarded with the traffic in flight.
+port shows and in which no port takes a transfer, and they are reset at the third and fourth. A transfer that a neighbour sees in the cycle in which a
+reset is asserted is discarded with the traffic in flight, and a cell whose fourth beat is offered in that cycle can
+use up an armed INJECT.
 
 The CSR reset works in the same way in CSR cycles. ``s_axi_aresetn`` low takes ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low at once and resets the CSR registers at the third CSR

@@ -392,19 +392,23 @@ clear below, whose other input is then low, so it has a whole cycle to settle. I
 register writes (below), which leaves it a CSR cycle (1.88 ns) less the write enable's logic.
 
 The handshake outputs must fall as the reset is asserted, also while the PLL holds the clocks stopped, so each is
-driven through a path that the chain's output, gated with the first copy, clears at once. ``in_ready`` and
-``rd_ready`` come from port copies of ``in_ready_q`` and ``rd_ready_q``, and ``out_valid`` selects the A and B flags
-through two copies of the egress handshake select. The copies take the same next value as their masters, have that
-clear as an asynchronous clear and no synchronous reset, and only the pins read them. The AXI4-Lite outputs
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are their registers
-gated with the CSR clear. No other register sees the clear, because a clear that lands at an edge could load part of a
-transfer. From the assertion until the copy resets them, the registers behind the outputs run on, and a transfer seen
-inside then belongs to the traffic that the reset discards. For the CSR the first copy also stops every register write
-once it has taken the assertion. A reset that falls just before an edge can leave the copy its old value at that edge,
+driven through a path that the chain's output, gated with the first copy, clears at once. ``in_ready`` comes from a
+port copy of ``in_ready_q``, ``rd_ready`` from ``rd_ready_q``, and ``out_valid`` selects the A and B flags through two
+copies of the egress handshake select. These registers have that clear as an asynchronous clear and no synchronous
+reset. The core takes a beat, a read request or an egress transfer on the registers that drive the pins, so it takes
+none while a pin shows no handshake, from the assertion on and also at the first two edges after a relock. The
+handshake state behind them (the beat count, the read list and the egress flags, for example) can take a clear that
+lands at an edge in part, and the copy resets it two edges later. Of that state only the ingress's flag of a taken
+beat, one bit, reaches a register outside the core reset in that time, through the INJECT token. The AXI4-Lite
+outputs ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are their
+registers gated with the CSR clear. No CSR register sees that clear, because a clear that lands at an edge could load
+part of a write. From the assertion until the copy resets them, the AXI4-Lite handshake registers run on, and a
+transfer seen then belongs to the traffic that the reset discards. The first copy stops every register write once it
+has taken the assertion. A reset that falls just before an edge can leave the copy its old value at that edge,
 and a write whose handshakes the master presents then still lands, with the value presented. A master whose own reset
 moves its address or data inside that edge's capture window could still load part of a write (design review R58). The
-clear ends one edge before the copy, and at that edge the logic that feeds the port copies is still in reset, so they
-stay low until it runs. The port copies are not scanned.
+clear ends one edge before the copy, and at that edge the logic that feeds the port handshake registers is still in
+reset, so they stay low until it runs. They are not scanned.
 
 For the core reset the deepest register is inside a partition behind its root clock gate.
 
@@ -431,9 +435,10 @@ copy can only fall at a clock edge, so the rest of the core acts on the reset on
 first two edges after lock the core registers take two more steps from the state in which the clock stopped, and
 the third and fourth edges reset them. The divider takes its own synchroniser's copy in the same way: it toggles at
 the first two edges and then holds ``csr_clk`` high for two. At the first lock after power-up the copy starts from any
-value, so the hold can last up to four edges. A CSR edge at the second or third core edge after lock
-can therefore see those steps of the core, which is what the CSR logic would have seen had lock been lost two or
-three core cycles later. The power-up order is:
+value, so the hold can last up to four edges. No port takes a transfer at those edges, because the port handshake
+registers stay clear through the third. A CSR edge at the second or third core edge after lock can therefore see those
+steps of the core, which is what the CSR logic would have seen had lock been lost two or three core cycles later with
+no transfer at the ports in between. The power-up order is:
 
 .. list-table::
    :header-rows: 1
@@ -831,12 +836,17 @@ keeps the compiled bench small.
        ``out_error``. ``rearm`` writes INJECT with ARM again with its data taken 2 to 15 cycles after the commit
        that used the previous ARM, from cells started in each window phase and in both phases of the CSR clock
        against the window. ARM must read 1 twelve cycles after the write, and the next cell must carry the new flip.
-   * - ``pllready,resets``
+   * - ``pllready,resets,relock``
      - ``pllready`` resets the PLL for 25.6 ns while beat 0 of a cell waits on a stalled port, and again in
        mid-traffic. From ``pll_rst`` rising until the zero sweep has ended, ``in_ready``, ``rd_ready`` and
        ``out_valid`` are sampled on every change and every 0.1 ns, and must be 0. The same holds from power-on,
        which is not judged from a random start. ``resets`` applies each reset alone in mid-traffic, all three
-       together at their minimum lengths, and resets in each cycle of a register transfer.
+       together at their minimum lengths, and resets in each cycle of a register transfer. ``relock`` arms INJECT
+       (beat 1, bit 77), sends three beats of a cell and raises ``pll_rst`` for 4 to 6 ``ref_clk`` cycles, 0 to 3
+       cycles after the third beat. While the PLL is unlocked, beat 0 of the next cell is offered and held. The
+       delays stop ``csr_clk_out`` at either level, so both phases of the CSR clock against the relock occur. No
+       cell is committed before the next cell's fourth beat, so ARM must still read 1 once beat 0 has been taken
+       after the zero sweep, and that cell must read back with the flip and ``out_error`` high.
    * - ``ordering,rowreuse``
      - A read against a write to its row whose fourth beat is planned from 2 cycles before to 9 after the read (P1).
        From offset 4 the cell's first beat would follow the read, so the row reuse rule holds it back. Reads beside

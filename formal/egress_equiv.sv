@@ -1,6 +1,8 @@
 // Miter: the egress serialiser against its reference from commit 01a763d, both on the same inputs. From the first
 // reset edge on, with the reset low as well, every output must agree in every step, done_addr only while done is
-// high, and out_valid only while the core reset's clear is released (it is low while the clear holds).
+// high, and out_valid only while the core reset's clear is released (it is low while the clear holds). The
+// serialiser takes a beat only while out_valid is high at the pin, so the reference sees out_ready gated with the
+// clear.
 
 module egress_equiv (
   input  logic          clk,
@@ -53,7 +55,7 @@ module egress_equiv (
   pbuf_egress_ref u_ref (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .cell_valid (cell_valid), .cell_beats (cell_beats),
     .cell_syndrome (cell_syndrome), .cell_select (cell_select), .cell_error (cell_error), .cell_addr (cell_addr),
-    .take (take_ref), .out_valid (valid_ref), .out_ready (out_ready), .out_data (data_ref), .out_last (last_ref),
+    .take (take_ref), .out_valid (valid_ref), .out_ready (out_ready && clear_n), .out_data (data_ref), .out_last (last_ref),
     .out_error (error_ref), .loaded (loaded_ref), .done (done_ref), .done_error (done_error_ref),
     .done_addr (done_addr_ref)
   );

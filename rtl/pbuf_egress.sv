@@ -39,7 +39,6 @@ module pbuf_egress (
 
   logic [16:0]   sel_q;
   logic          sel_next;
-  logic          flag_valid;
   logic          valid_sel_a_q;
   logic          valid_sel_b_q;
   logic          transfer;
@@ -104,7 +103,6 @@ module pbuf_egress (
   // The select is kept as seventeen copies that toggle together. Sixteen each drive the selects of 32 port bits
   // beside their pins, so that no select tree stands between a copy and its bits, and the last one serves the
   // handshake.
-  assign flag_valid = sel_q[16] ? b_valid_q : a_valid_q;
   assign out_last = sel_q[16] & b_last_q;
   assign out_error = sel_q[16] ? b_error_q : a_error_q;
 
@@ -112,7 +110,6 @@ module pbuf_egress (
     assign out_data[32 * k +: 32] = sel_q[k] ? b_data_q[32 * k +: 32] : a_data_q[32 * k +: 32];
   end
 
-  assign transfer = flag_valid & out_ready;
   assign sel_next = sel_q[16] ^ transfer;
 
   // Valid selects
@@ -130,6 +127,10 @@ module pbuf_egress (
   end
 
   assign out_valid = (valid_sel_b_q & b_valid_q) | (valid_sel_a_q & a_valid_q);
+
+  // A beat leaves only while the pin shows out_valid, also in the two edges after a relock, when the flags still
+  // hold the state in which the clock stopped.
+  assign transfer = out_valid & out_ready;
 
   assign a_pop = transfer & !sel_q[16];
   assign b_pop = transfer & sel_q[16];

@@ -61,7 +61,9 @@ module pbuf_ingress (
   logic         cell_end;
 
   // Port handshake
-  assign accept = in_valid & in_ready_q;
+  // A beat is taken on the pin's own register, so that no beat is taken while the pin shows in_ready low. The
+  // internal copy runs on for two edges after a reset is asserted and for the first two edges after a relock.
+  assign accept = in_valid & in_ready_port_q;
   assign cell_start = accept & (beat_q == 2'd0);
   assign first_next = (beat_q + 2'(accept)) == 2'd0;
 
@@ -74,9 +76,9 @@ module pbuf_ingress (
   end
 
   // Port copy of in_ready_q
-  // It clears at once with the core reset, also while the PLL has stopped the clock, and only the pin reads it, so
-  // no register sees the clear land in mid-cycle. It has no synchronous reset, because ready_next stays low after
-  // its clear ends until the zero sweep is over.
+  // It clears at once with the core reset, also while the PLL has stopped the clock. The handshake registers behind
+  // accept can see that clear land in mid-cycle, and the core reset clears them two edges later. It has no
+  // synchronous reset, because ready_next stays low after its clear ends until the zero sweep is over.
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       in_ready_port_q <= 1'b0;

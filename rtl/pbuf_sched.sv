@@ -94,7 +94,6 @@ module pbuf_sched (
   logic [1:0]  rd_older_next [3];
   logic [1:0]  rd_count_q;
   logic        rd_ready_q;
-  logic        rd_ready_port_q;
   logic        rd_ready_next;
   logic        rd_accept;
   logic        rd_accept_q;
@@ -349,20 +348,15 @@ module pbuf_sched (
 
   assign rd_ready_next = init_done_q && (outstanding_d < 3'd3);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Read port ready
+  // It clears at once with the core reset, as in_ready's port copy does, and both the pin and rd_accept read it, so
+  // no request is taken while the pin is low. It has no synchronous reset, because init_done_q holds rd_ready_next
+  // low after the clear ends until the zero sweep is over.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       rd_ready_q <= 1'b0;
     end else begin
       rd_ready_q <= rd_ready_next;
-    end
-  end
-
-  // Port copy of rd_ready_q, cleared at once with the core reset as in_ready's is, and read by the pin alone
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
-      rd_ready_port_q <= 1'b0;
-    end else begin
-      rd_ready_port_q <= rd_ready_next;
     end
   end
 
@@ -545,7 +539,7 @@ module pbuf_sched (
   assign cmd_addr = addr_port_q;
   assign bank_act = act_q;
   assign bank_rst_n = bank_rst_n_q;
-  assign rd_ready = rd_ready_port_q;
+  assign rd_ready = rd_ready_q;
   assign slot_now = slot_q;
   assign init_done = init_done_q;
   assign wq_full_seen = wq_full_q;

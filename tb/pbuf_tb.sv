@@ -3755,6 +3755,110 @@ module pbuf_tb;
     end
   endtask
 
+  // An armed injection across a PLL reset that cuts a cell after its third beat, with beat 0 of the next cell
+  // offered while the PLL is unlocked. No cell is committed at the ports until that next cell's fourth beat, so
+  // ARM must stay 1 until then and that cell must take the flip. Row A starts in a fixed phase and csr_clk_out
+  // toggles at every core edge, so delays one cycle apart stop the clocks at opposite levels of it, and each
+  // pll_rst length meets both phases of the CSR clock against the relock.
+  task automatic test_relock();
+    localparam logic [31:0] ARMED = INJECT_ARM | 32'h0001_0000 | 32'd77;
+    logic [7:0] row_a;
+    logic [7:0] row_b;
+    cell_t      cell_b;
+    in_item_t   held [$];
+    longint     start;
+    int         commits_before;
+    bit         stop_level;
+    bit         level_seen [2];
+    string      trial;
+
+    bring_up();
+    csr_write(CTRL, 0);
+    csr_write(FAIL_MASK, 0);
+    sb_alt_enable = 1'b0;
+    level_seen = '{1'b0, 1'b0};
+
+    for (int length = 4; length <= 6; length++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        row_a = 8'(urand(0, 127));
+        row_b = 8'(urand(128, 255));
+        arm_inject(1, 77);
+        csr_expect(INJECT, ARMED, '1, "after arming");
+
+        // beats 0 to 2 of row A from an even cycle, then the PLL reset delay cycles after the third
+        align_phase(0);
+        put_cell(row_a, rand_cell());
+        void'(in_queue.pop_back());
+        start = cycle;
+        while (in_beat != 3) begin
+          if (cycle - start > 40) begin
+            fail("three beats of a cell not accepted within 40 cycles");
+            return;
+          end
+          @(csr_clk_out);
+          #0.5;
+        end
+        repeat (delay) begin
+          @(csr_clk_out);
+          #0.5;
+        end
+        #(urand(0, 4) * 0.09);
+        stop_level = csr_clk_out;
+        level_seen[stop_level] = 1'b1;
+        trial = $sformatf("(pll_rst %0d ref_clk cycles, %0d cycles after beat 2 of row %0d, csr_clk_out %b %s)",
+                          length, delay, row_a, stop_level, "at the stop");
+        pll_rst = 1'b1;
+        note_core_reset();
+
+        // The core clock has stopped, so the driver does not run: beat 0 of row B goes on the port here and the
+        // driver holds it as its queue head once the clock returns. Beats 1 to 3 wait until ARM has been read.
+        #0.5;
+        if (in_ready !== 1'b0) begin
+          fail($sformatf("in_ready %b with pll_rst high %s", in_ready, trial));
+        end
+        cell_b = rand_cell();
+        put_cell(row_b, cell_b);
+        held.delete();
+        for (int b = 0; b < 3; b++) begin
+          held.push_front(in_queue.pop_back());
+        end
+        in_valid = 1'b1;
+        in_data  = cell_b[0];
+        in_addr  = row_b;
+        #(length * period_ns - 0.5);
+        pll_rst = 1'b0;
+
+        // relock and the zero sweep, then beat 0 of row B
+        commits_before = commits;
+        start = cycle;
+        while (in_beat != 1) begin
+          if (cycle - start > 3 * SWEEP_CYCLES) begin
+            fail($sformatf("beat 0 of row %0d not taken after the relock %s", row_b, trial));
+            return;
+          end
+          step();
+        end
+        csr_expect(INJECT, ARMED, '1, $sformatf("after the relock, with beat 0 of row %0d taken %s", row_b,
+                                                trial));
+
+        // the rest of row B, which takes the flip
+        foreach (held[i]) begin
+          in_queue.push_back(held[i]);
+        end
+        wait_ingress_idle();
+        if (commits != commits_before + 1) begin
+          fail($sformatf("%0d cells committed after the relock, expected 1 %s", commits - commits_before, trial));
+        end
+        csr_expect(INJECT, ARMED & ~INJECT_ARM, '1, $sformatf("after row %0d was committed %s", row_b, trial));
+        read_rows('{row_a, row_b});
+      end
+    end
+
+    if (!level_seen[0] || !level_seen[1]) begin
+      fail("the PLL resets stopped csr_clk_out at one level only");
+    end
+  endtask
+
   // run selection and watchdog
 
   // A run may name several tests, separated by commas, each starting from a fresh bring-up
@@ -3820,7 +3924,7 @@ module pbuf_tb;
                           "failmask", "csr", "resets", "ordering", "ingress", "wqfull",
                           "failmask_zero", "phases3", "scrubhold", "rowreuse", "inject_other", "testmode",
                           "scrubstart", "lasterr", "scrubstall", "scrubload", "pllready", "rearm",
-                          "scrublock", "scrublock256"};
+                          "scrublock", "scrublock256", "relock"};
 
   initial forever begin wait (test_go ==  0); test_workload();      test_go = -1; end
   initial forever begin wait (test_go ==  1); test_idle();          test_go = -1; end
@@ -3848,6 +3952,7 @@ module pbuf_tb;
   initial forever begin wait (test_go == 23); test_rearm();         test_go = -1; end
   initial forever begin wait (test_go == 24); test_scrublock();     test_go = -1; end
   initial forever begin wait (test_go == 25); test_scrublock256();  test_go = -1; end
+  initial forever begin wait (test_go == 26); test_relock();       test_go = -1; end
 
   task automatic run_test(string name);
     foreach (test_names[i]) begin
