@@ -500,6 +500,10 @@ $hub_input connect $trunk
 # The divider and the CSR mux's test-mode input start on the core mux output, the earliest point of the core clock
 $divider_clock connect $core_root
 $bypass_clock connect $core_root
+
+# Both stand beside the PLL, about 100 um north of the mux. A buffer beside the mux drives that wire, so that the
+# divider's clock pin keeps its slew also where its delay line below takes no buffer (the mux alone gave 134 ps).
+buffer_loads clock_north_drive BUFx8_ASAP7_75t_R [list $divider_clock $bypass_clock] $mux_x $mux_y
 estimate_parasitics -placement
 
 # Puts delay buffers ahead of the load pins, beside the first, until the lag that the measure returns (how early
