@@ -13,9 +13,6 @@ source flow/slice/hold_protect.tcl
 set build build/slice
 read_db $build/6_cts.odb
 apply_platform_settings
-set ::clock_tree_built 1
-read_sdc constraints/pbuf_slice.sdc
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -78,6 +75,11 @@ pin_access
 global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 20 -allow_congestion \
   -verbose
 estimate_parasitics -global_routing
+
+# The constraints are read once the routes' parasitics are in, because the port budgets count from register
+# arrivals that the SDC measures as it is read. Read before, they counted from a reference register chosen on
+# arrivals without wires (build 14: out_ready's reference 739.5 ps against the registers' mean of 636.6 ps).
+read_constraints_with_tree constraints/pbuf_slice.sdc
 report_stage $build/reports/7_global_route_slow
 report_clocks $build/reports/7_global_route_slow
 

@@ -12,14 +12,13 @@ source flow/slice/hold_protect.tcl
 set build build/slice
 read_db $build/7_global_route_slow.odb
 apply_platform_settings
-set ::clock_tree_built 1
-read_sdc constraints/pbuf_slice.sdc
-set_propagated_clock [all_clocks]
 
+# The constraints follow the routes' parasitics, as in the slow session
 source flow/slice/route_layers.tcl
 global_route -congestion_report_file $build/reports/7_congestion_fast.rpt -congestion_iterations 20 \
   -allow_congestion
 estimate_parasitics -global_routing
+read_constraints_with_tree constraints/pbuf_slice.sdc
 report_stage $build/reports/7_global_route_fast
 report_clocks $build/reports/7_global_route_fast
 # Hold repair stops after a bounded number of moves: past that it was seen inserting buffers for no gain. The
