@@ -257,6 +257,110 @@ foreach group $groups {
   }
 }
 
+# Port registers of the spine's free groups. The tree stage aims the spine's groups at its target alone, and routed,
+# build 14's scrubber group behind clock_free_7 stood about 80 ps after the registers' mean at the slow corner. Its
+# registers include the tail of a top scan chain (u_scrub.wait_q[8]), a port register through scan_out in func mode,
+# which signoff's port skew check failed. A port register with no clock gate that stands more than 35 ps from the
+# mean moves to the free leaf within 30 um whose registers stand nearest the mean. The func and shift sessions then
+# repair the hold that the move costs.
+proc free_tree {net} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {[regexp {^(clone_[0-9]+_)?clock_free_[0-9]+$} [$driver getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set mean [lindex [register_arrivals_ps core_clk slow] 1]
+set port_registers {}
+foreach port [get_ports -quiet {in_* rd_* out_* s_axi_* irq pll_locked scan_in* scan_out*}] {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -flat -endpoints_only]
+  } else {
+    set pins [get_fanin -to $port -flat -startpoints_only]
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] &&
+        [lsearch -exact $port_registers $inst] < 0} {
+      lappend port_registers $inst
+    }
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![free_tree $net]} {
+    continue
+  }
+  set registers [lmap load [loads_of $net] {
+    set master [[$load getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set load
+  }]
+  if {[llength $registers]} {
+    lappend leaves [list $net [expr {[clock_arrival_ps [iterm_name [lindex $registers 0]] core_clk slow] - $mean}]]
+  }
+}
+
+set rehung 0
+foreach inst $port_registers {
+  set clock_pin [$inst findITerm CLK]
+  set own [$clock_pin getNet]
+  if {$own eq "NULL" || ![free_tree $own]} {
+    continue
+  }
+  set offset [expr {[clock_arrival_ps [iterm_name $clock_pin] core_clk slow] - $mean}]
+  if {abs($offset) <= $bound} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_offset
+    if {$net eq $own || abs($leaf_offset) >= 15.0} {
+      continue
+    }
+    set driver [lindex [lmap term [$net getITerms] {if {![$term isOutputSignal]} continue; set term}] 0]
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {(abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) +
+      abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)) / double($dbu)}]
+    if {$distance <= 30.0 && ($best eq "" || abs($leaf_offset) < abs([lindex $best 1]))} {
+      set best [list $net $leaf_offset $distance]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco clock slow: port register %s %+.1f ps from the mean, no free leaf within 30 um" \
+      [$inst getName] $offset]
+    continue
+  }
+  lassign $best net leaf_offset distance
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr rehung
+  puts [format "eco clock slow: port register %s %+.1f ps from the mean moves to %s (%+.1f ps, %.1f um)" \
+    [$inst getName] $offset [$net getName] $leaf_offset $distance]
+}
+puts "eco clock slow: [llength $port_registers] port registers, $rehung moved to another free leaf"
+
 # Long leaves on the routed parasitics. The clock-tree stage splits leaves on placement estimates, and routed,
 # 13 register clock pins of build 13's CSR leaves still stood at 64.5 ps in signoff at the typical corner (limit
 # 60 ps). A leaf whose registers see more than 50 ps here is split by a copy of its buffer.
