@@ -54,23 +54,39 @@ puts "eco shift $corner: $left hold endpoints left for func setup"
 repair_hold_branches $::env(ECO_CRITICAL) $::env(ECO_SETUP) 5 "eco shift $corner"
 
 # Endpoints that both repairs leave. A delay cell at the register's own data pin lengthens no other path, so it
-# goes in wherever the endpoint's func setup slack pays for it, HOLD_DELAY_SCALE times the delay needed here.
-# The branch repair takes an endpoint only with 100 ps of setup slack, and build 13 kept -14.7 ps at the fast
-# corner on out_ready to u_egress.valid_sel_a_q, whose func setup slack was 96 ps.
+# goes in wherever the endpoint's func setup slack pays for it at the slow corner. The cell is the smallest hold
+# cell whose delay here brings the endpoint to +2 ps, and its cost is its delay at SS. Both come from the kit's RVT
+# Liberty, the gain at a 10 ps slew into 0.72 fF and the cost at 20 ps into 1.44 fF, since the cell drives only the
+# pin beside it. The scale of HOLD_DELAY_SCALE, which was measured on a net across a port field, took 100 ps for
+# build 14's -26.8 ps on out_ready to u_egress.valid_sel_a_q at the fast corner and left it, with 87.4 ps of func
+# setup slack; HB3xp67 gives 29.4 ps there and costs 70.2 ps.
 set block [ord::get_db_block]
 set setup [read_slacks $::env(ECO_SETUP)]
-set scale [dict get $settings HOLD_DELAY_SCALE]
+set hold_cells {
+  HB1xp67_ASAP7_75t_R {fast 14.8 slow 28.3 cost 39.1}
+  HB2xp67_ASAP7_75t_R {fast 21.7 slow 42.2 cost 54.0}
+  HB3xp67_ASAP7_75t_R {fast 29.4 slow 57.8 cost 70.2}
+  HB4xp67_ASAP7_75t_R {fast 37.8 slow 74.8 cost 88.1}
+}
 set index 0
 set placed 0
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-  set need [expr {5.0 - [get_property $path slack]}]
+  set need [expr {2.0 - [get_property $path slack]}]
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
-  if {[get_property $pin direction] ne "input" || ![dict exists $setup $name] ||
-    [dict get $setup $name] < $scale * $need + 5.0} {
+  if {[get_property $pin direction] ne "input" || ![dict exists $setup $name]} {
     continue
   }
-  set master [expr {$need <= 12.0 ? "HB1xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
+  set master ""
+  dict for {cell delays} $hold_cells {
+    if {[dict get $delays $corner] >= $need} {
+      set master $cell
+      break
+    }
+  }
+  if {$master eq "" || [dict get $setup $name] < [dict get $hold_cells $master cost] + 5.0} {
+    continue
+  }
   while {[$block findInst hold_endpoint_$index] ne "NULL" || [$block findNet hold_endpoint_net_$index] ne "NULL"} {
     incr index
   }
