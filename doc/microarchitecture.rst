@@ -337,10 +337,10 @@ sixteen copies each. Each copy toggles with its master flop, which keeps the cop
 ``out_ready`` then reaches seventeen select flops, the two valid selects below, the sixteen word select copies and
 ``behind_q`` instead of one flop.
 
-We keep ``out_valid``, ``out_last`` and ``out_error`` as selects of the flags. The transfer is formed from the
-seventeenth copy's select of the flags, and ``out_valid`` selects the same flags through two more copies, one for each
-flag, which the core reset clears at once (Specification, Resets). The flow places those two copies and their gate in
-the channel's east port field beside the pin. Port flag registers loaded from the next select and the next flags were
+We keep ``out_valid``, ``out_last`` and ``out_error`` as selects of the flags. ``out_valid`` selects the flags
+through two more copies, one for each flag, which the core reset clears at once (Specification, Resets), and the
+transfer is ``out_valid`` and ``out_ready``, so that no beat leaves while the pin shows ``out_valid`` low. The flow
+places those two copies and their gate in the channel's east port field beside the pin. Port flag registers loaded from the next select and the next flags were
 tried and taken out again. With them the transfer was formed from the flags in the spine, so ``out_ready`` ran from
 its pin to a gate there and the transfer came back to the east field. A globally routed trial with these registers
 and the free-running ``done_addr`` put ``out_ready`` to the select copies at -203.7 ps at SS (TNS -7.53 ns), against
