@@ -203,7 +203,7 @@ pbuf_slice,bench_wqfull_in_ready_low_runs,74
 pbuf_slice,cell_area_um2,9230.99
 pbuf_slice,core_area_um2,142205
 pbuf_slice,die_area_um2,142596
-pbuf_slice,excepted_endpoints,1060
+pbuf_slice,excepted_endpoints,1062
 pbuf_slice,exceptions,9
 pbuf_slice,hold_slack_ns,-0.015869
 pbuf_slice,max_delays_ns,0.941
