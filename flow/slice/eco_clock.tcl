@@ -363,7 +363,9 @@ puts "eco clock slow: [llength $port_registers] port registers, $rehung moved to
 
 # Long leaves on the routed parasitics. The clock-tree stage splits leaves on placement estimates, and routed,
 # 13 register clock pins of build 13's CSR leaves still stood at 64.5 ps in signoff at the typical corner (limit
-# 60 ps). A leaf whose registers see more than 50 ps here is split by a copy of its buffer.
+# 60 ps). A leaf whose registers see more than 50 ps here is split by a copy of its buffer. A net with one register
+# is no leaf to split: its slew comes from the wire to it. Build 15's split of the divider's net moved the buffer that
+# drives it from the mux to the divider, north of the PLL, and the ECO route took the mux's output over the PLL.
 set long_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -376,7 +378,14 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   set net [$iterm getNet]
-  if {[lsearch -exact $long_nets $net] < 0} {
+  set registers 0
+  foreach load [loads_of $net] {
+    set load_master [[$load getInst] getMaster]
+    if {[$load_master isSequential] && ![$load_master isBlock] && ![string match ICG* [$load_master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers >= 2 && [lsearch -exact $long_nets $net] < 0} {
     lappend long_nets $net
   }
 }
