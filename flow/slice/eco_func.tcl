@@ -110,6 +110,18 @@ if {$corner eq "slow"} {
   buffer_weak_drivers $state "eco func $corner, drivers"
 }
 
+# Tie cells. Synthesis leaves one tie cell for each constant, and the floorplan keeps it, so build 15's constant one
+# ran to 16 pins from the west channel field to the east one and the north end. The fanout split below then put one
+# buffer in the spine between them, and the handshake registers' SETN pins saw 700 ps of slew. Each tie pin gets a
+# tie cell of its own beside it.
+if {$corner eq "slow"} {
+  foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $library/$cell/$port
+  }
+  legalise_changes $state "eco func $corner, tie cells"
+}
+
 # Slew and capacitance, with a margin for the next extraction of the changed nets. Each repair is legalised
 # before the next one reads the timing.
 repair_design -slew_margin 10 -cap_margin 10
