@@ -711,3 +711,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 142 (route), 583 (ECO route)
      -
      - Build 14: the final RTL laid out once
+   * - build 15: the relock mend, divider drive, global route's constraints after its parasitics
+     - pbuf_slice
+     - sign-off (SIGNOFF FAIL: ir, drc, clocks; open: routing, lvs, slack, electrical)
+     - -81.5 (ECO check, extracted)
+     - -1,575
+     - -22.7 (func, FF, signoff)
+     - 10
+     - 133 (route), 85 (ECO route)
+     -
+     - Build 15: the relock mend laid out once

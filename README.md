@@ -8,7 +8,7 @@ failed partition, ingress assembly, the window scheduler, the egress check, a ba
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
 The design is **not signed off**. The partition signs off (SIGNOFF PASS, run partition F). The slice's latest laid-out
-build is build 14, whose sign-off reads SIGNOFF FAIL (23 checks passed; failed: clocks, record; open: routing, LVS,
+build is build 15, whose sign-off reads SIGNOFF FAIL (22 checks passed; failed: IR, DRC, clocks; open: routing, LVS,
 slack, electrical). Its figures and what failed are given under Status (Latest build). Release 1.0 is cut from build
 5, an earlier routed slice, and is not signed off (see Release 1.0). Each open item stands in `signoff/pending` with
 its figure and cause.
@@ -25,7 +25,7 @@ between them with the row-parity SRAMs and the PLL, and the port fields at the e
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice (final RTL): setup -95.4 ps at SS (func), output setup -39.4 ps, hold -18.9 ps at FF (func) and -34.9 ps at FF (shift) in signoff; flat timing -95.4 ps setup (func, SS), -44.5 ps hold (shift, FF); best earlier slice (RTL before the port mends): setup -60.9 ps, hold -15.9 ps | partition F, build 14, build 9 |
+| core clock | 941 ps | partition: setup +14.9 ps (SS), hold +5.9 ps (FF), signoff slack passes both modes and corners; slice (final RTL): setup -81.5 ps at SS (func), output setup -39.3 ps, hold -22.7 ps at FF (func) and -17.3 ps at FF (shift) in signoff; flat timing -81.5 ps setup (func, SS), -22.7 ps hold (func, FF); best earlier slice (RTL before the port mends): setup -60.9 ps, hold -15.9 ps | partition F, build 15, build 9 |
 | ingress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | egress throughput | 512 bits per cycle | 512 | bench `+test=workload`, RTL and partition netlists |
 | read latency | at most 13 cycles | 10 (11 when its window's egress read is withheld for a deferred scrub read, 12 behind back-to-back writes); missed in one case: while a row-parity correction holds a cell's write back one window, a read of that cell accepted in the cycle of its fourth beat or in one of the two cycles after it has its first beat up to 16 cycles after that fourth beat (Specification, Latency bound) | bench `+test=workload`, `+test=ordering`; the 16-cycle case from the Specification's derivation, not measured |
@@ -34,18 +34,18 @@ between them with the row-parity SRAMs and the PLL, and the port fields at the e
 | slice outline | about 1.1:1 tall | 362.232 x 393.66 um (1.087:1), routed, 80.4% with the partitions | build 5, `check-utilization` |
 | channels between partitions | at most 12 um | 11.928 um | build 5, `check-utilization` |
 | column-parity read-modify-write | closes in slot 1 | +254.6 ps, routed and extracted | partition F |
-| cells as placed | about 113,000 | partition 23,078 as routed; slice 57,245 after its global route; 149,557 in all | partition F, build 14 |
+| cells as placed | about 113,000 | partition 23,078 as routed; slice 57,603 after its global route; 149,915 in all | partition F, build 15 |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition F, build 5, `check-slvt` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.25%, VSS 1.46%, AVDD 0.29% at the top in signoff, with the bump rows of study B1 | partition F, build 9 |
 | idle power | at most 15% of full load | 9.2% (4.269 of 46.485 mW of standard-cell power, routed netlists of both levels) | build 14, `check-power` |
-| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,400 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 14, `check-scan-slice` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL, 23 checks pass (DRC and IR among them), clocks and record fail, slack, electrical, routing and LVS open | partition F, build 14 |
+| scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,399 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 15, `check-scan-slice` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL, 22 checks pass, IR, DRC and clocks fail (clocks only on a pending row that it no longer needed), slack, electrical, routing and LVS open | partition F, build 15 |
 
-Run names are those of the run table (Runs). Partition F was built from commit cb52b78. Build 5 ran `make signoff`
-in a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
+Run names are those of the run table (Runs). Partition F was built from commit cb52b78. Build 5 ran `make signoff` in
+a clean clone, its stages to the routed slice at commit da2f86f and its ECO stage, sign-off and checks at commit
 b599b54 (record: Sign-off from a clean checkout, build 5). Build 9's slice figures come from its sign-off on its ECO
-database, run by hand (record: Build 9), and build 14's from `make signoff` (record: Build 14). Figures through the SRAMs rest on typical-only SRAM views derated by 10% and
-are estimates.
+database, run by hand (record: Build 9), and build 15's from `make signoff` (record: Build 15). Figures through the
+SRAMs rest on typical-only SRAM views derated by 10% and are estimates.
 
 ## Layout of the repository
 
@@ -115,28 +115,33 @@ a reason from a report, a review or a failing test. The changes that stand in th
 - `done_addr` loads B's address in every cycle, which takes `out_ready` off its eight enables (design review R50 to
   R52).
 
-Four faults found at the ports are mended (design review R53 to R57):
+Five faults found at the ports are mended (design review R53 to R57 and R61):
 - Scrubbing under egress load: a short `out_ready` stall could leave every later scrub result dropped. A scrub read
   now waits while egress is behind, and a group that loses results twice is scanned with guarded reads, so
   back-pressure delays a group by at most two scans (Specification, Scrubbing and correction).
 - Handshake outputs in reset: `in_ready`, `rd_ready` and `out_valid` stayed high while the PLL was in reset or
-  unlocked. They now come from port copies that the reset synchroniser's clear takes low at once, and the AXI4-Lite
+  unlocked. They now come from registers that the reset synchroniser's clear takes low at once, and the AXI4-Lite
   handshake outputs are gated with the CSR clear.
 - INJECT re-arm: an ARM written a few cycles after the commit that used the previous one was lost. An ARM write now
   gives a request token that the core acknowledges at the commit it injects (`make proof`, `inject_handover`).
 - Reset assertion: a CSR reset near an edge could leave the core a mixture of old and reset FAIL_MASK bits. Every
   register with a synchronous reset now takes a copy of the synchroniser's output through two flops without a clear.
+- Relock: at the first edges after a loss of lock the ingress took a beat that `in_ready` never offered, as the cut
+  cell's fourth beat, and that commit used up an armed INJECT. A beat, a read request and an egress transfer are now
+  taken on the registers that drive `in_ready`, `rd_ready` and `out_valid`, so none is taken while a pin shows no
+  handshake (bench `+test=relock`, which fails on the RTL before the change).
 
 ### Function verification
 
 The specification and interface, the Murphi models and the full RTL are complete. The testbench's twelve runs pass
-on the RTL and on the partition's final netlist, and the bench, coverage (99.8% of lines and 99.3% of branches at
-the slice) and mutants pass on the final RTL (signoff `--only bench,coverage,mutants`). Mutants: 29 of 30 are
+on the RTL, and the bench, coverage (99.8% of lines and 99.3% of branches at the slice) and mutants pass on the final
+RTL, the relock mend included (signoff `--only bench,coverage,mutants`). Mutants: 29 of 30 are
 caught, 19 of 20 in control logic. Of the two survivors, bit 2 of the scrubber's `written_q` reset value cannot be
 seen at the ports (Specification, Coverage and mutants), and `make proof` catches the INJECT token one, which
-zero-delay simulation cannot see. The bench's runs took 41 s beside a layout run on 12 threads, over the 40 s that
-sign-off's bench rules ask, and 37 s beside it on 3 jobs (`cancel` alone 14 s). `make check-reset-domains` passes
-with three listed exceptions and fails on the RTL before the reset mend (122 registers, 439 bits).
+zero-delay simulation cannot see. The bench's runs took 41 to 43 s beside a layout run, over the 40 s that
+sign-off's bench rules ask (`cancel` alone 15 s). `make check-reset-domains` passes with its listed exceptions (the
+synchroniser copies, STATUS.PLL_LOCKED, and the handshake state behind the three port registers that the relock mend
+reads) and fails on the RTL before the reset mend (122 registers, 439 bits).
 
 ### Partition
 
@@ -149,74 +154,80 @@ timing: hold on the read data).
 ### Slice flow
 
 The west input and east output registers stand in port fields beside the pins, with `out_ready`'s handshake gates
-fixed at its pin (Slice floorplan, Port fields). The slice draws M6 over each partition except its signal pins, so
-M7 over the partitions stays open to the global router, except over an 8 um strip beside their pin edges (Slice
-floorplan, Routing over the partitions). The global router gets no M2 or M3 along the east bands. The clock-tree
-stage puts the registers in groups behind gate clones or buffers, a port field's apart from the spine's, and aims
-the check registers and west fields ahead of the mean arrival and the east strip fields after it. Its hold repairs
-leave the port-field registers to the global route and the ECO, and every fast-corner and shift-mode hold repair
-leaves the slow view's setup-critical nets alone. The ECO stage on the routed database aims each port field's group
-by its setup slack and splits clock leaves over 50 ps of slew by a copy of their buffer. It then repairs each mode at
-each corner in a session of its own (slew and setup in func mode at SS, with a strong buffer beside each weak logic
-driver on a failing path, and hold in the other three, with a delay cell at an endpoint's own pin where its setup
-pays for it), routes what changed together with the nets that the routed database left shorted, and checks every
-mode and corner against the routed database.
+fixed at its pin (Slice floorplan, Port fields). The slice draws M6 over each partition except its signal pins, so M7
+over the partitions stays open to the global router, except over an 8 um strip beside their pin edges (Slice
+floorplan, Routing over the partitions). The global router gets no M2 or M3 along the east bands. The clock-tree stage
+puts the registers in groups behind gate clones or buffers, a port field's apart from the spine's, and aims the check
+registers and west fields ahead of the mean arrival and the east strip fields after it, with a buffer beside the mux
+for the divider's wire. Its hold repairs leave the port-field registers to the global route and the ECO, and every
+fast-corner and shift-mode hold repair leaves the slow view's setup-critical nets alone. The global-route stage reads
+the constraints after its first route's parasitics. The ECO stage on the routed database aims each port field's group
+by its setup slack, moves a free port register that stands over 35 ps from the mean to a leaf nearer it, and splits
+clock leaves of two or more registers over 50 ps of slew by a copy of their buffer. It then repairs each mode at each
+corner in a session of its own (tie cells beside their pins, slew and setup in func mode at SS, with a strong buffer
+beside each weak logic driver on a failing path, and hold in the other three, with the smallest hold cell at an
+endpoint's own pin where its setup pays for the cell's delay at SS), routes what changed together with the nets that
+the routed database left shorted, and checks every mode and corner against the routed database.
 
 ### Latest build
 
-Build 14 (record: Build 14) is the latest laid-out slice and the first with the final RTL. It was built from
-synthesis in a clone of the main checkout, its stages on the scripts of commit a96ca8d (`make signoff`), with the
-partition of run partition F. Picture: `runs/slice-build14-routing.png` (routed, after the ECO) and
-`runs/slice-build14-placement.png`.
+Build 15 (record: Build 15) is the latest laid-out slice, the final RTL with the relock mend. It was built from
+synthesis in a clone of the main checkout, its ECO stage on the scripts of commit 2b441e8 and its sign-off in `make
+signoff` at commit ba79f95, with the partition of run partition F. Picture: `runs/slice-build15-routing.png` (routed,
+after the ECO) and `runs/slice-build15-placement.png`.
 
-| stage | build 14 | build 13 |
+| stage | build 15 | build 14 |
 |---|---|---|
-| detailed placement, ideal clocks, SS | setup -1.0 ps | -5.6 ps |
-| tree stage after its repair, SS | setup -46.4 ps (TNS -0.88 ns) | -75.8 ps (TNS -1.39 ns) |
-| slow global route, before and after repair | setup -107.6 and -143.6 ps (port paths read against a reference chosen before any parasitics) | -70.0 and -78.7 ps |
-| detailed route, ECO route | 142 and 583 router violations | 117 and 893 |
-| routed, extracted, func at SS, before the ECO | setup -136.1 ps (TNS -10.83 ns) | -101.2 ps (TNS -13.39 ns) |
-| ECO check on extraction | setup -95.4 ps (TNS -1.21 ns), hold -18.9 ps at FF in func mode | -80.9 ps, hold -14.7 ps in shift mode |
-| sign-off | SIGNOFF FAIL, 23 checks passed; failed: clocks, record; open: routing, lvs, slack, electrical | SIGNOFF FAIL, 22 checks passed |
+| detailed placement, ideal clocks, SS | setup -2.1 ps | -1.0 ps |
+| tree stage after its repair, SS | setup -76.4 ps (TNS -1.46 ns) | -46.4 ps (TNS -0.88 ns) |
+| slow global route, before and after repair | setup -96.8 and -105.8 ps, overflow 10 | -107.6 and -143.6 ps (reference chosen before any parasitics), overflow 5 |
+| detailed route, ECO route | 133 and 85 router violations | 142 and 583 |
+| routed, extracted, func at SS, before the ECO | setup -115.5 ps (TNS -15.49 ns) | -136.1 ps (TNS -10.83 ns) |
+| ECO check on extraction, func at SS | setup -81.5 ps (TNS -1.58 ns) | -95.4 ps (TNS -1.21 ns) |
+| sign-off | SIGNOFF FAIL, 22 checks passed; failed: ir, drc, clocks; open: routing, lvs, slack, electrical | SIGNOFF FAIL, 23 checks passed; failed: clocks, record |
 
-Sign-off of build 14 in detail: setup -95.4 ps at SS (109 endpoints, TNS -1.14 ns, one next-beat word bit, the next
-path -49.4 ps), output setup -39.4 ps on 3 ports, hold on one endpoint (`out_ready` to `u_egress.valid_sel_a_q`, -18.9
-ps at FF in func mode and -34.9 ps in shift mode), 21 slew pins at SS, 4 LVS shorts at the east partitions' pin edge,
-and the clocks check failed on port skew (82.7 ps on 2 scrubber registers) and on one clock pin's slew (the divider's,
-134.0 ps at TT). Routing found 7 M6 shorts and 12 end-of-line markers at that pin edge, and 2 M2 shorts of a CSR clock
-net with the PLL, which the ECO clock stage's leaf split caused. The record check failed on the exceptions' reach
-(1,064 excepted endpoints against 1,060 recorded). DRC, IR, equivalence, gatesim, crossings, bench, coverage and
-mutants pass, and the partition's sign-off in the same run passed 28 checks. The project's checks read flat timing
-setup -95.4 ps and hold -44.5 ps (shift, fast), and the PLL halo check failed on one M2 shape of a CSR clock net in
-the PLL's west halo. `make proof`, the scan shift simulation through all 40 chains and the four-state simulations
-pass.
+Sign-off of build 15 in detail: setup -81.5 ps at SS (59 endpoints, TNS -1.43 ns, the next-beat word to the strip
+fields), output setup -39.3 ps on 18 ports, hold -22.7 ps at FF in func mode and -17.3 ps in shift mode on the INJECT
+bit's CSR-to-core path, 15 slew pins at SS (the constant-one net's SETN pins at 0.70 ns), and 3 LVS shorts. The clocks
+check passed every item and failed only because `signoff/pending` still listed it (port skew and the divider's slew
+are within their limits; the row is removed since). The record check passes with the excepted endpoints recorded
+again. Two new failures come from one fault of the ECO clock stage: it split the divider's clock net, moving the
+buffer that drives it from the mux to the divider north of the PLL, and the ECO route took the mux's output over the
+PLL (DRC: 2 markers of an M7 bend there; routing and LVS: shorts with the PLL; the PLL halo check fails on 17 shapes).
+IR fails on VSS at 1.55% (limit 1.5%), at one hold buffer in the die's north-west corner. DRC elsewhere, equivalence,
+gatesim, crossings, bench, coverage, mutants, record and the rest pass, and the partition's sign-off in the same run
+passed 28 checks. The project's checks read flat timing setup -81.5 ps and hold -22.7 ps (func, fast). `make proof`,
+the scan shift simulation through all 40 chains and the four-state simulations pass.
 
-The best earlier figures are build 9's, on the RTL before the four port mends (record: Build 9): setup -60.9 ps at
-SS, hold -15.9 ps at FF, 1 routing marker and 1 LVS short, SIGNOFF OPEN with 25 checks passed.
+The divider's net and the constant nets are mended in the flow (commits 30b96cd and 6968669); no build with sign-off
+has those commits yet.
+
+The best earlier figures are build 9's, on the RTL before the port mends (record: Build 9): setup -60.9 ps at SS,
+hold -15.9 ps at FF, 1 routing marker and 1 LVS short, SIGNOFF OPEN with 25 checks passed.
 
 ### Open items and checks
 
-Open, each with its figure, cause and attempts in `signoff/pending` (build 14, with build 9's best figure where
+Open, each with its figure, cause and attempts in `signoff/pending` (build 15, with build 9's best figure where
 it is better):
-- setup at the slow corner: -95.4 ps (build 9: -60.9 ps), the next-beat word's runs from the spine to the strip
-  fields and `out_ready` to the select copies across a partition; output setup -39.4 ps on 3 ports;
-- hold on `out_ready` to `u_egress.valid_sel_a_q` in both modes (-34.9 ps at FF in shift mode), a register clocked
-  about 79 ps after the port budget's reference, whose func setup slack does not pay for a delay cell;
-- clocks: port skew on the scrubber's registers behind one free-register buffer (82.7 ps against 47.05 ps), and the
-  divider's clock pin at 134.0 ps of slew at TT, which the tree stage's divider balance left without a buffer;
-- routing and LVS: shorts on M6 at the east partitions' pin edge (build 14: 4 in LVS; build 9: 1);
-- slew at 21 pins at SS on next-beat word nets (build 9: 14);
-- flat timing: setup -95.4 ps (func, slow), hold -44.5 ps (shift, fast) (build 9: -61.4 and -15.9 ps);
-- the PLL halo check: one shape of a CSR clock net in the west halo (build 14), from the ECO route;
+- setup at the slow corner: -81.5 ps (build 9: -60.9 ps), the next-beat word's runs from the spine to the strip
+  fields and `out_ready` to the select copies across a partition; output setup -39.3 ps on 18 ports;
+- hold on the INJECT bit's CSR-to-core path, -22.7 ps at FF in func mode, which the ECO sessions read as clean on
+  their estimates;
+- routing, LVS and DRC: shorts on M6 at the east partitions' pin edge (build 15: 2 in LVS; build 9: 1), and
+  `core_clk` over the PLL (build 15, from the ECO clock stage's split of the divider's net);
+- slew at 15 pins at SS, the constant-one net to the handshake registers (build 9: 14 on next-beat word nets);
+- static IR drop on VSS, 1.55% at one hold buffer in the die's north-west corner (builds 9 and 14 passed);
+- flat timing: setup -81.5 ps (func, slow), hold -22.7 ps (func, fast) (build 9: -61.4 and -15.9 ps);
+- the PLL halo check: `core_clk` over the PLL (build 15), from the ECO route;
 - the read latency: up to 16 cycles in one case (Specification, Latency bound);
 - the handshake outputs' fall at a reset's assertion, which no constraint bounds and the timer does not time (design
   review R56), and a half-loaded CSR write if the master's own reset moves its address or data inside the capture
   window of the first CSR edge after the assertion (design review R58, not simulated).
 
-The slice's own checks on build 14: SLVT share 0%, utilization (80.4%, channels 11.928 um) and the clock-tree report
+The slice's own checks on build 15: SLVT share 0%, utilization (80.4%, channels 11.928 um) and the clock-tree report
 pass, and so do the scan shift simulation through all 40 chains, the four-state simulations and `make proof`; idle
-power is 9.2% of full load (4.269 of 46.485 mW of standard-cell power, limit 15%); signoff's gatesim, equivalence,
-sdc, crossings, coverage, IR and power pass at the slice.
+power was still being simulated when this was written (build 14: 9.2% of full load); signoff's gatesim, equivalence,
+sdc, crossings, coverage and power pass at the slice.
 
 `make handoff` builds the hand-off views from build 5's databases and reads each back (record: ECO stage on study
 N1's routed database, where it first ran to its end on a slice with port fields); its slice Liberty has no arcs on
