@@ -37,7 +37,7 @@ between them with the row-parity SRAMs and the PLL, and the port fields at the e
 | cells as placed | about 113,000 | partition 23,078 as routed; slice 57,603 after its global route; 149,915 in all | partition F, build 15 |
 | SLVT share | at most 28% | 0% at both levels (RVT and LVT only) | partition F, build 5, `check-slvt` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition within its 0.5% (signoff ir passes); slice VDD 1.25%, VSS 1.46%, AVDD 0.29% at the top in signoff, with the bump rows of study B1 | partition F, build 9 |
-| idle power | at most 15% of full load | 9.2% (4.269 of 46.485 mW of standard-cell power, routed netlists of both levels) | build 14, `check-power` |
+| idle power | at most 15% of full load | 9.1% (4.250 of 46.662 mW of standard-cell power, routed netlists of both levels) | build 15, `check-power` |
 | scan | 8 chains per partition and at the top | 40 chains through the routed slice and partitions (10,399 scan flops at the slice, 3,729 a partition) shift, and the capture with the PLL in reset passes | partition F, build 15, `check-scan-slice` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS (28 checks); slice: SIGNOFF FAIL, 22 checks pass, IR, DRC and clocks fail (clocks only on a pending row that it no longer needed), slack, electrical, routing and LVS open | partition F, build 15 |
 
@@ -226,7 +226,7 @@ it is better):
 
 The slice's own checks on build 15: SLVT share 0%, utilization (80.4%, channels 11.928 um) and the clock-tree report
 pass, and so do the scan shift simulation through all 40 chains, the four-state simulations and `make proof`; idle
-power was still being simulated when this was written (build 14: 9.2% of full load); signoff's gatesim, equivalence,
+power is 9.1% of full load (4.250 of 46.662 mW of standard-cell power, limit 15%); signoff's gatesim, equivalence,
 sdc, crossings, coverage and power pass at the slice.
 
 `make handoff` builds the hand-off views from build 5's databases and reads each back (record: ECO stage on study
