@@ -194,12 +194,12 @@ fast), -3.4 ps (shift, slow) and -17.3 ps (shift, fast); the PLL halo check fail
 the PLL and 1 in its south band; utilization, SLVT share (0%) and the clock-tree reports pass. ``make proof`` passes
 (6 proofs); the scan shift simulation passes through all 40 chains of the routed slice and partitions (10,399 scan
 flops at the slice), with the capture in PLL reset; the four-state simulations of the RTL and of both netlists pass (0
-unknown control outputs). The idle power check had not ended when this record was written.
+unknown control outputs), and idle power is 9.1% of full load (4.250 of 46.662 mW of standard-cell power, limit 15%).
 
 Picture: ``runs/slice-build15-placement.png`` (detailed placement) and ``runs/slice-build15-routing.png`` (after the
 ECO route).
 
-Not run or not checked: the ECO check's fast and shift sessions (above); the idle power check (not ended when this was written).
+Not run or not checked: the ECO check's fast and shift sessions (above).
 
 Next
 ----
