@@ -201,6 +201,13 @@ ECO route).
 
 Not run or not checked: the ECO check's fast and shift sessions (above).
 
+Build 15b, the ECO stage again on build 15's routed database with both mends (commit 6968669, 12 threads), was
+stopped unfinished. Its sessions ran: the clock stage split 5 leaves and left the divider's net alone, the func slow
+session placed 15 TIELO and 15 TIEHI cells and ended at -79.0 ps (TNS -1.08 ns, 7 slew pins) on its estimates, and
+every hold session ended clean. Its ECO route stopped on DRT-1231 in its first pass (no access point at
+``u_ingress.g_parity[0].word_q[372]/SI``), and the retry started the router's passes again, which would not have
+ended in time for sign-off in this session; it was stopped there, so build 15b has no routed database or sign-off.
+
 Next
 ----
 
