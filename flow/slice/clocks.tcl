@@ -219,6 +219,11 @@ proc clock_figures {} {
       }
     }
     dict set figures clock_pin_slew_worst_${corner}_ps $worst
+    set divider_pin [[sta::top_instance] find_pin u_clocking.u_div_q/CLK]
+    if {$divider_pin eq "NULL"} {
+      error "clock_figures: no divider clock pin"
+    }
+    dict set figures divider_clock_slew_${corner}_ps [get_property $divider_pin slew_max]
     dict for {key value} [field_offsets $corner $core] {
       dict set figures ${key}_${corner}_ps $value
     }

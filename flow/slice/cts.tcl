@@ -501,9 +501,20 @@ $hub_input connect $trunk
 $divider_clock connect $core_root
 $bypass_clock connect $core_root
 
-# Both stand beside the PLL, about 100 um north of the mux. A buffer beside the mux drives that wire, so that the
-# divider's clock pin keeps its slew also where its delay line below takes no buffer (the mux alone gave 134 ps).
+# Both stand beside the PLL, about 100 um north of the mux. A buffer beside the mux drives that wire and a buffer
+# beside each pin ends it, because the wire's own RC puts over 100 ps of slew at its far end at TT whatever drives
+# it, against the 60 ps limit at a register's clock pin. Pins within 10 um of each other share one end buffer.
 buffer_loads clock_north_drive BUFx8_ASAP7_75t_R [list $divider_clock $bypass_clock] $mux_x $mux_y
+lassign [centre_um [$divider_clock getBBox]] divider_x divider_y
+lassign [centre_um [$bypass_clock getBBox]] bypass_x bypass_y
+if {abs($divider_x - $bypass_x) + abs($divider_y - $bypass_y) <= 10.0} {
+  buffer_loads clock_north_end BUFx4_ASAP7_75t_R [list $divider_clock $bypass_clock] $divider_x $divider_y
+} else {
+  buffer_loads clock_north_end BUFx4_ASAP7_75t_R [list $divider_clock] $divider_x $divider_y
+  buffer_loads clock_north_bypass BUFx4_ASAP7_75t_R [list $bypass_clock] $bypass_x $bypass_y
+}
+puts [format "cts: divider clock pin at %.1f, %.1f um, CSR mux test-mode input at %.1f, %.1f um, mux at %.1f, %.1f um" \
+  $divider_x $divider_y $bypass_x $bypass_y $mux_x $mux_y]
 estimate_parasitics -placement
 
 # Puts delay buffers ahead of the load pins, beside the first, until the lag that the measure returns (how early

@@ -364,8 +364,8 @@ puts "eco clock slow: [llength $port_registers] port registers, $rehung moved to
 # Long leaves on the routed parasitics. The clock-tree stage splits leaves on placement estimates, and routed,
 # 13 register clock pins of build 13's CSR leaves still stood at 64.5 ps in signoff at the typical corner (limit
 # 60 ps). A leaf whose registers see more than 50 ps here is split by a copy of its buffer. A net with one register
-# is no leaf to split: its slew comes from the wire to it. Build 15's split of the divider's net moved the buffer that
-# drives it from the mux to the divider, north of the PLL, and the ECO route took the mux's output over the PLL.
+# is no leaf to split: its slew comes from the wire to it, and a copy of its driver beside the register would leave
+# the ECO route to take the driver's input net across the die, over the PLL for the divider's.
 set long_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -387,6 +387,8 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   if {$registers >= 2 && [lsearch -exact $long_nets $net] < 0} {
     lappend long_nets $net
+  } elseif {$registers < 2} {
+    puts [format "eco clock slow: %s at %.1f ps on a net of one register, left" [get_full_name $pin] $slew]
   }
 }
 set index 0
