@@ -158,7 +158,7 @@ fixed at its pin (Slice floorplan, Port fields). The slice draws M6 over each pa
 over the partitions stays open to the global router, except over an 8 um strip beside their pin edges (Slice
 floorplan, Routing over the partitions). The global router gets no M2 or M3 along the east bands. The clock-tree stage
 puts the registers in groups behind gate clones or buffers, a port field's apart from the spine's, and aims the check
-registers and west fields ahead of the mean arrival and the east strip fields after it, with a buffer beside the mux
+registers and west fields ahead of the mean arrival and the east strip fields after it, with a buffer at each end
 for the divider's wire. Its hold repairs leave the port-field registers to the global route and the ECO, and every
 fast-corner and shift-mode hold repair leaves the slow view's setup-critical nets alone. The global-route stage reads
 the constraints after its first route's parasitics. The ECO stage on the routed database aims each port field's group
