@@ -175,6 +175,7 @@ FORCE:
 include flow/slice/slice.mk
 
 include checks/checks.mk
+include checks/bank/bank_queue.mk
 
 include checks/layout.mk
 include checks/sim.mk

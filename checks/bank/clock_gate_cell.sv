@@ -1,0 +1,21 @@
+// Behavioural model of the kit's clock gate cell: the enable passes a latch that is open while the clock is low
+`timescale 1ns/1ps
+
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
