@@ -903,6 +903,32 @@ block samples ``inject_taken`` after the shared edge, where the timed design sam
 (``inject_handover``) checks the hand-over with the timed design's sampling, against a core that may take the armed
 token or reset at any edge, and ``make proof-bad`` shows it failing on this mutant.
 
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+The slice testbench sees the partition only at ``WQ_DEPTH`` 2, where the queue index has one bit, so a fault in the
+index arithmetic of the write queue can pass it unseen. ``make check-bank-queue`` therefore builds a testbench of
+``pbuf_bank`` alone (``checks/bank/pbuf_bank_tb.sv``, Verilator) at depths 2, 3 and 4 and runs it with three seeds
+at each. It drives the ports as the top does: one command per cycle in the slot order, ``bank_act`` high with every
+strobe and every change of ``cmd_hold``, the zero sweep after reset, no correction or new staged beat while the queue
+is full, and never ``cmd_stage`` with ``cmd_correct``. Its reference model follows the Interface specification
+(Partition ports) and keeps the rows, the column-parity words, the staged beats and the queue. Every read, scrub read
+and re-read must return the newest committed data of its row, ``wq_full`` must match the queue's count in every
+cycle, and ``col_err`` must match the model's column check, which fails after a correction with other data or an
+injected bit and passes again after a repair. The traffic fills the queue with corrections, drains it and fills it
+again with its head at every entry, reads rows that were just written, and ends with a read and a scrub of all 256
+rows. Registers and SRAM words start random, and the partition is reset once more in mid-traffic, with the queue
+full where the traffic allows, after which ``wq_full`` must fall and no queued write may land. A run fails if it did
+not reach these cases.
+
+Where the Interface specification leaves an outcome open, the bench keeps out of the case. A hold never falls on the
+result of a group's last scrub read, and ``rd_data`` is not judged after a held result until the next read loads it.
+No correction goes to the group whose column check is in progress or whose computed word may still be repaired.
+
+``make check-bank-queue-bad`` builds the bench at depth 4 on a copy of the partition whose queue tail subtracts the
+count instead of adding it, a fault that no run at depth 2 can see. It passes only if the bench fails on the copy and
+passes on the RTL with every seed.
+
 Checks by simulation
 ~~~~~~~~~~~~~~~~~~~~
 

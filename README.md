@@ -87,12 +87,14 @@ level and is the only sign-off.
     make check-layout    # the project's own layout and timing checks (flat timing, SLVT, utilization, PLL halo, clock tree)
     make check-scan-bank check-four-state check-power   # the project's own simulation checks
     make check-reset-domains   # reset-domain check of the slice RTL; make check-reset-domains-bad shows it failing on a bad case
+    make check-bank-queue      # partition testbench at WQ_DEPTH 2, 3 and 4; make check-bank-queue-bad shows it failing on a queue fault
     bash .ci/run         # the test command: what CI runs
 
 `bash .ci/run` runs the reference model's tests, `signoff run --only lock,design,bench,coverage` (and mutants) on
 both levels, the partition flow through placement with `signoff run --early` on it, the floorplan check on the placed
 partition and on a damaged copy that it must fail, the reset-domain check of the RTL with the bad case that it must
-fail, and the slice's synthesis with `signoff run --early` on its netlist.
+fail, the partition testbench at each write-queue depth with the queue fault that it must fail, and the slice's
+synthesis with `signoff run --early` on its netlist.
 
 ## Status
 
