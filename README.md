@@ -145,6 +145,12 @@ sign-off's bench rules ask (`cancel` alone 15 s). `make check-reset-domains` pas
 synchroniser copies, STATUS.PLL_LOCKED, and the handshake state behind the three port registers that the relock mend
 reads) and fails on the RTL before the reset mend (122 registers, 439 bits).
 
+The slice testbench sees the partition only at `WQ_DEPTH` 2, the depth built, where the write queue's index has one
+bit and a fault that subtracts the queue count in place of adding it gives the same index. `make check-bank-queue`
+runs a testbench of the partition alone at depths 2, 3 and 4, three seeds each, and all nine runs pass. `make
+check-bank-queue-bad` shows every seed failing at depth 4 on a copy with that fault (Specification, Partition
+testbench). Both run in CI.
+
 ### Partition
 
 The partition is built from synthesis to GDS with its views and signs off (SIGNOFF PASS, run partition F). Built
