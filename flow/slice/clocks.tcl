@@ -219,8 +219,8 @@ proc clock_figures {} {
       }
     }
     dict set figures clock_pin_slew_worst_${corner}_ps $worst
-    set divider_pin [[sta::top_instance] find_pin u_clocking.u_div_q/CLK]
-    if {$divider_pin eq "NULL"} {
+    set divider_pin [get_pins [list u_clocking.u_div_q/CLK]]
+    if {[llength $divider_pin] != 1} {
       error "clock_figures: no divider clock pin"
     }
     dict set figures divider_clock_slew_${corner}_ps [get_property $divider_pin slew_max]
