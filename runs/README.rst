@@ -721,3 +721,13 @@ is standard cells and macros. DRC is the router's own count of violations.
      - 133 (route), 85 (ECO route)
      -
      - Build 15: the relock mend laid out once
+   * - build 16: the divider's wire with a buffer at each end, the ECO's unsplit one-register nets and tie cells
+     - pbuf_slice
+     - ECO sessions (ECO route running, sign-off not run)
+     - -76.4 (ECO func slow session, estimates)
+     - -1,049
+     - clean (ECO sessions, estimates)
+     - 9
+     - 122 (route)
+     -
+     - Build 16: the divider's wire with a buffer at each end
