@@ -723,7 +723,7 @@ is standard cells and macros. DRC is the router's own count of violations.
      - Build 15: the relock mend laid out once
    * - build 16: the divider's wire with a buffer at each end, the ECO's unsplit one-register nets and tie cells
      - pbuf_slice
-     - ECO sessions (ECO route running, sign-off not run)
+     - ECO sessions (ECO route stopped after a DRT-1231 retry, sign-off not run)
      - -76.4 (ECO func slow session, estimates)
      - -1,049
      - clean (ECO sessions, estimates)

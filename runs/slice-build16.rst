@@ -100,9 +100,16 @@ The func slow session's worst path at its end is again ``out_ready`` to the word
 Sign-off
 --------
 
-Not run yet: at this record's commit the ECO route of build 16 is running, and the ECO check, the slice's sign-off
-and the project's layout checks follow it in the same ``make signoff``. The partition's sign-off in the same run
-passed (SIGNOFF PASS, 28 checks).
+Not run. The ECO route stopped on DRT-1231 in its first attempt (no access point at
+``u_egress.b_data_q[29]/SE``) and its retry started the router's passes again (39,423 violations after the retry's
+first pass, 30 minutes); it would not have ended in time for the ECO check, the slice's sign-off and the project's
+layout checks in this session, so build 16 has no routed ECO database or slice sign-off. The partition's sign-off in
+the same ``make signoff`` passed (SIGNOFF PASS, 28 checks).
+
+The divider's clock pin on the routed database before the ECO, read in OpenROAD with the flow's platform and clock
+scripts on the final stage's extraction (``6_final.spef``) and the SDC in func mode: 21.6 ps of slew at SS and
+11.7 ps at FF (signoff's limit is 60 ps at TT). Its ECO clock stage, which reads the same extraction at SS, found no
+register clock pin over 50 ps on a net of one register. That is a reading of this build, not signoff's clocks check.
 
 Picture: ``runs/slice-build16-placement.png`` (detailed placement) and ``runs/slice-build16-routing.png`` (routed,
 before the ECO).

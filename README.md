@@ -209,10 +209,11 @@ the scan shift simulation through all 40 chains and the four-state simulations p
 
 The divider's net and the constant nets are mended in the flow (commits 30b96cd and 6968669), and the divider's clock
 wire has a buffer at its divider end (commit 1307fc6). Build 16 (record: Build 16) lays out all three on build 15's
-RTL and has reached its ECO route: the divider's clock pin reads 18.6 ps of slew at SS at the global route (in
-sign-off of the flow at commit 390022a, 104.99 ps at TT, limit 60 ps), the ECO clock stage leaves no register clock pin
-over 50 ps on a net of one register, and the ECO sessions end at setup -76.4 ps at SS on their estimates, with every
-hold session clean. Its sign-off has not run yet, so the figures above and the open items below are build 15's.
+RTL to its ECO sessions: the divider's clock pin reads 21.6 ps of slew at SS and 11.7 ps at FF on the routed
+database's extraction (in sign-off of the flow at commit 390022a, 104.99 ps at TT, limit 60 ps), the ECO clock stage
+leaves no register clock pin over 50 ps on a net of one register, and the ECO sessions end at setup -76.4 ps at SS on
+their estimates, with every hold session clean. Its ECO route stopped on DRT-1231 and its retry did not end in the
+session, so build 16 has no slice sign-off, and the figures above and the open items below are build 15's.
 
 The best earlier figures are build 9's, on the RTL before the port mends (record: Build 9): setup -60.9 ps at SS,
 hold -15.9 ps at FF, 1 routing marker and 1 LVS short, SIGNOFF OPEN with 25 checks passed.
