@@ -365,8 +365,11 @@ puts "eco clock slow: [llength $port_registers] port registers, $rehung moved to
 # 13 register clock pins of build 13's CSR leaves still stood at 64.5 ps in signoff at the typical corner (limit
 # 60 ps). A leaf whose registers see more than 50 ps here is split by a copy of its buffer. A net with one register
 # is no leaf to split: its slew comes from the wire to it, and a copy of its driver beside the register would leave
-# the ECO route to take the driver's input net across the die, over the PLL for the divider's.
+# the ECO route to take the driver's input net across the die, over the PLL for the divider's. Such a register's
+# clock pin gets a buffer of its own beside it instead, which ends the wire and drives the pin alone, as the
+# clock-tree stage's end buffer does for the divider.
 set long_nets {}
+set lone_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= 50.0} {
@@ -388,7 +391,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {$registers >= 2 && [lsearch -exact $long_nets $net] < 0} {
     lappend long_nets $net
   } elseif {$registers < 2} {
-    puts [format "eco clock slow: %s at %.1f ps on a net of one register, left" [get_full_name $pin] $slew]
+    lappend lone_pins [list $iterm [get_full_name $pin] $slew]
   }
 }
 set index 0
@@ -402,6 +405,23 @@ foreach net $long_nets {
   }
 }
 puts "eco clock slow: [llength $long_nets] leaves over 50 ps, $split split"
+
+# Each register clock pin over 50 ps on a net of one register: a BUFx4 at the register, which the func session's
+# legalisation puts beside it
+set index 0
+foreach item $lone_pins {
+  lassign $item iterm pin_name slew
+  while {[$block findInst clock_end_eco_$index] ne "NULL"} {
+    incr index
+  }
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  buffer_loads clock_end_eco_$index BUFx4_ASAP7_75t_R [list $iterm] $x $y
+  puts [format "eco clock slow: %s at %.1f ps on a net of one register, clock_end_eco_%d at %.1f, %.1f um ends its wire" \
+    $pin_name $slew $index $x $y]
+}
+puts "eco clock slow: [llength $lone_pins] register clock pins over 50 ps on nets of one register, each given a buffer"
 
 lassign [netlist_changes $state] cells nets
 foreach name $nets {
