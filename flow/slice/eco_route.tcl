@@ -1,6 +1,6 @@
 # Route stage of the slice's ECO, from ECO_IN to ECO_OUT: legalisation of the cells that the timing sessions
-# added, resized or moved, routing of the nets that they touched, fill, then the database, DEF, netlist and
-# extraction as the final stage writes them
+# added, resized or moved, new guides for the nets that they touched, detailed routing of every signal net, fill,
+# then the database, DEF, netlist and extraction as the final stage writes them
 
 set platform_corners {slow SS}
 source flow/common/settings.tcl
@@ -62,8 +62,7 @@ foreach inst $locked {
 lassign [netlist_changes $state] moved_cells moved_nets
 puts "eco route: legalisation moved [llength $moved_cells] cells"
 
-# Nets whose wires pass within 0.5 um of a changed or moved cell are routed again with the touched ones. Held
-# for the router as they were, they left 388 violations and 13 shorts around run slice I's new cells.
+# Nets whose wires pass within 0.5 um of a changed or moved cell get new guides with the touched ones.
 set margin [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set bucket [expr {40 * $margin}]
 set hot [dict create]
@@ -121,9 +120,8 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $near] more nets pass within 0.5 um of a changed cell"
 
-# Nets that the routed database left shorted to each other, most on M6 at the east partitions' pin edge, are routed
-# again with the touched nets, on new guides. The main route's passes could not part them: build 13 had 2 such
-# shorts and signoff's routing check found 3 after the ECO, and build 14 has 9.
+# Nets that the routed database left shorted to each other, most on M6 at the east partitions' pin edge, get new
+# guides with the touched nets.
 set shorted {}
 set gone 0
 set handle [open $build/reports/8_route_drc.rpt r]
@@ -155,7 +153,7 @@ foreach block_text [split [regsub -all {violation type:} $report "\x01"] "\x01"]
   }
 }
 set shorted [lsort -unique $shorted]
-puts "eco route: [llength $shorted] nets of the routed database's shorts routed again ($gone no longer in the netlist)"
+puts "eco route: [llength $shorted] nets of the routed database's shorts guided again ($gone no longer in the netlist)"
 
 # Touched nets lose their wires
 set touched {}
@@ -170,7 +168,7 @@ foreach name [lsort -unique [concat $net_names $moved_nets $near $shorted]] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco route: [llength $touched] nets routed again"
+puts "eco route: [llength $touched] nets guided again"
 
 # Global route of the touched nets
 #
@@ -218,79 +216,45 @@ foreach name [lsort -unique [concat $net_names $moved_nets $near $shorted]] {
 }
 puts "eco route: global route took [expr {[clock seconds] - $start}] s, [llength $unrouted] nets in the second round"
 
-# Detailed route of the slice, the touched nets without wires and every other net with its own
-#
-# Until build 5 every untouched net was held for the router as a special net, with its wiring copied into
-# special wires, so that the router's passes visited only the touched nets. Its own count then read 219
-# violations, but signoff's checker, with the wiring given back, found 1,864 markers (1,416 corner spacing on
-# M2 and M3) and the layout check 35 shorts: the router does not judge its new wires against special wiring as
-# it judges them against regular wiring. The router now sees every net as it is, keeps the routed ones and
-# routes the open ones, so that its count is signoff's. Its first pass visits every net of the slice.
-#
-# Only the changed and moved cells' pins lose their access points, so that the router computes them afresh there,
-# and untouched pins keep the access points that their wires were routed to.
-set access_cells [lsort -unique [concat $cell_names $moved_cells]]
-proc clear_access {block names} {
-  set count 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach term [$inst getITerms] {
-      $term clearPrefAccessPoints
-      incr count
-    }
+# Detailed route of the slice: every signal net goes to the router without wires, on its guide, and every pin's
+# access points are cleared, so that the router computes pin access for every cell and routes every net afresh,
+# as the route stage does. A net that reaches the router with its wires can meet, when a later pass rips it up, a pin
+# that the router has no access point for (DRT-1231), and the router then stops.
+set cleared 0
+set unguided {}
+set wired $touched
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  return $count
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    lappend wired $net
+    incr cleared
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
 }
-puts "eco route: access points of [clear_access $block $access_cells] pins cleared"
-#
-# The router can still stop in a later pass on an untouched pin without an access point when it rips up that pin's
-# net (DRT-1231, the scan input of an SDFHx1 in the second pass, in builds 10 and 13). The wires of the nets at that
-# pin's cell are then destroyed, its cell's pins are cleared as well, and the route is run again, at most three
-# times.
+puts "eco route: wires of $cleared nets destroyed, [llength $unguided] nets without a guide"
+if {[llength $unguided] > 0} {
+  error "eco route: no guide for [llength $unguided] nets, first [lrange $unguided 0 9]"
+}
+set access_pins 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    $term clearPrefAccessPoints
+    incr access_pins
+  }
+}
+puts "eco route: access points of $access_pins pins cleared"
 set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/9_eco_drc.rpt \
-    -droute_end_iter [dict get $settings ROUTE_END_ITERATION] -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set handle [open $::env(ECO_LOG) r]
-  set log [read $handle]
-  close $handle
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    lappend pins $pin
-  }
-  set pins [lsort -unique $pins]
-  if {[llength $pins] == 0} {
-    error "eco route: DRT-1231 without a pin named in $::env(ECO_LOG)"
-  }
-  set cleared 0
-  foreach pin $pins {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm $pin]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco route: no pin $pin to clear"
-    }
-    foreach term [[$iterm getInst] getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    lappend access_cells [[$iterm getInst] getName]
-  }
-  puts "eco route: DRT-1231 in attempt $attempt, wires of $cleared nets at [llength $pins] pins destroyed"
-  puts "eco route: access points of [clear_access $block [lsort -unique $access_cells]] pins cleared"
-}
+detailed_route -output_drc $build/reports/9_eco_drc.rpt -droute_end_iter [dict get $settings ROUTE_END_ITERATION] \
+  -verbose 1
 puts "eco route: detailed route took [expr {[clock seconds] - $start}] s"
 
 set handle [open $build/reports/9_eco_drc.rpt r]
@@ -298,14 +262,14 @@ set drc [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]
 close $handle
 set antennas [check_antennas -report_file $build/reports/9_eco_antennas.rpt]
 set open 0
-foreach net $touched {
+foreach net [lsort -unique $wired] {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr open
   }
 }
-puts "eco route: $drc router violations, $antennas antenna violations, $open touched nets without wires"
+puts "eco route: $drc router violations, $antennas antenna violations, $open nets without wires"
 if {$open > 0 || $antennas > 0} {
-  error "eco route: $open touched nets left open, $antennas antenna violations"
+  error "eco route: $open nets left open, $antennas antenna violations"
 }
 
 # Fill, decaps first, with each row's own threshold flavour
