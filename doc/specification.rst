@@ -512,7 +512,9 @@ mean register arrival, and the CSR tree's own delay line is shorter by as much. 
 against the scan clock's mean arrival, and a divider flop right at the mux output was 0.63 ns ahead of it. The divider
 and the CSR mux's test-mode input stand about 100 um from the mux. A buffer beside the mux drives that wire and a
 buffer beside each of the two ends it, because the wire's own RC gives its far end over 100 ps of slew at TT, against
-60 ps at a register's clock pin.
+60 ps at a register's clock pin. On the routed slice the ECO's clock stage gives any register clock pin that still
+sees over 50 ps, on a net with no other register, a buffer of its own beside it, so that no register takes its edge
+from a long wire.
 
 Clock gates near the root carry the idle target. Each partition has a root gate at its clock input, opened by
 ``bank_act`` or by its own pending work. At the top, the check stage, the egress serialiser and the ingress banks each

@@ -7,9 +7,11 @@ one hardened data-bank partition (`pbuf_bank`). The top (`pbuf_slice`) holds the
 failed partition, ingress assembly, the window scheduler, the egress check, a background scrubber that repairs
 single flipped bits, the AXI4-Lite registers, and the PLL that makes the core clock. The slice has 30 SRAMs.
 
-The design is **not signed off**. The partition signs off (SIGNOFF PASS, run partition F). The slice's latest laid-out
-build is build 15, whose sign-off reads SIGNOFF FAIL (22 checks passed; failed: IR, DRC, clocks; open: routing, LVS,
-slack, electrical). Its figures and what failed are given under Status (Latest build). Release 1.0 is cut from build
+The design is **not signed off**. The partition signs off (SIGNOFF PASS, run partition F). The slice's last laid-out
+build with a sign-off is build 15 (its ECO stage on the scripts of commit 2b441e8, its sign-off in `make signoff` at
+commit ba79f95), which reads SIGNOFF FAIL (22 checks passed; failed: IR, DRC, clocks; open: routing, LVS, slack,
+electrical). The slice figures and open items below are build 15's unless a row names another build; what failed and
+the builds since are given under Status (Latest build). Release 1.0 is cut from build
 5, an earlier routed slice, and is not signed off (see Release 1.0). Each open item stands in `signoff/pending` with
 its figure and cause.
 
@@ -170,12 +172,14 @@ registers and west fields ahead of the mean arrival and the east strip fields af
 for the divider's wire. Its hold repairs leave the port-field registers to the global route and the ECO, and every
 fast-corner and shift-mode hold repair leaves the slow view's setup-critical nets alone. The global-route stage reads
 the constraints after its first route's parasitics. The ECO stage on the routed database aims each port field's group
-by its setup slack, moves a free port register that stands over 35 ps from the mean to a leaf nearer it, and splits
-clock leaves of two or more registers over 50 ps of slew by a copy of their buffer. It then repairs each mode at each
+by its setup slack, moves a free port register that stands over 35 ps from the mean to a leaf nearer it, splits
+clock leaves of two or more registers over 50 ps of slew by a copy of their buffer, and gives a register clock pin
+over 50 ps on a net of one register a buffer of its own beside it. It then repairs each mode at each
 corner in a session of its own (tie cells beside their pins, slew and setup in func mode at SS, with a strong buffer
 beside each weak logic driver on a failing path, and hold in the other three, with the smallest hold cell at an
-endpoint's own pin where its setup pays for the cell's delay at SS), routes what changed together with the nets that
-the routed database left shorted, and checks every mode and corner against the routed database.
+endpoint's own pin where its setup pays for the cell's delay at SS), guides again what changed together with the nets
+that the routed database left shorted, routes every signal net afresh from its guide with every pin's access computed
+again, and checks every mode and corner against the routed database.
 
 ### Latest build
 
@@ -232,6 +236,9 @@ it is better):
 - static IR drop on VSS, 1.55% at one hold buffer in the die's north-west corner (builds 9 and 14 passed);
 - flat timing: setup -81.5 ps (func, slow), hold -22.7 ps (func, fast) (build 9: -61.4 and -15.9 ps);
 - the PLL halo check: `core_clk` over the PLL (build 15), from the ECO route;
+- clock slew at the core-clock divider's clock pin: 104.99 ps at TT in func and shift mode (limit 60 ps) in sign-off
+  of the flow at commit 390022a, the pin taking its edge from the 100 um wire of the buffer beside the clock mux;
+  mended in the flow by a buffer beside the pin (commits 1307fc6 and da2a6f5), not yet signed off;
 - the read latency: up to 16 cycles in one case (Specification, Latency bound);
 - the handshake outputs' fall at a reset's assertion, which no constraint bounds and the timer does not time (design
   review R56), and a half-loaded CSR write if the master's own reset moves its address or data inside the capture
